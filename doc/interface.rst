@@ -1,0 +1,429 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and cycle behaviour of pfl_linker
+.. ===========================================================================
+
+=====================================
+pfl_linker interface specification
+=====================================
+
+1 Function
+==========
+
+``pfl_linker`` takes one event every 128 cycles of ``clk``. An event is up to
+128 tracks and 128 calorimeter clusters, sent over 64 consecutive cycles.
+Each track is linked to its nearest compatible cluster in eta and phi. The
+block sends one charged candidate for every issued track and one neutral
+candidate for every cluster whose energy exceeds the summed pT of its linked
+tracks by more than a programmable threshold. The candidates of an event
+leave in a fixed frame of 128 cycles that ends exactly 224 cycles after the
+event's first input cycle.
+
+This document states everything that can be seen at the ports and
+registers. The cycle schedule in section 6 is exact, because it decides
+which candidates fit into a frame and which are dropped and counted.
+
+2 Ports
+=======
+
+Every input is captured in a register at the block edge, and every output
+is driven from a register. The ports are listed in the table below.
+
+.. table:: Ports
+
+   ========================  ====  ======  =====  ==================================================
+   Port                      Dir   Width   Clock  Description
+   ========================  ====  ======  =====  ==================================================
+   ``clk``                   in    1       --     Core clock, 155 MHz
+   ``rst_n``                 in    1       --     Core reset, active low, asserted asynchronously
+   ``pclk``                  in    1       --     APB clock, 50 MHz, asynchronous to ``clk``
+   ``presetn``               in    1       --     APB reset, active low, asserted asynchronously
+   ``trk_valid``             in    2       clk    Track item valid, bit 0 for the low half
+   ``trk_start``             in    1       clk    Event start marker on the track stream
+   ``trk_data``              in    128     clk    Two track items, low half first
+   ``clu_valid``             in    2       clk    Cluster item valid, bit 0 for the low half
+   ``clu_start``             in    1       clk    Event start marker on the cluster stream
+   ``clu_data``              in    128     clk    Two cluster items, low half first
+   ``cand_valid``            out   2       clk    Candidate valid, bit 0 for the low half
+   ``cand_last``             out   1       clk    Last cycle of an event's output frame
+   ``cand_data``             out   128     clk    Two candidates, low half first
+   ``apb_psel``              in    1       pclk   APB3 select
+   ``apb_penable``           in    1       pclk   APB3 enable
+   ``apb_pwrite``            in    1       pclk   APB3 write
+   ``apb_paddr``             in    12      pclk   APB3 byte address
+   ``apb_pwdata``            in    32      pclk   APB3 write data
+   ``apb_prdata``            out   32      pclk   APB3 read data
+   ``apb_pready``            out   1       pclk   APB3 ready
+   ``apb_pslverr``           out   1       pclk   APB3 error
+   ``scan_en``               in    1       --     Scan shift enable, 0 in functional mode
+   ``test_mode``             in    1       --     Test mode, 0 in functional mode
+   ``scan_in``               in    8       --     Scan chain inputs
+   ``scan_out``              out   8       --     Scan chain outputs
+   ========================  ====  ======  =====  ==================================================
+
+``test_mode`` bypasses both reset synchronizers and holds every clock gate
+open. ``scan_en`` selects the scan path of every scan flip-flop. Both are 0
+in functional mode. In the RTL, ``scan_out`` is driven low; the chains are
+stitched into the netlist after synthesis.
+
+3 Item formats
+==============
+
+Eta and phi are signed two's-complement numbers in units of pi/720. Phi
+has a period of 1,440 units and is sent in the range -720 to 719. pT and
+energies are unsigned, in units of 0.25 GeV. Bits above the last field are
+0. The formats are given in the table below.
+
+.. table:: Item formats
+
+   =========  ======================================================================================
+   Item       Fields
+   =========  ======================================================================================
+   track      pt[15:0], eta[26:16], phi[37:27], z0[47:38], quality[51:48]
+   cluster    et[15:0], eta[26:16], phi[37:27], em_et[53:38], flags[57:54]
+   candidate  pt[15:0], eta[26:16], phi[37:27], type[40:38], link[48:41]
+   =========  ======================================================================================
+
+The candidate types are listed in the table below. ``link`` is
+{bin[3:0], slot[3:0]} of a cluster.
+
+.. table:: Candidate types
+
+   ======  =================  ================  ============  =====================
+   type    Candidate          pt                eta, phi      link
+   ======  =================  ================  ============  =====================
+   1       charged, linked    track pt          track's       linked cluster
+   2       charged, unlinked  track pt          track's       0
+   3       neutral            et - linked sum   cluster's     the cluster itself
+   ======  =================  ================  ============  =====================
+
+The track's z0 and quality, and the cluster's em_et and flags, are kept in
+the stores with the item. Only quality takes part in linking.
+
+4 Input protocol
+================
+
+4.1 Event start
+---------------
+
+An event starts in the cycle in which ``trk_start`` and ``clu_start`` are
+both 1, provided that no event was accepted in the previous 127 cycles.
+That cycle is event cycle 0. The event occupies event cycles 0 to 63, and
+the items of those cycles belong to it. A start marker on one stream only,
+or a start marker less than 128 cycles after the last accepted start, is
+ignored and counted in ``START_IGNORED``. Every valid item outside the 64
+cycles of an accepted event is ignored and counted in ``STRAY_ITEMS``.
+Nothing is accepted while the core domain is in reset.
+
+Events are numbered from the first accepted start after reset. The event
+parity is the event number modulo 2. The stores, the accumulators and the
+configuration copies are selected by event parity.
+
+4.2 Binning
+-----------
+
+Each item is placed in one of 16 eta bins. Its bin is the number of
+edges ``EDGE_0`` to ``EDGE_14`` that are less than or equal to its eta,
+compared as signed numbers. The bin is defined by this count for every set
+of edges, ordered or not.
+
+Within a bin, items take slots in order of arrival, the low half of a word
+before the high half. A bin holds 32 tracks and 12 clusters. An item that
+finds its bin full is dropped and counted in ``TRK_BIN_OVERFLOW`` or
+``CLU_BIN_OVERFLOW``. Let ``t_b`` and ``c_b`` be the numbers of tracks and
+clusters held in bin ``b``.
+
+5 Linking
+=========
+
+A track of bin ``b`` is compared with every cluster held in bins ``b-1``,
+``b`` and ``b+1`` (the window). Bins -1 and 16 are empty. For a track T and
+a cluster C:
+
+* ``deta = T.eta - C.eta``, a 12-bit signed difference.
+* ``dphi_raw = T.phi - C.phi``, a 12-bit signed difference. ``dphi`` is
+  ``dphi_raw - 1440`` if ``dphi_raw`` is greater than 719, ``dphi_raw +
+  1440`` if it is less than -720, and ``dphi_raw`` otherwise.
+* ``d2 = deta * deta + dphi * dphi``, a 24-bit unsigned sum.
+
+C is compatible with T when all of the following hold: ``T.quality >=
+QUAL_MIN``, ``|deta| <= WIN_ETA``, ``|dphi| <= WIN_PHI`` and ``d2 <=
+DR2_MAX``. T links to the compatible cluster with the smallest ``d2``. On
+equal ``d2`` the cluster with the lower window index wins. The window index
+is ``12 * k + slot``, where ``k`` is 0, 1 and 2 for bins ``b-1``, ``b`` and
+``b+1``. A track with no compatible cluster is unlinked.
+
+Each cluster has an accumulator that holds the sum of the pT of the tracks
+whose links were applied to it (24 bits) and their count (8 bits). Both
+start at 0 for every event.
+
+A neutral candidate is sent for cluster C when ``C.et > sum + NEU_ET_MIN``,
+with ``pt = C.et - sum``. ``SHARED_CLUSTERS`` counts the clusters whose
+count is 2 or more when their neutral is formed.
+
+6 Cycle schedule
+================
+
+6.1 Overview
+------------
+
+All times in this section are event cycles of ``clk``, counted from the
+event's start cycle. Times name the cycle in which an action takes effect
+inside the block. An input word on the pins in cycle ``n`` is seen inside in
+cycle ``n+1``, and an output register loaded in cycle ``y`` is on the pins
+in cycle ``y+1``. The constants of the schedule are listed in the table
+below.
+
+.. table:: Schedule constants
+
+   =========  =======  ===================================================
+   Name       Value    Meaning
+   =========  =======  ===================================================
+   ``P``      128      event interval
+   ``L``      224      event cycle of ``cand_last`` on the pins
+   ``LS``     72       first cycle of the cluster loader
+   ``IS``     78       first issue cycle
+   ``A``      18       issue to arrival at the arbiter and formatter
+   ``B``      4        neutral grant to arrival at the formatter
+   ``QL``     16       link queue entries in each accumulator bank
+   ``QR``     4        retire entries in each accumulator bank
+   ``F``      64       formatter FIFO entries
+   =========  =======  ===================================================
+
+6.2 Sweep
+---------
+
+The sweep handles the bins in ascending order. It loads clusters two bins at
+a time and issues tracks two at a time, one to each match lane.
+
+Clusters are loaded by bin pair ``m`` (bins ``2m`` and ``2m+1``). Loading
+pair ``m`` takes ``Lp_m = max(ceil(c_2m / 2), ceil(c_2m+1 / 2))`` cycles,
+which is 0 for an empty pair. Pair 0 loads in cycles ``LS`` to ``LS + Lp_0 -
+1``. Pair ``m`` (1 to 7) starts loading at ``max(load_end(m-1) + 1,
+issue_start(2m-2))``, where ``load_end(m)`` is its last load cycle (its
+start minus 1 when it is empty).
+
+Bin ``b`` issues for ``I_b = max(1, ceil(t_b / 2))`` cycles, from
+``issue_start(b)`` to ``issue_end(b) = issue_start(b) + I_b - 1``. In its
+``i``-th issue cycle, lane 0 takes the track in slot ``2i`` and lane 1 the
+track in slot ``2i+1``; a lane without a track is idle. ``issue_start(0) =
+IS``, and ``issue_start(b+1) = max(issue_end(b) + 1, load_end(pair of bin
+b+2) + 1)``, where the second term is absent for ``b+2`` beyond 15.
+
+Bin ``b`` (0 to 13) departs the window at ``depart(b) = issue_start(b+2)``.
+Bin 14 departs at ``issue_end(15) + 1`` and bin 15 at ``issue_end(15) +
+2``.
+
+6.3 Lanes and accumulator banks
+-------------------------------
+
+A track issued in cycle ``x`` arrives at the formatter and the arbiter in
+cycle ``x + A``. Its charged candidate always arrives, linked or not. A link
+targets accumulator bank ``slot[0]`` of its cluster. In each cycle ``y``,
+each bank does the following in order.
+
+1. Arriving links are appended to its link queue, lane 0 first. Two links
+   of one cycle to the same cluster are merged into one entry, with both
+   pTs and a count of 2. An entry that finds ``QL`` entries in the queue is
+   dropped, and each of its tracks is counted in ``LINKS_DROPPED``. The
+   charged candidate of a dropped link still leaves as type 1.
+2. If the queue is not empty, its oldest entry is applied to the
+   accumulator.
+3. Otherwise, the bank may grant one neutral (section 6.4).
+
+6.4 Neutrals
+------------
+
+At ``depart(b)``, the clusters of bin ``b`` with ``slot[0]`` equal to the
+bank number form one retire entry of that bank, unless there are none. An
+entry that finds ``QR`` entries in the bank's retire queue is dropped, and
+its clusters are counted in ``NEUTRALS_DROPPED``. Departure comes first in
+its cycle.
+
+A bank grants a neutral in a cycle in which it applies no link, to the
+next cluster of its oldest retire entry, in ascending slot order, if
+``y >= depart(b) + A`` for that entry's bin. The accumulator value then
+includes every link applied before ``y``. The neutral candidate, if any,
+arrives at the formatter in cycle ``y + B``. An entry leaves the queue with
+its last cluster.
+
+At the start of event cycle ``L - B = 220``, every retire entry of the
+event that is still queued is removed, and its clusters that have had no
+grant are counted in ``NEUTRALS_DROPPED``. A grant from cycle 220 onwards
+would arrive after the frame's last departure from the FIFO.
+
+6.5 Formatter and output frame
+------------------------------
+
+The output frame of an event is event cycles ``L - P + 1 = 97`` to
+``L = 224`` at the pins. In each cycle ``y`` the formatter does the
+following in order.
+
+1. Arrivals are appended to its FIFO in the order lane 0, lane 1, bank 0,
+   bank 1. An arrival that finds ``F`` entries in the FIFO, or that belongs
+   to an event whose frame ends before cycle ``y + 1``, is dropped and
+   counted in ``CANDIDATES_DROPPED``.
+2. If pin cycle ``y + 1`` lies in the frame of event ``k``, up to two
+   entries of event ``k`` leave the head of the FIFO. The first is on the
+   low half of ``cand_data`` in cycle ``y + 1``, the second on the high
+   half. ``cand_valid`` marks the halves in use.
+3. In the cycle before the frame's last pin cycle (event cycle 223), after
+   step 2, every entry of event ``k`` left in the FIFO is removed and
+   counted in ``CANDIDATES_DROPPED``.
+
+``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
+candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
+frames. ``cand_data`` is 0 in an unused half.
+
+6.6 Capacity
+------------
+
+The write queue of a track SRAM holds at most 8 entries. In any run of
+cycles, the writes to the even slots of one bin exceed the writes to its odd
+slots by at most 1, so over 16 bins one SRAM receives at most ``w + 8`` of
+the ``2w`` writes of ``w`` cycles, against ``w`` drained. The same argument
+over the 8 bins of one parity bounds each cluster bank's queue at 4. The
+last cluster write therefore lands by event cycle 70 and the last track
+write by cycle 74, before their first reads in cycles 72 and 78 (the bin 0
+clusters are written by cycle 68, since queue 0 holds no more than 4).
+
+The sweep ends in time, so no track goes unissued. ``I_b - 1`` is at most
+``(t_b - 1) / 2`` for a bin of three or more tracks and 0 otherwise. With
+128 tracks and at most 32 in a bin, at least four bins hold three or more,
+so ``sum I_b <= 16 + 61 = 77``. In a cycle in which issue waits, the loader
+is busy with the pair that issue waits for or an earlier one, since that
+pair may start no later than the issue of the bin being left. Every cycle
+from ``IS`` is therefore an issue cycle or a load cycle of pairs 1 to 7,
+and ``issue_end(15) <= IS + 77 + 7 * 6 - 1 = 196``. The next event's loader
+starts at event cycle 200.
+
+Candidates are lost only where sections 6.3 to 6.5 say so. The fullest
+events that lose nothing are derived with the reference model in the
+verification plan.
+
+7 Ordering where requests meet
+==============================
+
+The outcome of every case in which two requests meet on one address or
+resource is given in the table below.
+
+.. table:: Requests that meet
+
+   ==============================================  ===========================================================
+   Case                                            Outcome
+   ==============================================  ===========================================================
+   Two links to one cluster in one cycle           Merged into one update with both pTs and a count of 2
+   Two links to one bank in one cycle              Lane 0's link is queued first
+   A neutral read against a link on one bank       The link is applied; the neutral waits for a free cycle
+   A link to a cluster updated up to 3 cycles ago  The update reads the newest sum by forwarding
+   A store write against a store read              Never on one SRAM: writes go to the other event parity
+   Two items to one bin in one cycle               The low half takes the lower slot
+   An APB write against an event start             The start loads the committed set as it was before the write
+   A ``COMMIT`` write against an event start       The start loads the set committed before the write
+   ==============================================  ===========================================================
+
+8 Configuration and status registers
+====================================
+
+8.1 Configuration sets
+----------------------
+
+The configuration registers are programmed over APB. A write of 1 to bit 0
+of ``COMMIT`` copies every programmed register into the committed set in
+one cycle of ``clk``. Each accepted event start copies the committed set
+into the active copy of its event parity, which the event uses throughout:
+binning, linking and neutrals. Programming without a commit therefore has
+no effect on events.
+
+8.2 Register map
+----------------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0
+and are ignored on write. The registers are listed in the table below.
+
+.. table:: Registers
+
+   ===========  ==================  ======  ======  ===========================  ==================================
+   Address      Name                Access  Bits    Reset                        Description
+   ===========  ==================  ======  ======  ===========================  ==================================
+   0x000        ``ID``              RO      31:0    0x50464C31                   Block identifier
+   0x004        ``COMMIT``          WO      0       0                            1 commits the programmed set
+   0x008        ``COUNTER_CLEAR``   WO      0       0                            1 clears every status counter
+   0x040+4i     ``EDGE_i``, i 0-14  RW      10:0    -896 + 128i                  Bin edge, signed
+   0x080        ``WIN_ETA``         RW      10:0    48                           Largest ``|deta|``
+   0x084        ``WIN_PHI``         RW      10:0    48                           Largest ``|dphi|``
+   0x088        ``DR2_MAX``         RW      23:0    4608                         Largest ``d2``
+   0x08C        ``QUAL_MIN``        RW      3:0     1                            Smallest track quality
+   0x090        ``NEU_ET_MIN``      RW      15:0    8                            Neutral threshold above the sum
+   0x100+4j     status counters     RO      15:0    0                            See the counter table
+   ===========  ==================  ======  ======  ===========================  ==================================
+
+Write-only registers read 0. A write to a read-only register, or any access
+to an address not in the table, completes with ``apb_pslverr`` and has no
+effect. Reads of ``EDGE_i`` return the programmed value in bits 10:0.
+
+8.3 Status counters
+-------------------
+
+Each counter is 16 bits wide, counts up by the number of occurrences in a
+cycle and holds at 0xFFFF. The counters are listed in the table below.
+
+.. table:: Status counters
+
+   =====  =========================  ===================================================
+   j      Name                       Counts
+   =====  =========================  ===================================================
+   0      ``EVENTS``                 Accepted event starts
+   1      ``START_IGNORED``          Start markers that did not start an event
+   2      ``STRAY_ITEMS``            Valid items outside an event
+   3      ``TRK_BIN_OVERFLOW``       Tracks dropped at a full bin
+   4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
+   5      ``LINKS_DROPPED``          Tracks whose link update was dropped
+   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant
+   7      ``CANDIDATES_DROPPED``     Candidates that did not leave in their frame
+   8      ``SHARED_CLUSTERS``        Clusters with two or more applied links
+   =====  =========================  ===================================================
+
+``START_IGNORED`` counts one for each cycle with an ignored marker on
+either stream. A write to ``COUNTER_CLEAR`` in the cycle in which a counter
+would count clears it, and the count is lost.
+
+9 APB interface
+===============
+
+9.1 Transfers
+-------------
+
+The slave follows APB3. An access holds ``apb_pready`` low in its access
+phase until the core domain has done it, then completes in one cycle with
+``apb_pready`` high. Read data is valid in that cycle. The APB side passes
+each access to the core domain by a four-phase handshake (request and
+acknowledge) that idles with both signals at 0. An access takes about four
+``pclk`` cycles.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the core domain: the event state, the stores' bookkeeping,
+the counters, and every configuration register, programmed, committed and
+active. ``presetn`` resets the APB side only. Each is released through a
+two-stage synchronizer in its own domain, and each domain's reset state is
+passed to the other through a synchronizer.
+
+After a core reset, the core domain sets a reset flag and takes no request
+until the APB side has seen the flag, has withdrawn any request and has
+acknowledged the flag. An access that is in progress when the APB side sees
+the flag, or that starts while the flag or its acknowledgment is up,
+completes at once with ``apb_pslverr`` and has no effect. The APB side
+acknowledges the flag with its request low, and withdraws the
+acknowledgment when the flag has gone.
+
+A reset of the APB side alone leaves the core working with its
+configuration. ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn``
+is low, so an access waits until the APB side is out of reset. A request
+that the core domain was handling when the APB side was reset completes in
+the core, and its acknowledgment is withdrawn when the core sees the request
+low. The APB side starts from idle, so no request is seen twice.
+
+A reset of the core alone drops every event in progress: ``cand_valid`` and
+``cand_last`` are 0 from the reset until the first frame of a new event.
+Inputs are ignored while ``rst_n`` or its synchronized release is low.

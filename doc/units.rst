@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. units.rst : unit boundaries and their timing
+.. ===========================================================================
+
+=====================
+Unit boundaries
+=====================
+
+1 Timing reference
+==================
+
+Inside the block, times are event cycles as defined in the interface
+specification, section 6.1. The core reset seen by every unit is the
+synchronized ``rst_n``. An accepted start is seen inside in event cycle 1,
+where ``pfl_sweep`` raises ``evt_start`` for one cycle with ``evt_parity``.
+
+2 Match lane
+============
+
+``pfl_match_lane`` takes one track a cycle and returns its link exactly
+``LANE_LATENCY`` (10) cycles later. It holds 36 ``pfl_dist_unit``
+instances. The window and the configuration are used in the entry cycle
+only, so the caller may change them in the next cycle. The ports are listed
+in the table below.
+
+.. table:: pfl_match_lane ports
+
+   ================  ====  ===========  ================================================
+   Port              Dir   Width        Meaning
+   ================  ====  ===========  ================================================
+   ``clk``           in    1            core clock
+   ``rst_n``         in    1            synchronized core reset
+   ``test_mode``     in    1            holds clock gates open
+   ``in_valid``      in    1            a track enters
+   ``in_track``      in    64           track item
+   ``in_tag``        in    TAG_W        carried unchanged to ``out_tag``
+   ``win_valid``     in    36           window entry holds a cluster
+   ``win_eta``       in    36 x 11      cluster eta, window index order
+   ``win_phi``       in    36 x 11      cluster phi
+   ``cfg_win_eta``   in    11           ``WIN_ETA`` of the track's event
+   ``cfg_win_phi``   in    11           ``WIN_PHI``
+   ``cfg_dr2_max``   in    24           ``DR2_MAX``
+   ``cfg_qual_min``  in    4            ``QUAL_MIN``
+   ``out_valid``     out   1            result of the track that entered 10 cycles ago
+   ``out_track``     out   64           its track item
+   ``out_tag``       out   TAG_W        its tag
+   ``out_linked``    out   1            a compatible cluster was found
+   ``out_index``     out   6            window index of the linked cluster
+   ================  ====  ===========  ================================================
+
+Window index ``12 * k + slot`` names slot ``slot`` of bin ``b - 1 + k``.
+Packed arrays use index 0 at the least significant end.
+
+3 Back end
+==========
+
+``pfl_acc_arb``, the two ``pfl_acc_bank`` instances, ``pfl_neutral`` and
+``pfl_formatter`` form the back end. The front end (``pfl_sweep``,
+``pfl_window`` and the lanes) hands it the signals in the table below, each
+in the event cycle that the interface specification, section 6, gives for
+the action.
+
+.. table:: Signals into the back end
+
+   ========================  ===========  ==============================================================
+   Signal                    Width        Meaning
+   ========================  ===========  ==============================================================
+   ``evt_start``             1            event cycle 1 of an accepted event
+   ``evt_parity``            1            its event parity
+   ``arr_valid``             2            a charged candidate arrives from lane 0 or 1 (cycle ``x + A``)
+   ``arr_parity``            1            event parity of the arrivals
+   ``arr_cand``              2 x 64       the charged candidate, type and link filled in
+   ``arr_link``              2            the track is linked
+   ``arr_bin``               2 x 4        bin of the linked cluster
+   ``arr_slot``              2 x 4        slot of the linked cluster
+   ``arr_pt``                2 x 16       pT of the track
+   ``dep_valid``             1            a bin departs the window (cycle ``depart(b)``)
+   ``dep_parity``            1            its event parity
+   ``dep_bin``               4            its bin
+   ``dep_cluster_valid``     12           slot holds a cluster
+   ``dep_cluster``           12 x 64      cluster items by slot
+   ``cfg_neu_et_min``        2 x 16       ``NEU_ET_MIN`` of the active copy of each parity
+   ========================  ===========  ==============================================================
+
+The back end drives the candidate ports from registers, and reports counts
+to ``pfl_regs`` as the increments in the table below.
+
+.. table:: Counter increments from the back end
+
+   ===========================  =====  ===================================
+   Signal                       Width  Counter
+   ===========================  =====  ===================================
+   ``inc_links_dropped``        2      ``LINKS_DROPPED``
+   ``inc_neutrals_dropped``     6      ``NEUTRALS_DROPPED``
+   ``inc_candidates_dropped``   7      ``CANDIDATES_DROPPED``
+   ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
+   ===========================  =====  ===================================
+
+Accumulator address is {event parity, bin, slot[3:1]} in bank ``slot[0]``.
+An update is read at edge ``u``, captured at ``u+1``, added at ``u+2`` and
+written at ``u+3``. Port A reads and port B writes. A read never meets a
+write to the same address on one edge; forwarding from distances 1 to 3
+supplies the newest sum instead.
+
+4 Front end
+===========
+
+``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items
+and queue the store writes. ``pfl_track_store`` and ``pfl_cluster_store``
+hold the SRAM wrappers (``pfl_sram_1p``), whose read data comes two cycles
+after the request. ``pfl_sweep`` runs the loader and the issue schedule of
+the interface specification, section 6.2, and ``pfl_window`` holds the
+window of 36 clusters and the two prefetch bins. ``pfl_regs`` holds the
+programmed, committed and active configuration and the counters, and
+``pfl_apb_if`` the APB slave and the handshake into ``clk``.
