@@ -1,0 +1,264 @@
+.. ===========================================================================
+.. specification.rst : implementation specification of pfl_linker
+.. ===========================================================================
+
+======================================
+pfl_linker implementation specification
+======================================
+
+1 Design
+========
+
+``pfl_linker`` is one of the two particle-flow linkers of the trigger
+correlator. The correlator hands it every second event of its
+time-multiplexed rotation. The block takes one event every 128 cycles of
+``clk``, links each track to its nearest compatible calorimeter cluster,
+sums the linked track pT on each cluster, and sends charged and neutral
+candidates to the downstream sorter in a fixed frame that ends 224 cycles
+after the event's first input word. The process is IHP SG13G2 with the
+kit's standard cells and SRAM macros.
+
+The block is implemented flat, as one level named ``pfl_linker``, which is
+also the top module. Its ports, item formats, registers and exact cycle
+behaviour are specified in the interface specification. The unit
+boundaries are given in the unit boundaries document. Because the block is
+flat, no timing across levels is needed.
+
+The number of match lanes, ``LANES``, is the sizing parameter. The
+implemented value is 2, which gives the intervals in the table below.
+
+.. table:: Lanes, interval and latency
+
+   =======  ================  ==========  ===========================
+   LANES    Event interval    Latency     Linkers in the correlator
+   =======  ================  ==========  ===========================
+   2        128 cycles        224 cycles  2
+   1        192 cycles        256 cycles  3
+   =======  ================  ==========  ===========================
+
+2 Clocks, resets and modes
+==========================
+
+The block has two clock domains, listed in the table below.
+
+.. table:: Clock domains
+
+   =======  =========  ==================  ===================================
+   Clock    Port       Frequency           Domain
+   =======  =========  ==================  ===================================
+   clk      ``clk``    155 MHz (6.451 ns)  everything but the APB slave
+   pclk     ``pclk``   50 MHz (20 ns)      APB3 slave, asynchronous to clk
+   =======  =========  ==================  ===================================
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-stage synchronizer: ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. The behaviour under a reset of one domain alone is
+given in the interface specification, section 9.2.
+
+Two modes are timed and signed off. In ``func``, ``scan_en`` and
+``test_mode`` are 0. In ``shift``, both are 1 and both clocks run at 25 MHz
+(40 ns). ``test_mode`` bypasses the reset synchronizers and holds every
+clock gate open. Uncertainty is 200 ps for setup and 50 ps for hold on
+every clock in both modes, with 5% OCV on cells and nets. The slow corner
+is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+
+The only paths between the domains are the APB handshake (request,
+acknowledge, reset flag and its acknowledgment, and the data held stable
+under them), and each is bounded to one ``clk`` period.
+
+3 Ports and edges
+=================
+
+The ports are grouped by interface, and each interface sits on one edge
+of the die, as listed in the table below. The budgets are measured from
+the mean clock arrival at the block's registers.
+
+.. table:: Interfaces and edges
+
+   ==========  ================================================  =======  ========================
+   Interface   Ports                                             Edge     Budget
+   ==========  ================================================  =======  ========================
+   tracks      ``trk_valid``, ``trk_start``, ``trk_data``        west     input 2.6 ns
+   clusters    ``clu_valid``, ``clu_start``, ``clu_data``        west     input 3.2 ns
+   candidates  ``cand_valid``, ``cand_last``, ``cand_data``      east     output 2.9 ns
+   APB3        ``apb_*``                                         north    10 ns each way (pclk)
+   scan        ``scan_en``, ``test_mode``, ``scan_in``,          north    16 ns each way in shift
+               ``scan_out``
+   clocks      ``clk``, ``rst_n``, ``pclk``, ``presetn``         north    asynchronous resets
+   ==========  ================================================  =======  ========================
+
+The west edge holds 262 pins, the east edge 131 and the north edge 103.
+Every input is captured in a register at the edge, and every output is
+driven from a register.
+
+4 Units and memories
+====================
+
+The block is built from the units in the table below, one module each.
+SRAMs, clock gates and synchronizers are used only through wrappers
+(``pfl_sram_1p``, ``pfl_sram_2p``, ``pfl_clock_gate``, ``pfl_sync`` and
+``pfl_reset_sync``).
+
+.. table:: Units
+
+   =====================  ==========================================================================
+   Unit                   Function
+   =====================  ==========================================================================
+   ``pfl_trk_binner``     bins two tracks a cycle by eta and queues the writes for each SRAM
+   ``pfl_clu_binner``     bins two clusters a cycle and queues the writes for each bank
+   ``pfl_track_store``    four 256x64 SRAMs, bank by event parity, SRAM by slot parity
+   ``pfl_cluster_store``  eight 64x64 SRAMs, bank by {bin[0], slot[0]}, ping-pong by event parity
+   ``pfl_sweep``          loads cluster bin pairs, issues two tracks a cycle, times the departures
+   ``pfl_window``         36 window registers (bins b-1, b, b+1) and two prefetch bins of 12
+   ``pfl_match_lane``     36 distance units and a pipelined minimum search, one track a cycle
+   ``pfl_dist_unit``      eta and phi difference with wrap, window test, squared distance
+   ``pfl_acc_arb``        merges links to one cluster, queues links per bank, grants neutral reads
+   ``pfl_acc_bank``       one two-port 256x32 SRAM, read, forward-and-add and write of the sums
+   ``pfl_neutral``        retire queues and neutral candidates from each cluster's final sum
+   ``pfl_formatter``      candidate FIFO, output frame and ``cand_last``
+   ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
+   ``pfl_regs``           programmed, committed and active configuration, status counters
+   =====================  ==========================================================================
+
+The 14 macros are the kit's, listed in the table below. Their total area is
+969,168 um2.
+
+.. table:: Memories
+
+   ==============  ====================================  =====  ================  ==========================
+   Memory          Macro                                 Count  Size (um)         Address
+   ==============  ====================================  =====  ================  ==========================
+   track store     ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   {bin, slot[4:1]}
+   cluster store   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    8      784.48 x 64.36    {bin[3:1], slot[3:1]}
+   accumulators    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97   {parity, bin, slot[3:1]}
+   ==============  ====================================  =====  ================  ==========================
+
+The clock-to-output of the macros is 5.15 to 5.57 ns at the slow corner, of
+a 6.451 ns period. Every macro output is therefore captured by a register at
+its pins, and every macro input is driven straight from a register. The
+read data of a request is available two cycles later. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST pins are tied inactive.
+
+The accumulator update is read at edge u, captured at u+1, added at u+2 and
+written at u+3. Each new update is compared with the updates in flight at
+distances 1 to 3 and takes the youngest match. An address is never read on
+the edge at which it is written, because the two ports have no conflict
+handling. Entries are cleared by a touched flag for each entry, and only the
+flags of the starting event's parity are reset.
+
+The configuration has two active copies, selected by event parity, because
+consecutive events overlap by up to 96 cycles. Each accepted start loads
+its copy from the committed set, which one ``COMMIT`` write updates as a
+whole, so every event is binned and linked with one complete set.
+
+5 Schedule and latency
+======================
+
+The schedule is fixed by the interface specification, section 6, which
+also proves the store queue bounds and that the sweep always ends by event
+cycle 196. The phases of one event are given in the table below.
+
+.. table:: Event phases
+
+   =========================================  ===============  ===================================
+   Phase                                      Event cycles     Bound
+   =========================================  ===============  ===================================
+   input words                                0 to 63          64 cycles
+   store writes complete                      by 70 and 74     queues at most 4 and 8
+   first cluster bin pair loaded              72 to 77         at most 6 reads on each bank
+   track issue, two a cycle                   78 to 196        sum of issue and load cycles
+   first candidates at the formatter          from 96          lane arrival 18 cycles after issue
+   output frame at the pins                   97 to 224        128 cycles, 256 slots
+   =========================================  ===============  ===================================
+
+Candidates are dropped and counted only at a full link queue, a full retire
+queue, the neutral cutoff at event cycle 220, a full formatter FIFO and the
+end of the frame. The fullest events that lose nothing are derived in the
+verification plan.
+
+6 Floorplan
+===========
+
+The die is a 3:2 rectangle, wider than tall. The core is sized for 58%
+starting utilization, counted as the synthesized standard-cell area plus
+the macro area over the core area. The floorplan script reads the area from
+the synthesized netlist, so the outline follows the netlist.
+
+Data flows from west to east, so the macros stand in two bands along the
+north and south edges and leave the middle free on Metal1 to Metal4. Each
+band has an outer and an inner row, with the ping and pong macros of one
+bank in one column. Their pin edges face a shared channel of about 180 um,
+which holds the wrappers' launch and capture registers and the hold buffers
+that the macro inputs need at the fast corner. Write queues and ping-pong
+multiplexers stay in the core beside their units. The channel opens to the
+core through gaps of about 80 um between columns. Macros have a halo of
+40 um. The regions are listed in the table below.
+
+.. table:: Regions
+
+   =====================  ================================================================
+   Region                 Contents
+   =====================  ================================================================
+   north band             cluster store banks 0 to 2, the APB and scan pins in one gap
+   south band             track store (two columns) and cluster store bank 3
+   west strip             input registers and both binners
+   middle                 sweep, window between the two lanes, both match lanes
+   east of the middle     accumulator island (both two-port macros facing one channel)
+   east strip             formatter and output registers
+   north, beside the gap  APB interface, registers and synchronizers
+   =====================  ================================================================
+
+Metal5 is the only horizontal signal layer that crosses a macro, so every
+north-south connection to a band passes through a gap.
+
+7 Manufacturability rules
+=========================
+
+The product's yield rules are applied by the flow's scripts from the
+installed kit, and only tighten the kit's rules.
+
+* Clock trunks run on Metal4 and Metal5 at double spacing. A clock net is
+  a leaf only when every load is a register or macro clock pin. A net that
+  drives a clock buffer or a clock gate is a trunk, even when it also
+  drives a register, and it is held to the rule in routing and in the
+  report.
+* Every cell with five or more signal pins, scan flip-flops included, has
+  one site of placement padding on each side.
+* Metal5 tracks are reserved in groups of 16 adjacent tracks every 64
+  tracks, counted from the die's first Metal5 track. They are routing
+  blockages for the block, carry no power strap, via pad or fill, and stay
+  open in the abstract.
+
+From the routed database, two reports are made: clock-trunk wire by layer,
+and all wire on reserved tracks. Trunk wire off Metal4 and Metal5 (pin
+access aside) and wire on reserved tracks must both be zero.
+
+8 Clock, power and test
+=======================
+
+``clk`` enters at the north and is carried on a Metal4 and Metal5 trunk to
+the middle, the bands and the east strip. The SRAM read captures have only
+0.3 to 0.5 ns of slack, so each macro's clock pin and its capture registers
+are balanced as one group. Clock gates with a test enable sit at the
+register groups of the units.
+
+The grid has Metal1 rails, vertical Metal4 straps in the standard-cell
+area, horizontal Metal5 straps between the reserved groups and vertical
+TopMetal1 straps. A quarter of the rails lie under a reserved group, where
+no via stack may reach Metal5, so the Metal4 straps join every rail and
+carry it to the Metal5 straps. A Metal5 macro grid crosses the macros'
+Metal4 supply pins. The block's supply pins are on TopMetal1, and the
+static drop is at most 3% of the supply on each rail. TopMetal2 belongs to
+the chip.
+
+Full scan uses eight chains, stitched by placement after the first global
+placement. The ``pclk`` registers have their own chain segment behind a
+lockup latch. No chain ends on a synchronizer's first stage. ``scan_en`` is
+distributed on a buffer tree.
+
+9 Sizing
+========
+
+Cells are counted at the first synthesis, scan flip-flops and clock gates
+included. ``LANES`` takes the value in {1, 2} whose count lies nearest
+105,000. Nothing is padded or removed to reach a size.
