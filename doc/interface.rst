@@ -183,9 +183,8 @@ below.
    ``LS``     72       first cycle of the cluster loader
    ``IS``     78       first issue cycle
    ``A``      18       issue to arrival at the arbiter and formatter
-   ``B``      4        neutral grant to arrival at the formatter
+   ``B``      5        neutral grant to arrival at the formatter
    ``QL``     16       link queue entries in each accumulator bank
-   ``QR``     4        retire entries in each accumulator bank
    ``F``      64       formatter FIFO entries
    =========  =======  ===================================================
 
@@ -230,26 +229,24 @@ each bank does the following in order.
    accumulator.
 3. Otherwise, the bank may grant one neutral (section 6.4).
 
+Links of two consecutive events can share a queue, since the accumulator
+address holds the event parity. A grant of event ``k`` never competes with
+a link of event ``k+1``, whose first arrival is at cycle 224 of event
+``k``.
+
 6.4 Neutrals
 ------------
 
-At ``depart(b)``, the clusters of bin ``b`` with ``slot[0]`` equal to the
-bank number form one retire entry of that bank, unless there are none. An
-entry that finds ``QR`` entries in the bank's retire queue is dropped, and
-its clusters are counted in ``NEUTRALS_DROPPED``. Departure comes first in
-its cycle.
+The neutral pass of an event starts in event cycle ``N0 = issue_end(15) +
+A + 1``, when every link of the event has arrived. Bank ``j`` walks the
+clusters with ``slot[0] = j`` in ascending order of bin, then slot, reading
+each cluster item again from the cluster store.
 
-A bank grants a neutral in a cycle in which it applies no link, to the
-next cluster of its oldest retire entry, in ascending slot order, if
-``y >= depart(b) + A`` for that entry's bin. The accumulator value then
+In each cycle ``y`` from ``N0`` to ``L - 1 - B = 218`` in which a bank
+applies no link, it grants its next cluster. The accumulator value then
 includes every link applied before ``y``. The neutral candidate, if any,
-arrives at the formatter in cycle ``y + B``. An entry leaves the queue with
-its last cluster.
-
-At the start of event cycle ``L - B = 220``, every retire entry of the
-event that is still queued is removed, and its clusters that have had no
-grant are counted in ``NEUTRALS_DROPPED``. A grant from cycle 220 onwards
-would arrive after the frame's last departure from the FIFO.
+arrives at the formatter in cycle ``y + B``. Clusters that have had no
+grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
 
 6.5 Formatter and output frame
 ------------------------------
@@ -295,6 +292,11 @@ pair may start no later than the issue of the bin being left. Every cycle
 from ``IS`` is therefore an issue cycle or a load cycle of pairs 1 to 7,
 and ``issue_end(15) <= IS + 77 + 7 * 6 - 1 = 196``. The next event's loader
 starts at event cycle 200.
+
+The cluster store of an event is read by its loader up to
+``issue_end(15)`` and by its neutral pass up to event cycle 218. The next
+event's loader reads the other store bank, and the event after it writes
+this bank from its event cycle 1, which is cycle 257 of this event.
 
 Candidates are lost only where sections 6.3 to 6.5 say so. The fullest
 events that lose nothing are derived with the reference model in the
@@ -378,7 +380,7 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    3      ``TRK_BIN_OVERFLOW``       Tracks dropped at a full bin
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Tracks whose link update was dropped
-   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant
+   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
    7      ``CANDIDATES_DROPPED``     Candidates that did not leave in their frame
    8      ``SHARED_CLUSTERS``        Clusters with two or more applied links
    =====  =========================  ===================================================

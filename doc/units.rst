@@ -74,12 +74,26 @@ the action.
    ``arr_bin``               2 x 4        bin of the linked cluster
    ``arr_slot``              2 x 4        slot of the linked cluster
    ``arr_pt``                2 x 16       pT of the track
-   ``dep_valid``             1            a bin departs the window (cycle ``depart(b)``)
-   ``dep_parity``            1            its event parity
-   ``dep_bin``               4            its bin
-   ``dep_cluster_valid``     12           slot holds a cluster
-   ``dep_cluster``           12 x 64      cluster items by slot
+   ``pass_start``            1            event cycle ``N0`` of the neutral pass
+   ``pass_parity``           1            its event parity
+   ``pass_counts``           16 x 4       clusters held in each bin, ``c_b``
+   ``neu_item``              2 x 64       cluster item read for bank 0 or 1, three cycles after the request
    ``cfg_neu_et_min``        2 x 16       ``NEU_ET_MIN`` of the active copy of each parity
+   ========================  ===========  ==============================================================
+
+The back end requests cluster items for its neutral pass from the cluster
+store with the signals in the table below. The front end returns each item
+on ``neu_item`` exactly three cycles after the request.
+
+.. table:: Cluster reads of the neutral pass
+
+   ========================  ===========  ==============================================================
+   Signal                    Width        Meaning
+   ========================  ===========  ==============================================================
+   ``neu_read``              2            bank 0 or 1 reads a cluster item
+   ``neu_read_parity``       1            event parity of the pass
+   ``neu_read_bin``          2 x 4        bin of the cluster
+   ``neu_read_slot``         2 x 4        slot of the cluster; slot[0] equals the bank number
    ========================  ===========  ==============================================================
 
 The back end drives the candidate ports from registers, and reports counts
@@ -91,7 +105,7 @@ to ``pfl_regs`` as the increments in the table below.
    Signal                       Width  Counter
    ===========================  =====  ===================================
    ``inc_links_dropped``        2      ``LINKS_DROPPED``
-   ``inc_neutrals_dropped``     6      ``NEUTRALS_DROPPED``
+   ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``
    ``inc_candidates_dropped``   7      ``CANDIDATES_DROPPED``
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
    ===========================  =====  ===================================
@@ -107,8 +121,8 @@ supplies the newest sum instead.
 
 ``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items
 and queue the store writes. ``pfl_track_store`` and ``pfl_cluster_store``
-hold the SRAM wrappers (``pfl_sram_1p``), whose read data comes two cycles
-after the request. ``pfl_sweep`` runs the loader and the issue schedule of
+hold the SRAM wrappers (``pfl_sram_1p``), whose read data can be used three
+cycles after the request. ``pfl_sweep`` runs the loader and the issue schedule of
 the interface specification, section 6.2, and ``pfl_window`` holds the
 window of 36 clusters and the two prefetch bins. ``pfl_regs`` holds the
 programmed, committed and active configuration and the counters, and
