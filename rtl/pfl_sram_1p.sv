@@ -3,8 +3,9 @@
 // ===========================================================================
 
 // A request in cycle c reaches the macro at the end of cycle c+1, and read
-// data is captured at the macro pins for use in cycle c+2. The macro's
-// clock-to-output leaves no room for logic on either side.
+// data is captured at the macro pins at the end of cycle c+2 for use in
+// cycle c+3. The macro's clock-to-output leaves no room for logic on either
+// side.
 
 module pfl_sram_1p #(
   parameter int WORDS = 256,

@@ -1,0 +1,58 @@
+// ===========================================================================
+// pfl_cluster_store.sv : cluster SRAMs, ping-pong by event parity
+// ===========================================================================
+
+module pfl_cluster_store (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             wr_parity,
+  input  logic [3:0]       wr_req,
+  input  logic [3:0][5:0]  wr_addr,
+  input  logic [3:0][63:0] wr_data,
+  input  logic             rd_parity,
+  input  logic [3:0]       rd_req,
+  input  logic [5:0]       rd_addr,
+  output logic [3:0][63:0] rd_data
+);
+
+  // SRAM {parity, bin[0], slot[0]}, address {bin[3:1], slot[3:1]}
+  logic [1:0][3:0][63:0] data;
+  logic [2:0]            rd_parity_delay;
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    for (genvar h = 0; h < 4; h++) begin : g_bank
+      logic write;
+      logic read;
+
+      assign write = wr_req[h] && wr_parity == p[0];
+      assign read  = rd_req[h] && rd_parity == p[0];
+
+      pfl_sram_1p #(
+        .WORDS (64),
+        .ADDR  (6)
+      ) u_sram (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .req   (write || read),
+        .write (write),
+        .addr  (write ? wr_addr[h] : rd_addr),
+        .wdata (wr_data[h]),
+        .rdata (data[p][h])
+      );
+
+      one_access : assert property (@(posedge clk) !(write && read));
+    end
+  end
+
+  // read data of the parity read three cycles ago
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_parity_delay <= '0;
+    end else begin
+      rd_parity_delay <= {rd_parity_delay[1:0], rd_parity};
+    end
+  end
+
+  assign rd_data = data[rd_parity_delay[2]];
+
+endmodule

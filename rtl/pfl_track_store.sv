@@ -1,0 +1,58 @@
+// ===========================================================================
+// pfl_track_store.sv : track SRAMs, ping-pong by event parity
+// ===========================================================================
+
+module pfl_track_store (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             wr_parity,
+  input  logic [1:0]       wr_req,
+  input  logic [1:0][7:0]  wr_addr,
+  input  logic [1:0][63:0] wr_data,
+  input  logic             rd_parity,
+  input  logic [1:0]       rd_req,
+  input  logic [7:0]       rd_addr,
+  output logic [1:0][63:0] rd_data
+);
+
+  // SRAM {parity, slot[0]}, address {bin, slot[4:1]}
+  logic [1:0][1:0][63:0] data;
+  logic [2:0]            rd_parity_delay;
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic write;
+      logic read;
+
+      assign write = wr_req[h] && wr_parity == p[0];
+      assign read  = rd_req[h] && rd_parity == p[0];
+
+      pfl_sram_1p #(
+        .WORDS (256),
+        .ADDR  (8)
+      ) u_sram (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .req   (write || read),
+        .write (write),
+        .addr  (write ? wr_addr[h] : rd_addr),
+        .wdata (wr_data[h]),
+        .rdata (data[p][h])
+      );
+
+      one_access : assert property (@(posedge clk) !(write && read));
+    end
+  end
+
+  // read data of the parity read three cycles ago
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_parity_delay <= '0;
+    end else begin
+      rd_parity_delay <= {rd_parity_delay[1:0], rd_parity};
+    end
+  end
+
+  assign rd_data = data[rd_parity_delay[2]];
+
+endmodule
