@@ -10,9 +10,10 @@ package pfl_pkg;
   localparam int LOAD_START     = 72;
   localparam int ISSUE_START    = 78;
   localparam int LANE_ARRIVAL   = 18;
-  localparam int NEUTRAL_DELAY  = 4;
+  localparam int NEUTRAL_DELAY  = 5;
   localparam int FRAME_FIRST    = 97;
   localparam int FRAME_LAST     = 224;
+  localparam int NEUTRAL_LAST   = 218;
 
   // sizes
   localparam int BINS           = 16;
@@ -21,7 +22,6 @@ package pfl_pkg;
   localparam int CLU_SLOTS      = 12;
   localparam int WINDOW         = 36;
   localparam int LINK_QUEUE     = 16;
-  localparam int RETIRE_QUEUE   = 4;
   localparam int OUT_FIFO       = 64;
   localparam int COUNTERS       = 9;
 
@@ -54,5 +54,24 @@ package pfl_pkg;
   localparam int CNT_NEUTRALS_DROPPED   = 6;
   localparam int CNT_CANDIDATES_DROPPED = 7;
   localparam int CNT_SHARED_CLUSTERS    = 8;
+
+  // store write queues, entries per SRAM
+  localparam int TRK_QUEUE      = 8;
+  localparam int CLU_QUEUE      = 4;
+
+  // last store write of an event, in event cycles
+  localparam int CLU_WRITE_LAST = 70;
+  localparam int TRK_WRITE_LAST = 74;
+
+  // sweep control runs ahead of the schedule by this many cycles
+  localparam int SWEEP_LEAD     = 2;
+
+  // register defaults
+  localparam logic [31:0] BLOCK_ID         = 32'h5046_4C31;
+  localparam logic [10:0] WIN_ETA_RESET    = 11'd48;
+  localparam logic [10:0] WIN_PHI_RESET    = 11'd48;
+  localparam logic [23:0] DR2_MAX_RESET    = 24'd4608;
+  localparam logic [3:0]  QUAL_MIN_RESET   = 4'd1;
+  localparam logic [15:0] NEU_ET_MIN_RESET = 16'd8;
 
 endpackage
