@@ -399,7 +399,7 @@ The slave follows APB3. An access holds ``apb_pready`` low in its access
 phase until the core domain has done it, then completes in one cycle with
 ``apb_pready`` high. Read data is valid in that cycle. The APB side passes
 each access to the core domain by a four-phase handshake (request and
-acknowledge) that idles with both signals at 0. An access takes about four
+acknowledge) that idles with both signals at 0. An access takes about six
 ``pclk`` cycles.
 
 9.2 Resets

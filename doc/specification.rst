@@ -136,7 +136,7 @@ The 14 macros are the kit's, listed in the table below. Their total area is
 The clock-to-output of the macros is 5.15 to 5.57 ns at the slow corner, of
 a 6.451 ns period. Every macro output is therefore captured by a register at
 its pins, and every macro input is driven straight from a register. The
-read data of a request is available two cycles later. ``A_DLY`` and
+read data of a request can be used three cycles later. ``A_DLY`` and
 ``B_DLY`` are tied to 1 and the BIST pins are tied inactive.
 
 The accumulator update is read at edge u, captured at u+1, added at u+2 and
