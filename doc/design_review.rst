@@ -33,10 +33,11 @@ The serious findings and their closure are listed in the table below.
    R2    48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63 land in   serious   Cluster banks by {bin[0], slot[0]}; each write queue is at      ``test=banks``; binner assertions that the queues stay
          one macro with banks by bin[1:0]; the queue reaches 26 and the           most 4 and a bin is read two clusters a cycle (interface        within bound and writes finish before the first read
          window reads stale clusters.                                            specification, section 6.6).
-   R3    A full event needs all 256 frame slots, but the first           serious   Window prefill overlaps the last writes, issue starts at        ``test=full`` (uniform, four bins, all unlinked), with
-         candidate reached the pins at about cycle 99.                           event cycle 78, a 64-entry formatter FIFO banks the head        counts against the model and ``CANDIDATES_DROPPED``
-                                                                                 start, and the fullest lossless events are derived from the
-                                                                                 model.
+   R3    A full event needs all 256 frame slots, but the first           serious   Cluster loading overlaps the last writes and issue starts at    ``test=full`` (uniform, four bins, all unlinked), with
+         candidate reached the pins at about cycle 99.                           event cycle 78, so the first candidates are on the pins at      counts against the model and ``NEUTRALS_DROPPED``
+                                                                                 cycle 97. Arrivals never exceed two a cycle and all fall in
+                                                                                 the frame, so nothing is lost at the output; the fullest
+                                                                                 lossless events are derived from the model.
    R4    At 8 tracks and 8 clusters a bin, one bin of lookahead read     serious   Clusters load by bin pair, two a cycle from each of four        ``test=workload`` (one event every 128 cycles, no drops);
          from one macro overran the next event's sweep.                          banks, with two prefetch bins; the sweep ends by event          model search for the longest sweep
                                                                                  cycle 196 for every event (interface specification, 6.6).

@@ -185,7 +185,6 @@ below.
    ``A``      18       issue to arrival at the arbiter and formatter
    ``B``      5        neutral grant to arrival at the formatter
    ``QL``     16       link queue entries in each accumulator bank
-   ``F``      64       formatter FIFO entries
    =========  =======  ===================================================
 
 6.2 Sweep
@@ -252,20 +251,18 @@ grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
 ------------------------------
 
 The output frame of an event is event cycles ``L - P + 1 = 97`` to
-``L = 224`` at the pins. In each cycle ``y`` the formatter does the
-following in order.
+``L = 224`` at the pins. The candidates that arrive at the formatter in
+cycle ``y`` are on the pins in cycle ``y + 1``, in the order lane 0, lane
+1, bank 0, bank 1. The first is on the low half of ``cand_data``, the
+second on the high half, and ``cand_valid`` marks the halves in use.
 
-1. Arrivals are appended to its FIFO in the order lane 0, lane 1, bank 0,
-   bank 1. An arrival that finds ``F`` entries in the FIFO, or that belongs
-   to an event whose frame ends before cycle ``y + 1``, is dropped and
-   counted in ``CANDIDATES_DROPPED``.
-2. If pin cycle ``y + 1`` lies in the frame of event ``k``, up to two
-   entries of event ``k`` leave the head of the FIFO. The first is on the
-   low half of ``cand_data`` in cycle ``y + 1``, the second on the high
-   half. ``cand_valid`` marks the halves in use.
-3. In the cycle before the frame's last pin cycle (event cycle 223), after
-   step 2, every entry of event ``k`` left in the FIFO is removed and
-   counted in ``CANDIDATES_DROPPED``.
+At most two candidates arrive in one cycle, and every candidate arrives
+inside its event's frame, so the formatter holds no queue and drops
+nothing. Charged candidates arrive from event cycle ``IS + A = 96`` to
+``issue_end(15) + A``, two at most, one from each lane. Neutral candidates
+arrive from ``N0 + B``, after the last charged candidate, up to ``218 + B
+= 223``, one from each bank at most. The next event's first arrival is at
+its own event cycle 96, at the earliest cycle 224 of this event.
 
 ``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
 candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
@@ -294,7 +291,7 @@ and ``issue_end(15) <= IS + 77 + 7 * 6 - 1 = 196``. The next event's loader
 starts at event cycle 200.
 
 The cluster store of an event is read by its loader up to
-``issue_end(15)`` and by its neutral pass up to event cycle 218. The next
+``issue_end(15)`` and by its neutral pass up to event cycle 219. The next
 event's loader reads the other store bank, and the event after it writes
 this bank from its event cycle 1, which is cycle 257 of this event.
 
@@ -381,7 +378,7 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Tracks whose link update was dropped
    6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
-   7      ``CANDIDATES_DROPPED``     Candidates that did not leave in their frame
+   7      reserved                   Reads 0
    8      ``SHARED_CLUSTERS``        Clusters with two or more applied links
    =====  =========================  ===================================================
 

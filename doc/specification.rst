@@ -114,8 +114,8 @@ SRAMs, clock gates and synchronizers are used only through wrappers
    ``pfl_dist_unit``      eta and phi difference with wrap, window test, squared distance
    ``pfl_acc_arb``        merges links to one cluster, queues links per bank, grants neutral reads
    ``pfl_acc_bank``       one two-port 256x32 SRAM, read, forward-and-add and write of the sums
-   ``pfl_neutral``        retire queues and neutral candidates from each cluster's final sum
-   ``pfl_formatter``      candidate FIFO, output frame and ``cand_last``
+   ``pfl_neutral``        neutral pass over each bank's clusters after the last link
+   ``pfl_formatter``      output registers, frame timing and ``cand_last``
    ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
    ``pfl_regs``           programmed, committed and active configuration, status counters
    =====================  ==========================================================================
@@ -171,9 +171,10 @@ cycle 196. The phases of one event are given in the table below.
    output frame at the pins                   97 to 224        128 cycles, 256 slots
    =========================================  ===============  ===================================
 
-Candidates are dropped and counted only at a full link queue, a full retire
-queue, the neutral cutoff at event cycle 220, a full formatter FIFO and the
-end of the frame. The fullest events that lose nothing are derived in the
+Links are dropped and counted only at a full link queue, and neutrals only
+when the neutral pass has not reached them by event cycle 218. The
+formatter never holds more than the two candidates of one cycle, so it
+drops nothing. The fullest events that lose nothing are derived in the
 verification plan.
 
 6 Floorplan

@@ -106,7 +106,6 @@ to ``pfl_regs`` as the increments in the table below.
    ===========================  =====  ===================================
    ``inc_links_dropped``        2      ``LINKS_DROPPED``
    ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``
-   ``inc_candidates_dropped``   7      ``CANDIDATES_DROPPED``
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
    ===========================  =====  ===================================
 
