@@ -20,7 +20,7 @@ event's first input cycle.
 
 This document states everything that can be seen at the ports and
 registers. The cycle schedule in section 6 is exact, because it decides
-which candidates fit into a frame and which are dropped and counted.
+which links and neutrals are dropped and counted.
 
 2 Ports
 =======
@@ -158,7 +158,8 @@ start at 0 for every event.
 
 A neutral candidate is sent for cluster C when ``C.et > sum + NEU_ET_MIN``,
 with ``pt = C.et - sum``. ``SHARED_CLUSTERS`` counts the clusters whose
-count is 2 or more when their neutral is formed.
+count is 2 or more when the neutral pass grants them, whether or not a
+neutral is sent.
 
 6 Cycle schedule
 ================
@@ -266,7 +267,7 @@ its own event cycle 96, at the earliest cycle 224 of this event.
 
 ``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
 candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
-frames. ``cand_data`` is 0 in an unused half.
+frames. ``cand_data`` is 0 in an unused half and outside frames.
 
 6.6 Capacity
 ------------
@@ -295,7 +296,8 @@ The cluster store of an event is read by its loader up to
 event's loader reads the other store bank, and the event after it writes
 this bank from its event cycle 1, which is cycle 257 of this event.
 
-Candidates are lost only where sections 6.3 to 6.5 say so. The fullest
+Only the neutral pass of section 6.4 loses candidates. A dropped link of
+section 6.3 loses a sum, not a candidate. The fullest
 events that lose nothing are derived with the reference model in the
 verification plan.
 
@@ -378,8 +380,8 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Tracks whose link update was dropped
    6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
-   7      reserved                   Reads 0
-   8      ``SHARED_CLUSTERS``        Clusters with two or more applied links
+   7      reserved                   Read-only, reads 0
+   8      ``SHARED_CLUSTERS``        Granted clusters with two or more applied links
    =====  =========================  ===================================================
 
 ``START_IGNORED`` counts one for each cycle with an ignored marker on
@@ -425,4 +427,6 @@ low. The APB side starts from idle, so no request is seen twice.
 
 A reset of the core alone drops every event in progress: ``cand_valid`` and
 ``cand_last`` are 0 from the reset until the first frame of a new event.
+Event numbering restarts at 0, and the first start after the reset is
+accepted whatever came before it.
 Inputs are ignored while ``rst_n`` or its synchronized release is low.

@@ -1,0 +1,304 @@
+.. ===========================================================================
+.. verification.rst : verification plan of pfl_linker
+.. ===========================================================================
+
+================================
+pfl_linker verification plan
+================================
+
+1 Approach
+==========
+
+The block is verified at its pins against a reference model of the
+interface specification. The model (``model/pfl_model.py``) is written from
+the specification alone and reproduces the value of every output in every
+cycle: the frames, ``cand_valid``, ``cand_data`` and ``cand_last``, the
+candidate order, every drop and every status counter. Where the
+specification states that something cannot happen, the model checks it and
+stops with an error. The generator
+(``tests/gen_cases.py``) builds the input traffic and the APB operations of
+each test case, runs the model over them and writes the expected outputs.
+The self-checking testbench (``tb/pfl_linker_tb.sv``) drives the files into
+the design and compares every output cycle, every APB response and the
+final counters. Nothing in the model or the generator is taken from the
+RTL.
+
+``python3 tests/gen_cases.py`` regenerates every case, and
+``python3 tests/gen_cases.py --check`` fails when a committed file differs
+from what the generator produces. Every random choice uses a fixed seed, so
+the committed files are exactly reproducible. The generator needs Python
+3.11 and its standard library only.
+
+2 Reference model
+=================
+
+2.1 Structure
+-------------
+
+The model is a cycle loop over pin cycles. Event cycle ``e`` of an event
+whose start markers are on the pins in cycle ``s`` is pin cycle ``s + e``,
+and an output register loaded in event cycle ``y`` is on the pins in cycle
+``s + y + 1``. Within one cycle the model takes the steps in the table
+below, in this order, which is the order of the interface specification,
+section 6.
+
+.. table:: Steps of one model cycle
+
+   =====  ==========================================================================
+   Step   Action
+   =====  ==========================================================================
+   1      APB operations that take effect in this cycle
+   2      Start markers, event start and ``START_IGNORED``, binning of valid items
+   3      Sweep plan and neutral pass order of every event at event cycle 72
+   4      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
+   5      Issue of up to two tracks and their link search
+   6      Each bank: link arrivals, merge and queue, then apply or neutral grant
+   7      Formatter: arrivals checked against the frame, on the pins in the next cycle
+   =====  ==========================================================================
+
+The sweep plan is computed from the held track and cluster counts of each
+bin with the formulas of section 6.2. The link search follows section 5
+with 12-bit differences, the phi correction by 1,440 and the 24-bit
+``d2``. The neutral pass of an event runs from ``N0 = issue_end(15) + 19``
+to event cycle 218, and each bank grants its next cluster, in order of bin
+and slot, in every cycle of the pass in which it applies no link.
+Accumulators belong to their event, so they start at 0 for every event and
+no event sees the sums of another.
+
+The formatter holds no queue. The candidates that arrive in cycle ``y`` are
+on the pins in cycle ``y + 1``, in the order lane 0, lane 1, bank 0, bank 1.
+The model raises an error, and the generator fails, when more than two
+candidates arrive in one cycle or when a candidate would be on the pins
+outside its event's frame (see section 6.3 of this plan).
+
+2.2 Self-test
+-------------
+
+The generator runs an arithmetic self-test of the model before it writes
+anything. It checks the phi correction at both ends of the range
+(``715 - (-715)`` gives ``-10``, ``360 - (-360)`` gives ``-720``), the tie
+between two clusters at equal ``d2`` (the lower window index wins), the
+quality cut and the bin count with an unordered edge. It also feeds the
+formatter two arrivals in the first and the last cycle of a frame, which must
+pass, and three arrivals in one cycle, an arrival one cycle before the frame
+and one after it, each of which must raise the schedule error. The option
+``--self-test-wrong`` inserts a wrong expectation and must make the
+generator fail.
+
+2.3 Readings of the specification
+---------------------------------
+
+The model takes the readings below where the specification leaves room.
+
+* ``SHARED_CLUSTERS`` counts at the neutral grant, whether or not a neutral
+  candidate is sent. A cluster without a grant by cycle 218 is never
+  counted, although it may hold two or more applied links.
+* ``cand_data`` is 0 in every cycle outside a frame, since both halves are
+  unused there.
+* A start marker that is ignored while an event's items are still arriving
+  does not end that event's input window.
+* After a core reset, event numbers start again from 0, and the first start
+  is accepted whatever the time since the last start before the reset.
+* The reserved counter 7 (address 0x11C) is a read-only status counter that
+  always reads 0. A read completes with ``OKAY`` and a write with
+  ``apb_pslverr``.
+
+3 Case files
+============
+
+Each case is a folder ``tests/cases/<case>/``. Every file is hexadecimal
+text that ``$readmemh`` reads, and its first line is the comment
+``// generated by tests/gen_cases.py; do not edit``. The files are listed in
+the table below.
+
+.. table:: Case files
+
+   ================  ========  ==================================================================================
+   File              Digits    Contents of one line
+   ================  ========  ==================================================================================
+   ``stim.hex``      66        One pin cycle: bit 261 ``trk_start``, 260:259 ``trk_valid``, 258 ``clu_start``,
+                               257:256 ``clu_valid``, 255:128 ``trk_data``, 127:0 ``clu_data``
+   ``expect.hex``    33        The same pin cycle: bit 130 ``cand_last``, 129:128 ``cand_valid``,
+                               127:0 ``cand_data``
+   ``apb.hex``       20        One operation: bits 79:56 pin cycle, 55:52 kind, 43:32 address, 31:0 data;
+                               the list ends with a line of all F digits
+   ``counters.hex``  4         Status counter ``j`` after the traffic, lines in counter order, 0 for ``j`` = 7
+   ``info.txt``      --        Summary of events, drops and expected counters (not read by the testbench)
+   ================  ========  ==================================================================================
+
+Line ``n`` of ``stim.hex`` is on the input pins during pin cycle ``n``, and
+line ``n`` of ``expect.hex`` is the value of the outputs sampled just before
+the rising edge that ends pin cycle ``n``. Both files have the same number
+of lines, and the traffic ends with at least 48 idle cycles after the last
+``cand_last``, after which the testbench reads the counters. The kinds of
+APB operation are listed in the table below.
+
+.. table:: APB operation kinds
+
+   ====  ====================================================================
+   Kind  Operation
+   ====  ====================================================================
+   1     Write, ``OKAY`` expected
+   2     Read, ``data`` and ``OKAY`` expected
+   3     Write, ``apb_pslverr`` expected
+   4     Read, ``apb_pslverr`` expected
+   5     Core reset: ``rst_n`` low from the pin cycle for ``data`` clk cycles
+   6     APB reset: ``presetn`` low from the pin cycle for ``data`` pclk cycles
+   ====  ====================================================================
+
+Operations at pin cycle 0 are made before the first stimulus line, in file
+order, with the traffic idle. Every other operation starts at the first
+``pclk`` rising edge after its pin cycle. Resets run beside the accesses,
+so an access can start while a reset is asserted. The file is sorted by pin
+cycle.
+
+4 Test runs
+===========
+
+The testbench makes one run for each case. The runs and what each covers
+are listed in the table below.
+
+.. table:: Test runs
+
+   ==============  ===========  ======================================================================================
+   Run             Pin cycles   Coverage
+   ==============  ===========  ======================================================================================
+   ``workload``    3,280        24 events exactly 128 cycles apart, 40 to 80 tracks and clusters drawn around three
+                                to five jets with pileup; no drop of any kind and every ``cand_last`` 224 cycles
+                                after its start
+   ``forwarding``  756          Links to C, C, then C, D, C, then C, D, E, C on consecutive issue cycles in one bank,
+                                both lanes on one cluster, backed-up queues; accumulators start at 0 for an event of
+                                the same parity while the other parity still forms neutrals (R1, M2)
+   ``banks``       864          48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63, two a cycle on one slot
+                                parity, over older clusters of the same parity (R2); a bank whose link queue is
+                                still full when the neutral pass starts, so its grants wait for free cycles (R7)
+   ``full``        720          Four full events back to back: uniform and in four bins, linked and unlinked;
+                                candidates on the pins and drop counters add up to the items held (R3)
+   ``config``      2,744        Every register programmed in mid-event with junk above its field, uncommitted
+                                programming with no effect, a whole edge set with unordered and equal edges, one
+                                commit between two overlapping events with the same items (R5); read-back, write-only
+                                and unmapped addresses, the reserved counter, ``COUNTER_CLEAR``
+   ``resets``      1,948        Core reset that drops an event in progress, accesses during it and in the first cycle
+                                after it, configuration back to its reset values and re-programmed; APB reset during
+                                an event with a write during it and a read right after (R6)
+   ``limits``      888          Track and cluster bin overflow, lone, split and early start markers (M3), stray
+                                items, phi at the wrap (M1), one bank saturated by links (M4), neutral passes too
+                                short for their clusters
+   ``random1``     2,745        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
+                                stray items and ignored markers (seed 1)
+   ``random2``     2,740        As ``random1`` with seed 2
+   ==============  ===========  ======================================================================================
+
+5 Register access timing
+========================
+
+An APB access reaches the core domain at a time that depends on the clock
+phases, so the cases are built to make the outcome independent of it. An
+access starts at most one ``pclk`` cycle after its pin cycle and is taken
+to complete within 25 cycles of ``clk``. The generator enforces the rules
+below and fails when a case breaks one.
+
+* An operation that changes the configuration (a write to a configuration
+  register, ``COMMIT``, ``COUNTER_CLEAR``, a core reset or an APB reset) is
+  at least 40 cycles of ``clk`` away from every accepted start, measured
+  from its pin cycle to its completion. The model therefore knows which
+  committed set every event loads.
+* ``COUNTER_CLEAR``, a read of a status counter and a core reset are at
+  least 40 cycles away from every counted occurrence, and a core reset is
+  at least 40 cycles away from every input item, start marker and output
+  candidate.
+* An access never waits for the previous one, except behind an access that
+  is held by an APB reset.
+* Around a core reset of ``D`` cycles from pin cycle ``R``, accesses start
+  either between ``R`` and ``R + D`` or at least 40 cycles after ``R + D``,
+  and none is in progress when the reset is asserted.
+
+An access that starts between ``R`` and ``R + D`` is expected to end with
+``apb_pslverr``. The one that starts at ``R + D`` still finds the reset
+flag or its acknowledgment up, because clearing the flag takes two
+synchronizer crossings. An access that starts during an APB reset waits
+and completes with ``OKAY`` after it.
+
+6 Capacity derived from the model
+=================================
+
+6.1 Sweep length
+----------------
+
+The interface specification, section 6.6, bounds ``issue_end(15)`` at event
+cycle 196. The model searched for the slowest sweep with 20,000 random
+distributions of up to 128 tracks and 128 clusters over the bins, followed
+by 200 hill-climbing runs that move, add or remove single items, started
+alternately from the worst distribution so far and from a random one. The
+first worst distribution is a constructed one with the tracks in odd bins.
+The largest value found is given in the table below.
+
+.. table:: Slowest sweep found
+
+   =======================  ===============================================================
+   Quantity                 Value
+   =======================  ===============================================================
+   ``issue_end(15)``        188 (bound 196)
+   Tracks by bin            0, 21, 0, 17, 0, 17, 0, 21, 0, 19, 0, 17, 0, 13, 0, 3
+   Clusters by bin          0, 6, 11, 8, 12, 3, 0, 11, 11, 6, 11, 7, 10, 11, 12, 6
+   =======================  ===============================================================
+
+The slowest sweeps load six cycles for every bin pair while the even bin of
+the pair before issues for one cycle, and place the tracks in odd bins,
+where no load overlaps their issue. The sum of the loads (42 cycles) and of
+the odd bins' issue cycles (68) then sets the end.
+
+6.2 Fullest events that lose nothing
+------------------------------------
+
+The model was run on single events of four shapes, with ``n`` tracks and
+``n`` clusters placed round-robin over the bins of the shape and sent two a
+cycle from event cycle 0. Clusters have an energy of 4,000 units, so every
+one forms a neutral. In the linked shapes every track links to a cluster of
+its own bin, and on one bank the two tracks of an issue cycle link to two
+different clusters of even slot. The largest ``n`` for which that event
+and every smaller one lose nothing is given in the table below (derived
+from the model, ``python3 tests/gen_cases.py --capacity``).
+
+.. table:: Fullest events without loss
+
+   ==============================  ======  ========  ===================================
+   Shape                           Tracks  Clusters  First loss
+   ==============================  ======  ========  ===================================
+   Uniform over 16 bins, linked    109     109       110 and 110: one neutral
+   Four bins (6 to 9), linked      128     48        none up to full
+   Uniform, links on bank 0 only   47      47        48 and 48: one link
+   Uniform, no track linked        109     109       110 and 110: one neutral
+   ==============================  ======  ========  ===================================
+
+The neutral pass sets the limit of the uniform shapes. It runs from
+``issue_end(15) + 19`` to cycle 218, and each bank grants one cluster a
+cycle, so a bank can grant ``200 - issue_end(15)`` clusters at most. On one
+bank, two links a cycle fill the link queue after 15 issue cycles and the
+next link is dropped.
+
+6.3 Formatter arrivals
+----------------------
+
+Charged candidates arrive from event cycle 96 to ``issue_end(15) + 18``,
+one from each lane at most, and neutral candidates from ``issue_end(15) +
+24`` to 223, one from each bank at most. The two spans never overlap, and the
+next event's first arrival is no earlier than cycle 224 of this one, so at
+most two candidates arrive in a cycle and each is on the pins within event
+cycles 97 to 224 (the interface specification, section 6.5). The model
+checks both conditions in every cycle of every case and of the capacity
+runs, and the most candidates it has seen arrive in one cycle is two.
+
+7 Not covered
+=============
+
+The items below are not checked by these runs.
+
+* Saturation of a status counter at 0xFFFF, which needs about 16,000 cycles
+  of stray items.
+* A ``COUNTER_CLEAR`` in the cycle in which a counter counts, and any other
+  operation within 40 cycles of the traffic it could race with.
+* An access that starts between 1 and 40 cycles after a core reset ends,
+  whose outcome depends on the synchronizer phases.
+* Scan, ``test_mode`` and the APB protocol beyond the responses listed in
+  the case files.
