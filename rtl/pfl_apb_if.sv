@@ -8,6 +8,7 @@ module pfl_apb_if (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [23:0] apb_pwdata,
@@ -37,14 +38,16 @@ module pfl_apb_if (
   // APB side
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    FAIL,
     DONE,
     HOLD
   } state_t;
 
   state_t      state;
+  logic        access;
   logic        write_held;
   logic [11:0] addr_held;
   logic [23:0] wdata_held;
@@ -65,10 +68,12 @@ module pfl_apb_if (
     .q     (flag_apb)
   );
 
-  // A transfer is taken from its setup phase, and apb_pready can rise in
-  // its access phase at the earliest. The port inputs arrive through
-  // registers, so a finished transfer is still seen for one cycle after
-  // apb_pready (HOLD).
+  // A transfer is taken from its setup phase, and completes only when its
+  // access phase has been seen. The port inputs arrive through registers,
+  // so a finished transfer is still seen for one cycle after apb_pready
+  // (HOLD).
+  assign access = apb_psel && apb_penable;
+
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       state       <= IDLE;
@@ -84,9 +89,7 @@ module pfl_apb_if (
         IDLE: begin
           if (apb_psel) begin
             if (flag_apb || flag_ack) begin
-              apb_pready  <= 1'b1;
-              apb_pslverr <= 1'b1;
-              state       <= DONE;
+              state <= FAIL;
             end else if (!ack_apb) begin
               req   <= 1'b1;
               state <= WAIT;
@@ -95,14 +98,19 @@ module pfl_apb_if (
         end
         WAIT: begin
           if (flag_apb) begin
-            req         <= 1'b0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-            state       <= DONE;
-          end else if (ack_apb) begin
+            req   <= 1'b0;
+            state <= FAIL;
+          end else if (ack_apb && access) begin
             req         <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= error_held;
+            state       <= DONE;
+          end
+        end
+        FAIL: begin
+          if (access) begin
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
             state       <= DONE;
           end
         end
@@ -135,7 +143,7 @@ module pfl_apb_if (
 
   // read data is stable in the core while ack is up
   always_ff @(posedge pclk) begin
-    if (state == WAIT && ack_apb && !flag_apb) begin
+    if (state == WAIT && ack_apb && access && !flag_apb) begin
       apb_prdata <= rdata_held;
     end
   end

@@ -2,7 +2,9 @@
 // pfl_cluster_store.sv : cluster SRAMs, ping-pong by event parity
 // ===========================================================================
 
-module pfl_cluster_store (
+module pfl_cluster_store
+  import pfl_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             wr_parity,
@@ -12,20 +14,43 @@ module pfl_cluster_store (
   input  logic             rd_parity,
   input  logic [3:0]       rd_req,
   input  logic [5:0]       rd_addr,
-  output logic [3:0][63:0] rd_data
+  output logic [3:0][21:0] rd_position,
+  input  logic [1:0]       pass_read,
+  input  logic             pass_read_parity,
+  input  logic [1:0][3:0]  pass_read_bin,
+  input  logic [1:0][3:0]  pass_read_slot,
+  output logic [1:0][63:0] pass_item
 );
 
   // SRAM {parity, bin[0], slot[0]}, address {bin[3:1], slot[3:1]}
   logic [1:0][3:0][63:0] data;
-  logic [2:0]            rd_parity_delay;
 
+  // The loader and the neutral pass of one parity never overlap in time,
+  // so the pass read is a second request source of the same SRAMs.
   for (genvar p = 0; p < 2; p++) begin : g_parity
     for (genvar h = 0; h < 4; h++) begin : g_bank
-      logic write;
-      logic read;
+      localparam int BANK = h % 2;
+
+      logic       write;
+      logic       load;
+      logic       pass;
+      logic [5:0] addr;
 
       assign write = wr_req[h] && wr_parity == p[0];
-      assign read  = rd_req[h] && rd_parity == p[0];
+      assign load  = rd_req[h] && rd_parity == p[0];
+      assign pass  = pass_read[BANK]
+                  && pass_read_parity == p[0]
+                  && pass_read_bin[BANK][0] == h[1];
+
+      always_comb begin
+        if (write) begin
+          addr = wr_addr[h];
+        end else if (pass) begin
+          addr = {pass_read_bin[BANK][3:1], pass_read_slot[BANK][3:1]};
+        end else begin
+          addr = rd_addr;
+        end
+      end
 
       pfl_sram_1p #(
         .WORDS (64),
@@ -33,18 +58,24 @@ module pfl_cluster_store (
       ) u_sram (
         .clk   (clk),
         .rst_n (rst_n),
-        .req   (write || read),
+        .req   (write || load || pass),
         .write (write),
-        .addr  (write ? wr_addr[h] : rd_addr),
+        .addr  (addr),
         .wdata (wr_data[h]),
         .rdata (data[p][h])
       );
 
-      one_access : assert property (@(posedge clk) !(write && read));
+      one_access : assert property (@(posedge clk) !(write && (load || pass)));
+      load_pass_apart : assert property (@(posedge clk) !(load && pass));
     end
   end
 
-  // read data of the parity read three cycles ago
+  // ---------------------------------------------------------------------------
+  // Loader read data
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] rd_parity_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_parity_delay <= '0;
@@ -53,6 +84,38 @@ module pfl_cluster_store (
     end
   end
 
-  assign rd_data = data[rd_parity_delay[2]];
+  // the window keeps {phi, eta} only
+  for (genvar h = 0; h < 4; h++) begin : g_position
+    assign rd_position[h] = data[rd_parity_delay[2]][h][PHI_LSB+10:ETA_LSB];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass read data, three cycles after the read
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]      pass_parity_delay;
+  logic [1:0][2:0] pass_half_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_parity_delay <= '0;
+      pass_half_delay   <= '0;
+    end else begin
+      pass_parity_delay <= {pass_parity_delay[1:0], pass_read_parity};
+      for (int bank = 0; bank < 2; bank++) begin
+        pass_half_delay[bank] <= {pass_half_delay[bank][1:0], pass_read_bin[bank][0]};
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_pass
+    assign pass_item[bank] = data[pass_parity_delay[2]][{pass_half_delay[bank][2], bank[0]}];
+  end
+
+  // a pass read names the bank it serves
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    pass_slot_bank : assert property (@(posedge clk)
+      pass_read[bank] |-> pass_read_slot[bank][0] == bank[0]);
+  end
 
 endmodule

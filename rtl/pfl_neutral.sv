@@ -252,7 +252,7 @@ module pfl_neutral
   // ---------------------------------------------------------------------------
 
   // grants only from N0 (the start cycle) to event cycle 218
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       a_one_pass      : assert (!(pass_start && pass_open));
       a_start_apart   : assert (!(pass_start && cutoff != 2'b00));

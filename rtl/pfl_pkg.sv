@@ -22,7 +22,6 @@ package pfl_pkg;
   localparam int CLU_SLOTS      = 12;
   localparam int WINDOW         = 36;
   localparam int LINK_QUEUE     = 16;
-  localparam int OUT_FIFO       = 64;
   localparam int COUNTERS       = 9;
 
   // match lane pipeline, entry to result
@@ -52,7 +51,7 @@ package pfl_pkg;
   localparam int CNT_CLU_BIN_OVERFLOW   = 4;
   localparam int CNT_LINKS_DROPPED      = 5;
   localparam int CNT_NEUTRALS_DROPPED   = 6;
-  localparam int CNT_CANDIDATES_DROPPED = 7;
+  localparam int CNT_RESERVED           = 7;
   localparam int CNT_SHARED_CLUSTERS    = 8;
 
   // store write queues, entries per SRAM

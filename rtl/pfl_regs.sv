@@ -31,8 +31,7 @@ module pfl_regs
   input  logic [1:0]             inc_trk_overflow,
   input  logic [1:0]             inc_clu_overflow,
   input  logic [1:0]             inc_links_dropped,
-  input  logic [5:0]             inc_neutrals_dropped,
-  input  logic [6:0]             inc_candidates_dropped,
+  input  logic [7:0]             inc_neutrals_dropped,
   input  logic [1:0]             inc_shared_clusters
 );
 
@@ -342,7 +341,7 @@ module pfl_regs
   // Status counters
   // ---------------------------------------------------------------------------
 
-  logic [COUNTERS-1:0][6:0]  increment;
+  logic [COUNTERS-1:0][7:0]  increment;
   logic [COUNTERS-1:0][15:0] counter;
   logic                      clear;
   logic [2:0]                stray;
@@ -350,32 +349,36 @@ module pfl_regs
   assign stray = evt_items ? 3'd0
                : 3'(trk_valid[0]) + 3'(trk_valid[1]) + 3'(clu_valid[0]) + 3'(clu_valid[1]);
 
-  assign increment[CNT_EVENTS]             = 7'(accept);
-  assign increment[CNT_START_IGNORED]      = 7'((trk_start || clu_start) && !accept);
-  assign increment[CNT_STRAY_ITEMS]        = 7'(stray);
-  assign increment[CNT_TRK_BIN_OVERFLOW]   = 7'(inc_trk_overflow);
-  assign increment[CNT_CLU_BIN_OVERFLOW]   = 7'(inc_clu_overflow);
-  assign increment[CNT_LINKS_DROPPED]      = 7'(inc_links_dropped);
-  assign increment[CNT_NEUTRALS_DROPPED]   = 7'(inc_neutrals_dropped);
-  assign increment[CNT_CANDIDATES_DROPPED] = inc_candidates_dropped;
-  assign increment[CNT_SHARED_CLUSTERS]    = 7'(inc_shared_clusters);
+  assign increment[CNT_EVENTS]             = 8'(accept);
+  assign increment[CNT_START_IGNORED]      = 8'((trk_start || clu_start) && !accept);
+  assign increment[CNT_STRAY_ITEMS]        = 8'(stray);
+  assign increment[CNT_TRK_BIN_OVERFLOW]   = 8'(inc_trk_overflow);
+  assign increment[CNT_CLU_BIN_OVERFLOW]   = 8'(inc_clu_overflow);
+  assign increment[CNT_LINKS_DROPPED]      = 8'(inc_links_dropped);
+  assign increment[CNT_NEUTRALS_DROPPED]   = inc_neutrals_dropped;
+  assign increment[CNT_RESERVED]           = 8'd0;
+  assign increment[CNT_SHARED_CLUSTERS]    = 8'(inc_shared_clusters);
 
   assign clear = write && hit_clear && reg_wdata[0];
 
+  assign counter[CNT_RESERVED] = '0;
+
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
-    logic [16:0] sum;
+    if (j != CNT_RESERVED) begin : g_live
+      logic [16:0] sum;
 
-    assign sum = {1'b0, counter[j]} + 17'(increment[j]);
+      assign sum = {1'b0, counter[j]} + 17'(increment[j]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        counter[j] <= '0;
-      end else if (clear) begin
-        counter[j] <= '0;
-      end else if (sum[16]) begin
-        counter[j] <= 16'hFFFF;
-      end else begin
-        counter[j] <= sum[15:0];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter[j] <= '0;
+        end else if (clear) begin
+          counter[j] <= '0;
+        end else if (sum[16]) begin
+          counter[j] <= 16'hFFFF;
+        end else begin
+          counter[j] <= sum[15:0];
+        end
       end
     end
   end

@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfl_sweep.sv : cluster loader, track issue and departures
+// pfl_sweep.sv : cluster loader, track issue and neutral pass start
 // ===========================================================================
 
 // The control below runs SWEEP_LEAD cycles ahead of the schedule, so that
@@ -26,7 +26,6 @@ module pfl_sweep
   output logic [5:0]                 clu_rd_addr,
   output logic [CLU_SLOTS/2-1:0]     win_load,
   output logic                       win_shift,
-  output logic                       win_shift_next,
   output logic                       win_first,
   output logic                       win_enter_half,
   output logic [CLU_SLOTS-1:0]       win_enter_valid,
@@ -42,9 +41,9 @@ module pfl_sweep
   input  logic [1:0][TAG_W-1:0]      res_tag,
   input  logic [1:0]                 res_linked,
   input  logic [1:0][5:0]            res_index,
-  output logic                       dep_valid,
-  output logic                       dep_parity,
-  output logic [3:0]                 dep_bin,
+  output logic                       pass_start,
+  output logic                       pass_parity,
+  output logic [BINS-1:0][3:0]       pass_counts,
   output logic [1:0]                 arr_valid,
   output logic                       arr_parity,
   output logic [1:0][63:0]           arr_cand,
@@ -309,13 +308,12 @@ module pfl_sweep
   end
 
   // ---------------------------------------------------------------------------
-  // Window shifts and departures
+  // Window shifts
   // ---------------------------------------------------------------------------
 
-  // Bin b enters the middle of the window at issue_start(b) and bin b - 2
-  // departs in that cycle of the schedule.
+  // Bin b enters the middle of the window at issue_start(b), when bin b - 2
+  // leaves it.
   logic [3:0]      shift_valid;
-  logic [1:0]      shift_parity;
   logic [3:0][4:0] shift_bin;
   logic [4:0]      enter_bin;
 
@@ -328,25 +326,60 @@ module pfl_sweep
   end
 
   always_ff @(posedge clk) begin
-    shift_bin[0]    <= issue_bin;
-    shift_bin[3:1]  <= shift_bin[2:0];
-    shift_parity[0] <= parity;
-    shift_parity[1] <= shift_parity[0];
+    shift_bin[0]   <= issue_bin;
+    shift_bin[3:1] <= shift_bin[2:0];
   end
 
-  assign dep_valid  = shift_valid[1] && shift_bin[1] >= 5'd2;
-  assign dep_parity = shift_parity[1];
-  assign dep_bin    = 4'(shift_bin[1] - 5'd2);
-
-  // The shift for the last bin has no departure behind it. The shift of
-  // the next cycle tells the window where a departing bin sits.
+  // the shift for the last bin has no bin behind it
   assign enter_bin       = shift_bin[3] + 5'd1;
   assign win_shift       = shift_valid[3] && shift_bin[3] != 5'(LAST_BIN);
-  assign win_shift_next  = shift_valid[2] && shift_bin[2] != 5'(LAST_BIN);
   assign win_first       = shift_bin[3] == 5'd0;
   assign win_enter_half  = enter_bin[0];
   assign win_enter_valid = enter_bin < 5'(BINS) ? slots_below(clu_held[enter_bin[3:0]]) : '0;
   assign win_first_valid = slots_below(clu_held[0]);
+
+  // ---------------------------------------------------------------------------
+  // Neutral pass start
+  // ---------------------------------------------------------------------------
+
+  // The pass starts LANE_ARRIVAL + 1 cycles after issue_end(15). The next
+  // sweep reloads clu_held before that, so the counts are kept apart.
+  localparam int PASS_WAIT = SWEEP_LEAD + LANE_ARRIVAL + 1;
+
+  logic       sweep_done;
+  logic [4:0] pass_wait;
+  logic       pass_clk;
+
+  assign sweep_done = issue_active && issue_last && issue_bin == 5'(BINS - 1);
+
+  pfl_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (sweep_done),
+    .test_mode (test_mode),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_counts <= clu_held;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_wait   <= '0;
+      pass_start  <= 1'b0;
+      pass_parity <= 1'b0;
+    end else begin
+      pass_start <= pass_wait == 5'd1;
+      if (sweep_done) begin
+        pass_wait   <= 5'(PASS_WAIT - 1);
+        pass_parity <= parity;
+      end else if (pass_wait != 5'd0) begin
+        pass_wait <= pass_wait - 5'd1;
+      end
+    end
+  end
+
+  pass_apart : assert property (@(posedge clk) sweep_done |-> pass_wait == 5'd0 && !pass_start);
 
   // ---------------------------------------------------------------------------
   // Track reads and lane entry

@@ -9,31 +9,29 @@ module pfl_window
   input  logic                             rst_n,
   input  logic                             test_mode,
   input  logic [CLU_SLOTS/2-1:0]           load,
-  input  logic [3:0][63:0]                 load_data,
+  input  logic [3:0][21:0]                 load_position,
   input  logic                             shift,
-  input  logic                             shift_next,
   input  logic                             first,
   input  logic                             enter_half,
   input  logic [CLU_SLOTS-1:0]             enter_valid,
   input  logic [CLU_SLOTS-1:0]             first_valid,
   output logic [WINDOW-1:0]                win_valid,
   output logic [WINDOW-1:0][10:0]          win_eta,
-  output logic [WINDOW-1:0][10:0]          win_phi,
-  output logic [CLU_SLOTS-1:0]             dep_cluster_valid,
-  output logic [CLU_SLOTS-1:0][63:0]       dep_cluster
+  output logic [WINDOW-1:0][10:0]          win_phi
 );
 
   // ---------------------------------------------------------------------------
   // Prefetch, one bin of each parity
   // ---------------------------------------------------------------------------
 
-  // load_data is indexed by store bank {bin[0], slot[0]}
-  logic [1:0][CLU_SLOTS-1:0][63:0] prefetch;
+  // Only {phi, eta} is kept. load_position is indexed by store bank
+  // {bin[0], slot[0]}.
+  logic [1:0][CLU_SLOTS-1:0][21:0] prefetch;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar i = 0; i < CLU_SLOTS / 2; i++) begin : g_pair
       logic             pair_clk;
-      logic [1:0][63:0] pair;
+      logic [1:0][21:0] pair;
 
       pfl_clock_gate u_gate (
         .clk       (clk),
@@ -43,7 +41,7 @@ module pfl_window
       );
 
       always_ff @(posedge pair_clk) begin
-        pair <= load_data[2*h+1 -: 2];
+        pair <= load_position[2*h+1 -: 2];
       end
 
       assign prefetch[h][2*i+1 -: 2] = pair;
@@ -54,7 +52,7 @@ module pfl_window
   // Window, bins b-1, b and b+1
   // ---------------------------------------------------------------------------
 
-  logic [2:0][CLU_SLOTS-1:0][63:0] cluster;
+  logic [2:0][CLU_SLOTS-1:0][21:0] cluster;
   logic [2:0][CLU_SLOTS-1:0]       valid;
   logic                            shift_clk;
 
@@ -88,31 +86,8 @@ module pfl_window
   for (genvar k = 0; k < 3; k++) begin : g_bin
     for (genvar s = 0; s < CLU_SLOTS; s++) begin : g_slot
       assign win_valid[CLU_SLOTS*k+s] = valid[k][s];
-      assign win_eta[CLU_SLOTS*k+s]   = cluster[k][s][ETA_LSB +: 11];
-      assign win_phi[CLU_SLOTS*k+s]   = cluster[k][s][PHI_LSB +: 11];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Departure
-  // ---------------------------------------------------------------------------
-
-  // A bin departs while the window still holds it, one place up for each
-  // shift that is decided but not yet taken. Bin 0 can depart before the
-  // first shift has taken it from the prefetch.
-  always_comb begin
-    if (shift && first) begin
-      dep_cluster_valid = first_valid;
-      dep_cluster       = prefetch[0];
-    end else if (shift && shift_next) begin
-      dep_cluster_valid = valid[2];
-      dep_cluster       = cluster[2];
-    end else if (shift || shift_next) begin
-      dep_cluster_valid = valid[1];
-      dep_cluster       = cluster[1];
-    end else begin
-      dep_cluster_valid = valid[0];
-      dep_cluster       = cluster[0];
+      assign win_eta[CLU_SLOTS*k+s]   = cluster[k][s][10:0];
+      assign win_phi[CLU_SLOTS*k+s]   = cluster[k][s][21:11];
     end
   end
 

@@ -1,0 +1,532 @@
+// ===========================================================================
+// pfl_linker.sv : particle-flow track to cluster linker
+// ===========================================================================
+
+module pfl_linker
+  import pfl_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic [1:0]   trk_valid,
+  input  logic         trk_start,
+  input  logic [127:0] trk_data,
+  input  logic [1:0]   clu_valid,
+  input  logic         clu_start,
+  input  logic [127:0] clu_data,
+  output logic [1:0]   cand_valid,
+  output logic         cand_last,
+  output logic [127:0] cand_data,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  apb_pwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]   scan_out
+);
+
+  // The schedule, the window and the issue order are built for two lanes.
+  if (LANES != 2) begin : g_lanes_check
+    $error("pfl_linker supports LANES = 2 only");
+  end
+
+  localparam int TAG_W = 5;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  pfl_reset_sync u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_n)
+  );
+
+  pfl_reset_sync u_apb_reset (
+    .clk        (pclk),
+    .rst_n      (presetn),
+    .test_mode  (test_mode),
+    .rst_n_sync (apb_rst_n)
+  );
+
+  // chains are stitched after synthesis
+  assign scan_out = 8'd0;
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]       trk_valid_q;
+  logic             trk_start_q;
+  logic [1:0][63:0] trk_data_q;
+  logic [1:0]       clu_valid_q;
+  logic             clu_start_q;
+  logic [1:0][63:0] clu_data_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trk_valid_q <= '0;
+      trk_start_q <= 1'b0;
+      clu_valid_q <= '0;
+      clu_start_q <= 1'b0;
+    end else begin
+      trk_valid_q <= trk_valid;
+      trk_start_q <= trk_start;
+      clu_valid_q <= clu_valid;
+      clu_start_q <= clu_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trk_data_q <= trk_data;
+    clu_data_q <= clu_data;
+  end
+
+  logic        psel_q;
+  logic        penable_q;
+  logic        pwrite_q;
+  logic [11:0] paddr_q;
+  logic [23:0] pwdata_q;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      psel_q    <= 1'b0;
+      penable_q <= 1'b0;
+    end else begin
+      psel_q    <= apb_psel;
+      penable_q <= apb_penable;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    pwrite_q <= apb_pwrite;
+    paddr_q  <= apb_paddr;
+    pwdata_q <= apb_pwdata[23:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Registers and APB
+  // ---------------------------------------------------------------------------
+
+  logic                   accept;
+  logic                   accept_parity;
+  logic                   evt_items;
+  logic                   reg_access;
+  logic                   reg_write;
+  logic [11:0]            reg_addr;
+  logic [23:0]            reg_wdata;
+  logic [31:0]            reg_rdata;
+  logic                   reg_error;
+  logic [EDGES-1:0][10:0] cfg_edges;
+  logic                   link_parity;
+  logic [10:0]            cfg_win_eta;
+  logic [10:0]            cfg_win_phi;
+  logic [23:0]            cfg_dr2_max;
+  logic [3:0]             cfg_qual_min;
+  logic [1:0][15:0]       cfg_neu_et_min;
+  logic [1:0]             inc_trk_overflow;
+  logic [1:0]             inc_clu_overflow;
+  logic [1:0]             inc_links_dropped;
+  logic [7:0]             inc_neutrals_dropped;
+  logic [1:0]             inc_shared_clusters;
+
+  pfl_apb_if u_apb_if (
+    .pclk        (pclk),
+    .prst_n      (apb_rst_n),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .apb_psel    (psel_q),
+    .apb_penable (penable_q),
+    .apb_pwrite  (pwrite_q),
+    .apb_paddr   (paddr_q),
+    .apb_pwdata  (pwdata_q),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .reg_access  (reg_access),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_error   (reg_error)
+  );
+
+  pfl_regs u_regs (
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
+    .trk_start              (trk_start_q),
+    .clu_start              (clu_start_q),
+    .trk_valid              (trk_valid_q),
+    .clu_valid              (clu_valid_q),
+    .accept                 (accept),
+    .accept_parity          (accept_parity),
+    .evt_items              (evt_items),
+    .reg_access             (reg_access),
+    .reg_write              (reg_write),
+    .reg_addr               (reg_addr),
+    .reg_wdata              (reg_wdata),
+    .reg_rdata              (reg_rdata),
+    .reg_error              (reg_error),
+    .cfg_edges              (cfg_edges),
+    .link_parity            (link_parity),
+    .cfg_win_eta            (cfg_win_eta),
+    .cfg_win_phi            (cfg_win_phi),
+    .cfg_dr2_max            (cfg_dr2_max),
+    .cfg_qual_min           (cfg_qual_min),
+    .cfg_neu_et_min         (cfg_neu_et_min),
+    .inc_trk_overflow       (inc_trk_overflow),
+    .inc_clu_overflow       (inc_clu_overflow),
+    .inc_links_dropped      (inc_links_dropped),
+    .inc_neutrals_dropped   (inc_neutrals_dropped),
+    .inc_shared_clusters    (inc_shared_clusters)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Binning and stores
+  // ---------------------------------------------------------------------------
+
+  logic                 evt_start;
+  logic                 evt_parity;
+  logic [6:0]           evt_cycle;
+  logic [BINS-1:0][5:0] trk_count;
+  logic [BINS-1:0][3:0] clu_count;
+  logic                 trk_wr_parity;
+  logic [1:0]           trk_wr_req;
+  logic [1:0][7:0]      trk_wr_addr;
+  logic [1:0][63:0]     trk_wr_data;
+  logic                 clu_wr_parity;
+  logic [3:0]           clu_wr_req;
+  logic [3:0][5:0]      clu_wr_addr;
+  logic [3:0][63:0]     clu_wr_data;
+  logic                 trk_rd_parity;
+  logic [1:0]           trk_rd_req;
+  logic [7:0]           trk_rd_addr;
+  logic [1:0][63:0]     trk_rd_data;
+  logic                 clu_rd_parity;
+  logic [3:0]           clu_rd_req;
+  logic [5:0]           clu_rd_addr;
+  logic [3:0][21:0]     clu_rd_position;
+  logic                 pass_start;
+  logic                 pass_parity;
+  logic [BINS-1:0][3:0] pass_counts;
+  logic [1:0]           neu_read;
+  logic                 neu_read_parity;
+  logic [1:0][3:0]      neu_read_bin;
+  logic [1:0][3:0]      neu_read_slot;
+  logic [1:0][63:0]     neu_item;
+
+  pfl_trk_binner u_trk_binner (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .evt_start    (evt_start),
+    .evt_parity   (evt_parity),
+    .evt_items    (evt_items),
+    .in_valid     (trk_valid_q),
+    .in_item      (trk_data_q),
+    .cfg_edges    (cfg_edges),
+    .bin_count    (trk_count),
+    .wr_parity    (trk_wr_parity),
+    .wr_req       (trk_wr_req),
+    .wr_addr      (trk_wr_addr),
+    .wr_data      (trk_wr_data),
+    .inc_overflow (inc_trk_overflow)
+  );
+
+  pfl_clu_binner u_clu_binner (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .evt_start    (evt_start),
+    .evt_parity   (evt_parity),
+    .evt_items    (evt_items),
+    .in_valid     (clu_valid_q),
+    .in_item      (clu_data_q),
+    .cfg_edges    (cfg_edges),
+    .bin_count    (clu_count),
+    .wr_parity    (clu_wr_parity),
+    .wr_req       (clu_wr_req),
+    .wr_addr      (clu_wr_addr),
+    .wr_data      (clu_wr_data),
+    .inc_overflow (inc_clu_overflow)
+  );
+
+  pfl_track_store u_track_store (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .wr_parity (trk_wr_parity),
+    .wr_req    (trk_wr_req),
+    .wr_addr   (trk_wr_addr),
+    .wr_data   (trk_wr_data),
+    .rd_parity (trk_rd_parity),
+    .rd_req    (trk_rd_req),
+    .rd_addr   (trk_rd_addr),
+    .rd_data   (trk_rd_data)
+  );
+
+  pfl_cluster_store u_cluster_store (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .wr_parity        (clu_wr_parity),
+    .wr_req           (clu_wr_req),
+    .wr_addr          (clu_wr_addr),
+    .wr_data          (clu_wr_data),
+    .rd_parity        (clu_rd_parity),
+    .rd_req           (clu_rd_req),
+    .rd_addr          (clu_rd_addr),
+    .rd_position      (clu_rd_position),
+    .pass_read        (neu_read),
+    .pass_read_parity (neu_read_parity),
+    .pass_read_bin    (neu_read_bin),
+    .pass_read_slot   (neu_read_slot),
+    .pass_item        (neu_item)
+  );
+
+  // every store write lands before the first read of its event
+  clu_write_in_time : assert property (@(posedge clk)
+    |clu_wr_req |-> evt_cycle <= 7'(CLU_WRITE_LAST));
+  trk_write_in_time : assert property (@(posedge clk)
+    |trk_wr_req |-> evt_cycle <= 7'(TRK_WRITE_LAST));
+
+  // ---------------------------------------------------------------------------
+  // Sweep and window
+  // ---------------------------------------------------------------------------
+
+  logic [CLU_SLOTS/2-1:0]       win_load;
+  logic                         win_shift;
+  logic                         win_first;
+  logic                         win_enter_half;
+  logic [CLU_SLOTS-1:0]         win_enter_valid;
+  logic [CLU_SLOTS-1:0]         win_first_valid;
+  logic [WINDOW-1:0]            win_valid;
+  logic [WINDOW-1:0][10:0]      win_eta;
+  logic [WINDOW-1:0][10:0]      win_phi;
+  logic [1:0]                   lane_valid;
+  logic [TAG_W-1:0]             lane_tag;
+  logic [1:0]                   res_valid;
+  logic [1:0][63:0]             res_track;
+  logic [1:0][TAG_W-1:0]        res_tag;
+  logic [1:0]                   res_linked;
+  logic [1:0][5:0]              res_index;
+  logic [1:0]                   arr_valid;
+  logic                         arr_parity;
+  logic [1:0][63:0]             arr_cand;
+  logic [1:0]                   arr_link;
+  logic [1:0][3:0]              arr_bin;
+  logic [1:0][3:0]              arr_slot;
+  logic [1:0][15:0]             arr_pt;
+
+  pfl_sweep #(
+    .TAG_W (TAG_W)
+  ) u_sweep (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .accept          (accept),
+    .accept_parity   (accept_parity),
+    .evt_start       (evt_start),
+    .evt_parity      (evt_parity),
+    .evt_cycle       (evt_cycle),
+    .trk_count       (trk_count),
+    .clu_count       (clu_count),
+    .clu_rd_parity   (clu_rd_parity),
+    .clu_rd_req      (clu_rd_req),
+    .clu_rd_addr     (clu_rd_addr),
+    .win_load        (win_load),
+    .win_shift       (win_shift),
+    .win_first       (win_first),
+    .win_enter_half  (win_enter_half),
+    .win_enter_valid (win_enter_valid),
+    .win_first_valid (win_first_valid),
+    .trk_rd_parity   (trk_rd_parity),
+    .trk_rd_req      (trk_rd_req),
+    .trk_rd_addr     (trk_rd_addr),
+    .link_parity     (link_parity),
+    .lane_valid      (lane_valid),
+    .lane_tag        (lane_tag),
+    .res_valid       (res_valid),
+    .res_track       (res_track),
+    .res_tag         (res_tag),
+    .res_linked      (res_linked),
+    .res_index       (res_index),
+    .pass_start      (pass_start),
+    .pass_parity     (pass_parity),
+    .pass_counts     (pass_counts),
+    .arr_valid       (arr_valid),
+    .arr_parity      (arr_parity),
+    .arr_cand        (arr_cand),
+    .arr_link        (arr_link),
+    .arr_bin         (arr_bin),
+    .arr_slot        (arr_slot),
+    .arr_pt          (arr_pt)
+  );
+
+  pfl_window u_window (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .load          (win_load),
+    .load_position (clu_rd_position),
+    .shift         (win_shift),
+    .first         (win_first),
+    .enter_half    (win_enter_half),
+    .enter_valid   (win_enter_valid),
+    .first_valid   (win_first_valid),
+    .win_valid     (win_valid),
+    .win_eta       (win_eta),
+    .win_phi       (win_phi)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Match lanes
+  // ---------------------------------------------------------------------------
+
+  // lane 0 takes the even slot of an issue cycle, lane 1 the odd one
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    pfl_match_lane #(
+      .TAG_W (TAG_W)
+    ) u_lane (
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .test_mode    (test_mode),
+      .in_valid     (lane_valid[l]),
+      .in_track     (trk_rd_data[l]),
+      .in_tag       (lane_tag),
+      .win_valid    (win_valid),
+      .win_eta      (win_eta),
+      .win_phi      (win_phi),
+      .cfg_win_eta  (cfg_win_eta),
+      .cfg_win_phi  (cfg_win_phi),
+      .cfg_dr2_max  (cfg_dr2_max),
+      .cfg_qual_min (cfg_qual_min),
+      .out_valid    (res_valid[l]),
+      .out_track    (res_track[l]),
+      .out_tag      (res_tag[l]),
+      .out_linked   (res_linked[l]),
+      .out_index    (res_index[l])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulators, neutrals and output frame
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]       neu_req;
+  logic [1:0][7:0]  neu_addr;
+  logic [1:0]       neu_grant;
+  logic [1:0]       op_valid;
+  logic [1:0]       op_write;
+  logic [1:0][7:0]  op_addr;
+  logic [1:0][16:0] op_pt;
+  logic [1:0][1:0]  op_count;
+  logic [1:0]       rd_valid;
+  logic [1:0][23:0] rd_sum;
+  logic [1:0][7:0]  rd_count;
+  logic [1:0]       neu_valid;
+  logic [1:0]       neu_parity;
+  logic [1:0][63:0] neu_cand;
+  logic [1:0]       cutoff;
+
+  pfl_acc_arb u_acc_arb (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .arr_valid         (arr_valid),
+    .arr_parity        (arr_parity),
+    .arr_link          (arr_link),
+    .arr_bin           (arr_bin),
+    .arr_slot          (arr_slot),
+    .arr_pt            (arr_pt),
+    .neu_req           (neu_req),
+    .neu_addr          (neu_addr),
+    .neu_grant         (neu_grant),
+    .op_valid          (op_valid),
+    .op_write          (op_write),
+    .op_addr           (op_addr),
+    .op_pt             (op_pt),
+    .op_count          (op_count),
+    .inc_links_dropped (inc_links_dropped)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    pfl_acc_bank u_acc_bank (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .evt_start  (evt_start),
+      .evt_parity (evt_parity),
+      .op_valid   (op_valid[b]),
+      .op_write   (op_write[b]),
+      .op_addr    (op_addr[b]),
+      .op_pt      (op_pt[b]),
+      .op_count   (op_count[b]),
+      .rd_valid   (rd_valid[b]),
+      .rd_sum     (rd_sum[b]),
+      .rd_count   (rd_count[b])
+    );
+  end
+
+  pfl_neutral u_neutral (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
+    .pass_start           (pass_start),
+    .pass_parity          (pass_parity),
+    .pass_counts          (pass_counts),
+    .cfg_neu_et_min       (cfg_neu_et_min),
+    .cutoff               (cutoff),
+    .neu_req              (neu_req),
+    .neu_addr             (neu_addr),
+    .neu_grant            (neu_grant),
+    .neu_read             (neu_read),
+    .neu_read_parity      (neu_read_parity),
+    .neu_read_bin         (neu_read_bin),
+    .neu_read_slot        (neu_read_slot),
+    .neu_item             (neu_item),
+    .rd_valid             (rd_valid),
+    .rd_sum               (rd_sum),
+    .rd_count             (rd_count),
+    .neu_valid            (neu_valid),
+    .neu_parity           (neu_parity),
+    .neu_cand             (neu_cand),
+    .inc_neutrals_dropped (inc_neutrals_dropped),
+    .inc_shared_clusters  (inc_shared_clusters)
+  );
+
+  pfl_formatter u_formatter (
+    .clk                    (clk),
+    .rst_n                  (core_rst_n),
+    .evt_start              (evt_start),
+    .evt_parity             (evt_parity),
+    .arr_valid              (arr_valid),
+    .arr_parity             (arr_parity),
+    .arr_cand               (arr_cand),
+    .neu_valid              (neu_valid),
+    .neu_parity             (neu_parity),
+    .neu_cand               (neu_cand),
+    .cutoff                 (cutoff),
+    .cand_valid             (cand_valid),
+    .cand_last              (cand_last),
+    .cand_data              (cand_data)
+  );
+
+endmodule
