@@ -1,0 +1,81 @@
+# ===========================================================================
+# Makefile : build and check targets of pfl_linker
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+comma := ,
+
+CONFIG := signoff/pfl_linker.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A stage's key is a hash over the names and contents of its input files and
+# over words such as options and versions. The stage leaves a file named
+# after its key in its output folder, and reruns only when the key changes,
+# never because of file dates, so a restored build/ is reused.
+stage_key = $(shell { printf '%s\n' '$(strip $(2))'; for f in $(sort $(1)); do \
+              echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } \
+              | sha256sum | cut -c1-16)
+
+include flow/config.mk
+include tools/tools.mk
+include flow/layout.mk
+
+PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
+
+.PHONY: ci synth equiv early bench mutants signoff
+
+# ---------------------------------------------------------------------------
+# Test command
+# ---------------------------------------------------------------------------
+
+ci: bench mutants synth place early equiv check-floorplan
+
+# ---------------------------------------------------------------------------
+# Synthesis and equivalence
+# ---------------------------------------------------------------------------
+
+synth: $(SYNTH_STAMP)
+
+equiv: $(EQUIV_STAMP)
+
+# ---------------------------------------------------------------------------
+# Sign-off runs
+# ---------------------------------------------------------------------------
+
+FUNCTION_INPUTS := design.json $(CONFIG) signoff/pfl_linker.limits.toml \
+                   $(RTL_FILES) $(shell find tb tests model -type f 2>/dev/null)
+SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -n 1)
+FUNCTION_KEY    := $(call stage_key,$(FUNCTION_INPUTS),$(SIGNOFF_VERSION))
+
+bench: build/signoff/bench/key.$(FUNCTION_KEY)
+
+build/signoff/bench/key.$(FUNCTION_KEY):
+	signoff run $(CONFIG) --only lock,design,bench --out $(@D)
+	touch $@
+
+mutants: build/signoff/mutants/key.$(FUNCTION_KEY)
+
+build/signoff/mutants/key.$(FUNCTION_KEY):
+	signoff run $(CONFIG) --only mutants --out $(@D)
+	touch $@
+
+# Judged on the placed layout once it exists, else on the netlist. The key
+# is taken here, as placement may have run earlier in the same call.
+EARLY_DIR    := build/signoff/early
+EARLY_INPUTS := $(CONFIG) signoff/pfl_linker.limits.toml $(FUNC_SDC) $(SHIFT_SDC)
+
+early: synth
+	input=$(SYNTH_NETLIST); \
+	if [ -f $(PLACED_DEF) ]; then input=$(PLACED_DEF); fi; \
+	key=$$(cat $$input $(EARLY_INPUTS) | sha256sum | cut -c1-16); \
+	if [ -f $(EARLY_DIR)/key.$$key ]; then echo "early: $$input judged before"; exit 0; fi; \
+	signoff run $(CONFIG) --early $$input --out $(EARLY_DIR); \
+	touch $(EARLY_DIR)/key.$$key
+
+signoff: synth layout
+	signoff run $(CONFIG)
