@@ -142,8 +142,10 @@ module pfl_apb_if (
   end
 
   // read data is stable in the core while ack is up
-  always_ff @(posedge pclk) begin
-    if (state == WAIT && ack_apb && access && !flag_apb) begin
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      apb_prdata <= '0;
+    end else if (state == WAIT && ack_apb && access && !flag_apb) begin
       apb_prdata <= rdata_held;
     end
   end

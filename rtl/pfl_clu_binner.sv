@@ -176,7 +176,7 @@ module pfl_clu_binner
     assign wr_addr[q] = out_entry[ENTRY-1 -: 6];
     assign wr_data[q] = out_entry[63:0];
 
-    queue_bound : assert property (@(posedge clk) fill_next <= 3'(CLU_QUEUE));
+    queue_bound : assert property (@(posedge clk) disable iff (!rst_n) fill_next <= 3'(CLU_QUEUE));
   end
 
 endmodule

@@ -303,9 +303,9 @@ module pfl_linker
   );
 
   // every store write lands before the first read of its event
-  clu_write_in_time : assert property (@(posedge clk)
+  clu_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
     |clu_wr_req |-> evt_cycle <= 7'(CLU_WRITE_LAST));
-  trk_write_in_time : assert property (@(posedge clk)
+  trk_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
     |trk_wr_req |-> evt_cycle <= 7'(TRK_WRITE_LAST));
 
   // ---------------------------------------------------------------------------

@@ -116,8 +116,7 @@ module pfl_match_lane
   // Distance units, stages 1 to 3
   // ---------------------------------------------------------------------------
 
-  // key is {not near, d2}, so a plain unsigned compare orders far
-  // clusters after every near one
+  // key is {not near, d2}, and far clusters order after every near one
   logic [WINDOW-1:0]       near;
   logic [WINDOW-1:0][22:0] distance;
   logic [WINDOW-1:0][23:0] leaf_key;
@@ -145,6 +144,14 @@ module pfl_match_lane
   // Minimum search, stages 4 to 6
   // ---------------------------------------------------------------------------
 
+  // The right entry is picked only if it is near and the left one is far
+  // or has a larger d2. Between two far entries the left one is kept, so
+  // the d2 of a far entry, which may come from an empty window slot, never
+  // steers a pick.
+  function automatic logic right_smaller(input logic [23:0] right, input logic [23:0] left);
+    return !right[23] && (left[23] || right[22:0] < left[22:0]);
+  endfunction
+
   // On equal keys the left (lower index) entry wins, which gives the lowest
   // window index among clusters of equal d2. The result is
   // {key, pick of the pair, pick within the pair}.
@@ -155,11 +162,11 @@ module pfl_match_lane
     logic [23:0] low_key;
     logic [23:0] high_key;
 
-    low_pick  = keys[1] < keys[0];
+    low_pick  = right_smaller(keys[1], keys[0]);
     low_key   = low_pick ? keys[1] : keys[0];
-    high_pick = keys[3] < keys[2];
+    high_pick = right_smaller(keys[3], keys[2]);
     high_key  = high_pick ? keys[3] : keys[2];
-    top_pick  = high_key < low_key;
+    top_pick  = right_smaller(high_key, low_key);
     return top_pick ? {high_key, 1'b1, high_pick} : {low_key, 1'b0, low_pick};
   endfunction
 
@@ -208,10 +215,10 @@ module pfl_match_lane
   logic [23:0] best_key;
   logic [5:0]  best_index;
 
-  assign low_pick  = half_key[1] < half_key[0];
+  assign low_pick  = right_smaller(half_key[1], half_key[0]);
   assign low_key   = low_pick ? half_key[1] : half_key[0];
   assign low_index = low_pick ? {1'b1, half_index[1]} : {1'b0, half_index[0]};
-  assign rest_pick = rest_key < low_key;
+  assign rest_pick = right_smaller(rest_key, low_key);
 
   always_ff @(posedge stage_clk[6]) begin
     best_key   <= rest_pick ? rest_key : low_key;

@@ -173,7 +173,7 @@ module pfl_trk_binner
     assign wr_addr[q] = out_entry[ENTRY-1 -: 8];
     assign wr_data[q] = out_entry[63:0];
 
-    queue_bound : assert property (@(posedge clk) fill_next <= 4'(TRK_QUEUE));
+    queue_bound : assert property (@(posedge clk) disable iff (!rst_n) fill_next <= 4'(TRK_QUEUE));
   end
 
 endmodule
