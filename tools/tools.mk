@@ -1,5 +1,5 @@
 # ===========================================================================
-# tools.mk : synthesis and equivalence tool calls
+# tools.mk : synthesis, equivalence and simulation tool calls
 # ===========================================================================
 
 SYNTHESIS   := gatesyn
@@ -75,3 +75,9 @@ $(EQUIV_STAMP): | $(SYNTH_STAMP)
 
 .PHONY: eqcheck
 eqcheck: equiv
+
+# ---------------------------------------------------------------------------
+# Four-state reset simulation
+# ---------------------------------------------------------------------------
+
+include tools/reset_sim.mk
