@@ -1,0 +1,116 @@
+# ===========================================================================
+# layout.mk : layout stages from the netlist to placement
+# ===========================================================================
+
+LAYOUT_DIR       ?= build/layout
+SYNTH_NETLIST    ?= build/synth/pfl_linker.v
+FUNC_SDC         ?= flow/pfl_linker_func.sdc
+CORE_UTILIZATION ?= 58
+DIE_ASPECT       ?= 1.5
+LAYOUT_THREADS   ?= 8
+OPENROAD         ?= openroad
+FLOW_HOME        ?= /opt/orfs/flow
+
+PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -n 1)
+
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+             CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
+             LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+# stage name, script, key: runs the router on the script, logs and times it
+define layout_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	mkdir -p $(LAYOUT_DIR)
+	rm -f $(LAYOUT_DIR)/key.$(1).*
+	$(LAYOUT_ENV) /usr/bin/time -f "$(1): %e s, %M kB" -o $(LAYOUT_DIR)/$(1).time \
+	  $(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	cat $(LAYOUT_DIR)/$(1).time
+	touch $(LAYOUT_DIR)/key.$(1).$(3)
+endef
+
+# stage name, script, key: the same with OpenROAD itself
+define openroad_step
+	mkdir -p $(LAYOUT_DIR)
+	rm -f $(LAYOUT_DIR)/key.$(1).*
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(2) \
+	  > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	touch $(LAYOUT_DIR)/key.$(1).$(3)
+endef
+
+# ---------------------------------------------------------------------------
+# Keys
+# ---------------------------------------------------------------------------
+
+# As with synthesis, a stage reruns when its key changes: the hash of its
+# scripts and settings and of the key of the stage before.
+
+FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl flow/floorplan.tcl flow/macros.tcl \
+                   flow/pins.tcl flow/keepouts.tcl, \
+                   $(SYNTH_KEY) $(PNR_VERSION) $(CORE_UTILIZATION) $(DIE_ASPECT))
+SCAN_KEY      := $(call stage_key,flow/scan_replace.tcl,$(FLOORPLAN_KEY))
+PDN_KEY       := $(call stage_key,flow/pdn.tcl,$(SCAN_KEY))
+PLACE_KEY     := $(call stage_key,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) \
+                   /opt/signoff/sdc.tcl,$(PDN_KEY))
+CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
+TIMING_KEY    := $(call stage_key,flow/place_timing.tcl,$(PLACE_KEY))
+PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
+
+FLOORPLAN_STAMP := $(LAYOUT_DIR)/key.1_floorplan.$(FLOORPLAN_KEY)
+SCAN_STAMP      := $(LAYOUT_DIR)/key.2_scan.$(SCAN_KEY)
+PDN_STAMP       := $(LAYOUT_DIR)/key.3_pdn.$(PDN_KEY)
+PLACE_STAMP     := $(LAYOUT_DIR)/key.4_place.$(PLACE_KEY)
+CHECK_STAMP     := $(LAYOUT_DIR)/key.check_floorplan.$(CHECK_KEY)
+TIMING_STAMP    := $(LAYOUT_DIR)/key.place_timing.$(TIMING_KEY)
+PICTURE_STAMP   := $(LAYOUT_DIR)/key.picture.$(PICTURE_KEY)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# Each stage writes its database twice, as 1_floorplan.odb for the router's
+# next stage and as 1_floorplan.def for the open tools and the checks, and
+# likewise 2_scan, 3_pdn and 4_place.
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl,$(FLOORPLAN_KEY))
+
+# Scan flops go in before the grid, because the swap fails on a database
+# that already holds one.
+$(SCAN_STAMP): $(FLOORPLAN_STAMP)
+	$(call layout_stage,2_scan,flow/scan_replace.tcl,$(SCAN_KEY))
+
+$(PDN_STAMP): $(SCAN_STAMP)
+	$(call layout_stage,3_pdn,flow/pdn.tcl,$(PDN_KEY))
+
+$(PLACE_STAMP): $(PDN_STAMP)
+	$(call layout_stage,4_place,flow/place.tcl,$(PLACE_KEY))
+
+# ---------------------------------------------------------------------------
+# Checks, timing and picture of the placed design
+# ---------------------------------------------------------------------------
+
+$(CHECK_STAMP): $(PLACE_STAMP)
+	$(call openroad_step,check_floorplan,scripts/check_floorplan.tcl,$(CHECK_KEY))
+	grep -E '^(PASS|FAIL|check_floorplan:)' $(LAYOUT_DIR)/check_floorplan.log
+
+$(TIMING_STAMP): $(PLACE_STAMP)
+	$(call openroad_step,place_timing,flow/place_timing.tcl,$(TIMING_KEY))
+	cat $(LAYOUT_DIR)/place_timing.rpt | head -n 12
+
+$(PICTURE_STAMP): $(PLACE_STAMP)
+	$(call openroad_step,picture,scripts/picture.tcl,$(PICTURE_KEY))
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: floorplan scan pdn place check-floorplan layout-timing layout-picture layout
+floorplan:       $(FLOORPLAN_STAMP)
+scan:            $(SCAN_STAMP)
+pdn:             $(PDN_STAMP)
+place:           $(PLACE_STAMP)
+check-floorplan: $(CHECK_STAMP)
+layout-timing:   $(TIMING_STAMP)
+layout-picture:  $(PICTURE_STAMP)
+layout:          check-floorplan layout-timing layout-picture
