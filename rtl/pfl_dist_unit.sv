@@ -32,10 +32,10 @@ module pfl_dist_unit (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: magnitudes with phi wrap, window test
+  // Stage 2: magnitudes with phi wrap
   // ---------------------------------------------------------------------------
 
-  // the track and the limits come from stage 1 registers of the lane
+  // the track comes from stage 1 registers of the lane
   logic [10:0] eta_gap;
   logic [10:0] phi_gap;
   logic [9:0]  phi_fold;
@@ -50,19 +50,23 @@ module pfl_dist_unit (
   assign phi_fold = (phi_gap >= 11'd1440) ? 10'(phi_gap - 11'd1440) : 10'(11'd1440 - phi_gap);
   assign phi_size = (phi_gap <= 11'd720) ? phi_gap[9:0] : phi_fold;
 
-  logic        near_2;
+  logic        valid_2;
   logic [10:0] eta_size_2;
   logic [9:0]  phi_size_2;
 
   always_ff @(posedge clk_stage2) begin
-    near_2     <= valid_1 && (eta_gap <= win_eta) && ({1'b0, phi_size} <= win_phi);
+    valid_2    <= valid_1;
     eta_size_2 <= eta_gap;
     phi_size_2 <= phi_size;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: squared distance
+  // Stage 3: window test and squared distance
   // ---------------------------------------------------------------------------
+
+  // The window test sits beside the squares, so that the track's wide
+  // fan-out in stage 2 carries only the subtraction. The limits come from
+  // stage 2 registers of the lane.
 
   // d2 never exceeds 2047^2 + 720^2 = 4,708,609, so its top bit of 24 is
   // always 0 and is left out
@@ -73,7 +77,7 @@ module pfl_dist_unit (
   assign phi_square = {10'd0, phi_size_2} * {10'd0, phi_size_2};
 
   always_ff @(posedge clk_stage3) begin
-    near     <= near_2;
+    near     <= valid_2 && (eta_size_2 <= win_eta) && ({1'b0, phi_size_2} <= win_phi);
     distance <= {1'b0, eta_square} + {3'd0, phi_square};
   end
 

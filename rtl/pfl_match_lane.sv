@@ -94,9 +94,17 @@ module pfl_match_lane
   assign qual_ok[0] = in_track[QUAL_LSB +: 4] >= cfg_qual_min;
   assign dr2_max[0] = cfg_dr2_max;
 
+  logic [10:0]      win_eta_2;
+  logic [10:0]      win_phi_2;
+
   always_ff @(posedge stage_clk[1]) begin
     win_eta_1 <= cfg_win_eta;
     win_phi_1 <= cfg_win_phi;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    win_eta_2 <= win_eta_1;
+    win_phi_2 <= win_phi_1;
   end
 
   for (genvar s = 1; s <= 6; s++) begin : g_config
@@ -131,8 +139,8 @@ module pfl_match_lane
       .cluster_phi   (win_phi[i]),
       .track_eta     (track[1][ETA_LSB +: 11]),
       .track_phi     (track[1][PHI_LSB +: 11]),
-      .win_eta       (win_eta_1),
-      .win_phi       (win_phi_1),
+      .win_eta       (win_eta_2),
+      .win_phi       (win_phi_2),
       .near          (near[i]),
       .distance      (distance[i])
     );
