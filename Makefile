@@ -24,6 +24,7 @@ stage_key = $(shell { printf '%s\n' '$(strip $(2))'; for f in $(sort $(1)); do \
 include flow/config.mk
 include tools/tools.mk
 include flow/layout.mk
+include flow/rules.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 
