@@ -178,12 +178,14 @@ are listed in the table below.
                                 programming with no effect, a whole edge set with unordered and equal edges, one
                                 commit between two overlapping events with the same items (R5); read-back, write-only
                                 and unmapped addresses, the reserved counter, ``COUNTER_CLEAR``
-   ``resets``      1,948        Core reset that drops an event in progress, accesses during it and in the first cycle
+   ``resets``      2,296        Core reset that drops an event in progress, accesses during it and in the first cycle
                                 after it, configuration back to its reset values and re-programmed; APB reset during
-                                an event with a write during it and a read right after (R6)
-   ``limits``      888          Track and cluster bin overflow, lone, split and early start markers (M3), stray
+                                an event with a write during it and a read right after (R6); a core reset between
+                                events with a start marker and items in the last cycle before the release
+   ``limits``      1,016        Track and cluster bin overflow, lone, split and early start markers (M3), stray
                                 items, phi at the wrap (M1), one bank saturated by links (M4), neutral passes too
-                                short for their clusters
+                                short for their clusters; both lanes choosing between a cluster of bin ``b`` and one
+                                in slot 8 of bin ``b+1`` at equal and at nearly equal ``d2``
    ``random1``     2,745        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
                                 stray items and ignored markers (seed 1)
    ``random2``     2,740        As ``random1`` with seed 2
@@ -206,7 +208,10 @@ below and fails when a case breaks one.
 * ``COUNTER_CLEAR``, a read of a status counter and a core reset are at
   least 40 cycles away from every counted occurrence, and a core reset is
   at least 40 cycles away from every input item, start marker and output
-  candidate.
+  candidate. The one exception is a release probe: a start marker with
+  items in cycle ``R + D + 1`` of a core reset of ``D`` cycles from pin
+  cycle ``R``, the last cycle in which the synchronized release is still
+  low. Cycle ``R + D + 2`` after a probe must be idle.
 * An access never waits for the previous one, except behind an access that
   is held by an APB reset.
 * Around a core reset of ``D`` cycles from pin cycle ``R``, accesses start
@@ -302,3 +307,56 @@ The items below are not checked by these runs.
   whose outcome depends on the synchronizer phases.
 * Scan, ``test_mode`` and the APB protocol beyond the responses listed in
   the case files.
+* Input in cycle ``R + D + 2`` of a core reset, the first cycle after the
+  release. The block takes that cycle's start markers and items, while the
+  model skips them, so no case puts traffic there until the two agree.
+
+8 Mutation analysis
+===================
+
+The sign-off mutation check draws single-bit mutants from the RTL (an
+inverted or stuck bit of an operator, condition, constant or register, or a
+lost reset) and counts one as caught when a run of the testbench fails. Two
+survivors of the first draw were answered with stimulus, listed in the table
+below.
+
+.. table:: Survivors answered with stimulus
+
+   ================================================  ============  ===============================================
+   Mutant                                            Case          Stimulus that catches it
+   ================================================  ============  ===============================================
+   Lane 1 ``rest_key[1]`` stuck at 0 in the d2       ``limits``    Event 4: a cluster of bin ``b`` and one in
+   compare of window slots 32 to 35                                slot 8 of bin ``b+1`` at ``d2`` 2 and 2, and
+                                                                   at 9 and 10; the link goes to slot 8
+   ``stage1`` of the core reset synchronizer never   ``resets``    Start marker and items in ``R + D + 1``; the
+   reset, so the release comes one cycle early                     mutant starts an event there
+   ================================================  ============  ===============================================
+
+The survivors below change no value at the pins in functional mode
+(``test_mode`` at 0), so no test of the pins can catch them. Each is kept as
+a known survivor for the reason given.
+
+.. table:: Known survivors
+
+   ===============================================  =====================================================================
+   Mutant                                           Reason
+   ===============================================  =====================================================================
+   ``pass_start`` of the sweep never reset          Its next value is ``pass_wait == 1``, and ``pass_wait`` is reset, so
+                                                    the first clock edge in a reset clears it. Its only reader, the
+                                                    neutral pass, is held in reset by the same synchronized reset until
+                                                    at least two edges after ``rst_n`` rises.
+   Bit 52 of the high cluster item inverted at the  The bit is ``em_et`` bit 14. It is written to the cluster store, but
+   input register                                   the window takes only eta and phi and the neutral pass only bits
+                                                    37:0, so it reaches no output.
+   Lane 1, window slot 0: ``track_eta[2]`` stuck    Slot 0 is a cluster of bin ``b-1``. The bin is a count of edges not
+   at 0 in ``eta_1 - track_eta``                    above eta, which grows with eta for every edge set, so a held
+                                                    cluster of bin ``b-1`` always lies below a track of bin ``b``. The
+                                                    subtraction is selected only for an empty slot, whose key is far
+                                                    and never picked.
+   ``arr_link[1]`` stuck at 1 in the bank 1 hit     An unlinked lane 1 result carries bin 0 and slot 0, so its slot
+                                                    parity is 0 and the bank 1 hit stays 0 whatever the link bit.
+   Track SRAM of parity 0, even slots: ``req``      The SRAM also reads in idle cycles. A lane loads read data only in
+   stuck at 1                                       the cycle that its own read returns, which is unchanged, and writes
+                                                    are unchanged.
+   ===============================================  =====================================================================
+

@@ -63,6 +63,7 @@ class Case:
         self.starts = []
         self.next_access = 0
         self.require_clean = False
+        self.release_probes = set()
 
     def word(self, cycle):
         return self.words.setdefault(cycle, InputWord())
@@ -130,6 +131,17 @@ class Case:
 
     def apb_reset(self, cycle, length):
         self.accesses.append(Access(cycle, "apb_reset", data=length))
+
+    # Start marker and items in the last cycle before the core's release. The
+    # block ignores them, and a release one cycle early would start an event.
+    def release_probe(self, reset, length, tracks, clusters):
+        cycle = reset + length + 1
+        self.marker(cycle)
+        for half, data in enumerate(tracks):
+            self.item(cycle, "trk", half, data)
+        for half, data in enumerate(clusters):
+            self.item(cycle, "clu", half, data)
+        self.release_probes.add(cycle)
 
 
 def spread_positions(rng, count, cycles=64):
@@ -349,7 +361,27 @@ def case_limits():
     case.event(s3, tracks, clusters)
     case.notes.append("event 3: a slow sweep whose last bins load bank 0 with links, so the "
                       "neutral pass starts late and most clusters get no grant by cycle 218")
+
+    # nearest cluster in the last four window slots against the rest
+    s4 = s3 + 128
+    case.event(s4, *window_edge_event())
+    case.notes.append("event 4: both lanes choose between a cluster of bin b and one in slot 8 of bin b+1, "
+                      "at equal d2 (2 and 2) and at d2 9 against 10; the bin b cluster wins both")
     return case
+
+
+def window_edge_event():
+    tracks = []
+    clusters = []
+
+    # low bin, then eta and phi of the track, the near cluster and the slot 8 cluster
+    for low_bin, track, low, rest in ((8, (127, 101), (126, 100), (128, 102)),
+                                      (5, (-257, 300), (-260, 300), (-256, 303))):
+        clusters.append(make_cluster(3000, *low))
+        clusters += [make_cluster(3100 + i, bin_eta(low_bin + 1), -600 + 50 * i) for i in range(8)]
+        clusters.append(make_cluster(3200, *rest))
+        tracks += [make_track(40 + lane, *track, quality=2) for lane in range(2)]
+    return tracks, clusters
 
 
 def slow_sweep_event():
@@ -658,6 +690,19 @@ def case_resets():
     case.event(s5 + 128, *jet_event(rng, 60, 50))
     case.notes.append(f"APB reset at {apb} for 12 pclk cycles during event 4; the write made during "
                       "it completes afterwards and is committed before event 5")
+
+    # core reset between events, with a start in the last cycle before the release
+    reset = s5 + 128 + model.L + GUARD + 20
+    length = 20
+    case.core_reset(reset, length)
+    case.release_probe(reset, length,
+                       [make_track(70, 300, 200, quality=3), make_track(71, 310, 205, quality=3)],
+                       [make_cluster(900, 305, 202), make_cluster(950, -300, -400)])
+    s7 = reset + length + model.RESET_RELEASE + GUARD + 1
+    case.event(s7, *jet_event(rng, 40, 30))
+    case.notes.append(f"core reset at {reset} for {length} cycles between events; a start marker with items "
+                      f"in cycle {reset + length + 1}, the last before the release, is ignored, and the "
+                      f"start at {s7} is event 0")
     return case
 
 
@@ -762,6 +807,8 @@ def timing_problems(case, linker):
     traffic = sorted(linker.activity["traffic"])
     output = sorted(linker.activity["output"])
     core_resets = linker.core_resets
+    stimulus = sorted(c for c, w in case.words.items()
+                      if w.trk_start or w.clu_start or w.trk_valid or w.clu_valid)
 
     def inside(cycles, first, last):
         return [c for c in cycles if first <= c <= last]
@@ -795,6 +842,19 @@ def timing_problems(case, linker):
             problems.append(f"{label} is within {GUARD} cycles of a counted occurrence")
         if access.action == "core_reset" and (inside(traffic, first, last) or inside(output, first, last)):
             problems.append(f"{label} is within {GUARD} cycles of traffic")
+
+        # the stimulus itself, since the model skips the words of a reset
+        if access.action == "core_reset":
+            probe = access.cycle + access.data + 1
+            near = [c for c in inside(stimulus, first, last) if c != probe or probe not in case.release_probes]
+            if near:
+                problems.append(f"{label} has input words within {GUARD} cycles, first at {near[0]}")
+            if probe in case.release_probes and probe + 1 in stimulus:
+                problems.append(f"{label}: the cycle after its release probe is not idle")
+
+    resets = {a.cycle + a.data + 1 for a in case.accesses if a.action == "core_reset"}
+    for probe in sorted(case.release_probes - resets):
+        problems.append(f"release probe at {probe} is not the last cycle before a release")
     return problems
 
 
