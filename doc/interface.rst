@@ -428,5 +428,6 @@ low. The APB side starts from idle, so no request is seen twice.
 A reset of the core alone drops every event in progress: ``cand_valid`` and
 ``cand_last`` are 0 from the reset until the first frame of a new event.
 Event numbering restarts at 0, and the first start after the reset is
-accepted whatever came before it.
+accepted whatever came before it. When ``rst_n`` rises in pin cycle ``r``, inputs are
+taken again from pin cycle ``r + 2``.
 Inputs are ignored while ``rst_n`` or its synchronized release is low.

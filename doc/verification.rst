@@ -307,9 +307,8 @@ The items below are not checked by these runs.
   whose outcome depends on the synchronizer phases.
 * Scan, ``test_mode`` and the APB protocol beyond the responses listed in
   the case files.
-* Input in cycle ``R + D + 2`` of a core reset, the first cycle after the
-  release. The block takes that cycle's start markers and items, while the
-  model skips them, so no case puts traffic there until the two agree.
+* Traffic in cycle ``R + D + 2`` of a core reset, the first cycle after the
+  release. The model and the block both take it, but no case drives it.
 
 8 Mutation analysis
 ===================

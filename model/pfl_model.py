@@ -38,8 +38,9 @@ ID_VALUE      = 0x50464C31
 # clk cycles in one pclk cycle
 PCLK_RATIO    = 3.1
 
-# two-stage release synchronizer plus the input register
-RESET_RELEASE = 3
+# two-stage release synchronizer: inputs count again from pin cycle r + 2
+# when rst_n rises after the edge that starts pin cycle r
+RESET_RELEASE = 2
 
 # an APB access completes within this many clk cycles
 ACCESS_CYCLES = 25
