@@ -34,7 +34,7 @@ PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 # Test command
 # ---------------------------------------------------------------------------
 
-ci: bench mutants synth place early equiv check-floorplan
+ci: bench mutants synth place early equiv check-floorplan reset-sim
 
 # ---------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -56,7 +56,7 @@ FUNCTION_KEY    := $(call stage_key,$(FUNCTION_INPUTS),$(SIGNOFF_VERSION))
 bench: build/signoff/bench/key.$(FUNCTION_KEY)
 
 build/signoff/bench/key.$(FUNCTION_KEY):
-	signoff run $(CONFIG) --only lock,design,bench --out $(@D)
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(@D)
 	touch $@
 
 mutants: build/signoff/mutants/key.$(FUNCTION_KEY)
