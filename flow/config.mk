@@ -21,6 +21,9 @@ export SHIFT_SDC     := flow/pfl_linker_shift.sdc
 # Kit
 # ---------------------------------------------------------------------------
 
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 KIT_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_DIR := $(KIT_DIR)/sg13g2_stdcell
 SRAM_DIR := $(KIT_DIR)/sg13g2_sram

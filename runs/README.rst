@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. README.rst : table of flow and verification runs
+.. ===========================================================================
+
+==========
+Runs
+==========
+
+Every run that decided something is listed in the table below, with the
+commit it was made on. Slack is at the slow corner with the functional
+constraints, 5% derates and 0.2 ns setup uncertainty. Placement runs use
+ideal clocks, so their hold figures are not meaningful and are left out.
+Areas are standard-cell areas without the macros (969,168 um2).
+
+.. table:: Runs
+
+   ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
+   Run     Commit    Stage reached    Cells    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)    Record
+   ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
+   syn1    before    synthesis        126,918  --         --         --         --        --     --            ``syn_first_synthesis.rst``
+           e4998d0
+   syn2    e4998d0   synthesis        112,397  --         --         --         --        --     1,731,854     ``syn_first_synthesis.rst``
+   pl1     e4998d0   placement        128,843  -0.344     -0.503     --         --        --     2,087,257     ``pl_first_placement.rst``
+   pl2     2761507   placement        --       +0.016     0.000      --         --        --     --            ``pl_first_placement.rst``
+   syn3    7e5b866   synthesis        109,740  --         --         --         --        --     1,704,983     ``syn_first_synthesis.rst``
+   pl3     7e5b866   placement        125,395  +0.014     0.000      --         --        --     2,057,833     ``pl_first_placement.rst``
+   fn1     808bdac   bench, mutants   --       --         --         --         --        --     --            ``fn_bench_mutants.rst``
+   ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
