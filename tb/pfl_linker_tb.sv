@@ -954,6 +954,36 @@ module pfl_linker_tb;
     apb_read(REG_NEU_ET_MIN, 32'd301, 1'b0, "second write after core reset");
   endtask
 
+  // A short core reset that falls inside a write, at several offsets from
+  // the request. Whatever the response, the write must leave no value
+  // behind: a request in flight at the reset is never taken afterwards, and
+  // one taken before it is cleared by it.
+  task automatic check_core_reset_in_access();
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    bit          done;
+    real         offset;
+
+    for (int k = 0; k < 8; k++) begin
+      offset = 2.0 + 5.0 * k;
+      apb_slot();
+      fork
+        apb_transfer(1'b1, REG_WIN_ETA, 32'd99, rdata, error, waits, done);
+        begin
+          #(offset);
+          rst_n = 1'b0;
+          #(20.0);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (RECOVERY_PCLK) @(posedge pclk);
+      #(APB_DRIVE);
+      apb_read(REG_WIN_ETA, WIN_RESET, 1'b0,
+               $sformatf("write hit by a core reset %.1f ns after its request (pslverr %b)", offset, error));
+    end
+  endtask
+
   // A timed APB reset runs beside a transfer of the main sequence. It falls
   // edges pclk edges and offset ns after the request, and rises phase ns
   // after the length-th pclk edge that follows.
@@ -1052,6 +1082,7 @@ module pfl_linker_tb;
     check_access_in_core_reset();
     check_access_after_core_reset();
     check_write_across_core_reset();
+    check_core_reset_in_access();
     check_access_in_apb_reset();
     check_apb_reset_in_access();
     $display("directed reset checks: %0d errors", errors - earlier);
