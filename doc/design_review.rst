@@ -91,9 +91,9 @@ The cases of the second review are listed in the table below.
    S1    A buffer that drives one SRAM clock pin and four clock          serious   A net is a leaf only when all its loads are register or macro   trunk-wire report on the routed database
          buffers counted as a leaf, so 1 mm of its wire on Metal2 and            clock pins; a net that drives a clock buffer or gate is a       (not yet run)
          Metal3 escaped the trunk rule and the report.                           trunk.
-   S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the      ``test=resets``
-         access with an error, yet the core, out of reset, still saw             APB side has seen it, withdrawn its request and acknowledged
+   S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the      ``test=resets``: a 20 ns core reset at eight offsets inside
+         access with an error, yet the core, out of reset, still saw             APB side has seen it, withdrawn its request and acknowledged    a write; fails on a copy whose core ignores the flag
          the request and wrote the register.                                     it.
-   S3    A live change of 15 bin edges takes 15 writes, so some event    serious   A ``COMMIT`` register copies the programmed set into the        ``test=config``
-         starts with a mixture of old and new edges, out of order.               committed set in one cycle; starts load only committed sets.
+   S3    A live change of 15 bin edges takes 15 writes, so some event    serious   A ``COMMIT`` register copies the programmed set into the        ``test=config``; fails on a copy whose committed set follows
+         starts with a mixture of old and new edges, out of order.               committed set in one cycle; starts load only committed sets.    every write
    ====  ==============================================================  ========  ==============================================================  ==========================================
