@@ -81,3 +81,10 @@ eqcheck: equiv
 # ---------------------------------------------------------------------------
 
 include tools/reset_sim.mk
+include tools/scan_sim.mk
+
+# ---------------------------------------------------------------------------
+# Equivalence of the layout netlist with the RTL
+# ---------------------------------------------------------------------------
+
+include tools/equiv_layout.mk

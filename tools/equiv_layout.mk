@@ -1,0 +1,72 @@
+# ===========================================================================
+# equiv_layout.mk : eqcheck of the layout netlist against the RTL
+# ===========================================================================
+
+# LAYOUT_NETLIST_DB is the final routed and filled database unless set. It
+# may name any stage's .odb or .def, or a netlist written from one without
+# fill cells. LAYOUT_NETLIST_STAGE is the make target that writes it, such
+# as place for 4_place.odb.
+LAYOUT_NETLIST_DB    ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
+LAYOUT_NETLIST_STAGE ?=
+
+EQUIV_LAYOUT_DIR     ?= build/equiv_layout
+EQUIV_LAYOUT_BUDGET  := 3600
+EQUIV_LAYOUT_THREADS := 4
+
+# Expanded as the recipe starts, so the key covers a database that an
+# earlier stage of the same call has just written.
+EQUIV_LAYOUT_KEY   = $(call stage_key,$(LAYOUT_NETLIST_DB) tools/equiv_layout.mk \
+                       tools/eqcheck_layout.yaml scripts/write_netlist.tcl flow/layout_setup.tcl, \
+                       $(SYNTH_KEY) $(PNR_VERSION) $(EQUIV_LAYOUT_BUDGET) $(EQUIV_LAYOUT_THREADS))
+EQUIV_LAYOUT_STAMP = $(EQUIV_LAYOUT_DIR)/key.$(EQUIV_LAYOUT_KEY)
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+
+define equiv_layout_netlist
+	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_NETLIST_DB) LAYOUT_NETLIST=$(EQUIV_LAYOUT_DIR)/layout.v \
+	  $(PNR) -exit scripts/write_netlist.tcl > $(EQUIV_LAYOUT_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_LAYOUT_DIR)/netlist.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Check
+# ---------------------------------------------------------------------------
+
+# The chains drive scan_out, which the RTL ties low, so the port is taken
+# off both sides and the scan path is left to the scan simulation.
+define equiv_layout_run
+	rm -rf $(EQUIV_LAYOUT_DIR)
+	mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	$(if $(filter %.v,$(LAYOUT_NETLIST_DB)),cp $(LAYOUT_NETLIST_DB) $(EQUIV_LAYOUT_DIR)/layout.v,$(equiv_layout_netlist))
+	sed -e '/^ *scan_out,$$/d' \
+	    -e '/^ *output \[7:0\] scan_out;$$/d' \
+	    -e '/^ *assign scan_out\[[0-9]*\] = /d' \
+	    $(EQUIV_LAYOUT_DIR)/layout.v > $(EQUIV_LAYOUT_DIR)/in/net.v
+	if grep -nw scan_out $(EQUIV_LAYOUT_DIR)/in/net.v; then \
+	  echo "equiv-layout: scan_out is still in the netlist copy"; exit 1; fi
+
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --remove-port scan_out --findings $(EQUIV_LAYOUT_DIR)/in/findings.txt \
+	  -o $(EQUIV_LAYOUT_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
+	cp -rl $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
+
+	sed -e "s|@TOP@|$(DESIGN_NAME)|" \
+	    -e "s|@LIBERTY_FILES@|$(EQUIV_LIBERTY)|" \
+	    -e "s|@THREADS@|$(EQUIV_LAYOUT_THREADS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_LAYOUT_BUDGET)|" tools/eqcheck_layout.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_LAYOUT_DIR))" \
+	  && /usr/bin/time -f "equiv-layout: %e s, %M kB" -o equiv.time \
+	     $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -n 20 equiv.log; cat equiv.time; exit 1; }
+	grep -F 'Verdict: EQUIVALENT' $(EQUIV_LAYOUT_DIR)/equiv.log
+	cat $(EQUIV_LAYOUT_DIR)/equiv.time
+	touch $(EQUIV_LAYOUT_STAMP)
+endef
+
+.PHONY: equiv-layout
+equiv-layout: | synth $(LAYOUT_NETLIST_STAGE)
+	@test -f $(LAYOUT_NETLIST_DB) || { echo "equiv-layout: no layout database $(LAYOUT_NETLIST_DB) (set LAYOUT_NETLIST_DB)"; exit 1; }
+	$(if $(wildcard $(EQUIV_LAYOUT_STAMP)),@echo "equiv-layout: $(LAYOUT_NETLIST_DB) proved before",$(equiv_layout_run))
