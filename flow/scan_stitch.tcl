@@ -259,7 +259,7 @@ foreach members $chains {
       # value that the last pclk flop launched on the same edge
       set latch [new_inst sg13g2_dllrq_1 scan_lockup_$index $x $y]
       set tie   [new_inst sg13g2_tiehi scan_lockup_tie_$index $x $y]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_$index]
+      set tie_net [odb::dbNet_create $block scan_lockup_high_$index]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect $last_clock
