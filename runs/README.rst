@@ -25,4 +25,5 @@ Areas are standard-cell areas without the macros (969,168 um2).
    syn3    7e5b866   synthesis        109,740  --         --         --         --        --     1,704,983     ``syn_first_synthesis.rst``
    pl3     7e5b866   placement        125,395  +0.014     0.000      --         --        --     2,057,833     ``pl_first_placement.rst``
    fn1     808bdac   bench, mutants   --       --         --         --         --        --     --            ``fn_bench_mutants.rst``
+   so1     bfb87f3   whole sign-off   134,456  -0.060     --         -1.323     0         0      2,195,573     ``so_first_signoff.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
