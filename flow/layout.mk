@@ -1,19 +1,24 @@
 # ===========================================================================
-# layout.mk : layout stages from the netlist to placement
+# layout.mk : layout stages from the netlist to the GDS
 # ===========================================================================
 
 LAYOUT_DIR       ?= build/layout
 SYNTH_NETLIST    ?= build/synth/pfl_linker.v
 FUNC_SDC         ?= flow/pfl_linker_func.sdc
+SHIFT_SDC        ?= flow/pfl_linker_shift.sdc
 CORE_UTILIZATION ?= 58
 DIE_ASPECT       ?= 1.5
 LAYOUT_THREADS   ?= 8
 OPENROAD         ?= openroad
+KLAYOUT          ?= klayout
 FLOW_HOME        ?= /opt/orfs/flow
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -n 1)
+PNR_VERSION     := $(shell $(PNR) -version 2>&1 | head -n 1)
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>&1 | head -n 1)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+             SHIFT_SDC=$(SHIFT_SDC) \
              CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_HOME=$(FLOW_HOME)
 
@@ -55,6 +60,12 @@ PLACE_KEY     := $(call stage_key,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC
 CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
 TIMING_KEY    := $(call stage_key,flow/place_timing.tcl,$(PLACE_KEY))
 PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
+CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                   /opt/signoff/sdc.tcl,$(PLACE_KEY))
+ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl,$(CTS_KEY))
+FILL_KEY      := $(call stage_key,flow/fill.tcl,$(ROUTE_KEY))
+FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl,$(FILL_KEY))
+GDS_KEY       := $(call stage_key,flow/gds.py,$(FINAL_KEY) $(KLAYOUT_VERSION))
 
 FLOORPLAN_STAMP := $(LAYOUT_DIR)/key.1_floorplan.$(FLOORPLAN_KEY)
 SCAN_STAMP      := $(LAYOUT_DIR)/key.2_scan.$(SCAN_KEY)
@@ -63,6 +74,11 @@ PLACE_STAMP     := $(LAYOUT_DIR)/key.4_place.$(PLACE_KEY)
 CHECK_STAMP     := $(LAYOUT_DIR)/key.check_floorplan.$(CHECK_KEY)
 TIMING_STAMP    := $(LAYOUT_DIR)/key.place_timing.$(TIMING_KEY)
 PICTURE_STAMP   := $(LAYOUT_DIR)/key.picture.$(PICTURE_KEY)
+CTS_STAMP       := $(LAYOUT_DIR)/key.5_cts.$(CTS_KEY)
+ROUTE_STAMP     := $(LAYOUT_DIR)/key.6_route.$(ROUTE_KEY)
+FILL_STAMP      := $(LAYOUT_DIR)/key.7_fill.$(FILL_KEY)
+FINAL_STAMP     := $(LAYOUT_DIR)/key.final.$(FINAL_KEY)
+GDS_STAMP       := $(LAYOUT_DIR)/key.gds.$(GDS_KEY)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -86,6 +102,45 @@ $(PDN_STAMP): $(SCAN_STAMP)
 $(PLACE_STAMP): $(PDN_STAMP)
 	$(call layout_stage,4_place,flow/place.tcl,$(PLACE_KEY))
 
+# The tree stage also writes clock_trunks.txt, the trunk nets that carry
+# the double-spaced Metal4 and Metal5 rule, and 5_cts.rpt.
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call layout_stage,5_cts,flow/cts.tcl,$(CTS_KEY))
+
+# Global route (6_1_global), antenna repair and detailed route (6_route).
+# The stage stops at global route on overflow or on a clearly missed clock.
+$(ROUTE_STAMP): $(CTS_STAMP)
+	$(call layout_stage,6_route,flow/route.tcl,$(ROUTE_KEY))
+
+$(FILL_STAMP): $(ROUTE_STAMP)
+	$(call layout_stage,7_fill,flow/fill.tcl,$(FILL_KEY))
+
+# pfl_linker.def, .odb and .v for the sign-off, and the final timing in
+# pfl_linker.rpt
+$(FINAL_STAMP): $(FILL_STAMP)
+	$(call layout_stage,final,flow/final.tcl,$(FINAL_KEY))
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The DEF is merged with the kit's cell and SRAM layouts under the
+# platform's layer map. The script checks the top cell, vias, pins and
+# outline before it writes.
+GDS_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(MACRO_LEFS)
+GDS_LAYOUTS := $(SC_GDS) $(MACRO_GDS)
+
+$(GDS_STAMP): $(FINAL_STAMP)
+	rm -f $(LAYOUT_DIR)/key.gds.*
+	/usr/bin/time -f "gds: %e s, %M kB" -o $(LAYOUT_DIR)/gds.time \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(LAYOUT_DIR)/$(DESIGN_NAME).def \
+	  -rd gds=$(LAYOUT_DIR)/$(DESIGN_NAME).gds -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd top=$(DESIGN_NAME) \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	grep '^gds:' $(LAYOUT_DIR)/gds.log
+	touch $(LAYOUT_DIR)/key.gds.$(GDS_KEY)
+
 # ---------------------------------------------------------------------------
 # Checks, timing and picture of the placed design
 # ---------------------------------------------------------------------------
@@ -105,12 +160,16 @@ $(PICTURE_STAMP): $(PLACE_STAMP)
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan scan pdn place check-floorplan layout-timing layout-picture layout
+.PHONY: floorplan scan pdn place cts route gds check-floorplan layout-timing layout-picture \
+        layout
 floorplan:       $(FLOORPLAN_STAMP)
 scan:            $(SCAN_STAMP)
 pdn:             $(PDN_STAMP)
 place:           $(PLACE_STAMP)
+cts:             $(CTS_STAMP)
+route:           $(ROUTE_STAMP)
+gds:             $(GDS_STAMP)
 check-floorplan: $(CHECK_STAMP)
 layout-timing:   $(TIMING_STAMP)
 layout-picture:  $(PICTURE_STAMP)
-layout:          check-floorplan layout-timing layout-picture
+layout:          check-floorplan layout-timing layout-picture gds

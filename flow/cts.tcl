@@ -1,0 +1,360 @@
+# ===========================================================================
+# cts.tcl : clock trees, trunk rule, timing repair
+# ===========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners 4_place
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own before the tree is built.
+# buffer_ports leaves out inputs under case analysis, and those that reach
+# anything but a buffer get one here.
+buffer_ports -inputs -outputs
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getName] in {clk pclk}
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -buffer_name port_buffer -net_name port_buffer
+  }
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock nets
+# ---------------------------------------------------------------------------
+
+# Walks each clock from its port. A net is a leaf only when every load is a
+# register or macro clock pin; one that drives a buffer, an inverter or a
+# clock gate is a trunk.
+proc is_clock_sink {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  regexp {^sg13g2_(s?df|dl[hl])} [$master getName]
+}
+
+# Also returns, for each net, the last clock gate on its way from the port,
+# or nothing where it is ungated.
+proc clock_nets {block roots} {
+  set trunks {}
+  set leaves {}
+  set gate_of [dict create]
+  set queue {}
+  foreach root $roots {
+    lappend queue [list [$block findNet $root] {}]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gate
+    set queue [lrange $queue 1 end]
+    dict set gate_of [$net getName] $gate
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_sink $inst]} {
+        continue
+      }
+      set trunk 1
+      set next_gate $gate
+      if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        set next_gate [$inst getName]
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] $next_gate]
+        }
+      }
+    }
+    if {$trunk} {
+      lappend trunks [$net getName]
+    } else {
+      lappend leaves [$net getName]
+    }
+  }
+  list $trunks $leaves $gate_of
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on the tree too, so leaf clusters stop
+# at 8 sinks. Without a skew bound the builder spends skew on timing.
+set cluster_size 8
+set max_skew     0.15
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
+  -apply_ndr none
+
+# A clock of ten registers or fewer can be left without a tree, and its
+# port would then break the fanout limit.
+foreach clock {clk pclk} {
+  set loads [llength [[$block findNet $clock] getITerms]]
+  if {$loads > $cluster_size} {
+    error "cts: $clock drives $loads pins straight from its port"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The read captures of an SRAM lie along the whole channel, so the macro
+# shares only the top of the tree with them, and the derates on the rest
+# come off the read path, which has no slack to give. Each SRAM therefore
+# gets a buffer of its own, fed from the nearby tree net whose arrival
+# brings its clock pins closest to sram_lead ahead of its captures' mean,
+# behind the same clock gate as before, if any. The buffer stands at that
+# net's driver, so the long wire to the macro loads no other branch.
+# Writes into the SRAMs have over 3 ns of setup slack, and their hold gains
+# by the same amount.
+set sram_lead   0.30
+set sram_reach  300.0
+set sram_buffer sg13g2_buf_4
+set sram_delay  0.10
+set dbu         [$block getDbUnitsPerMicron]
+
+# Tree nets with room for one more load, within reach of a point and
+# behind the given gate, by how close their driver's arrival lies to the
+# target: {net x y gap} each. Drivers of size 1 and 2 are left out, since
+# the builder uses them as delays, which a further load would stretch.
+proc nearest_in_time {point gate target {reach ""}} {
+  global block trunks leaves gate_of cluster_size sram_reach
+  if {$reach eq ""} {
+    set reach $sram_reach
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $point pin_x pin_y
+  set ranked {}
+  foreach name [concat $trunks $leaves] {
+    if {![dict exists $gate_of $name] || [dict get $gate_of $name] ne $gate} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > $cluster_size} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_[12]$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] valid x y
+    if {hypot($x - $pin_x, $y - $pin_y) / $dbu > $reach} {
+      continue
+    }
+    set output [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set time [pin_arrival $output slow]
+    if {$time ne ""} {
+      lappend ranked [list $net $x $y [expr {abs($time - $target)}]]
+    }
+  }
+  lsort -real -index 3 $ranked
+}
+
+estimate_parasitics -placement
+lassign [clock_nets $block {clk}] trunks leaves gate_of
+
+set sram_buffers {}
+foreach macro [get_cells -hierarchical *u_macro] {
+  set captures [sram_capture_clocks $macro]
+  set times    [lmap capture $captures {pin_arrival $capture slow}]
+  set aim      [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
+  set inst     [$block findInst [get_full_name $macro]]
+  set pins     [sram_clock_pins $macro]
+  set iterms   [lmap pin $pins {$inst findITerm [get_name $pin]}]
+  set point    [lrange [[lindex $iterms 0] getAvgXY] 1 2]
+  set gate     [dict get $gate_of [[[lindex $iterms 0] getNet] getName]]
+
+  set best [lindex [nearest_in_time $point $gate [expr {$aim - $sram_delay}]] 0]
+  if {$best eq ""} {
+    error "cts: no tree net within reach of [get_full_name $macro]"
+  }
+  lassign $best net x y gap
+
+  set old_nets {}
+  foreach iterm $iterms {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set name [string map {. _ [ _ ] _ \\ {}} [get_full_name $macro]]_clock
+  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins $pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name $name]
+  lappend sram_buffers [list $macro [get_full_name $buffer] $aim $point $gate]
+  puts [format "cts: %s on %s through its own buffer" [get_full_name $macro] [$net getName]]
+
+  foreach old [lsort -unique $old_nets] {
+    if {[llength [$old getITerms]] == 1} {
+      set dead [[$old getFirstOutput] getInst]
+      puts "cts: [$dead getName] drives nothing now, removed"
+      odb::dbInst_destroy $dead
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# The buffer and its wire take longer than assumed where the macro lies
+# far from the net, or behind it. Each buffer is tried on the six nets that
+# its measured delay ranks first, within half as far again, and stays where
+# its clock pins come closest to the aim.
+proc sram_lead_error {macro aim} {
+  set pin [lindex [sram_clock_pins $macro] 0]
+  expr {abs([pin_arrival $pin slow] - $aim)}
+}
+
+proc feed_buffer {buffer net x y} {
+  set iterm [$buffer findITerm A]
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation $x $y
+  estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry macro name aim point gate
+  set buffer [$block findInst $name]
+  set pin    [lindex [sram_clock_pins $macro] 0]
+  set delay  [expr {[pin_arrival $pin slow] - [pin_arrival [get_pins $name/A] slow]}]
+
+  set location [$buffer getLocation]
+  set kept     [list [[$buffer findITerm A] getNet] {*}$location [sram_lead_error $macro $aim]]
+  set ranked [nearest_in_time $point $gate [expr {$aim - $delay}] [expr {1.5 * $sram_reach}]]
+  foreach candidate [lrange $ranked 0 5] {
+    lassign $candidate net x y
+    feed_buffer $buffer $net $x $y
+    set error [sram_lead_error $macro $aim]
+    if {$error < [lindex $kept 3]} {
+      set kept [list $net $x $y $error]
+    }
+  }
+  lassign $kept net x y error
+  feed_buffer $buffer $net $x $y
+  puts [format "cts: %s fed from %s, %.3f ns off its aim" $name [$net getName] $error]
+}
+
+# ---------------------------------------------------------------------------
+# pclk against clk
+# ---------------------------------------------------------------------------
+
+# In shift the tester drives clk and pclk from one scan clock, and every
+# register keeps its hold check at D, so the data paths between the two
+# domains need the trees to be level. The pclk tree is short, so buffers go
+# in at its root until its mean arrival reaches that of clk. The chain is
+# built of the tree's own cells, which keeps the two alike at both corners.
+set chain_buffer sg13g2_buf_2
+set chain_limit  30
+set clk_mean     [lindex [arrival_spread [clock_arrivals clk slow]] 1]
+set port_box     [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set port_xy      [list [$port_box xMin] [$port_box yMin]]
+
+estimate_parasitics -placement
+for {set count 0} {1} {incr count} {
+  set pclk_mean [lindex [arrival_spread [clock_arrivals pclk slow]] 1]
+  if {$pclk_mean >= $clk_mean - 0.05} {
+    break
+  }
+  if {$count >= $chain_limit} {
+    error [format "cts: pclk still %.3f ns early after %d buffers" \
+             [expr {$clk_mean - $pclk_mean}] $count]
+  }
+  insert_buffer -net pclk -buffer_cell $chain_buffer -buffer_name pclk_delay \
+    -net_name pclk_delay -location [lmap value $port_xy {expr {double($value) / $dbu}}]
+  estimate_parasitics -placement
+}
+puts [format "cts: %d buffers ahead of the pclk tree, mean arrival %.3f ns against %.3f for clk" \
+        $count $pclk_mean $clk_mean]
+
+# ---------------------------------------------------------------------------
+# Trunks and leaves
+# ---------------------------------------------------------------------------
+
+lassign [clock_nets $block {clk pclk}] trunks leaves
+puts "cts: [llength $trunks] trunk nets, [llength $leaves] leaf nets"
+
+set trunk_file [open $layout_dir/clock_trunks.txt w]
+puts $trunk_file [join [lsort $trunks] \n]
+close $trunk_file
+
+# ---------------------------------------------------------------------------
+# Trunk routing rule
+# ---------------------------------------------------------------------------
+
+# Trunks run on Metal4 and Metal5 at twice the layer's spacing. Leaves are
+# routed like signals.
+create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2}
+foreach name $trunks {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+
+# ---------------------------------------------------------------------------
+# Timing repair behind the tree
+# ---------------------------------------------------------------------------
+
+load_tree_timing
+add_sram_hold_margin
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# The repairs may retune a tree that has a skew bound, which undoes the
+# SRAM pins' lead, so the tree's cells and nets are held while they run.
+set tree_nets  [get_nets [concat $trunks $leaves]]
+set tree_cells {}
+foreach name [concat $trunks $leaves] {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend tree_cells [[$driver getInst] getName]
+  }
+}
+set tree_cells [get_cells $tree_cells]
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+
+repair_timing -setup
+repair_timing -hold
+
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+detailed_placement
+check_placement -verbose
+
+save_stage 5_cts
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage $layout_dir/5_cts.rpt

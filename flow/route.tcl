@@ -1,0 +1,162 @@
+# ===========================================================================
+# route.tcl : global route, antenna repair, detailed route
+# ===========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners 5_cts
+load_tree_timing
+add_sram_hold_margin
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Layers and clock trunks
+# ---------------------------------------------------------------------------
+
+# TopMetal1 carries the grid and TopMetal2 belongs to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+set trunk_file [open $layout_dir/clock_trunks.txt]
+set trunks [split [string trim [read $trunk_file]] \n]
+close $trunk_file
+foreach name $trunks {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+
+# No capacity is held back for pin access. Every net between the core and
+# a band's channel passes the gaps between macro columns, where no cell
+# stands, and a share held back there sends nets round whole columns: at
+# 0.3 some ran over 3 mm and setup missed by 6 ns, at 0 nothing overflows
+# and the layers are 28% used.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Without -allow_congestion the route stops if it ends with overflow.
+global_route -congestion_report_file $layout_dir/6_1_global.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The router may drop a rule to ease congestion (GRT-0273).
+proc trunks_without_rule {block trunks} {
+  set missing {}
+  foreach name $trunks {
+    if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+puts "route: [llength [trunks_without_rule $block $trunks]] trunk nets without their rule"
+
+save_stage 6_1_global
+report_stage $layout_dir/6_1_global.rpt
+
+# Detailed routing starts only from a route that nearly meets timing. The
+# global routes are not repaired here: the band channels open only through
+# the gaps between macro columns, so every net that a repair reroutes and
+# finds its gap full goes round a whole column (three rounds of repair and
+# reroute read -3.3, -3.8 and -2.0 ns). The few nets that go round set the
+# worst slack, and the repair on extracted wires gives them repeaters, so
+# the gate bounds the total as well as the worst.
+set gate_worst -2.0
+set gate_total -100.0
+set worst [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+if {$worst < $gate_worst || $total < $gate_total} {
+  error [format "route: setup %.3f ns worst, %.3f ns total at global route, limits %.1f and %.1f" \
+           $worst $total $gate_worst $gate_total]
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement -verbose
+check_antennas
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# Eight threads, whatever the stage setting, so that the route repeats.
+set_thread_count 8
+detailed_route -output_drc $layout_dir/6_route.drc.rpt -verbose 1
+
+save_stage 6_2_detail
+
+set missing [trunks_without_rule $block $trunks]
+if {[llength $missing]} {
+  error "route: [llength $missing] trunk nets lost their rule, such as [lindex $missing 0]"
+}
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+
+# Rounds of repair, reroute and extraction, each undone if it loses. The
+# tree is held, as in the tree stage. Slew, load and setup keep a margin
+# for the sign-off's slow extraction, which reads wires about a tenth
+# heavier.
+proc tree_objects {block trunks} {
+  set nets {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ni $trunks} {
+      continue
+    }
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend cells [[$driver getInst] getName]
+    }
+  }
+  list [get_nets $nets] [get_cells $cells]
+}
+
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+lassign [tree_objects $block $trunks] tree_nets tree_cells
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+repair_routed_timing -more_rounds -setup_margin 0.05 -extract_args [list -ext_model_file $rules] \
+  -design_args [list -slew_margin 10 -cap_margin 10] \
+  -route_args [list -output_drc $layout_dir/6_route.drc.rpt]
+
+# ---------------------------------------------------------------------------
+# Repair on the sign-off's parasitics
+# ---------------------------------------------------------------------------
+
+# Two rounds on the scaled corners, which read the slow corner heavier than
+# the repair above; the second takes in the wires that the first one laid.
+# Test mode and scan enable are constant in both modes, so the timer gives
+# their nets no slew and the repairs pass them by, though the sign-off holds
+# them to the limits. Their case analysis is lifted while limits are
+# repaired. New nets are priced by estimate here, so the margins are
+# doubled.
+set constant_ports [get_ports {test_mode scan_en}]
+for {set round 1} {$round <= 2} {incr round} {
+  read_signoff_parasitics 6_route
+  global_route -start_incremental
+  set_mode func
+  unset_case_analysis $constant_ports
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $constant_ports
+  repair_timing -setup -setup_margin 0.08
+  repair_timing -hold -hold_margin 0.02
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/6_route.drc.rpt -verbose 1
+}
+
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+
+save_stage 6_route
+
+check_antennas
+check_wiring
+detailed_route -check_only -output_drc $layout_dir/6_route.drc.rpt
