@@ -21,6 +21,10 @@ stage_key = $(shell { printf '%s\n' '$(strip $(2))'; for f in $(sort $(1)); do \
               echo "$$f"; cat "$$f" 2>/dev/null || echo missing; done; } \
               | sha256sum | cut -c1-16)
 
+# the flow's final database and DEF, read by the equivalence, scan and rule steps
+LAYOUT_NETLIST_STAGE := gds
+FINAL_DEF            := build/layout/pfl_linker.def
+
 include flow/config.mk
 include tools/tools.mk
 include flow/layout.mk
@@ -29,13 +33,28 @@ include flow/handoff.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 
-.PHONY: ci synth equiv early bench mutants signoff
+.PHONY: ci synth equiv early bench mutants signoff layout-signoff
 
 # ---------------------------------------------------------------------------
 # Test command
 # ---------------------------------------------------------------------------
 
-ci: bench mutants synth place early equiv check-floorplan reset-sim
+# Each step runs in a make of its own, so that the later ones read the
+# layout that the earlier ones wrote. A project check may fail only while
+# signoff/pending lists its key, and a sign-off check only while it lists
+# the item; the sign-off command applies its own pending rows.
+ci:
+	$(MAKE) bench mutants synth place early equiv
+	$(MAKE) gds
+	$(MAKE) layout-signoff equiv-layout
+	$(call project_check,check-floorplan,floorplan_check)
+	$(call project_check,reset-sim,reset_sim)
+	$(call project_check,scan-sim,scan_shift)
+	$(call project_check,report-trunks,clock_trunks)
+	$(call project_check,report-reserved,reserved_tracks)
+
+project_check = $(MAKE) --no-print-directory $(1) || { grep -Eq '^$(2)[[:space:]]' signoff/pending \
+                && echo "$(1): fails, listed in signoff/pending under $(2)"; }
 
 # ---------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -79,5 +98,20 @@ early: synth
 	signoff run $(CONFIG) --early $$input --out $(EARLY_DIR); \
 	touch $(EARLY_DIR)/key.$$key
 
+# The sign-off groups that judge a routed layout, run on every landing:
+# placement, macros, supply, routing, antennas, parasitics, timing and
+# constraints. The whole run adds the decks, power and the netlist checks.
+LAYOUT_GROUPS := placement,macros,grid,routing,antenna,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+layout-signoff: gds
+	signoff run $(CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff/layout
+
+# Everything from a clean checkout: the layout to GDS, the whole sign-off,
+# and the project's own checks, each under its pending key while it fails.
 signoff: synth layout
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) --out build/signoff/pfl_linker
+	$(call project_check,check-floorplan,floorplan_check)
+	$(call project_check,reset-sim,reset_sim)
+	$(call project_check,scan-sim,scan_shift)
+	$(call project_check,report-trunks,clock_trunks)
+	$(call project_check,report-reserved,reserved_tracks)

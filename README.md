@@ -45,6 +45,14 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Static IR drop | 3% per rail | not yet measured | -- |
 | Sign-off | SIGNOFF PASS | not yet run | -- |
 
+## RTL freeze
+
+The RTL is frozen at commit 7e5b866, the last change under `rtl/`. The
+synthesized standard-cell area is 1,704,983 um2 and the macro area
+969,168 um2. At 58% starting utilization and 3:2 they give a die of
+2,775.84 x 1,852.20 um (5,141,411 um2) around a core of 2,755.68 x
+1,829.52 um. `runs/rtl_freeze.rst` gives the details.
+
 ## Documents
 
 - `doc/specification.rst`: the implementation specification, with the
