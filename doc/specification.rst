@@ -239,9 +239,20 @@ access aside) and wire on reserved tracks must both be zero.
 
 ``clk`` enters at the north and is carried on a Metal4 and Metal5 trunk to
 the middle, the bands and the east strip. The SRAM read captures have only
-0.3 to 0.5 ns of slack, so each macro's clock pin and its capture registers
-are balanced as one group. Clock gates with a test enable sit at the
+0.3 to 0.5 ns of slack, so each macro's clock pin is set against its
+capture registers as one group. A macro shares only the top levels of the
+tree with captures spread along its channel, and with the pin balanced the
+derates took about 0.13 ns from the read path. Each macro therefore has its
+own clock buffer, fed from the tree net that leads the mean arrival of its
+read captures by about 0.30 ns (0.14 to 0.46 ns at the slow corner in the
+final layout). The writes into the macros keep more than 3.6 ns of setup
+slack, and their hold improves. Clock gates with a test enable sit at the
 register groups of the units.
+
+In scan shift one tester clock drives both clock ports, so the ``pclk``
+tree is lengthened at its root by a chain of buffers to the ``clk`` tree's
+mean arrival. Without it, data paths from ``pclk`` to ``clk`` registers
+missed hold by up to 1.3 ns in shift.
 
 The grid has Metal1 rails, vertical Metal4 straps in the standard-cell
 area, horizontal Metal5 straps between the reserved groups and vertical
