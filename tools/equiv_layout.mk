@@ -35,14 +35,16 @@ endef
 # ---------------------------------------------------------------------------
 
 # The chains drive scan_out, which the RTL ties low, so the port is taken
-# off both sides and the scan path is left to the scan simulation.
+# off both sides and the scan path is left to the scan simulation. The
+# port's output buffers stay in the copy, driving a cut internal net.
 define equiv_layout_run
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(if $(filter %.v,$(LAYOUT_NETLIST_DB)),cp $(LAYOUT_NETLIST_DB) $(EQUIV_LAYOUT_DIR)/layout.v,$(equiv_layout_netlist))
 	sed -e '/^ *scan_out,$$/d' \
-	    -e '/^ *output \[7:0\] scan_out;$$/d' \
+	    -e 's/^ *output \[7:0\] scan_out;$$/ wire [7:0] scan_out_cut;/' \
 	    -e '/^ *assign scan_out\[[0-9]*\] = /d' \
+	    -e 's/\bscan_out\[/scan_out_cut[/g' \
 	    $(EQUIV_LAYOUT_DIR)/layout.v > $(EQUIV_LAYOUT_DIR)/in/net.v
 	if grep -nw scan_out $(EQUIV_LAYOUT_DIR)/in/net.v; then \
 	  echo "equiv-layout: scan_out is still in the netlist copy"; exit 1; fi
