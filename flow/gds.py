@@ -2,9 +2,6 @@
 # gds.py : merge of the final DEF with cell and SRAM layouts
 # ===========================================================================
 
-# Run as: klayout -zz -r flow/gds.py -rd layout_def=DEF -rd gds=OUT -rd tech=LYT
-#         -rd lefs="LEF ..." -rd layouts="GDS ..." -rd top=NAME
-
 import os
 import sys
 
