@@ -26,4 +26,6 @@ Areas are standard-cell areas without the macros (969,168 um2).
    pl3     7e5b866   placement        125,395  +0.014     0.000      --         --        --     2,057,833     ``pl_first_placement.rst``
    fn1     808bdac   bench, mutants   --       --         --         --         --        --     --            ``fn_bench_mutants.rst``
    so1     bfb87f3   whole sign-off   134,456  -0.060     --         -1.323     0         0      2,195,573     ``so_first_signoff.rst``
+   so2     a615ad6   whole sign-off   133,707  -0.001     -0.001     +0.014     0         0      2,176,231     ``so_second_signoff.rst``
+   so3     dc6417e   whole sign-off   132,374  +0.021     0.000      +0.041     0         0      2,163,948     ``so_second_signoff.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================

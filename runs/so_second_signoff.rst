@@ -20,7 +20,7 @@ each judged by the sign-off timing groups. Two of them were given a whole
    ======  ============  =====================  =========  ==========  ====================================
    so2     a615ad6 and   fourth                 -0.001 ns  +0.014 ns   FAIL: slack, structure, record
            flow in work
-   so3     dc6417e       fifth, the final one   see 3      see 3       see 3
+   so3     dc6417e       fifth, the final one   +0.021 ns  +0.041 ns   FAIL: one stale pending row only
    ======  ============  =====================  =========  ==========  ====================================
 
 2 Run so2
@@ -54,5 +54,59 @@ setup margin of 0.08 ns in the last rounds.
 3 Run so3
 =========
 
-Run ``so3`` is made with ``--record`` on the final layout, which the
-committed flow builds.
+Run ``so3`` was made with ``--record`` on the final layout, which the
+committed flow builds (a clean checkout rebuilt it and reached the same
+slack, +0.021 ns). It took 19 minutes 30 seconds. Every check passed but
+one item: the pending list still held the setup row of ``so2``, which the
+sign-off rejects once nothing fails under it, and the row was then
+removed. The figures are given in the table below.
+
+.. table:: Figures of run so3
+
+   ====================================  ===================
+   Figure                                Value
+   ====================================  ===================
+   setup slack, func, slow               +0.021 ns
+   hold slack, func and shift, fast      +0.041 ns
+   setup slack, shift, slow              +18.13 ns
+   clock latency, skew, port skew        2.04, 0.347, 0.234 ns
+   clock slew                            62 ps
+   placed cells, utilization             132,374, 62.1%
+   wire length                           8,628,048 um
+   router violations, DRC markers        0, 0
+   LVS                                   12 of 12 items
+   power (workload)                      93.3 mW
+   static IR drop                        0.107% (1.28 mV)
+   ====================================  ===================
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1117 s
+   PASS  rtl          7 of 7 items passed, 1145 s
+   PASS  drc          3 of 3 items passed, 1160 s
+   SIGNOFF FAIL pfl_linker (not signed off): 28 passed; failed: slack
+
+4 Not covered by the sign-off
+=============================
+
+The project's own checks on the same layout give the results below. The
+clock-trunk report fails and stands in ``signoff/pending``.
+
+.. table:: Project checks on the final layout
+
+   ==========================  =====================================================
+   Check                       Result
+   ==========================  =====================================================
+   floorplan check             22 of 22 pass
+   reserved Metal5 tracks      pass: no shape on the 69 reserved groups
+   clock trunks                fail: 30.6 um and 34 vias below Metal4 outside pin
+                               access, in 10 wiring groups of 801 trunk nets
+   scan shift, eight chains    pass
+   four-state reset            pass
+   layout netlist equivalence  equivalent, 18 s
+   ==========================  =====================================================
+
+The trunk misses are short Metal3 links that the router made between
+neighbouring tree buffers and two jogs in mid-route. They are fixed by a
+scripted reroute of those nets on the routed database, which has not been
+written yet. The extra rules of the kit's DRC deck were not run.

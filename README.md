@@ -12,16 +12,19 @@ fixed frame that ends 224 cycles after the event's first input word. It
 holds 14 SRAM macros and about 110,000 standard cells, and has an APB3
 register interface on its own 50 MHz clock.
 
-![Placed block, run pl3](doc/pfl_linker_placed.png)
+![Routed block, run so3](doc/pfl_linker_routed.png)
 
-The picture shows run `pl3` after placement: the cluster store in the north
-band, the track store and one cluster bank in the south band, the two
-accumulator SRAMs east of the middle, and the lanes between them. It is made
-by `scripts/picture.tcl` (`make layout-picture`) and reduced in size.
+The picture shows the routed and filled block of run `so3`: the cluster
+store in the north band, the track store and one cluster bank in the south
+band, the two accumulator SRAMs east of the middle, and the lanes between
+them. It is made by `scripts/picture.tcl` from the final DEF and reduced in
+size.
 
-The block is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and the whole sign-off run have not been made on
-this commit.
+The block is **not signed off**. The last whole sign-off run (`so3`)
+passed every check of the sign-off command, DRC and LVS included, on the
+layout that the committed flow builds from a clean checkout. One project
+check still fails: the clock-trunk report finds 30.6 um of trunk wire
+below Metal4 outside pin access. It stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,21 +32,25 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | placed worst setup slack +0.014 ns, ideal clocks | pl3 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 125,395 placed | syn3, pl3 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | pl3 |
-| Outline | 3:2, 58% starting utilization | 2,775.84 x 1,852.20 um (1.499), 58% at start, 60.0% placed | pl3 |
-| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | pl3 |
-| Scan | full scan, eight chains | 16,942 scan flip-flops in eight chains, one lockup latch | pl3 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.1% and 96.9%, 27 of 30 and 18 of 20 | fn1 |
-| Equivalence | netlist equal to the RTL | equivalent | syn3 |
-| Hold at the fast corner | met | not yet measured (no clock tree) | -- |
-| Signal layers | Metal1 to Metal5 | not yet routed | -- |
-| Clock trunks, reserved tracks | no trunk wire off Metal4 and Metal5, no wire on reserved tracks | reports written, not yet run on a routed block | -- |
-| Static IR drop | 3% per rail | not yet measured | -- |
-| Sign-off | SIGNOFF PASS | not yet run | -- |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.021 ns, routed, extracted | so3 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.041 ns, both modes | so3 |
+| Scan shift | 25 MHz (40 ns) | setup +18.1 ns, hold +0.041 ns | so3 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, so3 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, so3 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,374 placed | syn3, so3 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | so3 |
+| Outline | 3:2, 58% starting utilization | 2,775.84 x 1,852.20 um (1.499), 58% at start, 62.1% routed | so3 |
+| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | so3 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | so3 |
+| Static IR drop | 3% per rail | 0.107% | so3 |
+| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | so3 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | so3 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 30.6 um in 10 wiring groups (pending) | so3 |
+| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains shift correctly | so3 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.1% and 96.9%, 27 of 30 and 18 of 20 | fn1, so3 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent | syn3, so3 |
+| Power | measured on the workload | 93.3 mW | so3 |
+| Sign-off | SIGNOFF PASS and the project checks | every sign-off check passes; the trunk report fails | so3 |
 
 ## RTL freeze
 
@@ -63,6 +70,7 @@ synthesized standard-cell area is 1,704,983 um2 and the macro area
 - `doc/verification.rst`: the verification plan, the reference model and
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 
@@ -80,17 +88,24 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off lock, design, testbench, coverage and mutant checks,
-synthesis, the layout stages through placement, the floorplan check, the
-sign-off early check on the placed DEF, equivalence of the netlist with
-the RTL, and the four-state reset simulation. Other targets are `make
-synth`, `make place`, `make check-floorplan`, `make layout-picture`,
-`make report-trunks`, `make report-reserved` and `make signoff`.
+synthesis, the layout stages to GDS, the sign-off early check on the
+placed DEF, the sign-off placement, routing, parasitics, timing and
+constraint groups on the routed block, equivalence of the synthesized and
+the routed netlists with the RTL, and the project's own checks: floorplan,
+four-state reset simulation, scan shift through every chain, and the two
+rule reports. A project check may fail only while `signoff/pending` lists
+its key. `make signoff` builds everything and runs the whole sign-off and
+the same checks; `make handoff` writes the hand-off views (GDS, LEF,
+Liberty and SPEF for each corner, netlist and constraints) into
+`build/handoff/`.
 
 The reference cases are generated by `python3 tests/gen_cases.py`
 (`--check` compares them with the committed files).
 
 ## Open items
 
-Failing sign-off items are listed in `signoff/pending` and failing
-testbench runs in `tb/pending` as they appear. No testbench run fails at
-present.
+Open items are listed in `signoff/pending` (one row each, with its figure)
+and failing testbench runs in `tb/pending`. At present the clock-trunk
+report is the only open item, and no testbench run fails. The extra rules
+of the kit's DRC deck are left out of the sign-off runs, as at a release of
+this size.
