@@ -27,32 +27,33 @@ The serious findings and their closure are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================================
-   R1    Links to C, D, C in one bank: with every macro pin registered,  serious   Forward from every update in flight (distances 1 to 3),          ``test=forwarding`` (distances 1, 2, 3 and both lanes on
-         the second C reads a stale sum or reads on the edge at which            youngest first; never read an address on the edge at which      one cluster); assertion in ``pfl_acc_bank`` that no read
-         it is written, and one track's pT is lost.                              it is written.                                                  meets a write on one address; mutants on the compare
+   R1    Links to C, D, C in one bank: with every macro pin registered,  serious   Forward from every update in flight (distances 1 to 3),         ``test=forwarding`` (distances 1, 2, 3 and both lanes on
+         the second C reads a stale sum or reads on the edge at which              youngest first; never read an address on the edge at which it   one cluster); assertion in ``pfl_acc_bank`` that no read
+         it is written, and one track's pT is lost.                                is written.                                                     meets a write on one address; mutants on the compare
    R2    48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63 land in   serious   Cluster banks by {bin[0], slot[0]}; each write queue is at      ``test=banks``; binner assertions that the queues stay
-         one macro with banks by bin[1:0]; the queue reaches 26 and the           most 4 and a bin is read two clusters a cycle (interface        within bound and writes finish before the first read
-         window reads stale clusters.                                            specification, section 6.6).
+         one macro with banks by bin[1:0]; the queue reaches 26 and the            most 4 and a bin is read two clusters a cycle (interface        within bound and writes finish before the first read
+         window reads stale clusters.                                              specification, section 6.6).
    R3    A full event needs all 256 frame slots, but the first           serious   Cluster loading overlaps the last writes and issue starts at    ``test=full`` (uniform, four bins, all unlinked), with
-         candidate reached the pins at about cycle 99.                           event cycle 78, so the first candidates are on the pins at      counts against the model and ``NEUTRALS_DROPPED``
-                                                                                 cycle 97. Arrivals never exceed two a cycle and all fall in
-                                                                                 the frame, so nothing is lost at the output; the fullest
-                                                                                 lossless events are derived from the model.
+         candidate reached the pins at about cycle 99.                             event cycle 78, so the first candidates are on the pins at      counts against the model and ``NEUTRALS_DROPPED``
+                                                                                   cycle 97. Arrivals never exceed two a cycle and all fall in
+                                                                                   the frame, so nothing is lost at the output; the fullest
+                                                                                   lossless events are derived from the model.
    R4    At 8 tracks and 8 clusters a bin, one bin of lookahead read     serious   Clusters load by bin pair, two a cycle from each of four        ``test=workload`` (one event every 128 cycles, no drops);
-         from one macro overran the next event's sweep.                          banks, with two prefetch bins; the sweep ends by event          model search for the longest sweep
-                                                                                 cycle 196 for every event (interface specification, 6.6).
+         from one macro overran the next event's sweep.                            banks, with two prefetch bins; the sweep ends by event cycle    model search for the longest sweep
+                                                                                   196 for every event (interface specification, 6.6).
    R5    A link-window write in mid-event switched one shadow copy       serious   Two active copies by event parity, each loaded at its own       ``test=config``
-         while the event was still linking, so one event mixed old and          accepted start from the committed set.
+         while the event was still linking, so one event mixed old and             accepted start from the committed set.
          new settings.
    R6    After ``rst_n`` alone, a request and acknowledge that idled     serious   Four-phase handshake idling at 0, reset state of each domain    ``test=resets`` (each reset alone in mid-traffic, an
-         equal completed a write with no effect; after ``presetn``              passed to the other, reset flag protocol of the interface       access during each reset and in the first cycle after
-         alone the core saw a phantom request.                                   specification, section 9.2.                                     each reset ends)
+         equal completed a write with no effect; after ``presetn``                 passed to the other, reset flag protocol of the interface       access during each reset and in the first cycle after each
+         alone the core saw a phantom request.                                     specification, section 9.2.                                     reset ends)
    R7    With links on port A and B every cycle, no port was free for    serious   Neutral reads take a cycle in which the bank applies no link;   ``test=banks`` and ``test=full``; assertion that no port
-         the neutral reads.                                                      links never wait for them.                                      is driven twice in a cycle
-   R8    Reserved Metal5 groups cover a quarter of the Metal1 rails,     serious   Vertical Metal4 straps in the standard-cell area join every     placement run: grid check; sign-off grid and IR checks and
-         and a via stack there would put a pad on reserved tracks.               rail and carry it to the Metal5 straps between the groups.      the reserved-track report (not yet run)
+         the neutral reads.                                                        links never wait for them.                                      is driven twice in a cycle
+   R8    Reserved Metal5 groups cover a quarter of the Metal1 rails,     serious   Vertical Metal4 straps in the standard-cell area join every     sign-off grid and IR checks: pass, 0.107% drop, run so3;
+         and a via stack there would put a pad on reserved tracks.                 rail and carry it to the Metal5 straps between the groups.      the reserved-track report: pass, run so3
    R9    A 120 um channel could not hold the wrapper registers, an       serious   A channel of about 180 um for wrapper registers and hold        placement run record: channel density and displacement;
-         8-deep queue and about 1,000 hold buffers.                              buffers only; queues and multiplexers in the core.              fast-corner hold (not yet run)
+         8-deep queue and about 1,000 hold buffers.                                buffers only; queues and multiplexers in the core.              fast-corner hold +0.041 ns, run so3; channel density not
+                                                                                                                                                   measured
    ====  ==============================================================  ========  ==============================================================  ==========================================================
 
 3 Minor findings
@@ -65,17 +66,19 @@ The minor findings are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   M1    An 11-bit phi difference gives 715 - (-715) = -618.             minor     12-bit difference, corrected by 1,440.                          ``test=limits`` (phi wrap); lane unit tests
+   M1    An 11-bit phi difference gives 715 - (-715) = -618.             minor     12-bit difference, corrected by 1,440.                          ``test=limits`` (phi wrap); lane unit
+                                                                                                                                                   tests
    M2    Clearing the touched flags of both parities would clear an      minor     Only the starting event's parity is cleared.                    ``test=forwarding`` (events of one parity)
          older event's sums while its neutrals are read.
    M3    Start markers one cycle apart lost the event without a trace.   minor     Ignored and counted, as every lone marker.                      ``test=limits``
    M4    With every link in one bank, updates run one a cycle and the    minor     Link queue of 16 with dropped links counted; a dropped link's   ``test=limits`` (one-bank saturation)
-         track's pT stays in its cluster's neutral energy.                       pT stays in the cluster's neutral energy, as specified.
-   M5    The two-port macro's clock-to-output is 5.25 to 5.57 ns, so     minor     Capture registers at the pins; each macro balanced with its     clock tree run (not yet run)
-         the read capture has about 0.3 ns of slack.                             capture registers.
+         track's pT stays in its cluster's neutral energy.                         pT stays in the cluster's neutral energy, as specified.
+   M5    The two-port macro's clock-to-output is 5.25 to 5.57 ns, so     minor     Capture registers at the pins; each macro balanced with its     clock tree stage: pins lead their captures
+         the read capture has about 0.3 ns of slack.                               capture registers.                                              by 0.14 to 0.46 ns, read setup +0.021 ns,
+                                                                                                                                                   run so3
    M6    About 20,000 scan flip-flops take 1.35 mm2, above the 1.9 mm2   minor     Outline computed from the synthesized area.                     first synthesis and floorplan run
          estimate of all cells.
-   M7    Metal5 density and fill must keep off the reserved groups.      minor     Fill, if added, keeps off the reserved groups.                  reserved-track report (not yet run)
+   M7    Metal5 density and fill must keep off the reserved groups.      minor     Fill, if added, keeps off the reserved groups.                  reserved-track report: pass, run so3
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 4 Second review
@@ -88,12 +91,12 @@ The cases of the second review are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   S1    A buffer that drives one SRAM clock pin and four clock          serious   A net is a leaf only when all its loads are register or macro   trunk-wire report on the routed database
-         buffers counted as a leaf, so 1 mm of its wire on Metal2 and            clock pins; a net that drives a clock buffer or gate is a       (not yet run)
-         Metal3 escaped the trunk rule and the report.                           trunk.
-   S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the      ``test=resets``: a 20 ns core reset at eight offsets inside
-         access with an error, yet the core, out of reset, still saw             APB side has seen it, withdrawn its request and acknowledged    a write; fails on a copy whose core ignores the flag
-         the request and wrote the register.                                     it.
-   S3    A live change of 15 bin edges takes 15 writes, so some event    serious   A ``COMMIT`` register copies the programmed set into the        ``test=config``; fails on a copy whose committed set follows
-         starts with a mixture of old and new edges, out of order.               committed set in one cycle; starts load only committed sets.    every write
+   S1    A buffer that drives one SRAM clock pin and four clock buffers  serious   A net is a leaf only when all its loads are register or macro   trunk-wire report: fails by 30.6 um in 10
+         counted as a leaf, so 1 mm of its wire on Metal2 and Metal3               clock pins; a net that drives a clock buffer or gate is a       wiring groups, run so3, listed (run so3)
+         escaped the trunk rule and the report.                                    trunk.
+   S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the APB  ``test=resets``: a 20 ns core reset at
+         access with an error, yet the core, out of reset, still saw               side has seen it, withdrawn its request and acknowledged it.    eight offsets inside a write; fails on a
+         the request and wrote the register.                                                                                                       copy whose core ignores the flag
+   S3    A live change of 15 bin edges takes 15 writes, so some event    serious   A ``COMMIT`` register copies the programmed set into the        ``test=config``; fails on a copy whose
+         starts with a mixture of old and new edges, out of order.                 committed set in one cycle; starts load only committed sets.    committed set follows every write
    ====  ==============================================================  ========  ==============================================================  ==========================================

@@ -2,9 +2,9 @@
 .. specification.rst : implementation specification of pfl_linker
 .. ===========================================================================
 
-======================================
+=======================================
 pfl_linker implementation specification
-======================================
+=======================================
 
 1 Design
 ========
