@@ -92,7 +92,7 @@ The cases of the second review are listed in the table below.
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
    S1    A buffer that drives one SRAM clock pin and four clock buffers  serious   A net is a leaf only when all its loads are register or macro   trunk-wire report: fails by 30.6 um in 10
-         counted as a leaf, so 1 mm of its wire on Metal2 and Metal3               clock pins; a net that drives a clock buffer or gate is a       wiring groups, run so3, listed (run so3)
+         counted as a leaf, so 1 mm of its wire on Metal2 and Metal3               clock pins; a net that drives a clock buffer or gate is a       wiring groups, run so3, listed
          escaped the trunk rule and the report.                                    trunk.
    S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the APB  ``test=resets``: a 20 ns core reset at
          access with an error, yet the core, out of reset, still saw               side has seen it, withdrawn its request and acknowledged it.    eight offsets inside a write; fails on a
