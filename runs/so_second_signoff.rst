@@ -86,6 +86,24 @@ removed. The figures are given in the table below.
    PASS  drc          3 of 3 items passed, 1160 s
    SIGNOFF FAIL pfl_linker (not signed off): 28 passed; failed: slack
 
+The clock trees of the final layout, from the flow's own report of the
+arrival at every register (the middle of early and late arrival), are
+given in the table below. The sign-off counts only the block's registers
+in its latency and skew; this report covers the same registers per clock
+and corner.
+
+.. table:: Clock insertion delay and spread of the final layout (ns)
+
+   =======  ==============  ==============  ==============  ==============
+   Clock    Mean, slow      Spread, slow    Mean, fast      Spread, fast
+   =======  ==============  ==============  ==============  ==============
+   clk      1.962           0.274           0.794           0.177
+   pclk     1.980           0.029           0.827           0.014
+   =======  ==============  ==============  ==============  ==============
+
+Each SRAM clock pin leads the mean arrival of its read captures by 0.14 to
+0.46 ns at the slow corner, by design (specification, section 8).
+
 4 Not covered by the sign-off
 =============================
 
