@@ -98,3 +98,10 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 1.49
 max    = 1.51
+
+# outline at 58% starting utilization, fixed at the RTL freeze:
+# 2,775.84 x 1,852.20 um = 5,141,411 um2, within rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+min    = 5100000
+max    = 5145000
