@@ -6,6 +6,9 @@ SYNTHESIS   := gatesyn
 EQUIVALENCE := eqcheck
 PNR         := laypnr
 
+# laypnr's own commands, sourced by every layout stage
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1; $(EQUIVALENCE) --version 2>&1)
 
 # ---------------------------------------------------------------------------
