@@ -180,8 +180,7 @@ set corner_cap_scale [dict create slow 1.12 fast 0.88]
 
 proc read_signoff_parasitics {name} {
   global layout_dir corner_cap_scale
-  extract_parasitics -exact \
-    -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  extract_exact $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $layout_dir/$name.spef
 
   dict for {corner scale} $corner_cap_scale {

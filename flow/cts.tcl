@@ -107,8 +107,7 @@ set cluster_size 8
 set max_skew     0.15
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
-  -apply_ndr none
+build_clock_tree $cluster_size $max_skew
 
 # A clock of ten registers or fewer can be left without a tree, and its
 # port would then break the fanout limit.
@@ -305,6 +304,157 @@ puts $trunk_file [join [lsort $trunks] \n]
 close $trunk_file
 
 # ---------------------------------------------------------------------------
+# Tree cells and the Metal4 straps
+# ---------------------------------------------------------------------------
+
+# A trunk leaves each pin by a via onto Metal4, which with the double
+# spacing needs a free Metal4 track with the track on each side clear.
+# Tree cells whose clock pins lay under or beside a Metal4 strap reached
+# Metal4 only after 3 to 5 um on Metal3, beyond the pin-access bound of the
+# trunk report, so they are moved clear of the straps. Neighbouring cells
+# of one trunk net were joined by Metal3 alone, so tree cells also keep two
+# free sites on each side.
+set strap_clearance 1.5
+set tree_padding    2
+set site_width      [[lindex [$block getRows] 0] getSpacing]
+
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4"
+          && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+if {[llength $straps] == 0} {
+  error "cts: no Metal4 straps found"
+}
+
+# Shift that takes the span x0..x1 clear of every strap, 0 if it is clear.
+proc strap_shift {x0 x1} {
+  global straps strap_clearance dbu site_width
+  set clearance [expr {round($strap_clearance * $dbu)}]
+  foreach strap $straps {
+    lassign $strap s0 s1
+    if {$x1 > $s0 - $clearance && $x0 < $s1 + $clearance} {
+      set right [expr {$s1 + $clearance - $x0}]
+      set left  [expr {$s0 - $clearance - $x1}]
+      set shift [expr {$right < -$left ? $right : $left}]
+      set sites [expr {int(ceil(abs(double($shift)) / $site_width))}]
+      return [expr {($shift < 0 ? -1 : 1) * $sites * $site_width}]
+    }
+  }
+  return 0
+}
+
+set tree_insts [dict create]
+foreach name $trunks {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![is_clock_sink $inst]} {
+      dict lappend tree_insts [$inst getName] $iterm
+    }
+  }
+}
+
+set moved 0
+dict for {name iterms} $tree_insts {
+  set inst [$block findInst $name]
+  set x0 {}
+  set x1 {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend x0 [$box xMin]
+    lappend x1 [$box xMax]
+  }
+  set shift [strap_shift [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]]
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    incr moved
+  }
+}
+# A load of a trunk net that stands a few microns from its driver was
+# joined to it on Metal3 alone, in the pclk chain above all. Such loads are
+# moved a few rows away from their driver, towards the middle of the die,
+# net by net from the root, so that each leg leaves on Metal4.
+set min_apart [expr {round(8.0 * $dbu)}]
+set row_step  [[lindex [$block getRows] 0] getBBox]
+set row_step  [expr {[$row_step yMax] - [$row_step yMin]}]
+set middle_y  [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set spread 0
+foreach name $trunks {
+  set net    [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] valid driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $driver || ![dict exists $tree_insts [$inst getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] valid x y
+    set apart [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$apart >= $min_apart} {
+      continue
+    }
+    set rows [expr {int(ceil(double($min_apart - abs($x - $driver_x)) / $row_step))}]
+    set sign [expr {$y > $driver_y || ($y == $driver_y && $y < $middle_y) ? 1 : -1}]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation $inst_x [expr {$inst_y + $sign * $rows * $row_step}]
+    incr spread
+  }
+}
+
+set_placement_padding -instances [get_cells [dict keys $tree_insts]] \
+  -left $tree_padding -right $tree_padding
+detailed_placement
+
+set near 0
+dict for {name iterms} $tree_insts {
+  set x0 {}
+  set x1 {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend x0 [$box xMin]
+    lappend x1 [$box xMax]
+  }
+  if {[strap_shift [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]] != 0} {
+    incr near
+  }
+}
+set close 0
+foreach name $trunks {
+  set net    [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] valid driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [dict exists $tree_insts [[$iterm getInst] getName]]} {
+      lassign [$iterm getAvgXY] valid x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $min_apart} {
+        incr close
+      }
+    }
+  }
+}
+puts "cts: [dict size $tree_insts] tree cells, $moved moved clear of the Metal4 straps,\
+      $near still within $strap_clearance um after legalization"
+puts "cts: $spread loads moved away from their driver, $close still within\
+      [expr {double($min_apart) / $dbu}] um after legalization"
+
+# ---------------------------------------------------------------------------
 # Trunk routing rule
 # ---------------------------------------------------------------------------
 
@@ -314,7 +464,7 @@ create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2}
 foreach name $trunks {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+keep_net_layers [get_nets $trunks] Metal4-Metal5
 
 # ---------------------------------------------------------------------------
 # Timing repair behind the tree

@@ -6,8 +6,8 @@ LAYOUT_DIR       ?= build/layout
 SYNTH_NETLIST    ?= build/synth/pfl_linker.v
 FUNC_SDC         ?= flow/pfl_linker_func.sdc
 SHIFT_SDC        ?= flow/pfl_linker_shift.sdc
-CORE_UTILIZATION ?= 58
-DIE_ASPECT       ?= 1.5
+DIE_WIDTH        ?= 2775.84
+DIE_HEIGHT       ?= 1852.20
 LAYOUT_THREADS   ?= 8
 OPENROAD         ?= openroad
 KLAYOUT          ?= klayout
@@ -18,8 +18,8 @@ PNR_VERSION     := $(shell $(PNR) -version 2>&1 | head -n 1)
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>&1 | head -n 1)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-             SHIFT_SDC=$(SHIFT_SDC) \
-             CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) \
+             SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) REPORT_TOOL=$(PNR) \
+             DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_HOME=$(FLOW_HOME)
 
 # stage name, script, key: runs the router on the script, logs and times it
@@ -50,9 +50,9 @@ endef
 # As with synthesis, a stage reruns when its key changes: the hash of its
 # scripts and settings and of the key of the stage before.
 
-FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl flow/floorplan.tcl flow/macros.tcl \
-                   flow/pins.tcl flow/keepouts.tcl, \
-                   $(SYNTH_KEY) $(PNR_VERSION) $(CORE_UTILIZATION) $(DIE_ASPECT))
+FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl \
+                   flow/macros.tcl flow/pins.tcl flow/keepouts.tcl, \
+                   $(SYNTH_KEY) $(PNR_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT))
 SCAN_KEY      := $(call stage_key,flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY       := $(call stage_key,flow/pdn.tcl,$(SCAN_KEY))
 PLACE_KEY     := $(call stage_key,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) \
@@ -63,7 +63,8 @@ PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
 CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                    /opt/signoff/sdc.tcl,$(PLACE_KEY))
 ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl,$(CTS_KEY))
-FILL_KEY      := $(call stage_key,flow/fill.tcl,$(ROUTE_KEY))
+TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ROUTE_KEY))
+FILL_KEY      := $(call stage_key,flow/fill.tcl,$(TRUNK_ECO_KEY))
 FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl,$(FILL_KEY))
 GDS_KEY       := $(call stage_key,flow/gds.py,$(FINAL_KEY) $(KLAYOUT_VERSION))
 
@@ -76,6 +77,7 @@ TIMING_STAMP    := $(LAYOUT_DIR)/key.place_timing.$(TIMING_KEY)
 PICTURE_STAMP   := $(LAYOUT_DIR)/key.picture.$(PICTURE_KEY)
 CTS_STAMP       := $(LAYOUT_DIR)/key.5_cts.$(CTS_KEY)
 ROUTE_STAMP     := $(LAYOUT_DIR)/key.6_route.$(ROUTE_KEY)
+TRUNK_ECO_STAMP := $(LAYOUT_DIR)/key.6_3_trunks.$(TRUNK_ECO_KEY)
 FILL_STAMP      := $(LAYOUT_DIR)/key.7_fill.$(FILL_KEY)
 FINAL_STAMP     := $(LAYOUT_DIR)/key.final.$(FINAL_KEY)
 GDS_STAMP       := $(LAYOUT_DIR)/key.gds.$(GDS_KEY)
@@ -112,7 +114,12 @@ $(CTS_STAMP): $(PLACE_STAMP)
 $(ROUTE_STAMP): $(CTS_STAMP)
 	$(call layout_stage,6_route,flow/route.tcl,$(ROUTE_KEY))
 
-$(FILL_STAMP): $(ROUTE_STAMP)
+# Trunk wiring below Metal4 outside pin access is routed again (6_3_trunks).
+$(TRUNK_ECO_STAMP): $(ROUTE_STAMP)
+	$(call layout_stage,6_3_trunks,flow/trunks.tcl,$(TRUNK_ECO_KEY))
+	grep '^trunks:' $(LAYOUT_DIR)/6_3_trunks.log
+
+$(FILL_STAMP): $(TRUNK_ECO_STAMP)
 	$(call layout_stage,7_fill,flow/fill.tcl,$(FILL_KEY))
 
 # pfl_linker.def, .odb and .v for the sign-off, and the final timing in
@@ -146,7 +153,7 @@ $(GDS_STAMP): $(FINAL_STAMP)
 # ---------------------------------------------------------------------------
 
 $(CHECK_STAMP): $(PLACE_STAMP)
-	$(call openroad_step,check_floorplan,scripts/check_floorplan.tcl,$(CHECK_KEY))
+	$(call layout_stage,check_floorplan,scripts/check_floorplan.tcl,$(CHECK_KEY))
 	grep -E '^(PASS|FAIL|check_floorplan:)' $(LAYOUT_DIR)/check_floorplan.log
 
 $(TIMING_STAMP): $(PLACE_STAMP)

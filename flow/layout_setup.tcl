@@ -59,6 +59,19 @@ proc save_stage {name} {
 }
 
 # ---------------------------------------------------------------------------
+# Router steps
+# ---------------------------------------------------------------------------
+
+# Steps that the router runs with commands of its own are procedures in the
+# file that LAYOUT_HOOKS names: repair_design_all_ports, report_routability,
+# build_clock_tree, keep_net_layers, repair_routed, extract_exact and
+# check_routed.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  error "layout: LAYOUT_HOOKS names no readable file of router steps"
+}
+source $::env(LAYOUT_HOOKS)
+
+# ---------------------------------------------------------------------------
 # Run settings
 # ---------------------------------------------------------------------------
 

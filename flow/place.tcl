@@ -59,10 +59,9 @@ global_placement -incremental -density $density -pad_left 1 -pad_right 1
 # ---------------------------------------------------------------------------
 
 # The scan enable, test mode and scan inputs stand under case analysis in
-# the functional constraints, and get their buffer trees only with
-# -case_ports.
+# the functional constraints, and their nets are repaired too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 
 # Setup is repaired here already, with ideal clocks, so that the clock tree
 # starts from a placement that meets timing.
@@ -93,4 +92,4 @@ if {$timing_driven} {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-check_routability -report_file $layout_dir/4_place.congestion.rpt
+report_routability $layout_dir/4_place.congestion.rpt

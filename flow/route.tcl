@@ -23,7 +23,7 @@ close $trunk_file
 foreach name $trunks {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+keep_net_layers [get_nets $trunks] Metal4-Metal5
 
 # No capacity is held back for pin access. Every net between the core and
 # a band's channel passes the gaps between macro columns, where no cell
@@ -122,9 +122,7 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 lassign [tree_objects $block $trunks] tree_nets tree_cells
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
-repair_routed_timing -more_rounds -setup_margin 0.05 -extract_args [list -ext_model_file $rules] \
-  -design_args [list -slew_margin 10 -cap_margin 10] \
-  -route_args [list -output_drc $layout_dir/6_route.drc.rpt]
+repair_routed $layout_dir/6_route.drc.rpt $rules 0.05 10 10
 
 # ---------------------------------------------------------------------------
 # Repair on the sign-off's parasitics
@@ -158,5 +156,4 @@ unset_dont_touch $tree_cells
 save_stage 6_route
 
 check_antennas
-check_wiring
-detailed_route -check_only -output_drc $layout_dir/6_route.drc.rpt
+check_routed $layout_dir/6_route.drc.rpt

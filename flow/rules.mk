@@ -26,11 +26,11 @@ RESERVED_STAMP := $(LAYOUT_DIR)/key.report_reserved.$(RESERVED_KEY)
 $(TRUNKS_STAMP) $(RESERVED_STAMP): export REPORT_DEF := $(FINAL_DEF)
 
 $(TRUNKS_STAMP):
-	$(call openroad_step,report_trunks,scripts/report_clock_trunks.tcl,$(TRUNKS_KEY))
+	$(call layout_stage,report_trunks,scripts/report_clock_trunks.tcl,$(TRUNKS_KEY))
 	sed -n '/^clock trunks:/,$$p' $(LAYOUT_DIR)/report_trunks.log
 
 $(RESERVED_STAMP):
-	$(call openroad_step,report_reserved,scripts/report_reserved_tracks.tcl,$(RESERVED_KEY))
+	$(call layout_stage,report_reserved,scripts/report_reserved_tracks.tcl,$(RESERVED_KEY))
 	sed -n '/^reserved tracks:/,$$p' $(LAYOUT_DIR)/report_reserved.log
 
 .PHONY: report-trunks report-reserved

@@ -654,6 +654,8 @@ set tally        [dict create]
 set unrouted     {}
 set without_rule {}
 set shape_count  0
+set access_total 0
+set off_shapes   {}
 foreach name [lsort [dict keys $trunk_names]] {
   set net [dict get $trunk_names $name]
   set rule [$net getNonDefaultRule]
@@ -686,6 +688,7 @@ foreach name [lsort [dict keys $trunk_names]] {
     lassign $item reasons size touched layers box
     if {[llength $reasons] == 0} {
       incr paths
+      incr access_total $size
       if {$size > $longest} {
         set longest $size
         set longest_net $name
@@ -713,6 +716,13 @@ foreach name [lsort [dict keys $trunk_names]] {
       }
       if {$owner >= 0 && [llength [lindex $components $owner 0]] > 0} {
         incr off_vias
+        foreach via_box [via_boxes $via] {
+          lassign $via_box pad_layer u0 v0 u1 v1
+          if {$pad_layer in $lower_layers} {
+            lappend off_shapes [list $name $pad_layer via [expr {$x + $u0}] [expr {$y + $v0}] \
+                                     [expr {$x + $u1}] [expr {$y + $v1}]]
+          }
+        }
       } elseif {[[$tech findLayer $top] getRoutingLevel] > $highest} {
         incr off_vias
         lappend offenders [format "%s: via %s onto %s at (%.2f %.2f)" $name $via $top [um $x] [um $y]]
@@ -731,6 +741,7 @@ foreach name [lsort [dict keys $trunk_names]] {
       dict incr access $layer $size
     } else {
       dict incr off $layer $size
+      lappend off_shapes [list $name $layer $kind $x0 $y0 $x1 $y1]
       if {$owner < 0} {
         lappend offenders [format "%s: %s on %s at (%.2f %.2f)" $name $kind $layer [um $x0] [um $y0]]
         dict incr tally "wire above [lindex $trunk_layers end]"
@@ -765,7 +776,8 @@ set off_total 0
 dict for {layer value} $off {
   incr off_total $value
 }
-puts [format "pin access paths: %d, longest %.2f um (%s)" $paths [um $longest] $longest_net]
+puts [format "pin access wire accepted: %.2f um in %d paths, longest path %.2f um (%s)" \
+        [um $access_total] $paths [um $longest] $longest_net]
 puts [format "trunk wire off %s outside pin access: %.2f um, %d vias" \
         [join $trunk_layers " and "] [um $off_total] $off_vias]
 puts "wiring groups off rule: [llength $offenders]"
@@ -782,6 +794,18 @@ foreach {label items limit} [list "off rule" $offenders 100 "no double spacing" 
   if {[llength $items] > $limit} {
     puts "  $label: [expr {[llength $items] - $limit}] more"
   }
+}
+
+# Shapes off the rule, one per line (net, layer, wire, patch or via, box in
+# um), for a reroute of the nets that they belong to.
+if {[info exists ::env(REPORT_OFF_RULE)]} {
+  set channel [open $::env(REPORT_OFF_RULE) w]
+  foreach item $off_shapes {
+    lassign $item name layer kind x0 y0 x1 y1
+    puts $channel [format "%s %s %s %.3f %.3f %.3f %.3f" $name $layer $kind \
+                     [um $x0] [um $y0] [um $x1] [um $y1]]
+  }
+  close $channel
 }
 
 # cross-check with the list written by the clock tree stage
