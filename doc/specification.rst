@@ -180,10 +180,23 @@ verification plan.
 6 Floorplan
 ===========
 
-The die is a 3:2 rectangle, wider than tall. The core is sized for 58%
-starting utilization, counted as the synthesized standard-cell area plus
-the macro area over the core area. The floorplan script reads the area from
-the synthesized netlist, so the outline follows the netlist.
+The die is a 3:2 rectangle, wider than tall. The outline was fixed at the
+RTL freeze, when the frozen netlist gave 58% starting utilization, counted
+as the synthesized standard-cell area (flip-flops at the size of their scan
+twins) plus the macro area over the core area. It no longer follows the
+netlist. The figures are listed in the table below.
+
+.. table:: Outline
+
+   ==========  ======================  ================
+   Item        Size (um)               Area (um2)
+   ==========  ======================  ================
+   die         2,775.84 x 1,852.20     5,141,411
+   core        2,755.68 x 1,829.52     5,041,572
+   margins     10.08 (x), 11.34 (y)
+   ==========  ======================  ================
+
+The core is 5,741 sites of 0.48 um by 484 rows of 3.78 um.
 
 Data flows from west to east, so the macros stand in two bands along the
 north and south edges and leave the middle free on Metal1 to Metal4. Each

@@ -68,10 +68,10 @@ export SHIFT_PERIOD := 40.0
 # Floorplan
 # ---------------------------------------------------------------------------
 
-export CORE_UTILIZATION := 58
-
-# die width over die height
-export DIE_ASPECT := 1.5
+# Outline fixed at the RTL freeze: 58% starting utilization of the frozen
+# netlist on a 3:2 die (5,141,411 um2)
+export DIE_WIDTH  := 2775.84
+export DIE_HEIGHT := 1852.20
 
 # ---------------------------------------------------------------------------
 # Run

@@ -53,26 +53,25 @@ foreach inst [$block getInsts] {
 # Die and core
 # ---------------------------------------------------------------------------
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(DIE_ASPECT)
+# The outline was fixed at the RTL freeze, at 58% starting utilization of
+# the frozen netlist, and no longer follows the netlist. Margins are whole
+# numbers of sites and rows (and so of both track pitches), so the rows
+# and the tracks start in step.
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
 set site_width  0.48
 set row_height  3.78
-
-# Margins are whole numbers of sites and rows (and so of both track
-# pitches), so the rows and the tracks start in step.
 set margin_x    10.08
 set margin_y    11.34
-
-# core = (cells + 969,168 um2 of macros) / utilization, which with the first
-# netlist (2.65 mm2 of cells) gives about 3,070 x 2,040 um
-set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
-
-# die width = aspect * die height, and (width - 2 mx) (height - 2 my) = core area
-set b [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width  [expr {$aspect * $die_height - 2.0 * $margin_x}]
+set core_width  [expr {$die_width - 2.0 * $margin_x}]
 set core_height [expr {$die_height - 2.0 * $margin_y}]
+
+set sites [expr {round($core_width / $site_width)}]
+set rows  [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error [format "floorplan: core %.2f x %.2f um is not a whole number of sites and rows" \
+           $core_width $core_height]
+}
 
 # Macro bands and island. The north pins take every other Metal4 track in
 # one gap of the north band, with 30 um to spare on either side.
@@ -103,20 +102,11 @@ set island      [expr {2.0 * $acc_height + $channel}]
 set min_width   [expr {3.0 * $track_width + $column_gap + $north_gap + 1.0}]
 set min_height  [expr {$north_band + $south_band + $island + 4.0 * $halo + 200.0}]
 
-# The bands must fit even when the cells alone would ask for less.
-set grow [expr {max(1.0, $min_width / $core_width, $min_height / $core_height)}]
-if {$grow > 1.0} {
-  puts "floorplan: core grown by [format %.3f $grow] to hold the macro bands"
-  set core_width  [expr {$core_width * $grow}]
-  set core_height [expr {$core_height * $grow}]
+# The bands and the island must fit in the fixed core.
+if {$min_width > $core_width || $min_height > $core_height} {
+  error [format "floorplan: bands need %.1f x %.1f um, the core is %.1f x %.1f um" \
+           $min_width $min_height $core_width $core_height]
 }
-
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows  [expr {int(ceil($core_height / $row_height))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
 
 puts [format "floorplan: cells %.0f um2 (%.0f with scan flops), %d macros %.0f um2" \
         $cell_area $scan_cell_area $macro_count $macro_area]
