@@ -29,6 +29,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/layout.mk
 include flow/rules.mk
+include flow/reports.mk
 include flow/handoff.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def

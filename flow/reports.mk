@@ -1,0 +1,32 @@
+# ===========================================================================
+# reports.mk : cell classes, hold buffers and band channels
+# ===========================================================================
+
+CELLS_DEF ?= $(LAYOUT_DIR)/pfl_linker.def
+
+# ---------------------------------------------------------------------------
+# Keys
+# ---------------------------------------------------------------------------
+
+# The layout and the netlist are hashed once, when make reads this file,
+# as in rules.mk.
+CELLS_INPUT_KEY := $(call stage_key,$(CELLS_DEF) $(SYNTH_NETLIST),)
+CELLS_KEY       := $(call stage_key,scripts/report_cells.tcl scripts/cell_units.tcl, \
+                     $(CELLS_INPUT_KEY) $(PNR_VERSION))
+
+CELLS_STAMP := $(LAYOUT_DIR)/key.report_cells.$(CELLS_KEY)
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+# The report stops with a FAIL line and leaves no key when a cell has no
+# class, the netlist is not flat or the SRAM channels are not found.
+$(CELLS_STAMP): export REPORT_DEF := $(CELLS_DEF)
+
+$(CELLS_STAMP):
+	$(call layout_stage,report_cells,scripts/report_cells.tcl,$(CELLS_KEY))
+	sed -n '/^cells:/,$$p' $(LAYOUT_DIR)/report_cells.log
+
+.PHONY: report-cells
+report-cells: $(CELLS_STAMP)
