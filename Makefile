@@ -30,6 +30,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/rules.mk
 include flow/reports.mk
+include flow/pictures.mk
 include flow/handoff.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
