@@ -52,22 +52,34 @@ proc trunks_without_rule {block trunks} {
 }
 puts "route: [llength [trunks_without_rule $block $trunks]] trunk nets without their rule"
 
+# Plain repair of slew and load on the global routes. Repair buffers from
+# placement drive nets that the route has stretched round the macro columns
+# (0.42 pF on one lane register, 1.05 ns slew). Setup repair is left to the
+# extracted wires: here it crowds the column gaps and reads worse.
+set route_worst [sta::worst_slack -max]
+set route_total [sta::total_negative_slack -max]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 save_stage 6_1_global
 report_stage $layout_dir/6_1_global.rpt
 
-# Detailed routing starts only from a route that nearly meets timing. The
-# global routes are not repaired here: the band channels open only through
-# the gaps between macro columns, so every net that a repair reroutes and
-# finds its gap full goes round a whole column (three rounds of repair and
-# reroute read -3.3, -3.8 and -2.0 ns). The few nets that go round set the
-# worst slack, and the repair on extracted wires gives them repeaters, so
-# the gate bounds the total as well as the worst.
-set gate_worst -2.0
-set gate_total -100.0
+# Detailed routing starts only from a route within the usual pessimism of
+# the global route, about 0.6 ns worse than after extraction, so that the
+# final slack does not rest on post-route repair.
+set gate_worst -0.75
+set gate_total -10.0
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
+set summary [open $layout_dir/6_1_global.summary w]
+puts $summary [format "global route before repair: setup %.3f ns worst, %.3f ns total" $route_worst $route_total]
+puts $summary [format "global route after repair:  setup %.3f ns worst, %.3f ns total" $worst $total]
+close $summary
 if {$worst < $gate_worst || $total < $gate_total} {
-  error [format "route: setup %.3f ns worst, %.3f ns total at global route, limits %.1f and %.1f" \
+  error [format "route: setup %.3f ns worst, %.3f ns total at global route, limits %.2f and %.1f" \
            $worst $total $gate_worst $gate_total]
 }
 
