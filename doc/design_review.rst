@@ -51,9 +51,11 @@ The serious findings and their closure are listed in the table below.
          the neutral reads.                                                        links never wait for them.                                      is driven twice in a cycle
    R8    Reserved Metal5 groups cover a quarter of the Metal1 rails,     serious   Vertical Metal4 straps in the standard-cell area join every     sign-off grid and IR checks: pass, 0.107% drop, run so3;
          and a via stack there would put a pad on reserved tracks.                 rail and carry it to the Metal5 straps between the groups.      the reserved-track report: pass, run so3
-   R9    A 120 um channel could not hold the wrapper registers, an       serious   A channel of about 180 um for wrapper registers and hold        placement run record: channel density and displacement;
-         8-deep queue and about 1,000 hold buffers.                                buffers only; queues and multiplexers in the core.              fast-corner hold +0.041 ns, run so3; channel density not
-                                                                                                                                                   measured
+   R9    A 120 um channel could not hold the wrapper registers, an       serious   A channel of about 180 um for wrapper registers and hold        cell report: channels 73.6 to 74.3% dense,
+         8-deep queue and about 1,000 hold buffers.                                buffers at the macro pins; the placer may add other logic.      10,735, 2,992 and 12,582 cells, 70% of them
+                                                                                                                                                   store, binner and lane logic; the specification
+                                                                                                                                                   now allows it (held channels overflowed, runs
+                                                                                                                                                   ch1, ch2); hold +0.036 ns, run cl1
    ====  ==============================================================  ========  ==============================================================  ==========================================================
 
 3 Minor findings
@@ -91,12 +93,32 @@ The cases of the second review are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   S1    A buffer that drives one SRAM clock pin and four clock buffers  serious   A net is a leaf only when all its loads are register or macro   trunk-wire report: fails by 30.6 um in 10
-         counted as a leaf, so 1 mm of its wire on Metal2 and Metal3               clock pins; a net that drives a clock buffer or gate is a       wiring groups, run so3, listed
-         escaped the trunk rule and the report.                                    trunk.
+   S1    A buffer that drives one SRAM clock pin and four clock buffers  serious   A net is a leaf only when all its loads are register or macro   trunk-wire report: pass, 0 um off rule,
+         counted as a leaf, so 1 mm of its wire on Metal2 and Metal3               clock pins; a net that drives a clock buffer or gate is a       801 trunk nets, pin access at most 2.04 um,
+         escaped the trunk rule and the report.                                    trunk.                                                          run cl1 (so3 failed by 30.6 um in 10 groups)
    S2    A short core reset during an APB write: the APB side ended the  serious   The core keeps a reset flag and takes no request until the APB  ``test=resets``: a 20 ns core reset at
          access with an error, yet the core, out of reset, still saw               side has seen it, withdrawn its request and acknowledged it.    eight offsets inside a write; fails on a
          the request and wrote the register.                                                                                                       copy whose core ignores the flag
    S3    A live change of 15 bin edges takes 15 writes, so some event    serious   A ``COMMIT`` register copies the programmed set into the        ``test=config``; fails on a copy whose
          starts with a mixture of old and new edges, out of order.                 committed set in one cycle; starts load only committed sets.    committed set follows every write
    ====  ==============================================================  ========  ==============================================================  ==========================================
+
+5 Open weaknesses
+=================
+
+The weaknesses that stay open in the last layout are listed in the table
+below.
+
+.. table:: Open weaknesses
+
+   ====  ==============================================================  ==========================================
+   Id    Weakness                                                        Figure
+   ====  ==============================================================  ==========================================
+   W1    Two cluster-store read captures of bank 1 miss setup at the     -0.036 ns, 0.052 ns in all, run cl1
+         slow corner in the sign-off's extraction, where the flow's
+         own reads +0.009 ns.
+   W2    Hold buffers on scan paths alone were not traced to chain       527 buffers, run cl1
+         order or the lockup placement.
+   W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1
+         core's density, not only the wrappers' cells.
+   ====  ==============================================================  ==========================================

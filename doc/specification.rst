@@ -203,10 +203,14 @@ north and south edges and leave the middle free on Metal1 to Metal4. Each
 band has an outer and an inner row, with the ping and pong macros of one
 bank in one column. Their pin edges face a shared channel of about 180 um,
 which holds the wrappers' launch and capture registers and the hold buffers
-that the macro inputs need at the fast corner. Write queues and ping-pong
-multiplexers stay in the core beside their units. The channel opens to the
-core through gaps of about 80 um between columns. Macros have a halo of
-40 um. The regions are listed in the table below.
+that the macro inputs need at the fast corner. The placer is free to put
+other cells of the stores, the binners and the lanes in the channels, and
+it fills them to the density of the core (about 73% of the free area in
+run so3). Holding the channels to the wrappers' cells left the logic that
+feeds them on the far side of the gaps, and the global route then
+overflowed at the gaps in both bands (runs ch1 and ch2). The channel opens
+to the core through gaps of about 80 um between columns. Macros have a
+halo of 40 um. The regions are listed in the table below.
 
 .. table:: Regions
 
@@ -245,7 +249,17 @@ installed kit, and only tighten the kit's rules.
 
 From the routed database, two reports are made: clock-trunk wire by layer,
 and all wire on reserved tracks. Trunk wire off Metal4 and Metal5 (pin
-access aside) and wire on reserved tracks must both be zero.
+access aside) and wire on reserved tracks must both be zero. Pin access is
+one unbranched path below Metal4 from a pin to its first via onto Metal4,
+at most 2.70 um long (three Metal3 tracks).
+
+The trunk rule is kept by where the tree cells stand and by a reroute. The
+clock-tree cells are placed at least 1.5 um clear of the Metal4 straps and
+two sites apart, and a load within 8 um of its driver is moved a row away,
+so that every trunk pin can reach Metal4 within its pin access. After
+detailed routing, a stage of its own blocks the wire that the report finds
+off rule, reroutes those trunk nets, and repeats until the report passes,
+within six rounds.
 
 8 Clock, power and test
 =======================
@@ -286,4 +300,18 @@ distributed on a buffer tree.
 
 Cells are counted at the first synthesis, scan flip-flops and clock gates
 included. ``LANES`` takes the value in {1, 2} whose count lies nearest
-105,000. Nothing is padded or removed to reach a size.
+105,000, which is 2. Nothing is padded or removed to reach a size.
+
+The planned size is the measured one, as listed in the table below (run
+cl1). The layout adds buffers for slew, load and hold, the clock tree, the
+scan-enable tree and one tie cell for each tied SRAM pin.
+
+.. table:: Planned size
+
+   ==========================  ===========  ============
+   Item                        Cells        Area (um2)
+   ==========================  ===========  ============
+   synthesized                 109,740      1,704,983
+   placed standard cells       132,862      2,167,667
+   macros                      14           969,168
+   ==========================  ===========  ============

@@ -28,4 +28,23 @@ Areas are standard-cell areas without the macros (969,168 um2).
    so1     bfb87f3   whole sign-off   134,456  -0.060     --         -1.323     0         0      2,195,573     ``so_first_signoff.rst``
    so2     a615ad6   whole sign-off   133,707  -0.001     -0.001     +0.014     0         0      2,176,231     ``so_second_signoff.rst``
    so3     dc6417e   whole sign-off   132,374  +0.021     0.000      +0.041     0         0      2,163,948     ``so_second_signoff.rst``
+   ch1     bb2a784   global route     --       -3.570     -1039      --         failed    --     --            ``cl_closure.rst``
+   ch2     bb2a784   global route     --       -2.150     -589       --         failed    --     --            ``cl_closure.rst``
+   cl1     fcd676d   whole sign-off   132,862  -0.036     -0.052     +0.036     0         0      2,167,667     ``cl_closure.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
+
+The global route of each layout is listed in the table below, in the slow
+corner before detailed routing. Runs so1 and so2 did not record it. In
+cl1 the second figure is after the slew and load repair on the global
+routes. Runs ch1 and ch2 give placement slack in the main table.
+
+.. table:: Global route
+
+   ======  ================  ================  ======================
+   Run     GR WNS (ns)       GR TNS (ns)       GR overflow
+   ======  ================  ================  ======================
+   so3     -0.840            -9.385            0
+   ch1     --                --                failed (south band)
+   ch2     --                --                failed (15.8% of die)
+   cl1     -0.826, -0.633    -19.208, -3.462   0
+   ======  ================  ================  ======================

@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. cl_closure.rst : clock trunks, band channels and placed size
+.. ===========================================================================
+
+==========================================
+Closure of clock trunks, channels and size
+==========================================
+
+Run ``cl1`` is the layout of commit fcd676d. A rebuild from a clean
+checkout gave the same DEF (equal SHA-256), and the whole sign-off ran on
+it. Runs ``ch1`` and ``ch2`` were attempts on the band channels that lost
+and were undone. Run ``so3`` (commit dc6417e) was rebuilt at the same
+thread count for the trunk figures below and gave the same trunk report as
+before.
+
+1 Clock trunks
+==============
+
+The trunk report of ``so3`` failed by 30.60 um and 34 vias in the ten
+wiring groups listed in the table below. Levels count from the tree's root
+buffer (0), and ``pclk_delay`` nets belong to the buffer chain that
+lengthens the ``pclk`` tree at its root.
+
+.. table:: Off-rule wiring groups of run so3
+
+   ==========================  =====  =======================  ===========  ========================  ===================================
+   Net                         Level  Layer                    Length (um)  Place (um)                Cause
+   ==========================  =====  =======================  ===========  ========================  ===================================
+   clknet_0__001075_           0      Metal3, 2 vias           2.49         (879.0, 430.5)            jog beside a VDD strap, no pin
+   clknet_0__001115_           0      Metal3                   4.75         (898.1, 486.8)            root pin under a Metal4 strap
+   clknet_5_1__f__001122_      5      Metal2 0.84, Metal3      3.21         (918.9, 590.9)            leaf-buffer pin under a strap
+   clknet_5_8__f__001127_      5      Metal2 0.84, Metal3      2.02         (1606.9, 1146.2)          leaf-buffer pin beside a strap
+   clknet_8_75__f_clk          8      Metal2 0.84, Metal3      1.89         (1181.8, 1040.3)          leaf-buffer pin beside a strap
+   clknet_leaf_15_clk          leaf   Metal3                   2.77         (272.7, 1305.8)           clock-gate pin under a strap
+   clknet_5_27__f__001126_     5      Metal3                   1.44         (2164.8, 678.3)           abutting tree buffers joined
+   pclk_delay30904             chain  Metal3                   1.44         (1765.4, 1839.2)          abutting chain buffers joined
+   pclk_delay30905             chain  Metal3                   1.44         (1767.8, 1839.2)          abutting chain buffers joined
+   pclk_delay30907             chain  Metal3                   1.44         (1768.3, 1835.0)          abutting chain buffers joined
+   ==========================  =====  =======================  ===========  ========================  ===================================
+
+Two causes account for all ten. Six pins stood under or beside a Metal4
+strap (1.2 um wide, 50.4 um pitch), where no via stack could reach Metal4,
+so the router ran Metal3 to the next free track. Four nets joined abutting
+buffers, which the router links on Metal3 without leaving it. The tree
+stage now places every tree cell at least 1.5 um clear of the straps, two
+sites apart, and moves a load within 8 um of its driver a row away. A
+reroute stage after detailed routing blocks any remaining off-rule wire
+and routes its nets again. In ``cl1``, one group of 3.41 um was left
+after detailed routing and cleared in the first round, as shown by the
+stage's log lines below.
+
+.. code-block:: text
+
+   trunks: round1: FAIL clock trunks: 3.41 um and 3 vias off Metal4/Metal5 in 1 groups
+   trunks: round2: PASS clock trunks: 801 nets on Metal4/Metal5 apart from pin access
+   PASS clock trunks: 801 nets on Metal4/Metal5 apart from pin access, all with double spacing
+
+The report now prints the wire that it accepts as pin access, as listed
+in the table below. The longest path in ``cl1`` is 2.04 um, below the
+2.70 um bound.
+
+.. table:: Accepted pin access
+
+   ======  =====  ===========  =================
+   Run     Paths  Total (um)   Longest path (um)
+   ======  =====  ===========  =================
+   so3     4,240  988.59       2.67
+   cl1     4,253  816.58       2.04
+   ======  =====  ===========  =================
+
+2 Band channels
+===============
+
+The cell report counted the channels' content, as listed in the table
+below (``cl1``). About 70% of the cells there are neither wrapper
+registers nor hold or repair buffers: lane 0 and the track store in the
+south band, the cluster store, lane 1 and the cluster binner in the north
+band.
+
+.. table:: Band channels in run cl1
+
+   ===============================  ==========  ==================  ==========
+   Item                             South band  Accumulator island  North band
+   ===============================  ==========  ==================  ==========
+   cells                            10,735      2,992               12,582
+   not wrapper, hold or repair      7,493       2,308               9,105
+   density (% of row area)          73.8        74.3                73.6
+   largest units                    lane 0      lane 1 1,650        cluster store
+                                    5,321                           5,070
+   ===============================  ==========  ==================  ==========
+
+Two attempts kept the channels to the specification's content. In ``ch1``
+the wrapper cells were held fixed and soft blockages covered the seven
+channels. Placement read -3.57 ns before repair, and the global route
+failed with overflow (1,467 nets across the south band's edge for 1,792
+tracks, 14.01 m of wire). In ``ch2`` only the lane cells (1,064) were sent
+out of the channels. Placement read -2.15 ns, the tree stage -0.226 ns,
+and the global route failed with overflow (15.8% of the die above
+capacity, 154% at the north gap, 13.69 m). Both were undone, and the
+specification now lets the placer use the channels, with these figures as
+the reason.
+
+The worst global-route paths of the committed flow ran from lane 1
+registers driving 0.42 pF with 1.05 ns of slew, and from cluster-store
+address and data registers behind buffers that drive long detours round a
+macro column. These are slew and load faults of the global routes, so the
+route stage now runs plain ``repair_design`` with an incremental reroute
+before detailed routing. Setup repair at that point made it worse
+(-1.74 ns, -120 ns total) and was left out. The figures are listed in the
+table below.
+
+.. table:: Global route in the slow corner
+
+   ======  ================  ================  ========  ==========  ===========
+   Run     Worst (ns)        Total (ns)        Overflow  Wire (m)    Final (ns)
+   ======  ================  ================  ========  ==========  ===========
+   so3     -0.840            -9.385            0         --          +0.021
+   cl1     -0.826, -0.633    -19.208, -3.462   0         11.26       -0.036
+   ======  ================  ================  ========  ==========  ===========
+
+In ``cl1`` the two figures are before and after that repair. The route gate
+now stops at -0.75 ns worst and -10 ns total. The final slack is the
+sign-off's, at two cluster-store read captures of bank 1, where the flow's
+own extraction reads +0.009 ns. It stays in the pending list.
+
+3 Placed size
+=============
+
+The cell report of ``cl1`` counts the placed cells by class, as listed in
+the table below.
+
+.. table:: Placed cells by class, run cl1
+
+   ===================  =======  ============  ===========  =========
+   Class                Cells    Area (um2)    Synthesized  By layout
+   ===================  =======  ============  ===========  =========
+   logic                87,260   829,774       85,681       1,579
+   scan flip-flops      16,942   1,077,139     16,942       0
+   clock gates          99       3,054         99           0
+   tie cells            2,555    18,543        2            2,553
+   port buffers         491      5,213         0            491
+   repair buffers       16,124   120,293       0            16,124
+   hold buffers         3,167    35,590        0            3,167
+   clock tree           3,355    58,908        0            3,355
+   scan-enable buffers  2,867    19,120        0            2,867
+   antenna cells        1        5             0            1
+   lockup latch         1        29            0            1
+   total                132,862  2,167,667     102,724      30,138
+   ===================  =======  ============  ===========  =========
+
+The hold buffers end at SRAM inputs (2,029), at scan inputs only (527), at
+data pins (508), at both data and scan inputs (60), at ports (27) and
+elsewhere (16). The tie cells are one for each tied SRAM pin, added by the
+layout's repair to keep tie wires short, and 2,550 of them stand in the
+channels. The 527 hold buffers on scan paths alone were not traced to
+chain order or the lockup placement in this run, and stay a listed
+weakness.
+
+4 What was not done
+===================
+
+The whole sign-off ended in SIGNOFF FAIL on setup alone (-0.036 ns). The
+scan-path hold buffers and a sharing of tie cells were not changed.
