@@ -18,13 +18,20 @@ The picture shows the routed and filled block of run `so3`: the cluster
 store in the north band, the track store and one cluster bank in the south
 band, the two accumulator SRAMs east of the middle, and the lanes between
 them. It is made by `scripts/picture.tcl` from the final DEF and reduced in
-size.
+size. The pictures of run `cl1` below are made by `make pictures`: the
+placement with each top-level unit in its own colour, the global-route
+congestion, and the clock trunks by layer.
 
-The block is **not signed off**. The last whole sign-off run (`so3`)
-passed every check of the sign-off command, DRC and LVS included, on the
-layout that the committed flow builds from a clean checkout. One project
-check still fails: the clock-trunk report finds 30.6 um of trunk wire
-below Metal4 outside pin access. It stands in `signoff/pending`.
+| Units | Congestion | Clock trunks |
+|---|---|---|
+| ![units, run cl1](doc/pictures/units.png) | ![congestion, run cl1](doc/pictures/congestion.png) | ![trunks, run cl1](doc/pictures/trunks.png) |
+
+The block is **not signed off**. The last whole sign-off run (`cl1`, on
+the layout of commit fcd676d, equal to a rebuild from a clean checkout)
+ended in SIGNOFF FAIL on setup alone: two cluster-store SRAM read
+captures miss by 0.036 ns at the slow corner. Every other check of the
+sign-off command passed, DRC and LVS included, and both rule reports are
+clean. The miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,25 +39,46 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.021 ns, routed, extracted | so3 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.041 ns, both modes | so3 |
-| Scan shift | 25 MHz (40 ns) | setup +18.1 ns, hold +0.041 ns | so3 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, so3 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, so3 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,374 placed | syn3, so3 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | so3 |
-| Outline | 3:2, 58% starting utilization | 2,775.84 x 1,852.20 um (1.499), 58% at start, 62.1% routed | so3 |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack -0.036 ns at two SRAM read captures (pending) | cl1 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.036 ns, both modes | cl1 |
+| Scan shift | 25 MHz (40 ns) | setup +17.9 ns, hold +0.036 ns | cl1 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, cl1 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, cl1 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,862 placed | syn3, cl1 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | cl1 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2, 62.2% routed | cl1 |
 | Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | so3 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | so3 |
-| Static IR drop | 3% per rail | 0.107% | so3 |
-| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | so3 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | so3 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 30.6 um in 10 wiring groups (pending) | so3 |
-| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains shift correctly | so3 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.1% and 96.9%, 27 of 30 and 18 of 20 | fn1, so3 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent | syn3, so3 |
-| Power | measured on the workload | 93.3 mW | so3 |
-| Sign-off | SIGNOFF PASS and the project checks | every sign-off check passes; the trunk report fails | so3 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | cl1 |
+| Static IR drop | 3% per rail | 0.166% | cl1 |
+| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | cl1 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | cl1 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 801 trunk nets, pin access at most 2.04 um | cl1 |
+| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains shift correctly | so3 (not rerun on cl1) |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.5% and 97.5%, 90% of mutants found | fn1, cl1 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent (sign-off equivalence on cl1; the project's layout equivalence not rerun) | syn3, so3, cl1 |
+| Power | measured on the workload | 93.3 mW | cl1 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF FAIL on setup alone (-0.036 ns); both rule reports pass | cl1 |
+
+## Placed cells
+
+The cell report (`make report-cells`) counts the placed cells of run `cl1`
+by class, as listed below.
+
+| Class | Cells | Area (um2) | Added by the layout |
+|---|---|---|---|
+| logic | 87,260 | 829,774 | 1,579 |
+| scan flip-flops | 16,942 | 1,077,139 | 0 |
+| clock gates | 99 | 3,054 | 0 |
+| tie cells | 2,555 | 18,543 | 2,553 |
+| port buffers | 491 | 5,213 | 491 |
+| repair buffers | 16,124 | 120,293 | 16,124 |
+| hold buffers | 3,167 | 35,590 | 3,167 |
+| clock tree | 3,355 | 58,908 | 3,355 |
+| scan-enable buffers | 2,867 | 19,120 | 2,867 |
+| antenna, lockup | 2 | 34 | 2 |
+| total | 132,862 | 2,167,667 | 30,138 |
+
+Of the hold buffers, 2,029 serve SRAM inputs and 527 scan paths alone.
 
 ## RTL freeze
 
