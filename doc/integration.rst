@@ -14,37 +14,147 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-2 Placement in the chip
-=======================
+Figures in these notes name the run that gave them. Runs ``so1`` to
+``so3`` are the sign-off runs listed under ``runs/``. Run ``ho1`` is the
+hand-off build of the ``so3`` layout, made with ``make handoff``. Every
+figure is renewed when the final layout is signed off, and figures that
+only that run gives are marked ``(run so4)``.
 
-The block is a 3:2 rectangle, wider than tall. The pins lie on three edges,
-as listed in the table below, so the block is placed with its west edge
-towards the track and cluster sources and its east edge towards the
-candidate sorter.
+2 Hand-off views
+================
 
-.. table:: Pin edges
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed layout, and reads each one back with a check that fails the build
+on a fault. ``make views`` copies the small views into ``views/`` and
+lists the large ones there by size and SHA-256 in ``views/large_views.txt``.
+``make check-views`` rebuilds the views and compares them with both.
 
-   =========  ============================================  ===============
-   Edge       Ports                                         Layer
-   =========  ============================================  ===============
-   west       ``trk_*``, ``clu_*``                          Metal3
-   east       ``cand_*``                                    Metal3
-   north      ``apb_*``, ``scan_*``, ``test_mode``,         Metal4
-              ``clk``, ``pclk``, ``rst_n``, ``presetn``
-   =========  ============================================  ===============
+.. table:: Views
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid. One Metal5 track in four is left free for the chip, in groups of
-16 adjacent tracks every 64 tracks counted from the block's first Metal5
-track, and these groups stay open in the block's abstract. TopMetal2 is
-free over the whole block. The supply pins ``VDD`` and ``VSS`` are the
-TopMetal1 straps.
+   ===============================  =====================================  ===========================================
+   File                             Content                                Read back by
+   ===============================  =====================================  ===========================================
+   ``pfl_linker.gds``               merged layout, cells and SRAMs         top cell, outline, every pin and label
+                                    included, dates fixed                  against the abstract, nothing on TopMetal2
+   ``pfl_linker.lef``               abstract with pins, obstructions and   size, class, every pin shape against the
+                                    the reserved Metal5 groups open        DEF, edges and layers, supply pins, openings
+   ``pfl_linker.def``               routed layout                          netlist and GDS checks, rule reports
+   ``pfl_linker.v``                 layout netlist with scan, no fillers   instances against the DEF, eight chains
+                                                                           traced from ``scan_out`` to ``scan_in``
+   ``pfl_linker_power.v``           the same with supply connections       every supply pin on ``VDD`` or ``VSS``
+   ``pfl_linker_CORNER.lib``        Liberty view, slow, typ and fast       20 ports timed through the view against
+                                                                           the netlist and SPEF, within 5 ps
+   ``pfl_linker_CORNER.spef``       parasitics, slow, typ and fast         annotation of every loaded net
+   ``pfl_linker_func.sdc``,         constraints of both modes, readable    read at all three corners, references
+   ``pfl_linker_shift.sdc``         without the sign-off helper            within 5 ps of the mean clock arrival
+   ``pfl_linker_scan_chains.txt``   chain order by position                traced through the netlist
+   ===============================  =====================================  ===========================================
 
-3 Timing
-========
+The Liberty views are made one corner per session from the functional
+SDC without its ``set_driving_cell`` lines, as the clock port's driver
+would otherwise be counted into every arc. The SPEF of a corner is the
+kit's extraction with its capacitance scaled by 1.12 at the slow corner
+and by 0.88 at the fast one, as the sign-off reads it. The power netlist
+is needed for the chip's LVS netlist, because the SRAMs' supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) join ``VDD`` and ``VSS`` only in the
+layout and cannot be found by name.
+
+3 Outline and pins
+==================
+
+The block is a 2,775.84 x 1,852.20 um rectangle with its origin at the
+lower left corner. Signal pins lie on three edges, as listed in the table
+below, and reach 0.72 um into the block. Every bus has bit 0 at its
+lowest coordinate. Positions are pin centres, in um from the origin.
+
+.. table:: Signal pins by edge (run ho1)
+
+   =====  ======  =====================================  =====  ==================  ===============
+   Edge   Layer   Ports                                  Pins   Position            Shape (um)
+   =====  ======  =====================================  =====  ==================  ===============
+   west   Metal3  ``trk_valid``, ``trk_start``,          131    y 470.82 to 978.60  0.72 x 0.20
+                  ``trk_data``
+   west   Metal3  ``clu_valid``, ``clu_start``,          131    y 982.38 to         0.72 x 0.20
+                  ``clu_data``                                  1,490.16
+   east   Metal3  ``cand_valid``, ``cand_last``,         131    y 472.92 to         0.72 x 0.20
+                  ``cand_data``                                 1,488.06
+   north  Metal4  ``apb_*``                              82     x 1,689.60 to       0.20 x 0.72
+                                                                1,766.40
+   north  Metal4  ``clk``, ``rst_n``, ``pclk``,          21     x 1,767.36 to       0.20 x 0.72
+                  ``presetn``, ``test_mode``,                   1,787.52
+                  ``scan_en``, ``scan_in``, ``scan_out``
+   =====  ======  =====================================  =====  ==================  ===============
+
+The north pins stand at a pitch of 0.96 um in the order ``apb_paddr``,
+``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``,
+``apb_pslverr``, ``apb_pwdata``, ``apb_pwrite``, ``clk``, ``rst_n``,
+``pclk``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``. Every input is captured in a register at the edge, and every
+output is driven from a register.
+
+4 Routing layers
+================
+
+The block uses Metal1 to Metal5 for signals and Metal1, Metal4, Metal5 and
+TopMetal1 for its grid. TopMetal2 is free over the whole block, and the
+GDS check confirms that the block has no shape on it.
+
+Metal5 runs horizontally, with tracks every 0.42 um from y = 0.42 um.
+Tracks 64g to 64g + 15 form reserved group g, for g from 0 to 68. The
+block has no metal on them, and the abstract leaves open one minimum
+spacing (0.31 um from the track centre) beyond the outer tracks, so that
+the chip can route a minimum wire on every reserved track. The groups are
+given in the table below.
+
+.. table:: Reserved Metal5 groups (run ho1)
+
+   =======  ===================  ========================  ==================
+   Group    First track y (um)   Last track y (um)         Open in the LEF
+   =======  ===================  ========================  ==================
+   g        0.42 + 26.88 g       6.72 + 26.88 g            0.11 + 26.88 g to
+                                                           7.03 + 26.88 g
+   0        0.42                 6.72                      0 to 7.03
+   1        27.30                33.60                     26.99 to 33.91
+   68       1,828.26             1,834.56                  1,827.95 to 1,834.87
+   =======  ===================  ========================  ==================
+
+Between the groups, Metal5 carries the block's signals and its supply
+straps and is obstructed in the abstract.
+
+5 Clocks and timing
+===================
+
+5.1 Insertion delay
+-------------------
 
 Port budgets are measured from the mean clock arrival at the block's
-registers. The chip must meet the budgets in the table below.
+registers, which is the insertion delay of the table below. The means are
+taken with an ``sg13g2_buf_2`` driving the clock port, as the SDC
+assumes. The spread is that of every rising-edge register of the clock,
+with the SRAMs left out.
+
+.. table:: Clock insertion delay (ns, run ho1)
+
+   =======  ======  ===========  ===========
+   Clock    Corner  Mean         Spread
+   =======  ======  ===========  ===========
+   clk      slow    1.962        0.274
+   clk      typ     1.218        0.200
+   clk      fast    0.794        0.176
+   pclk     slow    1.981        0.029
+   pclk     typ     1.235        0.016
+   pclk     fast    0.827        0.014
+   =======  ======  ===========  ===========
+
+With an ideal edge at the clock port the means are 64 ps shorter at the
+slow corner (1.898 ns for ``clk``). The Liberty views carry the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``pclk``.
+
+5.2 Port budgets
+----------------
+
+The chip must meet the budgets in the table below.
 
 .. table:: Port budgets
 
@@ -60,12 +170,261 @@ registers. The chip must meet the budgets in the table below.
 
 ``clk`` and ``pclk`` are asynchronous. ``rst_n`` and ``presetn`` may be
 asserted at any time and are released inside the block through its own
-synchronizers. In scan shift, ``scan_en`` and ``test_mode`` are 1 and both
-clocks must be driven in phase at 25 MHz.
+synchronizers.
 
-4 Power
+5.3 Constraints and Liberty views
+---------------------------------
+
+The hand-off SDCs are the block's own, with the sign-off helper replaced by
+the register whose clock arrival lies nearest the mean at all three
+corners, so that any OpenSTA-based tool reads them on the block's netlist
+and SPEF. The references are ``u_acc_arb.g_bank[1].g_entry[12].stored[15]$_DFF_P_/CLK``
+for ``clk`` and ``u_apb_if.wdata_held[0]$_DFFE_PP_/CLK`` for ``pclk``, at
+most 1.7 ps from the mean (run ho1). They are chosen again for every
+layout.
+
+The Liberty views describe the functional mode only. ``scan_en``,
+``test_mode`` and ``scan_in`` are held at 0 there and have no arcs, so the
+scan ports are timed at the chip from the shift SDC on the netlist and
+SPEF. The views' setup and hold arcs already hold the block's 5% derates,
+while its clock-to-output arcs have none, so the chip's cell derate applies
+to them as to any cell. Timed that way through the view, 20 sampled ports
+gave the netlist's slack within 1.0 ps at every corner (run ho1).
+
+6 Power
 =======
 
-The block's static IR drop is held to 3% of the supply on each rail at its
-own supply pins. The drop in the chip's grid above the block comes on top
-and must be budgeted by the chip.
+The block's supply pins are its TopMetal1 straps, listed in the table
+below. They run north to south over the whole core.
+
+.. table:: Supply straps on TopMetal1 (run ho1)
+
+   =====  ======  ===========  ===============================  ====================
+   Net    Straps  Width (um)   Centres x (um)                   Extent y (um)
+   =====  ======  ===========  ===============================  ====================
+   VDD    53      6.0          30.08 + 52.48 k, k = 0 to 52     11.12 to 1,841.08
+   VSS    52      6.0          56.32 + 52.48 k, k = 0 to 51     11.12 to 1,841.08
+   =====  ======  ===========  ===============================  ====================
+
+The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
+every VDD and every VSS strap, since the block's grid below TopMetal1 is
+not sized to carry current between straps. The block dissipates 93.3 mW
+on the sustained workload (run so3), 77.8 mA at 1.2 V.
+
+The static drop budget is 3% of the supply (36 mV) from the chip's supply
+to any cell in the block. The block takes 1% (12 mV) of it, from its
+TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
+from its pads to the TopVia2 connections on the straps. The block measured
+0.107% (1.28 mV, run so3) with its straps held at the supply along their
+whole length. The drop along a strap between two of the chip's
+connections falls in the block's share, and it has not been measured.
+
+7 Resets and register access
+============================
+
+``rst_n`` resets the core domain and ``presetn`` the APB side, each
+asserted asynchronously and released through a two-stage synchronizer of
+its own clock. When ``rst_n`` rises in pin cycle r, inputs are taken again
+from pin cycle r + 2. ``cand_valid`` and ``cand_last`` stay 0 from the
+reset until the first frame of a new event, and the first start after the
+reset is accepted whatever came before it.
+
+After a core reset the core raises a reset flag, which the APB side must
+see and acknowledge before the core takes a request. This takes two
+synchronizer crossings. The first access after each kind of reset is made
+as listed in the table below.
+
+.. table:: First APB access after a reset
+
+   ====================  ==========================================================
+   Reset                 First access
+   ====================  ==========================================================
+   both, at power-on     at least 40 ``clk`` cycles after the later of the two
+                         releases
+   ``rst_n`` alone       at least 40 ``clk`` cycles after ``rst_n`` rises. An
+                         access started earlier ends with ``apb_pslverr``, has no
+                         effect and must be repeated
+   ``presetn`` alone     at any time. An access started while ``presetn`` is low
+                         waits and completes normally after the release
+   ====================  ==========================================================
+
+A core reset clears every configuration register, programmed, committed
+and active, so the configuration must be written and committed again
+before the next event. A reset of the APB side alone leaves the core
+running with its configuration.
+
+8 Events and the candidate frame
+================================
+
+An event starts in the cycle in which ``trk_start`` and ``clu_start`` are
+both 1, at least 128 cycles after the last accepted start, and occupies
+that cycle and the 63 after it. The candidates of an event leave in a
+frame of 128 cycles that ends exactly 224 cycles after the event's first
+input word, with ``cand_last`` high in that last cycle. The latency is
+fixed and does not depend on the event's content.
+
+The correlator has two linkers. With two match lanes a linker takes one
+event every 128 cycles, so the correlator sends its events alternately to
+the two, each linker receiving every second event and the pair one event
+every 64 cycles. Each linker's frames then keep the offset of its starts.
+A start marker less than 128 cycles after a linker's last accepted start
+is ignored and counted in ``START_IGNORED``.
+
+9 Test
+======
+
+The block has full scan in eight chains, ``scan_in[i]`` to
+``scan_out[i]``, each ending in its own output buffer. In shift,
+``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``pclk`` must be
+driven in phase from one tester clock at 25 MHz. ``test_mode`` also takes
+both resets straight from their pins and holds every clock gate open. In
+functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
+is then ignored. The chains are listed in the table below.
+
+.. table:: Scan chains (run so3 layout)
+
+   ======  ==============  ==================================================
+   Chain   Flip-flops      Content
+   ======  ==============  ==================================================
+   0 to 2  2,118 each      ``clk`` flip-flops
+   3       2,118           121 ``pclk`` flip-flops, the lockup latch
+                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 1,997
+                           ``clk`` flip-flops
+   4 to 6  2,118 each      ``clk`` flip-flops
+   7       2,116           ``clk`` flip-flops
+   ======  ==============  ==================================================
+
+The lockup latch is transparent while ``pclk`` is low, so it holds the
+last ``pclk`` bit for half a cycle and adds no shift stage. A full load
+takes 2,118 shift cycles, 84.7 us at 25 MHz. The order of every chain is
+in ``pfl_linker_scan_chains.txt``. Only the shift mode is timed and signed
+off; capture at speed is not.
+
+The SRAMs' BIST ports are tied inactive inside the block and are not
+brought out. The block therefore gives no test access to its memories. The
+registers around each SRAM are on the chains, but the arrays are not
+tested by scan.
+
+10 Physical verification
+========================
+
+The sign-off ran the kit's DRC deck without its extra rules, which take
+over an hour on one core at this die size. Those rules have never been run
+on this block, and the chip's DRC must run them over it. DRC found no
+marker and LVS found every pin on its net (run so3).
+
+The hand-off GDS has fixed dates in its library and cell headers, so that
+it changes only with the layout. Apart from those dates it is the layout
+flow's GDS byte for byte (run ho1).
+
+11 Rule reports
+===============
+
+Two scripts judge the block's own manufacturability rules from a routed
+DEF alone. Both run in OpenROAD and read the platform's technology and
+cell LEFs under ``$FLOW_HOME`` and the three SRAM LEFs under
+``$PDK_ROOT``. Each prints its table and ends with a ``PASS`` or ``FAIL``
+line. Both ran on the hand-off DEF alone with an empty ``LAYOUT_DIR``
+(run ho1), for example::
+
+   REPORT_DEF=build/handoff/pfl_linker.def LAYOUT_DIR=/tmp/rules \
+     openroad -no_init -exit scripts/report_reserved_tracks.tcl
+
+11.1 Clock-trunk report
+-----------------------
+
+``scripts/report_clock_trunks.tcl`` reports the clock-trunk wire by layer
+and checks the trunk rule. Its inputs are listed in the table below.
+
+.. table:: Inputs of the clock-trunk report
+
+   ===================  ============================================================
+   Variable             Use
+   ===================  ============================================================
+   ``REPORT_DEF``       routed DEF, by default ``$LAYOUT_DIR/6_final.def``
+   ``LAYOUT_DIR``       folder of the default DEF and of ``clock_trunks.txt``,
+                        which, where it exists, is cross-checked against the traced
+                        trunks
+   ``REPORT_OFF_RULE``  optional file that receives every off-rule shape, one a line
+   ===================  ============================================================
+
+Clock nets are traced from ``clk`` and ``pclk`` through buffers,
+inverters, delay cells and clock gates. A net is a leaf when every load is
+a register or macro clock pin, and every other clock net is a trunk. The
+report gives, for each layer, the trunk wire, the part of it accepted as
+pin access and the part off the rule. It counts the vias off the rule,
+the wiring groups off the rule by reason, the trunk nets without a
+double-spacing rule on Metal4 and Metal5, and the unrouted trunk nets.
+
+Pin access is the wiring of a trunk net below Metal4 that forms one path
+from one pin of the net to the one via that takes the net onto Metal4 or
+Metal5. The path has no branch or loop, touches no other pin, ends on its
+pin and is at most 2.70 um long on Metal1 to Metal3, three Metal4 tracks
+plus three Metal3 tracks as the technology LEF gives them. A pin has at
+most one such path. All other trunk wiring below Metal4, and any above
+Metal5, is off the rule.
+
+The report exits 0 when nothing is off the rule, every trunk has double
+spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
+any of these, and also when the DEF cannot be read, a clock port is
+missing, no trunk net is found or no trunk wiring is routed. On the
+hand-off DEF it found 30.60 um and 34 vias off the rule in 10 wiring
+groups of 801 trunk nets, and failed (run ho1, as run so3).
+
+11.2 Reserved-track report
+--------------------------
+
+``scripts/report_reserved_tracks.tcl`` finds every Metal5 shape on a
+reserved group. It takes ``REPORT_DEF``, by default
+``$LAYOUT_DIR/6_final.def``. The groups are taken from the DEF's Metal5
+tracks as in section 4, each with a band from half a wire width below its
+first track to half a width above its last. A shape is on a group when
+its extent across the tracks overlaps the band by more than zero, and a
+shape that only touches the band's edge is clear. Signal wires, patches,
+via pads, special wires and their vias, block pins, instance pins and
+fill all count.
+
+The report exits 0 when no shape lies on a group. It exits 1 with its
+``FAIL`` line when one does, and also when the DEF is missing, has no
+Metal5 tracks or no routed net, or names a via that is not defined. On
+the hand-off DEF it passed, with none of 124,712 Metal5 shapes on the 69
+groups (run ho1).
+
+12 Known weaknesses
+===================
+
+The weaknesses known at hand-off are listed in the table below.
+
+.. table:: Known weaknesses
+
+   ====================================  ==================================================  =======
+   Item                                  Figure                                              Run
+   ====================================  ==================================================  =======
+   clock-trunk rule                      30.6 um and 34 vias below Metal4 outside pin        so3
+                                         access, in 10 wiring groups
+   setup margin, slow corner             +0.021 ns                                           so3
+   hold margin, fast corner              +0.041 ns                                           so3
+   SRAM read captures                    0.3 to 0.5 ns of slack at the slow corner           so3
+   extra DRC rules                       not run                                             so3
+   memory test                           no access, BIST ports tied inactive                 --
+   drop along the TopMetal1 straps       not measured with the chip's connections            --
+   Liberty views                         functional mode only, scan ports without arcs       ho1
+   slow SPEF                             175 of 7.4 million lines differ in the fourth        ho1
+                                         digit from the layout flow's own slow SPEF
+   ====================================  ==================================================  =======
+
+The final layout renews these figures. Until it is signed off, the rows
+below stand open.
+
+.. table:: Figures of the final layout
+
+   ====================================  ==============================
+   Item                                  Figure
+   ====================================  ==============================
+   clock-trunk wire off the rule         (run so4)
+   setup and hold slack                  (run so4)
+   insertion delay, each clock, corner   (run so4)
+   power on the workload                 (run so4)
+   static drop                           (run so4)
+   view reference registers              (run so4)
+   ====================================  ==============================

@@ -70,11 +70,80 @@ puts "check_timing_view: $corner corner, [llength [get_nets *]] nets,\
       $unannotated drivers without parasitics, of which $unloaded drive nothing"
 
 # ---------------------------------------------------------------------------
+# Port timing of the netlist
+# ---------------------------------------------------------------------------
+
+# The arcs check times the same ports through the view and compares.
+source [file join $flow_dir handoff_arcs.tcl]
+arc_constraints
+set arcs_file $handoff_dir/arcs_$corner.txt
+set out [open $arcs_file w]
+foreach row [arc_slacks] {
+  puts $out $row
+}
+close $out
+dict for {clock ports} $arc_inputs {
+  unset_input_delay -clock $clock [get_ports $ports]
+}
+dict for {clock ports} $arc_outputs {
+  unset_output_delay -clock $clock [get_ports $ports]
+}
+puts "check_timing_view: netlist timing of [llength [concat {*}[dict values $arc_inputs]]] inputs\
+      and [llength [concat {*}[dict values $arc_outputs]]] outputs written to $arcs_file"
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay
+# ---------------------------------------------------------------------------
+
+# The view's own constraints, with derates and the clock tree flag, give
+# the arrival at every rising-edge register, midway between early and late.
+# They have no driving cell, so the clock ports see an ideal edge.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# The SRAMs are left out, as the helper leaves out every macro.
+proc register_arrivals {clock} {
+  global sram_masters
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] name] in $sram_masters} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $times
+}
+
+set insertion [open $handoff_dir/insertion_$corner.txt w]
+foreach clock {clk pclk} {
+  set times [register_arrivals $clock]
+  if {[llength $times] == 0} {
+    fail "no register arrival of $clock"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set line [format "%-5s %-5s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock [llength $times] \
+              [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+              [mean_clock_arrival $clock]]
+  puts $insertion $line
+  puts "check_timing_view: arrival (corner clock registers min mean max helper): $line"
+  if {abs($mean - [mean_clock_arrival $clock]) > 0.001} {
+    fail "$clock mean arrival [format %.4f $mean] ns, the sign-off helper's [mean_clock_arrival $clock] ns"
+  }
+}
+close $insertion
+
+# ---------------------------------------------------------------------------
 # Liberty view
 # ---------------------------------------------------------------------------
 
 # The view's own constraints tell which ports the mode holds constant.
-read_sdc $::env(HANDOFF_SDC)
 
 if {[catch {read_liberty $view} message]} {
   puts "FAIL timing view: $view does not read: $message"

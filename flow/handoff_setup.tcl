@@ -17,12 +17,17 @@ set handoff_corners [dict create \
   typ  [list sg13g2_stdcell_typ_1p20V_25C.lib   _typ_1p20V_25C.lib] \
   fast [list sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib]]
 
-proc read_corner_liberty {corner} {
+# The sign-off scales the extracted capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one, and the layout's final timing does the same.
+set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+proc read_corner_liberty {corner {scene ""}} {
   global cell_dir sram_dir sram_masters handoff_corners
   lassign [dict get $handoff_corners $corner] cells suffix
-  read_liberty $cell_dir/lib/$cells
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$option $cell_dir/lib/$cells
   foreach master $sram_masters {
-    read_liberty $sram_dir/lib/$master$suffix
+    read_liberty {*}$option $sram_dir/lib/$master$suffix
   }
 }
 
@@ -49,4 +54,61 @@ proc load_handoff {corner} {
   } else {
     read_db $handoff_db
   }
+}
+
+# The hand-off netlist with every corner's Liberty and SPEF, for the
+# sessions that time all three corners at once.
+proc load_netlist_corners {} {
+  global handoff_dir handoff_corners
+  read_physical_views
+  define_corners {*}[dict keys $handoff_corners]
+  foreach corner [dict keys $handoff_corners] {
+    read_corner_liberty $corner $corner
+  }
+  read_verilog $handoff_dir/pfl_linker.v
+  link_design pfl_linker
+  foreach corner [dict keys $handoff_corners] {
+    read_spef -corner $corner $handoff_dir/pfl_linker_$corner.spef
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Written views
+# ---------------------------------------------------------------------------
+
+# A copy of a SPEF with its capacitance unit scaled, unchanged at a scale
+# of 1.
+proc write_scaled_spef {source target scale} {
+  if {$scale == 1} {
+    file copy -force $source $target
+    return
+  }
+  set in  [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# The writer's own first line, which names the tool and its build, is
+# replaced by the project's, so that a view reads the same whichever
+# release of the router wrote it.
+proc mark_generated {file header} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set first [string first \n $text]
+  if {[string match *generated-by* [string range $text 0 $first]]} {
+    set text [string range $text [expr {$first + 1}] end]
+  }
+  set out [open $file w]
+  puts -nonewline $out "$header\n$text"
+  close $out
 }
