@@ -63,7 +63,8 @@ PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
 CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                    /opt/signoff/sdc.tcl,$(PLACE_KEY))
 ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl,$(CTS_KEY))
-TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ROUTE_KEY))
+ECO_KEY       := $(call stage_key,flow/eco.tcl flow/corners.tcl,$(ROUTE_KEY))
+TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ECO_KEY))
 FILL_KEY      := $(call stage_key,flow/fill.tcl,$(TRUNK_ECO_KEY))
 FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl,$(FILL_KEY))
 GDS_KEY       := $(call stage_key,flow/gds.py,$(FINAL_KEY) $(KLAYOUT_VERSION))
@@ -77,6 +78,7 @@ TIMING_STAMP    := $(LAYOUT_DIR)/key.place_timing.$(TIMING_KEY)
 PICTURE_STAMP   := $(LAYOUT_DIR)/key.picture.$(PICTURE_KEY)
 CTS_STAMP       := $(LAYOUT_DIR)/key.5_cts.$(CTS_KEY)
 ROUTE_STAMP     := $(LAYOUT_DIR)/key.6_route.$(ROUTE_KEY)
+ECO_STAMP       := $(LAYOUT_DIR)/key.6_2_eco.$(ECO_KEY)
 TRUNK_ECO_STAMP := $(LAYOUT_DIR)/key.6_3_trunks.$(TRUNK_ECO_KEY)
 FILL_STAMP      := $(LAYOUT_DIR)/key.7_fill.$(FILL_KEY)
 FINAL_STAMP     := $(LAYOUT_DIR)/key.final.$(FINAL_KEY)
@@ -114,8 +116,13 @@ $(CTS_STAMP): $(PLACE_STAMP)
 $(ROUTE_STAMP): $(CTS_STAMP)
 	$(call layout_stage,6_route,flow/route.tcl,$(ROUTE_KEY))
 
+# SRAM clock buffers sized on the extracted wires (6_2_eco).
+$(ECO_STAMP): $(ROUTE_STAMP)
+	$(call layout_stage,6_2_eco,flow/eco.tcl,$(ECO_KEY))
+	grep '^eco:' $(LAYOUT_DIR)/6_2_eco.log
+
 # Trunk wiring below Metal4 outside pin access is routed again (6_3_trunks).
-$(TRUNK_ECO_STAMP): $(ROUTE_STAMP)
+$(TRUNK_ECO_STAMP): $(ECO_STAMP)
 	$(call layout_stage,6_3_trunks,flow/trunks.tcl,$(TRUNK_ECO_KEY))
 	grep '^trunks:' $(LAYOUT_DIR)/6_3_trunks.log
 
@@ -167,7 +174,7 @@ $(PICTURE_STAMP): $(PLACE_STAMP)
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan scan pdn place cts route gds check-floorplan layout-timing layout-picture \
+.PHONY: floorplan scan pdn place cts route eco gds check-floorplan layout-timing layout-picture \
         layout
 floorplan:       $(FLOORPLAN_STAMP)
 scan:            $(SCAN_STAMP)
@@ -175,6 +182,7 @@ pdn:             $(PDN_STAMP)
 place:           $(PLACE_STAMP)
 cts:             $(CTS_STAMP)
 route:           $(ROUTE_STAMP)
+eco:             $(ECO_STAMP)
 gds:             $(GDS_STAMP)
 check-floorplan: $(CHECK_STAMP)
 layout-timing:   $(TIMING_STAMP)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] layout_setup.tcl]
 
-load_stage 6_route
+load_stage 6_2_eco
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
