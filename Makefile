@@ -108,9 +108,11 @@ LAYOUT_GROUPS := placement,macros,grid,routing,antenna,parasitics,slack,clocks,e
 layout-signoff: gds
 	signoff run $(CONFIG) --only $(LAYOUT_GROUPS) --out build/signoff/layout
 
-# Everything from a clean checkout: the layout to GDS, the whole sign-off,
-# and the project's own checks, each under its pending key while it fails.
-signoff: synth layout
+# Everything from a clean checkout: the layout to GDS, the hand-off views
+# that the sign-off compares with their committed copies, the whole
+# sign-off, and the project's own checks, each under its pending key while
+# it fails.
+signoff: synth layout handoff
 	signoff run $(CONFIG) --out build/signoff/pfl_linker
 	$(call project_check,check-floorplan,floorplan_check)
 	$(call project_check,reset-sim,reset_sim)

@@ -87,6 +87,37 @@ names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]"
 reason = "no register field lies above bit 23, and unlisted bits are ignored on write (interface specification, section 8.2)"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The small views committed under views/ against those that make handoff
+# has just built from the same layout
+
+[[rebuilt]]
+committed = "views/pfl_linker.lef"
+built     = "build/handoff/pfl_linker.lef"
+
+[[rebuilt]]
+committed = "views/pfl_linker_slow.lib"
+built     = "build/handoff/pfl_linker_slow.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_typ.lib"
+built     = "build/handoff/pfl_linker_typ.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_fast.lib"
+built     = "build/handoff/pfl_linker_fast.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_func.sdc"
+built     = "build/handoff/pfl_linker_func.sdc"
+
+[[rebuilt]]
+committed = "views/pfl_linker_shift.sdc"
+built     = "build/handoff/pfl_linker_shift.sdc"
+
+# ---------------------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------------------
 

@@ -44,7 +44,7 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 1.968 ns (mean 1.968), typ 1.221 ns (mean 1.221), fast 0.796 ns (mean 0.796)
+# slow 1.968 ns (mean 1.969), typ 1.221 ns (mean 1.222), fast 0.796 ns (mean 0.796)
 set core [list -clock clk -reference_pin [get_pins {u_regs.g_prog_edge[2].value[7]$_DFF_PP1_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
