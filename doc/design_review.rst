@@ -106,19 +106,23 @@ The cases of the second review are listed in the table below.
 5 Open weaknesses
 =================
 
-The weaknesses that stay open in the last layout are listed in the table
-below.
+The weaknesses that stay open in the final layout are listed in the table
+below. The setup miss of run cl1 at two cluster-store read captures
+(-0.036 ns) was closed in run cl2 by the ECO stage that sizes the SRAM
+clock buffers, and the sign-off then read +0.143 ns.
 
 .. table:: Open weaknesses
 
    ====  ==============================================================  ==========================================
    Id    Weakness                                                        Figure
    ====  ==============================================================  ==========================================
-   W1    Two cluster-store read captures of bank 1 miss setup at the     -0.036 ns, 0.052 ns in all, run cl1
-         slow corner in the sign-off's extraction, where the flow's
-         own reads +0.009 ns.
-   W2    Hold buffers on scan paths alone were not traced to chain       527 buffers, run cl1
+   W1    The ECO margin of 0.10 ns rests on one observed difference      0.045 ns worse and 0.086 ns better at two
+         between the flow's extraction and the sign-off's on SRAM read   SRAMs, run cl1
+         paths, which ran both ways.
+   W2    Hold buffers on scan paths alone were not traced to chain       527 buffers, run cl2
          order or the lockup placement.
-   W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1
-         core's density, not only the wrappers' cells.
+   W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1 (placement
+         core's density, not only the wrappers' cells.                   unchanged in cl2)
+   W4    Some read captures stand far from their SRAM's output pins,     322 fF on the worst read path of cl1
+         behind two inverters and a long wire.
    ====  ==============================================================  ==========================================

@@ -271,10 +271,14 @@ capture registers as one group. A macro shares only the top levels of the
 tree with captures spread along its channel, and with the pin balanced the
 derates took about 0.13 ns from the read path. Each macro therefore has its
 own clock buffer, fed from the tree net that leads the mean arrival of its
-read captures by about 0.30 ns (0.14 to 0.46 ns at the slow corner in the
-final layout). The writes into the macros keep more than 3.6 ns of setup
-slack, and their hold improves. Clock gates with a test enable sit at the
-register groups of the units.
+read captures by about 0.30 ns. Where the nearest early tree net stands
+far from a macro, the pin ends later than that, so after detailed routing
+an ECO stage gives a stronger buffer (up to ``sg13g2_buf_16``) to every
+macro whose read captures keep less than 0.10 ns on the flow's extraction.
+In the final layout three macros took one, and the leads run from 0.14 to
+0.49 ns at the slow corner (run cl2). The writes into the macros keep more
+than 3.6 ns of setup slack, and their hold improves. Clock gates with a
+test enable sit at the register groups of the units.
 
 In scan shift one tester clock drives both clock ports, so the ``pclk``
 tree is lengthened at its root by a chain of buffers to the ``clk`` tree's

@@ -31,12 +31,17 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ch1     bb2a784   global route     --       -3.570     -1039      --         failed    --     --            ``cl_closure.rst``
    ch2     bb2a784   global route     --       -2.150     -589       --         failed    --     --            ``cl_closure.rst``
    cl1     fcd676d   whole sign-off   132,862  -0.036     -0.052     +0.036     0         0      2,167,667     ``cl_closure.rst``
+   cl2a    7a5b00d,  global route     --       -0.512     -10.863    --         0         --     --            ``cl_closure.rst``
+           undone
+   cl2     ec76c38   whole sign-off   132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``cl_closure.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
 corner before detailed routing. Runs so1 and so2 did not record it. In
 cl1 the second figure is after the slew and load repair on the global
-routes. Runs ch1 and ch2 give placement slack in the main table.
+routes, and so in cl2a and cl2. Runs ch1 and ch2 give placement slack in
+the main table, and cl2a the global route after the repair. Run cl2 has
+the global route of cl1, since it adds a stage after detailed routing.
 
 .. table:: Global route
 
@@ -47,4 +52,6 @@ routes. Runs ch1 and ch2 give placement slack in the main table.
    ch1     --                --                failed (south band)
    ch2     --                --                failed (15.8% of die)
    cl1     -0.826, -0.633    -19.208, -3.462   0
+   cl2a    -0.708, -0.512    -15.803, -10.863  0
+   cl2     -0.826, -0.633    -19.208, -3.462   0
    ======  ================  ================  ======================

@@ -9,7 +9,9 @@ Closure of clock trunks, channels and size
 Run ``cl1`` is the layout of commit fcd676d. A rebuild from a clean
 checkout gave the same DEF (equal SHA-256), and the whole sign-off ran on
 it. Runs ``ch1`` and ``ch2`` were attempts on the band channels that lost
-and were undone. Run ``so3`` (commit dc6417e) was rebuilt at the same
+and were undone. Run ``cl2`` (commit ec76c38) is ``cl1`` with an ECO stage
+on the routed database, and ``cl2a`` was an attempt in the tree stage that
+lost and was undone. Run ``so3`` (commit dc6417e) was rebuilt at the same
 thread count for the trunk figures below and gave the same trunk report as
 before.
 
@@ -156,8 +158,100 @@ channels. The 527 hold buffers on scan paths alone were not traced to
 chain order or the lockup placement in this run, and stay a listed
 weakness.
 
-4 What was not done
+4 SRAM read captures
+====================
+
+In ``cl1`` the sign-off missed setup by 0.036 ns at two read captures of
+cluster-store bank 1, parity 0. The path is listed below, from the
+sign-off's report. The macro's own clock buffer (``sg13g2_buf_4``) drives
+151 fF of wire to ``A_CLK``, so its delay is 0.330 ns and the clock pin
+sees 0.358 ns of slew.
+
+.. code-block:: text
+
+   clkbuf_6_2_0_clk/X (sg13g2_buf_16)                        1.4354
+   u_cluster_store_..._u_macro_clock31348/X (sg13g2_buf_4)   1.7654
+   u_cluster_store...g_bank[1]...u_macro/A_CLK                1.8154
+   u_cluster_store...g_bank[1]...u_macro/A_DOUT[19]           7.4133
+   u_cluster_store...g_bank[1].u_sram.rdata[19]$_DFF_P_/D     7.8374
+   library setup time                                        -0.4488
+   slack (VIOLATED)                                          -0.0357
+
+The tree stage aims each macro's clock pin 0.30 ns ahead of the mean of
+its read captures. It set this pin 0.084 ns later than its aim (a lead of
+0.216 ns), because the tree nets that arrive early enough stand more than
+425 um from this north-band macro. Over the 14 macros the lead ran from
+0.128 to 0.381 ns at the tree stage.
+
+In ``cl2a`` the tree stage preferred a feed net that leaves the pin no
+later than its aim, over ten candidate nets instead of six. Eleven macros
+moved, but the three that were late stayed late, as no net within 450 um
+was early enough. The layout after the tree changed, and the global route
+failed the route gate on its total (-0.708 and -15.803 ns before the
+repair, -0.512 and -10.863 ns after it, limit -10 ns) at lane 1 distance
+units. The change was undone.
+
+In ``cl2`` a stage on the routed database (``flow/eco.tcl``, stage
+``6_2_eco``) extracts the wires as the flow's repairs do, and gives every
+SRAM whose read captures keep less than 0.10 ns a stronger clock buffer,
+taking the size with the best read slack whose hold at the macro's inputs
+and captures stays positive. The wires stay as routed, the three cells
+are legalized and the router reconnects them. The margin covers the
+difference between the flow's extraction and the sign-off's, which read
+this path 0.045 ns worse than the flow in ``cl1`` (and the accumulator
+bank 0 captures 0.086 ns better). The stage takes 30 s. Its figures are
+listed in the table below, on the flow's extraction.
+
+.. table:: Read-capture setup slack by SRAM, flow extraction (ns)
+
+   ===============================  ========  ============  ======  ======
+   SRAM                             Buffer    New buffer    cl1     cl2
+   ===============================  ========  ============  ======  ======
+   accumulator bank 0               buf_4     buf_16        0.082   0.226
+   accumulator bank 1               buf_4     --            0.133   0.113
+   cluster store parity 0 bank 1    buf_4     buf_16        0.009   0.224
+   cluster store parity 1 bank 1    buf_4     buf_16        0.064   0.243
+   ===============================  ========  ============  ======  ======
+
+Accumulator bank 1 lost 0.020 ns because its buffer shares a feed net with
+that of bank 0, whose larger input loads it. The other ten macros kept
+0.147 ns or more. Hold at the macros' inputs improved with the earlier
+clock pins (0.143 to 0.216 ns at cluster-store parity 0 bank 1). The trunk
+stage after the ECO found the same single group of 3.41 um as in ``cl1``
+and cleared it in its first round.
+
+The whole sign-off ran once on ``cl2``, built in a clean worktree of
+commit ec76c38, with ``--record``, and ended in SIGNOFF PASS (30 checks
+passed, ``runs/signoff.csv`` written). Its figures against ``cl1`` are
+listed in the table below, and its report lines and worst paths are in
+``runs/cl2_signoff.txt``.
+
+.. table:: Whole sign-off, runs cl1 and cl2
+
+   ===============================  ==============  ==============
+   Figure                           cl1             cl2
+   ===============================  ==============  ==============
+   setup, func, slow (ns)           -0.036          +0.143
+   worst setup endpoint             cs p0 bank 1    cs p0 bank 0
+                                    rdata[19]       rdata[28]
+   hold, fast, both modes (ns)      +0.036          +0.036
+   setup, shift, slow (ns)          +17.92          +17.94
+   static drop (%)                  0.166           0.166
+   power on the workload (mW)       93.31           93.37
+   cell area (um2)                  2,167,667       2,167,760
+   wire (m)                         8.62            8.62
+   DRC markers, LVS items           0, 12 of 12     0, 12 of 12
+   verdict                          FAIL (slack)    PASS
+   ===============================  ==============  ==============
+
+Both rule reports passed on ``cl2`` (801 trunk nets, 817.51 um of pin
+access in 4,253 paths, the longest 2.04 um; no Metal5 shape on the 69
+reserved groups), and the six committed views equalled the rebuilt ones.
+
+5 What was not done
 ===================
 
-The whole sign-off ended in SIGNOFF FAIL on setup alone (-0.036 ns). The
-scan-path hold buffers and a sharing of tie cells were not changed.
+The scan-path hold buffers and a sharing of tie cells were not changed.
+The placement of read captures far from their SRAM's pins (322 fF on the
+worst read path of ``cl1``) was not changed, since the ECO gave the read
+paths 0.143 ns or more.
