@@ -12,26 +12,24 @@ fixed frame that ends 224 cycles after the event's first input word. It
 holds 14 SRAM macros and about 110,000 standard cells, and has an APB3
 register interface on its own 50 MHz clock.
 
-![Routed block, run so3](doc/pfl_linker_routed.png)
+![Placed block by unit, run cl2](doc/pictures/units.png)
 
-The picture shows the routed and filled block of run `so3`: the cluster
-store in the north band, the track store and one cluster bank in the south
-band, the two accumulator SRAMs east of the middle, and the lanes between
-them. It is made by `scripts/picture.tcl` from the final DEF and reduced in
-size. The pictures of run `cl1` below are made by `make pictures`: the
-placement with each top-level unit in its own colour, the global-route
-congestion, and the clock trunks by layer.
+The picture shows the placement of run `cl2` with each top-level unit in
+its own colour: the cluster store in the north band, the track store and
+one cluster bank in the south band, the two accumulator SRAMs east of the
+middle, and the lanes between them. It is made by `make pictures` from the
+final DEF, as are the global-route congestion and the clock trunks by
+layer below.
 
-| Units | Congestion | Clock trunks |
-|---|---|---|
-| ![units, run cl1](doc/pictures/units.png) | ![congestion, run cl1](doc/pictures/congestion.png) | ![trunks, run cl1](doc/pictures/trunks.png) |
+| Congestion | Clock trunks |
+|---|---|
+| ![congestion, run cl2](doc/pictures/congestion.png) | ![trunks, run cl2](doc/pictures/trunks.png) |
 
-The block is **not signed off**. The last whole sign-off run (`cl1`, on
-the layout of commit fcd676d, equal to a rebuild from a clean checkout)
-ended in SIGNOFF FAIL on setup alone: two cluster-store SRAM read
-captures miss by 0.036 ns at the slow corner. Every other check of the
-sign-off command passed, DRC and LVS included, and both rule reports are
-clean. The miss stands in `signoff/pending`.
+The whole sign-off of run `cl2` (the layout of commit ec76c38, built in a
+clean worktree of that commit) ended in **SIGNOFF PASS**, with
+`signoff/pending` empty and both rule reports clean. Release 1.0 waits for
+its `--release` run on a clean checkout; until that has passed, the block
+is signed off but not released.
 
 ## Targets and results
 
@@ -39,29 +37,30 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack -0.036 ns at two SRAM read captures (pending) | cl1 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.036 ns, both modes | cl1 |
-| Scan shift | 25 MHz (40 ns) | setup +17.9 ns, hold +0.036 ns | cl1 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, cl1 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, cl1 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,862 placed | syn3, cl1 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | cl1 |
-| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2, 62.2% routed | cl1 |
-| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | so3 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | cl1 |
-| Static IR drop | 3% per rail | 0.166% | cl1 |
-| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | cl1 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | cl1 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 801 trunk nets, pin access at most 2.04 um | cl1 |
-| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains shift correctly | so3 (not rerun on cl1) |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.5% and 97.5%, 90% of mutants found | fn1, cl1 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent (sign-off equivalence on cl1; the project's layout equivalence not rerun) | syn3, so3, cl1 |
-| Power | measured on the workload | 93.3 mW | cl1 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF FAIL on setup alone (-0.036 ns); both rule reports pass | cl1 |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.143 ns | cl2 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.036 ns, both modes | cl2 |
+| Scan shift | 25 MHz (40 ns) | setup +17.9 ns, hold +0.036 ns | cl2 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, cl2 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, cl2 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,862 placed | syn3, cl2 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | cl2 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2, 62.2% routed | cl2 |
+| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | cl2 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | cl2 |
+| Static IR drop | 3% per rail | 0.166% | cl2 |
+| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | cl2 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | cl2 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 801 trunk nets, pin access at most 2.04 um | cl2 |
+| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains traced in the hand-off netlist | cl2, ho2 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.5% and 97.5%, 90% of mutants found | fn1, cl2 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent in the sign-off | cl2 |
+| Power | measured on the workload | 93.4 mW | cl2 |
+| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC equal; 8 large views equal by SHA-256 | cl2, ho2 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF PASS, 30 checks; both rule reports pass | cl2 |
 
 ## Placed cells
 
-The cell report (`make report-cells`) counts the placed cells of run `cl1`
+The cell report (`make report-cells`) counts the placed cells of run `cl2`
 by class, as listed below.
 
 | Class | Cells | Area (um2) | Added by the layout |
@@ -73,10 +72,10 @@ by class, as listed below.
 | port buffers | 491 | 5,213 | 491 |
 | repair buffers | 16,124 | 120,293 | 16,124 |
 | hold buffers | 3,167 | 35,590 | 3,167 |
-| clock tree | 3,355 | 58,908 | 3,355 |
+| clock tree | 3,355 | 59,001 | 3,355 |
 | scan-enable buffers | 2,867 | 19,120 | 2,867 |
 | antenna, lockup | 2 | 34 | 2 |
-| total | 132,862 | 2,167,667 | 30,138 |
+| total | 132,862 | 2,167,760 | 30,138 |
 
 Of the hold buffers, 2,029 serve SRAM inputs and 527 scan paths alone.
 
@@ -133,7 +132,8 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 ## Open items
 
 Open items are listed in `signoff/pending` (one row each, with its figure)
-and failing testbench runs in `tb/pending`. At present the clock-trunk
-report is the only open item, and no testbench run fails. The extra rules
-of the kit's DRC deck are left out of the sign-off runs, as at a release of
-this size.
+and failing testbench runs in `tb/pending`. At present both are empty. The
+extra rules of the kit's DRC deck are left out of the sign-off runs, as at
+a release of this size, and the chip's DRC must run them. The known
+weaknesses are listed in the integration notes (section 12) and in the
+review table (section 5).
