@@ -14,11 +14,10 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-Figures in these notes name the run that gave them. Runs ``so1`` to
-``so3`` are the sign-off runs listed under ``runs/``. Run ``ho1`` is the
-hand-off build of the ``so3`` layout, made with ``make handoff``. Every
-figure is renewed when the final layout is signed off, and figures that
-only that run gives are marked ``(run so4)``.
+Figures in these notes name the run that gave them. Run ``cl2`` is the
+signed-off layout of commit ec76c38 and its whole sign-off run, listed
+with the other runs under ``runs/``. Run ``ho2`` is the hand-off build of
+that layout, made with ``make handoff``.
 
 2 Hand-off views
 ================
@@ -67,7 +66,7 @@ lower left corner. Signal pins lie on three edges, as listed in the table
 below, and reach 0.72 um into the block. Every bus has bit 0 at its
 lowest coordinate. Positions are pin centres, in um from the origin.
 
-.. table:: Signal pins by edge (run ho1)
+.. table:: Signal pins by edge (run ho2)
 
    =====  ======  =====================================  =====  ==================  ===============
    Edge   Layer   Ports                                  Pins   Position            Shape (um)
@@ -82,7 +81,8 @@ lowest coordinate. Positions are pin centres, in um from the origin.
                                                                 1,766.40
    north  Metal4  ``clk``, ``rst_n``, ``pclk``,          21     x 1,767.36 to       0.20 x 0.72
                   ``presetn``, ``test_mode``,                   1,787.52
-                  ``scan_en``, ``scan_in``, ``scan_out``
+                  ``scan_en``, ``scan_in``,
+                  ``scan_out``
    =====  ======  =====================================  =====  ==================  ===============
 
 The north pins stand at a pitch of 0.96 um in the order ``apb_paddr``,
@@ -106,7 +106,7 @@ spacing (0.31 um from the track centre) beyond the outer tracks, so that
 the chip can route a minimum wire on every reserved track. The groups are
 given in the table below.
 
-.. table:: Reserved Metal5 groups (run ho1)
+.. table:: Reserved Metal5 groups (run ho2)
 
    =======  ===================  ========================  ==================
    Group    First track y (um)   Last track y (um)         Open in the LEF
@@ -133,21 +133,23 @@ taken with an ``sg13g2_buf_2`` driving the clock port, as the SDC
 assumes. The spread is that of every rising-edge register of the clock,
 with the SRAMs left out.
 
-.. table:: Clock insertion delay (ns, run ho1)
+.. table:: Clock insertion delay (ns, run ho2)
 
    =======  ======  ===========  ===========
    Clock    Corner  Mean         Spread
    =======  ======  ===========  ===========
-   clk      slow    1.962        0.274
-   clk      typ     1.218        0.200
-   clk      fast    0.794        0.176
-   pclk     slow    1.981        0.029
-   pclk     typ     1.235        0.016
-   pclk     fast    0.827        0.014
+   clk      slow    1.969        0.273
+   clk      typ     1.222        0.214
+   clk      fast    0.796        0.177
+   pclk     slow    2.076        0.081
+   pclk     typ     1.288        0.060
+   pclk     fast    0.857        0.045
    =======  ======  ===========  ===========
 
-With an ideal edge at the clock port the means are 64 ps shorter at the
-slow corner (1.898 ns for ``clk``). The Liberty views carry the tree as
+With an ideal edge at the clock port the means are 71 ps shorter at the
+slow corner (1.898 ns for ``clk``). The ``pclk`` tree is lengthened at its
+root to the ``clk`` tree's mean, as in scan shift both ports are driven
+from one tester clock. The Liberty views carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
 ``pclk``.
 
@@ -178,9 +180,9 @@ synchronizers.
 The hand-off SDCs are the block's own, with the sign-off helper replaced by
 the register whose clock arrival lies nearest the mean at all three
 corners, so that any OpenSTA-based tool reads them on the block's netlist
-and SPEF. The references are ``u_acc_arb.g_bank[1].g_entry[12].stored[15]$_DFF_P_/CLK``
-for ``clk`` and ``u_apb_if.wdata_held[0]$_DFFE_PP_/CLK`` for ``pclk``, at
-most 1.7 ps from the mean (run ho1). They are chosen again for every
+and SPEF. The references are ``u_regs.g_prog_edge[2].value[7]$_DFF_PP1_/CLK`` for
+``clk`` and ``u_apb_if.apb_prdata[13]$_DFFE_PP0P_/CLK`` for ``pclk``, at
+most 2.6 ps from the mean (run ho2). They are chosen again for every
 layout.
 
 The Liberty views describe the functional mode only. ``scan_en``,
@@ -188,8 +190,9 @@ The Liberty views describe the functional mode only. ``scan_en``,
 scan ports are timed at the chip from the shift SDC on the netlist and
 SPEF. The views' setup and hold arcs already hold the block's 5% derates,
 while its clock-to-output arcs have none, so the chip's cell derate applies
-to them as to any cell. Timed that way through the view, 20 sampled ports
-gave the netlist's slack within 1.0 ps at every corner (run ho1).
+to them as to any cell. Timed that way through the view, 40 sampled port
+timings gave the netlist's figures within 0.8 ps at every corner (run
+ho2).
 
 6 Power
 =======
@@ -197,7 +200,7 @@ gave the netlist's slack within 1.0 ps at every corner (run ho1).
 The block's supply pins are its TopMetal1 straps, listed in the table
 below. They run north to south over the whole core.
 
-.. table:: Supply straps on TopMetal1 (run ho1)
+.. table:: Supply straps on TopMetal1 (run ho2)
 
    =====  ======  ===========  ===============================  ====================
    Net    Straps  Width (um)   Centres x (um)                   Extent y (um)
@@ -208,15 +211,15 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 93.3 mW
-on the sustained workload (run so3), 77.8 mA at 1.2 V.
+not sized to carry current between straps. The block dissipates 93.4 mW
+on the sustained workload (run cl2), 77.8 mA at 1.2 V.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.107% (1.28 mV, run so3) with its straps held at the supply along their
-whole length. The drop along a strap between two of the chip's
+0.166% (1.99 mV on VSS, 0.102% and 1.23 mV on VDD, run cl2) with its
+straps held at the supply along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
 7 Resets and register access
@@ -281,7 +284,7 @@ both resets straight from their pins and holds every clock gate open. In
 functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is then ignored. The chains are listed in the table below.
 
-.. table:: Scan chains (run so3 layout)
+.. table:: Scan chains (run cl2)
 
    ======  ==============  ==================================================
    Chain   Flip-flops      Content
@@ -311,11 +314,11 @@ tested by scan.
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over an hour on one core at this die size. Those rules have never been run
 on this block, and the chip's DRC must run them over it. DRC found no
-marker and LVS found every pin on its net (run so3).
+marker and LVS found every pin on its net (run cl2).
 
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout
-flow's GDS byte for byte (run ho1).
+flow's GDS record for record (run ho2).
 
 11 Rule reports
 ===============
@@ -325,7 +328,7 @@ DEF alone. Both run in OpenROAD and read the platform's technology and
 cell LEFs under ``$FLOW_HOME`` and the three SRAM LEFs under
 ``$PDK_ROOT``. Each prints its table and ends with a ``PASS`` or ``FAIL``
 line. Both ran on the hand-off DEF alone with an empty ``LAYOUT_DIR``
-(run ho1), for example::
+(run ho2), for example::
 
    REPORT_DEF=build/handoff/pfl_linker.def LAYOUT_DIR=/tmp/rules \
      openroad -no_init -exit scripts/report_reserved_tracks.tcl
@@ -368,8 +371,9 @@ The report exits 0 when nothing is off the rule, every trunk has double
 spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
 any of these, and also when the DEF cannot be read, a clock port is
 missing, no trunk net is found or no trunk wiring is routed. On the
-hand-off DEF it found 30.60 um and 34 vias off the rule in 10 wiring
-groups of 801 trunk nets, and failed (run ho1, as run so3).
+hand-off DEF it passed (run ho2). All 801 trunk nets run on Metal4 and
+Metal5 with double spacing, apart from 817.51 um of pin access in 4,253
+paths, the longest 2.04 um.
 
 11.2 Reserved-track report
 --------------------------
@@ -387,8 +391,8 @@ fill all count.
 The report exits 0 when no shape lies on a group. It exits 1 with its
 ``FAIL`` line when one does, and also when the DEF is missing, has no
 Metal5 tracks or no routed net, or names a via that is not defined. On
-the hand-off DEF it passed, with none of 124,712 Metal5 shapes on the 69
-groups (run ho1).
+the hand-off DEF it passed, with none of 125,108 Metal5 shapes on the 69
+groups (run ho2).
 
 12 Known weaknesses
 ===================
@@ -400,31 +404,18 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   clock-trunk rule                      30.6 um and 34 vias below Metal4 outside pin        so3
-                                         access, in 10 wiring groups
-   setup margin, slow corner             +0.021 ns                                           so3
-   hold margin, fast corner              +0.041 ns                                           so3
-   SRAM read captures                    0.3 to 0.5 ns of slack at the slow corner           so3
-   extra DRC rules                       not run                                             so3
+   setup margin, slow corner             +0.143 ns, at cluster-store SRAM read captures      cl2
+   hold margin, fast corner              +0.036 ns, both modes                               cl2
+   SRAM read captures                    +0.143 to +0.17 ns at the five worst; three SRAM    cl2
+                                         clock buffers were sized by ECO after routing
+   extra DRC rules                       not run                                             cl2
    memory test                           no access, BIST ports tied inactive                 --
+   capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
-   Liberty views                         functional mode only, scan ports without arcs       ho1
-   slow SPEF                             175 of 7.4 million lines differ in the fourth        ho1
+   Liberty views                         functional mode only, scan ports without arcs       ho2
+   slow SPEF                             263 of 7.4 million lines differ from the fourth      ho2
                                          digit from the layout flow's own slow SPEF
+   timing-arcs check                     compares 20 sampled ports only                      ho2
+   netlist check                         compares instances and masters with the DEF, not    ho2
+                                         their connections
    ====================================  ==================================================  =======
-
-The final layout renews these figures. Until it is signed off, the rows
-below stand open.
-
-.. table:: Figures of the final layout
-
-   ====================================  ==============================
-   Item                                  Figure
-   ====================================  ==============================
-   clock-trunk wire off the rule         (run so4)
-   setup and hold slack                  (run so4)
-   insertion delay, each clock, corner   (run so4)
-   power on the workload                 (run so4)
-   static drop                           (run so4)
-   view reference registers              (run so4)
-   ====================================  ==============================
