@@ -32,6 +32,7 @@ include flow/rules.mk
 include flow/reports.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include tests/bad_inputs.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 
