@@ -119,8 +119,11 @@ clock buffers, and the sign-off then read +0.143 ns.
    W1    The ECO margin of 0.10 ns rests on one observed difference      0.045 ns worse and 0.086 ns better at two
          between the flow's extraction and the sign-off's on SRAM read   SRAMs, run cl1
          paths, which ran both ways.
-   W2    Hold buffers on scan paths alone were not traced to chain       527 buffers, run cl2
-         order or the lockup placement.
+   W2    Hold buffers on scan paths alone: every held link joins         527 buffers (3,865 um2) on 447 of 16,777
+         registers on different tree branches, and the route stage's     links; 430 of 441 estimated to meet hold
+         hold repair pads narrow endpoints beyond need. Neither chain    without them; run rel1 (layout of cl2)
+         stitching by leaf buffer nor a hold repair without padding
+         was run.
    W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1 (placement
          core's density, not only the wrappers' cells.                   unchanged in cl2)
    W4    Some read captures stand far from their SRAM's output pins,     322 fF on the worst read path of cl1

@@ -418,4 +418,6 @@ The weaknesses known at hand-off are listed in the table below.
    timing-arcs check                     compares 20 sampled ports only                      ho2
    netlist check                         compares instances and masters with the DEF, not    ho2
                                          their connections
+   hold buffers on scan paths alone      527 (3,865 um2); 430 of 441 held links estimated    rel1
+                                         to meet hold without them
    ====================================  ==================================================  =======

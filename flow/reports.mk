@@ -30,3 +30,23 @@ $(CELLS_STAMP):
 
 .PHONY: report-cells
 report-cells: $(CELLS_STAMP)
+
+# ---------------------------------------------------------------------------
+# Hold buffers on scan-only paths
+# ---------------------------------------------------------------------------
+
+# Traces every hold buffer whose path ends only at scan inputs on the final
+# database, with the sign-off's extraction, and prints the clock skew, tree
+# branch and slack of each scan link. Writes scan_hold.spef and its scaled
+# copies beside the log.
+SCAN_HOLD_KEY   := $(call stage_key,scripts/report_scan_hold.tcl flow/corners.tcl,$(FINAL_KEY))
+SCAN_HOLD_STAMP := $(LAYOUT_DIR)/key.report_scan_hold.$(SCAN_HOLD_KEY)
+
+$(SCAN_HOLD_STAMP): export REPORT_STAGE := pfl_linker
+
+$(SCAN_HOLD_STAMP): $(FINAL_STAMP)
+	$(call layout_stage,report_scan_hold,scripts/report_scan_hold.tcl,$(SCAN_HOLD_KEY))
+	sed -n '/^report_scan_hold: [0-9]/,$$p' $(LAYOUT_DIR)/report_scan_hold.log
+
+.PHONY: report-scan-hold
+report-scan-hold: $(SCAN_HOLD_STAMP)

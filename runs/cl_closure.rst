@@ -154,9 +154,51 @@ The hold buffers end at SRAM inputs (2,029), at scan inputs only (527), at
 data pins (508), at both data and scan inputs (60), at ports (27) and
 elsewhere (16). The tie cells are one for each tied SRAM pin, added by the
 layout's repair to keep tie wires short, and 2,550 of them stand in the
-channels. The 527 hold buffers on scan paths alone were not traced to
-chain order or the lockup placement in this run, and stay a listed
-weakness.
+channels.
+
+The 527 hold buffers on scan paths alone were traced by
+``make report-scan-hold`` (``scripts/report_scan_hold.tcl``) on the layout
+of run ``rel1``, the clean rebuild of commit 12774b1, whose DEF equals that
+of ``cl2`` by SHA-256. The report reads the final database with the
+sign-off's extraction and times the shift mode at the fast corner. Its
+figures are listed in the table below.
+
+.. table:: Scan-only hold buffers, run rel1 (layout of cl2)
+
+   ==============================================  ===================================
+   Item                                            Figure
+   ==============================================  ===================================
+   scan links with hold buffers on them alone      447 (527 buffers), of 16,777
+   launched by a register of ``clk``               441
+   launched by a port or a repair buffer           6
+   launch and capture more than 100 um apart       2 (most 8 to 40 um)
+   launch and capture on one leaf buffer           0 (6,905 such links, none held)
+   tree cells below the one that both share        5 or more: 396; 3 to 4: 40; 1 to 2: 5
+   capture late less launch early clock            0.10 to 0.15 ns: 366; 0.15 to 0.25 ns:
+                                                   74; 0.25 ns or more: 1
+   hold slack with the buffers                     +0.089 to +0.233 ns, median +0.124
+   hold slack without them (estimate)              -0.044 to +0.097 ns, median +0.074;
+                                                   11 of 441 below 0
+   ==============================================  ===================================
+
+Neither chain order by distance nor the lockup latch is the cause: the
+linked registers stand close together and all 441 lie in one clock. Two
+causes remain. First, every held link joins registers on different
+branches of the tree, most of them five or more levels apart, where the
+early and late arrivals of the uncommon clock path open the hold window
+by 0.10 to 0.25 ns. Second, the route stage's hold repair pads endpoints
+that meet hold only narrowly, for coupling and variation: by the estimate
+above (slack now less the delay from the launch's output to the scan
+input), 430 of the 441 links would meet hold at the sign-off's extraction
+without their buffers, and some carry five buffers (0.197 ns) where one
+would do. The router's log lines are in the tools' notes.
+
+Neither cause was changed in this release. Removing the padding would
+take away the margin on which the sign-off's hold slack of +0.036 ns
+rests, and stitching the chains by leaf buffer after the tree would
+change the layout that was signed off. The estimate does not replace a
+timing run without the buffers. The buffers take 3,865 um2, 0.18% of the
+cell area, and the item stays a listed weakness.
 
 4 SRAM read captures
 ====================
@@ -251,7 +293,8 @@ reserved groups), and the six committed views equalled the rebuilt ones.
 5 What was not done
 ===================
 
-The scan-path hold buffers and a sharing of tie cells were not changed.
+The scan-path hold buffers (traced in section 3) and a sharing of tie
+cells were not changed.
 The placement of read captures far from their SRAM's pins (322 fF on the
 worst read path of ``cl1``) was not changed, since the ECO gave the read
 paths 0.143 ns or more.

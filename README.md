@@ -78,6 +78,10 @@ by class, as listed below.
 | total | 132,862 | 2,167,760 | 30,138 |
 
 Of the hold buffers, 2,029 serve SRAM inputs and 527 scan paths alone.
+The scan-only ones join registers on different clock-tree branches, and
+most are padding by the route stage's hold repair: by estimate, 430 of the
+441 held register links would meet hold without them (run rel1, the same
+layout; run record *Closure of clock trunks, channels and size*, section 3).
 
 ## RTL freeze
 
@@ -85,7 +89,7 @@ The RTL is frozen at commit 7e5b866, the last change under `rtl/`. The
 synthesized standard-cell area is 1,704,983 um2 and the macro area
 969,168 um2. At 58% starting utilization and 3:2 they give a die of
 2,775.84 x 1,852.20 um (5,141,411 um2) around a core of 2,755.68 x
-1,829.52 um. `runs/rtl_freeze.rst` gives the details.
+1,829.52 um. The run record *RTL freeze* gives the details.
 
 ## Documents
 
