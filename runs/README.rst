@@ -34,6 +34,9 @@ Areas are standard-cell areas without the macros (969,168 um2).
    cl2a    7a5b00d,  global route     --       -0.512     -10.863    --         0         --     --            ``cl_closure.rst``
            undone
    cl2     ec76c38   whole sign-off   132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``cl_closure.rst``
+   ho2     ec76c38   hand-off views   132,862  --         --         --         --        --     2,167,760     ``cl2_signoff.txt``
+   rel1    12774b1   whole sign-off   132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``rel1_release.txt``
+   rel1r   12774b1   release          132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``rel1_release.txt``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -54,4 +57,16 @@ the global route of cl1, since it adds a stage after detailed routing.
    cl1     -0.826, -0.633    -19.208, -3.462   0
    cl2a    -0.708, -0.512    -15.803, -10.863  0
    cl2     -0.826, -0.633    -19.208, -3.462   0
+   rel1    -0.826, -0.633    -19.208, -3.462   0
    ======  ================  ================  ======================
+
+Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
+views under ``views/`` and their manifest were written. Run ``rel1`` is
+``make signoff`` on a clean clone of commit 12774b1 with an
+empty home folder, on a freshly installed machine. Its DEF, GDS, netlists
+and SPEF equalled the manifest of ``cl2`` by size and SHA-256, its six
+small views equalled the committed ones, and the sign-off's record
+comparison passed (19 of 19 figures within their bounds). Run ``rel1r`` is
+``signoff run signoff/pfl_linker.toml --release`` on the same build, which
+ended in SIGNOFF PASS (31 checks passed). The global-route figures of
+``rel1`` were read from its own global-route summary.

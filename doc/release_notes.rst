@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. release_notes.rst : release 1.0 of pfl_linker
+.. ===========================================================================
+
+=================================
+pfl_linker release 1.0 notes
+=================================
+
+1 Release
+=========
+
+Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
+layout of run ``cl2`` with the ECO stage that sizes the SRAM clock
+buffers. It was rebuilt from a clean checkout with an empty home folder on
+a freshly installed machine by ``make signoff`` and ``make handoff`` (run
+``rel1``), and ``signoff run signoff/pfl_linker.toml --release`` then
+ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
+``rel1r``). Figures in these notes name the run that gave them. Run
+``cl2`` (commit ec76c38) is the whole sign-off with ``--record``, and run
+``ho2`` its hand-off build, both on the same layout. The commits after
+12774b1 add a scan hold report, run records and these notes, and change no
+design file, constraint or layout stage.
+
+2 Content
+=========
+
+The release holds the RTL and testbench, the constraints of both modes,
+the flow that builds the layout from them, the sign-off configuration and
+the hand-off views listed in the table below. Each view is rebuilt by
+``make handoff`` and read back by a check that fails the build on a fault.
+
+.. table:: Hand-off views
+
+   ==============================  ========================================  ================================
+   View                            Content                                   Held
+   ==============================  ========================================  ================================
+   ``pfl_linker.gds``              merged layout, dates fixed                manifest, SHA-256
+   ``pfl_linker.def``              routed layout                             manifest, SHA-256
+   ``pfl_linker.v``                layout netlist with scan, no fillers      manifest, SHA-256
+   ``pfl_linker_power.v``          the same with supply connections          manifest, SHA-256
+   ``pfl_linker_CORNER.spef``      parasitics, slow, typ and fast            manifest, SHA-256
+   ``pfl_linker_scan_chains.txt``  chain order                               manifest, SHA-256
+   ``pfl_linker.lef``              abstract, reserved Metal5 groups open     committed under ``views/``
+   ``pfl_linker_CORNER.lib``       Liberty view, slow, typ and fast          committed under ``views/``
+   ``pfl_linker_MODE.sdc``         constraints of ``func`` and ``shift``     committed under ``views/``
+   ==============================  ========================================  ================================
+
+The rule scripts ``scripts/report_clock_trunks.tcl`` and
+``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
+their usage note in the scripts' own README.
+
+3 Targets and figures
+=====================
+
+Every target of the specification is listed in the table below beside
+its figure.
+
+.. table:: Targets and figures
+
+   =============================  ===========================================  ==========================================  ==========
+   Target                         Specification                                Figure                                      Run
+   =============================  ===========================================  ==========================================  ==========
+   core clock                     155 MHz at the slow corner, 5% OCV,          setup slack +0.143 ns                       cl2, rel1r
+                                  0.2 ns uncertainty
+   hold                           met at the fast corner, 50 ps uncertainty    +0.036 ns, both modes                       cl2, rel1r
+   scan shift                     25 MHz                                       setup +17.9 ns, hold +0.036 ns              cl2
+   APB clock                      50 MHz, asynchronous                         met; every crossing has its scheme          cl2
+   port budgets                   track 2.6 ns, cluster 3.2 ns, candidate      in the SDCs as specified, and every         cl2
+                                  2.9 ns, APB 10 ns                            port path meets setup and hold
+   event interval                 128 cycles                                   128 cycles on the sustained workload        cl2
+   latency                        fixed, at most 224 cycles                    224 cycles for every event                  cl2
+   size                           about 105,000 cells, ``LANES`` 1 or 2        109,740 synthesized, 132,862 placed,        syn3, cl2
+                                                                               ``LANES`` = 2
+   macros                         14                                           14, 969,168 um2                             cl2
+   outline                        3:2 at 58% starting utilization              2,775.84 x 1,852.20 um, 5,141,411 um2       cl2
+   pin edges                      streams west, candidates east, APB and       262 west, 131 east, 103 north               cl2
+                                  scan north
+   signal layers                  Metal1 to Metal5                             Metal2 to Metal5 used                       cl2
+   static IR drop                 3% per rail                                  0.166%                                      cl2
+   DRC, LVS                       no marker, every pin on its net              0 markers, 12 of 12                         cl2
+   clock trunks                   nothing off Metal4 and Metal5 outside pin    0 um, 801 trunk nets                        cl2, ho2
+                                  access
+   reserved Metal5 tracks         no wire                                      none on the 69 groups                       cl2, ho2
+   full scan                      eight chains                                 16,942 flops, all chains shift              cl2
+   reset                          no control output unknown after reset        four-state simulation passes                cl2
+   equivalence                    netlists equal to the RTL                    synthesized and routed netlists equal       cl2
+   power                          measured on the workload                     93.4 mW                                     cl2
+   =============================  ===========================================  ==========================================  ==========
+
+4 Not run
+=========
+
+The items below were not run, or were run only in part.
+
+* The kit's extra DRC rules. The sign-off leaves them out at a release of
+  over 10,000 cells, and they take over an hour on one core at this die
+  size. The chip's DRC must run them over the block.
+* Capture at speed. Only the scan shift mode is timed and signed off.
+* Memory test. The SRAMs' BIST ports are tied inactive, so the block gives
+  no test access to its memories.
+* Drop along the TopMetal1 straps. The static drop was computed with the
+  straps held at the supply along their whole length, not with the chip's
+  own connections.
+* Liberty views of the shift mode. The views describe the functional mode
+  only, and the scan ports are timed at the chip from the shift SDC.
+* The sign-off's equivalence of the routed netlist proves 53,637 of 54,959
+  compare points and checks the other 1,322 (lane distance registers) by
+  20,000 random cycles. The project's own layout equivalence proves the
+  routed netlist equal to the RTL with scan held off.
+* Five mutants of the RTL survive the testbench. Each changes no value at
+  the pins in functional mode, as the verification plan states.
+
+5 Rebuilding the views
+======================
+
+Every view is rebuilt from the committed files by the make targets in the
+table below. The layout runs at the thread count pinned in the flow's
+settings, so a rebuild repeats the committed layout exactly.
+
+.. table:: Make targets
+
+   ======================  ==========================================================
+   Target                  Result
+   ======================  ==========================================================
+   ``make synth``          synthesized netlist
+   ``make layout``         layout stages to the merged GDS, with the floorplan check
+   ``make handoff``        every hand-off view in ``build/handoff``, each read back
+   ``make views``          small views copied to ``views/``, manifest rewritten
+   ``make check-views``    rebuilt views against ``views/`` and the manifest
+   ``make signoff``        all of the above and the whole sign-off, with the
+                           project's own checks
+   ======================  ==========================================================
+
+The rebuild of run ``rel1`` gave every view equal to the committed ones:
+the six small views byte for byte and the eight large ones by size and
+SHA-256.
+
+6 Known weaknesses
+==================
+
+The weaknesses that stay open at the release are listed in the integration
+notes (section 12) and in the design review (section 5).

@@ -25,11 +25,14 @@ layer below.
 |---|---|
 | ![congestion, run cl2](doc/pictures/congestion.png) | ![trunks, run cl2](doc/pictures/trunks.png) |
 
-The whole sign-off of run `cl2` (the layout of commit ec76c38, built in a
-clean worktree of that commit) ended in **SIGNOFF PASS**, with
-`signoff/pending` empty and both rule reports clean. Release 1.0 waits for
-its `--release` run on a clean checkout; until that has passed, the block
-is signed off but not released.
+**Status: signed off, release 1.0.** The whole sign-off of run `cl2` (the
+layout of commit ec76c38, built in a clean worktree of that commit) ended
+in **SIGNOFF PASS**, with `signoff/pending` empty and both rule reports
+clean. Release 1.0 is commit 12774b1: rebuilt from a clean checkout with an
+empty home folder (run `rel1`, every view equal to the committed ones),
+it passed `signoff run signoff/pfl_linker.toml --release` with **SIGNOFF
+PASS**, 31 checks (run `rel1r`). The release notes give what it contains
+and what was not run.
 
 ## Targets and results
 
@@ -57,6 +60,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Power | measured on the workload | 93.4 mW | cl2 |
 | Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC equal; 8 large views equal by SHA-256 | cl2, ho2 |
 | Sign-off | SIGNOFF PASS and the project checks | SIGNOFF PASS, 30 checks; both rule reports pass | cl2 |
+| Release | `--release` on a clean checkout | SIGNOFF PASS, 31 checks; views rebuilt equal | rel1, rel1r |
 
 ## Placed cells
 
@@ -102,6 +106,8 @@ synthesized standard-cell area is 1,704,983 um2 and the macro area
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release_notes.rst`: release 1.0, its targets and figures, what was
+  not run and how to rebuild each view.
 - `scripts/README.rst`: use of the two rule reports and the hand-off
   checks.
 - `views/README.rst`: the committed hand-off views and how a rebuild is
