@@ -33,6 +33,12 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# The kit's Liberty gives every cell a default fanout limit of 8, and the
+# sign-off holds every net to it, clock nets included. Its capacitance and
+# slew tables alone would allow 60 loads or more on a x1 output (0.3 pF
+# against 2 to 5 fF an input), so 8 binds, and it is set here for the
+# repairs to see.
 set_max_fanout 8 [current_design]
 
 # ---------------------------------------------------------------------------

@@ -125,3 +125,17 @@ built     = "build/handoff/pfl_linker_shift.sdc"
 # die; they are left out as a release of this size does.
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Goals of this implementation
+# ---------------------------------------------------------------------------
+
+# Power on the workload at most 84 mW and cell area at most 2,100,000 um2,
+# 10% and 3% below release 1.0 (93.37 mW, 2,167,760 um2)
+[[goal]]
+figure = "power_mw"
+max    = 84.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2100000
