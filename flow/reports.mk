@@ -1,5 +1,5 @@
 # ===========================================================================
-# reports.mk : cell classes, hold buffers and band channels
+# reports.mk : cell classes, hold buffers, band channels and power
 # ===========================================================================
 
 CELLS_DEF ?= $(LAYOUT_DIR)/pfl_linker.def
@@ -50,3 +50,25 @@ $(SCAN_HOLD_STAMP): $(FINAL_STAMP)
 
 .PHONY: report-scan-hold
 report-scan-hold: $(SCAN_HOLD_STAMP)
+
+# ---------------------------------------------------------------------------
+# Power on the workload
+# ---------------------------------------------------------------------------
+
+# Reads the output folder of the sign-off's power check and the layout it
+# judged, and never runs either. The report stops with a FAIL line when an
+# input is missing or unparsed, when the power run and the DEF name other
+# instances, or when its rows do not add up to the check's total.
+POWER_DIR     ?= build/signoff/pfl_linker
+POWER_DEF     ?= $(FINAL_DEF)
+POWER_NETLIST ?= $(LAYOUT_DIR)/$(DESIGN_NAME).v
+POWER_REPORT  ?= build/reports/power_$(notdir $(POWER_DIR)).txt
+POWER_GROUPS  ?= 40
+
+.PHONY: report-power
+report-power:
+	mkdir -p $(dir $(POWER_REPORT))
+	$(PYTHON) scripts/report_power.py --power-dir $(POWER_DIR) --def $(POWER_DEF) \
+	  --netlist $(POWER_NETLIST) --synth-netlist $(SYNTH_NETLIST) --groups $(POWER_GROUPS) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --out $(POWER_REPORT)
