@@ -1,5 +1,5 @@
 # ===========================================================================
-# reports.mk : cell classes, hold buffers, band channels and power
+# reports.mk : cell classes, hold buffers, band channels, power, repairs
 # ===========================================================================
 
 CELLS_DEF ?= $(LAYOUT_DIR)/pfl_linker.def
@@ -72,3 +72,22 @@ report-power:
 	  --netlist $(POWER_NETLIST) --synth-netlist $(SYNTH_NETLIST) --groups $(POWER_GROUPS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --out $(POWER_REPORT)
+
+# ---------------------------------------------------------------------------
+# Added cells by repair step
+# ---------------------------------------------------------------------------
+
+# Reads the repair ledger that the place, tree, route and ECO stages write
+# into the layout folder (flow/repair_ledger.tcl) and the final layout. It
+# stops with a FAIL line when a stage's ledger is missing or cut short.
+REPAIRS_DIR    ?= $(LAYOUT_DIR)
+REPAIRS_DEF    ?= $(FINAL_DEF)
+REPAIRS_REPORT ?= build/reports/repairs.txt
+
+.PHONY: report-repairs
+report-repairs:
+	mkdir -p $(dir $(REPAIRS_REPORT))
+	$(PYTHON) scripts/report_repairs.py --ledger-dir $(REPAIRS_DIR) --def $(REPAIRS_DEF) \
+	  --netlist $(POWER_NETLIST) --synth-netlist $(SYNTH_NETLIST) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --out $(REPAIRS_REPORT)

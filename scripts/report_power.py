@@ -15,11 +15,6 @@ class Fault(Exception):
     pass
 
 
-def fail(message):
-    print(f"report_power: FAIL {message}")
-    sys.exit(1)
-
-
 def read_text(path):
     try:
         with open(path) as stream:
@@ -308,6 +303,7 @@ class Design:
             lef_pins = lefs[master][1]
             self.masters[name] = master
             self.pins[name] = {}
+            # A bus pin of an SRAM is joined by a concatenation, its highest bit first.
             for pin, nets in connections.items():
                 names = [pin] if len(nets) == 1 and pin in lef_pins else \
                         [f"{pin}[{len(nets) - 1 - index}]" for index in range(len(nets))]
@@ -463,6 +459,7 @@ def trace_clocks(design, cells, roots):
     return sinks, gates, tree, other
 
 
+# u_trk_binner.g_queue[0].store[349]$_DFFE_PP_ is u_trk_binner.g_queue[0].store
 def register_group(name):
     name = name.split("$", 1)[0]
     return re.sub(r"(\[\d+\])+$", "", name)
@@ -738,6 +735,38 @@ def report(args, out):
     print("\nreport_power: done", file=out)
 
 
+class Tee:
+    def __init__(self, streams):
+        self.streams = streams
+
+    def write(self, text):
+        for stream in self.streams:
+            stream.write(text)
+
+
+# The report goes to standard output and to args.out. A fault ends both
+# with the FAIL line, so that a stale report cannot pass for a new one.
+def run(report_function, args, program):
+    streams = [sys.stdout]
+    if args.out:
+        try:
+            streams.append(open(args.out, "w"))
+        except OSError as error:
+            print(f"{program}: FAIL cannot write {args.out}: {error.strerror}")
+            sys.exit(1)
+    try:
+        report_function(args, Tee(streams))
+    except Fault as fault:
+        message = str(fault)
+    except (KeyError, ValueError, IndexError) as error:
+        message = f"unexpected input: {error!r}"
+    else:
+        return
+    for stream in streams:
+        print(f"{program}: FAIL {message}", file=stream)
+    sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Workload power by class, unit and clock gate.")
     parser.add_argument("--power-dir", required=True, help="sign-off output folder of the power check")
@@ -749,33 +778,8 @@ def main():
     parser.add_argument("--out", help="report file, besides standard output")
     args = parser.parse_args()
 
-    class Tee:
-        def __init__(self, streams):
-            self.streams = streams
+    run(report, args, "report_power")
 
-        def write(self, text):
-            for stream in self.streams:
-                stream.write(text)
-
-    streams = [sys.stdout]
-    if args.out:
-        try:
-            streams.append(open(args.out, "w"))
-        except OSError as error:
-            fail(f"cannot write {args.out}: {error.strerror}")
-    out = Tee(streams)
-    try:
-        report(args, out)
-    except Fault as fault:
-        message = str(fault)
-    except (KeyError, ValueError, IndexError) as error:
-        message = f"unexpected input: {error!r}"
-    else:
-        return
-    for stream in streams[1:]:
-        print(f"report_power: FAIL {message}", file=stream)
-        stream.close()
-    fail(message)
 
 if __name__ == "__main__":
     main()
