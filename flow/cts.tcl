@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/repair_ledger.tcl
 
 load_corners 4_place
 read_sdc $::env(FUNC_SDC)
@@ -492,8 +493,12 @@ set tree_cells [get_cells $tree_cells]
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
 
+ledger_before cts_setup setup
 repair_timing -setup
+ledger_after cts_setup
+ledger_before cts_hold hold
 repair_timing -hold
+ledger_after cts_hold
 
 unset_dont_touch $tree_nets
 unset_dont_touch $tree_cells

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/repair_ledger.tcl
 
 load_corners 6_route
 load_tree_timing
@@ -64,6 +65,7 @@ report_srams "before, on the flow's extraction"
 set eco_margin 0.10
 set eco_sizes  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+ledger_before eco_resize setup
 global_route -start_incremental
 set resized {}
 foreach macro [get_cells -hierarchical *u_macro] {
@@ -88,6 +90,7 @@ foreach macro [get_cells -hierarchical *u_macro] {
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+ledger_after eco_resize
 
 # ---------------------------------------------------------------------------
 # Route

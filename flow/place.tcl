@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source $flow_dir/repair_ledger.tcl
 
 load_stage 3_pdn
 load_timing
@@ -45,7 +46,9 @@ set timing_driven [expr {[info exists ::env(FUNC_SDC)] && [file exists $::env(FU
 set density       0.70
 
 if {$timing_driven} {
+  ledger_before place_global
   global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+  ledger_after place_global
 } else {
   global_placement -density $density -pad_left 1 -pad_right 1
 }
@@ -61,7 +64,9 @@ global_placement -incremental -density $density -pad_left 1 -pad_right 1
 # The scan enable, test mode and scan inputs stand under case analysis in
 # the functional constraints, and their nets are repaired too.
 estimate_parasitics -placement
+ledger_before place_design design
 repair_design_all_ports
+ledger_after place_design
 
 # Setup is repaired here already, with ideal clocks, so that the clock tree
 # starts from a placement that meets timing.
@@ -70,7 +75,9 @@ if {$timing_driven} {
   puts "place: before timing repair"
   report_worst_slack -max
   report_tns
+  ledger_before place_setup {setup hold}
   repair_timing -setup
+  ledger_after place_setup
 }
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/repair_ledger.tcl
 
 load_corners 5_cts
 load_tree_timing
@@ -59,7 +60,9 @@ puts "route: [llength [trunks_without_rule $block $trunks]] trunk nets without t
 set route_worst [sta::worst_slack -max]
 set route_total [sta::total_negative_slack -max]
 global_route -start_incremental
+ledger_before route_design design
 repair_design
+ledger_after route_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -87,7 +90,9 @@ if {$worst < $gate_worst || $total < $gate_total} {
 # Antennas
 # ---------------------------------------------------------------------------
 
+ledger_before route_antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
+ledger_after route_antennas
 check_placement -verbose
 check_antennas
 
@@ -134,7 +139,9 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 lassign [tree_objects $block $trunks] tree_nets tree_cells
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
+ledger_before route_routed {design setup hold}
 repair_routed $layout_dir/6_route.drc.rpt $rules 0.05 10 10
+ledger_after route_routed
 
 # ---------------------------------------------------------------------------
 # Repair on the sign-off's parasitics
@@ -153,10 +160,16 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set_mode func
   unset_case_analysis $constant_ports
+  ledger_before route_round${round}_design design
   repair_design -slew_margin 20 -cap_margin 20
+  ledger_after route_round${round}_design
   set_case_analysis 0 $constant_ports
+  ledger_before route_round${round}_setup setup
   repair_timing -setup -setup_margin 0.08
+  ledger_after route_round${round}_setup
+  ledger_before route_round${round}_hold hold
   repair_timing -hold -hold_margin 0.02
+  ledger_after route_round${round}_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/6_route.drc.rpt -verbose 1
