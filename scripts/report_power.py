@@ -730,6 +730,12 @@ def report(args, out):
     rule()
     ungated_mw = sum(entry["mw"] for _, entry in ranked)
     print(f"ungated: {sum(entry['count'] for _, entry in ranked)} flops, {ungated_mw:.3f} mW", file=out)
+    for bound in (0.01, 0.05):
+        quiet = [entry for _, entry in ranked
+                 if sum(entry["changes"]) / len(entry["changes"]) < bound]
+        print(f"groups whose bits change in less than {100 * bound:.0f}% of cycles on the mean: "
+              f"{len(quiet)} groups, {sum(entry['count'] for entry in quiet)} flops, "
+              f"{sum(entry['mw'] for entry in quiet):.3f} mW", file=out)
     check_sum("ungated groups", [ungated_mw], sums["clk"][1] + sums["pclk"][1])
 
     print("\nreport_power: done", file=out)
