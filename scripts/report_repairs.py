@@ -191,9 +191,10 @@ def report(args, out):
           f"{args.synth_netlist}", file=out)
 
     # steps
-    print("\nCells by step: added, removed and resized by the step, and those it added that are in "
-          "the final layout, by class", file=out)
-    header = f"{'step':<22} {'added':>7} {'removed':>8} {'resized':>8} {'final':>7}"
+    print("\nCells by step: added, removed (synth: of them from synthesis) and resized by the step, "
+          "and those it added that are", file=out)
+    print("in the final layout, by class", file=out)
+    header = f"{'step':<22} {'added':>7} {'removed':>8} {'synth':>6} {'resized':>8} {'final':>7}"
     header += "".join(f" {label:>7}" for label, _ in CLASS_COLUMNS) + f" {'other':>7}"
     print(header, file=out)
     rule()
@@ -202,8 +203,8 @@ def report(args, out):
         kinds = defaultdict(int)
         for name in survivors[step.name]:
             kinds[cells[name][1]] += 1
-        line = f"{step.name:<22} {len(step.added):>7} {len(step.removed):>8} {step.resized:>8} " \
-               f"{len(survivors[step.name]):>7}"
+        line = f"{step.name:<22} {len(step.added):>7} {len(step.removed):>8} " \
+               f"{len(step.removed & synthesized):>6} {step.resized:>8} {len(survivors[step.name]):>7}"
         known = 0
         for label, kind in CLASS_COLUMNS:
             line += f" {kinds[kind]:>7}"
@@ -214,7 +215,7 @@ def report(args, out):
         totals["final"] += len(survivors[step.name])
         print(line, file=out)
     rule()
-    line = f"{'by the ledgered steps':<22} {'':>7} {'':>8} {'':>8} {totals['final']:>7}"
+    line = f"{'by the ledgered steps':<22} {'':>7} {'':>8} {'':>6} {'':>8} {totals['final']:>7}"
     line += "".join(f" {totals[label]:>7}" for label, _ in CLASS_COLUMNS) + f" {totals['other']:>7}"
     print(line, file=out)
 
