@@ -271,6 +271,13 @@ def report(args, out):
         print("  buffers by the driver behind them: " + ", ".join(
             f"{kind} {count}" for kind, count in sorted(sources.items(), key=lambda item: -item[1])),
             file=out)
+        units = defaultdict(int)
+        for root, count in roots.items():
+            name = root.rsplit("/", 1)[0]
+            units[cells[name][0] if "/" in root and name in cells else "top"] += count
+        print("  buffers by the unit of that driver: " + ", ".join(
+            f"{unit} {count}" for unit, count in
+            sorted(units.items(), key=lambda item: (-item[1], item[0]))[:8]), file=out)
 
         listed = defaultdict(list)
         for kind, net, driver, loads, *_ in step.violators:
