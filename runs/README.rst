@@ -37,6 +37,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ho2     ec76c38   hand-off views   132,862  --         --         --         --        --     2,167,760     ``cl2_signoff.txt``
    rel1    12774b1   whole sign-off   132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``rel1_release.txt``
    rel1r   12774b1   release          132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``rel1_release.txt``
+   pw0     12774b1   power check      132,862  --         --         --         --        --     2,167,760     ``pw_power_baseline.rst``
+   pw1     0922723   layout to GDS    132,862  --         --         --         --        --     2,167,760     ``pw_power_baseline.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -58,6 +60,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    cl2a    -0.708, -0.512    -15.803, -10.863  0
    cl2     -0.826, -0.633    -19.208, -3.462   0
    rel1    -0.826, -0.633    -19.208, -3.462   0
+   pw1     -0.826, -0.633    -19.208, -3.462   0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -70,3 +73,10 @@ comparison passed (19 of 19 figures within their bounds). Run ``rel1r`` is
 ``signoff run signoff/pfl_linker.toml --release`` on the same build, which
 ended in SIGNOFF PASS (31 checks passed). The global-route figures of
 ``rel1`` were read from its own global-route summary.
+
+Run ``pw0`` is the sign-off's power check alone (``--only power``) on the
+build of a clean checkout of release 1.0, 93.373 mW on the workload. Run
+``pw1`` is ``make gds`` at commit 0922723, which adds the repair ledger,
+on a copy of that build. Its DEF and netlist, and its GDS once its dates
+are fixed as in the hand-off, equal the manifest of the committed views by
+SHA-256, and its global-route figures equal those of ``rel1``.
