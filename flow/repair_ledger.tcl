@@ -2,10 +2,17 @@
 # repair_ledger.tcl : cells added by each repair step
 # ===========================================================================
 
-# Each stage writes repair_ledger.STAGE.tsv into the layout folder, where
-# STAGE is the first word of the step names (place, cts, route, eco). The
-# file is written anew by the stage's first step. Its lines are tab
-# separated and start with the step, then a kind:
+set ledger_dir    $::env(LAYOUT_DIR)
+set ledger_worst  20
+set ledger_opened [dict create]
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+# Each stage writes repair_ledger.STAGE.tsv into the layout folder, STAGE
+# being the first word of its step names, anew from its first step on. A
+# line holds the step, a kind and its fields, tab separated:
 #
 #   added       instance  master
 #   removed     instance  master
@@ -17,17 +24,7 @@
 #               violating endpoints
 #   setup, hold endpoint  slack, the worst 20
 #
-# Names are written without the database's escapes, as in the DEF read by
-# the open tools.
-
-set ledger_dir    $::env(LAYOUT_DIR)
-set ledger_worst  20
-set ledger_opened [dict create]
-
-# ---------------------------------------------------------------------------
-# Files
-# ---------------------------------------------------------------------------
-
+# Names carry no escapes, as in the DEF that the open tools read.
 proc ledger_write {step lines} {
   global ledger_dir ledger_opened
   set stage [lindex [split $step _] 0]
