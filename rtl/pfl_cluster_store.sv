@@ -7,6 +7,7 @@ module pfl_cluster_store
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             wr_parity,
   input  logic [3:0]       wr_req,
   input  logic [3:0][5:0]  wr_addr,
@@ -56,13 +57,14 @@ module pfl_cluster_store
         .WORDS (64),
         .ADDR  (6)
       ) u_sram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (write || load || pass),
-        .write (write),
-        .addr  (addr),
-        .wdata (wr_data[h]),
-        .rdata (data[p][h])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .req       (write || load || pass),
+        .write     (write),
+        .addr      (addr),
+        .wdata     (wr_data[h]),
+        .rdata     (data[p][h])
       );
 
       one_access : assert property (@(posedge clk) !(write && (load || pass)));
@@ -84,7 +86,8 @@ module pfl_cluster_store
     end
   end
 
-  // the window keeps {phi, eta} only
+  // The window keeps {phi, eta} only. A bank not read in a load cycle
+  // shows its last read data, which the window holds as an empty slot.
   for (genvar h = 0; h < 4; h++) begin : g_position
     assign rd_position[h] = data[rd_parity_delay[2]][h][PHI_LSB+10:ETA_LSB];
   end

@@ -274,6 +274,7 @@ module pfl_linker
   pfl_track_store u_track_store (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .wr_parity (trk_wr_parity),
     .wr_req    (trk_wr_req),
     .wr_addr   (trk_wr_addr),
@@ -287,6 +288,7 @@ module pfl_linker
   pfl_cluster_store u_cluster_store (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .wr_parity        (clu_wr_parity),
     .wr_req           (clu_wr_req),
     .wr_addr          (clu_wr_addr),

@@ -5,6 +5,7 @@
 module pfl_track_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             wr_parity,
   input  logic [1:0]       wr_req,
   input  logic [1:0][7:0]  wr_addr,
@@ -31,20 +32,22 @@ module pfl_track_store (
         .WORDS (256),
         .ADDR  (8)
       ) u_sram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (write || read),
-        .write (write),
-        .addr  (write ? wr_addr[h] : rd_addr),
-        .wdata (wr_data[h]),
-        .rdata (data[p][h])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .req       (write || read),
+        .write     (write),
+        .addr      (write ? wr_addr[h] : rd_addr),
+        .wdata     (wr_data[h]),
+        .rdata     (data[p][h])
       );
 
       one_access : assert property (@(posedge clk) !(write && read));
     end
   end
 
-  // read data of the parity read three cycles ago
+  // read data of the parity read three cycles ago; a half not read then
+  // holds older data, and its lane is not valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_parity_delay <= '0;
