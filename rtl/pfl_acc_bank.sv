@@ -5,6 +5,7 @@
 module pfl_acc_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        evt_start,
   input  logic        evt_parity,
   input  logic        op_valid,
@@ -173,14 +174,15 @@ module pfl_acc_bank (
   // ---------------------------------------------------------------------------
 
   pfl_sram_2p u_sram (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (op_valid & ~read_suppress),
-    .rd_addr (op_addr),
-    .rd_data (mem_data),
-    .wr_req  (add_valid & add_write),
-    .wr_addr (add_addr),
-    .wr_data (updated)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rd_req    (op_valid & ~read_suppress),
+    .rd_addr   (op_addr),
+    .rd_data   (mem_data),
+    .wr_req    (add_valid & add_write),
+    .wr_addr   (add_addr),
+    .wr_data   (updated)
   );
 
 endmodule

@@ -474,6 +474,7 @@ module pfl_linker
     pfl_acc_bank u_acc_bank (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .test_mode  (test_mode),
       .evt_start  (evt_start),
       .evt_parity (evt_parity),
       .op_valid   (op_valid[b]),
