@@ -81,22 +81,55 @@ module pfl_acc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_write      <= op_write;
-    read_addr       <= op_addr;
-    read_pt         <= op_pt;
-    read_count      <= op_count;
+  // Each stage loads only behind a valid operation, so a stage's fields are
+  // used only with its valid bit.
+  logic read_clk;
+  logic capture_clk;
+  logic add_clk;
+
+  pfl_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (op_valid),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_write <= op_write;
+    read_addr  <= op_addr;
+    read_pt    <= op_pt;
+    read_count <= op_count;
+  end
+
+  pfl_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_write   <= read_write;
     capture_addr    <= read_addr;
     capture_pt      <= read_pt;
     capture_count   <= read_count;
     capture_touched <= touched_row[read_addr[2:0]];
-    add_write       <= capture_write;
-    add_addr        <= capture_addr;
-    add_pt          <= capture_pt;
-    add_count       <= capture_count;
-    add_touched     <= capture_touched;
-    add_forward     <= forward_match;
+  end
+
+  pfl_clock_gate u_add_gate (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .test_mode (test_mode),
+    .gated_clk (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_write   <= capture_write;
+    add_addr    <= capture_addr;
+    add_pt      <= capture_pt;
+    add_count   <= capture_count;
+    add_touched <= capture_touched;
+    add_forward <= forward_match;
   end
 
   assign touched_row = {2'b00, touched[read_addr[7:3]]};
@@ -142,9 +175,48 @@ module pfl_acc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    written_addr <= {written_addr[0], add_addr};
-    written_data <= {written_data[1:0], updated};
+  // Each write in flight moves one place a cycle, and a place loads only
+  // behind a write. written_data[2] has no valid bit: it is used only
+  // through add_forward[2], which written_valid[1] sets a cycle earlier.
+  for (genvar place = 0; place < 3; place++) begin : g_written
+    logic        place_clk;
+    logic        place_enable;
+    logic [7:0]  addr_in;
+    logic [31:0] data_in;
+    logic [31:0] data_q;
+
+    if (place == 0) begin : g_first
+      assign place_enable = add_valid & add_write;
+      assign addr_in      = add_addr;
+      assign data_in      = updated;
+    end else begin : g_next
+      assign place_enable = written_valid[place-1];
+      assign addr_in      = written_addr[place-1];
+      assign data_in      = written_data[place-1];
+    end
+
+    pfl_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (place_enable),
+      .test_mode (test_mode),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      data_q <= data_in;
+    end
+
+    assign written_data[place] = data_q;
+
+    if (place < 2) begin : g_addr
+      logic [7:0] addr_q;
+
+      always_ff @(posedge place_clk) begin
+        addr_q <= addr_in;
+      end
+
+      assign written_addr[place] = addr_q;
+    end
   end
 
   // ---------------------------------------------------------------------------
