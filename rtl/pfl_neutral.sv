@@ -231,10 +231,26 @@ module pfl_neutral
       end
     end
 
-    always_ff @(posedge clk) begin
-      neu_parity[bank] <= parity;
-      neu_cand[bank]   <= {15'd0, stage_link[3], bank[0], TYPE_NEUTRAL, neu_item[bank][37:16], et - sum};
+    // The candidate loads only with a cluster whose item and sum have met,
+    // and the formatter takes it only with neu_valid.
+    logic        cand_clk;
+    logic        parity_q;
+    logic [63:0] cand_q;
+
+    pfl_clock_gate u_cand_gate (
+      .clk       (clk),
+      .enable    (stage_valid[3]),
+      .test_mode (test_mode),
+      .gated_clk (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk) begin
+      parity_q <= parity;
+      cand_q   <= {15'd0, stage_link[3], bank[0], TYPE_NEUTRAL, neu_item[bank][37:16], et - sum};
     end
+
+    assign neu_parity[bank] = parity_q;
+    assign neu_cand[bank]   = cand_q;
 
   end
 
