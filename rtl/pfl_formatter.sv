@@ -7,6 +7,7 @@ module pfl_formatter
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             evt_start,
   input  logic             evt_parity,
   input  logic [1:0]       arr_valid,
@@ -93,14 +94,52 @@ module pfl_formatter
     if (!rst_n) begin
       cand_valid <= '0;
       cand_last  <= 1'b0;
-      cand_data  <= '0;
     end else begin
       a_two_arrivals : assert (arrivals <= 3'd2);
       a_in_frame     : assert ((source_valid & ~source_framed) == 4'b0);
       cand_valid <= {arrivals >= 3'd2, arrivals != 3'd0};
       cand_last  <= |frame_end;
-      cand_data  <= {second, first};
     end
   end
+
+  // A half of cand_data is 0 whenever its valid bit is low, and would load 0
+  // again without an arrival for it. So it loads only with such an arrival
+  // or while its valid bit is high, and the port sees the same values.
+  logic        low_clk;
+  logic        high_clk;
+  logic [63:0] cand_low;
+  logic [63:0] cand_high;
+
+  pfl_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (arrivals != 3'd0 || cand_valid[0]),
+    .test_mode (test_mode),
+    .gated_clk (low_clk)
+  );
+
+  pfl_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (arrivals >= 3'd2 || cand_valid[1]),
+    .test_mode (test_mode),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_low <= '0;
+    end else begin
+      cand_low <= first;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_high <= '0;
+    end else begin
+      cand_high <= second;
+    end
+  end
+
+  assign cand_data = {cand_high, cand_low};
 
 endmodule

@@ -518,6 +518,7 @@ module pfl_linker
   pfl_formatter u_formatter (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
     .evt_start              (evt_start),
     .evt_parity             (evt_parity),
     .arr_valid              (arr_valid),
