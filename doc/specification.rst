@@ -280,6 +280,44 @@ In the final layout three macros took one, and the leads run from 0.14 to
 than 3.6 ns of setup slack, and their hold improves. Clock gates with a
 test enable sit at the register groups of the units.
 
+The power measured on the sustained workload of the testbench was
+93.4 mW, 52.6 mW of it in the flip-flops, and 6,006 flip-flops ran on a
+free-running clock. Register groups that hold their value in most cycles
+of the event frame therefore load behind a clock gate of their own, listed
+in the table below, with the group's load condition as the enable. A read
+capture loads only in the cycle after its macro was read (a registered
+flag, ``dout_valid``) and holds the last read data otherwise, and a
+pipeline stage only behind a valid operation. Every reader uses such a
+register only with its valid bit or at its place in the schedule, and
+``cand_data`` keeps the same value in every cycle, so the behaviour at the
+ports is unchanged. This moves 4,410 flip-flops behind 78 more gates and
+leaves 1,489 on the free-running ``clk``; synthesis gives 104,690 cells
+and 1,656,781 um2 of standard cells (from 109,740 and 1,704,983). The
+fractions are those of ``make enable-activity``, over the 3,280 traffic
+cycles of the workload case. Flip-flops are counted as synthesized, which
+drops the read data bits that no reader uses.
+
+.. table:: Clock-gated register groups
+
+   =====================  ================================  ============  ===============================================  ==========
+   Unit                   Group (gates)                     Flip-flops    Enable                                           Enabled
+   =====================  ================================  ============  ===============================================  ==========
+   ``pfl_trk_binner``     write queue entry (16)            72 each       push to the entry                                0.2-0.5%
+   ``pfl_clu_binner``     write queue entry (16)            70 each       push to the entry                                0.06-0.2%
+   ``pfl_track_store``    SRAM input registers (4)          72 each       ``req``                                          19-24%
+   ``pfl_track_store``    SRAM read capture (4)             42 each       ``dout_valid``                                   9-12%
+   ``pfl_cluster_store``  SRAM input registers (8)          70 each       ``req``                                          13-18%
+   ``pfl_cluster_store``  SRAM read capture (8)             38 each       ``dout_valid``                                   9-12%
+   ``pfl_acc_bank``       read address (2)                  8 each        ``rd_req``                                       32-37%
+   ``pfl_acc_bank``       write address and data (2)        40 each       ``wr_req``                                       14-16%
+   ``pfl_acc_bank``       SRAM read capture (2)             32 each       ``dout_valid``                                   32-37%
+   ``pfl_acc_bank``       read, capture, add stages (6)     28, 29, 32    ``op_valid``, ``read_valid``, ``capture_valid``  33-38%
+   ``pfl_acc_bank``       writes in flight, 3 places (6)    40, 40, 32    the incoming write, ``written_valid``            14-16%
+   ``pfl_neutral``        neutral candidate (2)             64 each       ``stage_valid[3]``                               19-22%
+   ``pfl_formatter``      ``cand_data`` low half (1)        64            an arrival, or ``cand_valid[0]``                 46%
+   ``pfl_formatter``      ``cand_data`` high half (1)       64            a second arrival, or ``cand_valid[1]``           38%
+   =====================  ================================  ============  ===============================================  ==========
+
 In scan shift one tester clock drives both clock ports, so the ``pclk``
 tree is lengthened at its root by a chain of buffers to the ``clk`` tree's
 mean arrival. Without it, data paths from ``pclk`` to ``clk`` registers

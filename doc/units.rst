@@ -113,15 +113,23 @@ Accumulator address is {event parity, bin, slot[3:1]} in bank ``slot[0]``.
 An update is read at edge ``u``, captured at ``u+1``, added at ``u+2`` and
 written at ``u+3``. Port A reads and port B writes. A read never meets a
 write to the same address on one edge; forwarding from distances 1 to 3
-supplies the newest sum instead.
+supplies the newest sum instead. Each stage of this pipeline and each
+write in flight loads only behind a valid operation, through a clock gate,
+and its fields are used only with its valid bit; the registers of the
+two-port wrapper (``pfl_sram_2p``) load only with a request, and its read
+data only in the cycle after a read.
 
 4 Front end
 ===========
 
 ``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items
-and queue the store writes. ``pfl_track_store`` and ``pfl_cluster_store``
-hold the SRAM wrappers (``pfl_sram_1p``), whose read data can be used three
-cycles after the request. ``pfl_sweep`` runs the loader and the issue schedule of
+and queue the store writes; each queue entry loads through a clock gate
+only when an item is pushed into it. ``pfl_track_store`` and
+``pfl_cluster_store`` hold the SRAM wrappers (``pfl_sram_1p``), whose read
+data can be used three cycles after the request. A wrapper's input
+registers load only with a request and its read data register only in the
+cycle after a read, each through a clock gate, so the read data holds from
+one read of the macro to the next. ``pfl_sweep`` runs the loader and the issue schedule of
 the interface specification, section 6.2, and ``pfl_window`` holds the
 window of 36 clusters and the two prefetch bins. ``pfl_regs`` holds the
 programmed, committed and active configuration and the counters, and
