@@ -132,7 +132,6 @@ module pfl_clu_binner
     logic                            empty;
     logic [1:0]                      pushes;
     logic [ENTRY-1:0]                out_entry;
-    logic [1:0]                      second_at;
 
     assign hit_low      = keep[0] && bank[0] == q[1:0];
     assign hit_high     = keep[1] && bank[1] == q[1:0];
@@ -157,32 +156,31 @@ module pfl_clu_binner
       end
     end
 
-    // The second arrival goes behind the first, or to the tail of an empty
-    // queue, whose first arrival bypasses it.
-    assign second_at = empty ? tail : tail + 2'd1;
+    // The queue's store loads only on a push, behind one clock gate. An
+    // empty queue passes its first arrival straight to the SRAM and stores
+    // only the second.
+    logic store_clk;
 
-    // queue entries, one clock gate for each
-    for (genvar entry = 0; entry < CLU_QUEUE; entry++) begin : g_entry
-      logic             entry_clk;
-      logic             take_first;
-      logic             take_second;
-      logic [ENTRY-1:0] stored;
+    pfl_clock_gate u_store_gate (
+      .clk       (clk),
+      .enable    (empty ? second_valid : first_valid),
+      .test_mode (test_mode),
+      .gated_clk (store_clk)
+    );
 
-      assign take_first  = !empty && first_valid && tail == 2'(entry);
-      assign take_second = second_valid && second_at == 2'(entry);
-
-      pfl_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (take_first || take_second),
-        .test_mode (test_mode),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored <= take_first ? first : entry_in[1];
+    always_ff @(posedge store_clk) begin
+      if (empty) begin
+        if (second_valid) begin
+          store[tail] <= entry_in[1];
+        end
+      end else begin
+        if (first_valid) begin
+          store[tail] <= first;
+        end
+        if (second_valid) begin
+          store[tail + 2'd1] <= entry_in[1];
+        end
       end
-
-      assign store[entry] = stored;
     end
 
     assign out_entry  = empty ? first : store[head];
