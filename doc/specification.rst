@@ -290,20 +290,27 @@ flag, ``dout_valid``) and holds the last read data otherwise, and a
 pipeline stage only behind a valid operation. Every reader uses such a
 register only with its valid bit or at its place in the schedule, and
 ``cand_data`` keeps the same value in every cycle, so the behaviour at the
-ports is unchanged. This moves 4,410 flip-flops behind 78 more gates and
-leaves 1,489 on the free-running ``clk``; synthesis gives 104,690 cells
-and 1,656,781 um2 of standard cells (from 109,740 and 1,704,983). The
-fractions are those of ``make enable-activity``, over the 3,280 traffic
-cycles of the workload case. Flip-flops are counted as synthesized, which
-drops the read data bits that no reader uses.
+ports is unchanged. This moves 4,410 flip-flops behind 52 more gates and
+leaves 1,489 on the free-running ``clk``. Synthesis gives 108,312 cells
+and 1,706,064 um2 of standard cells (from 109,740 and 1,704,983), and the
+power on the workload falls from 93.4 to 61.9 mW (run ve). The fractions
+are those of ``make enable-activity``, over the 3,280 traffic cycles of
+the workload case. Flip-flops are counted as synthesized, which drops the
+read data bits that no reader uses.
+
+A write queue of a binner has one gate for its whole store. Its registers
+lie in the queue's bit slices, so a gate for each entry hangs each entry's
+registers on a clock net across all the slices. With 32 such gates the
+placement drew each entry together across the slices and global routing
+missed setup by 3.9 ns (run cg1).
 
 .. table:: Clock-gated register groups
 
    =====================  ================================  ============  ===============================================  ==========
    Unit                   Group (gates)                     Flip-flops    Enable                                           Enabled
    =====================  ================================  ============  ===============================================  ==========
-   ``pfl_trk_binner``     write queue entry (16)            72 each       push to the entry                                0.2-0.5%
-   ``pfl_clu_binner``     write queue entry (16)            70 each       push to the entry                                0.06-0.2%
+   ``pfl_trk_binner``     write queue store (2)             576 each      a push that the store keeps                      2.1-3.9%
+   ``pfl_clu_binner``     write queue store (4)             280 each      a push that the store keeps                      0.3-0.8%
    ``pfl_track_store``    SRAM input registers (4)          72 each       ``req``                                          19-24%
    ``pfl_track_store``    SRAM read capture (4)             42 each       ``dout_valid``                                   9-12%
    ``pfl_cluster_store``  SRAM input registers (8)          70 each       ``req``                                          13-18%

@@ -123,7 +123,7 @@ data only in the cycle after a read.
 ===========
 
 ``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items
-and queue the store writes; each queue entry loads through a clock gate
+and queue the store writes. Each queue's store loads through a clock gate
 only when an item is pushed into it. ``pfl_track_store`` and
 ``pfl_cluster_store`` hold the SRAM wrappers (``pfl_sram_1p``), whose read
 data can be used three cycles after the request. A wrapper's input
