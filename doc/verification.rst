@@ -354,8 +354,20 @@ a known survivor for the reason given.
                                                     and never picked.
    ``arr_link[1]`` stuck at 1 in the bank 1 hit     An unlinked lane 1 result carries bin 0 and slot 0, so its slot
                                                     parity is 0 and the bank 1 hit stays 0 whatever the link bit.
-   Track SRAM of parity 0, even slots: ``req``      The SRAM also reads in idle cycles. A lane loads read data only in
-   stuck at 1                                       the cycle that its own read returns, which is unchanged, and writes
-                                                    are unchanged.
+   Track SRAM of parity 0, even slots: ``req``      The SRAM also reads in idle cycles, and its input registers load in
+   stuck at 1                                       every cycle. A lane loads read data only in the cycle that its own
+                                                    read returns, which is unchanged, and writes are unchanged.
+   Cluster SRAM of parity 1, bank 0: bit 61 of      Bit 61 of a cluster item is written to the store, but the window
+   ``mem_din`` stuck at 0                           takes only eta and phi and the neutral pass only bits 37:0, so it
+                                                    reaches no output.
+   Cluster SRAM of parity 0, bank 3: ``dout_valid`` The read capture then loads in every cycle, as it did before it was
+   stuck at 1                                       gated. Its readers take it only in the cycle after their own read,
+                                                    when it holds the same data either way.
    ===============================================  =====================================================================
+
+On the RTL with the clock-gated register groups of release 1.1, the draw
+caught 26 of 30 mutants, exactly the 85% that the sign-off asks for, and
+17 of 20 control mutants (run rc1). The testbench was held fixed for this
+release, so the two new survivors above were answered by reasoning, not
+by stimulus, and a later draw may fall below the bar.
 
