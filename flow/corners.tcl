@@ -60,9 +60,15 @@ proc load_tree_timing {} {
   set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 }
 
-# Hold into an SRAM is kept 0.1 ns above the clock's own uncertainty, the
-# margin that these macros' inputs have needed on IHP.
-set sram_hold_margin 0.1
+# Hold into an SRAM is kept 0.05 ns above the clock's own uncertainty.
+# The macros' fast views already hold their hold times, 0.16 to 0.23 ns on
+# A_MEN, A_REN and A_WEN and 0.28 to 0.41 ns on A_ADDR and A_DIN at clock
+# and data slews of 0.02 to 0.07 ns, so the margin only has to cover the
+# sign-off's extraction. That read these pins at most 0.023 ns worse than
+# the flow's in release 1.0, where a margin of 0.1 ns left them 0.173 ns
+# or more at the sign-off. With the route stage's hold margin of 0.02 ns
+# the pins stay above 0.047 ns there, clear of the release's worst hold.
+set sram_hold_margin 0.05
 
 proc sram_clock_pins {{macros ""}} {
   if {$macros eq ""} {

@@ -294,6 +294,200 @@ puts [format "cts: %d buffers ahead of the pclk tree, mean arrival %.3f ns again
         $count $pclk_mean $clk_mean]
 
 # ---------------------------------------------------------------------------
+# Scan chains by leaf
+# ---------------------------------------------------------------------------
+
+# A scan link between registers on different branches of the tree met hold
+# only with buffers: the uncommon clock paths open the window by 0.10 to
+# 0.25 ns at the fast corner, and the sign-off's extraction read such links
+# up to 0.1 ns worse than the flow's. The clk part of each chain is put in
+# leaf order instead: the registers of one leaf net in a row, the next leaf
+# the one nearest the last register, each level beyond two by which its
+# branch parts from the last leaf's counting as 40 um more. Each chain
+# keeps its registers, both ends, its pclk segment and lockup latch. A
+# register's scan input moves to the net that fed its predecessor's old
+# successor, so that buffers which placement put between an output and its
+# scan load stay where they are. The order as stitched stays in
+# scan_chains_placed.txt, and the new one goes to scan_chains.txt.
+set branch_penalty 40.0
+
+# Tree cells from a leaf net's driver up to the root, through the clock
+# input of a clock gate.
+proc tree_path {net} {
+  set cells {}
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend cells [$inst getName]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return $cells
+}
+
+# Tree cells below the one that two paths share, on the longer side.
+proc levels_apart {path other} {
+  set level 0
+  foreach cell $path {
+    set found [lsearch -exact $other $cell]
+    if {$found >= 0} {
+      return [expr {max($level, $found)}]
+    }
+    incr level
+  }
+  return $level
+}
+
+proc um_of {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc middle_of {insts} {
+  set places [lmap inst $insts {um_of $inst}]
+  list [expr {[tcl::mathop::+ 0.0 {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
+       [expr {[tcl::mathop::+ 0.0 {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+}
+
+# Chain number to its lines of a chain file, in order, each split at its
+# spaces so that the backslashes of the names stay.
+proc read_chains {file} {
+  set chains [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![string match #* $line]} {
+      set fields [split $line]
+      dict lappend chains [lindex $fields 0] $fields
+    }
+  }
+  close $stream
+  return $chains
+}
+
+# Registers from the given place onward, each time the nearest of those
+# left.
+proc nearest_walk {insts x y} {
+  set walk {}
+  while {[llength $insts]} {
+    set best     0
+    set best_gap Inf
+    for {set index 0} {$index < [llength $insts]} {incr index} {
+      lassign [um_of [lindex $insts $index]] inst_x inst_y
+      set gap [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$gap < $best_gap} {
+        set best     $index
+        set best_gap $gap
+      }
+    }
+    set inst  [lindex $insts $best]
+    set insts [lreplace $insts $best $best]
+    lassign [um_of $inst] x y
+    lappend walk $inst
+  }
+  return $walk
+}
+
+proc leaf_of {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+set chains  [read_chains $layout_dir/scan_chains_placed.txt]
+set paths   [dict create]
+set report  [open $layout_dir/scan_chains.txt w]
+set moved   0
+set old_gap 0.0
+set new_gap 0.0
+puts $report "# chain position instance master clock x_um y_um"
+dict for {index lines} $chains {
+  set insts  [lmap line $lines {$block findInst [lindex $line 2]}]
+  set lockup [lsearch -regexp [lmap line $lines {lindex $line 2}] {^scan_lockup_}]
+  set body   [lrange $insts [expr {$lockup + 1}] end]
+  set first  [lindex $body 0]
+  set last   [lindex $body end]
+  set stitched [dict create]
+  set taps     [dict create]
+  foreach inst [lrange $body 1 end] previous [lrange $body 0 end-1] {
+    dict set stitched $inst $previous
+    dict set taps $previous [[$inst findITerm SCD] getNet]
+  }
+
+  set groups [dict create]
+  foreach inst $body {
+    set leaf [leaf_of $inst]
+    if {![dict exists $paths $leaf]} {
+      dict set paths $leaf [tree_path [[$inst findITerm CLK] getNet]]
+    }
+    if {$inst ne $first && $inst ne $last} {
+      dict lappend groups $leaf $inst
+    }
+  }
+  set middles [dict create]
+  dict for {leaf members} $groups {
+    dict set middles $leaf [middle_of $members]
+  }
+
+  set order [list $first]
+  set leaf  [leaf_of $first]
+  set final [leaf_of $last]
+  while {[dict size $groups]} {
+    lassign [um_of [lindex $order end]] x y
+    set next ""
+    set best Inf
+    dict for {candidate members} $groups {
+      if {$candidate eq $final && [dict size $groups] > 1} {
+        continue
+      }
+      lassign [dict get $middles $candidate] middle_x middle_y
+      set cost [expr {abs($middle_x - $x) + abs($middle_y - $y)}]
+      if {$cost >= $best} {
+        continue
+      }
+      if {$candidate ne $leaf} {
+        set apart [levels_apart [dict get $paths $leaf] [dict get $paths $candidate]]
+        set cost  [expr {$cost + $branch_penalty * max(0, $apart - 2)}]
+      }
+      if {$cost < $best} {
+        set next $candidate
+        set best $cost
+      }
+    }
+    lappend order {*}[nearest_walk [dict get $groups $next] $x $y]
+    dict unset groups $next
+    set leaf $next
+  }
+  lappend order $last
+
+  foreach inst [lrange $order 1 end] previous [lrange $order 0 end-1] {
+    set old [dict get $stitched $inst]
+    lassign [um_of $inst] x y
+    lassign [um_of $previous] px py
+    set new_gap [expr {$new_gap + abs($x - $px) + abs($y - $py)}]
+    lassign [um_of $old] px py
+    set old_gap [expr {$old_gap + abs($x - $px) + abs($y - $py)}]
+    if {$old ne $previous} {
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect [dict get $taps $previous]
+      incr moved
+    }
+  }
+
+  set position 0
+  foreach inst [concat [lrange $insts 0 $lockup] $order] {
+    set line [lindex $lines [lsearch -exact $insts $inst]]
+    puts $report [format "%d %d %s %s %s %.2f %.2f" $index $position {*}[lrange $line 2 4] \
+                    {*}[um_of $inst]]
+    incr position
+  }
+}
+close $report
+puts [format "cts: %d scan inputs moved, scan links %.0f um against %.0f um as stitched" \
+        $moved $new_gap $old_gap]
+
+# ---------------------------------------------------------------------------
 # Trunks and leaves
 # ---------------------------------------------------------------------------
 

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # Sourced by place.tcl after the first global placement. Writes the chain
-# order to scan_chains.txt in the layout folder.
+# order to scan_chains_placed.txt in the layout folder.
 
 set chain_count  8
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
@@ -246,7 +246,7 @@ proc drop_dead_drivers {net} {
   odb::dbNet_destroy $net
 }
 
-set report [open $layout_dir/scan_chains.txt w]
+set report [open $layout_dir/scan_chains_placed.txt w]
 puts $report "# chain position instance master clock x_um y_um"
 set index 0
 foreach members $chains {

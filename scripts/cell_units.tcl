@@ -9,14 +9,16 @@ namespace eval cell_units {
 
   # Combinational cells added in layout carry the names that the layout
   # steps give them, and synthesized ones the netlist's numbered names. The
-  # clock tree's own buffer of each SRAM ends in _clock, and timing repair
-  # names the gates of the logic cones it rebuilds remap.
+  # clock tree's own buffer of each SRAM ends in _clock, the placement's
+  # scan enable tree is named scan_enable, and timing repair names the
+  # gates of the logic cones it rebuilds remap.
   variable added_names {
-    clock_tree    {^(clkbuf|clkload|pclk_delay)|_clock\d*$}
-    port_buffer   {^(input\d+|output\d+|port_buffer\d*|scan_out_buffer_\d+)$}
-    hold_buffer   {^hold\d+$}
-    repair_buffer {^(rebuffer|split|wire|max_cap|max_length|fanout|load_slew)\d+$}
-    logic         {^(remap\d+|_\d+_)$}
+    clock_tree         {^(clkbuf|clkload|pclk_delay)|_clock\d*$}
+    port_buffer        {^(input\d+|output\d+|port_buffer\d*|scan_out_buffer_\d+)$}
+    hold_buffer        {^hold\d+$}
+    repair_buffer      {^(rebuffer|split|wire|max_cap|max_length|fanout|load_slew)\d+$}
+    scan_enable_buffer {^scan_enable_\d+$}
+    logic              {^(remap\d+|_\d+_)$}
   }
 }
 

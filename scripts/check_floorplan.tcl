@@ -4,7 +4,7 @@
 
 set layout_dir $::env(LAYOUT_DIR)
 set def_file    [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$layout_dir/4_place.def"}]
-set chains_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$layout_dir/scan_chains.txt"}]
+set chains_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$layout_dir/scan_chains_placed.txt"}]
 
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -221,14 +221,14 @@ bad-reserved: BAD_RUN     = $(call rule_report,reserved,$(BAD_DIR)/reserved/$(DE
                               report_reserved_tracks)
 
 check_floorplan = $(call bad_env,floorplan) CHECK_DEF=$(1) \
-                  CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+                  CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains_placed.txt \
                   $(PNR) -exit scripts/check_floorplan.tcl
 
 BAD_CASES += bad-floorplan
 bad-floorplan: BAD_CHECK  := check_floorplan
 bad-floorplan: BAD_CASE   := pin trk_valid[0] moved to the east edge
 bad-floorplan: BAD_EXPECT := FAIL pin_edges: .*trk_valid\[0\] on .east.
-bad-floorplan: BAD_INPUTS := $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/scan_chains.txt
+bad-floorplan: BAD_INPUTS := $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/scan_chains_placed.txt
 bad-floorplan: BAD_GOOD    = $(call check_floorplan,$(LAYOUT_DIR)/4_place.def)
 bad-floorplan: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(LAYOUT_DIR)/4_place.def \
                                $(BAD_DIR)/floorplan/4_place.def --pin-to-other-edge 'trk_valid[0]'
