@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # The netlist is written from SCAN_DB, by default the final database of the
-# layout (SCAN_DB=build/layout/4_place.odb takes the placed one). A .def
-# works as well. SCAN_NETLIST names a netlist to take instead.
+# layout. The placed one, whose chains keep their stitched order, takes
+# SCAN_DB=build/layout/4_place.odb SCAN_CHAINS=build/layout/scan_chains_placed.txt.
+# A .def works as well. SCAN_NETLIST names a netlist to take instead.
 SCAN_SIM_DIR ?= build/scan_sim
 SCAN_DB      ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
