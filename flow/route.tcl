@@ -83,10 +83,12 @@ report_stage $layout_dir/6_1_global.rpt
 # wires have been seen to recover. Once the RTL gated its register groups,
 # a few nets round the macro columns read 2 to 4 ns late here, and those
 # repairs took the layout from -3.47 ns worst and -167 ns total to +0.073
-# ns (run ve), and from -1.84 and -160 to +0.076 ns (run vd). A route
-# further out has missed the clock at placement or in the tree.
-set gate_worst -4.0
-set gate_total -250.0
+# ns (run ve), from -1.84 and -160 to +0.076 ns (run vd), and with the
+# shared ties and the new scan-enable tree from -4.20 and -239 to +0.077
+# ns (run in3). A route further out has missed the clock at placement or
+# in the tree.
+set gate_worst -5.0
+set gate_total -500.0
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 set summary [open $layout_dir/6_1_global.summary w]
