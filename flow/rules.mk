@@ -36,3 +36,30 @@ $(RESERVED_STAMP):
 .PHONY: report-trunks report-reserved
 report-trunks:   $(TRUNKS_STAMP)
 report-reserved: $(RESERVED_STAMP)
+
+# ---------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ---------------------------------------------------------------------------
+
+# The sign-off leaves the deck's extra rules out at this size: they run on
+# one core for over two hours. This target runs them on the final GDS,
+# outside CI, with the kit's grid, angle, forbidden-layer and pin tables
+# beside them, and sorts the markers by rule and by the cell or macro they
+# lie in. It fails on a marker in the block's own wiring, and when the
+# deck's run did not end.
+DRC_EXTRA_DIR := build/drc_extra
+KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: drc-extra
+drc-extra: $(GDS_STAMP)
+	rm -rf $(DRC_EXTRA_DIR)
+	mkdir -p $(DRC_EXTRA_DIR)
+	-/usr/bin/time -f "drc_extra: %e s, %M kB" -o $(DRC_EXTRA_DIR)/drc.time \
+	  $(KIT_PYTHON) $(KIT_DRC) --path=$(abspath $(LAYOUT_DIR))/$(DESIGN_NAME).gds \
+	  --topcell=$(DESIGN_NAME) --run_dir=$(abspath $(DRC_EXTRA_DIR))/run --mp=4 \
+	  --no_feol --no_beol --no_density > $(DRC_EXTRA_DIR)/drc.log 2>&1
+	grep -q 'Total DRC Run time' $(DRC_EXTRA_DIR)/drc.log
+	python3 scripts/drc_markers.py --run-dir $(DRC_EXTRA_DIR)/run \
+	  --def $(LAYOUT_DIR)/$(DESIGN_NAME).def $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --top $(DESIGN_NAME) | tee $(DRC_EXTRA_DIR)/markers.txt
