@@ -39,6 +39,19 @@ Areas are standard-cell areas without the macros (969,168 um2).
    rel1r   12774b1   release          132,862  +0.143     0.000      +0.036     0         0      2,167,760     ``rel1_release.txt``
    pw0     12774b1   power check      132,862  --         --         --         --        --     2,167,760     ``pw_power_baseline.rst``
    pw1     0922723   layout to GDS    132,862  --         --         --         --        --     2,167,760     ``pw_power_baseline.rst``
+   cg1     14e8eb9   global route     --       -3.885     -374.9     --         0         --     --            ``cg_clock_gating.rst``
+   va      14e8eb9,  global route     --       -1.711     -55.1      --         0         --     --            ``cg_clock_gating.rst``
+           undone
+   vb      14e8eb9,  global route     --       -3.683     -469.6     --         0         --     --            ``cg_clock_gating.rst``
+           undone
+   cg2     14e8eb9,  global route     --       -3.147     -331.5     --         0         --     --            ``cg_clock_gating.rst``
+           undone
+   vc      b937db1,  layout to GDS    --       -0.352     -15.186    +0.040     0         0      --            ``cg_clock_gating.rst``
+           undone
+   vd      b937db1,  layout to GDS    --       +0.076     0.000      +0.054     0         0      --            ``cg_clock_gating.rst``
+           undone
+   ve      d70e102   layout to GDS    133,459  +0.073     0.000      +0.064     0         0      2,166,760     ``cg_clock_gating.rst``
+   rc1     d5e0186   bench, mutants   --       --         --         --         --        --     --            ``cg_clock_gating.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -61,6 +74,13 @@ the global route of cl1, since it adds a stage after detailed routing.
    cl2     -0.826, -0.633    -19.208, -3.462   0
    rel1    -0.826, -0.633    -19.208, -3.462   0
    pw1     -0.826, -0.633    -19.208, -3.462   0
+   cg1     -4.214, -3.885    -1224.6, -374.9   0
+   va      -5.866, -1.711    -121.2, -55.1     0
+   vb      -3.852, -3.683    -277.0, -469.6    0
+   cg2     -3.916, -3.147    -664.3, -331.5    0
+   vc      -4.113, -3.589    -247.6, -222.3    0
+   vd      -2.782, -1.839    -234.2, -160.3    0
+   ve      -5.348, -3.473    -648.0, -167.2    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
