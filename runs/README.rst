@@ -52,6 +52,11 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    ve      d70e102   layout to GDS    133,459  +0.073     0.000      +0.064     0         0      2,166,760     ``cg_clock_gating.rst``
    rc1     d5e0186   bench, mutants   --       --         --         --         --        --     --            ``cg_clock_gating.rst``
+   in1     d70e102,  route            --       --         --         --         0         --     --            ``fa_area_recovery.rst``
+           undone
+   in2     d70e102,  global route     --       -4.201     -239.2     --         0         --     --            ``fa_area_recovery.rst``
+           undone
+   in3     fed22a6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -81,6 +86,8 @@ the global route of cl1, since it adds a stage after detailed routing.
    vc      -4.113, -3.589    -247.6, -222.3    0
    vd      -2.782, -1.839    -234.2, -160.3    0
    ve      -5.348, -3.473    -648.0, -167.2    0
+   in1     --, -2.021        --, -98.3         0
+   in3     -7.819, -4.201    -491.5, -239.2    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. fa_area_recovery.rst : cells added by the layout, taken back
+.. ===========================================================================
+
+============================
+Area recovery in the layout
+============================
+
+The layout of release 1.0 added 30,138 cells to the synthesized netlist,
+and the repair ledger of run pw1 traced them to their repairs (record
+*Power and added-cell baseline, release 1.0*). With the register groups
+clock-gated (run ve), the gated branches added scan-only hold buffers, and
+the layout held 133,459 standard cells and 2,166,760 um2. The runs below
+took the added cells back at their causes, on the RTL of ve.
+
+1 Causes and fixes
+==================
+
+Constant pins. Synthesis ties the reset pins of the 14,945 flip-flops
+without reset to one ``sg13g2_tiehi``, and the placement's repair built a
+tree of buffers and inverters behind it and gave nearly every SRAM pin
+that the RTL ties a tie cell of its own (``RSZ-9912``, 2,552 ties). The
+placement stage now drives every constant pin from shared ties, at most
+eight pins a tie (Liberty's fanout limit, which the sign-off holds) within
+80 um, and keeps those nets whole through the later repairs.
+
+Scan enable. ``scan_en`` is constant in function and timed at 25 MHz in
+shift, but the placement's repair buffered it as a signal. It now gets a
+tree of its own of small inverters, each new cell on the site of an old
+one nearby, so that legalization does not push the placement about.
+
+Scan-only hold buffers (weakness W2). After the clock tree, the ``clk``
+part of each chain is put in leaf-buffer order: the registers of one leaf
+net in a row, the next leaf the one nearest to the last register. Each
+chain keeps its registers, ends, ``pclk`` segment and lockup latch. The
+placed order stays in ``scan_chains_placed.txt``, which the floorplan
+check reads, and the new order goes to ``scan_chains.txt`` and the hand-off.
+
+SRAM hold margin. The macros' fast views already carry their hold times
+(0.16 to 0.23 ns on the enables, 0.28 to 0.41 ns on address and data), and
+in release 1.0 the sign-off read these pins at most 0.023 ns worse than
+the flow. The margin over the hold uncertainty went from 0.10 to 0.05 ns.
+
+2 Runs
+======
+
+The runs are listed in the table below, all on the RTL of ve and to GDS
+unless stated.
+
+.. table:: Area-recovery runs
+
+   ======  ===========================================  =================  ===============  ==========
+   Run     Change                                       GR WNS / TNS (ns)  Final WNS, hold  Std. cells
+                                                        after repair       (ns)             (um2)
+   ======  ===========================================  =================  ===============  ==========
+   ve      none (clock gating alone)                    -3.47 / -167       +0.073, +0.064   2,166,760
+   in1     the four fixes, first version                -2.02 / -98        stopped: a       --
+                                                                           wiring loop on
+                                                                           tie net tie_266
+   in2     the four fixes, ties kept whole, new         -4.20 / -239       stopped at the   --
+           scan-enable tree                                                route gate
+   in3     in2 with the route gate lifted               -4.20 / -239       +0.077, +0.054   2,147,693
+   ======  ===========================================  =================  ===============  ==========
+
+Run in1 ended at the route stage's wiring check, with one loop on a shared
+tie net that the repairs had parted; in2 keeps those nets whole. Run in2
+stopped at the gate of -4.0 ns, and in3, the same layout let through,
+closed. The gate is now -5.0 ns worst and -500 ns total.
+
+3 Before and after
+==================
+
+The cells of ve and in3 by class are given in the table below, from
+``make report-cells``.
+
+.. table:: Cells by class, ve and in3
+
+   ====================  ========  ==========  ========  ==========
+   Class                 ve        ve (um2)    in3       in3 (um2)
+   ====================  ========  ==========  ========  ==========
+   logic                 84,312    804,510     84,184    804,968
+   registers             16,956    1,077,975   16,956    1,078,265
+   clock gates           151       4,658       151       4,658
+   tie cells             2,555     18,543      2,788     20,234
+   port buffers          492       5,249       490       5,251
+   repair buffers        17,723    133,342     15,797    125,598
+   hold buffers          4,699     50,742      3,095     35,733
+   clock tree            3,654     52,238      3,180     59,509
+   scan-enable buffers   2,912     19,452      2,425     13,421
+   antenna, lockup       5         51          6         56
+   total                 133,459   2,166,760   129,072   2,147,693
+   ====================  ========  ==========  ========  ==========
+
+Repair buffers fell by 1,926 with the tie tree gone, the scan-only hold
+buffers fell from 1,414 to 44 and the hold buffers at SRAM inputs from
+2,265 to 2,042. The scan-enable tree is 487 cells and 6,031 um2 smaller.
+The clock tree grew by 7,271 um2, with fewer but larger cells.
+
+4 What remains
+==============
+
+The cell area is 47,693 um2 over the goal of 2,100,000 um2, so the goal
+stays open. Most of the remainder is in the 15,797 repair buffers, which
+the timing-driven placement adds and which the later stages need for
+setup, and in the 2,042 hold buffers at SRAM inputs, which the macros'
+own hold times of up to 0.41 ns require behind input registers that sit
+at the macro pins. Neither was changed in this release. Not run: a hold
+repair without padding at narrow ends, and a placement repair with less
+buffering.
