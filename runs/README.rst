@@ -86,7 +86,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    vc      -4.113, -3.589    -247.6, -222.3    0
    vd      -2.782, -1.839    -234.2, -160.3    0
    ve      -5.348, -3.473    -648.0, -167.2    0
-   in1     --, -2.021        --, -98.3         0
+   in1     -4.457, -2.021    -281.8, -98.3     0
    in3     -7.819, -4.201    -491.5, -239.2    0
    ======  ================  ================  ======================
 
