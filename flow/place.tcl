@@ -210,8 +210,6 @@ foreach inst [$block getInsts] {
   lappend old_constants $inst {*}$passed
 }
 
-# A new net never takes the name of a cell, since a SPEF reader takes a
-# node NAME:N of such a net for a pin of the cell NAME.
 set tie_nets {}
 dict for {value points} $constant_pins {
   set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
@@ -226,14 +224,14 @@ dict for {value points} $constant_pins {
     }
     set name tie_[expr {[llength $tie_nets] + 1}]
     set inst [new_inst $master $name $x $y]
-    set net  [odb::dbNet_create $block ${name}_net]
+    set net  [odb::dbNet_create $block $name]
     [output_iterm $inst] connect $net
     foreach item $items {
       set iterm [lindex $item 0]
       $iterm disconnect
       $iterm connect $net
     }
-    lappend tie_nets [$net getName]
+    lappend tie_nets $name
   }
 }
 remove_cells $old_constants
@@ -345,7 +343,7 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
     lassign [take_site {*}[centre [lmap iterm $loads {pin_um $iterm}]] $enable_reach] x y
     set name  scan_enable_[incr count]
     set inst  [new_inst $master $name $x $y]
-    set net   [odb::dbNet_create $block ${name}_net]
+    set net   [odb::dbNet_create $block $name]
     [output_iterm $inst] connect $net
     foreach iterm $loads {
       $iterm connect $net
@@ -357,7 +355,7 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
 }
 lassign [take_site {*}[centre [lmap iterm $below {pin_um $iterm}]] $enable_reach] x y
 set root [new_inst sg13g2_buf_1 scan_enable_[incr count] $x $y]
-set net  [odb::dbNet_create $block scan_enable_${count}_net]
+set net  [odb::dbNet_create $block scan_enable_$count]
 [output_iterm $root] connect $net
 foreach iterm $below {
   $iterm connect $net
