@@ -106,10 +106,12 @@ The cases of the second review are listed in the table below.
 5 Open weaknesses
 =================
 
-The weaknesses that stay open in the final layout are listed in the table
-below. The setup miss of run cl1 at two cluster-store read captures
-(-0.036 ns) was closed in run cl2 by the ECO stage that sizes the SRAM
-clock buffers, and the sign-off then read +0.143 ns.
+The weaknesses found in the layouts are listed in the table below, with
+their state in release 1.1 (run r11). The setup miss of run cl1 at two
+cluster-store read captures (-0.036 ns) was closed in run cl2 by the ECO
+stage that sizes the SRAM clock buffers. W2 was closed in release 1.1 by
+putting each chain in leaf-buffer order after the clock tree, and W5 to
+W8 are new with it.
 
 .. table:: Open weaknesses
 
@@ -119,13 +121,22 @@ clock buffers, and the sign-off then read +0.143 ns.
    W1    The ECO margin of 0.10 ns rests on one observed difference      0.045 ns worse and 0.086 ns better at two
          between the flow's extraction and the sign-off's on SRAM read   SRAMs, run cl1
          paths, which ran both ways.
-   W2    Hold buffers on scan paths alone: every held link joins         527 buffers (3,865 um2) on 447 of 16,777
-         registers on different tree branches, and the route stage's     links; 430 of 441 estimated to meet hold
-         hold repair pads narrow endpoints beyond need. Neither chain    without them; run rel1 (layout of cl2)
-         stitching by leaf buffer nor a hold repair without padding
-         was run.
+   W2    Hold buffers on scan paths alone: every held link joins         527 buffers (3,865 um2) in release 1.0
+         registers on different tree branches, and the route stage's     (run rel1), 1,414 with the gated groups
+         hold repair pads narrow endpoints beyond need. Closed: the      (ve), 44 with the chains in leaf order
+         chains are put in leaf-buffer order after the tree.             (in3)
    W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1 (placement
          core's density, not only the wrappers' cells.                   unchanged in cl2)
    W4    Some read captures stand far from their SRAM's output pins,     322 fF on the worst read path of cl1
          behind two inverters and a long wire.
+   W5    The mutant score of the gated RTL stands exactly at the bar,    26 of 30 (bar 26), 17 of 20 control, run
+         and the two new survivors were answered by reasoning, since     rc1
+         the testbench was held fixed.
+   W6    Global routing reads a few nets round the macro columns 2 to    -4.20 ns at global route, +0.077 ns after
+         4 ns late, and the final setup slack rests on the repairs on    the repairs, run in3
+         extracted wires. The route gate was widened to -5.0 ns.
+   W7    The cell-area goal is missed, mostly by the placement's repair  2,147,693 um2 against 2,100,000, in3
+         buffers and the hold buffers at SRAM inputs.
+   W8    The kit's extra DRC rules ran on the gated layout of run ve,    run xd1 on ve; not run on r11
+         not on the final one, which differs in its cells and wiring.
    ====  ==============================================================  ==========================================
