@@ -57,6 +57,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    in2     d70e102,  global route     --       -4.201     -239.2     --         0         --     --            ``fa_area_recovery.rst``
            undone
    in3     fed22a6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
+   in4     b3fcf48,  layout to GDS    --       -0.174     -5.168     +0.056     0         0      --            ``fa_area_recovery.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -88,6 +90,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    ve      -5.348, -3.473    -648.0, -167.2    0
    in1     -4.457, -2.021    -281.8, -98.3     0
    in3     -7.819, -4.201    -491.5, -239.2    0
+   in4     -7.819, -2.982    -491.5, -253.7    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the

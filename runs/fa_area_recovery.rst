@@ -60,12 +60,22 @@ unless stated.
    in2     the four fixes, ties kept whole, new         -4.20 / -239       stopped at the   --
            scan-enable tree                                                route gate
    in3     in2 with the route gate lifted               -4.20 / -239       +0.077, +0.054   2,147,693
+   in4     in3 with the new nets named apart from       -7.82 / -492,      -0.174, +0.056   --
+           their cells in placement                     -2.98 / -254
    ======  ===========================================  =================  ===============  ==========
 
 Run in1 ended at the route stage's wiring check, with one loop on a shared
 tie net that the repairs had parted; in2 keeps those nets whole. Run in2
 stopped at the gate of -4.0 ns, and in3, the same layout let through,
 closed. The gate is now -5.0 ns worst and -500 ns total.
+
+The hand-off's timing-view check failed on in3: the new tie and
+scan-enable nets carried their driver cells' names, and the SPEF reader
+took their nodes ``tie_1637:4`` for pins of the cells, leaving 5,084
+drivers partially unannotated. Naming the nets apart in placement (in4)
+moved the whole layout and lost 0.25 ns of setup, so the final stage
+renames them instead, once the layout is fixed. The release layout (run
+r11) is that of in3 with those names.
 
 3 Before and after
 ==================
