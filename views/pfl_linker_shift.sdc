@@ -36,6 +36,12 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# The kit's Liberty gives every cell a default fanout limit of 8, and the
+# sign-off holds every net to it, clock nets included. Its capacitance and
+# slew tables alone would allow 60 loads or more on a x1 output (0.3 pF
+# against 2 to 5 fF an input), so 8 binds, and it is set here for the
+# repairs to see.
 set_max_fanout 8 [current_design]
 
 # ---------------------------------------------------------------------------
@@ -44,8 +50,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 1.968 ns (mean 1.969), typ 1.221 ns (mean 1.222), fast 0.796 ns (mean 0.796)
-set core [list -clock clk -reference_pin [get_pins {u_regs.g_prog_edge[2].value[7]$_DFF_PP1_/CLK}]]
+# slow 2.109 ns (mean 2.109), typ 1.308 ns (mean 1.308), fast 0.849 ns (mean 0.850)
+set core [list -clock clk -reference_pin [get_pins {u_window.g_half[1].g_pair[2].pair[4]$_DFF_P_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
 set core_outputs [get_ports {cand_valid[*] cand_last cand_data[*] scan_out[*]}]
@@ -59,8 +65,8 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 # APB ports (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.073 ns (mean 2.076), typ 1.286 ns (mean 1.288), fast 0.856 ns (mean 0.857)
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.apb_prdata[13]$_DFFE_PP0P_/CLK}]]
+# slow 2.305 ns (mean 2.305), typ 1.425 ns (mean 1.425), fast 0.947 ns (mean 0.947)
+set apb [list -clock pclk -reference_pin [get_pins {pwdata_q[18]$_DFF_P_/CLK}]]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
