@@ -59,6 +59,13 @@ Areas are standard-cell areas without the macros (969,168 um2).
    in3     fed22a6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
    in4     b3fcf48,  layout to GDS    --       -0.174     -5.168     +0.056     0         0      --            ``fa_area_recovery.rst``
            undone
+   r11     916bcd6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
+   in5     916bcd6,  global route     --       -4.915     -601.1     --         0         --     --            ``fa_area_recovery.rst``
+           undone
+   in6     916bcd6,  global route     --       -6.122     -687.5     --         0         --     --            ``fa_area_recovery.rst``
+           undone
+   in7     916bcd6,  layout to GDS    127,352  -0.339     -8.673     +0.042     0         0      2,126,555     ``fa_area_recovery.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -91,6 +98,10 @@ the global route of cl1, since it adds a stage after detailed routing.
    in1     -4.457, -2.021    -281.8, -98.3     0
    in3     -7.819, -4.201    -491.5, -239.2    0
    in4     -7.819, -2.982    -491.5, -253.7    0
+   r11     -7.819, -4.201    -491.5, -239.2    0
+   in5     -5.001, -4.915    -725.1, -601.1    0
+   in6     -4.491, -6.122    -381.3, -687.5    0
+   in7     -5.406, -2.338    -628.1, -280.4    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the

@@ -106,14 +106,66 @@ buffers fell from 1,414 to 44 and the hold buffers at SRAM inputs from
 2,265 to 2,042. The scan-enable tree is 487 cells and 6,031 um2 smaller.
 The clock tree grew by 7,271 um2, with fewer but larger cells.
 
-4 What remains
+4 Further attempts
+==================
+
+Three more changes went at the two remaining causes, each on the layout
+of in3 (commit 916bcd6, whose layout is reproduced as run r11) and each
+taken back. The repair ledger of r11 shows that the timing-driven global
+placement adds 19,272 buffers and removes 6,939, the largest share of the
+repair buffers, and that the tree stage's hold repair adds 1,988 cells,
+most of them at SRAM inputs.
+
+* ``in5``: ``set_opt_config -spend_slack 1`` before global placement, so
+  that placement and setup repair give slack beyond the target for area.
+  The placement was 1,160 um2 smaller and the tree stage 9,481 um2, but
+  global routing read -4.92 ns worst and -601.1 ns total after its repair,
+  past the route gate of -5.0 and -500, and the run stopped there.
+* ``in6``: global placement timing-driven with
+  ``-keep_resize_below_overflow 0``, so that it weights nets but leaves
+  the netlist alone and the later repairs do the buffering. The placement
+  came out 13,301 um2 larger (the synthesized buffers stay), the tree
+  stage 5,747 um2 smaller, and global routing read -6.12 ns and -687.5 ns
+  after repair, past the gate. The run needed a local change to the repair
+  ledger, which stopped on the ``scan_en`` port (a port's own pin has no
+  net in the timer); that change is not in the flow.
+* ``in7``: each SRAM's clock 0.60 ns ahead of its read captures' mean in
+  place of 0.30, since the writes into the macros keep over 3 ns of setup
+  slack, the read captures gain what the macro clock leads by, and the
+  hold at the macro inputs gains too. The tree stage added 1,258 hold
+  cells in place of 1,988, and the final layout had 2,126,555 um2 of
+  standard cells (repair buffers 14,623 and 112,605 um2, hold buffers
+  2,525 and 27,994 um2), 21,138 um2 below r11. But setup missed by
+  0.339 ns (TNS -8.673 ns) at the clock gate of one cluster-store SRAM's
+  input registers, clocked at 1.08 ns at the slow corner against a mean
+  register arrival of 2.11 ns, whose enable is launched on a binner
+  branch at 2.82 ns. Why the tree put that gate so early was not traced.
+  Hold was +0.042 ns.
+
+.. table:: Further attempts, against r11
+
+   ======  =====================================  =================  ===============  ====================
+   Run     Change                                 GR WNS / TNS (ns)  Final WNS, hold  Std. cells (um2)
+                                                  after repair       (ns)
+   ======  =====================================  =================  ===============  ====================
+   r11     none (layout of in3)                   -4.20 / -239       +0.077, +0.054   2,147,693
+   in5     ``-spend_slack 1``                     -4.92 / -601       stopped at the   tree stage -9,481
+                                                                     route gate
+   in6     placement leaves the netlist alone     -6.12 / -688       stopped at the   tree stage -5,747
+                                                                     route gate
+   in7     SRAM clock lead 0.60 ns                -2.34 / -280       -0.339, +0.042   2,126,555
+   ======  =====================================  =================  ===============  ====================
+
+5 What remains
 ==============
 
-The cell area is 47,693 um2 over the goal of 2,100,000 um2, so the goal
-stays open. Most of the remainder is in the 15,797 repair buffers, which
-the timing-driven placement adds and which the later stages need for
-setup, and in the 2,042 hold buffers at SRAM inputs, which the macros'
-own hold times of up to 0.41 ns require behind input registers that sit
-at the macro pins. Neither was changed in this release. Not run: a hold
-repair without padding at narrow ends, and a placement repair with less
-buffering.
+The cell area of the release layout (r11) is 47,693 um2 over the goal of
+2,100,000 um2, so the goal stays open. Most of the remainder is in the
+15,797 repair buffers, which the timing-driven placement adds and which
+the later stages need for setup, and in the 2,042 hold buffers at SRAM
+inputs, which the macros' own hold times of up to 0.41 ns require behind
+input registers that sit at the macro pins. The best figure seen,
+2,126,555 um2 in in7, still lies 26,555 um2 over the goal and misses
+setup at a clock gate whose early arrival was not traced. Not run: an
+earlier SRAM clock with the tree's clock gates held to the registers'
+mean, and a hold repair without padding at narrow ends.
