@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [file join [file dirname [info script]] resistance.tcl]
 
 # ---------------------------------------------------------------------------
 # Views by corner
@@ -176,6 +177,36 @@ proc report_sram_clocks {} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock tree objects
+# ---------------------------------------------------------------------------
+
+# The tree's nets (clock nets and the trunk nets listed by the tree stage)
+# and their drivers, which the repairs after the tree hold.
+proc tree_objects {block trunks} {
+  set nets {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ni $trunks} {
+      continue
+    }
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend cells [[$driver getInst] getName]
+    }
+  }
+  list [get_nets $nets] [get_cells $cells]
+}
+
+proc clock_trunk_names {} {
+  global layout_dir
+  set file [open $layout_dir/clock_trunks.txt]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return $names
+}
+
+# ---------------------------------------------------------------------------
 # Parasitics as the sign-off reads them
 # ---------------------------------------------------------------------------
 
@@ -186,7 +217,9 @@ set corner_cap_scale [dict create slow 1.12 fast 0.88]
 
 proc read_signoff_parasitics {name} {
   global layout_dir corner_cap_scale
-  extract_exact $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  with_lef_resistance {
+    extract_exact $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  }
   write_spef $layout_dir/$name.spef
 
   dict for {corner scale} $corner_cap_scale {

@@ -48,7 +48,7 @@ HANDOFF_INPUT_KEY := $(call stage_key,$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS
 HANDOFF_LAYOUT    :=
 endif
 
-HANDOFF_SCRIPTS := flow/layout_setup.tcl $(LAYOUT_HOOKS) flow/handoff_setup.tcl
+HANDOFF_SCRIPTS := flow/layout_setup.tcl flow/resistance.tcl $(LAYOUT_HOOKS) flow/handoff_setup.tcl
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>&1 | head -n 1)
 STA_VERSION      := $(shell $(STA) -version 2>&1 | head -n 1)
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [file normalize [info script]]] layout_setup.tcl]
+source [file join [file dirname [file normalize [info script]]] resistance.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set handoff_db  $::env(HANDOFF_DB)

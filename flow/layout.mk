@@ -60,13 +60,13 @@ PLACE_KEY     := $(call stage_key,flow/place.tcl flow/scan_stitch.tcl flow/repai
 CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
 TIMING_KEY    := $(call stage_key,flow/place_timing.tcl,$(PLACE_KEY))
 PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
-CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl flow/repair_ledger.tcl $(FUNC_SDC) \
+CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl $(FUNC_SDC) \
                    $(SHIFT_SDC) /opt/signoff/sdc.tcl,$(PLACE_KEY))
-ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl flow/repair_ledger.tcl,$(CTS_KEY))
-ECO_KEY       := $(call stage_key,flow/eco.tcl flow/corners.tcl flow/repair_ledger.tcl,$(ROUTE_KEY))
+ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(CTS_KEY))
+ECO_KEY       := $(call stage_key,flow/eco.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(ROUTE_KEY))
 TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ECO_KEY))
 FILL_KEY      := $(call stage_key,flow/fill.tcl,$(TRUNK_ECO_KEY))
-FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl,$(FILL_KEY))
+FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl flow/resistance.tcl,$(FILL_KEY))
 GDS_KEY       := $(call stage_key,flow/gds.py,$(FINAL_KEY) $(KLAYOUT_VERSION))
 
 FLOORPLAN_STAMP := $(LAYOUT_DIR)/key.1_floorplan.$(FLOORPLAN_KEY)

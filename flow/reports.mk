@@ -39,7 +39,7 @@ report-cells: $(CELLS_STAMP)
 # database, with the sign-off's extraction, and prints the clock skew, tree
 # branch and slack of each scan link. Writes scan_hold.spef and its scaled
 # copies beside the log.
-SCAN_HOLD_KEY   := $(call stage_key,scripts/report_scan_hold.tcl flow/corners.tcl,$(FINAL_KEY))
+SCAN_HOLD_KEY   := $(call stage_key,scripts/report_scan_hold.tcl flow/corners.tcl flow/resistance.tcl,$(FINAL_KEY))
 SCAN_HOLD_STAMP := $(LAYOUT_DIR)/key.report_scan_hold.$(SCAN_HOLD_KEY)
 
 $(SCAN_HOLD_STAMP): export REPORT_STAGE := pfl_linker

@@ -20,7 +20,9 @@ load_handoff $corner
 # One extraction with the kit's rules, written for the corner with its
 # capacitance scaled.
 set extracted $handoff_dir/extracted_$corner.spef
-extract_exact $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+with_lef_resistance {
+  extract_exact $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+}
 write_spef $extracted
 write_scaled_spef $extracted $spef [dict get $corner_cap_scale $corner]
 file delete $extracted
