@@ -133,28 +133,14 @@ if {[llength $missing]} {
 # tree is held, as in the tree stage. Slew, load and setup keep a margin
 # for the sign-off's slow extraction, which reads wires about a tenth
 # heavier.
-proc tree_objects {block trunks} {
-  set nets {}
-  set cells {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && [$net getName] ni $trunks} {
-      continue
-    }
-    lappend nets [$net getName]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend cells [[$driver getInst] getName]
-    }
-  }
-  list [get_nets $nets] [get_cells $cells]
-}
-
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 lassign [tree_objects $block $trunks] tree_nets tree_cells
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
 ledger_before route_routed {design setup hold}
-repair_routed $layout_dir/6_route.drc.rpt $rules 0.05 10 10
+with_lef_resistance {
+  repair_routed $layout_dir/6_route.drc.rpt $rules 0.05 10 10
+}
 ledger_after route_routed
 
 # ---------------------------------------------------------------------------
@@ -168,15 +154,28 @@ ledger_after route_routed
 # them to the limits. Their case analysis is lifted while limits are
 # repaired. New nets are priced by estimate here, so the margins are
 # doubled.
+#
+# The scan-enable tree is held from placement on, so that the repairs keep
+# it as built. Where its routed wires detour round a macro row they reach
+# past the slew limit (4.5 to 5.0 ns at flip-flops of the south band in run
+# r11, against 2.5), so it is released while limits are repaired here.
 set constant_ports [get_ports {test_mode scan_en}]
+set enable_cells   [get_cells -quiet scan_enable_*]
+set enable_nets    [get_nets -quiet scan_enable_*]
 for {set round 1} {$round <= 2} {incr round} {
   read_signoff_parasitics 6_route
   global_route -start_incremental
   set_mode func
   unset_case_analysis $constant_ports
+  unset_dont_touch $enable_cells
+  unset_dont_touch $enable_nets
   ledger_before route_round${round}_design design
   repair_design -slew_margin 20 -cap_margin 20
   ledger_after route_round${round}_design
+  set enable_cells [get_cells -quiet scan_enable_*]
+  set enable_nets  [get_nets -quiet scan_enable_*]
+  set_dont_touch $enable_cells
+  set_dont_touch $enable_nets
   set_case_analysis 0 $constant_ports
   ledger_before route_round${round}_setup setup
   repair_timing -setup -setup_margin 0.08
