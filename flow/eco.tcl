@@ -86,11 +86,88 @@ foreach macro [get_cells -hierarchical *u_macro] {
   lappend resized $buffer
   puts [format "eco: %s now %s, read setup %.3f ns" $buffer {*}$kept]
 }
+ledger_after eco_resize
+
+# ---------------------------------------------------------------------------
+# Last limits and setup
+# ---------------------------------------------------------------------------
+
+# The route stage's last detailed route can leave a net just over a limit
+# or an end just short of setup: in run fx1 one data pin read 2.498 ns of
+# slew against Liberty's 2.507 (2.511 in the sign-off) behind a detour of
+# its wire, and one clock-gate enable -0.017 ns. Limits are repaired once
+# more with the route stage's margins, scan enable and test mode released
+# as there, and setup by sizing alone, so that the placement stays. The
+# clock tree is held.
+lassign [tree_objects $block [clock_trunk_names]] tree_nets tree_cells
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+set constant_ports [get_ports {test_mode scan_en}]
+set enable_cells   [get_cells -quiet scan_enable_*]
+set enable_nets    [get_nets -quiet scan_enable_*]
+set_mode func
+unset_case_analysis $constant_ports
+unset_dont_touch $enable_cells
+unset_dont_touch $enable_nets
+ledger_before eco_design design
+repair_design -slew_margin 20 -cap_margin 20
+ledger_after eco_design
+set_dont_touch [get_cells -quiet scan_enable_*]
+set_dont_touch [get_nets -quiet scan_enable_*]
+set_case_analysis 0 $constant_ports
+ledger_before eco_setup setup
+repair_timing -setup -setup_margin 0.03 -sequence {size buffer}
+ledger_after eco_setup
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+
+# A pin that the wire alone takes near the slew limit lies behind a detour
+# that no driver size mends: in run fx2 a sg13g2_buf_16 drove one data pin
+# through 1.7 mm of wire each way round the south band, to 2.498 ns on the
+# flow's extraction and 2.511 in the sign-off's. repair_design prices such
+# a net by estimate and passed it by. Each net with a pin over 80% of the
+# limit on the extracted wires gets wires of twice the width, half the
+# resistance, and is routed again.
+set wide_slew 2.0
+set wide_nets [dict create]
+unset_case_analysis $constant_ports
+foreach scene {slow shift_slow} {
+  with_output_to_variable text {
+    report_check_types -max_slew -scenes $scene -max_count 500 -digits 4
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} $line -> name slew] \
+          && $slew > $wide_slew} {
+      set pin [sta::find_pin $name]
+      set net [expr {$pin eq "NULL" ? "NULL" : [$pin net]}]
+      if {$net eq "NULL" || $net eq ""} {
+        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      }
+      if {$net eq "NULL" || $net eq ""} {
+        error "eco: no net for pin $name over the slew bound"
+      }
+      dict set wide_nets [get_full_name $net] $slew
+    }
+  }
+}
+set_case_analysis 0 $constant_ports
+create_ndr -name wide_wire -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+dict for {name slew} $wide_nets {
+  set net [$block findNet $name]
+  assign_ndr -ndr wide_wire -net $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "eco: %s at %.3f ns of slew, routed again at twice the width" $name $slew]
+}
+puts "eco: [dict size $wide_nets] nets widened"
 
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-ledger_after eco_resize
 
 # ---------------------------------------------------------------------------
 # Route
