@@ -59,13 +59,17 @@ Areas are standard-cell areas without the macros (969,168 um2).
    in3     fed22a6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
    in4     b3fcf48,  layout to GDS    --       -0.174     -5.168     +0.056     0         0      --            ``fa_area_recovery.rst``
            undone
-   r11     916bcd6   layout to GDS    129,072  +0.077     0.000      +0.054     0         0      2,147,693     ``fa_area_recovery.rst``
+   r11     61476c2   whole sign-off   129,072  -0.183     -0.970     +0.036     0         0      2,147,693     ``fx_signoff_correlation.rst``
    in5     916bcd6,  global route     --       -4.915     -601.1     --         0         --     --            ``fa_area_recovery.rst``
            undone
    in6     916bcd6,  global route     --       -6.122     -687.5     --         0         --     --            ``fa_area_recovery.rst``
            undone
    in7     916bcd6,  layout to GDS    127,352  -0.339     -8.673     +0.042     0         0      2,126,555     ``fa_area_recovery.rst``
            undone
+   fx1     d575816   layout to GDS    --       +0.130     0.000      +0.080     0         0      2,161,040     ``fx_signoff_correlation.rst``
+   fx2     d575816,  layout to GDS    --       +0.130     0.000      +0.080     0         0      --            ``fx_signoff_correlation.rst``
+           undone
+   fx3     724a57d   layout to GDS    130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``fx_signoff_correlation.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -102,6 +106,9 @@ the global route of cl1, since it adds a stage after detailed routing.
    in5     -5.001, -4.915    -725.1, -601.1    0
    in6     -4.491, -6.122    -381.3, -687.5    0
    in7     -5.406, -2.338    -628.1, -280.4    0
+   fx1     -7.819, -4.201    -491.5, -239.2    0
+   fx2     -7.819, -4.201    -491.5, -239.2    0
+   fx3     -7.819, -4.201    -491.5, -239.2    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -121,3 +128,11 @@ build of a clean checkout of release 1.0, 93.373 mW on the workload. Run
 on a copy of that build. Its DEF and netlist, and its GDS once its dates
 are fixed as in the hand-off, equal the manifest of the committed views by
 SHA-256, and its global-route figures equal those of ``rel1``.
+
+Runs fx1 to fx3 give the sign-off's own slack, from ``signoff run --only
+slack,electrical`` on each layout, and r11 that of its whole sign-off,
+which failed; the runs before r11 give the flow's slack on its own
+extraction, which at r11 read 0.26 ns better than the sign-off (record
+*Extraction and limits against sign-off*). Runs in5 to in7 and fx1 to fx3
+were made in worktrees of their own, reusing the stages of r11 before
+the one that each changed.
