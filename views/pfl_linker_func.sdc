@@ -47,8 +47,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.109 ns (mean 2.109), typ 1.308 ns (mean 1.308), fast 0.849 ns (mean 0.850)
-set core [list -clock clk -reference_pin [get_pins {u_window.g_half[1].g_pair[2].pair[4]$_DFF_P_/CLK}]]
+# slow 2.195 ns (mean 2.196), typ 1.411 ns (mean 1.409), fast 0.958 ns (mean 0.957)
+set core [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.g_unit[20].u_unit.distance[3]$_DFF_P_/CLK}]]
 
 set track_inputs   [get_ports {trk_valid[*] trk_start trk_data[*]}]
 set cluster_inputs [get_ports {clu_valid[*] clu_start clu_data[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0 $cand_outputs
 # APB interface (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.305 ns (mean 2.305), typ 1.425 ns (mean 1.425), fast 0.947 ns (mean 0.947)
-set apb [list -clock pclk -reference_pin [get_pins {pwdata_q[18]$_DFF_P_/CLK}]]
+# slow 2.346 ns (mean 2.342), typ 1.469 ns (mean 1.469), fast 0.995 ns (mean 0.996)
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.wdata_held[12]$_DFFE_PP_/CLK}]]
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
