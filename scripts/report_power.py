@@ -252,6 +252,7 @@ ADDED_NAMES = [
     ("port_buffer", re.compile(r"^(input\d+|output\d+|port_buffer\d*|scan_out_buffer_\d+)$")),
     ("hold_buffer", re.compile(r"^hold\d+$")),
     ("repair_buffer", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|fanout|load_slew)\d+$")),
+    ("scan_enable_buffer", re.compile(r"^scan_enable_\d+$")),
     ("logic", re.compile(r"^(remap\d+|_\d+_)$")),
 ]
 SCAN_ENABLE_PORT = "scan_en"
