@@ -70,6 +70,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    fx2     d575816,  layout to GDS    --       +0.130     0.000      +0.080     0         0      --            ``fx_signoff_correlation.rst``
            undone
    fx3     724a57d   layout to GDS    130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``fx_signoff_correlation.rst``
+   r12     23d2818   whole sign-off   130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``r12_signoff.txt``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -109,6 +110,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    fx1     -7.819, -4.201    -491.5, -239.2    0
    fx2     -7.819, -4.201    -491.5, -239.2    0
    fx3     -7.819, -4.201    -491.5, -239.2    0
+   r12     -7.819, -4.201    -491.5, -239.2    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -136,3 +138,10 @@ extraction, which at r11 read 0.26 ns better than the sign-off (record
 *Extraction and limits against sign-off*). Runs in5 to in7 and fx1 to fx3
 were made in worktrees of their own, reusing the stages of r11 before
 the one that each changed.
+
+Run ``r12`` is the release 1.1 layout: the stages of fx3, the hand-off
+views committed at 23d2818 and the whole sign-off with ``--record`` on
+that commit, which ended in SIGNOFF OPEN with every check passed and only
+the cell-area goal open (``r12_signoff.txt``). Its power report
+(``make report-power``) gives 62.832 mW: flip-flops 29.574, clock tree
+15.333, logic 8.276, repair buffers 5.244, SRAMs 3.491 mW.

@@ -159,13 +159,17 @@ most of them at SRAM inputs.
 5 What remains
 ==============
 
-The cell area of the release layout (r11) is 47,693 um2 over the goal of
-2,100,000 um2, so the goal stays open. Most of the remainder is in the
-15,797 repair buffers, which the timing-driven placement adds and which
-the later stages need for setup, and in the 2,042 hold buffers at SRAM
-inputs, which the macros' own hold times of up to 0.41 ns require behind
-input registers that sit at the macro pins. The best figure seen,
-2,126,555 um2 in in7, still lies 26,555 um2 over the goal and misses
-setup at a clock gate whose early arrival was not traced. Not run: an
-earlier SRAM clock with the tree's clock gates held to the registers'
-mean, and a hold repair without padding at narrow ends.
+Run r11 failed the sign-off on slack and slew (record *Extraction and
+limits against sign-off*), and the fixes added hold buffers: the release
+layout, run r12, holds 2,161,045 um2 of standard cells, 61,045 um2 over
+the goal of 2,100,000 um2, so the goal stays open. Most of the remainder
+is in the 15,730 repair buffers (127,458 um2), which the timing-driven
+placement adds and which the later stages need for setup, and in the
+4,257 hold buffers (45,371 um2): 2,066 at SRAM inputs, which the macros'
+own hold times of up to 0.41 ns require behind input registers that sit
+at the macro pins, and 1,916 from the route stage's first hold round,
+which pads ends that meet hold by less than 0.02 ns. The best figure
+seen, 2,126,555 um2 in in7, misses setup at a clock gate whose early
+arrival was not traced. Not run: an earlier SRAM clock with the tree's
+clock gates held to the registers' mean, and a hold repair without
+padding at narrow ends.
