@@ -107,11 +107,12 @@ The cases of the second review are listed in the table below.
 =================
 
 The weaknesses found in the layouts are listed in the table below, with
-their state in release 1.1 (run r11). The setup miss of run cl1 at two
+their state in release 1.1 (run r12). The setup miss of run cl1 at two
 cluster-store read captures (-0.036 ns) was closed in run cl2 by the ECO
 stage that sizes the SRAM clock buffers. W2 was closed in release 1.1 by
-putting each chain in leaf-buffer order after the clock tree, and W5 to
-W8 are new with it.
+putting each chain in leaf-buffer order after the clock tree, W9 by
+extracting with the technology LEF's resistances, and W5 to W11 are new
+with release 1.1.
 
 .. table:: Open weaknesses
 
@@ -124,7 +125,7 @@ W8 are new with it.
    W2    Hold buffers on scan paths alone: every held link joins         527 buffers (3,865 um2) in release 1.0
          registers on different tree branches, and the route stage's     (run rel1), 1,414 with the gated groups
          hold repair pads narrow endpoints beyond need. Closed: the      (ve), 44 with the chains in leaf order
-         chains are put in leaf-buffer order after the tree.             (in3)
+         chains are put in leaf-buffer order after the tree.             (in3), 128 in the release layout (r12)
    W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1 (placement
          core's density, not only the wrappers' cells.                   unchanged in cl2)
    W4    Some read captures stand far from their SRAM's output pins,     322 fF on the worst read path of cl1
@@ -132,11 +133,21 @@ W8 are new with it.
    W5    The mutant score of the gated RTL stands exactly at the bar,    26 of 30 (bar 26), 17 of 20 control, run
          and the two new survivors were answered by reasoning, since     rc1
          the testbench was held fixed.
-   W6    Global routing reads a few nets round the macro columns 2 to    -4.20 ns at global route, +0.077 ns after
-         4 ns late, and the final setup slack rests on the repairs on    the repairs, run in3
+   W6    Global routing reads a few nets round the macro columns 2 to    -4.20 ns at global route, +0.130 ns at
+         4 ns late, and the final setup slack rests on the repairs on    the sign-off, run r12
          extracted wires. The route gate was widened to -5.0 ns.
-   W7    The cell-area goal is missed, mostly by the placement's repair  2,147,693 um2 against 2,100,000, in3
-         buffers and the hold buffers at SRAM inputs.
-   W8    The kit's extra DRC rules ran on the gated layout of run ve,    run xd1 on ve; not run on r11
-         not on the final one, which differs in its cells and wiring.
+   W7    The cell-area goal is missed, mostly by the placement's repair  2,161,045 um2 against 2,100,000, r12
+         buffers and the hold buffers at SRAM inputs.                    (2,147,693 in r11, which failed sign-off)
+   W8    The kit's extra DRC rules ran on the gated layout of run ve,    run on r12 outside the sign-off; see the
+         not on the final one, which differs in its cells and wiring.    integration notes, section 10
+   W9    The flow's extraction read via cuts at 2 ohm (the platform's    sign-off -0.183 ns and 25 slew pins at
+         setRC.tcl overwrote the LEF's 20) and setup 0.26 ns better      r11, closed at r12 (+0.130 ns, no
+         than the sign-off. Closed: the flow extracts with the LEF's     limit missed)
+         resistances.
+   W10   Nets from north of the south band's upper SRAM row into its     1.7 mm each way on ``net39785``; two
+         channel detour east round the second macro gap, as the first    nets widened by the ECO stage, r12
+         is full. The ECO stage gives such nets twice the width where
+         a pin nears the slew limit; the detours remain.
+   W11   The route stage's first hold round on extracted wires pads      1,916 cells for one end short of hold,
+         ends that meet hold by less than 0.02 ns.                       r12 (960 in r11)
    ====  ==============================================================  ==========================================

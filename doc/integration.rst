@@ -14,10 +14,13 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-Figures in these notes name the run that gave them. Run ``cl2`` is the
-signed-off layout of commit ec76c38 and its whole sign-off run, listed
-with the other runs under ``runs/``. Run ``ho2`` is the hand-off build of
-that layout, made with ``make handoff``.
+These notes describe release 1.1. Figures in them name the run that gave
+them, listed with the other runs under ``runs/``. Run ``r12`` is the
+layout of commit 724a57d, its hand-off build and its whole sign-off. Runs
+``cl2`` and ``ho2`` are the signed-off layout of release 1.0 and its
+hand-off build; their figures are kept here for the outline, the pins,
+the reserved groups and the supply straps, whose floorplan, pin, grid and
+macro stages are unchanged since release 1.0.
 
 2 Hand-off views
 ================
@@ -133,21 +136,23 @@ taken with an ``sg13g2_buf_2`` driving the clock port, as the SDC
 assumes. The spread is that of every rising-edge register of the clock,
 with the SRAMs left out.
 
-.. table:: Clock insertion delay (ns, run ho2)
+.. table:: Clock insertion delay (ns, run r12)
 
    =======  ======  ===========  ===========
    Clock    Corner  Mean         Spread
    =======  ======  ===========  ===========
-   clk      slow    1.969        0.273
-   clk      typ     1.222        0.214
-   clk      fast    0.796        0.177
-   pclk     slow    2.076        0.081
-   pclk     typ     1.288        0.060
-   pclk     fast    0.857        0.045
+   clk      slow    2.196        0.827
+   clk      typ     1.409        0.660
+   clk      fast    0.957        0.549
+   pclk     slow    2.342        0.040
+   pclk     typ     1.469        0.035
+   pclk     fast    0.996        0.031
    =======  ======  ===========  ===========
 
-With an ideal edge at the clock port the means are 71 ps shorter at the
-slow corner (1.898 ns for ``clk``). The ``pclk`` tree is lengthened at its
+With an ideal edge at the clock port the means are 99 ps shorter at the
+slow corner (2.097 ns for ``clk``). The spread of ``clk`` is wider than in
+release 1.0 (0.273 ns at the slow corner), since the registers behind the
+151 clock gates hang on branches of their own below each gate. The ``pclk`` tree is lengthened at its
 root to the ``clk`` tree's mean, as in scan shift both ports are driven
 from one tester clock. The Liberty views carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
@@ -180,9 +185,10 @@ synchronizers.
 The hand-off SDCs are the block's own, with the sign-off helper replaced by
 the register whose clock arrival lies nearest the mean at all three
 corners, so that any OpenSTA-based tool reads them on the block's netlist
-and SPEF. The references are ``u_regs.g_prog_edge[2].value[7]$_DFF_PP1_/CLK`` for
-``clk`` and ``u_apb_if.apb_prdata[13]$_DFFE_PP0P_/CLK`` for ``pclk``, at
-most 2.6 ps from the mean (run ho2). They are chosen again for every
+and SPEF. The references are
+``g_lane[0].u_lane.g_unit[20].u_unit.distance[3]$_DFF_P_/CLK`` for ``clk``
+and ``u_apb_if.wdata_held[12]$_DFFE_PP_/CLK`` for ``pclk``, at most 4.0 ps
+from the mean (run r12). They are chosen again for every
 layout.
 
 The Liberty views describe the functional mode only. ``scan_en``,
@@ -191,8 +197,9 @@ scan ports are timed at the chip from the shift SDC on the netlist and
 SPEF. The views' setup and hold arcs already hold the block's 5% derates,
 while its clock-to-output arcs have none, so the chip's cell derate applies
 to them as to any cell. Timed that way through the view, 40 sampled port
-timings gave the netlist's figures within 0.8 ps at every corner (run
-ho2).
+timings gave the netlist's figures within 3.7 ps at every corner (run
+r12). The SPEF and the views are extracted with the technology LEF's
+resistances, as the sign-off extracts.
 
 6 Power
 =======
@@ -211,14 +218,15 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 93.4 mW
-on the sustained workload (run cl2), 77.8 mA at 1.2 V.
+not sized to carry current between straps. The block dissipates 62.8 mW
+on the sustained workload (run r12, 93.4 mW in release 1.0), 52.4 mA at
+1.2 V.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.166% (1.99 mV on VSS, 0.102% and 1.23 mV on VDD, run cl2) with its
+0.110% (1.32 mV on VSS, 0.108% and 1.29 mV on VDD, run r12) with its
 straps held at the supply along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -284,22 +292,23 @@ both resets straight from their pins and holds every clock gate open. In
 functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is then ignored. The chains are listed in the table below.
 
-.. table:: Scan chains (run cl2)
+.. table:: Scan chains (run r12)
 
    ======  ==============  ==================================================
    Chain   Flip-flops      Content
    ======  ==============  ==================================================
-   0 to 2  2,118 each      ``clk`` flip-flops
-   3       2,118           121 ``pclk`` flip-flops, the lockup latch
-                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 1,997
+   0 to 2  2,120 each      ``clk`` flip-flops
+   3       2,120           121 ``pclk`` flip-flops, the lockup latch
+                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 1,999
                            ``clk`` flip-flops
-   4 to 6  2,118 each      ``clk`` flip-flops
+   4 to 6  2,120 each      ``clk`` flip-flops
    7       2,116           ``clk`` flip-flops
    ======  ==============  ==================================================
 
 The lockup latch is transparent while ``pclk`` is low, so it holds the
 last ``pclk`` bit for half a cycle and adds no shift stage. A full load
-takes 2,118 shift cycles, 84.7 us at 25 MHz. The order of every chain is
+takes 2,120 shift cycles, 84.8 us at 25 MHz. Within each chain the
+``clk`` flip-flops follow the leaf clock buffers of the tree. The order of every chain is
 in ``pfl_linker_scan_chains.txt``. Only the shift mode is timed and signed
 off; capture at speed is not.
 
@@ -312,9 +321,12 @@ tested by scan.
 ========================
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
-over an hour on one core at this die size. Those rules have never been run
-on this block, and the chip's DRC must run them over it. DRC found no
-marker and LVS found every pin on its net (run cl2).
+over two hours on one core at this die size. DRC found no marker and LVS
+found every pin on its net (run r12). The extra rules ran on the layout of
+r12 outside the sign-off (``make drc-extra``): its grid, angle and forbidden-layer tables found 12,288 markers, all
+``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and none
+in the block's own wiring; its last table had not ended when this was
+written.
 
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout
@@ -328,7 +340,7 @@ DEF alone. Both run in OpenROAD and read the platform's technology and
 cell LEFs under ``$FLOW_HOME`` and the three SRAM LEFs under
 ``$PDK_ROOT``. Each prints its table and ends with a ``PASS`` or ``FAIL``
 line. Both ran on the hand-off DEF alone with an empty ``LAYOUT_DIR``
-(run ho2), for example::
+(run r12), for example::
 
    REPORT_DEF=build/handoff/pfl_linker.def LAYOUT_DIR=/tmp/rules \
      openroad -no_init -exit scripts/report_reserved_tracks.tcl
@@ -371,9 +383,9 @@ The report exits 0 when nothing is off the rule, every trunk has double
 spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
 any of these, and also when the DEF cannot be read, a clock port is
 missing, no trunk net is found or no trunk wiring is routed. On the
-hand-off DEF it passed (run ho2). All 801 trunk nets run on Metal4 and
-Metal5 with double spacing, apart from 817.51 um of pin access in 4,253
-paths, the longest 2.04 um.
+hand-off DEF it passed (run r12). All 910 trunk nets run on Metal4 and
+Metal5 with double spacing, apart from 755.17 um of pin access in 4,239
+paths, the longest 2.69 um.
 
 11.2 Reserved-track report
 --------------------------
@@ -391,8 +403,8 @@ fill all count.
 The report exits 0 when no shape lies on a group. It exits 1 with its
 ``FAIL`` line when one does, and also when the DEF is missing, has no
 Metal5 tracks or no routed net, or names a via that is not defined. On
-the hand-off DEF it passed, with none of 125,108 Metal5 shapes on the 69
-groups (run ho2).
+the hand-off DEF it passed, with none of 139,592 Metal5 shapes on the 69
+groups (run r12).
 
 12 Known weaknesses
 ===================
@@ -404,11 +416,11 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.143 ns, at cluster-store SRAM read captures      cl2
-   hold margin, fast corner              +0.036 ns, both modes                               cl2
-   SRAM read captures                    +0.143 to +0.17 ns at the five worst; three SRAM    cl2
+   setup margin, slow corner             +0.130 ns, at cluster-store SRAM read captures      r12
+   hold margin, fast corner              +0.080 ns, both modes                               r12
+   SRAM read captures                    the worst ends of setup; three SRAM                 r12
                                          clock buffers were sized by ECO after routing
-   extra DRC rules                       not run                                             cl2
+   extra DRC rules                       run outside the sign-off; see section 10            r12
    memory test                           no access, BIST ports tied inactive                 --
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
@@ -418,6 +430,10 @@ The weaknesses known at hand-off are listed in the table below.
    timing-arcs check                     compares 20 sampled ports only                      ho2
    netlist check                         compares instances and masters with the DEF, not    ho2
                                          their connections
-   hold buffers on scan paths alone      527 (3,865 um2); 430 of 441 held links estimated    rel1
-                                         to meet hold without them
+   hold buffers on scan paths alone      128, with the chains in leaf-buffer order (527 in   r12
+                                         release 1.0)
+   hold padding after routing            1,916 cells added for one end short of hold         r12
+   detours into the south band channel   nets round the second macro gap, up to 1.7 mm each  r12
+                                         way; two widened by the ECO stage
+   cell-area goal of release 1.1         2,161,045 um2 against 2,100,000, open               r12
    ====================================  ==================================================  =======

@@ -1,13 +1,113 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of pfl_linker
+.. release_notes.rst : releases of pfl_linker
 .. ===========================================================================
 
-=================================
-pfl_linker release 1.0 notes
-=================================
+=========================
+pfl_linker release notes
+=========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Status
+----------
+
+Release 1.1 takes power and cell area out of release 1.0 without changing
+the block's function at its pins, its outline, pins, macro places,
+reserved Metal5 groups, trunk rule or any sign-off limit. Its layout, run
+``r12`` (stages of commit 724a57d, views committed at 23d2818), passed
+every check of the whole sign-off with ``--record``, with both rule
+reports and the project's own checks passing, and the run ended in
+SIGNOFF OPEN: of the two goals of the release, power is met and cell area
+is not, and that goal stands in ``signoff/pending`` with its best figure
+and what limits it. ``signoff run --release`` was therefore not run, as
+it passes only with nothing open, and 1.1 is a release candidate, not a
+release. Release 1.0 (section 2) stays the signed-off release.
+
+1.2 What changed
+----------------
+
+* RTL: the register groups that hold their value in most cycles of the
+  event frame load behind clock gates of the existing wrapper, 52 more
+  gates over 4,410 flip-flops: the binners' write-queue stores, the SRAM
+  wrappers' input registers and read captures, the accumulator banks'
+  stages, the neutral candidate and the formatter's ``cand_data`` halves.
+  The scan and clock-gate test bypass is unchanged. The specification's
+  clocking section lists each group and its enable activity.
+* Layout: shared tie cells for constant pins, a scan-enable tree of its
+  own, scan chains in the order of the leaf clock buffers after the tree,
+  a hold margin of 0.05 ns at SRAM inputs in place of 0.10, setup repair
+  on the global routes, and the route gate at -5.0 ns worst and -500 ns
+  total.
+* Extraction: the flow extracts with the technology LEF's resistances, as
+  the sign-off does. Before, it read via cuts at 2 ohm where the LEF gives
+  20, and the first 1.1 layout (run r11) closed at +0.077 ns on the flow's
+  extraction but failed the sign-off at -0.183 ns, with 25 pins over the
+  slew limit. The route stage now releases the scan-enable tree while it
+  repairs limits, and the ECO stage repairs limits once more, sizes for
+  setup and widens nets whose pins near the slew limit.
+* Constraints: the fanout limit of 8 in both modes stays, with its reason
+  beside it: Liberty's default fanout limit, which the sign-off holds.
+* Views: every hand-off view is rebuilt from r12, its SPEF and timing
+  views with the LEF's resistances.
+
+1.3 Before and after
+--------------------
+
+.. table:: Release 1.0 against release 1.1
+
+   ==========================  ===================  ===================
+   Figure                      1.0 (cl2, pw0)       1.1 (r12)
+   ==========================  ===================  ===================
+   power on the workload       93.373 mW            62.832 mW
+   flip-flops                  52.594 mW            29.574 mW
+   clock tree                  23.424 mW            15.333 mW
+   flip-flops on a free clock  6,006                1,489
+   clock gates                 99                   151
+   setup slack, slow corner    +0.143 ns            +0.130 ns
+   hold slack, fast corner     +0.036 ns            +0.080 ns
+   synthesized cells           109,740              108,312
+   placed standard cells       132,862              130,171
+   standard-cell area          2,167,760 um2        2,161,045 um2
+   repair buffers              16,124               15,730
+   hold buffers                3,167                4,257
+   scan-only hold buffers      527                  128
+   tie cells                   2,553                2,788
+   scan-enable buffers         2,867                2,429
+   clock insertion, slow       1.969 ns             2.196 ns
+   static IR drop              0.166%               0.110%
+   wire length                 8.62 m               9.08 m
+   ==========================  ===================  ===================
+
+Setup slack is 0.013 ns below release 1.0's, at a cluster-store SRAM
+read capture, where the ECO stage's clock-buffer sizing leaves it (the
+flow aims at 0.10 ns on its own extraction, and reads that end lower than
+the sign-off does). The cell-area goal (at most 2,100,000 um2) is
+missed by 61,045 um2; the run record *Area recovery in the layout* gives
+the seven attempts. The 1.0 power figures are those of run pw0, the
+sign-off's power check on a clean rebuild of 12774b1.
+
+1.4 Not run, and open
+---------------------
+
+* ``signoff run --release``: not run, since the cell-area goal is open.
+* The kit's extra DRC rules ran outside the sign-off on the layout of
+  r12 (``make drc-extra``): its grid, angle and forbidden-layer tables found 12,288 markers, all
+``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and none
+in the block's own wiring; its last table had not ended when this was
+written.
+* As in release 1.0: capture at speed, memory test, the drop along the
+  TopMetal1 straps with the chip's connections, and Liberty views of the
+  shift mode.
+* The testbench was held fixed. Two new mutant survivors of the gated RTL
+  are answered by reasoning in the verification plan; the mutant score is
+  26 of 30, at the bar.
+
+2 Release 1.0
+=============
+
+2.1 Status
+----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
 layout of run ``cl2`` with the ECO stage that sizes the SRAM clock
@@ -21,8 +121,8 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-2 Content
-=========
+2.2 Content
+-----------
 
 The release holds the RTL and testbench, the constraints of both modes,
 the flow that builds the layout from them, the sign-off configuration and
@@ -49,8 +149,8 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-3 Targets and figures
-=====================
+2.3 Targets and figures
+-----------------------
 
 Every target of the specification is listed in the table below beside
 its figure.
@@ -87,8 +187,8 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-4 Not run
-=========
+2.4 Not run
+-----------
 
 The items below were not run, or were run only in part.
 
@@ -110,8 +210,8 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-5 Rebuilding the views
-======================
+2.5 Rebuilding the views
+------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
 table below. The layout runs at the thread count pinned in the flow's
@@ -135,8 +235,8 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-6 Known weaknesses
-==================
+2.6 Known weaknesses
+--------------------
 
 The weaknesses that stay open at the release are listed in the integration
 notes (section 12) and in the design review (section 5).

@@ -340,9 +340,27 @@ static drop is at most 3% of the supply on each rail. TopMetal2 belongs to
 the chip.
 
 Full scan uses eight chains, stitched by placement after the first global
-placement. The ``pclk`` registers have their own chain segment behind a
-lockup latch. No chain ends on a synchronizer's first stage. ``scan_en`` is
-distributed on a buffer tree.
+placement. After the clock tree, the ``clk`` part of each chain is put in
+the order of the leaf clock buffers, the registers of one leaf net in a
+row, so that a shift link rarely joins two branches of the tree and needs
+no hold buffer of its own (128 such buffers in the release layout, run
+r12, against 527 in release 1.0). The ``pclk`` registers have
+their own chain segment behind a lockup latch. No chain ends on a
+synchronizer's first stage. ``scan_en`` is constant in ``func`` and timed
+at 25 MHz in ``shift``, so it is distributed on a tree of its own, built at
+placement from small inverters and sized for shift. The flow holds the
+tree through its repairs, but for the limit repairs after routing, where
+wires that detour round a macro row can take a branch past the slew
+limit.
+
+Constant pins (the resets of registers without one, and the SRAMs' tied
+pins) are driven from shared tie cells, at most eight pins a tie
+(Liberty's fanout limit) within 80 um.
+
+The flow extracts the routed wires with the technology LEF's resistances,
+as the sign-off does, and repairs hold into the SRAMs with 0.05 ns over
+the hold uncertainty: the macros' fast views already carry their own hold
+times of 0.16 to 0.41 ns.
 
 9 Sizing
 ========
@@ -351,16 +369,21 @@ Cells are counted at the first synthesis, scan flip-flops and clock gates
 included. ``LANES`` takes the value in {1, 2} whose count lies nearest
 105,000, which is 2. Nothing is padded or removed to reach a size.
 
-The planned size is the measured one, as listed in the table below (run
-cl1). The layout adds buffers for slew, load and hold, the clock tree, the
-scan-enable tree and one tie cell for each tied SRAM pin.
+The planned size is the measured one, as listed in the table below, for
+release 1.0 (runs syn3 and cl1) and release 1.1 (the gated RTL, run r12).
+The layout adds buffers for slew, load and hold, the clock tree, the
+scan-enable tree and the shared tie cells.
 
 .. table:: Planned size
 
-   ==========================  ===========  ============
-   Item                        Cells        Area (um2)
-   ==========================  ===========  ============
-   synthesized                 109,740      1,704,983
-   placed standard cells       132,862      2,167,667
-   macros                      14           969,168
-   ==========================  ===========  ============
+   ==========================  ===========  ============  ===========  ============
+   Item                        1.0 cells    1.0 (um2)     1.1 cells    1.1 (um2)
+   ==========================  ===========  ============  ===========  ============
+   synthesized                 109,740      1,704,983     108,312      1,706,064
+   placed standard cells       132,862      2,167,667     130,171      2,161,045
+   macros                      14           969,168       14           969,168
+   ==========================  ===========  ============  ===========  ============
+
+The goal of release 1.1, at most 2,100,000 um2 of placed standard cells,
+is not met; the run record *Area recovery in the layout* gives the
+attempts and what limits them.

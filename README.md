@@ -9,12 +9,12 @@ links every track to its nearest compatible cluster in eta and phi with two
 match lanes of 36 distance units each, sums the linked pT on each cluster in
 two-port SRAM accumulators, and sends charged and neutral candidates in a
 fixed frame that ends 224 cycles after the event's first input word. It
-holds 14 SRAM macros and about 110,000 standard cells, and has an APB3
-register interface on its own 50 MHz clock.
+holds 14 SRAM macros and about 108,000 synthesized standard cells, and
+has an APB3 register interface on its own 50 MHz clock.
 
-![Placed block by unit, run cl2](doc/pictures/units.png)
+![Placed block by unit, run r12](doc/pictures/units.png)
 
-The picture shows the placement of run `cl2` with each top-level unit in
+The picture shows the placement of run `r12` with each top-level unit in
 its own colour: the cluster store in the north band, the track store and
 one cluster bank in the south band, the two accumulator SRAMs east of the
 middle, and the lanes between them. It is made by `make pictures` from the
@@ -23,16 +23,27 @@ layer below.
 
 | Congestion | Clock trunks |
 |---|---|
-| ![congestion, run cl2](doc/pictures/congestion.png) | ![trunks, run cl2](doc/pictures/trunks.png) |
+| ![congestion, run r12](doc/pictures/congestion.png) | ![trunks, run r12](doc/pictures/trunks.png) |
 
-**Status: signed off, release 1.0.** The whole sign-off of run `cl2` (the
-layout of commit ec76c38, built in a clean worktree of that commit) ended
-in **SIGNOFF PASS**, with `signoff/pending` empty and both rule reports
-clean. Release 1.0 is commit 12774b1: rebuilt from a clean checkout with an
-empty home folder (run `rel1`, every view equal to the committed ones),
-it passed `signoff run signoff/pfl_linker.toml --release` with **SIGNOFF
-PASS**, 31 checks (run `rel1r`). The release notes give what it contains
-and what was not run.
+**Status: release 1.1 candidate, not released; release 1.0 stays the
+signed-off release.** Release 1.1 gates the clocks of the register groups
+that hold their value and takes added cells back in the layout: power on
+the workload falls from 93.4 to 62.8 mW. The whole sign-off of its layout,
+run `r12` (commit 23d2818), passed every check, both rule reports and the
+project's own checks pass, and it ended in **SIGNOFF OPEN**, because one
+goal of the release is open: the placed standard-cell area is 2,161,045
+um2 against a goal of at most 2,100,000 um2, listed in `signoff/pending`
+with what limits it after seven attempts. `signoff run --release` was not
+run on it, since nothing may be open there.
+
+Release 1.0 is commit 12774b1 (layout of run `cl2`, SIGNOFF PASS, and
+`--release` with SIGNOFF PASS on a clean rebuild, runs `rel1` and
+`rel1r`). It stays buildable from its own commit:
+
+    git worktree add ../pfl-1.0 12774b1
+    cd ../pfl-1.0 && ln -s /var/cache/pfl-1.0-build build && make signoff
+
+The release notes give what each release contains and what was not run.
 
 ## Targets and results
 
@@ -40,57 +51,60 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.143 ns | cl2 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.036 ns, both modes | cl2 |
-| Scan shift | 25 MHz (40 ns) | setup +17.9 ns, hold +0.036 ns | cl2 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | fn1, cl2 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | fn1, cl2 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 109,740 synthesized cells, `LANES` = 2; 132,862 placed | syn3, cl2 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | cl2 |
-| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2, 62.2% routed | cl2 |
-| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north | cl2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | cl2 |
-| Static IR drop | 3% per rail | 0.166% | cl2 |
-| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules not run), 12 of 12 | cl2 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | cl2 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 801 trunk nets, pin access at most 2.04 um | cl2 |
-| Scan | full scan, eight chains | 16,942 scan flip-flops, eight chains shift correctly in the layout netlist | cl2 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 9 of 9 runs, 99.5% and 97.5%, 90% of mutants found | fn1, cl2 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | cl2 |
-| Power | measured on the workload | 93.4 mW | cl2 |
-| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC equal; 8 large views equal by SHA-256 | cl2, ho2 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF PASS, 30 checks; both rule reports pass | cl2 |
-| Release | `--release` on a clean checkout | SIGNOFF PASS, 31 checks; views rebuilt equal | rel1, rel1r |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.130 ns (1.0: +0.143) | r12 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.080 ns, both modes (1.0: +0.036) | r12 |
+| Scan shift | 25 MHz (40 ns) | setup +17.8 ns, hold +0.080 ns | r12 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r12 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | r12 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 108,312 synthesized cells, `LANES` = 2; 130,171 placed | r12 |
+| Power (goal of 1.1) | at most 84.0 mW on the workload | 62.832 mW (1.0: 93.373) | r12 |
+| Cell area (goal of 1.1) | at most 2,100,000 um2 of standard cells | **2,161,045 um2, open** (1.0: 2,167,760) | r12 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r12 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r12 |
+| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (floorplan unchanged since 1.0) | ho2 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r12 |
+| Static IR drop | 3% per rail | 0.110% | r12 |
+| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules outside the sign-off, see below), 12 of 12 | r12 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | r12 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 910 trunk nets, pin access at most 2.69 um | r12 |
+| Scan | full scan, eight chains | 16,956 scan flip-flops, eight chains shift correctly in the layout netlist | r12 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 13 of 13 bench items, 99.5% and 96.2%, 26 of 30 and 17 of 20 mutants | r12 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r12 |
+| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC and 8 large views written from r12 and checked by the sign-off | r12 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN: 29 checks passed, goal `cell_area_um2` open; rule reports pass | r12 |
+| Release | `--release` on a clean checkout | 1.1 not run (a goal is open); 1.0: SIGNOFF PASS, 31 checks | rel1r |
 
 ## Placed cells
 
-The cell report (`make report-cells`) counts the placed cells of run `cl2`
-by class, as listed below.
+The cell report (`make report-cells`) counts the placed cells of run `r12`
+by class, as listed below, beside those of release 1.0 (run `cl2`).
 
-| Class | Cells | Area (um2) | Added by the layout |
-|---|---|---|---|
-| logic | 87,260 | 829,774 | 1,579 |
-| scan flip-flops | 16,942 | 1,077,139 | 0 |
-| clock gates | 99 | 3,054 | 0 |
-| tie cells | 2,555 | 18,543 | 2,553 |
-| port buffers | 491 | 5,213 | 491 |
-| repair buffers | 16,124 | 120,293 | 16,124 |
-| hold buffers | 3,167 | 35,590 | 3,167 |
-| clock tree | 3,355 | 59,001 | 3,355 |
-| scan-enable buffers | 2,867 | 19,120 | 2,867 |
-| antenna, lockup | 2 | 34 | 2 |
-| total | 132,862 | 2,167,760 | 30,138 |
+| Class | Cells | Area (um2) | Added by the layout | 1.0 cells | 1.0 area (um2) |
+|---|---|---|---|---|---|
+| logic | 84,184 | 806,517 | 899 | 87,260 | 829,774 |
+| scan flip-flops | 16,956 | 1,078,418 | 0 | 16,942 | 1,077,139 |
+| clock gates | 151 | 4,658 | 0 | 99 | 3,054 |
+| tie cells | 2,788 | 20,234 | 2,788 | 2,555 | 18,543 |
+| port buffers | 490 | 5,258 | 490 | 491 | 5,213 |
+| repair buffers | 15,730 | 127,458 | 15,730 | 16,124 | 120,293 |
+| hold buffers | 4,257 | 45,371 | 4,257 | 3,167 | 35,590 |
+| clock tree | 3,180 | 59,570 | 3,180 | 3,355 | 59,001 |
+| scan-enable buffers | 2,429 | 13,505 | 2,429 | 2,867 | 19,120 |
+| antenna, lockup | 6 | 56 | 6 | 2 | 34 |
+| total | 130,171 | 2,161,045 | 29,779 | 132,862 | 2,167,760 |
 
-Of the hold buffers, 2,029 serve SRAM inputs and 527 scan paths alone.
-The scan-only ones join registers on different clock-tree branches, and
-most are padding by the route stage's hold repair: by estimate, 430 of the
-441 held register links would meet hold without them (run rel1, the same
-layout; run record *Closure of clock trunks, channels and size*, section 3).
+Of the hold buffers, 2,066 serve SRAM inputs and 128 scan paths alone
+(527 in release 1.0). The route stage's first hold round on extracted
+wires adds 1,916 of them, padding ends that meet hold by less than its
+margin (run record *Extraction and limits against sign-off*, section 4).
 
 ## RTL freeze
 
-The RTL is frozen at commit 7e5b866, the last change under `rtl/`. The
-synthesized standard-cell area is 1,704,983 um2 and the macro area
+Release 1.0 froze the RTL at commit 7e5b866. Release 1.1 changes it only
+to clock-gate the register groups that hold their value (commits 3fd4f54
+to b937db1), as the specification's clocking section describes; the
+testbench is unchanged. At the freeze the synthesized standard-cell area
+was 1,704,983 um2 (1,706,064 um2 in release 1.1) and the macro area
 969,168 um2. At 58% starting utilization and 3:2 they give a die of
 2,775.84 x 1,852.20 um (5,141,411 um2) around a core of 2,755.68 x
 1,829.52 um. The run record *RTL freeze* gives the details.
@@ -106,8 +120,8 @@ synthesized standard-cell area is 1,704,983 um2 and the macro area
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release_notes.rst`: release 1.0, its targets and figures, what was
-  not run and how to rebuild each view.
+- `doc/release_notes.rst`: releases 1.0 and 1.1, their targets and
+  figures, what was not run and how to rebuild each view.
 - `scripts/README.rst`: use of the two rule reports and the hand-off
   checks.
 - `views/README.rst`: the committed hand-off views and how a rebuild is
@@ -150,8 +164,11 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 ## Open items
 
 Open items are listed in `signoff/pending` (one row each, with its figure)
-and failing testbench runs in `tb/pending`. At present both are empty. The
-extra rules of the kit's DRC deck are left out of the sign-off runs, as at
-a release of this size, and the chip's DRC must run them. The known
+and failing testbench runs in `tb/pending`. At present `signoff/pending`
+holds one row, the cell-area goal of release 1.1, and no testbench run
+fails. The extra rules of the kit's DRC deck are left out of the sign-off
+runs, as at a release of this size; `make drc-extra` runs them on the
+final GDS outside CI (over two hours on one core), and the release notes
+give what they found on the 1.1 layout. The known
 weaknesses are listed in the integration notes (section 12) and in the
 review table (section 5).
