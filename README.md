@@ -41,7 +41,7 @@ Release 1.0 is commit 12774b1 (layout of run `cl2`, SIGNOFF PASS, and
 `rel1r`). It stays buildable from its own commit:
 
     git worktree add ../pfl-1.0 12774b1
-    cd ../pfl-1.0 && ln -s /var/cache/pfl-1.0-build build && make signoff
+    cd ../pfl-1.0 && make signoff
 
 The release notes give what each release contains and what was not run.
 
