@@ -145,3 +145,10 @@ that commit, which ended in SIGNOFF OPEN with every check passed and only
 the cell-area goal open (``r12_signoff.txt``). Its power report
 (``make report-power``) gives 62.832 mW: flip-flops 29.574, clock tree
 15.333, logic 8.276, repair buffers 5.244, SRAMs 3.491 mW.
+
+Run ``ci12`` is ``.ci/run`` on a clean clone of commit 3559bf6 with an
+empty home folder: it passed in 33 min 13 s (the layout stages rebuilt
+from synthesis), and its DEF equalled that of r12 by SHA-256. ``make
+check-views`` on the same clone then found the six small views equal to
+those under ``views/`` and the eight large ones equal to the manifest by
+size and SHA-256.
