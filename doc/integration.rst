@@ -427,7 +427,7 @@ The weaknesses known at hand-off are listed in the table below.
    Liberty views                         functional mode only, scan ports without arcs       ho2
    slow SPEF                             263 of 7.4 million lines differ from the fourth      ho2
                                          digit from the layout flow's own slow SPEF
-   timing-arcs check                     compares 20 sampled ports only                      ho2
+   timing-arcs check                     compares 40 sampled port timings only               r12
    netlist check                         compares instances and masters with the DEF, not    ho2
                                          their connections
    hold buffers on scan paths alone      128, with the chains in leaf-buffer order (527 in   r12
