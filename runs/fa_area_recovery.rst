@@ -74,8 +74,10 @@ scan-enable nets carried their driver cells' names, and the SPEF reader
 took their nodes ``tie_1637:4`` for pins of the cells, leaving 5,084
 drivers partially unannotated. Naming the nets apart in placement (in4)
 moved the whole layout and lost 0.25 ns of setup, so the final stage
-renames them instead, once the layout is fixed. The release layout (run
-r11) is that of in3 with those names.
+renames them instead, once the layout is fixed. Run r11 is the layout of
+in3 with those names; it failed the sign-off on slack and slew, and the
+release layout is run r12 (record *Extraction and limits against
+sign-off*).
 
 3 Before and after
 ==================
