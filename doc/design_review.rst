@@ -111,7 +111,8 @@ their state in release 1.1 (run r12). The setup miss of run cl1 at two
 cluster-store read captures (-0.036 ns) was closed in run cl2 by the ECO
 stage that sizes the SRAM clock buffers. W2 was closed in release 1.1 by
 putting each chain in leaf-buffer order after the clock tree, W9 by
-extracting with the technology LEF's resistances, and W5 to W11 are new
+extracting with the technology LEF's resistances, W8 by running the
+extra DRC rules on the release layout, and W5 to W11 are new
 with release 1.1.
 
 .. table:: Open weaknesses
@@ -138,8 +139,9 @@ with release 1.1.
          extracted wires. The route gate was widened to -5.0 ns.
    W7    The cell-area goal is missed, mostly by the placement's repair  2,161,045 um2 against 2,100,000, r12
          buffers and the hold buffers at SRAM inputs.                    (2,147,693 in r11, which failed sign-off)
-   W8    The kit's extra DRC rules ran on the gated layout of run ve,    run on r12 outside the sign-off; see the
-         not on the final one, which differs in its cells and wiring.    integration notes, section 10
+   W8    The kit's extra DRC rules ran on the gated layout of run ve,    closed: run xd2 on r12, 12,294 markers,
+         not on the final one, which differs in its cells and wiring.    all inside the kit's SRAM macros and
+                                                                         cells, none in the block's wiring
    W9    The flow's extraction read via cuts at 2 ohm (the platform's    sign-off -0.183 ns and 25 slew pins at
          setRC.tcl overwrote the LEF's 20) and setup 0.26 ns better      r11, closed at r12 (+0.130 ns, no
          than the sign-off. Closed: the flow extracts with the LEF's     limit missed)

@@ -323,10 +323,12 @@ tested by scan.
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
 found every pin on its net (run r12). The extra rules ran on the layout of
-r12 outside the sign-off (``make drc-extra``): its grid, angle and forbidden-layer tables found 12,288 markers, all
-``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and none
-in the block's own wiring; its last table had not ended when this was
-written.
+r12 outside the sign-off (``make drc-extra``): the deck's extra rules found 12,294 markers
+in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
+single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
+``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
+own wiring. The same markers stood in the layout of release 1.0 (run
+xd0). The chip's DRC must waive or answer those inside the kit's macros.
 
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout

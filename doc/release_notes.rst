@@ -94,10 +94,12 @@ sign-off's power check on a clean rebuild of 12774b1.
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
 * The kit's extra DRC rules ran outside the sign-off on the layout of
-  r12 (``make drc-extra``): its grid, angle and forbidden-layer tables found 12,288 markers, all
-``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and none
-in the block's own wiring; its last table had not ended when this was
-written.
+  r12 (``make drc-extra``): the deck's extra rules found 12,294 markers
+in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
+single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
+``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
+own wiring. The same markers stood in the layout of release 1.0 (run
+xd0). The chip's DRC must waive or answer those inside the kit's macros.
 * As in release 1.0: capture at speed, memory test, the drop along the
   TopMetal1 straps with the chip's connections, and Liberty views of the
   shift mode.

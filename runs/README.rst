@@ -152,3 +152,13 @@ from synthesis), and its DEF equalled that of r12 by SHA-256. ``make
 check-views`` on the same clone then found the six small views equal to
 those under ``views/`` and the eight large ones equal to the manifest by
 size and SHA-256.
+
+Run ``xd2`` is ``make drc-extra`` on the GDS of r12, outside CI: the
+kit's extra DRC rules (grid, angle, forbidden-layer, pin and maximal
+tables) ran for 10,212 s and left 12,294 markers, 12,288 of
+``metal1_pin_Offgrid`` inside the single-port SRAM macros and 6 of
+``M2.c1`` inside the two-port SRAMs' cell ``RM_IHPSG13_2P_ROWDEC6``, none
+in the block's own wiring (``build/drc_extra/markers.txt``). Run ``xd0``
+was the same rules on the GDS of release 1.0 (8,478 s), with the same
+markers in the same macros and cell and none in the block's wiring. A run
+of them on r11 was stopped when r11 was replaced.

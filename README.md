@@ -64,7 +64,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (floorplan unchanged since 1.0) | ho2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r12 |
 | Static IR drop | 3% per rail | 0.110% | r12 |
-| DRC, LVS | no marker, every pin on its net | 0 markers (extra rules outside the sign-off, see below), 12 of 12 | r12 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off: none in the block's wiring | r12, xd2 |
 | Reserved Metal5 tracks | no wire | none on the 69 groups | r12 |
 | Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 910 trunk nets, pin access at most 2.69 um | r12 |
 | Scan | full scan, eight chains | 16,956 scan flip-flops, eight chains shift correctly in the layout netlist | r12 |
@@ -168,7 +168,9 @@ and failing testbench runs in `tb/pending`. At present `signoff/pending`
 holds one row, the cell-area goal of release 1.1, and no testbench run
 fails. The extra rules of the kit's DRC deck are left out of the sign-off
 runs, as at a release of this size; `make drc-extra` runs them on the
-final GDS outside CI (over two hours on one core), and the release notes
-give what they found on the 1.1 layout. The known
+final GDS outside CI (2 h 50 min on the 1.1 layout, run xd2). They
+found 12,294 markers there, all inside the kit's SRAM macros and their
+cells (``metal1_pin_Offgrid`` and ``M2.c1``) and none in the block's own
+wiring. The known
 weaknesses are listed in the integration notes (section 12) and in the
 review table (section 5).
