@@ -116,6 +116,17 @@ $(CTS_STAMP): $(PLACE_STAMP)
 $(ROUTE_STAMP): $(CTS_STAMP)
 	$(call layout_stage,6_route,flow/route.tcl,$(ROUTE_KEY))
 
+# The route stage up to its repairs on the global routes, for judging a
+# floorplan or placement change without detailed routing. It writes
+# 6_1_global and its summary, and leaves the route stage's key alone.
+.PHONY: global-route
+global-route: $(CTS_STAMP)
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	$(LAYOUT_ENV) ROUTE_STOP=global /usr/bin/time -f "6_1_global: %e s, %M kB" \
+	  -o $(LAYOUT_DIR)/6_1_global.time $(PNR) -exit flow/route.tcl \
+	  > $(LAYOUT_DIR)/6_1_global.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/6_1_global.log; exit 1; }
+	cat $(LAYOUT_DIR)/6_1_global.time $(LAYOUT_DIR)/6_1_global.summary
+
 # SRAM clock buffers sized on the extracted wires (6_2_eco).
 $(ECO_STAMP): $(ROUTE_STAMP)
 	$(call layout_stage,6_2_eco,flow/eco.tcl,$(ECO_KEY))

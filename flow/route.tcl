@@ -95,6 +95,13 @@ set summary [open $layout_dir/6_1_global.summary w]
 puts $summary [format "global route before repair: setup %.3f ns worst, %.3f ns total" $route_worst $route_total]
 puts $summary [format "global route after repair:  setup %.3f ns worst, %.3f ns total" $worst $total]
 close $summary
+
+# A run that judges the floorplan and placement alone ends here
+# (make global-route).
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  exit
+}
+
 if {$worst < $gate_worst || $total < $gate_total} {
   error [format "route: setup %.3f ns worst, %.3f ns total at global route, limits %.2f and %.1f" \
            $worst $total $gate_worst $gate_total]
