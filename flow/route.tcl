@@ -9,6 +9,22 @@ load_corners 5_cts
 load_tree_timing
 add_sram_hold_margin
 
+# Estimates on the global routes take each layer's resistance from the
+# technology LEF, as the extraction does. The platform's values read
+# Metal2 and Metal3 at five and three times the LEF's 0.52 ohm a um and a
+# via at 2 ohm where the LEF gives 20. A net of run r12 that the global
+# route laid 4.4 mm long, mostly on Metal3, read 5.8 kohm there, and its
+# detailed route of 4.0 mm was extracted at 2.5 kohm.
+set lef_values [lef_resistances]
+set tech       [ord::get_db_tech]
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+  set width [expr {double([[$tech findLayer $name] getWidth]) / [$tech getDbUnitsPerMicron]}]
+  set_layer_rc -layer $name -resistance [expr {[dict get $lef_values $name] / $width / 1000.0}]
+}
+foreach name {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $name -resistance [expr {[dict get $lef_values $name] / 1000.0}]
+}
+
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
