@@ -152,36 +152,45 @@ def read_guides(guide_file):
     return guides
 
 
-# Bands, columns, gaps and channels from the macro boxes. A band's inner row
-# is the macro of each column nearest the core's middle. A gap lies between
-# the inner macros of two columns, or between a column and the core edge,
-# and its cut is the middle of the rows that bound it.
+# Bands, columns, gaps and channels from the macro boxes. The two macros
+# of a column overlap in x, and the band's inner row is the macro of each
+# column nearest the core's middle. A gap lies between the inner macros of
+# two columns, or between a column and the die's edge, and its cut is the
+# middle of the rows that bound it. A channel spans the overlap of its two
+# macros.
 def floorplan(shapes):
     dbu = shapes["dbu"]
     core = shapes["core"]
+    die = shapes["die"]
     middle = (core[1] + core[3]) / 2
     regions = []
     for band in ("south", "north"):
         macros = [macro for macro in shapes["macros"] if not macro[1].startswith("RM_IHPSG13_2P")
                   and ((macro[3] + macro[5]) / 2 < middle) == (band == "south")]
-        columns = defaultdict(list)
-        for macro in macros:
-            columns[macro[2]].append(macro)
-        ordered = sorted(columns)
-        inner = {}
-        for x in ordered:
-            rows = sorted(columns[x], key=lambda macro: abs((macro[3] + macro[5]) / 2 - middle))
-            inner[x] = rows[0]
-            outer = rows[1]
-            low, high = sorted((outer, rows[0]), key=lambda macro: macro[3])
-            regions.append({"kind": "channel", "band": band, "name": f"{band} channel {ordered.index(x)}",
-                            "x0": x, "x1": outer[4], "y0": low[5], "y1": high[3]})
-        die = shapes["die"]
-        edges = [(die[0], None)] + [(x, inner[x]) for x in ordered] + [(die[2], None)]
+        columns = []
+        for macro in sorted(macros, key=lambda macro: macro[2]):
+            for column in columns:
+                if any(macro[2] < other[4] and other[2] < macro[4] for other in column):
+                    column.append(macro)
+                    break
+            else:
+                columns.append([macro])
+        if len(macros) != 6 or any(len(column) != 2 for column in columns):
+            raise ReportError(f"{band} band: {len(macros)} macros in {len(columns)} columns")
+        inner = []
+        for position, column in enumerate(columns):
+            rows = sorted(column, key=lambda macro: abs((macro[3] + macro[5]) / 2 - middle))
+            inner.append(rows[0])
+            low, high = sorted(column, key=lambda macro: macro[3])
+            regions.append({"kind": "channel", "band": band, "name": f"{band} channel {position}",
+                            "x0": max(low[2], high[2]), "x1": min(low[4], high[4]),
+                            "y0": low[5], "y1": high[3]})
+        inner.sort(key=lambda macro: macro[2])
+        edges = [None] + inner + [None]
         count = 0
-        for (left_x, left), (right_x, right) in zip(edges, edges[1:]):
+        for left, right in zip(edges, edges[1:]):
             x0 = left[4] if left else die[0]
-            x1 = right_x if right else die[2]
+            x1 = right[2] if right else die[2]
             if x1 - x0 < dbu:
                 continue
             rows = [macro for macro in (left, right) if macro]
@@ -391,17 +400,26 @@ def layers_text(layers):
     return ", ".join(f"{layer[-1]}:{length:.0f}" for layer, length in sorted(layers.items()) if length >= 1.0)
 
 
-def report(folder):
+# A layout taken to global route alone is reported with "global", which
+# leaves out the columns of the detailed route.
+def report(folder, with_detail=True):
     paths = read_paths(f"{folder}/paths.txt")
     with open(f"{folder}/select.json") as source:
         selected = json.load(source)
     with open(f"{folder}/nets.txt") as source:
         names = [line.strip() for line in source if line.strip()]
     global_lengths = read_lengths(f"{folder}/global_lengths.txt")
-    detail_lengths = read_lengths(f"{folder}/detail_lengths.txt")
     global_rc = read_spef(f"{folder}/global_slow.spef", names)
-    detail_rc = read_spef(f"{folder}/detail.spef", names)
-    for table, kind in ((global_lengths, "global"), (detail_lengths, "detailed")):
+    tables = [(global_lengths, "global")]
+    if with_detail:
+        detail_lengths = read_lengths(f"{folder}/detail_lengths.txt")
+        detail_rc = read_spef(f"{folder}/detail.spef", names)
+        tables.append((detail_lengths, "detailed"))
+    else:
+        unrouted = {"total": float("nan"), "layers": {}}
+        detail_lengths = {name: unrouted for name in names}
+        detail_rc = {name: {"res": float("nan"), "cap": float("nan")} for name in names}
+    for table, kind in tables:
         missing = [name for name in names if name not in table]
         if missing:
             raise ReportError(f"no {kind} length of {len(missing)} nets, such as {missing[0]}")
@@ -456,11 +474,14 @@ def report(folder):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("select", "report"):
-        print("usage: report_detours.py select|report DIR", file=sys.stderr)
+    if len(sys.argv) != 3 or sys.argv[1] not in ("select", "report", "global"):
+        print("usage: report_detours.py select|report|global DIR", file=sys.stderr)
         return 2
     try:
-        (select if sys.argv[1] == "select" else report)(sys.argv[2])
+        if sys.argv[1] == "select":
+            select(sys.argv[2])
+        else:
+            report(sys.argv[2], with_detail=sys.argv[1] == "report")
     except (ReportError, OSError, KeyError, ValueError) as error:
         print(f"report_detours: {error}", file=sys.stderr)
         return 1
