@@ -105,15 +105,17 @@ set north_gap_x1 [lindex $column_x 2]
 # at global route (166 nets on 167 Metal2 tracks in run r12) while the 163
 # um at the east edge were less than half used, and nets into the first
 # column's channels went round by the second gap, up to 4 mm long, setting
-# the worst ends. Column 2 therefore stands at the east edge and column 1
-# midway, two gaps of 201 um, in both rows of the south band and in the
-# inner row of the north band. The north band's outer row keeps column 1
-# where it was, next to the pins, so its macros stand 121 um west of their
-# partners in the inner row.
-set wide_x2  [expr {floor(($core_x1 - $cluster_width) / 0.48) * 0.48}]
-set wide_gap [expr {($wide_x2 - $core_x0 - 2.0 * $track_width) / 2.0}]
-set wide_x   [list $core_x0 [expr {$core_x0 + $track_width + $wide_gap}] $wide_x2]
-set outer_x  [lreplace $wide_x 1 1 [lindex $column_x 1]]
+# the worst ends. Column 2 therefore stands at the east edge, and in the
+# south band column 1 midway, two gaps of 201 um. In the north band column
+# 1 of the outer row stays next to the pins, and that of the inner row
+# moves east up to the pins' west end, which no macro of the band may
+# cover, for a first gap of 110 um.
+set wide_x2     [expr {floor(($core_x1 - $cluster_width) / 0.48) * 0.48}]
+set wide_gap    [expr {($wide_x2 - $core_x0 - 2.0 * $track_width) / 2.0}]
+set south_x     [list $core_x0 [expr {$core_x0 + $track_width + $wide_gap}] $wide_x2]
+set north_pin_x [expr {($north_gap_x0 + $north_gap_x1 - $north_pins * $pin_pitch) / 2.0}]
+set outer_x     [list $core_x0 [lindex $column_x 1] $wide_x2]
+set inner_x     [list $core_x0 [expr {floor(($north_pin_x - $track_width) / 0.48) * 0.48}] $wide_x2]
 
 # ---------------------------------------------------------------------------
 # North band: cluster store banks 0 to 2
@@ -127,7 +129,7 @@ set inner_y [expr {$outer_y - $channel - $cluster_height}]
 foreach bank {0 1 2} {
   put_macro [dict get $cluster_macros [list 0 $bank]] [lindex $outer_x $bank] $outer_y \
     [facing $master down]
-  put_macro [dict get $cluster_macros [list 1 $bank]] [lindex $wide_x $bank] $inner_y \
+  put_macro [dict get $cluster_macros [list 1 $bank]] [lindex $inner_x $bank] $inner_y \
     [facing $master up]
 }
 set north_band_y0 $inner_y
@@ -142,13 +144,13 @@ set master  RM_IHPSG13_1P_256x64_c2_bm_bist
 set outer_y $core_y0
 set inner_y [expr {$core_y0 + $track_height + $channel}]
 foreach half {0 1} {
-  set x [lindex $wide_x $half]
+  set x [lindex $south_x $half]
   put_macro [dict get $track_macros [list 0 $half]] $x $outer_y [facing $master up]
   put_macro [dict get $track_macros [list 1 $half]] $x $inner_y [facing $master down]
 }
 
 set master  RM_IHPSG13_1P_64x64_c2_bm_bist
-set x       [lindex $wide_x 2]
+set x       [lindex $south_x 2]
 set inner_y [expr {$core_y0 + $cluster_height + $channel}]
 put_macro [dict get $cluster_macros {0 3}] $x $outer_y [facing $master up]
 put_macro [dict get $cluster_macros {1 3}] $x $inner_y [facing $master down]
