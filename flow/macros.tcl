@@ -105,17 +105,20 @@ set north_gap_x1 [lindex $column_x 2]
 # at global route (166 nets on 167 Metal2 tracks in run r12) while the 163
 # um at the east edge were less than half used, and nets into the first
 # column's channels went round by the second gap, up to 4 mm long, setting
-# the worst ends. Column 2 therefore stands at the east edge, and in the
-# south band column 1 midway, two gaps of 201 um. In the north band column
-# 1 of the outer row stays next to the pins, and that of the inner row
-# moves east up to the pins' west end, which no macro of the band may
-# cover, for a first gap of 110 um.
-set wide_x2     [expr {floor(($core_x1 - $cluster_width) / 0.48) * 0.48}]
-set wide_gap    [expr {($wide_x2 - $core_x0 - 2.0 * $track_width) / 2.0}]
-set south_x     [list $core_x0 [expr {$core_x0 + $track_width + $wide_gap}] $wide_x2]
+# the worst ends. In the south band column 2 therefore stands at the east
+# edge and column 1 midway, two gaps of 201 um. In the north band column 1
+# of the outer row stays next to the pins, and that of the inner row moves
+# east up to the pins' west end, which no macro of the band may cover, for
+# a first gap of 110 um. Column 2 moves east as far, so that the second
+# gap keeps its width: at the east edge it left the far end of channel 2
+# with no gap near it, and a net from there went 1.9 mm round (run gr5).
+set south_x2    [expr {floor(($core_x1 - $cluster_width) / 0.48) * 0.48}]
+set south_gap   [expr {($south_x2 - $core_x0 - 2.0 * $track_width) / 2.0}]
+set south_x     [list $core_x0 [expr {$core_x0 + $track_width + $south_gap}] $south_x2]
 set north_pin_x [expr {($north_gap_x0 + $north_gap_x1 - $north_pins * $pin_pitch) / 2.0}]
-set outer_x     [list $core_x0 [lindex $column_x 1] $wide_x2]
-set inner_x     [list $core_x0 [expr {floor(($north_pin_x - $track_width) / 0.48) * 0.48}] $wide_x2]
+set north_shift [expr {floor(($north_pin_x - $track_width) / 0.48) * 0.48 - [lindex $column_x 1]}]
+set outer_x     [lreplace $column_x 2 2 [expr {[lindex $column_x 2] + $north_shift}]]
+set inner_x     [lreplace $outer_x 1 1 [expr {[lindex $column_x 1] + $north_shift}]]
 
 # ---------------------------------------------------------------------------
 # North band: cluster store banks 0 to 2
