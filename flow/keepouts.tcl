@@ -20,6 +20,35 @@ foreach name $placed_macros {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
+# Gaps of the inner rows are kept free of cells from halo to halo, as the
+# 80 um gaps were under their halos alone. Every net between the core and
+# a band's channel crosses them, and the cells that stood in the 201 um
+# gaps (1,024 in the south band's first gap, run gr6) took their Metal2
+# for pins of their own.
+set inner_row [lsearch -all -inline -regexp $placed_macros {g_parity\\?\[1}]
+foreach west $inner_row {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box ""
+  foreach east $inner_row {
+    set box [[$block findInst $east] getBBox]
+    if {[$box xMin] < [$west_box xMax] || abs([$box yMin] - [$west_box yMin]) > [$core dy] / 2} {
+      continue
+    }
+    if {$east_box eq "" || [$box xMin] < [$east_box xMin]} {
+      set east_box $box
+    }
+  }
+  if {$east_box eq ""} {
+    continue
+  }
+  set x0 [expr {double([$west_box xMax]) / $dbu}]
+  set x1 [expr {double([$east_box xMin]) / $dbu}]
+  set y0 [expr {max($core_y0, double(min([$west_box yMin], [$east_box yMin])) / $dbu - $halo)}]
+  set y1 [expr {min($core_y1, double(max([$west_box yMax], [$east_box yMax])) / $dbu + $halo)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+  puts [format "keepouts: no cells in the gap %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $y0 $y1]
+}
+
 # ---------------------------------------------------------------------------
 # Reserved Metal5 groups
 # ---------------------------------------------------------------------------
