@@ -71,6 +71,14 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    fx3     724a57d   layout to GDS    130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``fx_signoff_correlation.rst``
    r12     23d2818   whole sign-off   130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``r12_signoff.txt``
+   gr1     bea70f6   global route     --       -4.201     -239.2     --         0         --     --            ``gr_global_route.rst``
+   gr2     5083385,  global route     --       -3.481     -254.3     --         0         --     --            ``gr_global_route.rst``
+           undone
+   gr3     a05eb7f   global route     --       -0.350     -1.941     --         0         --     --            ``gr_global_route.rst``
+   gr4     a05eb7f   floorplan check  --       --         --         --         --        --     --            ``gr_global_route.rst``
+   gr5     3fb2246   global route     --       -1.975     -3.791     --         0         --     --            ``gr_global_route.rst``
+   gr6     2644f15   global route     --       -3.388     -50.202    --         0         --     --            ``gr_global_route.rst``
+   gr7     6afc34e   global route     --       -0.903     -8.728     --         0         --     --            ``gr_global_route.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -111,6 +119,12 @@ the global route of cl1, since it adds a stage after detailed routing.
    fx2     -7.819, -4.201    -491.5, -239.2    0
    fx3     -7.819, -4.201    -491.5, -239.2    0
    r12     -7.819, -4.201    -491.5, -239.2    0
+   gr1     -7.819, -4.201    -491.5, -239.2    0
+   gr2     -1.483, -3.481    -46.0, -254.3     0
+   gr3     -1.222, -0.350    -37.1, -1.9       0
+   gr5     -0.979, -1.975    -26.8, -3.8       0
+   gr6     -3.583, -3.388    -163.7, -50.2     0
+   gr7     -1.479, -0.903    -30.8, -8.7       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -152,6 +166,13 @@ from synthesis), and its DEF equalled that of r12 by SHA-256. ``make
 check-views`` on the same clone then found the six small views equal to
 those under ``views/`` and the eight large ones equal to the manifest by
 size and SHA-256.
+
+Runs gr1 to gr7 are ``make global-route`` in a worktree of their own,
+reusing the stages of r12 before the first that each changed (record
+*Detours and global-route correlation*). Run gr2 moved the south band's
+columns only, a change that gr3 then extended. Run gr4 was ``make
+layout`` on the tree of gr3 and stopped at the floorplan check, so gr5
+replaced that floorplan.
 
 Run ``xd2`` is ``make drc-extra`` on the GDS of r12, outside CI: the
 kit's extra DRC rules (grid, angle, forbidden-layer, pin and maximal
