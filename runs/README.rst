@@ -79,6 +79,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    gr5     3fb2246   global route     --       -1.975     -3.791     --         0         --     --            ``gr_global_route.rst``
    gr6     2644f15   global route     --       -3.388     -50.202    --         0         --     --            ``gr_global_route.rst``
    gr7     6afc34e   global route     --       -0.903     -8.728     --         0         --     --            ``gr_global_route.rst``
+   gr8     6afc34e   layout to GDS    128,902  +0.061     0.000      +0.058     0         0      2,133,381     ``gr_global_route.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -125,6 +126,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    gr5     -0.979, -1.975    -26.8, -3.8       0
    gr6     -3.583, -3.388    -163.7, -50.2     0
    gr7     -1.479, -0.903    -30.8, -8.7       0
+   gr8     -1.479, -0.903    -30.8, -8.7       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -172,7 +174,10 @@ reusing the stages of r12 before the first that each changed (record
 *Detours and global-route correlation*). Run gr2 moved the south band's
 columns only, a change that gr3 then extended. Run gr4 was ``make
 layout`` on the tree of gr3 and stopped at the floorplan check, so gr5
-replaced that floorplan.
+replaced that floorplan. Run gr8 is ``make layout`` on the tree of gr7,
+and its slack is the flow's own, from pfl_linker.rpt. ``signoff run
+--only slack,electrical`` on it read +0.133 ns setup and +0.080 ns hold,
+with every electrical item passed.
 
 Run ``xd2`` is ``make drc-extra`` on the GDS of r12, outside CI: the
 kit's extra DRC rules (grid, angle, forbidden-layer, pin and maximal

@@ -298,10 +298,17 @@ with those of r12 in the table below.
    standard-cell area (um2)                   2,161,045       2,133,381
    repair buffers                             15,730          14,040
    longest detour on the global route (um)    4,421           2,543
+   sign-off setup WNS (ns)                    +0.130          +0.133
+   sign-off hold WNS (ns)                     +0.080          +0.080
+   sign-off electrical items passed           19 of 19        19 of 19
    =========================================  ==============  ==============
 
-The global route's worst end now lies 0.964 ns below the final slack
-after the route stage's repairs, against 4.199 ns in r12, and 1.540 ns
+The sign-off figures of gr8 are from ``signoff run --only
+slack,electrical`` on its layout (42 of 42 slack items and 19 of 19
+electrical items passed), those of r12 from its whole sign-off. The
+global route's worst end now lies 0.964 ns below the flow's final slack
+and 1.036 ns below the sign-off's after the route stage's repairs,
+against 4.199 and 4.331 ns in r12, and 1.540 ns below the final slack
 before them. The aim of about 0.8 ns is missed by 0.16 ns, at the ends
 behind the north band's first gap. The stage's gate was not changed; a
 gate set from these figures would sit near -1.0 ns and -10 ns.
@@ -328,7 +335,7 @@ The one net that still detours in the global route alone is net41852
   of its channel has no gap near it, and nets from there run west to gap
   2 and back (``doc/pictures/detours_gr7.png``); the worst of them reads
   -0.350 ns at global route in gr7.
-* The sign-off's own slack was checked only with ``--only
-  slack,electrical``, and the layout was not taken through the whole
-  sign-off.
+* The layout of gr8 was checked by the sign-off's slack and electrical
+  groups only, not by the whole sign-off (DRC, LVS, equivalence, power
+  and the rest are unchecked).
 
