@@ -322,7 +322,7 @@ def select(folder):
     with open(f"{folder}/nets.txt", "w") as out:
         out.write("\n".join(chosen) + "\n")
     with open(f"{folder}/select.json", "w") as out:
-        json.dump({"detours": detours, "regions": gap_rows,
+        json.dump({"dbu": dbu, "detours": detours, "regions": gap_rows,
                    "passed": {name: regions_passed(regions, guides[name]) for name in chosen}},
                   out, indent=1)
 
@@ -442,7 +442,7 @@ def report(folder, with_detail=True):
     out.append("gap and channel cuts: tracks, tracks under straps or blockages, nets of the global route")
     out.append(f"{'region':<18} {'x0':>8} {'x1':>8} {'y0':>8} {'y1':>8}  " +
                "  ".join(f"{layer:>18}" for layer in vertical + horizontal))
-    dbu = 1000.0
+    dbu = selected["dbu"]
     for row in selected["regions"]:
         cells = []
         for layer in vertical + horizontal:

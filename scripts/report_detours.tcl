@@ -2,11 +2,9 @@
 # report_detours.tcl : late ends, their nets and the macro gaps
 # ===========================================================================
 
-# The global pass reruns the route stage up to its repairs on the global
-# routes, from 5_cts in LAYOUT_DIR, because the guides saved in 6_1_global
-# are wider than the routes and read the timing 0.26 ns worse. The detail
-# pass reads 6_2_detail from LAYOUT_DIR and extracts it. Both write their
-# data to DETOUR_DIR, and report_detours.py makes the tables from it.
+# 6_1_global keeps the global routes only as guides, which are a gcell
+# wider than the routes and read setup 0.26 ns worse in r12, so the global
+# pass reruns the route stage to its repairs from 5_cts in LAYOUT_DIR.
 
 set script_dir [file dirname [file normalize [info script]]]
 set detour_dir $::env(DETOUR_DIR)
