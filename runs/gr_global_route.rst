@@ -303,7 +303,9 @@ with those of r12 in the table below.
    sign-off electrical items passed           19 of 19        19 of 19
    =========================================  ==============  ==============
 
-The sign-off figures of gr8 are from ``signoff run --only
+The detailed route, the ECO and the trunk stage ended with no rule
+fault, and ``make report-reserved`` and ``make report-trunks`` passed on
+the final DEF. The sign-off figures of gr8 are from ``signoff run --only
 slack,electrical`` on its layout (42 of 42 slack items and 19 of 19
 electrical items passed), those of r12 from its whole sign-off. The
 global route's worst end now lies 0.964 ns below the flow's final slack
