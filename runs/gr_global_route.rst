@@ -35,9 +35,9 @@ The 20 worst setup ends after the repairs on the global routes (slow
 corner, functional mode) are listed in the table below. The net given is
 the one with the largest wire delay on the path, which is also its
 largest load. Lengths are the global route's (GR) and the detailed
-route's (DR), in um, with the longest layer. Each of the seven nets joins a cell in channel 0 of a band
-(the west column) to the core beyond the band's inner row, and each runs
-round by the band's second gap.
+route's (DR), in um, with the longest layer. Each of the seven nets
+joins a cell in channel 0 of a band (the west column) to the core beyond
+the band's inner row, and each runs round by the band's second gap.
 
 .. table:: Worst ends at global route, run r12
 
