@@ -55,9 +55,10 @@ FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl $(LAYOUT_HOOKS) flow/flo
                    $(SYNTH_KEY) $(PNR_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT))
 SCAN_KEY      := $(call stage_key,flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY       := $(call stage_key,flow/pdn.tcl,$(SCAN_KEY))
-PLACE_KEY     := $(call stage_key,flow/place.tcl flow/scan_stitch.tcl flow/repair_ledger.tcl \
+PLACE_KEY     := $(call stage_key,flow/place.tcl flow/spares.tcl flow/spares_scheme.tcl \
+                   flow/scan_stitch.tcl flow/repair_ledger.tcl \
                    $(FUNC_SDC) /opt/signoff/sdc.tcl,$(PDN_KEY))
-CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
+CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl flow/spares_scheme.tcl,$(PLACE_KEY))
 TIMING_KEY    := $(call stage_key,flow/place_timing.tcl,$(PLACE_KEY))
 PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
 CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl $(FUNC_SDC) \

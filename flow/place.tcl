@@ -53,9 +53,13 @@ if {$timing_driven} {
   global_placement -density $density -pad_left 1 -pad_right 1
 }
 
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
+foreach inst [concat $spare_flops $spare_logic] {
+  $inst setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------------------
 # Groups by place
@@ -128,7 +132,8 @@ proc output_iterm {inst} {
 }
 
 # Loads of a net and of the buffers and inverters behind it, as
-# {iterm inverted driver}, and the buffers and inverters passed.
+# {iterm inverted driver}, and the buffers and inverters passed. A spare
+# buffer or inverter drives nothing and counts as a load.
 proc loads_behind {net} {
   set loads  {}
   set passed {}
@@ -141,7 +146,8 @@ proc loads_behind {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]
+          && [[output_iterm $inst] getNet] ne "NULL"} {
         set next [[output_iterm $inst] getNet]
         if {[llength [$next getBTerms]] > 0} {
           error "place: [$inst getName] drives a port"
@@ -236,6 +242,10 @@ dict for {value points} $constant_pins {
 }
 remove_cells $old_constants
 set_dont_touch [get_nets $tie_nets]
+
+# Spare logic is held from every later repair. The flops stay free, since
+# the tree builder cannot connect the clock pin of a held cell.
+set_dont_touch [get_cells [lmap inst $spare_logic {$inst getName}]]
 puts "place: [llength [dict get $constant_pins 0]] pins tied low and\
       [llength [dict get $constant_pins 1]] high on [llength $tie_nets] ties, replacing\
       [llength $old_constants] ties, buffers and inverters"

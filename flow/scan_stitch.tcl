@@ -170,12 +170,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [concat [snake $apb_flops 1] [list lockup] $members]
   }
 
-  # keep synchronizer first stages off both ends
+  # Synchronizer first stages stay off both ends, and so do spare flops,
+  # which have no reset and would leave scan_out unknown after one.
   foreach {end step} {0 1 end -1} {
     set at [expr {$end eq "0" ? 0 : [llength $members] - 1}]
     set swap $at
     while {[lindex $members $swap] eq "lockup"
-           || [first_stage [lindex $members $swap 0]]} {
+           || [first_stage [lindex $members $swap 0]]
+           || [string match spare_* [[lindex $members $swap 0] getName]]} {
       incr swap $step
     }
     set element [lindex $members $at]
