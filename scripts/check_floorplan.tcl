@@ -807,6 +807,216 @@ result scan_enable [expr {$reached == $scan_flops && $widest <= $scan_enable_fan
   "$reached of $scan_flops scan enables reached, largest fanout $widest (limit $scan_enable_fanout)"
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow spares_scheme.tcl]
+
+proc middle_um {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $insts]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $insts]}]
+  }
+  list [um $x] [um $y]
+}
+
+proc driver_master {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  [[[$net getFirstOutput] getInst] getMaster] getName
+}
+
+set spare_cells  [dict create]
+set spare_kinds  [dict create]
+set spare_area   0.0
+set group_faults {}
+foreach cell $cells {
+  set name [$cell getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set parsed [spare_parse $name]
+  if {$parsed eq ""} {
+    lappend group_faults "$name is not named spare_<group>_<cell>_<index>"
+    continue
+  }
+  lassign $parsed group kind
+  set actual [spare_kind [[$cell getMaster] getName]]
+  if {$actual ne $kind} {
+    lappend group_faults "$name is a $actual"
+  }
+  dict lappend spare_cells $group $cell
+  dict incr spare_kinds "$group $actual"
+  set spare_area [expr {$spare_area + [um [[$cell getMaster] getWidth]] * [um [[$cell getMaster] getHeight]]}]
+}
+
+# groups by place and recipe
+set grid_points [spare_grid_points $block]
+set wanted [dict create grid [llength $grid_points]]
+foreach {label recipe count pattern} $spare_units {
+  dict set wanted $label $count
+}
+set found [dict create]
+dict for {group members} $spare_cells {
+  regexp {^([a-z]+)(\d+)$} $group -> label number
+  set recipe [spare_recipe_of $group]
+  if {$recipe eq ""} {
+    lappend group_faults "group $group of no place in the scheme"
+    continue
+  }
+  if {$number < 1 || $number > [dict get $wanted $label]} {
+    lappend group_faults "group $group beyond the [dict get $wanted $label] groups of $label"
+  }
+  dict incr found $label
+  dict for {kind count} [spare_kinds $recipe] {
+    set have [expr {[dict exists $spare_kinds "$group $kind"] ? [dict get $spare_kinds "$group $kind"] : 0}]
+    if {$have != $count} {
+      lappend group_faults "$group has $have $kind, $recipe wants $count"
+    }
+  }
+  foreach key [dict keys $spare_kinds "$group *"] {
+    if {![dict exists [spare_kinds $recipe] [lindex $key 1]]} {
+      lappend group_faults "$group has [dict get $spare_kinds $key] [lindex $key 1], not in $recipe"
+    }
+  }
+}
+dict for {label count} $wanted {
+  set have [expr {[dict exists $found $label] ? [dict get $found $label] : 0}]
+  if {$have != $count} {
+    lappend group_faults "$have $label groups, the scheme gives $count"
+  }
+}
+set totals [dict create]
+dict for {key count} $spare_kinds {
+  dict incr totals [lindex $key 1] $count
+}
+set standard_area 0.0
+foreach cell $cells {
+  set master [$cell getMaster]
+  if {![$master isFiller] && ![string match sg13g2_fill_* [$master getName]]} {
+    set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set share [expr {100.0 * $spare_area / max($standard_area - $spare_area, 1.0)}]
+if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
+  lappend group_faults [format "%.2f %% of the other standard cells, outside %s" $share $spare_share]
+}
+result spare_groups [expr {[llength $group_faults] == 0 && [dict size $spare_cells] > 0}] \
+  [format "%d groups (%s), %d cells, %.1f um2, %.2f %% of the other standard cells; by kind %s;\
+   faults: %s" [dict size $spare_cells] $found [tcl::mathop::+ 0 {*}[dict values $totals]] \
+   $spare_area $share $totals [lrange $group_faults 0 5]]
+
+# Group cells stay together, grid groups at their points, unit groups
+# beside the unit's registers.
+set unit_registers [dict create]
+foreach {label recipe count pattern} $spare_units {
+  dict set unit_registers $label {}
+}
+foreach cell $cells {
+  if {![regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} {
+    continue
+  }
+  foreach {label recipe count pattern} $spare_units {
+    if {[string match $pattern [$cell getName]]} {
+      dict lappend unit_registers $label [middle_um [list $cell]]
+    }
+  }
+}
+set place_faults {}
+set widest 0.0
+dict for {group members} $spare_cells {
+  lassign [middle_um $members] x y
+  foreach cell $members {
+    lassign [middle_um [list $cell]] cell_x cell_y
+    set apart [expr {hypot($cell_x - $x, $cell_y - $y)}]
+    set widest [expr {max($widest, $apart)}]
+    if {$apart > $spare_reach} {
+      lappend place_faults [format "%s %.1f um from its group's middle" [$cell getName] $apart]
+    }
+  }
+  regexp {^([a-z]+)(\d+)$} $group -> label number
+  if {$label eq "grid"} {
+    if {$number >= 1 && $number <= [llength $grid_points]} {
+      lassign [lindex $grid_points [expr {$number - 1}]] grid_x grid_y
+      if {hypot($grid_x - $x, $grid_y - $y) > $spare_reach} {
+        lappend place_faults [format "%s at (%.1f %.1f), its point is (%.1f %.1f)" \
+                                $group $x $y $grid_x $grid_y]
+      }
+    }
+  } elseif {[dict exists $unit_registers $label]} {
+    set nearest Inf
+    foreach point [dict get $unit_registers $label] {
+      set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+    if {$nearest > $spare_unit_reach} {
+      lappend place_faults [format "%s %.1f um from the nearest register of its unit" $group $nearest]
+    }
+  }
+}
+result spare_places [expr {[llength $place_faults] == 0 && [dict size $spare_cells] > 0}] \
+  [format "cells at most %.1f um from their group's middle (limit %.1f); faults: %s" \
+     $widest $spare_reach [lrange $place_faults 0 5]]
+
+# Inputs on ties, outputs open, flops clocked from clk and reset high
+set pin_faults {}
+dict for {group members} $spare_cells {
+  foreach cell $members {
+    set master [[$cell getMaster] getName]
+    set flop   [expr {$master in $scan_masters}]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {!$flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend pin_faults "[$cell getName]/$pin drives a load"
+        }
+        continue
+      }
+      set wanted_driver sg13g2_tielo
+      if {$flop} {
+        switch $pin {
+          CLK {
+            if {[clock_root [$iterm getNet]] ne "clk"} {
+              lappend pin_faults "[$cell getName]/CLK not on clk"
+            }
+            continue
+          }
+          SCD - SCE {
+            continue
+          }
+          RESET_B {
+            set wanted_driver sg13g2_tiehi
+          }
+        }
+      }
+      if {[driver_master $iterm] ne $wanted_driver} {
+        lappend pin_faults "[$cell getName]/$pin driven by '[driver_master $iterm]'"
+      }
+    }
+  }
+}
+set chain_end_spares {}
+dict for {index elements} $traced {
+  set flops_only [lsearch -all -inline -index 0 $elements flop]
+  foreach end {0 end} {
+    set element [lindex $flops_only $end]
+    if {$element ne "" && [string match spare_* [[lindex $element 1] getName]]} {
+      lappend chain_end_spares "chain $index $end"
+    }
+  }
+}
+result spare_pins [expr {[llength $pin_faults] == 0 && [llength $chain_end_spares] == 0}] \
+  "faults: [lrange $pin_faults 0 5]; chain ends on a spare flop: $chain_end_spares"
+
+# ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 
