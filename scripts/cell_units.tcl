@@ -11,7 +11,8 @@ namespace eval cell_units {
   # steps give them, and synthesized ones the netlist's numbered names. The
   # clock tree's own buffer of each SRAM ends in _clock, the placement's
   # scan enable tree is named scan_enable, and timing repair names the
-  # gates of the logic cones it rebuilds remap.
+  # gates of the logic cones it rebuilds remap. Spare cells, flops
+  # included, are named spare_ and form a unit and a class of their own.
   variable added_names {
     clock_tree         {^(clkbuf|clkload|pclk_delay)|_clock\d*$}
     port_buffer        {^(input\d+|output\d+|port_buffer\d*|scan_out_buffer_\d+)$}
@@ -57,6 +58,9 @@ proc cell_units::class_of {inst name master_name} {
   }
   if {[string match *lgcp* $master_name]} {
     return clock_gate
+  }
+  if {[string match spare_* $name]} {
+    return spare
   }
   if {[sequential $master_name]} {
     return [expr {[regexp {^scan_lockup_\d+$} $name] ? "lockup" : "register"}]
@@ -155,6 +159,10 @@ proc cell_units::classify {block} {
       clock_tree {
         set unit($name) clock
         lappend frontier [list $inst clock]
+      }
+      spare {
+        set unit($name) spare
+        lappend frontier [list $inst spare]
       }
       fill {
         set unit($name) top

@@ -79,7 +79,7 @@ if {$modules != 1 || [dict size $synthesized] == 0} {
 # ---------------------------------------------------------------------------
 
 set classes {logic register clock_gate tie port_buffer repair_buffer hold_buffer clock_tree
-             antenna lockup scan_enable_buffer macro}
+             antenna lockup scan_enable_buffer spare macro}
 foreach class $classes {
   foreach field {count area synthesized added} {
     set total($class,$field) 0
@@ -132,6 +132,10 @@ foreach field {count area synthesized added} {
   set sum($field) 0
 }
 foreach class $classes {
+  if {$class eq "spare"} {
+    puts [format "%-22s %10d %14.1f %13d %13d" "cells without spares" $sum(count) \
+            [um2 $sum(area)] $sum(synthesized) $sum(added)]
+  }
   if {$class eq "macro"} {
     puts [format "%-22s %10d %14.1f %13d %13d" "standard cells" $sum(count) [um2 $sum(area)] \
             $sum(synthesized) $sum(added)]
@@ -221,7 +225,7 @@ proc path_ends {inst} {
       lassign [cell_of $load] unit class
       set pin [[$iterm getMTerm] getName]
       switch -- $class {
-        register - lockup {
+        register - lockup - spare {
           if {$pin in {SCD SCE} || $class eq "lockup"} {
             dict incr kinds scan_input
           } elseif {$pin eq "D"} {
