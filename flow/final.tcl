@@ -26,6 +26,36 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from their cells"
 
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# One line a spare cell, by group, with the lower-left corner of its box
+source $flow_dir/spares_scheme.tcl
+set dbu    [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+  set parsed [spare_parse [$inst getName]]
+  if {$parsed ne ""} {
+    lassign $parsed group kind
+    regexp {^([a-z]+)(\d+)$} $group -> label number
+    set box [$inst getBBox]
+    lappend spares [list $label $number [$inst getName] $kind [[$inst getMaster] getName] \
+                      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $group]
+  }
+}
+if {[llength $spares] == 0} {
+  error "final: no spare cells in the layout"
+}
+set spare_file [open $layout_dir/${top}_spares.csv w]
+puts $spare_file "# ${top}_spares.csv : spare cells of the final layout, written by flow/final.tcl"
+puts $spare_file "name,kind,master,x_um,y_um,group"
+foreach spare [lsort -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $spares]]] {
+  puts $spare_file [format "%s,%s,%s,%.3f,%.3f,%s" {*}[lrange $spare 2 end]]
+}
+close $spare_file
+puts "final: [llength $spares] spare cells in ${top}_spares.csv"
+
 # Written before extraction, which drops the router's patches.
 write_db  $layout_dir/$top.odb
 write_def $layout_dir/$top.def

@@ -6,6 +6,7 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_DB      ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 HANDOFF_GDS     ?= $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 HANDOFF_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
+HANDOFF_SPARES  ?= $(LAYOUT_DIR)/$(DESIGN_NAME)_spares.csv
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 VIEWS_DIR       := views
@@ -18,6 +19,7 @@ HANDOFF_DB     := $(HANDOFF_DB)
 HANDOFF_DEF    := $(basename $(HANDOFF_DB)).def
 HANDOFF_GDS    := $(HANDOFF_GDS)
 HANDOFF_CHAINS := $(HANDOFF_CHAINS)
+HANDOFF_SPARES := $(HANDOFF_SPARES)
 
 # constraints of the timing views
 HANDOFF_SDC := $(HANDOFF_DIR)/timing_view.sdc
@@ -27,7 +29,8 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(
 
 # small views, committed under views/, and the large ones, listed there
 SMALL_VIEWS := $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
-               $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc)
+               $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc) \
+               $(DESIGN_NAME)_spares.csv
 LARGE_VIEWS := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_power.v \
                $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
                $(DESIGN_NAME)_scan_chains.txt
@@ -38,13 +41,14 @@ VIEWS_MANIFEST := $(VIEWS_DIR)/large_views.txt
 # ---------------------------------------------------------------------------
 
 # The flow's own database follows the layout's stage keys. Any other one
-# given as HANDOFF_DB is hashed, with its DEF, the GDS and the chain list,
-# when make reads this file.
+# given as HANDOFF_DB is hashed, with its DEF, the GDS, the chain list and
+# the spare table, when make reads this file.
 ifeq ($(HANDOFF_DB),$(LAYOUT_DIR)/$(DESIGN_NAME).odb)
 HANDOFF_INPUT_KEY := $(GDS_KEY)
 HANDOFF_LAYOUT    := $(GDS_STAMP)
 else
-HANDOFF_INPUT_KEY := $(call stage_key,$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_CHAINS),)
+HANDOFF_INPUT_KEY := $(call stage_key,$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_CHAINS) \
+                       $(HANDOFF_SPARES),)
 HANDOFF_LAYOUT    :=
 endif
 
@@ -78,13 +82,16 @@ $(ABSTRACT_STAMP) $(LEF_CHECK_STAMP): private LAYOUT_ENV += $(HANDOFF_ENV)
 
 # The GDS is copied with fixed dates, so that it changes only with the
 # layout. The views' SDC has no set_driving_cell, because write_timing_model
-# counts the clock port's driver into every arc.
+# counts the clock port's driver into every arc. The spare table keeps the
+# first line that names the step that wrote it.
 $(COPY_STAMP): | $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/key.copy.*
 	$(PYTHON) scripts/handoff_gds.py $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN_NAME).def
 	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt
+	head -n 1 $(HANDOFF_SPARES) | grep -q '^# $(DESIGN_NAME)_spares.csv : .*written by '
+	cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.csv
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(FUNC_SDC) > $(HANDOFF_SDC)
 	! grep -n 'set_driving_cell' $(HANDOFF_SDC)
 	touch $@
