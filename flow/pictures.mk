@@ -45,10 +45,14 @@ PICTURE_CONGESTION_KEY := $(call stage_key,scripts/picture_congestion.tcl script
                             $(PICTURE_THREADS) $(KLAYOUT_VERSION))
 PICTURE_TRUNKS_KEY     := $(call stage_key,scripts/picture_trunks.tcl $(FINAL_DEF) \
                             $(TRUNK_LIST),)
+PICTURE_SPARES_KEY     := $(call stage_key,scripts/picture_spares.tcl scripts/cell_units.tcl \
+                            flow/spares_scheme.tcl scripts/picture_draw.py $(FINAL_DEF), \
+                            $(KLAYOUT_VERSION))
 
 PICTURE_UNITS_STAMP      := $(PICTURE_DIR)/key.units.$(PICTURE_UNITS_KEY)
 PICTURE_CONGESTION_STAMP := $(PICTURE_DIR)/key.congestion.$(PICTURE_CONGESTION_KEY)
 PICTURE_TRUNKS_STAMP     := $(PICTURE_DIR)/key.trunks.$(PICTURE_TRUNKS_KEY)
+PICTURE_SPARES_STAMP     := $(PICTURE_DIR)/key.spares.$(PICTURE_SPARES_KEY)
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -80,12 +84,21 @@ $(PICTURE_TRUNKS_STAMP):
 	$(call picture_openroad,trunks,scripts/picture_trunks.tcl,-gui)
 	touch $(PICTURE_DIR)/key.trunks.$(PICTURE_TRUNKS_KEY)
 
+# Spare groups, each grown to a visible box, over the cells by unit
+$(PICTURE_SPARES_STAMP):
+	mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/key.spares.*
+	$(call picture_openroad,spares,scripts/picture_spares.tcl,)
+	$(call picture_draw,spares)
+	touch $(PICTURE_DIR)/key.spares.$(PICTURE_SPARES_KEY)
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: pictures picture-units picture-congestion picture-trunks
+.PHONY: pictures picture-units picture-congestion picture-trunks picture-spares
 picture-units:      $(PICTURE_UNITS_STAMP)
 picture-congestion: $(PICTURE_CONGESTION_STAMP)
 picture-trunks:     $(PICTURE_TRUNKS_STAMP)
-pictures:           picture-units picture-congestion picture-trunks
+picture-spares:     $(PICTURE_SPARES_STAMP)
+pictures:           picture-units picture-congestion picture-trunks picture-spares
