@@ -234,6 +234,17 @@ bad-floorplan: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(LAYOUT_DIR)
                                $(BAD_DIR)/floorplan/4_place.def --pin-to-other-edge 'trk_valid[0]'
 bad-floorplan: BAD_RUN     = $(call check_floorplan,$(BAD_DIR)/floorplan/4_place.def)
 
+BAD_CASES += bad-spares
+bad-spares: BAD_CHECK  := check_floorplan
+bad-spares: BAD_CASE   := spare spare_counter1_xor2_1 moved 100 um east of its group
+bad-spares: BAD_EXPECT := FAIL spare_places: .*spare_counter1_xor2_1 [0-9.]+ um from its group
+bad-spares: BAD_INPUTS := $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/scan_chains_placed.txt
+bad-spares: BAD_GOOD    = $(call check_floorplan,$(LAYOUT_DIR)/4_place.def)
+bad-spares: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(LAYOUT_DIR)/4_place.def \
+                            $(BAD_DIR)/spares/4_place.def --move-instance spare_counter1_xor2_1 \
+                            --dx 100
+bad-spares: BAD_RUN     = $(call check_floorplan,$(BAD_DIR)/spares/4_place.def)
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------

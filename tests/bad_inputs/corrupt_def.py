@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# corrupt_def.py : DEF with one wire or one pin moved
+# corrupt_def.py : DEF with one wire, pin or instance moved
 # ===========================================================================
 
 import argparse
@@ -111,6 +111,20 @@ def pin_to_other_edge(lines, pin):
     sys.exit(f"corrupt_def: no placed pin {pin} or no DIEAREA")
 
 
+def move_instance(lines, name, dx):
+    """The instance's placement moves dx um east."""
+    component = re.compile(r"^(\s*- " + re.escape(name) + r" \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)( .*)$")
+    units = next((int(match.group(1)) for match in map(
+        lambda line: re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line), lines) if match), None)
+    for index, line in enumerate(lines):
+        match = component.match(line)
+        if match and units:
+            x = int(match.group(2)) + round(dx * units)
+            lines[index] = f"{match.group(1)}{x}{match.group(3)}\n"
+            return f"instance {name} moved from x {match.group(2)} to {x}"
+    sys.exit(f"corrupt_def: no placed instance {name} or no UNITS line")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -118,6 +132,8 @@ def main():
     parser.add_argument("--trunk-to-metal3", metavar="NET")
     parser.add_argument("--onto-reserved", action="store_true")
     parser.add_argument("--pin-to-other-edge", metavar="PIN")
+    parser.add_argument("--move-instance", metavar="NAME")
+    parser.add_argument("--dx", type=float, default=100.0)
     args = parser.parse_args()
 
     with open(args.source) as text:
@@ -128,8 +144,11 @@ def main():
         change = onto_reserved(lines)
     elif args.pin_to_other_edge:
         change = pin_to_other_edge(lines, args.pin_to_other_edge)
+    elif args.move_instance:
+        change = move_instance(lines, args.move_instance, args.dx)
     else:
-        sys.exit("corrupt_def: give --trunk-to-metal3, --onto-reserved or --pin-to-other-edge")
+        sys.exit("corrupt_def: give --trunk-to-metal3, --onto-reserved, --pin-to-other-edge "
+                 "or --move-instance")
 
     with open(args.target, "w") as out:
         out.writelines(lines)
