@@ -408,7 +408,52 @@ Metal5 tracks or no routed net, or names a via that is not defined. On
 the hand-off DEF it passed, with none of 139,592 Metal5 shapes on the 69
 groups (run r12).
 
-12 Known weaknesses
+12 Spare cells
+==============
+
+The block holds 84 groups of spare cells for metal-only ECOs (run sp1): 66
+general groups on a 205 um grid over the standard-cell area, and 18 groups
+at the units where late changes are most likely, which hold the cells of
+two 16-bit saturating status counters with their read path. The recipes,
+places and their derivation are given in the implementation
+specification, section 6.1. Every spare is named
+``spare_<group>_<cell>_<index>``, has its inputs on shared tie cells and
+its outputs open. Spare flip-flops (``sg13g2_sdfrbpq_1``) are clocked from
+``clk``, stitched into the chains and never at a chain's end, with the
+data tied low and the reset tied high.
+
+``make handoff`` copies the spare table ``pfl_linker_spares.csv`` beside
+the views. It is written from the final database, and its first line names
+the step that wrote it. Its columns are listed in the table below.
+
+.. table:: Columns of the spare table
+
+   ==========  ================================================================
+   Column      Content
+   ==========  ================================================================
+   ``name``    instance name, as in the DEF and the netlists
+   ``kind``    master without library prefix and drive (``nand2``, ``sdfrbpq``)
+   ``master``  master cell
+   ``x_um``    lower-left corner of the cell, in um from the block's origin
+   ``y_um``    likewise
+   ``group``   group name, a place and a number (``grid12``, ``counter3``)
+   ==========  ================================================================
+
+An ECO takes the spares of the group nearest the change. A spare gate
+carries a dont-touch flag in the layout database, which the ECO clears on
+the cells it uses. Each input that is used is taken off its tie net and
+joined to its new net, and the output is joined to its loads. The ties
+stay, as they may drive other spares. A spare flip-flop keeps its clock,
+scan input and scan enable: its data input and output are joined to the
+new logic and its reset to the synchronized ``rst_n`` net, and the
+chain order in ``pfl_linker_scan_chains.txt`` stays valid. The flow of
+such a change is the one of the layout's own ECO stage: incremental global
+route, the new connections, the old wires of every touched net removed,
+and detailed routing. A register of the ``pclk`` domain cannot be built
+from a spare without new stitching, since its chain would then change
+clock without a lockup latch.
+
+13 Known weaknesses
 ===================
 
 The weaknesses known at hand-off are listed in the table below.
@@ -438,4 +483,6 @@ The weaknesses known at hand-off are listed in the table below.
    detours into the south band channel   nets round the second macro gap, up to 1.7 mm each  r12
                                          way; two widened by the ECO stage
    cell-area goal of release 1.1         2,161,045 um2 against 2,100,000, open               r12
+   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   sp1
+                                         new stitching
    ====================================  ==================================================  =======

@@ -243,4 +243,4 @@ SHA-256.
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration
-notes (section 12) and in the design review (section 5).
+notes (section 13) and in the design review (section 5).

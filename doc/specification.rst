@@ -229,6 +229,116 @@ halo of 40 um. The regions are listed in the table below.
 Metal5 is the only horizontal signal layer that crosses a macro, so every
 north-south connection to a band passes through a gap.
 
+6.1 Spare cells
+---------------
+
+The block holds spare cells, so that a later logic fix can be made in the
+metal layers alone. Two kinds of change are expected: a fix in a decode or
+a compare anywhere in the datapath, which takes a few gates and at most one
+register, and a new 16-bit saturating status counter in the reserved slot
+of the counter table, read over APB like the others. The pool holds the
+cells of two such counters at the register and APB units and small groups
+of mixed logic over the whole standard-cell area, denser at the register,
+APB, formatter and sweep units.
+
+The cells of one counter are derived in the table below. The increment is
+a one-bit event, as for most counters of the table. Sum bit i is
+``q[i] XOR c[i]``, with ``c[0]`` the enabled event and
+``c[i+1] = c[i] AND q[i]``. The all-ones detect is a tree of its own, not
+the end of the carry chain, because the chain starts from the enable that
+the detect blocks. Each read bit joins the one-hot read data in front of
+the read data register of the APB interface as ``(hit AND q[i]) OR old``.
+The reserved slot is already decoded (it reads 0), but every counter gets
+a whole 12-bit decode, so that the second one can take a new address.
+
+.. table:: Cells of one status counter
+
+   ==================================  ==========================================  ==============
+   Function                            Cells                                       Count
+   ==================================  ==========================================  ==============
+   counter register                    ``sg13g2_sdfrbpq_1``                        16
+   incrementer, sum                    ``sg13g2_xor2_1``                           16
+   incrementer, carry                  ``sg13g2_and2_1``                           15
+   saturation, all-ones detect         ``sg13g2_nand4_1``, ``sg13g2_nor4_1``       4 + 1
+   enable, event and not saturated     ``sg13g2_nor2b_1``                          1
+   clear                               ``sg13g2_nor2b_1``                          16
+   address decode                      ``sg13g2_nor4_1``, ``sg13g2_and3_1``,       3 + 1 + 4
+                                       ``sg13g2_inv_1``
+   mapped and read-only terms          ``sg13g2_or2_1``                            2
+   read multiplexer                    ``sg13g2_a21o_1``                           16
+   read select fanout                  ``sg13g2_buf_2``                            2
+   total                                                                           16 flip-flops,
+                                                                                   82 gates
+   ==================================  ==========================================  ==============
+
+The groups are made from three recipes, listed in the table below. Two
+counter groups and one readout group hold one counter, and the pool holds
+two. A general group covers a decode or compare fix of a few bits.
+
+.. table:: Spare group recipes
+
+   =========  ==================================================================  ==========  ======
+   Recipe     Cells of one group                                                  Area (um2)  Groups
+   =========  ==================================================================  ==========  ======
+   counter    8 ``sdfrbpq_1``, 8 ``xor2_1``, 8 ``and2_1``, 9 ``nor2b_1``,         854.6       4
+              2 ``nand4_1``, 2 ``nor4_1``, ``and3_1``, 2 ``inv_1``, ``or2_1``
+   readout    16 ``a21o_1``, 2 ``buf_2``                                          221.4       2
+   general    ``sdfrbpq_1``, 2 ``inv_1``, ``buf_2``, 2 ``nand2_1``,               235.9       78
+              2 ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
+              ``nand3_1``, ``nor3_1``, ``nand4_1``, ``a21oi_1``, ``o21ai_1``,
+              ``a22oi_1``, ``mux2_1``
+   =========  ==================================================================  ==========  ======
+
+The groups are placed as in the table below. Grid points lie 205 um apart
+over the core, and only those at least 55 um from every macro are used, so
+that no group reaches a 40 um halo. A unit's registers are cut into equal
+parts at the median of the wider side, and a group stands at the register
+nearest the middle of each part.
+
+.. table:: Spare group places
+
+   ================================  =========  ======
+   Place                             Recipe     Groups
+   ================================  =========  ======
+   grid over the core                general    66
+   status counters of ``pfl_regs``   counter    4
+   registers of ``pfl_apb_if``       readout    2
+   registers of ``pfl_regs``         general    2
+   registers of ``pfl_apb_if``       general    2
+   registers of ``pfl_formatter``    general    4
+   registers of ``pfl_sweep``        general    4
+   ================================  =========  ======
+
+The pool has 84 groups, 110 flip-flops and 1,572 gates in 22,259 um2 (run
+sp1), which is 1.03% of the placed standard-cell area of release 1.1
+(2,161,045 um2, run r12). The
+groups are inserted after the first global placement, each as a block of
+rows about as tall as it is wide, and are held in place through the
+incremental placement and legalized with the rest. The cells are named
+``spare_<group>_<cell>_<index>`` (``spare_counter3_xor2_5``). Every input
+is tied low through the shared tie cells, the outputs are left open, and
+the gates are held from every later repair.
+
+Spare flip-flops are the design's own scan flop. They are clocked from
+``clk`` as ordinary leaves of the tree, their reset pin is tied high and
+their data low, and they are stitched into the chains by placement like
+any register. A register built from one in an ECO is then on the clock
+tree and scanned, and the chains need no new stitching and stay balanced.
+The cost is 110 flip-flops that are clocked in every cycle and shift in
+test. No chain starts or ends on a spare flop, because without a reset it
+would leave ``scan_out`` unknown until the first clock edge. Spare flops
+are not held from repair, because the tree builder cannot connect the
+clock pin of a held cell. A ``pclk`` register cannot be built
+from a spare without new stitching, because its chain would change clock
+without a lockup latch.
+
+The floorplan check counts the spare cells of each group by kind against
+its recipe and the groups of each place against the scheme, keeps the
+spare area between 0.9% and 1.2% of the other standard cells, keeps every
+cell within 40 um of its group's middle, every grid group within 40 um of
+its point and every unit group within 60 um of a register of its unit, and
+checks the tie, clock and chain connections.
+
 7 Manufacturability rules
 =========================
 
