@@ -71,9 +71,13 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  # ties and buffers that serve only spares are drawn with the top level
   lassign [dict get $units $name] unit class
   if {$class in {fill antenna}} {
     continue
+  }
+  if {$unit eq "spare"} {
+    set unit top
   }
   puts $out "cell [string map {\\ {}} $unit] $class $corners"
   incr cells
