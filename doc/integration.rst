@@ -420,7 +420,8 @@ specification, section 6.1. Every spare is named
 ``spare_<group>_<cell>_<index>``, has its inputs on shared tie cells and
 its outputs open. Spare flip-flops (``sg13g2_sdfrbpq_1``) are clocked from
 ``clk``, stitched into the chains and never at a chain's end, with the
-data tied low and the reset tied high.
+data tied low and the reset tied high. With them the chains hold 2,128 to
+2,134 flip-flops, and a full load takes 2,134 shift cycles (run sp1).
 
 ``make handoff`` copies the spare table ``pfl_linker_spares.csv`` beside
 the views. It is written from the final database, and its first line names
@@ -485,4 +486,6 @@ The weaknesses known at hand-off are listed in the table below.
    cell-area goal of release 1.1         2,161,045 um2 against 2,100,000, open               r12
    spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   sp1
                                          new stitching
+   setup of the layout with spares       -0.005 ns at one cluster-store SRAM read capture,   sp1
+                                         open
    ====================================  ==================================================  =======

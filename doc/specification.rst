@@ -311,13 +311,13 @@ nearest the middle of each part.
 
 The pool has 84 groups, 110 flip-flops and 1,572 gates in 22,259 um2 (run
 sp1), which is 1.03% of the placed standard-cell area of release 1.1
-(2,161,045 um2, run r12). The
-groups are inserted after the first global placement, each as a block of
-rows about as tall as it is wide, and are held in place through the
-incremental placement and legalized with the rest. The cells are named
-``spare_<group>_<cell>_<index>`` (``spare_counter3_xor2_5``). Every input
-is tied low through the shared tie cells, the outputs are left open, and
-the gates are held from every later repair.
+(2,161,045 um2, run r12). The groups are inserted after the first global
+placement, each as a block of rows about as tall as it is wide, and are
+held in place through the incremental placement and legalized with the
+rest. The cells are named ``spare_<group>_<cell>_<index>``
+(``spare_counter3_xor2_5``). Every input is tied low through the shared
+tie cells, the outputs are left open, and the gates are held from every
+later repair.
 
 Spare flip-flops are the design's own scan flop. They are clocked from
 ``clk`` as ordinary leaves of the tree, their reset pin is tied high and
@@ -328,16 +328,18 @@ The cost is 110 flip-flops that are clocked in every cycle and shift in
 test. No chain starts or ends on a spare flop, because without a reset it
 would leave ``scan_out`` unknown until the first clock edge. Spare flops
 are not held from repair, because the tree builder cannot connect the
-clock pin of a held cell. A ``pclk`` register cannot be built
-from a spare without new stitching, because its chain would change clock
-without a lockup latch.
+clock pin of a held cell. A ``pclk`` register cannot be built from a spare
+without new stitching, because its chain would change clock without a
+lockup latch.
 
-The floorplan check counts the spare cells of each group by kind against
-its recipe and the groups of each place against the scheme, keeps the
-spare area between 0.9% and 1.2% of the other standard cells, keeps every
-cell within 40 um of its group's middle, every grid group within 40 um of
-its point and every unit group within 60 um of a register of its unit, and
-checks the tie, clock and chain connections.
+The recipes, places and limits are one table (``flow/spares_scheme.tcl``)
+that the placement stage and the floorplan check both read. The check
+counts the spare cells of each group by kind against its recipe and the
+groups of each place against the scheme, keeps the spare area between 0.9%
+and 1.2% of the other standard cells, keeps every cell within 40 um of its
+group's middle, every grid group within 40 um of its point and every unit
+group within 60 um of a register of its unit, and checks the tie, clock
+and chain connections.
 
 7 Manufacturability rules
 =========================

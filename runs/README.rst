@@ -71,6 +71,9 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    fx3     724a57d   layout to GDS    130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``fx_signoff_correlation.rst``
    r12     23d2818   whole sign-off   130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``r12_signoff.txt``
+   sp1     d744ead   sign-off slack   132,210  -0.005     -0.005     +0.058     0         --     2,163,572     ``sp1.rst``
+   sp2     d744ead,  tree stage       --       --         --         --         --        --     --            ``sp2.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -111,6 +114,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    fx2     -7.819, -4.201    -491.5, -239.2    0
    fx3     -7.819, -4.201    -491.5, -239.2    0
    r12     -7.819, -4.201    -491.5, -239.2    0
+   sp1     -7.238, -2.090    -495.6, -115.1    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -162,3 +166,8 @@ in the block's own wiring (``build/drc_extra/markers.txt``). Run ``xd0``
 was the same rules on the GDS of release 1.0 (8,478 s), with the same
 markers in the same macros and cell and none in the block's wiring. A run
 of them on r11 was stopped when r11 was replaced.
+
+Run ``sp1`` is the layout with the spare cells from placement on, on the
+netlist of ``r12``. Its slack and hold are those of the sign-off's slack
+and electrical groups alone, and its DRC was not run. Run ``sp2`` changed
+only the tree stage of ``sp1`` and was stopped after it.
