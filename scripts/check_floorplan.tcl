@@ -832,7 +832,7 @@ proc driver_master {iterm} {
 }
 
 set spare_cells  [dict create]
-set spare_kinds  [dict create]
+set kind_counts  [dict create]
 set spare_area   0.0
 set group_faults {}
 foreach cell $cells {
@@ -851,7 +851,7 @@ foreach cell $cells {
     lappend group_faults "$name is a $actual"
   }
   dict lappend spare_cells $group $cell
-  dict incr spare_kinds "$group $actual"
+  dict incr kind_counts "$group $actual"
   set spare_area [expr {$spare_area + [um [[$cell getMaster] getWidth]] * [um [[$cell getMaster] getHeight]]}]
 }
 
@@ -874,14 +874,14 @@ dict for {group members} $spare_cells {
   }
   dict incr found $label
   dict for {kind count} [spare_kinds $recipe] {
-    set have [expr {[dict exists $spare_kinds "$group $kind"] ? [dict get $spare_kinds "$group $kind"] : 0}]
+    set have [expr {[dict exists $kind_counts "$group $kind"] ? [dict get $kind_counts "$group $kind"] : 0}]
     if {$have != $count} {
       lappend group_faults "$group has $have $kind, $recipe wants $count"
     }
   }
-  foreach key [dict keys $spare_kinds "$group *"] {
+  foreach key [dict keys $kind_counts "$group *"] {
     if {![dict exists [spare_kinds $recipe] [lindex $key 1]]} {
-      lappend group_faults "$group has [dict get $spare_kinds $key] [lindex $key 1], not in $recipe"
+      lappend group_faults "$group has [dict get $kind_counts $key] [lindex $key 1], not in $recipe"
     }
   }
 }
@@ -892,7 +892,7 @@ dict for {label count} $wanted {
   }
 }
 set totals [dict create]
-dict for {key count} $spare_kinds {
+dict for {key count} $kind_counts {
   dict incr totals [lindex $key 1] $count
 }
 set standard_area 0.0
