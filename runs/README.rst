@@ -170,4 +170,5 @@ of them on r11 was stopped when r11 was replaced.
 Run ``sp1`` is the layout with the spare cells from placement on, on the
 netlist of ``r12``. Its slack and hold are those of the sign-off's slack
 and electrical groups alone, and its DRC was not run. Run ``sp2`` changed
-only the tree stage of ``sp1`` and was stopped after it.
+only the tree stage of ``sp1`` and was stopped after it. Run ``sp3``
+rebuilt ``sp1`` from the tree stage on and gave the same final DEF.

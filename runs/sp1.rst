@@ -110,13 +110,19 @@ is left open.
 ==============
 
 The layout netlist was proved equal to the RTL (``make equiv-layout``) on
-the placed database in 18 s and on the final one in 23 s: the spare flops
-lie outside every compared cone with ``scan_en`` at 0. ``make scan-sim``
-passed on the final netlist, all eight chains of 2,128 to 2,134 stages
-shifting in order, with no spare flop at a chain's end. ``make
-reset-sim`` passed; it runs on the RTL, which holds no spares. No script
-in the flow, the scripts or the tools holds a count of scan flip-flops or
-a chain length.
+the placed database in 18 s and on the final one in 23 s: with ``scan_en``
+at 0 the spare flops lie outside every compared cone, and the spare gates
+drive nothing. ``make scan-sim`` passed on the final netlist, all eight
+chains of 2,128 to 2,134 stages shifting in order, and the floorplan check
+found no spare flop at a chain's end. ``make reset-sim`` passed; it runs
+on the RTL, which holds no spares, as do the sign-off's design and bench
+groups, which passed (14 and 13 items). No script in the flow, the scripts
+or the tools holds a count of scan flip-flops or a chain length.
+
+After ``sp2`` was undone, the layout was rebuilt from the tree stage on
+(run ``sp3``), and its final DEF equalled that of ``sp1`` by SHA-256. The
+final database holds the dont-touch flag on all 1,572 spare gates and on
+none of the 110 spare flip-flops.
 
 Left unchecked: the sign-off's netlist checks (``gatesim``, ``equiv``,
 ``rtl``, ``structure``, ``crossings``), its power check and its decks,
