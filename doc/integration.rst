@@ -488,4 +488,6 @@ The weaknesses known at hand-off are listed in the table below.
                                          new stitching
    setup of the layout with spares       -0.005 ns at one cluster-store SRAM read capture,   sp1
                                          open
+   ``pclk`` reference of the layout      6.7 ps from the mean arrival at the slow corner,    sp1
+   with spares                           against 5 ps; both constraint checks fail, open
    ====================================  ==================================================  =======

@@ -119,6 +119,19 @@ on the RTL, which holds no spares, as do the sign-off's design and bench
 groups, which passed (14 and 13 items). No script in the flow, the scripts
 or the tools holds a count of scan flip-flops or a chain length.
 
+``make handoff`` on the layout of ``sp1`` passed the abstract, GDS and
+netlist checks (17,066 scan flip-flops, all eight chains traced in the
+listed order) and all three timing views and arc checks. The timing-view
+check counts 1,939 drivers that drive nothing, against 365 in ``r12``: the
+1,572 spare gates and their like. Both constraint checks failed on the
+``pclk`` reference register, which lies 6.7 ps from the mean ``pclk``
+arrival at the slow corner against a bound of 5 ps (3.9 ps in ``r12``).
+The ``pclk`` tree of this layout has 11 buffers ahead of it against 14,
+and even the register nearest the mean at all three corners, which the
+hand-off picks, lies outside the bound. No spare is clocked from ``pclk``,
+so the fault comes with the new layout. It is left open. The spare table
+was copied beside the views.
+
 After ``sp2`` was undone, the layout was rebuilt from the tree stage on
 (run ``sp3``), and its final DEF equalled that of ``sp1`` by SHA-256. The
 final database holds the dont-touch flag on all 1,572 spare gates and on
@@ -126,5 +139,5 @@ none of the 110 spare flip-flops.
 
 Left unchecked: the sign-off's netlist checks (``gatesim``, ``equiv``,
 ``rtl``, ``structure``, ``crossings``), its power check and its decks,
-which only a whole sign-off runs; the hand-off views beyond the copy step;
-and an ECO actually made on the spares.
+which only a whole sign-off runs; the bad-input cases other than
+``bad-spares``; and an ECO actually made on the spares.
