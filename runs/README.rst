@@ -80,6 +80,9 @@ Areas are standard-cell areas without the macros (969,168 um2).
    gr6     2644f15   global route     --       -3.388     -50.202    --         0         --     --            ``gr_global_route.rst``
    gr7     6afc34e   global route     --       -0.903     -8.728     --         0         --     --            ``gr_global_route.rst``
    gr8     6afc34e   layout to GDS    128,902  +0.061     0.000      +0.058     0         0      2,133,381     ``gr_global_route.rst``
+   sp1     d744ead   sign-off slack   132,210  -0.005     -0.005     +0.058     0         --     2,163,572     ``sp1.rst``
+   sp2     d744ead,  tree stage       --       --         --         --         --        --     --            ``sp2.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -127,6 +130,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    gr6     -3.583, -3.388    -163.7, -50.2     0
    gr7     -1.479, -0.903    -30.8, -8.7       0
    gr8     -1.479, -0.903    -30.8, -8.7       0
+   sp1     -7.238, -2.090    -495.6, -115.1    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -188,3 +192,9 @@ in the block's own wiring (``build/drc_extra/markers.txt``). Run ``xd0``
 was the same rules on the GDS of release 1.0 (8,478 s), with the same
 markers in the same macros and cell and none in the block's wiring. A run
 of them on r11 was stopped when r11 was replaced.
+
+Run ``sp1`` is the layout with the spare cells from placement on, on the
+netlist of ``r12``. Its slack and hold are those of the sign-off's slack
+and electrical groups alone, and its DRC was not run. Run ``sp2`` changed
+only the tree stage of ``sp1`` and was stopped after it. Run ``sp3``
+rebuilt ``sp1`` from the tree stage on and gave the same final DEF.
