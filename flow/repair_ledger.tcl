@@ -70,10 +70,11 @@ proc ledger_design_violators {step} {
                            -> name limit value slack]} {
       continue
     }
+    # The timer finds a top port's own pin by its name but gives it no net,
+    # so the net is then taken from the port.
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL"} {
-      set net [$pin net]
-    } else {
+    set net [expr {$pin eq "NULL" ? "NULL" : [$pin net]}]
+    if {$net eq "" || $net eq "NULL"} {
       set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
     }
     if {$net eq "" || $net eq "NULL"} {
