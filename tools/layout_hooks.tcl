@@ -52,6 +52,13 @@ proc extract_exact {rules} {
   extract_parasitics -exact -ext_model_file $rules
 }
 
+# Hold repair to the margin and no further. Without -hold_missed_only the
+# router also pads ends that already meet the margin, for coupling and
+# variation, up to about half a percent of the cell area.
+proc repair_hold_to_margin {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Opens, dead ends and loops by metal alone, then the router's own rule
 # check. Both fail the stage on any fault.
 proc check_routed {drc_file} {
