@@ -155,6 +155,10 @@ ledger_after route_routed
 # repaired. New nets are priced by estimate here, so the margins are
 # doubled.
 #
+# Hold is repaired only at ends under the margin of 0.02 ns. The router's
+# padding of the ends above it took 1,916 cells in the first round of run
+# r12, where one end missed hold.
+#
 # The scan-enable tree is held from placement on, so that the repairs keep
 # it as built. Where its routed wires detour round a macro row they reach
 # past the slew limit (4.5 to 5.0 ns at flip-flops of the south band in run
@@ -181,7 +185,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -setup_margin 0.08
   ledger_after route_round${round}_setup
   ledger_before route_round${round}_hold hold
-  repair_timing -hold -hold_margin 0.02
+  repair_hold_to_margin 0.02
   ledger_after route_round${round}_hold
   detailed_placement
   global_route -end_incremental
