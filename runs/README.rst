@@ -71,6 +71,17 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    fx3     724a57d   layout to GDS    130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``fx_signoff_correlation.rst``
    r12     23d2818   whole sign-off   130,171  +0.130     0.000      +0.080     0         0      2,161,045     ``r12_signoff.txt``
+   hd0     fa41f9b,  route (replay)   --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hd1     95d851d   layout to GDS    127,848  +0.170     0.000      +0.045     0         0      2,141,734     ``hd_hold_padding.rst``
+   hdt1    95d851d,  tree (replay)    --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hdt2    95d851d,  tree (replay)    --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hd2     95d851d,  global route     --       -3.407     -502.5     --         0         --     --            ``hd_hold_padding.rst``
+           undone
+   hd3     95d851d,  layout to GDS    128,112  -0.504     -19.75     +0.052     0         0      2,134,783     ``hd_hold_padding.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -111,6 +122,9 @@ the global route of cl1, since it adds a stage after detailed routing.
    fx2     -7.819, -4.201    -491.5, -239.2    0
    fx3     -7.819, -4.201    -491.5, -239.2    0
    r12     -7.819, -4.201    -491.5, -239.2    0
+   hd1     -7.819, -4.201    -491.5, -239.2    0
+   hd2     -6.371, -3.407    -344.1, -502.5    0
+   hd3     -5.406, -2.338    -628.1, -280.4    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
