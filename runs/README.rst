@@ -82,6 +82,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    hd3     95d851d,  layout to GDS    128,112  -0.504     -19.75     +0.052     0         0      2,134,783     ``hd_hold_padding.rst``
            undone
+   hd4     890e522,  layout to GDS    127,807  +0.073     0.000      +0.048     0         0      2,132,464     ``hd_hold_padding.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -125,6 +127,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    hd1     -7.819, -4.201    -491.5, -239.2    0
    hd2     -6.371, -3.407    -344.1, -502.5    0
    hd3     -5.406, -2.338    -628.1, -280.4    0
+   hd4     -4.638, -2.250    -331.6, -139.4    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the

@@ -14,7 +14,8 @@ In release 1.1 (run r12) the first round added 1,916 cells while the
 repair ledger listed one end short of hold (weakness W11 of the design
 review). The runs below take that padding out (hd1), try the 0.60 ns
 SRAM clock lead of run in7 with and without a fix for its setup miss
-(hd2, hd3), and mend the repair ledger at a port without a net.
+(hd2, hd3) and a lead of 0.45 ns (hd4), and mend the repair ledger at a
+port without a net.
 
 1 Hold rounds of the route stage
 ================================
@@ -104,8 +105,9 @@ nothing in hd0.
 
 Run hd1 is ``make layout`` on the fix. Its placement and tree-stage
 databases came out identical to those of r12, so the route stage and
-those after it are the only difference. The first round added 51 cells
-and the second none:
+those after it are the only difference. A second build of the same
+commit gave the same final report and ledgers. The first round added 51
+cells and the second none:
 
 .. code-block:: text
 
@@ -275,7 +277,7 @@ areas are from ``make report-cells``. Sign-off figures are from
 ``signoff run --only slack,electrical``, for r12 from its whole
 sign-off.
 
-.. table:: Runs with the SRAM clock lead, against r12 and hd1
+.. table:: Runs with the SRAM clock lead of 0.60 ns, against r12 and hd1
 
    ============================  ===========  ===========  ===========  ===========  ===========
    Figure                        r12          hd1          in7          hd2          hd3
@@ -309,6 +311,41 @@ while the ECO stage read no end of ``clk`` under +0.047 ns, so the trunk
 stage's reroute took it below 0 ns. The lead of 0.60 ns stays out of the
 flow, and so does the fix tried.
 
+2.4 Run hd4
+-----------
+
+Run hd4 is hd1 with a lead of 0.45 ns, as a step between the two. Its
+tree stage added 1,677 hold cells, and its global route read -2.250 ns
+worst and -139.4 ns total after repair, the best of these runs. The
+buffer of ``g_parity[0].g_bank[0]`` was fed from ``clknet_leaf_7_clk``
+itself. The flow's final report read -0.106 ns setup (-0.536 ns total)
+at the input gate of ``g_parity[1].g_bank[1]`` and +0.023 ns hold. The
+sign-off passed slack and electrical, with setup +0.073 ns and hold
++0.048 ns. The cells are given in the table below against hd1.
+
+.. table:: Runs hd1 and hd4
+
+   ======================================  =====================  =====================
+   Figure                                  hd1 (lead 0.30 ns)     hd4 (lead 0.45 ns)
+   ======================================  =====================  =====================
+   Tree stage hold round, cells added      1,988                  1,677
+   Repair on extracted wires, added        145                    1,665
+   Hold buffers (cells, um2)               2,191 / 29,716         3,351 / 36,134
+   Hold buffers at SRAM inputs             1,958                  1,679
+   Repair buffers (cells, um2)             15,473 / 124,535       14,297 / 110,617
+   Clock tree (um2)                        59,601                 59,478
+   Standard cells (cells, um2)             127,848 / 2,141,734    127,807 / 2,132,464
+   Flow setup, hold (ns)                   +0.029, +0.020         -0.106, +0.023
+   Sign-off setup, hold (ns)               +0.170, +0.045         +0.073, +0.048
+   ======================================  =====================  =====================
+
+The layout is 9,270 um2 smaller than hd1, but the flow misses setup and
+the sign-off's setup slack falls 0.057 ns below release 1.1's +0.130 ns,
+at another input gate of the cluster store. The repair on extracted
+wires added 1,520 cells more than in hd1, most of them hold buffers at
+data pins (1,559 against 217). The lead of 0.45 ns was therefore not
+taken into the flow either.
+
 3 Repair ledger at a port
 =========================
 
@@ -341,17 +378,17 @@ layout is still to run. Its 2,141,734 um2 of standard cells remain
 With hold repaired only to its margin, the route stage leaves hold at
 +0.020 ns, and nothing covers the later stages. Run hd1 kept that margin
 to the end, but in hd3 the trunk stage's reroute took 0.063 ns or more
-from one end.
-The sign-off read hold 0.025 to 0.068 ns better than the flow in r12,
-hd1 and hd3.
+from one end. The sign-off read hold 0.025 to 0.068 ns better than the
+flow in r12, hd1, hd3 and hd4.
 
 The lead of 0.60 ns saves 676 hold buffers at SRAM inputs (hd3 against
-hd1), but on
-the present flow it misses setup at the input gate of
+hd1), but on the present flow it misses setup at the input gate of
 ``g_parity[1].g_bank[0]`` through the route of ``clknet_leaf_7_clk``.
 Keeping that trunk in the first column gap, for example by driving the
-loads south of the lower macro row from a net of their own, and a lead
-between 0.30 and 0.60 ns were not tried. The figure of 1.08 ns against
-2.11 ns in the record of in7 is the skew report's widest pair, and the
-gate of ``g_parity[0].g_bank[3]`` that it names is early by the tree
-builder's own choice in every run, with setup met.
+loads south of the lower macro row from a net of their own, was not
+tried. At 0.45 ns (hd4) the input gates of the cluster store were again
+the worst ends, so the lead and the timing of these gates' enables have
+to be closed together. The figure of 1.08 ns against 2.11 ns in the
+record of in7 is the skew report's widest pair, and the gate of
+``g_parity[0].g_bank[3]`` that it names is early by the tree builder's
+own choice in every run, with setup met.
