@@ -82,6 +82,18 @@ Areas are standard-cell areas without the macros (969,168 um2).
    gr8     6afc34e   layout to GDS    128,902  +0.061     0.000      +0.058     0         0      2,133,381     ``gr_global_route.rst``
    sp1     d744ead   sign-off slack   132,210  -0.005     -0.005     +0.058     0         --     2,163,572     ``sp1.rst``
    sp2     d744ead,  tree stage       --       --         --         --         --        --     --            ``sp2.rst``
+   hd0     fa41f9b,  route (replay)   --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hd1     95d851d   layout to GDS    127,848  +0.170     0.000      +0.045     0         0      2,141,734     ``hd_hold_padding.rst``
+   hdt1    95d851d,  tree (replay)    --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hdt2    95d851d,  tree (replay)    --       --         --         --         --        --     --            ``hd_hold_padding.rst``
+           undone
+   hd2     95d851d,  global route     --       -3.407     -502.5     --         0         --     --            ``hd_hold_padding.rst``
+           undone
+   hd3     95d851d,  layout to GDS    128,112  -0.504     -19.75     +0.052     0         0      2,134,783     ``hd_hold_padding.rst``
+           undone
+   hd4     890e522,  layout to GDS    127,807  +0.073     0.000      +0.048     0         0      2,132,464     ``hd_hold_padding.rst``
            undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
@@ -131,6 +143,10 @@ the global route of cl1, since it adds a stage after detailed routing.
    gr7     -1.479, -0.903    -30.8, -8.7       0
    gr8     -1.479, -0.903    -30.8, -8.7       0
    sp1     -7.238, -2.090    -495.6, -115.1    0
+   hd1     -7.819, -4.201    -491.5, -239.2    0
+   hd2     -6.371, -3.407    -344.1, -502.5    0
+   hd3     -5.406, -2.338    -628.1, -280.4    0
+   hd4     -4.638, -2.250    -331.6, -139.4    0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
