@@ -201,16 +201,31 @@ The core is 5,741 sites of 0.48 um by 484 rows of 3.78 um.
 Data flows from west to east, so the macros stand in two bands along the
 north and south edges and leave the middle free on Metal1 to Metal4. Each
 band has an outer and an inner row, with the ping and pong macros of one
-bank in one column. Their pin edges face a shared channel of about 180 um,
+bank in one column (in the north band the inner row's second and third
+macros stand 29.76 um east of the outer row's). Their pin edges face a shared channel of about 180 um,
 which holds the wrappers' launch and capture registers and the hold buffers
 that the macro inputs need at the fast corner. The placer is free to put
 other cells of the stores, the binners and the lanes in the channels, and
 it fills them to the density of the core (about 73% of the free area in
 run so3). Holding the channels to the wrappers' cells left the logic that
 feeds them on the far side of the gaps, and the global route then
-overflowed at the gaps in both bands (runs ch1 and ch2). The channel opens
-to the core through gaps of about 80 um between columns. Macros have a
-halo of 40 um. The regions are listed in the table below.
+overflowed at the gaps in both bands (runs ch1 and ch2). Macros have a
+halo of 40 um.
+
+The channels open to the core through the gaps between the macros of each
+band's inner row. Metal1 to Metal4 are blocked over the SRAMs, so every
+net between a channel and the core crosses such a gap on Metal2 and
+Metal4. In the south band the third column stands at the east edge of the
+core and the second midway, so both gaps are 201 um wide. In the north
+band the outer row's first two columns stand beside the north pins, which
+no macro of the band may cover. The inner row's second macro stands up to
+the pins' west end, so its first gap is 110 um, and the third column of
+both rows moves as far, so the second gap stays 159 um wide and 133 um
+remain at the east edge. The gaps of the inner rows hold no cells between
+the halos. With gaps of 80 um the first gap of each band was full at
+global route (166 nets on 167 Metal2 tracks), and nets into the west
+channels ran up to 4 mm round the second gap (runs gr1 to gr8). The
+regions are listed in the table below.
 
 .. table:: Regions
 
