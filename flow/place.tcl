@@ -53,11 +53,12 @@ if {$timing_driven} {
   global_placement -density $density -pad_left 1 -pad_right 1
 }
 
+source $flow_dir/read_captures.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
-foreach inst [concat $spare_flops $spare_logic] {
+foreach inst [concat $read_captures $spare_flops $spare_logic] {
   $inst setPlacementStatus PLACED
 }
 
