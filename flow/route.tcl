@@ -96,15 +96,16 @@ save_stage 6_1_global
 report_stage $layout_dir/6_1_global.rpt
 
 # Detailed routing starts only from a route that the repairs on extracted
-# wires have been seen to recover. Once the RTL gated its register groups,
-# a few nets round the macro columns read 2 to 4 ns late here, and those
-# repairs took the layout from -3.47 ns worst and -167 ns total to +0.073
-# ns (run ve), from -1.84 and -160 to +0.076 ns (run vd), and with the
-# shared ties and the new scan-enable tree from -4.20 and -239 to +0.077
-# ns (run in3). A route further out has missed the clock at placement or
-# in the tree.
-set gate_worst -5.0
-set gate_total -500.0
+# wires have been seen to recover. With the wider band gaps, the read
+# captures in their channels and the estimates on the LEF's resistances,
+# the flow's final setup slack stood 0.50 to 1.61 ns above this figure
+# (runs c2, gr8 and c1: -0.444 ns worst and -0.86 ns total here for
+# +0.060 ns final, -0.903 and -8.7 for +0.061, -1.586 and -44.0 for
+# +0.028). The gate is set at twice the worst of the release layout and
+# just beyond the total of gr8. A route further out has lost the clock at
+# placement or in the tree, as the 80 um gaps did (-4.20 ns in r12).
+set gate_worst -1.0
+set gate_total -10.0
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 set summary [open $layout_dir/6_1_global.summary w]
