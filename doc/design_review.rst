@@ -113,7 +113,8 @@ stage that sizes the SRAM clock buffers. W2 was closed in release 1.1 by
 putting each chain in leaf-buffer order after the clock tree, W9 by
 extracting with the technology LEF's resistances, W8 by running the
 extra DRC rules on the release layout, and W5 to W11 are new
-with release 1.1.
+with release 1.1. Release 1.2 closes W6, W10 and W11 and part of W4 (runs
+gr1 to gr8, hd1, c1 to c4), and adds the spare-cell scheme (row SP).
 
 .. table:: Open weaknesses
 
@@ -127,18 +128,25 @@ with release 1.1.
          registers on different tree branches, and the route stage's     (run rel1), 1,414 with the gated groups
          hold repair pads narrow endpoints beyond need. Closed: the      (ve), 44 with the chains in leaf order
          chains are put in leaf-buffer order after the tree.             (in3), 128 in the release layout (r12)
-   W3    The band channels hold store, binner and lane logic at the      73.6 to 74.3% dense, run cl1 (placement
-         core's density, not only the wrappers' cells.                   unchanged in cl2)
-   W4    Some read captures stand far from their SRAM's output pins,     322 fF on the worst read path of cl1
-         behind two inverters and a long wire.
+   W3    The band channels hold store, binner and lane logic at the      70.0% south, 74.8% north, run c2 (73.6 to
+         core's density, not only the wrappers' cells. Left: with the    74.3% in cl1)
+         wider gaps the channels no longer limit the global route.
+   W4    Read captures stood far from their SRAM's output pins, on the   143 of 152 inner-row captures on the core
+         core side of the north band's inner row. Partly closed: the     side in c1, 120 in c2; sign-off setup
+         captures that a macro output drives without a buffer are set    +0.037 to +0.125 ns
+         in the channel after the first global placement. Those
+         behind a buffer of the first placement's repair stay.
    W5    The mutant score of the gated RTL stands exactly at the bar,    26 of 30 (bar 26), 17 of 20 control, run
          and the two new survivors were answered by reasoning, since     rc1
          the testbench was held fixed.
-   W6    Global routing reads a few nets round the macro columns 2 to    -4.20 ns at global route, +0.130 ns at
-         4 ns late, and the final setup slack rests on the repairs on    the sign-off, run r12
-         extracted wires. The route gate was widened to -5.0 ns.
-   W7    The cell-area goal is missed, mostly by the placement's repair  2,161,045 um2 against 2,100,000, r12
-         buffers and the hold buffers at SRAM inputs.                    (2,147,693 in r11, which failed sign-off)
+   W6    Global routing read nets round the macro columns 2 to 4 ns      -0.444 ns at global route, +0.060 ns
+         late, and the final slack rested on the repairs on extracted    final, run c2 (r12: -4.201 and -0.002)
+         wires. Closed: wider gaps, read captures in their channels
+         and estimates on the LEF's resistances; the route gate is
+         back at -1.0 ns and -10 ns.
+   W7    The cell-area goal is missed, mostly by the placement's repair  2,168,282 um2 against 2,100,000, run c2,
+         buffers and the hold buffers at SRAM inputs. The spare cells    of which 22,495 spare (r12: 2,161,045)
+         count in the area.
    W8    The kit's extra DRC rules ran on the gated layout of run ve,    closed: run xd2 on r12, 12,294 markers,
          not on the final one, which differs in its cells and wiring.    all inside the kit's SRAM macros and
                                                                          cells, none in the block's wiring
@@ -146,10 +154,15 @@ with release 1.1.
          setRC.tcl overwrote the LEF's 20) and setup 0.26 ns better      r11, closed at r12 (+0.130 ns, no
          than the sign-off. Closed: the flow extracts with the LEF's     limit missed)
          resistances.
-   W10   Nets from north of the south band's upper SRAM row into its     1.7 mm each way on ``net39785``; two
-         channel detour east round the second macro gap, as the first    nets widened by the ECO stage, r12
-         is full. The ECO stage gives such nets twice the width where
-         a pin nears the slew limit; the detours remain.
-   W11   The route stage's first hold round on extracted wires pads      1,916 cells for one end short of hold,
-         ends that meet hold by less than 0.02 ns.                       r12 (960 in r11)
+   W10   Nets into the band channels detoured round the second macro     longest detour 4.4 mm in r12, 2.5 mm in
+         gap, as the 80 um first gap was full. Closed: gaps of 201 um    gr8; north gap 1 at 203 of 229 Metal2
+         in the south band and 110 and 159 um in the north band, kept    tracks in c1
+         free of cells.
+   W11   The route stage's hold rounds padded ends that already met      1,916 cells in r12's first round, 51 in
+         their margin. Closed: the rounds repair only ends under the     hd1 and 0 in c2
+         margin of 0.02 ns.
+   SP    Spare cells for metal-only ECOs: 84 groups, two 16-bit          1,701 cells, 22,495 um2 (1.04% of the
+         saturating counters with their APB read path near the           cells), run c2
+         register and APB units, and small fixes anywhere
+         (specification, section 6.1). No ECO has been made on them.
    ====  ==============================================================  ==========================================

@@ -95,6 +95,10 @@ Areas are standard-cell areas without the macros (969,168 um2).
            undone
    hd4     890e522,  layout to GDS    127,807  +0.073     0.000      +0.048     0         0      2,132,464     ``hd_hold_padding.rst``
            undone
+   c1      00d5a9f   sign-off slack   130,986  +0.037     0.000      +0.072     0         0      2,171,868     ``c_integration.rst``
+   c2      9714fdb   sign-off slack   130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
+   c3      9714fdb,  global route     --       -0.396     -20.277    --         0         --     --            ``c_integration.rst``
+           undone
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -147,6 +151,9 @@ the global route of cl1, since it adds a stage after detailed routing.
    hd2     -6.371, -3.407    -344.1, -502.5    0
    hd3     -5.406, -2.338    -628.1, -280.4    0
    hd4     -4.638, -2.250    -331.6, -139.4    0
+   c1      -1.606, -1.586    -68.9, -44.0      0
+   c2      -1.151, -0.444    -34.7, -0.9       0
+   c3      -3.130, -0.396    -18.1, -20.3      0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
