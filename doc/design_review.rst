@@ -161,7 +161,7 @@ gr1 to gr8, hd1, c1 to c4), and adds the spare-cell scheme (row SP).
    W11   The route stage's hold rounds padded ends that already met      1,916 cells in r12's first round, 51 in
          their margin. Closed: the rounds repair only ends under the     hd1 and 0 in c2
          margin of 0.02 ns.
-   SP    Spare cells for metal-only ECOs: 84 groups, two 16-bit          1,701 cells, 22,495 um2 (1.04% of the
+   SP    Spare cells for metal-only ECOs: 85 groups, two 16-bit          1,701 cells, 22,495 um2 (1.04% of the
          saturating counters with their APB read path near the           cells), run c2
          register and APB units, and small fixes anywhere
          (specification, section 6.1). No ECO has been made on them.

@@ -298,7 +298,7 @@ two. A general group covers a decode or compare fix of a few bits.
    counter    8 ``sdfrbpq_1``, 8 ``xor2_1``, 8 ``and2_1``, 9 ``nor2b_1``,         854.6       4
               2 ``nand4_1``, 2 ``nor4_1``, ``and3_1``, 2 ``inv_1``, ``or2_1``
    readout    16 ``a21o_1``, 2 ``buf_2``                                          221.4       2
-   general    ``sdfrbpq_1``, 2 ``inv_1``, ``buf_2``, 2 ``nand2_1``,               235.9       78
+   general    ``sdfrbpq_1``, 2 ``inv_1``, ``buf_2``, 2 ``nand2_1``,               235.9       79
               2 ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
               ``nand3_1``, ``nor3_1``, ``nand4_1``, ``a21oi_1``, ``o21ai_1``,
               ``a22oi_1``, ``mux2_1``
@@ -315,7 +315,7 @@ nearest the middle of each part.
    ================================  =========  ======
    Place                             Recipe     Groups
    ================================  =========  ======
-   grid over the core                general    66
+   grid over the core                general    67
    status counters of ``pfl_regs``   counter    4
    registers of ``pfl_apb_if``       readout    2
    registers of ``pfl_regs``         general    2
@@ -324,9 +324,10 @@ nearest the middle of each part.
    registers of ``pfl_sweep``        general    4
    ================================  =========  ======
 
-The pool has 84 groups, 110 flip-flops and 1,572 gates in 22,259 um2 (run
-sp1), which is 1.03% of the placed standard-cell area of release 1.1
-(2,161,045 um2, run r12). The groups are inserted after the first global
+The pool has 85 groups, 111 flip-flops and 1,590 gates in 22,495 um2 (run
+r13), which is 1.04% of the placed standard-cell area. The count of grid
+groups follows the free area: 66 in run sp1, on the floorplan of release
+1.1, and 67 with the band gaps of release 1.2. The groups are inserted after the first global
 placement, each as a block of rows about as tall as it is wide, and are
 held in place through the incremental placement and legalized with the
 rest. The cells are named ``spare_<group>_<cell>_<index>``
@@ -339,7 +340,7 @@ Spare flip-flops are the design's own scan flop. They are clocked from
 their data low, and they are stitched into the chains by placement like
 any register. A register built from one in an ECO is then on the clock
 tree and scanned, and the chains need no new stitching and stay balanced.
-The cost is 110 flip-flops that are clocked in every cycle and shift in
+The cost is 111 flip-flops that are clocked in every cycle and shift in
 test. No chain starts or ends on a spare flop, because without a reset it
 would leave ``scan_out`` unknown until the first clock edge. Spare flops
 are not held from repair, because the tree builder cannot connect the
