@@ -99,6 +99,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    c2      9714fdb   sign-off slack   130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
    c3      9714fdb,  global route     --       -0.396     -20.277    --         0         --     --            ``c_integration.rst``
            undone
+   c4      c2452d4   layout to GDS    130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -154,6 +155,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    c1      -1.606, -1.586    -68.9, -44.0      0
    c2      -1.151, -0.444    -34.7, -0.9       0
    c3      -3.130, -0.396    -18.1, -20.3      0
+   c4      -1.151, -0.444    -34.7, -0.9       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -221,3 +223,11 @@ netlist of ``r12``. Its slack and hold are those of the sign-off's slack
 and electrical groups alone, and its DRC was not run. Run ``sp2`` changed
 only the tree stage of ``sp1`` and was stopped after it. Run ``sp3``
 rebuilt ``sp1`` from the tree stage on and gave the same final DEF.
+
+Runs c1 to c4 are ``make layout`` in the main build from the floorplan on,
+with the three changes of release 1.2 together (record *Release 1.2
+layouts*). Their slack in the table above is the sign-off's, from
+``signoff run --only slack,electrical``. Run c2 ran the code of commit
+9714fdb with an earlier comment in ``flow/read_captures.tcl``, and run c4
+on commit c2452d4 wrote the same DEF by SHA-256, so its figures are those
+of c2. Run c3 stopped at the route gate.
