@@ -50,8 +50,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.195 ns (mean 2.196), typ 1.411 ns (mean 1.409), fast 0.958 ns (mean 0.957)
-set core [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.g_unit[20].u_unit.distance[3]$_DFF_P_/CLK}]]
+# slow 2.457 ns (mean 2.456), typ 1.563 ns (mean 1.562), fast 1.053 ns (mean 1.052)
+set core [list -clock clk -reference_pin [get_pins {u_window.cluster[143]$_DFF_P_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
 set core_outputs [get_ports {cand_valid[*] cand_last cand_data[*] scan_out[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 # APB ports (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.346 ns (mean 2.342), typ 1.469 ns (mean 1.469), fast 0.995 ns (mean 0.996)
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.wdata_held[12]$_DFFE_PP_/CLK}]]
+# slow 2.655 ns (mean 2.661), typ 1.667 ns (mean 1.665), fast 1.129 ns (mean 1.124)
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.apb_prdata[25]$_DFFE_PP0P_/CLK}]]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
