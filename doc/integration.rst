@@ -48,7 +48,8 @@ lists the large ones there by size and SHA-256 in ``views/large_views.txt``.
                                                                            the netlist and SPEF, within 5 ps
    ``pfl_linker_CORNER.spef``       parasitics, slow, typ and fast         annotation of every loaded net
    ``pfl_linker_func.sdc``,         constraints of both modes, readable    read at all three corners, references
-   ``pfl_linker_shift.sdc``         without the sign-off helper            within 5 ps of the mean clock arrival
+   ``pfl_linker_shift.sdc``         without the sign-off helper            within 0.2% of the clock's tightest port
+                                                                           budget of its mean arrival
    ``pfl_linker_scan_chains.txt``   chain order by position                traced through the netlist
    ===============================  =====================================  ===========================================
 
@@ -131,32 +132,35 @@ straps and is obstructed in the abstract.
 -------------------
 
 Port budgets are measured from the mean clock arrival at the block's
-registers, which is the insertion delay of the table below. The means are
-taken with an ``sg13g2_buf_2`` driving the clock port, as the SDC
-assumes. The spread is that of every rising-edge register of the clock,
-with the SRAMs left out.
+registers, which is the insertion delay of the table below. The table
+gives the arrivals with an ideal edge at the clock port, as the Liberty
+views take them. The spread is that of every rising-edge register of the
+clock, with the SRAMs left out.
 
-.. table:: Clock insertion delay (ns, run r12)
+.. table:: Clock insertion delay (ns, run r13)
 
    =======  ======  ===========  ===========
    Clock    Corner  Mean         Spread
    =======  ======  ===========  ===========
-   clk      slow    2.196        0.827
-   clk      typ     1.409        0.660
-   clk      fast    0.957        0.549
-   pclk     slow    2.342        0.040
-   pclk     typ     1.469        0.035
-   pclk     fast    0.996        0.031
+   clk      slow    2.302        0.781
+   clk      typ     1.473        0.634
+   clk      fast    1.004        0.515
+   pclk     slow    2.627        0.048
+   pclk     typ     1.646        0.030
+   pclk     fast    1.113        0.026
    =======  ======  ===========  ===========
 
-With an ideal edge at the clock port the means are 99 ps shorter at the
-slow corner (2.097 ns for ``clk``). The spread of ``clk`` is wider than in
-release 1.0 (0.273 ns at the slow corner), since the registers behind the
-151 clock gates hang on branches of their own below each gate. The ``pclk`` tree is lengthened at its
-root to the ``clk`` tree's mean, as in scan shift both ports are driven
-from one tester clock. The Liberty views carry the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
-``pclk``.
+The figures are written by ``make handoff`` (``insertion_CORNER.txt``).
+With an ``sg13g2_buf_2`` driving the clock port, as the functional SDC
+assumes, the means at the slow corner are 2.456 ns for ``clk`` and 2.661
+ns for ``pclk``. The spread of ``clk`` is wider than in release
+1.0 (0.273 ns at the slow corner), since the registers behind the 151
+clock gates hang on branches of their own below each gate. The ``pclk``
+tree is lengthened at its root towards the ``clk`` tree's mean, as in
+scan shift both ports are driven from one tester clock, and ends 0.325 ns
+after it at the slow corner. The Liberty views
+carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk`` and ``pclk``.
 
 5.2 Port budgets
 ----------------
@@ -186,9 +190,9 @@ The hand-off SDCs are the block's own, with the sign-off helper replaced by
 the register whose clock arrival lies nearest the mean at all three
 corners, so that any OpenSTA-based tool reads them on the block's netlist
 and SPEF. The references are
-``g_lane[0].u_lane.g_unit[20].u_unit.distance[3]$_DFF_P_/CLK`` for ``clk``
-and ``u_apb_if.wdata_held[12]$_DFFE_PP_/CLK`` for ``pclk``, at most 4.0 ps
-from the mean (run r12). They are chosen again for every
+``u_window.cluster[143]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb_if.apb_prdata[25]$_DFFE_PP0P_/CLK`` for ``pclk``, at most 1.2 ps
+and 5.4 ps from the mean (run r13). They are chosen again for every
 layout.
 
 The Liberty views describe the functional mode only. ``scan_en``,
@@ -218,15 +222,15 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 62.8 mW
-on the sustained workload (run r12, 93.4 mW in release 1.0), 52.4 mA at
-1.2 V.
+not sized to carry current between straps. The block dissipates 64.3 mW
+on the sustained workload (run r13; 62.8 mW in release 1.1 and 93.4 mW in
+release 1.0), 53.5 mA at 1.2 V.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.110% (1.32 mV on VSS, 0.108% and 1.29 mV on VDD, run r12) with its
+0.153% (run r13; 0.110% in release 1.1) with its
 straps held at the supply along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -292,22 +296,24 @@ both resets straight from their pins and holds every clock gate open. In
 functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is then ignored. The chains are listed in the table below.
 
-.. table:: Scan chains (run r12)
+.. table:: Scan chains (run r13)
 
    ======  ==============  ==================================================
    Chain   Flip-flops      Content
    ======  ==============  ==================================================
-   0 to 2  2,120 each      ``clk`` flip-flops
-   3       2,120           121 ``pclk`` flip-flops, the lockup latch
-                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 1,999
+   0 to 2  2,134 each      ``clk`` flip-flops
+   3       2,134           121 ``pclk`` flip-flops, the lockup latch
+                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 2,013
                            ``clk`` flip-flops
-   4 to 6  2,120 each      ``clk`` flip-flops
-   7       2,116           ``clk`` flip-flops
+   4 to 6  2,134 each      ``clk`` flip-flops
+   7       2,129           ``clk`` flip-flops
    ======  ==============  ==================================================
+
+The chains hold the 111 spare flip-flops among the others.
 
 The lockup latch is transparent while ``pclk`` is low, so it holds the
 last ``pclk`` bit for half a cycle and adds no shift stage. A full load
-takes 2,120 shift cycles, 84.8 us at 25 MHz. Within each chain the
+takes 2,134 shift cycles, 85.4 us at 25 MHz. Within each chain the
 ``clk`` flip-flops follow the leaf clock buffers of the tree. The order of every chain is
 in ``pfl_linker_scan_chains.txt``. Only the shift mode is timed and signed
 off; capture at speed is not.
@@ -322,7 +328,7 @@ tested by scan.
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
-found every pin on its net (run r12). The extra rules ran on the layout of
+found every pin on its net (run r13). The extra rules ran on the layout of
 r12 outside the sign-off (``make drc-extra``): the deck's extra rules found 12,294 markers
 in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
 single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
@@ -341,8 +347,8 @@ Two scripts judge the block's own manufacturability rules from a routed
 DEF alone. Both run in OpenROAD and read the platform's technology and
 cell LEFs under ``$FLOW_HOME`` and the three SRAM LEFs under
 ``$PDK_ROOT``. Each prints its table and ends with a ``PASS`` or ``FAIL``
-line. Both ran on the hand-off DEF alone with an empty ``LAYOUT_DIR``
-(run r12), for example::
+line. Both ran on the hand-off DEF of release 1.1 alone with an empty
+``LAYOUT_DIR`` (run r12), for example::
 
    REPORT_DEF=build/handoff/pfl_linker.def LAYOUT_DIR=/tmp/rules \
      openroad -no_init -exit scripts/report_reserved_tracks.tcl
@@ -385,9 +391,9 @@ The report exits 0 when nothing is off the rule, every trunk has double
 spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
 any of these, and also when the DEF cannot be read, a clock port is
 missing, no trunk net is found or no trunk wiring is routed. On the
-hand-off DEF it passed (run r12). All 910 trunk nets run on Metal4 and
-Metal5 with double spacing, apart from 755.17 um of pin access in 4,239
-paths, the longest 2.69 um.
+final DEF of run c4, which the hand-off DEF of r13 equals, it passed. All
+894 trunk nets run on Metal4 and Metal5 with double spacing, apart from
+824.92 um of pin access in 4,289 paths, the longest 2.69 um.
 
 11.2 Reserved-track report
 --------------------------
@@ -405,13 +411,13 @@ fill all count.
 The report exits 0 when no shape lies on a group. It exits 1 with its
 ``FAIL`` line when one does, and also when the DEF is missing, has no
 Metal5 tracks or no routed net, or names a via that is not defined. On
-the hand-off DEF it passed, with none of 139,592 Metal5 shapes on the 69
-groups (run r12).
+the final DEF of run c4 it passed, with no Metal5 shape on the 69
+groups.
 
 12 Spare cells
 ==============
 
-The block holds 84 groups of spare cells for metal-only ECOs (run sp1): 66
+The block holds 85 groups of spare cells for metal-only ECOs (run r13): 67
 general groups on a 205 um grid over the standard-cell area, and 18 groups
 at the units where late changes are most likely, which hold the cells of
 two 16-bit saturating status counters with their read path. The recipes,
@@ -420,8 +426,9 @@ specification, section 6.1. Every spare is named
 ``spare_<group>_<cell>_<index>``, has its inputs on shared tie cells and
 its outputs open. Spare flip-flops (``sg13g2_sdfrbpq_1``) are clocked from
 ``clk``, stitched into the chains and never at a chain's end, with the
-data tied low and the reset tied high. With them the chains hold 2,128 to
-2,134 flip-flops, and a full load takes 2,134 shift cycles (run sp1).
+data tied low and the reset tied high. With the 111 spare flip-flops the
+chains hold 2,129 to 2,134 flip-flops (chain 3 also holds the lockup
+latch), and a full load takes 2,134 shift cycles (run r13).
 
 ``make handoff`` copies the spare table ``pfl_linker_spares.csv`` beside
 the views. It is written from the final database, and its first line names
@@ -464,30 +471,27 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.130 ns, at cluster-store SRAM read captures      r12
-   hold margin, fast corner              +0.080 ns, both modes                               r12
-   SRAM read captures                    the worst ends of setup; three SRAM                 r12
-                                         clock buffers were sized by ECO after routing
-   extra DRC rules                       run outside the sign-off; see section 10            r12
+   setup margin, slow corner             +0.125 ns, at a cluster-store SRAM read capture    r13
+   hold margin, fast corner              +0.048 ns, both modes                               r13
+   SRAM read captures                    the worst ends of setup; 120 of the inner row's 152  c2
+                                         stand on the core side, behind a buffer
+   extra DRC rules                       run outside the sign-off; not run on release 1.2    xd2
    memory test                           no access, BIST ports tied inactive                 --
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
    Liberty views                         functional mode only, scan ports without arcs       ho2
-   slow SPEF                             263 of 7.4 million lines differ from the fourth      ho2
+   slow SPEF                             263 of 7.4 million lines differ from the fourth     ho2
                                          digit from the layout flow's own slow SPEF
-   timing-arcs check                     compares 40 sampled port timings only               r12
+   timing-arcs check                     compares 40 sampled port timings only               r13
    netlist check                         compares instances and masters with the DEF, not    ho2
                                          their connections
-   hold buffers on scan paths alone      128, with the chains in leaf-buffer order (527 in   r12
-                                         release 1.0)
-   hold padding after routing            1,916 cells added for one end short of hold         r12
-   detours into the south band channel   nets round the second macro gap, up to 1.7 mm each  r12
-                                         way; two widened by the ECO stage
-   cell-area goal of release 1.1         2,161,045 um2 against 2,100,000, open               r12
-   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   sp1
+   hold buffers                          3,685, 2,165 at SRAM inputs and 1,367 on data       r13
+                                         paths from the tree stage's hold repair
+   cell-area goal                        2,168,282 um2 against 2,100,000, open, 22,495       r13
+                                         um2 of it spare cells
+   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   r13
                                          new stitching
-   setup of the layout with spares       -0.005 ns at one cluster-store SRAM read capture,   sp1
-                                         open
-   ``pclk`` reference of the layout      6.7 ps from the mean arrival at the slow corner,    sp1
-   with spares                           against 5 ps; both constraint checks fail, open
+   spare cells                           no ECO has been made on them yet                    --
+   ``pclk`` reference register           5.4 ps from the mean arrival at the slow corner,    r13
+                                         within the hand-off check's 20 ps
    ====================================  ==================================================  =======

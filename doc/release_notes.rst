@@ -6,10 +6,88 @@
 pfl_linker release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Status
+----------
+
+Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
+of release 1.1, which is unchanged, as are the testbench, the outline,
+the pins and their order, the macro orientations, the reserved Metal5
+groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
+(``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
+folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
+
+1.2 What changed
+----------------
+
+* Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
+  standard-cell area), enough for two 16-bit saturating status counters
+  with their APB read path near the register and APB units and for small
+  fixes anywhere. Spare gates have tied inputs, open outputs and a
+  dont-touch flag; the 111 spare flip-flops are clocked and scanned. The
+  flow writes their table, which is committed beside the views
+  (``views/pfl_linker_spares.csv``). The specification's floorplan
+  section, 6.1, gives the scheme and the integration notes, section 12,
+  its use.
+* Floorplan: the gaps between the macros of each band's inner row are
+  201 um in the south band and 110 and 159 um in the north band, where
+  they were 80 um, and hold no cells. The first gap of each band was full
+  at global route, and nets into the west channels ran up to 4 mm round
+  the second gap (runs gr1 to gr8).
+* Placement: SRAM read-capture registers that a macro output drives
+  without a buffer are set in the macro's channel after the first global
+  placement (run c2). Most of those of the north band's inner row stood
+  on the core side of their macro.
+* Route stage: estimates on the global routes take the technology LEF's
+  resistances, the hold rounds repair only ends under their margin (run
+  hd1), and the route gate is back at -1.0 ns worst and -10 ns total,
+  from the measured difference between the global route and the final
+  slack.
+* Repair ledger: a top port whose pin has no net in the timer is booked
+  on the port's net, where the ledger stopped before.
+
+1.3 Before and after
+--------------------
+
+The figures of the three releases are compared in the table below.
+
+.. table:: Releases 1.0, 1.1 and 1.2
+
+   ==================================  ==============  ==============  ==============
+   Figure                              1.0 (rel1)      1.1 (r12)       1.2 (r13)
+   ==================================  ==============  ==============  ==============
+   setup slack, sign-off (ns)          +0.143          +0.130          +0.125
+   hold slack, sign-off (ns)           +0.036          +0.080          +0.048
+   global route after repairs (ns)     -0.633          -4.201          -0.444
+   power on the workload (mW)          93.373          62.832          64.250
+   static IR drop                      --              0.110%          0.153%
+   placed cells                        132,862         130,171         130,563
+   standard-cell area (um2)            2,167,760       2,161,045       2,168,282
+   of which spare cells (um2)          0               0               22,495
+   repair buffers                      16,124          15,730          13,709
+   hold buffers                        3,167           4,257           3,685
+   clock tree cells                    3,355           3,180           3,246
+   ==================================  ==============  ==============  ==============
+
+1.4 Not run, and open
+---------------------
+
+The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
+um2, of which 22,495 are the spares. It stands in ``signoff/pending``
+with what limits it, after three attempts of this release: hold rounds
+to their margin (hd1), wider band gaps (gr8) and an earlier SRAM clock
+(hd2 to hd4, which missed setup). ``signoff run --release`` was not run, since a goal is open. Setup at the sign-off is
++0.125 ns, 0.005 ns below release 1.1, at a cluster-store read capture behind a buffer of the first placement's repair, and hold +0.048 ns, 0.032 ns below 1.1, since the hold rounds no longer pad ends that meet their margin. Power rose from 62.832 to 64.250 mW with the 111 clocked spare flip-flops and the new placement. The kit's extra DRC rules were not run on the 1.2 layout.
+No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
+buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
+or ``12774b1``, then ``make signoff`` there).
+
+2 Release 1.1
+=============
+
+2.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -26,7 +104,7 @@ release. Release 1.0 (section 2) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -53,7 +131,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -89,7 +167,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -107,10 +185,10 @@ xd0). The chip's DRC must waive or answer those inside the kit's macros.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -125,7 +203,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-2.2 Content
+3.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -153,7 +231,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-2.3 Targets and figures
+3.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -191,7 +269,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -214,7 +292,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-2.5 Rebuilding the views
+3.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -239,7 +317,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-2.6 Known weaknesses
+3.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration

@@ -100,6 +100,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    c3      9714fdb,  global route     --       -0.396     -20.277    --         0         --     --            ``c_integration.rst``
            undone
    c4      c2452d4   layout to GDS    130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
+   ci13    7babe83   test command     130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
+   r13     8fcf917   whole sign-off   130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``r13_signoff.txt``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -156,6 +158,7 @@ the global route of cl1, since it adds a stage after detailed routing.
    c2      -1.151, -0.444    -34.7, -0.9       0
    c3      -3.130, -0.396    -18.1, -20.3      0
    c4      -1.151, -0.444    -34.7, -0.9       0
+   r13     -1.151, -0.444    -34.7, -0.9       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -231,3 +234,11 @@ layouts*). Their slack in the table above is the sign-off's, from
 9714fdb with an earlier comment in ``flow/read_captures.tcl``, and run c4
 on commit c2452d4 wrote the same DEF by SHA-256, so its figures are those
 of c2. Run c3 stopped at the route gate.
+
+Run ``ci13`` is ``.ci/run`` on a clean clone of commit 7babe83 with an
+empty home folder, which passed in 1,460 s. Run ``r13`` is the release
+1.2 layout: ``make synth layout handoff`` on a clean clone of commit
+c59feef with an empty home folder (its DEF equal to c4's by SHA-256),
+the views of 8fcf917 pulled into it, and ``signoff run --record``, which
+ended in SIGNOFF OPEN with 29 checks passed and only the cell-area goal
+open. Its power is 64.250 mW and its static drop 0.153%.

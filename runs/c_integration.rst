@@ -103,8 +103,23 @@ job's runs: 0.50 ns in c2, 0.96 ns in gr8 and 1.61 ns in c1. The release
 layout needs -0.444 ns and -0.86 ns, and the gate stands at twice the
 first and just beyond the total of gr8.
 
-5 Not run
+5 Runs ci13 and r13: clean rebuilds
+===================================
+
+Run ci13 is ``.ci/run`` on a clean clone of commit 7babe83 (the tree of c4
+with the records of c1 to c3) with an empty home folder. It passed in
+1,460 s, with every sign-off group of the test command, both equivalence
+proofs, the floorplan check with its spare counts, the reset and scan
+simulations and both rule reports passing.
+
+Run r13 is the release layout: ``make synth layout handoff`` on a clean
+clone of commit c59feef with an empty home folder, its DEF equal to that
+of c4 by SHA-256, then the views of c4 committed at 8fcf917 and pulled
+into the clone, and ``signoff run signoff/pfl_linker.toml --record`` there,
+followed by the project's own checks. The sign-off ended in SIGNOFF OPEN with 29 checks passed and only the cell-area goal open (``r13_signoff.txt``): setup +0.125 ns and hold +0.048 ns as in c2, power 64.250 mW, static drop 0.153%, DRC and LVS clean, and every view rebuilt equal to the committed ones. The floorplan check, the reset and scan simulations and both rule reports passed on the same clone.
+
+6 Not run
 =========
 
-The whole sign-off was not run on c1 to c4; it runs on the clean rebuild
-of the release commit. The power of the layouts was not measured here.
+The whole sign-off was not run on c1 to c4 themselves, and the kit's extra
+DRC rules were not run on any layout of release 1.2.

@@ -12,33 +12,42 @@ fixed frame that ends 224 cycles after the event's first input word. It
 holds 14 SRAM macros and about 108,000 synthesized standard cells, and
 has an APB3 register interface on its own 50 MHz clock.
 
-![Placed block by unit, run r12](doc/pictures/units.png)
+![Placed block by unit, run r13](doc/pictures/units.png)
 
-The picture shows the placement of run `r12` with each top-level unit in
+The picture shows the placement of run `r13` with each top-level unit in
 its own colour: the cluster store in the north band, the track store and
 one cluster bank in the south band, the two accumulator SRAMs east of the
 middle, and the lanes between them. It is made by `make pictures` from the
-final DEF, as are the global-route congestion and the clock trunks by
-layer below.
+final DEF, as are the global-route congestion, the clock trunks by layer
+and the spare-cell groups below. The detour picture shows the twelve
+longest global routes of release 1.1 (run r12), which the wider band gaps
+of release 1.2 removed (`scripts/README.rst`, section 8).
 
 | Congestion | Clock trunks |
 |---|---|
-| ![congestion, run r12](doc/pictures/congestion.png) | ![trunks, run r12](doc/pictures/trunks.png) |
+| ![congestion, run r13](doc/pictures/congestion.png) | ![trunks, run r13](doc/pictures/trunks.png) |
+| **Spare cells** | **Detours of release 1.1** |
+| ![spare groups, run r13](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
 
-**Status: release 1.1 candidate, not released; release 1.0 stays the
-signed-off release.** Release 1.1 gates the clocks of the register groups
-that hold their value and takes added cells back in the layout: power on
-the workload falls from 93.4 to 62.8 mW. The whole sign-off of its layout,
-run `r12` (commit 23d2818), passed every check, both rule reports and the
-project's own checks pass, and it ended in **SIGNOFF OPEN**, because one
-goal of the release is open: the placed standard-cell area is 2,161,045
-um2 against a goal of at most 2,100,000 um2, listed in `signoff/pending`
-with what limits it after seven attempts. `signoff run --release` was not
-run on it, since nothing may be open there.
+**Status: release 1.2, not signed off: one goal open.** Release 1.2 is a new base layout for
+metal-only ECOs from the RTL of release 1.1: it adds 1,701 spare cells in
+85 groups, widens the gaps between the macros of each band so that the
+global route stands within 0.5 ns of the final slack (4.2 ns in 1.1),
+sets the SRAM read captures in their channels, and takes the route
+stage's hold padding out. The whole sign-off of its layout, run `r13`
+(`make signoff` on a clean clone of commit c59feef with an empty home
+folder), passed every check and both rule reports and the project's own checks pass, and it ended in **SIGNOFF OPEN** because the cell-area goal is open. The placed standard-cell area is 2,168,282 um2
+against a goal of at most 2,100,000 um2, 22,495 um2 of it spare cells;
+that goal is listed in `signoff/pending` with what limits it, and
+`signoff run --release` was not run, since nothing may be open there.
 
-Release 1.0 is commit 12774b1 (layout of run `cl2`, SIGNOFF PASS, and
-`--release` with SIGNOFF PASS on a clean rebuild, runs `rel1` and
-`rel1r`). It stays buildable from its own commit:
+Release 1.1 is commit 33f24fc (layout of run `r12`, SIGNOFF OPEN on the
+same goal) and release 1.0 commit 12774b1 (layout of run `cl2`, SIGNOFF
+PASS, and `--release` with SIGNOFF PASS on a clean rebuild, runs `rel1`
+and `rel1r`). Each stays buildable from its own commit:
+
+    git worktree add ../pfl-1.1 33f24fc
+    cd ../pfl-1.1 && make signoff
 
     git worktree add ../pfl-1.0 12774b1
     cd ../pfl-1.0 && make signoff
@@ -51,59 +60,66 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.130 ns (1.0: +0.143) | r12 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.080 ns, both modes (1.0: +0.036) | r12 |
-| Scan shift | 25 MHz (40 ns) | setup +17.8 ns, hold +0.080 ns | r12 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r12 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | r12 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 108,312 synthesized cells, `LANES` = 2; 130,171 placed | r12 |
-| Power (goal of 1.1) | at most 84.0 mW on the workload | 62.832 mW (1.0: 93.373) | r12 |
-| Cell area (goal of 1.1) | at most 2,100,000 um2 of standard cells | **2,161,045 um2, open** (1.0: 2,167,760) | r12 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r12 |
-| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r12 |
-| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (floorplan unchanged since 1.0) | ho2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r12 |
-| Static IR drop | 3% per rail | 0.110% | r12 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off: none in the block's wiring | r12, xd2 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | r12 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 910 trunk nets, pin access at most 2.69 um | r12 |
-| Scan | full scan, eight chains | 16,956 scan flip-flops, eight chains shift correctly in the layout netlist | r12 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 13 of 13 bench items, 99.5% and 96.2%, 26 of 30 and 17 of 20 mutants | r12 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r12 |
-| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC and 8 large views written from r12 and checked by the sign-off | r12 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN: 29 checks passed, goal `cell_area_um2` open; rule reports pass | r12 |
-| Release | `--release` on a clean checkout | 1.1 not run (a goal is open); 1.0: SIGNOFF PASS, 31 checks | rel1r |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.125 ns (1.1: +0.130) | r13 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.048 ns, both modes (1.1: +0.080) | r13 |
+| Scan shift | 25 MHz (40 ns) | setup +17.06 ns, hold +0.048 ns | r13 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r13 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | r13 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 108,312 synthesized cells, `LANES` = 2; 130,563 placed | r13 |
+| Power (goal of 1.1) | at most 84.0 mW on the workload | 64.250 mW (1.1: 62.832) | r13 |
+| Cell area (goal of 1.1) | at most 2,100,000 um2 of standard cells | **2,168,282 um2, open**, 22,495 of it spare cells (1.1: 2,161,045) | r13 |
+| Spare cells | about 1% of the cell area, two status counters and small fixes | 1,701 cells in 85 groups, 22,495 um2 | r13 |
+| Global route | within about 0.8 ns of the final slack | -0.444 ns after the route stage's repairs against +0.125 ns (1.1: -4.201 against +0.130) | r13 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r13 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r13 |
+| Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (unchanged since 1.0) | r13 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r13 |
+| Static IR drop | 3% per rail | 0.153% | r13 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off not run on 1.2 (1.1: none in the block's wiring, xd2) | r13 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | r13 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 894 trunk nets, pin access at most 2.69 um | r13 |
+| Scan | full scan, eight chains | 17,067 scan flip-flops (111 of them spares), eight chains shift correctly in the layout netlist | r13 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 13 of 13 bench items, 99.5% and 96.2%, 26 of 30 and 17 of 20 mutants | r13 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r13, ci13 |
+| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC, the spare table and 8 large views written from c4 and equal in r13's rebuild | r13 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN: 29 checks passed, goal `cell_area_um2` open; rule reports and project checks pass | r13 |
+| Release | `--release` on a clean checkout | 1.2 and 1.1 not run (a goal is open); 1.0: SIGNOFF PASS, 31 checks | rel1r |
 
 ## Placed cells
 
-The cell report (`make report-cells`) counts the placed cells of run `r12`
-by class, as listed below, beside those of release 1.0 (run `cl2`).
+The cell report (`make report-cells`) counts the placed cells of run `r13`
+by class, as listed below, beside those of release 1.1 (run `r12`).
 
-| Class | Cells | Area (um2) | Added by the layout | 1.0 cells | 1.0 area (um2) |
+| Class | Cells | Area (um2) | Added by the layout | 1.1 cells | 1.1 area (um2) |
 |---|---|---|---|---|---|
-| logic | 84,184 | 806,517 | 899 | 87,260 | 829,774 |
-| scan flip-flops | 16,956 | 1,078,418 | 0 | 16,942 | 1,077,139 |
-| clock gates | 151 | 4,658 | 0 | 99 | 3,054 |
-| tie cells | 2,788 | 20,234 | 2,788 | 2,555 | 18,543 |
-| port buffers | 490 | 5,258 | 490 | 491 | 5,213 |
-| repair buffers | 15,730 | 127,458 | 15,730 | 16,124 | 120,293 |
-| hold buffers | 4,257 | 45,371 | 4,257 | 3,167 | 35,590 |
-| clock tree | 3,180 | 59,570 | 3,180 | 3,355 | 59,001 |
-| scan-enable buffers | 2,429 | 13,505 | 2,429 | 2,867 | 19,120 |
-| antenna, lockup | 6 | 56 | 6 | 2 | 34 |
-| total | 130,171 | 2,161,045 | 29,779 | 132,862 | 2,167,760 |
+| logic | 84,747 | 809,857 | 2,224 | 84,184 | 806,517 |
+| scan flip-flops | 16,956 | 1,077,982 | 0 | 16,956 | 1,078,418 |
+| clock gates | 151 | 4,658 | 0 | 151 | 4,658 |
+| tie cells | 3,431 | 24,901 | 3,431 | 2,788 | 20,234 |
+| port buffers | 491 | 5,307 | 491 | 490 | 5,258 |
+| repair buffers | 13,709 | 105,712 | 13,709 | 15,730 | 127,458 |
+| hold buffers | 3,685 | 42,687 | 3,685 | 4,257 | 45,371 |
+| clock tree | 3,246 | 61,118 | 3,246 | 3,180 | 59,570 |
+| scan-enable buffers | 2,442 | 13,519 | 2,442 | 2,429 | 13,505 |
+| antenna, lockup | 4 | 45 | 4 | 6 | 56 |
+| total without spares | 128,862 | 2,145,788 | 29,232 | 130,171 | 2,161,045 |
+| spare cells | 1,701 | 22,495 | 1,701 | 0 | 0 |
+| total | 130,563 | 2,168,282 | 30,933 | 130,171 | 2,161,045 |
 
-Of the hold buffers, 2,066 serve SRAM inputs and 128 scan paths alone
-(527 in release 1.0). The route stage's first hold round on extracted
-wires adds 1,916 of them, padding ends that meet hold by less than its
-margin (run record *Extraction and limits against sign-off*, section 4).
+Of the hold buffers, 2,165 serve SRAM inputs and 100 scan paths alone.
+The route stage's hold rounds now add none (1,916 in release 1.1), as
+they repair only ends under their margin; most of the others come from
+the tree stage's hold repair. The spare cells include 111 flip-flops,
+which are clocked and in the scan chains. Of the 643 tie cells more than
+in release 1.1, most tie the spares' inputs (627 in run sp1).
 
 ## RTL freeze
 
 Release 1.0 froze the RTL at commit 7e5b866. Release 1.1 changes it only
 to clock-gate the register groups that hold their value (commits 3fd4f54
 to b937db1), as the specification's clocking section describes; the
-testbench is unchanged. At the freeze the synthesized standard-cell area
+testbench is unchanged. Release 1.2 leaves the RTL of release 1.1 as it
+is. At the freeze the synthesized standard-cell area
 was 1,704,983 um2 (1,706,064 um2 in release 1.1) and the macro area
 969,168 um2. At 58% starting utilization and 3:2 they give a die of
 2,775.84 x 1,852.20 um (5,141,411 um2) around a core of 2,755.68 x
@@ -120,7 +136,7 @@ was 1,704,983 um2 (1,706,064 um2 in release 1.1) and the macro area
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release_notes.rst`: releases 1.0 and 1.1, their targets and
+- `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2, their targets and
   figures, what was not run and how to rebuild each view.
 - `scripts/README.rst`: use of the two rule reports and the hand-off
   checks.
@@ -165,12 +181,12 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 
 Open items are listed in `signoff/pending` (one row each, with its figure)
 and failing testbench runs in `tb/pending`. At present `signoff/pending`
-holds one row, the cell-area goal of release 1.1, and no testbench run
-fails. The extra rules of the kit's DRC deck are left out of the sign-off
-runs, as at a release of this size; `make drc-extra` runs them on the
-final GDS outside CI (2 h 50 min on the 1.1 layout, run xd2). They
-found 12,294 markers there, all inside the kit's SRAM macros and their
-cells (``metal1_pin_Offgrid`` and ``M2.c1``) and none in the block's own
-wiring. The known
-weaknesses are listed in the integration notes (section 12) and in the
-review table (section 5).
+holds one row, the cell-area goal, and no testbench run fails. The extra
+rules of the kit's DRC deck are left out of the sign-off runs, as at a
+release of this size; `make drc-extra` runs them on the final GDS outside
+CI. They ran on the 1.1 layout (2 h 50 min, run xd2) and found 12,294
+markers, all inside the kit's SRAM macros and their cells
+(`metal1_pin_Offgrid` and `M2.c1`) and none in the block's own
+wiring; they were not run on the 1.2 layout. The known weaknesses are
+listed in the integration notes (section 13) and in the review table
+(section 5).
