@@ -100,7 +100,7 @@ SIGNOFF OPEN: of the two goals of the release, power is met and cell area
 is not, and that goal stands in ``signoff/pending`` with its best figure
 and what limits it. ``signoff run --release`` was therefore not run, as
 it passes only with nothing open, and 1.1 is a release candidate, not a
-release. Release 1.0 (section 2) stays the signed-off release. A clean
+release. Release 1.0 (section 3) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 

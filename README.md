@@ -32,11 +32,13 @@ of release 1.2 removed (`scripts/README.rst`, section 8).
 **Status: release 1.2, not signed off: one goal open.** Release 1.2 is a new base layout for
 metal-only ECOs from the RTL of release 1.1: it adds 1,701 spare cells in
 85 groups, widens the gaps between the macros of each band so that the
-global route stands within 0.5 ns of the final slack (4.2 ns in 1.1),
+global route stands 0.57 ns below the final slack (4.33 ns in 1.1),
 sets the SRAM read captures in their channels, and takes the route
 stage's hold padding out. The whole sign-off of its layout, run `r13`
-(`make signoff` on a clean clone of commit c59feef with an empty home
-folder), passed every check and both rule reports and the project's own checks pass, and it ended in **SIGNOFF OPEN** because the cell-area goal is open. The placed standard-cell area is 2,168,282 um2
+(the steps of `make signoff`, with `--record`, on a clean clone of commit
+c59feef with the views of 8fcf917 and an empty home folder), passed every
+check, both rule reports and the project's own checks pass, and it ended
+in **SIGNOFF OPEN** because the cell-area goal is open. The placed standard-cell area is 2,168,282 um2
 against a goal of at most 2,100,000 um2, 22,495 um2 of it spare cells;
 that goal is listed in `signoff/pending` with what limits it, and
 `signoff run --release` was not run, since nothing may be open there.
