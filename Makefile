@@ -33,6 +33,7 @@ include flow/reports.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include tests/bad_inputs.mk
+include eco/eco1.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 
