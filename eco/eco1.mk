@@ -45,3 +45,4 @@ eco1-rtl: $(ECO1_RTL_STAMP)
 # compares the layout with this netlist.
 eco1-synth: eco1-rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL_FILES)"
+include flow/eco1_layout.mk
