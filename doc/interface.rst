@@ -224,7 +224,10 @@ each bank does the following in order.
    of one cycle to the same cluster are merged into one entry, with both
    pTs and a count of 2. An entry that finds ``QL`` entries in the queue is
    dropped, and each of its tracks is counted in ``LINKS_DROPPED``. The
-   charged candidate of a dropped link still leaves as type 1.
+   charged candidate of a dropped link still leaves as type 1. In release
+   1.3, a cycle in which both lanes' links to two different clusters reach
+   the bank is counted once in ``BANK_CONFLICTS``, whether or not an entry
+   of that cycle is dropped.
 2. If the queue is not empty, its oldest entry is applied to the
    accumulator.
 3. Otherwise, the bank may grant one neutral (section 6.4).
@@ -313,7 +316,8 @@ resource is given in the table below.
    Case                                            Outcome
    ==============================================  ===========================================================
    Two links to one cluster in one cycle           Merged into one update with both pTs and a count of 2
-   Two links to one bank in one cycle              Lane 0's link is queued first
+   Two links to one bank for two clusters          Lane 0's link is queued first, then lane 1's. In release
+                                                   1.3 the cycle is counted in ``BANK_CONFLICTS``
    A neutral read against a link on one bank       The link is applied; the neutral waits for a free cycle
    A link to a cluster updated up to 3 cycles ago  The update reads the newest sum by forwarding
    A store write against a store read              Never on one SRAM: writes go to the other event parity
@@ -380,13 +384,23 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Tracks whose link update was dropped
    6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
-   7      reserved                   Read-only, reads 0
+   7      ``BANK_CONFLICTS``         Cycles with links of both lanes to one bank for two
+                                     clusters (release 1.3), reserved and reads 0 up to 1.2
    8      ``SHARED_CLUSTERS``        Granted clusters with two or more applied links
    =====  =========================  ===================================================
 
 ``START_IGNORED`` counts one for each cycle with an ignored marker on
 either stream. A write to ``COUNTER_CLEAR`` in the cycle in which a counter
 would count clears it, and the count is lost.
+
+Up to release 1.2, counter 7 is reserved. It reads 0 and never counts. In
+release 1.3 it is ``BANK_CONFLICTS``, which counts the cycles defined in
+section 6.3. Only one bank can receive both lanes' links in a cycle, so it
+counts by one at most. The links that arrive in cycle ``y`` are counted in
+``LINKS_DROPPED`` in cycle ``y + 1`` if they are dropped, and in
+``BANK_CONFLICTS`` in cycle ``y + 2`` if they conflict. A clear in cycle
+``c`` therefore loses a conflict of cycle ``c - 2``, and a conflict of
+cycle ``c - 1`` or ``c`` is counted after the clear.
 
 9 APB interface
 ===============
@@ -405,10 +419,11 @@ acknowledge) that idles with both signals at 0. An access takes about six
 ----------
 
 ``rst_n`` resets the core domain: the event state, the stores' bookkeeping,
-the counters, and every configuration register, programmed, committed and
-active. ``presetn`` resets the APB side only. Each is released through a
-two-stage synchronizer in its own domain, and each domain's reset state is
-passed to the other through a synchronizer.
+the counters (with the conflicts not yet counted in ``BANK_CONFLICTS``), and
+every configuration register, programmed, committed and active.
+``presetn`` resets the APB side only. Each is released through a two-stage
+synchronizer in its own domain, and each domain's reset state is passed to
+the other through a synchronizer.
 
 After a core reset, the core domain sets a reset flag and takes no request
 until the APB side has seen the flag, has withdrawn any request and has
