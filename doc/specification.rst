@@ -251,10 +251,10 @@ The block holds spare cells, so that a later logic fix can be made in the
 metal layers alone. Two kinds of change are expected: a fix in a decode or
 a compare anywhere in the datapath, which takes a few gates and at most one
 register, and a new 16-bit saturating status counter in the reserved slot
-of the counter table, read over APB like the others. The pool holds the
-cells of two such counters at the register and APB units and small groups
-of mixed logic over the whole standard-cell area, denser at the register,
-APB, formatter and sweep units.
+of the counter table, read over APB like the others. The pool was built
+with the cells of two such counters at the register and APB units and
+small groups of mixed logic over the whole standard-cell area, denser at
+the register, APB, formatter and sweep units.
 
 The cells of one counter are derived in the table below. The increment is
 a one-bit event, as for most counters of the table. Sum bit i is
@@ -287,8 +287,9 @@ a whole 12-bit decode, so that the second one can take a new address.
    ==================================  ==========================================  ==============
 
 The groups are made from three recipes, listed in the table below. Two
-counter groups and one readout group hold one counter, and the pool holds
-two. A general group covers a decode or compare fix of a few bits.
+counter groups and one readout group hold one counter. The pool was built
+with two, and ECO 1 uses one of them (section 10). A general group covers a
+decode or compare fix of a few bits.
 
 .. table:: Spare group recipes
 
@@ -356,6 +357,12 @@ and 1.2% of the other standard cells, keeps every cell within 40 um of its
 group's middle, every grid group within 40 um of its point and every unit
 group within 60 um of a register of its unit, and checks the tie, clock
 and chain connections.
+
+After ECO 1, the pool keeps the other counter's two groups and the readout
+group that ECO 1 does not use, so one more counter can be made. Its clear,
+reset and read select will need branches of at most eight loads, as those
+of ECO 1 do, from the general groups that ECO 1 leaves near the register
+and APB units. It will also need a new address, because slot 7 is taken.
 
 7 Manufacturability rules
 =========================
@@ -515,3 +522,163 @@ scan-enable tree and the shared tie cells.
 The goal of release 1.1, at most 2,100,000 um2 of placed standard cells,
 is not met; the run record *Area recovery in the layout* gives the
 attempts and what limits them.
+
+10 ECO 1
+========
+
+ECO 1 makes release 1.3. Status counter 7, reserved and reading 0 up to
+release 1.2, becomes ``BANK_CONFLICTS`` (interface specification, sections
+6.3 and 8.3). The change is made on the spare cells of the release 1.2
+layout (section 6.1) in the metal and via layers alone, and nothing else in
+the function changes.
+
+10.1 Event and counter
+----------------------
+
+A bank conflict is a cycle in which both lanes present a link to one
+accumulator bank for two different clusters, so that lane 1's link is
+queued behind lane 0's. In ``pfl_acc_arb`` it is the valid of the bank's
+second entry (``second_valid``). This is taken before the queue's full
+test, so a second link that is dropped is counted as a conflict and also
+in ``LINKS_DROPPED``. Two links to one cluster are merged into one entry and
+are not counted. Each lane presents one link a cycle at most, so only one
+bank can have a second entry in a cycle, and the counter counts by one.
+The arbiter registers the conflict of either bank as
+``inc_bank_conflicts``, in the same way as ``inc_links_dropped``.
+
+The counter is the 16-bit saturating counter of section 6.1 with a one-bit
+increment. It holds at 0xFFFF and is cleared by ``COUNTER_CLEAR`` like the
+others. A clear in a counting cycle takes precedence, and that count is
+lost. The core reset clears the counter and both event registers.
+
+10.2 Timing
+-----------
+
+``pfl_regs`` registers the conflict once more (``bank_conflict``) beside
+the counter, so a conflict at the arbiter in cycle ``y`` is counted in
+cycle ``y + 2``. A dropped link of the same cycle is counted in
+``LINKS_DROPPED`` one cycle earlier. The registers on the way are listed
+in the table below.
+
+.. table:: Registers of the conflict count
+
+   ========================  ===============  ==============================================  ==============
+   Register                  Unit             Built from                                      Loads in cycle
+   ========================  ===============  ==============================================  ==============
+   ``inc_bank_conflicts``    ``pfl_acc_arb``  spare flip-flop of a general group at the       ``y``
+                                              arbiter
+   ``bank_conflict``         ``pfl_regs``     spare flip-flop beside the counter groups       ``y + 1``
+   counter 7                 ``pfl_regs``     the 16 flip-flops of two counter groups         ``y + 2``
+   ========================  ===============  ==============================================  ==============
+
+The arbiter stands in the north-east of the core and the register and APB
+units in the north-west, about 2.2 mm apart. With a single event register
+at the arbiter, the repeated wire west and the ripple incrementer with its
+clear would share one cycle, and they miss it at routed capacitance (design
+review, section 6, E1). No cell may be added or resized in a metal-only
+change, so this cannot be repaired in the layout. The second register
+gives the wire and the incrementer a cycle each. The slack of the event
+wire, the counter and the read paths at the slow corner is given in the
+ECO run record.
+
+10.3 Read path
+--------------
+
+The counter's read bits join the read data where it enters the read data
+register of ``pfl_apb_if`` (``rdata_held``), ahead of that register's load
+condition, which stays as it is. The register loads only in the cycle in
+which the core takes an access, so it is stable while the acknowledgment
+is up, and the APB side captures it only then (the data held under the
+handshake, section 2). Joined at its D pin, behind the load condition, the
+register would follow the live count (design review, section 6, E4). Each bit is joined as ``(hit AND q[i]) OR old``, with
+``hit`` the decode of address 0x11C. Up to release 1.2 the read data of
+that address is 0, so the join gives the read data of the patched RTL.
+
+Both readout groups stand north of the north band's inner row, so the 16
+read bits run from the counter groups through the band's first gap of
+110 um. The nearer readout group is used. Where a read bit's load or route
+needs it, a spare buffer of a nearby general group drives the bit, because
+a spare flip-flop's output alone would come close to the capacitance limit
+(design review, section 6, E3).
+
+10.4 Layout
+-----------
+
+The change uses the spare cells where they stand. The first event register
+takes the second entry's valid of each bank from a net of the 1.2 netlist
+that equals it, where synthesis kept one. Where it did not, the compare of
+the two lanes' cluster addresses is built again from the XOR and XNOR
+cells of several general groups near the arbiter, because it takes about
+eight of them and a general group holds two (design review, section 6,
+E6). The wire west is
+repeated by the spare buffers of the grid groups on its way, 205 um apart,
+and ends at the second event register. The counter takes the two counter
+groups at ``pfl_regs`` and the nearer readout group.
+
+The clear, the core reset and the read select each reach the 16 counter
+bits, against the fanout limit of eight, and the counter recipe holds no
+buffer. Each is split into branches of at most eight loads by spare buffers or
+inverter pairs of nearby general groups, or by existing nets with free
+fanout (design review, section 6, E2).
+
+The reset pins of the spare flip-flops that ECO 1 uses move from the tie
+net to the core reset tree, and their data pins from the tie net to their
+logic. Their clock and scan connections stay, so the clock tree, the scan
+chains and the chains' balance are those of release 1.2.
+
+The router can move clock-trunk wires even where they are fixed, and the
+frozen comparison covers only the tree's cells, places and sinks. The ECO
+stage therefore runs the trunk reroute of section 7 where the trunk report
+needs it, and both rule reports of section 7 are made on the ECO layout
+(design review, section 6, E5). Antenna violations on the new wires are
+repaired by routing, never by a diode, because a diode is a new cell.
+
+The base layers are those of release 1.2. No cell is added, removed, moved
+or resized, the pins, their order, the outline and the clock tree are
+kept, and the clock trunks and reserved Metal5 groups stay clean. The
+masks that change from release 1.2 are metal and via layers only.
+
+10.5 Files and sign-off
+-----------------------
+
+The RTL change is the patch ``eco/1_rtl.patch``, and the model, testbench
+and cases change only by patches in ``eco/`` as well. ``make eco1-rtl``
+copies the release's sources under ``build/eco1/src``, applies the patches
+in the order of their names and generates the cases again with the patched
+generator, so ``tb/`` and ``tests/cases/`` stay equal to the release.
+``make eco1-synth`` synthesizes the patched copy. The ECO stage is a script
+run on the release 1.2 routed database that make builds from the release's
+own sources, and it writes the DEF and GDS under ``build/eco1/layout``.
+
+The sign-off configuration ``signoff/pfl_linker_eco1.toml`` takes the same
+locked limits as the base. Its frozen table starts from the release 1.2
+routed database and keeps the base layers, placement, pins, pin order,
+outline, clock tree and ports. Equivalence is checked against the patched
+RTL's own synthesis. The goals of the ECO are listed in the table below.
+
+.. table:: Goals of ECO 1
+
+   =================  ========
+   Figure             Limit
+   =================  ========
+   ``cells_added``    0
+   ``cells_removed``  0
+   ``cells_moved``    0
+   ``cells_resized``  0
+   ``power_mw``       84.0
+   =================  ========
+
+The cell-area goal of release 1.1 stays in the base configuration, where it
+is pending, because a change in the metal layers cannot move it.
+
+10.6 Spare assignment
+---------------------
+
+The spare cells that ECO 1 uses are listed in the table below by function.
+
+.. table:: Spare assignment
+
+   ==========================================  ==============================  ==============================
+   Function                                    Spare groups                    Cells
+   ==========================================  ==============================  ==============================
+   ==========================================  ==============================  ==============================
