@@ -174,10 +174,10 @@ gr1 to gr8, hd1, c1 to c4), and adds the spare-cell scheme (row SP).
 The change of ECO 1 (specification, section 10) was reviewed in the same
 way, against the plan of the change, the spare scheme, the RTL of the
 arbiter, the register unit and the APB interface, and the sign-off's
-frozen comparison and equivalence.
-No flow was run for this review, and its delays and loads are estimates
-from the slow-corner Liberty tables and the technology LEF's wire
-resistance and capacitance. The cases are listed in the table below.
+frozen comparison and equivalence. No flow was run for this review, and
+its delays and loads are estimates from the slow-corner Liberty tables and
+the technology LEF's wire resistance and capacitance. The cases are listed
+in the table below.
 
 .. table:: ECO 1 review
 
@@ -186,31 +186,30 @@ resistance and capacitance. The cases are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    E1    A conflict with the counter at 0x7FFF and one event register    serious   A second event register in ``pfl_regs``, on a spare flop        slack check of the ECO sign-off on the
          at the arbiter. The 2.2 mm wire west with 11 ``buf_2`` (1.9 to            beside the counter groups, so the wire and the incrementer get  event wire, counter and read paths, in the
-         2.6 ns) and the ripple incrementer with its clear (3.25 ns)               a cycle each. The count lands two cycles after the link         ECO run record; not yet run
+         2.6 ns) and the ripple incrementer with its clear (3.25 ns)               a cycle each. The count lands two cycles after the link         ECO run record (not yet run)
          share one cycle and miss it by 0.2 to 0.6 ns at routed                    (specification, section 10.2).
-         capacitance. No cell may be added or resized, so the layout
-         cannot repair it.
-   E2    The clear, the core reset and the read select of the counter    serious   Branches of at most 8 loads through spare buffers or inverter   electrical check of the ECO sign-off; not
-         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      yet run
+         capacitance. No cell may be added or resized to repair it.
+   E2    The clear, the core reset and the read select of the counter    serious   Branches of at most 8 loads through spare buffers or inverter   electrical check of the ECO sign-off (not
+         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      yet run)
          counter recipe holds no buffer.                                           fanout. The specification, section 6.1, says what the pool
                                                                                    keeps for a second counter.
    E3    Both readout groups stand north of the north band's inner row   serious   The nearer readout group, with spare buffers of general groups  capacitance and slew of the read nets in
          (x about 443 and 1,712 um). The 16 read bits run about 1.35 mm            where a bit's load or route needs them (specification, section  the electrical check of the ECO sign-off,
-         through the 110 um first gap, and a spare flop's output then              10.3).                                                          in the ECO run record; not yet run
+         through the 110 um first gap, and a spare flop's output then              10.3).                                                          in the ECO run record (not yet run)
          drives about 0.25 pF against 0.3 pF.
-   E4    The read bits join at the D pin of the APB interface's read     serious   Join on the read data ahead of the register's load condition,   crossings check of the ECO sign-off; a
+   E4    The read bits join at the D pin of the APB interface's read     serious   Join on the read data ahead of the register's load condition,   crossings check of the ECO sign-off and a
          data register, which loads only when the core takes an access.            which stays as it is (specification, section 10.3).             read of slot 7 while it counts on the
-         The register then follows the live count while the                                                                                        patched testbench; not yet run
+         The register then follows the live count while the                                                                                        patched testbench (not yet run)
          acknowledgment is up, and the read data is no longer held
          under the handshake.
    E5    The router moves clock-trunk wires even when they are fixed,    serious   The ECO stage runs the trunk reroute where the trunk report     clock-trunk and reserved-track reports on
-         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         the ECO layout; not yet run
+         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         the ECO layout (not yet run)
          and sinks. A trunk wire moved off Metal4 and Metal5 would pass
          unseen.
    E6    The 1.2 netlist may hold no net equal to the second entry's     minor     Find the net in the 1.2 netlist first, else map the compare     spare assignment (specification, section
-         valid. The cluster compare then takes about 8 XOR or XNOR                 over several general groups near the arbiter (specification,    10.6); equivalence check of the ECO
+         valid. The cluster compare then takes about 8 XOR or XNOR                 over several general groups near the arbiter (specification,    10.6) and the equivalence check of the ECO
          cells, and a general group holds two.                                     section 10.4).                                                  sign-off against the resynthesized patched
-                                                                                                                                                   RTL; not yet run
+                                                                                                                                                   RTL (not yet run)
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 The same reading found no fault in the following: at most one conflict a

@@ -359,7 +359,7 @@ group within 60 um of a register of its unit, and checks the tie, clock
 and chain connections.
 
 After ECO 1, the pool keeps the other counter's two groups and the readout
-group that ECO 1 does not use, so one more counter can be made. Its clear,
+group that ECO 1 does not use, for one more counter. Its clear,
 reset and read select will need branches of at most eight loads, as those
 of ECO 1 do, from the general groups that ECO 1 leaves near the register
 and APB units. It will also need a new address, because slot 7 is taken.
@@ -538,11 +538,12 @@ the function changes.
 A bank conflict is a cycle in which both lanes present a link to one
 accumulator bank for two different clusters, so that lane 1's link is
 queued behind lane 0's. In ``pfl_acc_arb`` it is the valid of the bank's
-second entry (``second_valid``). This is taken before the queue's full
-test, so a second link that is dropped is counted as a conflict and also
-in ``LINKS_DROPPED``. Two links to one cluster are merged into one entry and
-are not counted. Each lane presents one link a cycle at most, so only one
-bank can have a second entry in a cycle, and the counter counts by one.
+second entry (``second_valid``). It is taken before the queue's full
+test, and a second link that is dropped is therefore counted as a conflict
+and also in ``LINKS_DROPPED``. Two links to one cluster are merged into one
+entry and are not counted. Because each lane presents one link a cycle at
+most, only one bank can have a second entry in a cycle, and the counter
+counts by one.
 The arbiter registers the conflict of either bank as
 ``inc_bank_conflicts``, in the same way as ``inc_links_dropped``.
 
@@ -555,9 +556,9 @@ lost. The core reset clears the counter and both event registers.
 -----------
 
 ``pfl_regs`` registers the conflict once more (``bank_conflict``) beside
-the counter, so a conflict at the arbiter in cycle ``y`` is counted in
-cycle ``y + 2``. A dropped link of the same cycle is counted in
-``LINKS_DROPPED`` one cycle earlier. The registers on the way are listed
+the counter. A conflict at the arbiter in cycle ``y`` is therefore counted
+in cycle ``y + 2``, one cycle after a dropped link of the same cycle is
+counted in ``LINKS_DROPPED``. The registers on the way are listed
 in the table below.
 
 .. table:: Registers of the conflict count
@@ -575,8 +576,8 @@ The arbiter stands in the north-east of the core and the register and APB
 units in the north-west, about 2.2 mm apart. With a single event register
 at the arbiter, the repeated wire west and the ripple incrementer with its
 clear would share one cycle, and they miss it at routed capacitance (design
-review, section 6, E1). No cell may be added or resized in a metal-only
-change, so this cannot be repaired in the layout. The second register
+review, section 6, E1). Because no cell may be added or resized in a
+metal-only change, the layout cannot repair this. The second register
 gives the wire and the incrementer a cycle each. The slack of the event
 wire, the counter and the read paths at the slow corner is given in the
 ECO run record.
@@ -587,14 +588,15 @@ ECO run record.
 The counter's read bits join the read data where it enters the read data
 register of ``pfl_apb_if`` (``rdata_held``), ahead of that register's load
 condition, which stays as it is. The register loads only in the cycle in
-which the core takes an access, so it is stable while the acknowledgment
-is up, and the APB side captures it only then (the data held under the
+which the core takes an access. It is then stable while the acknowledgment
+is up, which is when the APB side captures it (the data held under the
 handshake, section 2). Joined at its D pin, behind the load condition, the
 register would follow the live count (design review, section 6, E4). Each bit is joined as ``(hit AND q[i]) OR old``, with
-``hit`` the decode of address 0x11C. Up to release 1.2 the read data of
-that address is 0, so the join gives the read data of the patched RTL.
+``hit`` the decode of address 0x11C. Because the read data of that
+address is 0 up to release 1.2, the join gives the read data of the
+patched RTL.
 
-Both readout groups stand north of the north band's inner row, so the 16
+Both readout groups stand north of the north band's inner row, and the 16
 read bits run from the counter groups through the band's first gap of
 110 um. The nearer readout group is used. Where a read bit's load or route
 needs it, a spare buffer of a nearby general group drives the bit, because
@@ -645,16 +647,17 @@ The RTL change is the patch ``eco/1_rtl.patch``, and the model, testbench
 and cases change only by patches in ``eco/`` as well. ``make eco1-rtl``
 copies the release's sources under ``build/eco1/src``, applies the patches
 in the order of their names and generates the cases again with the patched
-generator, so ``tb/`` and ``tests/cases/`` stay equal to the release.
+generator. ``tb/`` and ``tests/cases/`` themselves stay equal to the
+release.
 ``make eco1-synth`` synthesizes the patched copy. The ECO stage is a script
 run on the release 1.2 routed database that make builds from the release's
-own sources, and it writes the DEF and GDS under ``build/eco1/layout``.
+sources, and it writes the DEF and GDS under ``build/eco1/layout``.
 
 The sign-off configuration ``signoff/pfl_linker_eco1.toml`` takes the same
 locked limits as the base. Its frozen table starts from the release 1.2
 routed database and keeps the base layers, placement, pins, pin order,
-outline, clock tree and ports. Equivalence is checked against the patched
-RTL's own synthesis. The goals of the ECO are listed in the table below.
+outline, clock tree and ports. Equivalence is checked against the
+resynthesized patched RTL. The goals of the ECO are listed in the table below.
 
 .. table:: Goals of ECO 1
 
