@@ -538,13 +538,12 @@ the function changes.
 A bank conflict is a cycle in which both lanes present a link to one
 accumulator bank for two different clusters, so that lane 1's link is
 queued behind lane 0's. In ``pfl_acc_arb`` it is the valid of the bank's
-second entry (``second_valid``). It is taken before the queue's full
-test, and a second link that is dropped is therefore counted as a conflict
-and also in ``LINKS_DROPPED``. Two links to one cluster are merged into one
+second entry (``second_valid``). It is taken before the queue's full test,
+and a second link that is dropped is therefore counted as a conflict and
+also in ``LINKS_DROPPED``. Two links to one cluster are merged into one
 entry and are not counted. Because each lane presents one link a cycle at
 most, only one bank can have a second entry in a cycle, and the counter
-counts by one.
-The arbiter registers the conflict of either bank as
+counts by one. The arbiter registers the conflict of either bank as
 ``inc_bank_conflicts``, in the same way as ``inc_links_dropped``.
 
 The counter is the 16-bit saturating counter of section 6.1 with a one-bit
@@ -558,8 +557,8 @@ lost. The core reset clears the counter and both event registers.
 ``pfl_regs`` registers the conflict once more (``bank_conflict``) beside
 the counter. A conflict at the arbiter in cycle ``y`` is therefore counted
 in cycle ``y + 2``, one cycle after a dropped link of the same cycle is
-counted in ``LINKS_DROPPED``. The registers on the way are listed
-in the table below.
+counted in ``LINKS_DROPPED``. The registers on the way are listed in the
+table below.
 
 .. table:: Registers of the conflict count
 
@@ -577,10 +576,10 @@ units in the north-west, about 2.2 mm apart. With a single event register
 at the arbiter, the repeated wire west and the ripple incrementer with its
 clear would share one cycle, and they miss it at routed capacitance (design
 review, section 6, E1). Because no cell may be added or resized in a
-metal-only change, the layout cannot repair this. The second register
-gives the wire and the incrementer a cycle each. The slack of the event
-wire, the counter and the read paths at the slow corner is given in the
-ECO run record.
+metal-only change, the layout cannot repair this. The second register gives
+the wire and the incrementer a cycle each. The slack of the event wire, the
+counter and the read paths at the slow corner is given in the ECO run
+record.
 
 10.3 Read path
 --------------
@@ -591,10 +590,10 @@ condition, which stays as it is. The register loads only in the cycle in
 which the core takes an access. It is then stable while the acknowledgment
 is up, which is when the APB side captures it (the data held under the
 handshake, section 2). Joined at its D pin, behind the load condition, the
-register would follow the live count (design review, section 6, E4). Each bit is joined as ``(hit AND q[i]) OR old``, with
-``hit`` the decode of address 0x11C. Because the read data of that
-address is 0 up to release 1.2, the join gives the read data of the
-patched RTL.
+register would follow the live count (design review, section 6, E4). Each
+bit is joined as ``(hit AND q[i]) OR old``, with ``hit`` the decode of
+address 0x11C. Because the read data of that address is 0 up to release
+1.2, the join gives the read data of the patched RTL.
 
 Both readout groups stand north of the north band's inner row, and the 16
 read bits run from the counter groups through the band's first gap of
@@ -607,20 +606,20 @@ a spare flip-flop's output alone would come close to the capacitance limit
 -----------
 
 The change uses the spare cells where they stand. The first event register
-takes the second entry's valid of each bank from a net of the 1.2 netlist
-that equals it, where synthesis kept one. Where it did not, the compare of
-the two lanes' cluster addresses is built again from the XOR and XNOR
-cells of several general groups near the arbiter, because it takes about
-eight of them and a general group holds two (design review, section 6,
-E6). The wire west is
-repeated by the spare buffers of the grid groups on its way, 205 um apart,
-and ends at the second event register. The counter takes the two counter
-groups at ``pfl_regs`` and the nearer readout group.
+loads the OR of the two banks' second-entry valids, taken from nets of the
+1.2 netlist that equal them where synthesis kept such nets. Where it did
+not, the compare of the two lanes' cluster addresses is built again from
+the XOR and XNOR cells of several general groups near the arbiter, because
+it takes about eight of them and a general group holds two (design review,
+section 6, E6). The wire west is repeated by the spare buffers of the grid
+groups on its way, 205 um apart, and ends at the second event register. The
+counter takes the two counter groups at ``pfl_regs`` and the nearer readout
+group.
 
 The clear, the core reset and the read select each reach the 16 counter
 bits, against the fanout limit of eight, and the counter recipe holds no
-buffer. Each is split into branches of at most eight loads by spare buffers or
-inverter pairs of nearby general groups, or by existing nets with free
+buffer. Each is split into branches of at most eight loads by spare buffers
+or inverter pairs of nearby general groups, or by existing nets with free
 fanout (design review, section 6, E2).
 
 The reset pins of the spare flip-flops that ECO 1 uses move from the tie
@@ -636,9 +635,10 @@ needs it, and both rule reports of section 7 are made on the ECO layout
 repaired by routing, never by a diode, because a diode is a new cell.
 
 The base layers are those of release 1.2. No cell is added, removed, moved
-or resized, the pins, their order, the outline and the clock tree are
-kept, and the clock trunks and reserved Metal5 groups stay clean. The
-masks that change from release 1.2 are metal and via layers only.
+or resized, and the pins, their order, the outline and the clock tree are
+kept. The clock trunks stay on Metal4 and Metal5, and the reserved Metal5
+groups stay free of wire. The masks that change from release 1.2 are metal
+and via layers only.
 
 10.5 Files and sign-off
 -----------------------
@@ -648,16 +648,17 @@ and cases change only by patches in ``eco/`` as well. ``make eco1-rtl``
 copies the release's sources under ``build/eco1/src``, applies the patches
 in the order of their names and generates the cases again with the patched
 generator. ``tb/`` and ``tests/cases/`` themselves stay equal to the
-release.
-``make eco1-synth`` synthesizes the patched copy. The ECO stage is a script
-run on the release 1.2 routed database that make builds from the release's
-sources, and it writes the DEF and GDS under ``build/eco1/layout``.
+release. ``make eco1-synth`` synthesizes the patched copy. The ECO stage is
+a script run on the release 1.2 routed database that make builds from the
+release's sources, and it writes the DEF and GDS under
+``build/eco1/layout``.
 
-The sign-off configuration ``signoff/pfl_linker_eco1.toml`` takes the same
-locked limits as the base. Its frozen table starts from the release 1.2
-routed database and keeps the base layers, placement, pins, pin order,
-outline, clock tree and ports. Equivalence is checked against the
-resynthesized patched RTL. The goals of the ECO are listed in the table below.
+The sign-off configuration ``signoff/pfl_linker_eco1.toml`` includes the
+block's locked limits, as the base configuration does. Its frozen table
+starts from the release 1.2 routed database and keeps the base layers,
+placement, pins, pin order, outline, clock tree and ports. Equivalence is
+checked against the resynthesized patched RTL. The goals of the ECO are
+listed in the table below.
 
 .. table:: Goals of ECO 1
 
