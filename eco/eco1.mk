@@ -45,3 +45,9 @@ eco1-rtl: $(ECO1_RTL_STAMP)
 # compares the layout with this netlist.
 eco1-synth: eco1-rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL_FILES)"
+
+# ---------------------------------------------------------------------------
+# Simulator runs
+# ---------------------------------------------------------------------------
+
+include tools/eco1_sim.mk
