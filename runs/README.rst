@@ -102,6 +102,11 @@ Areas are standard-cell areas without the macros (969,168 um2).
    c4      c2452d4   layout to GDS    130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
    ci13    7babe83   test command     130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``c_integration.rst``
    r13     8fcf917   whole sign-off   130,563  +0.125     0.000      +0.048     0         0      2,168,282     ``r13_signoff.txt``
+   tb1     50481e6   bench            --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
+   tb2     189c7ab   bench, coverage  --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
+   tb3     189c7ab   mutants          --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
+   tb4     189c7ab   bench            --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
+   tb5     189c7ab   unit bench       --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
