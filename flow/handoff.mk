@@ -7,9 +7,10 @@ HANDOFF_DB      ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 HANDOFF_GDS     ?= $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 HANDOFF_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
 HANDOFF_SPARES  ?= $(LAYOUT_DIR)/$(DESIGN_NAME)_spares.csv
+HANDOFF_MAP     ?=
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-VIEWS_DIR       := views
+VIEWS_DIR       ?= views/release-1.2
 STA             ?= sta
 PYTHON          ?= python3
 
@@ -20,6 +21,7 @@ HANDOFF_DEF    := $(basename $(HANDOFF_DB)).def
 HANDOFF_GDS    := $(HANDOFF_GDS)
 HANDOFF_CHAINS := $(HANDOFF_CHAINS)
 HANDOFF_SPARES := $(HANDOFF_SPARES)
+HANDOFF_MAP    := $(HANDOFF_MAP)
 
 # constraints of the timing views
 HANDOFF_SDC := $(HANDOFF_DIR)/timing_view.sdc
@@ -27,10 +29,13 @@ HANDOFF_SDC := $(HANDOFF_DIR)/timing_view.sdc
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) \
               HANDOFF_SDC=$(HANDOFF_SDC)
 
-# small views, committed under views/, and the large ones, listed there
+# Small views, committed under VIEWS_DIR, and the large ones, listed
+# there. The base layout's views lie in views/release-1.2, and an ECO
+# release passes views/ with its mapping table as HANDOFF_MAP.
+MAP_VIEW    := $(if $(HANDOFF_MAP),$(DESIGN_NAME)_$(notdir $(HANDOFF_MAP)))
 SMALL_VIEWS := $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc) \
-               $(DESIGN_NAME)_spares.csv
+               $(DESIGN_NAME)_spares.csv $(MAP_VIEW)
 LARGE_VIEWS := $(DESIGN_NAME).gds $(DESIGN_NAME).def $(DESIGN_NAME).v $(DESIGN_NAME)_power.v \
                $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
                $(DESIGN_NAME)_scan_chains.txt
@@ -41,14 +46,14 @@ VIEWS_MANIFEST := $(VIEWS_DIR)/large_views.txt
 # ---------------------------------------------------------------------------
 
 # The flow's own database follows the layout's stage keys. Any other one
-# given as HANDOFF_DB is hashed, with its DEF, the GDS, the chain list and
-# the spare table, when make reads this file.
+# given as HANDOFF_DB is hashed, with its DEF, the GDS, the chain list, the
+# spare table and the mapping table, when make reads this file.
 ifeq ($(HANDOFF_DB),$(LAYOUT_DIR)/$(DESIGN_NAME).odb)
 HANDOFF_INPUT_KEY := $(GDS_KEY)
 HANDOFF_LAYOUT    := $(GDS_STAMP)
 else
 HANDOFF_INPUT_KEY := $(call stage_key,$(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_CHAINS) \
-                       $(HANDOFF_SPARES),)
+                       $(HANDOFF_SPARES) $(HANDOFF_MAP),)
 HANDOFF_LAYOUT    :=
 endif
 
@@ -92,6 +97,7 @@ $(COPY_STAMP): | $(HANDOFF_LAYOUT)
 	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.txt
 	head -n 1 $(HANDOFF_SPARES) | grep -q '^# $(DESIGN_NAME)_spares.csv : .*written by '
 	cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.csv
+	$(if $(HANDOFF_MAP),cp $(HANDOFF_MAP) $(HANDOFF_DIR)/$(MAP_VIEW))
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(FUNC_SDC) > $(HANDOFF_SDC)
 	! grep -n 'set_driving_cell' $(HANDOFF_SDC)
 	touch $@
@@ -221,7 +227,7 @@ $(eval $(call chip_sdc_rules,shift,$(SHIFT_SDC)))
 .PHONY: handoff views check-views
 handoff: $(HANDOFF_STAMPS)
 
-# The small views are committed under views/, and the large ones are
+# The small views are committed under VIEWS_DIR, and the large ones are
 # listed there with their sizes and SHA-256 sums.
 views: handoff
 	mkdir -p $(VIEWS_DIR)
