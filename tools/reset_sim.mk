@@ -6,10 +6,11 @@ SIMULATOR := poppy
 
 # Registers and memories start at X, which is poppy's default. The SRAMs
 # run on the kit's functional models and the clock gates on its cell
-# models, with timing off.
-RESET_SIM_DIR    := build/reset_sim
+# models, with timing off. A routed netlist may stand in for the RTL in
+# RESET_SIM_FILES, with a folder of its own as RESET_SIM_DIR.
+RESET_SIM_DIR    ?= build/reset_sim
 RESET_SIM_TOP    := pfl_reset_tb
-RESET_SIM_FILES  := $(RTL_FILES) tb/pfl_reset_tb.sv
+RESET_SIM_FILES  ?= $(RTL_FILES) tb/pfl_reset_tb.sv
 RESET_SIM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                     $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/verilog/$(m).v)
