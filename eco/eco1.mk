@@ -45,3 +45,31 @@ eco1-rtl: $(ECO1_RTL_STAMP)
 # compares the layout with this netlist.
 eco1-synth: eco1-rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL_FILES)"
+
+# ---------------------------------------------------------------------------
+# Project checks on the ECO layout
+# ---------------------------------------------------------------------------
+
+# The base checks run again on the files of build/eco1/layout and keep
+# their logs and keys under build/eco1.
+ECO1_LAYOUT  := $(ECO1_DIR)/layout
+ECO1_NETLIST := $(ECO1_LAYOUT)/$(DESIGN_NAME).v
+ECO1_DEF     := $(ECO1_LAYOUT)/$(DESIGN_NAME).def
+
+.PHONY: eco1-reset-sim eco1-scan-sim eco1-report-trunks eco1-report-reserved
+
+# The patched reset bench drives the routed netlist, whose cells run on
+# the kit's models, in place of the RTL.
+eco1-reset-sim: eco1-rtl
+	@test -f $(ECO1_NETLIST) || { echo "eco1-reset-sim: FAIL no netlist $(ECO1_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_DIR=$(ECO1_DIR)/reset_sim \
+	  RESET_SIM_FILES="$(ECO1_NETLIST) $(ECO1_SRC)/tb/pfl_reset_tb.sv"
+
+eco1-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim \
+	  SCAN_DB=$(ECO1_LAYOUT)/$(DESIGN_NAME).odb SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt
+
+# The reports log in build/eco1/rules. That folder holds no trunk list,
+# so the clock-trunk report prints no cross-check line.
+eco1-report-trunks eco1-report-reserved: eco1-report-%:
+	$(MAKE) --no-print-directory report-$* LAYOUT_DIR=$(ECO1_DIR)/rules FINAL_DEF=$(ECO1_DEF)
