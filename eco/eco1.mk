@@ -73,3 +73,28 @@ eco1-scan-sim:
 # so the clock-trunk report prints no cross-check line.
 eco1-report-trunks eco1-report-reserved: eco1-report-%:
 	$(MAKE) --no-print-directory report-$* LAYOUT_DIR=$(ECO1_DIR)/rules FINAL_DEF=$(ECO1_DEF)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The base steps write the views of the ECO layout into build/eco1/handoff,
+# with the mapping table beside the spare table. Release 1.3's small views
+# are committed under views/.
+ECO1_HANDOFF := HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_DB=$(ECO1_LAYOUT)/$(DESIGN_NAME).odb \
+                HANDOFF_GDS=$(ECO1_LAYOUT)/$(DESIGN_NAME).gds \
+                HANDOFF_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
+                HANDOFF_SPARES=$(ECO1_LAYOUT)/$(DESIGN_NAME)_spares.csv \
+                HANDOFF_MAP=$(ECO1_LAYOUT)/eco1_map.csv VIEWS_DIR=views
+
+.PHONY: eco1-handoff eco1-views eco1-check-views
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py write --dir $(ECO1_DIR)/handoff \
+	  --manifest $(ECO1_DIR)/handoff/large_views.txt $(LARGE_VIEWS)
+
+eco1-views:
+	$(MAKE) --no-print-directory views $(ECO1_HANDOFF)
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO1_HANDOFF)

@@ -132,3 +132,34 @@ max    = 0
 [[goal]]
 figure = "power_mw"
 max    = 84.0
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The small views of release 1.3, committed under views/, against those
+# that make eco1-handoff has just built from the ECO layout
+
+[[rebuilt]]
+committed = "views/pfl_linker.lef"
+built     = "build/eco1/handoff/pfl_linker.lef"
+
+[[rebuilt]]
+committed = "views/pfl_linker_slow.lib"
+built     = "build/eco1/handoff/pfl_linker_slow.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_typ.lib"
+built     = "build/eco1/handoff/pfl_linker_typ.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_fast.lib"
+built     = "build/eco1/handoff/pfl_linker_fast.lib"
+
+[[rebuilt]]
+committed = "views/pfl_linker_func.sdc"
+built     = "build/eco1/handoff/pfl_linker_func.sdc"
+
+[[rebuilt]]
+committed = "views/pfl_linker_shift.sdc"
+built     = "build/eco1/handoff/pfl_linker_shift.sdc"
