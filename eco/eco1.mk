@@ -75,6 +75,42 @@ eco1-report-trunks eco1-report-reserved: eco1-report-%:
 	$(MAKE) --no-print-directory report-$* LAYOUT_DIR=$(ECO1_DIR)/rules FINAL_DEF=$(ECO1_DEF)
 
 # ---------------------------------------------------------------------------
+# Mask layers
+# ---------------------------------------------------------------------------
+
+# Every layer of the ECO's GDS is compared with the base GDS, flat. Only
+# the wiring layers may differ; the kit's layer table names them.
+MASKS_BASE    := $(LAYOUT_DIR)/$(DESIGN_NAME).gds
+MASKS_CHANGED := $(ECO1_LAYOUT)/$(DESIGN_NAME).gds
+MASKS_TABLE   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_ALLOWED := Metal[1-5].drawing Metal[1-5].pin Metal[1-5].text Via[1-4].drawing
+MASKS_THREADS := 4
+MASKS_OUT     := $(ECO1_DIR)/masks.txt
+
+compare_masks = $(KIT_PYTHON) scripts/compare_masks.py --base $(1) --changed $(2) \
+                --layer-table $(MASKS_TABLE) --allow $(foreach pattern,$(MASKS_ALLOWED),'$(pattern)') --top $(DESIGN_NAME) \
+                --threads $(MASKS_THREADS) --out $(3)
+
+# The key is taken in the recipe, over both GDS files, which the layout
+# steps of the same call may write.
+.PHONY: eco1-masks
+eco1-masks:
+	mkdir -p $(ECO1_DIR)
+	@key=$$({ $(KIT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>&1; \
+	         echo '$(MASKS_ALLOWED)'; \
+	         cat scripts/compare_masks.py $(MASKS_TABLE) $(MASKS_BASE) $(MASKS_CHANGED); } \
+	       | sha256sum | cut -c1-16); \
+	if [ -f $(ECO1_DIR)/key.masks.$$key ]; then \
+	  echo "eco1-masks: compared before"; tail -n 1 $(MASKS_OUT); exit 0; \
+	fi; \
+	rm -f $(ECO1_DIR)/key.masks.*; \
+	/usr/bin/time -f "eco1-masks: %e s, %M kB" -o $(ECO1_DIR)/masks.time \
+	  $(call compare_masks,$(MASKS_BASE),$(MASKS_CHANGED),$(MASKS_OUT)) \
+	  > $(ECO1_DIR)/masks.log 2>&1 || { tail -n 40 $(ECO1_DIR)/masks.log; exit 1; }; \
+	cat $(MASKS_OUT) $(ECO1_DIR)/masks.time; \
+	touch $(ECO1_DIR)/key.masks.$$key
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 

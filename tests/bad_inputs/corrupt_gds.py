@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# corrupt_gds.py : GDS with one pin label removed or one shape added
+# corrupt_gds.py : GDS with a label removed, a shape added or a cell moved
 # ===========================================================================
 
 import argparse
@@ -17,6 +17,9 @@ LAYER = 0x0D02
 TEXTTYPE = 0x1602
 STRING = 0x1906
 ENDEL = 0x1100
+SREF = 0x0A00
+SNAME = 0x1206
+XY = 0x1003
 
 # metal label layers of the kit's layer map
 LABEL_LAYERS = {8, 10, 30, 50, 67, 126}
@@ -62,6 +65,8 @@ def main():
     parser.add_argument("--top", default="pfl_linker")
     parser.add_argument("--drop-label", metavar="PIN")
     parser.add_argument("--add-box", metavar="LAYER/DATATYPE")
+    parser.add_argument("--move-ref", metavar="CELL")
+    parser.add_argument("--dx", type=float, default=1.0)
     args = parser.parse_args()
 
     with open(args.source, "rb") as stream:
@@ -73,6 +78,8 @@ def main():
     units = None
     in_top = False
     element = None
+    reference = None
+    moved = None
     for offset, length, kind in records(data):
         payload = data[offset + 4:offset + length]
         if kind == UNITS:
@@ -85,6 +92,16 @@ def main():
             end_of_top = offset
         elif in_top and kind == TEXT:
             element = {"start": offset}
+        elif in_top and kind == SREF:
+            reference = {}
+        elif reference is not None and kind == SNAME:
+            reference["cell"] = payload.rstrip(b"\0").decode()
+        elif reference is not None and kind == XY:
+            reference["xy"] = offset
+        elif reference is not None and kind == ENDEL:
+            if moved is None and reference.get("cell") == args.move_ref:
+                moved = reference["xy"]
+            reference = None
         elif element is not None and kind == LAYER:
             element["layer"] = struct.unpack(">h", payload)[0]
         elif element is not None and kind == TEXTTYPE:
@@ -117,8 +134,15 @@ def main():
         shape = box(layer, datatype, 1000 * step, 1000 * step, 1010 * step, 1010 * step)
         result = data[:end_of_top] + shape + data[end_of_top:]
         change = f"a 10 x 10 um box added on {layer}/{datatype}"
+    elif args.move_ref:
+        if moved is None:
+            sys.exit(f"corrupt_gds: no instance of {args.move_ref} in {args.top}")
+        x, y = struct.unpack_from(">ii", data, moved + 4)
+        shift = round(args.dx * 1e-6 / units)
+        result = data[:moved + 4] + struct.pack(">ii", x + shift, y) + data[moved + 12:]
+        change = f"the first instance of {args.move_ref}, at ({x} {y}), moved {args.dx:g} um east"
     else:
-        sys.exit("corrupt_gds: give --drop-label or --add-box")
+        sys.exit("corrupt_gds: give --drop-label, --add-box or --move-ref")
 
     with open(args.target, "wb") as out:
         out.write(result)
