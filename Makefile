@@ -48,7 +48,7 @@ PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 # signoff/pending lists its key, and a sign-off check only while it lists
 # the item; the sign-off command applies its own pending rows.
 ci:
-	$(MAKE) bench mutants synth place early equiv
+	$(MAKE) bench eco1-bench mutants synth place early equiv
 	$(MAKE) gds
 	$(MAKE) layout-signoff equiv-layout
 	$(call project_check,check-floorplan,floorplan_check)
