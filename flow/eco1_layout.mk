@@ -2,11 +2,10 @@
 # eco1_layout.mk : ECO 1 layout on the release 1.2 database
 # ===========================================================================
 
-ECO1_LAYOUT := $(ECO1_DIR)/layout
 ECO1_PATCH  := $(ECO1_DIR)/patch
 ECO1_MAP    := $(ECO1_PATCH)/pfl_linker_eco1_map.csv
 ECO1_EDITS  := $(ECO1_PATCH)/eco1_edits.tcl
-ECO1_NETLIST := $(ECO1_DIR)/synth/$(DESIGN_NAME).v
+ECO1_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(DESIGN_NAME).v
 
 ECO1_ENV = LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_BASE_DIR=$(LAYOUT_DIR) ECO1_EDITS=$(ECO1_EDITS) \
            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -29,7 +28,7 @@ endef
 
 # The base layout's key stands for the release's database; the patched
 # netlist's for the change.
-ECO1_SYNTH_KEY = $(call stage_key,$(ECO1_NETLIST),)
+ECO1_SYNTH_KEY = $(call stage_key,$(ECO1_SYNTH_NETLIST),)
 ECO1_PATCH_KEY = $(call stage_key,scripts/eco1_patch.py flow/eco1_slack.tcl flow/corners.tcl,$(GDS_KEY) $(ECO1_SYNTH_KEY))
 ECO1_ROUTE_KEY = $(call stage_key,flow/eco1.tcl flow/corners.tcl flow/resistance.tcl,$(ECO1_PATCH_KEY))
 ECO1_FINAL_KEY = $(call stage_key,flow/eco1_final.tcl flow/spares_scheme.tcl,$(ECO1_ROUTE_KEY))
@@ -45,7 +44,7 @@ ECO1_GDS_KEY   = $(call stage_key,flow/gds.py,$(ECO1_FINAL_KEY) $(KLAYOUT_VERSIO
 eco1-patch: eco1-synth gds
 	$(MAKE) --no-print-directory $(ECO1_PATCH)/key.$(ECO1_PATCH_KEY)
 
-ECO1_PATCH_ARGS = $(SYNTH_NETLIST) $(ECO1_NETLIST) $(LAYOUT_DIR)/$(DESIGN_NAME).v \
+ECO1_PATCH_ARGS = $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(LAYOUT_DIR)/$(DESIGN_NAME).v \
                   $(LAYOUT_DIR)/$(DESIGN_NAME).def $(LAYOUT_DIR)/$(DESIGN_NAME)_spares.csv $(SC_SLOW_LIB) \
                   $(ECO1_MAP) $(ECO1_EDITS)
 
