@@ -85,3 +85,31 @@ $(ECO1_LAYOUT)/key.eco1_gds.%: $(ECO1_LAYOUT)/key.eco1_final.$(ECO1_FINAL_KEY)
 	  > $(ECO1_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(ECO1_LAYOUT)/gds.log; exit 1; }
 	grep '^gds:' $(ECO1_LAYOUT)/gds.log
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Changed wiring
+# ---------------------------------------------------------------------------
+
+# Nets rerouted and wire by layer against the release, and a picture of
+# the changed nets over the units and spare groups
+ECO1_PICTURES := $(ECO1_DIR)/pictures
+
+.PHONY: eco1-wires eco1-picture
+eco1-wires: eco1-layout
+	python3 scripts/eco1_wires.py $(LAYOUT_DIR)/$(DESIGN_NAME).def $(ECO1_LAYOUT)/$(DESIGN_NAME).def \
+	  $(ECO1_DIR)/wires.txt
+
+eco1-picture: eco1-layout
+	rm -rf $(ECO1_PICTURES)
+	mkdir -p $(ECO1_PICTURES)
+	$(call picture_openroad,spares,scripts/picture_spares.tcl,)
+	sed -E '/^cell (spare|clock) /!s/^cell [^ ]+ /cell top /' $(ECO1_PICTURES)/spares.boxes \
+	  > $(ECO1_PICTURES)/eco1.boxes
+	python3 scripts/eco1_wires.py $(LAYOUT_DIR)/$(DESIGN_NAME).def $(ECO1_LAYOUT)/$(DESIGN_NAME).def \
+	  $(ECO1_DIR)/wires.txt $(ECO1_PICTURES)/eco1.boxes > /dev/null
+	$(KLAYOUT) -zz -r scripts/picture_draw.py -rd boxes=$(ECO1_PICTURES)/eco1.boxes \
+	  -rd png=$(ECO1_PICTURES)/eco1.png -rd legend=$(ECO1_PICTURES)/eco1.txt \
+	  > $(ECO1_PICTURES)/eco1.log 2>&1 || { tail -n 20 $(ECO1_PICTURES)/eco1.log; exit 1; }
+
+eco1-picture: PICTURE_DIR = $(ECO1_PICTURES)
+eco1-picture: FINAL_DEF = $(ECO1_LAYOUT)/$(DESIGN_NAME).def
