@@ -688,9 +688,9 @@ for bit, (group, flop, q) in enumerate(bits):
 
 with open(map_csv, "w") as out:
     out.write("# pfl_linker_eco1_map.csv : ECO 1 on the spare cells, written by scripts/eco1_patch.py\n")
-    out.write("function,instance,group,pin,net\n")
-    for row in rows:
-        out.write(",".join(row) + "\n")
+    table = csv.writer(out, lineterminator="\n")
+    table.writerow(["function", "instance", "group", "pin", "net"])
+    table.writerows(rows)
 
 with open(edits_tcl, "w") as out:
     out.write("# eco1_edits.tcl : connections of ECO 1, written by scripts/eco1_patch.py\n")
