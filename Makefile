@@ -139,3 +139,4 @@ signoff: synth layout handoff
 	$(call project_check,eco1-scan-sim,eco1_scan_shift)
 	$(call project_check,eco1-report-trunks,eco1_clock_trunks)
 	$(call project_check,eco1-report-reserved,eco1_reserved_tracks)
+	$(MAKE) eco1-paths eco1-wires

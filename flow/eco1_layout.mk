@@ -113,3 +113,15 @@ eco1-picture: eco1-layout
 
 eco1-picture: PICTURE_DIR = $(ECO1_PICTURES)
 eco1-picture: FINAL_DEF = $(ECO1_LAYOUT)/$(DESIGN_NAME).def
+
+# Slack of the new paths on the parasitics of the ECO's sign-off run
+ECO1_SPEF_DIR ?= build/signoff/pfl_linker_eco1/parasitics
+
+.PHONY: eco1-paths
+eco1-paths:
+	@test -d $(ECO1_SPEF_DIR) || { echo "eco1-paths: no sign-off parasitics in $(ECO1_SPEF_DIR)"; exit 1; }
+	$(ECO1_ENV) ECO1_SPEF_DIR=$(ECO1_SPEF_DIR) ECO1_MAP=$(ECO1_LAYOUT)/$(DESIGN_NAME)_eco1_map.csv \
+	  LAYOUT_DIR=$(ECO1_LAYOUT) $(PNR) -exit flow/eco1_paths.tcl > $(ECO1_DIR)/paths.log 2>&1 \
+	  || { tail -n 20 $(ECO1_DIR)/paths.log; exit 1; }
+	grep '^eco1 paths:' $(ECO1_DIR)/paths.log | tee $(ECO1_DIR)/paths.txt
+	test $$(grep -c '^eco1 paths:' $(ECO1_DIR)/paths.txt) -eq 5
