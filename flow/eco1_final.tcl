@@ -11,8 +11,17 @@ set block [ord::get_db_block]
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# The release's spare table with a column that marks each spare whose
-# output now drives a pin
+# The release's spare table with a column that marks each spare that the
+# edit list connects
+set edited [dict create]
+set edits [open $::env(ECO1_EDITS)]
+while {[gets $edits line] >= 0} {
+  if {[lindex $line 0] eq "eco1_connect"} {
+    dict set edited [lindex $line 1] 1
+  }
+}
+close $edits
+
 source $flow_dir/spares_scheme.tcl
 set dbu    [$block getDbUnitsPerMicron]
 set spares {}
@@ -24,18 +33,7 @@ foreach inst [$block getInsts] {
   }
   lassign $parsed group kind
   regexp {^([a-z]+)(\d+)$} $group -> label number
-  set drives 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      foreach load [$net getITerms] {
-        # a spare flip-flop's output always feeds the next scan input
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
-          set drives 1
-        }
-      }
-    }
-  }
+  set drives [dict exists $edited [$inst getName]]
   incr used $drives
   set box [$inst getBBox]
   lappend spares [list $label $number [$inst getName] $kind [[$inst getMaster] getName] \
