@@ -32,7 +32,7 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(
 # Small views, committed under VIEWS_DIR, and the large ones, listed
 # there. The base layout's views lie in views/release-1.2, and an ECO
 # release passes views/ with its mapping table as HANDOFF_MAP.
-MAP_VIEW    := $(if $(HANDOFF_MAP),$(DESIGN_NAME)_$(notdir $(HANDOFF_MAP)))
+MAP_VIEW    := $(if $(HANDOFF_MAP),$(notdir $(HANDOFF_MAP)))
 SMALL_VIEWS := $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc) \
                $(DESIGN_NAME)_spares.csv $(MAP_VIEW)
