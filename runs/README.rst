@@ -107,6 +107,22 @@ Areas are standard-cell areas without the macros (969,168 um2).
    tb3     189c7ab   mutants          --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
    tb4     189c7ab   bench            --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
    tb5     189c7ab   unit bench       --       --         --         --         --        --     --            ``tb_eco1_bench.rst``
+   ec1     before    ECO layout       130,563  -5.162     --         -0.019     --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec2     before    ECO layout       130,563  -0.853     --         -0.008     --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec3     before    ECO layout       130,563  -0.525     --         --         --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec4     before    ECO layout       130,563  -3.302     --         --         --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec5     before    ECO layout       130,563  -0.525     --         --         --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec6     before    ECO layout       130,563  -0.028     --         --         --        0      2,168,282     ``ec_eco1.rst``
+           aa07be9
+   ec7     aa07be9   ECO layout       130,563  +0.041     0.000      +0.024     --        0      2,168,282     ``ec_eco1.rst``
+   sl1     1bb105d   sign-off groups  130,563  +0.125     0.000      +0.047     --        --     2,168,282     ``ec_eco1.rst``
+   lg1     1bb105d   sign-off logic   --       --         --         --         --        --     --            ``ec_eco1.rst``
+   ck1     1bb105d   ECO checks       --       --         --         --         --        --     --            ``ec_eco1.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -247,3 +263,16 @@ c59feef with an empty home folder (its DEF equal to c4's by SHA-256),
 the views of 8fcf917 pulled into it, and ``signoff run --record``, which
 ended in SIGNOFF OPEN with 29 checks passed and only the cell-area goal
 open. Its power is 64.250 mW and its static drop 0.153%.
+
+Runs ec1 to ec7 are ``make eco1-layout``, the ECO 1 layout on the spare
+cells of the release 1.2 database (record *ECO 1 layouts and checks*).
+Their slack is the flow's own, the worst of every group, and their DRC
+column gives the router's violations. Runs ec1 to ec6 were made on
+uncommitted versions of the layout stage before commit aa07be9, which
+holds ec7, and were replaced by the next run. Run ``sl1`` is ``signoff run
+signoff/pfl_linker_eco1.toml --only
+slack,electrical,frozen,routing,antenna,placement`` on the layout of ec7,
+and run ``lg1`` the same configuration's design, bench, equivalence, rtl,
+crossing, structure and gate-level groups. Run ``ck1`` is the mask
+comparison, both rule reports, the scan shift and the reset simulation of
+the ECO layout. The whole sign-off of the ECO configuration is run r14.
