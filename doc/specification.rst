@@ -287,9 +287,10 @@ a whole 12-bit decode, so that the second one can take a new address.
    ==================================  ==========================================  ==============
 
 The groups are made from three recipes, listed in the table below. Two
-counter groups and one readout group hold one counter. The pool was built
-with two, and ECO 1 uses one of them (section 10). A general group covers a
-decode or compare fix of a few bits.
+counter groups and one readout group were planned to hold one counter, and
+the pool was built with two. A general group covers a decode or compare
+fix of a few bits. ECO 1 used the four counter groups and no readout group
+(section 10.6).
 
 .. table:: Spare group recipes
 
@@ -358,11 +359,38 @@ group's middle, every grid group within 40 um of its point and every unit
 group within 60 um of a register of its unit, and checks the tie, clock
 and chain connections.
 
-After ECO 1, the pool keeps the other counter's two groups and the readout
-group that ECO 1 does not use, for one more counter. Its clear,
-reset and read select will need branches of at most eight loads, as those
-of ECO 1 do, from the general groups that ECO 1 leaves near the register
-and APB units. It will also need a new address, because slot 7 is taken.
+ECO 1 used 123 of the 1,701 spare cells in 15 groups (section 10.6).
+Counter groups counter3 and counter4 hold its counter and are nearly
+full, and counter1 and counter2 hold its read select, its read joins and
+the second event register. Both readout groups and 68 of the 79 general
+groups are untouched, and the 11 general groups that ECO 1 used keep all
+but one or two of their cells each. What the
+counter groups have left is listed in the table below.
+
+.. table:: Counter groups after ECO 1
+
+   =========  ==============================================================
+   Group      Free cells
+   =========  ==============================================================
+   counter1   7 ``sdfrbpq_1``, 8 ``xor2_1``, 2 ``nand4_1``, 2 ``nor4_1``,
+              2 ``inv_1``
+   counter2   8 ``sdfrbpq_1``, 8 ``xor2_1``, 2 ``nand4_1``, 2 ``nor4_1``,
+              2 ``inv_1``, ``and3_1``, ``or2_1``
+   counter3   ``nor4_1``, ``and3_1``, ``or2_1``
+   counter4   ``and2_1``, ``nor2b_1``, 2 ``nor4_1``, ``and3_1``, ``or2_1``
+   =========  ==============================================================
+
+A second counter therefore no longer fits the counter groups. Their
+flip-flops (15), sums and all-ones detect remain, but the and2 and nor2b
+cells of all four groups are used. The second counter would take its
+incrementer's and2 carries and its clear gates from general groups, which
+hold one ``and2_1`` each and no ``nor2b_1``. With its enable on the last
+``nor2b_1`` of counter4, its clear would be gated by ``and2_1`` on an
+inverted clear branch, so 14 carries and 16 clear gates take 30 general
+groups, most of them far from the register unit. Its 16th flip-flop comes
+from a general group as well. Its read path meets
+the crossing bound of section 10.3, and it needs a new address, because
+slot 7 is taken.
 
 7 Manufacturability rules
 =========================
@@ -567,7 +595,7 @@ table below.
    ========================  ===============  ==============================================  ==============
    ``inc_bank_conflicts``    ``pfl_acc_arb``  spare flip-flop of a general group at the       ``y``
                                               arbiter
-   ``bank_conflict``         ``pfl_regs``     spare flip-flop beside the counter groups       ``y + 1``
+   ``bank_conflict``         ``pfl_regs``     spare flip-flop of counter group counter1       ``y + 1``
    counter 7                 ``pfl_regs``     the 16 flip-flops of two counter groups         ``y + 2``
    ========================  ===============  ==============================================  ==============
 
@@ -577,9 +605,26 @@ at the arbiter, the repeated wire west and the ripple incrementer with its
 clear would share one cycle, and they miss it at routed capacitance (design
 review, section 6, E1). Because no cell may be added or resized in a
 metal-only change, the layout cannot repair this. The second register gives
-the wire and the incrementer a cycle each. The slack of the event wire, the
-counter and the read paths at the slow corner is given in the ECO run
-record.
+the wire and the incrementer a cycle each. It stands in counter group
+counter1, in the counter's clock region, since a flip-flop of a grid group
+on the way received its clock 0.49 ns earlier than the counter and missed
+hold on the enable.
+
+The worst slack of the new paths on the parasitics of the ECO's sign-off
+(run sl1) is listed in the table below. Setup and recovery are at the slow
+corner, hold and removal at the fast one. The read data bits end at
+``rdata_held`` under the crossing bound of section 10.3.
+
+.. table:: Slack of the new paths (run sl1)
+
+   ==========================================  ==========  =========  =============  ============
+   Paths into                                  Setup (ns)  Hold (ns)  Recovery (ns)  Removal (ns)
+   ==========================================  ==========  =========  =============  ============
+   ``inc_bank_conflicts``, from the arbiter    2.454       0.510      4.334          0.552
+   ``bank_conflict``, the event wire           2.750       0.646      1.856          1.204
+   counter 7, incrementer and clear            0.934       0.342      1.316          0.576
+   read data bits 0 to 15                      0.179       0.223      --             --
+   ==========================================  ==========  =========  =============  ============
 
 10.3 Read path
 --------------
@@ -590,37 +635,52 @@ condition, which stays as it is. The register loads only in the cycle in
 which the core takes an access. It is then stable while the acknowledgment
 is up, which is when the APB side captures it (the data held under the
 handshake, section 2). Joined at its D pin, behind the load condition, the
-register would follow the live count (design review, section 6, E4). Each
-bit is joined as ``(hit AND q[i]) OR old``, with ``hit`` the decode of
-address 0x11C. Because the read data of that address is 0 up to release
-1.2, the join gives the read data of the patched RTL.
+register would follow the live count (design review, section 6, E4).
 
-Both readout groups stand north of the north band's inner row, and the 16
-read bits run from the counter groups through the band's first gap of
-110 um. The nearer readout group is used. Where a read bit's load or route
-needs it, a spare buffer of a nearby general group drives the bit, because
-a spare flip-flop's output alone would come close to the capacitance limit
-(design review, section 6, E3).
+The read data crosses to the APB side under a ``set_max_delay`` of 6.4 ns
+from the APB side's held registers, which release 1.2 meets with 0.3 to
+0.6 ns on most bits (0.345 ns worst). Every load or join on the read data
+and on the counter's clear therefore counts. The term (slot select AND
+``q[i]``) is joined inside the register unit's read multiplexer beside
+the counter, at a net of the read data register's input cone. Because
+the read data of slot 7 is 0 up to release 1.2, the join gives the read
+data of the patched RTL. For each bit the net is the one whose release
+slack, less its detour at 1.5 ns a millimetre, is largest among those that
+give the patched next state, and the join cell follows the polarity of
+that net. Fifteen bits join by ``nor2b_1`` and bit 0 by ``or2_1``. The
+select terms and joins stand in counter groups counter1 and counter2, no
+readout group is used, and no read bit crosses the macro row.
+
+The slot select is built beside the counter from decodes that the release
+already carries south, ``_001573_`` for address bits 11 to 8, ``_027058_``
+for bits 7 to 5, ``net23644`` for bits 1 and 0 and ``addr_held[3]``, with
+an ``and3_1`` and three ``nor2b_1``. Only address bits 4 and 2 are decoded
+north, beside their registers in general group apb1, and cross the row
+once. Two ``nor2b_1`` branches of eight loads each drive the 16 select
+terms.
 
 10.4 Layout
 -----------
 
 The change uses the spare cells where they stand. The first event register
-loads the OR of the two banks' second-entry valids, taken from nets of the
-1.2 netlist that equal them where synthesis kept such nets. Where it did
-not, the compare of the two lanes' cluster addresses is built again from
-the XOR and XNOR cells of several general groups near the arbiter, because
-it takes about eight of them and a general group holds two (design review,
-section 6, E6). The wire west is repeated by the spare buffers of the grid
-groups on its way, 205 um apart, and ends at the second event register. The
-counter takes the two counter groups at ``pfl_regs`` and the nearer readout
-group.
+loads the OR of the two banks' second-entry valids. Both were found in the
+1.2 netlist by random simulation of both netlists (4,096 patterns from the
+same register values), as ``_062127_`` and ``_062128_`` near the arbiter,
+so the cluster compare was not built again (design review, section 6, E6).
+One ``or2_1`` of general group grid64 joins them into the event register,
+a flip-flop of the same group. The wire west is repeated by the ``buf_2``
+of grid groups grid63 to grid55, about 205 um apart along the row below
+the north band, and ends at the second event register in counter1. The
+counter takes counter groups counter3 and counter4, and its read path
+counter1 and counter2.
 
 The clear, the core reset and the read select each reach the 16 counter
-bits, against the fanout limit of eight, and the counter recipe holds no
-buffer. Each is split into branches of at most eight loads by spare buffers
-or inverter pairs of nearby general groups, or by existing nets with free
-fanout (design review, section 6, E2).
+bits, against the fanout limit of eight (design review, section 6, E2).
+The clear is taken from ``net15662`` of the existing clear tree, the net
+with the most setup slack in the release (1.477 ns), through an inverter
+pair in each of counter3 and counter4. The reset pins of the 18 flip-flops
+are spread over nets of the core reset tree with free fanout, the nearest
+first. The read select is split by two ``nor2b_1`` (section 10.3).
 
 The reset pins of the spare flip-flops that ECO 1 uses move from the tie
 net to the core reset tree, and their data pins from the tie net to their
@@ -637,8 +697,9 @@ repaired by routing, never by a diode, because a diode is a new cell.
 The base layers are those of release 1.2. No cell is added, removed, moved
 or resized, and the pins, their order, the outline and the clock tree are
 kept. The clock trunks stay on Metal4 and Metal5, and the reserved Metal5
-groups stay free of wire. The masks that change from release 1.2 are metal
-and via layers only.
+groups stay free of wire. The masks that change from release 1.2 are
+Metal2 to Metal5 and Via1 to Via4 (run ck1). Metal1 and every base layer
+are unchanged.
 
 10.5 Files and sign-off
 -----------------------
@@ -678,11 +739,45 @@ is pending, because a change in the metal layers cannot move it.
 10.6 Spare assignment
 ---------------------
 
-The spare cells that ECO 1 uses are listed in the table below by function.
+The spare cells that ECO 1 uses are listed in the table below by function,
+from the mapping table of the ECO layout. They are 18 flip-flops and 105
+gates, 123 cells in 15 groups.
 
 .. table:: Spare assignment
 
    ==========================================  ==============================  ==============================
    Function                                    Spare groups                    Cells
    ==========================================  ==============================  ==============================
+   event, either bank                          grid64                          ``or2_1``
+   event register ``inc_bank_conflicts``       grid64                          ``sdfrbpq_1``
+   event wire repeaters                        grid63 to grid55                9 ``buf_2``
+   second event register ``bank_conflict``     counter1                        ``sdfrbpq_1``
+   counter register                            counter3, counter4              16 ``sdfrbpq_1``
+   incrementer, sum                            counter3, counter4              16 ``xor2_1``
+   incrementer, carry                          counter3, counter4              15 ``and2_1``
+   saturation, all-ones detect                 counter3, counter4              4 ``nand4_1``, ``nor4_1``
+   enable, event and not saturated             counter3                        ``nor2b_1``
+   clear                                       counter3, counter4              16 ``nor2b_1``
+   clear branches                              counter3, counter4              4 ``inv_1``
+   read select, address bits 4 and 2           apb1                            ``nand2_1``, ``buf_2``
+   read select, other address bits             counter1                        ``and3_1``, ``nor2b_1``
+   read select branches                        counter1, counter2              2 ``nor2b_1``
+   slot select AND count bit                   counter1, counter2              16 ``and2_1``
+   read join                                   counter1, counter2              15 ``nor2b_1``, ``or2_1``
    ==========================================  ==============================  ==============================
+
+The cells used in each group are listed in the table below.
+
+.. table:: Spare cells used by group
+
+   ======================  ===========  ======
+   Group                   Cells        Used
+   ======================  ===========  ======
+   counter3                41           38
+   counter4                41           35
+   counter1                41           20
+   counter2                41           17
+   apb1                    19           2
+   grid64                  19           2
+   grid55 to grid63        19 each      1 each
+   ======================  ===========  ======
