@@ -177,40 +177,56 @@ arbiter, the register unit and the APB interface, and the sign-off's
 frozen comparison and equivalence. No flow was run for this review, and
 its delays and loads are estimates from the slow-corner Liberty tables and
 the technology LEF's wire resistance and capacitance. The cases are listed
-in the table below.
+in the table below, each with the runs of the ECO layout that cover it.
 
 .. table:: ECO 1 review
 
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   E1    A conflict with the counter at 0x7FFF and one event register    serious   A second event register in ``pfl_regs``, on a spare flop        slack check of the ECO sign-off on the
-         at the arbiter. The 2.2 mm wire west with 11 ``buf_2`` (1.9 to            beside the counter groups, so the wire and the incrementer get  event wire, counter and read paths, in the
-         2.6 ns) and the ripple incrementer with its clear (3.25 ns)               a cycle each. The count lands two cycles after the link         ECO run record (not yet run)
-         share one cycle and miss it by 0.2 to 0.6 ns at routed                    (specification, section 10.2).
-         capacitance. No cell may be added or resized to repair it.
-   E2    The clear, the core reset and the read select of the counter    serious   Branches of at most 8 loads through spare buffers or inverter   electrical check of the ECO sign-off (not
-         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      yet run)
-         counter recipe holds no buffer.                                           fanout. The specification, section 6.1, says what the pool
-                                                                                   keeps for a second counter.
-   E3    Both readout groups stand north of the north band's inner row   serious   The nearer readout group, with spare buffers of general groups  capacitance and slew of the read nets in
-         (x about 443 and 1,712 um). The 16 read bits run about 1.35 mm            where a bit's load or route needs them (specification, section  the electrical check of the ECO sign-off,
-         through the 110 um first gap, and a spare flop's output then              10.3).                                                          in the ECO run record (not yet run)
-         drives about 0.25 pF against 0.3 pF.
-   E4    The read bits join at the D pin of the APB interface's read     serious   Join on the read data ahead of the register's load condition,   crossings check of the ECO sign-off and a
-         data register, which loads only when the core takes an access.            which stays as it is (specification, section 10.3).             read of slot 7 while it counts on the
-         The register then follows the live count while the                                                                                        patched testbench (not yet run)
+   E1    A conflict with the counter at 0x7FFF and one event register    serious   A second event register in ``pfl_regs``, on a spare flop        Slack of the new paths on the parasitics
+         at the arbiter. The 2.2 mm wire west with 11 ``buf_2`` (1.9 to            beside the counter groups, so the wire and the incrementer get  of run sl1: event wire setup 2.750 ns,
+         2.6 ns) and the ripple incrementer with its clear (3.25 ns)               a cycle each. The count lands two cycles after the link         counter setup 0.934 ns and hold 0.342 ns
+         share one cycle and miss it by 0.2 to 0.6 ns at routed                    (specification, section 10.2).                                  (specification, section 10.2), slack 42 of
+         capacitance. No cell may be added or resized to repair it.                                                                                42 items (sl1).
+   E2    The clear, the core reset and the read select of the counter    serious   Branches of at most 8 loads through spare buffers or inverter   Electrical check of the ECO sign-off, 19
+         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      of 19 items (sl1). Built with inverter
+         counter recipe holds no buffer.                                           fanout. The specification, section 6.1, says what the pool      pairs in counter3 and counter4 for the
+                                                                                   keeps for a second counter.                                     clear, nine reset tree nets and two nor2b
+                                                                                                                                                   select branches.
+   E3    Both readout groups stand north of the north band's inner row   serious   The nearer readout group, with spare buffers of general groups  No readout group is used. The bits join
+         (x about 443 and 1,712 um). The 16 read bits run about 1.35 mm            where a bit's load or route needs them (specification, section  beside the counter and none crosses the
+         through the 110 um first gap, and a spare flop's output then              10.3).                                                          macro row (E7). Electrical check 19 of 19
+         drives about 0.25 pF against 0.3 pF.                                                                                                      items (sl1).
+   E4    The read bits join at the D pin of the APB interface's read     serious   Join on the read data ahead of the register's load condition,   Crossings 6 of 6 and equivalence 6 of 6
+         data register, which loads only when the core takes an access.            which stays as it is (specification, section 10.3).             (lg1), and reads of slot 7 while it counts
+         The register then follows the live count while the                                                                                        in the patched bench, 10 of 10 runs (tb2).
          acknowledgment is up, and the read data is no longer held
          under the handshake.
-   E5    The router moves clock-trunk wires even when they are fixed,    serious   The ECO stage runs the trunk reroute where the trunk report     clock-trunk and reserved-track reports on
-         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         the ECO layout (not yet run)
-         and sinks. A trunk wire moved off Metal4 and Metal5 would pass
+   E5    The router moves clock-trunk wires even when they are fixed,    serious   The ECO stage runs the trunk reroute where the trunk report     Clock-trunk report PASS with 894 trunk
+         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         nets, reserved-track report PASS (ck1),
+         and sinks. A trunk wire moved off Metal4 and Metal5 would pass                                                                            frozen 7 of 7 items (sl1).
          unseen.
-   E6    The 1.2 netlist may hold no net equal to the second entry's     minor     Find the net in the 1.2 netlist first, else map the compare     spare assignment (specification, section
-         valid. The cluster compare then takes about 8 XOR or XNOR                 over several general groups near the arbiter (specification,    10.6) and the equivalence check of the ECO
-         cells, and a general group holds two.                                     section 10.4).                                                  sign-off against the resynthesized patched
-                                                                                                                                                   RTL (not yet run)
+   E6    The 1.2 netlist may hold no net equal to the second entry's     minor     Find the net in the 1.2 netlist first, else map the compare     Both nets found in the 1.2 netlist
+         valid. The cluster compare then takes about 8 XOR or XNOR                 over several general groups near the arbiter (specification,    (``_062127_``, ``_062128_``) and joined by
+         cells, and a general group holds two.                                     section 10.4).                                                  one or2 of grid64 (specification, section
+                                                                                                                                                   10.6). Equivalence 6 of 6 (lg1).
+   E7    Not foreseen by the review. The read data crosses to the APB    serious   Joins inside the register unit's read multiplexer beside the    Flow timing of run ec7, crossing +0.148
+         side under a 6.4 ns bound that release 1.2 meets with only 0.3            counter, chosen by release slack less the detour, the slot      ns. Read data setup 0.179 ns on the
+         to 0.6 ns, so any load or join on the read data and clear                 select from decodes carried south, and the clear from the tree  parasitics of run sl1.
+         paths counts. Joins at the load multiplexer north of the row              net with the most slack (specification, section 10.3).
+         missed it by 5.162 ns (ec1) and 3.302 ns (ec4).
    ====  ==============================================================  ========  ==============================================================  ==========================================
+
+Row E7 was found by the ECO layout runs ec1 to ec7 (run record *ECO 1
+layouts and checks*), not by the review, whose estimates covered the
+loads of the read nets but not the crossing bound of the read data. The
+joins therefore moved south beside the counter, the readout groups and
+the spare buffers that E3 planned were left unused, and the read select
+was built from decodes that the release already carries south. The
+fixes of E1 and E4 were built as planned, E2 with the counter groups' own
+inverters for the clear, and E6 without the compare. The ECO stage holds
+no trunk reroute, and the trunk report passed on its layout (E5).
 
 The same reading found no fault in the following: at most one conflict a
 cycle, saturation, a clear in a counting cycle, each reset alone, the scan
