@@ -14,9 +14,13 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-These notes describe release 1.1. Figures in them name the run that gave
-them, listed with the other runs under ``runs/``. Run ``r12`` is the
-layout of commit 724a57d, its hand-off build and its whole sign-off. Runs
+These notes describe release 1.3, which is ECO 1 on the layout of release
+1.2 (sections 7 and 12). Figures in them name the run that gave them,
+listed with the other runs under ``runs/``. Run ``r13`` is the release 1.2
+layout and its whole sign-off. The ECO layout is run ec7, and runs sl1,
+lg1 and ck1 are trial runs of its sign-off groups and project checks, of
+which the whole sign-off is run r14. Everything that ECO 1 does not touch
+keeps the figures of r13. Run ``r12`` is the layout of release 1.1. Runs
 ``cl2`` and ``ho2`` are the signed-off layout of release 1.0 and its
 hand-off build; their figures are kept here for the outline, the pins,
 the reserved groups and the supply straps, whose floorplan, pin, grid and
@@ -52,6 +56,15 @@ lists the large ones there by size and SHA-256 in ``views/large_views.txt``.
                                                                            budget of its mean arrival
    ``pfl_linker_scan_chains.txt``   chain order by position                traced through the netlist
    ===============================  =====================================  ===========================================
+
+The views of release 1.3 are written by ``make eco1-handoff`` into
+``build/eco1/handoff`` from the ECO layout, through the same rules and
+read-back checks. ``make eco1-views`` copies the small ones into
+``views/`` and lists the large ones in ``views/large_views.txt``, and
+``make eco1-check-views`` compares a rebuild with them. The views of
+release 1.2 stay under ``views/release-1.2/``, where ``make views`` copies
+them. Release 1.3 adds the mapping table ``pfl_linker_eco1_map.csv``
+beside the spare table (section 12).
 
 The Liberty views are made one corner per session from the functional
 SDC without its ``set_driving_cell`` lines, as the clock port's driver
@@ -268,6 +281,15 @@ and active, so the configuration must be written and committed again
 before the next event. A reset of the APB side alone leaves the core
 running with its configuration.
 
+From release 1.3 on, status counter 7 (address 0x11C), which read 0 up to
+release 1.2, is ``BANK_CONFLICTS`` (interface specification, sections 6.3
+and 8.3). It counts the cycles in which both lanes bring a link to one
+accumulator bank for two different clusters, two ``clk`` cycles after the
+link, saturates at 0xFFFF and is cleared by ``COUNTER_CLEAR`` and by a core
+reset like the other counters. It is read-only, and a write to it ends
+with ``apb_pslverr`` as before. Software that treated slot 7 as reserved
+and expected 0 must be changed.
+
 8 Events and the candidate frame
 ================================
 
@@ -339,6 +361,30 @@ xd0). The chip's DRC must waive or answer those inside the kit's macros.
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout
 flow's GDS record for record (run ho2).
+
+Release 1.3 changes only metal and via masks from release 1.2. The layers
+that differ in an XOR of the two GDS files over the top cell are listed in
+the table below (run ck1). Metal1, TopMetal1, TopMetal2 and every base
+layer are equal, so a chip that holds release 1.2 needs new masks of these
+eight layers alone.
+
+.. table:: Masks changed in release 1.3 (run ck1)
+
+   ========  ===========  ==============
+   Layer     GDS layer    XOR (um2)
+   ========  ===========  ==============
+   Metal2    10/0         763.8
+   Via1      19/0         10.5
+   Via2      29/0         44.5
+   Metal3    30/0         2,621.7
+   Via3      49/0         19.8
+   Metal4    50/0         1,113.5
+   Via4      66/0         12.1
+   Metal5    67/0         1,308.4
+   ========  ===========  ==============
+
+The kit's extra DRC rules were not run on the layouts of release 1.2 and
+1.3.
 
 11 Rule reports
 ===============
@@ -445,7 +491,24 @@ the step that wrote it. Its columns are listed in the table below.
    ``x_um``    lower-left corner of the cell, in um from the block's origin
    ``y_um``    likewise
    ``group``   group name, a place and a number (``grid12``, ``counter3``)
+   ``used``    1 for a spare that ECO 1 connects, else 0 (release 1.3)
    ==========  ================================================================
+
+Release 1.3 also hands off the mapping table ``pfl_linker_eco1_map.csv``,
+one row for each pin of a spare that ECO 1 connects, with the columns
+``function``, ``instance``, ``group``, ``pin`` and ``net``. Its rows for
+the read data name the existing cell at which a bit joins, with an empty
+group.
+
+ECO 1 uses 123 of the 1,701 spares in 15 groups (implementation
+specification, section 10.6). Counter groups counter3 and counter4 hold
+its counter and keep 3 and 6 cells, and counter1 and counter2 hold its read
+path and keep 21 and 24, with 15 flip-flops and 16 ``xor2_1`` between them
+but no ``and2_1`` or ``nor2b_1``. Both readout groups and 68 of the 79
+general groups are untouched. A further ECO therefore has the cells of
+small fixes anywhere, but a second status counter would take its carries
+and clear gates from about 30 general groups (specification, section
+6.1), and it needs a new address.
 
 An ECO takes the spares of the group nearest the change. A spare gate
 carries a dont-touch flag in the layout database, which the ECO clears on
@@ -471,11 +534,11 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.125 ns, at a cluster-store SRAM read capture    r13
-   hold margin, fast corner              +0.048 ns, both modes                               r13
-   SRAM read captures                    the worst ends of setup; 120 of the inner row's 152  c2
-                                         stand on the core side, behind a buffer
-   extra DRC rules                       run outside the sign-off; not run on release 1.2    xd2
+   setup margin, slow corner             +0.125 ns, at a cluster-store SRAM read capture     r13
+   hold margin, fast corner              +0.047 ns in trial run sl1 (1.2: +0.048 ns)         sl1
+   SRAM read captures                    the worst ends of setup, 120 of the inner row's     c2
+                                         152 on the core side, behind a buffer
+   extra DRC rules                       run outside the sign-off, not on releases 1.2, 1.3  xd2
    memory test                           no access, BIST ports tied inactive                 --
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
@@ -491,7 +554,10 @@ The weaknesses known at hand-off are listed in the table below.
                                          um2 of it spare cells
    spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   r13
                                          new stitching
-   spare cells                           no ECO has been made on them yet                    --
+   spare cells                           123 of 1,701 used by ECO 1, counter groups nearly   ec7
+                                         full
+   reset simulation, routed netlist      ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown      ck1
+                                         after reset, chains ending on SRAM read captures
    ``pclk`` reference register           5.4 ps from the mean arrival at the slow corner,    r13
                                          within the hand-off check's 20 ps
    ====================================  ==================================================  =======
