@@ -99,8 +99,10 @@ The model takes the readings below where the specification leaves room.
   does not end that event's input window.
 * After a core reset, event numbers start again from 0, and the first start
   is accepted whatever the time since the last start before the reset.
-* The reserved counter 7 (address 0x11C) is a read-only status counter that
-  always reads 0. A read completes with ``OKAY`` and a write with
+* Up to release 1.2, the reserved counter 7 (address 0x11C) is a read-only
+  status counter that always reads 0. A read completes with ``OKAY`` and a
+  write with ``apb_pslverr``. In release 1.3 it is ``BANK_CONFLICTS``
+  (section 4.1), still read-only, and a write to it still ends with
   ``apb_pslverr``.
 
 3 Case files
@@ -123,6 +125,7 @@ the table below.
    ``apb.hex``       20        One operation: bits 79:56 pin cycle, 55:52 kind, 43:32 address, 31:0 data;
                                the list ends with a line of all F digits
    ``counters.hex``  4         Status counter ``j`` after the traffic, lines in counter order, 0 for ``j`` = 7
+                               up to release 1.2
    ``info.txt``      --        Summary of events, drops and expected counters (not read by the testbench)
    ================  ========  ==================================================================================
 
@@ -190,6 +193,42 @@ are listed in the table below.
                                 stray items and ignored markers (seed 1)
    ``random2``     2,740        As ``random1`` with seed 2
    ==============  ===========  ======================================================================================
+
+4.1 Release 1.3
+---------------
+
+In release 1.3 status counter 7 is ``BANK_CONFLICTS``, the count of cycles
+in which both lanes bring a link to one bank for two different clusters.
+The model, the generator and the testbench of release 1.2 stay as they are
+in ``model/``, ``tests/`` and ``tb/``, and the patches in ``eco/`` change a
+copy of them under ``build/eco1/src`` (``make eco1-rtl``). The patched
+model counts a conflict before the queue's full test, so a dropped second
+link is counted in both counters, and not for two links merged into one
+entry. The count lands two cycles after the link, one after
+``LINKS_DROPPED``. Every case then checks slot 7 against the model, and the
+patched testbench adds the run listed in the table below.
+
+.. table:: Added run of release 1.3
+
+   ==============  ===========  ======================================================================================
+   Run             Pin cycles   Coverage
+   ==============  ===========  ======================================================================================
+   ``conflicts``   902          Conflicts on both banks, merged pairs, lone links, 64 conflicts in a row with an APB
+                                reset among them, reads of slot 7 while it counts, a core reset that drops an event,
+                                a second link dropped at a full queue, ``COUNTER_CLEAR`` while both counters count
+   ==============  ===========  ======================================================================================
+
+A read of slot 7 while it counts is APB kind 7, whose data holds the
+counter's values at both ends of the access window, and the read must
+fall in that range. A ``COUNTER_CLEAR`` that races a count gives one set
+of nine counters for each cycle in which it may act, and one set must hold
+for all nine. Saturation at 0xFFFF, the exact two-cycle lag, a clear in a
+counting cycle and a reset while counting are checked by the unit bench of
+the patched ``pfl_regs`` (``make eco1-regs-bench``), which drives the
+arbiter's flag directly. The patched bench passed 10 of 10 runs on the
+patched RTL and failed 9 of 10 on the release RTL, each on slot 7, and the
+unit bench made 335 checks without error (runs tb2, tb4 and tb5, run record
+*ECO 1 testbench, coverage and mutants*).
 
 5 Register access timing
 ========================
@@ -300,7 +339,8 @@ runs, and the most candidates it has seen arrive in one cycle is two.
 The items below are not checked by these runs.
 
 * Saturation of a status counter at 0xFFFF, which needs about 16,000 cycles
-  of stray items.
+  of stray items. For ``BANK_CONFLICTS`` the unit bench checks it (section
+  4.1).
 * A ``COUNTER_CLEAR`` in the cycle in which a counter counts, and any other
   operation within 40 cycles of the traffic it could race with.
 * An access that starts between 1 and 40 cycles after a core reset ends,
