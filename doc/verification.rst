@@ -400,8 +400,8 @@ a known survivor for the reason given.
    Cluster SRAM of parity 1, bank 0: bit 61 of      Bit 61 of a cluster item is written to the store, but the window
    ``mem_din`` stuck at 0                           takes only eta and phi and the neutral pass only bits 37:0, so it
                                                     reaches no output.
-   Cluster SRAM of parity 0, bank 3: ``dout_valid`` The read capture then loads in every cycle, as it did before it was
-   stuck at 1                                       gated. Its readers take it only in the cycle after their own read,
+   Cluster SRAM of parity 0, bank 3:                The read capture then loads in every cycle, as it did before it was
+   ``dout_valid`` stuck at 1                        gated. Its readers take it only in the cycle after their own read,
                                                     when it holds the same data either way.
    ===============================================  =====================================================================
 
