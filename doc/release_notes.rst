@@ -6,10 +6,94 @@
 pfl_linker release notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Status
+----------
+
+Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
+(0x11C), which read 0, becomes ``BANK_CONFLICTS``, and nothing else in the
+function changes. The change is made on the spare cells of the 1.2 layout
+in the metal and via layers alone, and the ECO configuration of the
+sign-off is the one signed off for this release. Its layout is run ec7.
+The trial runs of the sign-off's groups on it passed every group they ran,
+slack, electrical, frozen, routing, antenna and placement in run sl1, and
+design, bench, equivalence, rtl, crossings, structure and gate-level
+simulation in run lg1. The project's checks of run ck1 passed apart from
+the reset simulation of the routed netlist. The whole sign-off of the ECO
+configuration with ``--record`` is run r14, which had not been run when
+these notes were written.
+
+1.2 What changed
+----------------
+
+* Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
+  a link to one accumulator bank for two different clusters, two cycles
+  after the link (interface specification, sections 6.3 and 8.3). The
+  RTL, the model, the testbench and the cases change by the patches in
+  ``eco/``, and the patched bench passes 10 of 10 runs.
+* Layout: 123 of the 1,701 spare cells in 15 groups, 105 new nets and 364
+  connections (specification, section 10.6). The event nets were found in
+  the 1.2 netlist, the event wire is repeated by nine grid buffers into a
+  second event register beside the counter, and the read bits join the
+  register unit's read multiplexer beside the counter, so that the read
+  data still meets its 6.4 ns crossing bound (run ec7, +0.148 ns).
+* Masks: Metal2 to Metal5 and Via1 to Via4 change (run ck1). Metal1 and
+  every base layer are those of release 1.2.
+* Views: the views of release 1.3 are written to ``views/`` and those of
+  release 1.2 are kept under ``views/release-1.2/``. The spare table marks
+  the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
+  the function built on each spare.
+
+1.3 Before and after
+--------------------
+
+Release 1.3, in trial runs sl1 and ck1, is compared with release 1.2 in
+the table below.
+
+.. table:: Releases 1.2 and 1.3
+
+   ==================================  ==============  ==============
+   Figure                              1.2 (r13)       1.3 (sl1)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.125          +0.125
+   hold slack, sign-off (ns)           +0.048          +0.047
+   shift setup slack (ns)              +17.06          +17.061
+   placed cells                        130,563         130,563
+   cells added, removed, moved,        --              0
+   resized
+   spare cells used                    0 of 1,701      123 of 1,701
+   standard-cell area (um2)            2,168,282       2,168,282
+   nets rerouted                       --              374
+   wire length (m)                     8.983           8.993
+   masks changed                       --              8 (ck1)
+   ==================================  ==============  ==============
+
+1.4 Not run, and open
+---------------------
+
+* The cell-area goal of at most 2,100,000 um2 stays open in the base
+  configuration, 2,168,282 um2 in release 1.2. A change in the metal
+  layers cannot move it, so the ECO configuration does not carry it.
+* The four-state reset simulation of the ECO's routed netlist leaves
+  ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown after reset, since those
+  chains end on SRAM read captures without reset. The same holds on the
+  1.2 netlist. It stands in ``signoff/pending`` as ``eco1_reset_sim``.
+* The whole sign-off of the ECO configuration, with its power, IR drop,
+  DRC, LVS, coverage, mutant and view checks, and ``signoff run
+  --release`` after it, come in run r14. The trial runs did not measure
+  power, which was 64.250 mW in release 1.2 (r13) against the ECO's limit
+  of 84.0 mW.
+* The kit's extra DRC rules were not run on the ECO layout.
+
+Release 1.2 stays buildable from its commit (``git worktree add
+../pfl-1.2 e5b4090``, then ``make signoff`` there).
+
+2 Release 1.2
+=============
+
+2.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -19,7 +103,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -48,7 +132,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -71,7 +155,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -84,10 +168,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -100,11 +184,11 @@ SIGNOFF OPEN: of the two goals of the release, power is met and cell area
 is not, and that goal stands in ``signoff/pending`` with its best figure
 and what limits it. ``signoff run --release`` was therefore not run, as
 it passes only with nothing open, and 1.1 is a release candidate, not a
-release. Release 1.0 (section 3) stays the signed-off release. A clean
+release. Release 1.0 (section 4) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -131,7 +215,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -167,17 +251,17 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
 * The kit's extra DRC rules ran outside the sign-off on the layout of
-  r12 (``make drc-extra``): the deck's extra rules found 12,294 markers
-in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
-single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
-``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
-own wiring. The same markers stood in the layout of release 1.0 (run
-xd0). The chip's DRC must waive or answer those inside the kit's macros.
+  r12 (``make drc-extra``), and found 12,294 markers in 10,212 s (run
+  xd2), 12,288 of ``metal1_pin_Offgrid`` inside the kit's single-port SRAM
+  macros and 6 of ``M2.c1`` inside the kit's cell
+  ``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
+  own wiring. The same markers stood in the layout of release 1.0 (run
+  xd0). The chip's DRC must waive or answer those inside the kit's macros.
 * As in release 1.0: capture at speed, memory test, the drop along the
   TopMetal1 straps with the chip's connections, and Liberty views of the
   shift mode.
@@ -185,10 +269,10 @@ xd0). The chip's DRC must waive or answer those inside the kit's macros.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -203,7 +287,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-3.2 Content
+4.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -231,7 +315,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-3.3 Targets and figures
+4.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -269,7 +353,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-3.4 Not run
+4.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -292,7 +376,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-3.5 Rebuilding the views
+4.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -317,7 +401,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-3.6 Known weaknesses
+4.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration
