@@ -29,24 +29,39 @@ of release 1.2 removed (`scripts/README.rst`, section 8).
 | **Spare cells** | **Detours of release 1.1** |
 | ![spare groups, run r13](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
 
-**Status: release 1.2, not signed off: one goal open.** Release 1.2 is a new base layout for
-metal-only ECOs from the RTL of release 1.1: it adds 1,701 spare cells in
-85 groups, widens the gaps between the macros of each band so that the
-global route stands 0.57 ns below the final slack (4.33 ns in 1.1),
-sets the SRAM read captures in their channels, and takes the route
-stage's hold padding out. The whole sign-off of its layout, run `r13`
-(the steps of `make signoff`, with `--record`, on a clean clone of commit
-c59feef with the views of 8fcf917 and an empty home folder), passed every
-check, both rule reports and the project's own checks pass, and it ended
-in **SIGNOFF OPEN** because the cell-area goal is open. The placed standard-cell area is 2,168,282 um2
-against a goal of at most 2,100,000 um2, 22,495 um2 of it spare cells;
-that goal is listed in `signoff/pending` with what limits it, and
-`signoff run --release` was not run, since nothing may be open there.
+**Status: release 1.3 (ECO 1), sign-off of the ECO configuration being
+run as r14.** Release 1.3 turns status counter slot 7 (0x11C) into
+`BANK_CONFLICTS` on the spare cells of the release 1.2 layout, in the
+metal and via layers alone: 123 of the 1,701 spares, 105 new nets and 364
+connections (run `ec7`). It is signed off with the ECO configuration
+`signoff/pfl_linker_eco1.toml`, whose frozen table starts from the 1.2
+database. Its trial runs passed every group they ran: slack, electrical,
+frozen, routing, antenna and placement in `sl1` (setup +0.125 ns, hold
++0.047 ns, no cell added, removed, moved or resized), and design, bench,
+equivalence, rtl, crossings, structure and gate-level simulation in `lg1`.
+Only Metal2 to Metal5 and Via1 to Via4 differ from the 1.2 masks (run
+`ck1`). The cell-area goal of release 1.1 stays open on the base
+configuration `signoff/pfl_linker.toml` (2,168,282 um2 against
+2,100,000), since a change in the metal layers cannot move it. The reset
+simulation of the ECO's routed netlist is open (`eco1_reset_sim`), as six
+chains end on SRAM read captures without reset, as in the 1.2 netlist.
 
-Release 1.1 is commit 33f24fc (layout of run `r12`, SIGNOFF OPEN on the
-same goal) and release 1.0 commit 12774b1 (layout of run `cl2`, SIGNOFF
-PASS, and `--release` with SIGNOFF PASS on a clean rebuild, runs `rel1`
-and `rel1r`). Each stays buildable from its own commit:
+![New nets of ECO 1, run ec7](doc/pictures/eco1.png)
+
+The picture shows the new nets of ECO 1 in blue over the placed cells and
+the spare groups (`make eco1-picture`): the event wire from the arbiter
+west along the row below the north band, and the counter and its read
+path at the register unit, with the decode of address bits 4 and 2 at the
+APB interface north of the macro row.
+
+Release 1.2 is commit e5b4090 (layout of run `r13`, SIGNOFF OPEN on the
+cell-area goal alone), release 1.1 commit 33f24fc (run `r12`, SIGNOFF
+OPEN on the same goal) and release 1.0 commit 12774b1 (run `cl2`,
+SIGNOFF PASS, and `--release` with SIGNOFF PASS on a clean rebuild, runs
+`rel1` and `rel1r`). Each stays buildable from its own commit:
+
+    git worktree add ../pfl-1.2 e5b4090
+    cd ../pfl-1.2 && make signoff
 
     git worktree add ../pfl-1.1 33f24fc
     cd ../pfl-1.1 && make signoff
@@ -62,13 +77,16 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.125 ns (1.1: +0.130) | r13 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.048 ns, both modes (1.1: +0.080) | r13 |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.125 ns in trial run sl1 (1.2: +0.125, 1.1: +0.130) | sl1 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.047 ns, both modes, in trial run sl1 (1.2: +0.048, 1.1: +0.080) | sl1 |
 | Scan shift | 25 MHz (40 ns) | setup +17.06 ns, hold +0.048 ns | r13 |
 | Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r13 |
 | Latency | fixed, at most 224 cycles | 224 cycles for every event | r13 |
 | Size | about 105,000 cells, `LANES` in {1, 2} | 108,312 synthesized cells, `LANES` = 2; 130,563 placed | r13 |
-| Power (goal of 1.1) | at most 84.0 mW on the workload | 64.250 mW (1.1: 62.832) | r13 |
+| Power (goal of 1.1 and of ECO 1) | at most 84.0 mW on the workload | release 1.2: 64.250 mW (1.1: 62.832), release 1.3 not measured in the trial runs | r13 |
+| Frozen layout (goals of ECO 1) | cells added, removed, moved and resized 0 | 0, 0, 0 and 0, with 374 nets rerouted | sl1 |
+| Masks of ECO 1 | metal and via layers only | Metal2 to Metal5 and Via1 to Via4 differ, Metal1 and every base layer equal | ck1 |
+| Slot 7 (ECO 1) | `BANK_CONFLICTS`, two cycles after the link | patched bench 10 of 10 runs, equivalence with the patched RTL 6 of 6 | tb2, lg1 |
 | Cell area (goal of 1.1) | at most 2,100,000 um2 of standard cells | **2,168,282 um2, open**, 22,495 of it spare cells (1.1: 2,161,045) | r13 |
 | Spare cells | about 1% of the cell area, two status counters and small fixes | 1,701 cells in 85 groups, 22,495 um2 | r13 |
 | Global route | within about 0.8 ns of the final slack | -0.444 ns after the route stage's repairs against +0.125 ns (1.1: -4.201 against +0.130) | r13 |
@@ -84,8 +102,9 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 13 of 13 bench items, 99.5% and 96.2%, 26 of 30 and 17 of 20 mutants | r13 |
 | Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r13, ci13 |
 | Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC, the spare table and 8 large views written from c4 and equal in r13's rebuild | r13 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN: 29 checks passed, goal `cell_area_um2` open; rule reports and project checks pass | r13 |
-| Release | `--release` on a clean checkout | 1.2 and 1.1 not run (a goal is open); 1.0: SIGNOFF PASS, 31 checks | rel1r |
+| Sign-off | SIGNOFF PASS and the project checks | 1.2: SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open, rule reports and project checks pass | r13 |
+| Sign-off of 1.3 | SIGNOFF PASS of the ECO configuration | whole sign-off in run r14, every group of the trial runs passed, reset simulation of the routed netlist fails | sl1, lg1, ck1 |
+| Release | `--release` on a clean checkout | 1.3 after run r14, 1.2 and 1.1 not run (a goal is open), 1.0 SIGNOFF PASS with 31 checks | rel1r |
 
 ## Placed cells
 
@@ -138,7 +157,7 @@ was 1,704,983 um2 (1,706,064 um2 in release 1.1) and the macro area
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2, their targets and
+- `doc/release_notes.rst`: releases 1.0 to 1.3, their targets and
   figures, what was not run and how to rebuild each view.
 - `scripts/README.rst`: use of the two rule reports and the hand-off
   checks.
@@ -201,15 +220,14 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 
 Open items are listed in `signoff/pending` (one row each, with its figure)
 and failing testbench runs in `tb/pending`. At present `signoff/pending`
-holds three rows: the cell-area goal, the ECO's reset simulation of the
-routed netlist, in which six scan outputs stay unknown after reset, and
-the ECO's bench, whose bench and cases still expect release 1.2's counter
-in slot 7. No testbench run of the base fails. The extra
+holds two rows: the cell-area goal and the ECO's reset simulation of the
+routed netlist, in which six scan outputs stay unknown after reset (run
+`ck1`). No testbench run fails. The extra
 rules of the kit's DRC deck are left out of the sign-off runs, as at a
 release of this size; `make drc-extra` runs them on the final GDS outside
 CI. They ran on the 1.1 layout (2 h 50 min, run xd2) and found 12,294
 markers, all inside the kit's SRAM macros and their cells
 (`metal1_pin_Offgrid` and `M2.c1`) and none in the block's own
-wiring; they were not run on the 1.2 layout. The known weaknesses are
+wiring; they were not run on the 1.2 and 1.3 layouts. The known weaknesses are
 listed in the integration notes (section 13) and in the review table
 (section 5).
