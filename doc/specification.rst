@@ -638,9 +638,10 @@ handshake, section 2). Joined at its D pin, behind the load condition, the
 register would follow the live count (design review, section 6, E4).
 
 The read data crosses to the APB side under a ``set_max_delay`` of 6.4 ns
-from the APB side's held registers, which release 1.2 meets with 0.3 to
-0.6 ns on most bits (0.345 ns worst). Every load or join on the read data
-and on the counter's clear therefore counts. The term (slot select AND
+from the APB side's held registers, which also covers the counters' clear
+paths. Release 1.2 meets it with only 0.3 to 0.6 ns on its worst ends
+(0.345 ns at ``u_regs.counter[36]``), so every load or join on the read
+data and on the clear counts. The term (slot select AND
 ``q[i]``) is joined inside the register unit's read multiplexer beside
 the counter, at a net of the read data register's input cone. Because
 the read data of slot 7 is 0 up to release 1.2, the join gives the read

@@ -21,9 +21,9 @@ the layout of ec7 at commit 1bb105d.
 
 The read data of the APB interface crosses from the core to the APB side
 under a ``set_max_delay`` of 6.4 ns from the APB side's held registers.
-The release meets it with only 0.345 ns of slack (``u_regs.counter[36]``),
-and most read data bits keep 0.3 to 0.6 ns. That bound decided the
-layout.
+The bound also covers the counters' clear paths. The release meets it
+with only 0.3 to 0.6 ns on its worst ends, 0.345 ns at the worst
+(``u_regs.counter[36]``), and that bound decided the layout.
 
 1 Mapping
 =========
@@ -83,15 +83,15 @@ Run ec1 joined the read bits at the read data register's load multiplexer
 north of the macro row, through the ``a21o`` cells of readout group
 readout1, and decoded the slot at apb1 from ``_026927_`` tapped south. The
 crossing missed by 5.162 ns, because the ``nand4_1`` that drives
-``_026927_`` took a long load and its slew reached 3.4 ns. The counter's
-flip-flop outputs drove 0.36 pF north, so the counter carry missed by
-0.694 ns and the ``clk`` group by 1.890 ns. Hold missed by 0.019 ns at the
+``_026927_`` took a long load and its slew reached 3.4 ns. The ``clk``
+group missed by 1.890 ns, and the counter carry by 0.694 ns, since the
+counter's flip-flop outputs drove 0.36 pF north. Hold missed by 0.019 ns at the
 second event register, which stood in grid55, whose clock arrives 0.49 ns
 earlier than the counter's.
 
 Run ec2 joined the read bits south by ``xor2`` beside the counter. The
-select still came from ``_026927_``, with a north ``nand3``.
-The crossing missed by 0.853 ns, as the ``xor2`` landed on read data
+select still came from ``_026927_``, with a north ``nand3``. The
+crossing missed by 0.853 ns, as the ``xor2`` landed on read data
 paths with 0.43 ns of slack, and hold by 0.008 ns. Run ec3 chose the
 ``xor2`` joins by release slack and missed the crossing by 0.525 ns, now
 on the select path, where ``_026927_`` and a ``nor2`` drove 8 loads.
@@ -105,8 +105,7 @@ output of ``addr_held[9]`` then drove 0.284 pF with a slew of 1.79 ns.
 Run ec5 settled the select on the decodes that the release carries south
 and a north ``nand2`` of bits 4 and 2. It also moved the second event
 register into counter1, which shares the counter's clock region, and hold
-was met from then on. With south ``xor2`` joins, 5 crossing
-ends missed, the worst by 0.525 ns at bit 10 (``xor2`` and its detour). Run
+was met from then on. With south ``xor2`` joins, 5 crossing ends missed, the worst by 0.525 ns at bit 10 (``xor2`` and its detour). Run
 ec6 chose the join cell by the polarity of the joined net (``nor2b``,
 ``or2`` or ``xor2``) and allowed for the detour. Only ``u_regs.counter[36]``
 missed, by 0.028 ns, since the clear tree's root and the output of
