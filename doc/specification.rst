@@ -641,9 +641,9 @@ The read data crosses to the APB side under a ``set_max_delay`` of 6.4 ns
 from the APB side's held registers, which also covers the counters' clear
 paths. Release 1.2 meets it with only 0.3 to 0.6 ns on its worst ends
 (0.345 ns at ``u_regs.counter[36]``), so every load or join on the read
-data and on the clear counts. The term (slot select AND
-``q[i]``) is joined inside the register unit's read multiplexer beside
-the counter, at a net of the read data register's input cone. Because
+data and on the clear counts. The term (slot select AND ``q[i]``) is
+joined inside the register unit's read multiplexer beside the counter, at
+a net of the read data register's input cone. Because
 the read data of slot 7 is 0 up to release 1.2, the join gives the read
 data of the patched RTL. For each bit the net is the one whose release
 slack, less its detour at 1.5 ns a millimetre, is largest among those that
@@ -689,10 +689,11 @@ logic. Their clock and scan connections stay, so the clock tree, the scan
 chains and the chains' balance are those of release 1.2.
 
 The router can move clock-trunk wires even where they are fixed, and the
-frozen comparison covers only the tree's cells, places and sinks. The ECO
-stage therefore runs the trunk reroute of section 7 where the trunk report
-needs it, and both rule reports of section 7 are made on the ECO layout
-(design review, section 6, E5). Antenna violations on the new wires are
+frozen comparison covers only the tree's cells, places and sinks. Both
+rule reports of section 7 are therefore made on the ECO layout (design
+review, section 6, E5). The ECO stage routes only the changed nets and
+holds no trunk reroute, and the clock-trunk report found all 894 trunk
+nets on Metal4 and Metal5 at double spacing (run ck1). Antenna violations on the new wires are
 repaired by routing, never by a diode, because a diode is a new cell.
 
 The base layers are those of release 1.2. No cell is added, removed, moved
