@@ -691,9 +691,11 @@ chains and the chains' balance are those of release 1.2.
 The router can move clock-trunk wires even where they are fixed, and the
 frozen comparison covers only the tree's cells, places and sinks. Both
 rule reports of section 7 are therefore made on the ECO layout (design
-review, section 6, E5). The ECO stage routes only the changed nets and
-holds no trunk reroute, and the clock-trunk report found all 894 trunk
-nets on Metal4 and Metal5 at double spacing (run ck1). Antenna violations on the new wires are
+review, section 6, E5). The ECO stage routes the changed nets again, and
+the global router also moved 162 nets around them where they met
+congestion (run ec7). It holds no trunk reroute, and the clock-trunk
+report found all 894 trunk nets on Metal4 and Metal5 at double spacing
+(run ck1). Antenna violations on the new wires are
 repaired by routing, never by a diode, because a diode is a new cell.
 
 The base layers are those of release 1.2. No cell is added, removed, moved
