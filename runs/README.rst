@@ -123,6 +123,10 @@ Areas are standard-cell areas without the macros (969,168 um2).
    sl1     1bb105d   sign-off groups  130,563  +0.125     0.000      +0.047     --        --     2,168,282     ``ec_eco1.rst``
    lg1     1bb105d   sign-off logic   --       --         --         --         --        --     --            ``ec_eco1.rst``
    ck1     1bb105d   ECO checks       --       --         --         --         --        --     --            ``ec_eco1.rst``
+   ci14    cf71436   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
+   ci15    fa3f54d   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
+   r14     fa3f54d   whole sign-off   130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_signoff.txt``
+   rel14   ae51108   release          130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_release.txt``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -276,3 +280,20 @@ and run ``lg1`` the same configuration's design, bench, equivalence, rtl,
 crossing, structure and gate-level groups. Run ``ck1`` is the mask
 comparison, both rule reports, the scan shift and the reset simulation of
 the ECO layout. The whole sign-off of the ECO configuration is run r14.
+
+Run ``ci14`` is ``.ci/run`` on a clean clone of commit cf71436 with an
+empty home folder, which passed in 2,073 s on a loaded machine, and run
+``ci15`` the same on commit fa3f54d on a freshly installed machine, which
+passed in 1,531 s; both include the patched design and bench of ECO 1
+(``make eco1-bench``). Run ``r14`` is the release 1.3 layout on that
+freshly installed machine: a clean clone of fa3f54d with an empty home
+folder, ``make synth layout`` (689 s, DEF equal to r13's by SHA-256), then
+``make eco1-rtl eco1-synth eco1-layout eco1-masks eco1-handoff`` (1,740 s,
+ECO DEF equal to ec7's by SHA-256, every hand-off check passed), then
+``signoff run signoff/pfl_linker_eco1.toml --record`` (1,240 s), which
+ended in SIGNOFF PASS with 31 checks, and the ECO's project checks and
+``make eco1-paths eco1-wires`` on its parasitics. Its figures are those of
+sl1 and ck1, since the layout is the same. Run ``rel14`` is ``signoff run
+signoff/pfl_linker_eco1.toml --release`` in the same clone after its
+record was committed (ae51108), which ended in SIGNOFF PASS with 32
+checks, the record's 19 items within their bounds (1,313 s).
