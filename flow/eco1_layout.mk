@@ -125,3 +125,11 @@ eco1-paths:
 	  || { tail -n 20 $(ECO1_DIR)/paths.log; exit 1; }
 	grep '^eco1 paths:' $(ECO1_DIR)/paths.log | tee $(ECO1_DIR)/paths.txt
 	test $$(grep -c '^eco1 paths:' $(ECO1_DIR)/paths.txt) -eq 5
+
+# The kit's extra DRC rules on the ECO's GDS, outside CI, as drc-extra on
+# the base layout: over two hours on four cores
+ECO1_DRC_EXTRA_DIR := $(ECO1_DIR)/drc_extra
+
+.PHONY: eco1-drc-extra
+eco1-drc-extra: eco1-layout
+	$(call drc_extra,$(ECO1_LAYOUT),$(ECO1_DRC_EXTRA_DIR))

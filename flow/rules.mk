@@ -53,13 +53,18 @@ KIT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: drc-extra
 drc-extra: $(GDS_STAMP)
-	rm -rf $(DRC_EXTRA_DIR)
-	mkdir -p $(DRC_EXTRA_DIR)
-	-/usr/bin/time -f "drc_extra: %e s, %M kB" -o $(DRC_EXTRA_DIR)/drc.time \
-	  $(KIT_PYTHON) $(KIT_DRC) --path=$(abspath $(LAYOUT_DIR))/$(DESIGN_NAME).gds \
-	  --topcell=$(DESIGN_NAME) --run_dir=$(abspath $(DRC_EXTRA_DIR))/run --mp=4 \
-	  --no_feol --no_beol --no_density > $(DRC_EXTRA_DIR)/drc.log 2>&1
-	grep -q 'Total DRC Run time' $(DRC_EXTRA_DIR)/drc.log
-	python3 scripts/drc_markers.py --run-dir $(DRC_EXTRA_DIR)/run \
-	  --def $(LAYOUT_DIR)/$(DESIGN_NAME).def $(addprefix --lef ,$(MACRO_LEFS)) \
-	  --top $(DESIGN_NAME) | tee $(DRC_EXTRA_DIR)/markers.txt
+	$(call drc_extra,$(LAYOUT_DIR),$(DRC_EXTRA_DIR))
+
+# layout folder with DESIGN_NAME.gds and .def, output folder
+define drc_extra
+	rm -rf $(2)
+	mkdir -p $(2)
+	-/usr/bin/time -f "drc_extra: %e s, %M kB" -o $(2)/drc.time \
+	  $(KIT_PYTHON) $(KIT_DRC) --path=$(abspath $(1))/$(DESIGN_NAME).gds \
+	  --topcell=$(DESIGN_NAME) --run_dir=$(abspath $(2))/run --mp=4 \
+	  --no_feol --no_beol --no_density > $(2)/drc.log 2>&1
+	grep -q 'Total DRC Run time' $(2)/drc.log
+	python3 scripts/drc_markers.py --run-dir $(2)/run \
+	  --def $(1)/$(DESIGN_NAME).def $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --top $(DESIGN_NAME) | tee $(2)/markers.txt
+endef
