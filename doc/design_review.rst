@@ -188,32 +188,32 @@ in the table below, each with the runs of the ECO layout that cover it.
          at the arbiter. The 2.2 mm wire west with 11 ``buf_2`` (1.9 to            beside the counter groups, so the wire and the incrementer get  of run sl1: event wire setup 2.750 ns,
          2.6 ns) and the ripple incrementer with its clear (3.25 ns)               a cycle each. The count lands two cycles after the link         counter setup 0.934 ns and hold 0.342 ns
          share one cycle and miss it by 0.2 to 0.6 ns at routed                    (specification, section 10.2).                                  (specification, section 10.2), slack 42 of
-         capacitance. No cell may be added or resized to repair it.                                                                                42 items (sl1).
+         capacitance. No cell may be added or resized to repair it.                                                                                42 items (sl1, r14).
    E2    The clear, the core reset and the read select of the counter    serious   Branches of at most 8 loads through spare buffers or inverter   Electrical check of the ECO sign-off, 19
-         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      of 19 items (sl1). Built with inverter
+         each reach 16 pins, against the fanout limit of 8, and the                pairs of nearby general groups, or existing nets with free      of 19 items (sl1, r14). Built with inverter
          counter recipe holds no buffer.                                           fanout. The specification, section 6.1, says what the pool      pairs in counter3 and counter4 for the
                                                                                    keeps for a second counter.                                     clear, nine reset tree nets and two nor2b
                                                                                                                                                    select branches.
    E3    Both readout groups stand north of the north band's inner row   serious   The nearer readout group, with spare buffers of general groups  No readout group is used. The bits join
          (x about 443 and 1,712 um). The 16 read bits run about 1.35 mm            where a bit's load or route needs them (specification, section  beside the counter and none crosses the
          through the 110 um first gap, and a spare flop's output then              10.3).                                                          macro row (E7). Electrical check 19 of 19
-         drives about 0.25 pF against 0.3 pF.                                                                                                      items (sl1).
+         drives about 0.25 pF against 0.3 pF.                                                                                                      items (sl1, r14).
    E4    The read bits join at the D pin of the APB interface's read     serious   Join on the read data ahead of the register's load condition,   Crossings 6 of 6 and equivalence 6 of 6
-         data register, which loads only when the core takes an access.            which stays as it is (specification, section 10.3).             (lg1), and reads of slot 7 while it counts
+         data register, which loads only when the core takes an access.            which stays as it is (specification, section 10.3).             (lg1, r14), and reads of slot 7 while it counts
          The register then follows the live count while the                                                                                        in the patched bench, 10 of 10 runs (tb2).
          acknowledgment is up, and the read data is no longer held
          under the handshake.
    E5    The router moves clock-trunk wires even when they are fixed,    serious   The ECO stage runs the trunk reroute where the trunk report     Clock-trunk report PASS with 894 trunk
-         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         nets, reserved-track report PASS (ck1),
-         and sinks. A trunk wire moved off Metal4 and Metal5 would pass                                                                            frozen 7 of 7 items (sl1).
+         and the frozen comparison covers only the tree's cells, places            needs it (specification, section 10.4).                         nets, reserved-track report PASS (ck1, r14),
+         and sinks. A trunk wire moved off Metal4 and Metal5 would pass                                                                            frozen 7 of 7 items (sl1, r14).
          unseen.
    E6    The 1.2 netlist may hold no net equal to the second entry's     minor     Find the net in the 1.2 netlist first, else map the compare     Both nets found in the 1.2 netlist
          valid. The cluster compare then takes about 8 XOR or XNOR                 over several general groups near the arbiter (specification,    (``_062127_``, ``_062128_``) and joined by
          cells, and a general group holds two.                                     section 10.4).                                                  one or2 of grid64 (specification, section
-                                                                                                                                                   10.6). Equivalence 6 of 6 (lg1).
+                                                                                                                                                   10.6). Equivalence 6 of 6 (lg1, r14).
    E7    Not foreseen by the review. The read data crosses to the APB    serious   Joins inside the register unit's read multiplexer beside the    Flow timing of run ec7, crossing +0.148
          side under a 6.4 ns bound that release 1.2 meets with only 0.3            counter, chosen by release slack less the detour, the slot      ns. Read data setup 0.179 ns on the
-         to 0.6 ns, so any load or join on the read data and clear                 select from decodes carried south, and the clear from the tree  parasitics of run sl1.
+         to 0.6 ns, so any load or join on the read data and clear                 select from decodes carried south, and the clear from the tree  parasitics of runs sl1 and r14.
          paths counts. Joins at the load multiplexer north of the row              net with the most slack (specification, section 10.3).
          missed it by 5.162 ns (ec1) and 3.302 ns (ec4).
    ====  ==============================================================  ========  ==============================================================  ==========================================

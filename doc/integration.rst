@@ -18,8 +18,11 @@ These notes describe release 1.3, which is ECO 1 on the layout of release
 1.2 (sections 7 and 12). Figures in them name the run that gave them,
 listed with the other runs under ``runs/``. Run ``r13`` is the release 1.2
 layout and its whole sign-off. The ECO layout is run ec7, and runs sl1,
-lg1 and ck1 are trial runs of its sign-off groups and project checks, of
-which the whole sign-off is run r14. Everything that ECO 1 does not touch
+lg1 and ck1 are trial runs of its sign-off groups and project checks. Run
+r14 rebuilt both layouts from a clean clone with an empty home folder and
+ran the whole sign-off of the ECO configuration with ``--record``, which
+ended in SIGNOFF PASS with 31 checks, and run rel14 ``--release`` after
+it, SIGNOFF PASS with 32 checks. Everything that ECO 1 does not touch
 keeps the figures of r13. Run ``r12`` is the layout of release 1.1. Runs
 ``cl2`` and ``ho2`` are the signed-off layout of release 1.0 and its
 hand-off build; their figures are kept here for the outline, the pins,
@@ -236,14 +239,15 @@ below. They run north to south over the whole core.
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
 not sized to carry current between straps. The block dissipates 64.3 mW
-on the sustained workload (run r13; 62.8 mW in release 1.1 and 93.4 mW in
-release 1.0), 53.5 mA at 1.2 V.
+on the sustained workload (64.252 mW in release 1.3, run r14, and 64.250
+mW in release 1.2, run r13; 62.8 mW in release 1.1 and 93.4 mW in release
+1.0), 53.5 mA at 1.2 V.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.153% (run r13; 0.110% in release 1.1) with its
+0.153% (runs r13 and r14; 0.110% in release 1.1) with its
 straps held at the supply along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -350,7 +354,8 @@ tested by scan.
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
-found every pin on its net (run r13). The extra rules ran on the layout of
+found every pin on its net (run r13, and run r14 on the layout of release
+1.3). The extra rules ran on the layout of
 r12 outside the sign-off (``make drc-extra``): the deck's extra rules found 12,294 markers
 in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
 single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
@@ -535,7 +540,7 @@ The weaknesses known at hand-off are listed in the table below.
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
    setup margin, slow corner             +0.125 ns, at a cluster-store SRAM read capture     r13
-   hold margin, fast corner              +0.047 ns in trial run sl1 (1.2: +0.048 ns)         sl1
+   hold margin, fast corner              +0.047 ns (1.2: +0.048 ns)                          r14
    SRAM read captures                    the worst ends of setup, 120 of the inner row's     c2
                                          152 on the core side, behind a buffer
    extra DRC rules                       run outside the sign-off, not on releases 1.2, 1.3  xd2
@@ -556,7 +561,7 @@ The weaknesses known at hand-off are listed in the table below.
                                          new stitching
    spare cells                           123 of 1,701 used by ECO 1, counter groups nearly   ec7
                                          full
-   reset simulation, routed netlist      ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown      ck1
+   reset simulation, routed netlist      ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown      r14
                                          after reset, chains ending on SRAM read captures
    ``pclk`` reference register           5.4 ps from the mean arrival at the slow corner,    r13
                                          within the hand-off check's 20 ps

@@ -16,14 +16,14 @@ Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
 (0x11C), which read 0, becomes ``BANK_CONFLICTS``, and nothing else in the
 function changes. The change is made on the spare cells of the 1.2 layout
 in the metal and via layers alone, and the ECO configuration of the
-sign-off is the one signed off for this release. Its layout is run ec7.
-The trial runs of the sign-off's groups on it passed every group they ran,
-slack, electrical, frozen, routing, antenna and placement in run sl1, and
-design, bench, equivalence, rtl, crossings, structure and gate-level
-simulation in run lg1. The project's checks of run ck1 passed apart from
-the reset simulation of the routed netlist. The whole sign-off of the ECO
-configuration with ``--record`` is run r14, which had not been run when
-these notes were written.
+sign-off is the one signed off for this release. Its layout is run ec7,
+rebuilt equal by SHA-256 in run r14 from a clean clone with an empty home
+folder. The whole sign-off of the ECO configuration with ``--record`` in
+run r14 ended in SIGNOFF PASS with 31 checks, and ``signoff run
+signoff/pfl_linker_eco1.toml --release`` after it, run rel14, in SIGNOFF
+PASS with 32 checks and the record's 19 figures within their bounds. The
+project's checks of runs ck1 and r14 passed apart from the reset
+simulation of the routed netlist.
 
 1.2 What changed
 ----------------
@@ -49,13 +49,13 @@ these notes were written.
 1.3 Before and after
 --------------------
 
-Release 1.3, in trial runs sl1 and ck1, is compared with release 1.2 in
-the table below.
+Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
+r13) in the table below.
 
 .. table:: Releases 1.2 and 1.3
 
    ==================================  ==============  ==============
-   Figure                              1.2 (r13)       1.3 (sl1)
+   Figure                              1.2 (r13)       1.3 (r14)
    ==================================  ==============  ==============
    setup slack, sign-off (ns)          +0.125          +0.125
    hold slack, sign-off (ns)           +0.048          +0.047
@@ -67,7 +67,11 @@ the table below.
    standard-cell area (um2)            2,168,282       2,168,282
    nets rerouted                       --              374
    wire length (m)                     8.983           8.993
-   masks changed                       --              8 (ck1)
+   power, workload (mW)                64.250          64.252
+   static drop, worst rail (%)         0.153           0.153
+   timed endpoints                     74,600          74,672
+   masks changed                       --              8 (ck1, r14)
+   sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
 1.4 Not run, and open
@@ -78,14 +82,12 @@ the table below.
   layers cannot move it, so the ECO configuration does not carry it.
 * The four-state reset simulation of the ECO's routed netlist leaves
   ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown after reset, since those
-  chains end on SRAM read captures without reset. The same holds on the
-  1.2 netlist. It stands in ``signoff/pending`` as ``eco1_reset_sim``.
-* The whole sign-off of the ECO configuration, with its power, IR drop,
-  DRC, LVS, coverage, mutant and view checks, and ``signoff run
-  --release`` after it, come in run r14. The trial runs did not measure
-  power, which was 64.250 mW in release 1.2 (r13) against the ECO's limit
-  of 84.0 mW.
+  chains end on SRAM read captures without reset (runs ck1 and r14). The
+  same holds on the 1.2 netlist. It stands in ``signoff/pending`` as
+  ``eco1_reset_sim``.
 * The kit's extra DRC rules were not run on the ECO layout.
+* The router moved 162 nets beside the changed ones; they are checked by
+  the whole sign-off like every other net.
 
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).

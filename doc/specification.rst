@@ -611,11 +611,12 @@ on the way received its clock 0.49 ns earlier than the counter and missed
 hold on the enable.
 
 The worst slack of the new paths on the parasitics of the ECO's sign-off
-(run sl1) is listed in the table below. Setup and recovery are at the slow
+(run sl1, and the same to the picosecond on those of the whole sign-off,
+run r14) is listed in the table below. Setup and recovery are at the slow
 corner, hold and removal at the fast one. The read data bits end at
 ``rdata_held`` under the crossing bound of section 10.3.
 
-.. table:: Slack of the new paths (run sl1)
+.. table:: Slack of the new paths (runs sl1 and r14)
 
    ==========================================  ==========  =========  =============  ============
    Paths into                                  Setup (ns)  Hold (ns)  Recovery (ns)  Removal (ns)

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. ec_eco1.rst : ECO 1 layouts and checks, runs ec1 to ec7, sl1, lg1, ck1
+.. ec_eco1.rst : ECO 1 layouts and checks, runs ec1 to ec7, sl1, lg1, ck1, r14, rel14
 .. ===========================================================================
 
 ==============================================
@@ -227,7 +227,7 @@ double spacing, and the reserved-track report found no shape on the 69
 groups. The scan shift passed on 8 chains of 17,067 flip-flops over 4,280
 shifts, so the chains and their order are those of release 1.2. The
 four-state reset simulation of the ECO's routed netlist failed, as section
-6 describes.
+7 describes.
 
 The wire comparison with the 1.2 DEF (``make eco1-wires``, commit
 9f869f3) counts 105 new nets and 277 existing nets whose routing changed,
@@ -291,7 +291,51 @@ spare table of the ECO layout.
    total, 15 groups                    123
    ======================  ==========  ======
 
-6 Failed and not checked
+6 Whole sign-off and release, runs r14 and rel14
+================================================
+
+Run r14 rebuilt release 1.3 on a freshly installed machine from a clean
+clone of commit fa3f54d with an empty home folder. ``make synth layout``
+(689 s) wrote the release 1.2 DEF again, equal to that of r13 by SHA-256
+(``cefcc284...``), and ``make eco1-rtl eco1-synth eco1-layout eco1-masks
+eco1-handoff`` (1,740 s) wrote the ECO DEF equal to that of ec7
+(``60e72ac8...``), passed the mask comparison (8 layers differ, all
+allowed) and every hand-off check of the 1.3 views. ``signoff run
+signoff/pfl_linker_eco1.toml --record`` (1,240 s) then ended in SIGNOFF
+PASS with 31 checks passed and levels, faults and record not applicable:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 551 s
+   PASS  power        4 of 4 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 824 s
+   PASS  lvs          12 of 12 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 1218 s
+   PASS  rtl          7 of 7 items passed, 1226 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS pfl_linker_eco1: 31 passed; not applicable: levels, faults, record
+
+Its goals are met: cells added, removed, moved and resized 0 each, power
+64.252 mW against at most 84.0 (64.250 mW in r13), the bench's event
+interval of 128 and latency of 224 cycles, and the outline's area and
+ratio. Setup is +0.125 ns at the slow corner, hold +0.047 ns at the fast
+corner in both modes, recovery +0.191 ns, static drop 0.097% on VDD and
+0.153% on VSS, 374 nets rerouted by the frozen comparison's rule. Its 17
+figures were written to ``runs/signoff.csv`` under ``pfl_linker_eco1``
+and committed (ae51108). The project's checks in the same clone gave the
+results of ck1: scan shift PASS (8 chains), clock-trunk report PASS (894
+nets), reserved-track report PASS, and the reset simulation fails as in
+section 7. ``make eco1-paths`` on r14's parasitics gave the same slack of
+the new paths as on sl1's (section 3), and ``make eco1-wires`` the same
+105 new and 277 rerouted nets (section 5), as the layout is the same.
+
+Run rel14 is ``signoff run signoff/pfl_linker_eco1.toml --release`` in the
+same clone at commit ae51108 (1,313 s). It ended in SIGNOFF PASS with 32
+checks passed, the record's 19 items among them, every recorded figure
+within its bound of the committed record; levels and faults were not
+applicable. The excerpts are ``r14_signoff.txt`` and ``r14_release.txt``.
+
+7 Failed and not checked
 ========================
 
 * The four-state reset simulation of the ECO's routed netlist fails.
@@ -302,8 +346,10 @@ spare table of the ECO layout.
   chains and their ends, and the row ``eco1_reset_sim`` of
   ``signoff/pending`` stays open.
 * The kit's extra DRC rules were not run on the ECO layout.
-* Runs sl1 and lg1 ran groups of the sign-off only. Power, IR drop, DRC,
+* Runs sl1 and lg1 ran groups of the sign-off only; power, IR drop, DRC,
   LVS, the rebuilt views, the coverage and mutant checks and the goals
-  were not run on the ECO layout. The whole sign-off of the ECO
-  configuration with ``--record``, and ``--release`` after it, come in run
-  r14.
+  were run on the ECO layout in r14 and rel14 (section 6).
+* The router moved 162 nets beside the changed ones (section 4). They are
+  timed, extracted and checked by the whole sign-off like every other
+  net, but no check of their own compares them with release 1.2 beyond
+  the wire comparison.

@@ -29,22 +29,26 @@ of release 1.2 removed (`scripts/README.rst`, section 8).
 | **Spare cells** | **Detours of release 1.1** |
 | ![spare groups, run r13](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
 
-**Status: release 1.3 (ECO 1), sign-off of the ECO configuration being
-run as r14.** Release 1.3 turns status counter slot 7 (0x11C) into
-`BANK_CONFLICTS` on the spare cells of the release 1.2 layout, in the
-metal and via layers alone: 123 of the 1,701 spares, 105 new nets and 364
-connections (run `ec7`). It is signed off with the ECO configuration
-`signoff/pfl_linker_eco1.toml`, whose frozen table starts from the 1.2
-database. Its trial runs passed every group they ran: slack, electrical,
-frozen, routing, antenna and placement in `sl1` (setup +0.125 ns, hold
-+0.047 ns, no cell added, removed, moved or resized), and design, bench,
-equivalence, rtl, crossings, structure and gate-level simulation in `lg1`.
-Only Metal2 to Metal5 and Via1 to Via4 differ from the 1.2 masks (run
-`ck1`). The cell-area goal of release 1.1 stays open on the base
-configuration `signoff/pfl_linker.toml` (2,168,282 um2 against
-2,100,000), since a change in the metal layers cannot move it. The reset
-simulation of the ECO's routed netlist is open (`eco1_reset_sim`), as six
-chains end on SRAM read captures without reset, as in the 1.2 netlist.
+**Status: release 1.3 (ECO 1), SIGNOFF PASS and `--release` passed
+(runs `r14` and `rel14`).** Release 1.3 turns status counter slot 7
+(0x11C) into `BANK_CONFLICTS` on the spare cells of the release 1.2
+layout, in the metal and via layers alone: 123 of the 1,701 spares, 105
+new nets and 364 connections (run `ec7`). It is signed off with the ECO
+configuration `signoff/pfl_linker_eco1.toml`, whose frozen table starts
+from the 1.2 database. Its whole sign-off with `--record` on a clean
+rebuild with an empty home folder (run `r14`) ended in SIGNOFF PASS with
+31 checks: setup +0.125 ns, hold +0.047 ns, no cell added, removed, moved
+or resized, 374 nets rerouted, power 64.252 mW against at most 84.0, DRC
+0 and LVS 12 of 12. `signoff run signoff/pfl_linker_eco1.toml --release`
+after it (run `rel14`) ended in SIGNOFF PASS with 32 checks, the record's
+19 figures within their bounds. Only Metal2 to Metal5 and Via1 to Via4
+differ from the 1.2 masks (runs `ck1` and `r14`). The cell-area goal of
+release 1.1 stays open on the base configuration `signoff/pfl_linker.toml`
+(2,168,282 um2 against 2,100,000), since a change in the metal layers
+cannot move it; the ECO configuration does not carry that goal. The
+project's reset simulation of the ECO's routed netlist is open
+(`eco1_reset_sim` in `signoff/pending`), as six chains end on SRAM read
+captures without reset, as in the 1.2 netlist.
 
 ![New nets of ECO 1, run ec7](doc/pictures/eco1.png)
 
@@ -77,16 +81,16 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.125 ns in trial run sl1 (1.2: +0.125, 1.1: +0.130) | sl1 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.047 ns, both modes, in trial run sl1 (1.2: +0.048, 1.1: +0.080) | sl1 |
-| Scan shift | 25 MHz (40 ns) | setup +17.06 ns, hold +0.048 ns | r13 |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.125 ns (1.2: +0.125, 1.1: +0.130) | r14 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.047 ns, both modes (1.2: +0.048, 1.1: +0.080) | r14 |
+| Scan shift | 25 MHz (40 ns) | setup +17.06 ns, hold +0.047 ns | r14 |
 | Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r13 |
 | Latency | fixed, at most 224 cycles | 224 cycles for every event | r13 |
 | Size | about 105,000 cells, `LANES` in {1, 2} | 108,312 synthesized cells, `LANES` = 2; 130,563 placed | r13 |
-| Power (goal of 1.1 and of ECO 1) | at most 84.0 mW on the workload | release 1.2: 64.250 mW (1.1: 62.832), release 1.3 not measured in the trial runs | r13 |
-| Frozen layout (goals of ECO 1) | cells added, removed, moved and resized 0 | 0, 0, 0 and 0, with 374 nets rerouted | sl1 |
-| Masks of ECO 1 | metal and via layers only | Metal2 to Metal5 and Via1 to Via4 differ, Metal1 and every base layer equal | ck1 |
-| Slot 7 (ECO 1) | `BANK_CONFLICTS`, two cycles after the link | patched bench 10 of 10 runs, equivalence with the patched RTL 6 of 6 | tb2, lg1 |
+| Power (goal of 1.1 and of ECO 1) | at most 84.0 mW on the workload | 64.252 mW (1.2: 64.250, 1.1: 62.832) | r14 |
+| Frozen layout (goals of ECO 1) | cells added, removed, moved and resized 0 | 0, 0, 0 and 0, with 374 nets rerouted; frozen 7 of 7 items | r14 |
+| Masks of ECO 1 | metal and via layers only | Metal2 to Metal5 and Via1 to Via4 differ, Metal1 and every base layer equal | ck1, r14 |
+| Slot 7 (ECO 1) | `BANK_CONFLICTS`, two cycles after the link | patched bench 10 of 10 runs, bench 14 of 14 items, equivalence with the patched RTL 6 of 6 | tb2, r14 |
 | Cell area (goal of 1.1) | at most 2,100,000 um2 of standard cells | **2,168,282 um2, open**, 22,495 of it spare cells (1.1: 2,161,045) | r13 |
 | Spare cells | about 1% of the cell area, two status counters and small fixes | 1,701 cells in 85 groups, 22,495 um2 | r13 |
 | Global route | within about 0.8 ns of the final slack | -0.444 ns after the route stage's repairs against +0.125 ns (1.1: -4.201 against +0.130) | r13 |
@@ -94,17 +98,17 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r13 |
 | Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (unchanged since 1.0) | r13 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r13 |
-| Static IR drop | 3% per rail | 0.153% | r13 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off not run on 1.2 (1.1: none in the block's wiring, xd2) | r13 |
+| Static IR drop | 3% per rail | 0.153% (VSS), 0.097% (VDD) | r14 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off not run on 1.2 or 1.3 (1.1: none in the block's wiring, xd2) | r14 |
 | Reserved Metal5 tracks | no wire | none on the 69 groups | r13 |
 | Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 894 trunk nets, pin access at most 2.69 um | r13 |
 | Scan | full scan, eight chains | 17,067 scan flip-flops (111 of them spares), eight chains shift correctly in the layout netlist | r13 |
 | Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 13 of 13 bench items, 99.5% and 96.2%, 26 of 30 and 17 of 20 mutants | r13 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r13, ci13 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent, in the sign-off and the project's layout equivalence | r14, ci15 |
 | Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC, the spare table and 8 large views written from c4 and equal in r13's rebuild | r13 |
 | Sign-off | SIGNOFF PASS and the project checks | 1.2: SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open, rule reports and project checks pass | r13 |
-| Sign-off of 1.3 | SIGNOFF PASS of the ECO configuration | whole sign-off in run r14, every group of the trial runs passed, reset simulation of the routed netlist fails | sl1, lg1, ck1 |
-| Release | `--release` on a clean checkout | 1.3 after run r14, 1.2 and 1.1 not run (a goal is open), 1.0 SIGNOFF PASS with 31 checks | rel1r |
+| Sign-off of 1.3 | SIGNOFF PASS of the ECO configuration | SIGNOFF PASS, 31 checks, on a clean rebuild with an empty home folder; rule reports, scan shift and masks pass, reset simulation of the routed netlist fails (pending) | r14 |
+| Release | `--release` on a clean checkout | 1.3 SIGNOFF PASS with 32 checks, record 19 of 19; 1.2 and 1.1 not run (a goal is open); 1.0 SIGNOFF PASS with 31 checks (rel1r) | rel14 |
 
 ## Placed cells
 
@@ -187,7 +191,8 @@ constraint groups on the routed block, equivalence of the synthesized and
 the routed netlists with the RTL, and the project's own checks: floorplan,
 four-state reset simulation, scan shift through every chain, and the two
 rule reports. A project check may fail only while `signoff/pending` lists
-its key. `make signoff` builds everything and runs the whole sign-off and
+its key. On a clean clone with an empty home folder it passed in 1,531 s
+(run `ci15`). `make signoff` builds everything and runs the whole sign-off and
 the same checks; `make handoff` writes the hand-off views (GDS, LEF,
 Liberty and SPEF for each corner, netlist and constraints) into
 `build/handoff/` and reads each one back; `make signoff` builds them too,
@@ -212,6 +217,9 @@ sign-off configuration and the four project checks of the ECO layout.
 | `eco1-handoff` | the hand-off views of the ECO layout, with the spare and mapping tables |
 | `eco1-views`, `eco1-check-views` | copy the small views of release 1.3 to `views/`, or compare a rebuild with them |
 | `eco1-bench` | the sign-off design and testbench checks of the patched sources |
+| `eco1-paths`, `eco1-wires` | slack of the new paths on the ECO sign-off's parasitics; new and rerouted nets and wire by layer against the 1.2 DEF |
+| `eco1-picture` | the picture of the new nets over the placed cells |
+| `eco1-drc-extra` | the kit's extra DRC rules on the ECO's GDS, outside CI |
 
 The reference cases are generated by `python3 tests/gen_cases.py`
 (`--check` compares them with the committed files).
@@ -221,8 +229,8 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 Open items are listed in `signoff/pending` (one row each, with its figure)
 and failing testbench runs in `tb/pending`. At present `signoff/pending`
 holds two rows: the cell-area goal and the ECO's reset simulation of the
-routed netlist, in which six scan outputs stay unknown after reset (run
-`ck1`). No testbench run fails. The extra
+routed netlist, in which six scan outputs stay unknown after reset (runs
+`ck1` and `r14`). No testbench run fails. The extra
 rules of the kit's DRC deck are left out of the sign-off runs, as at a
 release of this size; `make drc-extra` runs them on the final GDS outside
 CI. They ran on the 1.1 layout (2 h 50 min, run xd2) and found 12,294
