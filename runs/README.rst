@@ -125,6 +125,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ck1     1bb105d   ECO checks       --       --         --         --         --        --     --            ``ec_eco1.rst``
    ci14    cf71436   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
    ci15    fa3f54d   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
+   ci16    5a04835   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
    r14     fa3f54d   whole sign-off   130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_signoff.txt``
    rel14   ae51108   release          130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_release.txt``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
@@ -285,7 +286,10 @@ Run ``ci14`` is ``.ci/run`` on a clean clone of commit cf71436 with an
 empty home folder, which passed in 2,073 s on a loaded machine, and run
 ``ci15`` the same on commit fa3f54d on a freshly installed machine, which
 passed in 1,531 s; both include the patched design and bench of ECO 1
-(``make eco1-bench``). Run ``r14`` is the release 1.3 layout on that
+(``make eco1-bench``). Run ``ci16`` is ``.ci/run`` on a clean clone of
+commit 5a04835 in a cleared environment (only the search path, the kit's
+root and the Python with the KLayout module set, an empty home folder and
+no folder beside the checkout), which passed in 1,584 s. Run ``r14`` is the release 1.3 layout on that
 freshly installed machine: a clean clone of fa3f54d with an empty home
 folder, ``make synth layout`` (689 s, DEF equal to r13's by SHA-256), then
 ``make eco1-rtl eco1-synth eco1-layout eco1-masks eco1-handoff`` (1,740 s,

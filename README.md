@@ -191,8 +191,8 @@ constraint groups on the routed block, equivalence of the synthesized and
 the routed netlists with the RTL, and the project's own checks: floorplan,
 four-state reset simulation, scan shift through every chain, and the two
 rule reports. A project check may fail only while `signoff/pending` lists
-its key. On a clean clone with an empty home folder it passed in 1,531 s
-(run `ci15`). `make signoff` builds everything and runs the whole sign-off and
+its key. On a clean clone with an empty home folder it passed in 1,584 s
+(run `ci16`). `make signoff` builds everything and runs the whole sign-off and
 the same checks; `make handoff` writes the hand-off views (GDS, LEF,
 Liberty and SPEF for each corner, netlist and constraints) into
 `build/handoff/` and reads each one back; `make signoff` builds them too,
