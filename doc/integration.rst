@@ -361,7 +361,9 @@ in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
 single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
 ``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
 own wiring. The same markers stood in the layout of release 1.0 (run
-xd0). The chip's DRC must waive or answer those inside the kit's macros.
+xd0), and in those of release 1.2 (run xd3, 8,521 s) and release 1.3
+(``make eco1-drc-extra``, run xd4, 8,593 s), both rebuilt in run r14.
+The chip's DRC must waive or answer those inside the kit's macros.
 
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout
@@ -388,8 +390,8 @@ eight layers alone.
    Metal5    67/0         1,308.4
    ========  ===========  ==============
 
-The kit's extra DRC rules were not run on the layouts of release 1.2 and
-1.3.
+The kit's extra DRC rules found no marker in the block's own wiring of
+release 1.3 (run xd4), so the changed masks add none.
 
 11 Rule reports
 ===============
@@ -543,7 +545,8 @@ The weaknesses known at hand-off are listed in the table below.
    hold margin, fast corner              +0.047 ns (1.2: +0.048 ns)                          r14
    SRAM read captures                    the worst ends of setup, 120 of the inner row's     c2
                                          152 on the core side, behind a buffer
-   extra DRC rules                       run outside the sign-off, not on releases 1.2, 1.3  xd2
+   extra DRC rules                       run outside the sign-off, 12,294 markers inside     xd4
+                                         the kit's SRAMs, none in the block's wiring
    memory test                           no access, BIST ports tied inactive                 --
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --

@@ -85,7 +85,11 @@ r13) in the table below.
   chains end on SRAM read captures without reset (runs ck1 and r14). The
   same holds on the 1.2 netlist. It stands in ``signoff/pending`` as
   ``eco1_reset_sim``.
-* The kit's extra DRC rules were not run on the ECO layout.
+* The kit's extra DRC rules ran outside the sign-off on the ECO layout
+  (``make eco1-drc-extra``, run xd4, 8,593 s) and on the rebuilt 1.2
+  layout (run xd3): the same 12,294 markers as on release 1.1, all inside
+  the kit's SRAM macros and cell ``RM_IHPSG13_2P_ROWDEC6``, none in the
+  block's own wiring.
 * The router moved 162 nets beside the changed ones; they are checked by
   the whole sign-off like every other net.
 

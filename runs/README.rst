@@ -128,6 +128,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ci16    5a04835   test command     130,563  --         --         --         --        --     --            ``ec_eco1.rst``
    r14     fa3f54d   whole sign-off   130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_signoff.txt``
    rel14   ae51108   release          130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_release.txt``
+   xd3     4b7f2e0   extra DRC rules  --       --         --         --         --        0      --            ``ec_eco1.rst``
+   xd4     4b7f2e0   extra DRC rules  --       --         --         --         --        0      --            ``ec_eco1.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -301,3 +303,10 @@ sl1 and ck1, since the layout is the same. Run ``rel14`` is ``signoff run
 signoff/pfl_linker_eco1.toml --release`` in the same clone after its
 record was committed (ae51108), which ended in SIGNOFF PASS with 32
 checks, the record's 19 items within their bounds (1,313 s).
+
+Runs ``xd3`` and ``xd4`` are ``make drc-extra`` on the rebuilt release 1.2
+GDS and ``make eco1-drc-extra`` on the release 1.3 GDS, both in the clone
+of r14 at commit 4b7f2e0, side by side on four cores each (8,521 s and
+8,593 s). Each left the 12,294 markers of xd2, all inside the kit's SRAM
+macros and their cells, and none in the block's own wiring; their DRC
+column counts the markers in the block's wiring.

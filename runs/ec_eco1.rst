@@ -345,7 +345,12 @@ applicable. The excerpts are ``r14_signoff.txt`` and ``r14_release.txt``.
   netlist, whose own reset simulation runs on the RTL. The ECO keeps the
   chains and their ends, and the row ``eco1_reset_sim`` of
   ``signoff/pending`` stays open.
-* The kit's extra DRC rules were not run on the ECO layout.
+* The kit's extra DRC rules are outside the sign-off. Run xd4 (``make
+  eco1-drc-extra`` in the clone of r14, 8,593 s) found 12,294 markers on
+  the ECO's GDS, 12,288 of ``metal1_pin_Offgrid`` inside the single-port
+  SRAM macros and 6 of ``M2.c1`` inside the two-port SRAMs' cell
+  ``RM_IHPSG13_2P_ROWDEC6``, and none in the block's own wiring; run xd3
+  (``make drc-extra`` on the rebuilt 1.2 GDS, 8,521 s) found the same.
 * Runs sl1 and lg1 ran groups of the sign-off only; power, IR drop, DRC,
   LVS, the rebuilt views, the coverage and mutant checks and the goals
   were run on the ECO layout in r14 and rel14 (section 6).

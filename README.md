@@ -99,7 +99,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Pin edges | tracks and clusters west, candidates east, APB and scan north | 262 west, 131 east, 103 north (unchanged since 1.0) | r13 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r13 |
 | Static IR drop | 3% per rail | 0.153% (VSS), 0.097% (VDD) | r14 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off not run on 1.2 or 1.3 (1.1: none in the block's wiring, xd2) | r14 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, 12 of 12; extra rules outside the sign-off: none in the block's wiring, 12,294 markers inside the kit's SRAMs, on 1.3 and 1.2 (runs xd4, xd3) as on 1.1 (xd2) | r14, xd4 |
 | Reserved Metal5 tracks | no wire | none on the 69 groups | r13 |
 | Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um; 894 trunk nets, pin access at most 2.69 um | r13 |
 | Scan | full scan, eight chains | 17,067 scan flip-flops (111 of them spares), eight chains shift correctly in the layout netlist | r13 |
@@ -233,9 +233,10 @@ routed netlist, in which six scan outputs stay unknown after reset (runs
 `ck1` and `r14`). No testbench run fails. The extra
 rules of the kit's DRC deck are left out of the sign-off runs, as at a
 release of this size; `make drc-extra` runs them on the final GDS outside
-CI. They ran on the 1.1 layout (2 h 50 min, run xd2) and found 12,294
-markers, all inside the kit's SRAM macros and their cells
-(`metal1_pin_Offgrid` and `M2.c1`) and none in the block's own
-wiring; they were not run on the 1.2 and 1.3 layouts. The known weaknesses are
+CI, and `make eco1-drc-extra` on the ECO's GDS. They ran on the 1.3
+layout (2 h 23 min, run xd4), the 1.2 layout (run xd3) and the 1.1 layout
+(2 h 50 min, run xd2), and each time found the same 12,294 markers, all
+inside the kit's SRAM macros and their cells (`metal1_pin_Offgrid` and
+`M2.c1`), and none in the block's own wiring. The known weaknesses are
 listed in the integration notes (section 13) and in the review table
 (section 5).
