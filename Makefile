@@ -33,11 +33,10 @@ include flow/reports.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include tests/bad_inputs.mk
-include eco/eco1.mk
 
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 
-.PHONY: ci synth equiv early bench eco1-bench mutants signoff layout-signoff
+.PHONY: ci synth equiv early bench mutants signoff layout-signoff
 
 # ---------------------------------------------------------------------------
 # Test command
@@ -48,7 +47,7 @@ PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 # signoff/pending lists its key, and a sign-off check only while it lists
 # the item; the sign-off command applies its own pending rows.
 ci:
-	$(MAKE) bench eco1-bench mutants synth place early equiv
+	$(MAKE) bench mutants synth place early equiv
 	$(MAKE) gds
 	$(MAKE) layout-signoff equiv-layout
 	$(call project_check,check-floorplan,floorplan_check)
@@ -83,17 +82,6 @@ build/signoff/bench/key.$(FUNCTION_KEY):
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(@D)
 	touch $@
 
-# The patched design and bench of ECO 1. The patched copy's own key stands
-# for all of its sources.
-ECO1_BENCH_KEY := $(call stage_key,$(ECO1_CONFIG) signoff/pfl_linker.limits.toml, \
-                    $(ECO1_RTL_KEY) $(SIGNOFF_VERSION))
-
-eco1-bench: build/signoff/eco1_bench/key.$(ECO1_BENCH_KEY)
-
-build/signoff/eco1_bench/key.$(ECO1_BENCH_KEY): $(ECO1_RTL_STAMP)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(@D)
-	touch $@
-
 mutants: build/signoff/mutants/key.$(FUNCTION_KEY)
 
 build/signoff/mutants/key.$(FUNCTION_KEY):
@@ -124,8 +112,7 @@ layout-signoff: gds
 # Everything from a clean checkout: the layout to GDS, the hand-off views
 # that the sign-off compares with their committed copies, the whole
 # sign-off, and the project's own checks, each under its pending key while
-# it fails. ECO 1 follows on the same base layout, with its mask
-# comparison and hand-off views ahead of its sign-off.
+# it fails.
 signoff: synth layout handoff
 	signoff run $(CONFIG) --out build/signoff/pfl_linker
 	$(call project_check,check-floorplan,floorplan_check)
@@ -133,10 +120,3 @@ signoff: synth layout handoff
 	$(call project_check,scan-sim,scan_shift)
 	$(call project_check,report-trunks,clock_trunks)
 	$(call project_check,report-reserved,reserved_tracks)
-	$(MAKE) eco1-rtl eco1-synth eco1-layout eco1-masks eco1-handoff
-	signoff run $(ECO1_CONFIG) --out build/signoff/pfl_linker_eco1
-	$(call project_check,eco1-reset-sim,eco1_reset_sim)
-	$(call project_check,eco1-scan-sim,eco1_scan_shift)
-	$(call project_check,eco1-report-trunks,eco1_clock_trunks)
-	$(call project_check,eco1-report-reserved,eco1_reserved_tracks)
-	$(MAKE) eco1-paths eco1-wires

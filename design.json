@@ -44,6 +44,7 @@
       "+test=config",
       "+test=resets",
       "+test=limits",
+      "+test=conflicts",
       "+test=random1",
       "+test=random2"
     ]

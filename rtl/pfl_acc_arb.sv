@@ -22,13 +22,15 @@ module pfl_acc_arb
   output logic [1:0][7:0]  op_addr,
   output logic [1:0][16:0] op_pt,
   output logic [1:0][1:0]  op_count,
-  output logic [1:0]       inc_links_dropped
+  output logic [1:0]       inc_links_dropped,
+  output logic             inc_bank_conflicts
 );
 
   // queue entry: {pair, pt[16:0], addr[7:0]}, pair marks a count of 2
   localparam int ENTRY = 26;
 
   logic [1:0][1:0] bank_dropped;
+  logic [1:0]      bank_conflict;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 
@@ -87,7 +89,8 @@ module pfl_acc_arb
       end
     end
 
-    assign bank_dropped[bank] = dropped;
+    assign bank_dropped[bank]  = dropped;
+    assign bank_conflict[bank] = second_valid;
 
     // apply the oldest entry, else grant a neutral read
     assign apply       = (total != 5'd0);
@@ -142,12 +145,14 @@ module pfl_acc_arb
 
   end
 
-  // dropped tracks
+  // dropped tracks and bank conflicts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inc_links_dropped <= '0;
+      inc_links_dropped  <= '0;
+      inc_bank_conflicts <= 1'b0;
     end else begin
-      inc_links_dropped <= bank_dropped[0] + bank_dropped[1];
+      inc_links_dropped  <= bank_dropped[0] + bank_dropped[1];
+      inc_bank_conflicts <= |bank_conflict;
     end
   end
 

@@ -146,6 +146,7 @@ module pfl_linker
   logic [1:0]             inc_trk_overflow;
   logic [1:0]             inc_clu_overflow;
   logic [1:0]             inc_links_dropped;
+  logic                   inc_bank_conflicts;
   logic [7:0]             inc_neutrals_dropped;
   logic [1:0]             inc_shared_clusters;
 
@@ -197,6 +198,7 @@ module pfl_linker
     .inc_trk_overflow       (inc_trk_overflow),
     .inc_clu_overflow       (inc_clu_overflow),
     .inc_links_dropped      (inc_links_dropped),
+    .inc_bank_conflicts     (inc_bank_conflicts),
     .inc_neutrals_dropped   (inc_neutrals_dropped),
     .inc_shared_clusters    (inc_shared_clusters)
   );
@@ -450,24 +452,25 @@ module pfl_linker
   logic [1:0]       cutoff;
 
   pfl_acc_arb u_acc_arb (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
-    .arr_valid         (arr_valid),
-    .arr_parity        (arr_parity),
-    .arr_link          (arr_link),
-    .arr_bin           (arr_bin),
-    .arr_slot          (arr_slot),
-    .arr_pt            (arr_pt),
-    .neu_req           (neu_req),
-    .neu_addr          (neu_addr),
-    .neu_grant         (neu_grant),
-    .op_valid          (op_valid),
-    .op_write          (op_write),
-    .op_addr           (op_addr),
-    .op_pt             (op_pt),
-    .op_count          (op_count),
-    .inc_links_dropped (inc_links_dropped)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .arr_valid          (arr_valid),
+    .arr_parity         (arr_parity),
+    .arr_link           (arr_link),
+    .arr_bin            (arr_bin),
+    .arr_slot           (arr_slot),
+    .arr_pt             (arr_pt),
+    .neu_req            (neu_req),
+    .neu_addr           (neu_addr),
+    .neu_grant          (neu_grant),
+    .op_valid           (op_valid),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_pt              (op_pt),
+    .op_count           (op_count),
+    .inc_links_dropped  (inc_links_dropped),
+    .inc_bank_conflicts (inc_bank_conflicts)
   );
 
   for (genvar b = 0; b < 2; b++) begin : g_bank

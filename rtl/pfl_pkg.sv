@@ -51,7 +51,7 @@ package pfl_pkg;
   localparam int CNT_CLU_BIN_OVERFLOW   = 4;
   localparam int CNT_LINKS_DROPPED      = 5;
   localparam int CNT_NEUTRALS_DROPPED   = 6;
-  localparam int CNT_RESERVED           = 7;
+  localparam int CNT_BANK_CONFLICTS     = 7;
   localparam int CNT_SHARED_CLUSTERS    = 8;
 
   // store write queues, entries per SRAM

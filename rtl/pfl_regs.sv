@@ -31,6 +31,7 @@ module pfl_regs
   input  logic [1:0]             inc_trk_overflow,
   input  logic [1:0]             inc_clu_overflow,
   input  logic [1:0]             inc_links_dropped,
+  input  logic                   inc_bank_conflicts,
   input  logic [7:0]             inc_neutrals_dropped,
   input  logic [1:0]             inc_shared_clusters
 );
@@ -345,6 +346,17 @@ module pfl_regs
   logic [COUNTERS-1:0][15:0] counter;
   logic                      clear;
   logic [2:0]                stray;
+  logic                      bank_conflict;
+
+  // The conflict flag crosses the core from the arbiter, so it is
+  // registered once more here before it reaches the incrementer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_conflict <= 1'b0;
+    end else begin
+      bank_conflict <= inc_bank_conflicts;
+    end
+  end
 
   assign stray = evt_items ? 3'd0
                : 3'(trk_valid[0]) + 3'(trk_valid[1]) + 3'(clu_valid[0]) + 3'(clu_valid[1]);
@@ -356,29 +368,25 @@ module pfl_regs
   assign increment[CNT_CLU_BIN_OVERFLOW]   = 8'(inc_clu_overflow);
   assign increment[CNT_LINKS_DROPPED]      = 8'(inc_links_dropped);
   assign increment[CNT_NEUTRALS_DROPPED]   = inc_neutrals_dropped;
-  assign increment[CNT_RESERVED]           = 8'd0;
+  assign increment[CNT_BANK_CONFLICTS]     = 8'(bank_conflict);
   assign increment[CNT_SHARED_CLUSTERS]    = 8'(inc_shared_clusters);
 
   assign clear = write && hit_clear && reg_wdata[0];
 
-  assign counter[CNT_RESERVED] = '0;
-
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
-    if (j != CNT_RESERVED) begin : g_live
-      logic [16:0] sum;
+    logic [16:0] sum;
 
-      assign sum = {1'b0, counter[j]} + 17'(increment[j]);
+    assign sum = {1'b0, counter[j]} + 17'(increment[j]);
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          counter[j] <= '0;
-        end else if (clear) begin
-          counter[j] <= '0;
-        end else if (sum[16]) begin
-          counter[j] <= 16'hFFFF;
-        end else begin
-          counter[j] <= sum[15:0];
-        end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[j] <= '0;
+      end else if (clear) begin
+        counter[j] <= '0;
+      end else if (sum[16]) begin
+        counter[j] <= 16'hFFFF;
+      end else begin
+        counter[j] <= sum[15:0];
       end
     end
   end

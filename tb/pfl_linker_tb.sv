@@ -14,6 +14,7 @@ module pfl_linker_tb;
   localparam int  MAX_OPS         = 4096;
   localparam int  MAX_EVENTS      = 4096;
   localparam int  COUNTERS        = 9;
+  localparam int  MAX_OUTCOMES    = 64;
   localparam int  REPORT_LIMIT    = 8;
 
   localparam int  EVENT_INTERVAL  = 128;
@@ -36,6 +37,7 @@ module pfl_linker_tb;
   localparam int  OP_READ_ERROR   = 4;
   localparam int  OP_CORE_RESET   = 5;
   localparam int  OP_APB_RESET    = 6;
+  localparam int  OP_READ_RANGE   = 7;
 
   // registers
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -122,7 +124,8 @@ module pfl_linker_tb;
   logic [263:0] stim_mem    [MAX_LINES];
   logic [131:0] expect_mem  [MAX_LINES];
   logic [79:0]  op_mem      [MAX_OPS];
-  logic [16:0]  counter_mem [COUNTERS];
+  logic [16:0]  counter_mem [COUNTERS * MAX_OUTCOMES];
+  int           outcomes;
   int           stim_lines;
   int           expect_lines;
   int           op_count;
@@ -461,7 +464,7 @@ module pfl_linker_tb;
     for (int i = 0; i < MAX_OPS; i++) begin
       op_mem[i] = '1;
     end
-    for (int i = 0; i < COUNTERS; i++) begin
+    for (int i = 0; i < COUNTERS * MAX_OUTCOMES; i++) begin
       counter_mem[i] = {1'b1, 16'd0};
     end
 
@@ -484,6 +487,10 @@ module pfl_linker_tb;
     while (op_count < MAX_OPS && op_mem[op_count] !== '1) begin
       op_count++;
     end
+    outcomes = 1;
+    while (outcomes < MAX_OUTCOMES && counter_mem[COUNTERS * outcomes][16] == 1'b0) begin
+      outcomes++;
+    end
 
     if (stim_lines == 0) begin
       report_error($sformatf("%s/stim.hex holds no lines", case_dir));
@@ -491,18 +498,18 @@ module pfl_linker_tb;
     if (expect_lines != stim_lines) begin
       report_error($sformatf("expect.hex has %0d lines, stim.hex %0d", expect_lines, stim_lines));
     end
-    for (int i = 0; i < COUNTERS; i++) begin
+    for (int i = 0; i < COUNTERS * outcomes; i++) begin
       if (counter_mem[i][16] !== 1'b0) begin
         report_error($sformatf("counters.hex has no line %0d", i));
       end
     end
     for (int i = 0; i < op_count; i++) begin
-      if (op_mem[i][55:52] < OP_WRITE || op_mem[i][55:52] > OP_APB_RESET) begin
+      if (op_mem[i][55:52] < OP_WRITE || op_mem[i][55:52] > OP_READ_RANGE) begin
         report_error($sformatf("apb.hex line %0d has kind %0d", i, op_mem[i][55:52]));
       end
     end
-    $display("case %s: %0d stim lines, %0d expect lines, %0d APB operations",
-             case_dir, stim_lines, expect_lines, op_count);
+    $display("case %s: %0d stim lines, %0d expect lines, %0d APB operations, %0d counter outcomes",
+             case_dir, stim_lines, expect_lines, op_count, outcomes);
   endtask
 
   // =========================================================================
@@ -525,7 +532,14 @@ module pfl_linker_tb;
     if (!done) begin
       return;
     end
-    if ((kind == OP_WRITE || kind == OP_READ) && error !== 1'b0) begin
+    if (kind == OP_READ_RANGE) begin
+      if (error !== 1'b0) begin
+        report_error($sformatf("apb.hex line %0d: read of 0x%03h gave pslverr", index, address));
+      end else if ($isunknown(rdata) || rdata < data[15:0] || rdata > data[31:16]) begin
+        report_error($sformatf("apb.hex line %0d: read of 0x%03h while counting gave 0x%08h, expected 0x%04h to 0x%04h",
+                               index, address, rdata, data[15:0], data[31:16]));
+      end
+    end else if ((kind == OP_WRITE || kind == OP_READ) && error !== 1'b0) begin
       report_error($sformatf("apb.hex line %0d: %s of 0x%03h gave pslverr", index,
                              access_name(kind == OP_WRITE), address));
     end else if ((kind == OP_WRITE_ERROR || kind == OP_READ_ERROR) && error !== 1'b1) begin
@@ -584,7 +598,7 @@ module pfl_linker_tb;
 
     for (int i = 0; i < op_count; i++) begin
       cycle = int'(op_mem[i][79:56]);
-      if (cycle == 0 || op_mem[i][55:52] > OP_READ_ERROR) begin
+      if (cycle == 0 || op_mem[i][55:52] == OP_CORE_RESET || op_mem[i][55:52] == OP_APB_RESET) begin
         continue;
       end
       if (pin_cycle > cycle) begin
@@ -666,15 +680,54 @@ module pfl_linker_tb;
     drive_idle();
   endtask
 
+  // A case with a racing clear lists one outcome for each cycle in which
+  // the clear may act, and one of them must hold for all nine counters.
   task automatic check_counters(input string what);
-    string names [COUNTERS];
+    string       names [COUNTERS];
+    logic [31:0] value [COUNTERS];
+    logic [31:0] expected;
+    logic        error;
+    int          waits;
+    bit          done;
+    int          matched;
 
     names = '{"EVENTS", "START_IGNORED", "STRAY_ITEMS", "TRK_BIN_OVERFLOW", "CLU_BIN_OVERFLOW",
-              "LINKS_DROPPED", "NEUTRALS_DROPPED", "CANDIDATES_DROPPED", "SHARED_CLUSTERS"};
+              "LINKS_DROPPED", "NEUTRALS_DROPPED", "BANK_CONFLICTS", "SHARED_CLUSTERS"};
     for (int j = 0; j < COUNTERS; j++) begin
       apb_slot();
-      apb_read(REG_COUNTER + 12'(4 * j), {16'd0, counter_mem[j][15:0]}, 1'b0,
-               $sformatf("%s counter %s", what, names[j]));
+      apb_transfer(1'b0, REG_COUNTER + 12'(4 * j), 32'd0, value[j], error, waits, done);
+      if (done && error !== 1'b0) begin
+        report_error($sformatf("%s counter %s: read of 0x%03h gave pslverr", what, names[j],
+                               REG_COUNTER + 12'(4 * j)));
+      end
+    end
+
+    matched = -1;
+    for (int k = 0; k < outcomes && matched < 0; k++) begin
+      bit same;
+
+      same = 1'b1;
+      for (int j = 0; j < COUNTERS; j++) begin
+        if (value[j] !== {16'd0, counter_mem[COUNTERS * k + j][15:0]}) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        matched = k;
+      end
+    end
+
+    if (matched < 0) begin
+      for (int j = 0; j < COUNTERS; j++) begin
+        expected = {16'd0, counter_mem[j][15:0]};
+        if (value[j] !== expected) begin
+          report_error($sformatf("%s counter %s: read of 0x%03h gave 0x%08h, expected 0x%08h%s", what, names[j],
+                                 REG_COUNTER + 12'(4 * j), value[j], expected,
+                                 outcomes > 1 ? $sformatf(" (first of %0d outcomes, none match)", outcomes) : ""));
+        end
+      end
+    end else if (outcomes > 1) begin
+      $display("%s counters: outcome %0d of %0d", what, matched, outcomes);
     end
   endtask
 
@@ -838,6 +891,7 @@ module pfl_linker_tb;
     end
 
     // Counters restart from the reset
+    outcomes = 1;
     for (int j = 0; j < COUNTERS; j++) begin
       counter_mem[j] = {1'b0, j == 0 ? 16'd1 : 16'd0};
     end

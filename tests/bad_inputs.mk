@@ -246,26 +246,6 @@ bad-spares: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(LAYOUT_DIR)/4_
 bad-spares: BAD_RUN     = $(call check_floorplan,$(BAD_DIR)/spares/4_place.def)
 
 # ---------------------------------------------------------------------------
-# Mask layers
-# ---------------------------------------------------------------------------
-
-# The base GDS is compared with itself, then with a copy in which one cell
-# of the top has moved. The comparison and its layer table come from
-# eco/eco1.mk, which make reads later, so these settings are recursive.
-BAD_GDS := $(LAYOUT_DIR)/$(DESIGN_NAME).gds
-
-BAD_CASES += bad-masks
-bad-masks: BAD_CHECK  := compare_masks
-bad-masks: BAD_CASE   := first sg13g2_xor2_1 of the top cell moved 1 um east
-bad-masks: BAD_EXPECT := FAIL masks: differences outside the allowed layers: .*Activ\.drawing
-bad-masks: BAD_INPUTS  = $(BAD_GDS) $(MASKS_TABLE)
-bad-masks: BAD_GOOD    = $(call compare_masks,$(BAD_GDS),$(BAD_GDS),$(BAD_DIR)/masks/untouched.txt)
-bad-masks: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_gds.py $(BAD_GDS) \
-                           $(BAD_DIR)/masks/$(DESIGN_NAME).gds --move-ref sg13g2_xor2_1 --dx 1
-bad-masks: BAD_RUN     = $(call compare_masks,$(BAD_GDS),$(BAD_DIR)/masks/$(DESIGN_NAME).gds, \
-                           $(BAD_DIR)/masks/masks.txt)
-
-# ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
 
