@@ -231,3 +231,47 @@ no trunk reroute, and the trunk report passed on its layout (E5).
 The same reading found no fault in the following: at most one conflict a
 cycle, saturation, a clear in a counting cycle, each reset alone, the scan
 connections and chain balance, and equivalence with renamed registers.
+
+7 Release 2.0 review
+====================
+
+The memory test and the move of ECO 1 into the RTL (specification,
+section 11) were reviewed in the same way, against the plan of the change,
+the 1.3 netlist's read captures and the sign-off's bench rules, before the
+RTL was written. The cases are listed in the table below with the test or
+run that covers each.
+
+.. table:: Release 2.0 review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   B1    Synthesis keeps read captures only for the bits that the        serious   The background is written to every bit. The compare covers      The fault bench with faults in covered bits
+         function reads (38 of a cluster word, 42 of a track word). A              exactly the captured bits (``TRK_READ_BITS``,                   far from bit 0 and in an uncovered bit;
+         compare of every bit misses 296 output bits, and captures for             ``CLU_READ_BITS``), no capture is added, and the integration    read-capture slack in the sign-off; the
+         them would add about 296 flip-flops (18,800 um2) on the macro             notes give the bits covered per macro (specification, section   coverage table of the integration notes.
+         outputs, the block's worst path class.                                    11.1).
+   B2    The start write is done in the core in cycle ``t`` and both     serious   The two starts are exclusive. In one cycle the event wins and   The directed cases of bench run
+         start markers are high in ``t``. A rule of no accepted start              the write ends with ``apb_pslverr``. A start during a run ends  ``test=modes`` at ``t - 1``, ``t`` and
+         in the last 224 cycles does not include ``t``, so the run                 the same way, and the window is taken from the latency          ``t + 1``, and the assertion
+         starts too, the event is lost and its frame carries test                  (specification, section 11.3).                                  ``start_exclusive`` in every bench run.
+         data. At one lane the latency is 256, not 224.
+   B3    Release 2.0 is a new base layout, which carries the cell-area   minor     The goal stays as it is. The pending row gives the memory       The base sign-off's ``cell_area_um2`` and
+         goal (at most 2,100,000 um2, open at 2,168,282). The memory               test's share beside the earlier causes. No limit or goal is     the cell report by class against release
+         test adds about 60,000 um2 before buffering, so 2.0 ends open             eased.                                                          1.2.
+         on that goal where 1.3 passed.
+   B4    The sign-off's bench may not reach inside the design and its    serious   ``MBIST_CTRL`` bit 1 inverts the expected data, so a good die   Bench run ``test=mbist`` (a fault-free and
+         memories are fault-free, so no sign-off run sets a fail bit, a            must report every macro failing, and fault detection runs in    an inverted run) on the RTL and on both
+         mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists; the fault bench.
+         detection is never seen at the top level.                                 of the kit's.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+The review also found sound, by the same reading: one operation a cycle
+fits the wrappers' three-cycle read pipeline, the two-port macros' read
+and write ports never meet on one edge, the 64-word macros idle above
+address 63, the touched flags mask the test data in the accumulators, and
+the configuration copies, queues, window and counters are unaffected by a
+run. It did not check the bit scrambling of the column-multiplexed macros,
+the setup slack of the input clock-gate enables behind the collar, the
+channel density with the collars, or hold on the compare paths. These are
+read from the layout runs.

@@ -106,7 +106,8 @@ the stores with the item. Only quality takes part in linking.
 ---------------
 
 An event starts in the cycle in which ``trk_start`` and ``clu_start`` are
-both 1, provided that no event was accepted in the previous 127 cycles.
+both 1, provided that no event was accepted in the previous 127 cycles and
+no memory test run is in progress (section 10).
 That cycle is event cycle 0. The event occupies event cycles 0 to 63, and
 the items of those cycles belong to it. A start marker on one stream only,
 or a start marker less than 128 cycles after the last accepted start, is
@@ -324,6 +325,18 @@ resource is given in the table below.
    Two items to one bin in one cycle               The low half takes the lower slot
    An APB write against an event start             The start loads the committed set as it was before the write
    A ``COMMIT`` write against an event start       The start loads the set committed before the write
+   A memory test start against an event start      The event starts. The write completes with ``apb_pslverr``
+   in one cycle                                    and has no effect
+   A memory test start up to 224 cycles after an   The write completes with ``apb_pslverr`` and has no effect
+   accepted event start
+   A memory test start during a run                The write completes with ``apb_pslverr`` and has no effect
+   Start markers during a run                      Ignored, one count in ``START_IGNORED`` for each cycle
+   Valid items during a run                        Ignored and counted in ``STRAY_ITEMS``
+   A ``COUNTER_CLEAR`` write during a run          The counters are cleared. The run and its status go on
+   A read of ``MBIST_STATUS`` during a run         Bit 17 (busy) is 1, bit 16 (done) and the fail bits are 0
+   A core reset during a run                       The run stops. Busy, done and the fail bits read 0
+   An APB reset during a run                       The run goes on, and its status is read as usual after it
+   The first start marker after a run              Accepted as after reset, with the same candidates
    ==============================================  ===========================================================
 
 8 Configuration and status registers
@@ -359,6 +372,8 @@ and are ignored on write. The registers are listed in the table below.
    0x088        ``DR2_MAX``         RW      23:0    4608                         Largest ``d2``
    0x08C        ``QUAL_MIN``        RW      3:0     1                            Smallest track quality
    0x090        ``NEU_ET_MIN``      RW      15:0    8                            Neutral threshold above the sum
+   0x0C0        ``MBIST_CTRL``      WO      1:0     0                            Memory test start and inversion
+   0x0C4        ``MBIST_STATUS``    RO      17:0    0                            Memory test fail bits, done, busy
    0x100+4j     status counters     RO      15:0    0                            See the counter table
    ===========  ==================  ======  ======  ===========================  ==================================
 
@@ -440,9 +455,106 @@ that the core domain was handling when the APB side was reset completes in
 the core, and its acknowledgment is withdrawn when the core sees the request
 low. The APB side starts from idle, so no request is seen twice.
 
+A reset of the core alone also stops a memory test run and clears its
+status. A reset of the APB side alone leaves a run going.
+
 A reset of the core alone drops every event in progress: ``cand_valid`` and
 ``cand_last`` are 0 from the reset until the first frame of a new event.
 Event numbering restarts at 0, and the first start after the reset is
 accepted whatever came before it. When ``rst_n`` rises in pin cycle ``r``, inputs are
 taken again from pin cycle ``r + 2``.
 Inputs are ignored while ``rst_n`` or its synchronized release is low.
+
+10 Memory test
+==============
+
+10.1 Run
+--------
+
+A memory test run writes and reads every word of the 14 SRAMs through the
+block's own macro input registers and read captures, at the speed of
+``clk``. It is started over APB and needs no port beyond APB. The macros'
+own test pins are not used.
+
+Every macro runs the same March C- sequence in parallel, one operation a
+cycle on addresses 0 to 255. The sequence has six elements, given in the
+table below, and runs twice, first with a solid background and then with
+a checkerboard. A 64-word macro does nothing for addresses 64 to 255. The
+two-port accumulator SRAMs read on port A and write on port B.
+
+.. table:: March C- elements
+
+   =======  =========  ===================  =======================================
+   Element  Order      Operations           Cycles
+   =======  =========  ===================  =======================================
+   0        up         write 0              256
+   1        up         read 0, write 1      512
+   2        up         read 1, write 0      512
+   3        down       read 0, write 1      512
+   4        down       read 1, write 0      512
+   5        up         read 0               256
+   =======  =========  ===================  =======================================
+
+The data of a word with value ``v`` at address ``a`` is ``v`` in every bit
+with the solid background. With the checkerboard, bit ``i`` of the word is
+``v`` XOR ((``i`` + ``a``) modulo 2). The kit gives no bit scrambling, so
+the checkerboard is logical, not physical.
+
+10.2 Registers and timing
+-------------------------
+
+The two registers of the memory test are given in the table below.
+
+.. table:: Memory test registers
+
+   ==================  ======  ==================================================================
+   Register, bits      Access  Function
+   ==================  ======  ==================================================================
+   MBIST_CTRL 0        WO      1 starts a run. A write with bit 0 at 0 has no effect
+   MBIST_CTRL 1        WO      1 inverts the expected data of the run started by the same write
+   MBIST_STATUS 13:0   RO      Fail bit of each macro, valid while done is 1, else 0
+   MBIST_STATUS 16     RO      Done: the last run ended, cleared by the next start
+   MBIST_STATUS 17     RO      Busy: a run is in progress
+   ==================  ======  ==================================================================
+
+Let ``w`` be the cycle in which a write of ``MBIST_CTRL`` with bit 0 set
+is done in the core domain. The write starts a run if no event start was
+accepted in cycles ``w - 224`` to ``w`` and no run is in progress. Else it
+completes with ``apb_pslverr`` and has no effect. An event start in cycle
+``w`` itself is accepted, so an event start and a run never begin in one
+cycle. The bound of 224 cycles is the event latency, 256 with one lane.
+
+A run that starts in cycle ``w`` reads busy from cycle ``w + 1`` to
+``w + 5131``, and done from cycle ``w + 5132``. A start marker is taken as
+usual from cycle ``w + 5132``. During the run the candidate stream is
+idle, both start markers are ignored and counted in ``START_IGNORED``, and
+valid items are ignored and counted in ``STRAY_ITEMS``. The configuration
+registers, ``COMMIT`` and ``COUNTER_CLEAR`` work as usual, and
+``COUNTER_CLEAR`` does not change ``MBIST_STATUS``.
+
+After a run the SRAMs hold test data. The first event after the run is
+processed with the same candidates as after a reset. Event numbering and
+parity go on from before the run.
+
+10.3 Compare and fail bits
+--------------------------
+
+Each read is compared with the expected word, inverted when bit 1 of the
+start write was 1. A good macro reports 0 after a normal run and 1 after
+an inverted run. The compare covers the bits that the function reads,
+which are the bits with a read capture, given in the table below. A fault
+in any other bit cannot change a candidate and is not reported.
+
+.. table:: Fail bits and covered data bits
+
+   ==========================================  ====================  ====================
+   SRAM                                        Fail bit              Covered data bits
+   ==========================================  ====================  ====================
+   track store, parity ``p``, half ``h``       ``2p + h``            37:0 and 51:48 (42)
+   cluster store, parity ``p``, bank ``b``     ``4 + 4p + b``        37:0 (38)
+   accumulator bank ``b``                      ``12 + b``            31:0 (32)
+   ==========================================  ====================  ====================
+
+A fail bit is set when any read of its macro in the run differs in a
+covered bit. The fail bits keep their values until the next start or a
+core reset.

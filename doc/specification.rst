@@ -62,6 +62,9 @@ clock gate open. Uncertainty is 200 ps for setup and 50 ps for hold on
 every clock in both modes, with 5% OCV on cells and nets. The slow corner
 is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
+A memory test run (section 11) is a use of ``func`` and has no timing mode
+of its own.
+
 The only paths between the domains are the APB handshake (request,
 acknowledge, reset flag and its acknowledgment, and the data held stable
 under them), and each is bounded to one ``clk`` period.
@@ -118,6 +121,7 @@ SRAMs, clock gates and synchronizers are used only through wrappers
    ``pfl_formatter``      output registers, frame timing and ``cand_last``
    ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
    ``pfl_regs``           programmed, committed and active configuration, status counters
+   ``pfl_mbist``          memory test controller, March C- on every SRAM in parallel (section 11)
    =====================  ==========================================================================
 
 The 14 macros are the kit's, listed in the table below. Their total area is
@@ -137,7 +141,9 @@ The clock-to-output of the macros is 5.15 to 5.57 ns at the slow corner, of
 a 6.451 ns period. Every macro output is therefore captured by a register at
 its pins, and every macro input is driven straight from a register. The
 read data of a request can be used three cycles later. ``A_DLY`` and
-``B_DLY`` are tied to 1 and the BIST pins are tied inactive.
+``B_DLY`` are tied to 1 and the BIST pins are tied inactive. The memory test
+of section 11 reaches the macros through the wrappers' own input registers
+and read captures.
 
 The accumulator update is read at edge u, captured at u+1, added at u+2 and
 written at u+3. Each new update is compared with the updates in flight at
@@ -554,6 +560,11 @@ attempts and what limits them.
 10 ECO 1
 ========
 
+This section describes release 1.3, which is built from its own commit.
+From release 2.0 the counter is part of the RTL, with the same function and
+the same two cycles from the link to the count, and the layout is built
+again with the rest of the design.
+
 ECO 1 makes release 1.3. Status counter 7, reserved and reading 0 up to
 release 1.2, becomes ``BANK_CONFLICTS`` (interface specification, sections
 6.3 and 8.3). The change is made on the spare cells of the release 1.2
@@ -786,3 +797,110 @@ The cells used in each group are listed in the table below.
    grid64                  19           2
    grid55 to grid63        19 each      1 each
    ======================  ===========  ======
+
+11 Memory test
+==============
+
+Release 2.0 tests the 14 SRAMs at speed through the functional path. The
+run, its registers and its results are specified in the interface
+specification, section 10. A controller, ``pfl_mbist``, issues one March C-
+operation a cycle to every SRAM at once, and a test collar in each wrapper
+(``pfl_sram_1p``, ``pfl_sram_2p``) feeds the operation into the wrapper's
+input registers and compares the read data behind its read capture. The
+macros' own BIST pins stay tied inactive.
+
+11.1 Command and collar
+-----------------------
+
+The command has 13 bits: run, request, write, an 8-bit address, the data
+value, the background (solid or checkerboard) and the inversion of the
+expected data. ``pfl_mbist`` drives it from registers, and each collar
+registers it again, so the broadcast nets to the 14 collars, up to about
+1.5 mm long, have a cycle of their own.
+
+The collar's select register is the registered run bit. Its multiplexer
+sits ahead of the wrapper's input registers for the address, the write
+data and the write bit. The requests of the function and of the test are
+joined by an OR, which also drives the input registers' clock-gate enables:
+the start rules of section 11.3 keep the function idle during a run, and
+the collar's request registers are 0 outside it, so the two never request
+in one cycle and the functional request path gains one gate. The write
+data of the test is formed in the collar from the value, the background
+and the address bit 0, so two nets per wrapper carry the pattern.
+
+The expected word follows each read through three stages of four
+registers (read, value, background, address bit 0), the wrapper's own
+latency from request to read data. The compare is taken in groups of eight
+bits into mismatch registers, which a sticky fail register then joins, so
+the reduction after the read data register has a cycle of its own. The
+compare covers exactly the bits that the function reads, which are the
+bits that keep a read capture after synthesis: 42 of a track word (37:0
+and 51:48), 38 of a cluster word (37:0) and all 32 of an accumulator word.
+No capture register is added on the macro outputs, whose read captures
+are the block's worst paths. The remaining 296 output bits, 22 of each
+track word and 26 of each cluster word, are written but not compared, and
+a fault in one of them cannot change a candidate.
+
+11.2 Sequence and timing
+------------------------
+
+Each background takes 2,560 operations, 10 for each of the 256 addresses
+(interface specification, section 10.1). A 64-word collar drops the
+requests above address 63, and the two-port collar reads on port A and
+writes on port B, one operation a cycle, so a read never meets a write to
+its address on one edge. The run takes the cycles in the table below,
+where ``w`` is the cycle in which the start write is done in the core.
+
+.. table:: Cycles of a run
+
+   ================  ===================================================================
+   Cycle             Event
+   ================  ===================================================================
+   ``w``             the start is accepted in ``pfl_regs``
+   ``w + 1``         busy is 1, the start register of ``pfl_regs`` goes to the controller
+   ``w + 2``         the controller's start register is set
+   ``w + 3``         the run bit is 1 at the controller's output
+   ``w + 4``         the first operation at the controller's output
+   ``w + 5123``      the last of the 5,120 operations at the controller's output
+   ``w + 5129``      the last compare has reached the fail registers of the collars
+   ``w + 5131``      the controller's finish and fail registers are set, the run bit is 0
+   ``w + 5132``      done is 1 and busy 0 in ``MBIST_STATUS``
+   ================  ===================================================================
+
+The controller holds the run for seven cycles after the last operation,
+one more than the collars need. The fail bits of the status are the
+controller's registers, loaded once at the end of the run.
+
+11.3 Start rules
+----------------
+
+``pfl_regs`` accepts a start write only when no event is in flight. A
+counter of the cycles since the last accepted event start holds at
+``L + 1``, where ``L`` is the latency (224, or 256 with one lane), and a
+start is accepted only with the counter at ``L + 1`` and no event start in
+the same cycle. An event start needs the run to be over, so the two starts
+are exclusive, and an assertion in ``pfl_regs`` checks it. While busy is
+1, start markers and valid items are counted as ignored and stray by the
+counters' existing rules. The touched flags of the accumulators mask the
+test data left in the SRAMs, and the stores are written before they are
+read in every event, so the first event after a run is processed as after
+a reset.
+
+11.4 Clock gating and reset
+---------------------------
+
+The controller's registers sit behind a clock gate whose enable is its
+start register, its run state and its finish pulse, and each collar's
+behind a gate enabled by the command's run bit and the collar's select
+register. Outside a run only the controller's two start registers are
+clocked. Every test register has the core reset, so a core reset stops a
+run and clears the status, and a reset of the APB side alone does not
+reach them.
+
+11.5 Size
+---------
+
+Synthesis gives 111,097 cells and 1,747,375 um2 of standard cells, against
+108,312 cells and 1,706,065 um2 in release 1.2 (run sy20). The design
+with ECO 1 and without the memory test gives 1,701,304 um2, so the memory
+test adds 46,072 um2 before placement and buffering.
