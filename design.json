@@ -21,6 +21,7 @@
     "rtl/pfl_sweep.sv",
     "rtl/pfl_regs.sv",
     "rtl/pfl_apb_if.sv",
+    "rtl/pfl_mbist.sv",
     "rtl/pfl_linker.sv"
   ],
   "inc": [],

@@ -2,7 +2,9 @@
 // pfl_acc_bank.sv : accumulator bank with forwarding
 // ===========================================================================
 
-module pfl_acc_bank (
+module pfl_acc_bank
+  import pfl_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -15,7 +17,9 @@ module pfl_acc_bank (
   input  logic [1:0]  op_count,
   output logic        rd_valid,
   output logic [23:0] rd_sum,
-  output logic [7:0]  rd_count
+  output logic [7:0]  rd_count,
+  input  mbist_cmd_t  test_cmd,
+  output logic        test_fail
 );
 
   // ---------------------------------------------------------------------------
@@ -254,7 +258,9 @@ module pfl_acc_bank (
     .rd_data   (mem_data),
     .wr_req    (add_valid & add_write),
     .wr_addr   (add_addr),
-    .wr_data   (updated)
+    .wr_data   (updated),
+    .test_cmd  (test_cmd),
+    .test_fail (test_fail)
   );
 
 endmodule

@@ -20,7 +20,9 @@ module pfl_cluster_store
   input  logic             pass_read_parity,
   input  logic [1:0][3:0]  pass_read_bin,
   input  logic [1:0][3:0]  pass_read_slot,
-  output logic [1:0][63:0] pass_item
+  output logic [1:0][63:0] pass_item,
+  input  mbist_cmd_t       test_cmd,
+  output logic [7:0]       test_fail
 );
 
   // SRAM {parity, bin[0], slot[0]}, address {bin[3:1], slot[3:1]}
@@ -54,8 +56,9 @@ module pfl_cluster_store
       end
 
       pfl_sram_1p #(
-        .WORDS (64),
-        .ADDR  (6)
+        .WORDS     (64),
+        .ADDR      (6),
+        .READ_BITS (CLU_READ_BITS)
       ) u_sram (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -64,7 +67,9 @@ module pfl_cluster_store
         .write     (write),
         .addr      (addr),
         .wdata     (wr_data[h]),
-        .rdata     (data[p][h])
+        .rdata     (data[p][h]),
+        .test_cmd  (test_cmd),
+        .test_fail (test_fail[4*p+h])
       );
 
       one_access : assert property (@(posedge clk) !(write && (load || pass)));

@@ -149,6 +149,10 @@ module pfl_linker
   logic                   inc_bank_conflicts;
   logic [7:0]             inc_neutrals_dropped;
   logic [1:0]             inc_shared_clusters;
+  logic                   mbist_start;
+  logic                   mbist_invert;
+  logic                   mbist_finish;
+  logic [MBIST_MACROS-1:0] mbist_fail;
 
   pfl_apb_if u_apb_if (
     .pclk        (pclk),
@@ -171,7 +175,9 @@ module pfl_linker
     .reg_error   (reg_error)
   );
 
-  pfl_regs u_regs (
+  pfl_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_mode              (test_mode),
@@ -200,7 +206,31 @@ module pfl_linker
     .inc_links_dropped      (inc_links_dropped),
     .inc_bank_conflicts     (inc_bank_conflicts),
     .inc_neutrals_dropped   (inc_neutrals_dropped),
-    .inc_shared_clusters    (inc_shared_clusters)
+    .inc_shared_clusters    (inc_shared_clusters),
+    .mbist_start            (mbist_start),
+    .mbist_invert           (mbist_invert),
+    .mbist_finish           (mbist_finish),
+    .mbist_fail             (mbist_fail)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+
+  // fail bits: track store 2p+h, cluster store 4+4p+h, accumulator 12+b
+  mbist_cmd_t              test_cmd;
+  logic [MBIST_MACROS-1:0] test_fail;
+
+  pfl_mbist u_mbist (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .start     (mbist_start),
+    .invert    (mbist_invert),
+    .fail_in   (test_fail),
+    .cmd       (test_cmd),
+    .finish    (mbist_finish),
+    .fail      (mbist_fail)
   );
 
   // ---------------------------------------------------------------------------
@@ -284,7 +314,9 @@ module pfl_linker
     .rd_parity (trk_rd_parity),
     .rd_req    (trk_rd_req),
     .rd_addr   (trk_rd_addr),
-    .rd_data   (trk_rd_data)
+    .rd_data   (trk_rd_data),
+    .test_cmd  (test_cmd),
+    .test_fail (test_fail[3:0])
   );
 
   pfl_cluster_store u_cluster_store (
@@ -303,7 +335,9 @@ module pfl_linker
     .pass_read_parity (neu_read_parity),
     .pass_read_bin    (neu_read_bin),
     .pass_read_slot   (neu_read_slot),
-    .pass_item        (neu_item)
+    .pass_item        (neu_item),
+    .test_cmd         (test_cmd),
+    .test_fail        (test_fail[11:4])
   );
 
   // every store write lands before the first read of its event
@@ -487,7 +521,9 @@ module pfl_linker
       .op_count   (op_count[b]),
       .rd_valid   (rd_valid[b]),
       .rd_sum     (rd_sum[b]),
-      .rd_count   (rd_count[b])
+      .rd_count   (rd_count[b]),
+      .test_cmd   (test_cmd),
+      .test_fail  (test_fail[12+b])
     );
   end
 

@@ -65,6 +65,23 @@ package pfl_pkg;
   // sweep control runs ahead of the schedule by this many cycles
   localparam int SWEEP_LEAD     = 2;
 
+  // memory test
+  localparam int MBIST_MACROS   = 14;
+
+  typedef struct packed {
+    logic       run;
+    logic       req;
+    logic       write;
+    logic [7:0] addr;
+    logic       value;
+    logic       board;
+    logic       invert;
+  } mbist_cmd_t;
+
+  // read data bits that the function uses, and so the compare covers
+  localparam logic [63:0] TRK_READ_BITS = 64'h000F_003F_FFFF_FFFF;
+  localparam logic [63:0] CLU_READ_BITS = 64'h0000_003F_FFFF_FFFF;
+
   // register defaults
   localparam logic [31:0] BLOCK_ID         = 32'h5046_4C31;
   localparam logic [10:0] WIN_ETA_RESET    = 11'd48;

@@ -4,7 +4,9 @@
 
 module pfl_regs
   import pfl_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -33,7 +35,11 @@ module pfl_regs
   input  logic [1:0]             inc_links_dropped,
   input  logic                   inc_bank_conflicts,
   input  logic [7:0]             inc_neutrals_dropped,
-  input  logic [1:0]             inc_shared_clusters
+  input  logic [1:0]             inc_shared_clusters,
+  output logic                   mbist_start,
+  output logic                   mbist_invert,
+  input  logic                   mbist_finish,
+  input  logic [MBIST_MACROS-1:0] mbist_fail
 );
 
   // ---------------------------------------------------------------------------
@@ -45,8 +51,10 @@ module pfl_regs
   logic [5:0] items_left;
   logic       parity;
   logic       running;
+  logic       test_busy;
 
-  assign accept        = trk_start && clu_start && since == 8'(EVENT_INTERVAL);
+  // no event starts during a memory test run
+  assign accept        = trk_start && clu_start && since == 8'(EVENT_INTERVAL) && !test_busy;
   assign accept_parity = parity;
   assign running       = items_left != 6'd0;
   assign evt_items     = accept || running;
@@ -83,6 +91,8 @@ module pfl_regs
   localparam logic [11:0] ADDR_DR2_MAX       = 12'h088;
   localparam logic [11:0] ADDR_QUAL_MIN      = 12'h08C;
   localparam logic [11:0] ADDR_NEU_ET_MIN    = 12'h090;
+  localparam logic [11:0] ADDR_MBIST_CTRL    = 12'h0C0;
+  localparam logic [11:0] ADDR_MBIST_STATUS  = 12'h0C4;
   localparam logic [11:0] ADDR_COUNTER       = 12'h100;
 
   logic                 hit_id;
@@ -94,6 +104,8 @@ module pfl_regs
   logic                 hit_dr2_max;
   logic                 hit_qual_min;
   logic                 hit_neu_et_min;
+  logic                 hit_mbist_ctrl;
+  logic                 hit_mbist_status;
   logic [COUNTERS-1:0]  hit_counter;
   logic                 mapped;
   logic                 read_only;
@@ -107,6 +119,8 @@ module pfl_regs
   assign hit_dr2_max    = reg_addr == ADDR_DR2_MAX;
   assign hit_qual_min   = reg_addr == ADDR_QUAL_MIN;
   assign hit_neu_et_min = reg_addr == ADDR_NEU_ET_MIN;
+  assign hit_mbist_ctrl   = reg_addr == ADDR_MBIST_CTRL;
+  assign hit_mbist_status = reg_addr == ADDR_MBIST_STATUS;
 
   for (genvar i = 0; i < EDGES; i++) begin : g_edge_hit
     assign hit_edge[i] = reg_addr == ADDR_EDGE + 12'(4 * i);
@@ -116,8 +130,12 @@ module pfl_regs
     assign hit_counter[j] = reg_addr == ADDR_COUNTER + 12'(4 * j);
   end
 
-  assign read_only = hit_id || |hit_counter;
+  logic test_request;
+  logic test_refused;
+
+  assign read_only = hit_id || hit_mbist_status || |hit_counter;
   assign mapped    = read_only
+                  || hit_mbist_ctrl
                   || hit_commit
                   || hit_clear
                   || |hit_edge
@@ -126,8 +144,56 @@ module pfl_regs
                   || hit_dr2_max
                   || hit_qual_min
                   || hit_neu_et_min;
-  assign reg_error = !mapped || (reg_write && read_only);
+  assign reg_error = !mapped || (reg_write && read_only) || test_refused;
   assign write     = reg_access && reg_write && mapped && !read_only;
+
+  // ---------------------------------------------------------------------------
+  // Memory test start
+  // ---------------------------------------------------------------------------
+
+  // A run may start only with no event in flight: no start accepted in the
+  // last LATENCY cycles nor in this one. In the same cycle the event wins
+  // and the write is refused.
+  localparam int LATENCY = LANES == 1 ? 256 : 224;
+
+  logic [8:0] quiet;
+  logic       test_start;
+  logic       test_done;
+
+  assign test_request = reg_write && hit_mbist_ctrl && reg_wdata[0];
+  assign test_refused = test_request && (accept || test_busy || quiet != 9'(LATENCY + 1));
+  assign test_start   = reg_access && test_request && !test_refused;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= 9'(LATENCY + 1);
+    end else if (accept) begin
+      quiet <= 9'd1;
+    end else if (quiet != 9'(LATENCY + 1)) begin
+      quiet <= quiet + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_busy    <= 1'b0;
+      test_done    <= 1'b0;
+      mbist_start  <= 1'b0;
+      mbist_invert <= 1'b0;
+    end else begin
+      mbist_start <= test_start;
+      if (test_start) begin
+        test_busy    <= 1'b1;
+        test_done    <= 1'b0;
+        mbist_invert <= reg_wdata[1];
+      end else if (mbist_finish) begin
+        test_busy <= 1'b0;
+        test_done <= 1'b1;
+      end
+    end
+  end
+
+  start_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(accept && test_start));
 
   // ---------------------------------------------------------------------------
   // Programmed set
@@ -419,6 +485,11 @@ module pfl_regs
     end
     if (hit_neu_et_min) begin
       reg_rdata[15:0] = prog_neu_et_min;
+    end
+    if (hit_mbist_status) begin
+      reg_rdata[MBIST_MACROS-1:0] = test_done ? mbist_fail : '0;
+      reg_rdata[16]               = test_done;
+      reg_rdata[17]               = test_busy;
     end
     for (int j = 0; j < COUNTERS; j++) begin
       if (hit_counter[j]) begin

@@ -2,7 +2,9 @@
 // pfl_track_store.sv : track SRAMs, ping-pong by event parity
 // ===========================================================================
 
-module pfl_track_store (
+module pfl_track_store
+  import pfl_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
@@ -13,7 +15,9 @@ module pfl_track_store (
   input  logic             rd_parity,
   input  logic [1:0]       rd_req,
   input  logic [7:0]       rd_addr,
-  output logic [1:0][63:0] rd_data
+  output logic [1:0][63:0] rd_data,
+  input  mbist_cmd_t       test_cmd,
+  output logic [3:0]       test_fail
 );
 
   // SRAM {parity, slot[0]}, address {bin, slot[4:1]}
@@ -29,8 +33,9 @@ module pfl_track_store (
       assign read  = rd_req[h] && rd_parity == p[0];
 
       pfl_sram_1p #(
-        .WORDS (256),
-        .ADDR  (8)
+        .WORDS     (256),
+        .ADDR      (8),
+        .READ_BITS (TRK_READ_BITS)
       ) u_sram (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -39,7 +44,9 @@ module pfl_track_store (
         .write     (write),
         .addr      (write ? wr_addr[h] : rd_addr),
         .wdata     (wr_data[h]),
-        .rdata     (data[p][h])
+        .rdata     (data[p][h]),
+        .test_cmd  (test_cmd),
+        .test_fail (test_fail[2*p+h])
       );
 
       one_access : assert property (@(posedge clk) !(write && read));
