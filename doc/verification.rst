@@ -411,3 +411,175 @@ caught 26 of 30 mutants, exactly the 85% that the sign-off asks for, and
 release, so the two new survivors above were answered by reasoning, not
 by stimulus, and a later draw may fall below the bar.
 
+9 Memory test faults
+====================
+
+9.1 Fault bench
+---------------
+
+The sign-off testbench sees only the pins and runs on fault-free memories,
+so the fail bits of the memory test (the interface specification, section
+10) are checked by a testbench of the project, ``tb/pfl_fault_tb.sv``. It
+drives ``pfl_linker`` at its pins alone. After both resets it reads ``ID``
+and ``MBIST_STATUS``, which must be 0, writes ``MBIST_CTRL`` to start a run
+and reads ``MBIST_STATUS`` until done is 1. Every read before that must give
+busy alone, and the first read with done and the one after it must give
+exactly the expected fail bits. The first read of done must complete 5,132
+to 5,196 cycles of ``clk`` after the start write completes, since both ends
+carry an APB crossing.
+
+The clock gates run on the kit's cell models. The three SRAM macros run on
+behavioural models of the testbench (``tb/pfl_sram_fault_models.sv``) with
+the ports and the read and write behaviour of the kit's macros. Each model
+keeps a fault-free copy of its words beside the faulty one. A run with a
+fault fails unless the fault was placed in exactly one instance and at
+least one read of that instance differed from the fault-free copy.
+
+9.2 Fault kinds
+---------------
+
+One fault is placed in the macro instance whose path ends in
+``+fault_macro`` (for example ``dut.g_bank[1].u_acc_bank.u_sram.u_macro``).
+For the coupling kinds, ``+fault_addr`` and ``+fault_bit`` name the victim
+and ``+fault_other`` and ``+fault_other_bit`` the aggressor. The kinds are
+given in the table below.
+
+.. table:: Fault kinds
+
+   ==============  ===========================  ===================================================================
+   ``+fault``      Further plusargs             Behaviour
+   ==============  ===========================  ===================================================================
+   ``stuck0``      ``fault_addr``,              The cell reads 0 (``stuck1``: 1) whatever is written
+   ``stuck1``      ``fault_bit``
+   ``rise``        ``fault_addr``,              The cell does not change from 0 to 1 (``fall``: from 1 to 0)
+   ``fall``        ``fault_bit``
+   ``address``     ``fault_addr``,              Every access to word ``fault_addr`` reaches word ``fault_other``
+                   ``fault_other``
+   ``invert``      victim, aggressor,           A rise (``up``) or fall (``down``) of the aggressor inverts the
+                   ``fault_edge``               victim
+   ``idempotent``  victim, aggressor,           The same transition writes ``fault_value`` into the victim
+                   ``fault_edge``,
+                   ``fault_value``
+   ``state``       victim, aggressor,           The victim reads ``fault_value`` while the aggressor holds
+                   ``fault_state``,             ``fault_state``
+                   ``fault_value``
+   ==============  ===========================  ===================================================================
+
+9.3 Cases
+---------
+
+The cases stand in ``tb/pfl_fault_cases.txt``, one name and its plusargs
+a line. ``+expect_fail`` holds the expected bits 13:0 of ``MBIST_STATUS``,
+which follow the fail bit table of the interface specification, section
+10.3. Two cases place a fault in a bit that the compare does not cover and
+expect no fail bit. The cases are listed in the table below.
+
+.. table:: Fault bench cases
+
+   ======================  ==============================  ==================================================  ========
+   Case                    SRAM (fail bit)                 Fault                                               13:0
+   ======================  ==============================  ==================================================  ========
+   ``good``                none                            none                                                0x0000
+   ``good_inverted``       none, inverted run              none                                                0x3FFF
+   ``trk_stuck0_b51``      track, parity 0, half 1 (1)     stuck at 0, word 200 bit 51                         0x0002
+   ``trk_stuck1_b0``       track, parity 1, half 0 (2)     stuck at 1, word 0 bit 0                            0x0004
+   ``trk_fall_b48``        track, parity 0, half 0 (0)     no fall, word 255 bit 48                            0x0001
+   ``trk_invert_b49``      track, parity 1, half 1 (3)     word 20 bit 49 inverted by a rise of word 10 bit 5  0x0008
+   ``trk_stuck1_b40``      track, parity 1, half 1 (3)     stuck at 1, word 17 bit 40, not covered             0x0000
+   ``clu_rise_b37``        cluster, parity 0, bank 2 (6)   no rise, word 63 bit 37                             0x0040
+   ``clu_fall_b12``        cluster, parity 1, bank 1 (9)   no fall, word 5 bit 12                              0x0200
+   ``clu_address``         cluster, parity 1, bank 3 (11)  word 40 reaches word 41                             0x0800
+   ``clu_state_b30``       cluster, parity 0, bank 0 (4)   word 7 bit 30 reads 0 while word 8 bit 30 is 1      0x0010
+   ``clu_idempotent_b36``  cluster, parity 1, bank 0 (8)   word 60 bit 36 set to 0 by a rise of word 2 bit 0   0x0100
+   ``clu_stuck0_b50``      cluster, parity 0, bank 3 (7)   stuck at 0, word 33 bit 50, not covered             0x0000
+   ``acc_stuck1_b31``      accumulator, bank 1 (13)        stuck at 1, word 128 bit 31                         0x2000
+   ``acc_address``         accumulator, bank 0 (12)        word 3 reaches word 9                               0x1000
+   ``acc_rise_b16``        accumulator, bank 0 (12)        no rise, word 77 bit 16                             0x1000
+   ``acc_idempotent_b17``  accumulator, bank 1 (13)        word 100 bit 17 set to 1 by a fall of word 200      0x2000
+                                                           bit 3
+   ======================  ==============================  ==================================================  ========
+
+9.4 Runs and bad inputs
+-----------------------
+
+Each case is one simulation on two threads, and the cases run one after
+another. The two targets and their results are given in the table below.
+
+.. table:: Fault bench runs
+
+   ============================  ========================================  ========================================
+   Target                        Passes when                               Result
+   ============================  ========================================  ========================================
+   ``make fault-bench``          Every case ends in ``FAULT BENCH PASS``   17 of 17 passed, 9 s
+   ``make fault-bench-nofault``  Each of the 13 cases with a fault and an  13 of 13 failed, 8 s
+                                 expected fail bit, run without its
+                                 ``+fault``, fails on its fail bits alone
+   ============================  ========================================  ========================================
+
+``FAULT_SIM_RTL`` can name changed copies of the RTL. Four changes, each in
+a copy outside the repository, gave the failures in the table below.
+
+.. table:: Fault bench on changed RTL
+
+   ==================================================  =================================================================
+   Change                                              Cases that failed
+   ==================================================  =================================================================
+   Every track bit covered (``TRK_READ_BITS`` all 1)   ``trk_stuck1_b40``, fail bit 3 set
+   Fail bits of the two accumulator banks swapped      The four accumulator cases
+   Single-port collars ignore the inversion            ``good_inverted``, bits 11:0 read 0
+   Elements 3 and 4 of the March run up                All 17 on the run length (3,106 cycles), and
+                                                       ``clu_idempotent_b36`` also on its fail bit
+   ==================================================  =================================================================
+
+9.5 Register unit bench
+-----------------------
+
+``make regs-bench`` runs the unit bench of ``pfl_regs``
+(``tb/pfl_regs_tb.sv``), which drives the block's inputs directly, so the
+core cycle ``w`` of a start write is known. Besides the checks of counter 7
+(section 4.1), it checks the start rules of the memory test:
+
+* A start write in the cycle of an accepted event start gives an error and
+  starts no run, and the event starts.
+* Start writes 1, 2, 100, 223 and 224 cycles after an accepted event start
+  are refused, and one 225 cycles after it starts a run. A second instance
+  with ``LANES`` at 1 refuses at 256 cycles and starts at 257.
+* A write with bit 0 at 0 has no effect, bit 1 sets ``mbist_invert``, a
+  write to ``MBIST_STATUS`` gives an error and ``MBIST_CTRL`` reads 0.
+* During a run, start writes are refused, start markers are not accepted,
+  and ``MBIST_STATUS`` reads busy alone although the fail inputs are held at
+  0x2C93.
+* From the cycle after ``mbist_finish``, ``MBIST_STATUS`` reads done and
+  the fail inputs, and holds them.
+* ``COUNTER_CLEAR`` during and after a run leaves ``MBIST_STATUS``. A new
+  start clears done, and a core reset during or after a run clears every
+  status bit.
+
+The bench makes 398 checks without error in 2 s. ``REGS_RTL`` can name a
+changed copy of ``pfl_regs.sv``. Each change in the table below, in a copy
+outside the repository, made the bench fail on the check named.
+
+.. table:: Register unit bench on changed copies
+
+   ==============================================  ==================================================================
+   Change                                          Failing check
+   ==============================================  ==================================================================
+   Event start left out of the refusal             Write in the cycle of an event start not refused, and the
+                                                   assertion that a run and an event never start in one cycle
+   Bound 223 cycles                                Write 224 cycles after an event start not refused
+   Bound 225 cycles                                Write 225 cycles after an event start refused
+   Bound 224 cycles with one lane                  One lane: write 256 cycles after an event start not refused
+   Busy left out of the refusal                    Write during a run not refused
+   Event starts accepted while busy                Start markers during a run accepted
+   Fail bits read without done                     ``MBIST_STATUS`` after reset reads 0x2C93
+   Busy bit read as 0                              First cycle of a run
+   Done never set                                  Cycle after ``mbist_finish``
+   ``COUNTER_CLEAR`` clears done                   ``COUNTER_CLEAR`` after a run
+   ``COUNTER_CLEAR`` clears busy                   ``COUNTER_CLEAR`` during a run
+   Bit 1 not taken                                 ``mbist_invert`` not set
+   Bit 0 ignored                                   Write with bit 0 at 0 starts a run
+   Done set in reset                               ``MBIST_STATUS`` after reset
+   ==============================================  ==================================================================
+
+The exact cycle of done at the pins is not checked by either bench, since
+the core cycle of an APB write is not seen there.
