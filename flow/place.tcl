@@ -42,6 +42,8 @@ puts "place: one site of padding on [llength $padded] masters"
 # Global placement and scan chains
 # ---------------------------------------------------------------------------
 
+source $flow_dir/collars.tcl
+
 set timing_driven [expr {[info exists ::env(FUNC_SDC)] && [file exists $::env(FUNC_SDC)]}]
 set density       0.70
 
@@ -58,7 +60,7 @@ source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
-foreach inst [concat $read_captures $spare_flops $spare_logic] {
+foreach inst [concat $collar_cells $input_registers $read_captures $spare_flops $spare_logic] {
   $inst setPlacementStatus PLACED
 }
 

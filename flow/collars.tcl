@@ -1,0 +1,136 @@
+# ===========================================================================
+# collars.tcl : SRAM input registers and test collars into their channel
+# ===========================================================================
+
+# Sourced by place.tcl before the first global placement. The collar's
+# compare reads the read captures, and its fail bit goes to the controller
+# in the middle. Left to the timing-driven placement, the compare drew the
+# captures toward the core: in the first layout of release 2.0 only 96 of
+# 536 captures were still reached without a buffer, and a cluster-store
+# capture missed setup by 0.63 ns at global route. The compare registers
+# (expected word, mismatch and fail) are therefore set in a row of the
+# channel on their macro's pin side, two rows beyond the read captures,
+# and held there through both global placements. The command registers
+# stay free: they drive the multiplexers at the input registers, which
+# stand on the core side of an inner-row macro, and held in the channel
+# they put 1.3 to 2.3 ns of select and pattern wire ahead of those
+# registers (run pl21).
+
+set collar_pattern {\.u_sram\.(check_|mismatch|test_fail)}
+set collar_row     [expr {42.0 + 2 * 3.78}]
+set collar_cells   {}
+
+set collars_of [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $collar_pattern $name] && [regexp {^(.*\.u_sram\.)} $name -> wrapper]} {
+    dict lappend collars_of $wrapper $inst
+  }
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  regexp {^(.*\.u_sram\.)} [string map {\\ {}} [$macro getName]] -> wrapper
+  if {![dict exists $collars_of $wrapper]} {
+    error "collars: no collar cells for [$macro getName]"
+  }
+  set cells [dict get $collars_of $wrapper]
+
+  # pin side, from the mean height of the read data pins
+  set box   [$macro getBBox]
+  set x0    [expr {double([$box xMin]) / $dbu}]
+  set x1    [expr {double([$box xMax]) / $dbu}]
+  set y0    [expr {double([$box yMin]) / $dbu}]
+  set y1    [expr {double([$box yMax]) / $dbu}]
+  set pin_y 0.0
+  set pins  0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      lassign [$iterm getAvgXY] found x y
+      set pin_y [expr {$pin_y + double($y) / $dbu}]
+      incr pins
+    }
+  }
+  set above [expr {$pin_y / $pins > ($y0 + $y1) / 2.0}]
+
+  # one row, spread evenly over the macro's width
+  set width 0.0
+  foreach inst $cells {
+    set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set gap [expr {max(0.0, ($x1 - $x0 - $width) / ([llength $cells] + 1))}]
+  set x   [expr {$x0 + $gap}]
+  foreach inst $cells {
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$above} {
+      set y [expr {$y1 + $collar_row}]
+    } else {
+      set y [expr {$y0 - $collar_row - $height}]
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend collar_cells $inst
+    set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $gap}]
+  }
+  puts [format "collars: %3d cells beside %s" [llength $cells] [$macro getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Input registers
+# ---------------------------------------------------------------------------
+
+# With the collar's multiplexer ahead of them, the placement set many input
+# registers of the inner-row macros on the core side, under the macro from
+# their pins: the multiplexer stood in the channel and the wire from it ran
+# round the macro column and back (a cluster-store write data register
+# missed setup by 2.36 ns at global route, run pl22). Every register that
+# drives a macro input pin is therefore set at its pin's x on the pin side,
+# one row beyond the read captures, and held through both global
+# placements. The functional logic then reaches it through one gap.
+set input_row       [expr {42.0 + 3.78}]
+set input_registers {}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box      [$macro getBBox]
+  set x0       [expr {double([$box xMin]) / $dbu}]
+  set x1       [expr {double([$box xMax]) / $dbu}]
+  set y0       [expr {double([$box yMin]) / $dbu}]
+  set y1       [expr {double([$box yMax]) / $dbu}]
+  set middle_y [expr {($y0 + $y1) / 2.0}]
+  set moved    0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [lsearch -exact $input_registers $inst] >= 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x  [expr {double($pin_x) / $dbu}]
+    set pin_y  [expr {double($pin_y) / $dbu}]
+    set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$pin_y > $middle_y} {
+      set y [expr {$y1 + $input_row}]
+    } else {
+      set y [expr {$y0 - $input_row - $height}]
+    }
+    set x [expr {min(max($pin_x - $width / 2.0, $x0), $x1 - $width)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend input_registers $inst
+    incr moved
+  }
+  puts [format "collars: %3d input registers beside %s" $moved [$macro getName]]
+}
