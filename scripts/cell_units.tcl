@@ -35,8 +35,13 @@ proc cell_units::sequential {master_name} {
   regexp {^sg13g2_(s?df|s?dl[hl])} $master_name
 }
 
+# The memory test collars sit inside the SRAM wrappers and are drawn as a
+# unit of their own.
 proc cell_units::name_unit {name} {
   set plain [string map {\\ {}} $name]
+  if {[regexp {\.u_sram\.(test_|check_|mismatch|u_collar_gate)} $plain]} {
+    return collar
+  }
   set dot [string first . $plain]
   if {$dot < 0} {
     return top

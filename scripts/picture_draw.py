@@ -22,7 +22,8 @@ unit_palette = [
     "#e68fac", "#c2b280", "#882d17", "#8db600", "#00a3a3", "#f99379", "#1f2a7a",
     "#b3446c", "#654522", "#2b3d26",
 ]
-unit_fixed = {"top": "#c8c8c8", "clock": "#000000", "spare": "#ff00ff", "eco1_nets": "#0050ff"}
+unit_fixed = {"top": "#c8c8c8", "clock": "#000000", "spare": "#ff00ff",
+              "collar": "#00e000", "u_mbist": "#ff2000"}
 
 # usage in steps of 10 % along the turbo scale, then overflow
 usage_palette = [
