@@ -35,3 +35,18 @@ $(RESET_SIM_STAMP):
 	grep -F 'checked ' $(RESET_SIM_DIR)/reset_sim.log
 	grep -Fx 'RESET SIM PASS' $(RESET_SIM_DIR)/reset_sim.log
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Routed netlist
+# ---------------------------------------------------------------------------
+
+# The final routed netlist in place of the RTL. Every scan chain ends on a
+# register on a reset tree, so scan_out is compared as well.
+LAYOUT_RESET_NETLIST ?= $(LAYOUT_DIR)/$(DESIGN_NAME).v
+LAYOUT_RESET_DIR     ?= build/layout_reset_sim
+
+.PHONY: layout-reset-sim
+layout-reset-sim:
+	@test -f $(LAYOUT_RESET_NETLIST) || { echo "layout-reset-sim: FAIL no netlist $(LAYOUT_RESET_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_DIR=$(LAYOUT_RESET_DIR) \
+	  RESET_SIM_FILES="$(LAYOUT_RESET_NETLIST) tb/pfl_reset_tb.sv"
