@@ -47,7 +47,7 @@ PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 # signoff/pending lists its key, and a sign-off check only while it lists
 # the item; the sign-off command applies its own pending rows.
 ci:
-	$(MAKE) bench mutants synth place early equiv
+	$(MAKE) bench mutants fault-bench regs-bench synth place early equiv
 	$(MAKE) gds
 	$(MAKE) layout-signoff equiv-layout
 	$(call project_check,check-floorplan,floorplan_check)
@@ -55,6 +55,8 @@ ci:
 	$(call project_check,scan-sim,scan_shift)
 	$(call project_check,report-trunks,clock_trunks)
 	$(call project_check,report-reserved,reserved_tracks)
+	$(call project_check,layout-reset-sim,layout_reset_sim)
+	$(call project_check,check-pins,pin_positions)
 
 project_check = $(MAKE) --no-print-directory $(1) || { grep -Eq '^$(2)[[:space:]]' signoff/pending \
                 && echo "$(1): fails, listed in signoff/pending under $(2)"; }
@@ -112,11 +114,38 @@ layout-signoff: gds
 # Everything from a clean checkout: the layout to GDS, the hand-off views
 # that the sign-off compares with their committed copies, the whole
 # sign-off, and the project's own checks, each under its pending key while
-# it fails.
+# it fails. The power and drop of the memory test follow.
 signoff: synth layout handoff
 	signoff run $(CONFIG) --out build/signoff/pfl_linker
+	$(MAKE) --no-print-directory fault-bench fault-bench-nofault regs-bench
 	$(call project_check,check-floorplan,floorplan_check)
 	$(call project_check,reset-sim,reset_sim)
 	$(call project_check,scan-sim,scan_shift)
 	$(call project_check,report-trunks,clock_trunks)
 	$(call project_check,report-reserved,reserved_tracks)
+	$(call project_check,layout-reset-sim,layout_reset_sim)
+	$(call project_check,check-pins,pin_positions)
+	$(MAKE) --no-print-directory mbist-power
+
+# ---------------------------------------------------------------------------
+# Memory test power
+# ---------------------------------------------------------------------------
+
+# Power and static drop of the layout on the bench's memory test run
+MBIST_CONFIG := signoff/pfl_linker_mbist.toml
+
+.PHONY: mbist-power
+mbist-power: gds
+	signoff run $(MBIST_CONFIG) --only power,ir --out build/signoff/pfl_linker_mbist
+
+# ---------------------------------------------------------------------------
+# Pin positions
+# ---------------------------------------------------------------------------
+
+# The hand-off abstract keeps every pin of release 1.3 in place. Only the
+# abstract is written here, not the timing views.
+PINS_REFERENCE := views/release-1.3/$(DESIGN_NAME).lef
+
+.PHONY: check-pins
+check-pins: $(ABSTRACT_STAMP)
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/$(DESIGN_NAME).lef --reference $(PINS_REFERENCE)

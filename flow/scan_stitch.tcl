@@ -89,6 +89,30 @@ proc first_stage {inst} {
   return 0
 }
 
+# Flops on the core or APB reset tree: the reset comes from a reset port,
+# straight or through its synchronizer's test bypass, and not from a tie.
+set reset_ports {rst_n presetn}
+proc on_reset_tree {inst} {
+  global reset_ports
+  lassign [source_of [[$inst findITerm RESET_B] getNet]] kind driver
+  if {$kind eq "port"} {
+    return [expr {[$driver getName] in $reset_ports}]
+  }
+  if {$kind ne "inst"} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [$iterm getNet]] input_kind input
+    if {$input_kind eq "port" && [$input getName] in $reset_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
@@ -170,20 +194,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [concat [snake $apb_flops 1] [list lockup] $members]
   }
 
-  # Synchronizer first stages stay off both ends, and so do spare flops,
-  # which have no reset and would leave scan_out unknown after one.
-  foreach {end step} {0 1 end -1} {
-    set at [expr {$end eq "0" ? 0 : [llength $members] - 1}]
-    set swap $at
-    while {[lindex $members $swap] eq "lockup"
-           || [first_stage [lindex $members $swap 0]]
-           || [string match spare_* [[lindex $members $swap 0] getName]]} {
-      incr swap $step
-    }
-    set element [lindex $members $at]
-    lset members $at [lindex $members $swap]
-    lset members $swap $element
+  # No synchronizer first stage or spare flop opens a chain.
+  set swap 0
+  while {[lindex $members $swap] eq "lockup"
+         || [first_stage [lindex $members $swap 0]]
+         || [string match spare_* [[lindex $members $swap 0] getName]]} {
+    incr swap
   }
+  set element [lindex $members 0]
+  lset members 0 [lindex $members $swap]
+  lset members $swap $element
+
+  # The last flop drives scan_out, which must be known once reset has
+  # acted. The flop on a reset tree that lies nearest the chain's end, of
+  # those behind the lockup latch, moves to the end. Its neighbours are
+  # joined to each other, so the chain keeps its length.
+  lassign [lindex $members end] tail tail_x tail_y
+  set start [expr {max(1, [lsearch -exact $members lockup] + 1)}]
+  set best  -1
+  set gap   Inf
+  for {set index $start} {$index < [llength $members]} {incr index} {
+    lassign [lindex $members $index] inst x y
+    set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+    if {$distance < $gap && ![first_stage $inst]
+        && ![string match spare_* [$inst getName]] && [on_reset_tree $inst]} {
+      set best  $index
+      set gap   $distance
+    }
+  }
+  if {$best < 0} {
+    error "scan_stitch: chain $chain has no flop on a reset tree to end on"
+  }
+  set element [lindex $members $best]
+  set members [concat [lreplace $members $best $best] [list $element]]
+  puts [format "scan_stitch: chain %d ends on %s, moved %.1f um from the end" \
+          $chain [[lindex $element 0] getName] $gap]
   lappend chains $members
 }
 
