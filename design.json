@@ -47,7 +47,9 @@
       "+test=limits",
       "+test=conflicts",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=mbist",
+      "+test=modes"
     ]
   },
   "spec": "doc/interface.rst",

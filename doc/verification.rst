@@ -49,11 +49,12 @@ section 6.
    =====  ==========================================================================
    1      APB operations that take effect in this cycle
    2      Start markers, event start and ``START_IGNORED``, binning of valid items
-   3      Sweep plan and neutral pass order of every event at event cycle 72
-   4      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
-   5      Issue of up to two tracks and their link search
-   6      Each bank: link arrivals, merge and queue, then apply or neutral grant
-   7      Formatter: arrivals checked against the frame, on the pins in the next cycle
+   3      Memory test start write of this cycle: run start or refusal
+   4      Sweep plan and neutral pass order of every event at event cycle 72
+   5      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
+   6      Issue of up to two tracks and their link search
+   7      Each bank: link arrivals, merge and queue, then apply or neutral grant
+   8      Formatter: arrivals checked against the frame, on the pins in the next cycle
    =====  ==========================================================================
 
 The sweep plan is computed from the held track and cluster counts of each
@@ -71,6 +72,19 @@ The model raises an error, and the generator fails, when more than two
 candidates arrive in one cycle or when a candidate would be on the pins
 outside its event's frame (see section 6.3 of this plan).
 
+A write done in core cycle ``w`` belongs to model cycle ``w - 1``, whose
+input word the core takes in cycle ``w``. A start write of ``MBIST_CTRL``
+in model cycle ``e`` is decided after the start markers of that cycle, so
+an event start in ``e`` wins. The write is refused when an event start was
+accepted in cycles ``e - 224`` to ``e`` or a run is in progress. Otherwise
+the run reads busy in cycles ``e + 1`` to ``e + 5131`` and done from
+``e + 5132``, and start markers in the busy cycles are ignored. The SRAM
+models are fault-free, so the fail bits after a run are 0, or 0x3FFF after
+an inverted run. Start markers and valid items during a run are counted
+in ``START_IGNORED`` and ``STRAY_ITEMS``, and the first event after a run
+is modelled as any other, with its event number and parity following on
+from before the run.
+
 2.2 Self-test
 -------------
 
@@ -81,7 +95,13 @@ between two clusters at equal ``d2`` (the lower window index wins), the
 quality cut and the bin count with an unordered edge. It also feeds the
 formatter two arrivals in the first and the last cycle of a frame, which must
 pass, and three arrivals in one cycle, an arrival one cycle before the frame
-and one after it, each of which must raise the schedule error. The option
+and one after it, each of which must raise the schedule error. For the
+memory test it checks a start write one cycle before, in and one cycle
+after the cycle of an event start, 224 and 225 cycles after it, a write
+with bit 0 at 0, the status in the first and last busy cycle and the
+first done cycle, the fail bits of an inverted run and markers in the last
+busy cycle and the cycle after. The expected values are written as
+numbers, not from the model's constants. The option
 ``--self-test-wrong`` inserts a wrong expectation and must make the
 generator fail.
 
@@ -147,7 +167,14 @@ APB operation are listed in the table below.
    4     Read, ``apb_pslverr`` expected
    5     Core reset: ``rst_n`` low from the pin cycle for ``data`` clk cycles
    6     APB reset: ``presetn`` low from the pin cycle for ``data`` pclk cycles
+   8     Timed write, ``OKAY`` expected
+   9     Timed write, ``apb_pslverr`` expected
+   10    Timed read, ``data`` and ``OKAY`` expected
    ====  ====================================================================
+
+The pin cycle of a timed access is the model cycle in which it must be
+done, so the core takes the access together with the input word of that
+pin cycle. Section 4.2 gives how the testbench achieves this.
 
 Operations at pin cycle 0 are made before the first stimulus line, in file
 order, with the traffic idle. Every other operation starts at the first
@@ -230,6 +257,114 @@ patched RTL and failed 9 of 10 on the release RTL, each on slot 7, and the
 unit bench made 335 checks without error (runs tb2, tb4 and tb5, run record
 *ECO 1 testbench, coverage and mutants*).
 
+4.2 Release 2.0
+---------------
+
+Release 2.0 adds the memory test (interface specification, section 10),
+which the model covers as given in section 2.1. The testbench adds the two
+runs listed in the table below, each from a case of the generator.
+
+.. table:: Added runs of release 2.0
+
+   ==============  ===========  ======================================================================================
+   Run             Pin cycles   Coverage
+   ==============  ===========  ======================================================================================
+   ``mbist``       11,362       A fault-free run and then an inverted run from timed start writes. Status busy
+                                (0x20000) during both, busy in the last busy cycle ``w + 5131`` of the first run and
+                                done with 0x3FFF in the first done cycle ``w + 5132`` of the second, done after
+                                each; two events after the runs
+   ``modes``       8,357        Start writes done with the start of an event, one cycle after it, 224 and 225 cycles
+                                after it and one cycle before its markers; start writes during an event and during a
+                                run. During an inverted run: status reads, markers on both and on one stream, stray
+                                items, counter reads, ``COUNTER_CLEAR``, a committed ``WIN_ETA``, an APB reset with a
+                                status read held by it, a marker and an item in the last busy cycle. The first event
+                                after the run in its first done cycle, with a timed status read there. A second run
+                                stopped by a core reset, status 0 after it and two events numbered from 0. A write
+                                with bit 0 at 0, a read of ``MBIST_CTRL`` and a write of ``MBIST_STATUS``
+   ==============  ===========  ======================================================================================
+
+Every read of ``MBIST_STATUS`` is also checked on its own: bits 31:18 and
+15:14 are 0, busy and done are never 1 together, and the fail bits are 0
+while done is 0. The ``mbist`` run prints ``FIGURE mbist_from_ns`` when the
+fault-free start write begins and ``FIGURE mbist_to_ns`` when the first
+read of its done completes (20,735 and 54,335 ns on the RTL), so that a
+sign-off configuration can take the power window of a memory test run from
+them. The fail bits of faulty memories are checked by the fault bench
+(section 9).
+
+4.3 Timed accesses
+------------------
+
+The testbench finds the core cycle of an access from the pins alone. It
+can stretch one low phase of ``pclk`` so that a rising edge comes 3.0 ns
+after the rising ``clk`` edge that starts a chosen pin cycle ``X``, and it
+starts the access on that edge. Both clocks and the access then repeat the
+same pattern each time, so the access is done in core cycle ``X + k`` for a
+fixed ``k``. The alignment is asked for 12 ``clk`` cycles ahead, so one low
+phase of ``pclk`` grows by up to about 80 ns, which only slows the APB
+side.
+
+Before the traffic of a case with timed accesses, a sweep measures ``k``.
+For each offset ``d`` from 2 to 18 the testbench starts a
+``COUNTER_CLEAR`` write from an edge aligned to ``X``, drives both start
+markers in pin cycle ``X + d`` and then reads ``EVENTS`` and
+``START_IGNORED``. The markers are taken in core cycle ``X + d + 1``, and a
+clear in the cycle in which a counter counts wins (interface
+specification, section 8.3), so ``EVENTS`` reads 1 exactly when ``d`` is
+``k`` or more. ``START_IGNORED`` must read 0, ``EVENTS`` must read 0 at
+``d`` = 2, and the sweep must find exactly one switch to 1, or the run
+fails. The points are 136 cycles apart, so every start is accepted, and a
+core reset after the sweep clears its events and counts before the case
+begins. The clear and the start write take one path through the APB
+interface, so a timed access for pin cycle ``e`` is started from an edge
+aligned to pin cycle ``e - k + 1``. On the RTL the switch is at ``d`` = 8
+in both runs, and timed accesses are aligned seven cycles ahead.
+
+With the offset known, the three start writes around an event start are
+placed in the model's cycles ``s - 1``, ``s`` and ``s + 1`` of markers in
+pin cycle ``s``, which the core takes in cycle ``s + 1``. The bounds of a
+run are read in cycles ``e + 5131`` and ``e + 5132`` of a start write in
+cycle ``e``, and a marker in cycle ``e + 5131`` is ignored while one in
+``e + 5132`` starts an event.
+
+4.4 Bad inputs
+--------------
+
+Each change in the table below was made in a copy of the RTL outside the
+repository and built with assertions off, as the mutants are. Every
+change failed at least one of the two runs, with the first failure shown.
+With assertions on, the first change stops at ``start_exclusive`` in
+``pfl_regs`` before the testbench reports.
+
+.. table:: Runs on changed RTL
+
+   ======================================================  ========  ==============================================================
+   Change                                                  Failed    First failure
+   ======================================================  ========  ==============================================================
+   An event start in the cycle of a start write does not   modes     The start write with the markers completes without
+   refuse it                                                         ``apb_pslverr``
+   Start refused up to 223 cycles after an event start     modes     The write 224 cycles after completes without ``apb_pslverr``
+   Start refused up to 225 cycles after an event start     modes     The write 225 cycles after gives ``apb_pslverr``
+   Markers accepted in the first busy cycle                modes     Output mismatch: the markers one cycle after the start
+                                                                     write start an event
+   Run one cycle shorter (drain to 6)                      both      Status done in cycle ``w + 5131``
+   Done one cycle later (finish registered once more)      both      Status busy in cycle ``w + 5132``
+   Inversion bit not taken by the controller               both      Inverted run done with fail bits 0
+   ``COUNTER_CLEAR`` ends the run                          modes     Status 0 after the clear
+   Controller reset by the APB reset as well               modes     Status busy at the end of the run
+   Controller not reset by the core reset                  modes     Output mismatch in the first event after the reset
+   Accumulator collar select never released                both      Output mismatch in the first event after a run
+   Fail bits read without done                             modes     Status 0x23FFF during the second run
+   A clear in a counting cycle keeps that count            modes     The sweep's switch moves by one, and the write 224 cycles
+                                                                     after an event completes without ``apb_pslverr``
+   Sweep offsets 2 to 6 only (copy of the testbench)       both      ``timing sweep: 0 switch points``
+   ======================================================  ========  ==============================================================
+
+The model's self-test failed on a copy of the model with the refusal bound
+at 223, with the busy span one cycle shorter, with 13 fail bits and with
+markers accepted during a run. The generator failed on a copy of the
+``modes`` case whose run-starting write was not timed.
+
 5 Register access timing
 ========================
 
@@ -256,6 +391,14 @@ below and fails when a case breaks one.
 * Around a core reset of ``D`` cycles from pin cycle ``R``, accesses start
   either between ``R`` and ``R + D`` or at least 40 cycles after ``R + D``,
   and none is in progress when the reset is asserted.
+* A start write that starts a run is timed (section 4.3). A start write
+  that is not timed is at least 40 cycles away from every accepted start,
+  from the cycle 224 cycles after it and from the start and end of every
+  run, and a read of ``MBIST_STATUS`` that is not timed is 40 cycles away
+  from the start and end of every run, so their outcome does not depend on
+  the cycle in which they are done.
+* A timed access starts at least 40 cycles after the end of the access
+  before it and of any APB reset, so that ``pclk`` can be aligned for it.
 
 An access that starts between ``R`` and ``R + D`` is expected to end with
 ``apb_pslverr``. The one that starts at ``R + D`` still finds the reset
@@ -341,14 +484,21 @@ The items below are not checked by these runs.
 * Saturation of a status counter at 0xFFFF, which needs about 16,000 cycles
   of stray items. For ``BANK_CONFLICTS`` the unit bench checks it (section
   4.1).
-* A ``COUNTER_CLEAR`` in the cycle in which a counter counts, and any other
-  operation within 40 cycles of the traffic it could race with.
+* A ``COUNTER_CLEAR`` in the cycle in which a counter counts, apart from
+  ``EVENTS`` in the timing sweep (section 4.3), and any other operation
+  within 40 cycles of the traffic it could race with.
 * An access that starts between 1 and 40 cycles after a core reset ends,
   whose outcome depends on the synchronizer phases.
 * Scan, ``test_mode`` and the APB protocol beyond the responses listed in
   the case files.
 * Traffic in cycle ``R + D + 2`` of a core reset, the first cycle after the
   release. The model and the block both take it, but no case drives it.
+* Faulty memories. The SRAM models are fault-free, so the runs see only
+  fail bits of 0 and of 0x3FFF, and a change that alters the written and
+  the expected test data alike (the checkerboard, for example) leaves the
+  pins unchanged. The fault bench covers the fail bits (section 9).
+* The refusal bound of 256 cycles with one lane, which the block does not
+  build. The register unit bench checks it (section 9.5).
 
 8 Mutation analysis
 ===================
@@ -410,6 +560,19 @@ caught 26 of 30 mutants, exactly the 85% that the sign-off asks for, and
 17 of 20 control mutants (run rc1). The testbench was held fixed for this
 release, so the two new survivors above were answered by reasoning, not
 by stimulus, and a later draw may fall below the bar.
+
+On the RTL of release 2.0 with the twelve runs, the draw caught 27 of 30
+mutants and 16 of 20 control mutants. Two were set aside as changing only
+a RAM's idle pins or scan mode, among them a collar's ``test_value`` never
+reset. Eight mutants fell in ``pfl_mbist``, the collars and the start
+write of ``pfl_regs``, and the runs caught all eight: the controller's
+element count and drain state, a checkerboard stage, an expected bit, the
+mismatch join, the collar clock gate and the start pulse. Six of the seven
+survivors are the known survivors above. The seventh holds
+``add_valid`` at 0 in the read suppression of accumulator bank 1, so the
+bank also reads the word that the update three operations back writes on
+the same edge. That read is never used, since the sum is forwarded, so
+the pins do not change.
 
 9 Memory test faults
 ====================

@@ -51,6 +51,13 @@ ACCESS_CYCLES = 25
 # and it lands two cycles after the link.
 CONFLICT_DELAY = 1
 
+# memory test: a run started by the write of model cycle e is busy in
+# cycles e + 1 to e + TEST_BUSY_LAST and done from e + TEST_BUSY_LAST + 1,
+# and refuses a start within TEST_QUIET cycles of an accepted event start
+TEST_BUSY_LAST = 5131
+TEST_QUIET     = 224
+TEST_MACROS    = 14
+
 COUNTER_NAMES = (
     "EVENTS",
     "START_IGNORED",
@@ -79,6 +86,8 @@ REG_WIN_PHI   = 0x084
 REG_DR2_MAX   = 0x088
 REG_QUAL_MIN  = 0x08C
 REG_NEU_ET_MIN = 0x090
+REG_MBIST_CTRL = 0x0C0
+REG_MBIST_STATUS = 0x0C4
 REG_COUNTER   = 0x100
 
 # configuration registers: address, width, reset value
@@ -103,7 +112,8 @@ def register_name(address):
         return f"EDGE_{(address - REG_EDGE) // 4}"
     names = {REG_ID: "ID", REG_COMMIT: "COMMIT", REG_CLEAR: "COUNTER_CLEAR",
              REG_WIN_ETA: "WIN_ETA", REG_WIN_PHI: "WIN_PHI", REG_DR2_MAX: "DR2_MAX",
-             REG_QUAL_MIN: "QUAL_MIN", REG_NEU_ET_MIN: "NEU_ET_MIN"}
+             REG_QUAL_MIN: "QUAL_MIN", REG_NEU_ET_MIN: "NEU_ET_MIN",
+             REG_MBIST_CTRL: "MBIST_CTRL", REG_MBIST_STATUS: "MBIST_STATUS"}
     if address in names:
         return names[address]
     if address in COUNTER_ADDRESSES:
@@ -403,6 +413,7 @@ class Access:
     kind: int = 0        # apb.hex kind, filled in by the model
     effect: int = 0      # cycle at which the core sees it
     note: str = ""
+    timed: bool = False  # done in the core exactly in the cycle of its inputs
 
 
 # ---------------------------------------------------------------------------
@@ -414,7 +425,8 @@ class Linker:
         self.reset_core()
         self.arrival_peak = 0
         self.events_log = []
-        self.activity = {"starts": [], "counts": set(), "traffic": set(), "output": set()}
+        self.activity = {"starts": [], "counts": set(), "traffic": set(), "output": set(),
+                         "test_edges": []}
 
     def reset_core(self):
         for event in getattr(self, "live", []):
@@ -430,6 +442,9 @@ class Linker:
         self.link_queue = [deque() for _ in range(BANKS)]
         self.lane_arrivals = {}
         self.neutral_arrivals = {}
+        self.test_start = None
+        self.test_fail = 0
+        self.test_request = None
 
     def count(self, cycle, index, amount=1):
         if amount:
@@ -450,20 +465,55 @@ class Linker:
         elif address == REG_CLEAR:
             if data & 1:
                 self.counters = [0] * len(COUNTER_NAMES)
-        else:
+        elif address != REG_MBIST_CTRL:
             return False
         return True
 
-    def read_register(self, address):
+    def read_register(self, address, cycle=None):
         if address == REG_ID:
             return ID_VALUE
-        if address in (REG_COMMIT, REG_CLEAR):
+        if address in (REG_COMMIT, REG_CLEAR, REG_MBIST_CTRL):
             return 0
+        if address == REG_MBIST_STATUS:
+            busy, done = self.test_state(cycle)
+            return busy << 17 | done << 16 | (self.test_fail if done else 0)
         if address in CONFIG_REGISTERS:
             return self.programmed[address]
         if address in COUNTER_ADDRESSES:
             return self.counters[COUNTER_ADDRESSES[address]]
         return None
+
+    # -----------------------------------------------------------------------
+    # Memory test
+    # -----------------------------------------------------------------------
+
+    def test_state(self, cycle):
+        if self.test_start is None or cycle is None:
+            return 0, 0
+        if cycle <= self.test_start + TEST_BUSY_LAST:
+            return int(cycle > self.test_start), 0
+        return 0, 1
+
+    def test_busy(self, cycle):
+        return self.test_state(cycle)[0] == 1
+
+    # A start write is decided after the inputs of its cycle, so that an
+    # event start in the same cycle wins.
+    def test_decide(self, cycle):
+        access = self.test_request
+        self.test_request = None
+        if access is None:
+            return
+        recent = self.last_start is not None and cycle - self.last_start <= TEST_QUIET
+        if recent or self.test_busy(cycle):
+            access.kind = 3
+            access.note = "start refused"
+            return
+        invert = access.data >> 1 & 1
+        self.test_start = cycle
+        self.test_fail = (1 << TEST_MACROS) - 1 if invert else 0
+        self.activity["test_edges"] += [cycle, cycle + TEST_BUSY_LAST + 1]
+        access.note = f"run, done from {cycle + TEST_BUSY_LAST + 1}"
 
     # -----------------------------------------------------------------------
     # Inputs
@@ -475,7 +525,7 @@ class Linker:
 
         if word.trk_start or word.clu_start:
             recent = self.last_start is not None and cycle - self.last_start < P
-            if word.trk_start and word.clu_start and not recent:
+            if word.trk_start and word.clu_start and not recent and not self.test_busy(cycle):
                 self.start_event(cycle)
             else:
                 self.count(cycle, START_IGNORED)
@@ -667,7 +717,8 @@ class Linker:
                 access.kind = 3 if write else 4
                 access.note = "core reset"
             elif write:
-                mapped = access.address in CONFIG_REGISTERS or access.address in (REG_COMMIT, REG_CLEAR)
+                mapped = access.address in CONFIG_REGISTERS or access.address in (REG_COMMIT, REG_CLEAR,
+                                                                                  REG_MBIST_CTRL)
                 access.kind = 1 if mapped else 3
             else:
                 mapped = self.read_register(access.address) is not None
@@ -692,14 +743,18 @@ class Linker:
                     self.reset_core()
                     reset_until = cycle + access.data + RESET_RELEASE
                     outputs[cycle] = 0
+                elif access.kind == 1 and access.address == REG_MBIST_CTRL:
+                    if access.data & 1:
+                        self.test_request = access
                 elif access.kind == 1:
                     self.write_register(access.address, access.data)
                 elif access.kind == 2:
-                    access.data = self.read_register(access.address)
+                    access.data = self.read_register(access.address, cycle)
 
             if cycle < reset_until:
                 continue
             self.take_input(cycle, words[cycle] if cycle < len(words) else InputWord())
+            self.test_decide(cycle)
             outputs[cycle + 1] = self.core_cycle(cycle)
             if outputs[cycle + 1]:
                 self.activity["output"].add(cycle + 1)
@@ -763,6 +818,28 @@ def self_test(wrong=False):
     expect("one link on each bank", conflicts([even[0], odd[0]]), (0, 0))
     expect("lane 1 dropped at a full queue", conflicts(even, queued=QL - 1), (1, 1))
     expect("both lanes dropped", conflicts(even, queued=QL), (1, 2))
+
+    # memory test start rules and status
+    def test_run(markers, write, reads=(), data=1, length=5600):
+        stim = [0] * length
+        for cycle in markers:
+            stim[cycle] = InputWord(trk_start=1, clu_start=1).pack()
+        accesses = [Access(write, "write", REG_MBIST_CTRL, data, timed=True)]
+        accesses += [Access(cycle, "read", REG_MBIST_STATUS, timed=True) for cycle in reads]
+        linker = Linker()
+        linker.run(stim, sorted(accesses, key=lambda access: access.cycle), length)
+        return (accesses[0].kind, linker.counters[EVENTS], linker.counters[START_IGNORED],
+                [access.data for access in accesses[1:]])
+
+    expect("start write one cycle before the markers", test_run([100], 99)[:3], (1, 0, 1))
+    expect("start write with the markers", test_run([100], 100)[:3], (3, 1, 0))
+    expect("start write one cycle after the markers", test_run([100], 101)[:3], (3, 1, 0))
+    expect("start write 224 cycles after an event", test_run([100], 324)[0], 3)
+    expect("start write 225 cycles after an event", test_run([100], 325)[0], 1)
+    expect("start write with bit 0 clear", test_run([], 20, [60], data=2)[3], [0])
+    expect("status through a run", test_run([], 20, [21, 5151, 5152])[3], [0x20000, 0x20000, 0x10000])
+    expect("status of an inverted run", test_run([], 20, [5152], data=3)[3], [0x13FFF])
+    expect("markers at the end of a run", test_run([5151, 5152], 20)[1:3], (1, 1))
 
     # formatter schedule checks
     def formatter_fails(start, cycle, count):

@@ -30,6 +30,14 @@ module pfl_linker_tb;
   localparam int  ACCESS_LIMIT    = 64;
   localparam int  RECOVERY_PCLK   = 40;
 
+  // timed accesses: a pclk rising edge ALIGN_DELAY after the clk edge that
+  // starts a chosen cycle, asked for ALIGN_LEAD cycles ahead, and the
+  // marker offsets that the calibration sweeps
+  localparam real ALIGN_DELAY     = 3.0;
+  localparam int  ALIGN_LEAD      = 12;
+  localparam int  CAL_FIRST       = 2;
+  localparam int  CAL_LAST        = 18;
+
   // apb.hex kinds
   localparam int  OP_WRITE        = 1;
   localparam int  OP_READ         = 2;
@@ -38,6 +46,9 @@ module pfl_linker_tb;
   localparam int  OP_CORE_RESET   = 5;
   localparam int  OP_APB_RESET    = 6;
   localparam int  OP_READ_RANGE   = 7;
+  localparam int  OP_TIMED_WRITE  = 8;
+  localparam int  OP_TIMED_ERROR  = 9;
+  localparam int  OP_TIMED_READ   = 10;
 
   // registers
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -48,6 +59,8 @@ module pfl_linker_tb;
   localparam logic [11:0] REG_DR2_MAX    = 12'h088;
   localparam logic [11:0] REG_QUAL_MIN   = 12'h08C;
   localparam logic [11:0] REG_NEU_ET_MIN = 12'h090;
+  localparam logic [11:0] REG_MBIST_CTRL = 12'h0C0;
+  localparam logic [11:0] REG_MBIST_STAT = 12'h0C4;
   localparam logic [11:0] REG_COUNTER    = 12'h100;
 
   localparam logic [31:0] ID_VALUE       = 32'h50464C31;
@@ -145,6 +158,16 @@ module pfl_linker_tb;
   bit           loaded                 = 1'b0;
   bit           traffic_go             = 1'b0;
 
+  // clk edges from time 0, pin cycle 0 of the traffic, and timed accesses
+  int           edge_count             = 0;
+  int           traffic_origin         = 0;
+  bit           timed_case             = 1'b0;
+  int           timed_offset           = 0;
+  bit           align_pending          = 1'b0;
+  int           align_edge             = 0;
+  bit           figure_from            = 1'b0;
+  bit           figure_to              = 1'b0;
+
   // pin cycles of accepted starts and of cand_last
   int           start_cycle [MAX_EVENTS];
   int           last_cycle  [MAX_EVENTS];
@@ -210,6 +233,8 @@ module pfl_linker_tb;
     end
   end
 
+  // A timed access stretches one low phase of pclk, so that the next
+  // rising edge comes ALIGN_DELAY after clk edge align_edge.
   initial begin
     #(PCLK_PHASE);
     forever begin
@@ -217,8 +242,24 @@ module pfl_linker_tb;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD / 2.0);
+      if (align_pending) begin
+        if (edge_count >= align_edge) begin
+          report_error($sformatf("pclk alignment to clk edge %0d asked for too late, at edge %0d",
+                                 align_edge, edge_count));
+        end else begin
+          wait (edge_count >= align_edge);
+          #(ALIGN_DELAY);
+        end
+        align_pending = 1'b0;
+      end
     end
   end
+
+  task automatic align_pclk(input int target);
+    align_edge    = target;
+    align_pending = 1'b1;
+    wait (!align_pending);
+  endtask
 
   // =========================================================================
   // Pin cycle count
@@ -227,11 +268,15 @@ module pfl_linker_tb;
   // Edge n of the traffic sets pin_cycle to n, so stim line n goes out just
   // after it and expect line n is checked before edge n + 1.
   initial begin
-    wait (traffic_go);
-    @(posedge clk);
     forever begin
-      pin_cycle = pin_cycle + 1;
       @(posedge clk);
+      edge_count = edge_count + 1;
+      if (pin_cycle >= 0) begin
+        pin_cycle = pin_cycle + 1;
+      end else if (traffic_go) begin
+        pin_cycle      = 0;
+        traffic_origin = edge_count;
+      end
     end
   end
 
@@ -504,8 +549,11 @@ module pfl_linker_tb;
       end
     end
     for (int i = 0; i < op_count; i++) begin
-      if (op_mem[i][55:52] < OP_WRITE || op_mem[i][55:52] > OP_READ_RANGE) begin
+      if (op_mem[i][55:52] < OP_WRITE || op_mem[i][55:52] > OP_TIMED_READ) begin
         report_error($sformatf("apb.hex line %0d has kind %0d", i, op_mem[i][55:52]));
+      end
+      if (int'(op_mem[i][55:52]) >= OP_TIMED_WRITE) begin
+        timed_case = 1'b1;
       end
     end
     $display("case %s: %0d stim lines, %0d expect lines, %0d APB operations, %0d counter outcomes",
@@ -528,9 +576,31 @@ module pfl_linker_tb;
     kind    = int'(op_mem[index][55:52]);
     address = op_mem[index][43:32];
     data    = op_mem[index][31:0];
+    case (kind)
+      OP_TIMED_WRITE : kind = OP_WRITE;
+      OP_TIMED_ERROR : kind = OP_WRITE_ERROR;
+      OP_TIMED_READ  : kind = OP_READ;
+      default        : ;
+    endcase
+
+    // power window of the memory test: the fault-free start write to the
+    // first read of its done
+    if (test_name == "mbist" && !figure_from && kind == OP_WRITE && address == REG_MBIST_CTRL
+        && data[1:0] == 2'b01) begin
+      $display("FIGURE mbist_from_ns %0d", $rtoi($realtime));
+      figure_from = 1'b1;
+    end
+
     apb_transfer(kind == OP_WRITE || kind == OP_WRITE_ERROR, address, data, rdata, error, waits, done);
     if (!done) begin
       return;
+    end
+    if (address == REG_MBIST_STAT && kind == OP_READ && error === 1'b0) begin
+      check_test_status(index, rdata);
+      if (test_name == "mbist" && figure_from && !figure_to && rdata[16] === 1'b1) begin
+        $display("FIGURE mbist_to_ns %0d", $rtoi($realtime));
+        figure_to = 1'b1;
+      end
     end
     if (kind == OP_READ_RANGE) begin
       if (error !== 1'b0) begin
@@ -548,6 +618,17 @@ module pfl_linker_tb;
     end else if (kind == OP_READ && rdata !== data) begin
       report_error($sformatf("apb.hex line %0d: read of 0x%03h gave 0x%08h, expected 0x%08h",
                              index, address, rdata, data));
+    end
+  endtask
+
+  // Fail bits only with done, and never busy and done together
+  task automatic check_test_status(input int index, input logic [31:0] status);
+    if ($isunknown(status) || status[31:18] != 14'd0 || status[15:14] != 2'd0) begin
+      report_error($sformatf("apb.hex line %0d: MBIST_STATUS 0x%08h has bits outside its fields", index, status));
+    end else if (status[17] && status[16]) begin
+      report_error($sformatf("apb.hex line %0d: MBIST_STATUS 0x%08h is busy and done", index, status));
+    end else if (!status[16] && status[13:0] != 14'd0) begin
+      report_error($sformatf("apb.hex line %0d: MBIST_STATUS 0x%08h has fail bits without done", index, status));
     end
   endtask
 
@@ -601,6 +682,10 @@ module pfl_linker_tb;
       if (cycle == 0 || op_mem[i][55:52] == OP_CORE_RESET || op_mem[i][55:52] == OP_APB_RESET) begin
         continue;
       end
+      if (int'(op_mem[i][55:52]) >= OP_TIMED_WRITE) begin
+        timed_access(i, cycle);
+        continue;
+      end
       if (pin_cycle > cycle) begin
         late_starts++;
       end
@@ -609,6 +694,22 @@ module pfl_linker_tb;
       file_access(i);
     end
     access_server_done = 1'b1;
+  endtask
+
+  // The access is done in the core in the cycle that takes the inputs of
+  // pin cycle 'cycle', timed_offset cycles after the aligned pclk edge.
+  task automatic timed_access(input int index, input int cycle);
+    int aligned;
+
+    aligned = cycle - timed_offset;
+    if (pin_cycle > aligned - ALIGN_LEAD) begin
+      report_error($sformatf("apb.hex line %0d: timed access for pin cycle %0d reached in pin cycle %0d, too late",
+                             index, cycle, pin_cycle));
+    end
+    wait_pin(aligned - ALIGN_LEAD);
+    align_pclk(traffic_origin + aligned);
+    #(APB_DRIVE);
+    file_access(index);
   endtask
 
   task automatic serve_core_resets();
@@ -1143,6 +1244,78 @@ module pfl_linker_tb;
   endtask
 
   // =========================================================================
+  // Timing of timed accesses
+  // =========================================================================
+
+  // A COUNTER_CLEAR write from a pclk edge aligned to clk edge 'base' and
+  // start markers in cycle base + d, for each d of the sweep. The clear
+  // wins over a count in its own cycle, so EVENTS reads 1 after it exactly
+  // when the markers are taken in a later cycle than the clear. The first
+  // such d is the clear's core cycle less base, and the inputs of the cycle
+  // before it are taken in that core cycle.
+  task automatic calibrate_timing();
+    logic [31:0] events;
+    logic [31:0] ignored;
+    logic        error;
+    int          waits;
+    bit          done;
+    bit          failed;
+    int          base;
+    int          switch_at;
+    int          switches;
+    logic        previous;
+
+    switch_at = -1;
+    switches  = 0;
+    previous  = 1'b0;
+    for (int d = CAL_FIRST; d <= CAL_LAST; d++) begin
+      base = edge_count + ALIGN_LEAD;
+      fork
+        begin
+          align_pclk(base);
+          #(APB_DRIVE);
+          apb_write(REG_CLEAR, 32'd1, 1'b0, "timing sweep clear");
+        end
+        begin
+          wait (edge_count >= base + d);
+          #(CLK_DRIVE);
+          trk_start = 1'b1;
+          clu_start = 1'b1;
+          wait (edge_count >= base + d + 1);
+          #(CLK_DRIVE);
+          drive_idle();
+        end
+      join
+
+      apb_slot();
+      apb_transfer(1'b0, REG_COUNTER, 32'd0, events, error, waits, done);
+      failed = error !== 1'b0 || !done;
+      apb_slot();
+      apb_transfer(1'b0, REG_COUNTER + 12'd4, 32'd0, ignored, error, waits, done);
+      failed |= error !== 1'b0 || !done;
+      if (failed || (events !== 32'd0 && events !== 32'd1) || ignored !== 32'd0) begin
+        report_error($sformatf("timing sweep, markers %0d cycles after the aligned edge: EVENTS %0d, START_IGNORED %0d%s",
+                               d, events, ignored, failed ? ", a read failed" : ""));
+      end else if (d == CAL_FIRST && events[0]) begin
+        report_error("timing sweep: markers at the first offset were already counted after the clear");
+      end else if (events[0] != previous) begin
+        switches++;
+        switch_at = d;
+      end
+      previous = events[0];
+      wait (edge_count >= base + d + EVENT_INTERVAL + 8);
+    end
+
+    if (switches != 1) begin
+      report_error($sformatf("timing sweep: %0d switch points in offsets %0d to %0d, expected exactly 1",
+                             switches, CAL_FIRST, CAL_LAST));
+    end
+    timed_offset = switch_at - 1;
+    $display("timing sweep: markers from offset %0d counted after the clear, timed accesses aligned %0d cycles ahead",
+             switch_at, timed_offset);
+  endtask
+
+  // =========================================================================
   // Watchdog
   // =========================================================================
 
@@ -1154,6 +1327,9 @@ module pfl_linker_tb;
     limit = 100000.0 + (stim_lines + 2 * DRAIN_CYCLES) * period_ns * 1.5 + op_count * 4000.0;
     if (test_name == "resets") begin
       limit += 400000.0;
+    end
+    if (timed_case) begin
+      limit += (CAL_LAST - CAL_FIRST + 1) * ((EVENT_INTERVAL + 2 * ALIGN_LEAD) * period_ns + 6 * 200.0);
     end
     #(limit);
     $display("ERROR  watchdog: no verdict after %.0f ns", limit);
@@ -1201,6 +1377,15 @@ module pfl_linker_tb;
     presetn   = 1'b1;
     apb_watch = 1'b1;
     repeat (RECOVERY_PCLK) @(posedge pclk);
+
+    // the sweep leaves events and counts behind, which a core reset clears
+    if (timed_case) begin
+      calibrate_timing();
+      @(posedge clk);
+      #(CLK_DRIVE);
+      core_reset_pulse(16);
+      repeat (RECOVERY_PCLK) @(posedge pclk);
+    end
 
     apb_slot();
     apb_read(REG_ID, ID_VALUE, 1'b0, "after reset");
