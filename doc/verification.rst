@@ -224,16 +224,15 @@ are listed in the table below.
 4.1 Release 1.3
 ---------------
 
-In release 1.3 status counter 7 is ``BANK_CONFLICTS``, the count of cycles
-in which both lanes bring a link to one bank for two different clusters.
-The model, the generator and the testbench of release 1.2 stay as they are
-in ``model/``, ``tests/`` and ``tb/``, and the patches in ``eco/`` change a
-copy of them under ``build/eco1/src`` (``make eco1-rtl``). The patched
-model counts a conflict before the queue's full test, so a dropped second
+From release 1.3 status counter 7 is ``BANK_CONFLICTS``, the count of
+cycles in which both lanes bring a link to one bank for two different
+clusters. In release 1.3 the model, the generator and the testbench were
+changed by patches applied to a copy, and in release 2.0 those changes are
+part of ``model/``, ``tests/`` and ``tb/``. The model counts a conflict before the queue's full test, so a dropped second
 link is counted in both counters, and not for two links merged into one
 entry. The count lands two cycles after the link, one after
 ``LINKS_DROPPED``. Every case then checks slot 7 against the model, and the
-patched testbench adds the run listed in the table below.
+testbench has the run listed in the table below.
 
 .. table:: Added run of release 1.3
 
@@ -251,11 +250,11 @@ fall in that range. A ``COUNTER_CLEAR`` that races a count gives one set
 of nine counters for each cycle in which it may act, and one set must hold
 for all nine. Saturation at 0xFFFF, the exact two-cycle lag, a clear in a
 counting cycle and a reset while counting are checked by the unit bench of
-the patched ``pfl_regs`` (``make eco1-regs-bench``), which drives the
-arbiter's flag directly. The patched bench passed 10 of 10 runs on the
-patched RTL and failed 9 of 10 on the release RTL, each on slot 7, and the
-unit bench made 335 checks without error (runs tb2, tb4 and tb5, run record
-*ECO 1 testbench, coverage and mutants*).
+``pfl_regs`` (``make regs-bench``, section 9), which drives the arbiter's
+flag directly. In release 1.3 the patched bench passed 10 of 10 runs on
+the patched RTL and failed 9 of 10 on the release 1.2 RTL, each on slot 7
+(runs tb2, tb4 and tb5, run record *ECO 1 testbench, coverage and
+mutants*).
 
 4.2 Release 2.0
 ---------------

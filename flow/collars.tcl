@@ -1,5 +1,5 @@
 # ===========================================================================
-# collars.tcl : SRAM input registers and test collars into their channel
+# collars.tcl : memory test registers and SRAM input registers placed
 # ===========================================================================
 
 # Sourced by place.tcl before the first global placement. The collar's
@@ -134,3 +134,41 @@ foreach macro [$block getInsts] {
   }
   puts [format "collars: %3d input registers beside %s" $moved [$macro getName]]
 }
+
+# ---------------------------------------------------------------------------
+# Controller
+# ---------------------------------------------------------------------------
+
+# The controller's command nets reach all 14 collars, in both bands and in
+# the accumulator island, so its registers are set in a block at the
+# middle of the core between the bands and held through both global
+# placements. Left free they followed the register unit into a corner
+# (mean x 2,330 um, y 465 um in run pl24), 1.9 mm from the farthest collar.
+set controller_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.* [string map {\\ {}} [$inst getName]]]
+      && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    lappend controller_cells $inst
+  }
+}
+if {[llength $controller_cells] == 0} {
+  error "collars: no registers of u_mbist"
+}
+
+set die      [$block getDieArea]
+set middle_x [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set middle_y [expr {double([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set per_row  10
+set index    0
+foreach inst $controller_cells {
+  set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set column [expr {$index % $per_row}]
+  set row    [expr {$index / $per_row}]
+  set x [expr {$middle_x + ($column - $per_row / 2) * ($width + 1.0)}]
+  set y [expr {$middle_y + $row * 2 * $height}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "collars: %3d controller registers at %.0f, %.0f um" [llength $controller_cells] $middle_x $middle_y]

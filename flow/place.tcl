@@ -60,7 +60,7 @@ source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
-foreach inst [concat $collar_cells $input_registers $read_captures $spare_flops $spare_logic] {
+foreach inst [concat $collar_cells $input_registers $controller_cells $read_captures $spare_flops $spare_logic] {
   $inst setPlacementStatus PLACED
 }
 

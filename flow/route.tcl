@@ -101,11 +101,15 @@ report_stage $layout_dir/6_1_global.rpt
 # the flow's final setup slack stood 0.50 to 1.61 ns above this figure
 # (runs c2, gr8 and c1: -0.444 ns worst and -0.86 ns total here for
 # +0.060 ns final, -0.903 and -8.7 for +0.061, -1.586 and -44.0 for
-# +0.028). The gate is set at twice the worst of the release layout and
-# just beyond the total of gr8. A route further out has lost the clock at
-# placement or in the tree, as the 80 um gaps did (-4.20 ns in r12).
+# +0.028). The worst end is held at twice the worst of release 1.2. The
+# total was held at -10 ns, just beyond gr8, until the first layouts of
+# release 2.0, whose larger lane and write-data groups stopped a route at
+# -0.873 and -25.8 ns that ended at +0.024 ns (run pl24), so it now lies
+# beyond c1's -44 ns, which also closed. A route further out has lost the
+# clock at placement or in the tree, as the 80 um gaps did (-4.20 ns in
+# r12).
 set gate_worst -1.0
-set gate_total -10.0
+set gate_total -50.0
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 set summary [open $layout_dir/6_1_global.summary w]
