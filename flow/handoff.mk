@@ -10,7 +10,7 @@ HANDOFF_SPARES  ?= $(LAYOUT_DIR)/$(DESIGN_NAME)_spares.csv
 HANDOFF_MAP     ?=
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-VIEWS_DIR       ?= views/release-1.2
+VIEWS_DIR       ?= views
 STA             ?= sta
 PYTHON          ?= python3
 
@@ -30,8 +30,9 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(
               HANDOFF_SDC=$(HANDOFF_SDC)
 
 # Small views, committed under VIEWS_DIR, and the large ones, listed
-# there. The base layout's views lie in views/release-1.2, and an ECO
-# release passes views/ with its mapping table as HANDOFF_MAP.
+# there. The current release's views lie in views/, and those of earlier
+# releases under views/release-N. An ECO release adds its mapping table
+# as HANDOFF_MAP.
 MAP_VIEW    := $(if $(HANDOFF_MAP),$(notdir $(HANDOFF_MAP)))
 SMALL_VIEWS := $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc) \

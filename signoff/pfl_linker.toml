@@ -90,31 +90,31 @@ reason = "no register field lies above bit 23, and unlisted bits are ignored on 
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The small views of release 1.2, committed under views/release-1.2, against
-# those that make handoff has just built from the same layout
+# The small views of release 2.0, committed under views/, against those
+# that make handoff has just built from the same layout
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker.lef"
+committed = "views/pfl_linker.lef"
 built     = "build/handoff/pfl_linker.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker_slow.lib"
+committed = "views/pfl_linker_slow.lib"
 built     = "build/handoff/pfl_linker_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker_typ.lib"
+committed = "views/pfl_linker_typ.lib"
 built     = "build/handoff/pfl_linker_typ.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker_fast.lib"
+committed = "views/pfl_linker_fast.lib"
 built     = "build/handoff/pfl_linker_fast.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker_func.sdc"
+committed = "views/pfl_linker_func.sdc"
 built     = "build/handoff/pfl_linker_func.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.2/pfl_linker_shift.sdc"
+committed = "views/pfl_linker_shift.sdc"
 built     = "build/handoff/pfl_linker_shift.sdc"
 
 # ---------------------------------------------------------------------------

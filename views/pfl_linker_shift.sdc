@@ -50,8 +50,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.457 ns (mean 2.456), typ 1.563 ns (mean 1.562), fast 1.053 ns (mean 1.052)
-set core [list -clock clk -reference_pin [get_pins {u_window.cluster[143]$_DFF_P_/CLK}]]
+# slow 2.337 ns (mean 2.339), typ 1.495 ns (mean 1.494), fast 1.010 ns (mean 1.010)
+set core [list -clock clk -reference_pin [get_pins {u_cluster_store.g_parity[0].g_bank[0].u_sram.mem_din[22]$_DFF_P_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
 set core_outputs [get_ports {cand_valid[*] cand_last cand_data[*] scan_out[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 # APB ports (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.654 ns (mean 2.659), typ 1.666 ns (mean 1.663), fast 1.128 ns (mean 1.123)
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.apb_prdata[25]$_DFFE_PP0P_/CLK}]]
+# slow 2.415 ns (mean 2.419), typ 1.503 ns (mean 1.506), fast 1.014 ns (mean 1.016)
+set apb [list -clock pclk -reference_pin [get_pins {paddr_q[3]$_DFF_P_/CLK}]]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
