@@ -87,9 +87,15 @@ foreach macro [$block getInsts] {
 # round the macro column and back (a cluster-store write data register
 # missed setup by 2.36 ns at global route, run pl22). Every register that
 # drives a macro input pin is therefore set at its pin's x on the pin side,
-# one row beyond the read captures, and held through both global
-# placements. The functional logic then reaches it through one gap.
+# beyond the read captures, and held through both global placements. The
+# address and control pins of a macro lie within about 25 um, so the
+# registers that would overlap in a row are stacked outward, every other
+# row: set side by side in one row, the tree stage's legalization later
+# pushed one of them 227 um to the far side of its macro and its clock
+# net over the slew limit (run r20).
 set input_row       [expr {42.0 + 3.78}]
+set input_step      [expr {2 * 3.78}]
+set site_width      0.48
 set input_registers {}
 
 foreach macro [$block getInsts] {
@@ -103,6 +109,7 @@ foreach macro [$block getInsts] {
   set y1       [expr {double([$box yMax]) / $dbu}]
   set middle_y [expr {($y0 + $y1) / 2.0}]
   set moved    0
+  set taken    [dict create]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
@@ -121,12 +128,34 @@ foreach macro [$block getInsts] {
     set pin_y  [expr {double($pin_y) / $dbu}]
     set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    if {$pin_y > $middle_y} {
-      set y [expr {$y1 + $input_row}]
-    } else {
-      set y [expr {$y0 - $input_row - $height}]
+    set x      [expr {min(max($pin_x - $width / 2.0, $x0), $x1 - $width)}]
+    set left   [expr {$x - $site_width}]
+    set right  [expr {$x + $width + $site_width}]
+
+    # first row outward where the register and its padding are free
+    set row 0
+    while {1} {
+      set free 1
+      foreach span [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+        lassign $span a b
+        if {$left < $b && $right > $a} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+      incr row
     }
-    set x [expr {min(max($pin_x - $width / 2.0, $x0), $x1 - $width)}]
+    dict lappend taken $row [list $left $right]
+
+    set offset [expr {$input_row + $row * $input_step}]
+    if {$pin_y > $middle_y} {
+      set y [expr {$y1 + $offset}]
+    } else {
+      set y [expr {$y0 - $offset - $height}]
+    }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     lappend input_registers $inst

@@ -13,6 +13,47 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+# The registers at the SRAM pins (read captures and input registers) stand
+# in crowded rows beside their macro. Legalizing the moved clock gates and
+# tree buffers pushed some of them far away, one 227 um to the far side of
+# its macro and another 159 um, and their gated clock nets then went over
+# the slew limit (runs r20 and pl26). They are held in place while this
+# stage legalizes, so the tree's cells take the free sites instead.
+set pin_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        dict set pin_registers [$inst getName] $inst
+      }
+    }
+  }
+}
+puts "cts: [dict size $pin_registers] registers at SRAM pins held through legalization"
+
+proc legalize {} {
+  global pin_registers
+  dict for {name inst} $pin_registers {
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  dict for {name inst} $pin_registers {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------
 
@@ -38,7 +79,7 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer -net_name port_buffer
   }
 }
-detailed_placement
+legalize
 
 # ---------------------------------------------------------------------------
 # Clock nets
@@ -612,7 +653,7 @@ foreach name $trunks {
 
 set_placement_padding -instances [get_cells [dict keys $tree_insts]] \
   -left $tree_padding -right $tree_padding
-detailed_placement
+legalize
 
 set near 0
 dict for {name iterms} $tree_insts {
@@ -696,7 +737,7 @@ ledger_after cts_hold
 
 unset_dont_touch $tree_nets
 unset_dont_touch $tree_cells
-detailed_placement
+legalize
 check_placement -verbose
 
 save_stage 5_cts
