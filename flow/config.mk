@@ -77,4 +77,6 @@ export DIE_HEIGHT := 1852.20
 # Run
 # ---------------------------------------------------------------------------
 
-export LAYOUT_THREADS := 4
+# The layout repeats exactly only at one thread count. The layouts of
+# release 2.0 (runs pl20 to pl27) and its hand-off views were made at 8.
+export LAYOUT_THREADS := 8
