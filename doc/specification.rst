@@ -900,7 +900,7 @@ reach them.
 11.5 Size
 ---------
 
-Synthesis gives 111,097 cells and 1,747,375 um2 of standard cells, against
-108,312 cells and 1,706,065 um2 in release 1.2 (run sy20). The design
-with ECO 1 and without the memory test gives 1,701,304 um2, so the memory
+Synthesis gives 111,097 cells and 1,747,376 um2 of standard cells, against
+108,312 cells and 1,706,064 um2 in release 1.2 (run sy20). The design
+with ECO 1 and without the memory test gives 1,701,303 um2, so the memory
 test adds 46,072 um2 before placement and buffering.

@@ -107,6 +107,8 @@ to ``pfl_regs`` as the increments in the table below.
    ``inc_links_dropped``        2      ``LINKS_DROPPED``
    ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
+   ``inc_bank_conflicts``       1      ``BANK_CONFLICTS``, registered once
+                                       more in ``pfl_regs``
    ===========================  =====  ===================================
 
 Accumulator address is {event parity, bin, slot[3:1]} in bank ``slot[0]``.
@@ -134,3 +136,33 @@ the interface specification, section 6.2, and ``pfl_window`` holds the
 window of 36 clusters and the two prefetch bins. ``pfl_regs`` holds the
 programmed, committed and active configuration and the counters, and
 ``pfl_apb_if`` the APB slave and the handshake into ``clk``.
+
+5 Memory test
+=============
+
+``pfl_mbist`` drives one command to all 14 SRAM wrappers and takes their
+fail bits back. ``pfl_regs`` starts it with a one-cycle ``mbist_start``
+and the inversion bit, and takes ``mbist_finish`` and the fail bits that
+the controller loads at the end of a run. The command and the fail bits
+are listed in the table below.
+
+.. table:: Memory test signals
+
+   ====================  =====  =======  ====================================================
+   Signal                Width  From     Meaning
+   ====================  =====  =======  ====================================================
+   ``test_cmd.run``      1      mbist    a run is in progress, the collars select the test
+   ``test_cmd.req``      1      mbist    an operation in this cycle
+   ``test_cmd.write``    1      mbist    write, else read
+   ``test_cmd.addr``     8      mbist    address, 0 to 255
+   ``test_cmd.value``    1      mbist    data value of the operation
+   ``test_cmd.board``    1      mbist    checkerboard background, else solid
+   ``test_cmd.invert``   1      mbist    the expected data is inverted for the whole run
+   ``test_fail``         14     collars  sticky fail bit of each macro, cleared at a start
+   ====================  =====  =======  ====================================================
+
+Each wrapper registers the command once more. Its request joins the
+function's request by an OR, which the start rules allow, and its
+address, data and write bit pass a multiplexer selected by the registered
+run bit ahead of the input registers. The compare follows the read data
+register by one cycle and the sticky fail bit by two.
