@@ -904,3 +904,18 @@ Synthesis gives 111,097 cells and 1,747,376 um2 of standard cells, against
 108,312 cells and 1,706,064 um2 in release 1.2 (run sy20). The design
 with ECO 1 and without the memory test gives 1,701,303 um2, so the memory
 test adds 46,072 um2 before placement and buffering.
+
+11.6 Layout
+-----------
+
+The floorplan, macros, pins and grid are those of release 1.2. Before the
+first global placement, each collar's compare registers are set in a row
+of its macro's channel, every register that drives an SRAM input pin is
+set at its pin on the pin side, stacked outward every other row where
+pins lie close, and the controller's registers are set in a block at the
+middle of the core between the bands. All are held through both global
+placements, and the registers at the SRAM pins are also held while the
+tree stage legalizes its moved clock gates and buffers. The route stage
+goes on to detailed routing while the global route's worst end is above
+-1.0 ns and its total above -50 ns. Run record *Release 2.0 layouts*
+gives the runs that led to these rules.
