@@ -130,6 +130,27 @@ Areas are standard-cell areas without the macros (969,168 um2).
    rel14   ae51108   release          130,563  +0.125     0.000      +0.047     --        0      2,168,282     ``r14_release.txt``
    xd3     4b7f2e0   extra DRC rules  --       --         --         --         --        0      --            ``ec_eco1.rst``
    xd4     4b7f2e0   extra DRC rules  --       --         --         --         --        0      --            ``ec_eco1.rst``
+   sy20    f0face5   synthesis        111,097  --         --         --         --        --     1,747,376     ``mb_release20.rst``
+   tb20    df5013e   bench, mutants   --       --         --         --         --        --     --            ``mb_release20.rst``
+   fb20    805ac55   fault bench      --       --         --         --         --        --     --            ``mb_release20.rst``
+   pl20    f0face5   global route     --       -1.067     -13.374    --         0         --     --            ``mb_release20.rst``
+   pl21    f0face5,  global route     --       -2.321     -63.091    --         0         --     --            ``mb_release20.rst``
+           undone
+   pl22    f0face5,  global route     --       -2.357     -112.886   --         0         --     --            ``mb_release20.rst``
+           undone
+   pl23    89aae58   sign-off slack   --       +0.116     0.000      +0.036     0         0      2,236,032     ``mb_release20.rst``
+   pl24    fc645d3,  sign-off slack   --       +0.147     0.000      +0.073     0         0      --            ``mb_release20.rst``
+           copy
+   pl25    878f518   layout to GDS    135,544  +0.024     0.000      +0.022     0         0      2,236,032     ``mb_release20.rst``
+   r20     79f28f5   whole sign-off   135,544  +0.041     0.000      +0.059     0         0      2,236,032     ``mb_release20.rst``
+   pl26    878f518,  sign-off groups  --       +0.135     0.000      +0.018     0         0      --            ``mb_release20.rst``
+           undone
+   pl27    3f6dfa3   sign-off groups  135,051  +0.132     0.000      +0.019     0         0      2,233,552     ``mb_release20.rst``
+   mp27    3f6dfa3   power, drop      135,051  --         --         --         --        --     2,233,552     ``mb_release20.rst``
+   ci20    26a5ae7   test, failed     135,051  --         --         --         --        --     --            ``mb_release20.rst``
+   r21     26a5ae7   whole sign-off   135,051  +0.132     0.000      +0.019     0         0      2,233,552     ``mb_release20.rst``
+   r22     26a5ae7   whole sign-off   135,051  +0.132     0.000      +0.019     0         0      2,233,552     ``r22_signoff.txt``
+   ci21    ab1c6e1   test command     135,051  --         --         --         --        --     --            ``mb_release20.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -187,6 +208,14 @@ the global route of cl1, since it adds a stage after detailed routing.
    c3      -3.130, -0.396    -18.1, -20.3      0
    c4      -1.151, -0.444    -34.7, -0.9       0
    r13     -1.151, -0.444    -34.7, -0.9       0
+   pl20    -2.578, -1.067    -19.9, -13.4      0
+   pl21    -1.528, -2.321    -57.6, -63.1      0
+   pl22    -1.795, -2.357    -85.4, -112.9     0
+   pl23    -1.562, -0.445    -266.9, -8.6      0
+   pl24    -1.013, -0.873    -42.6, -25.8      0
+   pl25    -0.151, -0.894    -0.6, -21.6       0
+   pl26    -1.340, -0.315    -12.2, -2.8       0
+   pl27    -1.638, -0.914    -24.0, -15.0      0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -310,3 +339,13 @@ of r14 at commit 4b7f2e0, side by side on four cores each (8,521 s and
 8,593 s). Each left the 12,294 markers of xd2, all inside the kit's SRAM
 macros and their cells, and none in the block's own wiring; their DRC
 column counts the markers in the block's wiring.
+
+Runs sy20 to ci21 build release 2.0 (run record *Release 2.0 layouts*).
+Runs pl21, pl22 and pl26 were made on uncommitted placement scripts, and
+pl24 in a copy with the route gate's total opened. Run mp27 is ``make
+mbist-power`` on the layout of pl27, whose DEF r21 rebuilt equal by
+SHA-256. Run r21 is the clean rebuild with an empty home folder and its
+first whole sign-off, whose mutant check could not start a run, and r22
+the whole sign-off with ``--record`` on the same build. Run ci20 failed at
+the clock-trunk report, which ci21 passed with the item listed in
+``signoff/pending``.
