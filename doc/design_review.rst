@@ -246,24 +246,25 @@ run that covers each.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   B1    Synthesis keeps read captures only for the bits that the        serious   The background is written to every bit. The compare covers      The fault bench with faults in covered bits
-         function reads (38 of a cluster word, 42 of a track word). A              exactly the captured bits (``TRK_READ_BITS``,                   far from bit 0 and in an uncovered bit;
-         compare of every bit misses 296 output bits, and captures for             ``CLU_READ_BITS``), no capture is added, and the integration    read-capture slack in the sign-off; the
-         them would add about 296 flip-flops (18,800 um2) on the macro             notes give the bits covered per macro (specification, section   coverage table of the integration notes.
-         outputs, the block's worst path class.                                    11.1).
-   B2    The start write is done in the core in cycle ``t`` and both     serious   The two starts are exclusive. In one cycle the event wins and   The directed cases of bench run
-         start markers are high in ``t``. A rule of no accepted start              the write ends with ``apb_pslverr``. A start during a run ends  ``test=modes`` at ``t - 1``, ``t`` and
-         in the last 224 cycles does not include ``t``, so the run                 the same way, and the window is taken from the latency          ``t + 1``, and the assertion
-         starts too, the event is lost and its frame carries test                  (specification, section 11.3).                                  ``start_exclusive`` in every bench run.
+   B1    Synthesis keeps read captures only for the bits that the        serious   The background is written to every bit. The compare covers      Fault bench 17 of 17 cases, with faults at
+         function reads (38 of a cluster word, 42 of a track word). A              exactly the captured bits (``TRK_READ_BITS``,                   track bit 51, cluster bit 37, accumulator
+         compare of every bit misses 296 output bits, and captures for             ``CLU_READ_BITS``), no capture is added, and the integration    bit 31, and none reported at track bit 40
+         them would add about 296 flip-flops (18,800 um2) on the macro             notes give the bits covered per macro (specification, section   (fb20); 536 read captures as in 1.2, slack
+         outputs, the block's worst path class.                                    11.1).                                                          42 of 42 items (r21); integration notes 9.2.
+   B2    The start write is done in the core in cycle ``t`` and both     serious   The two starts are exclusive. In one cycle the event wins and   Bench run ``test=modes`` at ``t - 1``,
+         start markers are high in ``t``. A rule of no accepted start              the write ends with ``apb_pslverr``. A start during a run ends  ``t``, ``t + 1``, 224 and 225 cycles
+         in the last 224 cycles does not include ``t``, so the run                 the same way, and the window is taken from the latency          (tb20, r21); assertion ``start_exclusive``
+         starts too, the event is lost and its frame carries test                  (specification, section 11.3).                                  in every run; register bench at 256 with
+                                                                                                                                                   one lane (fb20).
          data. At one lane the latency is 256, not 224.
-   B3    Release 2.0 is a new base layout, which carries the cell-area   minor     The goal stays as it is. The pending row gives the memory       The base sign-off's ``cell_area_um2`` and
-         goal (at most 2,100,000 um2, open at 2,168,282). The memory               test's share beside the earlier causes. No limit or goal is     the cell report by class against release
-         test adds about 60,000 um2 before buffering, so 2.0 ends open             eased.                                                          1.2.
+   B3    Release 2.0 is a new base layout, which carries the cell-area   minor     The goal stays as it is. The pending row gives the memory       ``cell_area_um2`` 2,233,552 um2, open (r21);
+         goal (at most 2,100,000 um2, open at 2,168,282). The memory               test's share beside the earlier causes. No limit or goal is     46,072 um2 at synthesis (sy20); cell report
+         test adds about 60,000 um2 before buffering, so 2.0 ends open             eased.                                                          by class against 1.2 in the README (pl27).
          on that goal where 1.3 passed.
-   B4    The sign-off's bench may not reach inside the design and its    serious   ``MBIST_CTRL`` bit 1 inverts the expected data, so a good die   Bench run ``test=mbist`` (a fault-free and
-         memories are fault-free, so no sign-off run sets a fail bit, a            must report every macro failing, and fault detection runs in    an inverted run) on the RTL and on both
-         mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists; the fault bench.
-         detection is never seen at the top level.                                 of the kit's.
+   B4    The sign-off's bench may not reach inside the design and its    serious   ``MBIST_CTRL`` bit 1 inverts the expected data, so a good die   Bench run ``test=mbist`` on the RTL and,
+         memories are fault-free, so no sign-off run sets a fail bit, a            must report every macro failing, and fault detection runs in    in gate-level simulation, on both
+         mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists (r21); every mutant in the new
+         detection is never seen at the top level.                                 of the kit's.                                                   logic caught (tb20); fault bench (fb20).
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 The review also found sound, by the same reading: one operation a cycle
@@ -273,5 +274,8 @@ address 63, the touched flags mask the test data in the accumulators, and
 the configuration copies, queues, window and counters are unaffected by a
 run. It did not check the bit scrambling of the column-multiplexed macros,
 the setup slack of the input clock-gate enables behind the collar, the
-channel density with the collars, or hold on the compare paths. These are
-read from the layout runs.
+channel density with the collars, or hold on the compare paths. The
+layout runs read them: the input clock-gate enables kept at least
+0.561 ns at the first placement (run pl20), the channels stand at 76 to
+83% density (run pl27), and hold passes at the sign-off on every path
+(run r22).

@@ -14,20 +14,20 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-These notes describe release 1.3, which is ECO 1 on the layout of release
-1.2 (sections 7 and 12). Figures in them name the run that gave them,
-listed with the other runs under ``runs/``. Run ``r13`` is the release 1.2
-layout and its whole sign-off. The ECO layout is run ec7, and runs sl1,
-lg1 and ck1 are trial runs of its sign-off groups and project checks. Run
-r14 rebuilt both layouts from a clean clone with an empty home folder and
-ran the whole sign-off of the ECO configuration with ``--record``, which
-ended in SIGNOFF PASS with 31 checks, and run rel14 ``--release`` after
-it, SIGNOFF PASS with 32 checks. Everything that ECO 1 does not touch
-keeps the figures of r13. Run ``r12`` is the layout of release 1.1. Runs
-``cl2`` and ``ho2`` are the signed-off layout of release 1.0 and its
-hand-off build; their figures are kept here for the outline, the pins,
-the reserved groups and the supply straps, whose floorplan, pin, grid and
-macro stages are unchanged since release 1.0.
+These notes describe release 2.0, a new base layout that adds the memory
+test of section 9.2 and carries the counter of ECO 1 in the RTL. Its
+outline, macros, clocks, modes, port budgets and pin positions are those
+of release 1.3, which it replaces in the chip without a change of the
+chip's floorplan or pins (``make check-pins`` compares the LEF's 498 pins
+with release 1.3's). Figures in these notes name the run that gave them,
+listed with the other runs under ``runs/``. Run pl27 is the release 2.0
+layout, run r21 rebuilt it from a clean clone with an empty home folder,
+and run r22 ran its whole sign-off with ``--record`` on that build. Runs ``r14`` and
+``r13`` are the layouts of releases 1.3 and 1.2, and runs ``cl2`` and
+``ho2`` the signed-off layout of release 1.0 and its hand-off build; their
+figures are kept here for the outline, the reserved groups and the supply
+straps, whose floorplan, pin, grid and macro stages are unchanged since
+release 1.0.
 
 2 Hand-off views
 ================
@@ -153,28 +153,25 @@ gives the arrivals with an ideal edge at the clock port, as the Liberty
 views take them. The spread is that of every rising-edge register of the
 clock, with the SRAMs left out.
 
-.. table:: Clock insertion delay (ns, run r13)
+.. table:: Clock insertion delay (ns, run pl27)
 
    =======  ======  ===========  ===========
    Clock    Corner  Mean         Spread
    =======  ======  ===========  ===========
-   clk      slow    2.302        0.781
-   clk      typ     1.473        0.634
-   clk      fast    1.004        0.515
-   pclk     slow    2.627        0.048
-   pclk     typ     1.646        0.030
-   pclk     fast    1.113        0.026
+   clk      slow    2.064        0.540
+   clk      typ     1.337        0.473
+   clk      fast    0.920        0.410
+   pclk     slow    2.141        0.057
+   pclk     typ     1.333        0.056
+   pclk     fast    0.891        0.059
    =======  ======  ===========  ===========
 
 The figures are written by ``make handoff`` (``insertion_CORNER.txt``).
-With an ``sg13g2_buf_2`` driving the clock port, as the functional SDC
-assumes, the means at the slow corner are 2.456 ns for ``clk`` and 2.661
-ns for ``pclk``. The spread of ``clk`` is wider than in release
-1.0 (0.273 ns at the slow corner), since the registers behind the 151
-clock gates hang on branches of their own below each gate. The ``pclk``
-tree is lengthened at its root towards the ``clk`` tree's mean, as in
-scan shift both ports are driven from one tester clock, and ends 0.325 ns
-after it at the slow corner. The Liberty views
+The spread of ``clk`` is wider than in release 1.0 (0.273 ns at the slow
+corner), since the registers behind the 166 clock gates hang on branches
+of their own below each gate. The ``pclk`` tree is lengthened at its root
+towards the ``clk`` tree's mean, as in scan shift both ports are driven
+from one tester clock, and ends 0.077 ns after it at the slow corner. The Liberty views
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``pclk``.
 
@@ -238,17 +235,20 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 64.3 mW
-on the sustained workload (64.252 mW in release 1.3, run r14, and 64.250
-mW in release 1.2, run r13; 62.8 mW in release 1.1 and 93.4 mW in release
-1.0), 53.5 mA at 1.2 V.
+not sized to carry current between straps. The block dissipates 64.376
+mW on the sustained workload (run r22; 64.252 mW in release 1.3, run
+r14), 53 mA at 1.2 V. A memory test run draws 91.084 mW, 43.05 mW of
+it in the SRAMs, which are read or written in every cycle (run pl27 with
+the memory test configuration, ``make mbist-power``). The run lasts
+33 us, and the chip's supply must carry it while the block runs no event.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.153% (runs r13 and r14; 0.110% in release 1.1) with its
-straps held at the supply along their whole length. The drop along a strap between two of the chip's
+0.145% on the workload (run r22) and 0.137% on VSS and 0.12% on VDD
+during a memory test run (run pl27), with its straps held at the supply
+along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
 7 Resets and register access
@@ -314,6 +314,9 @@ is ignored and counted in ``START_IGNORED``.
 9 Test
 ======
 
+9.1 Scan
+--------
+
 The block has full scan in eight chains, ``scan_in[i]`` to
 ``scan_out[i]``, each ending in its own output buffer. In shift,
 ``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``pclk`` must be
@@ -322,76 +325,96 @@ both resets straight from their pins and holds every clock gate open. In
 functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is then ignored. The chains are listed in the table below.
 
-.. table:: Scan chains (run r13)
+.. table:: Scan chains (run pl27)
 
    ======  ==============  ==================================================
    Chain   Flip-flops      Content
    ======  ==============  ==================================================
-   0 to 2  2,134 each      ``clk`` flip-flops
-   3       2,134           121 ``pclk`` flip-flops, the lockup latch
-                           ``scan_lockup_3`` (``sg13g2_dllrq_1``), then 2,013
-                           ``clk`` flip-flops
-   4 to 6  2,134 each      ``clk`` flip-flops
-   7       2,129           ``clk`` flip-flops
+   0 to 4  2,202 each      ``clk`` flip-flops
+   5       2,202           121 ``pclk`` flip-flops, the lockup latch
+                           (``sg13g2_dllrq_1``), then 2,081 ``clk``
+                           flip-flops
+   6       2,202           ``clk`` flip-flops
+   7       2,199           ``clk`` flip-flops
    ======  ==============  ==================================================
 
 The chains hold the 111 spare flip-flops among the others.
 
 The lockup latch is transparent while ``pclk`` is low, so it holds the
 last ``pclk`` bit for half a cycle and adds no shift stage. A full load
-takes 2,134 shift cycles, 85.4 us at 25 MHz. Within each chain the
+takes 2,202 shift cycles, 88.1 us at 25 MHz. Within each chain the
 ``clk`` flip-flops follow the leaf clock buffers of the tree. The order of every chain is
 in ``pfl_linker_scan_chains.txt``. Only the shift mode is timed and signed
 off; capture at speed is not.
 
-The SRAMs' BIST ports are tied inactive inside the block and are not
-brought out. The block therefore gives no test access to its memories. The
-registers around each SRAM are on the chains, but the arrays are not
-tested by scan.
+Every chain ends on a register with the core reset, so ``scan_out`` is
+known from reset on (``make layout-reset-sim``, run r21).
+
+9.2 Memory test
+---------------
+
+The 14 SRAMs are tested at speed by a built-in March C- run, started and
+read over APB with the functional clocks, ``scan_en`` and ``test_mode``
+at 0. The chip's test controller runs it in the steps below.
+
+1. Hold the event inputs idle, or make sure that no event start has been
+   accepted in the last 224 ``clk`` cycles.
+2. Write 0x0000_0001 to ``MBIST_CTRL`` (0x0C0). The write completes with
+   ``apb_pslverr`` and no effect while an event is in flight or a run is
+   busy, and is then repeated.
+3. Read ``MBIST_STATUS`` (0x0C4) until bit 16 (done) is 1. A run takes
+   5,131 ``clk`` cycles, 33.1 us at 155 MHz, from the cycle in which the
+   write reaches the core.
+4. Bits 13:0 must read 0. A 1 marks the macro given in the table below.
+5. Write 0x0000_0003 and wait for done again. Bits 13:0 must now read
+   0x3FFF: with the expected data inverted, a good die reports every macro
+   failing, which shows that each compare and fail path works.
+
+.. table:: Fail bits and covered bits
+
+   ====  ============================================  =============  ============================
+   Bits  SRAM instance                                 Bit            Covered data bits
+   ====  ============================================  =============  ============================
+   0-3   ``u_track_store.g_parity[p].g_half[h]``       2p + h         37:0 and 51:48 of 64 (42)
+   4-11  ``u_cluster_store.g_parity[p].g_bank[b]``     4 + 4p + b     37:0 of 64 (38)
+   12    ``g_bank[0].u_acc_bank``                      --             31:0 of 32
+   13    ``g_bank[1].u_acc_bank``                      --             31:0 of 32
+   ====  ============================================  =============  ============================
+
+Every bit of every word is written, with a solid and a checkerboard
+background, but only the bits that the function reads are compared. A
+fault in the other 22 bits of a track word or 26 of a cluster word cannot
+change a candidate and is not reported. The address decoders and the
+input registers, their hold buffers and the read captures are tested at
+the functional clock on the way.
+
+During a run the candidate stream is idle, start markers are ignored and
+counted in ``START_IGNORED``, and valid items in ``STRAY_ITEMS``. A core
+reset stops a run and clears the status, and a reset of the APB side alone
+leaves it running. After done, the next event is processed as after a
+reset. The block draws 91.084 mW during a run (run mp27), against
+64.376 mW on the functional workload, with a static drop of 0.137% (VSS).
+The macros' own BIST pins stay tied inactive and are not brought out.
 
 10 Physical verification
 ========================
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
-found every pin on its net (run r13, and run r14 on the layout of release
-1.3). The extra rules ran on the layout of
-r12 outside the sign-off (``make drc-extra``): the deck's extra rules found 12,294 markers
-in 10,212 s (run xd2): 12,288 of ``metal1_pin_Offgrid`` inside the kit's
-single-port SRAM macros and 6 of ``M2.c1`` inside the kit's cell
-``RM_IHPSG13_2P_ROWDEC6`` of the two-port SRAMs, and none in the block's
-own wiring. The same markers stood in the layout of release 1.0 (run
-xd0), and in those of release 1.2 (run xd3, 8,521 s) and release 1.3
-(``make eco1-drc-extra``, run xd4, 8,593 s), both rebuilt in run r14.
-The chip's DRC must waive or answer those inside the kit's macros.
+found every pin on its net (run r22). The extra rules were not run on
+release 2.0. On the layouts of releases 1.0 to 1.3 (``make drc-extra``,
+runs xd0, xd2, xd3 and xd4) they found the same 12,294 markers: 12,288 of
+``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and 6 of
+``M2.c1`` inside the kit's cell ``RM_IHPSG13_2P_ROWDEC6`` of the two-port
+SRAMs, and none in the block's own wiring. The chip's DRC must waive or
+answer those inside the kit's macros.
 
 The hand-off GDS has fixed dates in its library and cell headers, so that
 it changes only with the layout. Apart from those dates it is the layout
 flow's GDS record for record (run ho2).
 
-Release 1.3 changes only metal and via masks from release 1.2. The layers
-that differ in an XOR of the two GDS files over the top cell are listed in
-the table below (run ck1). Metal1, TopMetal1, TopMetal2 and every base
-layer are equal, so a chip that holds release 1.2 needs new masks of these
-eight layers alone.
-
-.. table:: Masks changed in release 1.3 (run ck1)
-
-   ========  ===========  ==============
-   Layer     GDS layer    XOR (um2)
-   ========  ===========  ==============
-   Metal2    10/0         763.8
-   Via1      19/0         10.5
-   Via2      29/0         44.5
-   Metal3    30/0         2,621.7
-   Via3      49/0         19.8
-   Metal4    50/0         1,113.5
-   Via4      66/0         12.1
-   Metal5    67/0         1,308.4
-   ========  ===========  ==============
-
-The kit's extra DRC rules found no marker in the block's own wiring of
-release 1.3 (run xd4), so the changed masks add none.
+Release 2.0 is a new layout, so every mask layer differs from release
+1.3's. Only the outline and the pins are kept.
 
 11 Rule reports
 ===============
@@ -444,9 +467,11 @@ The report exits 0 when nothing is off the rule, every trunk has double
 spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
 any of these, and also when the DEF cannot be read, a clock port is
 missing, no trunk net is found or no trunk wiring is routed. On the
-final DEF of run c4, which the hand-off DEF of r13 equals, it passed. All
-894 trunk nets run on Metal4 and Metal5 with double spacing, apart from
-824.92 um of pin access in 4,289 paths, the longest 2.69 um.
+final DEF of release 1.2 (runs c4 and r13) it passed, with 894 trunk nets
+on Metal4 and Metal5 apart from pin access. On release 2.0 (runs pl27 and
+ci20) it fails with 1,173 trunk nets, three of which run 43.04 um on
+Metal2 with 12 vias in the strip between cluster store 1/3 and the east
+die edge. The item stands in ``signoff/pending``.
 
 11.2 Reserved-track report
 --------------------------
@@ -464,13 +489,13 @@ fill all count.
 The report exits 0 when no shape lies on a group. It exits 1 with its
 ``FAIL`` line when one does, and also when the DEF is missing, has no
 Metal5 tracks or no routed net, or names a via that is not defined. On
-the final DEF of run c4 it passed, with no Metal5 shape on the 69
-groups.
+the final DEF of release 2.0 (run r21) it passed, with no Metal5 shape
+on the 69 groups.
 
 12 Spare cells
 ==============
 
-The block holds 85 groups of spare cells for metal-only ECOs (run r13): 67
+The block holds 85 groups of spare cells for metal-only ECOs (run pl27): 67
 general groups on a 205 um grid over the standard-cell area, and 18 groups
 at the units where late changes are most likely, which hold the cells of
 two 16-bit saturating status counters with their read path. The recipes,
@@ -480,8 +505,8 @@ specification, section 6.1. Every spare is named
 its outputs open. Spare flip-flops (``sg13g2_sdfrbpq_1``) are clocked from
 ``clk``, stitched into the chains and never at a chain's end, with the
 data tied low and the reset tied high. With the 111 spare flip-flops the
-chains hold 2,129 to 2,134 flip-flops (chain 3 also holds the lockup
-latch), and a full load takes 2,134 shift cycles (run r13).
+chains hold 2,199 to 2,202 flip-flops (chain 5 also holds the lockup
+latch), and a full load takes 2,202 shift cycles (run pl27).
 
 ``make handoff`` copies the spare table ``pfl_linker_spares.csv`` beside
 the views. It is written from the final database, and its first line names
@@ -498,24 +523,15 @@ the step that wrote it. Its columns are listed in the table below.
    ``x_um``    lower-left corner of the cell, in um from the block's origin
    ``y_um``    likewise
    ``group``   group name, a place and a number (``grid12``, ``counter3``)
-   ``used``    1 for a spare that ECO 1 connects, else 0 (release 1.3)
+   ``used``    1 for a spare that an ECO connects, else 0 (all 0 in release 2.0)
    ==========  ================================================================
 
-Release 1.3 also hands off the mapping table ``pfl_linker_eco1_map.csv``,
-one row for each pin of a spare that ECO 1 connects, with the columns
-``function``, ``instance``, ``group``, ``pin`` and ``net``. Its rows for
-the read data name the existing cell at which a bit joins, with an empty
-group.
-
-ECO 1 uses 123 of the 1,701 spares in 15 groups (implementation
-specification, section 10.6). Counter groups counter3 and counter4 hold
-its counter and keep 3 and 6 cells, and counter1 and counter2 hold its read
-path and keep 21 and 24, with 15 flip-flops and 16 ``xor2_1`` between them
-but no ``and2_1`` or ``nor2b_1``. Both readout groups and 68 of the 79
-general groups are untouched. A further ECO therefore has the cells of
-small fixes anywhere, but a second status counter would take its carries
-and clear gates from about 30 general groups (specification, section
-6.1), and it needs a new address.
+Release 2.0 places the pool again, at release 1.2's size and scheme, and
+every spare is unused. Release 1.3 also handed off a mapping table of the
+spares that ECO 1 connected (``views/release-1.3``); its counter is now
+part of the RTL. A further status counter takes the cells of two counter
+groups and a readout group (specification, section 6.1), and it needs a
+new address.
 
 An ECO takes the spares of the group nearest the change. A spare gate
 carries a dont-touch flag in the layout database, which the ECO clears on
@@ -541,31 +557,30 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.125 ns, at a cluster-store SRAM read capture     r13
-   hold margin, fast corner              +0.047 ns (1.2: +0.048 ns)                          r14
-   SRAM read captures                    the worst ends of setup, 120 of the inner row's     c2
-                                         152 on the core side, behind a buffer
-   extra DRC rules                       run outside the sign-off, 12,294 markers inside     xd4
-                                         the kit's SRAMs, none in the block's wiring
-   memory test                           no access, BIST ports tied inactive                 --
+   setup margin, slow corner             +0.132 ns                                           r22
+   hold margin, fast corner              +0.019 ns                                           r22
+   memory test coverage                  only the bits that the function reads are           pl27
+                                         compared (42 of 64, 38 of 64, 32 of 32); the
+                                         checkerboard is logical, not physical
+   memory test power                     91.084 mW in a run, above the workload's goal of    pl27
+                                         84.0 mW, which bounds the workload alone
+   fault bench                           RTL with the bench's SRAM models only, not run on   --
+                                         the routed netlist
+   extra DRC rules                       not run on release 2.0; 12,294 markers inside the   xd4
+                                         kit's SRAMs on release 1.3, none in the wiring
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
-   Liberty views                         functional mode only, scan ports without arcs       ho2
-   slow SPEF                             263 of 7.4 million lines differ from the fourth     ho2
-                                         digit from the layout flow's own slow SPEF
-   timing-arcs check                     compares 40 sampled port timings only               r13
-   netlist check                         compares instances and masters with the DEF, not    ho2
+   Liberty views                         functional mode only, scan ports without arcs       r21
+   timing-arcs check                     compares 40 sampled port timings only               r21
+   netlist check                         compares instances and masters with the DEF, not    r21
                                          their connections
-   hold buffers                          3,685, 2,165 at SRAM inputs and 1,367 on data       r13
-                                         paths from the tree stage's hold repair
-   cell-area goal                        2,168,282 um2 against 2,100,000, open, 22,495       r13
-                                         um2 of it spare cells
-   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   r13
+   hold buffers                          3,720, most at SRAM inputs                          pl27
+   cell-area goal                        2,233,552 um2 against 2,100,000, open, 22,499 um2   r22
+                                         of it spare cells
+   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl27
                                          new stitching
-   spare cells                           123 of 1,701 used by ECO 1, counter groups nearly   ec7
-                                         full
-   reset simulation, routed netlist      ``scan_out[0]`` to ``[4]`` and ``[6]`` unknown      r14
-                                         after reset, chains ending on SRAM read captures
-   ``pclk`` reference register           5.4 ps from the mean arrival at the slow corner,    r13
-                                         within the hand-off check's 20 ps
+   clock-trunk report                    43.04 um and 12 vias off Metal4 and Metal5 in 3     ci20
+                                         trunk nets east of cluster store 1/3, open
+   route stage gate                      total setup at global route -15.0 ns, within the    pl27
+                                         gate of -50 ns, which release 1.2 held at -10 ns
    ====================================  ==================================================  =======

@@ -6,10 +6,127 @@
 pfl_linker release notes
 =========================
 
-1 Release 1.3
+1 Release 2.0
 =============
 
 1.1 Status
+----------
+
+Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
+functional path and carries the status counter of ECO 1 in the RTL. It
+is a new base layout on the floorplan of release 1.2, with the outline,
+macros, clocks, modes, port budgets and pin positions of release 1.3, so
+that the chip takes it in place of release 1.3. Its layout is run pl27,
+rebuilt equal in run r21 from a clean clone with an empty home folder.
+The whole sign-off of the base configuration with ``--record`` on that
+build (run r22, after r21's first sign-off had an error in its mutant
+check) ended in SIGNOFF OPEN, with every check passed and the goal
+``cell_area_um2`` open at 2,233,552 um2 against 2,100,000, as the design
+review expected (finding B3). ``--release`` was therefore not run. The memory
+test configuration measured 91.084 mW and a static drop of 0.137% on the
+memory test run (run mp27, on the same layout). The project's checks
+passed (scan shift through every chain, the reset simulation of the RTL
+and of the routed netlist with ``scan_out`` compared, the reserved-track
+report, the floorplan check, the pin comparison with release 1.3 and the
+fault bench) except the clock-trunk report, which found 43.04 um of trunk
+wire and 12 vias off Metal4 and Metal5 in three nets (run ci20). Release
+2.0 is therefore not signed off under the product's rules.
+
+1.2 What changed
+----------------
+
+* Function: ``MBIST_CTRL`` (0x0C0) and ``MBIST_STATUS`` (0x0C4) start a
+  March C- run over every word of all 14 SRAMs at once, with a solid and a
+  checkerboard background, and report a fail bit per macro (interface
+  specification, section 10). Bit 1 of the start inverts the expected data,
+  so a good die reports every macro failing. A run and an event start are
+  exclusive, the event winning in one cycle. Slot 7 counts
+  ``BANK_CONFLICTS`` as in release 1.3, from the RTL.
+* RTL: a new unit ``pfl_mbist`` and a test collar in each SRAM wrapper
+  (specification, section 11). The RTL freeze of release 1.0 was lifted
+  for this change alone. Synthesis gives 111,097 cells (108,312 in
+  release 1.2), and the memory test 46,072 um2 of them before placement.
+* Verification: two new bench runs, ``mbist`` and ``modes``, bring the
+  bench to its twelve runs, and a project fault bench with faulty SRAM
+  models checks that each fault sets exactly its macro's fail bit
+  (verification plan, sections 4 and 9).
+* Layout: registers at the SRAM pins are placed at their pins and held
+  while the tree stage legalizes, the collars' compares sit in the band
+  channels and the controller in the middle of the core, every scan chain
+  ends on a register with the core reset, and a new spare pool is placed
+  at release 1.2's size and scheme (run record *Release 2.0 layouts*).
+* Views: the views of release 2.0 are in ``views/``, those of release 1.3
+  under ``views/release-1.3/`` and those of release 1.2 under
+  ``views/release-1.2/``. The LEF's pins equal release 1.3's.
+* ``eco/`` and the ECO configuration left main. Release 1.3 is built from
+  its commit.
+
+1.3 Before and after
+--------------------
+
+Release 2.0 (run r22) is compared with release 1.3 (run r14) in the table
+below.
+
+.. table:: Releases 1.3 and 2.0
+
+   ==================================  ==============  ==============
+   Figure                              1.3 (r14)       2.0 (r22)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.125          +0.132
+   hold slack, sign-off (ns)           +0.047          +0.019
+   shift setup slack (ns)              +17.061         +16.980
+   synthesized cells                   108,312         111,097
+   placed cells                        130,563         135,051
+   standard-cell area (um2)            2,168,282       2,233,552
+   registers (um2)                     1,077,982       1,112,684
+   logic (um2)                         809,857         838,458
+   repair buffers (um2)                105,712         105,551
+   hold buffers (um2)                  42,687          43,758
+   clock tree (um2)                    61,118          61,670
+   power, workload (mW)                64.252          64.376
+   power, memory test run (mW)         --              91.084
+   static drop, workload (%)           0.153           0.145
+   static drop, memory test (%)        --              0.137
+   wire, Metal2 (m)                    1.724           1.891
+   wire, Metal3 (m)                    3.276           3.182
+   wire, Metal4 (m)                    1.897           1.964
+   wire, Metal5 (m)                    2.096           2.061
+   global route WNS (ns)               -0.444          -0.914
+   global route TNS (ns)               -0.9            -15.0
+   timed endpoints                     74,672          77,842
+   sign-off                            PASS, 31        OPEN (goal), 28
+   ==================================  ==============  ==============
+
+Release 1.3's cell figures are those of release 1.2 (run r13), whose
+cells ECO 1 did not change.
+
+1.4 Not run, and open
+---------------------
+
+* The clock-trunk report fails: three trunk nets of gated clocks of the
+  sweep and a lane reach tree buffers in the south band's channel below
+  cluster store 1/3 through the 10 um strip at the east die edge, on
+  Metal2 (43.04 um, 12 vias). Closing Metal2 to them in the trunk stage
+  left them unrouted (one trial). It stands in ``signoff/pending``.
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,233,552 um2,
+  65,270 um2 above release 1.2, nearly all of it the memory test's
+  registers and logic. It stands in ``signoff/pending`` with its causes.
+* The kit's extra DRC rules were not run on the release 2.0 GDS
+  (``make drc-extra``, about 2.5 hours outside CI). On releases 1.1 to 1.3
+  they found markers inside the kit's SRAMs only.
+* The fault bench runs on the RTL with the bench's own SRAM models. It was
+  not run on the routed netlist, where the sign-off's gate-level runs
+  cover the fault-free and the inverted memory test.
+* Bit scrambling of the column-multiplexed macros is not known from the
+  kit, so the checkerboard is logical only.
+
+Release 1.3 stays buildable from its commit (``git worktree add
+../pfl-1.3 784d33b``, then ``make signoff`` there).
+
+2 Release 1.3
+=============
+
+2.1 Status
 ----------
 
 Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
@@ -25,7 +142,7 @@ PASS with 32 checks and the record's 19 figures within their bounds. The
 project's checks of runs ck1 and r14 passed apart from the reset
 simulation of the routed netlist.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
@@ -46,7 +163,7 @@ simulation of the routed netlist.
   the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
   the function built on each spare.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
@@ -74,7 +191,7 @@ r13) in the table below.
    sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open in the base
@@ -96,10 +213,10 @@ r13) in the table below.
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -109,7 +226,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -138,7 +255,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -161,7 +278,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -174,10 +291,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -190,11 +307,11 @@ SIGNOFF OPEN: of the two goals of the release, power is met and cell area
 is not, and that goal stands in ``signoff/pending`` with its best figure
 and what limits it. ``signoff run --release`` was therefore not run, as
 it passes only with nothing open, and 1.1 is a release candidate, not a
-release. Release 1.0 (section 4) stays the signed-off release. A clean
+release. Release 1.0 (section 5) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -221,7 +338,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -257,7 +374,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-3.4 Not run, and open
+4.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -275,10 +392,10 @@ sign-off's power check on a clean rebuild of 12774b1.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Status
+5.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -293,7 +410,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-4.2 Content
+5.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -321,7 +438,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-4.3 Targets and figures
+5.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -359,7 +476,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-4.4 Not run
+5.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -382,7 +499,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-4.5 Rebuilding the views
+5.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -407,7 +524,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-4.6 Known weaknesses
+5.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration
