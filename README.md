@@ -83,7 +83,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Latency | fixed, at most 224 cycles | 224 cycles for every event | r22 |
 | Size | about 105,000 cells, `LANES` in {1, 2} | 111,097 synthesized cells (1.2: 108,312), `LANES` = 2; 135,051 placed | sy20, r22 |
 | Power (goal) | at most 84.0 mW on the workload | 64.376 mW (1.3: 64.252) | r22 |
-| Power of a memory test run | measured with the run's own activity | 91.084 mW | r22 |
+| Power of a memory test run | measured with the run's own activity | 91.084 mW, 43.05 mW of it in the SRAMs | mp27 |
 | Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free run 0x0000 and inverted run 0x3FFF in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault | r22 |
 | Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r22 |
 | Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,233,552 um2, open**, 22,499 of it spare cells (1.2: 2,168,282) | r22 |
@@ -91,16 +91,16 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Global route | within about 1.0 ns of the final slack | -0.914 ns after the route stage's repairs against +0.132 ns (1.2: -0.444 against +0.125) | pl27 |
 | Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r22 |
 | Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r22 |
-| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | r22 |
+| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | r21, ci21 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r22 |
-| Static IR drop | 3% per rail | 0.145% on the workload, 0.137% during a memory test run | r22 |
+| Static IR drop | 3% per rail | 0.145% on the workload, 0.137% during a memory test run | r22, mp27 |
 | DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.0 | r22 |
 | Reserved Metal5 tracks | no wire | none on the 69 groups | r22 |
 | Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | **43.04 um and 12 vias off rule in 3 nets, open** (1.2: 0) | pl27, ci20 |
-| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | r22 |
+| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | r21 |
 | Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.60% and 96.86%, 27 of 30 and 16 of 20 mutants | r22 |
 | Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent | r22, ci21 |
-| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty, 2 SDC and 8 large views equal in the rebuild | r22 |
+| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty and 2 SDC equal in the rebuild (6 of 6), DEF equal to pl27 by SHA-256 | r21, r22 |
 | Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 28 checks passed, goal `cell_area_um2` open (r21's mutant check could not start a run) | r22 |
 | Release | `--release` on a clean checkout | not run for 2.0 (a goal is open); 1.3 SIGNOFF PASS (rel14) | -- |
 
