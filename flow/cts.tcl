@@ -21,7 +21,18 @@ set block [ord::get_db_block]
 # tree buffers pushed some of them far away, one 227 um to the far side of
 # its macro and another 159 um, and their gated clock nets then went over
 # the slew limit (runs r20 and pl26). They are held in place while this
-# stage legalizes, so the tree's cells take the free sites instead.
+# stage legalizes, so the tree's cells take the free sites instead. The
+# timing repair behind the tree moves cells as well: in run pl28 it took a
+# cluster-store capture 156 um and a track-store capture 209 um across
+# their macro, and the capture's gated clock net went over the slew limit
+# at the sign-off (188 ps against 150). Held in place through the repair
+# as well, the registers changed the repair's course, and a queue register
+# of the cluster binner ended 2.25 ns short at global route behind a net
+# laid round a macro (run pl29). The repair therefore runs as before, and
+# every register at an SRAM pin that it moved by more than put_back_reach
+# is set back to its place and legalized from there; nudges of a few sites
+# stay. Set back with every nudge (418 registers), two registers were left
+# overlapping (run pl30).
 set pin_registers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -42,15 +53,20 @@ foreach macro [$block getInsts] {
 }
 puts "cts: [dict size $pin_registers] registers at SRAM pins held through legalization"
 
+set loose_registers [dict create]
+proc hold_pin_registers {status} {
+  global pin_registers loose_registers
+  dict for {name inst} $pin_registers {
+    if {![dict exists $loose_registers $name]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
 proc legalize {} {
-  global pin_registers
-  dict for {name inst} $pin_registers {
-    $inst setPlacementStatus FIRM
-  }
+  hold_pin_registers FIRM
   detailed_placement
-  dict for {name inst} $pin_registers {
-    $inst setPlacementStatus PLACED
-  }
+  hold_pin_registers PLACED
 }
 
 # ---------------------------------------------------------------------------
@@ -728,16 +744,42 @@ set tree_cells [get_cells $tree_cells]
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
 
+set pin_places [dict create]
+dict for {name inst} $pin_registers {
+  dict set pin_places $name [$inst getLocation]
+}
 ledger_before cts_setup setup
 repair_timing -setup
 ledger_after cts_setup
 ledger_before cts_hold hold
 repair_timing -hold
 ledger_after cts_hold
+set put_back_reach 20.0
+set put_far 0.0
+dict for {name inst} $pin_registers {
+  lassign [dict get $pin_places $name] x y
+  lassign [$inst getLocation] now_x now_y
+  set apart [expr {double(abs($now_x - $x) + abs($now_y - $y)) / $dbu}]
+  if {$apart > $put_back_reach} {
+    set put_far [expr {max($put_far, $apart)}]
+    $inst setLocation $x $y
+    dict set loose_registers $name $inst
+  }
+}
+puts [format "cts: %d registers at SRAM pins set back after the repair, the farthest moved %.1f um" \
+        [dict size $loose_registers] $put_far]
 
 unset_dont_touch $tree_nets
 unset_dont_touch $tree_cells
 legalize
+set loose_far 0.0
+dict for {name inst} $loose_registers {
+  lassign [dict get $pin_places $name] x y
+  lassign [$inst getLocation] now_x now_y
+  set loose_far [expr {max($loose_far, double(abs($now_x - $x) + abs($now_y - $y)) / $dbu)}]
+}
+puts [format "cts: the registers set back lie at most %.1f um from their place after legalization" $loose_far]
+set loose_registers [dict create]
 check_placement -verbose
 
 save_stage 5_cts
