@@ -915,7 +915,14 @@ set at its pin on the pin side, stacked outward every other row where
 pins lie close, and the controller's registers are set in a block at the
 middle of the core between the bands. All are held through both global
 placements, and the registers at the SRAM pins are also held while the
-tree stage legalizes its moved clock gates and buffers. The route stage
+tree stage legalizes its moved clock gates and buffers; those that the
+tree stage's timing repair moved by more than 20 um are set back to their
+places before its last legalization. During both global placements the channel between the two
+cluster-store macros of bank 3, whose east end meets the die edge, is a
+fence that holds only the two wrappers' registers, clock gates and the
+logic between them, so that no other unit's gated clocks are placed
+there and no clock trunk needs the 10 um strip between the inner-row
+macro and the die edge. The route stage
 goes on to detailed routing while the global route's worst end is above
 -1.0 ns and its total above -50 ns. Run record *Release 2.0 layouts*
 gives the runs that led to these rules.
