@@ -151,6 +151,17 @@ Areas are standard-cell areas without the macros (969,168 um2).
    r21     26a5ae7   whole sign-off   135,051  +0.132     0.000      +0.019     0         0      2,233,552     ``mb_release20.rst``
    r22     26a5ae7   whole sign-off   135,051  +0.132     0.000      +0.019     0         0      2,233,552     ``r22_signoff.txt``
    ci21    ab1c6e1   test command     135,051  --         --         --         --        --     --            ``mb_release20.rst``
+   pl28    0801f26,  sign-off groups  --       +0.131     0.000      +0.007     0         0      --            ``mb_release20.rst``
+           copy
+   pl29    0801f26,  global route     --       -2.253     -3.102     --         0         --     --            ``mb_release20.rst``
+           copy
+   pl30    0801f26,  tree, failed     --       --         --         --         --        --     --            ``mb_release20.rst``
+           copy
+   pl31    be2c4e1   sign-off groups  135,425  +0.069     0.000      +0.045     0         0      2,244,444     ``mb_release20.rst``
+   ci22    1e09fac   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
+   r23     be2c4e1   clean rebuild    135,425  --         --         --         0         --     2,244,444     ``mb_release20.rst``
+   r24     5742fcb   whole sign-off   135,425  +0.069     0.000      +0.045     0         0      2,244,444     ``r24_signoff.txt``
+   mp31    5742fcb   power, drop      135,425  --         --         --         --        --     2,244,444     ``mb_release20.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -216,6 +227,9 @@ the global route of cl1, since it adds a stage after detailed routing.
    pl25    -0.151, -0.894    -0.6, -21.6       0
    pl26    -1.340, -0.315    -12.2, -2.8       0
    pl27    -1.638, -0.914    -24.0, -15.0      0
+   pl28    n/r, -0.412       n/r, -0.8         0
+   pl29    -4.033, -2.253    -41.4, -3.1       0
+   pl31    -4.090, -0.585    -35.4, -8.9       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -349,3 +363,16 @@ first whole sign-off, whose mutant check could not start a run, and r22
 the whole sign-off with ``--record`` on the same build. Run ci20 failed at
 the clock-trunk report, which ci21 passed with the item listed in
 ``signoff/pending``.
+
+Runs pl28 to pl31 mend the clock-trunk report (run record *Release 2.0
+layouts*, section 8). Runs pl28 to pl30 were made in a copy of 0801f26
+with the placement and tree scripts changed as described there; pl28's
+global route before the repairs was not kept (``n/r``), pl29 stopped at
+the route gate and pl30 at the tree stage's placement check. Run pl31 is
+the layout of be2c4e1, and its figures are the sign-off groups clocks,
+slack and electrical on its DEF. Run r23 is the clean rebuild of
+be2c4e1 with an empty home folder, whose DEF equals pl31's by SHA-256,
+and r24 the whole sign-off with ``--record`` on that build after the
+views of pl31 were committed (5742fcb). Run mp31 is ``make mbist-power``
+on the same build, and ci22 the test command on a clean clone of
+1e09fac with a cleared environment.

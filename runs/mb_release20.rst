@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================================
-Release 2.0 layouts (runs sy20, pl20 to pl27, r20)
+Release 2.0 layouts (runs sy20, pl20 to pl31, r20)
 ==================================================
 
 Release 2.0 adds the memory test (specification, section 11) and carries
@@ -233,38 +233,149 @@ listed: it passed on a clean clone of commit ab1c6e1 with an empty home
 folder in 2,340 s, with the line ``report-trunks: fails, listed in
 signoff/pending under clock_trunks``.
 
-8 Release 2.0 against release 1.3
-=================================
+8 Clock trunks of the channel of cluster bank 3 (runs pl28 to pl31)
+===================================================================
 
-The figures of release 2.0 (run r21, cells from pl27) and release 1.3 (run
-r14, cells from r13, which ECO 1 did not change) are compared in the table
-below.
+The trunk report of pl27 counted every clock net that crosses the 10 um
+strip between cluster store 1/3 and the east die edge (x 2,765.5 to
+2,775.8 um, y 260 to 316 um) in the routed DEF, against the same strip of
+release 1.3 (run rel14), with a script outside the repository that reads
+the DEF's routes. The channel below the macro was counted by the clocks
+of the registers placed in it.
+
+.. table:: The channel of cluster bank 3 and its strip
+
+   ======================================  ==========  ==========  ==========
+   Figure                                  1.3         pl27        pl31
+   ======================================  ==========  ==========  ==========
+   clock nets in the east strip            3           13          0
+   gated clocks of registers in channel    11          31          7
+   leaf nets of registers in channel       60          153         44
+   sweep and lane registers in channel     --          440         0
+   ======================================  ==========  ==========  ==========
+
+In pl27 the timing-driven placement had filled the channel with 333 lane
+carry registers and 107 registers of the sweep's delay line, each group
+behind its own clock gate. Their trunks came from the core north of the
+macro and took the strip, where a trunk needs a Metal4 track with both
+neighbours clear and about 21 tracks exist. The strip beside the south
+track column at the west edge carried 6 clock nets, and the north band's
+west strip none.
+
+Run pl28 (``flow/channels.tcl``) makes the channel an exclusive region
+during both global placements, whose group is the two wrappers'
+registers and clock gates (296 cells) and the 375 logic cells that lie on
+paths between them within eight levels; it is taken away before the
+repairs. A first trial with the registers alone left the wrappers' logic
+outside the channel and read -0.13 ns at placement, and was stopped. In
+pl28 the channel held only the wrappers' cells, no clock net crossed the
+strip, and the trunk stage passed at its first round. The global route
+read -0.412 ns worst and -0.8 ns total after the repairs (its figure
+before them was not kept), against -0.914 and -15.0 ns in pl27. The
+sign-off groups passed slack (setup +0.131 ns, hold +0.007 ns) and
+electrical, but clocks failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 485 s
+           fail slew/func/typ_1p20V_25C: 187.95 ps (at most 150), u_cluster_store.g_parity[1].g_bank[1].u_sram.rdata[32]$_DFF_P_/CLK; 8 of 17614 pins over
+
+The timing repair behind the tree had moved that read capture 156 um to
+the core side of cluster store 1/1, and a track-store capture 209 um, so
+that their gated clock nets crossed their macro; 23 registers at SRAM
+pins moved more than 20 um in that repair. Run pl29 held them in place
+through the repair: none moved, but the repair then took another course
+and a queue register of the cluster binner ended 2.253 ns short at the
+global route behind a net of 0.338 pF laid round cluster store 1/0, and
+the route gate stopped the run. Run pl30 let the repair run as in pl28
+and set every moved register back (418, most by a few sites), which left
+two overlapping and stopped the tree stage's placement check. Run pl31
+sets back only the 23 that moved more than 20 um and legalizes them from
+there (at most 17.6 um away afterwards). Its global route read -4.090 ns
+before and -0.585 ns worst and -8.9 ns total after the repairs, the flow
+gave +0.034 ns setup and +0.021 ns hold, the trunk stage passed at its
+first round with 1,072 trunk nets, and the sign-off groups clocks, slack
+and electrical passed (16 of 16, 42 of 42 and 19 of 19 items) with setup
++0.069 ns and hold +0.045 ns. Runs pl28 to pl30 were made in a copy of
+0801f26 with the scripts as described; pl31's scripts are those of
+be2c4e1.
+
+9 Release sign-off of the mended layout (runs r23, r24, mp31, ci22)
+==================================================================
+
+Run r23 is a clean clone of be2c4e1 with an empty home folder and a
+cleared environment, built with ``make synth layout handoff`` at eight
+threads. Its DEF equals pl31's by SHA-256 (3c4f27d7). The clone was then
+brought to 5742fcb, which adds pl31's views and pictures and the renewed
+pending rows and changes no input of the layout, and run r24 is the whole
+sign-off with ``--record`` on that build (``-j 7``, 1,546 s), whose
+excerpt is ``r24_signoff.txt``:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  clocks       16 of 16 items passed, 796 s
+   PASS  lvs          12 of 12 items passed, 1194 s
+   PASS  drc          3 of 3 items passed, 1253 s
+   PASS  mutants      2 of 2 items passed, 1493 s
+   PASS  ir           2 of 2 items passed, 1534 s
+   OPEN  goals        8 of 9 items passed, 0 s
+           fail cell_area_um2: 2.2444e+06 (at most 2.1e+06)
+   SIGNOFF OPEN pfl_linker (not signed off): 28 passed; open: goals; not applicable: lock, frozen, levels, faults, record
+
+Setup was +0.069 ns, hold +0.045 ns, scan shift setup +17.830 ns, power
+66.374 mW, static drop 0.136% (VSS) and 0.077% (VDD), DRC 0 and LVS 12 of
+12, coverage 99.60% of lines and 96.86% of branches, mutants 27 of 30 and
+16 of 20 with the survivors of r22. The project checks of the clone
+(fault bench, fault bench without faults, register bench, floorplan,
+reset simulation of the RTL, scan shift, both rule reports, reset
+simulation of the routed netlist and pin comparison) all passed: the fault bench 17 of 17 cases and 13 of 13 failing without their fault, the register bench 398 checks. Run mp31,
+``make mbist-power`` in the same clone, measured 91.164 mW during a memory
+test run, 43.05 mW of it in the SRAMs, with a drop of 0.145% (VSS) and
+0.129% (VDD).
+
+Run ci22, the test command on a clean clone of 1e09fac (the scripts of
+be2c4e1 and pl31's views) with a cleared environment and no sibling
+folder, passed in 1,553 s with every project check passing, the
+clock-trunk report among them (1,072 trunk nets).
+
+10 Release 2.0 against release 1.3
+==================================
+
+The figures of release 2.0 (run r24, cells from pl31), of its first
+layout (run r22, cells from pl27) and of release 1.3 (run r14, cells from
+r13, which ECO 1 did not change) are compared in the table below.
 
 .. table:: Releases 1.3 and 2.0
 
-   ==================================  ==============  ==============
-   Figure                              1.3             2.0
-   ==================================  ==============  ==============
-   setup slack, sign-off (ns)          +0.125          +0.132
-   hold slack, sign-off (ns)           +0.047          +0.019
-   shift setup slack (ns)              +17.061         +16.980
-   scan flip-flops                     16,956          17,502
-   logic cells                         84,747          87,806
-   repair buffers                      13,709          13,874
-   hold buffers                        3,685           3,720
-   clock tree cells                    3,246           3,812
-   standard-cell area (um2)            2,168,282       2,233,552
-   power, workload (mW)                64.252          64.376
-   power, memory test run (mW)         --              91.084
-   static drop, workload (%)           0.153           0.145
-   static drop, memory test (%)        --              0.137
-   wire, Metal2 (m)                    1.724           1.891
-   wire, Metal3 (m)                    3.276           3.182
-   wire, Metal4 (m)                    1.897           1.964
-   wire, Metal5 (m)                    2.096           2.061
-   global route, after repair (ns)     -0.444          -0.914
-   global route against final (ns)     0.569           1.046
-   ==================================  ==============  ==============
+   ==================================  ==============  ==============  ==============
+   Figure                              1.3             2.0, pl27       2.0, pl31
+   ==================================  ==============  ==============  ==============
+   setup slack, sign-off (ns)          +0.125          +0.132          +0.069
+   hold slack, sign-off (ns)           +0.047          +0.019          +0.045
+   shift setup slack (ns)              +17.061         +16.980         +17.830
+   scan flip-flops                     16,956          17,502          17,502
+   logic cells                         84,747          87,806          88,057
+   repair buffers                      13,709          13,874          14,363
+   hold buffers                        3,685           3,720           3,615
+   clock tree cells                    3,246           3,812           3,515
+   standard-cell area (um2)            2,168,282       2,233,552       2,244,444
+   power, workload (mW)                64.252          64.376          66.374
+   power, memory test run (mW)         --              91.084          91.164
+   static drop, workload (%)           0.153           0.145           0.136
+   static drop, memory test (%)        --              0.137           0.145
+   wire, Metal2 (m)                    1.724           1.891           1.807
+   wire, Metal3 (m)                    3.276           3.182           3.414
+   wire, Metal4 (m)                    1.897           1.964           2.026
+   wire, Metal5 (m)                    2.096           2.061           2.187
+   global route, after repair (ns)     -0.444          -0.914          -0.585
+   global route against final (ns)     0.569           1.046           0.654
+   clock-trunk wire off rule (um)      0               43.04           0
+   ==================================  ==============  ==============  ==============
+
+The mended layout pays 0.063 ns of setup slack, 10,892 um2 of cell area
+(most of it clock tree) and 2.0 mW against pl27; its hold slack and the
+global route are better.
 
 Not run: the kit's extra DRC rules on the 2.0 GDS, the fault bench on the
 routed netlist, and ``--release``, which cannot pass with the cell-area
