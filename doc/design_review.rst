@@ -250,20 +250,20 @@ run that covers each.
          function reads (38 of a cluster word, 42 of a track word). A              exactly the captured bits (``TRK_READ_BITS``,                   track bit 51, cluster bit 37, accumulator
          compare of every bit misses 296 output bits, and captures for             ``CLU_READ_BITS``), no capture is added, and the integration    bit 31, and none reported at track bit 40
          them would add about 296 flip-flops (18,800 um2) on the macro             notes give the bits covered per macro (specification, section   (fb20); 536 read captures as in 1.2, slack
-         outputs, the block's worst path class.                                    11.1).                                                          42 of 42 items (r21); integration notes 9.2.
+         outputs, the block's worst path class.                                    11.1).                                                          42 of 42 items (r24); integration notes 9.2.
    B2    The start write is done in the core in cycle ``t`` and both     serious   The two starts are exclusive. In one cycle the event wins and   Bench run ``test=modes`` at ``t - 1``,
          start markers are high in ``t``. A rule of no accepted start              the write ends with ``apb_pslverr``. A start during a run ends  ``t``, ``t + 1``, 224 and 225 cycles
-         in the last 224 cycles does not include ``t``, so the run                 the same way, and the window is taken from the latency          (tb20, r21); assertion ``start_exclusive``
+         in the last 224 cycles does not include ``t``, so the run                 the same way, and the window is taken from the latency          (tb20, r24); assertion ``start_exclusive``
          starts too, the event is lost and its frame carries test                  (specification, section 11.3).                                  in every run; register bench at 256 with
                                                                                                                                                    one lane (fb20).
          data. At one lane the latency is 256, not 224.
-   B3    Release 2.0 is a new base layout, which carries the cell-area   minor     The goal stays as it is. The pending row gives the memory       ``cell_area_um2`` 2,233,552 um2, open (r21);
+   B3    Release 2.0 is a new base layout, which carries the cell-area   minor     The goal stays as it is. The pending row gives the memory       ``cell_area_um2`` 2,244,444 um2, open (r24);
          goal (at most 2,100,000 um2, open at 2,168,282). The memory               test's share beside the earlier causes. No limit or goal is     46,072 um2 at synthesis (sy20); cell report
-         test adds about 60,000 um2 before buffering, so 2.0 ends open             eased.                                                          by class against 1.2 in the README (pl27).
+         test adds about 60,000 um2 before buffering, so 2.0 ends open             eased.                                                          by class against 1.2 in the README (pl31).
          on that goal where 1.3 passed.
    B4    The sign-off's bench may not reach inside the design and its    serious   ``MBIST_CTRL`` bit 1 inverts the expected data, so a good die   Bench run ``test=mbist`` on the RTL and,
          memories are fault-free, so no sign-off run sets a fail bit, a            must report every macro failing, and fault detection runs in    in gate-level simulation, on both
-         mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists (r21); every mutant in the new
+         mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists (r24); every mutant in the new
          detection is never seen at the top level.                                 of the kit's.                                                   logic caught (tb20); fault bench (fb20).
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
@@ -278,4 +278,4 @@ channel density with the collars, or hold on the compare paths. The
 layout runs read them: the input clock-gate enables kept at least
 0.561 ns at the first placement (run pl20), the channels stand at 76 to
 83% density (run pl27), and hold passes at the sign-off on every path
-(run r22).
+(runs r22 and r24).

@@ -20,9 +20,11 @@ outline, macros, clocks, modes, port budgets and pin positions are those
 of release 1.3, which it replaces in the chip without a change of the
 chip's floorplan or pins (``make check-pins`` compares the LEF's 498 pins
 with release 1.3's). Figures in these notes name the run that gave them,
-listed with the other runs under ``runs/``. Run pl27 is the release 2.0
-layout, run r21 rebuilt it from a clean clone with an empty home folder,
-and run r22 ran its whole sign-off with ``--record`` on that build. Runs ``r14`` and
+listed with the other runs under ``runs/``. Run pl31 is the release 2.0
+layout, run r23 rebuilt it from a clean clone with an empty home folder,
+and run r24 ran its whole sign-off with ``--record`` on that build. Runs
+pl27, r21 and r22 are the first release 2.0 layout, on which the
+clock-trunk report failed. Runs ``r14`` and
 ``r13`` are the layouts of releases 1.3 and 1.2, and runs ``cl2`` and
 ``ho2`` the signed-off layout of release 1.0 and its hand-off build; their
 figures are kept here for the outline, the reserved groups and the supply
@@ -153,17 +155,17 @@ gives the arrivals with an ideal edge at the clock port, as the Liberty
 views take them. The spread is that of every rising-edge register of the
 clock, with the SRAMs left out.
 
-.. table:: Clock insertion delay (ns, run pl27)
+.. table:: Clock insertion delay (ns, run pl31)
 
    =======  ======  ===========  ===========
    Clock    Corner  Mean         Spread
    =======  ======  ===========  ===========
-   clk      slow    2.064        0.540
-   clk      typ     1.337        0.473
-   clk      fast    0.920        0.410
-   pclk     slow    2.141        0.057
-   pclk     typ     1.333        0.056
-   pclk     fast    0.891        0.059
+   clk      slow    2.348        0.321
+   clk      typ     1.514        0.287
+   clk      fast    1.035        0.252
+   pclk     slow    2.475        0.010
+   pclk     typ     1.549        0.010
+   pclk     fast    1.044        0.014
    =======  ======  ===========  ===========
 
 The figures are written by ``make handoff`` (``insertion_CORNER.txt``).
@@ -171,7 +173,11 @@ The spread of ``clk`` is wider than in release 1.0 (0.273 ns at the slow
 corner), since the registers behind the 166 clock gates hang on branches
 of their own below each gate. The ``pclk`` tree is lengthened at its root
 towards the ``clk`` tree's mean, as in scan shift both ports are driven
-from one tester clock, and ends 0.077 ns after it at the slow corner. The Liberty views
+from one tester clock, and ends 0.127 ns after it at the slow corner.
+Against the first release 2.0 layout (run pl27: 2.064 ns mean, 0.540 ns
+spread at the slow corner), the ``clk`` tree is 0.284 ns later and its
+spread 0.219 ns narrower; the port budgets are met from the new mean at
+the sign-off (run r24). The Liberty views
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``pclk``.
 
@@ -235,10 +241,10 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 64.376
-mW on the sustained workload (run r22; 64.252 mW in release 1.3, run
-r14), 53 mA at 1.2 V. A memory test run draws 91.084 mW, 43.05 mW of
-it in the SRAMs, which are read or written in every cycle (run pl27 with
+not sized to carry current between straps. The block dissipates 66.374
+mW on the sustained workload (run r24; 64.252 mW in release 1.3, run
+r14), 55 mA at 1.2 V. A memory test run draws 91.164 mW, 43.05 mW of
+it in the SRAMs, which are read or written in every cycle (run mp31 with
 the memory test configuration, ``make mbist-power``). The run lasts
 33 us, and the chip's supply must carry it while the block runs no event.
 
@@ -246,8 +252,8 @@ The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.145% on the workload (run r22) and 0.137% on VSS and 0.12% on VDD
-during a memory test run (run pl27), with its straps held at the supply
+0.136% on the workload (run r24) and 0.145% on VSS and 0.129% on VDD
+during a memory test run (run mp31), with its straps held at the supply
 along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -325,16 +331,16 @@ both resets straight from their pins and holds every clock gate open. In
 functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_in``
 is then ignored. The chains are listed in the table below.
 
-.. table:: Scan chains (run pl27)
+.. table:: Scan chains (run pl31)
 
    ======  ==============  ==================================================
    Chain   Flip-flops      Content
    ======  ==============  ==================================================
-   0 to 4  2,202 each      ``clk`` flip-flops
-   5       2,202           121 ``pclk`` flip-flops, the lockup latch
+   0 to 2  2,202 each      ``clk`` flip-flops
+   3       2,202           121 ``pclk`` flip-flops, the lockup latch
                            (``sg13g2_dllrq_1``), then 2,081 ``clk``
                            flip-flops
-   6       2,202           ``clk`` flip-flops
+   4 to 6  2,202 each      ``clk`` flip-flops
    7       2,199           ``clk`` flip-flops
    ======  ==============  ==================================================
 
@@ -348,7 +354,7 @@ in ``pfl_linker_scan_chains.txt``. Only the shift mode is timed and signed
 off; capture at speed is not.
 
 Every chain ends on a register with the core reset, so ``scan_out`` is
-known from reset on (``make layout-reset-sim``, run r21).
+known from reset on (``make layout-reset-sim``, runs r21 and r23).
 
 9.2 Memory test
 ---------------
@@ -392,8 +398,8 @@ During a run the candidate stream is idle, start markers are ignored and
 counted in ``START_IGNORED``, and valid items in ``STRAY_ITEMS``. A core
 reset stops a run and clears the status, and a reset of the APB side alone
 leaves it running. After done, the next event is processed as after a
-reset. The block draws 91.084 mW during a run (run mp27), against
-64.376 mW on the functional workload, with a static drop of 0.137% (VSS).
+reset. The block draws 91.164 mW during a run (run mp31), against
+66.374 mW on the functional workload, with a static drop of 0.145% (VSS).
 The macros' own BIST pins stay tied inactive and are not brought out.
 
 10 Physical verification
@@ -401,7 +407,7 @@ The macros' own BIST pins stay tied inactive and are not brought out.
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
-found every pin on its net (run r22). The extra rules were not run on
+found every pin on its net (run r24). The extra rules were not run on
 release 2.0. On the layouts of releases 1.0 to 1.3 (``make drc-extra``,
 runs xd0, xd2, xd3 and xd4) they found the same 12,294 markers: 12,288 of
 ``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and 6 of
@@ -468,10 +474,12 @@ spacing and every trunk is routed. It exits 1 with its ``FAIL`` line on
 any of these, and also when the DEF cannot be read, a clock port is
 missing, no trunk net is found or no trunk wiring is routed. On the
 final DEF of release 1.2 (runs c4 and r13) it passed, with 894 trunk nets
-on Metal4 and Metal5 apart from pin access. On release 2.0 (runs pl27 and
-ci20) it fails with 1,173 trunk nets, three of which run 43.04 um on
-Metal2 with 12 vias in the strip between cluster store 1/3 and the east
-die edge. The item stands in ``signoff/pending``.
+on Metal4 and Metal5 apart from pin access. On the first release 2.0
+layout (runs pl27 and ci20) it failed with 1,173 trunk nets, three of
+which ran 43.04 um on Metal2 with 12 vias in the strip between cluster
+store 1/3 and the east die edge. Since the channel of cluster bank 3 is
+kept for its wrappers during placement (specification section 11.6), it
+passes on release 2.0 with 1,072 trunk nets (runs pl31 and r23).
 
 11.2 Reserved-track report
 --------------------------
@@ -489,13 +497,13 @@ fill all count.
 The report exits 0 when no shape lies on a group. It exits 1 with its
 ``FAIL`` line when one does, and also when the DEF is missing, has no
 Metal5 tracks or no routed net, or names a via that is not defined. On
-the final DEF of release 2.0 (run r21) it passed, with no Metal5 shape
+the final DEF of release 2.0 (runs r21 and r23) it passed, with no Metal5 shape
 on the 69 groups.
 
 12 Spare cells
 ==============
 
-The block holds 85 groups of spare cells for metal-only ECOs (run pl27): 67
+The block holds 85 groups of spare cells for metal-only ECOs (run pl31): 67
 general groups on a 205 um grid over the standard-cell area, and 18 groups
 at the units where late changes are most likely, which hold the cells of
 two 16-bit saturating status counters with their read path. The recipes,
@@ -505,8 +513,8 @@ specification, section 6.1. Every spare is named
 its outputs open. Spare flip-flops (``sg13g2_sdfrbpq_1``) are clocked from
 ``clk``, stitched into the chains and never at a chain's end, with the
 data tied low and the reset tied high. With the 111 spare flip-flops the
-chains hold 2,199 to 2,202 flip-flops (chain 5 also holds the lockup
-latch), and a full load takes 2,202 shift cycles (run pl27).
+chains hold 2,199 to 2,202 flip-flops (chain 3 also holds the lockup
+latch), and a full load takes 2,202 shift cycles (run pl31).
 
 ``make handoff`` copies the spare table ``pfl_linker_spares.csv`` beside
 the views. It is written from the final database, and its first line names
@@ -557,12 +565,12 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.132 ns                                           r22
-   hold margin, fast corner              +0.019 ns                                           r22
-   memory test coverage                  only the bits that the function reads are           pl27
+   setup margin, slow corner             +0.069 ns                                           r24
+   hold margin, fast corner              +0.045 ns                                           r24
+   memory test coverage                  only the bits that the function reads are           pl31
                                          compared (42 of 64, 38 of 64, 32 of 32); the
                                          checkerboard is logical, not physical
-   memory test power                     91.084 mW in a run, above the workload's goal of    pl27
+   memory test power                     91.164 mW in a run, above the workload's goal of    mp31
                                          84.0 mW, which bounds the workload alone
    fault bench                           RTL with the bench's SRAM models only, not run on   --
                                          the routed netlist
@@ -570,17 +578,15 @@ The weaknesses known at hand-off are listed in the table below.
                                          kit's SRAMs on release 1.3, none in the wiring
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
-   Liberty views                         functional mode only, scan ports without arcs       r21
-   timing-arcs check                     compares 40 sampled port timings only               r21
-   netlist check                         compares instances and masters with the DEF, not    r21
+   Liberty views                         functional mode only, scan ports without arcs       r23
+   timing-arcs check                     compares 40 sampled port timings only               r23
+   netlist check                         compares instances and masters with the DEF, not    r23
                                          their connections
-   hold buffers                          3,720, most at SRAM inputs                          pl27
-   cell-area goal                        2,233,552 um2 against 2,100,000, open, 22,499 um2   r22
+   hold buffers                          3,615, most at SRAM inputs                          pl31
+   cell-area goal                        2,244,444 um2 against 2,100,000, open, 22,499 um2   r24
                                          of it spare cells
-   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl27
+   spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl31
                                          new stitching
-   clock-trunk report                    43.04 um and 12 vias off Metal4 and Metal5 in 3     ci20
-                                         trunk nets east of cluster store 1/3, open
-   route stage gate                      total setup at global route -15.0 ns, within the    pl27
+   route stage gate                      total setup at global route -8.9 ns, within the     pl31
                                          gate of -50 ns, which release 1.2 held at -10 ns
    ====================================  ==================================================  =======

@@ -16,21 +16,22 @@ Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
 functional path and carries the status counter of ECO 1 in the RTL. It
 is a new base layout on the floorplan of release 1.2, with the outline,
 macros, clocks, modes, port budgets and pin positions of release 1.3, so
-that the chip takes it in place of release 1.3. Its layout is run pl27,
-rebuilt equal in run r21 from a clean clone with an empty home folder.
+that the chip takes it in place of release 1.3. Its layout is run pl31,
+rebuilt equal in run r23 from a clean clone with an empty home folder.
 The whole sign-off of the base configuration with ``--record`` on that
-build (run r22, after r21's first sign-off had an error in its mutant
-check) ended in SIGNOFF OPEN, with every check passed and the goal
-``cell_area_um2`` open at 2,233,552 um2 against 2,100,000, as the design
-review expected (finding B3). ``--release`` was therefore not run. The memory
-test configuration measured 91.084 mW and a static drop of 0.137% on the
-memory test run (run mp27, on the same layout). The project's checks
-passed (scan shift through every chain, the reset simulation of the RTL
-and of the routed netlist with ``scan_out`` compared, the reserved-track
-report, the floorplan check, the pin comparison with release 1.3 and the
-fault bench) except the clock-trunk report, which found 43.04 um of trunk
-wire and 12 vias off Metal4 and Metal5 in three nets (run ci20). Release
-2.0 is therefore not signed off under the product's rules.
+build (run r24) ended in SIGNOFF OPEN, with every check passed and the
+goal ``cell_area_um2`` open at 2,244,444 um2 against 2,100,000, as the
+design review expected (finding B3). ``--release`` was therefore not run.
+The memory test configuration measured 91.164 mW and a static drop of
+0.145% on the memory test run (run mp31, on the same build). The
+project's checks passed (scan shift through every chain, the reset
+simulation of the RTL and of the routed netlist with ``scan_out``
+compared, both rule reports, the floorplan check, the pin comparison with
+release 1.3 and the fault bench; runs r23 and ci22). The first release
+2.0 layout (runs pl27, r21 and r22) failed the clock-trunk report with
+43.04 um of trunk wire off Metal4 and Metal5 east of cluster store 1/3,
+which the channel fence of cluster bank 3 ended. Release 2.0 is not
+signed off under the product's rules while the cell-area goal is open.
 
 1.2 What changed
 ----------------
@@ -50,11 +51,13 @@ wire and 12 vias off Metal4 and Metal5 in three nets (run ci20). Release
   bench to its twelve runs, and a project fault bench with faulty SRAM
   models checks that each fault sets exactly its macro's fail bit
   (verification plan, sections 4 and 9).
-* Layout: registers at the SRAM pins are placed at their pins and held
-  while the tree stage legalizes, the collars' compares sit in the band
-  channels and the controller in the middle of the core, every scan chain
-  ends on a register with the core reset, and a new spare pool is placed
-  at release 1.2's size and scheme (run record *Release 2.0 layouts*).
+* Layout: registers at the SRAM pins are placed at their pins, held
+  while the tree stage legalizes and set back where its repair moved them
+  more than 20 um; the collars' compares sit in the band channels and the
+  controller in the middle of the core; the channel of cluster bank 3
+  holds only its wrappers' cells during placement; every scan chain ends
+  on a register with the core reset, and a new spare pool is placed at
+  release 1.2's size and scheme (run record *Release 2.0 layouts*).
 * Views: the views of release 2.0 are in ``views/``, those of release 1.3
   under ``views/release-1.3/`` and those of release 1.2 under
   ``views/release-1.2/``. The LEF's pins equal release 1.3's.
@@ -64,35 +67,35 @@ wire and 12 vias off Metal4 and Metal5 in three nets (run ci20). Release
 1.3 Before and after
 --------------------
 
-Release 2.0 (run r22) is compared with release 1.3 (run r14) in the table
+Release 2.0 (run r24) is compared with release 1.3 (run r14) in the table
 below.
 
 .. table:: Releases 1.3 and 2.0
 
    ==================================  ==============  ==============
-   Figure                              1.3 (r14)       2.0 (r22)
+   Figure                              1.3 (r14)       2.0 (r24)
    ==================================  ==============  ==============
-   setup slack, sign-off (ns)          +0.125          +0.132
-   hold slack, sign-off (ns)           +0.047          +0.019
-   shift setup slack (ns)              +17.061         +16.980
+   setup slack, sign-off (ns)          +0.125          +0.069
+   hold slack, sign-off (ns)           +0.047          +0.045
+   shift setup slack (ns)              +17.061         +17.830
    synthesized cells                   108,312         111,097
-   placed cells                        130,563         135,051
-   standard-cell area (um2)            2,168,282       2,233,552
-   registers (um2)                     1,077,982       1,112,684
-   logic (um2)                         809,857         838,458
-   repair buffers (um2)                105,712         105,551
-   hold buffers (um2)                  42,687          43,758
-   clock tree (um2)                    61,118          61,670
-   power, workload (mW)                64.252          64.376
-   power, memory test run (mW)         --              91.084
-   static drop, workload (%)           0.153           0.145
-   static drop, memory test (%)        --              0.137
-   wire, Metal2 (m)                    1.724           1.891
-   wire, Metal3 (m)                    3.276           3.182
-   wire, Metal4 (m)                    1.897           1.964
-   wire, Metal5 (m)                    2.096           2.061
-   global route WNS (ns)               -0.444          -0.914
-   global route TNS (ns)               -0.9            -15.0
+   placed cells                        130,563         135,425
+   standard-cell area (um2)            2,168,282       2,244,444
+   registers (um2)                     1,077,982       1,112,610
+   logic (um2)                         809,857         841,767
+   repair buffers (um2)                105,712         108,866
+   hold buffers (um2)                  42,687          40,439
+   clock tree (um2)                    61,118          68,356
+   power, workload (mW)                64.252          66.374
+   power, memory test run (mW)         --              91.164
+   static drop, workload (%)           0.153           0.136
+   static drop, memory test (%)        --              0.145
+   wire, Metal2 (m)                    1.724           1.807
+   wire, Metal3 (m)                    3.276           3.414
+   wire, Metal4 (m)                    1.897           2.026
+   wire, Metal5 (m)                    2.096           2.187
+   global route WNS (ns)               -0.444          -0.585
+   global route TNS (ns)               -0.9            -8.9
    timed endpoints                     74,672          77,842
    sign-off                            PASS, 31        OPEN (goal), 28
    ==================================  ==============  ==============
@@ -103,14 +106,10 @@ cells ECO 1 did not change.
 1.4 Not run, and open
 ---------------------
 
-* The clock-trunk report fails: three trunk nets of gated clocks of the
-  sweep and a lane reach tree buffers in the south band's channel below
-  cluster store 1/3 through the 10 um strip at the east die edge, on
-  Metal2 (43.04 um, 12 vias). Closing Metal2 to them in the trunk stage
-  left them unrouted (one trial). It stands in ``signoff/pending``.
-* The cell-area goal of at most 2,100,000 um2 stays open at 2,233,552 um2,
-  65,270 um2 above release 1.2, nearly all of it the memory test's
-  registers and logic. It stands in ``signoff/pending`` with its causes.
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,244,444 um2,
+  76,162 um2 above release 1.2, of which 67,000 um2 are the memory test's
+  registers, logic and clock gates. It stands in ``signoff/pending`` with
+  its causes.
 * The kit's extra DRC rules were not run on the release 2.0 GDS
   (``make drc-extra``, about 2.5 hours outside CI). On releases 1.1 to 1.3
   they found markers inside the kit's SRAMs only.

@@ -13,46 +13,48 @@ holds 14 SRAM macros and about 111,000 synthesized standard cells, has
 an APB3 register interface on its own 50 MHz clock, and tests its SRAMs
 at speed with a built-in March C- run started over APB.
 
-![Placed block by unit, run pl27](doc/pictures/units.png)
+![Placed block by unit, run pl31](doc/pictures/units.png)
 
-The picture shows the placement of run `pl27` (rebuilt in run `r21`) with
+The picture shows the placement of run `pl31` (rebuilt in run `r23`) with
 each top-level unit in its own colour: the cluster store in the north
 band, the track store and one cluster bank in the south band, the two
 accumulator SRAMs east of the middle, and the lanes between them. The
 memory test's collars (green) sit in the band channels and the
 accumulator island beside their SRAMs, and its controller `pfl_mbist`
-(red) in the middle of the core. It is made by `make pictures` from the
+(red) in the middle of the core; the channel of cluster bank 3 at the
+south-east corner holds only its two wrappers' cells. It is made by `make pictures` from the
 final DEF, as are the global-route congestion, the clock trunks by layer
 and the spare-cell groups below.
 
 | Congestion | Clock trunks |
 |---|---|
-| ![congestion, run pl27](doc/pictures/congestion.png) | ![trunks, run pl27](doc/pictures/trunks.png) |
+| ![congestion, run pl31](doc/pictures/congestion.png) | ![trunks, run pl31](doc/pictures/trunks.png) |
 | **Spare cells** | **Detours of release 1.1** |
-| ![spare groups, run pl27](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
+| ![spare groups, run pl31](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
 
-**Status: release 2.0, SIGNOFF OPEN with every check passed and the
-cell-area goal open (run `r22`), and the clock-trunk report fails with
-43 um of trunk wire off rule.** Release 2.0 adds an at-speed memory test
-of the 14 SRAMs through the block's own input registers and read
-captures (`MBIST_CTRL` at 0x0C0, `MBIST_STATUS` at 0x0C4; a run takes
-5,131 cycles) and carries the `BANK_CONFLICTS` counter of ECO 1 in the
-RTL. It is a new base layout with the outline, macros, clocks, modes and
-pin positions of release 1.3, which it replaces. The whole sign-off of
-`signoff/pfl_linker.toml` with `--record` on a clean rebuild with an
-empty home folder (runs `r21` and `r22`) passed 28 checks and left only the
-goal `cell_area_um2` open: 2,233,552 um2 against 2,100,000, of which the
-memory test adds about 64,000 um2 over release 1.2, as the design review
-expected (finding B3). `--release` therefore was not run. Setup slack is
-+0.132 ns, hold +0.019 ns, power 64.376 mW on the workload and
-91.084 mW during a memory test run (`signoff/pfl_linker_mbist.toml`,
-`--only power,ir`), with a static drop of 0.145% and 0.137%. The
-project's checks pass, the reset simulation of the routed netlist now
-with `scan_out` compared, except the clock-trunk report: three trunk
-nets of gated clocks pass the 10 um strip between cluster store 1/3 and
-the east die edge on Metal2 (43.04 um and 12 vias), which stands in
-`signoff/pending` with its cause. Release 2.0 is therefore not signed off
-under the product's rules.
+**Status: release 2.0, SIGNOFF OPEN with every check passed and only the
+cell-area goal open (run `r24`); the project's checks pass.** Release 2.0
+adds an at-speed memory test of the 14 SRAMs through the block's own input
+registers and read captures (`MBIST_CTRL` at 0x0C0, `MBIST_STATUS` at
+0x0C4; a run takes 5,131 cycles) and carries the `BANK_CONFLICTS` counter
+of ECO 1 in the RTL. It is a new base layout with the outline, macros,
+clocks, modes and pin positions of release 1.3, which it replaces. The
+whole sign-off of `signoff/pfl_linker.toml` with `--record` on a clean
+rebuild with an empty home folder (runs `r23` and `r24`, layout `pl31`)
+passed 28 checks and left only the goal `cell_area_um2` open: 2,244,444
+um2 against 2,100,000, of which the memory test adds about 67,000 um2 over
+release 1.2, as the design review expected (finding B3). `--release`
+therefore was not run. Setup slack is +0.069 ns, hold +0.045 ns, power
+66.374 mW on the workload and 91.164 mW during a memory test run
+(`signoff/pfl_linker_mbist.toml`, `--only power,ir`, run `mp31`), with a
+static drop of 0.136% and 0.145%. The project's checks pass (run `r23`
+and CI run `ci22`): scan shift through every chain, the reset simulation
+of the RTL and of the routed netlist with `scan_out` compared, both rule
+reports at zero, the floorplan check, the pin comparison with release 1.3
+and the fault bench. The clock-trunk report, which failed on the first 2.0
+layout (run `pl27`, 43 um off rule), passes since the channel of cluster
+bank 3 is kept for its wrappers during placement. Release 2.0 is not
+signed off under the product's rules while the cell-area goal is open.
 
 Release 1.3 is commit 784d33b (ECO 1 on the 1.2 layout, runs `r14` and
 `rel14`, SIGNOFF PASS and `--release`), release 1.2 commit e5b4090 (run
@@ -76,60 +78,61 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.132 ns (1.3: +0.125) | r22 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.019 ns, both modes (1.3: +0.047) | r22 |
-| Scan shift | 25 MHz (40 ns) | setup +16.980 ns | r22 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r22 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | r22 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 111,097 synthesized cells (1.2: 108,312), `LANES` = 2; 135,051 placed | sy20, r22 |
-| Power (goal) | at most 84.0 mW on the workload | 64.376 mW (1.3: 64.252) | r22 |
-| Power of a memory test run | measured with the run's own activity | 91.084 mW, 43.05 mW of it in the SRAMs | mp27 |
-| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free run 0x0000 and inverted run 0x3FFF in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault | r22 |
-| Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r22 |
-| Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,233,552 um2, open**, 22,499 of it spare cells (1.2: 2,168,282) | r22 |
-| Spare cells | about 1% of the cell area | 1,701 cells in 85 groups, 22,499 um2 | pl27 |
-| Global route | within about 1.0 ns of the final slack | -0.914 ns after the route stage's repairs against +0.132 ns (1.2: -0.444 against +0.125) | pl27 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r22 |
-| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r22 |
-| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | r21, ci21 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r22 |
-| Static IR drop | 3% per rail | 0.145% on the workload, 0.137% during a memory test run | r22, mp27 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.0 | r22 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | r22 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | **43.04 um and 12 vias off rule in 3 nets, open** (1.2: 0) | pl27, ci20 |
-| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | r21 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.60% and 96.86%, 27 of 30 and 16 of 20 mutants | r22 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent | r22, ci21 |
-| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty and 2 SDC equal in the rebuild (6 of 6), DEF equal to pl27 by SHA-256 | r21, r22 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 28 checks passed, goal `cell_area_um2` open (r21's mutant check could not start a run) | r22 |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.069 ns (1.3: +0.125) | r24 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.045 ns, both modes (1.3: +0.047) | r24 |
+| Scan shift | 25 MHz (40 ns) | setup +17.830 ns | r24 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r24 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | r24 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 111,097 synthesized cells (1.2: 108,312), `LANES` = 2; 135,425 placed | sy20, r24 |
+| Power (goal) | at most 84.0 mW on the workload | 66.374 mW (1.3: 64.252) | r24 |
+| Power of a memory test run | measured with the run's own activity | 91.164 mW, 43.05 mW of it in the SRAMs | mp31 |
+| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free run 0x0000 and inverted run 0x3FFF in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault | r24, r23 |
+| Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r24 |
+| Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,244,444 um2, open**, 22,499 of it spare cells (1.2: 2,168,282) | r24 |
+| Spare cells | about 1% of the cell area | 1,701 cells in 85 groups, 22,499 um2 | pl31 |
+| Global route | within about 1.0 ns of the final slack | -0.585 ns after the route stage's repairs against +0.069 ns (1.2: -0.444 against +0.125) | pl31 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r24 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r24 |
+| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | r23, ci22 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r24 |
+| Static IR drop | 3% per rail | 0.136% on the workload, 0.145% during a memory test run | r24, mp31 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.0 | r24 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | r23, ci22 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um off rule, 1,072 trunk nets (first 2.0 layout pl27: 43.04 um in 3 nets) | r23, ci22 |
+| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | r23, ci22 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.60% and 96.86%, 27 of 30 and 16 of 20 mutants | r24 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent | r24, ci22 |
+| Hand-off views | rebuilt equal to the committed ones | LEF, 3 Liberty and 2 SDC equal in the rebuild (6 of 6), DEF equal to pl31 by SHA-256 | r23, r24 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 28 checks passed, goal `cell_area_um2` open; project checks pass | r24, r23 |
 | Release | `--release` on a clean checkout | not run for 2.0 (a goal is open); 1.3 SIGNOFF PASS (rel14) | -- |
 
 ## Placed cells
 
 The cell report (`make report-cells`) counts the placed cells of run
-`pl27` by class, as listed below, beside those of release 1.2 (run `r13`),
+`pl31` by class, as listed below, beside those of release 1.2 (run `r13`),
 whose cells release 1.3 kept.
 
 | Class | Cells | Area (um2) | Added by the layout | 1.2 cells | 1.2 area (um2) |
 |---|---|---|---|---|---|
-| logic | 87,806 | 838,458 | 1,708 | 84,747 | 809,857 |
-| scan flip-flops | 17,502 | 1,112,684 | 0 | 16,956 | 1,077,982 |
+| logic | 88,057 | 841,767 | 2,013 | 84,747 | 809,857 |
+| scan flip-flops | 17,502 | 1,112,610 | 0 | 16,956 | 1,077,982 |
 | clock gates | 166 | 5,120 | 0 | 151 | 4,658 |
-| tie cells | 3,457 | 25,090 | 3,457 | 3,431 | 24,901 |
-| port buffers | 438 | 4,465 | 438 | 491 | 5,307 |
-| repair buffers | 13,874 | 105,551 | 13,874 | 13,709 | 105,712 |
-| hold buffers | 3,720 | 43,758 | 3,720 | 3,685 | 42,687 |
-| clock tree | 3,812 | 61,670 | 3,812 | 3,246 | 61,118 |
-| scan-enable buffers | 2,519 | 13,929 | 2,519 | 2,442 | 13,519 |
-| antenna, lockup | 56 | 328 | 56 | 4 | 45 |
-| total without spares | 133,350 | 2,211,053 | 29,584 | 128,862 | 2,145,788 |
+| tie cells | 3,495 | 25,365 | 3,495 | 3,431 | 24,901 |
+| port buffers | 482 | 5,382 | 482 | 491 | 5,307 |
+| repair buffers | 14,363 | 108,866 | 14,363 | 13,709 | 105,712 |
+| hold buffers | 3,615 | 40,439 | 3,615 | 3,685 | 42,687 |
+| clock tree | 3,515 | 68,356 | 3,515 | 3,246 | 61,118 |
+| scan-enable buffers | 2,520 | 13,967 | 2,520 | 2,442 | 13,519 |
+| antenna, lockup | 9 | 73 | 9 | 4 | 45 |
+| total without spares | 133,724 | 2,221,945 | 30,012 | 128,862 | 2,145,788 |
 | spare cells | 1,701 | 22,499 | 1,701 | 1,701 | 22,495 |
-| total | 135,051 | 2,233,552 | 31,285 | 130,563 | 2,168,282 |
+| total | 135,425 | 2,244,444 | 31,713 | 130,563 | 2,168,282 |
 
 The memory test adds 546 registers and 15 clock gates, and with its
-multiplexers and compares about 64,000 um2 of the placed area. Repair,
-hold and tree buffers stay within 2,000 um2 of release 1.2, as the
-registers at the SRAM pins are now placed at their pins.
+multiplexers and compares about 67,000 um2 of the placed area. Repair
+and hold buffers together stay within 1,000 um2 of release 1.2, as the
+registers at the SRAM pins are placed at their pins; the clock tree is
+7,238 um2 larger.
 
 ## RTL freeze
 
@@ -137,7 +140,8 @@ Release 1.0 froze the RTL at commit 7e5b866, and releases 1.1 and 1.2
 changed it only to clock-gate register groups. Release 2.0 lifts the
 freeze for the memory test and the counter of ECO 1 alone, and declares
 a new freeze at commit 26a5ae7, the commit of its first whole clean
-sign-off (runs `r21` and `r22`). A later change of the RTL needs a reason from a
+sign-off (runs `r21` and `r22`); the RTL is unchanged in the release
+sign-off of run `r24`. A later change of the RTL needs a reason from a
 report, a review or a failing test. The outline stays that of the 1.0
 freeze, 2,775.84 x 1,852.20 um (5,141,411 um2), and release 2.0's
 41,312 um2 more of synthesized cells raise the starting utilization by
@@ -187,7 +191,7 @@ RTL, and the project's own checks: floorplan, four-state reset simulation
 of the RTL and of the routed netlist, scan shift through every chain, the
 two rule reports and the pin comparison with release 1.3. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
-an empty home folder it passed in 2,340 s (run `ci20`).
+an empty home folder it passed in 1,553 s (run `ci22`).
 
 `make signoff` builds everything, runs the whole sign-off of
 `signoff/pfl_linker.toml`, the fault bench with and without its faults,
@@ -214,11 +218,8 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 ## Open items
 
 Open items are listed in `signoff/pending` (one row each, with its
-figure). At present it holds two rows: the cell-area goal, which the
-memory test moved further off (finding B3 of the design review), and the
-clock-trunk report, whose three off-rule trunk nets pass the strip east
-of cluster store 1/3; one trial that closed Metal2 to them in the trunk
-stage left them unrouted. No
+figure). At present it holds one row: the cell-area goal, which the
+memory test moved further off (finding B3 of the design review). No
 testbench run fails. The extra rules of the kit's DRC deck are left out
 of the sign-off runs, as at a release of this size; `make drc-extra` runs
 them on the final GDS outside CI, and it was not run on release 2.0. On
