@@ -79,6 +79,23 @@ fault-bench-nofault:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Fault bench on the routed netlist
+# ---------------------------------------------------------------------------
+
+# The same cases, with and without their faults, on the final routed netlist
+# in place of the RTL: the collars, the controller and the fail-bit
+# reduction as laid out. The bench's SRAM models keep the macros' instance
+# paths, so +fault_macro names them as on the RTL.
+LAYOUT_FAULT_NETLIST ?= $(LAYOUT_DIR)/$(DESIGN_NAME).v
+LAYOUT_FAULT_DIR     ?= build/layout_fault_sim
+
+.PHONY: layout-fault-bench
+layout-fault-bench:
+	@test -f $(LAYOUT_FAULT_NETLIST) || { echo "layout-fault-bench: FAIL no netlist $(LAYOUT_FAULT_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory fault-bench fault-bench-nofault FAULT_SIM_DIR=$(LAYOUT_FAULT_DIR) \
+	  FAULT_SIM_RTL=$(LAYOUT_FAULT_NETLIST)
+
+# ---------------------------------------------------------------------------
 # Unit bench of pfl_regs
 # ---------------------------------------------------------------------------
 
