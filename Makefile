@@ -57,6 +57,7 @@ ci:
 	$(call project_check,report-reserved,reserved_tracks)
 	$(call project_check,layout-reset-sim,layout_reset_sim)
 	$(call project_check,check-pins,pin_positions)
+	$(MAKE) --no-print-directory layout-fault-bench
 
 project_check = $(MAKE) --no-print-directory $(1) || { grep -Eq '^$(2)[[:space:]]' signoff/pending \
                 && echo "$(1): fails, listed in signoff/pending under $(2)"; }
@@ -117,7 +118,7 @@ layout-signoff: gds
 # it fails. The power and drop of the memory test follow.
 signoff: synth layout handoff
 	signoff run $(CONFIG) --out build/signoff/pfl_linker
-	$(MAKE) --no-print-directory fault-bench fault-bench-nofault regs-bench
+	$(MAKE) --no-print-directory fault-bench fault-bench-nofault regs-bench layout-fault-bench
 	$(call project_check,check-floorplan,floorplan_check)
 	$(call project_check,reset-sim,reset_sim)
 	$(call project_check,scan-sim,scan_shift)
