@@ -264,7 +264,8 @@ run that covers each.
    B4    The sign-off's bench may not reach inside the design and its    serious   ``MBIST_CTRL`` bit 1 inverts the expected data, so a good die   Bench run ``test=mbist`` on the RTL and,
          memories are fault-free, so no sign-off run sets a fail bit, a            must report every macro failing, and fault detection runs in    in gate-level simulation, on both
          mutant that holds the fail bits at 0 survives, and fault                  a project bench with a faulty macro model compiled in place     netlists (r24); every mutant in the new
-         detection is never seen at the top level.                                 of the kit's.                                                   logic caught (tb20); fault bench (fb20).
+         detection is never seen at the top level.                                 of the kit's.                                                   logic caught (tb20); fault bench on RTL
+                                                                                                                                                   (fb20) and routed netlist (lfb1).
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 The review also found sound, by the same reading: one operation a cycle

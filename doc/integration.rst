@@ -572,8 +572,8 @@ The weaknesses known at hand-off are listed in the table below.
                                          checkerboard is logical, not physical
    memory test power                     91.164 mW in a run, above the workload's goal of    mp31
                                          84.0 mW, which bounds the workload alone
-   fault bench                           RTL with the bench's SRAM models only, not run on   --
-                                         the routed netlist
+   fault bench                           bench's SRAM models, on the RTL and on the routed   lfb1
+                                         netlist with timing off; no timed gate-level run
    extra DRC rules                       not run on release 2.0; 12,294 markers inside the   xd4
                                          kit's SRAMs on release 1.3, none in the wiring
    capture at speed                      not timed or signed off, shift only                 --

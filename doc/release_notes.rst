@@ -113,9 +113,10 @@ cells ECO 1 did not change.
 * The kit's extra DRC rules were not run on the release 2.0 GDS
   (``make drc-extra``, about 2.5 hours outside CI). On releases 1.1 to 1.3
   they found markers inside the kit's SRAMs only.
-* The fault bench runs on the RTL with the bench's own SRAM models. It was
-  not run on the routed netlist, where the sign-off's gate-level runs
-  cover the fault-free and the inverted memory test.
+* The fault bench runs with the bench's own SRAM models, on the RTL and on
+  the routed netlist of the layout (run lfb1: 17 of 17 cases pass, and 13
+  of 13 fail without their fault), with timing off; it has no timed
+  gate-level run.
 * Bit scrambling of the column-multiplexed macros is not known from the
   kit, so the checkerboard is logical only.
 

@@ -676,7 +676,17 @@ another. The two targets and their results are given in the table below.
    ``make fault-bench-nofault``  Each of the 13 cases with a fault and an  13 of 13 failed, 8 s
                                  expected fail bit, run without its
                                  ``+fault``, fails on its fail bits alone
+   ``make layout-fault-bench``   Both of the above, on the routed netlist  17 of 17 passed in 20 s, 13 of 13
+                                 of the layout in place of the RTL         failed in 15 s (run lfb1, layout pl31)
    ============================  ========================================  ========================================
+
+On the routed netlist the bench's SRAM models stand in for the kit's as on
+the RTL; the macros keep their instance paths there, so each case names its
+macro as on the RTL, and the log's line ``fault model: ... in`` shows the
+instance that took the fault. The routed-netlist runs read every collar,
+the controller and the fail-bit reduction as laid out, with the kit's cell
+models and timing off. ``make ci`` and ``make signoff`` run them after the
+layout.
 
 ``FAULT_SIM_RTL`` can name changed copies of the RTL. Four changes, each in
 a copy outside the repository, gave the failures in the table below.

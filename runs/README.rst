@@ -162,6 +162,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    r23     be2c4e1   clean rebuild    135,425  --         --         --         0         --     2,244,444     ``mb_release20.rst``
    r24     5742fcb   whole sign-off   135,425  +0.069     0.000      +0.045     0         0      2,244,444     ``r24_signoff.txt``
    mp31    5742fcb   power, drop      135,425  --         --         --         --        --     2,244,444     ``mb_release20.rst``
+   lfb1    0e6f99c   fault bench,     135,425  --         --         --         --        --     --            ``mb_release20.rst``
+                     routed netlist
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -376,3 +378,6 @@ and r24 the whole sign-off with ``--record`` on that build after the
 views of pl31 were committed (5742fcb). Run mp31 is ``make mbist-power``
 on the same build, and ci22 the test command on a clean clone of
 1e09fac with a cleared environment.
+
+Run lfb1 is ``make layout-fault-bench`` on the routed netlist of pl31
+(record *Release 2.0 layouts*, section 11).

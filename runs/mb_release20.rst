@@ -301,7 +301,7 @@ and electrical passed (16 of 16, 42 of 42 and 19 of 19 items) with setup
 be2c4e1.
 
 9 Release sign-off of the mended layout (runs r23, r24, mp31, ci22)
-==================================================================
+===================================================================
 
 Run r23 is a clean clone of be2c4e1 with an empty home folder and a
 cleared environment, built with ``make synth layout handoff`` at eight
@@ -377,6 +377,20 @@ The mended layout pays 0.063 ns of setup slack, 10,892 um2 of cell area
 (most of it clock tree) and 2.0 mW against pl27; its hold slack and the
 global route are better.
 
-Not run: the kit's extra DRC rules on the 2.0 GDS, the fault bench on the
-routed netlist, and ``--release``, which cannot pass with the cell-area
-goal open.
+Not run with these runs: the kit's extra DRC rules on the 2.0 GDS, the
+fault bench on the routed netlist (run since, section 11), and
+``--release``, which cannot pass with the cell-area goal open.
+
+11 Checks after the release sign-off (run lfb1)
+===============================================
+
+Run lfb1 (0e6f99c) is ``make layout-fault-bench`` on the routed netlist
+of pl31 (DEF 3c4f27d7, the same layout as r23 and r24): both fault bench
+targets with ``build/layout/pfl_linker.v`` in place of the RTL and the
+bench's SRAM models in place of the kit's, timing off. All 17 cases
+passed in 20 s, with the same ``MBIST_STATUS`` as on the RTL (0x0000 for
+the good macros and for bits 40 and 50, which have no read capture,
+0x3FFF inverted, and exactly the faulted macro's bit otherwise), and all
+13 cases with a fault and an expected fail bit failed on their fail bits
+alone without their fault, in 15 s. ``make ci`` and ``make signoff`` run
+the target since 87bdda8.

@@ -51,7 +51,8 @@ static drop of 0.136% and 0.145%. The project's checks pass (run `r23`
 and CI run `ci22`): scan shift through every chain, the reset simulation
 of the RTL and of the routed netlist with `scan_out` compared, both rule
 reports at zero, the floorplan check, the pin comparison with release 1.3
-and the fault bench. The clock-trunk report, which failed on the first 2.0
+and the fault bench, which also passes on the routed netlist (run
+`lfb1`). The clock-trunk report, which failed on the first 2.0
 layout (run `pl27`, 43 um off rule), passes since the channel of cluster
 bank 3 is kept for its wrappers during placement. Release 2.0 is not
 signed off under the product's rules while the cell-area goal is open.
@@ -86,7 +87,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Size | about 105,000 cells, `LANES` in {1, 2} | 111,097 synthesized cells (1.2: 108,312), `LANES` = 2; 135,425 placed | sy20, r24 |
 | Power (goal) | at most 84.0 mW on the workload | 66.374 mW (1.3: 64.252) | r24 |
 | Power of a memory test run | measured with the run's own activity | 91.164 mW, 43.05 mW of it in the SRAMs | mp31 |
-| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free run 0x0000 and inverted run 0x3FFF in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault | r24, r23 |
+| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free run 0x0000 and inverted run 0x3FFF in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault, on the RTL and on the routed netlist | r24, r23, lfb1 |
 | Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r24 |
 | Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,244,444 um2, open**, 22,499 of it spare cells (1.2: 2,168,282) | r24 |
 | Spare cells | about 1% of the cell area | 1,701 cells in 85 groups, 22,499 um2 | pl31 |
@@ -189,13 +190,14 @@ placement, routing, parasitics, timing and constraint groups on the routed
 block, equivalence of the synthesized and the routed netlists with the
 RTL, and the project's own checks: floorplan, four-state reset simulation
 of the RTL and of the routed netlist, scan shift through every chain, the
-two rule reports and the pin comparison with release 1.3. A project check
+two rule reports and the pin comparison with release 1.3, and the fault
+bench again on the routed netlist. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
 an empty home folder it passed in 1,553 s (run `ci22`).
 
 `make signoff` builds everything, runs the whole sign-off of
-`signoff/pfl_linker.toml`, the fault bench with and without its faults,
-the register bench and the project checks, and then the power and drop of
+`signoff/pfl_linker.toml`, the fault bench with and without its faults on
+the RTL and on the routed netlist, the register bench and the project checks, and then the power and drop of
 a memory test run (`make mbist-power`). `make handoff` writes the
 hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist and
 constraints) into `build/handoff/` and reads each one back, and `make
@@ -208,6 +210,7 @@ rule reports and the pin comparison fail on a bad input.
 | `fault-bench` | memory test runs with faulty SRAM models, 17 cases; each sets exactly its macro's fail bit |
 | `fault-bench-nofault` | the faulted cases without their fault, each of which must fail |
 | `regs-bench` | unit bench of `pfl_regs`: counters, saturation and the memory test start rules |
+| `layout-fault-bench` | both fault bench targets on the routed netlist in place of the RTL |
 | `layout-reset-sim` | four-state reset simulation of the routed netlist, `scan_out` compared |
 | `check-pins` | the hand-off LEF's pins against `views/release-1.3/pfl_linker.lef` |
 | `mbist-power` | the sign-off's power and drop groups on the memory test run |
