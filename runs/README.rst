@@ -164,6 +164,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    mp31    5742fcb   power, drop      135,425  --         --         --         --        --     2,244,444     ``mb_release20.rst``
    lfb1    0e6f99c   fault bench,     135,425  --         --         --         --        --     --            ``mb_release20.rst``
                      routed netlist
+   ci23    5d2bfed   test, failed     --       --         --         --         --        --     --            ``mb_release20.rst``
+   ci25    87bdda8   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -380,4 +382,7 @@ on the same build, and ci22 the test command on a clean clone of
 1e09fac with a cleared environment.
 
 Run lfb1 is ``make layout-fault-bench`` on the routed netlist of pl31
-(record *Release 2.0 layouts*, section 11).
+(record *Release 2.0 layouts*, section 11). Run ci23, the test command on
+5d2bfed, stopped in the hand-off views with the build host's disk full;
+ci25 is the test command on a clean clone of 87bdda8 with a cleared
+environment and an empty home folder.

@@ -381,8 +381,8 @@ Not run with these runs: the kit's extra DRC rules on the 2.0 GDS, the
 fault bench on the routed netlist (run since, section 11), and
 ``--release``, which cannot pass with the cell-area goal open.
 
-11 Checks after the release sign-off (run lfb1)
-===============================================
+11 Checks after the release sign-off (runs lfb1, ci23, ci25)
+============================================================
 
 Run lfb1 (0e6f99c) is ``make layout-fault-bench`` on the routed netlist
 of pl31 (DEF 3c4f27d7, the same layout as r23 and r24): both fault bench
@@ -394,3 +394,15 @@ the good macros and for bits 40 and 50, which have no read capture,
 13 cases with a fault and an expected fail bit failed on their fail bits
 alone without their fault, in 15 s. ``make ci`` and ``make signoff`` run
 the target since 87bdda8.
+
+Run ci23, the test command on 5d2bfed, stopped after 1,476 s while the
+hand-off views were written (``ORD-0005 Cannot write
+build/handoff/abstract_exact.lef: No space left on device``): the build
+host's disk was full with the folders of earlier runs. No file of the
+project was at fault; the folders were removed. Run ci25 is the test
+command on a clean clone of 87bdda8, which runs the fault bench on the
+routed netlist as well, with a cleared environment and an empty home
+folder: it passed in 1,571 s, its DEF equal to pl31's by SHA-256
+(3c4f27d7), the routed-netlist fault bench with 17 of 17 cases passed and
+13 of 13 failed without their fault. A build with its sign-off folders
+takes about 7 GB.

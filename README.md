@@ -193,7 +193,8 @@ of the RTL and of the routed netlist, scan shift through every chain, the
 two rule reports and the pin comparison with release 1.3, and the fault
 bench again on the routed netlist. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
-an empty home folder it passed in 1,553 s (run `ci22`).
+an empty home folder it passed in 1,571 s (run `ci25` on 87bdda8, with
+the fault bench on the routed netlist; `ci22` on 1e09fac took 1,553 s).
 
 `make signoff` builds everything, runs the whole sign-off of
 `signoff/pfl_linker.toml`, the fault bench with and without its faults on
