@@ -407,9 +407,10 @@ The macros' own BIST pins stay tied inactive and are not brought out.
 
 The sign-off ran the kit's DRC deck without its extra rules, which take
 over two hours on one core at this die size. DRC found no marker and LVS
-found every pin on its net (run r24). The extra rules were not run on
-release 2.0. On the layouts of releases 1.0 to 1.3 (``make drc-extra``,
-runs xd0, xd2, xd3 and xd4) they found the same 12,294 markers: 12,288 of
+found every pin on its net (run r24). On the release 2.0 GDS (``make
+drc-extra`` on the rebuild r23, run xd5, 9,651 s) and on the layouts of
+releases 1.0 to 1.3 (runs xd0, xd2, xd3 and xd4) the extra rules found the
+same 12,294 markers: 12,288 of
 ``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros and 6 of
 ``M2.c1`` inside the kit's cell ``RM_IHPSG13_2P_ROWDEC6`` of the two-port
 SRAMs, and none in the block's own wiring. The chip's DRC must waive or
@@ -574,8 +575,8 @@ The weaknesses known at hand-off are listed in the table below.
                                          84.0 mW, which bounds the workload alone
    fault bench                           bench's SRAM models, on the RTL and on the routed   lfb1
                                          netlist with timing off; no timed gate-level run
-   extra DRC rules                       not run on release 2.0; 12,294 markers inside the   xd4
-                                         kit's SRAMs on release 1.3, none in the wiring
+   extra DRC rules                       12,294 markers inside the kit's SRAMs, none in the  xd5
+                                         block's wiring; outside the sign-off and CI
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
    Liberty views                         functional mode only, scan ports without arcs       r23

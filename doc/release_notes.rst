@@ -110,9 +110,10 @@ cells ECO 1 did not change.
   76,162 um2 above release 1.2, of which 67,000 um2 are the memory test's
   registers, logic and clock gates. It stands in ``signoff/pending`` with
   its causes.
-* The kit's extra DRC rules were not run on the release 2.0 GDS
-  (``make drc-extra``, about 2.5 hours outside CI). On releases 1.1 to 1.3
-  they found markers inside the kit's SRAMs only.
+* The kit's extra DRC rules run outside the sign-off and CI (``make
+  drc-extra``). On the release 2.0 GDS (run xd5, 9,651 s) they found the
+  12,294 markers of releases 1.1 to 1.3, all inside the kit's SRAMs, and
+  none in the block's own wiring.
 * The fault bench runs with the bench's own SRAM models, on the RTL and on
   the routed netlist of the layout (run lfb1: 17 of 17 cases pass, and 13
   of 13 fail without their fault), with timing off; it has no timed

@@ -166,6 +166,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
                      routed netlist
    ci23    5d2bfed   test, failed     --       --         --         --         --        --     --            ``mb_release20.rst``
    ci25    87bdda8   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
+   xd5     5742fcb   extra DRC rules  --       --         --         --         --        0      --            ``mb_release20.rst``
+   ci26    94f09d8   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -385,4 +387,6 @@ Run lfb1 is ``make layout-fault-bench`` on the routed netlist of pl31
 (record *Release 2.0 layouts*, section 11). Run ci23, the test command on
 5d2bfed, stopped in the hand-off views with the build host's disk full;
 ci25 is the test command on a clean clone of 87bdda8 with a cleared
-environment and an empty home folder.
+environment and an empty home folder. Run xd5 is ``make drc-extra`` on
+the GDS of the r23 rebuild (pl31), and ci26 the test command on a clean
+clone of 94f09d8.

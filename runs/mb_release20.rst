@@ -377,12 +377,12 @@ The mended layout pays 0.063 ns of setup slack, 10,892 um2 of cell area
 (most of it clock tree) and 2.0 mW against pl27; its hold slack and the
 global route are better.
 
-Not run with these runs: the kit's extra DRC rules on the 2.0 GDS, the
-fault bench on the routed netlist (run since, section 11), and
+Not run with these runs: the kit's extra DRC rules on the 2.0 GDS and the
+fault bench on the routed netlist (both run since, section 11), and
 ``--release``, which cannot pass with the cell-area goal open.
 
-11 Checks after the release sign-off (runs lfb1, ci23, ci25)
-============================================================
+11 Checks after the release sign-off (runs lfb1, ci23, ci25, xd5, ci26)
+=======================================================================
 
 Run lfb1 (0e6f99c) is ``make layout-fault-bench`` on the routed netlist
 of pl31 (DEF 3c4f27d7, the same layout as r23 and r24): both fault bench
@@ -406,3 +406,13 @@ folder: it passed in 1,571 s, its DEF equal to pl31's by SHA-256
 (3c4f27d7), the routed-netlist fault bench with 17 of 17 cases passed and
 13 of 13 failed without their fault. A build with its sign-off folders
 takes about 7 GB.
+
+Run xd5 is ``make drc-extra`` on the final GDS of the r23 rebuild (layout
+pl31, clone at 5742fcb), on four cores beside ci25 and ci26: 9,651 s. It
+found 12,294 markers, the same as on releases 1.1 to 1.3 (xd2 to xd4):
+12,288 of ``metal1_pin_Offgrid`` inside the kit's single-port SRAM macros
+(4,096 in the four 256 x 64 and 8,192 in the eight 64 x 64) and 6 of
+``M2.c1`` inside the kit's cell ``RM_IHPSG13_2P_ROWDEC6`` of the two-port
+macros, and none in the block's own wiring (``drc_markers: PASS``). Run
+ci26 is the test command on a clean clone of 94f09d8 with a cleared
+environment and an empty home folder: it passed in 1,520 s.

@@ -97,7 +97,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | r23, ci22 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r24 |
 | Static IR drop | 3% per rail | 0.136% on the workload, 0.145% during a memory test run | r24, mp31 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.0 | r24 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules: 12,294 markers inside the kit's SRAMs, none in the block's wiring | r24, xd5 |
 | Reserved Metal5 tracks | no wire | none on the 69 groups | r23, ci22 |
 | Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um off rule, 1,072 trunk nets (first 2.0 layout pl27: 43.04 um in 3 nets) | r23, ci22 |
 | Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | r23, ci22 |
@@ -226,8 +226,8 @@ figure). At present it holds one row: the cell-area goal, which the
 memory test moved further off (finding B3 of the design review). No
 testbench run fails. The extra rules of the kit's DRC deck are left out
 of the sign-off runs, as at a release of this size; `make drc-extra` runs
-them on the final GDS outside CI, and it was not run on release 2.0. On
-releases 1.1 to 1.3 (runs xd2 to xd4) it found 12,294 markers, all inside
-the kit's SRAM macros, and none in the block's own wiring. The known
+them on the final GDS outside CI. On release 2.0 (run xd5, 9,651 s) it
+found the 12,294 markers of releases 1.1 to 1.3 (runs xd2 to xd4), all
+inside the kit's SRAM macros, and none in the block's own wiring. The known
 weaknesses are listed in the integration notes (section 13) and in the
 review tables (sections 5 and 7).
