@@ -280,8 +280,8 @@ as listed in the table below.
    both, at power-on     at least 40 ``clk`` cycles after the later of the two
                          releases
    ``rst_n`` alone       at least 40 ``clk`` cycles after ``rst_n`` rises. An
-                         access started earlier ends with ``apb_pslverr``, has no
-                         effect and must be repeated
+                         access started earlier may end with ``apb_pslverr``; it
+                         then has no effect and must be repeated
    ``presetn`` alone     at any time. An access started while ``presetn`` is low
                          waits and completes normally after the release
    ====================  ==========================================================

@@ -367,8 +367,8 @@ and are ignored on write. The registers are listed in the table below.
    0x004        ``COMMIT``          WO      0       0                            1 commits the programmed set
    0x008        ``COUNTER_CLEAR``   WO      0       0                            1 clears every status counter
    0x040+4i     ``EDGE_i``, i 0-14  RW      10:0    -896 + 128i                  Bin edge, signed
-   0x080        ``WIN_ETA``         RW      10:0    48                           Largest ``|deta|``
-   0x084        ``WIN_PHI``         RW      10:0    48                           Largest ``|dphi|``
+   0x080        ``WIN_ETA``         RW      10:0    48                           Largest ``|deta|``, unsigned
+   0x084        ``WIN_PHI``         RW      10:0    48                           Largest ``|dphi|``, unsigned
    0x088        ``DR2_MAX``         RW      23:0    4608                         Largest ``d2``
    0x08C        ``QUAL_MIN``        RW      3:0     1                            Smallest track quality
    0x090        ``NEU_ET_MIN``      RW      15:0    8                            Neutral threshold above the sum
@@ -427,8 +427,17 @@ The slave follows APB3. An access holds ``apb_pready`` low in its access
 phase until the core domain has done it, then completes in one cycle with
 ``apb_pready`` high. Read data is valid in that cycle. The APB side passes
 each access to the core domain by a four-phase handshake (request and
-acknowledge) that idles with both signals at 0. An access takes about six
-``pclk`` cycles.
+acknowledge) that idles with both signals at 0.
+
+At the rated clocks, with neither side in reset, an access takes 5
+``pclk`` cycles from its setup phase to its completing cycle. The request
+is raised at the end of the setup phase, passes two ``clk`` registers and
+is done in the next ``clk`` cycle. Three ``clk`` cycles are shorter than
+one ``pclk`` cycle, so the acknowledgment is up before the next ``pclk``
+edge and passes two ``pclk`` registers, and the completing cycle follows.
+The APB side returns to idle one cycle after a completing cycle, so an
+access whose setup phase follows the previous completing cycle at once
+takes 6. ``pclk`` may stop, high or low, while no access is in progress.
 
 9.2 Resets
 ----------
@@ -453,7 +462,10 @@ configuration. ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn``
 is low, so an access waits until the APB side is out of reset. A request
 that the core domain was handling when the APB side was reset completes in
 the core, and its acknowledgment is withdrawn when the core sees the request
-low. The APB side starts from idle, so no request is seen twice.
+low. The APB side starts from idle, so the old request is not seen again.
+An access cut by ``presetn`` is done whole or not at all. A transfer that
+the master holds through ``presetn`` is taken again after the release, so
+a write may be done twice.
 
 A reset of the core alone also stops a memory test run and clears its
 status. A reset of the APB side alone leaves a run going.
@@ -463,7 +475,8 @@ A reset of the core alone drops every event in progress: ``cand_valid`` and
 Event numbering restarts at 0, and the first start after the reset is
 accepted whatever came before it. When ``rst_n`` rises in pin cycle ``r``, inputs are
 taken again from pin cycle ``r + 2``.
-Inputs are ignored while ``rst_n`` or its synchronized release is low.
+Inputs are ignored, and not counted, while ``rst_n`` or its synchronized
+release is low.
 
 10 Memory test
 ==============
