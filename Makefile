@@ -51,6 +51,7 @@ ci:
 	$(MAKE) gds
 	$(MAKE) layout-signoff equiv-layout
 	$(call project_check,check-floorplan,floorplan_check)
+	$(call project_check,check-padding,padding)
 	$(call project_check,reset-sim,reset_sim)
 	$(call project_check,scan-sim,scan_shift)
 	$(call project_check,report-trunks,clock_trunks)
@@ -120,6 +121,7 @@ signoff: synth layout handoff
 	signoff run $(CONFIG) --out build/signoff/pfl_linker
 	$(MAKE) --no-print-directory fault-bench fault-bench-nofault regs-bench layout-fault-bench
 	$(call project_check,check-floorplan,floorplan_check)
+	$(call project_check,check-padding,padding)
 	$(call project_check,reset-sim,reset_sim)
 	$(call project_check,scan-sim,scan_shift)
 	$(call project_check,report-trunks,clock_trunks)

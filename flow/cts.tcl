@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/repair_ledger.tcl
 
 load_corners 4_place
+source $flow_dir/padding.tcl
+puts "cts: one site of padding on [set_rule_padding] masters"
 read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}

@@ -55,16 +55,16 @@ FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl $(LAYOUT_HOOKS) flow/flo
                    $(SYNTH_KEY) $(PNR_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT))
 SCAN_KEY      := $(call stage_key,flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY       := $(call stage_key,flow/pdn.tcl,$(SCAN_KEY))
-PLACE_KEY     := $(call stage_key,flow/place.tcl flow/collars.tcl flow/channels.tcl flow/read_captures.tcl flow/spares.tcl flow/spares_scheme.tcl \
+PLACE_KEY     := $(call stage_key,flow/place.tcl flow/padding.tcl flow/collars.tcl flow/channels.tcl flow/read_captures.tcl flow/spares.tcl flow/spares_scheme.tcl \
                    flow/scan_stitch.tcl flow/repair_ledger.tcl \
                    $(FUNC_SDC) /opt/signoff/sdc.tcl,$(PDN_KEY))
 CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl flow/spares_scheme.tcl,$(PLACE_KEY))
 TIMING_KEY    := $(call stage_key,flow/place_timing.tcl,$(PLACE_KEY))
 PICTURE_KEY   := $(call stage_key,scripts/picture.tcl,$(PLACE_KEY))
-CTS_KEY       := $(call stage_key,flow/cts.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl $(FUNC_SDC) \
+CTS_KEY       := $(call stage_key,flow/cts.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl $(FUNC_SDC) \
                    $(SHIFT_SDC) /opt/signoff/sdc.tcl,$(PLACE_KEY))
-ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(CTS_KEY))
-ECO_KEY       := $(call stage_key,flow/eco.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(ROUTE_KEY))
+ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(CTS_KEY))
+ECO_KEY       := $(call stage_key,flow/eco.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(ROUTE_KEY))
 TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ECO_KEY))
 FILL_KEY      := $(call stage_key,flow/fill.tcl,$(TRUNK_ECO_KEY))
 FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl flow/resistance.tcl,$(FILL_KEY))

@@ -16,27 +16,8 @@ set db    [ord::get_db]
 # Padding
 # ---------------------------------------------------------------------------
 
-# Every cell with five or more signal pins, scan flops included, keeps one
-# free site on each side.
-set padded {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isCore]} {
-      continue
-    }
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals >= 5} {
-      lappend padded [$master getName]
-    }
-  }
-}
-set_placement_padding -masters $padded -left 1 -right 1
-puts "place: one site of padding on [llength $padded] masters"
+source $flow_dir/padding.tcl
+puts "place: one site of padding on [set_rule_padding] masters"
 
 # ---------------------------------------------------------------------------
 # Global placement and scan chains

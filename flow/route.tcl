@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/repair_ledger.tcl
 
 load_corners 5_cts
+source $flow_dir/padding.tcl
+puts "route: one site of padding on [set_rule_padding] masters"
 load_tree_timing
 add_sram_hold_margin
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# rules.mk : clock-trunk and reserved-track reports of the routed block
+# rules.mk : rule reports and padding check of the routed block
 # ===========================================================================
 
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
@@ -13,9 +13,11 @@ FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_DEF_KEY := $(call stage_key,$(FINAL_DEF),)
 TRUNKS_KEY    := $(call stage_key,scripts/report_clock_trunks.tcl,$(FINAL_DEF_KEY))
 RESERVED_KEY  := $(call stage_key,scripts/report_reserved_tracks.tcl,$(FINAL_DEF_KEY))
+PADDING_KEY   := $(call stage_key,scripts/check_padding.tcl,$(FINAL_DEF_KEY))
 
 TRUNKS_STAMP   := $(LAYOUT_DIR)/key.report_trunks.$(TRUNKS_KEY)
 RESERVED_STAMP := $(LAYOUT_DIR)/key.report_reserved.$(RESERVED_KEY)
+PADDING_STAMP  := $(LAYOUT_DIR)/key.check_padding.$(PADDING_KEY)
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -33,9 +35,18 @@ $(RESERVED_STAMP):
 	$(call layout_stage,report_reserved,scripts/report_reserved_tracks.tcl,$(RESERVED_KEY))
 	sed -n '/^reserved tracks:/,$$p' $(LAYOUT_DIR)/report_reserved.log
 
-.PHONY: report-trunks report-reserved
+# Padding is checked on the final DEF, since every later stage legalizes
+# again after placement.
+$(PADDING_STAMP): export CHECK_DEF := $(FINAL_DEF)
+
+$(PADDING_STAMP):
+	$(call layout_stage,check_padding,scripts/check_padding.tcl,$(PADDING_KEY))
+	grep -E '^(PASS|FAIL) padding' $(LAYOUT_DIR)/check_padding.log
+
+.PHONY: report-trunks report-reserved check-padding
 report-trunks:   $(TRUNKS_STAMP)
 report-reserved: $(RESERVED_STAMP)
+check-padding:   $(PADDING_STAMP)
 
 # ---------------------------------------------------------------------------
 # The kit's extra DRC rules

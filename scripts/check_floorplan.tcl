@@ -502,49 +502,6 @@ result north_gap [expr {[llength $gap_pins] > 0 && [llength $in_band] == 0}] \
      [llength $gap_pins] [um $gap_x0] [um $gap_x1] $in_band]
 
 # ---------------------------------------------------------------------------
-# Padding
-# ---------------------------------------------------------------------------
-
-proc signal_pins {master} {
-  set count 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr count
-    }
-  }
-  return $count
-}
-
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows [dict create]
-foreach cell $cells {
-  lassign [$cell getLocation] x y
-  dict lappend rows $y [list $x [expr {$x + [[$cell getMaster] getWidth]}] \
-                         [expr {[signal_pins [$cell getMaster]] >= 5}] [$cell getName]]
-}
-set padded 0
-set crowded {}
-dict for {y row} $rows {
-  set row [lsort -integer -index 0 $row]
-  set count [llength $row]
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $row $i] x0 x1 wide name
-    if {!$wide} {
-      continue
-    }
-    incr padded
-    if {$i > 0 && $x0 - [lindex $row [expr {$i - 1}] 1] < $site_width} {
-      lappend crowded $name
-    } elseif {$i < $count - 1 && [lindex $row [expr {$i + 1}] 0] - $x1 < $site_width} {
-      lappend crowded $name
-    }
-  }
-}
-result padding [expr {[llength $crowded] == 0 && $padded > 0}] \
-  "$padded cells with five or more signal pins, [llength $crowded] without a free site on each side\
-   [lrange $crowded 0 3]"
-
-# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 

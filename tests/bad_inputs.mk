@@ -245,6 +245,18 @@ bad-spares: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(LAYOUT_DIR)/4_
                             --dx 100
 bad-spares: BAD_RUN     = $(call check_floorplan,$(BAD_DIR)/spares/4_place.def)
 
+check_padding = $(call bad_env,padding) CHECK_DEF=$(1) $(PNR) -exit scripts/check_padding.tcl
+
+BAD_CASES += bad-padding
+bad-padding: BAD_CHECK  := check_padding
+bad-padding: BAD_CASE   := first sg13g2_sdfrbpq_1 moved onto its nearest neighbour in the final DEF
+bad-padding: BAD_EXPECT := FAIL padding: [0-9]+ cells with five or more signal pins, [1-9][0-9]* without
+bad-padding: BAD_INPUTS := $(FINAL_DEF)
+bad-padding: BAD_GOOD    = $(call check_padding,$(FINAL_DEF))
+bad-padding: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_def.py $(FINAL_DEF) \
+                             $(BAD_DIR)/padding/$(DESIGN_NAME).def --onto-neighbour sg13g2_sdfrbpq_1
+bad-padding: BAD_RUN     = $(call check_padding,$(BAD_DIR)/padding/$(DESIGN_NAME).def)
+
 # ---------------------------------------------------------------------------
 # Pin positions
 # ---------------------------------------------------------------------------

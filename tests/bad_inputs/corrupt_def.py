@@ -125,6 +125,27 @@ def move_instance(lines, name, dx):
     sys.exit(f"corrupt_def: no placed instance {name} or no UNITS line")
 
 
+def onto_neighbour(lines, master):
+    """The first placed instance of master moves onto its nearest neighbour in its row."""
+    component = re.compile(r"^(\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( .*)$")
+    placed = []
+    for index, line in enumerate(lines):
+        match = component.match(line)
+        if match and not re.match(r"sg13g2_(fill|decap)_", match.group(3)):
+            placed.append((index, match))
+    first = next(((index, match) for index, match in placed if match.group(3) == master), None)
+    if first is None:
+        sys.exit(f"corrupt_def: no placed instance of {master}")
+    index, match = first
+    x, y = int(match.group(4)), int(match.group(5))
+    row = [other for _, other in placed if int(other.group(5)) == y and other.group(2) != match.group(2)]
+    if not row:
+        sys.exit(f"corrupt_def: {match.group(2)} has no neighbour in its row")
+    neighbour = min(row, key=lambda other: abs(int(other.group(4)) - x))
+    lines[index] = f"{match.group(1)}{neighbour.group(4)} {y}{match.group(6)}\n"
+    return f"instance {match.group(2)} ({master}) moved from x {x} onto {neighbour.group(2)} at x {neighbour.group(4)}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -134,6 +155,7 @@ def main():
     parser.add_argument("--pin-to-other-edge", metavar="PIN")
     parser.add_argument("--move-instance", metavar="NAME")
     parser.add_argument("--dx", type=float, default=100.0)
+    parser.add_argument("--onto-neighbour", metavar="MASTER")
     args = parser.parse_args()
 
     with open(args.source) as text:
@@ -146,9 +168,11 @@ def main():
         change = pin_to_other_edge(lines, args.pin_to_other_edge)
     elif args.move_instance:
         change = move_instance(lines, args.move_instance, args.dx)
+    elif args.onto_neighbour:
+        change = onto_neighbour(lines, args.onto_neighbour)
     else:
-        sys.exit("corrupt_def: give --trunk-to-metal3, --onto-reserved, --pin-to-other-edge "
-                 "or --move-instance")
+        sys.exit("corrupt_def: give --trunk-to-metal3, --onto-reserved, --pin-to-other-edge, "
+                 "--move-instance or --onto-neighbour")
 
     with open(args.target, "w") as out:
         out.writelines(lines)
