@@ -12,7 +12,9 @@ pfl_linker design review
 The implementation plan was reviewed against the requirements before
 design work started, with concrete failing cases worked through the plan.
 A second review of the plan added the cases S1 to S3, and the review of
-ECO 1 added the cases E1 to E6. Each finding below gives the failing case,
+ECO 1 added the cases E1 to E6, that of release 2.0 the cases B1 to B4,
+and that of the link and neutral capacity change the cases N1 to N6. Each
+finding below gives the failing case,
 its severity, the fix taken into the specification and the test or run
 that covers it. Testbench runs are named by their plusargs
 (``test=forwarding`` and so on). Where a covering run has not yet been
@@ -34,11 +36,11 @@ The serious findings and their closure are listed in the table below.
    R2    48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63 land in   serious   Cluster banks by {bin[0], slot[0]}; each write queue is at      ``test=banks``; binner assertions that the queues stay
          one macro with banks by bin[1:0]; the queue reaches 26 and the            most 4 and a bin is read two clusters a cycle (interface        within bound and writes finish before the first read
          window reads stale clusters.                                              specification, section 6.6).
-   R3    A full event needs all 256 frame slots, but the first           serious   Cluster loading overlaps the last writes and issue starts at    ``test=full`` (uniform, four bins, all unlinked), with
-         candidate reached the pins at about cycle 99.                             event cycle 78, so the first candidates are on the pins at      counts against the model and ``NEUTRALS_DROPPED``
-                                                                                   cycle 97. Arrivals never exceed two a cycle and all fall in
-                                                                                   the frame, so nothing is lost at the output; the fullest
-                                                                                   lossless events are derived from the model.
+   R3    A full event needs all 256 frame slots, but the first           serious   Cluster loading overlaps the last writes and issue starts at    ``test=full`` (uniform, four bins, all unlinked) and
+         candidate reached the pins at about cycle 99.                             event cycle 78, so the first candidates are on the pins at      ``test=fullevent`` (8 tracks and 8 clusters a bin, 256
+                                                                                   cycle 97. The neutral pass takes each bin as it closes and      candidates an event), with counts against the model and
+                                                                                   fills every slot that the charged candidates leave free (N1);   ``NEUTRALS_DROPPED``
+                                                                                   the fullest lossless events are derived from the model.
    R4    At 8 tracks and 8 clusters a bin, one bin of lookahead read     serious   Clusters load by bin pair, two a cycle from each of four        ``test=workload`` (one event every 128 cycles, no drops);
          from one macro overran the next event's sweep.                            banks, with two prefetch bins; the sweep ends by event cycle    model search for the longest sweep
                                                                                    196 for every event (interface specification, 6.6).
@@ -48,8 +50,8 @@ The serious findings and their closure are listed in the table below.
    R6    After ``rst_n`` alone, a request and acknowledge that idled     serious   Four-phase handshake idling at 0, reset state of each domain    ``test=resets`` (each reset alone in mid-traffic, an
          equal completed a write with no effect; after ``presetn``                 passed to the other, reset flag protocol of the interface       access during each reset and in the first cycle after each
          alone the core saw a phantom request.                                     specification, section 9.2.                                     reset ends)
-   R7    With links on port A and B every cycle, no port was free for    serious   Neutral reads take a cycle in which the bank applies no link;   ``test=banks`` and ``test=full``; assertion that no port
-         the neutral reads.                                                        links never wait for them.                                      is driven twice in a cycle
+   R7    With links on port A and B every cycle, no port was free for    serious   Neutral reads take a cycle in which the bank applies no link;   ``test=banks``, ``test=full`` and ``test=linkburst``;
+         the neutral reads.                                                        links never wait for them.                                      assertion that no port is driven twice in a cycle
    R8    Reserved Metal5 groups cover a quarter of the Metal1 rails,     serious   Vertical Metal4 straps in the standard-cell area join every     sign-off grid and IR checks: pass, 0.107% drop, run so3;
          and a via stack there would put a pad on reserved tracks.                 rail and carry it to the Metal5 straps between the groups.      the reserved-track report: pass, run so3
    R9    A 120 um channel could not hold the wrapper registers, an       serious   A channel of about 180 um for wrapper registers and hold        cell report: channels 73.6 to 74.3% dense,
@@ -71,11 +73,13 @@ The minor findings are listed in the table below.
    ====  ==============================================================  ========  ==============================================================  ==========================================
    M1    An 11-bit phi difference gives 715 - (-715) = -618.             minor     12-bit difference, corrected by 1,440.                          ``test=limits`` (phi wrap); lane unit
                                                                                                                                                    tests
-   M2    Clearing the touched flags of both parities would clear an      minor     Only the starting event's parity is cleared.                    ``test=forwarding`` (events of one parity)
-         older event's sums while its neutrals are read.
+   M2    Clearing the touched flags of both parities would clear an      minor     Only the starting event's parity was cleared. Since the         ``test=forwarding`` (events of one parity),
+         older event's sums while its neutrals are read.                           capacity change the flags belong to one event and are cleared   ``test=workload``
+                                                                                   at the end of its neutral pass (N4).
    M3    Start markers one cycle apart lost the event without a trace.   minor     Ignored and counted, as every lone marker.                      ``test=limits``
-   M4    With every link in one bank, updates run one a cycle and the    minor     Link queue of 16 with dropped links counted; a dropped link's   ``test=limits`` (one-bank saturation)
-         track's pT stays in its cluster's neutral energy.                         pT stays in the cluster's neutral energy, as specified.
+   M4    With every link in one bank, updates run one a cycle and the    minor     An entry that finds its home queue full goes to the other       ``test=limits`` (one-bank saturation) and
+         link queue fills, and a dropped track's pT stays in its                   bank's queue, for the cluster's secondary sum, so no link is    ``test=linkburst`` (16 cycles of links to two clusters of
+         cluster's neutral energy. The requirements accept no loss.                dropped and every sum is exact (N2).                            one bank), ``LINKS_DROPPED`` 0
    M5    The two-port macro's clock-to-output is 5.25 to 5.57 ns, so     minor     Capture registers at the pins; each macro balanced with its     clock tree stage: pins lead their captures
          the read capture has about 0.3 ns of slack.                               capture registers.                                              by 0.14 to 0.46 ns, read setup +0.021 ns,
                                                                                                                                                    run so3
@@ -280,3 +284,55 @@ layout runs read them: the input clock-gate enables kept at least
 0.561 ns at the first placement (run pl20), the channels stand at 76 to
 83% density (run pl27), and hold passes at the sign-off on every path
 (runs r22 and r24).
+
+8 Link and neutral capacity review
+==================================
+
+A full event of 128 tracks and 128 unlinked clusters, 8 of each in every
+bin, lost 10 neutrals in every event, because the neutral pass waited for
+the event's last link and had 59 grants a bank left before cycle 218. A
+burst of links of both lanes to two clusters of one bank filled the link
+queue after 16 cycles, and the dropped link's pT stayed in the neutral of
+its cluster. The change that takes the pass bin by bin and moves a link
+that finds its queue full to the other bank (interface specification,
+sections 6.3 and 6.4) was reviewed before its RTL, first in a form that
+wrote every conflicting link to the other bank at once. The cases are
+listed in the table below.
+
+.. table:: Link and neutral capacity review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   N1    Bin 0 holds two clusters in slots 0 and 1 and bins 2 to 5 hold  serious   Bank 1 grants only when two slots are free, or one slot is      Formatter assertion of at most two
+         32 tracks each. At cycle 99 both formatter slots of cycle 104             free and bank 0 does not grant (interface specification,        arrivals a cycle in every bench run;
+         are taken and bank 0 does not grant, so a rule that let bank 1            section 6.4).                                                   ``test=fullevent``
+         grant whenever bank 0 did not sent three candidates to the
+         formatter in one cycle.
+   N2    8 clusters and 8 tracks a bin, each issue cycle linking both    serious   Links stay in the link queue of their home bank. Only an entry  ``test=linkburst``; model figures in the
+         lanes to two clusters of one bank. Written at once to the                 that finds that queue full goes to the other bank, for the      verification plan
+         other bank, half the clusters held a secondary sum, every                 cluster's secondary sum, and a grant reads a secondary sum
+         grant of one needed both ports, and the pass reached 60 of                only in a bin that has one.
+         128 clusters against 117 before the change.
+   N3    The last link to cluster C is applied at ``issue_end(b+1) +     minor     A neutral read takes a sum in flight at distance 1 to 3 of its  ``test=forwarding`` and ``test=linkburst``;
+         A``, written three cycles later, and C may be granted on the              own event as an update does, and never reads on the edge of a   assertion in ``pfl_acc_bank``
+         edge of that write; the forwarding was stated for updates                 write (interface specification, sections 6.4 and 7).
+         only.
+   N4    Without the event parity in the address, a touched flag for     minor     One flag a word, cleared at the end of the owning event's       ``test=workload`` (one event every 128
+         each word and parity doubles the flags to 768, while one flag             neutral pass (cycle 219); entries of that event still queued    cycles); ``test=linkburst``; assertions
+         a word, cleared between two events, costs no more than before.            then set none. The forwarding compares the event parity.        that every link arrives before its cutoff
+   N5    "Applies no link" could mean a link to a cluster of the bank    minor     The text says that the bank applies no entry, a primary or a    Specification text; ordering table rows for
+         or an update on the bank's SRAM. With a secondary update on               secondary update; ``load_start`` is defined in section 6.2.     secondary reads
+         bank 1, the first reading would let bank 1 grant in the same
+         cycle, two reads on one port.
+   N6    Statements in the implementation specification, sections 1,     minor     Updated with the change. ``R_15`` counts from the sweep's       Specification text
+         6.6 and 8.3 still described the dropping queue, the old pass              extra issue cycle after bin 15.
+         and the loader's first read cycle.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+The same reading found sound: each bank takes one operation a cycle, the
+two events at the full rate never meet in the accumulators' forwarding,
+the closing cycle ``R_b`` follows the last link that can reach bin ``b``,
+the cluster store is read once a cycle by the loader or the pass, the
+frame still ends by cycle 224 and the next event's first arrival is at
+cycle 224, and the sum and count widths hold with the secondary added.

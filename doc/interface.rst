@@ -20,7 +20,7 @@ event's first input cycle.
 
 This document states everything that can be seen at the ports and
 registers. The cycle schedule in section 6 is exact, because it decides
-which links and neutrals are dropped and counted.
+which neutrals are dropped and counted.
 
 2 Ports
 =======
@@ -116,8 +116,8 @@ cycles of an accepted event is ignored and counted in ``STRAY_ITEMS``.
 Nothing is accepted while the core domain is in reset.
 
 Events are numbered from the first accepted start after reset. The event
-parity is the event number modulo 2. The stores, the accumulators and the
-configuration copies are selected by event parity.
+parity is the event number modulo 2. The stores, the accumulators' touched
+flags and the configuration copies are selected by event parity.
 
 4.2 Binning
 -----------
@@ -198,9 +198,10 @@ a time and issues tracks two at a time, one to each match lane.
 Clusters are loaded by bin pair ``m`` (bins ``2m`` and ``2m+1``). Loading
 pair ``m`` takes ``Lp_m = max(ceil(c_2m / 2), ceil(c_2m+1 / 2))`` cycles,
 which is 0 for an empty pair. Pair 0 loads in cycles ``LS`` to ``LS + Lp_0 -
-1``. Pair ``m`` (1 to 7) starts loading at ``max(load_end(m-1) + 1,
-issue_start(2m-2))``, where ``load_end(m)`` is its last load cycle (its
-start minus 1 when it is empty).
+1``. Pair ``m`` (1 to 7) starts loading at ``load_start(m) =
+max(load_end(m-1) + 1, issue_start(2m-2))``, where ``load_end(m)`` is its
+last load cycle (its start minus 1 when it is empty), and ``load_start(0) =
+LS``.
 
 Bin ``b`` issues for ``I_b = max(1, ceil(t_b / 2))`` cycles, from
 ``issue_start(b)`` to ``issue_end(b) = issue_start(b) + I_b - 1``. In its
@@ -217,40 +218,73 @@ Bin 14 departs at ``issue_end(15) + 1`` and bin 15 at ``issue_end(15) +
 -------------------------------
 
 A track issued in cycle ``x`` arrives at the formatter and the arbiter in
-cycle ``x + A``. Its charged candidate always arrives, linked or not. A link
-targets accumulator bank ``slot[0]`` of its cluster. In each cycle ``y``,
-each bank does the following in order.
+cycle ``x + A``. Its charged candidate always arrives, linked or not. The
+home bank of a cluster is accumulator bank ``slot[0]``. Each cluster has a
+primary sum in its home bank and a secondary sum in the other bank, each
+with its count. The sum and count of a cluster are those of its primary
+and secondary together. Each bank has a link queue of ``QL`` entries. In
+each cycle ``y``, the banks do the following in order.
 
-1. Arriving links are appended to its link queue, lane 0 first. Two links
-   of one cycle to the same cluster are merged into one entry, with both
-   pTs and a count of 2. An entry that finds ``QL`` entries in the queue is
-   dropped, and each of its tracks is counted in ``LINKS_DROPPED``. The
-   charged candidate of a dropped link still leaves as type 1. In release
-   1.3, a cycle in which both lanes' links to two different clusters reach
-   the bank is counted once in ``BANK_CONFLICTS``, whether or not an entry
-   of that cycle is dropped.
-2. If the queue is not empty, its oldest entry is applied to the
-   accumulator.
-3. Otherwise, the bank may grant one neutral (section 6.4).
+1. Arriving links become queue entries, lane 0's first. Two links of one
+   cycle to the same cluster are merged into one entry, with both pTs and
+   a count of 2. An entry is appended to its home bank's queue, for the
+   primary sum. An entry that finds ``QL`` entries there is appended to
+   the other bank's queue instead, for the cluster's secondary sum. A
+   cycle in which both lanes' links to two different clusters reach one
+   home bank is counted once in ``BANK_CONFLICTS``.
+2. Each bank whose queue is not empty applies its oldest entry.
+3. Each other bank may grant one neutral read (section 6.4).
 
-Links of two consecutive events can share a queue, since the accumulator
-address holds the event parity. A grant of event ``k`` never competes with
-a link of event ``k+1``, whose first arrival is at cycle 224 of event
-``k``.
+No link is lost. The accumulator address is ``{part, bin, slot[3:1]}``,
+where ``part`` is 0 for a primary and 1 for a secondary sum. The event
+parity is not part of the address but is kept with every queue entry and
+update, so an update takes a sum in flight only from an update of its own
+event. Each bank keeps one touched flag for each address, and the flags
+and the secondary-sum records of the neutral pass belong to one event at
+a time. They are cleared at that event's cycle 219 and then belong to the
+next event, whose first link arrives at the earliest in cycle 224 of this
+one. Entries of the older event that are still queued then set no flag,
+since its sums are not read again. Links of two consecutive events can
+share a queue.
 
 6.4 Neutrals
 ------------
 
-The neutral pass of an event starts in event cycle ``N0 = issue_end(15) +
-A + 1``, when every link of the event has arrived. Bank ``j`` walks the
-clusters with ``slot[0] = j`` in ascending order of bin, then slot, reading
-each cluster item again from the cluster store.
+Bin ``b`` is closed from cycle ``R_b``, after the last link that can reach
+its clusters has arrived. ``R_b = issue_end(b + 1) + A + 2`` for bins 0 to
+14. Bin 15 is counted from the sweep's extra issue cycle after it, so
+``R_15 = issue_end(15) + A + 3``. Bank ``j`` walks the clusters with
+``slot[0] = j`` in ascending order of bin, then slot, reading each cluster
+item again from the cluster store. A grant of a cluster also reads its
+secondary sum when an entry for a secondary sum of any cluster of its bin
+and bank has been appended in the event.
 
-In each cycle ``y`` from ``N0`` to ``L - 1 - B = 218`` in which a bank
-applies no link, it grants its next cluster. The accumulator value then
-includes every link applied before ``y``. The neutral candidate, if any,
-arrives at the formatter in cycle ``y + B``. Clusters that have had no
-grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
+In each cycle ``y`` up to ``L - 1 - B = 218``, bank ``j``'s next cluster,
+in bin ``b``, is ready when all of the following hold.
+
+* ``y >= R_b``.
+* Bank ``j`` applies no entry in cycle ``y`` (its queue is empty and no
+  entry is appended to it).
+* The loader does not read the cluster store SRAM of the cluster's event
+  parity, bin parity and slot parity in cycle ``y + 1``. The loader reads
+  pair ``m`` in cycles ``load_start(m) - 1`` to ``load_end(m) - 1``. In the
+  ``i``-th of them (from 0), it reads the SRAM of bin ``2m + e`` and slot
+  parity ``s`` when ``2i + s < c_2m+e``.
+* If the grant reads a secondary sum, bank ``1 - j`` applies no entry in
+  cycle ``y``.
+
+Let ``F`` be 2 less the number of charged candidates that arrive at the
+formatter in cycle ``y + B``. Bank 0 grants its next cluster when it is
+ready and ``F`` is 1 or 2. Bank 1 grants its next cluster when it is ready
+and ``F`` is 2, or when it is ready, ``F`` is 1 and bank 0 does not grant.
+In addition, bank 1 does not grant when bank 0's grant reads a secondary
+sum, nor when its own grant reads a secondary sum and bank 0 grants.
+
+A grant reads the sums in cycle ``y``. A read takes a sum in flight from
+an update at distance 1 to 3 of its own event, as an update does, so the
+sums include every entry applied before ``y``. The neutral candidate, if
+any, arrives at the formatter in cycle ``y + B``. Clusters that have had
+no grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
 
 6.5 Formatter and output frame
 ------------------------------
@@ -265,9 +299,10 @@ At most two candidates arrive in one cycle, and every candidate arrives
 inside its event's frame, so the formatter holds no queue and drops
 nothing. Charged candidates arrive from event cycle ``IS + A = 96`` to
 ``issue_end(15) + A``, two at most, one from each lane. Neutral candidates
-arrive from ``N0 + B``, after the last charged candidate, up to ``218 + B
-= 223``, one from each bank at most. The next event's first arrival is at
-its own event cycle 96, at the earliest cycle 224 of this event.
+arrive from ``R_0 + B`` up to ``218 + B = 223``, in the slots that the
+charged candidates leave free, one from each bank at most. The next
+event's first arrival is at its own event cycle 96, at the earliest cycle
+224 of this event.
 
 ``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
 candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
@@ -282,7 +317,7 @@ slots by at most 1, so over 16 bins one SRAM receives at most ``w + 8`` of
 the ``2w`` writes of ``w`` cycles, against ``w`` drained. The same argument
 over the 8 bins of one parity bounds each cluster bank's queue at 4. The
 last cluster write therefore lands by event cycle 70 and the last track
-write by cycle 74, before their first reads in cycles 72 and 78 (the bin 0
+write by cycle 74, before their first reads in cycles 71 and 78 (the bin 0
 clusters are written by cycle 68, since queue 0 holds no more than 4).
 
 The sweep ends in time, so no track goes unissued. ``I_b - 1`` is at most
@@ -300,10 +335,12 @@ The cluster store of an event is read by its loader up to
 event's loader reads the other store bank, and the event after it writes
 this bank from its event cycle 1, which is cycle 257 of this event.
 
-Only the neutral pass of section 6.4 loses candidates. A dropped link of
-section 6.3 loses a sum, not a candidate. The fullest
-events that lose nothing are derived with the reference model in the
-verification plan.
+No link is lost, so every sum is exact. An entry never finds both queues
+full: the entries held in the two queues together grow only in a cycle in
+which one bank has none after the appends, so while one queue is full the
+other holds at most one entry. Only the neutral pass of section
+6.4 loses candidates. The fullest events that lose nothing are derived
+with the reference model in the verification plan.
 
 7 Ordering where requests meet
 ==============================
@@ -317,9 +354,19 @@ resource is given in the table below.
    Case                                            Outcome
    ==============================================  ===========================================================
    Two links to one cluster in one cycle           Merged into one update with both pTs and a count of 2
-   Two links to one bank for two clusters          Lane 0's link is queued first, then lane 1's. In release
-                                                   1.3 the cycle is counted in ``BANK_CONFLICTS``
+   Two links to one bank for two clusters          Lane 0's link is queued first, then lane 1's. The cycle is
+                                                   counted in ``BANK_CONFLICTS``
+   A link to a full link queue                     Queued in the other bank for the cluster's secondary sum
    A neutral read against a link on one bank       The link is applied; the neutral waits for a free cycle
+   A secondary sum read against a link on the      The link is applied; the neutral waits for a free cycle
+   other bank
+   A neutral read of a sum updated up to 3 cycles  The read takes the newest sum by forwarding
+   ago
+   A neutral read against a loader read on one     The loader reads; the neutral waits for a free cycle
+   cluster store SRAM
+   A neutral against a charged candidate for a     The charged candidate takes the slot; the neutral waits
+   formatter slot
+   Neutrals of both banks for one free slot        Bank 0's is granted, bank 1's waits
    A link to a cluster updated up to 3 cycles ago  The update reads the newest sum by forwarding
    A store write against a store read              Never on one SRAM: writes go to the other event parity
    Two items to one bin in one cycle               The low half takes the lower slot
@@ -397,7 +444,7 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    2      ``STRAY_ITEMS``            Valid items outside an event
    3      ``TRK_BIN_OVERFLOW``       Tracks dropped at a full bin
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
-   5      ``LINKS_DROPPED``          Tracks whose link update was dropped
+   5      ``LINKS_DROPPED``          Never counts and reads 0, since every link is applied
    6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
    7      ``BANK_CONFLICTS``         Cycles with links of both lanes to one bank for two
                                      clusters (release 1.3), reserved and reads 0 up to 1.2
@@ -410,9 +457,8 @@ would count clears it, and the count is lost.
 
 Up to release 1.2, counter 7 is reserved. It reads 0 and never counts. In
 release 1.3 it is ``BANK_CONFLICTS``, which counts the cycles defined in
-section 6.3. Only one bank can receive both lanes' links in a cycle, so it
+section 6.3. Only one home bank can receive both lanes' links in a cycle, so it
 counts by one at most. The links that arrive in cycle ``y`` are counted in
-``LINKS_DROPPED`` in cycle ``y + 1`` if they are dropped, and in
 ``BANK_CONFLICTS`` in cycle ``y + 2`` if they conflict. A clear in cycle
 ``c`` therefore loses a conflict of cycle ``c - 2``, and a conflict of
 cycle ``c - 1`` or ``c`` is counted after the clear.

@@ -115,9 +115,10 @@ SRAMs, clock gates and synchronizers are used only through wrappers
    ``pfl_window``         36 window registers (bins b-1, b, b+1) and two prefetch bins of 12
    ``pfl_match_lane``     36 distance units and a pipelined minimum search, one track a cycle
    ``pfl_dist_unit``      eta and phi difference with wrap, window test, squared distance
-   ``pfl_acc_arb``        merges links to one cluster, queues links per bank, grants neutral reads
+   ``pfl_acc_arb``        merges links to one cluster, queues links per bank, sends an entry that
+                          finds its queue full to the other bank's secondary sum, grants neutral reads
    ``pfl_acc_bank``       one two-port 256x32 SRAM, read, forward-and-add and write of the sums
-   ``pfl_neutral``        neutral pass over each bank's clusters after the last link
+   ``pfl_neutral``        neutral pass over each bank's clusters, bin by bin as bins close
    ``pfl_formatter``      output registers, frame timing and ``cand_last``
    ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
    ``pfl_regs``           programmed, committed and active configuration, status counters
@@ -134,7 +135,7 @@ The 14 macros are the kit's, listed in the table below. Their total area is
    ==============  ====================================  =====  ================  ==========================
    track store     ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   {bin, slot[4:1]}
    cluster store   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    8      784.48 x 64.36    {bin[3:1], slot[3:1]}
-   accumulators    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97   {parity, bin, slot[3:1]}
+   accumulators    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97   {part, bin, slot[3:1]}
    ==============  ====================================  =====  ================  ==========================
 
 The clock-to-output of the macros is 5.15 to 5.57 ns at the slow corner, of
@@ -146,11 +147,19 @@ of section 11 reaches the macros through the wrappers' own input registers
 and read captures.
 
 The accumulator update is read at edge u, captured at u+1, added at u+2 and
-written at u+3. Each new update is compared with the updates in flight at
-distances 1 to 3 and takes the youngest match. An address is never read on
-the edge at which it is written, because the two ports have no conflict
-handling. Entries are cleared by a touched flag for each entry, and only the
-flags of the starting event's parity are reset.
+written at u+3. Each new update or neutral read is compared with the
+updates in flight at distances 1 to 3 and takes the youngest match of its
+own event. An address is never read on the edge at which it is written,
+because the two ports have no conflict handling. Each cluster has a
+primary sum in its home bank (``slot[0]``) and a secondary sum in the
+other bank, which takes only the links that find the home bank's queue
+full, so no link is lost (interface specification, section 6.3). The
+event parity travels with each update instead of being part of the
+address, because an update may still be queued when the next event's
+first links arrive. Entries are cleared by a touched flag for each
+address. The flags belong to one event at a time and are reset at the end
+of its neutral pass (event cycle 219), before the next event's first link
+at its cycle 96.
 
 The configuration has two active copies, selected by event parity, because
 consecutive events overlap by up to 96 cycles. Each accepted start loads
@@ -177,11 +186,12 @@ cycle 196. The phases of one event are given in the table below.
    output frame at the pins                   97 to 224        128 cycles, 256 slots
    =========================================  ===============  ===================================
 
-Links are dropped and counted only at a full link queue, and neutrals only
-when the neutral pass has not reached them by event cycle 218. The
-formatter never holds more than the two candidates of one cycle, so it
-drops nothing. The fullest events that lose nothing are derived in the
-verification plan.
+No link is dropped. The neutral pass takes each bin once its last link
+has arrived, and grants a neutral only into a formatter slot that the
+charged candidates leave free. Neutrals are dropped and counted only when
+the pass has not reached them by event cycle 218. The formatter never
+holds more than the two candidates of one cycle, so it drops nothing. The
+fullest events that lose nothing are derived in the verification plan.
 
 6 Floorplan
 ===========
@@ -328,7 +338,7 @@ nearest the middle of each part.
    registers of ``pfl_apb_if``       readout    2
    registers of ``pfl_regs``         general    2
    registers of ``pfl_apb_if``       general    2
-   registers of ``pfl_formatter``    general    4
+   output registers of formatter     general    4
    registers of ``pfl_sweep``        general    4
    ================================  =========  ======
 
@@ -576,14 +586,14 @@ the function changes.
 
 A bank conflict is a cycle in which both lanes present a link to one
 accumulator bank for two different clusters, so that lane 1's link is
-queued behind lane 0's. In ``pfl_acc_arb`` it is the valid of the bank's
-second entry (``second_valid``). It is taken before the queue's full test,
-and a second link that is dropped is therefore counted as a conflict and
-also in ``LINKS_DROPPED``. Two links to one cluster are merged into one
-entry and are not counted. Because each lane presents one link a cycle at
-most, only one bank can have a second entry in a cycle, and the counter
-counts by one. The arbiter registers the conflict of either bank as
-``inc_bank_conflicts``, in the same way as ``inc_links_dropped``.
+queued behind lane 0's. In ``pfl_acc_arb`` it is ``conflict``, two links
+that are not merged and have one home bank. It is taken before the
+queue's full test, so a second link that finds the queue full and goes to
+the other bank for the cluster's secondary sum is counted as well. Two
+links to one cluster are merged into one entry and are not counted.
+Because each lane presents one link a cycle at most, only one bank can
+receive both in a cycle, and the counter counts by one. The arbiter
+registers the conflict as ``inc_bank_conflicts``.
 
 The counter is the 16-bit saturating counter of section 6.1 with a one-bit
 increment. It holds at 0xFFFF and is cleared by ``COUNTER_CLEAR`` like the
@@ -595,8 +605,7 @@ lost. The core reset clears the counter and both event registers.
 
 ``pfl_regs`` registers the conflict once more (``bank_conflict``) beside
 the counter. A conflict at the arbiter in cycle ``y`` is therefore counted
-in cycle ``y + 2``, one cycle after a dropped link of the same cycle is
-counted in ``LINKS_DROPPED``. The registers on the way are listed in the
+in cycle ``y + 2``. The registers on the way are listed in the
 table below.
 
 .. table:: Registers of the conflict count
