@@ -45,9 +45,9 @@
       "+test=config",
       "+test=resets",
       "+test=limits",
-      "+test=conflicts",
-      "+test=random1",
-      "+test=random2",
+      "+test=fullevent",
+      "+test=linkburst",
+      "+test=random",
       "+test=mbist",
       "+test=modes"
     ]

@@ -50,21 +50,48 @@ section 6.
    1      APB operations that take effect in this cycle
    2      Start markers, event start and ``START_IGNORED``, binning of valid items
    3      Memory test start write of this cycle: run start or refusal
-   4      Sweep plan and neutral pass order of every event at event cycle 72
+   4      Sweep plan, closing cycles, loader reads and neutral pass order of every
+          event at event cycle 72
    5      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
    6      Issue of up to two tracks and their link search
-   7      Each bank: link arrivals, merge and queue, then apply or neutral grant
-   8      Formatter: arrivals checked against the frame, on the pins in the next cycle
+   7      Link arrivals merged and appended, lane 0's first, then each bank with
+          a queue entry applies its oldest one
+   8      Neutral grants of both banks
+   9      Formatter: arrivals checked against the frame, on the pins in the next cycle
    =====  ==========================================================================
 
 The sweep plan is computed from the held track and cluster counts of each
 bin with the formulas of section 6.2. The link search follows section 5
 with 12-bit differences, the phi correction by 1,440 and the 24-bit
-``d2``. The neutral pass of an event runs from ``N0 = issue_end(15) + 19``
-to event cycle 218, and each bank grants its next cluster, in order of bin
-and slot, in every cycle of the pass in which it applies no link.
-Accumulators belong to their event, so they start at 0 for every event and
-no event sees the sums of another.
+``d2``.
+
+An entry is appended to the queue of its cluster's home bank
+(``slot[0]``) for the primary sum, or to the other bank's queue for the
+secondary sum when the home queue already holds 16 entries. An entry to
+the other bank marks the cluster's bin and home bank as having a
+secondary sum in that event. Accumulators belong to their event, so they
+start at 0 for every event and no event sees the sums of another. The
+model keeps the primary and secondary sums and counts of each cluster, and
+a grant reads their total.
+
+Bin ``b`` closes in event cycle ``R_b = issue_end(b + 1) + 20`` (``R_15 =
+issue_end(15) + 21``). From the first closing cycle ``R_0`` up to cycle
+218, each bank looks at its next cluster, in order of bin and slot, and
+finds it ready when its bin is closed, the bank applies no entry in the
+cycle, the loader does not read that cluster's store SRAM in the next
+cycle and, for a cluster whose bin and bank have a secondary sum, the
+other bank applies no entry either. The loader reads of every event are
+listed at its planning cycle, one cycle ahead of each load cycle. The
+free formatter slots ``F`` of a grant cycle ``y`` are 2 less the charged
+candidates that arrive in ``y + 5``. Bank 0 grants with one or two free
+slots and bank 1 with two, or with one when bank 0 does not grant. Bank 1
+also holds its grant when either grant of the cycle reads a secondary sum,
+since that read uses the other bank's port.
+
+The model stops with a schedule error when an entry finds both queues
+full, and when a grant would read a sum that lacks an entry of its
+cluster. Both are impossible by the interface specification, sections 6.3
+and 6.6.
 
 The formatter holds no queue. The candidates that arrive in cycle ``y`` are
 on the pins in cycle ``y + 1``, in the order lane 0, lane 1, bank 0, bank 1.
@@ -92,10 +119,21 @@ The generator runs an arithmetic self-test of the model before it writes
 anything. It checks the phi correction at both ends of the range
 (``715 - (-715)`` gives ``-10``, ``360 - (-360)`` gives ``-720``), the tie
 between two clusters at equal ``d2`` (the lower window index wins), the
-quality cut and the bin count with an unordered edge. It also feeds the
-formatter two arrivals in the first and the last cycle of a frame, which must
-pass, and three arrivals in one cycle, an arrival one cycle before the frame
-and one after it, each of which must raise the schedule error. For the
+quality cut and the bin count with an unordered edge. For the link queues
+it checks a conflict on each bank, a merged pair, one link on each bank,
+one and two entries that find the home queue full and go to the other bank
+with the secondary flag of their bin set, an odd-slot entry past a full
+bank 1 queue, the schedule error when both queues are full and a secondary
+entry applied in its own cycle. For the neutral pass it checks ``R_0``,
+``R_14`` and ``R_15`` and the loader reads of one bin pair in a small
+event, and the grants of both banks with two, one and no free slot, with
+bank 0 applying, with a secondary read on either bank, with a secondary
+read against an apply of the other bank, with the loader on the SRAM of
+one bank's cluster and on other SRAMs, and before the bin closes. It also
+feeds the formatter two arrivals in the first and the last cycle of a
+frame, which must pass, and three arrivals in one cycle, an arrival one
+cycle before the frame and one after it, each of which must raise the
+schedule error. For the
 memory test it checks a start write one cycle before, in and one cycle
 after the cycle of an event start, 224 and 225 cycles after it, a write
 with bit 0 at 0, the status in the first and last busy cycle and the
@@ -111,8 +149,13 @@ generator fail.
 The model takes the readings below where the specification leaves room.
 
 * ``SHARED_CLUSTERS`` counts at the neutral grant, whether or not a neutral
-  candidate is sent. A cluster without a grant by cycle 218 is never
-  counted, although it may hold two or more applied links.
+  candidate is sent, on the count of the primary and secondary sums
+  together. A cluster without a grant by cycle 218 is never counted,
+  although it may hold two or more applied links.
+* The free slots ``F`` count the charged candidates of every event that
+  arrive in cycle ``y + 5``, and the loader reads that block a grant are
+  those of every event with the grant's event parity. Only the event's own
+  arrivals and loader can fall in its neutral pass.
 * ``cand_data`` is 0 in every cycle outside a frame, since both halves are
   unused there.
 * A start marker that is ignored while an event's items are still arriving
@@ -200,55 +243,80 @@ are listed in the table below.
                                 both lanes on one cluster, backed-up queues; accumulators start at 0 for an event of
                                 the same parity while the other parity still forms neutrals (R1, M2)
    ``banks``       864          48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63, two a cycle on one slot
-                                parity, over older clusters of the same parity (R2); a bank whose link queue is
-                                still full when the neutral pass starts, so its grants wait for free cycles (R7)
+                                parity, over older clusters of the same parity (R2); the last three bins linked into
+                                bank 0 alone, which applies links while the neutral pass runs, so its grants wait
+                                for free cycles while bank 1 grants (R7)
    ``full``        720          Four full events back to back: uniform and in four bins, linked and unlinked;
                                 candidates on the pins and drop counters add up to the items held (R3)
    ``config``      2,744        Every register programmed in mid-event with junk above its field, uncommitted
                                 programming with no effect, a whole edge set with unordered and equal edges, one
                                 commit between two overlapping events with the same items (R5); read-back, write-only
                                 and unmapped addresses, the reserved counter, ``COUNTER_CLEAR``
-   ``resets``      2,296        Core reset that drops an event in progress, accesses during it and in the first cycle
+   ``resets``      2,295        Core reset that drops an event in progress, accesses during it and in the first cycle
                                 after it, configuration back to its reset values and re-programmed; APB reset during
                                 an event with a write during it and a read right after (R6); a core reset between
                                 events with a start marker and items in the last cycle before the release
    ``limits``      1,016        Track and cluster bin overflow, lone, split and early start markers (M3), stray
-                                items, phi at the wrap (M1), one bank saturated by links (M4), neutral passes too
-                                short for their clusters; both lanes choosing between a cluster of bin ``b`` and one
-                                in slot 8 of bin ``b+1`` at equal and at nearly equal ``d2``
-   ``random1``     2,745        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
-                                stray items and ignored markers (seed 1)
-   ``random2``     2,740        As ``random1`` with seed 2
+                                items, phi at the wrap (M1), one bank saturated by links, with 49 entries queued in
+                                the other bank (M4), neutral passes too short for their clusters; both lanes
+                                choosing between a cluster of bin ``b`` and one in slot 8 of bin ``b+1`` at equal
+                                and at nearly equal ``d2``
+   ``fullevent``   848          Five full events 128 cycles apart, 8 tracks and 8 clusters in every bin, tracks of
+                                quality 0 and clusters of et 100 to 65,535. Events 0 and 1 send cycle ``k`` with the
+                                items of bin ``k/4``, events 2 to 4 the same or new items in random order. Each frame
+                                must carry 128 charged (type 2) and 128 neutral candidates, each neutral with the
+                                ``pt`` of its cluster's et, and ``NEUTRALS_DROPPED`` must stay 0
+   ``linkburst``   2,373        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 issue cycles
+                                with lane 0 on slot 0 and lane 1 on slot 2, so one entry of the 16th cycle goes to
+                                bank 1. Event 1: 32 such cycles from bins 7 and 8, with 17 entries in bank 1 for both
+                                clusters. Event 2: bins 7 and 8 into bank 0 and bins 10 and 11 into bank 1, each past
+                                a full queue, so grants wait for the other bank's applies and for its port. Each
+                                neutral must carry 65,535 less the pT of all tracks of its cluster, and counter reads
+                                after events 0 and 1 must give ``LINKS_DROPPED`` 0, ``NEUTRALS_DROPPED`` 0,
+                                ``BANK_CONFLICTS`` 16 and 32 and ``SHARED_CLUSTERS`` 2. Then the conflict traffic of
+                                section 4.1
+   ``random``      5,573        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
+                                stray items and ignored markers, from seed 1 and then seed 2 with its own
+                                configuration
    ==============  ===========  ======================================================================================
 
 4.1 Release 1.3
 ---------------
 
 From release 1.3 status counter 7 is ``BANK_CONFLICTS``, the count of
-cycles in which both lanes bring a link to one bank for two different
+cycles in which both lanes bring a link to one home bank for two different
 clusters. In release 1.3 the model, the generator and the testbench were
 changed by patches applied to a copy, and in release 2.0 those changes are
-part of ``model/``, ``tests/`` and ``tb/``. The model counts a conflict before the queue's full test, so a dropped second
-link is counted in both counters, and not for two links merged into one
-entry. The count lands two cycles after the link, one after
-``LINKS_DROPPED``. Every case then checks slot 7 against the model, and the
-testbench has the run listed in the table below.
+part of ``model/``, ``tests/`` and ``tb/``. The model counts a conflict by
+the home banks of the two entries, whichever queue takes them, and not for
+two links merged into one entry. The count lands two cycles after the
+link. Every case checks slot 7 against the model.
 
-.. table:: Added run of release 1.3
+The conflict traffic of release 1.3 runs in the second half of the
+``linkburst`` run, after the configuration is set back to its reset
+values. It is given in the table below.
 
-   ==============  ===========  ======================================================================================
-   Run             Pin cycles   Coverage
-   ==============  ===========  ======================================================================================
-   ``conflicts``   902          Conflicts on both banks, merged pairs, lone links, 64 conflicts in a row with an APB
-                                reset among them, reads of slot 7 while it counts, a core reset that drops an event,
-                                a second link dropped at a full queue, ``COUNTER_CLEAR`` while both counters count
-   ==============  ===========  ======================================================================================
+.. table:: Conflict traffic in the linkburst run
+
+   ==========================================  ====================================================================
+   Traffic                                     Checks
+   ==========================================  ====================================================================
+   Bin 8 lane pairs on both banks, merged      Four conflicts and no count for the merged pairs
+   pairs and lone links
+   64 conflicts in a row on banks 0 and 1 in   Two reads of slot 7 while it counts, an APB reset among the
+   turn                                        conflicts, ``LINKS_DROPPED`` read at 0
+   A core reset that drops an event, and 64    Lane 1's entry goes to bank 1 for a secondary sum once bank 0's
+   conflicts on bank 0 from the first cycle    queue is full, a read of slot 7 while it counts, and
+   after the release                           ``COUNTER_CLEAR`` while it counts
+   ==========================================  ====================================================================
 
 A read of slot 7 while it counts is APB kind 7, whose data holds the
 counter's values at both ends of the access window, and the read must
 fall in that range. A ``COUNTER_CLEAR`` that races a count gives one set
 of nine counters for each cycle in which it may act, and one set must hold
-for all nine. Saturation at 0xFFFF, the exact two-cycle lag, a clear in a
+for all nine. The generator requires ``BANK_CONFLICTS`` to differ between
+the sets of consecutive cycles, so the set that matches tells the cycle of
+the clear. Saturation at 0xFFFF, the exact two-cycle lag, a clear in a
 counting cycle and a reset while counting are checked by the unit bench of
 ``pfl_regs`` (``make regs-bench``, section 9), which drives the arbiter's
 flag directly. In release 1.3 the patched bench passed 10 of 10 runs on
@@ -437,43 +505,106 @@ the odd bins' issue cycles (68) then sets the end.
 6.2 Fullest events that lose nothing
 ------------------------------------
 
-The model was run on single events of four shapes, with ``n`` tracks and
-``n`` clusters placed round-robin over the bins of the shape and sent two a
-cycle from event cycle 0. Clusters have an energy of 4,000 units, so every
-one forms a neutral. In the linked shapes every track links to a cluster of
-its own bin, and on one bank the two tracks of an issue cycle link to two
-different clusters of even slot. The largest ``n`` for which that event
-and every smaller one lose nothing is given in the table below (derived
-from the model, ``python3 tests/gen_cases.py --capacity``).
+No link is lost under the rules of the interface specification, section
+6.3, so only the neutral pass can lose a candidate. Its losses were
+measured with the model on single events of 128 tracks and 128 clusters
+and on partly full ones, in the groups listed below. Items are placed in
+the middle of their bin, sent two a cycle from event cycle 0, in bin order
+or at random over the 64 cycles. Clusters of one bin lie 115 units apart in
+phi, and a linked track lies within 4 units of its cluster, so it links to
+that cluster under the reset configuration. Tracks have a pT of 1 to 200
+and clusters an et of 60,000 or more, so every grant forms a neutral and a
+loss is a cluster without a grant by cycle 218. The figures come from
+``python3 tests/gen_cases.py --capacity`` (about 35 s). The full events are
+given in the table below.
 
-.. table:: Fullest events without loss
+.. table:: Neutrals lost in full events of 128 tracks and 128 clusters
 
-   ==============================  ======  ========  ===================================
-   Shape                           Tracks  Clusters  First loss
-   ==============================  ======  ========  ===================================
-   Uniform over 16 bins, linked    109     109       110 and 110: one neutral
-   Four bins (6 to 9), linked      128     48        none up to full
-   Uniform, links on bank 0 only   47      47        48 and 48: one link
-   Uniform, no track linked        109     109       110 and 110: one neutral
-   ==============================  ======  ========  ===================================
+   ============================================  ======  ======  ====  ===================================
+   Group                                         Events  Losing  Most  Cause
+   ============================================  ======  ======  ====  ===================================
+   8 and 8 in every bin, no links, bin order     1       0       0     --
+   8 and 8 in every bin, no links, random order  20      0       0     --
+   8 and 8 in every bin, linked                  1       1       11    Link cycles
+   8 and 8 in every bin, linked on bank 0 only   1       1       47    Link cycles
+   Random over the bins, no links                100     100     19    Frame slots (98), bank imbalance (2)
+   Random over the bins, linked                  100     100     42    Link cycles
+   Clusters 9 and 7 in turn, no links            5       5       13    Bank imbalance
+   Clusters 9 and 7 in turn, linked              5       5       30    Link cycles
+   Clusters 11 and 5 in turn, no links           5       5       15    Bank imbalance
+   Clusters 11 and 5 in turn, linked             5       5       38    Link cycles
+   One track in bin 0, no links                  5       5       10    Frame slots
+   One track in bin 0, linked                    5       5       28    Link cycles
+   Worst counts found by search, no links        1       1       24    Frame slots
+   Worst counts found by search, linked          1       1       47    Link cycles
+   Worst found, linked on bank 0 only            1       1       55    Link cycles
+   ============================================  ======  ======  ====  ===================================
 
-The neutral pass sets the limit of the uniform shapes. It runs from
-``issue_end(15) + 19`` to cycle 218, and each bank grants one cluster a
-cycle, so a bank can grant ``200 - issue_end(15)`` clusters at most. On one
-bank, two links a cycle fill the link queue after 15 issue cycles and the
-next link is dropped.
+The groups with clusters in turn place 8 tracks in every bin. The group
+with one track in bin 0 places 9 tracks in bins 1 to 7, 8 in bins 8 to 15
+and 8 clusters in every bin. The search moved single items between bins from six
+random starts and kept every move that lost no fewer neutrals. A loss is
+put down to link cycles when the same items without links lose fewer, to
+bank imbalance when one bank loses while the other ends its walk before
+cycle 218, and to frame slots otherwise.
+
+The three causes are these.
+
+* Frame slots. A neutral needs a formatter slot that no charged candidate
+  takes, from cycle ``R_0 + 5`` to 223. These slots number ``2 (219 -
+  R_0) - 128`` plus the charged candidates that arrive before ``R_0 + 5``.
+  The event with 8 tracks and 8 clusters in every bin has ``R_0 = 105``
+  and 28 charged candidates before cycle 110, so exactly 128 slots. Every
+  idle lane and every issue cycle lost to the loader before ``R_0 + 5``
+  costs one or two slots, and all 100 random full events without links had
+  fewer than 128 (114 in the worst).
+* Bank imbalance. Each bank grants at most one cluster a cycle and walks
+  only the clusters of its slot parity. A bin with an odd count gives bank
+  0 one cluster more, so with 9 and 7 clusters in turn bank 0 holds 72 and
+  bank 1 56, and bank 0 loses while bank 1 idles.
+* Link cycles. A bank grants only in a cycle in which it applies no entry.
+  In the worst event of each linked group, grants waited for an apply in
+  101 to 114 bank cycles of the pass, and a cluster whose bin and bank have
+  a secondary sum also waits for the other bank.
+
+Partly full events of ``n`` tracks and ``n`` clusters, placed at random
+over the bins and the 64 cycles, gave the results in the table below, 20
+events for each ``n``.
+
+.. table:: Partly full random events
+
+   =====  ==============================  ==============================
+   ``n``  No links: losing, most lost     Linked: losing, most lost
+   =====  ==============================  ==============================
+   64     0, 0                            0, 0
+   80     0, 0                            0, 0
+   96     0, 0                            0, 0
+   104    0, 0                            2, 6
+   112    0, 0                            17, 15
+   120    3, 5                            20, 20
+   =====  ==============================  ==============================
+
+The fullest events that lose nothing are therefore the full event with 8
+tracks and 8 clusters in every bin and no links, in any order of its items,
+random events of up to 112 tracks and 112 clusters without links, and
+random events of up to 96 tracks and 96 clusters with every track linked.
+These bounds are the largest ``n`` for which none of the 20 events lost,
+not a proof for every distribution. The ``fullevent`` run checks the first
+of them at the pins.
 
 6.3 Formatter arrivals
 ----------------------
 
 Charged candidates arrive from event cycle 96 to ``issue_end(15) + 18``,
-one from each lane at most, and neutral candidates from ``issue_end(15) +
-24`` to 223, one from each bank at most. The two spans never overlap, and the
-next event's first arrival is no earlier than cycle 224 of this one, so at
-most two candidates arrive in a cycle and each is on the pins within event
-cycles 97 to 224 (the interface specification, section 6.5). The model
-checks both conditions in every cycle of every case and of the capacity
-runs, and the most candidates it has seen arrive in one cycle is two.
+one from each lane at most. A bank grants only when the charged
+candidates of cycle ``y + 5`` leave a slot free, and bank 1 only into a
+slot that bank 0 does not take, so at most two candidates arrive in a
+cycle. Neutral candidates arrive from ``R_0 + 5`` to 223, and the next
+event's first arrival is no earlier than cycle 224 of this one, so each
+candidate is on the pins within event cycles 97 to 224 (the interface
+specification, section 6.5). The model checks both conditions in every
+cycle of every case and of the capacity runs, and the most candidates it
+has seen arrive in one cycle is two.
 
 7 Not covered
 =============

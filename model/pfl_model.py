@@ -45,10 +45,9 @@ RESET_RELEASE = 2
 # an APB access completes within this many clk cycles
 ACCESS_CYCLES = 25
 
-# The model counts LINKS_DROPPED in the link's arbitration cycle, although
-# the arbiter registers it before its counter. The bank-conflict flag passes
-# one register more, in pfl_regs, so the model counts it one cycle later,
-# and it lands two cycles after the link.
+# The bank-conflict flag passes the arbiter's register and one more in
+# pfl_regs, so the model counts it one cycle after the link's arbitration
+# cycle, and it lands two cycles after the link.
 CONFLICT_DELAY = 1
 
 # memory test: a run started by the write of model cycle e is busy in
@@ -57,6 +56,11 @@ CONFLICT_DELAY = 1
 TEST_BUSY_LAST = 5131
 TEST_QUIET     = 224
 TEST_MACROS    = 14
+
+# why a bank with a cluster left holds its grant in a cycle of the pass:
+# bin not closed, own bank applying, loader on the SRAM, other bank applying
+# under a secondary read, no formatter slot, other bank's grant on the port
+WAIT_REASONS = ("closed", "link", "loader", "secondary", "slots", "port")
 
 COUNTER_NAMES = (
     "EVENTS",
@@ -293,6 +297,8 @@ class Cluster:
     slot: int = 0
     sum: int = 0
     count: int = 0
+    linked_sum: int = 0
+    linked_count: int = 0
 
     @staticmethod
     def from_word(word):
@@ -344,13 +350,16 @@ class Event:
         self.schedule = None
         self.dropped = False
         self.issue = {}
-        self.neutral_start = None
+        self.closed = None
+        self.loader_reads = {}
+        self.secondary = [[False] * BANKS for _ in range(BINS)]
         self.neutral_order = [[], []]
         self.neutral_next = [0, 0]
         self.stats = {"tracks_in": 0, "clusters_in": 0, "charged": 0, "linked": 0,
-                      "links_dropped": 0, "conflicts": 0, "granted": 0, "neutrals": 0,
-                      "neutrals_dropped": 0, "shared": 0, "sent": 0, "grant_waits": 0,
-                      "first_pin": None, "last_pin": None}
+                      "secondary": 0, "conflicts": 0, "granted": 0, "neutrals": 0,
+                      "neutrals_dropped": 0, "shared": 0, "sent": 0, "queue_peak": 0,
+                      "first_pin": None, "last_pin": None, "last_grant": None, "bank_last_grant": [None, None],
+                      "waits": {reason: [0, 0] for reason in WAIT_REASONS}}
 
     def add_track(self, word):
         self.stats["tracks_in"] += 1
@@ -384,7 +393,17 @@ class Event:
                 lanes = [self.tracks[b][s] if s < len(self.tracks[b]) else None
                          for s in (2 * i, 2 * i + 1)]
                 self.issue[self.start + first + i] = (b, lanes)
-        self.neutral_start = self.start + self.schedule["issue_end"][15] + A + 1
+        issue_end = self.schedule["issue_end"]
+        self.closed = [issue_end[b + 1] + A + 2 for b in range(BINS - 1)] + [issue_end[15] + A + 3]
+
+        # cluster store reads of the loader, one cycle ahead of each load cycle
+        counts = [len(c) for c in self.clusters]
+        for m in range(BINS // 2):
+            first = self.schedule["load_start"][m] - 1
+            for i in range(self.schedule["load_end"][m] - self.schedule["load_start"][m] + 1):
+                reads = {(e, s) for e in (0, 1) for s in (0, 1) if 2 * i + s < counts[2 * m + e]}
+                self.loader_reads.setdefault(self.start + first + i, set()).update(reads)
+
         for bank in range(BANKS):
             self.neutral_order[bank] = [c for b in range(BINS) for c in self.clusters[b]
                                         if c.slot % 2 == bank]
@@ -402,6 +421,7 @@ class LinkEntry:
     event: Event
     cluster: Cluster
     tracks: list
+    part: int = 0        # 0 primary sum in the home bank, 1 secondary in the other
 
 
 @dataclass
@@ -592,8 +612,8 @@ class Linker:
 
         # accumulator banks
         arrivals = sorted(self.lane_arrivals.pop(cycle, []), key=lambda a: a[0])
-        for bank in range(BANKS):
-            self.bank_cycle(cycle, bank, arrivals)
+        applying = self.bank_cycle(cycle, arrivals)
+        self.grant_cycle(cycle, applying)
 
         # formatter
         candidates = []
@@ -611,47 +631,110 @@ class Linker:
                 candidates.append(neutrals[bank])
         return self.formatter_cycle(cycle, candidates)
 
-    def bank_cycle(self, cycle, bank, arrivals):
+    # Appends and applies of both banks in one cycle. Returns which banks
+    # apply an entry.
+    def bank_cycle(self, cycle, arrivals):
         links = [(event, track, cluster) for lane, event, track, cluster in arrivals
-                 if cluster is not None and cluster.slot % 2 == bank]
+                 if cluster is not None]
         entries = []
         if len(links) == 2 and links[0][2] is links[1][2]:
             entries.append(LinkEntry(links[0][0], links[0][2], [links[0][1], links[1][1]]))
         else:
             entries.extend(LinkEntry(event, cluster, [track]) for event, track, cluster in links)
+        for entry in entries:
+            entry.cluster.linked_sum += sum(t.pt for t in entry.tracks)
+            entry.cluster.linked_count += len(entry.tracks)
 
-        # lane 1 queued behind lane 0, counted whether or not it is dropped
-        if len(entries) == 2:
+        # two clusters of one home bank, counted whichever queue takes them
+        if len(entries) == 2 and entries[0].cluster.slot % 2 == entries[1].cluster.slot % 2:
             entries[1].event.stats["conflicts"] += 1
             self.delayed_counts.setdefault(cycle + CONFLICT_DELAY, []).append(BANK_CONFLICTS)
 
-        queue = self.link_queue[bank]
         for entry in entries:
-            if len(queue) >= QL:
-                entry.event.stats["links_dropped"] += len(entry.tracks)
-                self.count(cycle, LINKS_DROPPED, len(entry.tracks))
+            home = entry.cluster.slot % 2
+            bank = home
+            if len(self.link_queue[home]) >= QL:
+                bank = 1 - home
+                entry.part = 1
+                entry.event.secondary[entry.cluster.bin][home] = True
+                entry.event.stats["secondary"] += 1
+                if len(self.link_queue[bank]) >= QL:
+                    raise ScheduleError(f"event {entry.event.number}: both link queues full in cycle {cycle}")
+            self.link_queue[bank].append(entry)
+            peak = max(entry.event.stats["queue_peak"], len(self.link_queue[bank]))
+            entry.event.stats["queue_peak"] = peak
+
+        applying = [bool(queue) for queue in self.link_queue]
+        for queue in self.link_queue:
+            if queue:
+                entry = queue.popleft()
+                entry.cluster.sum += sum(t.pt for t in entry.tracks)
+                entry.cluster.count += len(entry.tracks)
+        return applying
+
+    def passing_event(self, cycle, bank):
+        for event in self.live:
+            if (event.closed is not None
+                    and event.start + event.closed[0] <= cycle <= event.start + NEUTRAL_LAST
+                    and event.neutral_next[bank] < len(event.neutral_order[bank])):
+                return event
+        return None
+
+    def loader_reading(self, event, cluster, cycle):
+        sram = (cluster.bin % 2, cluster.slot % 2)
+        return any(sram in other.loader_reads.get(cycle, ()) for other in self.live
+                   if other.parity == event.parity)
+
+    # neutral grants of both banks, after the applies of the cycle
+    def grant_cycle(self, cycle, applying):
+        free = 2 - len(self.lane_arrivals.get(cycle + B, []))
+        offers = [None, None]
+        waits = [None, None]
+        for bank in range(BANKS):
+            event = self.passing_event(cycle, bank)
+            if event is None:
+                continue
+            cluster = event.neutral_order[bank][event.neutral_next[bank]]
+            secondary = event.secondary[cluster.bin][bank]
+            if cycle < event.start + event.closed[cluster.bin]:
+                waits[bank] = (event, "closed")
+            elif applying[bank]:
+                waits[bank] = (event, "link")
+            elif self.loader_reading(event, cluster, cycle + 1):
+                waits[bank] = (event, "loader")
+            elif secondary and applying[1 - bank]:
+                waits[bank] = (event, "secondary")
             else:
-                queue.append(entry)
+                offers[bank] = (event, cluster, secondary)
 
-        passing = [e for e in self.live
-                   if e.neutral_start is not None
-                   and e.neutral_start <= cycle <= e.start + NEUTRAL_LAST
-                   and e.neutral_next[bank] < len(e.neutral_order[bank])]
+        grant = [offers[0] is not None and free >= 1, False]
+        if offers[1] is not None:
+            grant[1] = free == 2 or (free == 1 and not grant[0])
+            if not grant[1]:
+                waits[1] = (offers[1][0], "slots")
+            elif grant[0] and (offers[0][2] or offers[1][2]):
+                grant[1] = False
+                waits[1] = (offers[1][0], "port")
+        if offers[0] is not None and not grant[0]:
+            waits[0] = (offers[0][0], "slots")
 
-        if queue:
-            for event in passing:
-                event.stats["grant_waits"] += 1
-            entry = queue.popleft()
-            entry.cluster.sum += sum(t.pt for t in entry.tracks)
-            entry.cluster.count += len(entry.tracks)
-            return
+        for bank in range(BANKS):
+            if waits[bank] is not None:
+                event, reason = waits[bank]
+                event.stats["waits"][reason][bank] += 1
+            if grant[bank]:
+                self.grant(cycle, bank, *offers[bank])
 
-        if not passing:
-            return
-        event = passing[0]
-        cluster = event.neutral_order[bank][event.neutral_next[bank]]
+    def grant(self, cycle, bank, event, cluster, secondary):
         event.neutral_next[bank] += 1
         event.stats["granted"] += 1
+        event.stats["last_grant"] = cycle - event.start
+        event.stats["bank_last_grant"][bank] = cycle - event.start
+
+        # every entry of the cluster must be applied before its read
+        if (cluster.sum, cluster.count) != (cluster.linked_sum, cluster.linked_count):
+            raise ScheduleError(f"event {event.number}: grant of cluster {cluster.link:#04x} in cycle "
+                                f"{cycle} reads sum {cluster.sum} of {cluster.linked_sum}")
         if cluster.count >= 2:
             event.stats["shared"] += 1
             self.count(cycle, SHARED_CLUSTERS)
@@ -798,26 +881,75 @@ def self_test(wrong=False):
     registers[REG_EDGE + 4 * 3] = 1000
     expect("bin of eta 0, one edge moved up", Config(registers).bin_of(0), 7)
 
-    # bank conflicts against merges, and a dropped second link
-    def conflicts(targets, queued=0):
+    # bank conflicts against merges, and entries past a full home queue
+    def conflicts(targets, queued=(0, 0)):
         linker = Linker()
         event = Event(0, 0, config)
         filler = Cluster(0, 50, 0, 0, bin=9, slot=0)
-        linker.link_queue[0].extend(LinkEntry(event, filler, [track]) for _ in range(queued))
-        arrivals = [(lane, event, Track(0, 10, 0, 0, 5), cluster) for lane, cluster in enumerate(targets)]
         for bank in range(BANKS):
-            linker.bank_cycle(100, bank, arrivals)
+            linker.link_queue[bank].extend(LinkEntry(event, filler, [track]) for _ in range(queued[bank]))
+        arrivals = [(lane, event, Track(0, 10, 0, 0, 5), cluster) for lane, cluster in enumerate(targets)]
+        try:
+            linker.bank_cycle(100, arrivals)
+        except ScheduleError:
+            return "both full"
         counted = linker.delayed_counts.get(100 + CONFLICT_DELAY, []).count(BANK_CONFLICTS)
-        return counted, linker.counters[LINKS_DROPPED]
+        lengths = tuple(len(queue) for queue in linker.link_queue)
+        return counted, lengths, event.secondary[4], linker.counters[LINKS_DROPPED]
 
     even = [Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in (0, 2)]
     odd = [Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in (1, 3)]
-    expect("conflict on bank 0", conflicts(even), (1, 0))
-    expect("conflict on bank 1", conflicts(odd), (1, 0))
-    expect("merged pair", conflicts([even[0], even[0]]), (0, 0))
-    expect("one link on each bank", conflicts([even[0], odd[0]]), (0, 0))
-    expect("lane 1 dropped at a full queue", conflicts(even, queued=QL - 1), (1, 1))
-    expect("both lanes dropped", conflicts(even, queued=QL), (1, 2))
+    expect("conflict on bank 0", conflicts(even), (1, (1, 0), [False, False], 0))
+    expect("conflict on bank 1", conflicts(odd), (1, (0, 1), [False, False], 0))
+    expect("merged pair", conflicts([even[0], even[0]]), (0, (0, 0), [False, False], 0))
+    expect("one link on each bank", conflicts([even[0], odd[0]]), (0, (0, 0), [False, False], 0))
+    expect("lane 1 past a full queue", conflicts(even, (15, 0)), (1, (15, 0), [True, False], 0))
+    expect("both lanes past a full queue", conflicts(even, (16, 0)), (1, (15, 1), [True, False], 0))
+    expect("odd cluster past a full queue", conflicts([odd[0]], (3, 16)), (0, (3, 15), [False, True], 0))
+    expect("both queues full", conflicts([odd[0]], (16, 16)), "both full")
+    probe = Cluster(0, 50, 0, 0, bin=4, slot=2)
+    linker = Linker()
+    linker.link_queue[0].extend(LinkEntry(Event(0, 0, config), even[0], [track]) for _ in range(16))
+    linker.bank_cycle(100, [(0, Event(0, 0, config), Track(0, 33, 0, 0, 5), probe)])
+    expect("secondary entry applied at once", (probe.sum, probe.count), (33, 1))
+
+    # closing cycles and loader reads of a small event
+    event = Event(0, 0, config)
+    event.tracks[0] = [Track(0, 1, 0, 0, 5) for _ in range(3)]
+    event.clusters[2] = [Cluster(0, 50, 0, 0, bin=2, slot=s) for s in range(3)]
+    event.clusters[3] = [Cluster(0, 50, 0, 0, bin=3, slot=0)]
+    event.plan()
+    expect("R_0, R_14 and R_15", (event.closed[0], event.closed[14], event.closed[15]), (100, 114, 115))
+    expect("loader reads of pair 1", (event.loader_reads.get(77), event.loader_reads.get(78)),
+           ({(0, 0), (0, 1), (1, 0)}, {(0, 0)}))
+
+    # grant rules of both banks in cycle 120
+    def grants(free=2, applying=(False, False), secondary=(False, False), closed=100, loader=()):
+        linker = Linker()
+        event = Event(0, 0, config)
+        clusters = [Cluster(0, 500, 0, 0, bin=3, slot=slot) for slot in (0, 1)]
+        event.clusters[3] = clusters
+        event.closed = [closed] * BINS
+        event.neutral_order = [[clusters[0]], [clusters[1]]]
+        event.secondary[3] = list(secondary)
+        event.loader_reads = {121: set(loader)}
+        linker.live.append(event)
+        linker.lane_arrivals[125] = [None] * (2 - free)
+        linker.grant_cycle(120, list(applying))
+        return tuple(event.neutral_next)
+
+    expect("both banks, two free slots", grants(), (1, 1))
+    expect("one free slot goes to bank 0", grants(free=1), (1, 0))
+    expect("one free slot, bank 0 applying", grants(free=1, applying=(True, False)), (0, 1))
+    expect("no free slot", grants(free=0), (0, 0))
+    expect("bank 0 reads a secondary sum", grants(secondary=(True, False)), (1, 0))
+    expect("bank 1 reads a secondary sum", grants(secondary=(False, True)), (1, 0))
+    expect("secondary read against an apply", grants(applying=(True, False), secondary=(False, True)), (0, 0))
+    expect("bank 0 secondary against bank 1 apply", grants(applying=(False, True), secondary=(True, False)),
+           (0, 0))
+    expect("loader on the SRAM of bank 0's cluster", grants(loader=[(1, 0)]), (0, 1))
+    expect("loader on another SRAM", grants(loader=[(0, 0), (0, 1)]), (1, 0) if wrong else (1, 1))
+    expect("bin not closed", grants(closed=121), (0, 0))
 
     # memory test start rules and status
     def test_run(markers, write, reads=(), data=1, length=5600):

@@ -78,6 +78,7 @@ class Case:
         self.release_probes = set()
         self.release_starts = set()
         self.racing = []
+        self.checks = []
 
     def word(self, cycle):
         return self.words.setdefault(cycle, InputWord())
@@ -338,7 +339,7 @@ def case_forwarding():
 
 def case_limits():
     case = Case("limits", "bin overflow, lone and early markers, stray items, phi wrap, "
-                "link drops, neutrals without a grant")
+                "links past a full queue, neutrals without a grant")
 
     # overflow and phi wrap
     s0 = 60
@@ -369,7 +370,7 @@ def case_limits():
     case.item(s0 + 230, "clu", 0, make_cluster(7, 0, 0))
     case.item(s0 + 231, "clu", 1, make_cluster(8, 0, 0))
 
-    # one bank saturated by links, so links drop and grants wait
+    # one bank saturated by links, so entries go to the other bank and grants wait
     tracks = []
     clusters = []
     for b in (7, 8, 9, 10):
@@ -384,14 +385,15 @@ def case_limits():
     case.item(s1 + 64, "trk", 0, make_track(9, 0, 0, quality=3))
     case.item(s1 + 65, "clu", 1, make_cluster(9, 0, 0))
     case.marker(s1 + 127)
-    case.notes.append("event 1: 128 tracks all linked into bank 0 of bins 7 to 10")
+    case.notes.append("event 1: 128 tracks all linked into bank 0 of bins 7 to 10, many of them "
+                      "queued in bank 1 for secondary sums")
 
     # start exactly 128 cycles after event 1, one cycle after a rejected marker
     s2 = s1 + 128
     tracks, clusters = uniform_event(8, 8, linked=False, seed=5)
     case.event(s2, tracks, clusters)
     case.notes.append("event 2: accepted exactly 128 cycles after event 1, 128 unlinked tracks "
-                      "and 128 clusters, more neutrals than the pass can grant")
+                      "and 128 clusters, every neutral granted in the slots after the charged candidates")
 
     # slow sweep, neutral pass cut short
     s3 = s2 + 128
@@ -568,8 +570,8 @@ def case_banks():
             tracks[index] = make_track(25 + slot, bin_eta(b, 60), -700 + 110 * target + 4, quality=1)
     case.event(start + 512, tracks, clusters)
     case.notes.append("event 3: links to both banks from every bin; event 4: the last three bins "
-                      "link into bank 0 only, so its queue is still full when the neutral pass "
-                      "starts and bank 0 grants wait while bank 1 grants")
+                      "link into bank 0 only, so bank 0 applies links while the neutral pass runs "
+                      "and its grants wait while bank 1 grants")
     return case
 
 
@@ -759,19 +761,16 @@ def lane_event(pairs_by_bin):
     return tracks, clusters
 
 
-def case_conflicts():
-    case = Case("conflicts", "bank conflicts against merges and drops, counter reads and clears "
-                "while it counts, core and APB resets")
+def conflict_traffic(case, s0):
     conflicts = REG_COUNTER + 4 * model.BANK_CONFLICTS
 
     # conflicts on both banks among merges and lone links
-    s0 = 60
     pairs = [(0, 2), (1, 3), (4, 4), (5, 5), (6, 7), (8, None), (None, 2), (9, 11), (10, 6)]
     case.event(s0, *lane_event({8: pairs}))
-    case.notes.append("event 0: bin 8 lane pairs (slot of lane 0, slot of lane 1) "
+    case.notes.append(f"event at {s0}: bin 8 lane pairs (slot of lane 0, slot of lane 1) "
                       f"{', '.join(str(pair) for pair in pairs)}; four conflicts, two merged pairs")
 
-    # a conflict in every issue cycle, alternating banks, so nothing drops
+    # a conflict in every issue cycle, alternating banks, so no queue fills
     s1 = s0 + 128
     alternate = [(2 * (i % 6) + i % 2, 2 * ((i + 1) % 6) + i % 2) for i in range(16)]
     case.event(s1, *lane_event({b: alternate for b in (7, 8, 9, 10)}))
@@ -780,7 +779,7 @@ def case_conflicts():
     case.racing_read(s1 + 162, conflicts)
     case.read(s1 + 262, conflicts)
     case.read(s1 + 292, REG_COUNTER + 4 * model.LINKS_DROPPED)
-    case.notes.append("event 1: 64 conflicts in consecutive issue cycles on banks 0 and 1 in turn; "
+    case.notes.append(f"event at {s1}: 64 conflicts in consecutive issue cycles on banks 0 and 1 in turn; "
                       "APB reset during them, and BANK_CONFLICTS read while it counts")
 
     # core reset while an event waits for its sweep, and an event with
@@ -794,11 +793,204 @@ def case_conflicts():
     case.core_reset(reset, length)
     case.racing_read(s3 + 100, conflicts)
     case.racing_clear(s3 + 140)
-    case.notes.append(f"event 2 is dropped by the core reset at {reset}; event 0 after it starts at {s3}, "
-                      "the first input cycle after the release")
+    case.notes.append(f"the event at {s2} is dropped by the core reset at {reset}; event 0 after it starts "
+                      f"at {s3}, the first input cycle after the release")
     case.notes.append("event 0 after the reset: 64 conflicts in consecutive issue cycles on bank 0, "
-                      "the second link of each dropped once the queue is full; COUNTER_CLEAR while "
-                      "both counters count")
+                      "the second link of each queued in bank 1 for a secondary sum once bank 0's queue "
+                      "is full; COUNTER_CLEAR while BANK_CONFLICTS counts")
+
+
+# candidates on the pins in an event's frame, as (type, pt, eta, phi, link)
+def frame_candidates(event, outputs):
+    found = []
+    for pin in range(event.start + model.FRAME_FIRST, event.start + model.L + 1):
+        word = outputs[pin] if pin < len(outputs) else 0
+        for half in (0, 1):
+            if word >> (128 + half) & 1:
+                data = word >> (64 * half) & ((1 << 64) - 1)
+                found.append((data >> 38 & 7, data & 0xFFFF, model.signed(data >> 16, 11),
+                              model.signed(data >> 27, 11), data >> 41 & 0xFF))
+    return found
+
+
+def full_event_items(rng):
+    tracks = []
+    clusters = []
+    for k in range(64):
+        middle = -960 + 128 * (k // 4)
+        for _ in range(2):
+            tracks.append(make_track(rng.randint(1, 3000), middle + rng.randint(-40, 40), rng.randint(-720, 719),
+                                     z0=rng.randint(0, 1023), quality=0))
+            clusters.append(make_cluster(rng.randint(100, 0xFFFF), middle + rng.randint(-40, 40),
+                                         rng.randint(-720, 719), em_et=rng.randint(0, 0xFFFF),
+                                         flags=rng.randint(0, 15)))
+    return tracks, clusters
+
+
+def case_fullevent():
+    case = Case("fullevent", "full events of 8 tracks and 8 clusters in every bin, at the full "
+                "rate, keep every neutral")
+    rng = random.Random(8008)
+    start = 64
+    items = [full_event_items(rng), full_event_items(rng)]
+    for k, (tracks, clusters) in enumerate(items):
+        case.event(start + 128 * k, tracks, clusters)
+    for k in range(3):
+        tracks, clusters = items[k % 2] if k < 2 else full_event_items(rng)
+        case.event(start + 128 * (k + 2), tracks, clusters,
+                   rng.sample(range(128), 128), rng.sample(range(128), 128))
+    case.notes += ["events 0 and 1: cycle k carries two tracks and two clusters of bin k/4, all unlinked "
+                   "(quality 0), cluster et 100 to 65,535",
+                   "events 2 to 4: the items of events 0, 1 and a third set, in random order over the "
+                   "64 cycles; one event every 128 cycles throughout"]
+
+    def check(linker, outputs):
+        problems = []
+        for event in linker.events_log:
+            found = frame_candidates(event, outputs)
+            charged = [c for c in found if c[0] == model.TYPE_UNLINKED]
+            neutral = sorted(c[1:4] for c in found if c[0] == model.TYPE_NEUTRAL)
+            held = sorted((c.et, c.eta, c.phi) for b in range(16) for c in event.clusters[b])
+            if len(found) != 256 or len(charged) != 128 or neutral != held:
+                problems.append(f"event {event.number}: {len(charged)} charged and {len(neutral)} neutral "
+                                "candidates, not 128 of each with pt equal to et")
+        if linker.counters[model.NEUTRALS_DROPPED]:
+            problems.append("neutrals dropped")
+        return problems
+
+    case.checks.append(check)
+    case.require_clean = True
+    return case
+
+
+LINK_ET = 0xFFFF
+
+
+def burst_clusters():
+    return [make_cluster(LINK_ET, -64 + s, -700 + 115 * s) for s in range(12)]
+
+
+# sums of every cluster from the tracks aimed at it, and the neutrals that
+# the frame must carry for them
+def burst_check(event_number, tracks, aims, secondary, conflicts, shared=2, waits=()):
+    def check(linker, outputs):
+        event = linker.events_log[event_number]
+        sums = {}
+        for word, aim in zip(tracks, aims):
+            sums[aim] = sums.get(aim, 0) + (word & 0xFFFF)
+        want = sorted((c.link, LINK_ET - sums.get((c.bin, c.slot), 0)) for b in range(16) for c in event.clusters[b])
+        found = sorted((c[4], c[1]) for c in frame_candidates(event, outputs) if c[0] == model.TYPE_NEUTRAL)
+        problems = []
+        if found != want:
+            problems.append(f"event {event_number}: neutral sums {found} against {want}")
+        stats = event.stats
+        if (stats["conflicts"], stats["shared"], stats["queue_peak"]) != (conflicts, shared, model.QL):
+            problems.append(f"event {event_number}: {stats['conflicts']} conflicts, {stats['shared']} shared, "
+                            f"longest queue {stats['queue_peak']}")
+        if not secondary[0] <= stats["secondary"] <= secondary[1]:
+            problems.append(f"event {event_number}: {stats['secondary']} secondary entries")
+        for reason in waits:
+            if not sum(stats["waits"][reason]):
+                problems.append(f"event {event_number}: no grant waits for {reason}")
+        return problems
+    return check
+
+
+def case_linkburst():
+    case = Case("linkburst", "bursts of links into one accumulator bank, up to and past a full "
+                "link queue, with exact sums; bank conflicts against merges, counter reads and "
+                "clears while it counts, core and APB resets")
+    rng = random.Random(9009)
+    for address, value in ((REG_WIN_ETA, 2047), (REG_WIN_PHI, 2047), (REG_DR2_MAX, 0xFFFFFF),
+                           (REG_QUAL_MIN, 0), (REG_NEU_ET_MIN, 0)):
+        case.setup(address, value)
+    case.setup(REG_COMMIT, 1)
+    clusters = burst_clusters()
+    centre = [(-64 + s, -700 + 115 * s) for s in range(12)]
+
+    # 16 issue cycles of bin 7, lane 0 on cluster 0 and lane 1 on cluster 2
+    s0 = 64
+    aims = [(7, 0) if i % 2 == 0 else (7, 2) for i in range(32)]
+    tracks = [make_track(rng.randint(1, 200), *centre[slot], quality=15) for _, slot in aims]
+    case.event(s0, tracks, clusters)
+    case.checks.append(burst_check(0, tracks, aims, secondary=(1, 1), conflicts=16))
+    case.notes.append("event 0: 12 clusters of bin 7 in cycles 0 to 5 and 32 tracks of bin 7 in cycles 0 "
+                      "to 15; lane 0 links to slot 0 and lane 1 to slot 2, both in bank 0, and in the 16th "
+                      "issue cycle lane 1's entry finds 16 in bank 0 and goes to bank 1 for a secondary sum")
+
+    # counters of event 0, then cleared
+    watched = (model.LINKS_DROPPED, model.NEUTRALS_DROPPED, model.BANK_CONFLICTS, model.SHARED_CLUSTERS)
+    reads = [{}, {}]
+    earliest = s0 + model.L + GUARD
+    for j in watched:
+        earliest = case.scheduled_read(earliest, REG_COUNTER + 4 * j)
+        reads[0][j] = case.accesses[-1]
+    clear = case.scheduled_write(earliest, REG_CLEAR, 1)
+
+    # 32 issue cycles of bins 7 and 8 into bank 0, the bin 8 tracks with
+    # the lanes swapped, so both clusters get secondary sums
+    s1 = clear + model.ACCESS_CYCLES + 2 * GUARD
+    aims = [(7, 0 if i % 2 == 0 else 2) if i < 32 else (7, 2 if i % 2 == 0 else 0) for i in range(64)]
+    tracks = []
+    for i, (_, slot) in enumerate(aims):
+        eta, phi = centre[slot]
+        tracks.append(make_track(rng.randint(1, 200), eta if i < 32 else 20 + slot, phi, quality=15))
+    case.event(s1, tracks, clusters)
+    case.checks.append(burst_check(1, tracks, aims, secondary=(16, 32), conflicts=32))
+
+    # counters of event 1, and the reset configuration back for the rest
+    earliest = s1 + model.L + GUARD
+    for j in watched:
+        earliest = case.scheduled_read(earliest, REG_COUNTER + 4 * j)
+        reads[1][j] = case.accesses[-1]
+
+    # Bins 7 and 8 fill bank 0 and bins 10 and 11 bank 1, each past a full
+    # queue. Bank 1 still applies the bin 10 links when bin 7 closes, so
+    # bank 0's grants of bin 7 wait for it, and bin 10's secondary reads
+    # meet bank 0's grants on the port.
+    s2 = earliest + model.ACCESS_CYCLES + 2 * GUARD
+    far = [(bin_eta(10) - 6 + s, -700 + 115 * s) for s in range(12)]
+    aims = []
+    tracks = []
+    for b, sites, pair in ((7, centre, (0, 2)), (8, centre, (2, 0)), (10, far, (1, 3)), (11, far, (3, 1))):
+        for i in range(32):
+            slot = pair[i % 2]
+            eta, phi = sites[slot]
+            aims.append((7 if sites is centre else 10, slot))
+            tracks.append(make_track(rng.randint(1, 200), bin_eta(b, 20) if b in (8, 11) else eta, phi,
+                                     quality=15))
+    case.event(s2, tracks, clusters + [make_cluster(LINK_ET, *site) for site in far])
+    case.checks.append(burst_check(2, tracks, aims, secondary=(2, 128), conflicts=64, shared=4,
+                                   waits=("secondary", "port")))
+
+    earliest = s2 + model.L + GUARD
+    for address in (REG_WIN_ETA, REG_WIN_PHI, REG_DR2_MAX, REG_QUAL_MIN, REG_NEU_ET_MIN):
+        earliest = case.scheduled_write(earliest, address, CONFIG_REGISTERS[address][1])
+    earliest = case.scheduled_write(earliest, REG_COMMIT, 1)
+
+    def counter_check(linker, outputs):
+        problems = []
+        for event, conflicts in ((0, 16), (1, 32)):
+            want = {model.LINKS_DROPPED: 0, model.NEUTRALS_DROPPED: 0, model.BANK_CONFLICTS: conflicts,
+                    model.SHARED_CLUSTERS: 2}
+            got = {j: access.data for j, access in reads[event].items()}
+            if got != want:
+                problems.append(f"counters after event {event}: {got}")
+        return problems
+
+    case.checks.append(counter_check)
+    case.notes.append("LINKS_DROPPED, NEUTRALS_DROPPED, BANK_CONFLICTS and SHARED_CLUSTERS read after "
+                      "each of events 0 and 1, with COUNTER_CLEAR between")
+    case.notes.append("event 1: the same clusters, 32 tracks of bin 7 as in event 0 in cycles 0 to 15 and "
+                      "32 of bin 8 in cycles 16 to 31 with slots 2 and 0 swapped between the lanes; from "
+                      "the 16th issue cycle every lane 1 entry finds 16 in bank 0 and goes to bank 1 for "
+                      "a secondary sum")
+    case.notes.append("event 2: 12 clusters in each of bins 7 and 10; 32 tracks in each of bins 7 and 8 "
+                      "link to slots 0 and 2 of bin 7, and 32 in each of bins 10 and 11 to slots 1 and 3 "
+                      "of bin 10, so both queues overflow into each other, bank 0's grants of bin 7 wait "
+                      "for bank 1's applies and bank 1's secondary reads wait for bank 0's grants")
+    case.notes.append("then the reset configuration, committed, for the conflict traffic below")
+    conflict_traffic(case, earliest + model.ACCESS_CYCLES + 2 * GUARD)
     return case
 
 
@@ -924,10 +1116,18 @@ def case_modes():
     return case
 
 
-def random_case(name, seed):
-    case = Case(name, f"random events, configuration and spacing (seed {seed})")
-    rng = random.Random(seed)
+def random_case(name, seeds):
+    case = Case(name, "random events, configuration and spacing (seeds "
+                f"{', '.join(str(seed) for seed in seeds)}, one after the other)")
+    first = 60
+    for seed in seeds:
+        first = random_traffic(case, random.Random(seed), first, seed)
+    return case
 
+
+# One seed's traffic from the cycle given, with its own configuration.
+# Returns the first start that the next seed may use.
+def random_traffic(case, rng, first, seed):
     def random_register():
         address = rng.choice(list(CONFIG_REGISTERS))
         width = CONFIG_REGISTERS[address][0]
@@ -944,9 +1144,19 @@ def random_case(name, seed):
             value = rng.choice([rng.randint(0, 150), rng.randint(0, 2047)])
         return address, value & ((1 << width) - 1)
 
-    for _ in range(rng.randint(3, 8)):
-        case.setup(*random_register())
-    case.setup(REG_COMMIT, 1)
+    # the first seed programs before the traffic, a later one between the seeds
+    setting = [random_register() for _ in range(rng.randint(3, 8))]
+    if first == 60:
+        for address, value in setting:
+            case.setup(address, value)
+        case.setup(REG_COMMIT, 1)
+        start = first
+    else:
+        earliest = first
+        for address, value in setting:
+            earliest = case.scheduled_write(earliest, address, value)
+        earliest = case.scheduled_write(earliest, REG_COMMIT, 1)
+        start = earliest + model.ACCESS_CYCLES + GUARD + 1
 
     def random_event():
         style = rng.choice(["jet", "jet", "scatter", "dense", "sparse"])
@@ -966,9 +1176,9 @@ def random_case(name, seed):
                     for _ in range(count_c)]
         return tracks, clusters
 
-    start = 60
     starts = []
-    while start < 2600:
+    end = start + 2540
+    while start < end:
         tracks, clusters = random_event()
         case.event(start, tracks, clusters,
                    spread_positions(rng, len(tracks)), spread_positions(rng, len(clusters)))
@@ -976,7 +1186,7 @@ def random_case(name, seed):
         start += rng.choice([128, 128, 128, rng.randint(129, 300)])
 
     # junk in idle halves, stray items and lone markers in gaps
-    for cycle in range(starts[-1] + 64):
+    for cycle in range(starts[0], starts[-1] + 64):
         word = case.words.get(cycle)
         if word is None:
             continue
@@ -1001,7 +1211,8 @@ def random_case(name, seed):
             for _ in range(rng.randint(1, 3)):
                 case.scheduled_write(before + GUARD, *random_register())
             case.scheduled_write(before + GUARD, REG_COMMIT, 1)
-    return case
+    case.notes.append(f"seed {seed}: {len(starts)} events from {starts[0]} to {starts[-1]}")
+    return starts[-1] + model.L + GUARD
 
 
 # ---------------------------------------------------------------------------
@@ -1136,8 +1347,8 @@ def range_problems(case, probes):
 
 
 # One set of final counters for each cycle in which the racing clear may
-# act. Each must meet a count of both LINKS_DROPPED and BANK_CONFLICTS, so
-# that the two counters tell the cycle and the clear loses the count.
+# act. Each must meet a count of BANK_CONFLICTS, so that the counter tells
+# the cycle and the clear loses the count.
 def clear_outcomes(case, pristine, stim, length, outputs, counters):
     clears = [index for index, access in enumerate(case.accesses)
               if any(access is other for other in racing_kind(case, "write"))]
@@ -1157,9 +1368,9 @@ def clear_outcomes(case, pristine, stim, length, outputs, counters):
             problems.append(f"racing clear in cycle {cycle} changes the outputs")
         outcomes.append(linker.counters)
     for cycle, (before, after) in enumerate(zip(outcomes, outcomes[1:]), start=first):
-        if not all(before[j] > after[j] for j in (model.LINKS_DROPPED, model.BANK_CONFLICTS)):
-            problems.append(f"racing clear at {case.accesses[index].cycle}: no count of both "
-                            f"LINKS_DROPPED and BANK_CONFLICTS in cycle {cycle}")
+        if not before[model.BANK_CONFLICTS] > after[model.BANK_CONFLICTS]:
+            problems.append(f"racing clear at {case.accesses[index].cycle}: no count of "
+                            f"BANK_CONFLICTS in cycle {cycle}")
             break
     return outcomes, problems
 
@@ -1221,6 +1432,8 @@ def build(case):
         raise SystemExit(f"case {case.name}: {error}")
 
     problems = timing_problems(case, linker) + event_problems(linker)
+    for check in case.checks:
+        problems += check(linker, outputs)
     problems += range_problems(case, probes) + race_problems
     for event in linker.events_log:
         if event.dropped or event in linker.live:
@@ -1257,23 +1470,26 @@ def info_lines(case, linker, outputs, outcomes):
     lines += case.notes
     if case.notes:
         lines.append("")
-    lines.append("Per event: items sent and held, links, neutrals formed, candidates sent, drops")
-    lines.append("(links in full queues and clusters without a grant by cycle 218), bank conflicts,")
-    lines.append("cycles of the neutral pass in which a bank applied a link instead of a grant, and")
-    lines.append("the first cycle of the neutral pass.")
+    lines.append("Per event: items sent and held, links, neutrals formed, candidates sent, entries")
+    lines.append("queued in the other bank for a secondary sum, the longest queue, clusters without")
+    lines.append("a grant by cycle 218, bank conflicts, cycles of the neutral pass in which a bank")
+    lines.append("applied an entry instead of a grant, the last issue cycle, the first closing")
+    lines.append("cycle R_0 and the last grant cycle.")
     lines.append("")
-    lines.append("event  start  trk  held  clu  held  linked  neutral  sent  link_drop  "
-                 "neu_drop  conflicts  waits  issue_end15  N0")
+    lines.append("event  start  trk  held  clu  held  linked  neutral  sent  second  queue  "
+                 "neu_drop  conflicts  waits  issue_end15  R_0  last_grant")
     for event in linker.events_log:
         s = event.stats
         held_t = sum(len(t) for t in event.tracks)
         held_c = sum(len(c) for c in event.clusters)
         end15 = event.schedule["issue_end"][15] if event.schedule else "-"
-        start_pass = event.neutral_start - event.start if event.schedule else "-"
+        first_closed = event.closed[0] if event.schedule else "-"
+        last_grant = "-" if s["last_grant"] is None else s["last_grant"]
+        waits = sum(s["waits"]["link"])
         lines.append(f"{event.number:5d}  {event.start:5d}  {s['tracks_in']:3d}  {held_t:4d}  "
                      f"{s['clusters_in']:3d}  {held_c:4d}  {s['linked']:6d}  {s['neutrals']:7d}  "
-                     f"{s['sent']:4d}  {s['links_dropped']:9d}  {s['neutrals_dropped']:8d}  "
-                     f"{s['conflicts']:9d}  {s['grant_waits']:5d}  {end15:>11}  {start_pass:>3}")
+                     f"{s['sent']:4d}  {s['secondary']:6d}  {s['queue_peak']:5d}  {s['neutrals_dropped']:8d}  "
+                     f"{s['conflicts']:9d}  {waits:5d}  {end15:>11}  {first_closed:>3}  {last_grant:>10}")
     if case.accesses:
         lines.append("")
         lines.append("APB operations")
@@ -1303,54 +1519,160 @@ def info_lines(case, linker, outputs, outcomes):
 # Capacity search
 # ---------------------------------------------------------------------------
 
-def family_event(family, n):
+def count_event(rng, track_bins, cluster_bins, aim=None, ordered=False):
+    # Clusters of one bin sit 115 apart in phi and tracks within 4 of their
+    # cluster, so every aimed track links to its own cluster under the reset
+    # windows. Every et stands far above any sum, so a grant always forms a
+    # neutral and a loss is a cluster without a grant.
+    def positions(bins):
+        if ordered:
+            return list(range(len(bins)))
+        return rng.sample(range(128), len(bins))
+
+    cluster_list = [b for b in range(16) for _ in range(cluster_bins[b])]
+    cluster_positions = positions(cluster_list)
+    sites = [[] for _ in range(16)]
+    clusters = [None] * len(cluster_list)
+    for index in sorted(range(len(cluster_list)), key=lambda i: cluster_positions[i]):
+        b = cluster_list[index]
+        slot = len(sites[b])
+        site = (-960 + 128 * b + rng.randint(-20, 20), -700 + 115 * slot + rng.randint(0, 10))
+        sites[b].append(site)
+        clusters[index] = make_cluster(60000 + rng.randint(0, 5000), *site)
+
+    track_list = [b for b in range(16) for _ in range(track_bins[b])]
     tracks = []
-    clusters = []
-    bins = (6, 7, 8, 9) if family == "four bins" else tuple(range(16))
-    cluster_count = min(n, 12 * len(bins))
-    for i in range(cluster_count):
-        b = bins[i % len(bins)]
-        slot = i // len(bins)
-        clusters.append(make_cluster(4000, bin_eta(b, 20 + slot * 8), -700 + 100 * slot))
-    for i in range(n):
-        b = bins[i % len(bins)]
-        held = [j for j in range(cluster_count) if bins[j % len(bins)] == b]
-        slot = i // len(bins)
-        if family == "unlinked" or not held:
-            tracks.append(make_track(20, bin_eta(b, 20), 650, quality=0))
-            continue
-        target = slot % len(held)
-        if family == "one bank":
-            target = 2 * (slot % ((len(held) + 1) // 2))
-        tracks.append(make_track(20, bin_eta(b, 20 + target * 8), -700 + 100 * target + 1, quality=1))
-    return tracks, clusters
+    for b in track_list:
+        targets = range(0, len(sites[b]), 2) if aim == "even" else range(len(sites[b]))
+        if aim is None or not targets:
+            tracks.append(make_track(rng.randint(1, 200), -960 + 128 * b + rng.randint(-40, 40),
+                                     rng.randint(-720, 719), quality=0))
+        else:
+            eta, phi = sites[b][rng.choice(list(targets))]
+            tracks.append(make_track(rng.randint(1, 200), eta + rng.randint(-4, 4), phi + rng.randint(-4, 4),
+                                     quality=rng.randint(1, 15)))
+    return tracks, clusters, positions(track_list), cluster_positions
 
 
-def losses(tracks, clusters):
-    linker = Linker()
+def random_counts(rng, total, cap):
+    counts = [0] * 16
+    for _ in range(total):
+        b = rng.randrange(16)
+        while counts[b] >= cap:
+            b = rng.randrange(16)
+        counts[b] += 1
+    return counts
+
+
+# one event through the model: clusters lost in each bank, and the event
+def event_losses(tracks, clusters, track_positions, cluster_positions):
     case = Case("probe", "")
-    case.event(8, tracks, clusters)
+    case.event(8, tracks, clusters, track_positions, cluster_positions)
     stim = [case.words[c].pack() if c in case.words else 0 for c in range(8 + model.L + 8)]
+    linker = Linker()
     linker.run(stim, [], len(stim))
-    return {name: linker.counters[j] for j, name in enumerate(COUNTER_NAMES)
-            if model.TRK_BIN_OVERFLOW <= j < model.SHARED_CLUSTERS and j != model.BANK_CONFLICTS
-            and linker.counters[j]}
+    event = linker.events_log[0]
+    lost = [len(event.neutral_order[bank]) - event.neutral_next[bank] for bank in range(model.BANKS)]
+    if sum(lost) != linker.counters[model.NEUTRALS_DROPPED]:
+        raise SystemExit("capacity probe: NEUTRALS_DROPPED differs from the clusters left")
+    return lost, event
+
+
+def free_slots(event):
+    arrivals = {}
+    for cycle, (b, lanes) in event.issue.items():
+        arrivals[cycle + model.A] = sum(track is not None for track in lanes)
+    first = event.start + event.closed[0]
+    return sum(2 - arrivals.get(y + model.B, 0) for y in range(first, event.start + model.NEUTRAL_LAST + 1))
+
+
+# Cause of a loss: links, when the same items without links lose less;
+# bank imbalance, when one bank loses while the other ends its walk early;
+# otherwise the free formatter slots from the first closed bin on.
+def loss_cause(rng_state, counts, aim, ordered, lost, event):
+    if aim is not None:
+        rng = random.Random()
+        rng.setstate(rng_state)
+        plain, _ = event_losses(*count_event(rng, *counts, None, ordered))
+        if sum(plain) < sum(lost):
+            return "links"
+    if min(lost) == 0:
+        other = lost.index(0)
+        last = event.stats["bank_last_grant"][other]
+        if last is None or last < model.NEUTRAL_LAST:
+            return "bank imbalance"
+    return "frame slots"
+
+
+def probe(group, rng, counts, aim=None, ordered=False):
+    state = rng.getstate()
+    lost, event = event_losses(*count_event(rng, *counts, aim, ordered))
+    cause = loss_cause(state, counts, aim, ordered, lost, event) if sum(lost) else None
+    return {"group": group, "lost": sum(lost), "bank_lost": lost, "cause": cause, "counts": counts,
+            "aim": aim, "issue_end15": event.schedule["issue_end"][15], "R_0": event.closed[0],
+            "free": free_slots(event), "secondary": event.stats["secondary"],
+            "waits": {reason: sum(value) for reason, value in event.stats["waits"].items()}}
+
+
+def worst_search(rng, aim, rounds):
+    def loss(counts):
+        return probe("search", random.Random(7), counts, aim)["lost"]
+
+    best = None
+    for _ in range(rounds):
+        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        value = loss(counts)
+        for _ in range(60):
+            tc, cc = list(counts[0]), list(counts[1])
+            items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
+            src, dst = rng.randrange(16), rng.randrange(16)
+            if items[src] == 0 or items[dst] >= cap or src == dst:
+                continue
+            items[src] -= 1
+            items[dst] += 1
+            trial = loss((tc, cc))
+            if trial >= value:
+                counts, value = (tc, cc), trial
+        if best is None or value > best[0]:
+            best = (value, counts)
+    return best
 
 
 def capacity():
-    rows = []
-    for family in ("uniform", "four bins", "one bank", "unlinked"):
-        clean = 0
-        first = None
-        for n in range(1, 129):
-            lost = losses(*family_event(family, n))
-            if lost:
-                first = (n, lost)
-                break
-            clean = n
-        tracks, clusters = family_event(family, clean)
-        rows.append((family, clean, len(clusters), first))
-    return rows
+    rng = random.Random(1234)
+    results = []
+    uniform = ([8] * 16, [8] * 16)
+    results.append(probe("uniform, in bin order, no links", rng, uniform, None, ordered=True))
+    results.append(probe("uniform, in bin order, links", rng, uniform, "any", ordered=True))
+    results.append(probe("uniform, in bin order, links on bank 0", rng, uniform, "even", ordered=True))
+    for _ in range(20):
+        results.append(probe("uniform, random order, no links", rng, uniform))
+    for _ in range(100):
+        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        results.append(probe("random full, no links", rng, counts))
+    for _ in range(100):
+        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        results.append(probe("random full, links", rng, counts, "any"))
+
+    odd = ([8] * 16, [9, 7] * 8)
+    heavy_odd = ([8] * 16, [11, 5] * 8)
+    lone = ([1] + [9] * 7 + [8] * 8, [8] * 16)
+    for label, counts in (("clusters 9 and 7 in turn", odd), ("clusters 11 and 5 in turn", heavy_odd),
+                          ("bin 0 holds one track", lone)):
+        for aim in (None, "any", "even"):
+            for _ in range(5):
+                results.append(probe(f"{label}, {aim or 'no'} links", rng, counts, aim))
+    for aim in (None, "any", "even"):
+        _, counts = worst_search(rng, aim, rounds=6)
+        results.append(probe(f"worst found by search, {aim or 'no'} links", random.Random(7), counts, aim))
+
+    # partly full events: n tracks and n clusters at random
+    for aim in (None, "any"):
+        for n in (64, 80, 96, 104, 112, 120):
+            for _ in range(20):
+                counts = (random_counts(rng, n, 32), random_counts(rng, n, 12))
+                results.append(probe(f"random {n} and {n}, {aim or 'no'} links", rng, counts, aim))
+    return results
 
 
 CASES = {
@@ -1361,11 +1683,11 @@ CASES = {
     "config": case_config,
     "resets": case_resets,
     "limits": case_limits,
-    "conflicts": case_conflicts,
+    "fullevent": case_fullevent,
+    "linkburst": case_linkburst,
     "mbist": case_mbist,
     "modes": case_modes,
-    "random1": lambda: random_case("random1", 1),
-    "random2": lambda: random_case("random2", 2),
+    "random": lambda: random_case("random", (1, 2)),
 }
 
 
@@ -1382,9 +1704,25 @@ def main():
         raise SystemExit("model self-test failed:\n  " + "\n  ".join(problems))
 
     if args.capacity:
-        for family, tracks, clusters, first in capacity():
-            print(f"{family:10s} clean up to {tracks:3d} tracks and {clusters:3d} clusters; "
-                  f"first loss {first}")
+        groups = {}
+        for row in capacity():
+            groups.setdefault(row["group"], []).append(row)
+        print("short: events with fewer free slots from R_0 + 5 on than clusters; fewest: least such slots")
+        print(f"{'group':46s} events  losing  most  short  fewest  causes")
+        for group, rows in groups.items():
+            losing = [row for row in rows if row["lost"]]
+            causes = {}
+            for row in losing:
+                causes[row["cause"]] = causes.get(row["cause"], 0) + 1
+            short = sum(row["free"] < sum(row["counts"][1]) for row in rows)
+            fewest = min(row["free"] for row in rows)
+            print(f"{group:46s} {len(rows):6d}  {len(losing):6d}  {max(row['lost'] for row in rows):4d}  "
+                  f"{short:5d}  {fewest:6d}  {', '.join(f'{cause} {n}' for cause, n in sorted(causes.items())) or '-'}")
+        for group, rows in groups.items():
+            worst = max(rows, key=lambda row: row["lost"])
+            print(f"{group}: worst {worst['lost']} lost {worst['bank_lost']}, issue_end(15) {worst['issue_end15']}, "
+                  f"R_0 {worst['R_0']}, free slots {worst['free']}, secondary {worst['secondary']}, "
+                  f"waits {worst['waits']}, tracks {worst['counts'][0]}, clusters {worst['counts'][1]}")
         peak = 0
         for name, make in CASES.items():
             case = make()
