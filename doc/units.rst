@@ -74,9 +74,13 @@ the action.
    ``arr_bin``               2 x 4        bin of the linked cluster
    ``arr_slot``              2 x 4        slot of the linked cluster
    ``arr_pt``                2 x 16       pT of the track
-   ``pass_start``            1            event cycle ``N0`` of the neutral pass
-   ``pass_parity``           1            its event parity
+   ``res_valid``             2            a lane result leaves the lane; its charged candidate arrives
+                                          ``B`` cycles later
+   ``pass_close``            1            one pulse in cycle ``issue_end(k) + A + 1`` for ``k`` 0 to 16
+   ``pass_parity``           1            event parity of the sweep
    ``pass_counts``           16 x 4       clusters held in each bin, ``c_b``
+   ``load_next``             4            cluster store SRAMs {bin[0], slot[0]} that the loader reads
+                                          in the next cycle
    ``neu_item``              2 x 64       cluster item read for bank 0 or 1, three cycles after the request
    ``cfg_neu_et_min``        2 x 16       ``NEU_ET_MIN`` of the active copy of each parity
    ========================  ===========  ==============================================================
@@ -104,18 +108,23 @@ to ``pfl_regs`` as the increments in the table below.
    ===========================  =====  ===================================
    Signal                       Width  Counter
    ===========================  =====  ===================================
-   ``inc_links_dropped``        2      ``LINKS_DROPPED``
    ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
    ``inc_bank_conflicts``       1      ``BANK_CONFLICTS``, registered once
                                        more in ``pfl_regs``
    ===========================  =====  ===================================
 
-Accumulator address is {event parity, bin, slot[3:1]} in bank ``slot[0]``.
-An update is read at edge ``u``, captured at ``u+1``, added at ``u+2`` and
-written at ``u+3``. Port A reads and port B writes. A read never meets a
-write to the same address on one edge; forwarding from distances 1 to 3
-supplies the newest sum instead. Each stage of this pipeline and each
+Accumulator address is {part, bin, slot[3:1]}, part 0 for the primary sum
+in bank ``slot[0]`` and 1 for the secondary sum in the other bank, and each
+operation carries its event parity beside the address. An update is read
+at edge ``u``, captured at ``u+1``, added at ``u+2`` and written at
+``u+3``. Port A reads and port B writes. A read never meets a write to the
+same address on one edge; forwarding from distances 1 to 3 of the same
+event parity supplies the newest sum instead. ``pfl_acc_arb`` keeps the
+link queues, the secondary-sum flags by home bank and bin and the owner
+parity of the touched flags, and grants the neutral reads; each bank takes
+its oldest entry, else its own grant's primary read, else the other bank's
+grant's secondary read. Each stage of this pipeline and each
 write in flight loads only behind a valid operation, through a clock gate,
 and its fields are used only with its valid bit; the registers of the
 two-port wrapper (``pfl_sram_2p``) load only with a request, and its read

@@ -8,10 +8,11 @@ module pfl_acc_bank
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        evt_start,
-  input  logic        evt_parity,
+  input  logic        flags_clear,
+  input  logic        flags_parity,
   input  logic        op_valid,
   input  logic        op_write,
+  input  logic        op_parity,
   input  logic [7:0]  op_addr,
   input  logic [16:0] op_pt,
   input  logic [1:0]  op_count,
@@ -26,14 +27,18 @@ module pfl_acc_bank
   // Pipeline registers
   // ---------------------------------------------------------------------------
 
+  // An operation carries its event parity beside the address {part, bin,
+  // slot[3:1]}, so that a sum in flight is taken only by its own event.
   logic        read_valid;
   logic        read_write;
+  logic        read_parity;
   logic [7:0]  read_addr;
   logic [16:0] read_pt;
   logic [1:0]  read_count;
 
   logic        capture_valid;
   logic        capture_write;
+  logic        capture_parity;
   logic [7:0]  capture_addr;
   logic [16:0] capture_pt;
   logic [1:0]  capture_count;
@@ -41,6 +46,7 @@ module pfl_acc_bank
 
   logic        add_valid;
   logic        add_write;
+  logic        add_parity;
   logic [7:0]  add_addr;
   logic [16:0] add_pt;
   logic [1:0]  add_count;
@@ -49,6 +55,7 @@ module pfl_acc_bank
 
   // writes in flight, youngest first; the oldest is matched a cycle ahead
   logic [1:0]       written_valid;
+  logic [1:0]       written_parity;
   logic [1:0][7:0]  written_addr;
   logic [2:0][31:0] written_data;
 
@@ -58,7 +65,7 @@ module pfl_acc_bank
   logic        read_suppress;
   logic [2:0]  forward_match;
 
-  // touched flag per entry, {parity, bin} by slot[3:1]
+  // touched flag per entry, {part, bin} by slot[3:1], for flags_parity
   logic [31:0][5:0] touched;
   logic [7:0]       touched_row;
 
@@ -67,8 +74,9 @@ module pfl_acc_bank
   // ---------------------------------------------------------------------------
 
   // The update three operations back writes on the edge of this read. The
-  // read is dropped, because the macro leaves it undefined, and the sum is
-  // forwarded instead.
+  // read is dropped, because the macro leaves it undefined. The sum is
+  // forwarded instead, or, where that write is of the event before, it is
+  // 0, since no update of this event has reached the address yet.
   assign read_suppress = add_valid & add_write & (add_addr == op_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,7 +86,10 @@ module pfl_acc_bank
       add_valid     <= 1'b0;
     end else begin
       a_slot_in_range   : assert (!op_valid || op_addr[2:0] < 3'd6);
-      a_clear_when_idle : assert (!(evt_start && add_valid && add_write && add_addr[7] == evt_parity));
+      a_clear_when_idle : assert (!(flags_clear && add_valid && add_write && add_parity != flags_parity));
+      a_read_of_owner   : assert (!(op_valid && !op_write && op_parity != flags_parity));
+      a_suppress_fresh  : assert (!(op_valid && read_suppress && op_parity != add_parity
+                                    && (op_parity != flags_parity || touched[op_addr[7:3]][op_addr[2:0]])));
       read_valid    <= op_valid;
       capture_valid <= read_valid;
       add_valid     <= capture_valid;
@@ -99,10 +110,11 @@ module pfl_acc_bank
   );
 
   always_ff @(posedge read_clk) begin
-    read_write <= op_write;
-    read_addr  <= op_addr;
-    read_pt    <= op_pt;
-    read_count <= op_count;
+    read_write  <= op_write;
+    read_parity <= op_parity;
+    read_addr   <= op_addr;
+    read_pt     <= op_pt;
+    read_count  <= op_count;
   end
 
   pfl_clock_gate u_capture_gate (
@@ -114,6 +126,7 @@ module pfl_acc_bank
 
   always_ff @(posedge capture_clk) begin
     capture_write   <= read_write;
+    capture_parity  <= read_parity;
     capture_addr    <= read_addr;
     capture_pt      <= read_pt;
     capture_count   <= read_count;
@@ -129,6 +142,7 @@ module pfl_acc_bank
 
   always_ff @(posedge add_clk) begin
     add_write   <= capture_write;
+    add_parity  <= capture_parity;
     add_addr    <= capture_addr;
     add_pt      <= capture_pt;
     add_count   <= capture_count;
@@ -142,9 +156,12 @@ module pfl_acc_bank
   // Forwarding compare, one cycle ahead of the add
   // ---------------------------------------------------------------------------
 
-  assign forward_match[0] = add_valid & add_write & (add_addr == capture_addr);
-  assign forward_match[1] = written_valid[0] & (written_addr[0] == capture_addr);
-  assign forward_match[2] = written_valid[1] & (written_addr[1] == capture_addr);
+  assign forward_match[0] = add_valid & add_write
+                          & ({add_parity, add_addr} == {capture_parity, capture_addr});
+  assign forward_match[1] = written_valid[0]
+                          & ({written_parity[0], written_addr[0]} == {capture_parity, capture_addr});
+  assign forward_match[2] = written_valid[1]
+                          & ({written_parity[1], written_addr[1]} == {capture_parity, capture_addr});
 
   // ---------------------------------------------------------------------------
   // Forward and add
@@ -185,16 +202,19 @@ module pfl_acc_bank
   for (genvar place = 0; place < 3; place++) begin : g_written
     logic        place_clk;
     logic        place_enable;
+    logic        parity_in;
     logic [7:0]  addr_in;
     logic [31:0] data_in;
     logic [31:0] data_q;
 
     if (place == 0) begin : g_first
       assign place_enable = add_valid & add_write;
+      assign parity_in    = add_parity;
       assign addr_in      = add_addr;
       assign data_in      = updated;
     end else begin : g_next
       assign place_enable = written_valid[place-1];
+      assign parity_in    = written_parity[place-1];
       assign addr_in      = written_addr[place-1];
       assign data_in      = written_data[place-1];
     end
@@ -213,13 +233,16 @@ module pfl_acc_bank
     assign written_data[place] = data_q;
 
     if (place < 2) begin : g_addr
+      logic       parity_q;
       logic [7:0] addr_q;
 
       always_ff @(posedge place_clk) begin
-        addr_q <= addr_in;
+        parity_q <= parity_in;
+        addr_q   <= addr_in;
       end
 
-      assign written_addr[place] = addr_q;
+      assign written_parity[place] = parity_q;
+      assign written_addr[place]   = addr_q;
     end
   end
 
@@ -227,17 +250,19 @@ module pfl_acc_bank
   // Touched flags
   // ---------------------------------------------------------------------------
 
-  // Only the starting event's parity is cleared, because the older event
-  // still reads its sums for neutrals.
+  // The flags serve the event of flags_parity alone. Updates of the event
+  // before it still drain from the queues after its cutoff, and those sums
+  // are never read, so they set no flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       touched <= '0;
     end else begin
       for (int row = 0; row < 32; row++) begin
         for (int slot = 0; slot < 6; slot++) begin
-          if (evt_start && row[4] == evt_parity) begin
+          if (flags_clear) begin
             touched[row][slot] <= 1'b0;
-          end else if (add_valid && add_write && add_addr[7:3] == row[4:0] && add_addr[2:0] == slot[2:0]) begin
+          end else if (add_valid && add_write && add_parity == flags_parity
+                       && add_addr[7:3] == row[4:0] && add_addr[2:0] == slot[2:0]) begin
             touched[row][slot] <= 1'b1;
           end
         end

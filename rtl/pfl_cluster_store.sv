@@ -28,8 +28,9 @@ module pfl_cluster_store
   // SRAM {parity, bin[0], slot[0]}, address {bin[3:1], slot[3:1]}
   logic [1:0][3:0][63:0] data;
 
-  // The loader and the neutral pass of one parity never overlap in time,
-  // so the pass read is a second request source of the same SRAMs.
+  // The pass read is a second request source of the same SRAMs. The pass
+  // of an event runs while its own loader still reads, so the pass holds
+  // back any grant whose read would meet a loader read on one SRAM.
   for (genvar p = 0; p < 2; p++) begin : g_parity
     for (genvar h = 0; h < 4; h++) begin : g_bank
       localparam int BANK = h % 2;

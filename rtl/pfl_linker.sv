@@ -145,7 +145,6 @@ module pfl_linker
   logic [1:0][15:0]       cfg_neu_et_min;
   logic [1:0]             inc_trk_overflow;
   logic [1:0]             inc_clu_overflow;
-  logic [1:0]             inc_links_dropped;
   logic                   inc_bank_conflicts;
   logic [7:0]             inc_neutrals_dropped;
   logic [1:0]             inc_shared_clusters;
@@ -203,7 +202,7 @@ module pfl_linker
     .cfg_neu_et_min         (cfg_neu_et_min),
     .inc_trk_overflow       (inc_trk_overflow),
     .inc_clu_overflow       (inc_clu_overflow),
-    .inc_links_dropped      (inc_links_dropped),
+    .inc_links_dropped      (2'b00),
     .inc_bank_conflicts     (inc_bank_conflicts),
     .inc_neutrals_dropped   (inc_neutrals_dropped),
     .inc_shared_clusters    (inc_shared_clusters),
@@ -258,9 +257,10 @@ module pfl_linker
   logic [3:0]           clu_rd_req;
   logic [5:0]           clu_rd_addr;
   logic [3:0][21:0]     clu_rd_position;
-  logic                 pass_start;
+  logic                 pass_close;
   logic                 pass_parity;
   logic [BINS-1:0][3:0] pass_counts;
+  logic [3:0]           load_next;
   logic [1:0]           neu_read;
   logic                 neu_read_parity;
   logic [1:0][3:0]      neu_read_bin;
@@ -407,9 +407,10 @@ module pfl_linker
     .res_tag         (res_tag),
     .res_linked      (res_linked),
     .res_index       (res_index),
-    .pass_start      (pass_start),
+    .pass_close      (pass_close),
     .pass_parity     (pass_parity),
     .pass_counts     (pass_counts),
+    .load_next       (load_next),
     .arr_valid       (arr_valid),
     .arr_parity      (arr_parity),
     .arr_cand        (arr_cand),
@@ -469,11 +470,16 @@ module pfl_linker
   // Accumulators, neutrals and output frame
   // ---------------------------------------------------------------------------
 
+  logic [4:0]       pass_closed;
   logic [1:0]       neu_req;
-  logic [1:0][7:0]  neu_addr;
+  logic [1:0][6:0]  neu_addr;
   logic [1:0]       neu_grant;
+  logic [1:0]       neu_secondary;
+  logic             flags_clear;
+  logic             flags_parity;
   logic [1:0]       op_valid;
   logic [1:0]       op_write;
+  logic [1:0]       op_parity;
   logic [1:0][7:0]  op_addr;
   logic [1:0][16:0] op_pt;
   logic [1:0][1:0]  op_count;
@@ -495,35 +501,42 @@ module pfl_linker
     .arr_bin            (arr_bin),
     .arr_slot           (arr_slot),
     .arr_pt             (arr_pt),
+    .res_valid          (res_valid),
+    .cutoff             (cutoff),
     .neu_req            (neu_req),
+    .neu_read_parity    (neu_read_parity),
     .neu_addr           (neu_addr),
     .neu_grant          (neu_grant),
+    .neu_secondary      (neu_secondary),
+    .flags_clear        (flags_clear),
+    .flags_parity       (flags_parity),
     .op_valid           (op_valid),
     .op_write           (op_write),
+    .op_parity          (op_parity),
     .op_addr            (op_addr),
     .op_pt              (op_pt),
     .op_count           (op_count),
-    .inc_links_dropped  (inc_links_dropped),
     .inc_bank_conflicts (inc_bank_conflicts)
   );
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     pfl_acc_bank u_acc_bank (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .test_mode  (test_mode),
-      .evt_start  (evt_start),
-      .evt_parity (evt_parity),
-      .op_valid   (op_valid[b]),
-      .op_write   (op_write[b]),
-      .op_addr    (op_addr[b]),
-      .op_pt      (op_pt[b]),
-      .op_count   (op_count[b]),
-      .rd_valid   (rd_valid[b]),
-      .rd_sum     (rd_sum[b]),
-      .rd_count   (rd_count[b]),
-      .test_cmd   (test_cmd),
-      .test_fail  (test_fail[12+b])
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .test_mode    (test_mode),
+      .flags_clear  (flags_clear),
+      .flags_parity (flags_parity),
+      .op_valid     (op_valid[b]),
+      .op_write     (op_write[b]),
+      .op_parity    (op_parity[b]),
+      .op_addr      (op_addr[b]),
+      .op_pt        (op_pt[b]),
+      .op_count     (op_count[b]),
+      .rd_valid     (rd_valid[b]),
+      .rd_sum       (rd_sum[b]),
+      .rd_count     (rd_count[b]),
+      .test_cmd     (test_cmd),
+      .test_fail    (test_fail[12+b])
     );
   end
 
@@ -531,14 +544,17 @@ module pfl_linker
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
-    .pass_start           (pass_start),
+    .pass_close           (pass_close),
     .pass_parity          (pass_parity),
     .pass_counts          (pass_counts),
+    .load_next            (load_next),
     .cfg_neu_et_min       (cfg_neu_et_min),
     .cutoff               (cutoff),
+    .pass_closed          (pass_closed),
     .neu_req              (neu_req),
     .neu_addr             (neu_addr),
     .neu_grant            (neu_grant),
+    .neu_secondary        (neu_secondary),
     .neu_read             (neu_read),
     .neu_read_parity      (neu_read_parity),
     .neu_read_bin         (neu_read_bin),
@@ -571,5 +587,12 @@ module pfl_linker
     .cand_last              (cand_last),
     .cand_data              (cand_data)
   );
+
+  // A bin is closed only after the last link that can reach its clusters.
+  for (genvar l = 0; l < LANES; l++) begin : g_closed_check
+    closed_bin_quiet : assert property (@(posedge clk) disable iff (!core_rst_n)
+      arr_valid[l] && arr_link[l] && arr_parity == neu_read_parity
+      |-> pass_closed < {1'b0, arr_bin[l]} + 5'd2);
+  end
 
 endmodule

@@ -32,7 +32,9 @@ module pfl_regs
   output logic [1:0][15:0]       cfg_neu_et_min,
   input  logic [1:0]             inc_trk_overflow,
   input  logic [1:0]             inc_clu_overflow,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             inc_links_dropped,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   inc_bank_conflicts,
   input  logic [7:0]             inc_neutrals_dropped,
   input  logic [1:0]             inc_shared_clusters,
@@ -432,27 +434,33 @@ module pfl_regs
   assign increment[CNT_STRAY_ITEMS]        = 8'(stray);
   assign increment[CNT_TRK_BIN_OVERFLOW]   = 8'(inc_trk_overflow);
   assign increment[CNT_CLU_BIN_OVERFLOW]   = 8'(inc_clu_overflow);
-  assign increment[CNT_LINKS_DROPPED]      = 8'(inc_links_dropped);
+  assign increment[CNT_LINKS_DROPPED]      = 8'd0;
   assign increment[CNT_NEUTRALS_DROPPED]   = inc_neutrals_dropped;
   assign increment[CNT_BANK_CONFLICTS]     = 8'(bank_conflict);
   assign increment[CNT_SHARED_CLUSTERS]    = 8'(inc_shared_clusters);
 
   assign clear = write && hit_clear && reg_wdata[0];
 
+  // Every link is applied, so LINKS_DROPPED keeps its address and reads 0
+  // without a register.
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
-    logic [16:0] sum;
+    if (j == CNT_LINKS_DROPPED) begin : g_zero
+      assign counter[j] = '0;
+    end else begin : g_count
+      logic [16:0] sum;
 
-    assign sum = {1'b0, counter[j]} + 17'(increment[j]);
+      assign sum = {1'b0, counter[j]} + 17'(increment[j]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        counter[j] <= '0;
-      end else if (clear) begin
-        counter[j] <= '0;
-      end else if (sum[16]) begin
-        counter[j] <= 16'hFFFF;
-      end else begin
-        counter[j] <= sum[15:0];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter[j] <= '0;
+        end else if (clear) begin
+          counter[j] <= '0;
+        end else if (sum[16]) begin
+          counter[j] <= 16'hFFFF;
+        end else begin
+          counter[j] <= sum[15:0];
+        end
       end
     end
   end

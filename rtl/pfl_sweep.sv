@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfl_sweep.sv : cluster loader, track issue and neutral pass start
+// pfl_sweep.sv : cluster loader, track issue and bin closing
 // ===========================================================================
 
 // The control below runs SWEEP_LEAD cycles ahead of the schedule, so that
@@ -41,9 +41,10 @@ module pfl_sweep
   input  logic [1:0][TAG_W-1:0]      res_tag,
   input  logic [1:0]                 res_linked,
   input  logic [1:0][5:0]            res_index,
-  output logic                       pass_start,
+  output logic                       pass_close,
   output logic                       pass_parity,
   output logic [BINS-1:0][3:0]       pass_counts,
+  output logic [3:0]                 load_next,
   output logic [1:0]                 arr_valid,
   output logic                       arr_parity,
   output logic [1:0][63:0]           arr_cand,
@@ -57,6 +58,15 @@ module pfl_sweep
   localparam int TRACK_READ     = 3;
   localparam int ARRIVAL_STAGES = LANE_ARRIVAL - TRACK_READ - LANE_LATENCY;
   localparam int LAST_BIN       = BINS + 1;
+
+  // a bin closes A + 1 cycles after its last issue cycle
+  localparam int CLOSE_DELAY    = SWEEP_LEAD + LANE_ARRIVAL + 1;
+
+  // The neutral pass sees the charged arrivals of its grant cycle + B on
+  // res_valid, so the arrival delay must match the neutral pipeline.
+  if (ARRIVAL_STAGES != NEUTRAL_DELAY) begin : g_arrival_check
+    $error("pfl_sweep: ARRIVAL_STAGES must equal NEUTRAL_DELAY");
+  end
 
   function automatic logic [CLU_SLOTS-1:0] slots_below(input logic [3:0] count);
     logic [CLU_SLOTS-1:0] mask;
@@ -339,47 +349,30 @@ module pfl_sweep
   assign win_first_valid = slots_below(clu_held[0]);
 
   // ---------------------------------------------------------------------------
-  // Neutral pass start
+  // Bin closing and neutral pass
   // ---------------------------------------------------------------------------
 
-  // The pass starts LANE_ARRIVAL + 1 cycles after issue_end(15). The next
-  // sweep reloads clu_held before that, so the counts are kept apart.
-  localparam int PASS_WAIT = SWEEP_LEAD + LANE_ARRIVAL + 1;
+  // One pulse for each of bins 0 to 16, in event cycle issue_end + A + 1.
+  // Bin 16 is the issue cycle after bin 15; bin 17 gives no pulse.
+  logic                   bin_done;
+  logic [CLOSE_DELAY-1:0] close_delay;
 
-  logic       sweep_done;
-  logic [4:0] pass_wait;
-  logic       pass_clk;
-
-  assign sweep_done = issue_active && issue_last && issue_bin == 5'(BINS - 1);
-
-  pfl_clock_gate u_pass_gate (
-    .clk       (clk),
-    .enable    (sweep_done),
-    .test_mode (test_mode),
-    .gated_clk (pass_clk)
-  );
-
-  always_ff @(posedge pass_clk) begin
-    pass_counts <= clu_held;
-  end
+  assign bin_done = issue_active && issue_last && issue_bin <= 5'(BINS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_wait   <= '0;
-      pass_start  <= 1'b0;
-      pass_parity <= 1'b0;
+      close_delay <= '0;
     end else begin
-      pass_start <= pass_wait == 5'd1;
-      if (sweep_done) begin
-        pass_wait   <= 5'(PASS_WAIT - 1);
-        pass_parity <= parity;
-      end else if (pass_wait != 5'd0) begin
-        pass_wait <= pass_wait - 5'd1;
-      end
+      close_delay <= {close_delay[CLOSE_DELAY-2:0], bin_done};
     end
   end
 
-  pass_apart : assert property (@(posedge clk) sweep_done |-> pass_wait == 5'd0 && !pass_start);
+  assign pass_close  = close_delay[CLOSE_DELAY-1];
+  assign pass_parity = parity;
+  assign pass_counts = clu_held;
+
+  // cluster store requests of the next cycle, of parity pass_parity
+  assign load_next = load_active ? load_banks : 4'd0;
 
   // ---------------------------------------------------------------------------
   // Track reads and lane entry
