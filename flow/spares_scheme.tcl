@@ -60,13 +60,17 @@ set spare_clearance   55.0
 
 # Groups at units, label, recipe, count and the registers whose placement
 # sets the places: the unit's registers are cut into count parts of equal
-# size, and a group stands at a register in the middle of each part.
+# size, and a group stands at a register in the middle of each part. The
+# formatter's groups stand among its output registers at the east pins.
+# Its event-cycle and cutoff registers follow their loads in the
+# accumulator banks and the neutral pass after the first global placement,
+# and a group set beside them ended 82 um from every formatter register.
 set spare_units {
   counter    counter  4  u_regs.counter*
   readout    readout  2  u_apb_if.*
   regs       general  2  u_regs.*
   apb        general  2  u_apb_if.*
-  formatter  general  4  u_formatter.*
+  formatter  general  4  u_formatter.cand_*
   sweep      general  4  u_sweep.*
 }
 
