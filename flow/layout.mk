@@ -55,7 +55,7 @@ FLOORPLAN_KEY := $(call stage_key,flow/layout_setup.tcl $(LAYOUT_HOOKS) flow/flo
                    $(SYNTH_KEY) $(PNR_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT))
 SCAN_KEY      := $(call stage_key,flow/scan_replace.tcl,$(FLOORPLAN_KEY))
 PDN_KEY       := $(call stage_key,flow/pdn.tcl,$(SCAN_KEY))
-PLACE_KEY     := $(call stage_key,flow/place.tcl flow/padding.tcl flow/collars.tcl flow/channels.tcl flow/read_captures.tcl flow/spares.tcl flow/spares_scheme.tcl \
+PLACE_KEY     := $(call stage_key,flow/place.tcl flow/padding.tcl flow/collars.tcl flow/channels.tcl flow/queues.tcl flow/read_captures.tcl flow/spares.tcl flow/spares_scheme.tcl \
                    flow/scan_stitch.tcl flow/repair_ledger.tcl \
                    $(FUNC_SDC) /opt/signoff/sdc.tcl,$(PDN_KEY))
 CHECK_KEY     := $(call stage_key,scripts/check_floorplan.tcl flow/spares_scheme.tcl,$(PLACE_KEY))

@@ -25,6 +25,7 @@ puts "place: one site of padding on [set_rule_padding] masters"
 
 source $flow_dir/collars.tcl
 source $flow_dir/channels.tcl
+source $flow_dir/queues.tcl
 
 set timing_driven [expr {[info exists ::env(FUNC_SDC)] && [file exists $::env(FUNC_SDC)]}]
 set density       0.70
@@ -43,6 +44,7 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
 remove_channel_fence
+remove_queue_regions
 foreach inst [concat $collar_cells $input_registers $controller_cells $read_captures $spare_flops $spare_logic] {
   $inst setPlacementStatus PLACED
 }

@@ -107,10 +107,15 @@ report_stage $layout_dir/6_1_global.rpt
 # total was held at -10 ns, just beyond gr8, until the first layouts of
 # release 2.0, whose larger lane and write-data groups stopped a route at
 # -0.873 and -25.8 ns that ended at +0.024 ns (run pl24), so it now lies
-# beyond c1's -44 ns, which also closed. A route further out has lost the
-# clock at placement or in the tree, as the 80 um gaps did (-4.20 ns in
-# r12).
-set gate_worst -1.0
+# beyond c1's -44 ns, which also closed. The worst end was held at -1.0 ns
+# until the first layout with the lossless links and the bank-0 queue band
+# stopped at -1.983 and -41.3 ns; run past the gate it ended at +0.102 ns
+# at the sign-off (-0.085 on the flow's own extraction, run pl39), 2.09 ns
+# above this figure, as the route rounds buffer the write-data nets that
+# the global route lays round the north macro row. It now lies at -2.0 ns.
+# A route further out has lost the clock at placement or in the tree, as
+# the 80 um gaps did (-4.20 ns in r12).
+set gate_worst -2.0
 set gate_total -50.0
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
