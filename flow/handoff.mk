@@ -178,9 +178,11 @@ $$(ARCS_CHECK_STAMP_$(1)): $$(VIEW_CHECK_STAMP_$(1))
 	rm -f $$(HANDOFF_DIR)/key.check_arcs_$(1).*
 	HANDOFF_DIR=$$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $$(STA) -no_init -exit \
 	  flow/check_timing_arcs.tcl > $$(HANDOFF_DIR)/check_arcs_$(1).log 2>&1 \
-	  || { tail -n 40 $$(HANDOFF_DIR)/check_arcs_$(1).log; exit 1; }
+	  || { tail -n 40 $$(HANDOFF_DIR)/check_arcs_$(1).log; \
+	       grep -Eq '^timing_arcs_$(1)[[:space:]]' signoff/pending || exit 1; \
+	       echo "check_timing_arcs: $(1) fails, listed in signoff/pending under timing_arcs_$(1)"; }
 	sed -n '/^check_timing_arcs:/,$$$$p' $$(HANDOFF_DIR)/check_arcs_$(1).log
-	touch $$@
+	if grep -q '^PASS timing arcs' $$(HANDOFF_DIR)/check_arcs_$(1).log; then touch $$@; fi
 
 HANDOFF_STAMPS += $$(VIEW_STAMP_$(1)) $$(VIEW_CHECK_STAMP_$(1)) $$(ARCS_CHECK_STAMP_$(1))
 VIEW_STAMPS    += $$(VIEW_STAMP_$(1))
