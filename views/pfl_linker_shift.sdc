@@ -50,8 +50,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.504 ns (mean 2.503), typ 1.606 ns (mean 1.605), fast 1.085 ns (mean 1.086)
-set core [list -clock clk -reference_pin [get_pins {g_lane[1].u_lane.g_unit[3].u_unit.eta_1[3]$_DFF_P_/CLK}]]
+# slow 2.129 ns (mean 2.129), typ 1.381 ns (mean 1.381), fast 0.949 ns (mean 0.948)
+set core [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.g_unit[11].u_unit.eta_1[5]$_DFF_P_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
 set core_outputs [get_ports {cand_valid[*] cand_last cand_data[*] scan_out[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 # APB ports (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.513 ns (mean 2.515), typ 1.572 ns (mean 1.572), fast 1.059 ns (mean 1.056)
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.wdata_held[18]$_DFFE_PP_/CLK}]]
+# slow 2.163 ns (mean 2.166), typ 1.369 ns (mean 1.373), fast 0.938 ns (mean 0.939)
+set apb [list -clock pclk -reference_pin [get_pins {scan_lockup_2/GATE_N}]]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
