@@ -330,6 +330,10 @@ listed in the table below.
          and the loader's first read cycle.
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
+The bench runs and assertions named in the table passed on the RTL of the
+change (run tb21) and on both netlists at the sign-off (run r25, 24 of 24
+gate-level items), and the model figures are those of run cap1.
+
 The same reading found sound: each bank takes one operation a cycle, the
 two events at the full rate never meet in the accumulators' forwarding,
 the closing cycle ``R_b`` follows the last link that can reach bin ``b``,

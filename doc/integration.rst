@@ -14,17 +14,20 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-These notes describe release 2.0, a new base layout that adds the memory
-test of section 9.2 and carries the counter of ECO 1 in the RTL. Its
-outline, macros, clocks, modes, port budgets and pin positions are those
-of release 1.3, which it replaces in the chip without a change of the
-chip's floorplan or pins (``make check-pins`` compares the LEF's 498 pins
-with release 1.3's). Figures in these notes name the run that gave them,
-listed with the other runs under ``runs/``. Run pl31 is the release 2.0
-layout, run r23 rebuilt it from a clean clone with an empty home folder,
-and run r24 ran its whole sign-off with ``--record`` on that build. Runs
-pl27, r21 and r22 are the first release 2.0 layout, on which the
-clock-trunk report failed. Runs ``r14`` and
+These notes describe release 2.1. It keeps every link of an event and
+runs the neutral pass bin by bin (interface specification, sections 6.3
+and 6.4), and it keeps the placement padding of the manufacturability
+rules through every stage that legalizes cells. Its outline, macros,
+clocks, modes, port budgets, register map and pin positions are those of
+releases 2.0 and 1.3, so the chip takes it in their place without a
+change of its floorplan or pins (``make check-pins`` compares the LEF's
+498 pins with release 1.3's). ``LINKS_DROPPED`` keeps its address and
+reads 0. Figures in these notes name the run that gave them, listed with
+the other runs under ``runs/``. Run pl40 is the release 2.1 layout and run
+r25 its whole sign-off with ``--record``; run mp40 measured the memory
+test run on that build. Figures named by runs pl31, r23 and r24 are those
+of release 2.0, which share its floorplan, grid and pins, and were not
+measured again for release 2.1 where no 2.1 run is named. Runs ``r14`` and
 ``r13`` are the layouts of releases 1.3 and 1.2, and runs ``cl2`` and
 ``ho2`` the signed-off layout of release 1.0 and its hand-off build; their
 figures are kept here for the outline, the reserved groups and the supply
@@ -241,19 +244,20 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 66.374
-mW on the sustained workload (run r24; 64.252 mW in release 1.3, run
-r14), 55 mA at 1.2 V. A memory test run draws 91.164 mW, 43.05 mW of
-it in the SRAMs, which are read or written in every cycle (run mp31 with
-the memory test configuration, ``make mbist-power``). The run lasts
+not sized to carry current between straps. The block dissipates 64.068
+mW on the sustained workload (run r25; 66.374 mW in release 2.0, run
+r24), 53 mA at 1.2 V. A memory test run draws 89.050 mW (run mp40 with
+the memory test configuration, ``make mbist-power``; 91.164 mW in
+release 2.0, 43.05 mW of it in the SRAMs, which are read or written in
+every cycle, run mp31). The run lasts
 33 us, and the chip's supply must carry it while the block runs no event.
 
 The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.136% on the workload (run r24) and 0.145% on VSS and 0.129% on VDD
-during a memory test run (run mp31), with its straps held at the supply
+0.170% on VSS and 0.090% on VDD on the workload (run r25) and 0.175% on
+VSS and 0.102% on VDD during a memory test run (run mp40), with its straps held at the supply
 along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -398,8 +402,8 @@ During a run the candidate stream is idle, start markers are ignored and
 counted in ``START_IGNORED``, and valid items in ``STRAY_ITEMS``. A core
 reset stops a run and clears the status, and a reset of the APB side alone
 leaves it running. After done, the next event is processed as after a
-reset. The block draws 91.164 mW during a run (run mp31), against
-66.374 mW on the functional workload, with a static drop of 0.145% (VSS).
+reset. The block draws 89.050 mW during a run (run mp40), against
+64.068 mW on the functional workload, with a static drop of 0.175% (VSS).
 The macros' own BIST pins stay tied inactive and are not brought out.
 
 10 Physical verification
@@ -566,12 +570,15 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =======
    Item                                  Figure                                              Run
    ====================================  ==================================================  =======
-   setup margin, slow corner             +0.069 ns                                           r24
-   hold margin, fast corner              +0.045 ns                                           r24
+   setup margin, slow corner             +0.102 ns                                           r25
+   hold margin, fast corner              +0.043 ns                                           r25
+   neutrals of full events               random full events lose 9.9 neutrals an event       cap1
+                                         unlinked and 30.1 linked; a uniform full event
+                                         loses none
    memory test coverage                  only the bits that the function reads are           pl31
                                          compared (42 of 64, 38 of 64, 32 of 32); the
                                          checkerboard is logical, not physical
-   memory test power                     91.164 mW in a run, above the workload's goal of    mp31
+   memory test power                     89.050 mW in a run, above the workload's goal of    mp40
                                          84.0 mW, which bounds the workload alone
    fault bench                           bench's SRAM models, on the RTL and on the routed   lfb1
                                          netlist with timing off; no timed gate-level run
@@ -583,11 +590,14 @@ The weaknesses known at hand-off are listed in the table below.
    timing-arcs check                     compares 40 sampled port timings only               r23
    netlist check                         compares instances and masters with the DEF, not    r23
                                          their connections
-   hold buffers                          3,615, most at SRAM inputs                          pl31
-   cell-area goal                        2,244,444 um2 against 2,100,000, open, 22,499 um2   r24
+   hold buffers                          3,707, most at SRAM inputs                          pl40
+   cell-area goal                        2,233,104 um2 against 2,100,000, open, 22,497 um2   r25
                                          of it spare cells
+   slow Liberty view                     ``cand_last`` timed 5.4 ps later than the netlist,  pl40
+                                         beyond the 5 ps bound, on the pessimistic side
    spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl31
                                          new stitching
-   route stage gate                      total setup at global route -8.9 ns, within the     pl31
-                                         gate of -50 ns, which release 1.2 held at -10 ns
+   route stage gate                      global route -1.983 ns worst and -41.3 ns total,    pl40
+                                         within the gate of -2.0 and -50 ns; 2.09 ns below
+                                         the final slack
    ====================================  ==================================================  =======

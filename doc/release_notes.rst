@@ -6,10 +6,121 @@
 pfl_linker release notes
 =========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Status
+----------
+
+Release 2.1 mends three faults of release 2.0 in one change of RTL and
+flow, laid out once: a full event of 8 tracks and 8 unlinked clusters a
+bin lost 10 neutral candidates, a burst of links of both lanes into one
+accumulator bank dropped a link and left its pT in the cluster's neutral,
+and the placement padding of the manufacturability rules was lost after
+the placement stage. Outline, macros, clocks, modes, port budgets, pin
+positions and the register map are those of release 2.0, so the chip
+takes 2.1 in its place. Its layout is run pl40 (the committed flow, DEF
+cb2cc728, equal to run pl39), and the whole sign-off with ``--record`` on
+that build (run r25) ended in SIGNOFF OPEN with every check passed and
+the goal ``cell_area_um2`` open at 2,233,104 um2 against 2,100,000.
+``--release`` was therefore not run. The project's checks pass, the
+padding check on the final DEF among them (0 of 35,675 cells without
+their padding), except the slow Liberty view's timing of ``cand_last``,
+which lies 5.4 ps outside the 5 ps bound and stands in
+``signoff/pending`` (key ``timing_arcs_slow``). Release 2.1 is not signed
+off under the product's rules while the cell-area goal is open.
+
+1.2 What changed
+----------------
+
+* Function: an entry that finds its home bank's link queue full goes to
+  the other bank's queue for the cluster's secondary sum, so no link is
+  lost and every sum is exact; ``LINKS_DROPPED`` reads 0. The neutral pass
+  takes each bin from its closing cycle ``R_b`` and grants into the
+  formatter slots that the charged candidates leave free (interface
+  specification, sections 6.3 and 6.4). A full event of 8 tracks and 8
+  clusters a bin now keeps all 256 candidates. Random full events still
+  lose neutrals where fewer slots stay free than they hold clusters
+  (verification plan, section 6).
+* RTL: ``pfl_acc_arb``, ``pfl_acc_bank``, ``pfl_neutral``, ``pfl_sweep``,
+  ``pfl_regs`` and ``pfl_linker``. Synthesis gives 112,031 cells (111,097
+  in release 2.0) and 15 fewer registers.
+* Verification: new bench runs ``fullevent`` and ``linkburst``; the
+  conflict traffic moves into ``linkburst`` and the two random runs become
+  one, so the bench keeps twelve runs. Both new runs fail on release 2.0.
+* Layout: every stage that legalizes sets the padding again, and ``make
+  check-padding`` checks it on the final DEF in CI and in ``make
+  signoff``. The write queue of cluster bank 0 is held on the core side
+  of its macro column during placement, the formatter's spare groups
+  stand among its output registers, and the route stage's gate on the
+  worst end is -2.0 ns (run record *Release 2.1*).
+* Views: renewed from pl40; release 2.0's are at commit 3900379.
+
+1.3 Before and after
+--------------------
+
+Release 2.1 (run r25) is compared with release 2.0 (run r24) in the table
+below.
+
+.. table:: Releases 2.0 and 2.1
+
+   ==================================  ==============  ==============
+   Figure                              2.0 (r24)       2.1 (r25)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.069          +0.102
+   hold slack, sign-off (ns)           +0.045          +0.043
+   shift setup slack (ns)              +17.830         +17.308
+   synthesized cells                   111,097         112,031
+   placed cells                        135,425         135,853
+   standard-cell area (um2)            2,244,444       2,233,104
+   registers (um2)                     1,112,610       1,111,658
+   logic (um2)                         841,767         837,594
+   repair buffers (um2)                108,866         109,510
+   hold buffers (um2)                  40,439          42,208
+   clock tree (um2)                    68,356          60,095
+   power, workload (mW)                66.374          64.068
+   power, memory test run (mW)         91.164          89.050
+   static drop, workload (%)           0.136           0.170
+   cells without their padding         20,274          0
+   neutrals of the uniform full event  118             128
+   links dropped, ``linkburst`` run    1, then 17      0
+   global route WNS (ns)               -0.585          -1.983
+   global route TNS (ns)               -8.9            -41.3
+   timed endpoints                     77,842          77,794
+   sign-off                            OPEN, 28        OPEN, 29
+   ==================================  ==============  ==============
+
+The padding figure of release 2.0 is that of its final DEF under the new
+check (run pd1). Run r25 also compared the lock, which run r24 could not
+reach, so it counts 29 checks.
+
+1.4 Not run, and open
+---------------------
+
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,233,104 um2.
+  It stands in ``signoff/pending`` with its causes.
+* The slow Liberty view times ``cand_last`` 5.4 ps later than the routed
+  netlist, against the hand-off check's bound of 5 ps. It stands in
+  ``signoff/pending`` under ``timing_arcs_slow``; the view is the
+  pessimistic side.
+* Random full events still lose neutrals: 9.9 an event on average without
+  links and 30.1 with every track linked, against 32.8 and 35.2 in release
+  2.0 (run cap1). A full event keeps every neutral only when the charged
+  candidates leave every frame slot from its first closed bin to the
+  neutrals.
+* The global route reads 2.09 ns below the final slack, beyond the aim of
+  about 1.0 ns; the route gate was moved to -2.0 ns on the evidence of run
+  pl39.
+* The kit's extra DRC rules, the timed gate-level fault run and the
+  physical checkerboard were not run, as in release 2.0.
+
+Release 2.0 stays buildable from its commit (``git worktree add
+../pfl-2.0 3900379``, then ``make signoff`` there).
+
+2 Release 2.0
+=============
+
+2.1 Status
 ----------
 
 Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
@@ -33,7 +144,7 @@ release 1.3 and the fault bench; runs r23 and ci22). The first release
 which the channel fence of cluster bank 3 ended. Release 2.0 is not
 signed off under the product's rules while the cell-area goal is open.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Function: ``MBIST_CTRL`` (0x0C0) and ``MBIST_STATUS`` (0x0C4) start a
@@ -64,7 +175,7 @@ signed off under the product's rules while the cell-area goal is open.
 * ``eco/`` and the ECO configuration left main. Release 1.3 is built from
   its commit.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 Release 2.0 (run r24) is compared with release 1.3 (run r14) in the table
@@ -103,7 +214,7 @@ below.
 Release 1.3's cell figures are those of release 1.2 (run r13), whose
 cells ECO 1 did not change.
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,244,444 um2,
@@ -124,10 +235,10 @@ cells ECO 1 did not change.
 Release 1.3 stays buildable from its commit (``git worktree add
 ../pfl-1.3 784d33b``, then ``make signoff`` there).
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
@@ -143,7 +254,7 @@ PASS with 32 checks and the record's 19 figures within their bounds. The
 project's checks of runs ck1 and r14 passed apart from the reset
 simulation of the routed netlist.
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
@@ -164,7 +275,7 @@ simulation of the routed netlist.
   the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
   the function built on each spare.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
@@ -192,7 +303,7 @@ r13) in the table below.
    sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open in the base
@@ -214,10 +325,10 @@ r13) in the table below.
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -227,7 +338,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -256,7 +367,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -279,7 +390,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-3.4 Not run, and open
+4.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -292,10 +403,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Status
+5.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -312,7 +423,7 @@ release. Release 1.0 (section 5) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-4.2 What changed
+5.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -339,7 +450,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -375,7 +486,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-4.4 Not run, and open
+5.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -393,10 +504,10 @@ sign-off's power check on a clean rebuild of 12774b1.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Status
+6.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -411,7 +522,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-5.2 Content
+6.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -439,7 +550,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-5.3 Targets and figures
+6.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -477,7 +588,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-5.4 Not run
+6.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -500,7 +611,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-5.5 Rebuilding the views
+6.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -525,7 +636,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-5.6 Known weaknesses
+6.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration

@@ -660,10 +660,6 @@ a known survivor for the reason given.
    ===============================================  =====================================================================
    Mutant                                           Reason
    ===============================================  =====================================================================
-   ``pass_start`` of the sweep never reset          Its next value is ``pass_wait == 1``, and ``pass_wait`` is reset, so
-                                                    the first clock edge in a reset clears it. Its only reader, the
-                                                    neutral pass, is held in reset by the same synchronized reset until
-                                                    at least two edges after ``rst_n`` rises.
    Bit 52 of the high cluster item inverted at the  The bit is ``em_et`` bit 14. It is written to the cluster store, but
    input register                                   the window takes only eta and phi and the neutral pass only bits
                                                     37:0, so it reaches no output.
@@ -672,8 +668,6 @@ a known survivor for the reason given.
                                                     cluster of bin ``b-1`` always lies below a track of bin ``b``. The
                                                     subtraction is selected only for an empty slot, whose key is far
                                                     and never picked.
-   ``arr_link[1]`` stuck at 1 in the bank 1 hit     An unlinked lane 1 result carries bin 0 and slot 0, so its slot
-                                                    parity is 0 and the bank 1 hit stays 0 whatever the link bit.
    Track SRAM of parity 0, even slots: ``req``      The SRAM also reads in idle cycles, and its input registers load in
    stuck at 1                                       every cycle. A lane loads read data only in the cycle that its own
                                                     read returns, which is unchanged, and writes are unchanged.
@@ -703,6 +697,14 @@ survivors are the known survivors above. The seventh holds
 bank also reads the word that the update three operations back writes on
 the same edge. That read is never used, since the sum is forwarded, so
 the pins do not change.
+
+On the RTL of release 2.1, whose runs ``fullevent`` and ``linkburst``
+take the places of ``conflicts`` and the second random run (run tb21),
+the draw caught 28 of 30 mutants and 17 of 20 control mutants. One was
+proved equivalent and one set aside in each draw. The five survivors are
+four of the known survivors above and the read
+suppression of accumulator bank 1. The survivors of ``pass_start`` and
+``arr_link[1]`` left with the logic that the change replaced.
 
 9 Memory test faults
 ====================

@@ -168,6 +168,25 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ci25    87bdda8   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
    xd5     5742fcb   extra DRC rules  --       --         --         --         --        0      --            ``mb_release20.rst``
    ci26    94f09d8   test command     135,425  --         --         --         --        --     --            ``mb_release20.rst``
+   tb21    9ace55b   bench, mutants   --       --         --         --         --        --     --            ``ln_release21.rst``
+   cap1    9ace55b   model capacity   --       --         --         --         --        --     --            ``ln_release21.rst``
+   pd1     30eff46,  sign-off groups  --       +0.146     0.000      +0.038     0         0      --            ``ln_release21.rst``
+           2.0 RTL
+   sy21    9ace55b   synthesis        112,031  --         --         --         --        --     1,755,500     ``ln_release21.rst``
+   pl32    9ace55b   placement,       --       --         --         --         --        --     --            ``ln_release21.rst``
+                     failed
+   pl33    0e27814   global route     --       -3.064     -162.4     --         0         --     --            ``ln_release21.rst``
+   pl34    --        global route     --       --         --         --         failed    --     --            ``ln_release21.rst``
+   pl35    --        global route     --       -6.914     -66.2      --         0         --     --            ``ln_release21.rst``
+   pl36    --        global route     --       -1.983     -41.3      --         0         --     --            ``ln_release21.rst``
+   pl37    --        global route     --       -2.388     -67.5      --         0         --     --            ``ln_release21.rst``
+   pl39    --        sign-off groups  135,853  +0.102     0.000      +0.043     0         0      2,233,100     ``ln_release21.rst``
+   pl40    9ac2563   layout           135,853  --         --         --         0         0      2,233,104     ``ln_release21.rst``
+   r25     9ac2563   whole sign-off   135,853  +0.102     0.000      +0.043     0         0      2,233,104     ``r25_signoff.txt``
+   mp40    9ac2563   power, drop      135,853  --         --         --         --        --     2,233,104     ``ln_release21.rst``
+   lfb2    9ac2563   fault bench,     135,853  --         --         --         --        --     --            ``ln_release21.rst``
+                     routed netlist
+   ci27    91d7d1f   test command     135,853  --         --         --         --        --     --            ``ln_release21.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -236,6 +255,12 @@ the global route of cl1, since it adds a stage after detailed routing.
    pl28    n/r, -0.412       n/r, -0.8         0
    pl29    -4.033, -2.253    -41.4, -3.1       0
    pl31    -4.090, -0.585    -35.4, -8.9       0
+   pl33    -2.825, -3.064    -106.7, -162.4    0
+   pl34    --                --                2,517 nets, 1,791 tracks
+   pl35    -7.597, -6.914    -236.8, -66.2     0
+   pl36    -2.610, -1.983    -55.7, -41.3      0
+   pl39    -2.610, -1.983    -55.7, -41.3      0
+   pl40    -2.610, -1.983    -55.7, -41.3      0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -390,3 +415,11 @@ ci25 is the test command on a clean clone of 87bdda8 with a cleared
 environment and an empty home folder. Run xd5 is ``make drc-extra`` on
 the GDS of the r23 rebuild (pl31), and ci26 the test command on a clean
 clone of 94f09d8.
+
+Runs tb21 to ci27 build release 2.1 (run record *Release 2.1*). Run pd1
+is the layout of the release 2.0 RTL with the padding kept through every
+stage, made in a copy of 30eff46. Runs pl34 to pl39 were made in a copy
+with the placement or route script changed as the record says; pl39 ran
+past the route gate. Run pl40 is the committed flow, with the DEF equal to
+pl39's, and r25 its whole sign-off with ``--record``. Run cap1 compares
+the reference models of releases 2.0 and 2.1 on the same events.
