@@ -475,15 +475,19 @@ phase until the core domain has done it, then completes in one cycle with
 each access to the core domain by a four-phase handshake (request and
 acknowledge) that idles with both signals at 0.
 
-At the rated clocks, with neither side in reset, an access takes 5
-``pclk`` cycles from its setup phase to its completing cycle. The request
-is raised at the end of the setup phase, passes two ``clk`` registers and
-is done in the next ``clk`` cycle. Three ``clk`` cycles are shorter than
-one ``pclk`` cycle, so the acknowledgment is up before the next ``pclk``
-edge and passes two ``pclk`` registers, and the completing cycle follows.
-The APB side returns to idle one cycle after a completing cycle, so an
-access whose setup phase follows the previous completing cycle at once
-takes 6. ``pclk`` may stop, high or low, while no access is in progress.
+At the rated clocks, with neither side in reset, an access takes 6
+``pclk`` cycles from its setup phase to its completing cycle, also when its
+setup phase follows the previous completing cycle at once. ``apb_psel`` and
+``apb_penable`` are registered at the pins, so the APB side sees the setup
+phase one cycle later and raises the request at the end of the first access
+cycle. The request passes two ``clk`` registers and is done in the next
+``clk`` cycle. Three ``clk`` cycles are shorter than one ``pclk`` cycle, so
+the acknowledgment is up before the next ``pclk`` edge. It passes two
+``pclk`` registers, and the completing cycle follows. The APB side returns
+to idle one cycle after a completing cycle, which is the cycle in which the
+next setup phase reaches it through the pin registers, so an access that
+follows at once takes no longer. ``pclk`` may stop, high or low, while no
+access is in progress.
 
 9.2 Resets
 ----------
