@@ -86,6 +86,7 @@ eqcheck: equiv
 include tools/reset_sim.mk
 include tools/scan_sim.mk
 include tools/fault_sim.mk
+include tools/capacity_bench.mk
 include tools/enable_activity.mk
 
 # ---------------------------------------------------------------------------
