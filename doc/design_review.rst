@@ -340,3 +340,77 @@ the closing cycle ``R_b`` follows the last link that can reach bin ``b``,
 the cluster store is read once a cycle by the loader or the pass, the
 frame still ends by cycle 224 and the next event's first arrival is at
 cycle 224, and the sum and count widths hold with the secondary added.
+Release 2.2 changed the grant rule, the secondary flags and the formatter
+(section 9).
+
+9 Neutral schedule review
+=========================
+
+A full event of 8 tracks and 8 clusters in every bin, each track linked to
+the cluster in its own slot, lost 10 neutrals in every event of release
+2.1. Each bank applied one link entry in every arrival cycle from 96 to
+159, a bank granted a neutral only in a cycle in which it applied none,
+and each bank then had 59 cycles to cycle 218 for its 64 clusters. Yet
+every one of those entries was the first update of its cluster and did
+not need the macro's read port. Random full events lost about 10
+neutrals an event, most of them to lanes that were idle before the first
+neutral could arrive, because the first charged candidate arrived for the
+frame's first slot with no lead. The change was reviewed in three
+readings before its RTL was frozen: the grant beside an update that reads
+nothing (interface specification, section 6.4); the lead of 5 cycles for
+the charged candidates, with a charged and a neutral queue in the
+formatter and a grant credit for the neutral queue (sections 6.1, 6.3 to
+6.5); and a cut-back form with the charged queue alone, which the area of
+N11 suggested. N13 ruled the cut-back form out, and release 2.2 has both
+queues. The cases are listed in the table below.
+
+.. table:: Neutral schedule review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   N7    A link reaches an empty queue in cycles 96 to 159 of the        serious   The read decision of the entry applied next is taken a cycle    Assertion ``a_reads_rule`` in
+         linked full event. The touched-flag lookup of its address lay             ahead, with the flag that the add stage sets in that cycle,     ``pfl_acc_bank`` in every bench run;
+         between the arrival register and the grant, the neutral walk              and registered in the bank. The test for queued entries of a    ``test=banks``; setup slack of the 2.2
+         and the read clock gate. The first layout of the change read              bin is taken from registered queue state only.                  layout
+         -1.092 ns at the read clock gate.
+   N8    Uniform event in bin order with every link on bank 0's          minor     One secondary flag for each cluster instead of one for each     Capacity rows with every link on bank 0
+         clusters. Overflow gave bank 0 a secondary flag in bins 4 to              bin and bank.                                                   (verification plan, section 6)
+         15, every bank 0 grant from cycle 171 read bank 1's port, and
+         bank 1 lost 48 of its 64 clusters.
+   N9    An entry applied after its event's cycle 219. The               minor     Such an entry never reads the macro, since its sums are not     Specification text; model self-test
+         specification let it read when its own event had updated the              read again.
+         address before, the plan made it always read, so model and RTL
+         could grant in different cycles.
+   N10   The next event holds at most two tracks in bin 0, so its        serious   Each grant carries its event parity down the neutral pipeline   ``test=limits`` events 5 to 8, which fail
+         neutral pass opens in this event's cycle 221, while this                  and selects the threshold and the candidate's parity from it.   with the fix undone
+         event's grants of cycle 218 are still in the neutral pipeline.
+         Those grants took the next event's parity and ``NEU_ET_MIN``.
+   N11   The queues added about 0.21 mm2 of cells at synthesis, where    serious   Entries keep only the fields that vary (48 and 47 bits),        Global route and sign-off of the 2.2
+         the east third of the release 2.1 layout had room for about               positions alternate between two banks of entries so that each   layout (run record *Release 2.2*)
+         0.10 mm2. The first layouts of the change, at 64 to 67%                   read and write selects among half of them, the neutral queue
+         utilization, overflowed at the global route or missed the                 holds 24 entries, and bank 0's cluster-store channel is fenced
+         route gate by 3.1 to 5.4 ns on the north SRAM write paths.                for its wrappers during global placement. The global route
+                                                                                   then read -1.372 ns after repair at 65%.
+   N12   The specification said that a full event of 8 tracks and 8      minor     The sentence is limited to events without links or with links   Specification text; capacity rows
+         clusters a bin loses nothing with or without links. With every            spread over both banks.
+         link on bank 0's clusters the model loses neutrals.
+   N13   Cut-back form, events at the full rate: the free slots at       serious   The cut-back form is not taken. The neutral queue's credit      ``test=fullevent`` at the full rate
+         grant + B were predicted from the charged queue and counted               counts no charged candidate.
+         the next event's charged candidates, which arrive from this
+         event's cycle 219, as leaving. No grant was made from cycle
+         214 to 218, and every full event followed 128 cycles later
+         lost 10 neutrals.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+The same readings found sound: no neutral read misses an update of its
+cluster, the macro is never read twice in a cycle or on the edge of a
+write to the same address, the charged queue never holds more than 10 and
+holds none of an event at the end of its frame, the credit counter equals
+the free entries of section 6.4 in every cycle, the flags are cleared
+before the next event's first link in cycle 220, ``R_b`` and the closing
+pulses hold with ``A = 14``, and the two sources of ``NEUTRALS_DROPPED``
+never count in the same cycle. Independent models of the change gave the
+same loss figures. Losses remain (interface specification, section 6.6),
+and the requirement that every event of up to 128 tracks and 128 clusters
+keeps its neutrals is not met.

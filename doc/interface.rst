@@ -184,9 +184,13 @@ below.
    ``L``      224      event cycle of ``cand_last`` on the pins
    ``LS``     72       first cycle of the cluster loader
    ``IS``     78       first issue cycle
-   ``A``      18       issue to arrival at the arbiter and formatter
+   ``A``      14       issue to arrival of a link at the arbiter
+   ``C``      13       issue to arrival of a charged candidate at the
+                       formatter
    ``B``      5        neutral grant to arrival at the formatter
    ``QL``     16       link queue entries in each accumulator bank
+   ``QC``     10       charged queue entries in the formatter
+   ``QN``     24       neutral queue entries in the formatter
    =========  =======  ===================================================
 
 6.2 Sweep
@@ -217,9 +221,9 @@ Bin 14 departs at ``issue_end(15) + 1`` and bin 15 at ``issue_end(15) +
 6.3 Lanes and accumulator banks
 -------------------------------
 
-A track issued in cycle ``x`` arrives at the formatter and the arbiter in
-cycle ``x + A``. Its charged candidate always arrives, linked or not. The
-home bank of a cluster is accumulator bank ``slot[0]``. Each cluster has a
+A track issued in cycle ``x`` arrives at the formatter in cycle ``x + C``
+as a charged candidate, linked or not, and its link arrives at the arbiter
+in cycle ``x + A``. The home bank of a cluster is accumulator bank ``slot[0]``. Each cluster has a
 primary sum in its home bank and a secondary sum in the other bank, each
 with its count. The sum and count of a cluster are those of its primary
 and secondary together. Each bank has a link queue of ``QL`` entries. In
@@ -233,18 +237,20 @@ each cycle ``y``, the banks do the following in order.
    cycle in which both lanes' links to two different clusters reach one
    home bank is counted once in ``BANK_CONFLICTS``.
 2. Each bank whose queue is not empty applies its oldest entry.
-3. Each other bank may grant one neutral read (section 6.4).
+3. Each bank may grant one neutral read (section 6.4), also in a cycle
+   in which it applies an entry.
 
 No link is lost. The accumulator address is ``{part, bin, slot[3:1]}``,
 where ``part`` is 0 for a primary and 1 for a secondary sum. The event
 parity is not part of the address but is kept with every queue entry and
 update, so an update takes a sum in flight only from an update of its own
-event. Each bank keeps one touched flag for each address, and the flags
-and the secondary-sum records of the neutral pass belong to one event at
-a time. They are cleared at that event's cycle 219 and then belong to the
-next event, whose first link arrives at the earliest in cycle 224 of this
-one. Entries of the older event that are still queued then set no flag,
-since its sums are not read again. Links of two consecutive events can
+event. Each bank keeps one touched flag for each address, and the arbiter
+keeps one secondary flag for each cluster, set when an entry for the
+cluster's secondary sum is appended. The flags belong to one event at a
+time. They are cleared at the end of that event's cycle 219 and then belong to
+the next event, whose first link arrives at the earliest in cycle 220 of this
+one. Entries of the older event that are still queued then set no flag and
+read no sum, since its sums are not read again. Links of two consecutive events can
 share a queue.
 
 6.4 Neutrals
@@ -256,27 +262,39 @@ its clusters has arrived. ``R_b = issue_end(b + 1) + A + 2`` for bins 0 to
 ``R_15 = issue_end(15) + A + 3``. Bank ``j`` walks the clusters with
 ``slot[0] = j`` in ascending order of bin, then slot, reading each cluster
 item again from the cluster store. A grant of a cluster also reads its
-secondary sum when an entry for a secondary sum of any cluster of its bin
-and bank has been appended in the event.
+secondary sum when the cluster's secondary flag is set.
 
 In each cycle ``y`` up to ``L - 1 - B = 218``, bank ``j``'s next cluster,
 in bin ``b``, is ready when all of the following hold.
 
 * ``y >= R_b``.
-* Bank ``j`` applies no entry in cycle ``y`` (its queue is empty and no
-  entry is appended to it).
+* Bank ``j``'s queue holds no entry for a cluster of bin ``b`` of the
+  event in cycle ``y``, counting the entries appended in ``y`` and the
+  entry applied in ``y``.
+* Bank ``j``'s read port is free: the entry that bank ``j`` applies in
+  cycle ``y``, if any, does not read its sum from the macro.
 * The loader does not read the cluster store SRAM of the cluster's event
   parity, bin parity and slot parity in cycle ``y + 1``. The loader reads
   pair ``m`` in cycles ``load_start(m) - 1`` to ``load_end(m) - 1``. In the
   ``i``-th of them (from 0), it reads the SRAM of bin ``2m + e`` and slot
   parity ``s`` when ``2i + s < c_2m+e``.
-* If the grant reads a secondary sum, bank ``1 - j`` applies no entry in
-  cycle ``y``.
+* If the grant reads a secondary sum, bank ``1 - j``'s queue holds no entry
+  for a cluster of bin ``b`` of the event in the same sense, and its read
+  port is free.
 
-Let ``F`` be 2 less the number of charged candidates that arrive at the
-formatter in cycle ``y + B``. Bank 0 grants its next cluster when it is
-ready and ``F`` is 1 or 2. Bank 1 grants its next cluster when it is ready
-and ``F`` is 2, or when it is ready, ``F`` is 1 and bank 0 does not grant.
+An entry applied in cycle ``y`` reads its sum from the macro when ``y`` is
+at most cycle 219 of its event and an entry of its own event applied in
+cycle ``y - 4`` or earlier has updated the same address. Otherwise its sum
+is taken from an update in flight (distance 1 to 3), or it is 0, and the
+read port is left to a grant. A grant always reads the macro.
+
+Let ``N`` be the number of free entries of the formatter's neutral queue
+in cycle ``y``: ``QN`` less the neutrals held in the queue at the start of
+cycle ``y`` and the grants of cycles ``y - B`` to ``y - 1``, which arrive
+from cycle ``y`` on. Bank 0 grants its next cluster when it is ready and
+``N`` is 1 or more. Bank 1 grants its next cluster when it is ready and
+``N`` is 2 or more, or when it is ready, ``N`` is 1 and bank 0 does not
+grant.
 In addition, bank 1 does not grant when bank 0's grant reads a secondary
 sum, nor when its own grant reads a secondary sum and bank 0 grants.
 
@@ -290,19 +308,28 @@ no grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
 ------------------------------
 
 The output frame of an event is event cycles ``L - P + 1 = 97`` to
-``L = 224`` at the pins. The candidates that arrive at the formatter in
-cycle ``y`` are on the pins in cycle ``y + 1``, in the order lane 0, lane
-1, bank 0, bank 1. The first is on the low half of ``cand_data``, the
-second on the high half, and ``cand_valid`` marks the halves in use.
+``L = 224`` at the pins. The formatter holds a charged queue of ``QC``
+entries and a neutral queue of ``QN`` entries, each in order of arrival,
+lane 0 before lane 1 and bank 0 before bank 1. In each cycle ``y`` from 96
+to 223 of an event, up to two candidates of that event leave the queues and
+are on the pins in cycle ``y + 1``: first those at the head of the charged
+queue, then those at the head of the neutral queue. A candidate can leave
+in the cycle in which it arrives. The first to leave is on the low half of
+``cand_data``, the second on the high half, and ``cand_valid`` marks the
+halves in use.
 
-At most two candidates arrive in one cycle, and every candidate arrives
-inside its event's frame, so the formatter holds no queue and drops
-nothing. Charged candidates arrive from event cycle ``IS + A = 96`` to
-``issue_end(15) + A``, two at most, one from each lane. Neutral candidates
-arrive from ``R_0 + B`` up to ``218 + B = 223``, in the slots that the
-charged candidates leave free, one from each bank at most. The next
-event's first arrival is at its own event cycle 96, at the earliest cycle
-224 of this event.
+Charged candidates arrive from event cycle ``IS + C = 91`` to
+``issue_end(15) + C``, at most 209, two at most in a cycle. Up to 10 are
+held when the frame opens. After that, at most two arrive in a cycle and
+they leave ahead of every neutral, so the charged queue never holds more
+than ``QC`` at the end of a cycle and holds none of the event at the end of
+its frame. Neutral candidates arrive from ``R_0 + B`` up to ``218 + B =
+223``, one from each bank at most, and the grant rule of section 6.4 keeps
+the neutral queue within ``QN``. Neutrals of an event that are still in the
+queue after its cycle 223 are dropped and counted in ``NEUTRALS_DROPPED``
+in cycle 223. The next event's first charged candidate arrives at its own
+event cycle 91, which is cycle 219 of this event, and waits in the queue
+until its frame opens.
 
 ``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
 candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
@@ -338,9 +365,29 @@ this bank from its event cycle 1, which is cycle 257 of this event.
 No link is lost, so every sum is exact. An entry never finds both queues
 full: the entries held in the two queues together grow only in a cycle in
 which one bank has none after the appends, so while one queue is full the
-other holds at most one entry. Only the neutral pass of section
-6.4 loses candidates. The fullest events that lose nothing are derived
-with the reference model in the verification plan.
+other holds at most one entry.
+
+Only the neutral pass of section 6.4 loses candidates. It loses them in
+full events although the frame holds a slot for every candidate of a full
+event, for the three reasons below.
+
+* The first charged candidate arrives in cycle ``IS + C = 91``, five cycles
+  ahead of the frame, and the first neutral in cycle ``R_0 + B``. Lanes
+  that are idle for more than ten lane cycles before then (bins with an
+  odd number of tracks, issue cycles of empty bins, issue cycles that wait
+  for the loader) leave a frame slot empty, and a candidate of the event
+  then finds no slot.
+* Bank ``j`` grants only clusters with ``slot[0] = j``, one a cycle, and
+  not while the loader reads the cluster's SRAM. The neutral queue holds
+  what the banks grant ahead of the slots, up to ``QN``.
+* An update that reads the macro takes its bank's read port, and a queued
+  entry of a bin holds back that bin's grants. Links that fall mostly on
+  one bank's clusters delay its grants.
+
+The events that lose neutrals, and how many, are given by the reference
+model in the verification plan. A full event of 8 tracks and 8 clusters in
+every bin loses none without links or with links spread over both banks.
+With every link on clusters of bank 0 it loses 17 in bin order.
 
 7 Ordering where requests meet
 ==============================
@@ -357,16 +404,23 @@ resource is given in the table below.
    Two links to one bank for two clusters          Lane 0's link is queued first, then lane 1's. The cycle is
                                                    counted in ``BANK_CONFLICTS``
    A link to a full link queue                     Queued in the other bank for the cluster's secondary sum
-   A neutral read against a link on one bank       The link is applied; the neutral waits for a free cycle
-   A secondary sum read against a link on the      The link is applied; the neutral waits for a free cycle
+   A neutral read against a link on one bank       Both are done when the link's update reads no sum from the
+                                                   macro and is not for the neutral's bin. Otherwise the link
+                                                   is applied and the neutral waits
+   A neutral read against a queued link of its     The neutral waits until no entry of its bin is queued
+   bin
+   A secondary sum read against a link on the      As a neutral read against a link on that bank
    other bank
    A neutral read of a sum updated up to 3 cycles  The read takes the newest sum by forwarding
    ago
    A neutral read against a loader read on one     The loader reads; the neutral waits for a free cycle
    cluster store SRAM
    A neutral against a charged candidate for a     The charged candidate takes the slot; the neutral waits
-   formatter slot
-   Neutrals of both banks for one free slot        Bank 0's is granted, bank 1's waits
+   frame slot                                      in the neutral queue
+   Neutrals of both banks for one free neutral     Bank 0's is granted, bank 1's waits
+   queue entry
+   Candidates of two events in the formatter       Each leaves only in its own frame. The next event's
+                                                   candidates wait in the queues
    A link to a cluster updated up to 3 cycles ago  The update reads the newest sum by forwarding
    A store write against a store read              Never on one SRAM: writes go to the other event parity
    Two items to one bin in one cycle               The low half takes the lower slot
@@ -445,7 +499,8 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    3      ``TRK_BIN_OVERFLOW``       Tracks dropped at a full bin
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Never counts and reads 0, since every link is applied
-   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218
+   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218, and
+                                     neutrals left in the formatter after cycle 223
    7      ``BANK_CONFLICTS``         Cycles with links of both lanes to one bank for two
                                      clusters (release 1.3), reserved and reads 0 up to 1.2
    8      ``SHARED_CLUSTERS``        Granted clusters with two or more applied links

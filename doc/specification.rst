@@ -119,7 +119,7 @@ SRAMs, clock gates and synchronizers are used only through wrappers
                           finds its queue full to the other bank's secondary sum, grants neutral reads
    ``pfl_acc_bank``       one two-port 256x32 SRAM, read, forward-and-add and write of the sums
    ``pfl_neutral``        neutral pass over each bank's clusters, bin by bin as bins close
-   ``pfl_formatter``      output registers, frame timing and ``cand_last``
+   ``pfl_formatter``      charged and neutral queues, output registers, frame timing and ``cand_last``
    ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
    ``pfl_regs``           programmed, committed and active configuration, status counters
    ``pfl_mbist``          memory test controller, March C- on every SRAM in parallel (section 11)
@@ -182,16 +182,19 @@ cycle 196. The phases of one event are given in the table below.
    store writes complete                      by 70 and 74     queues at most 4 and 8
    first cluster bin pair loaded              72 to 77         at most 6 reads on each bank
    track issue, two a cycle                   78 to 196        sum of issue and load cycles
-   first candidates at the formatter          from 96          lane arrival 18 cycles after issue
+   first charged candidates at the formatter  from 91          13 cycles after issue, links 14
    output frame at the pins                   97 to 224        128 cycles, 256 slots
    =========================================  ===============  ===================================
 
 No link is dropped. The neutral pass takes each bin once its last link
-has arrived, and grants a neutral only into a formatter slot that the
-charged candidates leave free. Neutrals are dropped and counted only when
-the pass has not reached them by event cycle 218. The formatter never
-holds more than the two candidates of one cycle, so it drops nothing. The
-fullest events that lose nothing are derived in the verification plan.
+has arrived, also in cycles in which its bank applies a link that reads
+nothing from the macro, and grants a neutral when the formatter's neutral
+queue has an entry free for it. The formatter holds a charged queue of 10
+entries, which fills in the five cycles before the frame opens, and a
+neutral queue of 24; charged candidates leave first. Neutrals are dropped
+and counted when the pass has not reached them by event cycle 218, or
+when they are still queued at the end of the frame. The events that lose
+neutrals are given in the verification plan.
 
 6 Floorplan
 ===========
@@ -926,12 +929,16 @@ middle of the core between the bands. All are held through both global
 placements, and the registers at the SRAM pins are also held while the
 tree stage legalizes its moved clock gates and buffers; those that the
 tree stage's timing repair moved by more than 20 um are set back to their
-places before its last legalization. During both global placements the channel between the two
-cluster-store macros of bank 3, whose east end meets the die edge, is a
-fence that holds only the two wrappers' registers, clock gates and the
-logic between them, so that no other unit's gated clocks are placed
-there and no clock trunk needs the 10 um strip between the inner-row
-macro and the die edge. The route stage
-goes on to detailed routing while the global route's worst end is above
--1.0 ns and its total above -50 ns. Run record *Release 2.0 layouts*
+places before its last legalization. During both global placements the
+channels between the two cluster-store macros of bank 3, whose east end
+meets the die edge, and of bank 0, whose west end does, are fences that
+hold only the two wrappers' registers, clock gates and the logic between
+them. At bank 3 no other unit's gated clocks are then placed there and no
+clock trunk needs the 10 um strip between the inner-row macro and the die
+edge. Bank 0's channel opens to the core only through the 110 um gap at
+its east end, and without the fence the placement filled it with other
+write queues and the binner's item registers, whose nets overflowed that
+gap (run record *Release 2.2*). The route stage goes on to detailed
+routing while the global route's worst end is above -2.0 ns and its total
+above -50 ns. Run record *Release 2.0 layouts*
 gives the runs that led to these rules.

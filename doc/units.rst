@@ -67,15 +67,16 @@ the action.
    ========================  ===========  ==============================================================
    ``evt_start``             1            event cycle 1 of an accepted event
    ``evt_parity``            1            its event parity
-   ``arr_valid``             2            a charged candidate arrives from lane 0 or 1 (cycle ``x + A``)
+   ``chg_valid``             2            a charged candidate arrives from lane 0 or 1 (cycle ``x + C``)
+   ``chg_parity``            1            event parity of the charged candidates
+   ``chg_cand``              2 x 64       the charged candidate, type and link filled in
+   ``pre_valid``, ``pre_*``  2 and more   the links of the next cycle: valid, parity, linked, bin, slot
+   ``arr_valid``             2            a link result arrives from lane 0 or 1 (cycle ``x + A``)
    ``arr_parity``            1            event parity of the arrivals
-   ``arr_cand``              2 x 64       the charged candidate, type and link filled in
    ``arr_link``              2            the track is linked
    ``arr_bin``               2 x 4        bin of the linked cluster
    ``arr_slot``              2 x 4        slot of the linked cluster
    ``arr_pt``                2 x 16       pT of the track
-   ``res_valid``             2            a lane result leaves the lane; its charged candidate arrives
-                                          ``B`` cycles later
    ``pass_close``            1            one pulse in cycle ``issue_end(k) + A + 1`` for ``k`` 0 to 16
    ``pass_parity``           1            event parity of the sweep
    ``pass_counts``           16 x 4       clusters held in each bin, ``c_b``
@@ -108,7 +109,9 @@ to ``pfl_regs`` as the increments in the table below.
    ===========================  =====  ===================================
    Signal                       Width  Counter
    ===========================  =====  ===================================
-   ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``
+   ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``, the sum of the
+                                       pass's clusters without a grant and
+                                       the formatter's dropped neutrals
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
    ``inc_bank_conflicts``       1      ``BANK_CONFLICTS``, registered once
                                        more in ``pfl_regs``
@@ -120,15 +123,35 @@ operation carries its event parity beside the address. An update is read
 at edge ``u``, captured at ``u+1``, added at ``u+2`` and written at
 ``u+3``. Port A reads and port B writes. A read never meets a write to the
 same address on one edge; forwarding from distances 1 to 3 of the same
-event parity supplies the newest sum instead. ``pfl_acc_arb`` keeps the
-link queues, the secondary-sum flags by home bank and bin and the owner
-parity of the touched flags, and grants the neutral reads; each bank takes
-its oldest entry, else its own grant's primary read, else the other bank's
-grant's secondary read. Each stage of this pipeline and each
-write in flight loads only behind a valid operation, through a clock gate,
-and its fields are used only with its valid bit; the registers of the
-two-port wrapper (``pfl_sram_2p``) load only with a request, and its read
-data only in the cycle after a read.
+event parity supplies the newest sum instead. Each bank has two pipelines
+of the same stages: the update of its oldest entry, and a sum read for its
+own grant's primary sum or the other bank's grant's secondary sum. Port A
+serves the update when the update's address has a touched flag of its
+event, and the sum read otherwise. The bank takes that decision a cycle
+ahead, for the entry that ``pfl_acc_arb`` names on ``next_valid`` and
+``next_addr`` (the second entry of the cycle's queue and appends, or else
+the next cycle's first link from ``pre_*``), and registers it as
+``upd_reads``. ``pfl_acc_arb`` keeps the link queues, one secondary flag
+for each cluster, the owner parity of the flags and the credit of the
+formatter's neutral queue, and grants the neutral reads. The bins of the queued entries are formed from the
+queues' registers alone, since no entry of a closed bin is appended. Each
+stage of the pipelines and each write in flight loads only behind a valid
+operation, through a clock gate, and its fields are used only with its
+valid bit; the registers of the two-port wrapper (``pfl_sram_2p``) load
+only with a request, and its read data only in the cycle after a read.
+The neutral pipeline carries each grant's event parity to its candidate,
+since the next event's pass can open while the last grants of this one
+are in flight. A grant that ends without a candidate signals ``neu_dud``
+in its arrival cycle, and the formatter signals the neutrals that leave
+(``neutral_out``) and those dropped at the end of a frame
+(``neutral_drop``). The credit is ``QN`` at reset, falls by each grant
+and rises by each of these.
+
+``pfl_formatter`` holds the charged queue of 10 entries and the neutral
+queue of 24. An entry keeps only the fields that vary (48 bits charged,
+47 neutral). The positions of each queue alternate between two banks of
+registers, so the two entries read in a cycle and the two written are
+always one of each bank. Arrivals that leave at once are not written.
 
 4 Front end
 ===========
