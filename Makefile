@@ -58,6 +58,7 @@ ci:
 	$(call project_check,report-reserved,reserved_tracks)
 	$(call project_check,layout-reset-sim,layout_reset_sim)
 	$(call project_check,check-pins,pin_positions)
+	$(call project_check,capacity-bench,neutral_capacity)
 	$(MAKE) --no-print-directory layout-fault-bench
 
 project_check = $(MAKE) --no-print-directory $(1) || { grep -Eq '^$(2)[[:space:]]' signoff/pending \
@@ -128,6 +129,7 @@ signoff: synth layout handoff
 	$(call project_check,report-reserved,reserved_tracks)
 	$(call project_check,layout-reset-sim,layout_reset_sim)
 	$(call project_check,check-pins,pin_positions)
+	$(call project_check,capacity-bench,neutral_capacity)
 	$(MAKE) --no-print-directory mbist-power
 
 # ---------------------------------------------------------------------------

@@ -45,7 +45,7 @@
       "+test=config",
       "+test=resets",
       "+test=limits",
-      "+test=fullevent",
+      "+test=fullevent +promised=1",
       "+test=linkburst",
       "+test=random",
       "+test=mbist",

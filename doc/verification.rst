@@ -20,8 +20,10 @@ stops with an error. The generator
 each test case, runs the model over them and writes the expected outputs.
 The self-checking testbench (``tb/pfl_linker_tb.sv``) drives the files into
 the design and compares every output cycle, every APB response and the
-final counters. Nothing in the model or the generator is taken from the
-RTL.
+final counters. In the runs that ask for it, the testbench also checks each
+frame's neutral candidates against the neutrals that the requirements
+promise, which the generator derives without the cycle schedule (section
+4.5). Nothing in the model or the generator is taken from the RTL.
 
 ``python3 tests/gen_cases.py`` regenerates every case, and
 ``python3 tests/gen_cases.py --check`` fails when a committed file differs
@@ -53,11 +55,14 @@ section 6.
    4      Sweep plan, closing cycles, loader reads and neutral pass order of every
           event at event cycle 72
    5      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
-   6      Issue of up to two tracks and their link search
+   6      Issue of up to two tracks and their link search. The charged candidate
+          reaches the formatter 13 cycles later and the link the arbiter 14 cycles
+          later
    7      Link arrivals merged and appended, lane 0's first, then each bank with
           a queue entry applies its oldest one
    8      Neutral grants of both banks
-   9      Formatter: arrivals checked against the frame, on the pins in the next cycle
+   9      Formatter: arrivals appended to the charged and the neutral queue, up to
+          two candidates of the framed event leave, neutrals dropped at the frame end
    =====  ==========================================================================
 
 The sweep plan is computed from the held track and cluster counts of each
@@ -65,39 +70,65 @@ bin with the formulas of section 6.2. The link search follows section 5
 with 12-bit differences, the phi correction by 1,440 and the 24-bit
 ``d2``.
 
-An entry is appended to the queue of its cluster's home bank
-(``slot[0]``) for the primary sum, or to the other bank's queue for the
-secondary sum when the home queue already holds 16 entries. An entry to
-the other bank marks the cluster's bin and home bank as having a
-secondary sum in that event. Accumulators belong to their event, so they
-start at 0 for every event and no event sees the sums of another. The
-model keeps the primary and secondary sums and counts of each cluster, and
-a grant reads their total.
+An entry is appended to the queue of its cluster's home bank (``slot[0]``)
+for the primary sum, or to the other bank's queue for the secondary sum
+when the home queue already holds 16 entries. An entry to the other bank
+sets the cluster's own secondary flag, and a grant of the cluster then
+reads its secondary sum. Accumulators belong to their event, so they start
+at 0 for every event and no event sees the sums of another. The model
+keeps the primary and secondary sums and counts of each cluster, and a
+grant reads their total.
 
-Bin ``b`` closes in event cycle ``R_b = issue_end(b + 1) + 20`` (``R_15 =
-issue_end(15) + 21``). From the first closing cycle ``R_0`` up to cycle
-218, each bank looks at its next cluster, in order of bin and slot, and
-finds it ready when its bin is closed, the bank applies no entry in the
-cycle, the loader does not read that cluster's store SRAM in the next
-cycle and, for a cluster whose bin and bank have a secondary sum, the
-other bank applies no entry either. The loader reads of every event are
-listed at its planning cycle, one cycle ahead of each load cycle. The
-free formatter slots ``F`` of a grant cycle ``y`` are 2 less the charged
-candidates that arrive in ``y + 5``. Bank 0 grants with one or two free
-slots and bank 1 with two, or with one when bank 0 does not grant. Bank 1
-also holds its grant when either grant of the cycle reads a secondary sum,
-since that read uses the other bank's port.
+Bin ``b`` closes in event cycle ``R_b = issue_end(b + 1) + 16`` (``R_15 =
+issue_end(15) + 17``). From the first closing cycle ``R_0`` up to cycle
+218, each bank looks at its next cluster, in order of bin and slot. The
+cluster is ready when all of the following hold in the cycle.
 
-The model stops with a schedule error when an entry finds both queues
-full, and when a grant would read a sum that lacks an entry of its
-cluster. Both are impossible by the interface specification, sections 6.3
-and 6.6.
+* Its bin is closed.
+* The bank's queue holds no entry for a cluster of that bin of the same
+  event, counting the entries appended in the cycle and the one applied.
+* The entry that the bank applies, if any, does not read its sum from the
+  macro.
+* The loader does not read that cluster's store SRAM in the next cycle.
+* For a cluster with its secondary flag set, the other bank meets the
+  second and third conditions too.
 
-The formatter holds no queue. The candidates that arrive in cycle ``y`` are
-on the pins in cycle ``y + 1``, in the order lane 0, lane 1, bank 0, bank 1.
-The model raises an error, and the generator fails, when more than two
-candidates arrive in one cycle or when a candidate would be on the pins
-outside its event's frame (see section 6.3 of this plan).
+An entry applied up to cycle 219 of its event reads the macro when an
+entry of its event applied 4 or more cycles earlier updated the same
+address. The model keeps the cycle of the first update of each primary
+and secondary sum for this. A nearer update is forwarded, and the first
+update of an address adds to 0, so neither takes the read port. An entry
+applied after cycle 219 of its event never reads the macro and sets no
+flag. The loader reads of every event are listed at its planning cycle,
+one cycle ahead of each load cycle.
+
+The free entries ``N`` of the formatter's neutral queue in a grant cycle
+``y`` are ``QN`` (24, the size of the queue) less the neutrals held at the
+start of ``y`` and the grants of cycles ``y - 5`` to ``y - 1``. A grant
+counts there whether or not it forms a neutral. Bank 0 grants when ``N``
+is 1 or more and bank 1 when ``N`` is 2 or more, or 1 when bank 0 does not
+grant. Bank 1 also holds its grant when either grant of the cycle reads
+a secondary sum, since that read uses the other bank's port.
+
+The formatter keeps a charged queue and a neutral queue, each in order of
+arrival (lane 0 before lane 1, bank 0 before bank 1). In event cycles 96
+to 223 of the framed event, up to two of its candidates leave, first from
+the head of the charged queue and then from the head of the neutral
+queue, and they are on the pins in the next cycle. A candidate can leave
+in its arrival cycle. Candidates of the next event stay queued until its
+own frame. The neutrals of the event still queued after its cycle 223 are
+dropped and counted in ``NEUTRALS_DROPPED`` in that cycle.
+
+The model stops with a schedule error, and the generator fails, in the
+cases listed below. Each is impossible by the interface specification,
+sections 6.3 to 6.6.
+
+* An entry finds both link queues full.
+* A grant would read a sum that lacks an entry of its cluster.
+* The charged queue holds more than 10 candidates, or the neutral queue
+  more than 24, at the end of a cycle.
+* A charged candidate of an event is still queued after its cycle 223.
+* A candidate arrives after its event's cycle 223.
 
 A write done in core cycle ``w`` belongs to model cycle ``w - 1``, whose
 input word the core takes in cycle ``w``. A start write of ``MBIST_CTRL``
@@ -119,27 +150,50 @@ The generator runs an arithmetic self-test of the model before it writes
 anything. It checks the phi correction at both ends of the range
 (``715 - (-715)`` gives ``-10``, ``360 - (-360)`` gives ``-720``), the tie
 between two clusters at equal ``d2`` (the lower window index wins), the
-quality cut and the bin count with an unordered edge. For the link queues
-it checks a conflict on each bank, a merged pair, one link on each bank,
-one and two entries that find the home queue full and go to the other bank
-with the secondary flag of their bin set, an odd-slot entry past a full
-bank 1 queue, the schedule error when both queues are full and a secondary
-entry applied in its own cycle. For the neutral pass it checks ``R_0``,
-``R_14`` and ``R_15`` and the loader reads of one bin pair in a small
-event, and the grants of both banks with two, one and no free slot, with
-bank 0 applying, with a secondary read on either bank, with a secondary
-read against an apply of the other bank, with the loader on the SRAM of
-one bank's cluster and on other SRAMs, and before the bin closes. It also
-feeds the formatter two arrivals in the first and the last cycle of a
-frame, which must pass, and three arrivals in one cycle, an arrival one
-cycle before the frame and one after it, each of which must raise the
-schedule error. For the
-memory test it checks a start write one cycle before, in and one cycle
+quality cut and the bin count with an unordered edge.
+
+For the link queues it checks a conflict on each bank, a merged pair, one
+link on each bank, one and two entries that find the home queue full and
+go to the other bank with the secondary flag of their own cluster alone
+set, an odd-slot entry past a full bank 1 queue in cycles 219 and 220 of
+its event (the flag is set only in the first), the schedule error when
+both queues are full and a secondary entry applied in its own cycle.
+
+For the neutral pass it checks ``R_0``, ``R_14`` and ``R_15`` and the
+loader reads of one bin pair in a small event, and the grants of both
+banks with two, one and no free neutral queue entry. A grant of cycle
+``y - 6`` is no longer counted in ``N``, those of ``y - 5`` to ``y - 1``
+are, and a grant that forms no neutral still holds an entry for five
+cycles. It checks a secondary read on either bank, a secondary flag set for another
+cluster of the same bin and bank, which must not make the grant read a
+secondary sum, the loader on the SRAM of one bank's cluster and on other
+SRAMs, and a grant before the bin closes. Beside an apply on the same
+bank, a grant goes ahead when the entry is a first update, is forwarded
+from 3 cycles back or is applied in cycle 220 of its event, and waits when
+the entry reads an address first updated 4 cycles back in cycle 219 of its
+event or earlier, or is of the neutral's bin, as it does for a queued
+entry of that bin. A queued entry of the same bin of another event does
+not hold it. The same cases on the other bank hold or pass a grant that
+reads a secondary sum. Every grant case checks the wait reason that the
+model records for each bank as well.
+
+For the formatter it checks charged candidates that arrive one cycle
+before the frame and leave in its first cycle, arrivals that leave in
+their own cycle, charged candidates leaving ahead of queued neutrals,
+neutrals left at the frame end (two leave and four are counted in
+``NEUTRALS_DROPPED``), and the next event's charged candidates waiting
+from its cycle 91 while the framed event's neutrals leave. A charged
+queue of 10 and a neutral queue of 24 at the end of a cycle pass. One
+candidate more in either, a charged candidate left at the frame end and
+an arrival after the frame must each raise the schedule error. For
+the memory test it checks a start write one cycle before, in and one cycle
 after the cycle of an event start, 224 and 225 cycles after it, a write
 with bit 0 at 0, the status in the first and last busy cycle and the
 first done cycle, the fail bits of an inverted run and markers in the last
 busy cycle and the cycle after. The expected values are written as
-numbers, not from the model's constants. The option
+numbers, not from the model's constants, except the fill levels of the
+neutral queue, which are written from ``QN`` so that its size is set in
+one place. The option
 ``--self-test-wrong`` inserts a wrong expectation and must make the
 generator fail.
 
@@ -152,10 +206,19 @@ The model takes the readings below where the specification leaves room.
   candidate is sent, on the count of the primary and secondary sums
   together. A cluster without a grant by cycle 218 is never counted,
   although it may hold two or more applied links.
-* The free slots ``F`` count the charged candidates of every event that
-  arrive in cycle ``y + 5``, and the loader reads that block a grant are
-  those of every event with the grant's event parity. Only the event's own
-  arrivals and loader can fall in its neutral pass.
+* ``N`` counts the neutrals of every event in the neutral queue and the
+  grants of every event, and the loader reads that block a grant are
+  those of every event with the grant's event parity. In a cycle of an
+  event's neutral pass, the neutral queue holds only that event's
+  neutrals or those of the event before, which are counted until they
+  leave or are dropped in its cycle 223.
+* The flags and the touched flags of an event are taken as cleared at the
+  end of its cycle 219, so an entry appended or applied in cycle 219 still
+  owns them. No link of an event arrives after its cycle 210, so only the
+  applies depend on this.
+* The queue limits of 10 and 24 candidates are checked at the end of each
+  cycle, after the candidates of the cycle have left. Up to two arrivals
+  and two leaves in one cycle can therefore pass through a full queue.
 * ``cand_data`` is 0 in every cycle outside a frame, since both halves are
   unused there.
 * A start marker that is ignored while an event's items are still arriving
@@ -189,7 +252,11 @@ the table below.
                                the list ends with a line of all F digits
    ``counters.hex``  4         Status counter ``j`` after the traffic, lines in counter order, 0 for ``j`` = 7
                                up to release 1.2
-   ``info.txt``      --        Summary of events, drops and expected counters (not read by the testbench)
+   ``promised.hex``  10        One promised neutral: bits 39:24 event, 23:16 ``link``, 15:0 ``pt``, in event
+                               order; the list ends with a line whose bits 39:24 are 0xFFFF and 15:0 hold the
+                               number of events. Written for ``fullevent`` and ``capacity`` alone (section 4.5)
+   ``info.txt``      --        Summary of events, drops, applies beside a grant (section 4.6) and expected
+                               counters, not read by the testbench
    ================  ========  ==================================================================================
 
 Line ``n`` of ``stim.hex`` is on the input pins during pin cycle ``n``, and
@@ -228,8 +295,8 @@ cycle.
 4 Test runs
 ===========
 
-The testbench makes one run for each case. The runs and what each covers
-are listed in the table below.
+The sign-off bench makes one run for each case but ``capacity`` (section
+4.5). The runs and what each covers are listed in the table below.
 
 .. table:: Test runs
 
@@ -245,7 +312,8 @@ are listed in the table below.
    ``banks``       864          48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63, two a cycle on one slot
                                 parity, over older clusters of the same parity (R2); the last three bins linked into
                                 bank 0 alone, which applies links while the neutral pass runs, so its grants wait
-                                for free cycles while bank 1 grants (R7)
+                                for free cycles while bank 1 grants (R7), also beside updates that read a sum first
+                                updated 4 cycles back (section 4.6)
    ``full``        720          Four full events back to back: uniform and in four bins, linked and unlinked;
                                 candidates on the pins and drop counters add up to the items held (R3)
    ``config``      2,744        Every register programmed in mid-event with junk above its field, uncommitted
@@ -256,16 +324,24 @@ are listed in the table below.
                                 after it, configuration back to its reset values and re-programmed; APB reset during
                                 an event with a write during it and a read right after (R6); a core reset between
                                 events with a start marker and items in the last cycle before the release
-   ``limits``      1,016        Track and cluster bin overflow, lone, split and early start markers (M3), stray
+   ``limits``      1,784        Track and cluster bin overflow, lone, split and early start markers (M3), stray
                                 items, phi at the wrap (M1), one bank saturated by links, with 49 entries queued in
-                                the other bank (M4), neutral passes too short for their clusters; both lanes
-                                choosing between a cluster of bin ``b`` and one in slot 8 of bin ``b+1`` at equal
-                                and at nearly equal ``d2``
-   ``fullevent``   848          Five full events 128 cycles apart, 8 tracks and 8 clusters in every bin, tracks of
-                                quality 0 and clusters of et 100 to 65,535. Events 0 and 1 send cycle ``k`` with the
-                                items of bin ``k/4``, events 2 to 4 the same or new items in random order. Each frame
-                                must carry 128 charged (type 2) and 128 neutral candidates, each neutral with the
-                                ``pt`` of its cluster's et, and ``NEUTRALS_DROPPED`` must stay 0
+                                the other bank (M4), a late neutral pass that leaves 17 clusters without a grant and
+                                3 neutrals in the formatter at the frame end; both lanes choosing between a cluster
+                                of bin ``b`` and one in slot 8 of bin ``b+1`` at equal and at nearly equal ``d2``;
+                                grants of cycle 218 on either bank still in flight when the next event's pass opens,
+                                with ``NEU_ET_MIN`` raised between the two events (section 4.6)
+   ``fullevent``   1,104        Seven full events 128 cycles apart, 8 tracks and 8 clusters in every bin. Events 0 to
+                                4 carry tracks of quality 0 and clusters of et 100 to 65,535. Events 0 and 1 send
+                                cycle ``k`` with the items of bin ``k/4``, events 2 to 4 the same or new items in
+                                random order. In events 5 and 6, item ``j`` of each stream is in bin ``j/8``, and
+                                track ``j`` lies within 2 units of cluster ``j`` and links to it (pT 1 to 200, quality
+                                15, et 60,000 to 65,535). Event 5 sends items ``2k`` and ``2k+1`` in cycle ``k``, and
+                                event 6 the same items in random order. Each frame must carry the 128 charged
+                                candidates of the link rule and 128 neutrals, each with its cluster's et less the pT
+                                linked to it, and ``NEUTRALS_DROPPED`` must stay 0. In 30 cycles the next event's
+                                charged candidates wait in the formatter while the framed event's neutrals leave. The
+                                run takes ``+promised=1`` (section 4.5)
    ``linkburst``   2,373        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 issue cycles
                                 with lane 0 on slot 0 and lane 1 on slot 2, so one entry of the 16th cycle goes to
                                 bank 1. Event 1: 32 such cycles from bins 7 and 8, with 17 entries in bank 1 for both
@@ -279,6 +355,10 @@ are listed in the table below.
                                 stray items and ignored markers, from seed 1 and then seed 2 with its own
                                 configuration
    ==============  ===========  ======================================================================================
+
+On the RTL of release 2.2, with a neutral queue of 24 entries, the
+sign-off bench passed 16 of 16 items, the twelve runs among them, with no
+output mismatch (run tb27).
 
 4.1 Release 1.3
 ---------------
@@ -432,6 +512,181 @@ at 223, with the busy span one cycle shorter, with 13 fail bits and with
 markers accepted during a run. The generator failed on a copy of the
 ``modes`` case whose run-starting write was not timed.
 
+4.5 Promised neutrals
+---------------------
+
+The requirement-level check compares the neutrals of each frame with those
+that the requirements promise, whatever the cycle schedule. For every event
+that reaches its ``cand_last``, the generator takes the held tracks and
+clusters and the event's committed configuration, links each track by the
+rule of the interface specification, section 5, and promises a neutral for
+every cluster whose et exceeds the pT sum of its linked tracks by more than
+``NEU_ET_MIN``, with the difference as ``pt``. This link search is written
+apart from the model's, and the generator fails when the two give another
+sum or count for any cluster of any case.
+
+With ``+promised=1`` the testbench reads ``promised.hex`` of its case. A
+missing file, a line that is not 10 hex digits, a line out of event order
+and a list without its end line are errors. At each ``cand_last`` the
+neutral candidates seen since the previous one are matched with the
+event's list by ``link``, in any order. A promised neutral that is missing,
+one with another ``pt``, a neutral that is not promised and a neutral
+before the 128 cycles of the frame are errors, as is a count of frames
+other than the list's. The compare against the model goes on in every
+cycle as in the other runs. The run prints one summary line, for example
+``promised: test fullevent, 7 events, 896 promised, 896 found, 0 missing,
+0 wrong pt, 0 extra``. The cases that carry the list are given in the table
+below, with the neutrals found at the pins of the release RTL in run tb27.
+
+.. table:: Cases with promised neutrals
+
+   =============  ======================================  ======  ========  =================  =====  =======
+   Case           Run                                     Events  Promised  Lost in the model  Found  Missing
+   =============  ======================================  ======  ========  =================  =====  =======
+   ``fullevent``  Bench run with ``+promised=1``          7       896       0                  896    0
+   ``capacity``   ``make capacity-bench``, no bench run   13      1,664     2                  1,662  2
+   =============  ======================================  ======  ========  =================  =====  =======
+
+The ``capacity`` case (1,872 pin cycles) sends the linked event of
+``fullevent`` (its event 5) and then 12 random full events of 128 tracks
+and 128 clusters, one every 128 cycles. Their items are spread at random
+over the bins, with at most 32 tracks and 12 clusters in one bin, and over
+the 64 cycles. Six of them have no links (quality 0), six link every track
+to a cluster of its bin, and every cluster's et is 60,000 or more. The
+model grants every cluster, but two neutrals of event 8 are still in the
+formatter at the end of its frame (section 6.2), so the promised check of
+this case fails on a design that follows the model. ``make capacity-bench``
+runs the testbench in the simulator on this case (``tools/``) and fails
+when the testbench reports an error. On the release RTL it reports exactly
+these two (clusters 0xF6 and 0xF8 of event 8) and no output mismatch, so
+the target fails on them alone.
+
+On a copy of the release 2.1 RTL, the ``fullevent`` run misses 23 promised
+neutrals (10 in event 5 and 13 in event 6) and the ``capacity`` case 241,
+beside their output mismatches (run tb27).
+
+The other runs are checked against the model alone. Two of their events
+lose promised neutrals by the design of their traffic, and every loss is
+counted in ``NEUTRALS_DROPPED``. Event 3 of ``limits``, a slow sweep,
+loses 20 of 124, of which 17 clusters get no grant and 3 neutrals are left
+in the formatter at the frame end. Event 4 of ``banks``, whose last three
+bins link into bank 0 alone, leaves 2 of 128 clusters without a grant. The
+model loses nothing in the other events of the twelve runs.
+
+4.6 Release 2.2
+---------------
+
+Release 2.2 of the RTL carries the event parity of each neutral grant
+down the neutral pipeline to its candidate, and the accumulator bank takes
+the read decision of an update one cycle ahead, from a register. The runs
+before this release did not reach the cycles in which either change
+matters, so traffic was added for the first and the coverage of the
+second is counted.
+
+The item and the sums of a grant meet the threshold four cycles after the
+grant. When the next event starts 128 cycles later and issues its bin 0 in
+one cycle, its ``R_0`` is 95 and its pass opens in cycle 221 of the event
+before, while that event's grants of cycle 218 are still in flight. These
+grants must keep the ``NEU_ET_MIN`` and the parity of their own event.
+Events 5 to 8 of the ``limits`` run meet this condition twice, once on
+each bank, as listed in the table below.
+
+.. table:: Late grants in the limits run
+
+   =====  ============  =======================================================  ==============================
+   Event  NEU_ET_MIN    Traffic                                                  Neutrals at the pins
+   =====  ============  =======================================================  ==============================
+   5      8             Slow sweep. 30 tracks of bin 15 link two a cycle to      14, the last with ``pt`` 100
+                        slots 0, 2, 4 and 6 of bin 15, so bank 0's queue holds   in pin cycle 224 of the event
+                        entries of bin 15 until cycle 213 and bank 0 grants its
+                        last five clusters in cycles 214 to 218. The last is
+                        slot 8, without a link, at et 100. The clusters of bins
+                        0 to 13 have et 4 and form no neutral
+   6      200           Clusters at et 200 and 201 without a link, and at 260    Two, each with ``pt`` 201
+                        and 262 with linked pT 60 and 61
+   7      200           As event 5 on bank 1, with slots 1, 3, 5 and 7           14, the last with ``pt`` 300
+                        linked and slot 9 at et 300                              in pin cycle 224 of the event
+   8      400           As event 6, each et 200 higher                           Two, each with ``pt`` 401
+   =====  ============  =======================================================  ==============================
+
+``NEU_ET_MIN`` is programmed between events 4 and 5 and between events 6
+and 7, and committed in cycle 41 of events 5 and 7. The formatter holds no
+other candidate of events 5 and 7 when their late neutrals arrive, so these
+leave in cycles 222 and 223 instead of being dropped at the frame end. The
+generator fails to write the case unless, for events 5 and 7, the next
+event's ``R_0`` falls in cycle 223 of the event, the event has a grant in
+cycle 218, the neutral of that grant is above the event's own threshold
+and not above the next event's, and it is on the pins in its own frame.
+
+Each change in the table below was made in a copy of ``pfl_neutral.sv``
+outside the repository, and the bench was run on the copy (run tb27).
+
+.. table:: Late grant traffic on changed RTL
+
+   =================================================  ===========  ==========================================
+   Change                                             Runs failed  Failures of the limits run
+   =================================================  ===========  ==========================================
+   None                                               none         --
+   Threshold chosen by the pass parity, not by the    limits       Pin cycles 1224 and 1608 without their late
+   grant's own                                                     neutral
+   Candidate parity taken from the pass parity        limits       The same two, and ``NEUTRALS_DROPPED`` 22
+                                                                   for 20
+   Both, which undoes the change of the release       limits       The same two
+   Both, with the cases before events 5 to 8          none         --
+   =================================================  ===========  ==========================================
+
+A candidate with the next event's parity is dropped at the frame end, so
+either half of the change alone loses both late neutrals. In the simulator
+that ``make capacity-bench`` uses, the ``limits`` run passed on the release
+RTL and gave the same two mismatches with the change undone (run tb27).
+
+The accumulator bank compares its registered read decision with the rule
+in every cycle (assertion ``a_reads_rule``). The decision matters most in
+two cases beside a neutral grant. An update whose address its event first
+updated exactly 4 cycles earlier reads the macro, with the flag that the
+add stage sets in the cycle of the decision, and holds its own bank's
+grant while the other bank grants a cluster of another bin. An update
+whose address was first updated exactly 3 cycles earlier takes the
+forwarded sum, leaves the read port free and lets a grant go ahead. The
+generator counts such applies in every case, writes the counts to
+``info.txt`` and fails to write ``banks`` unless it holds at least one of
+each. The counts are given in the table below.
+
+.. table:: Applies beside a grant
+
+   ==============  ===========================  ================================
+   Run             Reads, first update 4 back   Forwarded, first update 3 back
+   ==============  ===========================  ================================
+   ``workload``    5                            17
+   ``forwarding``  0                            0
+   ``banks``       4                            12
+   ``full``        0                            0
+   ``config``      0                            0
+   ``resets``      2                            8
+   ``limits``      8                            15
+   ``fullevent``   0                            0
+   ``linkburst``   0                            0
+   ``mbist``       0                            1
+   ``modes``       1                            3
+   ``random``      12                           11
+   ==============  ===========================  ================================
+
+``forwarding`` has none, since its neutral passes start after its last
+link is applied. In ``banks``, bank 0 reads in cycles 760 to 763 (cycles
+168 to 171 of event 4) while bank 1 grants, and forwarded applies meet
+grants from cycle 573 (cycle 109 of event 3). In ``limits`` the reads come
+from events 5 and 7. On a copy of ``pfl_acc_bank.sv`` whose decision leaves
+out the add stage's flag, 10 of the 12 runs stop on ``a_reads_rule``. With
+the assertion removed as well, the same 10 runs fail on their outputs
+(``limits`` with 22 mismatches), and only ``full`` and ``fullevent`` pass
+(run tb27).
+
+The size of the neutral queue is the model's constant ``QN``, 24 in this
+release as ``NEUTRAL_QUEUE`` in the RTL. Every case is written with the
+checks of this section at that size. With the model at 24 and a copy of
+the RTL at 32, five runs failed (run tb24), so the bench sees the size of
+the queue.
+
 5 Register access timing
 ========================
 
@@ -476,6 +731,11 @@ and completes with ``OKAY`` after it.
 6 Capacity derived from the model
 =================================
 
+The figures of this section come from run cap6 of ``python3
+tests/gen_cases.py --capacity`` (29 s) with a neutral queue of 24
+entries. It prints the slowest sweep found, the losses of the capacity
+events and the fullest formatter queues.
+
 6.1 Sweep length
 ----------------
 
@@ -506,66 +766,95 @@ the odd bins' issue cycles (68) then sets the end.
 ------------------------------------
 
 No link is lost under the rules of the interface specification, section
-6.3, so only the neutral pass can lose a candidate. Its losses were
+6.3, so only the neutral pass and the formatter can lose a candidate. A
+cluster loses its neutral when it gets no grant by cycle 218, or when its
+neutral is still in the formatter after cycle 223. The losses were
 measured with the model on single events of 128 tracks and 128 clusters
 and on partly full ones, in the groups listed below. Items are placed in
 the middle of their bin, sent two a cycle from event cycle 0, in bin order
 or at random over the 64 cycles. Clusters of one bin lie 115 units apart in
-phi, and a linked track lies within 4 units of its cluster, so it links to
-that cluster under the reset configuration. Tracks have a pT of 1 to 200
-and clusters an et of 60,000 or more, so every grant forms a neutral and a
-loss is a cluster without a grant by cycle 218. The figures come from
-``python3 tests/gen_cases.py --capacity`` (about 35 s). The full events are
-given in the table below.
+phi, and a linked track lies within 4 units of a cluster of its bin drawn at
+random, so it links to that cluster under the reset configuration. In the
+groups linked on bank 0 only, the cluster is drawn among the even slots.
+One group takes instead the linked event of the ``fullevent`` run, whose
+track ``j`` links to cluster ``j``, in 20 random orders. Tracks have a pT
+of 1 to 200 and clusters an et of 60,000 or more, so every grant forms a
+neutral.
+
+The full events are given in the table below. Lost counts the neutrals
+lost in the group and Mean the neutrals lost per event. No grant and Frame
+end split Lost by where the neutrals were lost. Early counts the frame
+slots left empty before cycle ``R_0 + 5``, and By links the neutrals lost
+beyond the same items without links.
 
 .. table:: Neutrals lost in full events of 128 tracks and 128 clusters
 
-   ============================================  ======  ======  ====  ===================================
-   Group                                         Events  Losing  Most  Cause
-   ============================================  ======  ======  ====  ===================================
-   8 and 8 in every bin, no links, bin order     1       0       0     --
-   8 and 8 in every bin, no links, random order  20      0       0     --
-   8 and 8 in every bin, linked                  1       1       11    Link cycles
-   8 and 8 in every bin, linked on bank 0 only   1       1       47    Link cycles
-   Random over the bins, no links                100     100     19    Frame slots (98), bank imbalance (2)
-   Random over the bins, linked                  100     100     42    Link cycles
-   Clusters 9 and 7 in turn, no links            5       5       13    Bank imbalance
-   Clusters 9 and 7 in turn, linked              5       5       30    Link cycles
-   Clusters 11 and 5 in turn, no links           5       5       15    Bank imbalance
-   Clusters 11 and 5 in turn, linked             5       5       38    Link cycles
-   One track in bin 0, no links                  5       5       10    Frame slots
-   One track in bin 0, linked                    5       5       28    Link cycles
-   Worst counts found by search, no links        1       1       24    Frame slots
-   Worst counts found by search, linked          1       1       47    Link cycles
-   Worst found, linked on bank 0 only            1       1       55    Link cycles
-   ============================================  ======  ======  ====  ===================================
+   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
+   Group                                             Events  Losing  Most  Lost  Mean   No grant  Frame end  Early  By links  Cause
+   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
+   8 and 8 in every bin, no links, bin order         1       0       0     0     0.00   0         0          0      0         --
+   8 and 8 in every bin, no links, random order      20      0       0     0     0.00   0         0          0      0         --
+   8 and 8 in every bin, linked, bin order           1       0       0     0     0.00   0         0          0      0         --
+   8 and 8 in every bin, linked, random order        20      0       0     0     0.00   0         0          0      0         --
+   8 and 8, one link a cluster, random order         20      0       0     0     0.00   0         0          0      0         --
+   8 and 8 in every bin, linked on bank 0 only       1       1       17    17    17.00  17        0          0      17        Links
+   Random over the bins, no links                    100     10      4     20    0.20   1         19         18     0         Idle lanes (9), grant rate (1)
+   Random over the bins, linked                      100     11      6     26    0.26   3         23         22     1         Idle lanes (9), grant rate (1), links (1)
+   Clusters 9 and 7 in turn, no links                5       5       4     20    4.00   20        0          0      0         Bank imbalance (5)
+   Clusters 9 and 7 in turn, linked                  5       5       5     20    4.00   20        0          0      0         Bank imbalance (4), links (1)
+   Clusters 9 and 7 in turn, linked on bank 0 only   5       5       10    40    8.00   40        0          0      20        Links (5)
+   Clusters 11 and 5 in turn, no links               5       5       3     15    3.00   15        0          0      0         Bank imbalance (5)
+   Clusters 11 and 5 in turn, linked                 5       5       5     18    3.60   18        0          0      3         Bank imbalance (3), links (2)
+   Clusters 11 and 5 in turn, linked on bank 0 only  5       5       9     36    7.20   36        0          0      21        Links (5)
+   One track in bin 0, no links                      5       0       0     0     0.00   0         0          0      0         --
+   One track in bin 0, linked                        5       0       0     0     0.00   0         0          0      0         --
+   One track in bin 0, linked on bank 0 only         5       5       16    71    14.20  71        0          0      71        Links (5)
+   Worst counts found by search, no links            1       1       10    10    10.00  0         10         10     0         Idle lanes
+   Worst counts found by search, linked              1       1       8     8     8.00   8         0          0      8         Links
+   Worst found, linked on bank 0 only                1       1       21    21    21.00  21        0          0      21        Links
+   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
 
 The groups with clusters in turn place 8 tracks in every bin. The group
 with one track in bin 0 places 9 tracks in bins 1 to 7, 8 in bins 8 to 15
-and 8 clusters in every bin. The search moved single items between bins from six
-random starts and kept every move that lost no fewer neutrals. A loss is
-put down to link cycles when the same items without links lose fewer, to
-bank imbalance when one bank loses while the other ends its walk before
-cycle 218, and to frame slots otherwise.
+and 8 clusters in every bin. The search moved single items between bins
+from six random starts and kept every move that lost no fewer neutrals. A
+loss is put down to links when the same items without links lose fewer,
+to idle lanes when the frame left a slot empty before ``R_0 + 5``, to bank
+imbalance when one bank loses while the other ends its walk before cycle
+218, and to the grant rate otherwise. A By links count can be lower than
+the losses put down to links, since the same items without links can
+lose more in another event of the group.
 
-The three causes are these.
+A full event needs every one of the 256 slots of its frame, so each empty
+slot loses a neutral. The causes are these.
 
-* Frame slots. A neutral needs a formatter slot that no charged candidate
-  takes, from cycle ``R_0 + 5`` to 223. These slots number ``2 (219 -
-  R_0) - 128`` plus the charged candidates that arrive before ``R_0 + 5``.
-  The event with 8 tracks and 8 clusters in every bin has ``R_0 = 105``
-  and 28 charged candidates before cycle 110, so exactly 128 slots. Every
-  idle lane and every issue cycle lost to the loader before ``R_0 + 5``
-  costs one or two slots, and all 100 random full events without links had
-  fewer than 128 (114 in the worst).
-* Bank imbalance. Each bank grants at most one cluster a cycle and walks
-  only the clusters of its slot parity. A bin with an odd count gives bank
-  0 one cluster more, so with 9 and 7 clusters in turn bank 0 holds 72 and
-  bank 1 56, and bank 0 loses while bank 1 idles.
-* Link cycles. A bank grants only in a cycle in which it applies no entry.
-  In the worst event of each linked group, grants waited for an apply in
-  101 to 114 bank cycles of the pass, and a cluster whose bin and bank have
-  a secondary sum also waits for the other bank.
+* Idle lanes. Charged candidates arrive from cycle 91 and neutrals from
+  ``R_0 + 5``, so the slots of cycles 96 to ``R_0 + 4`` carry charged
+  candidates alone. The charged queue holds at most 10 when the frame
+  opens, so a lane that is idle for more than ten lane cycles before then
+  leaves a slot empty. In the random full events, 40 of the 46 lost
+  neutrals are such slots.
+* Grant rate. A slot after ``R_0 + 4`` is left empty when neither queue
+  holds a candidate of the event, because the banks grant one cluster a
+  cycle each, only clusters of their own slot parity and not while the
+  loader reads the cluster's SRAM. The neutrals that this delays are left
+  in the formatter at the frame end, or their clusters get no grant by
+  cycle 218.
+* Bank imbalance. Neither bank grants without a free neutral queue entry.
+  With 9 and 7 or 11 and 5 clusters in turn, bank 0 holds more clusters
+  than bank 1, and after those waits it still has clusters left at cycle
+  218 when bank 1 has ended its walk. With a neutral queue of 32 entries
+  these groups lost nothing (run cap3).
+* Links. A bank grants beside its own apply unless the applied entry reads
+  its sum from the macro or an entry of the neutral's bin is queued, and a
+  grant that reads a secondary sum needs the same of the other bank. Links
+  drawn among the clusters of both banks cost at most 2 neutrals in any
+  event measured but the worst one found by the search, which loses 8 to
+  them. Links into bank 0 alone overflow its queue into bank 1 for
+  secondary sums, and bank 1 does not grant beside a grant that reads one,
+  so bank 1's clusters go without a grant. In the full event of 8 and 8 in
+  every bin, bank 1 lost 17 and waited for the port in 23 cycles of the
+  pass.
 
 Partly full events of ``n`` tracks and ``n`` clusters, placed at random
 over the bins and the 64 cycles, gave the results in the table below, 20
@@ -579,32 +868,35 @@ events for each ``n``.
    64     0, 0                            0, 0
    80     0, 0                            0, 0
    96     0, 0                            0, 0
-   104    0, 0                            2, 6
-   112    0, 0                            17, 15
-   120    3, 5                            20, 20
+   104    0, 0                            0, 0
+   112    0, 0                            0, 0
+   120    0, 0                            0, 0
    =====  ==============================  ==============================
 
 The fullest events that lose nothing are therefore the full event with 8
-tracks and 8 clusters in every bin and no links, in any order of its items,
-random events of up to 112 tracks and 112 clusters without links, and
-random events of up to 96 tracks and 96 clusters with every track linked.
-These bounds are the largest ``n`` for which none of the 20 events lost,
-not a proof for every distribution. The ``fullevent`` run checks the first
-of them at the pins.
+tracks and 8 clusters in every bin, without links or with links drawn
+among the clusters of its bins, in bin order and in every random order
+tried, and random events of up to 120 tracks and 120 clusters, with or
+without links. Random full events lose 0.20 neutrals per event without
+links and 0.26 with links, at most 4 and 6. These bounds hold for the events
+measured, not for every distribution. The ``fullevent`` run checks the
+unlinked and the linked full event at the pins, and the ``capacity`` case
+the losses of random full events (section 4.5).
 
-6.3 Formatter arrivals
-----------------------
+6.3 Formatter queues
+--------------------
 
-Charged candidates arrive from event cycle 96 to ``issue_end(15) + 18``,
-one from each lane at most. A bank grants only when the charged
-candidates of cycle ``y + 5`` leave a slot free, and bank 1 only into a
-slot that bank 0 does not take, so at most two candidates arrive in a
-cycle. Neutral candidates arrive from ``R_0 + 5`` to 223, and the next
-event's first arrival is no earlier than cycle 224 of this one, so each
-candidate is on the pins within event cycles 97 to 224 (the interface
-specification, section 6.5). The model checks both conditions in every
-cycle of every case and of the capacity runs, and the most candidates it
-has seen arrive in one cycle is two.
+Charged candidates arrive from event cycle 91 to ``issue_end(15) + 13``,
+at most two a cycle, and neutral candidates from ``R_0 + 5`` to 223, at
+most one from each bank. The model checks at the end of every cycle of
+every case and of the capacity runs that the charged queue holds at most
+10 candidates and the neutral queue at most 24, and that no charged
+candidate is left at the end of its frame. The fullest queues seen hold
+exactly 10 and 24, in the cases and in the capacity events alike. The
+charged queue reaches 10 in ``forwarding``, ``banks``, ``full``,
+``config``, ``limits``, ``fullevent``, ``random`` and ``capacity``, and
+the neutral queue reaches 24 in ``workload``, ``banks``, ``full``,
+``config``, ``limits``, ``fullevent``, ``random`` and ``capacity``.
 
 7 Not covered
 =============
@@ -629,6 +921,12 @@ The items below are not checked by these runs.
   pins unchanged. The fault bench covers the fail bits (section 9).
 * The refusal bound of 256 cycles with one lane, which the block does not
   build. The register unit bench checks it (section 9.5).
+* An entry applied after cycle 219 of its event, which never reads the
+  macro. A read there could only delay a grant of the next event, whose
+  pass starts in its cycle 95 (cycle 223 of this event) at the earliest.
+  With the slowest sweep found (section 6.1) the last link arrives by cycle
+  202 and the last entry is applied by cycle 217, so no case can show the
+  rule at the pins. The model's self-test checks it.
 
 8 Mutation analysis
 ===================

@@ -6,7 +6,7 @@
 import math
 import sys
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 # ---------------------------------------------------------------------------
 # Constants
@@ -16,12 +16,18 @@ P             = 128
 L             = 224
 LS            = 72
 IS            = 78
-A             = 18
+A             = 14
+C             = 13
 B             = 5
 QL            = 16
+QC            = 10
+QN            = 24
 INPUT_CYCLES  = 64
 FRAME_FIRST   = L - P + 1
+LEAVE_FIRST   = FRAME_FIRST - 1
+LEAVE_LAST    = L - 1
 NEUTRAL_LAST  = L - 1 - B
+FLAGS_LAST    = 219
 
 BINS          = 16
 EDGES         = 15
@@ -58,9 +64,16 @@ TEST_QUIET     = 224
 TEST_MACROS    = 14
 
 # why a bank with a cluster left holds its grant in a cycle of the pass:
-# bin not closed, own bank applying, loader on the SRAM, other bank applying
-# under a secondary read, no formatter slot, other bank's grant on the port
-WAIT_REASONS = ("closed", "link", "loader", "secondary", "slots", "port")
+# bin not closed, an entry of the bin queued in the own bank or its read
+# port taken by an apply, loader on the SRAM, the same on the other bank
+# under a secondary read, no free neutral queue entry, other bank's grant
+# on the port
+WAIT_REASONS = ("closed", "link", "loader", "secondary", "queue", "port")
+
+# An update takes a sum written 1 to 3 cycles back from the writes in
+# flight, so it reads the macro only for an address that its event first
+# updated 4 or more cycles back.
+FORWARD_DEPTH = 3
 
 COUNTER_NAMES = (
     "EVENTS",
@@ -299,6 +312,8 @@ class Cluster:
     count: int = 0
     linked_sum: int = 0
     linked_count: int = 0
+    secondary: bool = False
+    first_update: list = field(default_factory=lambda: [None, None])
 
     @staticmethod
     def from_word(word):
@@ -352,12 +367,12 @@ class Event:
         self.issue = {}
         self.closed = None
         self.loader_reads = {}
-        self.secondary = [[False] * BANKS for _ in range(BINS)]
         self.neutral_order = [[], []]
         self.neutral_next = [0, 0]
         self.stats = {"tracks_in": 0, "clusters_in": 0, "charged": 0, "linked": 0,
                       "secondary": 0, "conflicts": 0, "granted": 0, "neutrals": 0,
-                      "neutrals_dropped": 0, "shared": 0, "sent": 0, "queue_peak": 0,
+                      "neutrals_dropped": 0, "frame_dropped": 0, "shared": 0, "sent": 0,
+                      "queue_peak": 0, "early_empty": 0,
                       "first_pin": None, "last_pin": None, "last_grant": None, "bank_last_grant": [None, None],
                       "waits": {reason: [0, 0] for reason in WAIT_REASONS}}
 
@@ -425,6 +440,12 @@ class LinkEntry:
 
 
 @dataclass
+class BankPort:
+    queued: set          # (event, bin) of every entry in the queue, the applied one included
+    reads: bool = False  # the applied entry reads its sum from the macro
+
+
+@dataclass
 class Access:
     cycle: int
     action: str          # write, read, core_reset, apb_reset
@@ -443,10 +464,10 @@ class Access:
 class Linker:
     def __init__(self):
         self.reset_core()
-        self.arrival_peak = 0
+        self.held_peak = [0, 0]
         self.events_log = []
         self.activity = {"starts": [], "counts": set(), "traffic": set(), "output": set(),
-                         "test_edges": []}
+                         "test_edges": [], "applies": [], "grants": []}
 
     def reset_core(self):
         for event in getattr(self, "live", []):
@@ -460,8 +481,12 @@ class Linker:
         self.live = []
         self.input_event = None
         self.link_queue = [deque() for _ in range(BANKS)]
-        self.lane_arrivals = {}
+        self.link_arrivals = {}
+        self.charged_arrivals = {}
         self.neutral_arrivals = {}
+        self.grants_at = {}
+        self.charged_queue = deque()
+        self.neutral_queue = deque()
         self.test_start = None
         self.test_fail = 0
         self.test_request = None
@@ -608,31 +633,30 @@ class Linker:
                 if track is None:
                     continue
                 cluster = best_link(event.config, window, track)
-                self.lane_arrivals.setdefault(cycle + A, []).append((lane, event, track, cluster))
+                self.charged_arrivals.setdefault(cycle + C, []).append((lane, event, track, cluster))
+                if cluster is not None:
+                    self.link_arrivals.setdefault(cycle + A, []).append((lane, event, track, cluster))
 
         # accumulator banks
-        arrivals = sorted(self.lane_arrivals.pop(cycle, []), key=lambda a: a[0])
-        applying = self.bank_cycle(cycle, arrivals)
-        self.grant_cycle(cycle, applying)
+        arrivals = sorted(self.link_arrivals.pop(cycle, []), key=lambda a: a[0])
+        ports = self.bank_cycle(cycle, arrivals)
+        self.grant_cycle(cycle, ports)
 
         # formatter
-        candidates = []
-        for lane, event, track, cluster in arrivals:
+        charged = []
+        for lane, event, track, cluster in sorted(self.charged_arrivals.pop(cycle, []), key=lambda a: a[0]):
             if cluster is None:
                 word = make_candidate(track.pt, track.eta, track.phi, TYPE_UNLINKED, 0)
             else:
                 word = make_candidate(track.pt, track.eta, track.phi, TYPE_LINKED, cluster.link)
                 event.stats["linked"] += 1
             event.stats["charged"] += 1
-            candidates.append((event, word))
+            charged.append((event, word))
         neutrals = self.neutral_arrivals.pop(cycle, {})
-        for bank in range(BANKS):
-            if bank in neutrals:
-                candidates.append(neutrals[bank])
-        return self.formatter_cycle(cycle, candidates)
+        return self.formatter_cycle(cycle, charged, [neutrals[bank] for bank in range(BANKS) if bank in neutrals])
 
-    # Appends and applies of both banks in one cycle. Returns which banks
-    # apply an entry.
+    # Appends and applies of both banks in one cycle. Returns each bank's
+    # queued bins and whether its apply takes the read port.
     def bank_cycle(self, cycle, arrivals):
         links = [(event, track, cluster) for lane, event, track, cluster in arrivals
                  if cluster is not None]
@@ -656,7 +680,8 @@ class Linker:
             if len(self.link_queue[home]) >= QL:
                 bank = 1 - home
                 entry.part = 1
-                entry.event.secondary[entry.cluster.bin][home] = True
+                if cycle <= entry.event.start + FLAGS_LAST:
+                    entry.cluster.secondary = True
                 entry.event.stats["secondary"] += 1
                 if len(self.link_queue[bank]) >= QL:
                     raise ScheduleError(f"event {entry.event.number}: both link queues full in cycle {cycle}")
@@ -664,13 +689,22 @@ class Linker:
             peak = max(entry.event.stats["queue_peak"], len(self.link_queue[bank]))
             entry.event.stats["queue_peak"] = peak
 
-        applying = [bool(queue) for queue in self.link_queue]
-        for queue in self.link_queue:
+        ports = []
+        for bank, queue in enumerate(self.link_queue):
+            port = BankPort({(entry.event, entry.cluster.bin) for entry in queue})
             if queue:
                 entry = queue.popleft()
+                first = entry.cluster.first_update[entry.part]
+                owner = cycle <= entry.event.start + FLAGS_LAST
+                if first is None and owner:
+                    entry.cluster.first_update[entry.part] = cycle
+                elif first is not None:
+                    port.reads = owner and first < cycle - FORWARD_DEPTH
                 entry.cluster.sum += sum(t.pt for t in entry.tracks)
                 entry.cluster.count += len(entry.tracks)
-        return applying
+                self.activity["applies"].append((cycle, bank, entry, owner, port.reads))
+            ports.append(port)
+        return ports
 
     def passing_event(self, cycle, bank):
         for event in self.live:
@@ -685,9 +719,16 @@ class Linker:
         return any(sram in other.loader_reads.get(cycle, ()) for other in self.live
                    if other.parity == event.parity)
 
+    # Free entries of the neutral queue for the grants of a cycle. Every
+    # grant still in flight holds an entry, also one that forms no neutral.
+    def neutral_room(self, cycle):
+        flight = sum(self.grants_at.get(y, 0) for y in range(cycle - B, cycle))
+        self.grants_at = {y: count for y, count in self.grants_at.items() if y >= cycle - 2 * B}
+        return QN - len(self.neutral_queue) - flight
+
     # neutral grants of both banks, after the applies of the cycle
-    def grant_cycle(self, cycle, applying):
-        free = 2 - len(self.lane_arrivals.get(cycle + B, []))
+    def grant_cycle(self, cycle, ports):
+        free = self.neutral_room(cycle)
         offers = [None, None]
         waits = [None, None]
         for bank in range(BANKS):
@@ -695,28 +736,29 @@ class Linker:
             if event is None:
                 continue
             cluster = event.neutral_order[bank][event.neutral_next[bank]]
-            secondary = event.secondary[cluster.bin][bank]
+            secondary = cluster.secondary
+            busy = [ports[j].reads or (event, cluster.bin) in ports[j].queued for j in range(BANKS)]
             if cycle < event.start + event.closed[cluster.bin]:
                 waits[bank] = (event, "closed")
-            elif applying[bank]:
+            elif busy[bank]:
                 waits[bank] = (event, "link")
             elif self.loader_reading(event, cluster, cycle + 1):
                 waits[bank] = (event, "loader")
-            elif secondary and applying[1 - bank]:
+            elif secondary and busy[1 - bank]:
                 waits[bank] = (event, "secondary")
             else:
                 offers[bank] = (event, cluster, secondary)
 
         grant = [offers[0] is not None and free >= 1, False]
         if offers[1] is not None:
-            grant[1] = free == 2 or (free == 1 and not grant[0])
+            grant[1] = free >= 2 or (free == 1 and not grant[0])
             if not grant[1]:
-                waits[1] = (offers[1][0], "slots")
+                waits[1] = (offers[1][0], "queue")
             elif grant[0] and (offers[0][2] or offers[1][2]):
                 grant[1] = False
                 waits[1] = (offers[1][0], "port")
         if offers[0] is not None and not grant[0]:
-            waits[0] = (offers[0][0], "slots")
+            waits[0] = (offers[0][0], "queue")
 
         for bank in range(BANKS):
             if waits[bank] is not None:
@@ -726,6 +768,8 @@ class Linker:
                 self.grant(cycle, bank, *offers[bank])
 
     def grant(self, cycle, bank, event, cluster, secondary):
+        self.activity["grants"].append((cycle, bank, event, cluster))
+        self.grants_at[cycle] = self.grants_at.get(cycle, 0) + 1
         event.neutral_next[bank] += 1
         event.stats["granted"] += 1
         event.stats["last_grant"] = cycle - event.start
@@ -744,37 +788,57 @@ class Linker:
             event.stats["neutrals"] += 1
             self.neutral_arrivals.setdefault(cycle + B, {})[bank] = (event, word)
 
-    def formatter_cycle(self, cycle, candidates):
-        pin = cycle + 1
-        self.arrival_peak = max(self.arrival_peak, len(candidates))
+    def formatter_cycle(self, cycle, charged, neutrals):
+        for event, word in charged + neutrals:
+            if cycle > event.start + LEAVE_LAST:
+                raise ScheduleError(f"event {event.number}: candidate arrives in cycle {cycle}, "
+                                    f"after its frame")
+        self.charged_queue.extend(charged)
+        self.neutral_queue.extend(neutrals)
 
-        # The formatter has no queue, so an arrival that would need one is a
-        # schedule error rather than a drop.
-        if len(candidates) > 2:
-            raise ScheduleError(f"{len(candidates)} candidates arrive in cycle {cycle}")
-        for event, word in candidates:
-            if not event.start + FRAME_FIRST <= pin <= event.start + L:
-                raise ScheduleError(f"event {event.number}: candidate on the pins in cycle {pin}, "
-                                    f"outside its frame {event.start + FRAME_FIRST} to {event.start + L}")
+        # up to two of the framed event's candidates, charged ones first
+        framed = [e for e in self.live if e.start + LEAVE_FIRST <= cycle <= e.start + LEAVE_LAST]
+        event = framed[0] if framed else None
+        leaving = []
+        for queue in (self.charged_queue, self.neutral_queue):
+            while event is not None and queue and len(leaving) < 2 and queue[0][0] is event:
+                leaving.append(queue.popleft()[1])
 
-        framed = [e for e in self.live if e.start + FRAME_FIRST <= pin <= e.start + L]
-        if not framed:
-            return 0
-        event = framed[0]
-        leaving = [word for _, word in candidates]
-        if leaving:
-            event.stats["sent"] += len(leaving)
-            if event.stats["first_pin"] is None:
-                event.stats["first_pin"] = pin
-            event.stats["last_pin"] = pin
-        if pin == event.start + L:
+        if event is not None:
+            stats = event.stats
+            stats["sent"] += len(leaving)
+            if cycle < event.start + event.closed[0] + B:
+                stats["early_empty"] += 2 - len(leaving)
+            if leaving:
+                if stats["first_pin"] is None:
+                    stats["first_pin"] = cycle + 1
+                stats["last_pin"] = cycle + 1
+
+        # frame end: charged candidates must be gone, neutrals left are dropped
+        last = event is not None and cycle == event.start + LEAVE_LAST
+        if last:
+            if any(owner is event for owner, _ in self.charged_queue):
+                raise ScheduleError(f"event {event.number}: charged candidates left at its frame end "
+                                    f"in cycle {cycle}")
+            kept = deque(item for item in self.neutral_queue if item[0] is not event)
+            dropped = len(self.neutral_queue) - len(kept)
+            self.neutral_queue = kept
+            event.stats["frame_dropped"] += dropped
+            self.count(cycle, NEUTRALS_DROPPED, dropped)
             self.live.remove(event)
 
+        held = (len(self.charged_queue), len(self.neutral_queue))
+        if held[0] > QC or held[1] > QN:
+            raise ScheduleError(f"formatter holds {held[0]} charged and {held[1]} neutral candidates "
+                                f"after cycle {cycle}, more than {QC} and {QN}")
+        self.held_peak = [max(peak, now) for peak, now in zip(self.held_peak, held)]
+
+        if event is None:
+            return 0
         valid = (1 if len(leaving) > 0 else 0) | (2 if len(leaving) > 1 else 0)
         low = leaving[0] if len(leaving) > 0 else 0
         high = leaving[1] if len(leaving) > 1 else 0
-        last = 1 if pin == event.start + L else 0
-        return pack_output(last, valid, low, high)
+        return pack_output(int(last), valid, low, high)
 
     # -----------------------------------------------------------------------
     # Run
@@ -881,35 +945,39 @@ def self_test(wrong=False):
     registers[REG_EDGE + 4 * 3] = 1000
     expect("bin of eta 0, one edge moved up", Config(registers).bin_of(0), 7)
 
-    # bank conflicts against merges, and entries past a full home queue
-    def conflicts(targets, queued=(0, 0)):
+    # bank conflicts against merges, and entries past a full home queue;
+    # returns the slots of bin 4 whose secondary flag is set
+    def conflicts(slots, queued=(0, 0), cycle=100):
         linker = Linker()
         event = Event(0, 0, config)
+        targets = {slot: Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in slots}
         filler = Cluster(0, 50, 0, 0, bin=9, slot=0)
         for bank in range(BANKS):
             linker.link_queue[bank].extend(LinkEntry(event, filler, [track]) for _ in range(queued[bank]))
-        arrivals = [(lane, event, Track(0, 10, 0, 0, 5), cluster) for lane, cluster in enumerate(targets)]
+        arrivals = [(lane, event, Track(0, 10, 0, 0, 5), targets[slot]) for lane, slot in enumerate(slots)]
         try:
-            linker.bank_cycle(100, arrivals)
+            linker.bank_cycle(cycle, arrivals)
         except ScheduleError:
             return "both full"
-        counted = linker.delayed_counts.get(100 + CONFLICT_DELAY, []).count(BANK_CONFLICTS)
+        counted = linker.delayed_counts.get(cycle + CONFLICT_DELAY, []).count(BANK_CONFLICTS)
         lengths = tuple(len(queue) for queue in linker.link_queue)
-        return counted, lengths, event.secondary[4], linker.counters[LINKS_DROPPED]
+        flagged = tuple(slot for slot, cluster in sorted(targets.items()) if cluster.secondary)
+        return counted, lengths, flagged, linker.counters[LINKS_DROPPED]
 
-    even = [Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in (0, 2)]
-    odd = [Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in (1, 3)]
-    expect("conflict on bank 0", conflicts(even), (1, (1, 0), [False, False], 0))
-    expect("conflict on bank 1", conflicts(odd), (1, (0, 1), [False, False], 0))
-    expect("merged pair", conflicts([even[0], even[0]]), (0, (0, 0), [False, False], 0))
-    expect("one link on each bank", conflicts([even[0], odd[0]]), (0, (0, 0), [False, False], 0))
-    expect("lane 1 past a full queue", conflicts(even, (15, 0)), (1, (15, 0), [True, False], 0))
-    expect("both lanes past a full queue", conflicts(even, (16, 0)), (1, (15, 1), [True, False], 0))
-    expect("odd cluster past a full queue", conflicts([odd[0]], (3, 16)), (0, (3, 15), [False, True], 0))
-    expect("both queues full", conflicts([odd[0]], (16, 16)), "both full")
+    expect("conflict on bank 0", conflicts((0, 2)), (1, (1, 0), (), 0))
+    expect("conflict on bank 1", conflicts((1, 3)), (1, (0, 1), (), 0))
+    expect("merged pair", conflicts((0, 0)), (0, (0, 0), (), 0))
+    expect("one link on each bank", conflicts((0, 1)), (0, (0, 0), (), 0))
+    expect("lane 1 past a full queue", conflicts((0, 2), (15, 0)), (1, (15, 0), (2,), 0))
+    expect("both lanes past a full queue", conflicts((0, 2), (16, 0)), (1, (15, 1), (0, 2), 0))
+    expect("odd cluster past a full queue", conflicts((1,), (3, 16)), (0, (3, 15), (1,), 0))
+    expect("secondary entry in cycle 219", conflicts((1,), (3, 16), 219), (0, (3, 15), (1,), 0))
+    expect("secondary entry in cycle 220", conflicts((1,), (3, 16), 220), (0, (3, 15), (), 0))
+    expect("both queues full", conflicts((1,), (16, 16)), "both full")
     probe = Cluster(0, 50, 0, 0, bin=4, slot=2)
+    filler = Cluster(0, 50, 0, 0, bin=4, slot=0)
     linker = Linker()
-    linker.link_queue[0].extend(LinkEntry(Event(0, 0, config), even[0], [track]) for _ in range(16))
+    linker.link_queue[0].extend(LinkEntry(Event(0, 0, config), filler, [track]) for _ in range(16))
     linker.bank_cycle(100, [(0, Event(0, 0, config), Track(0, 33, 0, 0, 5), probe)])
     expect("secondary entry applied at once", (probe.sum, probe.count), (33, 1))
 
@@ -919,37 +987,98 @@ def self_test(wrong=False):
     event.clusters[2] = [Cluster(0, 50, 0, 0, bin=2, slot=s) for s in range(3)]
     event.clusters[3] = [Cluster(0, 50, 0, 0, bin=3, slot=0)]
     event.plan()
-    expect("R_0, R_14 and R_15", (event.closed[0], event.closed[14], event.closed[15]), (100, 114, 115))
+    expect("R_0, R_14 and R_15", (event.closed[0], event.closed[14], event.closed[15]), (96, 110, 111))
     expect("loader reads of pair 1", (event.loader_reads.get(77), event.loader_reads.get(78)),
            ({(0, 0), (0, 1), (1, 0)}, {(0, 0)}))
 
-    # grant rules of both banks in cycle 120
-    def grants(free=2, applying=(False, False), secondary=(False, False), closed=100, loader=()):
+    # Grant rules of both banks in cycle 120. Bank 0's next cluster is in
+    # bin 3 and bank 1's in bin 4. The neutral queue holds held entries,
+    # and the banks granted once in each cycle of flight. Each bank's link
+    # queue holds entries given as (bin, cycles back to the first update of
+    # the entry's address or None, and the start of another event that owns
+    # the entry); the first is applied. A neighbour is a second cluster of
+    # the bin and bank, with its secondary flag set.
+    def grants(held=0, flight=(), queues=((), ()), secondary=(False, False), neighbour=(False, False),
+               closed=100, loader=()):
         linker = Linker()
         event = Event(0, 0, config)
-        clusters = [Cluster(0, 500, 0, 0, bin=3, slot=slot) for slot in (0, 1)]
-        event.clusters[3] = clusters
-        event.closed = [closed] * BINS
-        event.neutral_order = [[clusters[0]], [clusters[1]]]
-        event.secondary[3] = list(secondary)
+        for bank in range(BANKS):
+            cluster = Cluster(0, 500, 0, 0, bin=3 + bank, slot=bank)
+            cluster.secondary = secondary[bank]
+            event.clusters[cluster.bin] = [cluster]
+            if neighbour[bank]:
+                event.clusters[cluster.bin].append(Cluster(0, 500, 0, 0, bin=3 + bank, slot=bank + 2,
+                                                           secondary=True))
+            event.neutral_order[bank] = list(event.clusters[cluster.bin])
+        event.closed = [100] * BINS
+        event.closed[3:5] = [closed, closed]
         event.loader_reads = {121: set(loader)}
         linker.live.append(event)
-        linker.lane_arrivals[125] = [None] * (2 - free)
-        linker.grant_cycle(120, list(applying))
-        return tuple(event.neutral_next)
+        for bank, entries in enumerate(queues):
+            for b, back, *owner in entries:
+                target = Cluster(0, 500, 0, 0, bin=b, slot=2 + bank)
+                if back is not None:
+                    target.first_update[0] = 120 - back
+                entry_event = Event(1, owner[0], config) if owner else event
+                linker.link_queue[bank].append(LinkEntry(entry_event, target, [track]))
+        linker.neutral_queue.extend((event, 0) for _ in range(held))
+        for cycle in flight:
+            linker.grants_at[cycle] = linker.grants_at.get(cycle, 0) + 1
+        linker.grant_cycle(120, linker.bank_cycle(120, []))
+        reasons = [next((reason for reason, banks in event.stats["waits"].items() if banks[bank]), None)
+                   for bank in range(BANKS)]
+        return tuple(event.neutral_next + reasons)
 
-    expect("both banks, two free slots", grants(), (1, 1))
-    expect("one free slot goes to bank 0", grants(free=1), (1, 0))
-    expect("one free slot, bank 0 applying", grants(free=1, applying=(True, False)), (0, 1))
-    expect("no free slot", grants(free=0), (0, 0))
-    expect("bank 0 reads a secondary sum", grants(secondary=(True, False)), (1, 0))
-    expect("bank 1 reads a secondary sum", grants(secondary=(False, True)), (1, 0))
-    expect("secondary read against an apply", grants(applying=(True, False), secondary=(False, True)), (0, 0))
-    expect("bank 0 secondary against bank 1 apply", grants(applying=(False, True), secondary=(True, False)),
-           (0, 0))
-    expect("loader on the SRAM of bank 0's cluster", grants(loader=[(1, 0)]), (0, 1))
-    expect("loader on another SRAM", grants(loader=[(0, 0), (0, 1)]), (1, 0) if wrong else (1, 1))
-    expect("bin not closed", grants(closed=121), (0, 0))
+    # The neutral queue fills are written from QN, unlike the other
+    # expectations, so that its size is set in one place.
+    reading = [(9, 4)]
+    expect("both banks, two free entries", grants(held=QN - 2), (1, 1, None, None))
+    expect("one free entry goes to bank 0", grants(held=QN - 1), (1, 0, None, "queue"))
+    expect("one free entry, bank 0's apply reads", grants(held=QN - 1, queues=(reading, ())), (0, 1, "link", None))
+    expect("no free entry", grants(held=QN), (0, 0, "queue", "queue"))
+    expect("grant of cycle 114 arrived", grants(held=QN - 4, flight=(114, 115, 119)), (1, 1, None, None))
+    expect("grants of cycles 115 and 119 in flight", grants(held=QN - 3, flight=(114, 115, 119)),
+           (1, 0, None, "queue"))
+    expect("bank 0 reads a secondary sum", grants(secondary=(True, False)), (1, 0, None, "port"))
+    expect("bank 1 reads a secondary sum", grants(secondary=(False, True)), (1, 0, None, "port"))
+    expect("secondary flag of another cluster of the bin", grants(neighbour=(True, True)), (1, 1, None, None))
+    expect("loader on the SRAM of bank 0's cluster", grants(loader=[(1, 0)]), (0, 1, "loader", None))
+    expect("loader on another SRAM", grants(loader=[(0, 0), (1, 1)]),
+           (1, 0, None, "loader") if wrong else (1, 1, None, None))
+    expect("bin not closed", grants(closed=121), (0, 0, "closed", "closed"))
+
+    linker = Linker()
+    faint = Cluster(0, 3, 0, 0, bin=3, slot=0)
+    linker.grant(116, 0, Event(0, 0, config), faint, False)
+    expect("grant without a neutral holds an entry",
+           (len(linker.neutral_arrivals), linker.neutral_room(120), linker.neutral_room(122)), (0, QN - 1, QN))
+
+    # applies beside grants: first updates, forwarding distances 1 to 3, a
+    # read of the macro from distance 4, and entries of an event that no
+    # longer owns the flags
+    expect("apply of a first update beside a grant", grants(queues=([(9, None)], ())), (1, 1, None, None))
+    expect("apply forwarded from 3 back beside a grant", grants(queues=([(9, 3)], ())), (1, 1, None, None))
+    expect("apply that reads blocks the grant", grants(queues=(reading, ())), (0, 1, "link", None))
+    expect("apply that reads on bank 1", grants(queues=((), reading)), (1, 0, None, "link"))
+    expect("apply in cycle 219 of its event reads", grants(queues=([(9, 4, -99)], ())), (0, 1, "link", None))
+    expect("apply in cycle 220 of its event never reads", grants(queues=([(9, 4, -100)], ())),
+           (1, 1, None, None))
+    expect("applied entry of the neutral's bin", grants(queues=([(3, None)], ())), (0, 1, "link", None))
+    expect("queued entry of the neutral's bin", grants(queues=([(9, None), (3, 1)], ())), (0, 1, "link", None))
+    expect("queued entry of the bin of another event", grants(queues=([(9, None), (3, None, -128)], ())),
+           (1, 1, None, None))
+
+    # the same on the other bank under a secondary read
+    expect("secondary read beside an apply without a read",
+           grants(queues=((), [(9, 2)]), secondary=(True, False)), (1, 0, None, "port"))
+    expect("secondary read against an apply that reads",
+           grants(queues=((), reading), secondary=(True, False)), (0, 0, "secondary", "link"))
+    expect("secondary read against a queued entry of its bin",
+           grants(queues=((), [(9, None), (3, None)]), secondary=(True, False)), (0, 1, "secondary", None))
+    expect("bank 1 secondary read against bank 0's apply that reads",
+           grants(queues=(reading, ()), secondary=(False, True)), (0, 0, "link", "secondary"))
+    expect("bank 1 secondary read beside bank 0's queued bin 3",
+           grants(queues=([(9, None), (3, None)], ()), secondary=(False, True)), (0, 1, "link", None))
 
     # memory test start rules and status
     def test_run(markers, write, reads=(), data=1, length=5600):
@@ -973,22 +1102,53 @@ def self_test(wrong=False):
     expect("status of an inverted run", test_run([], 20, [5152], data=3)[3], [0x13FFF])
     expect("markers at the end of a run", test_run([5151, 5152], 20)[1:3], (1, 1))
 
-    # formatter schedule checks
-    def formatter_fails(start, cycle, count):
+    # Formatter with event 0 from cycle 0 and event 1 from cycle 128.
+    # Candidates are given as (event, word), first those held in the two
+    # queues, then the arrivals of each step. Returns each step's
+    # (cand_last, cand_valid, low word, high word) and NEUTRALS_DROPPED.
+    def formatter(steps, held=((), ())):
         linker = Linker()
-        event = Event(0, start, config)
-        linker.live.append(event)
+        events = [Event(0, 0, config), Event(1, 128, config)]
+        for event in events:
+            event.closed = [100] * BINS
+        linker.live.extend(events)
+        linker.charged_queue.extend((events[k], word) for k, word in held[0])
+        linker.neutral_queue.extend((events[k], word) for k, word in held[1])
+        seen = []
         try:
-            linker.formatter_cycle(cycle, [(event, 1)] * count)
+            for cycle, charged, neutrals in steps:
+                word = linker.formatter_cycle(cycle, [(events[k], w) for k, w in charged],
+                                              [(events[k], w) for k, w in neutrals])
+                seen.append((word >> 130 & 1, word >> 128 & 3, word & 0xFFFF, word >> 64 & 0xFFFF))
         except ScheduleError:
-            return True
-        return False
+            return "error"
+        return seen, linker.counters[NEUTRALS_DROPPED]
 
-    expect("two arrivals in the frame", formatter_fails(0, FRAME_FIRST - 1, 2), False)
-    expect("two arrivals at cand_last", formatter_fails(0, L - 1, 2), False)
-    expect("three arrivals in one cycle", formatter_fails(0, 150, 3), True)
-    expect("arrival before the frame", formatter_fails(0, FRAME_FIRST - 2, 1), True)
-    expect("arrival after the frame", formatter_fails(0, L, 1), True)
+    charged_four = [(0, 0xC1), (0, 0xC2), (0, 0xC3), (0, 0xC4)]
+    neutral_six = [(0, 0xA1 + k) for k in range(6)]
+    expect("arrivals before the frame wait, then leave in their cycle",
+           formatter([(95, [(0, 0xC1)], []), (96, [(0, 0xC2)], []), (97, [(0, 0xC3)], [(0, 0xA1)])]),
+           ([(0, 0, 0, 0), (0, 3, 0xC1, 0xC2), (0, 3, 0xC3, 0xA1)], 0))
+    expect("charged candidates ahead of neutrals",
+           formatter([(150, [(0, 0xC1)], [(0, 0xA4)]), (151, [(0, 0xC2), (0, 0xC3)], []), (152, [], []),
+                      (153, [], []), (154, [], [])], held=((), neutral_six[:3])),
+           ([(0, 3, 0xC1, 0xA1), (0, 3, 0xC2, 0xC3), (0, 3, 0xA2, 0xA3), (0, 1, 0xA4, 0), (0, 0, 0, 0)], 0))
+    expect("neutrals left at the frame end", formatter([(223, [], [(0, 0xA6)])], held=((), neutral_six[:5])),
+           ([(1, 3, 0xA1, 0xA2)], 4))
+    expect("next event waits for its frame",
+           formatter([(219, [(1, 0xC5), (1, 0xC6)], []), (220, [], []), (223, [], []), (224, [], [])],
+                     held=((), neutral_six[:3])),
+           ([(0, 3, 0xA1, 0xA2), (0, 1, 0xA3, 0), (1, 0, 0, 0), (0, 3, 0xC5, 0xC6)], 0))
+    expect("charged queue full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * 9, ())),
+           ([(0, 0, 0, 0)], 0))
+    expect("charged queue past full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * 10, ())), "error")
+    expect("neutral queue full", formatter([(150, [], neutral_six[:2])], held=((), [(0, 0xA7)] * QN)),
+           ([(0, 3, 0xA7, 0xA7)], 0))
+    expect("neutral queue past full", formatter([(150, [], neutral_six[:3])], held=((), [(0, 0xA7)] * QN)),
+           "error")
+    expect("charged candidate left at the frame end", formatter([(223, [], [])], held=(charged_four[:3], ())),
+           "error")
+    expect("arrival after the frame", formatter([(224, charged_four[:1], [])]), "error")
     return failures
 
 

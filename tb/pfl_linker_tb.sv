@@ -15,6 +15,8 @@ module pfl_linker_tb;
   localparam int  MAX_EVENTS      = 4096;
   localparam int  COUNTERS        = 9;
   localparam int  MAX_OUTCOMES    = 64;
+  localparam int  MAX_PROMISED    = 16384;
+  localparam int  FRAME_SLOTS     = 256;
   localparam int  REPORT_LIMIT    = 8;
 
   localparam int  EVENT_INTERVAL  = 128;
@@ -49,6 +51,9 @@ module pfl_linker_tb;
   localparam int  OP_TIMED_WRITE  = 8;
   localparam int  OP_TIMED_ERROR  = 9;
   localparam int  OP_TIMED_READ   = 10;
+
+  localparam logic [2:0]  TYPE_NEUTRAL   = 3'd3;
+  localparam logic [15:0] PROMISED_END   = 16'hFFFF;
 
   // registers
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -187,6 +192,23 @@ module pfl_linker_tb;
   real          apb_reset_phase        = 0.0;
   realtime      apb_reset_released     = 0.0;
 
+  // neutrals promised by the requirements, {event, link, pt} a line, and
+  // the neutrals seen since the last cand_last as {link, pt}
+  int           promised_run           = 0;
+  logic [39:0]  promised_mem [MAX_PROMISED];
+  int           promised_lines         = 0;
+  int           promised_events        = 0;
+  int           promised_first [MAX_EVENTS];
+  int           promised_count [MAX_EVENTS];
+  logic [23:0]  neutral_seen [FRAME_SLOTS];
+  int           neutral_pin  [FRAME_SLOTS];
+  int           neutrals_held          = 0;
+  int           frames_checked         = 0;
+  int           promised_found         = 0;
+  int           promised_missing       = 0;
+  int           promised_wrong         = 0;
+  int           promised_extra         = 0;
+
   // =========================================================================
   // Reporting
   // =========================================================================
@@ -201,6 +223,14 @@ module pfl_linker_tb;
   task automatic finish_run();
     if (core_unknown > 0 || apb_unknown > 0) begin
       $display("unknown outputs: %0d clk cycles on cand_*, %0d pclk cycles on apb_*", core_unknown, apb_unknown);
+    end
+    if (promised_run != 0) begin
+      if (traffic_go && frames_checked != promised_events) begin
+        report_error($sformatf("promised.hex lists %0d events, %0d frames ended", promised_events, frames_checked));
+      end
+      $display("promised: test %s, %0d events, %0d promised, %0d found, %0d missing, %0d wrong pt, %0d extra",
+               test_name, promised_events, promised_lines, promised_found, promised_missing, promised_wrong,
+               promised_extra);
     end
     $display("summary: test %s, %0d traffic cycles, %0d output mismatches, %0d errors",
              test_name, stim_lines, mismatches, errors);
@@ -349,6 +379,178 @@ module pfl_linker_tb;
         end
         last_cycle[lasts_seen % MAX_EVENTS] = pin_cycle;
         lasts_seen++;
+      end
+    end
+  end
+
+  // =========================================================================
+  // Promised neutrals
+  // =========================================================================
+
+  // Each line other than the comment is 10 hex digits. A missing file, any
+  // other line, a line out of event order and a list without its end line
+  // are errors. The end line gives the number of events.
+  task automatic load_promised();
+    string       path;
+    string       text;
+    int          fd;
+    int          row;
+    int          number;
+    int          previous;
+    bit          ended;
+    logic [39:0] value;
+
+    path = {case_dir, "/promised.hex"};
+    fd   = $fopen(path, "r");
+    if (fd == 0) begin
+      report_error($sformatf("+promised=1 but %s cannot be read", path));
+      return;
+    end
+
+    row   = 0;
+    ended = 1'b0;
+    while (!ended && $fgets(text, fd) != 0) begin
+      row++;
+      while (text.len() > 0 && (text.getc(text.len() - 1) == "\n" || text.getc(text.len() - 1) == "\r"
+                                || text.getc(text.len() - 1) == " ")) begin
+        text = text.substr(0, text.len() - 2);
+      end
+      if (text.len() >= 2 && text.substr(0, 1) == "//") begin
+        continue;
+      end
+      if (text.len() != 10 || !hex_text(text) || $sscanf(text, "%h", value) != 1) begin
+        report_error($sformatf("%s line %0d cannot be read: '%s'", path, row, text));
+        continue;
+      end
+      if (value[39:24] == PROMISED_END) begin
+        promised_events = int'(value[15:0]);
+        ended           = 1'b1;
+      end else if (promised_lines < MAX_PROMISED) begin
+        promised_mem[promised_lines] = value;
+        promised_lines++;
+      end else begin
+        report_error($sformatf("%s holds more than %0d neutrals", path, MAX_PROMISED));
+      end
+    end
+    $fclose(fd);
+    if (!ended) begin
+      report_error($sformatf("%s has no end line", path));
+      promised_lines = 0;
+      return;
+    end
+    if (promised_events > MAX_EVENTS) begin
+      report_error($sformatf("%s lists %0d events, more than %0d", path, promised_events, MAX_EVENTS));
+      promised_events = MAX_EVENTS;
+    end
+
+    for (int k = 0; k < MAX_EVENTS; k++) begin
+      promised_first[k] = 0;
+      promised_count[k] = 0;
+    end
+    previous = 0;
+    for (int i = 0; i < promised_lines; i++) begin
+      number = int'(promised_mem[i][39:24]);
+      if (number >= promised_events || number < previous) begin
+        report_error($sformatf("%s: neutral %h is not in event order", path, promised_mem[i]));
+        continue;
+      end
+      if (promised_count[number] == 0) begin
+        promised_first[number] = i;
+      end
+      promised_count[number]++;
+      previous = number;
+    end
+    $display("promised: %0d neutrals in %0d events", promised_lines, promised_events);
+  endtask
+
+  function automatic bit hex_text(input string text);
+    byte c;
+
+    for (int i = 0; i < text.len(); i++) begin
+      c = text.getc(i);
+      if (!((c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F"))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The frame of the event that ends here, order-free against its list
+  task automatic check_promised_frame();
+    bit          taken [FRAME_SLOTS];
+    int          number;
+    int          held;
+    int          match;
+    logic [7:0]  link;
+    logic [15:0] pt;
+
+    number = frames_checked;
+    frames_checked++;
+    held = neutrals_held < FRAME_SLOTS ? neutrals_held : FRAME_SLOTS;
+    if (neutrals_held > FRAME_SLOTS) begin
+      report_error($sformatf("frame %0d: %0d neutrals, more than the %0d slots of a frame", number,
+                             neutrals_held, FRAME_SLOTS));
+      promised_extra += neutrals_held - FRAME_SLOTS;
+    end
+    for (int j = 0; j < held; j++) begin
+      taken[j] = 1'b0;
+      if (neutral_pin[j] <= pin_cycle - EVENT_INTERVAL) begin
+        report_error($sformatf("neutral of cluster 0x%02h in pin cycle %0d, outside every frame",
+                               neutral_seen[j][23:16], neutral_pin[j]));
+        taken[j] = 1'b1;
+        promised_extra++;
+      end
+    end
+
+    if (number < promised_events) begin
+      for (int i = promised_first[number]; i < promised_first[number] + promised_count[number]; i++) begin
+        link  = promised_mem[i][23:16];
+        pt    = promised_mem[i][15:0];
+        match = -1;
+        for (int j = 0; j < held && match < 0; j++) begin
+          if (!taken[j] && neutral_seen[j][23:16] == link) begin
+            match = j;
+          end
+        end
+        if (match < 0) begin
+          promised_missing++;
+          report_error($sformatf("frame %0d: promised neutral of cluster 0x%02h (pt %0d) missing", number, link, pt));
+        end else begin
+          taken[match] = 1'b1;
+          if (neutral_seen[match][15:0] == pt) begin
+            promised_found++;
+          end else begin
+            promised_wrong++;
+            report_error($sformatf("frame %0d: neutral of cluster 0x%02h with pt %0d, promised %0d", number, link,
+                                   neutral_seen[match][15:0], pt));
+          end
+        end
+      end
+    end
+
+    for (int j = 0; j < held; j++) begin
+      if (!taken[j]) begin
+        promised_extra++;
+        report_error($sformatf("frame %0d: neutral of cluster 0x%02h (pt %0d) not promised", number,
+                               neutral_seen[j][23:16], neutral_seen[j][15:0]));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (promised_run != 0 && pin_cycle >= 0) begin
+      for (int half = 0; half < 2; half++) begin
+        if (cand_valid[half] === 1'b1 && cand_data[64 * half + 38 +: 3] === TYPE_NEUTRAL) begin
+          if (neutrals_held < FRAME_SLOTS) begin
+            neutral_seen[neutrals_held] = {cand_data[64 * half + 41 +: 8], cand_data[64 * half +: 16]};
+            neutral_pin[neutrals_held]  = pin_cycle;
+          end
+          neutrals_held++;
+        end
+      end
+      if (cand_last === 1'b1) begin
+        check_promised_frame();
+        neutrals_held = 0;
       end
     end
   end
@@ -1359,6 +1561,10 @@ module pfl_linker_tb;
     case_dir = {"tests/cases/", test_name};
     void'($value$plusargs("case=%s", case_dir));
     load_case();
+    void'($value$plusargs("promised=%d", promised_run));
+    if (promised_run != 0) begin
+      load_promised();
+    end
     loaded = 1'b1;
     if (errors > 0) begin
       finish_run();

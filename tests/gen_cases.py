@@ -75,6 +75,7 @@ class Case:
         self.starts = []
         self.next_access = 0
         self.require_clean = False
+        self.promise = False
         self.release_probes = set()
         self.release_starts = set()
         self.racing = []
@@ -339,7 +340,7 @@ def case_forwarding():
 
 def case_limits():
     case = Case("limits", "bin overflow, lone and early markers, stray items, phi wrap, "
-                "links past a full queue, neutrals without a grant")
+                "links past a full queue, neutrals without a grant and left at the frame end")
 
     # overflow and phi wrap
     s0 = 60
@@ -393,21 +394,106 @@ def case_limits():
     tracks, clusters = uniform_event(8, 8, linked=False, seed=5)
     case.event(s2, tracks, clusters)
     case.notes.append("event 2: accepted exactly 128 cycles after event 1, 128 unlinked tracks "
-                      "and 128 clusters, every neutral granted in the slots after the charged candidates")
+                      "and 128 clusters, every neutral sent in the slots after the charged candidates")
 
     # slow sweep, neutral pass cut short
     s3 = s2 + 128
     tracks, clusters = slow_sweep_event()
     case.event(s3, tracks, clusters)
     case.notes.append("event 3: a slow sweep whose last bins load bank 0 with links, so the "
-                      "neutral pass starts late and most clusters get no grant by cycle 218")
+                      "neutral pass starts late, some clusters get no grant by cycle 218 and some "
+                      "neutrals are still in the formatter after cycle 223")
 
     # nearest cluster in the last four window slots against the rest
     s4 = s3 + 128
     case.event(s4, *window_edge_event())
     case.notes.append("event 4: both lanes choose between a cluster of bin b and one in slot 8 of bin b+1, "
                       "at equal d2 (2 and 2) and at d2 9 against 10; the bin b cluster wins both")
+
+    # last grants still in flight when the next event's pass opens
+    s5 = s4 + 256
+    s6 = s5 + 128
+    s7 = s6 + 256
+    s8 = s7 + 128
+    case.event(s5, *late_pass_event(bank=0, last_et=100))
+    case.event(s6, *threshold_event(200))
+    case.event(s7, *late_pass_event(bank=1, last_et=300))
+    case.event(s8, *threshold_event(400))
+    case.scheduled_write(s4 + GUARD, REG_NEU_ET_MIN, 200)
+    commits = [case.scheduled_write(s5 + GUARD, REG_COMMIT, 1)]
+    case.scheduled_write(s6 + GUARD, REG_NEU_ET_MIN, 400)
+    commits.append(case.scheduled_write(s7 + GUARD, REG_COMMIT, 1))
+    case.checks.append(late_grant_check((5, 7)))
+    case.notes.append("events 5 and 7: slow sweeps whose bin 15 links fill the queue of bank 0 (event 5) or "
+                      "bank 1 (event 7), so that bank grants its last five clusters in cycles 214 to 218 while "
+                      "the formatter is idle; the last, slot 8 or 9 of bin 15, has no link and et 100 or 300")
+    case.notes.append(f"NEU_ET_MIN 200 committed at {commits[0]}, in event 5, and 400 at {commits[1]}, in event 7, "
+                      f"so events 5 to 8 take 8, 200, 200 and 400")
+    case.notes.append("events 6 and 8: clusters at NEU_ET_MIN and one above, without links and less linked pT; "
+                      "bin 0 issues in one cycle, so each opens its pass in cycle 221 of the event before, "
+                      "with that event's grants of cycle 218 in flight")
     return case
+
+
+# A slow sweep whose bin 15 tracks all link into four clusters of one bank,
+# two a cycle, so the bank's queue holds entries of bin 15 until cycle 213
+# and its last five clusters are granted in cycles 214 to 218. The last of
+# them, slot 8 or 9 of bin 15, has no link. Bins 0 to 13 form no neutral,
+# and bins 0 to 3 issue and load in one cycle each, so R_0 is 95.
+def late_pass_event(bank, last_et):
+    unlinked = [0, 2, 0, 16, 0, 16, 0, 16, 0, 16, 0, 16, 0, 16]
+    cluster_counts = [0, 2, 2, 2, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 4, 10]
+    clusters = []
+    for b, count in enumerate(cluster_counts):
+        for s in range(count):
+            et = 4 if b < 14 else last_et if (b, s) == (15, 8 + bank) else 5000 + 10 * s
+            clusters.append(make_cluster(et, bin_eta(b), -700 + 110 * s))
+    tracks = []
+    for b, count in enumerate(unlinked):
+        tracks += [make_track(40 + i, bin_eta(b), 600 + i, quality=0) for i in range(count)]
+    for i in range(128 - len(tracks)):
+        slot = bank + 2 * (i % 4)
+        tracks.append(make_track(40 + i, bin_eta(15) + 2, -700 + 110 * slot + 1, quality=2))
+    return tracks, clusters
+
+
+def threshold_event(threshold):
+    clusters = [make_cluster(threshold, bin_eta(4), -300), make_cluster(threshold + 1, bin_eta(4), 300),
+                make_cluster(threshold + 60, bin_eta(6), -300), make_cluster(threshold + 62, bin_eta(6), 300)]
+    tracks = [make_track(60, bin_eta(6) + 2, -298, quality=2), make_track(61, bin_eta(6) + 2, 302, quality=2)]
+    return tracks, clusters
+
+
+# The next event's first bin closes in cycle 223 of this one, the earliest
+# possible, so its pass opens in cycle 221, while the item and sums of this
+# event's grants of cycle 218 are still on their way to the neutral stage.
+# Those grants must keep their own event's threshold and parity. Their
+# neutrals lie between the two events' thresholds and must be on the pins
+# in their own frame.
+def late_grant_check(numbers):
+    def check(linker, outputs):
+        problems = []
+        for number in numbers:
+            event, following = linker.events_log[number], linker.events_log[number + 1]
+            low, high = event.config.neu_et_min, following.config.neu_et_min
+            if following.start + following.closed[0] != event.start + model.LEAVE_LAST:
+                problems.append(f"event {number + 1}: first bin closes in cycle "
+                                f"{following.start + following.closed[0] - event.start} of event {number}")
+            late = [cluster for cycle, _, owner, cluster in linker.activity["grants"]
+                    if owner is event and cycle == event.start + model.NEUTRAL_LAST]
+            if not late:
+                problems.append(f"event {number}: no grant in cycle {model.NEUTRAL_LAST}")
+            found = frame_candidates(event, outputs)
+            for cluster in late:
+                pt = cluster.et - cluster.sum
+                if not low < pt <= high:
+                    problems.append(f"event {number}: neutral of cycle {model.NEUTRAL_LAST} has pt {pt}, not "
+                                    f"above {low} and up to {high}")
+                if (model.TYPE_NEUTRAL, pt, cluster.eta, cluster.phi, cluster.link) not in found:
+                    problems.append(f"event {number}: neutral of cluster {cluster.link:#04x} granted in cycle "
+                                    f"{model.NEUTRAL_LAST} is not in its frame")
+        return problems
+    return check
 
 
 def window_edge_event():
@@ -572,7 +658,41 @@ def case_banks():
     case.notes.append("event 3: links to both banks from every bin; event 4: the last three bins "
                       "link into bank 0 only, so bank 0 applies links while the neutral pass runs "
                       "and its grants wait while bank 1 grants")
+
+    def check(linker, outputs):
+        reads, forwards = applies_beside_grants(linker)
+        if not reads or not forwards:
+            return [f"{len(reads)} applies that read from 4 cycles back and {len(forwards)} forwarded from "
+                    "3 cycles back beside a grant, at least one of each expected"]
+        return []
+
+    case.checks.append(check)
     return case
+
+
+# Applies in a cycle with a grant whose address was updated once before by
+# its event: 4 cycles back, so the apply reads while a grant of another bin
+# goes ahead, or 3 cycles back, so the sum is forwarded. Returns the cycles
+# of each.
+def applies_beside_grants(linker):
+    granted = {}
+    for cycle, _, event, cluster in linker.activity["grants"]:
+        granted.setdefault(cycle, []).append((event, cluster.bin))
+    history = {}
+    reads = []
+    forwards = []
+    for cycle, _, entry, owner, read in linker.activity["applies"]:
+        if not owner:
+            continue
+        key = (id(entry.cluster), entry.part)
+        before = history.setdefault(key, [])
+        others = [pair for pair in granted.get(cycle, []) if pair != (entry.event, entry.cluster.bin)]
+        if before == [cycle - 4] and read and others:
+            reads.append(cycle)
+        if before == [cycle - 3] and not read and cycle in granted:
+            forwards.append(cycle)
+        before.append(cycle)
+    return reads, forwards
 
 
 def case_full():
@@ -593,8 +713,8 @@ def case_full():
                    "event 1: all in bins 6 to 9, 80 clusters overflow, tracks linked",
                    "event 2: uniform, 8 and 8 in every bin, no track linked",
                    "event 3: all in bins 6 to 9, no track linked",
-                   "For every event, sent = tracks held + neutrals formed, and "
-                   "neutrals formed + neutrals dropped + clusters below threshold = clusters held."]
+                   "For every event, sent = tracks held + neutrals formed - neutrals left at the frame end, "
+                   "and neutrals formed + clusters without a grant + clusters below threshold = clusters held."]
     return case
 
 
@@ -827,6 +947,95 @@ def full_event_items(rng):
     return tracks, clusters
 
 
+# Item j of each stream is in bin j / 8 at index j mod 8, and track j sits
+# within 2 units of cluster j. The nearest cluster of a neighbouring bin is
+# at least 46 units away in eta, so every track links to its own cluster.
+def linked_full_event_items():
+    rng = random.Random(8018)
+    tracks = []
+    clusters = []
+    for j in range(128):
+        eta = -960 + 128 * (j // 8) + rng.randint(-40, 40)
+        phi = -700 + 115 * (j % 8) + rng.randint(-5, 5)
+        clusters.append(make_cluster(rng.randint(60000, 0xFFFF), eta, phi, em_et=rng.randint(0, 0xFFFF),
+                                     flags=rng.randint(0, 15)))
+        tracks.append(make_track(rng.randint(1, 200), eta + rng.randint(-2, 2), phi + rng.randint(-2, 2),
+                                 z0=rng.randint(0, 1023), quality=15))
+    return tracks, clusters
+
+
+# ---------------------------------------------------------------------------
+# Requirements
+# ---------------------------------------------------------------------------
+
+# Links of one event by the link rule alone, from its held items and its
+# configuration: the charged candidates, and the pT sum and track count of
+# every cluster.
+def required_links(event):
+    config = event.config
+
+    def signed12(value):
+        value &= 0xFFF
+        return value - 0x1000 if value & 0x800 else value
+
+    sums = {cluster: [0, 0] for b in range(16) for cluster in event.clusters[b]}
+    charged = []
+    for b in range(16):
+        window = [cluster for k in (b - 1, b, b + 1) if 0 <= k < 16 for cluster in event.clusters[k]]
+        for track in event.tracks[b]:
+            best = None
+            for cluster in window:
+                deta = signed12(track.eta - cluster.eta)
+                dphi = signed12(track.phi - cluster.phi)
+                dphi = dphi - 1440 if dphi > 719 else dphi + 1440 if dphi < -720 else dphi
+                d2 = (deta * deta + dphi * dphi) & 0xFFFFFF
+                if (track.quality >= config.qual_min and abs(deta) <= config.win_eta
+                        and abs(dphi) <= config.win_phi and d2 <= config.dr2_max
+                        and (best is None or d2 < best[0])):
+                    best = (d2, cluster)
+            if best is None:
+                charged.append((model.TYPE_UNLINKED, track.pt, track.eta, track.phi, 0))
+            else:
+                sums[best[1]][0] += track.pt
+                sums[best[1]][1] += 1
+                charged.append((model.TYPE_LINKED, track.pt, track.eta, track.phi, best[1].link))
+    return charged, sums
+
+
+# every cluster for which the requirements promise a neutral, with its pt
+def promised_clusters(event):
+    _, sums = required_links(event)
+    return [(cluster, cluster.et - total) for cluster, (total, _) in sums.items()
+            if cluster.et > total + event.config.neu_et_min]
+
+
+def promised_neutrals(event):
+    return sorted((cluster.link, pt) for cluster, pt in promised_clusters(event))
+
+
+def framed_events(linker):
+    return [event for event in linker.events_log if not event.dropped and event not in linker.live]
+
+
+def promise_problems(linker):
+    problems = []
+    for event in framed_events(linker):
+        _, sums = required_links(event)
+        for cluster, (total, count) in sums.items():
+            if (total, count) != (cluster.linked_sum, cluster.linked_count):
+                problems.append(f"event {event.number}: cluster {cluster.link:#04x} has {count} links and "
+                                f"sum {total} by the link rule, {cluster.linked_count} and "
+                                f"{cluster.linked_sum} in the model")
+    return problems
+
+
+def promised_lines(linker):
+    events = framed_events(linker)
+    lines = [f"{number:04x}{link:02x}{pt:04x}" for number, event in enumerate(events)
+             for link, pt in promised_neutrals(event)]
+    return lines + [f"ffff00{len(events):04x}"]
+
+
 def case_fullevent():
     case = Case("fullevent", "full events of 8 tracks and 8 clusters in every bin, at the full "
                 "rate, keep every neutral")
@@ -839,27 +1048,41 @@ def case_fullevent():
         tracks, clusters = items[k % 2] if k < 2 else full_event_items(rng)
         case.event(start + 128 * (k + 2), tracks, clusters,
                    rng.sample(range(128), 128), rng.sample(range(128), 128))
+    tracks, clusters = linked_full_event_items()
+    case.event(start + 128 * 5, tracks, clusters)
+    case.event(start + 128 * 6, tracks, clusters, rng.sample(range(128), 128), rng.sample(range(128), 128))
     case.notes += ["events 0 and 1: cycle k carries two tracks and two clusters of bin k/4, all unlinked "
                    "(quality 0), cluster et 100 to 65,535",
                    "events 2 to 4: the items of events 0, 1 and a third set, in random order over the "
-                   "64 cycles; one event every 128 cycles throughout"]
+                   "64 cycles",
+                   "event 5: cycle k carries items 2k and 2k+1 of each stream, item j in bin j/8; track j "
+                   "(quality 15, pT 1 to 200) within 2 units of cluster j (et 60,000 to 65,535) and linked "
+                   "to it, so every cluster keeps a neutral of et less one pT",
+                   "event 6: the items of event 5 in random order over the 64 cycles; one event every "
+                   "128 cycles throughout"]
 
     def check(linker, outputs):
         problems = []
         for event in linker.events_log:
             found = frame_candidates(event, outputs)
-            charged = [c for c in found if c[0] == model.TYPE_UNLINKED]
-            neutral = sorted(c[1:4] for c in found if c[0] == model.TYPE_NEUTRAL)
-            held = sorted((c.et, c.eta, c.phi) for b in range(16) for c in event.clusters[b])
-            if len(found) != 256 or len(charged) != 128 or neutral != held:
+            charged, sums = required_links(event)
+            neutral = sorted((c[4], c[1], c[2], c[3]) for c in found if c[0] == model.TYPE_NEUTRAL)
+            promised = sorted((c.link, pt, c.eta, c.phi) for c, pt in promised_clusters(event))
+            linked = event.number >= 5
+            if any(count != int(linked) for _, count in sums.values()):
+                problems.append(f"event {event.number}: clusters with other than {int(linked)} link")
+            if sorted(c for c in found if c[0] != model.TYPE_NEUTRAL) != sorted(charged):
+                problems.append(f"event {event.number}: charged candidates differ from the link rule")
+            if len(charged) != 128 or len(neutral) != 128 or neutral != promised:
                 problems.append(f"event {event.number}: {len(charged)} charged and {len(neutral)} neutral "
-                                "candidates, not 128 of each with pt equal to et")
+                                "candidates, not 128 of each with the promised pt")
         if linker.counters[model.NEUTRALS_DROPPED]:
             problems.append("neutrals dropped")
         return problems
 
     case.checks.append(check)
     case.require_clean = True
+    case.promise = True
     return case
 
 
@@ -1406,7 +1629,7 @@ def event_problems(linker):
         held_clusters = sum(len(c) for c in event.clusters)
         if stats["charged"] != held_tracks:
             problems.append(f"event {event.number}: {stats['charged']} charged of {held_tracks} tracks")
-        if stats["sent"] != stats["charged"] + stats["neutrals"]:
+        if stats["sent"] != stats["charged"] + stats["neutrals"] - stats["frame_dropped"]:
             problems.append(f"event {event.number}: candidates do not balance")
         if stats["granted"] + stats["neutrals_dropped"] != held_clusters:
             problems.append(f"event {event.number}: clusters do not balance")
@@ -1431,7 +1654,7 @@ def build(case):
     except model.ScheduleError as error:
         raise SystemExit(f"case {case.name}: {error}")
 
-    problems = timing_problems(case, linker) + event_problems(linker)
+    problems = timing_problems(case, linker) + event_problems(linker) + promise_problems(linker)
     for check in case.checks:
         problems += check(linker, outputs)
     problems += range_problems(case, probes) + race_problems
@@ -1462,6 +1685,8 @@ def build(case):
         "counters.hex": [f"{value:04x}" for counters in outcomes for value in counters],
         "info.txt": info_lines(case, linker, outputs, outcomes),
     }
+    if case.promise:
+        files["promised.hex"] = promised_lines(linker)
     return {name: HEADER + "\n" + "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
@@ -1470,16 +1695,18 @@ def info_lines(case, linker, outputs, outcomes):
     lines += case.notes
     if case.notes:
         lines.append("")
-    lines.append("Per event: items sent and held, links, neutrals formed, candidates sent, entries")
-    lines.append("queued in the other bank for a secondary sum, the longest queue, clusters without")
-    lines.append("a grant by cycle 218, bank conflicts, cycles of the neutral pass in which a bank")
-    lines.append("applied an entry instead of a grant, the last issue cycle, the first closing")
-    lines.append("cycle R_0 and the last grant cycle.")
+    lines.append("Per event: items sent and held, links, neutrals formed and neutrals promised by the")
+    lines.append("link rule and threshold alone, candidates sent, entries queued in the other bank")
+    lines.append("for a secondary sum, the longest link queue, clusters without a grant by cycle 218,")
+    lines.append("neutrals left in the formatter after cycle 223, bank conflicts, cycles of the neutral")
+    lines.append("pass in which a bank's grant waited for a queued entry of its bin or for its read")
+    lines.append("port, the last issue cycle, the first closing cycle R_0 and the last grant cycle.")
     lines.append("")
-    lines.append("event  start  trk  held  clu  held  linked  neutral  sent  second  queue  "
-                 "neu_drop  conflicts  waits  issue_end15  R_0  last_grant")
+    lines.append("event  start  trk  held  clu  held  linked  neutral  promised  sent  second  queue  "
+                 "neu_drop  frame_drop  conflicts  waits  issue_end15  R_0  last_grant")
     for event in linker.events_log:
         s = event.stats
+        promised = "-" if event.dropped else len(promised_clusters(event))
         held_t = sum(len(t) for t in event.tracks)
         held_c = sum(len(c) for c in event.clusters)
         end15 = event.schedule["issue_end"][15] if event.schedule else "-"
@@ -1487,9 +1714,15 @@ def info_lines(case, linker, outputs, outcomes):
         last_grant = "-" if s["last_grant"] is None else s["last_grant"]
         waits = sum(s["waits"]["link"])
         lines.append(f"{event.number:5d}  {event.start:5d}  {s['tracks_in']:3d}  {held_t:4d}  "
-                     f"{s['clusters_in']:3d}  {held_c:4d}  {s['linked']:6d}  {s['neutrals']:7d}  "
+                     f"{s['clusters_in']:3d}  {held_c:4d}  {s['linked']:6d}  {s['neutrals']:7d}  {promised:>8}  "
                      f"{s['sent']:4d}  {s['secondary']:6d}  {s['queue_peak']:5d}  {s['neutrals_dropped']:8d}  "
-                     f"{s['conflicts']:9d}  {waits:5d}  {end15:>11}  {first_closed:>3}  {last_grant:>10}")
+                     f"{s['frame_dropped']:10d}  {s['conflicts']:9d}  {waits:5d}  {end15:>11}  {first_closed:>3}  "
+                     f"{last_grant:>10}")
+    reads, forwards = applies_beside_grants(linker)
+    first = [", ".join(str(cycle) for cycle in sorted(set(cycles))[:6]) or "-" for cycles in (reads, forwards)]
+    lines.append("")
+    lines.append(f"Applies beside a grant: {len(reads)} read a sum updated 4 cycles back (cycles {first[0]}), "
+                 f"{len(forwards)} take it forwarded from 3 cycles back (cycles {first[1]}).")
     if case.accesses:
         lines.append("")
         lines.append("APB operations")
@@ -1523,7 +1756,8 @@ def count_event(rng, track_bins, cluster_bins, aim=None, ordered=False):
     # Clusters of one bin sit 115 apart in phi and tracks within 4 of their
     # cluster, so every aimed track links to its own cluster under the reset
     # windows. Every et stands far above any sum, so a grant always forms a
-    # neutral and a loss is a cluster without a grant.
+    # neutral, and a loss is a cluster without a grant or a neutral left in
+    # the formatter at the frame end.
     def positions(bins):
         if ordered:
             return list(range(len(bins)))
@@ -1564,7 +1798,8 @@ def random_counts(rng, total, cap):
     return counts
 
 
-# one event through the model: clusters lost in each bank, and the event
+# One event through the model: clusters without a grant in each bank,
+# neutrals dropped at the frame end, the event and the formatter's peaks.
 def event_losses(tracks, clusters, track_positions, cluster_positions):
     case = Case("probe", "")
     case.event(8, tracks, clusters, track_positions, cluster_positions)
@@ -1572,46 +1807,67 @@ def event_losses(tracks, clusters, track_positions, cluster_positions):
     linker = Linker()
     linker.run(stim, [], len(stim))
     event = linker.events_log[0]
-    lost = [len(event.neutral_order[bank]) - event.neutral_next[bank] for bank in range(model.BANKS)]
-    if sum(lost) != linker.counters[model.NEUTRALS_DROPPED]:
-        raise SystemExit("capacity probe: NEUTRALS_DROPPED differs from the clusters left")
-    return lost, event
-
-
-def free_slots(event):
-    arrivals = {}
-    for cycle, (b, lanes) in event.issue.items():
-        arrivals[cycle + model.A] = sum(track is not None for track in lanes)
-    first = event.start + event.closed[0]
-    return sum(2 - arrivals.get(y + model.B, 0) for y in range(first, event.start + model.NEUTRAL_LAST + 1))
+    ungranted = [len(event.neutral_order[bank]) - event.neutral_next[bank] for bank in range(model.BANKS)]
+    dropped = event.stats["frame_dropped"]
+    if sum(ungranted) + dropped != linker.counters[model.NEUTRALS_DROPPED]:
+        raise SystemExit("capacity probe: NEUTRALS_DROPPED differs from the neutrals lost")
+    return ungranted, dropped, event, linker.held_peak
 
 
 # Cause of a loss: links, when the same items without links lose less;
-# bank imbalance, when one bank loses while the other ends its walk early;
-# otherwise the free formatter slots from the first closed bin on.
-def loss_cause(rng_state, counts, aim, ordered, lost, event):
+# idle lanes, when the frame leaves slots empty before R_0 + 5; bank
+# imbalance, when one bank loses while the other ends its walk early;
+# otherwise the grant rate of the banks.
+# Also returns the losses of the same items without links, for a linked event.
+def loss_cause(rng_state, counts, aim, ordered, lost, ungranted, event):
+    plain = None
     if aim is not None:
         rng = random.Random()
         rng.setstate(rng_state)
-        plain, _ = event_losses(*count_event(rng, *counts, None, ordered))
-        if sum(plain) < sum(lost):
-            return "links"
-    if min(lost) == 0:
-        other = lost.index(0)
-        last = event.stats["bank_last_grant"][other]
+        plain_ungranted, plain_dropped, _, _ = event_losses(*count_event(rng, *counts, None, ordered))
+        plain = sum(plain_ungranted) + plain_dropped
+        if plain < lost:
+            return "links", plain
+    if event.stats["early_empty"]:
+        return "idle lanes", plain
+    if min(ungranted) == 0 and max(ungranted) > 0:
+        last = event.stats["bank_last_grant"][ungranted.index(0)]
         if last is None or last < model.NEUTRAL_LAST:
-            return "bank imbalance"
-    return "frame slots"
+            return "bank imbalance", plain
+    return "grant rate", plain
 
 
 def probe(group, rng, counts, aim=None, ordered=False):
     state = rng.getstate()
-    lost, event = event_losses(*count_event(rng, *counts, aim, ordered))
-    cause = loss_cause(state, counts, aim, ordered, lost, event) if sum(lost) else None
-    return {"group": group, "lost": sum(lost), "bank_lost": lost, "cause": cause, "counts": counts,
-            "aim": aim, "issue_end15": event.schedule["issue_end"][15], "R_0": event.closed[0],
-            "free": free_slots(event), "secondary": event.stats["secondary"],
+    ungranted, dropped, event, peak = event_losses(*count_event(rng, *counts, aim, ordered))
+    lost = sum(ungranted) + dropped
+    cause, plain = loss_cause(state, counts, aim, ordered, lost, ungranted, event) if lost else (None, None)
+    return result_row(group, ungranted, dropped, event, peak, cause, plain)
+
+
+def result_row(group, ungranted, dropped, event, peak, cause, plain):
+    counts = ([len(t) for t in event.tracks], [len(c) for c in event.clusters])
+    lost = sum(ungranted) + dropped
+    return {"group": group, "lost": lost, "ungranted": ungranted, "dropped": dropped, "cause": cause,
+            "counts": counts, "by_links": 0 if plain is None else lost - plain,
+            "issue_end15": event.schedule["issue_end"][15], "R_0": event.closed[0],
+            "early": event.stats["early_empty"], "secondary": event.stats["secondary"], "peak": peak,
             "waits": {reason: sum(value) for reason, value in event.stats["waits"].items()}}
+
+
+# the linked full event of the fullevent run with its items in random order,
+# against the same order with every track of quality 0
+def one_link_probe(rng):
+    tracks, clusters = linked_full_event_items()
+    positions = (rng.sample(range(128), 128), rng.sample(range(128), 128))
+    ungranted, dropped, event, peak = event_losses(tracks, clusters, *positions)
+    cause = plain = None
+    if sum(ungranted) + dropped:
+        plain_ungranted, plain_dropped, _, _ = event_losses([word & ~(0xF << 48) for word in tracks], clusters,
+                                                            *positions)
+        plain = sum(plain_ungranted) + plain_dropped
+        cause = "links" if plain < sum(ungranted) + dropped else "other"
+    return result_row("uniform, random order, one link a cluster", ungranted, dropped, event, peak, cause, plain)
 
 
 def worst_search(rng, aim, rounds):
@@ -1647,6 +1903,11 @@ def capacity():
     results.append(probe("uniform, in bin order, links on bank 0", rng, uniform, "even", ordered=True))
     for _ in range(20):
         results.append(probe("uniform, random order, no links", rng, uniform))
+    shuffled = random.Random(1235)
+    for _ in range(20):
+        results.append(probe("uniform, random order, links", shuffled, uniform, "any"))
+    for _ in range(20):
+        results.append(one_link_probe(shuffled))
     for _ in range(100):
         counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
         results.append(probe("random full, no links", rng, counts))
@@ -1675,6 +1936,32 @@ def capacity():
     return results
 
 
+# Not a sign-off run: its promised neutrals are checked at the pins, and
+# the random full events lose some of them in the neutral pass.
+def case_capacity():
+    case = Case("capacity", "the linked full event and random full events at the full rate, "
+                "against the neutrals that the requirements promise")
+    rng = random.Random(1236)
+    start = 64
+    case.event(start, *linked_full_event_items())
+    aims = [None] * 6 + ["any"] * 6
+    rng.shuffle(aims)
+    for k, aim in enumerate(aims, start=1):
+        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        while aim and any(tracks and not clusters for tracks, clusters in zip(*counts)):
+            counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        case.event(start + 128 * k, *count_event(rng, *counts, aim))
+    case.notes += ["event 0: the linked full event of the fullevent run (its event 5)",
+                   "events 1 to 12: 128 tracks and 128 clusters spread at random over the bins (at most 32 "
+                   "and 12 a bin) and over the 64 cycles, cluster et 60,000 or more; events "
+                   + ", ".join(str(k) for k, aim in enumerate(aims, start=1) if aim is None)
+                   + " without links (quality 0), the others with every track linked to a cluster of its bin",
+                   "Every promised neutral that the model loses (columns neu_drop and frame_drop) also fails "
+                   "the promised check of this case on a design that follows the model."]
+    case.promise = True
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "forwarding": case_forwarding,
@@ -1688,6 +1975,7 @@ CASES = {
     "mbist": case_mbist,
     "modes": case_modes,
     "random": lambda: random_case("random", (1, 2)),
+    "capacity": case_capacity,
 }
 
 
@@ -1707,31 +1995,41 @@ def main():
         groups = {}
         for row in capacity():
             groups.setdefault(row["group"], []).append(row)
-        print("short: events with fewer free slots from R_0 + 5 on than clusters; fewest: least such slots")
-        print(f"{'group':46s} events  losing  most  short  fewest  causes")
+        print("lost: neutrals lost in the group, mean: lost per event, no_grant: clusters without a grant")
+        print("by cycle 218, frame: neutrals dropped at the frame end, early: frame slots left empty before")
+        print("R_0 + 5, links: lost beyond the same items without links")
+        print(f"{'group':46s} events  losing  most  lost   mean  no_grant  frame  early  links  causes")
         for group, rows in groups.items():
             losing = [row for row in rows if row["lost"]]
             causes = {}
             for row in losing:
                 causes[row["cause"]] = causes.get(row["cause"], 0) + 1
-            short = sum(row["free"] < sum(row["counts"][1]) for row in rows)
-            fewest = min(row["free"] for row in rows)
+            lost = sum(row["lost"] for row in rows)
             print(f"{group:46s} {len(rows):6d}  {len(losing):6d}  {max(row['lost'] for row in rows):4d}  "
-                  f"{short:5d}  {fewest:6d}  {', '.join(f'{cause} {n}' for cause, n in sorted(causes.items())) or '-'}")
+                  f"{lost:4d}  {lost / len(rows):5.2f}  {sum(sum(row['ungranted']) for row in rows):8d}  "
+                  f"{sum(row['dropped'] for row in rows):5d}  {sum(row['early'] for row in rows):5d}  "
+                  f"{sum(row['by_links'] for row in rows):5d}  "
+                  f"{', '.join(f'{cause} {n}' for cause, n in sorted(causes.items())) or '-'}")
+        peak = [0, 0]
         for group, rows in groups.items():
             worst = max(rows, key=lambda row: row["lost"])
-            print(f"{group}: worst {worst['lost']} lost {worst['bank_lost']}, issue_end(15) {worst['issue_end15']}, "
-                  f"R_0 {worst['R_0']}, free slots {worst['free']}, secondary {worst['secondary']}, "
-                  f"waits {worst['waits']}, tracks {worst['counts'][0]}, clusters {worst['counts'][1]}")
-        peak = 0
+            print(f"{group}: worst {worst['lost']} lost, no grant {worst['ungranted']}, frame {worst['dropped']}, "
+                  f"early {worst['early']}, issue_end(15) {worst['issue_end15']}, R_0 {worst['R_0']}, "
+                  f"secondary {worst['secondary']}, waits {worst['waits']}, tracks {worst['counts'][0]}, "
+                  f"clusters {worst['counts'][1]}")
+            for row in rows:
+                peak = [max(a, b) for a, b in zip(peak, row["peak"])]
+        print("most charged and neutral candidates held in the formatter in the capacity events: "
+              f"{peak[0]} and {peak[1]}")
+        peak = [0, 0]
         for name, make in CASES.items():
             case = make()
             linker = Linker()
             stim = [case.words[c].pack() if c in case.words else 0 for c in range(max(case.words) + 300)]
             case.accesses.sort(key=lambda access: access.cycle)
             linker.run(stim, case.accesses, len(stim))
-            peak = max(peak, linker.arrival_peak)
-        print(f"most candidates arriving in one cycle in all cases: {peak}")
+            peak = [max(a, b) for a, b in zip(peak, linker.held_peak)]
+        print(f"most charged and neutral candidates held in the formatter in all cases: {peak[0]} and {peak[1]}")
         worst = worst_sweep(seed=11, rounds=20000, restarts=200)
         print(f"slowest sweep found: issue_end(15) = {worst[0]}, tracks {worst[1]}, clusters {worst[2]}")
         return
