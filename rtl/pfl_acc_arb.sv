@@ -8,27 +8,40 @@ module pfl_acc_arb
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic [1:0]       pre_valid,
+  input  logic             pre_parity,
+  input  logic [1:0]       pre_link,
+  input  logic [1:0][3:0]  pre_bin,
+  input  logic [1:0][3:0]  pre_slot,
   input  logic [1:0]       arr_valid,
   input  logic             arr_parity,
   input  logic [1:0]       arr_link,
   input  logic [1:0][3:0]  arr_bin,
   input  logic [1:0][3:0]  arr_slot,
   input  logic [1:0][15:0] arr_pt,
-  input  logic [1:0]       res_valid,
   input  logic [1:0]       cutoff,
   input  logic [1:0]       neu_req,
   input  logic             neu_read_parity,
   input  logic [1:0][6:0]  neu_addr,
+  input  logic [1:0]       neu_dud,
+  input  logic [1:0]       fmt_neutral_out,
+  input  logic [5:0]       fmt_neutral_drop,
   output logic [1:0]       neu_grant,
   output logic [1:0]       neu_secondary,
   output logic             flags_clear,
   output logic             flags_parity,
-  output logic [1:0]       op_valid,
-  output logic [1:0]       op_write,
-  output logic [1:0]       op_parity,
-  output logic [1:0][7:0]  op_addr,
-  output logic [1:0][16:0] op_pt,
-  output logic [1:0][1:0]  op_count,
+  output logic [1:0]       upd_valid,
+  output logic [1:0]       upd_parity,
+  output logic [1:0][7:0]  upd_addr,
+  output logic [1:0][16:0] upd_pt,
+  output logic [1:0][1:0]  upd_count,
+  output logic [1:0]       next_valid,
+  output logic [1:0]       next_parity,
+  output logic [1:0][7:0]  next_addr,
+  input  logic [1:0]       upd_reads,
+  output logic [1:0]       sum_req,
+  output logic             sum_parity,
+  output logic [1:0][7:0]  sum_addr,
   output logic             inc_bank_conflicts
 );
 
@@ -41,9 +54,9 @@ module pfl_acc_arb
 
   // The touched and secondary flags hold one event at a time. They are
   // cleared at the cutoff of the event that owns them and pass to the other
-  // parity, whose first link arrives at least five cycles later. Updates of
+  // parity, whose first link arrives at least one cycle later. Updates of
   // the old event that drain after the cutoff are never read again, so they
-  // set no flag.
+  // set no flag and read no sum.
   assign flags_clear = |cutoff;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,21 +109,48 @@ module pfl_acc_arb
   assign second_bank = second_home ^ overflow;
 
   // ---------------------------------------------------------------------------
+  // Links of the next cycle, from the lanes one register earlier
+  // ---------------------------------------------------------------------------
+
+  logic        pre_link0;
+  logic        pre_link1;
+  logic        pre_merge;
+  logic        pre_first_valid;
+  logic        pre_first_home;
+  logic [6:0]  pre_first_key;
+  logic        pre_second_valid;
+  logic        pre_second_home;
+  logic        pre_overflow;
+  logic        pre_second_bank;
+  logic [1:0][4:0] fill_next;
+
+  assign pre_link0 = pre_valid[0] & pre_link[0];
+  assign pre_link1 = pre_valid[1] & pre_link[1];
+  assign pre_merge = pre_link0 & pre_link1 & (pre_bin[0] == pre_bin[1]) & (pre_slot[0] == pre_slot[1]);
+
+  assign pre_first_valid  = pre_link0 | pre_link1;
+  assign pre_first_home   = pre_link0 ? pre_slot[0][0] : pre_slot[1][0];
+  assign pre_first_key    = pre_link0 ? {pre_bin[0], pre_slot[0][3:1]} : {pre_bin[1], pre_slot[1][3:1]};
+  assign pre_second_valid = pre_link0 & pre_link1 & ~pre_merge;
+  assign pre_second_home  = pre_slot[1][0];
+  assign pre_overflow     = pre_second_valid & (pre_first_home == pre_second_home)
+                          & (fill_next[pre_second_home] == 5'(LINK_QUEUE - 1));
+  assign pre_second_bank  = pre_second_home ^ pre_overflow;
+
+  // ---------------------------------------------------------------------------
   // Secondary flags
   // ---------------------------------------------------------------------------
 
-  // by home bank and bin, for the events of flags_parity
-  logic [1:0][BINS-1:0] secondary;
+  // one for each cluster, {bin, slot}, for the events of flags_parity
+  logic [BINS-1:0][CLU_SLOTS-1:0] secondary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       secondary <= '0;
     end else if (flags_clear) begin
       secondary <= '0;
-    end else if (arr_parity == flags_parity) begin
-      if (overflow) begin
-        secondary[second_home][arr_bin[1]] <= 1'b1;
-      end
+    end else if (arr_parity == flags_parity && overflow) begin
+      secondary[arr_bin[1]][arr_slot[1]] <= 1'b1;
     end
   end
 
@@ -121,6 +161,9 @@ module pfl_acc_arb
   logic [1:0][4:0]       total;
   logic [1:0]            apply;
   logic [1:0][ENTRY-1:0] apply_entry;
+
+  // bins with a queued entry of the neutral pass's event, by queue
+  logic [1:0][BINS-1:0]  bins_queued;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 
@@ -151,6 +194,7 @@ module pfl_acc_arb
 
     // at most QL - 1 entries between cycles, so the pointers tell the fill
     assign fill[bank]        = tail - head;
+    assign fill_next[bank]   = total[bank] - {4'd0, apply[bank]};
     assign apply[bank]       = (head != tail) | first_accept;
     assign apply_entry[bank] = (head != tail) ? queue[head] : in_first;
 
@@ -164,6 +208,81 @@ module pfl_acc_arb
         tail <= tail + {3'd0, first_accept} + {3'd0, second_accept};
       end
     end
+
+    // The entry applied in the next cycle is the second of this cycle's
+    // queue and appends, or else the first link of the next cycle that
+    // this bank takes. Its read decision is registered in the bank.
+    logic [ENTRY-1:0] second_in_line;
+    logic             pre_take_first;
+    logic             pre_take_second;
+
+    always_comb begin
+      if (fill[bank] >= 4'd2) begin
+        second_in_line = queue[head + 4'd1];
+      end else if (fill[bank] == 4'd1) begin
+        second_in_line = in_first;
+      end else begin
+        second_in_line = second_entry;
+      end
+    end
+
+    assign pre_take_first  = pre_first_valid & (pre_first_home == bank[0]);
+    assign pre_take_second = pre_second_valid & (pre_second_bank == bank[0]);
+
+    always_comb begin
+      if (total[bank] >= 5'd2) begin
+        next_valid[bank]  = 1'b1;
+        next_parity[bank] = second_in_line[8];
+        next_addr[bank]   = second_in_line[7:0];
+      end else begin
+        next_valid[bank]  = pre_take_first | pre_take_second;
+        next_parity[bank] = pre_parity;
+        next_addr[bank]   = pre_take_first ? {1'b0, pre_first_key}
+                                           : {pre_overflow, pre_bin[1], pre_slot[1][3:1]};
+      end
+    end
+
+    // Bins of the entries held at the start of a cycle, for each event
+    // parity, registered from the queue's next state so that the grant
+    // only selects a bit. No entry of bin b is appended from R_b - 1 on,
+    // so the appends of the grant's own cycle need no test.
+    logic [LINK_QUEUE-1:0][ENTRY-1:0] queue_next;
+    logic [3:0]                       head_next;
+    logic [1:0][BINS-1:0]             bins_next;
+    logic [1:0][BINS-1:0]             bins_held;
+
+    assign head_next = head + {3'd0, apply[bank]};
+
+    for (genvar entry = 0; entry < LINK_QUEUE; entry++) begin : g_next
+      always_comb begin
+        if (first_accept && tail == 4'(entry)) begin
+          queue_next[entry] = in_first;
+        end else if (second_accept && tail + 4'd1 == 4'(entry)) begin
+          queue_next[entry] = second_entry;
+        end else begin
+          queue_next[entry] = queue[entry];
+        end
+      end
+    end
+
+    always_comb begin
+      bins_next = '0;
+      for (int entry = 0; entry < LINK_QUEUE; entry++) begin
+        if (5'(4'(entry) - head_next) < fill_next[bank]) begin
+          bins_next[queue_next[entry][8]][queue_next[entry][6:3]] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bins_held <= '0;
+      end else begin
+        bins_held <= bins_next;
+      end
+    end
+
+    assign bins_queued[bank] = bins_held[neu_read_parity];
 
     // queue entries, one clock gate for each
     for (genvar entry = 0; entry < LINK_QUEUE; entry++) begin : g_entry
@@ -192,35 +311,64 @@ module pfl_acc_arb
   end
 
   // ---------------------------------------------------------------------------
+  // Neutral queue credit
+  // ---------------------------------------------------------------------------
+
+  // Free entries of the formatter's neutral queue, less the grants still on
+  // their way to it. A grant takes an entry; it comes back when the
+  // neutral leaves or is dropped, or when the grant ends without one.
+  logic [5:0] credit;
+  logic [1:0] grants;
+  logic [5:0] returned;
+
+  assign grants   = {1'b0, neu_grant[0]} + {1'b0, neu_grant[1]};
+  assign returned = {4'd0, fmt_neutral_out} + fmt_neutral_drop
+                  + {5'd0, neu_dud[0]} + {5'd0, neu_dud[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= 6'(NEUTRAL_QUEUE);
+    end else begin
+      a_credit_bound : assert (credit + returned - {4'd0, grants} <= 6'(NEUTRAL_QUEUE));
+      credit <= credit + returned - {4'd0, grants};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Neutral grants
   // ---------------------------------------------------------------------------
 
-  // Free formatter slots at grant + B: two less the charged candidates that
-  // are now leaving the lanes. A grant that reads a secondary sum also needs
-  // the other bank's port.
+  // A grant needs its bank's read port and no queued entry of its bin; one
+  // that reads a secondary sum needs the same of the other bank.
   logic [1:0] ready;
-  logic       slots_two;
-  logic       slots_one;
+  logic       credit_two;
+  logic       credit_one;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_ready
-    assign neu_secondary[bank] = secondary[bank][neu_addr[bank][6:3]];
-    assign ready[bank]         = neu_req[bank] & ~apply[bank] & ~(neu_secondary[bank] & apply[1-bank]);
+    logic [3:0] bin;
+
+    assign bin                 = neu_addr[bank][6:3];
+    assign neu_secondary[bank] = secondary[bin][{neu_addr[bank][2:0], bank[0]}];
+    assign ready[bank]         = neu_req[bank] & ~upd_reads[bank] & ~bins_queued[bank][bin]
+                               & ~(neu_secondary[bank] & (upd_reads[1-bank] | bins_queued[1-bank][bin]));
   end
 
-  assign slots_two = res_valid == 2'b00;
-  assign slots_one = res_valid == 2'b01 || res_valid == 2'b10;
+  assign credit_two = credit >= 6'd2;
+  assign credit_one = credit == 6'd1;
 
-  assign neu_grant[0] = ready[0] & (slots_two | slots_one);
+  assign neu_grant[0] = ready[0] & (credit_two | credit_one);
   assign neu_grant[1] = ready[1]
-                      & ((slots_two & ~(neu_grant[0] & (neu_secondary[0] | neu_secondary[1])))
-                         | (slots_one & ~neu_grant[0]));
+                      & ((credit_two & ~(neu_grant[0] & (neu_secondary[0] | neu_secondary[1])))
+                         | (credit_one & ~neu_grant[0]));
 
   // ---------------------------------------------------------------------------
   // Accumulator operations
   // ---------------------------------------------------------------------------
 
-  // each bank: its oldest entry, else its own grant's primary sum, else the
-  // other bank's grant's secondary sum
+  // each bank: its oldest entry as the update, and its own grant's primary
+  // sum or the other bank's grant's secondary sum as the sum read
+  assign sum_parity = neu_read_parity;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_op
     localparam int OTHER = 1 - bank;
 
@@ -230,28 +378,20 @@ module pfl_acc_arb
     assign own_read   = neu_grant[bank];
     assign other_read = neu_grant[OTHER] & neu_secondary[OTHER];
 
-    always_comb begin
-      if (apply[bank]) begin
-        op_parity[bank] = apply_entry[bank][8];
-        op_addr[bank]   = apply_entry[bank][7:0];
-      end else if (own_read) begin
-        op_parity[bank] = neu_read_parity;
-        op_addr[bank]   = {1'b0, neu_addr[bank]};
-      end else begin
-        op_parity[bank] = neu_read_parity;
-        op_addr[bank]   = {1'b1, neu_addr[OTHER]};
-      end
-    end
+    assign upd_valid[bank]  = apply[bank];
+    assign upd_parity[bank] = apply_entry[bank][8];
+    assign upd_addr[bank]   = apply_entry[bank][7:0];
+    assign upd_pt[bank]     = apply_entry[bank][25:9];
+    assign upd_count[bank]  = apply_entry[bank][26] ? 2'd2 : 2'd1;
 
-    assign op_valid[bank] = apply[bank] | own_read | other_read;
-    assign op_write[bank] = apply[bank];
-    assign op_pt[bank]    = apply_entry[bank][25:9];
-    assign op_count[bank] = apply_entry[bank][26] ? 2'd2 : 2'd1;
+    assign sum_req[bank]  = own_read | other_read;
+    assign sum_addr[bank] = own_read ? {1'b0, neu_addr[bank]} : {1'b1, neu_addr[OTHER]};
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        a_one_operation : assert (32'(apply[bank]) + 32'(own_read) + 32'(other_read) <= 1);
-        a_grant_ready   : assert (!neu_grant[bank] || ready[bank]);
+        a_one_sum_read : assert (!(own_read && other_read));
+        a_port_free    : assert (!(sum_req[bank] && upd_reads[bank]));
+        a_grant_ready  : assert (!neu_grant[bank] || ready[bank]);
       end
     end
   end
@@ -276,9 +416,9 @@ module pfl_acc_arb
   // queue then takes this one entry alone.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      a_overflow_room   : assert (!(overflow && total[!second_home] > 5'(LINK_QUEUE)));
-      a_links_of_owner  : assert (!first_valid || arr_parity == flags_parity);
-      a_reads_of_owner  : assert (neu_grant == 2'b00 || neu_read_parity == flags_parity);
+      a_overflow_room  : assert (!(overflow && total[!second_home] > 5'(LINK_QUEUE)));
+      a_links_of_owner : assert (!first_valid || arr_parity == flags_parity);
+      a_reads_of_owner : assert (neu_grant == 2'b00 || neu_read_parity == flags_parity);
     end
   end
 

@@ -147,6 +147,8 @@ module pfl_linker
   logic [1:0]             inc_clu_overflow;
   logic                   inc_bank_conflicts;
   logic [7:0]             inc_neutrals_dropped;
+  logic [7:0]             inc_neutrals_ungranted;
+  logic [7:0]             inc_neutrals_left;
   logic [1:0]             inc_shared_clusters;
   logic                   mbist_start;
   logic                   mbist_invert;
@@ -366,9 +368,16 @@ module pfl_linker
   logic [1:0][TAG_W-1:0]        res_tag;
   logic [1:0]                   res_linked;
   logic [1:0][5:0]              res_index;
+  logic [1:0]                   chg_valid;
+  logic                         chg_parity;
+  logic [1:0][63:0]             chg_cand;
+  logic [1:0]                   pre_valid;
+  logic                         pre_parity;
+  logic [1:0]                   pre_link;
+  logic [1:0][3:0]              pre_bin;
+  logic [1:0][3:0]              pre_slot;
   logic [1:0]                   arr_valid;
   logic                         arr_parity;
-  logic [1:0][63:0]             arr_cand;
   logic [1:0]                   arr_link;
   logic [1:0][3:0]              arr_bin;
   logic [1:0][3:0]              arr_slot;
@@ -411,9 +420,16 @@ module pfl_linker
     .pass_parity     (pass_parity),
     .pass_counts     (pass_counts),
     .load_next       (load_next),
+    .chg_valid       (chg_valid),
+    .chg_parity      (chg_parity),
+    .chg_cand        (chg_cand),
+    .pre_valid       (pre_valid),
+    .pre_parity      (pre_parity),
+    .pre_link        (pre_link),
+    .pre_bin         (pre_bin),
+    .pre_slot        (pre_slot),
     .arr_valid       (arr_valid),
     .arr_parity      (arr_parity),
-    .arr_cand        (arr_cand),
     .arr_link        (arr_link),
     .arr_bin         (arr_bin),
     .arr_slot        (arr_slot),
@@ -477,12 +493,21 @@ module pfl_linker
   logic [1:0]       neu_secondary;
   logic             flags_clear;
   logic             flags_parity;
-  logic [1:0]       op_valid;
-  logic [1:0]       op_write;
-  logic [1:0]       op_parity;
-  logic [1:0][7:0]  op_addr;
-  logic [1:0][16:0] op_pt;
-  logic [1:0][1:0]  op_count;
+  logic [1:0]       upd_valid;
+  logic [1:0]       upd_parity;
+  logic [1:0][7:0]  upd_addr;
+  logic [1:0][16:0] upd_pt;
+  logic [1:0][1:0]  upd_count;
+  logic [1:0]       upd_reads;
+  logic [1:0]       next_valid;
+  logic [1:0]       next_parity;
+  logic [1:0][7:0]  next_addr;
+  logic [1:0]       neu_dud;
+  logic [1:0]       fmt_neutral_out;
+  logic [5:0]       fmt_neutral_drop;
+  logic [1:0]       sum_req;
+  logic             sum_parity;
+  logic [1:0][7:0]  sum_addr;
   logic [1:0]       rd_valid;
   logic [1:0][23:0] rd_sum;
   logic [1:0][7:0]  rd_count;
@@ -495,27 +520,40 @@ module pfl_linker
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
+    .pre_valid          (pre_valid),
+    .pre_parity         (pre_parity),
+    .pre_link           (pre_link),
+    .pre_bin            (pre_bin),
+    .pre_slot           (pre_slot),
     .arr_valid          (arr_valid),
     .arr_parity         (arr_parity),
     .arr_link           (arr_link),
     .arr_bin            (arr_bin),
     .arr_slot           (arr_slot),
     .arr_pt             (arr_pt),
-    .res_valid          (res_valid),
     .cutoff             (cutoff),
     .neu_req            (neu_req),
     .neu_read_parity    (neu_read_parity),
     .neu_addr           (neu_addr),
+    .neu_dud            (neu_dud),
+    .fmt_neutral_out    (fmt_neutral_out),
+    .fmt_neutral_drop   (fmt_neutral_drop),
     .neu_grant          (neu_grant),
     .neu_secondary      (neu_secondary),
     .flags_clear        (flags_clear),
     .flags_parity       (flags_parity),
-    .op_valid           (op_valid),
-    .op_write           (op_write),
-    .op_parity          (op_parity),
-    .op_addr            (op_addr),
-    .op_pt              (op_pt),
-    .op_count           (op_count),
+    .upd_valid          (upd_valid),
+    .upd_parity         (upd_parity),
+    .upd_addr           (upd_addr),
+    .upd_pt             (upd_pt),
+    .upd_count          (upd_count),
+    .next_valid         (next_valid),
+    .next_parity        (next_parity),
+    .next_addr          (next_addr),
+    .upd_reads          (upd_reads),
+    .sum_req            (sum_req),
+    .sum_parity         (sum_parity),
+    .sum_addr           (sum_addr),
     .inc_bank_conflicts (inc_bank_conflicts)
   );
 
@@ -526,12 +564,18 @@ module pfl_linker
       .test_mode    (test_mode),
       .flags_clear  (flags_clear),
       .flags_parity (flags_parity),
-      .op_valid     (op_valid[b]),
-      .op_write     (op_write[b]),
-      .op_parity    (op_parity[b]),
-      .op_addr      (op_addr[b]),
-      .op_pt        (op_pt[b]),
-      .op_count     (op_count[b]),
+      .upd_valid    (upd_valid[b]),
+      .upd_parity   (upd_parity[b]),
+      .upd_addr     (upd_addr[b]),
+      .upd_pt       (upd_pt[b]),
+      .upd_count    (upd_count[b]),
+      .next_valid   (next_valid[b]),
+      .next_parity  (next_parity[b]),
+      .next_addr    (next_addr[b]),
+      .upd_reads    (upd_reads[b]),
+      .sum_req      (sum_req[b]),
+      .sum_parity   (sum_parity),
+      .sum_addr     (sum_addr[b]),
       .rd_valid     (rd_valid[b]),
       .rd_sum       (rd_sum[b]),
       .rd_count     (rd_count[b]),
@@ -564,9 +608,10 @@ module pfl_linker
     .rd_sum               (rd_sum),
     .rd_count             (rd_count),
     .neu_valid            (neu_valid),
+    .neu_dud              (neu_dud),
     .neu_parity           (neu_parity),
     .neu_cand             (neu_cand),
-    .inc_neutrals_dropped (inc_neutrals_dropped),
+    .inc_neutrals_dropped (inc_neutrals_ungranted),
     .inc_shared_clusters  (inc_shared_clusters)
   );
 
@@ -576,17 +621,23 @@ module pfl_linker
     .test_mode              (test_mode),
     .evt_start              (evt_start),
     .evt_parity             (evt_parity),
-    .arr_valid              (arr_valid),
-    .arr_parity             (arr_parity),
-    .arr_cand               (arr_cand),
+    .chg_valid              (chg_valid),
+    .chg_parity             (chg_parity),
+    .chg_cand               (chg_cand),
     .neu_valid              (neu_valid),
     .neu_parity             (neu_parity),
     .neu_cand               (neu_cand),
     .cutoff                 (cutoff),
+    .neutral_out            (fmt_neutral_out),
+    .neutral_drop           (fmt_neutral_drop),
+    .inc_neutrals_dropped   (inc_neutrals_left),
     .cand_valid             (cand_valid),
     .cand_last              (cand_last),
     .cand_data              (cand_data)
   );
+
+  // the two causes never count in the same cycle
+  assign inc_neutrals_dropped = inc_neutrals_ungranted + inc_neutrals_left;
 
   // A bin is closed only after the last link that can reach its clusters.
   for (genvar l = 0; l < LANES; l++) begin : g_closed_check

@@ -28,6 +28,7 @@ module pfl_neutral
   input  logic [1:0][23:0]  rd_sum,
   input  logic [1:0][7:0]   rd_count,
   output logic [1:0]        neu_valid,
+  output logic [1:0]        neu_dud,
   output logic [1:0]        neu_parity,
   output logic [1:0][63:0]  neu_cand,
   output logic [7:0]        inc_neutrals_dropped,
@@ -125,6 +126,7 @@ module pfl_neutral
 
   logic [1:0][3:0] stage_valid;
   logic [1:0][2:0] stage_secondary;
+  logic [1:0][3:0] stage_parity;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     localparam int OTHER = 1 - bank;
@@ -226,7 +228,10 @@ module pfl_neutral
     assign sum_total   = {1'b0, rd_sum[bank]} + (secondary ? {1'b0, rd_sum[OTHER]} : 25'd0);
     assign count_total = {1'b0, rd_count[bank]} + (secondary ? {1'b0, rd_count[OTHER]} : 9'd0);
 
+    // The next event's pass may open while this one's last grants are in
+    // flight, so each grant carries its own parity to the candidate.
     always_ff @(posedge clk) begin
+      stage_parity[bank] <= {stage_parity[bank][2:0], parity};
       stage_link <= {stage_link[2:0], walk_bin, walk_index};
       sum        <= sum_total[15:0];
       sum_large  <= sum_total[24:16] != 9'd0;
@@ -256,16 +261,25 @@ module pfl_neutral
 
     // a sum of 2^16 or more leaves no neutral
     assign et    = neu_item[bank][15:0];
-    assign bound = {1'b0, sum} + {1'b0, cfg_neu_et_min[parity]};
+    assign bound = {1'b0, sum} + {1'b0, cfg_neu_et_min[stage_parity[bank][3]]};
     assign above = ~sum_large & ({1'b0, et} > bound);
+
+    // A grant that ends without a candidate returns its neutral queue
+    // entry to the arbiter's credit in the cycle the candidate would have
+    // arrived.
+    logic done;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         neu_valid[bank] <= 1'b0;
+        done            <= 1'b0;
       end else begin
         neu_valid[bank] <= stage_valid[bank][3] & above;
+        done            <= stage_valid[bank][3];
       end
     end
+
+    assign neu_dud[bank] = done & ~neu_valid[bank];
 
     // The candidate loads only with a cluster whose item and sum have met,
     // and the formatter takes it only with neu_valid.
@@ -281,7 +295,7 @@ module pfl_neutral
     );
 
     always_ff @(posedge cand_clk) begin
-      parity_q <= parity;
+      parity_q <= stage_parity[bank][3];
       cand_q   <= {15'd0, stage_link[3], bank[0], TYPE_NEUTRAL, neu_item[bank][37:16], et - sum};
     end
 

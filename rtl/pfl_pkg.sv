@@ -9,7 +9,8 @@ package pfl_pkg;
   localparam int INPUT_CYCLES   = 64;
   localparam int LOAD_START     = 72;
   localparam int ISSUE_START    = 78;
-  localparam int LANE_ARRIVAL   = 18;
+  localparam int LANE_ARRIVAL   = 14;
+  localparam int CHARGED_ARRIVAL = 13;
   localparam int NEUTRAL_DELAY  = 5;
   localparam int FRAME_FIRST    = 97;
   localparam int FRAME_LAST     = 224;
@@ -22,6 +23,8 @@ package pfl_pkg;
   localparam int CLU_SLOTS      = 12;
   localparam int WINDOW         = 36;
   localparam int LINK_QUEUE     = 16;
+  localparam int CHARGED_QUEUE  = 10;
+  localparam int NEUTRAL_QUEUE  = 24;
   localparam int COUNTERS       = 9;
 
   // match lane pipeline, entry to result

@@ -45,9 +45,16 @@ module pfl_sweep
   output logic                       pass_parity,
   output logic [BINS-1:0][3:0]       pass_counts,
   output logic [3:0]                 load_next,
+  output logic [1:0]                 chg_valid,
+  output logic                       chg_parity,
+  output logic [1:0][63:0]           chg_cand,
+  output logic [1:0]                 pre_valid,
+  output logic                       pre_parity,
+  output logic [1:0]                 pre_link,
+  output logic [1:0][3:0]            pre_bin,
+  output logic [1:0][3:0]            pre_slot,
   output logic [1:0]                 arr_valid,
   output logic                       arr_parity,
-  output logic [1:0][63:0]           arr_cand,
   output logic [1:0]                 arr_link,
   output logic [1:0][3:0]            arr_bin,
   output logic [1:0][3:0]            arr_slot,
@@ -56,16 +63,15 @@ module pfl_sweep
 
   // read data three cycles after the request, lane entry with it
   localparam int TRACK_READ     = 3;
-  localparam int ARRIVAL_STAGES = LANE_ARRIVAL - TRACK_READ - LANE_LATENCY;
   localparam int LAST_BIN       = BINS + 1;
 
   // a bin closes A + 1 cycles after its last issue cycle
   localparam int CLOSE_DELAY    = SWEEP_LEAD + LANE_ARRIVAL + 1;
 
-  // The neutral pass sees the charged arrivals of its grant cycle + B on
-  // res_valid, so the arrival delay must match the neutral pipeline.
-  if (ARRIVAL_STAGES != NEUTRAL_DELAY) begin : g_arrival_check
-    $error("pfl_sweep: ARRIVAL_STAGES must equal NEUTRAL_DELAY");
+  // Charged candidates leave the lanes for the formatter at C, and links
+  // reach the arbiter one register later, at A.
+  if (CHARGED_ARRIVAL != TRACK_READ + LANE_LATENCY || LANE_ARRIVAL != CHARGED_ARRIVAL + 1) begin : g_arrival_check
+    $error("pfl_sweep: the lanes must give C = A - 1");
   end
 
   function automatic logic [CLU_SLOTS-1:0] slots_below(input logic [3:0] count);
@@ -407,7 +413,7 @@ module pfl_sweep
   assign lane_tag    = TAG_W'({issue_parity[4], issue_addr[4][7:4]});
 
   // ---------------------------------------------------------------------------
-  // Charged candidates, delayed to arrival
+  // Charged candidates and links
   // ---------------------------------------------------------------------------
 
   // record: {linked, link, phi, eta, pt}
@@ -436,71 +442,61 @@ module pfl_sweep
     assign bin       = res_tag[l][3:0] + {2'd0, part} - 4'd1;
     assign record[l] = res_linked[l] ? {1'b1, bin, slot, res_track[l][37:0]}
                                      : {1'b0, 8'd0, res_track[l][37:0]};
+
+    always_comb begin
+      chg_cand[l]                = '0;
+      chg_cand[l][37:0]          = record[l][37:0];
+      chg_cand[l][TYPE_LSB +: 3] = record[l][RECORD-1] ? TYPE_LINKED : TYPE_UNLINKED;
+      chg_cand[l][LINK_LSB +: 8] = record[l][45:38];
+    end
+
+    assign pre_link[l] = record[l][RECORD-1];
+    assign pre_bin[l]  = record[l][45:42];
+    assign pre_slot[l] = record[l][41:38];
   end
 
-  logic [ARRIVAL_STAGES-1:0][1:0]              delay_valid;
-  logic [ARRIVAL_STAGES-1:0]                   delay_parity;
-  logic [ARRIVAL_STAGES-1:0][1:0][RECORD-1:0] delay_record;
+  assign chg_valid  = res_valid;
+  assign chg_parity = res_tag[0][TAG_W-1];
+  assign pre_valid  = res_valid;
+  assign pre_parity = res_tag[0][TAG_W-1];
+
+  // link register: {linked, bin, slot, pt}
+  logic       link_clk;
+  logic [1:0] link_linked;
+  logic [1:0][3:0]  link_bin;
+  logic [1:0][3:0]  link_slot;
+  logic [1:0][15:0] link_pt;
+  logic             link_parity_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_valid <= '0;
+      arr_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[ARRIVAL_STAGES-2:0], res_valid};
+      arr_valid <= res_valid;
     end
   end
 
-  for (genvar d = 0; d < ARRIVAL_STAGES; d++) begin : g_delay
-    logic                   stage_clk;
-    logic                   stage_enable;
-    logic                   stage_parity;
-    logic [1:0][RECORD-1:0] stage_record;
+  pfl_clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (|res_valid),
+    .test_mode (test_mode),
+    .gated_clk (link_clk)
+  );
 
-    if (d == 0) begin : g_first
-      assign stage_enable = |res_valid;
-
-      always_ff @(posedge stage_clk) begin
-        stage_parity <= res_tag[0][TAG_W-1];
-        stage_record <= record;
-      end
-    end else begin : g_next
-      assign stage_enable = |delay_valid[d-1];
-
-      always_ff @(posedge stage_clk) begin
-        stage_parity <= delay_parity[d-1];
-        stage_record <= delay_record[d-1];
-      end
-    end
-
-    pfl_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage_enable),
-      .test_mode (test_mode),
-      .gated_clk (stage_clk)
-    );
-
-    assign delay_parity[d] = stage_parity;
-    assign delay_record[d] = stage_record;
-  end
-
-  assign arr_valid  = delay_valid[ARRIVAL_STAGES-1];
-  assign arr_parity = delay_parity[ARRIVAL_STAGES-1];
-
-  for (genvar l = 0; l < 2; l++) begin : g_arrival
-    logic [RECORD-1:0] out;
-
-    assign out         = delay_record[ARRIVAL_STAGES-1][l];
-    assign arr_link[l] = out[RECORD-1];
-    assign arr_bin[l]  = out[45:42];
-    assign arr_slot[l] = out[41:38];
-    assign arr_pt[l]   = out[PT_LSB +: 16];
-
-    always_comb begin
-      arr_cand[l]                = '0;
-      arr_cand[l][37:0]          = out[37:0];
-      arr_cand[l][TYPE_LSB +: 3] = out[RECORD-1] ? TYPE_LINKED : TYPE_UNLINKED;
-      arr_cand[l][LINK_LSB +: 8] = out[45:38];
+  always_ff @(posedge link_clk) begin
+    link_parity_q <= pre_parity;
+    link_linked   <= pre_link;
+    link_bin      <= pre_bin;
+    link_slot     <= pre_slot;
+    for (int l = 0; l < 2; l++) begin
+      link_pt[l] <= res_track[l][PT_LSB +: 16];
     end
   end
+
+  assign arr_parity = link_parity_q;
+  assign arr_link   = link_linked;
+  assign arr_bin    = link_bin;
+  assign arr_slot   = link_slot;
+  assign arr_pt     = link_pt;
 
 endmodule
