@@ -1,5 +1,5 @@
 # ===========================================================================
-# channels.tcl : the south cluster column's channel kept for its wrappers
+# channels.tcl : cluster column channels kept for their wrappers
 # ===========================================================================
 
 # Sourced by place.tcl before the first global placement; place.tcl takes
@@ -28,45 +28,71 @@
 # round; the global route read -0.412 ns worst and -0.812 ns total setup
 # slack, against -0.914 and -15.0 ns in run pl27.
 
-set channel_macros {
-  u_cluster_store.g_parity\[0\].g_bank\[3\].u_sram.g_64x64.u_macro
-  u_cluster_store.g_parity\[1\].g_bank\[3\].u_sram.g_64x64.u_macro
-}
+# Bank 0's column stands at the west edge of the north band, and its
+# channel meets the core only through the gap at its east end. In the
+# layouts of release 2.2, at 62 to 65% utilization, the placement filled
+# that channel with bank 1's write queue, the binner's item registers and
+# their multiplexers, the channel's edge overflowed at the global route
+# and the detours took the north SRAM write data to -3.1 to -10.1 ns. With
+# the channel fenced the same netlist read -1.004 ns before repair and
+# -0.287 ns after it, where it had overflowed without the fence (runs pl52
+# and pl50).
+#
+# bank of the cluster store, and the side where its channel meets the
+# core's edge (east, west, or none)
+set channel_banks {3 east 0 west}
 
-set channel_boxes {}
-set channel_prefixes {}
-foreach name $channel_macros {
-  set macro [$block findInst $name]
-  if {$macro eq "NULL"} {
-    error "channels: no macro $name"
-  }
-  lappend channel_boxes [$macro getBBox]
-  regexp {^(.*\.u_sram\.)} [string map {\\ {}} $name] -> prefix
-  lappend channel_prefixes $prefix
-}
-
-# Between the lower macro's top and the upper macro's bottom, each less the
-# floorplan's halo, and from the macros' west edge to the core's east edge.
-lassign $channel_boxes first second
-if {[$first yMin] > [$second yMin]} {
-  lassign [list $second $first] first second
-}
 # floorplan.tcl's halo
 set channel_halo 40.0
 set core     [$block getCoreArea]
 set halo_dbu [expr {round($channel_halo * $dbu)}]
-set fence_x0 [expr {max([$first xMin], [$second xMin])}]
-set fence_x1 [$core xMax]
-set fence_y0 [expr {[$first yMax] + $halo_dbu}]
-set fence_y1 [expr {[$second yMin] - $halo_dbu}]
-if {$fence_y1 - $fence_y0 < 10 * $dbu} {
-  error "channels: the channel between $channel_macros is under 10 um high"
-}
 
-set channel_region [odb::dbRegion_create $block south_cluster_channel]
-$channel_region setRegionType EXCLUSIVE
-odb::dbBox_create $channel_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
-set channel_group [odb::dbGroup_create $channel_region south_cluster_channel]
+set channel_regions {}
+set channel_groups  {}
+set channel_fences  {}
+
+foreach {bank side} $channel_banks {
+  set boxes {}
+  set prefixes {}
+  foreach parity {0 1} {
+    set name "u_cluster_store.g_parity\\\[$parity\\\].g_bank\\\[$bank\\\].u_sram.g_64x64.u_macro"
+    set macro [$block findInst $name]
+    if {$macro eq "NULL"} {
+      error "channels: no macro $name"
+    }
+    lappend boxes [$macro getBBox]
+    regexp {^(.*\.u_sram\.)} [string map {\\ {}} $name] -> prefix
+    lappend prefixes $prefix
+  }
+
+  # Between the lower macro's top and the upper macro's bottom, each less
+  # the floorplan's halo, and along the macros to the core's edge on the
+  # side where the column stands at it.
+  lassign $boxes first second
+  if {[$first yMin] > [$second yMin]} {
+    lassign [list $second $first] first second
+  }
+  set x0 [expr {max([$first xMin], [$second xMin])}]
+  set x1 [expr {min([$first xMax], [$second xMax])}]
+  if {$side eq "east"} {
+    set x1 [$core xMax]
+  } elseif {$side eq "west"} {
+    set x0 [$core xMin]
+  }
+  set y0 [expr {[$first yMax] + $halo_dbu}]
+  set y1 [expr {[$second yMin] - $halo_dbu}]
+  if {$y1 - $y0 < 10 * $dbu} {
+    error "channels: the channel of bank $bank is under 10 um high"
+  }
+
+  set region [odb::dbRegion_create $block cluster_channel_$bank]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region cluster_channel_$bank]
+  lappend channel_regions $region
+  lappend channel_groups  $group
+  lappend channel_fences  [list $bank $group $prefixes $x0 $y0 $x1 $y1]
+}
 
 # The wrappers' registers, clock gates and macros carry the wrapper's name;
 # synthesis names the logic cells flat. A logic cell belongs to the group
@@ -89,17 +115,6 @@ proc channel_sequential {inst} {
     }
   }
   return 0
-}
-
-set seeds [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  foreach prefix $channel_prefixes {
-    if {[string first $prefix $name] == 0} {
-      dict set seeds $inst 1
-      break
-    }
-  }
 }
 
 # Logic cells reached from the seeds' outputs (forward) or inputs
@@ -137,37 +152,55 @@ proc channel_cone {seeds forward} {
   return $reached
 }
 
-set ahead  [channel_cone $seeds 1]
-set behind [channel_cone $seeds 0]
-set members 0
-set logic   0
-dict for {inst flag} $seeds {
-  if {![[$inst getMaster] isBlock]} {
-    $channel_group addInst $inst
-    incr members
+foreach fence $channel_fences {
+  lassign $fence bank group prefixes x0 y0 x1 y1
+  set seeds [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        dict set seeds $inst 1
+        break
+      }
+    }
   }
-}
-dict for {inst flag} $ahead {
-  if {[dict exists $behind $inst]} {
-    $channel_group addInst $inst
-    incr members
-    incr logic
+
+  set ahead  [channel_cone $seeds 1]
+  set behind [channel_cone $seeds 0]
+  set members 0
+  set logic   0
+  dict for {inst flag} $seeds {
+    if {![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
   }
+  dict for {inst flag} $ahead {
+    if {[dict exists $behind $inst] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+      incr logic
+    }
+  }
+  if {$members == 0} {
+    error "channels: no wrapper cells for bank $bank"
+  }
+  puts [format "channels: bank %d, %d wrapper cells (%d logic) fenced in %.2f %.2f %.2f %.2f um" \
+          $bank $members $logic [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
-if {$members == 0} {
-  error "channels: no wrapper cells for $channel_macros"
-}
-puts [format "channels: %d wrapper cells (%d logic) fenced in %.2f %.2f %.2f %.2f um" $members $logic \
-        [expr {double($fence_x0) / $dbu}] [expr {double($fence_y0) / $dbu}] \
-        [expr {double($fence_x1) / $dbu}] [expr {double($fence_y1) / $dbu}]]
 
 # Takes the fence away; place.tcl calls it after the incremental placement.
 proc remove_channel_fence {} {
-  global channel_group channel_region
-  foreach inst [$channel_group getInsts] {
-    $channel_group removeInst $inst
+  global channel_groups channel_regions
+  foreach group $channel_groups {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
   }
-  odb::dbGroup_destroy $channel_group
-  odb::dbRegion_destroy $channel_region
-  puts "channels: fence removed"
+  foreach region $channel_regions {
+    odb::dbRegion_destroy $region
+  }
+  puts "channels: fences removed"
 }
