@@ -27,9 +27,13 @@ set_thread_count 8
 # Via pads are left open, since closing them closed pins. The obstructions
 # cover the net's own wire, so no other net's wire lies under one, and they
 # stay until the last round, so that no net returns to a way that was
-# closed before. A last route without them clears what they left.
+# closed before. A last route without them clears what they left. In the
+# release 2.2 layout the clock tree of the formatter's queues at the east
+# edge needed eight rounds: six left three groups of 4 to 5 um on Metal2
+# and Metal3 at clock buffers' inputs (run pl55), the seventh four, and
+# the eighth none (run pl57).
 set report_script [file join [file dirname $flow_dir] scripts report_clock_trunks.tcl]
-set max_rounds    6
+set max_rounds    12
 set closed_layers {Metal3}
 set obstructions  {}
 set round_def     $layout_dir/6_3_trunks.round.def
