@@ -14,20 +14,21 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-These notes describe release 2.1. It keeps every link of an event and
-runs the neutral pass bin by bin (interface specification, sections 6.3
-and 6.4), and it keeps the placement padding of the manufacturability
-rules through every stage that legalizes cells. Its outline, macros,
-clocks, modes, port budgets, register map and pin positions are those of
-releases 2.0 and 1.3, so the chip takes it in their place without a
-change of its floorplan or pins (``make check-pins`` compares the LEF's
-498 pins with release 1.3's). ``LINKS_DROPPED`` keeps its address and
-reads 0. Figures in these notes name the run that gave them, listed with
-the other runs under ``runs/``. Run pl40 is the release 2.1 layout and run
-r25 its whole sign-off with ``--record``; run mp40 measured the memory
-test run on that build. Figures named by runs pl31, r23 and r24 are those
-of release 2.0, which share its floorplan, grid and pins, and were not
-measured again for release 2.1 where no 2.1 run is named. Runs ``r14`` and
+These notes describe release 2.2. It keeps every link of an event, grants
+neutral reads beside link updates that read nothing from the macros, and
+holds the candidates of a frame in a charged and a neutral queue in the
+formatter (interface specification, sections 6.3 to 6.5). Its outline,
+macros, clocks, modes, port budgets, frame, latency, register map and pin
+positions are those of releases 2.1, 2.0 and 1.3, so the chip takes it in
+their place without a change of its floorplan or pins (``make check-pins``
+compares the LEF's 498 pins with release 1.3's). ``LINKS_DROPPED`` keeps
+its address and reads 0. Figures in these notes name the run that gave
+them, listed with the other runs under ``runs/``. Run pl57 is the release
+2.2 layout and run r27 its whole sign-off with ``--record``; run mp57
+measured the memory test run on that build. Figures named by runs pl40,
+r25, pl31, r23 and r24 are those of releases 2.1 and 2.0, which share its
+floorplan, grid and pins, and were not measured again for release 2.2
+where no 2.2 run is named. Runs ``r14`` and
 ``r13`` are the layouts of releases 1.3 and 1.2, and runs ``cl2`` and
 ``ho2`` the signed-off layout of release 1.0 and its hand-off build; their
 figures are kept here for the outline, the reserved groups and the supply
@@ -244,9 +245,9 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 64.068
-mW on the sustained workload (run r25; 66.374 mW in release 2.0, run
-r24), 53 mA at 1.2 V. A memory test run draws 89.050 mW (run mp40 with
+not sized to carry current between straps. The block dissipates 65.692
+mW on the sustained workload (run r27; 64.068 mW in release 2.1, run
+r25), 55 mA at 1.2 V. A memory test run draws 91.505 mW (run mp57 with
 the memory test configuration, ``make mbist-power``; 91.164 mW in
 release 2.0, 43.05 mW of it in the SRAMs, which are read or written in
 every cycle, run mp31). The run lasts
@@ -256,8 +257,8 @@ The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.170% on VSS and 0.090% on VDD on the workload (run r25) and 0.175% on
-VSS and 0.102% on VDD during a memory test run (run mp40), with its straps held at the supply
+0.132% on VSS and 0.080% on VDD on the workload (run r27) and 0.137% on
+VSS and 0.117% on VDD during a memory test run (run mp57), with its straps held at the supply
 along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -312,7 +313,11 @@ both 1, at least 128 cycles after the last accepted start, and occupies
 that cycle and the 63 after it. The candidates of an event leave in a
 frame of 128 cycles that ends exactly 224 cycles after the event's first
 input word, with ``cand_last`` high in that last cycle. The latency is
-fixed and does not depend on the event's content.
+fixed and does not depend on the event's content. Which candidates an
+event can lose, and when ``NEUTRALS_DROPPED`` counts them, is given in the
+interface specification, sections 6.4 to 6.6: in the reference model a
+random full event loses 0.20 neutrals on average without links and 0.26
+with links (run cap6).
 
 The correlator has two linkers. With two match lanes a linker takes one
 event every 128 cycles, so the correlator sends its events alternately to
@@ -402,8 +407,8 @@ During a run the candidate stream is idle, start markers are ignored and
 counted in ``START_IGNORED``, and valid items in ``STRAY_ITEMS``. A core
 reset stops a run and clears the status, and a reset of the APB side alone
 leaves it running. After done, the next event is processed as after a
-reset. The block draws 89.050 mW during a run (run mp40), against
-64.068 mW on the functional workload, with a static drop of 0.175% (VSS).
+reset. The block draws 91.505 mW during a run (run mp57), against
+65.692 mW on the functional workload, with a static drop of 0.137% (VSS).
 The macros' own BIST pins stay tied inactive and are not brought out.
 
 10 Physical verification
@@ -567,37 +572,39 @@ The weaknesses known at hand-off are listed in the table below.
 
 .. table:: Known weaknesses
 
-   ====================================  ==================================================  =======
+   ====================================  ==================================================  =========
    Item                                  Figure                                              Run
-   ====================================  ==================================================  =======
-   setup margin, slow corner             +0.102 ns                                           r25
-   hold margin, fast corner              +0.043 ns                                           r25
-   neutrals of full events               random full events lose 9.9 neutrals an event       cap1
-                                         unlinked and 30.1 linked; a uniform full event
-                                         loses none
-   memory test coverage                  only the bits that the function reads are           pl31
-                                         compared (42 of 64, 38 of 64, 32 of 32); the
-                                         checkerboard is logical, not physical
-   memory test power                     89.050 mW in a run, above the workload's goal of    mp40
-                                         84.0 mW, which bounds the workload alone
-   fault bench                           bench's SRAM models, on the RTL and on the routed   lfb1
+   ====================================  ==================================================  =========
+   setup margin, slow corner             +0.131 ns                                           r27
+   hold margin, fast corner              +0.047 ns                                           r27
+   neutrals of full events               random full events lose 0.20 neutrals an event      cap6, r27
+                                         unlinked and 0.26 linked; the capacity bench 2 of
+                                         1,664; 17 in a uniform event with every link on
+                                         bank 0's clusters; 3 to 4 where bins alternate
+                                         between many and few clusters
+   memory test coverage                  only the bits that the function reads are compared  pl31
+                                         (42 of 64, 38 of 64, 32 of 32); the checkerboard
+                                         is logical, not physical
+   memory test power                     91.505 mW in a run, above the workload's goal       mp57
+                                         of 84.0 mW, which bounds the workload alone
+   fault bench                           bench's SRAM models, on the RTL and on the routed   lfb3
                                          netlist with timing off; no timed gate-level run
    extra DRC rules                       12,294 markers inside the kit's SRAMs, none in the  xd5
-                                         block's wiring; outside the sign-off and CI
+                                         block's wiring; outside the sign-off and CI; not
+                                         run on 2.1 and 2.2
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
    Liberty views                         functional mode only, scan ports without arcs       r23
    timing-arcs check                     compares 40 sampled port timings only               r23
    netlist check                         compares instances and masters with the DEF, not    r23
                                          their connections
-   hold buffers                          3,707, most at SRAM inputs                          pl40
-   cell-area goal                        2,233,104 um2 against 2,100,000, open, 22,497 um2   r25
+   hold buffers                          3,000, most at SRAM inputs                          pl57
+   cell-area goal                        2,437,046 um2 against 2,100,000, open, 22,495 um2   r27
                                          of it spare cells
-   slow Liberty view                     ``cand_last`` timed 5.4 ps later than the netlist,  pl40
-                                         beyond the 5 ps bound, on the pessimistic side
    spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl31
                                          new stitching
-   route stage gate                      global route -1.983 ns worst and -41.3 ns total,    pl40
-                                         within the gate of -2.0 and -50 ns; 2.09 ns below
-                                         the final slack
-   ====================================  ==================================================  =======
+   trunk stage                           eight rounds of reroute before the trunk report     pl57
+                                         passed, of at most 12
+   equivalence step                      the project's own step gives no answer on the       r27
+                                         netlists; the sign-off's check proves them
+   ====================================  ==================================================  =========

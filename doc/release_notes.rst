@@ -6,10 +6,120 @@
 pfl_linker release notes
 =========================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Status
+----------
+
+Release 2.2 mends most of the neutral candidates that full events lost in
+release 2.1, in one change of RTL and flow, laid out once. Outline,
+macros, clocks, modes, port budgets, pin positions, the frame, the
+latency and the register map are those of release 2.1, so the chip takes
+2.2 in its place. Its layout is run pl57 (the committed flow, DEF
+b481a1b6), and the whole sign-off with ``--record`` on that build (run
+r27) ended in SIGNOFF OPEN with every check passed and the goal
+``cell_area_um2`` open at 2,437,046 um2 against 2,100,000. ``--release``
+was therefore not run. The project's checks pass except the capacity
+bench of the promised neutrals, which finds 1,662 of 1,664 and stands in
+``signoff/pending`` (key ``neutral_capacity``), and the project's
+equivalence step, which gives no answer on the netlists of this release
+(key ``equivalence``); the sign-off's own equivalence check proves both
+netlists equal to the RTL. The requirement that
+every event of up to 128 tracks and 128 clusters keeps every neutral is
+not met, and release 2.2 is not signed off under the product's rules
+while the cell-area goal is open.
+
+1.2 What changed
+----------------
+
+* Function: a bank grants a neutral read beside a link update that reads
+  nothing from its macro, when no entry of the neutral's bin is queued.
+  Charged candidates reach the formatter 13 cycles after issue, five
+  cycles ahead of the frame, into a charged queue of 10 entries, and the
+  banks grant neutrals into a neutral queue of 24 entries ahead of their
+  slots; charged candidates leave first, and neutrals still queued at the
+  end of their frame are dropped and counted in ``NEUTRALS_DROPPED``. One
+  secondary flag a cluster (interface specification, sections 6.1 and 6.3
+  to 6.6).
+* RTL: ``pfl_acc_arb``, ``pfl_acc_bank``, ``pfl_neutral``, ``pfl_sweep``,
+  ``pfl_formatter``, ``pfl_pkg`` and ``pfl_linker``. Synthesis gives
+  123,043 cells (112,031 in release 2.1) and 1,462 more registers.
+* Verification: the testbench checks the promised neutrals of a frame
+  (``+promised=1``); run ``fullevent`` gains the linked full event in bin
+  order and at random, and ``limits`` the events whose last grants meet
+  the next pass. The capacity bench (13 full events) runs in CI and in
+  ``make signoff``. On release 2.1, ``fullevent`` misses 23 promised
+  neutrals and the capacity bench 241.
+* Layout: the channel of cluster bank 0 is fenced for its wrappers during
+  global placement, and the trunk stage takes up to 12 rounds (run record
+  *Release 2.2*).
+* Views: renewed from pl57; release 2.1's are at commit 28b3205. The slow
+  Liberty view's timing of ``cand_last`` is now within the bound, and its
+  pending row is gone.
+
+1.3 Before and after
+--------------------
+
+Release 2.2 (run r27) is compared with release 2.1 (run r25) in the table
+below.
+
+.. table:: Releases 2.1 and 2.2
+
+   ==================================  ==============  ==============
+   Figure                              2.1 (r25)       2.2 (r27)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.102          +0.131
+   hold slack, sign-off (ns)           +0.043          +0.047
+   shift setup slack (ns)              +17.308         +17.393
+   synthesized cells                   112,031         123,043
+   placed cells                        135,853         146,996
+   standard-cell area (um2)            2,233,104       2,437,046
+   registers (um2)                     1,111,658       1,204,620
+   logic (um2)                         837,594         918,856
+   repair buffers (um2)                109,510         133,705
+   hold buffers (um2)                  42,208          37,059
+   clock tree (um2)                    60,095          66,347
+   power, workload (mW)                64.068          65.692
+   power, memory test run (mW)         89.050          91.505
+   static drop, workload (%)           0.170           0.132
+   neutrals of the linked full event   118             128
+   promised neutrals, capacity bench   1,423 of 1,664  1,662 of 1,664
+   random full, lost an event (model)  9.9, 30.1       0.20, 0.26
+   global route WNS (ns)               -1.983          -0.366
+   global route TNS (ns)               -41.3           -0.8
+   timed endpoints                     77,794          84,246
+   sign-off                            OPEN, 29        OPEN, 29
+   ==================================  ==============  ==============
+
+The model figures are random full events without and with links (runs
+cap1 and cap6).
+
+1.4 Not run, and open
+---------------------
+
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,437,046 um2,
+  203,942 um2 above release 2.1, most of it the formatter's queues. It
+  stands in ``signoff/pending`` with its causes.
+* Neutrals are still lost: 2 of 1,664 in the capacity bench, 0.20 and 0.26
+  an event in random full events, 17 in a uniform event with every link
+  on bank 0's clusters, and 3 to 4 where the bins alternate between many
+  and few clusters (verification plan, section 6). The causes are given in
+  the interface specification, section 6.6. The design review's finding
+  N11 kept the neutral queue at 24 entries.
+* The project's equivalence step (``make equiv`` and ``make
+  equiv-layout``) gives no answer on the netlists of release 2.2. It runs
+  in CI under the pending key ``equivalence``.
+* The kit's extra DRC rules, the timed gate-level fault run and the
+  physical checkerboard were not run, as in release 2.1.
+
+Release 2.1 stays buildable from its commit (``git worktree add
+../pfl-2.1 28b3205``, then ``make signoff`` there).
+
+2 Release 2.1
+=============
+
+2.1 Status
 ----------
 
 Release 2.1 mends three faults of release 2.0 in one change of RTL and
@@ -30,7 +140,7 @@ which lies 5.4 ps outside the 5 ps bound and stands in
 ``signoff/pending`` (key ``timing_arcs_slow``). Release 2.1 is not signed
 off under the product's rules while the cell-area goal is open.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Function: an entry that finds its home bank's link queue full goes to
@@ -56,7 +166,7 @@ off under the product's rules while the cell-area goal is open.
   worst end is -2.0 ns (run record *Release 2.1*).
 * Views: renewed from pl40; release 2.0's are at commit 3900379.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 Release 2.1 (run r25) is compared with release 2.0 (run r24) in the table
@@ -94,7 +204,7 @@ The padding figure of release 2.0 is that of its final DEF under the new
 check (run pd1). Run r25 also compared the lock, which run r24 could not
 reach, so it counts 29 checks.
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,233,104 um2.
@@ -117,10 +227,10 @@ reach, so it counts 29 checks.
 Release 2.0 stays buildable from its commit (``git worktree add
 ../pfl-2.0 3900379``, then ``make signoff`` there).
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
@@ -144,7 +254,7 @@ release 1.3 and the fault bench; runs r23 and ci22). The first release
 which the channel fence of cluster bank 3 ended. Release 2.0 is not
 signed off under the product's rules while the cell-area goal is open.
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * Function: ``MBIST_CTRL`` (0x0C0) and ``MBIST_STATUS`` (0x0C4) start a
@@ -175,7 +285,7 @@ signed off under the product's rules while the cell-area goal is open.
 * ``eco/`` and the ECO configuration left main. Release 1.3 is built from
   its commit.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 Release 2.0 (run r24) is compared with release 1.3 (run r14) in the table
@@ -214,7 +324,7 @@ below.
 Release 1.3's cell figures are those of release 1.2 (run r13), whose
 cells ECO 1 did not change.
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,244,444 um2,
@@ -235,10 +345,10 @@ cells ECO 1 did not change.
 Release 1.3 stays buildable from its commit (``git worktree add
 ../pfl-1.3 784d33b``, then ``make signoff`` there).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
@@ -254,7 +364,7 @@ PASS with 32 checks and the record's 19 figures within their bounds. The
 project's checks of runs ck1 and r14 passed apart from the reset
 simulation of the routed netlist.
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 * Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
@@ -275,7 +385,7 @@ simulation of the routed netlist.
   the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
   the function built on each spare.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
@@ -303,7 +413,7 @@ r13) in the table below.
    sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
-3.4 Not run, and open
+4.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open in the base
@@ -325,10 +435,10 @@ r13) in the table below.
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Status
+5.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -338,7 +448,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-4.2 What changed
+5.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -367,7 +477,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -390,7 +500,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-4.4 Not run, and open
+5.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -403,10 +513,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Status
+6.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -419,11 +529,11 @@ SIGNOFF OPEN: of the two goals of the release, power is met and cell area
 is not, and that goal stands in ``signoff/pending`` with its best figure
 and what limits it. ``signoff run --release`` was therefore not run, as
 it passes only with nothing open, and 1.1 is a release candidate, not a
-release. Release 1.0 (section 5) stays the signed-off release. A clean
+release. Release 1.0 (section 7) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-5.2 What changed
+6.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -450,7 +560,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-5.3 Before and after
+6.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -486,7 +596,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-5.4 Not run, and open
+6.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -504,10 +614,10 @@ sign-off's power check on a clean rebuild of 12774b1.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Status
+7.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -522,7 +632,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-6.2 Content
+7.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -550,7 +660,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-6.3 Targets and figures
+7.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -588,7 +698,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-6.4 Not run
+7.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -611,7 +721,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-6.5 Rebuilding the views
+7.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -636,7 +746,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-6.6 Known weaknesses
+7.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration

@@ -358,7 +358,7 @@ The sign-off bench makes one run for each case but ``capacity`` (section
 
 On the RTL of release 2.2, with a neutral queue of 24 entries, the
 sign-off bench passed 16 of 16 items, the twelve runs among them, with no
-output mismatch (run tb27).
+output mismatch (run tb22).
 
 4.1 Release 1.3
 ---------------
@@ -536,7 +536,7 @@ other than the list's. The compare against the model goes on in every
 cycle as in the other runs. The run prints one summary line, for example
 ``promised: test fullevent, 7 events, 896 promised, 896 found, 0 missing,
 0 wrong pt, 0 extra``. The cases that carry the list are given in the table
-below, with the neutrals found at the pins of the release RTL in run tb27.
+below, with the neutrals found at the pins of the release RTL in run tb22.
 
 .. table:: Cases with promised neutrals
 
@@ -563,7 +563,7 @@ the target fails on them alone.
 
 On a copy of the release 2.1 RTL, the ``fullevent`` run misses 23 promised
 neutrals (10 in event 5 and 13 in event 6) and the ``capacity`` case 241,
-beside their output mismatches (run tb27).
+beside their output mismatches (run tb22).
 
 The other runs are checked against the model alone. Two of their events
 lose promised neutrals by the design of their traffic, and every loss is
@@ -619,7 +619,7 @@ cycle 218, the neutral of that grant is above the event's own threshold
 and not above the next event's, and it is on the pins in its own frame.
 
 Each change in the table below was made in a copy of ``pfl_neutral.sv``
-outside the repository, and the bench was run on the copy (run tb27).
+outside the repository, and the bench was run on the copy (run tb22).
 
 .. table:: Late grant traffic on changed RTL
 
@@ -638,7 +638,7 @@ outside the repository, and the bench was run on the copy (run tb27).
 A candidate with the next event's parity is dropped at the frame end, so
 either half of the change alone loses both late neutrals. In the simulator
 that ``make capacity-bench`` uses, the ``limits`` run passed on the release
-RTL and gave the same two mismatches with the change undone (run tb27).
+RTL and gave the same two mismatches with the change undone (run tb22).
 
 The accumulator bank compares its registered read decision with the rule
 in every cycle (assertion ``a_reads_rule``). The decision matters most in
@@ -679,12 +679,12 @@ from events 5 and 7. On a copy of ``pfl_acc_bank.sv`` whose decision leaves
 out the add stage's flag, 10 of the 12 runs stop on ``a_reads_rule``. With
 the assertion removed as well, the same 10 runs fail on their outputs
 (``limits`` with 22 mismatches), and only ``full`` and ``fullevent`` pass
-(run tb27).
+(run tb22).
 
 The size of the neutral queue is the model's constant ``QN``, 24 in this
 release as ``NEUTRAL_QUEUE`` in the RTL. Every case is written with the
 checks of this section at that size. With the model at 24 and a copy of
-the RTL at 32, five runs failed (run tb24), so the bench sees the size of
+the RTL at 32, five runs failed (run tb22), so the bench sees the size of
 the queue.
 
 5 Register access timing

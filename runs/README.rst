@@ -187,6 +187,41 @@ Areas are standard-cell areas without the macros (969,168 um2).
    lfb2    9ac2563   fault bench,     135,853  --         --         --         --        --     --            ``ln_release21.rst``
                      routed netlist
    ci27    91d7d1f   test command     135,853  --         --         --         --        --     --            ``ln_release21.rst``
+   tb22    517facd   bench, capacity  --       --         --         --         --        --     --            ``ln_release22.rst``
+   cap3    --        model capacity   --       --         --         --         --        --     --            ``ln_release22.rst``
+   cap6    517facd   model capacity   --       --         --         --         --        --     --            ``ln_release22.rst``
+   sy22    --        synthesis        114,003  --         --         --         --        --     --            ``ln_release22.rst``
+   pl41    --        final            --       -1.092     --         --         0         --     --            ``ln_release22.rst``
+   sy23    --        synthesis        127,581  --         --         --         --        --     --            ``ln_release22.rst``
+   pl42    --        global route     --       --         --         --         failed    --     --            ``ln_release22.rst``
+   sy24    --        synthesis        122,723  --         --         --         --        --     --            ``ln_release22.rst``
+   pl43    --        global route     --       --         --         --         failed    --     --            ``ln_release22.rst``
+   sy28    --        synthesis        120,721  --         --         --         --        --     --            ``ln_release22.rst``
+   sy29    --        synthesis        120,185  --         --         --         --        --     --            ``ln_release22.rst``
+   pl44    --        global route     --       -3.500     -90.8      --         0         --     --            ``ln_release22.rst``
+   pl45    --        global route     --       -5.322     -359.2     --         0         --     --            ``ln_release22.rst``
+   pl46    --        global route     --       -5.367     -3078      --         0         --     --            ``ln_release22.rst``
+   pl47    --        global route     --       -3.106     -126.5     --         0         --     --            ``ln_release22.rst``
+   sy25    --        synthesis        117,358  --         --         --         --        --     --            ``ln_release22.rst``
+   pl48    --        global route     --       --         --         --         failed    --     --            ``ln_release22.rst``
+   pl49    --        global route     --       -7.403     -375.3     --         0         --     --            ``ln_release22.rst``
+   sy26    --        synthesis        115,181  --         --         --         --        --     --            ``ln_release22.rst``
+   pl50    --        global route     --       --         --         --         failed    --     --            ``ln_release22.rst``
+   pl51    --        global route     --       -10.082    -725.8     --         0         --     --            ``ln_release22.rst``
+   pl52    --        final            --       -0.011     -0.011     +0.017     0         --     --            ``ln_release22.rst``
+   pl53    --        global route     --       -0.293     -3.0       --         0         --     --            ``ln_release22.rst``
+   pl54    --        final            --       -0.310     -6.191     +0.026     0         --     --            ``ln_release22.rst``
+   sy27    f57935e   synthesis        123,043  --         --         --         --        --     --            ``ln_release22.rst``
+   pl55    d594479   layout           146,996  -0.032     -0.044     +0.022     0         0      2,437,046     ``ln_release22.rst``
+   r26     d594479   whole sign-off   146,996  +0.131     0.000      +0.047     0         0      2,437,046     ``ln_release22.rst``
+   sy30    --        synthesis        123,019  --         --         --         --        --     --            ``ln_release22.rst``
+   pl56    --        final            --       -0.357     -1.315     -0.067     0         --     --            ``ln_release22.rst``
+   pl57    77bc97a   layout           146,996  --         --         --         0         0      2,437,046     ``ln_release22.rst``
+   r27     77bc97a   whole sign-off   146,996  +0.131    0.000      +0.047     0         0      2,437,046     ``r27_signoff.txt``
+   mp57    77bc97a   power, drop      146,996  --         --         --         --        --     2,437,046     ``ln_release22.rst``
+   lfb3    77bc97a   fault bench,     146,996  --         --         --         --        --     --            ``ln_release22.rst``
+                     routed netlist
+   ci28    d1d9a57   test command     146,996  --         --         --         --        --     --            ``ln_release22.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -261,6 +296,23 @@ the global route of cl1, since it adds a stage after detailed routing.
    pl36    -2.610, -1.983    -55.7, -41.3      0
    pl39    -2.610, -1.983    -55.7, -41.3      0
    pl40    -2.610, -1.983    -55.7, -41.3      0
+   pl41    -1.969, -1.001    -73.8, -40.2      0
+   pl42    --                --                failed (bank 0's gap)
+   pl43    --                --                failed (bank 0's gap)
+   pl44    --, -3.500        --, -90.8         0
+   pl45    --, -5.322        --, -359.2        0
+   pl46    --, -5.367        --, -3078         0
+   pl47    --, -3.106        --, -126.5        0
+   pl48    --                --                failed (bank 0's gap)
+   pl49    --, -7.403        --, -375.3        0
+   pl50    --                --                failed (bank 0's gap)
+   pl51    -7.437, -10.082   -824.6, -725.8    0
+   pl52    -1.004, -0.287    -5.6, -4.4        0
+   pl53    -2.438, -0.293    -38.2, -3.0       0
+   pl54    -2.289, -1.372    -80.5, -13.0      0
+   pl55    -1.844, -0.366    -36.6, -0.8       0
+   pl56    -1.035, -0.081    -16.3, -0.1       0
+   pl57    -1.844, -0.366    -36.6, -0.8       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -423,3 +475,12 @@ with the placement or route script changed as the record says; pl39 ran
 past the route gate. Run pl40 is the committed flow, with the DEF equal to
 pl39's, and r25 its whole sign-off with ``--record``. Run cap1 compares
 the reference models of releases 2.0 and 2.1 on the same events.
+
+Runs tb22 to ci28 build release 2.2 (run record *Release 2.2*). Runs
+pl41, pl42, pl43, pl48, pl50 and pl55 to pl57 used the committed flow of
+their time; the others were made in copies of the repository with the
+RTL, the neutral queue's size or the placement script changed as the
+record says. The figures of pl41, pl52, pl54 and pl55 to pl57 in the WNS
+and hold columns are those of the flow's own extraction at the end of
+the layout. Run r26 is the whole sign-off of pl55 and r27 that of pl57,
+both with ``--record``.
