@@ -317,7 +317,9 @@ fixed and does not depend on the event's content. Which candidates an
 event can lose, and when ``NEUTRALS_DROPPED`` counts them, is given in the
 interface specification, sections 6.4 to 6.6: in the reference model a
 random full event loses 0.20 neutrals on average without links and 0.26
-with links (run cap6).
+with links (runs cap6 and cap7). Most of these losses are set by the
+sweep's timing: in those events fewer candidates can have reached the
+formatter than the frame has slots (verification plan, section 6.3).
 
 The correlator has two linkers. With two match lanes a linker takes one
 event every 128 cycles, so the correlator sends its events alternately to

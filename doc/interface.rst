@@ -376,7 +376,14 @@ event, for the three reasons below.
   that are idle for more than ten lane cycles before then (bins with an
   odd number of tracks, issue cycles of empty bins, issue cycles that wait
   for the loader) leave a frame slot empty, and a candidate of the event
-  then finds no slot.
+  then finds no slot. This loss is set by the sweep of section 6.2 and the
+  times ``C``, ``A`` and ``B``: in such an event fewer candidates can have
+  reached the formatter than the frame has slots, so no grant order, grant
+  rate or queue size keeps the event whole. The verification plan, section
+  6.3, gives this bound for each event measured: it reaches 28 candidates
+  in a full event found by search, and the same search finds 8 with a
+  sweep that starts 4 cycles earlier and none with one that starts 8
+  cycles earlier.
 * Bank ``j`` grants only clusters with ``slot[0] = j``, one a cycle, and
   not while the loader reads the cluster's SRAM. The neutral queue holds
   what the banks grant ahead of the slots, up to ``QN``.

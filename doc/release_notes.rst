@@ -106,7 +106,10 @@ cap1 and cap6).
   on bank 0's clusters, and 3 to 4 where the bins alternate between many
   and few clusters (verification plan, section 6). The causes are given in
   the interface specification, section 6.6. The design review's finding
-  N11 kept the neutral queue at 24 entries.
+  N11 kept the neutral queue at 24 entries. Of the losses of random full
+  events, 18 of 20 without links and 22 of 26 with links are set by the
+  sweep's timing, and no neutral pass avoids them (run cap7; verification
+  plan, section 6.3).
 * The project's equivalence step (``make equiv`` and ``make
   equiv-layout``) gives no answer on the netlists of release 2.2. It runs
   in CI under the pending key ``equivalence``.

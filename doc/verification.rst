@@ -731,10 +731,12 @@ and completes with ``OKAY`` after it.
 6 Capacity derived from the model
 =================================
 
-The figures of this section come from run cap6 of ``python3
-tests/gen_cases.py --capacity`` (29 s) with a neutral queue of 24
+The figures of this section come from run cap7 of ``python3
+tests/gen_cases.py --capacity`` (65 s) with a neutral queue of 24
 entries. It prints the slowest sweep found, the losses of the capacity
-events and the fullest formatter queues.
+events with the bound that the sweep sets on them, and the fullest
+formatter queues. Its figures of sections 6.1, 6.2 and 6.4 equal those of
+the earlier run cap6 on the same RTL and model.
 
 6.1 Sweep length
 ----------------
@@ -883,7 +885,55 @@ measured, not for every distribution. The ``fullevent`` run checks the
 unlinked and the linked full event at the pins, and the ``capacity`` case
 the losses of random full events (section 4.5).
 
-6.3 Formatter queues
+6.3 Bound set by the sweep
+--------------------------
+
+The sweep of the interface specification, section 6.2, fixes the first
+cycle in which each candidate can be at the formatter: a charged
+candidate in its track's issue cycle plus 13, a neutral of bin ``b`` in
+cycle ``R_b + 5``, and neither sooner, whatever the neutral pass does. The
+capacity run counts for every event the candidates that no neutral pass
+could place, at any grant rate, in any grant order and with queues of any
+size (``frame_bound`` in the case generator): it fills each of the two
+slots of every cycle from 96 to 223 with any candidate that has arrived.
+All candidates of an event share the frame's last slot as their
+deadline, so no other order places more. The run stops with an error if
+the model loses fewer than this bound in any event; a bound raised by one
+candidate stopped it at the first event, as it should.
+
+In the full events of section 6.2 the bound is 0 in every group but the
+ones listed in the table below.
+
+.. table:: Losses against the bound set by the sweep (run cap7)
+
+   ======================================  ======  ====  =====
+   Group                                   Events  Lost  Bound
+   ======================================  ======  ====  =====
+   Random over the bins, no links          100     20    18
+   Random over the bins, linked            100     26    22
+   Worst counts found by search, no links  1       10    10
+   ======================================  ======  ====  =====
+
+The losses to idle lanes are therefore the sweep's: no change of the
+neutral pass or of the formatter's queues removes them. The losses above
+the bound, 2 and 4 neutrals in the random full events and all those of
+the groups with bank imbalance or with links into bank 0 alone, are the
+neutral pass's own.
+
+The same run draws 1,000 further random full events and computes the bound
+alone: 81 of them cannot be kept whole by any neutral pass, with 0.18
+candidates an event and at most 6. A search by hill climbing over full
+events (300 random starts, 300 moves of single items each) found one whose
+bound is 28 candidates, with tracks 1, 9, 0, 13, 1, 0, 9, 5, 12, 0, 10, 20,
+8, 19, 8, 13 and clusters 0, 0, 4, 11, 10, 12, 6, 11, 8, 10, 10, 11, 11, 6,
+9, 9 by bin. The same search with the first load and issue moved 4 cycles
+earlier (68 and 74) found at most 8, and moved 8 cycles earlier (64 and 70)
+none. A frame that every full event fills therefore needs a sweep that
+starts about 8 cycles earlier, before the last cluster write can land
+(section 6.6 of the interface specification), besides a neutral pass
+that reaches the bound.
+
+6.4 Formatter queues
 --------------------
 
 Charged candidates arrive from event cycle 91 to ``issue_end(15) + 13``,

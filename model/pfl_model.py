@@ -325,13 +325,15 @@ class Cluster:
         return self.bin << 4 | self.slot
 
 
-def sweep_schedule(track_counts, cluster_counts):
+# The sweep of interface section 6.2. An analysis may move its first load
+# and issue cycles; the design's are LS and IS.
+def sweep_schedule(track_counts, cluster_counts, first_load=LS, first_issue=IS):
     issue_cycles = [max(1, math.ceil(t / 2)) for t in track_counts]
     load_cycles = [max(math.ceil(cluster_counts[2 * m] / 2), math.ceil(cluster_counts[2 * m + 1] / 2))
                    for m in range(BINS // 2)]
-    load_start = [LS] + [None] * 7
-    load_end = [LS + load_cycles[0] - 1] + [None] * 7
-    issue_start = [IS] + [None] * 15
+    load_start = [first_load] + [None] * 7
+    load_end = [first_load + load_cycles[0] - 1] + [None] * 7
+    issue_start = [first_issue] + [None] * 15
     issue_end = [None] * 16
 
     def load(pair):

@@ -87,6 +87,17 @@ alternating cluster counts nothing, and the uniform event with every link
 on bank 0 13; the layout took 24 entries (section 5). No link
 is lost, and every sum stays exact.
 
+Run cap7 repeats cap6 on the same RTL and model (equal figures) and adds
+for every event the candidates that no neutral pass can place under the
+sweep, whatever its grant rate, order and queue sizes (verification plan,
+section 6.3). Of the neutrals lost in the random full events, 18 of 20
+without links and 22 of 26 with links lie within that bound; the bank
+imbalance and links groups have a bound of 0. Over 1,000 further random
+full events the bound is 0.18 candidates an event (81 events above 0, at
+most 6), and a search over full events found 28. Moving the sweep's first
+load and issue 4 cycles earlier left 8 in the same search, and 8 cycles
+earlier none.
+
 4 Synthesis (runs sy22 to sy27)
 ===============================
 
@@ -205,12 +216,9 @@ listed.
 =============
 
 The project's equivalence step gives no answer on the netlists of
-release 2.2:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-   synthesized netlist 154 s, routed netlist 228 s; 874 registers without a partner
+release 2.2: it ends with exit status 2 and no verdict after 154 s on the
+synthesized netlist and 228 s on the routed one, with 874 registers
+matched to no partner (the tool notes, section 4, quote its last line).
 
 The same job proves release 2.1's netlist (a worktree of 28b3205) and the
 netlists of the change's first forms without the formatter queues (sy22

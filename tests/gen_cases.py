@@ -1845,10 +1845,74 @@ def probe(group, rng, counts, aim=None, ordered=False):
     return result_row(group, ungranted, dropped, event, peak, cause, plain)
 
 
+# The fewest candidates of an event that no neutral pass can place, whatever
+# its grant rate, grant order and queue sizes. A charged candidate is at the
+# formatter from its issue cycle + C (interface 6.3), a neutral of bin b from
+# R_b + B at the earliest (6.4), and the frame takes up to two a cycle in
+# event cycles 96 to 223, each in the cycle of its arrival or later (6.5).
+# Filling every free slot with any candidate that is there places the most,
+# since all of them share the frame's end as their deadline. Every cluster
+# counts as promised. The first load and issue cycles may be moved to ask
+# what an earlier sweep would need.
+def frame_bound(track_counts, cluster_counts, first_load=model.LS, first_issue=model.IS):
+    schedule = model.sweep_schedule(track_counts, cluster_counts, first_load, first_issue)
+    there = {}
+    for b in range(16):
+        start = schedule["issue_start"][b]
+        for i in range(schedule["issue_end"][b] - start + 1):
+            lanes = sum(1 for slot in (2 * i, 2 * i + 1) if slot < track_counts[b])
+            there[start + i + model.C] = there.get(start + i + model.C, 0) + lanes
+    issue_end = schedule["issue_end"]
+    closed = [issue_end[b + 1] + model.A + 2 for b in range(15)] + [issue_end[15] + model.A + 3]
+    for b in range(16):
+        there[closed[b] + model.B] = there.get(closed[b] + model.B, 0) + cluster_counts[b]
+    waiting = sum(count for cycle, count in there.items() if cycle < model.LEAVE_FIRST)
+    placed = 0
+    for cycle in range(model.LEAVE_FIRST, model.LEAVE_LAST + 1):
+        waiting += there.get(cycle, 0)
+        leave = min(2, waiting)
+        waiting -= leave
+        placed += leave
+    return sum(track_counts) + sum(cluster_counts) - placed
+
+
+# Hill climbing over full events (128 tracks and 128 clusters) for the most
+# candidates that no neutral pass can place, by moving single items between
+# bins, with the sweep started at first_issue.
+def worst_bound(seed, rounds, steps, first_issue=model.IS):
+    rng = random.Random(seed)
+    first_load = first_issue - (model.IS - model.LS)
+
+    def bound(counts):
+        return frame_bound(counts[0], counts[1], first_load, first_issue)
+
+    best = (0, None)
+    for _ in range(rounds):
+        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+        value = bound(counts)
+        for _ in range(steps):
+            tc, cc = list(counts[0]), list(counts[1])
+            items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
+            src, dst = rng.randrange(16), rng.randrange(16)
+            if items[src] == 0 or items[dst] >= cap or src == dst:
+                continue
+            items[src] -= 1
+            items[dst] += 1
+            trial = bound((tc, cc))
+            if trial >= value:
+                counts, value = (tc, cc), trial
+        if best[1] is None or value > best[0]:
+            best = (value, counts)
+    return best
+
+
 def result_row(group, ungranted, dropped, event, peak, cause, plain):
     counts = ([len(t) for t in event.tracks], [len(c) for c in event.clusters])
     lost = sum(ungranted) + dropped
-    return {"group": group, "lost": lost, "ungranted": ungranted, "dropped": dropped, "cause": cause,
+    bound = frame_bound(*counts)
+    if lost < bound:
+        raise SystemExit(f"capacity probe: {group} loses {lost}, below the bound of {bound}")
+    return {"group": group, "lost": lost, "bound": bound, "ungranted": ungranted, "dropped": dropped, "cause": cause,
             "counts": counts, "by_links": 0 if plain is None else lost - plain,
             "issue_end15": event.schedule["issue_end"][15], "R_0": event.closed[0],
             "early": event.stats["early_empty"], "secondary": event.stats["secondary"], "peak": peak,
@@ -1997,8 +2061,9 @@ def main():
             groups.setdefault(row["group"], []).append(row)
         print("lost: neutrals lost in the group, mean: lost per event, no_grant: clusters without a grant")
         print("by cycle 218, frame: neutrals dropped at the frame end, early: frame slots left empty before")
-        print("R_0 + 5, links: lost beyond the same items without links")
-        print(f"{'group':46s} events  losing  most  lost   mean  no_grant  frame  early  links  causes")
+        print("R_0 + 5, links: lost beyond the same items without links, bound: candidates that no neutral")
+        print("pass can place under the sweep (frame_bound)")
+        print(f"{'group':46s} events  losing  most  lost   mean  no_grant  frame  early  links  bound  causes")
         for group, rows in groups.items():
             losing = [row for row in rows if row["lost"]]
             causes = {}
@@ -2008,7 +2073,7 @@ def main():
             print(f"{group:46s} {len(rows):6d}  {len(losing):6d}  {max(row['lost'] for row in rows):4d}  "
                   f"{lost:4d}  {lost / len(rows):5.2f}  {sum(sum(row['ungranted']) for row in rows):8d}  "
                   f"{sum(row['dropped'] for row in rows):5d}  {sum(row['early'] for row in rows):5d}  "
-                  f"{sum(row['by_links'] for row in rows):5d}  "
+                  f"{sum(row['by_links'] for row in rows):5d}  {sum(row['bound'] for row in rows):5d}  "
                   f"{', '.join(f'{cause} {n}' for cause, n in sorted(causes.items())) or '-'}")
         peak = [0, 0]
         for group, rows in groups.items():
@@ -2032,6 +2097,14 @@ def main():
         print(f"most charged and neutral candidates held in the formatter in all cases: {peak[0]} and {peak[1]}")
         worst = worst_sweep(seed=11, rounds=20000, restarts=200)
         print(f"slowest sweep found: issue_end(15) = {worst[0]}, tracks {worst[1]}, clusters {worst[2]}")
+        rng = random.Random(1237)
+        bounds = [frame_bound(random_counts(rng, 128, 32), random_counts(rng, 128, 12)) for _ in range(1000)]
+        print(f"random full events that no neutral pass keeps whole: {sum(1 for b in bounds if b)} of "
+              f"{len(bounds)}, {sum(bounds) / len(bounds):.2f} candidates an event, at most {max(bounds)}")
+        for first_issue in (model.IS, model.IS - 4, model.IS - 8):
+            value, counts = worst_bound(seed=13, rounds=300, steps=300, first_issue=first_issue)
+            print(f"most candidates that no neutral pass places, sweep from cycle {first_issue}: {value}"
+                  + (f", tracks {counts[0]}, clusters {counts[1]}" if value else ""))
         return
 
     names = args.cases or list(CASES)

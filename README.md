@@ -54,7 +54,12 @@ uniform event with every link on bank 0's clusters, and 3 to 4 where the
 bins alternate between many and few clusters (interface specification,
 section 6.6; verification plan, section 6). The requirement that every
 event of up to 128 tracks and 128 clusters keeps every neutral is
-therefore not met. Outline, macros, clocks, modes, pins, the frame, the
+therefore not met. Most of the losses of random full events are set by
+the sweep: in those events fewer candidates can have reached the
+formatter than the frame has slots, whatever the neutral pass does (run
+`cap7`: 18 of 20 lost neutrals without links, 22 of 26 with links; up to
+28 candidates in a full event found by search, none in the same search
+with a sweep 8 cycles earlier; verification plan, section 6.3). Outline, macros, clocks, modes, pins, the frame, the
 latency and the register map are those of release 2.1, which it replaces.
 The whole sign-off of `signoff/pfl_linker.toml` with `--record` on the
 build of layout `pl57` (run `r27`) passed 29 checks and left only the
@@ -257,7 +262,9 @@ formatter's neutral queue at the end of their frame. Full events still
 lose neutrals where lanes are idle for more than ten lane cycles before
 the first neutral, where one bank's walk outlasts the other's, and where
 link updates hold a bank's read port (interface specification, section
-6.6; verification plan, section 6). No sign-off testbench run fails. The
+6.6; verification plan, section 6). The first of these is set by the
+sweep's timing and no neutral pass avoids it; the other two are the
+neutral pass's own. No sign-off testbench run fails. The
 extra rules of the kit's DRC deck are left out of the sign-off runs, as
 at a release of this size; `make drc-extra` runs them on the final GDS
 outside CI. On release 2.0 (run xd5, 9,651 s) it found the 12,294
