@@ -76,8 +76,26 @@ $(EQUIV_STAMP): | $(SYNTH_STAMP)
 	grep -F 'Verdict:' $(EQUIV_DIR)/equiv.log
 	touch $@
 
-.PHONY: eqcheck
+.PHONY: eqcheck bad-equiv
 eqcheck: equiv
+
+# The same job on a netlist whose first sg13g2_nand2_1 is made a NOR gate,
+# which has to fail: only exit status 0 is a pass, and this run must not
+# give it. The job ends with exit 2 on this input (run record Release 2.2).
+BAD_EQUIV_DIR := build/bad_inputs/equiv
+
+bad-equiv: $(EQUIV_STAMP)
+	rm -rf $(BAD_EQUIV_DIR)
+	mkdir -p $(BAD_EQUIV_DIR)/in
+	cp -l $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(BAD_EQUIV_DIR)/in/
+	cp -rl $(EQUIV_DIR)/in/stages $(BAD_EQUIV_DIR)/in/stages
+	$(PYTHON) tests/bad_inputs/corrupt_netlist.py $(EQUIV_DIR)/in/net.v $(BAD_EQUIV_DIR)/in/net.v \
+	  --swap-master sg13g2_nand2_1 sg13g2_nor2_1
+	cp $(EQUIV_DIR)/job.yaml $(BAD_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(BAD_EQUIV_DIR))" && { if $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
+	  then code=0; else code=$$?; fi; grep -F 'Verdict:' equiv.log || true; \
+	  if [ $$code -eq 0 ]; then echo "bad-equiv: FAIL, the changed netlist passed"; exit 1; fi; \
+	  echo "bad-equiv: PASS, the changed netlist fails with exit $$code"; }
 
 # ---------------------------------------------------------------------------
 # Four-state reset simulation
