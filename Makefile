@@ -47,11 +47,9 @@ PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
 # signoff/pending lists its key, and a sign-off check only while it lists
 # the item; the sign-off command applies its own pending rows.
 ci:
-	$(MAKE) bench mutants fault-bench regs-bench synth place early
-	$(call project_check,equiv,equivalence)
+	$(MAKE) bench mutants fault-bench regs-bench synth place early equiv
 	$(MAKE) gds
-	$(MAKE) layout-signoff
-	$(call project_check,equiv-layout,equivalence)
+	$(MAKE) layout-signoff equiv-layout
 	$(call project_check,check-floorplan,floorplan_check)
 	$(call project_check,check-padding,padding)
 	$(call project_check,reset-sim,reset_sim)

@@ -607,6 +607,4 @@ The weaknesses known at hand-off are listed in the table below.
                                          new stitching
    trunk stage                           eight rounds of reroute before the trunk report     pl57
                                          passed, of at most 12
-   equivalence step                      the project's own step gives no answer on the       r27
-                                         netlists; the sign-off's check proves them
    ====================================  ==================================================  =========

@@ -22,10 +22,10 @@ r27) ended in SIGNOFF OPEN with every check passed and the goal
 ``cell_area_um2`` open at 2,437,046 um2 against 2,100,000. ``--release``
 was therefore not run. The project's checks pass except the capacity
 bench of the promised neutrals, which finds 1,662 of 1,664 and stands in
-``signoff/pending`` (key ``neutral_capacity``), and the project's
-equivalence step, which gives no answer on the netlists of this release
-(key ``equivalence``); the sign-off's own equivalence check proves both
-netlists equal to the RTL. The requirement that
+``signoff/pending`` (key ``neutral_capacity``). The project's
+equivalence step proves the synthesized netlist equal to the RTL and the
+routed netlist equal to the synthesized one, as the sign-off's own check
+proves both equal to the RTL. The requirement that
 every event of up to 128 tracks and 128 clusters keeps every neutral is
 not met, and release 2.2 is not signed off under the product's rules
 while the cell-area goal is open.
@@ -110,9 +110,6 @@ cap1 and cap6).
   events, 18 of 20 without links and 22 of 26 with links are set by the
   sweep's timing, and no neutral pass avoids them (run cap7; verification
   plan, section 6.3).
-* The project's equivalence step (``make equiv`` and ``make
-  equiv-layout``) gives no answer on the netlists of release 2.2. It runs
-  in CI under the pending key ``equivalence``.
 * The kit's extra DRC rules, the timed gate-level fault run and the
   physical checkerboard were not run, as in release 2.1.
 

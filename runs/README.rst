@@ -222,6 +222,11 @@ Areas are standard-cell areas without the macros (969,168 um2).
    lfb3    77bc97a   fault bench,     146,996  --         --         --         --        --     --            ``ln_release22.rst``
                      routed netlist
    ci28    d1d9a57   test command     146,996  --         --         --         --        --     --            ``ln_release22.rst``
+   ci29    e52603b   test command     146,996  --         --         --         --        --     --            ``ln_release22.rst``
+   cap7    44e3a1a   model capacity   --       --         --         --         --        --     --            ``ln_release22.rst``
+   eq1     42c16e9   equivalence      123,043  --         --         --         --        --     --            ``ln_release22.rst``
+   eq2     --        equivalence      --       --         --         --         --        --     --            ``ln_release22.rst``
+   eq3     42c16e9   equivalence      146,996  --         --         --         --        --     --            ``ln_release22.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

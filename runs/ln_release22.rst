@@ -227,15 +227,29 @@ the queues. The likely one, not confirmed, is their pointers, whose
 ranges (0 to 9 and 0 to 23) are not powers of two, so that the reference
 reads undefined entries in states that no reset reaches. With the resets
 named the job had not answered after 25 minutes. The sign-off's own check
-proves both netlists equal to the RTL (run r27), and the step runs in CI
-under the pending key ``equivalence``.
+proves both netlists equal to the RTL (run r27).
+
+The reference writer's findings name those reads: the arbiter's secondary
+flags of a bin (12 entries, 4-bit index) and the formatter's two queue
+banks (5 and 12 rows) can be read past their end, where the RTL simulates
+x. With the job set to let such an x of the reference take any value
+(tool notes, section 4), it proves the synthesized netlist of release 2.2 equal to the RTL in
+27 s (run eq1, on the synthesis of run sy27). Against the RTL the routed
+netlist still gave no answer, also with the resets named (budget of
+1,500 s used up, run eq2), so the layout step now proves the routed
+netlist equal to the synthesized one, with scan enable and test mode held
+at 0 and registers free, in 3 s (run eq3, 61,583 compare points). Both
+jobs are one-way, so together they prove the routed netlist equal to the
+RTL. On a netlist whose first ``sg13g2_nand2_1`` was made a NOR gate, the
+job against the RTL ended with exit status 2 and the job against the
+synthesized netlist with exit status 1, so each step fails there (``make
+bad-equiv`` and ``make bad-equiv-layout``).
 
 8 Not run, and open
 ===================
 
-The cell-area goal is open at 2,437,046 um2, the capacity bench misses 2
-promised neutrals, and the project's equivalence step gives no answer;
-all three stand in ``signoff/pending``. The requirement
+The cell-area goal is open at 2,437,046 um2 and the capacity bench
+misses 2 promised neutrals; both stand in ``signoff/pending``. The requirement
 that every event of up to 128 tracks and 128 clusters keeps every neutral
 is not met. ``--release``, the kit's extra DRC rules and a timed
 gate-level fault run were not run. The CI trial on a clean clone (run

@@ -42,6 +42,8 @@ def main():
                         help="remove the first logic cell")
     parser.add_argument("--swap-scan", metavar="CHAINS",
                         help="swap the scan inputs of the second and fourth flop of chain 0")
+    parser.add_argument("--swap-master", nargs=2, metavar=("FROM", "TO"),
+                        help="give the first instance of cell FROM the cell TO, with the same pins")
     args = parser.parse_args()
 
     with open(args.source) as text:
@@ -76,8 +78,18 @@ def main():
             statement = statements[index]
             statements[index] = statement[:own.start()] + other.group(0) + statement[own.end():]
         change = f"scan inputs of {flops[1]} and {flops[3]} swapped"
+    elif args.swap_master:
+        source, target = args.swap_master
+        for index, statement in enumerate(statements):
+            found = instance_of(statement)
+            if found and found[0] == source:
+                statements[index] = statement.replace(source, target, 1)
+                change = f"{found[1]} made {target} from {source}"
+                break
+        else:
+            sys.exit(f"corrupt_netlist: no {source} in {args.source}")
     else:
-        sys.exit("corrupt_netlist: give --drop-instance or --swap-scan")
+        sys.exit("corrupt_netlist: give --drop-instance, --swap-scan or --swap-master")
 
     with open(args.target, "w") as out:
         out.write(";".join(statements))
