@@ -227,6 +227,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    eq1     42c16e9   equivalence      123,043  --         --         --         --        --     --            ``ln_release22.rst``
    eq2     --        equivalence      --       --         --         --         --        --     --            ``ln_release22.rst``
    eq3     42c16e9   equivalence      146,996  --         --         --         --        --     --            ``ln_release22.rst``
+   ci30    fedd6d8   test command     146,996  --         --         --         --        --     --            ``ln_release22.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

@@ -253,4 +253,8 @@ misses 2 promised neutrals; both stand in ``signoff/pending``. The requirement
 that every event of up to 128 tracks and 128 clusters keeps every neutral
 is not met. ``--release``, the kit's extra DRC rules and a timed
 gate-level fault run were not run. The CI trial on a clean clone (run
-ci28) is given in the table of runs.
+ci28) is given in the table of runs. Runs ci29 (clean clone of e52603b,
+2,498 s) and ci30 (clean clone of fedd6d8, 2,195 s, with both equivalence
+steps proved) passed with an empty home folder and a cleared environment,
+each with a DEF equal to pl57's (b481a1b6); the capacity bench was the one
+listed failure in ci30.

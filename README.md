@@ -219,8 +219,8 @@ two rule reports, the pin comparison with release 1.3 and the capacity
 bench of the promised neutrals, and the fault bench again on the routed
 netlist. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
-an empty home folder it passed in 1,727 s (run `ci27` on 91d7d1f; release
-2.0 took 1,571 s in run `ci25`).
+an empty home folder it passed in 2,195 s (run `ci30` on fedd6d8, layout
+DEF equal to `pl57`; release 2.1 took 1,727 s in run `ci27`).
 
 `make signoff` builds everything, runs the whole sign-off of
 `signoff/pfl_linker.toml`, the fault bench with and without its faults on
