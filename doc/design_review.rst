@@ -414,3 +414,103 @@ never count in the same cycle. Independent models of the change gave the
 same loss figures. Losses remain (interface specification, section 6.6),
 and the requirement that every event of up to 128 tracks and 128 clusters
 keeps its neutrals is not met.
+
+10 Full-event review
+====================
+
+Release 2.2 still loses neutrals in some full events, for two reasons.
+Fewer candidates than frame slots can have reached the formatter by some
+slot when the first bins issue few tracks (up to 28 in a full event found
+by search, verification plan, section 6.3), and the neutral pass loses
+others where one bank holds more clusters or takes most links. The change
+reviewed here was tried on the reference model before its RTL (record
+*Full-event change: trial on the model*, runs cap8 to cap10). Its items
+are the following:
+
+* C1: the match lane's result leaves four cycles earlier (C = 9, A = 10).
+* C2: the clusters of bins 0 and 1 are kept in a capture bank as they are
+  binned, the window's first shift takes them from it, the loader starts
+  with bins 2 and 3, and issue starts in cycle 74.
+* C3: a cluster's home bank is ``slot[0]`` flipped by the parity of the
+  event's clusters in lower bins, so each bank holds every other cluster
+  in eta order.
+* C4: a grant of a cluster without a sum reads no accumulator port.
+* C5: an entry goes to the other bank for a secondary sum when its home
+  queue holds more than 2 entries more than the other.
+* C6: a charged queue of 26.
+* C7: a port conflict between the two banks' grants goes to the bank with
+  more clusters left to grant.
+* C8: touched and secondary flags for each event parity.
+
+On the model, the whole change kept every neutral of every event probed,
+5,600 random full events included, and the frame bound fell to 0. The
+review then read the plan against the requirements, the release 2.2 RTL
+and the model, and replayed the model's updates and grants under the RTL's
+rules. It found the cases in the table below. N14 to N18 are faults of the
+plan, so the plan is revised as the table says and probed again, with
+event pairs at the full rate, before its RTL is written. Nothing in the
+table has been built or run yet.
+
+.. table:: Full-event review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   N14   With issue from cycle 74 and A = 10, the next event's links     serious   Touched and secondary flags for each event parity, each set     Capacity probe on event pairs at the full
+         are applied from cycle 212 of the event before, which owns the            cleared at its own event's start, every lookup selected by the  rate; ``test=workload`` and
+         single set of touched and secondary flags to its cycle 219.               parity of its entry or grant. The next event's updates share    ``test=fullevent``; assertions of the flag
+         Two random full linked events 128 cycles apart: an update of              the accumulator words with the older event, whose grants run    owner per parity
+         the second event follows its own earlier update of the same               to cycle 218: either show that no such word is still to be
+         address made before the cutoff, starts from 0, and one grant              granted, or hold the next event's entries in the link queues
+         reads 68 where the model has 158 (22 of 60 random pairs). The             until cycle 220. The model keeps flags and sums by address.
+         model kept flags and sums on cluster objects and could not
+         show it.
+   N15   The next event's first closing pulses come at its cycle 85,     serious   A pass state for each parity, or the next pass opened at cycle  Bench event pair of that shape; assertion
+         cycle 213 of the event before. The single pass state counts               220 of the older event from stored pulses. Both banks serve     that no closing pulse is lost
+         them into the older pass and clears them at its cycle 219.                one event in a cycle, and the count of clusters left (C7) is
+         Case: a full event followed by one with at most 2 tracks in               that event's.
+         each of bins 0 to 6 and clusters in bins 9 to 15. Bins 9 to 15
+         never close and all their neutrals are dropped.
+   N16   A port-free grant (C4) of a cluster whose first update is       serious   A touched flag for each cluster set in the arbiter when an      ``test=forwarding`` with a first link at
+         still in flight. One link applied in cycle 85 (R_0 - 2); the              entry for it is appended. Every link of bin b is appended by    R_b - 2, R_b - 3 and R_b - 4; assertion
+         model grants the cluster in cycle 87. The bank sets the                   R_b - 2, so the flag is registered before any grant of the      that a port-free grant has no write of its
+         touched flag at its add stage, seen from cycle 89, and the                bin. The model uses the same timing.                            address in flight
+         read decision is registered in cycle 86, so the grant reads no
+         sum and sends 3000 instead of 2900.
+   N17   The first track read is in the issue cycle, not one later.      serious   Issue from cycle 75. The frame bound is then 0 with C = 9 and   ``test=banks`` with this pattern; the
+         With issue from 74 it meets the last track write (cycle 74) on            A = 10, but 4 with C = 10 and A = 11 (see N19).                 store's one-access assertion
+         one single-port SRAM: 16 tracks, each the first of its bin,
+         sent two a cycle in cycles 56 to 63 in bin order, leave 8
+         writes in the even SRAM's queue.
+   N18   Under home banks by position (C3) the two banks' grants can     serious   When both grants need one cluster-store SRAM, the grant that    Model assertion that no two reads share a
+         read one cluster-store SRAM in one cycle (a random full linked            loses a port conflict under C7 waits. Both banks' reads reach   cluster-store SRAM in a cycle; store
+         event: bank 0 grants bin 7 slot 0 and bank 1 bin 5 slot 10 in             the four SRAMs of a parity.                                     assertion in every bench run
+         cycle 171; 2 of 40 events). Release 2.2 kept each bank on its
+         own SRAMs.
+   N19   Stage 7 of the match lane is not a pure delay: it registers     minor     The limit and quality tests move ahead of the stage 6 register  Slack of the lane's stage 6 and outputs at
+         the limit test on DR2_MAX and the quality test. With six                  (about 0.6 ns more in stage 6), so C = 9 and A = 10 hold with   the slow corner after the first placement
+         stages the lane's result leaves unregistered into the                     a registered output.
+         formatter's charged queue and the link register.
+   N20   The plan added about 1,280 scan flip-flops (0.09 mm2) and N14   minor     The specification states the added area and the regions of the  Synthesis and first placement of the
+         about 770 more with no area budget, on a layout whose                     capture bank and queues. Synthesis and a first placement come   change; capacity probe on event pairs
+         formatter and bank 0 regions overflowed in runs pl42 to pl47              before the RTL is frozen, and the capacity probe runs event
+         with less growth, and with the cell-area goal open. Its                   pairs at the full rate.
+         capacity evidence ran one event at a time.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+The same reading found sound: the accumulator addresses stay unique in
+each bank under C3, since slots ``2k`` and ``2k+1`` of a bin always have
+different home banks, and clusters dropped by a full bin do not change a
+home bank; under C5 both queues never fill at once and repeated secondary
+entries of one cluster add at one address; C7 cannot starve a bank; the
+charged queue holds at most 26 across the frame boundary, since the older
+event's charged candidates are gone by its cycle 211; the capture bank is
+written only in its event's input cycles and read once, at the first
+shift; the first cluster load (cycle 73) comes after the last cluster
+write (cycle 70); and every link of bin ``b`` arrives by ``R_b - 2``. Not
+checked: the timing of the new decisions (the touched lookup of C4, the
+length compare of C5, the count compare of C7 and the first shift from the
+capture bank), a core reset in the middle of binning, and a search for an
+event pair in which the next event overwrites a word that the older event
+has still to grant. The requirement that every event of up to 128 tracks
+and 128 clusters keeps its neutrals is not met by the design in this tree.

@@ -217,7 +217,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    sy30    --        synthesis        123,019  --         --         --         --        --     --            ``ln_release22.rst``
    pl56    --        final            --       -0.357     -1.315     -0.067     0         --     --            ``ln_release22.rst``
    pl57    77bc97a   layout           146,996  --         --         --         0         0      2,437,046     ``ln_release22.rst``
-   r27     77bc97a   whole sign-off   146,996  +0.131    0.000      +0.047     0         0      2,437,046     ``r27_signoff.txt``
+   r27     77bc97a   whole sign-off   146,996  +0.131     0.000      +0.047     0         0      2,437,046     ``r27_signoff.txt``
    mp57    77bc97a   power, drop      146,996  --         --         --         --        --     2,437,046     ``ln_release22.rst``
    lfb3    77bc97a   fault bench,     146,996  --         --         --         --        --     --            ``ln_release22.rst``
                      routed netlist
@@ -228,6 +228,12 @@ Areas are standard-cell areas without the macros (969,168 um2).
    eq2     --        equivalence      --       --         --         --         --        --     --            ``ln_release22.rst``
    eq3     42c16e9   equivalence      146,996  --         --         --         --        --     --            ``ln_release22.rst``
    ci30    fedd6d8   test command     146,996  --         --         --         --        --     --            ``ln_release22.rst``
+   cap8    copy of   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
+   cap9    copy of   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
+   cap10   copy of   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. ln_full_event_plan.rst : model trial of the full-event change
+.. ===========================================================================
+
+=============================================
+Full-event change: trial on the model
+=============================================
+
+Release 2.2 still loses neutral candidates in some full events (the
+capacity bench finds 1,662 of 1,664, run cap7 gives the losses by kind of
+event). This record covers the trial of the change that the design review
+reads in its section 10, made on the reference model before any RTL. The
+RTL, layout and sign-off of the change have not been made, so the release
+in this tree is still 2.2.
+
+1 Cause
+=======
+
+Two causes remain. The first is the frame's start. Charged candidates
+reach the formatter at issue + C (C = 13) and the neutrals of bin ``b``
+at ``R_b + B`` with ``R_b = issue_end(b+1) + A + 2`` (A = 14). When the
+first bins issue few tracks, fewer candidates than frame slots can have
+arrived by some slot, whatever the neutral pass does. Run cap7 found up
+to 28 such candidates in a full event.
+
+The second is the neutral pass itself. Each bank holds the clusters of
+one slot parity, so bins with 9 and 7 clusters in turn give bank 0 more
+work, and a bank whose clusters take most links spends its read port on
+updates. Bank 1 also waited for bank 0's secondary reads when its own
+clusters had no sum to read.
+
+2 Change
+========
+
+The change is listed in the design review, section 10 (items C1 to C8).
+In short, the match lane loses four result stages that only delayed its
+output, the clusters of bins 0 and 1 are kept as they are binned so that
+issue starts in cycle 74, a cluster's home bank follows its position
+among the event's clusters, a grant of a cluster without a sum reads no
+port, the link queues are kept within 2 entries of each other, and a port
+conflict between the banks goes to the bank with more clusters left.
+
+Moving the sweep alone was also tried on the frame bound. The four lane
+stages alone leave 20 candidates in the worst full event found by search.
+Starting the whole sweep 7 or 8 cycles earlier leaves none, but its first
+loads and track reads would then come before the last store writes
+(cycles 70 and 74) and need forwarding from the write queues. Keeping
+bins 0 and 1 at binning with issue from cycle 74 leaves none and reads
+each SRAM only after its last write.
+
+3 Model figures (runs cap8 to cap10)
+====================================
+
+The capacity probe of ``tests/gen_cases.py --capacity`` was run on a copy
+of the model that carries the change. Two kinds of linked event were added
+to the probe for the new home banks: links onto the clusters of home bank
+0 and links onto even slots. The same kinds are used in the searches.
+
+.. code-block:: text
+
+   cap8: every group of the probe, 84 output lines, loses no neutral
+         uniform (bin and random order), random full with and without links,
+         clusters 9/7 and 11/5 in turn, bin 0 with one track, each with no links,
+         any links, links on bank 0 and links on even slots, the worst event of
+         each kind found by search, and events of 64 to 120 items
+   most charged and neutral candidates held in the formatter in all cases: 26 and 24
+   most candidates that no neutral pass places, sweep from cycle 74: 0
+
+Run cap9 drove 5,600 further random full events through the same model:
+400 and then 1,000 of each kind (no links, any links, links on bank 0,
+links on even slots). None lost a neutral.
+
+Run cap10 is cap8 with the new schedule but the release 2.2 neutral pass
+(home bank ``slot[0]``, every grant reads its port, no queue balance, bank 1
+waits on a port conflict). It still loses neutrals, so both halves of the
+change are needed:
+
+.. table:: Neutrals lost an event, worst of each group (runs cap7, cap10, cap8)
+
+   ==================================================  ============  ===============  ===============
+   Group                                               2.2 (cap7)    schedule only    whole change
+   ==================================================  ============  ===============  ===============
+   uniform, in bin order, links on bank 0              17            14               0
+   random full, no links                               4             4                0
+   clusters 9 and 7 in turn, links on even slots       --            13               0
+   clusters 11 and 5 in turn, links on bank 0          --            8                0
+   bin 0 holds one track, links on bank 0              --            21               0
+   worst found by search, links on bank 0              --            33               0
+   ==================================================  ============  ===============  ===============
+
+A dash marks a group that cap7 did not have, since release 2.2 placed
+links on even slots only.
+
+4 Review, and not run
+=====================
+
+The design review, section 10, then found faults of the plan that these
+runs could not show, since the probe runs one event at a time and the
+model keeps its flags and sums on each cluster rather than by address:
+the next event's links and closing pulses now meet the older event's
+flags, words and neutral pass (N14, N15), a port-free grant can miss an
+update still in flight (N16), the first track read meets the last track
+write (N17) and two grants can meet on one cluster-store SRAM (N18). The
+figures above are therefore those of the plan before its revision.
+
+No RTL, bench, synthesis, layout or sign-off of the change has been run.
+The plan adds about 2,000 flip-flops (capture bank, 16 charged queue
+entries, a second set of flags), so the layout's density, which limited
+release 2.2, is the main risk. The requirement that every full event
+keeps its neutrals is not met by the design in this tree.

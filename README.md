@@ -58,7 +58,11 @@ the sweep: in those events fewer candidates can have reached the
 formatter than the frame has slots, whatever the neutral pass does (run
 `cap7`: 18 of 20 lost neutrals without links, 22 of 26 with links; up to
 28 candidates in a full event found by search, none in the same search
-with a sweep 8 cycles earlier; verification plan, section 6.3). Outline, macros, clocks, modes, pins, the frame, the
+with a sweep 8 cycles earlier; verification plan, section 6.3). A
+change that keeps every neutral in the reference model (runs `cap8` to
+`cap10`) has been reviewed before its RTL (design review, section 10).
+The review found faults of that plan which are not yet mended, and none
+of the change is built. Outline, macros, clocks, modes, pins, the frame, the
 latency and the register map are those of release 2.1, which it replaces.
 The whole sign-off of `signoff/pfl_linker.toml` with `--record` on the
 build of layout `pl57` (run `r27`) passed 29 checks and left only the
@@ -121,7 +125,7 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 | Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.59% and 97.97%, 28 of 30 and 18 of 20 mutants | r27 |
 | Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent in the sign-off (r27); the project's own step proves the synthesized netlist equal to the RTL and the routed one equal to the synthesized one | r27, eq1, eq3 |
 | Hand-off views | rebuilt equal to the committed ones; Liberty within 5 ps of the netlist | LEF, 3 Liberty and 2 SDC equal (6 of 6); port timings of the three Liberty views within 1.9, 1.2 and 0.8 ps | r27, pl57 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open; project checks pass but `neutral_capacity` and `equivalence` | r27, pl57 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open; project checks pass but `neutral_capacity` | r27, pl57 |
 | Release | `--release` on a clean checkout | not run for 2.2 (a goal is open); 1.3 SIGNOFF PASS (rel14) | -- |
 
 ## Placed cells
