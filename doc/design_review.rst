@@ -446,10 +446,14 @@ On the model, the whole change kept every neutral of every event probed,
 5,600 random full events included, and the frame bound fell to 0. The
 review then read the plan against the requirements, the release 2.2 RTL
 and the model, and replayed the model's updates and grants under the RTL's
-rules. It found the cases in the table below. N14 to N18 are faults of the
-plan, so the plan is revised as the table says and probed again, with
-event pairs at the full rate, before its RTL is written. Nothing in the
-table has been built or run yet.
+rules. It found the cases N14 to N20 in the table below. N14 to N18 are faults
+of the plan. The model was revised as the table says for N14 to N18 (issue
+from cycle 75, the next event's entries and neutral pass from its cycle
+92, the grant's read decision by forwarding depth, one cluster-store SRAM
+a cycle) and probed again with every event run twice at the full rate: no
+group loses a neutral (run cap11). A stronger search of the frame bound
+then found N21, which the plan does not mend, so the plan is not complete.
+Nothing in the table has been built.
 
 .. table:: Full-event review
 
@@ -496,6 +500,15 @@ table has been built or run yet.
          formatter and bank 0 regions overflowed in runs pl42 to pl47              before the RTL is frozen, and the capacity probe runs event
          with less growth, and with the cell-area goal open. Its                   pairs at the full rate.
          capacity evidence ran one event at a time.
+   N21   A search of full events for the frame bound that starts from    serious   Not yet found. On the frame bound alone, one more prefetch      Frame-bound search from slow sweeps in the
+         slow sweeps (clusters in the first bins, tracks in the last)              pair, capture of bins 0 to 3, a loader that takes even and odd  capacity probe; record *Full-event change:
+         finds events that no neutral pass keeps whole under the plan:             bins as separate streams, or one at twice the SRAM rate each    trial on the model*, section 5
+         24 candidates with tracks only in bins 9 to 15 and 12 clusters            leave 10 to 24. A sweep that passes bins without tracks
+         in most of bins 5 to 15. The loader takes a pair of bins in up            without waiting, closes bins with no track nearby at once,
+         to 6 cycles and may run one pair ahead, so the sweep waits in             grants in any order, loads even and odd bins as separate
+         bins without tracks, and the first charged candidates and                 streams with one prefetch bin each and issues from cycle 73
+         neutrals arrive after the frame opens. The plan's own search              leaves none; from 75 it leaves 8. Issue before 75 needs the
+         had started from random counts and found 0.                               track reads of cycles 73 and 74 served from the write queues.
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 The same reading found sound: the accumulator addresses stay unique in
@@ -513,4 +526,6 @@ length compare of C5, the count compare of C7 and the first shift from the
 capture bank), a core reset in the middle of binning, and a search for an
 event pair in which the next event overwrites a word that the older event
 has still to grant. The requirement that every event of up to 128 tracks
-and 128 clusters keeps its neutrals is not met by the design in this tree.
+and 128 clusters keeps its neutrals is not met by the design in this tree,
+and N21 shows that the sweep and loader must change further before it can
+be.

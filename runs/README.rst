@@ -234,6 +234,13 @@ Areas are standard-cell areas without the macros (969,168 um2).
            2298d76
    cap10   copy of   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
            2298d76
+   cap11   copy of   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
+   fb1     copy of   frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
+   fb2     copy of   frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+           2298d76
+   fb3     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

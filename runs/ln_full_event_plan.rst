@@ -94,8 +94,8 @@ links on even slots only.
 4 Review, and not run
 =====================
 
-The design review, section 10, then found faults of the plan that these
-runs could not show, since the probe runs one event at a time and the
+The design review, section 10, then found faults of the plan that runs
+cap8 to cap10 could not show, since the probe runs one event at a time and the
 model keeps its flags and sums on each cluster rather than by address:
 the next event's links and closing pulses now meet the older event's
 flags, words and neutral pass (N14, N15), a port-free grant can miss an
@@ -108,3 +108,48 @@ The plan adds about 2,000 flip-flops (capture bank, 16 charged queue
 entries, a second set of flags), so the layout's density, which limited
 release 2.2, is the main risk. The requirement that every full event
 keeps its neutrals is not met by the design in this tree.
+
+5 Revision and frame-bound search (runs cap11, fb1 to fb3)
+==========================================================
+
+The model was revised for N14 to N18 of the review (issue from cycle 75,
+the next event's entries and neutral pass from its cycle 92, a grant reads
+the macro only for a sum first written four or more cycles back, and the
+two grants never read one cluster-store SRAM in a cycle), and the probe
+now runs every event twice, 128 cycles apart, counting the losses of both.
+Run cap11 is that probe: no group loses a neutral, the formatter queues
+peak at 24 and 24, and none of 1,000 random full events has a frame bound
+above 0. The probe's own search of the bound (hill climbing from random
+counts) found 1 candidate at issue cycle 75.
+
+Runs fb1 to fb3 searched the frame bound harder: 40 starts of 4,000 steps
+of simulated annealing, moving up to three items at a time, from random
+counts and from slow sweeps (clusters packed into the first bins, tracks
+into the last). The bound is that of ``frame_bound`` in the case
+generator, with the sweep of each variant below. The searches were made
+with a scratch script that is not part of the tree.
+
+.. table:: Largest frame bound found (runs fb1 to fb3)
+
+   ====  ===================================================================  =========
+   Run   Sweep                                                                Bound
+   ====  ===================================================================  =========
+   fb1   the plan, revised (capture of bins 0 and 1, issue from 75)           24
+   fb2   fb1 with one more prefetch pair                                      18
+   fb2   fb1 with capture of bins 0 to 3                                      24
+   fb2   fb1 with even and odd bins loaded as separate streams                18
+   fb2   fb1 with a loader at twice the SRAM rate                             10
+   fb3   separate streams with one prefetch bin each, bins without tracks     8
+         passed at once, bins with no track nearby closed at once, grants
+         in any order, issue from 75
+   fb3   the same, issue from 74                                              3
+   fb3   the same, issue from 73                                              0
+   ====  ===================================================================  =========
+
+The worst event of fb1 has its 128 tracks in bins 9 to 15 and 12 clusters
+in most of bins 5 to 15. Its sweep waits for the loader in bins that have
+no tracks, so the first charged candidates and neutrals reach the
+formatter after the frame opens. The sweep of fb3 is a further change of
+the plan, not yet reviewed; its issue from cycle 73 needs the track reads
+of cycles 73 and 74 to be served from the write queues, since the last
+track write can land in cycle 74.

@@ -59,10 +59,11 @@ formatter than the frame has slots, whatever the neutral pass does (run
 `cap7`: 18 of 20 lost neutrals without links, 22 of 26 with links; up to
 28 candidates in a full event found by search, none in the same search
 with a sweep 8 cycles earlier; verification plan, section 6.3). A
-change that keeps every neutral in the reference model (runs `cap8` to
-`cap10`) has been reviewed before its RTL (design review, section 10).
-The review found faults of that plan which are not yet mended, and none
-of the change is built. Outline, macros, clocks, modes, pins, the frame, the
+change that kept every neutral of every probed event in the reference
+model (runs `cap8` to `cap11`) has been reviewed before its RTL (design
+review, section 10). A stronger search then found full events that its
+sweep still cannot keep whole (24 candidates, run `fb1`), so the plan is
+not complete, and none of the change is built. Outline, macros, clocks, modes, pins, the frame, the
 latency and the register map are those of release 2.1, which it replaces.
 The whole sign-off of `signoff/pfl_linker.toml` with `--record` on the
 build of layout `pl57` (run `r27`) passed 29 checks and left only the
