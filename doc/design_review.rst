@@ -507,8 +507,9 @@ Nothing in the table has been built.
          in most of bins 5 to 15. The loader takes a pair of bins in up            without waiting, closes bins with no track nearby at once,
          to 6 cycles and may run one pair ahead, so the sweep waits in             grants in any order, loads even and odd bins as separate
          bins without tracks, and the first charged candidates and                 streams with one prefetch bin each and issues from cycle 73
-         neutrals arrive after the frame opens. The plan's own search              leaves none; from 75 it leaves 8. Issue before 75 needs the
-         had started from random counts and found 0.                               track reads of cycles 73 and 74 served from the write queues.
+         neutrals arrive after the frame opens. The plan's own search              leaves none; from 75 it leaves 8, and with the hold of N14 to
+         had started from random counts and found 0.                               cycle 92 it leaves 5. Issue before 75 needs the track reads of
+                                                                                   cycles 73 and 74 served from the write queues.
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 The same reading found sound: the accumulator addresses stay unique in

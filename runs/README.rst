@@ -241,6 +241,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    fb2     copy of   frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
            2298d76
    fb3     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   fb4     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

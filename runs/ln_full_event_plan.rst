@@ -109,7 +109,7 @@ entries, a second set of flags), so the layout's density, which limited
 release 2.2, is the main risk. The requirement that every full event
 keeps its neutrals is not met by the design in this tree.
 
-5 Revision and frame-bound search (runs cap11, fb1 to fb3)
+5 Revision and frame-bound search (runs cap11, fb1 to fb4)
 ==========================================================
 
 The model was revised for N14 to N18 of the review (issue from cycle 75,
@@ -122,14 +122,14 @@ peak at 24 and 24, and none of 1,000 random full events has a frame bound
 above 0. The probe's own search of the bound (hill climbing from random
 counts) found 1 candidate at issue cycle 75.
 
-Runs fb1 to fb3 searched the frame bound harder: 40 starts of 4,000 steps
+Runs fb1 to fb4 searched the frame bound harder: 40 starts of 4,000 steps
 of simulated annealing, moving up to three items at a time, from random
 counts and from slow sweeps (clusters packed into the first bins, tracks
 into the last). The bound is that of ``frame_bound`` in the case
 generator, with the sweep of each variant below. The searches were made
 with a scratch script that is not part of the tree.
 
-.. table:: Largest frame bound found (runs fb1 to fb3)
+.. table:: Largest frame bound found (runs fb1 to fb4)
 
    ====  ===================================================================  =========
    Run   Sweep                                                                Bound
@@ -144,6 +144,10 @@ with a scratch script that is not part of the tree.
          in any order, issue from 75
    fb3   the same, issue from 74                                              3
    fb3   the same, issue from 73                                              0
+   fb4   fb3 at issue 73, each bin without tracks taking one issue cycle      5
+   fb4   fb3 at issue 73, bins closed only as the sweep passes them           6
+   fb4   fb3 at issue 73, no grant of the next event before its cycle 92      5
+         (the hold of N14), or before its cycle 90                            0
    ====  ===================================================================  =========
 
 The worst event of fb1 has its 128 tracks in bins 9 to 15 and 12 clusters
@@ -152,4 +156,8 @@ no tracks, so the first charged candidates and neutrals reach the
 formatter after the frame opens. The sweep of fb3 is a further change of
 the plan, not yet reviewed; its issue from cycle 73 needs the track reads
 of cycles 73 and 74 to be served from the write queues, since the last
-track write can land in cycle 74.
+track write can land in cycle 74. Run fb4 shows that each of its parts is
+needed, and that the hold of the next event's entries and grants to its
+cycle 92, taken for N14 in cap11, leaves 5 candidates: the flags and words
+of two events must then coexist, as the per-parity flags of N14 allow,
+from about the next event's cycle 88.
