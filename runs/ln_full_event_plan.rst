@@ -161,3 +161,11 @@ needed, and that the hold of the next event's entries and grants to its
 cycle 92, taken for N14 in cap11, leaves 5 candidates: the flags and words
 of two events must then coexist, as the per-parity flags of N14 allow,
 from about the next event's cycle 88.
+
+A first cycle model of the fb3 sweep (run cap12, on a copy of the model)
+keeps the frame bound of the fb1 event at 0, yet loses 7 neutrals in each
+event of the pair there: the neutral pass reads each cluster's energy from
+the cluster store, and its grants waited 32 cycles a bank for the loader,
+which now reads all four SRAMs from cycle 72. The frame bound counts no
+cluster-store port, so the next revision must bound the loader and the
+neutral pass together.
