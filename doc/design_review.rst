@@ -443,17 +443,17 @@ are the following:
 * C8: touched and secondary flags for each event parity.
 
 On the model, the whole change kept every neutral of every event probed,
-5,600 random full events included, and the frame bound fell to 0. The
-review then read the plan against the requirements, the release 2.2 RTL
-and the model, and replayed the model's updates and grants under the RTL's
-rules. It found the cases N14 to N20 in the table below. N14 to N18 are faults
-of the plan. The model was revised as the table says for N14 to N18 (issue
-from cycle 75, the next event's entries and neutral pass from its cycle
-92, the grant's read decision by forwarding depth, one cluster-store SRAM
-a cycle) and probed again with every event run twice at the full rate: no
-group loses a neutral (run cap11). A stronger search of the frame bound
-then found N21, which the plan does not mend, so the plan is not complete.
-Nothing in the table has been built.
+5,600 random full events included, and its search of the frame bound found
+0. The review then read the plan against the requirements, the release 2.2
+RTL and the model, and replayed the model's updates and grants under the
+RTL's rules. It found the cases N14 to N20 in the table below. N14 to N18
+are faults of the plan. The model was revised as the table says for N14 to
+N18 (issue from cycle 75, the next event's entries and neutral pass from
+its cycle 92, the grant's read decision by forwarding depth, one
+cluster-store SRAM a cycle) and probed again with every event run twice at
+the full rate: no group loses a neutral (run cap11). A stronger search of
+the frame bound then found N21, which the plan does not mend, so the plan
+is not complete. Nothing in the table has been built.
 
 .. table:: Full-event review
 
