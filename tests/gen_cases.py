@@ -1876,9 +1876,33 @@ def frame_bound(track_counts, cluster_counts, first_load=model.LS, first_issue=m
     return sum(track_counts) + sum(cluster_counts) - placed
 
 
-# Hill climbing over full events (128 tracks and 128 clusters) for the most
-# candidates that no neutral pass can place, by moving single items between
-# bins, with the sweep started at first_issue.
+# Full events whose clusters fill the first bins and whose tracks fill the
+# last, the slow sweeps that a search from random counts seldom reaches.
+def slow_sweep_counts(rng):
+    clusters = [0] * 16
+    left = 128
+    for b in range(16):
+        take = 12 if rng.random() < 0.8 else rng.randrange(13)
+        clusters[b] = min(take, left)
+        left -= clusters[b]
+    tracks = [0] * 16
+    left = 128
+    for b in reversed(range(16)):
+        tracks[b] = min(rng.randrange(33), left)
+        left -= tracks[b]
+    for counts, cap, rest in ((clusters, 12, 128 - sum(clusters)), (tracks, 32, 128 - sum(tracks))):
+        while rest:
+            b = rng.randrange(16)
+            if counts[b] < cap:
+                counts[b] += 1
+                rest -= 1
+    return tracks, clusters
+
+
+# Simulated annealing over full events (128 tracks and 128 clusters) for the
+# most candidates that no neutral pass can place, with the sweep started at
+# first_issue. Each start is random counts or a slow sweep, and each step
+# moves up to three items between two bins, up to four times.
 def worst_bound(seed, rounds, steps, first_issue=model.IS):
     rng = random.Random(seed)
     first_load = first_issue - (model.IS - model.LS)
@@ -1887,21 +1911,29 @@ def worst_bound(seed, rounds, steps, first_issue=model.IS):
         return frame_bound(counts[0], counts[1], first_load, first_issue)
 
     best = (0, None)
-    for _ in range(rounds):
-        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
+    for round_number in range(rounds):
+        if round_number % 2:
+            counts = slow_sweep_counts(rng)
+        else:
+            counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
         value = bound(counts)
+        temperature = 2.0
         for _ in range(steps):
             tc, cc = list(counts[0]), list(counts[1])
-            items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
-            src, dst = rng.randrange(16), rng.randrange(16)
-            if items[src] == 0 or items[dst] >= cap or src == dst:
-                continue
-            items[src] -= 1
-            items[dst] += 1
+            for _ in range(rng.randint(1, 4)):
+                items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
+                src, dst = rng.randrange(16), rng.randrange(16)
+                moved = min(rng.randint(1, 3), items[src], cap - items[dst])
+                if src != dst and moved > 0:
+                    items[src] -= moved
+                    items[dst] += moved
             trial = bound((tc, cc))
-            if trial >= value:
+            if trial >= value or rng.random() < math.exp((trial - value) / temperature):
                 counts, value = (tc, cc), trial
-        if best[1] is None or value > best[0]:
+                if best[1] is None or value > best[0]:
+                    best = (value, counts)
+            temperature = max(0.05, temperature * 0.999)
+        if best[1] is None:
             best = (value, counts)
     return best
 
@@ -2102,7 +2134,7 @@ def main():
         print(f"random full events that no neutral pass keeps whole: {sum(1 for b in bounds if b)} of "
               f"{len(bounds)}, {sum(bounds) / len(bounds):.2f} candidates an event, at most {max(bounds)}")
         for first_issue in (model.IS, model.IS - 4, model.IS - 8):
-            value, counts = worst_bound(seed=13, rounds=300, steps=300, first_issue=first_issue)
+            value, counts = worst_bound(seed=13, rounds=40, steps=4000, first_issue=first_issue)
             print(f"most candidates that no neutral pass places, sweep from cycle {first_issue}: {value}"
                   + (f", tracks {counts[0]}, clusters {counts[1]}" if value else ""))
         return
