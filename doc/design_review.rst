@@ -420,7 +420,7 @@ keeps its neutrals is not met.
 
 Release 2.2 still loses neutrals in some full events, for two reasons.
 Fewer candidates than frame slots can have reached the formatter by some
-slot when the first bins issue few tracks (up to 28 in a full event found
+slot when the first bins issue few tracks (up to 36 in a full event found
 by search, verification plan, section 6.3), and the neutral pass loses
 others where one bank holds more clusters or takes most links. The change
 reviewed here was tried on the reference model before its RTL (record

@@ -380,10 +380,10 @@ event, for the three reasons below.
   times ``C``, ``A`` and ``B``: in such an event fewer candidates can have
   reached the formatter than the frame has slots, so no grant order, grant
   rate or queue size keeps the event whole. The verification plan, section
-  6.3, gives this bound for each event measured: it reaches 28 candidates
-  in a full event found by search, and the same search finds 8 with a
-  sweep that starts 4 cycles earlier and none with one that starts 8
-  cycles earlier.
+  6.3, gives this bound for each event measured: it reaches 36 candidates
+  in a full event found by search, and the same search finds 28 with a
+  sweep that starts 4 cycles earlier and 19 with one that starts 8 cycles
+  earlier.
 * Bank ``j`` grants only clusters with ``slot[0] = j``, one a cycle, and
   not while the loader reads the cluster's SRAM. The neutral queue holds
   what the banks grant ahead of the slots, up to ``QN``.

@@ -922,16 +922,17 @@ neutral pass's own.
 
 The same run draws 1,000 further random full events and computes the bound
 alone: 81 of them cannot be kept whole by any neutral pass, with 0.18
-candidates an event and at most 6. A search by hill climbing over full
-events (300 random starts, 300 moves of single items each) found one whose
-bound is 28 candidates, with tracks 1, 9, 0, 13, 1, 0, 9, 5, 12, 0, 10, 20,
-8, 19, 8, 13 and clusters 0, 0, 4, 11, 10, 12, 6, 11, 8, 10, 10, 11, 11, 6,
-9, 9 by bin. The same search with the first load and issue moved 4 cycles
-earlier (68 and 74) found at most 8, and moved 8 cycles earlier (64 and 70)
-none. A frame that every full event fills therefore needs a sweep that
-starts about 8 cycles earlier, before the last cluster write can land
-(section 6.6 of the interface specification), besides a neutral pass
-that reaches the bound.
+candidates an event and at most 6. A search by simulated annealing over
+full events (run cap13: 40 starts, half of them slow sweeps with the
+clusters in the first bins and the tracks in the last, 4,000 steps of up
+to four moves of up to three items each) found one whose bound is 36
+candidates, with tracks 0, 0, 0, 0, 0, 0, 0, 0, 23, 24, 22, 31, 0, 2, 19,
+7 and clusters 0, 0, 0, 0, 10, 12, 5, 12, 11, 12, 12, 12, 10, 9, 12, 11 by
+bin. The same search with the first load and issue moved 4 cycles earlier
+(68 and 74) found 28, and moved 8 cycles earlier (64 and 70) 19. In such
+events the sweep waits for the loader in bins without tracks, so an
+earlier start alone does not let every full event fill the frame (design
+review, section 10, N21).
 
 6.4 Formatter queues
 --------------------

@@ -243,6 +243,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    fb3     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    fb4     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap12   --        model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   cap13   beb13f1   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

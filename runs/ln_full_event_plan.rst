@@ -150,6 +150,12 @@ with a scratch script that is not part of the tree.
          (the hold of N14), or before its cycle 90                            0
    ====  ===================================================================  =========
 
+Run cap13 is the capacity probe of release 2.2 itself with its search of
+the bound made the same way (40 starts, half of them slow sweeps): it
+finds 36 candidates at issue cycle 78, 28 when the sweep starts 4 cycles
+earlier and 19 when it starts 8 cycles earlier, where run cap7 had found
+28, 8 and none.
+
 The worst event of fb1 has its 128 tracks in bins 9 to 15 and 12 clusters
 in most of bins 5 to 15. Its sweep waits for the loader in bins that have
 no tracks, so the first charged candidates and neutrals reach the

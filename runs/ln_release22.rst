@@ -96,7 +96,9 @@ imbalance and links groups have a bound of 0. Over 1,000 further random
 full events the bound is 0.18 candidates an event (81 events above 0, at
 most 6), and a search over full events found 28. Moving the sweep's first
 load and issue 4 cycles earlier left 8 in the same search, and 8 cycles
-earlier none.
+earlier none. A stronger search made later, which also starts from slow
+sweeps, found 36, 28 and 19 for the same three sweeps (run cap13, record
+*Full-event change: trial on the model*).
 
 4 Synthesis (runs sy22 to sy27)
 ===============================

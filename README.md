@@ -57,8 +57,8 @@ therefore not met. Most of the losses of random full events are set by
 the sweep: in those events fewer candidates can have reached the
 formatter than the frame has slots, whatever the neutral pass does (run
 `cap7`: 18 of 20 lost neutrals without links, 22 of 26 with links; up to
-28 candidates in a full event found by search, none in the same search
-with a sweep 8 cycles earlier; verification plan, section 6.3). A
+36 candidates in a full event found by search in run `cap13`, and still
+19 with a sweep 8 cycles earlier; verification plan, section 6.3). A
 change that kept every neutral of every probed event in the reference
 model (runs `cap8` to `cap11`) has been reviewed before its RTL (design
 review, section 10). A stronger search then found full events that its
