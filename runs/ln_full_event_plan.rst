@@ -175,3 +175,11 @@ the cluster store, and its grants waited 32 cycles a bank for the loader,
 which now reads all four SRAMs from cycle 72. The frame bound counts no
 cluster-store port, so the next revision must bound the loader and the
 neutral pass together.
+
+6 CI trials
+===========
+
+The test command passed on clean clones with an empty home folder and a
+cleared environment in runs ci31 (83a822a, 1,590 s), ci32 (341599c,
+1,475 s) and ci33 (d8a6f67, 1,463 s). Each layout DEF equalled that of
+``pl57`` (b481a1b6), and the capacity bench was the one listed failure.

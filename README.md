@@ -224,7 +224,7 @@ two rule reports, the pin comparison with release 1.3 and the capacity
 bench of the promised neutrals, and the fault bench again on the routed
 netlist. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
-an empty home folder it passed in 2,195 s (run `ci30` on fedd6d8, layout
+an empty home folder it passed in 1,463 s (run `ci33` on d8a6f67, layout
 DEF equal to `pl57`; release 2.1 took 1,727 s in run `ci27`).
 
 `make signoff` builds everything, runs the whole sign-off of
