@@ -242,6 +242,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
            2298d76
    fb3     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    fb4     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   fb5     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap12   --        model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap13   beb13f1   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci31    83a822a   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``

@@ -176,6 +176,15 @@ which now reads all four SRAMs from cycle 72. The frame bound counts no
 cluster-store port, so the next revision must bound the loader and the
 neutral pass together.
 
+Run fb5 adds that port to the bound of fb3: each neutral reads its
+cluster's word on its own SRAM in a cycle that the loader leaves free.
+The same search then finds 25 candidates at issue cycle 73 and at 71, in
+a full event whose clusters lie in even bins, so that the loader and the
+neutral pass share the two SRAMs of one bin parity. Without these reads
+the bound is 0. A sweep that keeps every full event must therefore also
+keep each cluster's energy from the loader's read until its grant, which
+adds registers beyond those of the plan.
+
 6 CI trials
 ===========
 
