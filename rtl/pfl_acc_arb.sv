@@ -265,10 +265,14 @@ module pfl_acc_arb
       end
     end
 
+    // The place of an entry behind the read index wraps at 16, so it is
+    // taken 4 bits wide before it is compared with the fill.
     always_comb begin
+      logic [3:0] place;
       bins_next = '0;
       for (int entry = 0; entry < LINK_QUEUE; entry++) begin
-        if (5'(4'(entry) - head_next) < fill_next[bank]) begin
+        place = 4'(entry) - head_next;
+        if ({1'b0, place} < fill_next[bank]) begin
           bins_next[queue_next[entry][8]][queue_next[entry][6:3]] = 1'b1;
         end
       end
