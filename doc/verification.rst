@@ -320,10 +320,12 @@ The sign-off bench makes one run for each case but ``capacity`` (section
                                 programming with no effect, a whole edge set with unordered and equal edges, one
                                 commit between two overlapping events with the same items (R5); read-back, write-only
                                 and unmapped addresses, the reserved counter, ``COUNTER_CLEAR``
-   ``resets``      2,295        Core reset that drops an event in progress, accesses during it and in the first cycle
+   ``resets``      2,642        Core reset that drops an event in progress, accesses during it and in the first cycle
                                 after it, configuration back to its reset values and re-programmed; APB reset during
                                 an event with a write during it and a read right after (R6); a core reset between
-                                events with a start marker and items in the last cycle before the release
+                                events with a start marker and items in the last cycle before the release. Last, a
+                                further core reset and a wrap event on the emptied link queue, whose bin 13 entries
+                                stand at places 0 and 1, below the read index (section 4.7)
    ``limits``      1,784        Track and cluster bin overflow, lone, split and early start markers (M3), stray
                                 items, phi at the wrap (M1), one bank saturated by links, with 49 entries queued in
                                 the other bank (M4), a late neutral pass that leaves 17 clusters without a grant and
@@ -342,7 +344,7 @@ The sign-off bench makes one run for each case but ``capacity`` (section
                                 linked to it, and ``NEUTRALS_DROPPED`` must stay 0. In 30 cycles the next event's
                                 charged candidates wait in the formatter while the framed event's neutrals leave. The
                                 run takes ``+promised=1`` (section 4.5)
-   ``linkburst``   2,373        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 issue cycles
+   ``linkburst``   4,677        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 issue cycles
                                 with lane 0 on slot 0 and lane 1 on slot 2, so one entry of the 16th cycle goes to
                                 bank 1. Event 1: 32 such cycles from bins 7 and 8, with 17 entries in bank 1 for both
                                 clusters. Event 2: bins 7 and 8 into bank 0 and bins 10 and 11 into bank 1, each past
@@ -350,7 +352,10 @@ The sign-off bench makes one run for each case but ``capacity`` (section
                                 neutral must carry 65,535 less the pT of all tracks of its cluster, and counter reads
                                 after events 0 and 1 must give ``LINKS_DROPPED`` 0, ``NEUTRALS_DROPPED`` 0,
                                 ``BANK_CONFLICTS`` 16 and 32 and ``SHARED_CLUSTERS`` 2. Then the conflict traffic of
-                                section 4.1
+                                section 4.1, and last 17 wrap events, whose link entries of a closed bin stand at
+                                every place of bank 0's link queue, below and above the read index. Bin 13's
+                                neutrals must leave only after their entries are applied, with the linked pT taken
+                                off (section 4.7)
    ``random``      5,573        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
                                 stray items and ignored markers, from seed 1 and then seed 2 with its own
                                 configuration
@@ -536,7 +541,8 @@ other than the list's. The compare against the model goes on in every
 cycle as in the other runs. The run prints one summary line, for example
 ``promised: test fullevent, 7 events, 896 promised, 896 found, 0 missing,
 0 wrong pt, 0 extra``. The cases that carry the list are given in the table
-below, with the neutrals found at the pins of the release RTL in run tb22.
+below, with the neutrals found at the pins in run tb22 for ``fullevent``
+and in run tq4 (section 4.7) for ``capacity``.
 
 .. table:: Cases with promised neutrals
 
@@ -544,26 +550,34 @@ below, with the neutrals found at the pins of the release RTL in run tb22.
    Case           Run                                     Events  Promised  Lost in the model  Found  Missing
    =============  ======================================  ======  ========  =================  =====  =======
    ``fullevent``  Bench run with ``+promised=1``          7       896       0                  896    0
-   ``capacity``   ``make capacity-bench``, no bench run   13      1,664     2                  1,662  2
+   ``capacity``   ``make capacity-bench``, no bench run   14      1,792     44                 1,748  44
    =============  ======================================  ======  ========  =================  =====  =======
 
-The ``capacity`` case (1,872 pin cycles) sends the linked event of
+The ``capacity`` case (2,000 pin cycles) sends the linked event of
 ``fullevent`` (its event 5) and then 12 random full events of 128 tracks
 and 128 clusters, one every 128 cycles. Their items are spread at random
 over the bins, with at most 32 tracks and 12 clusters in one bin, and over
 the 64 cycles. Six of them have no links (quality 0), six link every track
-to a cluster of its bin, and every cluster's et is 60,000 or more. The
-model grants every cluster, but two neutrals of event 8 are still in the
-formatter at the end of its frame (section 6.2), so the promised check of
-this case fails on a design that follows the model. ``make capacity-bench``
+to a cluster of its bin, and every cluster's et is 60,000 or more. Event 13
+holds 8 tracks and 8 clusters in every bin, sent in bin order. The tracks
+of each bin link to its slots 0, 2, 4, 6, 2, 4, 6 and 0, so both lanes of
+every issue cycle bring links of two different clusters of bank 0 (pT 1 to
+200, quality 15, et 60,000 to 65,535). The model grants every cluster of
+events 0 to 12, but two neutrals of event 8 are still in the formatter at
+the end of its frame (section 6.2). In event 13, 49 entries find bank 0's
+queue full and go to bank 1 for secondary sums, bank 1 holds its grant in
+49 cycles for the port, and 42 of its clusters get no grant by cycle 218,
+so the model sends 86 of the 128 neutrals. The promised check of this case
+therefore fails on a design that follows the model. ``make capacity-bench``
 runs the testbench in the simulator on this case (``tools/``) and fails
-when the testbench reports an error. On the release RTL it reports exactly
-these two (clusters 0xF6 and 0xF8 of event 8) and no output mismatch, so
-the target fails on them alone.
+when the testbench reports an error. On the RTL of run tq4 it reports
+exactly these 44 (clusters 0xF6 and 0xF8 of event 8 and 42 clusters of odd
+slots in event 13) and no output mismatch, so the target fails on them
+alone.
 
 On a copy of the release 2.1 RTL, the ``fullevent`` run misses 23 promised
-neutrals (10 in event 5 and 13 in event 6) and the ``capacity`` case 241,
-beside their output mismatches (run tb22).
+neutrals (10 in event 5 and 13 in event 6) and the first 13 events of the
+``capacity`` case 241, beside their output mismatches (run tb22).
 
 The other runs are checked against the model alone. Two of their events
 lose promised neutrals by the design of their traffic, and every loss is
@@ -571,7 +585,7 @@ counted in ``NEUTRALS_DROPPED``. Event 3 of ``limits``, a slow sweep,
 loses 20 of 124, of which 17 clusters get no grant and 3 neutrals are left
 in the formatter at the frame end. Event 4 of ``banks``, whose last three
 bins link into bank 0 alone, leaves 2 of 128 clusters without a grant. The
-model loses nothing in the other events of the twelve runs.
+model loses nothing in the other events of the runs.
 
 4.6 Release 2.2
 ---------------
@@ -686,6 +700,136 @@ release as ``NEUTRAL_QUEUE`` in the RTL. Every case is written with the
 checks of this section at that size. With the model at 24 and a copy of
 the RTL at 32, five runs failed (run tb22), so the bench sees the size of
 the queue.
+
+4.7 Link queue places
+---------------------
+
+A bank's next cluster, in bin ``b``, is ready only when the bank's link
+queue holds no entry for a cluster of bin ``b`` of the event, counting the
+entries appended and the entry applied in the cycle (interface
+specification, section 6.4). The queue stores its 16 entries in a ring, so
+an entry appended after the write index has wrapped stands at a lower place
+than the read index. The last 17 events of the ``linkburst`` run, the wrap
+events, check that such an entry holds the grant as any other does.
+
+Each wrap event is sent in the reset configuration. It holds 28 clusters
+of et 60,000, one in bin 2, three in bin 13 and twelve in each of bins 14
+and 15. Bin 2's tracks put both lanes of each issue cycle on its cluster,
+for one merged entry of bank 0. Bin 14's first twelve tracks link two an
+issue cycle to clusters of bins 14 and 15 in bank 0, and its last two to
+slots 0 and 2 of bin 13, with pT 1,000 and 2,000. The wrap events follow
+the conflict traffic, one every 128 cycles from pin cycle 2,357.
+
+The places count from the core reset of the conflict traffic (section 4.1).
+Event 0 after that reset leaves 79 entries in bank 0, so the first wrap
+event, event 1 after the reset, begins at place 15. Its four merged entries
+of bin 2 take places 15 and 0 to 2, the links of bins 14 and 15 places 3 to
+14 and bin 13's entries places 15 and 0. Bin 13 closes in event cycle 123
+with the read index at 11, and its two entries are applied in cycles 127
+and 128. Bank 0 must then grant slot 0 in cycle 129 and slot 2 in cycle
+130, and their neutrals are on the pins in cycles 135 and 136 with pt
+59,000 and 58,000.
+
+No core reset is made among the wrap events. A core reset clears the status
+counters, and the counters at the end of the traffic tell the cycle of the
+racing ``COUNTER_CLEAR`` in the conflict traffic. With a core reset after
+that clear, every cycle of the clear gives the same counters, and the
+generator refuses the case. Each wrap event takes 14 places of bank 0
+besides its merged entries of bin 2, so the number of these moves bin 13's
+entries from one event to the next. The first of the two entries stands at
+each of the 16 places at least once, as the table below gives.
+
+.. table:: Places of bin 13's entries in the wrap events of the linkburst run
+
+   =============  ==============  ============  ==========  ====================
+   Event after    Merged entries  Bin 13 entry  Read index  Entries below the
+   the reset      of bin 2        places        at closing  read index
+   =============  ==============  ============  ==========  ====================
+   1              4               15, 0         11          The second
+   2              4               1, 2          13          Both
+   3              1               0, 1          12          Both
+   4              4               2, 3          14          Both
+   5              4               4, 5          0           None
+   6              1               3, 4          15          Both
+   7              4               5, 6          1           None
+   8              3               6, 7          2           None
+   9              4               8, 9          4           None
+   10             1               7, 8          3           None
+   11             4               9, 10         5           None
+   12             3               10, 11        6           None
+   13             4               12, 13        8           None
+   14             1               11, 12        7           None
+   15             4               13, 14        9           None
+   16             3               14, 15        10          None
+   17             0               12, 13        8           None
+   =============  ==============  ============  ==========  ====================
+
+The generator derives each place from the count of bank 0's entries since
+the last core reset, and the read index from the count of its applies. For
+every wrap event it writes both to ``info.txt``, with the cycles in which
+bin 13's entries are applied and granted and the cycle and pt of their
+neutrals. It fails to write the case unless bin 13's entries are still
+queued when their bin closes and are granted after they are applied, the
+first entry stands at each of the 16 places over the events, and some
+events but not all hold an entry below the read index. The testbench
+compares every output cycle with the model, so the cycle and the pt of
+every neutral are checked.
+
+Since ``linkburst`` can take no core reset among its wrap events, the
+``resets`` run ends with one more wrap event, sent as event 0 after a core
+reset at pin cycle 2,307, in the reset configuration. It has four merged
+entries of bin 2, which take places 0 to 3 of the empty queue, and the
+links of bins 14 and 15 take places 4 to 15. Bin 13's entries then stand
+at places 0 and 1, both below the read index of 12 when bin 13 closes in
+event cycle 123. The generator refuses to write the case unless the model
+gives these places and the cycles and pt of wrap event 1 above.
+
+The ``linkburst`` and ``resets`` runs were made on two versions of
+``pfl_acc_arb.sv``, with the results in the table below. The earlier
+version takes an entry's place behind the read index 5 bits wide, so an
+entry stored below the read index gives 17 or more and is never counted
+against the fill. The current version takes the place 4 bits wide and then
+compares it with the fill. The ``resets`` run of tq3 and tq4 ended before
+the wrap event.
+
+.. table:: Runs of linkburst and resets on the two versions of the arbiter
+
+   =====  =============  ==============================  ===========================================================
+   Run    Case           RTL                             Result
+   =====  =============  ==============================  ===========================================================
+   tq3    ``linkburst``  Place taken 5 bits wide         ``BENCH FAIL`` with 72 output mismatches, 19 in each of wrap
+                                                         events 2, 3 and 4 and 15 in wrap event 6. These are the
+                                                         events whose two bin 13 entries both stand below the read
+                                                         index. In events 2 to 4 both neutrals of bin 13 are on the
+                                                         pins six cycles early with pt 60,000, as if no track were
+                                                         linked. In event 6 slot 0's neutral leaves six cycles early
+                                                         with pt 60,000, and slot 2's one cycle early with its right
+                                                         pt. The other eleven runs pass
+   tq4    ``linkburst``  Place taken 4 bits wide, then   ``BENCH PASS`` with no mismatch, as do the other eleven
+                         compared with the fill          runs
+   tq5    ``resets``     Place taken 5 bits wide         ``BENCH FAIL`` with 19 output mismatches, all in event
+                                                         cycles 129 to 148 of the last event (pin cycles 2,499 to
+                                                         2,518). Both neutrals of bin 13 are on the pins in event
+                                                         cycles 129 and 130 with pt 60,000, six cycles early, and
+                                                         the twelve linked neutrals of bins 14 and 15 behind them
+                                                         leave five cycles early
+   tq6    ``resets``     Place taken 4 bits wide, then   ``BENCH PASS`` with no mismatch
+                         compared with the fill
+   =====  =============  ==============================  ===========================================================
+
+Runs tq3 and tq4 were made in the simulator and in Verilator, with the
+same results, and tq4 also in the sign-off bench, whose design and bench
+checks passed with its twelve runs. In event 1 only the second entry
+stands below the read index, and the first, still queued, holds the grant,
+so tq3 passes there. The ``linkburst`` run now takes about 0.3 s in the
+simulator and 0.2 s in the sign-off bench, and the twelve runs of the
+sign-off bench take 1.8 s together.
+
+Runs tq5 and tq6 were made in the simulator and in Verilator, which gave
+the same mismatch lines for tq5. The sign-off bench on the RTL of tq6
+passed its design and bench checks with the twelve runs. The ``resets``
+run takes about 0.8 s in the simulator, 0.4 s in Verilator and 0.2 s in
+the sign-off bench, whose twelve runs take 1.4 s together.
 
 5 Register access timing
 ========================

@@ -801,7 +801,8 @@ def case_config():
 
 def case_resets():
     case = Case("resets", "core reset and APB reset alone in mid-traffic, accesses during "
-                "and right after each")
+                "and right after each; link entries of a closed bin below the read index of a link "
+                "queue that a core reset has emptied")
     rng = random.Random(4004)
     setting = {REG_WIN_ETA: 60, REG_WIN_PHI: 60, REG_NEU_ET_MIN: 30, REG_EDGE + 4 * 7: 40}
     for address, value in setting.items():
@@ -863,6 +864,17 @@ def case_resets():
     case.notes.append(f"core reset at {reset} for {length} cycles between events; a start marker with items "
                       f"in cycle {reset + length + 1}, the last before the release, is ignored, and the "
                       f"start at {s7} is event 0")
+
+    # a wrap event on an empty link queue
+    reset = s7 + model.L + GUARD + 20
+    case.core_reset(reset, length)
+    s8 = reset + length + model.RESET_RELEASE + GUARD + 1
+    case.event(s8, *wrap_event(4))
+    case.notes.append(f"core reset at {reset} for {length} cycles after the frame of event 0; the start at {s8} "
+                      "is event 0 again, in the reset configuration, and carries the wrap event of the linkburst "
+                      "run with 4 merged entries of bin 2, so bin 13's entries are the 17th and 18th that bank 0 "
+                      "takes after the reset")
+    case.checks.append(release_wrap_check(case, s8))
     return case
 
 
@@ -1122,7 +1134,8 @@ def burst_check(event_number, tracks, aims, secondary, conflicts, shared=2, wait
 def case_linkburst():
     case = Case("linkburst", "bursts of links into one accumulator bank, up to and past a full "
                 "link queue, with exact sums; bank conflicts against merges, counter reads and "
-                "clears while it counts, core and APB resets")
+                "clears while it counts, core and APB resets; link entries of a closed bin at every "
+                "place of the link queue")
     rng = random.Random(9009)
     for address, value in ((REG_WIN_ETA, 2047), (REG_WIN_PHI, 2047), (REG_DR2_MAX, 0xFFFFFF),
                            (REG_QUAL_MIN, 0), (REG_NEU_ET_MIN, 0)):
@@ -1214,7 +1227,246 @@ def case_linkburst():
                       "for bank 1's applies and bank 1's secondary reads wait for bank 0's grants")
     case.notes.append("then the reset configuration, committed, for the conflict traffic below")
     conflict_traffic(case, earliest + model.ACCESS_CYCLES + 2 * GUARD)
+
+    # link queue places, from two event intervals on
+    wrap_traffic(case, case.starts[-1] + 256)
     return case
+
+
+# ---------------------------------------------------------------------------
+# Link queue places
+# ---------------------------------------------------------------------------
+
+WRAP_ET = 60000
+
+# Merged issue cycles of bin 2 in each wrap event. An event puts 14 more
+# entries into bank 0, so bin 13's first entry stands the count less two
+# places after the one of the event before. Counted on from the 79 entries
+# of the conflict event, these counts put it at every place of the queue.
+WRAP_MERGED = [4, 4, 1, 4, 4, 1, 4, 3, 4, 1, 4, 3, 4, 1, 4, 3, 0]
+
+
+# Bin 14's tracks link two a cycle into bank 0, lane 0 to bin 14 and lane 1
+# to bin 15, and its last issue cycle to slots 0 and 2 of bin 13. Those two
+# entries are still queued behind the others when bin 13 closes. Before
+# them, each of the merged issue cycles of bin 2 puts both lanes on its one
+# cluster, for one entry of bank 0.
+def wrap_event(merged):
+    clusters = [make_cluster(WRAP_ET, -704, 0)]
+    clusters += [make_cluster(WRAP_ET, 760, phi) for phi in (0, 600, -600)]
+    clusters += [make_cluster(WRAP_ET, 830, -700 + 115 * i) for i in range(12)]
+    clusters += [make_cluster(WRAP_ET, 905, -650 + 115 * i) for i in range(12)]
+    tracks = [make_track(1, -704, 0, quality=15) for _ in range(2 * merged)]
+    for i in range(6):
+        tracks.append(make_track(10, 830, -700 + 230 * i, quality=15))
+        tracks.append(make_track(20, 890, -650 + 230 * i, quality=15))
+    tracks += [make_track(1000, 775, 0, quality=15), make_track(2000, 775, -600, quality=15)]
+    return tracks, clusters
+
+
+# Queue place and apply cycle of every entry that a bank applies. A core
+# reset empties the queue, and the n-th entry that the bank takes after it
+# is stored at place n mod QL. Entries leave in the order they came, so the
+# count of applies gives the places and the read index alike.
+def queue_places(linker, bank):
+    releases = sorted(last for _, last in linker.core_resets)
+    places = {}
+    taken = 0
+    since = -1
+    for cycle, applied_bank, entry, _, _ in linker.activity["applies"]:
+        if applied_bank != bank:
+            continue
+        last_release = max([last for last in releases if last < cycle], default=-1)
+        if last_release != since:
+            since = last_release
+            taken = 0
+        places[id(entry)] = (taken % model.QL, cycle)
+        taken += 1
+    return places
+
+
+def read_index(linker, bank, cycle):
+    release = max([last for _, last in linker.core_resets if last < cycle], default=-1)
+    applied = sum(1 for c, b, _, _, _ in linker.activity["applies"] if b == bank and release < c < cycle)
+    return applied % model.QL
+
+
+def place_span(places):
+    runs = []
+    for place in places:
+        if runs and place == runs[-1][1] + 1:
+            runs[-1][1] = place
+        else:
+            runs.append([place, place])
+    return " and ".join(f"{low}" if low == high else f"{low} to {high}" for low, high in runs)
+
+
+# pin cycle and pt of a cluster's neutral in its event's frame
+def neutral_pin(event, cluster, outputs):
+    for pin in range(event.start + model.FRAME_FIRST, event.start + model.L + 1):
+        word = outputs[pin]
+        for half in (0, 1):
+            data = word >> (64 * half) & ((1 << 64) - 1)
+            neutral = word >> (128 + half) & 1 and data >> 38 & 7 == model.TYPE_NEUTRAL
+            if neutral and data >> 41 & 0xFF == cluster.link:
+                return pin, data & 0xFFFF
+    return None, None
+
+
+# bank 0 figures of one wrap event
+def wrap_figures(linker, outputs, event, places, granted):
+    entries = sorted(((places[id(entry)], entry) for _, bank, entry, _, _ in linker.activity["applies"]
+                      if bank == 0 and entry.event is event), key=lambda item: item[0][1])
+    closing = event.start + event.closed[13]
+    figures = {
+        "early": [place for (place, _), entry in entries if entry.cluster.bin == 2],
+        "links": [place for (place, _), entry in entries if entry.cluster.bin in (14, 15)],
+        "closing": closing,
+        "index": read_index(linker, 0, closing),
+        "wraps": [],
+    }
+    for (place, cycle), entry in entries:
+        if entry.cluster.bin == 13:
+            pin, pt = neutral_pin(event, entry.cluster, outputs)
+            figures["wraps"].append((place, cycle, entry, granted.get(id(entry.cluster)), pin, pt))
+    return figures
+
+
+def wrap_counts(figures):
+    return len(figures["early"]), len(figures["links"]), len(figures["wraps"])
+
+
+def wrap_problems(label, figures, merged):
+    early, links, wraps = wrap_counts(figures)
+    if (early, links, wraps) != (merged, 12, 2):
+        return [f"{label}: {early} entries of bin 2, {links} of bins 14 and 15, {wraps} of bin 13"]
+    problems = []
+    for _, cycle, entry, grant, pin, _ in figures["wraps"]:
+        if cycle < figures["closing"]:
+            problems.append(f"{label}: bin 13 entry applied in {cycle}, before bin 13 closes in {figures['closing']}")
+        if grant is None or grant <= cycle or pin is None:
+            problems.append(f"{label}: slot {entry.cluster.slot} of bin 13 granted in {grant}, its entry "
+                            f"applied in {cycle}")
+    return problems
+
+
+def wrap_line(label, event, figures, merged):
+    index = figures["index"]
+    stands = " and ".join(f"{place} ({'below' if place < index else 'not below'})"
+                          for place, _, _, _, _, _ in figures["wraps"])
+    grants = [f"Slot {entry.cluster.slot} applied in {cycle - event.start}, granted in {grant - event.start}, "
+              f"its neutral on the pins in {pin - event.start} with pt {pt}."
+              for _, cycle, entry, grant, pin, pt in figures["wraps"] if grant is not None and pin is not None]
+    noun = "entry" if merged == 1 else "entries"
+    bin2 = f"{merged} merged {noun} of bin 2 at {place_span(figures['early'])}, " if merged else "no entry of bin 2, "
+    return (f"{label}: {bin2}links of bins 14 and 15 at {place_span(figures['links'])}, bin 13 at {stands}, "
+            f"read index {index} at the start of cycle {event.closed[13]}. " + " ".join(grants))
+
+
+def bank_grants(linker, bank):
+    return {id(cluster): cycle for cycle, granting, _, cluster in linker.activity["grants"] if granting == bank}
+
+
+# Places of each wrap event's entries in bank 0, written to info.txt. The
+# case fails unless bin 13's entries are still queued when their bin
+# closes, their first entry stands at every place over the events, and
+# some events but not all hold one below the read index.
+def wrap_check(case, starts, merged_counts):
+    def check(linker, outputs):
+        problems = []
+        places = queue_places(linker, 0)
+        granted = bank_grants(linker, 0)
+        events = [event for event in framed_events(linker) if event.start in starts]
+        if len(events) != len(merged_counts):
+            return [f"{len(events)} framed wrap events, {len(merged_counts)} expected"]
+        first_places = set()
+        below = 0
+        case.notes.append("")
+        case.notes.append("Bank 0's queue places of the wrap events, counted from the last core reset, and bin "
+                          "13's two entries against the read index at the start of the cycle in which bin 13 "
+                          "closes. The cycles of each line count from its event's start.")
+        for event, merged in zip(events, merged_counts):
+            label = f"event {event.number} at {event.start}"
+            figures = wrap_figures(linker, outputs, event, places, granted)
+            problems += wrap_problems(label, figures, merged)
+            if wrap_counts(figures) != (merged, 12, 2):
+                continue
+            first_places.add(figures["wraps"][0][0])
+            below += any(place < figures["index"] for place, _, _, _, _, _ in figures["wraps"])
+            case.notes.append(wrap_line(label, event, figures, merged))
+        if first_places != set(range(model.QL)):
+            problems.append(f"bin 13's first entry never at places {sorted(set(range(model.QL)) - first_places)}")
+        if not 0 < below < len(events):
+            problems.append(f"{below} wrap events with a bin 13 entry below the read index")
+        return problems
+    return check
+
+
+# Link entries of a closed bin at every place of bank 0's link queue, after
+# the conflict traffic and without a core reset, since a reset would clear
+# the counters that tell the cycle of the racing clear.
+def wrap_traffic(case, first):
+    starts = [first + 128 * k for k in range(len(WRAP_MERGED))]
+    for start, merged in zip(starts, WRAP_MERGED):
+        case.event(start, *wrap_event(merged))
+    case.notes.append(f"events 1 to {len(starts)} after the reset: the wrap events, one every 128 cycles from "
+                      f"{first}, in the reset configuration, with bank 0's queue places counted on from the "
+                      "entries of event 0")
+    case.notes.append("every wrap event: 28 clusters of et 60,000, one in bin 2, three in bin 13 and twelve in "
+                      "each of bins 14 and 15. Up to 8 tracks of bin 2 lie on its cluster, both lanes of each "
+                      "issue cycle merged. Twelve tracks of bin 14 link two an issue cycle to bins 14 and 15 in "
+                      "bank 0, and the last two to slots 0 and 2 of bin 13 (pT 1,000 and 2,000)")
+    case.checks.append(wrap_check(case, set(starts), WRAP_MERGED))
+
+
+# Figures of the wrap event with 4 merged entries that follows a core
+# reset, cycles counted from its start. Bank 0 takes its entries from place
+# 0, so bin 13's two land at places 0 and 1 while the read index is 12.
+RELEASE_WRAP = {
+    "early": list(range(4)),
+    "links": list(range(4, 16)),
+    "places": [0, 1],
+    "closed": 123,
+    "index": 12,
+    "applied": [127, 128],
+    "granted": [129, 130],
+    "pins": [135, 136],
+    "pts": [59000, 58000],
+}
+
+
+def release_wrap_check(case, start):
+    def check(linker, outputs):
+        events = [event for event in framed_events(linker) if event.start == start]
+        if len(events) != 1:
+            return [f"no framed wrap event at {start}"]
+        event = events[0]
+        label = f"wrap event at {start}"
+        figures = wrap_figures(linker, outputs, event, queue_places(linker, 0), bank_grants(linker, 0))
+        problems = wrap_problems(label, figures, 4)
+        if problems:
+            return problems
+        wraps = figures["wraps"]
+        found = {
+            "early": figures["early"],
+            "links": figures["links"],
+            "places": [place for place, _, _, _, _, _ in wraps],
+            "closed": event.closed[13],
+            "index": figures["index"],
+            "applied": [cycle - start for _, cycle, _, _, _, _ in wraps],
+            "granted": [grant - start for _, _, _, grant, _, _ in wraps],
+            "pins": [pin - start for _, _, _, _, pin, _ in wraps],
+            "pts": [pt for _, _, _, _, _, pt in wraps],
+        }
+        problems = [f"{label}: {name} {found[name]}, expected {want}"
+                    for name, want in RELEASE_WRAP.items() if found[name] != want]
+        case.notes.append("")
+        case.notes.append("Bank 0's queue places of the wrap event, counted from the core reset before it, and bin "
+                          "13's two entries against the read index at the start of the cycle in which bin 13 "
+                          "closes. The cycles count from the event's start.")
+        case.notes.append(wrap_line(f"event {event.number} at {start}", event, figures, 4))
+        return problems
+    return check
 
 
 def case_mbist():
@@ -2032,6 +2284,29 @@ def capacity():
     return results
 
 
+# Item j of each stream is in bin j / 8 at index i = j mod 8. Track j lies
+# within 2 units of its bin's cluster in slot 2 ((i + i / 4) mod 4), so the
+# tracks of a bin go to slots 0, 2, 4, 6, 2, 4, 6, 0 and the two lanes of
+# every issue cycle link to two different clusters of bank 0.
+def bank_zero_full_event_items():
+    rng = random.Random(8028)
+    clusters = []
+    for j in range(128):
+        eta = -960 + 128 * (j // 8) + rng.randint(-40, 40)
+        phi = -700 + 115 * (j % 8) + rng.randint(-5, 5)
+        clusters.append(make_cluster(rng.randint(60000, 0xFFFF), eta, phi, em_et=rng.randint(0, 0xFFFF),
+                                     flags=rng.randint(0, 15)))
+    tracks = []
+    for j in range(128):
+        i = j % 8
+        target = clusters[j - i + 2 * ((i + i // 4) % 4)]
+        eta = model.signed(target >> 16, 11)
+        phi = model.signed(target >> 27, 11)
+        tracks.append(make_track(rng.randint(1, 200), eta + rng.randint(-2, 2), phi + rng.randint(-2, 2),
+                                 z0=rng.randint(0, 1023), quality=15))
+    return tracks, clusters
+
+
 # Not a sign-off run: its promised neutrals are checked at the pins, and
 # the random full events lose some of them in the neutral pass.
 def case_capacity():
@@ -2047,11 +2322,15 @@ def case_capacity():
         while aim and any(tracks and not clusters for tracks, clusters in zip(*counts)):
             counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
         case.event(start + 128 * k, *count_event(rng, *counts, aim))
+    case.event(start + 128 * (len(aims) + 1), *bank_zero_full_event_items())
     case.notes += ["event 0: the linked full event of the fullevent run (its event 5)",
                    "events 1 to 12: 128 tracks and 128 clusters spread at random over the bins (at most 32 "
                    "and 12 a bin) and over the 64 cycles, cluster et 60,000 or more; events "
                    + ", ".join(str(k) for k, aim in enumerate(aims, start=1) if aim is None)
                    + " without links (quality 0), the others with every track linked to a cluster of its bin",
+                   f"event {len(aims) + 1}: 8 tracks and 8 clusters in every bin in bin order, cluster et 60,000 "
+                   "to 65,535; the tracks of each bin link to its slots 0, 2, 4, 6, 2, 4, 6 and 0 (pT 1 to 200, "
+                   "quality 15), so both lanes of every issue cycle bring links of two clusters of bank 0",
                    "Every promised neutral that the model loses (columns neu_drop and frame_drop) also fails "
                    "the promised check of this case on a design that follows the model."]
     case.promise = True
