@@ -245,6 +245,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    fb5     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap12   --        model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap13   beb13f1   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   fb6     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci31    83a822a   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci32    341599c   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci33    d8a6f67   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``

@@ -185,7 +185,62 @@ the bound is 0. A sweep that keeps every full event must therefore also
 keep each cluster's energy from the loader's read until its grant, which
 adds registers beyond those of the plan.
 
-6 CI trials
+6 Energy buffer (run fb6)
+=========================
+
+Run fb5 left the question of how many cluster energies a sweep must hold
+between the loader's read and the neutral's grant, so that the neutral
+pass reads no cluster-store SRAM. Run fb6 answers it in a scratch model
+that restates the idealized sweep of fb3 cycle by cycle and records the
+load and grant cycle of every cluster. It reproduces the frame bound of
+the idealized sweep's script on 7,200 of 7,200 events. A grant in this
+model frees an entry, a held energy is granted no earlier than its load,
+and bins 0 and 1 are captured at binning and not counted.
+
+The scratch scripts of fb3 to fb5, as they now stand, do not give the
+figures of the table in section 5. With their settings the bound is 15 at
+issue cycles 73 to 75 (fb3: 8, 3 and 0) and 55 with the cluster-store port
+counted (fb5: 25). The one setting found to reach 0 over 40 starts is a
+sweep from issue cycle 73 with bins 0 and 1 captured, no prefetch limit
+and the first load in cycle 68, and a further 40 starts find 4 even
+there. The figures of fb3 to fb5 therefore rest on scripts that have
+changed since, and fb6 uses that setting.
+
+Without a limit the buffer holds almost the whole event, because the
+loader reads four clusters a cycle and has read nearly every cluster by
+cycle 100, before most bins close. With a limit of ``K`` entries, a
+loader that loads whenever an entry is free lets one bin-parity stream
+fill the buffer with bins that the sweep does not need yet, and some full
+event deadlocks for every ``K`` from 16 to 64. A loader that keeps one
+entry for each cluster of a lower bin still to be loaded avoids that. The
+table below gives the figures.
+
+.. table:: Energies held, and frame bound with a buffer of K entries (run fb6)
+
+   ================================================  ==============================
+   Measure                                           Result
+   ================================================  ==============================
+   peak held, no limit, searched events              128
+   peak held, no limit, 2,000 random full events     122 at most, 112 median
+   bound, K = 64, 72 or 80, ordered loader           0 (4 in a further 40 starts,
+                                                     as without a limit)
+   bound, K = 60, 56, 52 and 48, ordered loader      6, 50, 66 and 90
+   bound, K = 32 and below, ordered loader           deadlock in some full event
+   bound, K = 16 to 64, loader without order         deadlock in some full event
+   ================================================  ==============================
+
+The searches took 40 starts of 4,000 steps of simulated annealing each,
+from random counts and slow sweeps. An entry holds the energy (16 bits),
+and with the cluster's eta and phi 38 bits, so that the neutral pass reads
+nothing from the cluster store. A buffer of 64 entries therefore takes
+1,024 to 2,432 flip-flops on top of the plan's. The model leaves out the
+home banks and their read ports, the link queues and secondary sums, the
+formatter's queue sizes, the reads before the last cluster write (cycle
+68 against 70, which need forwarding), and the next event, although with
+``K = 64`` up to 21 entries are still held when its loader starts. It is
+a bound for a design, not a cycle model of one.
+
+7 CI trials
 ===========
 
 The test command passed on clean clones with an empty home folder and a
