@@ -91,6 +91,52 @@ foreach macro [get_cells -hierarchical *u_macro] {
 ledger_after eco_resize
 
 # ---------------------------------------------------------------------------
+# Register clock-pin slew
+# ---------------------------------------------------------------------------
+
+# The sign-off holds every register clock pin to 150 ps of slew at the
+# typical corner, which the flow does not time. Register clock pins read
+# 1.57 to 1.69 times their typical slew at the slow corner (run pl58), so
+# the tree driver of a register that reads more than 0.22 ns there is
+# sized up until it reads less. In pl58 a size-1 delay buffer of the tree
+# drove 212 um of wire to one lane register, 155 ps at the typical corner.
+set clock_pin_slew 0.22
+set clock_sizes    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+ledger_before eco_clock_slew setup
+set clock_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] <= $clock_pin_slew} {
+    continue
+  }
+  set net    [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {![regexp {^sg13g2_buf_[0-9]+$} $master]} {
+    error "eco: [get_full_name $pin] reads [get_property $pin slew_max] ns behind $master"
+  }
+  set start [lsearch -exact $clock_sizes $master]
+  foreach size [lrange $clock_sizes [expr {$start + 1}] end] {
+    replace_cell [get_full_name $driver] $size
+    if {[get_property $pin slew_max] <= $clock_pin_slew} {
+      break
+    }
+  }
+  if {[get_property $pin slew_max] > $clock_pin_slew} {
+    error "eco: [get_full_name $pin] still reads [get_property $pin slew_max] ns"
+  }
+  lappend clock_drivers [get_full_name $driver]
+  puts [format "eco: %s from %s to %s for %s, %.3f ns" [get_full_name $driver] $master \
+          [get_property $driver ref_name] [get_full_name $pin] [get_property $pin slew_max]]
+}
+ledger_after eco_clock_slew
+puts "eco: [llength $clock_drivers] tree drivers sized for register clock-pin slew"
+
+# ---------------------------------------------------------------------------
 # Last limits and setup
 # ---------------------------------------------------------------------------
 
