@@ -14,21 +14,24 @@ asynchronous active-low resets, the track and cluster input streams, the
 candidate output stream, an APB3 slave and eight scan chains. The ports
 and their protocols are specified in the interface specification.
 
-These notes describe release 2.2. It keeps every link of an event, grants
+These notes describe release 2.3. It keeps every link of an event, grants
 neutral reads beside link updates that read nothing from the macros, and
 holds the candidates of a frame in a charged and a neutral queue in the
-formatter (interface specification, sections 6.3 to 6.5). Its outline,
+formatter (interface specification, sections 6.3 to 6.5). Against release
+2.2 it mends the arbiter's test for queued links of a bin, which missed
+entries stored below the link queue's read index, so that a neutral could
+leave early with a sum that missed them. Its outline,
 macros, clocks, modes, port budgets, frame, latency, register map and pin
-positions are those of releases 2.1, 2.0 and 1.3, so the chip takes it in
+positions are those of releases 2.2, 2.1, 2.0 and 1.3, so the chip takes it in
 their place without a change of its floorplan or pins (``make check-pins``
 compares the LEF's 498 pins with release 1.3's). ``LINKS_DROPPED`` keeps
 its address and reads 0. Figures in these notes name the run that gave
-them, listed with the other runs under ``runs/``. Run pl57 is the release
-2.2 layout and run r27 its whole sign-off with ``--record``; run mp57
-measured the memory test run on that build. Figures named by runs pl40,
-r25, pl31, r23 and r24 are those of releases 2.1 and 2.0, which share its
-floorplan, grid and pins, and were not measured again for release 2.2
-where no 2.2 run is named. Runs ``r14`` and
+them, listed with the other runs under ``runs/``. Run pl59 is the release
+2.3 layout and run r29 its whole sign-off with ``--record``; run mp59
+measured the memory test run on that build. Figures named by runs pl57,
+r27, pl40, r25, pl31, r23 and r24 are those of releases 2.2, 2.1 and 2.0,
+which share its floorplan, grid and pins, and were not measured again for
+release 2.3 where no 2.3 run is named. Runs ``r14`` and
 ``r13`` are the layouts of releases 1.3 and 1.2, and runs ``cl2`` and
 ``ho2`` the signed-off layout of release 1.0 and its hand-off build; their
 figures are kept here for the outline, the reserved groups and the supply
@@ -245,9 +248,9 @@ below. They run north to south over the whole core.
 
 The chip's TopMetal2 grid must cross the block and connect by TopVia2 to
 every VDD and every VSS strap, since the block's grid below TopMetal1 is
-not sized to carry current between straps. The block dissipates 65.692
-mW on the sustained workload (run r27; 64.068 mW in release 2.1, run
-r25), 55 mA at 1.2 V. A memory test run draws 91.505 mW (run mp57 with
+not sized to carry current between straps. The block dissipates 66.423
+mW on the sustained workload (run r29; 65.692 mW in release 2.2, run
+r27), 55 mA at 1.2 V. A memory test run draws 93.858 mW (run mp59 with
 the memory test configuration, ``make mbist-power``; 91.164 mW in
 release 2.0, 43.05 mW of it in the SRAMs, which are read or written in
 every cycle, run mp31). The run lasts
@@ -257,8 +260,8 @@ The static drop budget is 3% of the supply (36 mV) from the chip's supply
 to any cell in the block. The block takes 1% (12 mV) of it, from its
 TopMetal1 straps down to the cells, and the chip the remaining 2% (24 mV),
 from its pads to the TopVia2 connections on the straps. The block measured
-0.132% on VSS and 0.080% on VDD on the workload (run r27) and 0.137% on
-VSS and 0.117% on VDD during a memory test run (run mp57), with its straps held at the supply
+0.158% on VSS and 0.070% on VDD on the workload (run r29) and 0.133% on VSS
+and 0.118% on VDD during a memory test run (run mp59), with its straps held at the supply
 along their whole length. The drop along a strap between two of the chip's
 connections falls in the block's share, and it has not been measured.
 
@@ -409,8 +412,8 @@ During a run the candidate stream is idle, start markers are ignored and
 counted in ``START_IGNORED``, and valid items in ``STRAY_ITEMS``. A core
 reset stops a run and clears the status, and a reset of the APB side alone
 leaves it running. After done, the next event is processed as after a
-reset. The block draws 91.505 mW during a run (run mp57), against
-65.692 mW on the functional workload, with a static drop of 0.137% (VSS).
+reset. The block draws 93.858 mW during a run (run mp59), against
+66.423 mW on the functional workload, with a static drop of 0.133% (VSS).
 The macros' own BIST pins stay tied inactive and are not brought out.
 
 10 Physical verification
@@ -577,34 +580,37 @@ The weaknesses known at hand-off are listed in the table below.
    ====================================  ==================================================  =========
    Item                                  Figure                                              Run
    ====================================  ==================================================  =========
-   setup margin, slow corner             +0.131 ns                                           r27
-   hold margin, fast corner              +0.047 ns                                           r27
-   neutrals of full events               random full events lose 0.20 neutrals an event      cap6, r27
-                                         unlinked and 0.26 linked; the capacity bench 2 of
-                                         1,664; 17 in a uniform event with every link on
-                                         bank 0's clusters; 3 to 4 where bins alternate
-                                         between many and few clusters
+   setup margin, slow corner             +0.045 ns                                           r29
+   hold margin, fast corner              +0.050 ns                                           r29
+   neutrals of full events               random full events lose 0.20 neutrals an event      cap6, r29
+                                         unlinked and 0.26 linked; the capacity bench 44 of
+                                         1,792; 17 in a uniform event with every link on
+                                         bank 0's clusters, 42 where links fall on bank 0
+                                         two a cycle; 3 to 4 where bins alternate between
+                                         many and few clusters
    memory test coverage                  only the bits that the function reads are compared  pl31
                                          (42 of 64, 38 of 64, 32 of 32); the checkerboard
                                          is logical, not physical
-   memory test power                     91.505 mW in a run, above the workload's goal       mp57
+   memory test power                     93.858 mW in a run, above the workload's goal       mp59
                                          of 84.0 mW, which bounds the workload alone
-   fault bench                           bench's SRAM models, on the RTL and on the routed   lfb3
+   fault bench                           bench's SRAM models, on the RTL and on the routed   lfb4
                                          netlist with timing off; no timed gate-level run
    extra DRC rules                       12,294 markers inside the kit's SRAMs, none in the  xd5
                                          block's wiring; outside the sign-off and CI; not
-                                         run on 2.1 and 2.2
+                                         run on 2.1 to 2.3
    capture at speed                      not timed or signed off, shift only                 --
    drop along the TopMetal1 straps       not measured with the chip's connections            --
    Liberty views                         functional mode only, scan ports without arcs       r23
    timing-arcs check                     compares 40 sampled port timings only               r23
    netlist check                         compares instances and masters with the DEF, not    r23
                                          their connections
-   hold buffers                          3,000, most at SRAM inputs                          pl57
-   cell-area goal                        2,437,046 um2 against 2,100,000, open, 22,495 um2   r27
+   hold buffers                          3,070, most at SRAM inputs                          pl59
+   cell-area goal                        2,453,784 um2 against 2,100,000, open, 22,500 um2   r29
                                          of it spare cells
    spare flip-flops                      ``clk`` registers only; a ``pclk`` register needs   pl31
                                          new stitching
-   trunk stage                           eight rounds of reroute before the trunk report     pl57
+   trunk stage                           twelve rounds of reroute before the trunk report    pl59
                                          passed, of at most 12
+   slow Liberty view                     ``cand_valid[0]`` 6.3 ps later than the netlist,    pl59
+                                         over the hand-off check's 5 ps, pessimistic
    ====================================  ==================================================  =========

@@ -389,12 +389,16 @@ event, for the three reasons below.
   what the banks grant ahead of the slots, up to ``QN``.
 * An update that reads the macro takes its bank's read port, and a queued
   entry of a bin holds back that bin's grants. Links that fall mostly on
-  one bank's clusters delay its grants.
+  one bank's clusters delay its grants, and when they fill its queue, the
+  entries that go to the other bank for secondary sums make its grants
+  read both banks, which holds the other bank's grants in those cycles.
 
 The events that lose neutrals, and how many, are given by the reference
 model in the verification plan. A full event of 8 tracks and 8 clusters in
 every bin loses none without links or with links spread over both banks.
-With every link on clusters of bank 0 it loses 17 in bin order.
+With every link on clusters of bank 0 it loses 17 in bin order, and 42
+when the two lanes of every issue cycle link to two different clusters
+of bank 0.
 
 7 Ordering where requests meet
 ==============================

@@ -6,10 +6,124 @@
 pfl_linker release notes
 =========================
 
-1 Release 2.2
+1 Release 2.3
 =============
 
 1.1 Status
+----------
+
+Release 2.3 mends one fault of release 2.2 in a change of RTL and of the
+layout's ECO stage, laid out once. Outline, macros, clocks, modes, port
+budgets, pin positions, the frame, the latency and the register map are
+those of release 2.2, so the chip takes 2.3 in its place. Its layout is
+run pl59 (the committed flow, DEF 1066b5ad), and the whole sign-off with
+``--record`` on that build (run r29) ended in SIGNOFF OPEN with every
+check passed and the goal ``cell_area_um2`` open at 2,453,784 um2 against
+2,100,000. ``--release`` was therefore not run. The project's checks pass
+except two that stand in ``signoff/pending``: the capacity bench, which
+finds 1,748 of 1,792 promised neutrals (key ``neutral_capacity``), and
+the hand-off check of the slow Liberty view, which times
+``cand_valid[0]`` 6.3 ps later than the routed netlist against its bound
+of 5 ps (key ``timing_arcs_slow``). The requirement that every event of
+up to 128 tracks and 128 clusters keeps every neutral is not met, and
+release 2.3 is not signed off under the product's rules while the
+cell-area goal is open.
+
+1.2 What changed
+----------------
+
+* Function: a bank grants a neutral of bin ``b`` only when no entry for
+  a cluster of bin ``b`` waits in its link queue, wherever the entry is
+  stored (interface specification, section 6.4). In release 2.2 an entry
+  stored below the queue's read index, after the ring had wrapped, was
+  not counted, so that the neutral could leave early with a sum that
+  missed its queued links, and ``SHARED_CLUSTERS`` could count one short.
+* RTL: ``pfl_acc_arb`` alone. Synthesis gives 123,107 cells (123,043 in
+  release 2.2) and the same 18,949 registers.
+* Verification: the ``linkburst`` run ends with 17 wrap events that put a
+  closed bin's entries at every place of the link queue, and the
+  ``resets`` run with a core reset and the wrap event on the emptied
+  queue. On release 2.2 they fail with 72 and 19 output mismatches
+  (verification plan, section 4.7). The capacity case gains a uniform
+  full event whose two lanes link to two clusters of bank 0 in every
+  issue cycle, which loses 42 neutrals on both releases.
+* Layout: the netlist's change gave global placement another start, and
+  the lanes now lie in the east half and the formatter south of the
+  middle of the west half. The ECO stage sizes up the tree driver of any
+  register whose clock pin reads more than 0.22 ns of slew at the slow
+  corner, since the sign-off holds register clock pins to 150 ps at the
+  typical corner (one driver in pl59). The trunk stage passed in its
+  twelfth round of at most 12.
+* Views: renewed from pl59; release 2.2's are at commit 3103b7b. The
+  slow Liberty view's timing of ``cand_valid[0]`` is 6.3 ps outside the
+  bound and stands in ``signoff/pending``.
+
+1.3 Before and after
+--------------------
+
+Release 2.3 (run r29) is compared with release 2.2 (run r27) in the
+table below.
+
+.. table:: Releases 2.2 and 2.3
+
+   ==================================  ==============  ==============
+   Figure                              2.2 (r27)       2.3 (r29)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.131          +0.045
+   hold slack, sign-off (ns)           +0.047          +0.050
+   shift setup slack (ns)              +17.393         +17.205
+   synthesized cells                   123,043         123,107
+   placed cells                        146,996         148,303
+   standard-cell area (um2)            2,437,046       2,453,784
+   repair buffers (um2)                133,705         142,445
+   clock tree (um2)                    66,347          70,089
+   power, workload (mW)                65.692          66.423
+   power, memory test run (mW)         91.505          93.858
+   static drop, workload (%)           0.132           0.158
+   promised neutrals, capacity bench   1,662 of 1,664  1,748 of 1,792
+   global route WNS (ns)               -0.366          -0.513
+   global route TNS (ns)               -0.8            -1.8
+   coverage, lines and branches (%)    99.59, 97.97    99.59, 97.97
+   mutants caught                      28 of 30,       27 of 30,
+                                       18 of 20        18 of 20
+   sign-off                            OPEN, 29        OPEN, 29
+   ==================================  ==============  ==============
+
+The capacity bench of release 2.3 holds one more event than release
+2.2's, whose 42 lost neutrals release 2.2 loses as well. The mutant
+survivors are 5, 8 and 14 of the first draw and 92 and 102 of the
+control draw. Survivor 5 leaves the test value register of one cluster
+SRAM's memory test collar without its reset. Read from the RTL, the
+register is loaded from the controller's command at the collar clock edge
+that starts a run, and its earlier value enters only the compare
+pipeline's stages whose read flag is still 0, so its reset value reaches
+no output. No test was written for it, and it stays a listed survivor.
+
+1.4 Not run, and open
+---------------------
+
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,453,784
+  um2. It stands in ``signoff/pending`` with its causes.
+* Neutrals are still lost: 44 of 1,792 in the capacity bench, 0.20 and
+  0.26 an event in random full events, 17 in a uniform event with every
+  link on bank 0's clusters, and 3 to 4 where the bins alternate between
+  many and few clusters (verification plan, section 6). The causes are
+  given in the interface specification, section 6.6. A change of the
+  sweep and the neutral pass that would keep every full event is not
+  complete (design review, section 10; record *Full-event change: trial
+  on the model*).
+* The slow Liberty view misses the hand-off check's bound on one port by
+  1.3 ps, on the pessimistic side.
+* The kit's extra DRC rules, the timed gate-level fault run and the
+  physical checkerboard were not run, as in release 2.2.
+
+Release 2.2 stays buildable from its commit (``git worktree add
+../pfl-2.2 3103b7b``, then ``make signoff`` there).
+
+2 Release 2.2
+=============
+
+2.1 Status
 ----------
 
 Release 2.2 mends most of the neutral candidates that full events lost in
@@ -30,7 +144,7 @@ every event of up to 128 tracks and 128 clusters keeps every neutral is
 not met, and release 2.2 is not signed off under the product's rules
 while the cell-area goal is open.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Function: a bank grants a neutral read beside a link update that reads
@@ -58,7 +172,7 @@ while the cell-area goal is open.
   Liberty view's timing of ``cand_last`` is now within the bound, and its
   pending row is gone.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 Release 2.2 (run r27) is compared with release 2.1 (run r25) in the table
@@ -95,7 +209,7 @@ below.
 The model figures are random full events without and with links (runs
 cap1 and cap6).
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,437,046 um2,
@@ -116,10 +230,10 @@ cap1 and cap6).
 Release 2.1 stays buildable from its commit (``git worktree add
 ../pfl-2.1 28b3205``, then ``make signoff`` there).
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 2.1 mends three faults of release 2.0 in one change of RTL and
@@ -140,7 +254,7 @@ which lies 5.4 ps outside the 5 ps bound and stands in
 ``signoff/pending`` (key ``timing_arcs_slow``). Release 2.1 is not signed
 off under the product's rules while the cell-area goal is open.
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * Function: an entry that finds its home bank's link queue full goes to
@@ -166,7 +280,7 @@ off under the product's rules while the cell-area goal is open.
   worst end is -2.0 ns (run record *Release 2.1*).
 * Views: renewed from pl40; release 2.0's are at commit 3900379.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 Release 2.1 (run r25) is compared with release 2.0 (run r24) in the table
@@ -204,7 +318,7 @@ The padding figure of release 2.0 is that of its final DEF under the new
 check (run pd1). Run r25 also compared the lock, which run r24 could not
 reach, so it counts 29 checks.
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,233,104 um2.
@@ -227,10 +341,10 @@ reach, so it counts 29 checks.
 Release 2.0 stays buildable from its commit (``git worktree add
 ../pfl-2.0 3900379``, then ``make signoff`` there).
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
@@ -254,7 +368,7 @@ release 1.3 and the fault bench; runs r23 and ci22). The first release
 which the channel fence of cluster bank 3 ended. Release 2.0 is not
 signed off under the product's rules while the cell-area goal is open.
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 * Function: ``MBIST_CTRL`` (0x0C0) and ``MBIST_STATUS`` (0x0C4) start a
@@ -285,7 +399,7 @@ signed off under the product's rules while the cell-area goal is open.
 * ``eco/`` and the ECO configuration left main. Release 1.3 is built from
   its commit.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 Release 2.0 (run r24) is compared with release 1.3 (run r14) in the table
@@ -324,7 +438,7 @@ below.
 Release 1.3's cell figures are those of release 1.2 (run r13), whose
 cells ECO 1 did not change.
 
-3.4 Not run, and open
+4.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,244,444 um2,
@@ -345,10 +459,10 @@ cells ECO 1 did not change.
 Release 1.3 stays buildable from its commit (``git worktree add
 ../pfl-1.3 784d33b``, then ``make signoff`` there).
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Status
+5.1 Status
 ----------
 
 Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
@@ -364,7 +478,7 @@ PASS with 32 checks and the record's 19 figures within their bounds. The
 project's checks of runs ck1 and r14 passed apart from the reset
 simulation of the routed netlist.
 
-4.2 What changed
+5.2 What changed
 ----------------
 
 * Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
@@ -385,7 +499,7 @@ simulation of the routed netlist.
   the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
   the function built on each spare.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
@@ -413,7 +527,7 @@ r13) in the table below.
    sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
-4.4 Not run, and open
+5.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open in the base
@@ -435,10 +549,10 @@ r13) in the table below.
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Status
+6.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -448,7 +562,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-5.2 What changed
+6.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -477,7 +591,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-5.3 Before and after
+6.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -500,7 +614,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-5.4 Not run, and open
+6.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -513,10 +627,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Status
+7.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -533,7 +647,7 @@ release. Release 1.0 (section 7) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-6.2 What changed
+7.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -560,7 +674,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-6.3 Before and after
+7.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -596,7 +710,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-6.4 Not run, and open
+7.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -614,10 +728,10 @@ sign-off's power check on a clean rebuild of 12774b1.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Status
+8.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -632,7 +746,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-7.2 Content
+8.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -660,7 +774,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-7.3 Targets and figures
+8.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -698,7 +812,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-7.4 Not run
+8.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -721,7 +835,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-7.5 Rebuilding the views
+8.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -746,7 +860,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-7.6 Known weaknesses
+8.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration

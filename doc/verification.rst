@@ -1000,7 +1000,9 @@ slot loses a neutral. The causes are these.
   secondary sums, and bank 1 does not grant beside a grant that reads one,
   so bank 1's clusters go without a grant. In the full event of 8 and 8 in
   every bin, bank 1 lost 17 and waited for the port in 23 cycles of the
-  pass.
+  pass. In event 13 of the ``capacity`` case, whose two lanes link to two
+  different clusters of bank 0 in every issue cycle, 49 entries go to
+  bank 1 and bank 1 loses 42 (section 4.5).
 
 Partly full events of ``n`` tracks and ``n`` clusters, placed at random
 over the bins and the 64 cycles, gave the results in the table below, 20

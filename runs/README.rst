@@ -246,6 +246,25 @@ Areas are standard-cell areas without the macros (969,168 um2).
    cap12   --        model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    cap13   beb13f1   model capacity   --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
    fb6     --        frame bound      --       --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   tq3     copy of   bench            --       --         --         --         --        --     --            ``ln_release23.rst``
+           3103b7b
+   tq4     80676f2   bench            --       --         --         --         --        --     --            ``ln_release23.rst``
+   tq5     copy of   bench            --       --         --         --         --        --     --            ``ln_release23.rst``
+           3103b7b
+   tq6     80676f2   bench            --       --         --         --         --        --     --            ``ln_release23.rst``
+   sy31    80676f2   synthesis        123,107  --         --         --         --        --     --            ``ln_release23.rst``
+   pl58    80676f2   layout           148,303  +0.035     0.000      +0.022     0         0      2,453,782     ``ln_release23.rst``
+   st58    80676f2   slack, electr.   148,303  +0.045     0.000      +0.050     --        --     2,453,782     ``ln_release23.rst``
+   r28     f63d23d   whole sign-off   148,303  +0.045     0.000      +0.050     0         0      2,453,782     ``ln_release23.rst``
+   eq4     80676f2   equivalence      123,107  --         --         --         --        --     --            ``ln_release23.rst``
+   pl59    096f91a   layout           148,303  +0.035     0.000      +0.022     0         0      2,453,784     ``ln_release23.rst``
+   st59    096f91a   clocks, slack    148,303  +0.045     0.000      +0.050     --        --     2,453,784     ``ln_release23.rst``
+   eq5     096f91a   equivalence      148,303  --         --         --         --        --     --            ``ln_release23.rst``
+   r29     4124beb   whole sign-off   148,303  +0.045     0.000      +0.050     0         0      2,453,784     ``r29_signoff.txt``
+   mp59    4124beb   power, drop      148,303  --         --         --         --        --     2,453,784     ``ln_release23.rst``
+   lfb4    4124beb   fault bench,     148,303  --         --         --         --        --     --            ``ln_release23.rst``
+                     routed netlist
+   ci34    4124beb   test command     148,303  --         --         --         --        --     --            ``ln_release23.rst``
    ci31    83a822a   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci32    341599c   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci33    d8a6f67   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
@@ -340,6 +359,8 @@ the global route of cl1, since it adds a stage after detailed routing.
    pl55    -1.844, -0.366    -36.6, -0.8       0
    pl56    -1.035, -0.081    -16.3, -0.1       0
    pl57    -1.844, -0.366    -36.6, -0.8       0
+   pl58    -0.794, -0.513    -13.6, -1.8       0
+   pl59    -0.794, -0.513    -13.6, -1.8       0
    ======  ================  ================  ======================
 
 Run ``ho2`` is ``make handoff`` on the layout of ``cl2``, from which the
@@ -511,3 +532,13 @@ record says. The figures of pl41, pl52, pl54 and pl55 to pl57 in the WNS
 and hold columns are those of the flow's own extraction at the end of
 the layout. Run r26 is the whole sign-off of pl55 and r27 that of pl57,
 both with ``--record``.
+
+Runs tq3 to ci34 build release 2.3 (run record *Release 2.3*). Runs tq3
+and tq5 ran the bench on a copy of the RTL of 3103b7b. Run pl58 is the
+committed flow of f63d23d and pl59 that of 096f91a, whose ECO stage sizes
+up the tree driver of a register clock pin over the slew bound; both
+repeat the global route, which lies before that stage. Runs st58 and st59
+are the sign-off's slack, electrical and clock groups on those layouts,
+r28 the whole sign-off of pl58, which failed the clocks check on one
+register clock pin, and r29 that of pl59. Both whole sign-offs ran with
+``--record``, and only r29's figures stand in ``signoff.csv``.

@@ -13,68 +13,86 @@ holds 14 SRAM macros and about 123,000 synthesized standard cells, has
 an APB3 register interface on its own 50 MHz clock, and tests its SRAMs
 at speed with a built-in March C- run started over APB.
 
-![Placed block by unit, run pl57](doc/pictures/units.png)
+![Placed block by unit, run pl59](doc/pictures/units.png)
 
-The picture shows the placement of run `pl57` with each top-level unit in
-its own colour: the cluster store in the north
-band, the track store and one cluster bank in the south band, the two
-accumulator SRAMs east of the middle, and the lanes between them. The
-memory test's collars (green) sit in the band channels and the
-accumulator island beside their SRAMs, and its controller `pfl_mbist`
-(red) in the middle of the core; the channels of cluster bank 3 at the
-south-east corner and of cluster bank 0 at the north-west corner hold
-only their two wrappers' cells, the write queue of cluster bank 0 stands
-in a band below the north-west macro column, and the formatter with its
-candidate queues (crimson) at the east edge. It is made by `make pictures` from the
-final DEF, as are the global-route congestion, the clock trunks by layer
-and the spare-cell groups below.
+The picture shows the placement of run `pl59` with each top-level unit in
+its own colour: the cluster store in the north band, the track store and
+cluster bank 3 in the south band, and the two accumulator SRAMs east of
+the middle. The two match lanes (yellow and purple) fill the east half
+around the accumulator SRAMs, out to the east edge. The arbiter (green),
+the logic of the two accumulator banks (tan and brown) and the neutral
+pass (teal) stand at the west edge, the cluster binner (orange) and the
+registers north of the middle of the west half, the track binner (light
+blue) in its south-west corner, and the formatter with its candidate
+queues (crimson) south of the middle. The memory test's collars (green)
+sit in the band channels and beside the accumulator SRAMs, and its
+controller `pfl_mbist` (red) in the middle of the core. The channels of
+cluster bank 3 at the south-east corner and of cluster bank 0 at the
+north-west corner hold only their two wrappers' cells, and the write
+queue of cluster bank 0 stands in a band below the north-west macro
+column. It is made by
+`make pictures` from the final DEF, as are the global-route congestion,
+the clock trunks by layer and the spare-cell groups below.
 
 | Congestion | Clock trunks |
 |---|---|
-| ![congestion, run pl57](doc/pictures/congestion.png) | ![trunks, run pl57](doc/pictures/trunks.png) |
+| ![congestion, run pl59](doc/pictures/congestion.png) | ![trunks, run pl59](doc/pictures/trunks.png) |
 | **Spare cells** | **Detours of release 1.1** |
-| ![spare groups, run pl57](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
+| ![spare groups, run pl59](doc/pictures/spares.png) | ![detours, run r12](doc/pictures/detours.png) |
 
-**Status: release 2.2, SIGNOFF OPEN with every check passed and only the
-cell-area goal open (run `r27`); the project's checks pass but one,
-listed in `signoff/pending`: the capacity bench, which finds 1,662 of
-1,664 promised neutrals.**
-Release 2.2 mends most of the neutral candidates that full events lost.
-A bank now grants a neutral read beside a link update that reads nothing
-from its macro, so the full event of 8 tracks and 8 clusters a bin with
-each track linked to the cluster in its slot keeps all 128 neutrals
-(release 2.1: 118). Charged candidates reach the formatter five cycles
-ahead of the frame, into a charged queue of 10 entries, and the banks
-grant neutrals ahead of their slots into a neutral queue of 24, so random
-full events lose 0.20 neutrals an event without links and 0.26 with links
-in the reference model (run `cap6`; release 2.1: 9.9 and 30.1). Losses
-remain: 2 of the 1,664 promised neutrals of the capacity bench, 17 in a
-uniform event with every link on bank 0's clusters, and 3 to 4 where the
-bins alternate between many and few clusters (interface specification,
-section 6.6; verification plan, section 6). The requirement that every
-event of up to 128 tracks and 128 clusters keeps every neutral is
-therefore not met. Most of the losses of random full events are set by
-the sweep: in those events fewer candidates can have reached the
-formatter than the frame has slots, whatever the neutral pass does (run
-`cap7`: 18 of 20 lost neutrals without links, 22 of 26 with links; up to
-36 candidates in a full event found by search in run `cap13`, and still
-19 with a sweep 8 cycles earlier; verification plan, section 6.3). A
-change that kept every neutral of every probed event in the reference
-model (runs `cap8` to `cap11`) has been reviewed before its RTL (design
-review, section 10). A stronger search then found full events that its
-sweep still cannot keep whole (24 candidates, run `fb1`), so the plan is
-not complete, and none of the change is built. Outline, macros, clocks, modes, pins, the frame, the
-latency and the register map are those of release 2.1, which it replaces.
-The whole sign-off of `signoff/pfl_linker.toml` with `--record` on the
-build of layout `pl57` (run `r27`) passed 29 checks and left only the
-goal `cell_area_um2` open: 2,437,046 um2 against 2,100,000, 203,942 um2
-above release 2.1, most of it the formatter's queues. `--release`
-therefore was not run. Setup slack is +0.131 ns, hold +0.047 ns, power
-65.692 mW on the workload and 91.505 mW during a memory test run (run
-`mp57`), with a static drop of 0.132% and 0.137%. Release 2.2 is not
+**Status: release 2.3, SIGNOFF OPEN with every check passed and only the
+cell-area goal open (run `r29`); the project's checks pass but two,
+listed in `signoff/pending`: the capacity bench, which finds 1,748 of
+1,792 promised neutrals, and the slow Liberty view, which times
+`cand_valid[0]` 6.3 ps later than the routed netlist against a bound of
+5 ps.**
+Release 2.3 mends a fault of release 2.2's arbiter. A bank could grant a
+neutral of a bin while links to that bin's clusters still waited in its
+link queue, whenever those entries were stored below the queue's read
+index, so that the neutral left early with a sum that missed them. The
+test for queued entries now takes each entry's place 4 bits wide. The
+bench runs `linkburst` and `resets` drive such entries at every queue
+place and fail on release 2.2 with 72 and 19 output mismatches
+(verification plan, section 4.7). The schedule, the frame and every
+other part of the function are those of release 2.2. The layout is new
+(run `pl59`): the small change of the netlist gave global placement
+another start, and its ECO stage now also sizes up a clock-tree driver
+whose register clock pin would break the sign-off's slew limit of 150 ps.
+The whole sign-off with `--record` on that build (run `r29`) passed 29
+checks and left only the goal `cell_area_um2` open, at 2,453,784 um2
+against 2,100,000. `--release` therefore was not run. Release 2.3 is not
 signed off under the product's rules while the cell-area goal is open.
 
-Release 2.1 is commit 28b3205 (layout `pl40`, run `r25`, SIGNOFF OPEN on
+The requirement that every event of up to 128 tracks and 128 clusters
+keeps every neutral is not met. Release 2.2 mended most of the neutral
+candidates that full events lost: a bank grants a neutral read beside a
+link update that reads nothing from its macro, charged candidates reach
+the formatter five cycles ahead of the frame, into a charged queue of 10
+entries, and the banks grant neutrals ahead of their slots into a
+neutral queue of 24. Random full events lose 0.20 neutrals an event
+without links and 0.26 with links in the reference model (run `cap6`;
+release 2.1: 9.9 and 30.1). Losses remain: 2 in one of the capacity
+bench's random full events, 17 in a uniform event with every link on bank 0's
+clusters, 42 in a uniform event whose two lanes link to two clusters of
+bank 0 in every issue cycle (bank 1's grants wait behind bank 0's
+secondary reads), and 3 to 4 where the bins alternate between many and
+few clusters (interface specification, section 6.6; verification plan,
+section 6). Most of the losses of random full events are set by the
+sweep: in those events fewer candidates can have reached the formatter
+than the frame has slots, whatever the neutral pass does (run `cap7`;
+up to 36 candidates in a full event found by search in run `cap13`, and
+still 19 with a sweep 8 cycles earlier; verification plan, section 6.3).
+A change that kept every neutral of every probed event in the reference
+model (runs `cap8` to `cap11`) has been reviewed before its RTL (design
+review, section 10). A stronger search then found full events that its
+sweep still cannot keep whole (24 candidates, run `fb1`), and a model of
+an idealized sweep needs about 64 cluster energies held between the
+loader and the grants to keep them (run `fb6`), so the plan is not
+complete, and none of it is built. Outline, macros, clocks, modes, pins,
+the frame, the latency and the register map are those of release 2.1.
+
+Release 2.2 is commit 3103b7b (layout `pl57`, run `r27`, SIGNOFF OPEN on
+the cell-area goal alone). Release 2.1 is commit 28b3205 (layout `pl40`, run `r25`, SIGNOFF OPEN on
 the cell-area goal alone). Release 2.0 is commit 3900379 (layout `pl31`, runs `r23` and `r24`,
 SIGNOFF OPEN on the cell-area goal alone). Release 1.3 is commit 784d33b (ECO 1 on the 1.2 layout, runs `r14` and
 `rel14`, SIGNOFF PASS and `--release`), release 1.2 commit e5b4090 (run
@@ -89,7 +107,7 @@ from its own commit:
     git worktree add ../pfl-1.2 e5b4090
     cd ../pfl-1.2 && make signoff
 
-and likewise 28b3205 for 2.1, 3900379 for 2.0, 33f24fc for 1.1 and 12774b1 for 1.0. The release notes give
+and likewise 3103b7b for 2.2, 28b3205 for 2.1, 3900379 for 2.0, 33f24fc for 1.1 and 12774b1 for 1.0. The release notes give
 what each release contains and what was not run.
 
 ## Targets and results
@@ -98,63 +116,65 @@ Each figure names the run that gave it; the runs are described in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.131 ns (2.1: +0.102) | r27 |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.047 ns, both modes (2.1: +0.043) | r27 |
-| Scan shift | 25 MHz (40 ns) | setup +17.393 ns | r27 |
-| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r27 |
-| Latency | fixed, at most 224 cycles | 224 cycles for every event | r27 |
-| Links | every link applied, exact sums | no link lost in any case of the bench or model; bench run `linkburst`, `LINKS_DROPPED` 0 | r27 |
-| Neutrals | a neutral for every cluster above its sum, in every event of up to 128 tracks and 128 clusters | **not met**: every promised neutral in the uniform full events, linked or not (bench run `fullevent` with the promised check, 896 of 896; 2.1 lost 23); capacity bench 1,662 of 1,664, listed; random full events lose 0.20 an event without links and 0.26 with links in the model (2.1: 9.9 and 30.1) | r27, cap6 |
-| Size | about 105,000 cells, `LANES` in {1, 2} | 123,043 synthesized cells (2.1: 112,031), `LANES` = 2; 146,996 placed | sy27, r27 |
-| Power (goal) | at most 84.0 mW on the workload | 65.692 mW (2.1: 64.068) | r27 |
-| Power of a memory test run | measured with the run's own activity | 91.505 mW | mp57 |
-| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free and inverted runs in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault, on the RTL and on the routed netlist | r27, lfb3 |
-| Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r27 |
-| Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,437,046 um2, open**, 22,495 of it spare cells (2.1: 2,233,104) | r27 |
-| Spare cells | about 1% of the cell area | 1,701 cells in 85 groups, 22,495 um2 | pl57 |
-| Placement padding | one site each side of every cell with five or more signal pins | 0 of 40,870 cells without it on the final DEF | pl57 |
-| Global route | within about 1.0 ns of the final slack | -0.366 ns after the route stage's repairs against +0.131 ns (2.1: -1.983 against +0.102) | pl57 |
-| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r27 |
-| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r27 |
-| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | pl57 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r27 |
-| Static IR drop | 3% per rail | 0.132% on the workload, 0.137% during a memory test run | r27, mp57 |
-| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.2 (2.0: 12,294 markers inside the kit's SRAMs, none in the block's wiring, xd5) | r27 |
-| Reserved Metal5 tracks | no wire | none on the 69 groups | pl57 |
-| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um off rule, 1,040 trunk nets | pl57 |
-| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | pl57 |
-| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.59% and 97.97%, 28 of 30 and 18 of 20 mutants | r27 |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent in the sign-off (r27); the project's own step proves the synthesized netlist equal to the RTL and the routed one equal to the synthesized one | r27, eq1, eq3 |
-| Hand-off views | rebuilt equal to the committed ones; Liberty within 5 ps of the netlist | LEF, 3 Liberty and 2 SDC equal (6 of 6); port timings of the three Liberty views within 1.9, 1.2 and 0.8 ps | r27, pl57 |
-| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open; project checks pass but `neutral_capacity` | r27, pl57 |
-| Release | `--release` on a clean checkout | not run for 2.2 (a goal is open); 1.3 SIGNOFF PASS (rel14) | -- |
+| Core clock | 155 MHz (6.451 ns) at the slow corner, 5% OCV, 0.2 ns uncertainty | setup slack +0.045 ns (2.2: +0.131) | r29 |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.050 ns, both modes (2.2: +0.047) | r29 |
+| Scan shift | 25 MHz (40 ns) | setup +17.205 ns | r29 |
+| Event interval | 128 cycles | 128 cycles, every event of the sustained workload | r29 |
+| Latency | fixed, at most 224 cycles | 224 cycles for every event | r29 |
+| Links | every link applied, exact sums | no link lost in any case of the bench or model; bench run `linkburst`, `LINKS_DROPPED` 0; a neutral waits for every queued link of its bin, at every link-queue place (bench runs `linkburst` and `resets`; 2.2 failed both) | r29, tq3 to tq6 |
+| Neutrals | a neutral for every cluster above its sum, in every event of up to 128 tracks and 128 clusters | **not met**: every promised neutral in the uniform full events of bench run `fullevent`, linked or not (896 of 896); capacity bench 1,748 of 1,792, listed (2 in a random full event, 42 in a uniform event whose links fall on bank 0 two a cycle); random full events lose 0.20 an event without links and 0.26 with links in the model (2.1: 9.9 and 30.1) | r29, cap6 |
+| Size | about 105,000 cells, `LANES` in {1, 2} | 123,107 synthesized cells (2.2: 123,043), `LANES` = 2; 148,303 placed | sy31, r29 |
+| Power (goal) | at most 84.0 mW on the workload | 66.423 mW (2.2: 65.692) | r29 |
+| Power of a memory test run | measured with the run's own activity | 93.858 mW (2.2: 91.505) | mp59 |
+| Memory test | March C-, 14 SRAMs, fail bit per macro, inverted check | fault-free and inverted runs in the bench on RTL and both netlists; fault bench 17 of 17 cases, 13 of 13 failing without their fault, on the RTL and on the routed netlist | r29, lfb4 |
+| Mode rules | run and event starts exclusive, the event winning | bench run `modes`, 12 of 12 runs | r29 |
+| Cell area (goal) | at most 2,100,000 um2 of standard cells | **2,453,784 um2, open**, 22,500 of it spare cells (2.2: 2,437,046) | r29 |
+| Spare cells | about 1% of the cell area | 1,701 cells in 85 groups, 22,500 um2 | pl59 |
+| Placement padding | one site each side of every cell with five or more signal pins | 0 of 40,885 cells without it on the final DEF | pl59 |
+| Global route | within about 1.0 ns of the final slack | -0.513 ns after the route stage's repairs against +0.045 ns (2.2: -0.366 against +0.131) | pl59 |
+| Macros | 14, 969,168 um2 | 14 placed, 969,168 um2 | r29 |
+| Outline | 3:2, fixed at the freeze | 2,775.84 x 1,852.20 um (1.499), 5,141,411 um2 | r29 |
+| Pin positions | equal to release 1.3 | 498 pins, 601 shapes equal (`make check-pins`) | pl59 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used; 0 router violations | r29 |
+| Static IR drop | 3% per rail | 0.158% on the workload, 0.133% during a memory test run | r29, mp59 |
+| DRC, LVS | no marker, every pin on its net | 0 markers, LVS 12 of 12; extra rules not run on 2.1 to 2.3 (2.0: 12,294 markers inside the kit's SRAMs, none in the block's wiring, xd5) | r29 |
+| Reserved Metal5 tracks | no wire | none on the 69 groups | pl59 |
+| Clock trunks | no trunk wire off Metal4 and Metal5 outside pin access | 0 um off rule, 935 trunk nets | pl59 |
+| Clock-pin slew | at most 150 ps at the typical corner (the sign-off's) | every register clock pin within it; one tree driver sized up by the ECO stage (pl58: 154.6 ps on one pin) | r29, r28 |
+| Scan | full scan, eight chains, known after reset | eight chains shift correctly in the layout netlist; `scan_out` known after reset in the routed netlist | pl59 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | 16 of 16 bench items, 99.59% and 97.97%, 27 of 30 and 18 of 20 mutants | r29 |
+| Equivalence | netlists equal to the RTL | synthesized and routed netlists equivalent in the sign-off (r29); the project's own step proves the synthesized netlist equal to the RTL and the routed one equal to the synthesized one | r29, eq4, eq5 |
+| Hand-off views | rebuilt equal to the committed ones; Liberty within 5 ps of the netlist | LEF, 3 Liberty and 2 SDC equal (6 of 6); port timings of the slow view within 2.2 ps but `cand_valid[0]`, 6.3 ps (listed), and of the typ and fast views within 1.3 and 0.7 ps | r29, pl59 |
+| Sign-off | SIGNOFF PASS and the project checks | SIGNOFF OPEN, 29 checks passed, goal `cell_area_um2` open; project checks pass but `neutral_capacity` and `timing_arcs_slow` | r29, pl59 |
+| Release | `--release` on a clean checkout | not run for 2.3 (a goal is open); 1.3 SIGNOFF PASS (rel14) | -- |
 
 ## Placed cells
 
 The cell report (`make report-cells`) counts the placed cells of run
-`pl57` by class, as listed below, beside those of release 2.1 (run
-`pl40`).
+`pl59` by class, as listed below, beside those of release 2.2 (run
+`pl57`).
 
-| Class | Cells | Area (um2) | Added by the layout | 2.1 cells | 2.1 area (um2) |
+| Class | Cells | Area (um2) | Added by the layout | 2.2 cells | 2.2 area (um2) |
 |---|---|---|---|---|---|
-| logic | 95,398 | 918,856 | 0 | 87,739 | 837,594 |
-| scan flip-flops | 18,949 | 1,204,620 | 0 | 17,487 | 1,111,658 |
-| clock gates | 201 | 6,200 | 0 | 165 | 5,089 |
-| tie cells | 3,777 | 27,412 | 3,777 | 3,484 | 25,286 |
-| port buffers | 486 | 5,253 | 486 | 471 | 5,117 |
-| repair buffers | 17,140 | 133,705 | 17,140 | 14,763 | 109,510 |
-| hold buffers | 3,000 | 37,059 | 3,000 | 3,707 | 42,208 |
-| clock tree | 3,611 | 66,347 | 3,611 | 3,806 | 60,095 |
-| scan-enable buffers | 2,726 | 15,038 | 2,726 | 2,517 | 13,956 |
-| antenna, lockup | 7 | 62 | 7 | 13 | 94 |
-| total without spares | 145,295 | 2,414,551 | 30,747 | 134,152 | 2,210,607 |
-| spare cells | 1,701 | 22,495 | 1,701 | 1,701 | 22,497 |
-| total | 146,996 | 2,437,046 | 32,448 | 135,853 | 2,233,104 |
+| logic | 95,776 | 922,394 | 1,880 | 95,398 | 918,856 |
+| scan flip-flops | 18,949 | 1,205,134 | 0 | 18,949 | 1,204,620 |
+| clock gates | 201 | 6,200 | 0 | 201 | 6,200 |
+| tie cells | 3,779 | 27,427 | 3,779 | 3,777 | 27,412 |
+| port buffers | 493 | 5,120 | 493 | 486 | 5,253 |
+| repair buffers | 18,114 | 142,445 | 18,114 | 17,140 | 133,705 |
+| hold buffers | 3,070 | 37,364 | 3,070 | 3,000 | 37,059 |
+| clock tree | 3,492 | 70,089 | 3,492 | 3,611 | 66,347 |
+| scan-enable buffers | 2,725 | 15,072 | 2,725 | 2,726 | 15,038 |
+| antenna, lockup | 3 | 40 | 3 | 7 | 62 |
+| total without spares | 146,602 | 2,431,283 | 33,556 | 145,295 | 2,414,551 |
+| spare cells | 1,701 | 22,500 | 1,701 | 1,701 | 22,495 |
+| total | 148,303 | 2,453,784 | 35,257 | 146,996 | 2,437,046 |
 
-The queues of the formatter, the per-cluster secondary flags and the
-registered read decisions add 1,462 registers and 81,262 um2 of logic,
-and the placed area rises by 203,942 um2, 24,195 um2 of it in repair
-buffers.
+The RTL of release 2.3 adds 64 cells to release 2.2's synthesis. The
+placed area rises by 16,738 um2, most of it in repair buffers (8,740 um2)
+and the clock tree (3,742 um2) of a placement that global placement
+started anew. Of the logic, 1,880 cells are not in the synthesized
+netlist and were added by the layout's repairs.
 
 ## RTL freeze
 
@@ -170,7 +190,9 @@ section 8, and freezes it again at commit 9ace55b. Release 2.2 changes
 the RTL of the accumulator banks and their arbiter, the neutral pass, the
 sweep's lane outputs and the formatter, for the linked full event and the
 promised neutrals of the capacity bench and the design review's section
-9, and freezes it again at commit f57935e. A later change of the
+9, and freezes it again at commit f57935e. Release 2.3 changes one test
+of the arbiter, for the failing wrap events of the bench runs `linkburst`
+and `resets`, and freezes it again at commit 80676f2. A later change of the
 RTL needs a reason from a report, a review or a failing test. The outline stays that of the 1.0
 freeze, 2,775.84 x 1,852.20 um (5,141,411 um2), and release 2.0's
 41,312 um2 more of synthesized cells raise the starting utilization by
@@ -187,7 +209,7 @@ freeze, 2,775.84 x 1,852.20 um (5,141,411 um2), and release 2.0's
   the capacity figures derived from it.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release_notes.rst`: releases 1.0 to 2.2, their targets and
+- `doc/release_notes.rst`: releases 1.0 to 2.3, their targets and
   figures, what was not run and how to rebuild each view.
 - `scripts/README.rst`: use of the two rule reports and the hand-off
   checks.
@@ -255,21 +277,26 @@ The reference cases are generated by `python3 tests/gen_cases.py`
 ## Open items
 
 Open items are listed in `signoff/pending` (one row each, with its
-figure). At present it holds two rows: the cell-area goal (findings B3
-and N11 of the design review) and the capacity bench of the promised
-neutrals (key `neutral_capacity`): 2 of the 1,664 neutrals that the
-requirements promise in its 13 full events are lost, left in the
-formatter's neutral queue at the end of their frame. Full events still
-lose neutrals where lanes are idle for more than ten lane cycles before
-the first neutral, where one bank's walk outlasts the other's, and where
-link updates hold a bank's read port (interface specification, section
-6.6; verification plan, section 6). The first of these is set by the
-sweep's timing and no neutral pass avoids it; the other two are the
-neutral pass's own. No sign-off testbench run fails. The
+figure). At present it holds three rows. The first is the cell-area goal
+(findings B3 and N11 of the design review). The second is the capacity
+bench of the promised neutrals (key `neutral_capacity`): 44 of the 1,792
+neutrals that the requirements promise in its 14 full events are lost, 2
+left in the formatter's neutral queue at the end of their frame and 42
+of bank 1's clusters without a grant in the event whose links fall on
+bank 0 two a cycle. Full events still lose neutrals where lanes are idle
+for more than ten lane cycles before the first neutral, where one bank's
+walk outlasts the other's, where link updates hold a bank's read port,
+and where one bank's secondary reads hold the other's grants (interface
+specification, section 6.6; verification plan, section 6). The first of
+these is set by the sweep's timing and no neutral pass avoids it; the
+others are the neutral pass's own. The third row is the hand-off check of
+the slow Liberty view (key `timing_arcs_slow`), which times
+`cand_valid[0]` 6.3 ps later than the routed netlist against its bound of
+5 ps, on the pessimistic side. No sign-off testbench run fails. The
 extra rules of the kit's DRC deck are left out of the sign-off runs, as
 at a release of this size; `make drc-extra` runs them on the final GDS
 outside CI. On release 2.0 (run xd5, 9,651 s) it found the 12,294
 markers of releases 1.1 to 1.3 (runs xd2 to xd4), all inside the kit's
 SRAM macros, and none in the block's own wiring; it was not run on
-releases 2.1 and 2.2. The known weaknesses are listed in the integration
+releases 2.1 to 2.3. The known weaknesses are listed in the integration
 notes (section 13) and in the review tables (sections 5, 7, 8 and 9).
