@@ -181,7 +181,14 @@ within 1.3 and 0.7 ps. The view is the pessimistic side. As in release
 ``signoff/pending`` under ``timing_arcs_slow``. The views under
 ``views/`` are those of pl59.
 
-7 Not run, and open
+7 Test command (run ci34)
+=========================
+
+``make ci`` on a clean clone of 4124beb with a cleared environment and an
+empty home folder passed in 1,589 s, with the DEF equal to pl59's by
+SHA-256 (1066b5ad). The capacity bench was the one listed failure.
+
+8 Not run, and open
 ===================
 
 The cell-area goal is open at 2,453,784 um2, and the capacity bench and

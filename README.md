@@ -246,8 +246,8 @@ two rule reports, the pin comparison with release 1.3 and the capacity
 bench of the promised neutrals, and the fault bench again on the routed
 netlist. A project check
 may fail only while `signoff/pending` lists its key. On a clean clone with
-an empty home folder it passed in 1,463 s (run `ci33` on d8a6f67, layout
-DEF equal to `pl57`; release 2.1 took 1,727 s in run `ci27`).
+an empty home folder it passed in 1,589 s (run `ci34` on 4124beb, layout
+DEF equal to `pl59`; release 2.2 took 1,463 s in run `ci33`).
 
 `make signoff` builds everything, runs the whole sign-off of
 `signoff/pfl_linker.toml`, the fault bench with and without its faults on
