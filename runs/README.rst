@@ -265,6 +265,7 @@ Areas are standard-cell areas without the macros (969,168 um2).
    lfb4    4124beb   fault bench,     148,303  --         --         --         --        --     --            ``ln_release23.rst``
                      routed netlist
    ci34    4124beb   test command     148,303  --         --         --         --        --     --            ``ln_release23.rst``
+   ci35    185de21   test command     148,303  --         --         --         --        --     --            ``ln_release23.rst``
    ci31    83a822a   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci32    341599c   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci33    d8a6f67   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
@@ -533,7 +534,7 @@ and hold columns are those of the flow's own extraction at the end of
 the layout. Run r26 is the whole sign-off of pl55 and r27 that of pl57,
 both with ``--record``.
 
-Runs tq3 to ci34 build release 2.3 (run record *Release 2.3*). Runs tq3
+Runs tq3 to ci35 build release 2.3 (run record *Release 2.3*). Runs tq3
 and tq5 ran the bench on a copy of the RTL of 3103b7b. Run pl58 is the
 committed flow of f63d23d and pl59 that of 096f91a, whose ECO stage sizes
 up the tree driver of a register clock pin over the slew bound; both

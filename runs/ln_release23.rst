@@ -181,12 +181,15 @@ within 1.3 and 0.7 ps. The view is the pessimistic side. As in release
 ``signoff/pending`` under ``timing_arcs_slow``. The views under
 ``views/`` are those of pl59.
 
-7 Test command (run ci34)
-=========================
+7 Test command (runs ci34 and ci35)
+===================================
 
 ``make ci`` on a clean clone of 4124beb with a cleared environment and an
 empty home folder passed in 1,589 s, with the DEF equal to pl59's by
-SHA-256 (1066b5ad). The capacity bench was the one listed failure.
+SHA-256 (1066b5ad). The capacity bench was the one listed failure. Run
+ci35, the same on 185de21, whose later commits changed documents and
+records only, passed in 2,007 s with the same DEF and the same listed
+failure.
 
 8 Not run, and open
 ===================
