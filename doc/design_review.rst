@@ -13,10 +13,12 @@ The implementation plan was reviewed against the requirements before
 design work started, with concrete failing cases worked through the plan.
 A second review of the plan added the cases S1 to S3, and the review of
 ECO 1 added the cases E1 to E6, that of release 2.0 the cases B1 to B4,
-and that of the link and neutral capacity change the cases N1 to N6. Each
-finding below gives the failing case,
-its severity, the fix taken into the specification and the test or run
-that covers it. Testbench runs are named by their plusargs
+that of the link and neutral capacity change the cases N1 to N6, the
+reviews of the neutral schedule and of the full-event change the cases N7
+to N21, and that of the full-event schedule the cases G1 to G16. Each
+finding below gives the failing case, its severity, the fix taken into
+the specification and the test or run that covers it. Testbench runs are
+named by their plusargs
 (``test=forwarding`` and so on). Where a covering run has not yet been
 made, the status says so.
 
@@ -530,3 +532,149 @@ has still to grant. The requirement that every event of up to 128 tracks
 and 128 clusters keeps its neutrals is not met by the design in this tree,
 and N21 shows that the sweep and loader must change further before it can
 be.
+
+11 Full-event schedule review
+=============================
+
+Section 10's change did not keep every full event (N21), and release 2.3
+still loses neutrals (verification plan, section 6). A further change was
+written as a plan and tried on a schedule model of its own
+(``model/pfl_schedule.py``, record *Full-event schedule: model and
+review*) before any RTL. Its items are the following:
+
+* F1: the match lane loses its four delay stages (C = 9, A = 10), and the
+  limit and quality tests join stage 6.
+* F2: the loader becomes two streams, one for the even bins and one for
+  the odd bins, each reading two clusters a cycle from the two SRAMs of its
+  bin parity into its one prefetch bin, from event cycle 71.
+* F3: the window and the prefetch bins keep each cluster's et and two
+  touched bits.
+* F4: the window shifts without waiting for bin ``w+2``, whose stream
+  writes it wherever it stands, and a shift waits for a free slot of the
+  neutral store. A bin without tracks takes one cycle, and issue starts at
+  cycle 75 and waits while the charged queue could overflow.
+* F5: a neutral store of 7 slots of 12 entries takes each departing bin.
+  After its bin is closed, each bank reads one partial sum a cycle into an
+  entry in a cycle in which its read port is free, and the entry then
+  holds the neutral's pt.
+* F6: the formatter takes neutrals from the store, first while the store
+  has no free slot, and its charged queue grows to 40. The neutral queue,
+  the neutral pass's grants and its reads of the cluster store go.
+* F7: the arbiter applies no entry of an event before its cycle 92.
+* F8: the cluster store is read by the loader alone.
+
+The model runs events 128 cycles apart with their bin counts and link
+targets, the link queues, the read ports, the store and the frame. Its
+searches by simulated annealing over three full events at a time found no
+loss under the plan (run sc1), and its probe of fixed shapes and random
+full events found none, while one event found by an earlier search loses
+1 (run sc2). Four reviews then read
+the plan and the requirements. Two worked full events through it on cycle
+models of their own, one took the limits, the overlap of consecutive
+events and the hazards, and one the area and timing budgets with small
+syntheses of the new logic at the slow corner. They found the cases in
+the table below.
+
+.. table:: Full-event schedule review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   G1    A burst of links on one bank's clusters holds a whole bin       serious   Close each cluster on its own, once its bin's tracks and both   Schedule model probe, review case P1: none
+         open, and one prefetch bin a stream delays the next bin                   neighbours' have left the lane and no entry for it is queued    lost (run sc2); a bench event of that
+         needed. The 32 tracks of bin 1 link in turn to six bank 0                 or applied (a pending count in each window and store entry).    shape
+         clusters of bins 0 and 2 (12 clusters in bins 0, 2, 4 and 6 to            The schedule model closes this way.
+         11, 32, 32 and 30 unlinked tracks in bins 8, 12 and 15). Bank
+         0 applies one entry a cycle until cycle 124, bins 0 and 2
+         close at 124 and 125, and frame cycles 112 to 116, 118 and 119
+         have nothing to send: 14 lost, under every reading of the plan
+         and with any queue or store size. A second reviewer's model
+         lost 5 in a like event.
+   G2    A store slot takes one bin and frees only when all of its       serious   Allocate the store by entries (84 with a bin tag each), derive  Schedule model probe, review case P2 (0,
+         entries have left, so a bin of one or two clusters waits for a            a bound on the last shift, and stop a sweep at a set cycle,     8, 18 and 28 lost with 7 slots, run sc2;
+         slot of 12. A full event with 32 tracks in each of bins 1, 2,             dropping and counting what is left.                             none with 8, run sc3); an assertion on the
+         5 and 6, 12 clusters in bins 0 to 8, 2 in bins 9 to 14 and 8                                                                              last shift
+         in bin 15 ends its sweep at cycle 205 to 214, after the next
+         event's first load. Repeated at the full rate it loses 0, 8,
+         18, 28 and more, and a sweep that runs past its frame puts
+         entries into slots that never free, so that every later event
+         loses all 256.
+   G3    A touched bit set in the cycle in which its bin departs is      serious   The copy takes the bits set in its own cycle. The               A bench event of that shape; an assertion
+         lost. In a uniform event with track k of each bin linked to               specification states the register cycle of each shift, stream   that every entry with an applied update
+         cluster (b, k), the links to (9, 2) and (9, 3) are applied in             write, copy and touched bit.                                    has its bank's bit
+         cycle 131, when bin 9 is copied from the window into the
+         store, so (9, 2) leaves with pt 4000 instead of 4000 less its
+         track's pT. 159 of 200 random linked full events have such a
+         cycle.
+   G4    Charged candidates can be left in the charged queue at the end  minor     Drop and count them at cycle 223.                               An assertion that the queue holds none of
+         of their frame (4 and 28 in events 2 and 3 of the G2 stream),                                                                             an event after its cycle 223
+         where they would block the next frame. Release 2.3 relies on
+         charged candidates leaving first.
+   G5    The plan allows partial reads of an event after its cycle 219,  minor     No partial read after cycle 219.                                The existing assertion in every bench run
+         when the flags belong to the next event, which
+         ``pfl_acc_bank`` asserts against.
+   G6    The hold to cycle 92 is not unchanged: the next event's first   minor     State the hold, and test both lanes' entries.                   ``test=workload`` with the next event's
+         link now arrives at its cycle 85, so up to 14 entries wait at                                                                             bins 0 and 1 linked to one bank
+         a queue's head, and the arbiter tests only lane 1's entry for
+         a full queue.
+   G7    The plan counted 0.3 mm2, the flip-flops alone. Small           serious   None found that keeps the store. The outline is the             Synthesis and a first placement at the
+         syntheses of the new logic give about 4,740 more flip-flops               specification's (die area 5,100,000 to 5,145,000 um2).          outline
+         and 0.20 mm2 of logic, about 0.57 mm2 more placed and about
+         149,000 synthesized cells. With the padding rule the cells
+         would fill about 101% of the 3,178,929 um2 of rows that the
+         outline leaves, against 81.9% in release 2.3 (run pl59), the
+         densest layout that this floorplan has routed. The store
+         alone, about 0.48 mm2 with padding, exceeds all the rows east
+         of the accumulator island.
+   G8    Two oldest-first picks over 84 entries, their selects and the   serious   Register the picks and stage the candidates: a finished entry   Schedule model with the stages (run sc5);
+         formatter's merge take 7.85 and 9.21 ns of logic against 6.02             leaves 2 cycles later (about 350 flip-flops).                   synthesis slack
+         ns.
+   G9    Both banks' partial sums of one entry (a cluster with a         serious   Register both sums, subtract them in one carry-save adder and   Schedule model (run sc5); a bench event
+         secondary sum) return in one cycle, and the write-back through            test NEU_ET_MIN a cycle later: 6 cycles from a read to a        with a secondary sum and both ports free
+         an 84-to-1 select, two subtractions and the NEU_ET_MIN test               finished entry.                                                 at closure
+         takes 7.03 ns of logic.
+   G10   With the limit test on stage 6's winner in series, stage 6      serious   Test DR2_MAX on each of stage 6's three candidates and select   Lane slack at synthesis
+         takes 6.14 ns of logic against 6.05 ns (5.08 ns today).                   the result (4.67 ns, about 1,800 um2 a lane). C and A stay.
+   G11   The partial-read pick leaves the store at 4.78 ns of logic and  minor     Register the pick: 7 cycles from a read to a finished entry     Slack at the wrappers' read address
+         must still cross 0.5 to 1 mm to the bank's read port.                     with G9.                                                        registers
+   G12   The free slots and the charged queue's count reach the sweep    minor     Model the lag (run sc5), or reserve a slot ahead.               Schedule model run sc5
+         at least two cycles late, and the plan's model used them in
+         the same cycle.
+   G13   The spare cells fall to 0.75% of the other cells, below the     minor     About 4,500 um2 more spare cells.                               Floorplan check
+         floorplan check's 0.9%.
+   G14   No power figure: about 76 mW with the store clock-gated,        minor     Gate the store, window and queue, and state the power.          The sign-off's power group on the workload
+         against the 84 mW goal, and about 104 mW if not.
+   G15   The 40-entry charged queue adds about 0.7 ns to the             minor     One-hot queue heads, and the count over two cycles              Formatter slack at synthesis
+         formatter's pointer loop, and the count of neutrals dropped at            (``NEUTRALS_DROPPED`` in cycle 224).
+         a frame's end takes 6.38 ns.
+   G16   Item F1 of the plan as reviewed said that the tests are         minor     Stage 6 registers the link (N19), and the specification gets    Reading of the specification
+         registered in stage 7, and the specification's ordering table             rows for the store.
+         and section 6.5 need the store's cases.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+Nothing in the table is built, so the covering runs that it names are
+those that the change would need, but for the schedule model's runs. With
+G1 and G2 mended as the model does, the model keeps every probed and
+searched full event with 8 slots, a charged queue of 48 and the first
+cluster read at cycle 69, which the write queues must then serve for two
+cycles (runs sc3 and sc4). With the register stages of G8, G9, G11 and
+G12, a full event of a simple shape loses a candidate in each event even
+with 16 slots and a charged queue of 96 (run sc6). That event holds 12
+clusters in each of bins 0 to 9 and 8 in bin 10, one track in each of
+bins 1, 4, 7 and 10 and the other 124 in bins 11 to 14, so its first
+neutrals wait for three window bins to load on one bin parity, the lane,
+the closure, the partial read and the pick. The sizes alone already
+exceed the outline (G7).
+
+The change is therefore not built. Keeping every neutral of every full
+event needs a decision on the specification: a larger outline than its
+die area, a further memory for the neutral store, or a capacity stated as
+release 2.3 states it. The same reading found sound: C = 9 and A = 10
+follow from a six-stage lane with a registered result; the first cluster
+read at cycle 71 and the first issue at 75 come after the last store
+writes; the streams' writes into the prefetch bins and the window
+positions and the touched-bit decode fit a cycle, the decode within about
+1.4 mm of the arbiter; the eight scan chains grow to about 2,960
+flip-flops each; the static drop stays far below 3%. Not checked: hold
+and the clock tree with about 4,700 more sinks, global-route congestion,
+resets, the memory test and the one-lane size.

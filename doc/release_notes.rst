@@ -108,10 +108,10 @@ no output. No test was written for it, and it stays a listed survivor.
   0.26 an event in random full events, 17 in a uniform event with every
   link on bank 0's clusters, and 3 to 4 where the bins alternate between
   many and few clusters (verification plan, section 6). The causes are
-  given in the interface specification, section 6.6. A change of the
-  sweep and the neutral pass that would keep every full event is not
-  complete (design review, section 10; record *Full-event change: trial
-  on the model*).
+  given in the interface specification, section 6.6. No change found
+  keeps every full event within the specification's outline (design
+  review, sections 10 and 11; records *Full-event change: trial on the
+  model* and *Full-event schedule: model and review*).
 * The slow Liberty view misses the hand-off check's bound on one port by
   1.3 ps, on the pessimistic side.
 * The kit's extra DRC rules, the timed gate-level fault run and the

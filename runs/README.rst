@@ -269,6 +269,12 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ci31    83a822a   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci32    341599c   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci33    d8a6f67   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
+   sc1     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc2     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc3     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc4     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc5     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc6     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -533,6 +539,11 @@ record says. The figures of pl41, pl52, pl54 and pl55 to pl57 in the WNS
 and hold columns are those of the flow's own extraction at the end of
 the layout. Run r26 is the whole sign-off of pl55 and r27 that of pl57,
 both with ``--record``.
+
+Runs sc1 to sc6 are runs of the schedule model of the full-event change
+(``model/pfl_schedule.py``, record *Full-event schedule: model and
+review*), each a probe or a set of searches with the settings that the
+record gives.
 
 Runs tq3 to ci35 build release 2.3 (run record *Release 2.3*). Runs tq3
 and tq5 ran the bench on a copy of the RTL of 3103b7b. Run pl58 is the

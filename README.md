@@ -83,12 +83,18 @@ than the frame has slots, whatever the neutral pass does (run `cap7`;
 up to 36 candidates in a full event found by search in run `cap13`, and
 still 19 with a sweep 8 cycles earlier; verification plan, section 6.3).
 A change that kept every neutral of every probed event in the reference
-model (runs `cap8` to `cap11`) has been reviewed before its RTL (design
-review, section 10). A stronger search then found full events that its
-sweep still cannot keep whole (24 candidates, run `fb1`), and a model of
-an idealized sweep needs about 64 cluster energies held between the
-loader and the grants to keep them (run `fb6`), so the plan is not
-complete, and none of it is built. Outline, macros, clocks, modes, pins,
+model (runs `cap8` to `cap11`) was reviewed before its RTL (design
+review, section 10), and a stronger search then found full events that
+its sweep cannot keep whole (run `fb1`). A further change, with two
+loader streams and a neutral store that holds each departing bin's
+energies, was tried on a schedule model (`model/pfl_schedule.py`, runs
+`sc1` to `sc6`) and reviewed (design review, section 11). It needs about
+0.57 mm2 more of placed cells, which the specification's outline cannot
+hold, and once its paths have the register stages that 155 MHz needs, a
+simple full event still loses a candidate whatever the sizes of its store
+and queue. Keeping every full event therefore waits on a decision on the
+specification (a larger outline, a further memory or a stated capacity),
+and neither change is built. Outline, macros, clocks, modes, pins,
 the frame, the latency and the register map are those of release 2.1.
 
 Release 2.2 is commit 3103b7b (layout `pl57`, run `r27`, SIGNOFF OPEN on
