@@ -411,6 +411,37 @@ def review_p2():
     return [(tracks, clusters, make_links(None, tracks, clusters, "none"))] * 4
 
 
+# links of every track of bin b to the even slots of bin b + offset[b] in turn
+def offset_links(tracks, clusters, offsets):
+    links = [[None] * tracks[b] for b in range(BINS)]
+    for b in range(BINS):
+        aim = b + offsets[b]
+        if 0 <= aim < BINS and clusters[aim]:
+            even = math.ceil(clusters[aim] / 2)
+            for k in range(tracks[b]):
+                links[b][k] = (aim, 2 * (k % even))
+    return links
+
+
+def review_g4():
+    tracks = [1, 15, 11, 13, 22, 6, 13, 14, 1, 1, 0, 28, 3, 0, 0, 0]
+    clusters = [12, 12, 12, 12, 7, 1, 12, 4, 12, 7, 12, 8, 3, 6, 5, 3]
+    offsets = [1, 0, 1, -1, -1, 1, 0, -1, -1, -1, 0, 1, 0, 1, -1, -1]
+    first = (tracks, clusters, offset_links(tracks, clusters, offsets))
+    uniform = ([8] * BINS, [8] * BINS, make_links(None, [8] * BINS, [8] * BINS, "none"))
+    return [first, first, uniform, uniform]
+
+
+def review_g17():
+    tracks = [32, 0, 0, 0, 0, 32, 0, 32, 0, 32, 0, 0, 0, 0, 0, 0]
+    clusters = [0, 0, 1, 0] + [12] * 10 + [7, 0]
+    return [(tracks, clusters, make_links(None, tracks, clusters, "none"))]
+
+
+def review_g18(tracks, clusters, offsets):
+    return lambda: [(tracks, clusters, offset_links(tracks, clusters, offsets))]
+
+
 def found(triple):
     return [(t, c, make_links(random.Random(seed), t, c, kind)) for t, c, kind, seed in triple]
 
@@ -428,6 +459,14 @@ CASES = {
          [6, 9, 6, 5, 9, 5, 5, 9, 9, 12, 6, 7, 12, 12, 6, 10], "near", 147125)]),
     "review case P1, three": review_p1,
     "review case P2, four": review_p2,
+    "review case G4, four": review_g4,
+    "review case G17, alone": review_g17,
+    "review case G18 first, alone": review_g18(
+        [3, 13, 21, 5, 1, 1, 2, 2, 0, 11, 8, 3, 24, 9, 0, 25], [11, 3, 12, 5, 2, 2, 8, 12, 12, 11, 10, 3, 9, 9, 12, 7],
+        [1, -1, -1, -1, -1, -1, -1, -1, 0, -1, -1, 1, 1, 1, -1, 1]),
+    "review case G18 second, alone": review_g18(
+        [0, 13, 1, 1, 1, 27, 9, 21, 0, 8, 2, 1, 20, 0, 19, 5], [12, 12, 12, 10, 9, 8, 8, 5, 0, 12, 2, 12, 5, 0, 11, 10],
+        [-1, -1, -1, -1, -1, 0, 1, 1, 1, 1, 1, -1, 0, 0, -1, 0]),
 }
 
 
