@@ -15,7 +15,7 @@ A second review of the plan added the cases S1 to S3, and the review of
 ECO 1 added the cases E1 to E6, that of release 2.0 the cases B1 to B4,
 that of the link and neutral capacity change the cases N1 to N6, the
 reviews of the neutral schedule and of the full-event change the cases N7
-to N21, and that of the full-event schedule the cases G1 to G16. Each
+to N21, and that of the full-event schedule the cases G1 to G23. Each
 finding below gives the failing case, its severity, the fix taken into
 the specification and the test or run that covers it. Testbench runs are
 named by their plusargs
@@ -569,11 +569,11 @@ searches by simulated annealing over three full events at a time found no
 loss under the plan (run sc1), and its probe of fixed shapes and random
 full events found none, while one event found by an earlier search loses
 1 (run sc2). Four reviews then read
-the plan and the requirements. Two worked full events through it on cycle
-models of their own, one took the limits, the overlap of consecutive
-events and the hazards, and one the area and timing budgets with small
-syntheses of the new logic at the slow corner. They found the cases in
-the table below.
+the plan and the requirements. Three worked full events through it on
+cycle models of their own, one of them for the limits, the overlap of
+consecutive events and the hazards, and the fourth took the area and
+timing budgets with small syntheses of the new logic at the slow corner.
+They found the cases in the table below.
 
 .. table:: Full-event schedule review
 
@@ -598,25 +598,37 @@ the table below.
          event's first load. Repeated at the full rate it loses 0, 8,
          18, 28 and more, and a sweep that runs past its frame puts
          entries into slots that never free, so that every later event
-         loses all 256.
+         loses all 256. The plan says nothing of a sweep still running
+         at cycle 223.
    G3    A touched bit set in the cycle in which its bin departs is      serious   The copy takes the bits set in its own cycle. The               A bench event of that shape; an assertion
-         lost. In a uniform event with track k of each bin linked to               specification states the register cycle of each shift, stream   that every entry with an applied update
-         cluster (b, k), the links to (9, 2) and (9, 3) are applied in             write, copy and touched bit.                                    has its bank's bit
-         cycle 131, when bin 9 is copied from the window into the
-         store, so (9, 2) leaves with pt 4000 instead of 4000 less its
-         track's pT. 159 of 200 random linked full events have such a
-         cycle.
-   G4    Charged candidates can be left in the charged queue at the end  minor     Drop and count them at cycle 223.                               An assertion that the queue holds none of
-         of their frame (4 and 28 in events 2 and 3 of the G2 stream),                                                                             an event after its cycle 223
-         where they would block the next frame. Release 2.3 relies on
-         charged candidates leaving first.
-   G5    The plan allows partial reads of an event after its cycle 219,  minor     No partial read after cycle 219.                                The existing assertion in every bench run
-         when the flags belong to the next event, which
-         ``pfl_acc_bank`` asserts against.
+         lost (found by two reviews). In a uniform event with track k              specification states the register cycle of each shift, stream   that every entry with an applied update
+         of each bin linked to cluster (b, k), the links to (9, 2) and             write, copy and touched bit.                                    has its bank's bit
+         (9, 3) are applied in cycle 131, when bin 9 is copied from the
+         window into the store, so (9, 2) leaves with pt 4000 instead
+         of 4000 less its track's pT. 159 of 200 random linked full
+         events have such a cycle.
+   G4    An event that loses nothing alone (tracks 1, 15, 11, 13, 22,    serious   Give bins 14 and 15 store places of their own (about 1,150      The sequence of that event twice and two
+         6, 13, 14, 1, 1, 0, 28, 3, 0, 0, 0 and clusters 12, 12, 12,               flip-flops), so that an event's last shifts never wait, and     uniform events as a bench run; an
+         12, 7, 1, 12, 4, 12, 7, 12, 8, 3, 6, 5, 3 by bin, every link              drop and count every charged candidate of an event still held   assertion that no candidate is held after
+         on a bank 0 cluster) waits for a store slot for its last shift            at its cycle 223.                                               its frame
+         until cycle 207, so the next event's sweep starts at its cycle
+         80. That event leaves a charged candidate in the queue at its
+         frame's end, the following events' charged candidates wait
+         behind it, the queue fills and no later sweep ends, so every
+         later event loses all its candidates until a core reset.
+         Release 2.3 relies on charged candidates leaving first.
+   G5    A partial read has no last cycle. Through release 2.3's read    serious   A partial read takes its sum by the entry's own touched bit,    An assertion that no partial read returns
+         path, a read in cycle 219 looks up its address's flag in cycle            not the address's flag, or no partial read after cycle 218.     a cleared 0 for a touched entry, and a
+         220, after the clear, and takes a sum of 0: in the second of                                                                              bench pair with a read forced into cycle
+         two events of a searched shape, bin 11 slot 0 (9 links) is                                                                                219
+         read in cycle 219 and would leave with pt equal to its et if a
+         frame slot were free.
    G6    The hold to cycle 92 is not unchanged: the next event's first   minor     State the hold, and test both lanes' entries.                   ``test=workload`` with the next event's
          link now arrives at its cycle 85, so up to 14 entries wait at                                                                             bins 0 and 1 linked to one bank
          a queue's head, and the arbiter tests only lane 1's entry for
-         a full queue.
+         a full queue. The capacity argument of the specification
+         (section 6.6) that both queues grow only when one bank has no
+         entry is then false, although no link is lost.
    G7    The plan counted 0.3 mm2, the flip-flops alone. Small           serious   None found that keeps the store. The outline is the             Synthesis and a first placement at the
          syntheses of the new logic give about 4,740 more flip-flops               specification's (die area 5,100,000 to 5,145,000 um2).          outline
          and 0.20 mm2 of logic, about 0.57 mm2 more placed and about
@@ -625,7 +637,9 @@ the table below.
          outline leaves, against 81.9% in release 2.3 (run pl59), the
          densest layout that this floorplan has routed. The store
          alone, about 0.48 mm2 with padding, exceeds all the rows east
-         of the accumulator island.
+         of the accumulator island. Cells and macros would reach about
+         79% of the core, where earlier layouts overflowed at 64 to
+         67%.
    G8    Two oldest-first picks over 84 entries, their selects and the   serious   Register the picks and stage the candidates: a finished entry   Schedule model with the stages (run sc5);
          formatter's merge take 7.85 and 9.21 ns of logic against 6.02             leaves 2 cycles later (about 350 flip-flops).                   synthesis slack
          ns.
@@ -650,21 +664,58 @@ the table below.
    G16   Item F1 of the plan as reviewed said that the tests are         minor     Stage 6 registers the link (N19), and the specification gets    Reading of the specification
          registered in stage 7, and the specification's ordering table             rows for the store.
          and section 6.5 need the store's cases.
+   G17   One prefetch bin a stream leaves frame slots empty. A full      serious   A second prefetch bin a stream (about 900 flip-flops), or a     That event as a bench case; a frame-bound
+         event without links (32 tracks in each of bins 0, 5, 7 and 9,             partly used prefetch bin that takes the next bin, and an entry  search seeded with a small bin ahead of a
+         one cluster in bin 2, 12 in each of bins 4 to 13 and 7 in bin             without a sum finished in its closure cycle.                    long issue
+         14): the single cluster of bin 2 holds the even stream's
+         prefetch bin through bin 0's 16 issue cycles, so bins 4 and 6
+         load late, bin 5 issues from cycle 104, and 5 slots are empty
+         (3 to 7 over the plan's readings; 3 in the schedule model).
+   G18   Links on a few bank 0 clusters hold bins open while bank 0      serious   None found that keeps the second event whole under the plan's   Both events as bench cases and in the
+         reads the macro for nearly every update (its read port busy               closure.                                                        probe
+         from cycle 101 to 127), the slots fill with unclosed bins and
+         the sweep stops: 17 to 19 lost in one searched event, and 4 to
+         6 in a second even with queued entries merged per cluster, the
+         second prefetch bin and finishing at closure (in that
+         reviewer's model, which closes each bin as a whole; the
+         schedule model keeps both).
+   G19   A loader pair that lands in a shift cycle is written where its  serious   Steer a pair to its bin's place after the edge and include      A window scoreboard in the bench on that
+         bin stood before the edge, which the same edge empties: in                loader writes in each window position's clock-gate enable. The  event and on random events
+         cycles 73 to 75 of an event with bins 0 to 2 empty, up to 10              specification states the register cycle of every shift
+         clusters of bins 3 and 4 are missing from the window and then             (release 2.3 moves the window 3 cycles after the schedule's
+         from the store, neither sent nor counted.                                 shift).
+   G20   The touched-bit set runs from the arrival register through the  minor     Decide the set a cycle ahead from the entry applied next, or    Slack of the path at the first placement
+         queue bypass, 10 tag compares and a decode to the set enables             close at the last issue + 12.
+         in one cycle, a path of the shape that failed by 1.092 ns in
+         N7, and closure leaves one cycle less than release 2.3.
+   G21   The residual's width is not stated: two tracks of pT 40,000 on  minor     Subtract the whole 24-bit sum, so that any sum of 65,536 or     A directed case with large pT
+         a cluster of et 20,000 give a sum of 80,000 whose low 16 bits             more sets the below-zero bit.
+         (14,464) leave a false neutral of 5,536.
+   G22   The plan does not say which copy of NEU_ET_MIN the finish test  minor     Select the copy by the slot's event parity.                     Alternating NEU_ET_MIN at the full rate,
+         uses; the newer event's copy would drop an older event's                                                                                  as in ``test=limits``
+         neutral (N10 again).
+   G23   The plan does not say how the new state is reset: stale slot    minor     Reset slot valid bits and tags, stream state, completion and    A core reset in mid-frame with a start
+         tags after a core reset in mid-frame would match the next                 touched bits, the hold and the charged queue asynchronously,    marker two cycles after it
+         event's links and leave stale entries in its frame.                       and list them in the specification's section 9.2.
    ====  ==============================================================  ========  ==============================================================  ==========================================
 
 Nothing in the table is built, so the covering runs that it names are
 those that the change would need, but for the schedule model's runs. With
-G1 and G2 mended as the model does, the model keeps every probed and
-searched full event with 8 slots, a charged queue of 48 and the first
+G1 and G2 mended as the model does, the model keeps every other event of
+its probe and searches with 8 slots, a charged queue of 48 and the first
 cluster read at cycle 69, which the write queues must then serve for two
-cycles (runs sc3 and sc4). With the register stages of G8, G9, G11 and
-G12, a full event of a simple shape loses a candidate in each event even
-with 16 slots and a charged queue of 96 (run sc6). That event holds 12
-clusters in each of bins 0 to 9 and 8 in bin 10, one track in each of
-bins 1, 4, 7 and 10 and the other 124 in bins 11 to 14, so its first
-neutrals wait for three window bins to load on one bin parity, the lane,
-the closure, the partial read and the pick. The sizes alone already
-exceed the outline (G7).
+cycles (runs sc3 and sc4). It loses 3 in the event of G17, which
+needs a second prefetch bin a stream, and the reviewers' own models lose
+candidates in the events of G4 and G18 that it keeps, since they close
+each bin as a whole as the plan's text does. With the register stages of
+G8, G9, G11 and G12, a full event of a simple shape loses a candidate in
+each event even with 16 slots and a charged queue of 96 (run sc6). That
+event holds 12 clusters in each of bins 0 to 9 and 8 in bin 10, one track
+in each of bins 1, 4, 7 and 10 and the other 124 in bins 11 to 14, so its
+first neutrals wait for three window bins to load on one bin parity, the
+lane, the closure, the partial read and the pick. The sizes alone already
+exceed the outline (G7), and G4 and G17 add about 2,000 flip-flops
+more.
 
 The change is therefore not built. Keeping every neutral of every full
 event needs a decision on the specification: a larger outline than its
@@ -677,4 +728,4 @@ positions and the touched-bit decode fit a cycle, the decode within about
 1.4 mm of the arbiter; the eight scan chains grow to about 2,960
 flip-flops each; the static drop stays far below 3%. Not checked: hold
 and the clock tree with about 4,700 more sinks, global-route congestion,
-resets, the memory test and the one-lane size.
+the memory test and the one-lane size.

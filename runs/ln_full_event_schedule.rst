@@ -80,35 +80,42 @@ cycles, a finished entry able to leave at once).
    Run    Settings                                              Result
    =====  ====================================================  ===========================================================
    sc1    plan as reviewed, 4 searches (seeds 21 to 24)         no loss found in any search
-   sc2    plan as reviewed, probe                               1 lost in search event A alone; review case P2 repeated at
-                                                                the full rate loses 0, 8, 18 and 28 (sweeps end at cycles
-                                                                206 to 221); every other row 0
-   sc3    first read 69, 8 slots, charged queue 48, probe       no loss in any row
+   sc2    plan as reviewed, probe                               1 lost in search event A alone, 3 in review case G17, and
+                                                                0, 8, 18 and 28 in review case P2 repeated at the full
+                                                                rate (sweeps end at cycles 206 to 221); every other row 0
+   sc3    first read 69, 8 slots, charged queue 48, probe       3 lost in review case G17; every other row 0, review case
+                                                                P2 included (its sweeps end at cycles 201 and 202)
    sc4    10 searches: sc3 (seeds 40 and 41), sc3 with the      no loss found in any search
           partial read at 5, the load 1 cycle later, the lane
           1 cycle longer, closure 1 cycle later, or the hold
           released once the older event's sums are read, sc3
           with the first read at 67, and the first read at 71
           with 9 slots or a charged queue of 56
-   sc5    sc3 with the stages of G6 to G9 (partial read 7,      probe: 1 lost an event in the shape with clusters first and
-          entry without a sum 2, leave 2 after finishing,       one track in every third bin, 1 in search events B, and
-          freed slots and charged entries seen 2 late)          0, 14, 28 and 42 in review case P2; searches lose up to 18
-                                                                (7 slots, queue 40), 13 (8, 48), 1 (12, 64) and 1 (16, 96)
-   sc6    sc5 with 16 slots and a charged queue of 96, probe    the shape with clusters first and one track in every third
-                                                                bin still loses 1 an event
+   sc5    sc3 with the stages of G8, G9, G11 and G12 (partial   most lost found: 18 with 7 slots and a charged queue of 40,
+          read 7, an entry without a sum 2, leaving 2 after     13 with 8 and 48, 1 with 12 and 64, 1 with 16 and 96
+          finishing, freed slots and charged entries seen 2
+          late), 4 searches with the sizes given
+   sc6    sc5's settings, probe with 8 slots and a charged      1 lost an event in the shape with clusters first and one
+          queue of 48, and with 16 and 96                       track in every third bin, 1 in search events B and 3 in
+                                                                review case G17 at both sizes, and 0, 14, 28 and 42 in
+                                                                review case P2 with 8 slots
    =====  ====================================================  ===========================================================
 
-The table below gives one row of each probe as the model printed it.
+Runs sc1, sc4 and sc5 were made on commit 7e537eb, and runs sc2, sc3 and
+sc6 on efb8aa4, whose probe adds the review's cases G4, G17 and G18. The
+searches are the same at both. The lines below are rows of the probes as
+the model printed them.
 
 .. code-block:: text
 
    sc2    1  search event A, alone            lost [1], sweep end 187, charged queue peak 40
    sc2   54  review case P2, four             lost [0, 8, 18, 28], sweep ends [206, 211, 216, 221]
-   sc5    3  clusters first, one track in every third bin, links none   lost [1, 1, 1], first issue 82
-   sc6    3  clusters first, one track in every third bin, links none   lost [1, 1, 1], peak slots 9
+   sc3    3  review case G17, alone           lost [3], sweep end 175
+   sc6    3  clusters first, one track in every third bin, links none   lost [1, 1, 1], first issue 82
+   sc6    3  same shape with 16 slots and a charged queue of 96         lost [1, 1, 1], peak slots 9
 
-In run sc6 the store and the charged queue never fill, so the loss is set
-by latency alone. In that event the first bins hold 12 clusters each and
+With 16 slots and a charged queue of 96 (run sc6) neither fills in that
+event, so the loss is set by latency alone. In that event the first bins hold 12 clusters each and
 one track in every third bin, so few charged candidates reach the
 formatter before the frame opens. The first neutrals follow the first
 window's loads (12 cycles on one bin parity), the lane and the link, the
@@ -118,16 +125,23 @@ needs are counted, they come one frame slot too late.
 4 Review
 ========
 
-Four reviews read the plan (design review, section 11). Two of them wrote
-cycle models of their own from its text and found full events that lose 5
-to 24 candidates through the per-bin closure and one prefetch bin a
-stream, streams of events whose sweeps end later each time until the
-store locks, and a touched bit lost in the cycle in which its bin departs.
-The budget review synthesized the new logic: the store and the queues add
-about 0.57 mm2 of placed cells, which would fill about 101% of the rows
-that the outline leaves for standard cells with the padding rule, against
-81.9% in release 2.3 (run pl59), and several new paths need a register
-stage each at 155 MHz.
+Four reviews read the plan (design review, section 11). Three of them
+wrote cycle models of their own from its text. They found full events
+that lose 3 to 24 candidates through the closure of a whole bin, one
+prefetch bin a stream and links on one bank's clusters, and sequences of
+events whose last shifts wait for a store slot until a charged candidate
+is left at a frame's end and every later event loses all. They also found
+a touched bit or a loader pair lost in a shift cycle, and a partial read
+in cycle 219 that takes a sum of 0. The budget review synthesized the new
+logic: the store and the queues add about 0.57 mm2 of placed cells, which
+would fill about 101% of the rows that the outline leaves for standard
+cells with the padding rule, against 81.9% in release 2.3 (run pl59), and
+several new paths need a register stage each at 155 MHz.
+
+The schedule model, which closes each cluster on its own, keeps the
+events of G1 and G18 and the sequence of G4 whole, and loses 3 in the
+event of G17, whose single cluster in bin 2 holds the even stream's
+prefetch bin through bin 0's issue (runs sc2 and sc3).
 
 5 Result
 ========
