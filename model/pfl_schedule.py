@@ -395,7 +395,7 @@ SHAPES = {
 
 # Events found by search or by the review, each with the events that run
 # before it at the full rate
-def review_p1():
+def review_g1():
     tracks = [0, 32, 0, 0, 0, 2, 0, 0, 32, 0, 0, 0, 32, 0, 0, 30]
     clusters = [12, 0, 12, 0, 12, 0, 12, 12, 12, 12, 12, 12, 0, 12, 0, 8]
     links = [[None] * tracks[b] for b in range(BINS)]
@@ -405,7 +405,7 @@ def review_p1():
     return [(tracks, clusters, links)] * 3
 
 
-def review_p2():
+def review_g2():
     tracks = [0, 32, 32, 0, 0, 32, 32] + [0] * 9
     clusters = [12] * 9 + [2] * 6 + [8]
     return [(tracks, clusters, make_links(None, tracks, clusters, "none"))] * 4
@@ -457,8 +457,8 @@ CASES = {
          [12, 12, 12, 9, 12, 12, 12, 12, 12, 12, 4, 5, 0, 2, 0, 0], "spread", 908351),
         ([7, 7, 4, 14, 4, 10, 3, 9, 7, 7, 7, 10, 9, 7, 12, 11],
          [6, 9, 6, 5, 9, 5, 5, 9, 9, 12, 6, 7, 12, 12, 6, 10], "near", 147125)]),
-    "review case P1, three": review_p1,
-    "review case P2, four": review_p2,
+    "review case G1, three": review_g1,
+    "review case G2, four": review_g2,
     "review case G4, four": review_g4,
     "review case G17, alone": review_g17,
     "review case G18 first, alone": review_g18(
