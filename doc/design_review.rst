@@ -568,19 +568,18 @@ targets, the link queues, the read ports, the store and the frame. Its
 searches by simulated annealing over three full events at a time found no
 loss under the plan (run sc1), and its probe of fixed shapes and random
 full events found none, while one event found by an earlier search loses
-1 (run sc2). Four reviews then read
-the plan and the requirements. Three worked full events through it on
-cycle models of their own, one of them for the limits, the overlap of
-consecutive events and the hazards, and the fourth took the area and
-timing budgets with small syntheses of the new logic at the slow corner.
-They found the cases in the table below.
+1 (run sc2). Four reviews then read the plan and the requirements. Three
+worked full events through it on cycle models of their own, one of them
+for the limits, the overlap of consecutive events and the hazards, and
+the fourth took the area and timing budgets with small syntheses of the
+new logic at the slow corner. They found the cases in the table below.
 
 .. table:: Full-event schedule review
 
    ====  ==============================================================  ========  ==============================================================  ==========================================
    Id    Failing case                                                    Severity  Fix                                                             Covered by
    ====  ==============================================================  ========  ==============================================================  ==========================================
-   G1    A burst of links on one bank's clusters holds a whole bin       serious   Close each cluster on its own, once its bin's tracks and both   Schedule model probe, review case P1: none
+   G1    A burst of links on one bank's clusters holds a whole bin       serious   Close each cluster on its own, once its bin's tracks and both   Schedule model probe, review case G1: none
          open, and one prefetch bin a stream delays the next bin                   neighbours' have left the lane and no entry for it is queued    lost (run sc2); a bench event of that
          needed. The 32 tracks of bin 1 link in turn to six bank 0                 or applied (a pending count in each window and store entry).    shape
          clusters of bins 0 and 2 (12 clusters in bins 0, 2, 4 and 6 to            The schedule model closes this way.
@@ -590,7 +589,7 @@ They found the cases in the table below.
          have nothing to send: 14 lost, under every reading of the plan
          and with any queue or store size. A second reviewer's model
          lost 5 in a like event.
-   G2    A store slot takes one bin and frees only when all of its       serious   Allocate the store by entries (84 with a bin tag each), derive  Schedule model probe, review case P2 (0,
+   G2    A store slot takes one bin and frees only when all of its       serious   Allocate the store by entries (84 with a bin tag each), derive  Schedule model probe, review case G2 (0,
          entries have left, so a bin of one or two clusters waits for a            a bound on the last shift, and stop a sweep at a set cycle,     8, 18 and 28 lost with 7 slots, run sc2;
          slot of 12. A full event with 32 tracks in each of bins 1, 2,             dropping and counting what is left.                             none with 8, run sc3); an assertion on the
          5 and 6, 12 clusters in bins 0 to 8, 2 in bins 9 to 14 and 8                                                                              last shift

@@ -270,11 +270,11 @@ Areas are standard-cell areas without the macros (969,168 um2).
    ci32    341599c   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    ci33    d8a6f67   test command     146,996  --         --         --         --        --     --            ``ln_full_event_plan.rst``
    sc1     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
-   sc2     efb8aa4   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
-   sc3     efb8aa4   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc2     43e0b4f   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc3     43e0b4f   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    sc4     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    sc5     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
-   sc6     efb8aa4   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   sc6     43e0b4f   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow

@@ -50,8 +50,8 @@ can be changed on the command line. Two modes are given.
    python3 model/pfl_schedule.py search --seed S --starts 16 --steps 1500 [NAME=VALUE ...]
 
 The probe runs eight fixed shapes of full event with five kinds of link
-(three events at the full rate each), four events found by search or by
-the review, and 200 random full events and 200 slow sweeps in groups of
+(three events at the full rate each), eight events or sequences found by
+search or by the review, and 200 random full events and 200 slow sweeps in groups of
 three. The search anneals three full events at a time from random counts
 and slow sweeps for the most candidates lost. A kind of link gives each
 track a target in its window: none, any, the least used, or the least used
@@ -81,10 +81,10 @@ cycles, a finished entry able to leave at once).
    =====  ====================================================  ===========================================================
    sc1    plan as reviewed, 4 searches (seeds 21 to 24)         no loss found in any search
    sc2    plan as reviewed, probe                               1 lost in search event A alone, 3 in review case G17, and
-                                                                0, 8, 18 and 28 in review case P2 repeated at the full
+                                                                0, 8, 18 and 28 in review case G2 repeated at the full
                                                                 rate (sweeps end at cycles 206 to 221); every other row 0
    sc3    first read 69, 8 slots, charged queue 48, probe       3 lost in review case G17; every other row 0, review case
-                                                                P2 included (its sweeps end at cycles 201 and 202)
+                                                                G2 included (its sweeps end at cycles 201 and 202)
    sc4    10 searches: sc3 (seeds 40 and 41), sc3 with the      no loss found in any search
           partial read at 5, the load 1 cycle later, the lane
           1 cycle longer, closure 1 cycle later, or the hold
@@ -98,18 +98,19 @@ cycles, a finished entry able to leave at once).
    sc6    sc5's settings, probe with 8 slots and a charged      1 lost an event in the shape with clusters first and one
           queue of 48, and with 16 and 96                       track in every third bin, 1 in search events B and 3 in
                                                                 review case G17 at both sizes, and 0, 14, 28 and 42 in
-                                                                review case P2 with 8 slots
+                                                                review case G2 with 8 slots
    =====  ====================================================  ===========================================================
 
 Runs sc1, sc4 and sc5 were made on commit 7e537eb, and runs sc2, sc3 and
-sc6 on efb8aa4, whose probe adds the review's cases G4, G17 and G18. The
-searches are the same at both. The lines below are rows of the probes as
+sc6 on 43e0b4f, whose probe adds the review's cases G4, G17 and G18 and
+names the cases by the design review's ids. The searches are the same at
+both. The lines below are rows of the probes as
 the model printed them.
 
 .. code-block:: text
 
    sc2    1  search event A, alone            lost [1], sweep end 187, charged queue peak 40
-   sc2   54  review case P2, four             lost [0, 8, 18, 28], sweep ends [206, 211, 216, 221]
+   sc2   54  review case G2, four             lost [0, 8, 18, 28], sweep ends [206, 211, 216, 221]
    sc3    3  review case G17, alone           lost [3], sweep end 175
    sc6    3  clusters first, one track in every third bin, links none   lost [1, 1, 1], first issue 82
    sc6    3  same shape with 16 slots and a charged queue of 96         lost [1, 1, 1], peak slots 9
