@@ -718,8 +718,9 @@ more.
 
 The change is therefore not built. Keeping every neutral of every full
 event needs a decision on the specification: a larger outline than its
-die area, a further memory for the neutral store, or a capacity stated as
-release 2.3 states it. The same reading found sound: C = 9 and A = 10
+die area, with room for the store and for the registers that a shorter
+path to the first neutrals would need, or a capacity stated as release
+2.3 states it. The same reading found sound: C = 9 and A = 10
 follow from a six-stage lane with a registered result; the first cluster
 read at cycle 71 and the first issue at 75 come after the last store
 writes; the streams' writes into the prefetch bins and the window

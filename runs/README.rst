@@ -275,6 +275,8 @@ Areas are standard-cell areas without the macros (969,168 um2).
    sc4     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    sc5     7e537eb   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    sc6     43e0b4f   schedule model   --       --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   ci36    0c1d733   test command     148,303  --         --         --         --        --     --            ``ln_full_event_schedule.rst``
+   ci37    7895e29   test command     148,303  --         --         --         --        --     --            ``ln_full_event_schedule.rst``
    ======  ========  ===============  =======  =========  =========  =========  ========  =====  ============  ====================================
 
 The global route of each layout is listed in the table below, in the slow
@@ -543,7 +545,8 @@ both with ``--record``.
 Runs sc1 to sc6 are runs of the schedule model of the full-event change
 (``model/pfl_schedule.py``, record *Full-event schedule: model and
 review*), each a probe or a set of searches with the settings that the
-record gives.
+record gives. Runs ci36 and ci37 are the test command on clean clones of
+0c1d733 and 7895e29.
 
 Runs tq3 to ci35 build release 2.3 (run record *Release 2.3*). Runs tq3
 and tq5 ran the bench on a copy of the RTL of 3103b7b. Run pl58 is the

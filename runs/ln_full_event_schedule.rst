@@ -153,7 +153,18 @@ register stages that its paths need. With those stages, a full event of a
 simple shape loses a candidate whatever the sizes (run sc6). The
 requirement that every event of up to 128 tracks and 128 clusters keeps
 every neutral therefore needs a decision on the specification: a larger
-outline than the specification's die area, a further memory for the
-neutral store, or a stated capacity as release 2.3 has. No RTL, synthesis,
+outline than the specification's die area, with room for the store and
+for the registers that a shorter path to the first neutrals would need,
+or a stated capacity as release 2.3 has. A further memory for the store
+alone would not do, since the loss of run sc6 comes with a store that
+never fills. No RTL, synthesis,
 layout or sign-off of the change was run. Searches are finite, so the
 runs without loss show no bound.
+
+6 CI trials
+===========
+
+The test command passed on clean clones with an empty home folder and a
+cleared environment in runs ci36 (0c1d733, 1,462 s) and ci37 (7895e29,
+1,395 s). Each layout DEF equalled that of ``pl59`` (1066b5ad), and the
+capacity bench was the one listed failure.

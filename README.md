@@ -93,8 +93,8 @@ energies, was tried on a schedule model (`model/pfl_schedule.py`, runs
 hold, and once its paths have the register stages that 155 MHz needs, a
 simple full event still loses a candidate whatever the sizes of its store
 and queue. Keeping every full event therefore waits on a decision on the
-specification (a larger outline, a further memory or a stated capacity),
-and neither change is built. Outline, macros, clocks, modes, pins,
+specification (a larger outline or a stated capacity), and neither
+change is built. Outline, macros, clocks, modes, pins,
 the frame, the latency and the register map are those of release 2.1.
 
 Release 2.2 is commit 3103b7b (layout `pl57`, run `r27`, SIGNOFF OPEN on
