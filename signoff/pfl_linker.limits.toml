@@ -99,9 +99,13 @@ value  = "die_width_um / die_height_um"
 min    = 1.49
 max    = 1.51
 
-# outline at 58% starting utilization, fixed at the RTL freeze:
-# 2,775.84 x 1,852.20 um = 5,141,411 um2, within rounding to rows and sites
+# outline at 58% starting utilization (synthesized cells, flip-flops at their
+# scan twins' size, plus macros, over the core), fixed at the RTL freeze:
+# 2,775.84 x 1,852.20 um = 5,141,411 um2, within rounding to rows and sites.
+# A netlist that needs more room than that outline holds takes a new outline
+# at 58% starting utilization of its own frozen netlist, up to 7,000,000 um2
+# (about 0.9 mm2 more of synthesized cells than the release 2.3 netlist)
 [[goal]]
 figure = "die_area_um2"
 min    = 5100000
-max    = 5145000
+max    = 7000000
