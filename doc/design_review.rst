@@ -15,7 +15,8 @@ A second review of the plan added the cases S1 to S3, and the review of
 ECO 1 added the cases E1 to E6, that of release 2.0 the cases B1 to B4,
 that of the link and neutral capacity change the cases N1 to N6, the
 reviews of the neutral schedule and of the full-event change the cases N7
-to N21, and that of the full-event schedule the cases G1 to G23. Each
+to N21, that of the full-event schedule the cases G1 to G23, and that of
+release 3.0 the cases H1 to H6 and T1 to T4. Each
 finding below gives the failing case, its severity, the fix taken into
 the specification and the test or run that covers it. Testbench runs are
 named by their plusargs
@@ -729,3 +730,75 @@ positions and the touched-bit decode fit a cycle, the decode within about
 flip-flops each; the static drop stays far below 3%. Not checked: hold
 and the clock tree with about 4,700 more sinks, global-route congestion,
 the memory test and the one-lane size.
+
+12 Release 3.0 review
+=====================
+
+Release 3.0 takes away the cause that section 11 could not mend inside the
+sweep. The lanes no longer walk the bins: the tracks are linked in order
+of arrival, two in every issue cycle from cycle 70, so the link pass of any
+event ends by cycle 133. Each lane picks its own window of three bins from
+a register array that holds every cluster of the event. Lane ``k`` adds its
+links into accumulator bank ``k``, so the two lanes never meet on a bank.
+The neutrals are then decided from final sums in one pass of fixed timing,
+two clusters a cycle in order of bin and slot, with the first cluster's
+partial sums read on port A and the second's on port B of both banks. Every
+time is fixed, so the schedule is proven by arithmetic (interface
+specification, section 6.6) rather than searched. The outline grows as the
+specification's floorplan section derives it.
+
+Two reviews read the plan with the requirements. The first worked events
+and sequences of events at the full rate through a cycle model of its own.
+The second took the area and timing budgets with trial syntheses of the
+window array, its pick and the port-B read capture at the slow corner. They
+found the cases in the table below.
+
+.. table:: Release 3.0 review
+
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   Id    Failing case                                                    Severity  Fix                                                             Covered by
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+   H1    The plan counted A and C from the track read request, as        serious   The issue cycle is the pick cycle, in which both tracks and     Model self-test (window edges); the
+         release 2.3 does, so the picks of the last two pairs would                their one-hot bins are in registers. The tracks are read four   ``test=limits`` event with its last
+         fall in cycles 135 and 136 and read clusters of the next                  cycles ahead, and a cluster is written to the array at the end  cluster in input cycle 63 and the next
+         event: a cluster of that event's first word in bin 5 takes                of its pin cycle + 6, so IS = 70 lies between 64 + DW and       event at the full rate; an assertion that
+         track 124's link.                                                         65 + DW.                                                        no pick sees a newer write
+   H2    Odd ranks are read on port B of the accumulators, which the     minor     Every test read of an accumulator also reads port B at the      The fault bench with a port-B fault
+         memory test did not read, and the track's bin bits now steer              same address and compares both captures; the track compare
+         the pick but were not compared.                                           takes the bin bits.
+   H3    The plan let its constants move by a cycle without bounds:      minor     The relations IS in {64 + DW, 65 + DW}, N0 = IS + A + 64,       Elaboration checks in ``pfl_pkg``; the
+         DW alone one cycle later loses a cluster of input cycle 63,               IS + A + B <= 93 and QC >= 2 (96 - IS - C) are checked when     model self-test
+         and the whole schedule four cycles later loses two neutrals               the design elaborates.
+         of a full event.
+   H4    The area estimate counted flip-flops only.                      minor     See T1 and T4.                                                  Synthesis of release 3.0
+   H5    The requirements describe a sweep in eta order and tracks       serious   Kept: the 16 bins and their limits, the window of three bins,   Every bench case against the model; this
+         stored by bin. Release 3.0 stores and issues tracks in order              the linking rule, forwarding of consecutive updates and the     row
+         of arrival, and the lanes never share a bank, so there is no              cluster store by bin. Changed, since the sweep idles its lanes
+         arbitration between them.                                                 and cannot keep a full event within the frame (section 11):
+                                                                                   the track store's order and the sweep. Recorded here as a
+                                                                                   deviation from the requirements' description of the function.
+   H6    At one lane the last neutral would arrive at cycle 284.         minor     Release 3.0, like 2.3, is built for two lanes only.             Specification, section 9
+   T1    The window array with its write ports, both picks and both      serious   One clock gate per array entry as its write enable, which       Synthesis of release 3.0
+         window registers synthesizes alone to 33,681 cells and 0.698              saves about 11,700 cells against enable multiplexers. Every
+         mm2, more than the plan's 0.45 mm2 for the whole change.                  structure of 2.3 that the new schedule does not need is
+                                                                                   removed.
+   T2    The pick from a 4-bit bin through a 16-to-1 choice missed the   serious   The bin is decoded to one-hot a cycle before the pick,          Slack at synthesis and after placement
+         cycle by 0.055 ns on its own, before routing and the clock                replicated for each lane and window bin, and the pick is an
+         tree.                                                                     AND-OR of one-hot terms.
+   T3    None: the port-B read capture at the macro pins has 0.26 to     note      Captured at the pins as port A is.                              Sign-off timing
+         0.38 ns of slack, as port A.
+   T4    About 0.65 mm2 and 31,000 cells more than release 2.3 would     serious   Count the first synthesis before any layout, remove every       Synthesis of release 3.0
+         reach about 159,000 synthesized cells, above the 150,000 that             unused structure, and size the outline from that netlist.
+         one sign-off run handles on this machine at 130 nm. The die
+         would be about 6.70 mm2, under the 7.0 mm2 limit.
+   ====  ==============================================================  ========  ==============================================================  ==========================================
+
+The same reading found sound: no accumulator port is used twice in a cycle
+over four events at the full rate; the charged queue peaks at 24 and the
+neutral queue at 6, and the last candidate of a full event leaves in cycle
+223; the cluster reader meets at most 7 pairs in one cluster SRAM in an
+event, so a lead of 8 cycles is enough; the per-parity flags, configuration
+copies, counts and rank bases are never overwritten while they are read;
+the memory test's bound of 224 cycles after an event start still holds.
+Not checked by the reviews: routing and the clock tree of the pick, and the
+power of the array.
