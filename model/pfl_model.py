@@ -9,31 +9,44 @@ from collections import deque
 from dataclasses import dataclass, field
 
 # ---------------------------------------------------------------------------
-# Constants
+# Schedule constants
 # ---------------------------------------------------------------------------
 
-P             = 128
-L             = 224
-LS            = 72
-IS            = 78
-A             = 14
-C             = 13
-B             = 5
-QL            = 16
-QC            = 10
-QN            = 24
+# Every time of the schedule is an event cycle and follows from these. A
+# value that moves changes the cases, never the rules below.
+P             = 128                 # event interval
+L             = 224                 # cand_last on the pins
 INPUT_CYCLES  = 64
+PAIRS         = 64                  # issue pairs and neutral pairs of a full event
+DW            = 6                   # cluster input cycle to its window array write
+IS            = INPUT_CYCLES + DW   # first issue cycle
+A             = 15                  # issue to the accumulator port-A read
+W             = 3                   # port-A read to port-B write of an update
+C             = 14                  # issue to the charged candidate at the formatter
+N0            = IS + A + PAIRS      # port-A read of neutral pair 0
+B             = 5                   # port-B read of a neutral pair to its formatter arrival
+QC            = 24                  # charged queue entries
+QN            = 24                  # neutral queue entries
+READ_LEAD     = 8                   # cluster reader start ahead of N0
+
+# SHARED_CLUSTERS counts a pair's clusters in the cycle in which its
+# neutrals reach the formatter, whether or not a neutral is sent.
+SHARED_DELAY  = B
+
 FRAME_FIRST   = L - P + 1
 LEAVE_FIRST   = FRAME_FIRST - 1
 LEAVE_LAST    = L - 1
-NEUTRAL_LAST  = L - 1 - B
-FLAGS_LAST    = 219
+
+# ---------------------------------------------------------------------------
+# Limits and formats
+# ---------------------------------------------------------------------------
 
 BINS          = 16
 EDGES         = 15
 TRK_SLOTS     = 32
 CLU_SLOTS     = 12
 BANKS         = 2
+MAX_ITEMS     = 128
 
 TYPE_LINKED   = 1
 TYPE_UNLINKED = 2
@@ -51,29 +64,12 @@ RESET_RELEASE = 2
 # an APB access completes within this many clk cycles
 ACCESS_CYCLES = 25
 
-# The bank-conflict flag passes the arbiter's register and one more in
-# pfl_regs, so the model counts it one cycle after the link's arbitration
-# cycle, and it lands two cycles after the link.
-CONFLICT_DELAY = 1
-
 # memory test: a run started by the write of model cycle e is busy in
 # cycles e + 1 to e + TEST_BUSY_LAST and done from e + TEST_BUSY_LAST + 1,
 # and refuses a start within TEST_QUIET cycles of an accepted event start
 TEST_BUSY_LAST = 5131
 TEST_QUIET     = 224
 TEST_MACROS    = 14
-
-# why a bank with a cluster left holds its grant in a cycle of the pass:
-# bin not closed, an entry of the bin queued in the own bank or its read
-# port taken by an apply, loader on the SRAM, the same on the other bank
-# under a secondary read, no free neutral queue entry, other bank's grant
-# on the port
-WAIT_REASONS = ("closed", "link", "loader", "secondary", "queue", "port")
-
-# An update takes a sum written 1 to 3 cycles back from the writes in
-# flight, so it reads the macro only for an address that its event first
-# updated 4 or more cycles back.
-FORWARD_DEPTH = 3
 
 COUNTER_NAMES = (
     "EVENTS",
@@ -280,6 +276,7 @@ def best_link(config, window, track):
     return best
 
 
+
 # ---------------------------------------------------------------------------
 # Items and events
 # ---------------------------------------------------------------------------
@@ -293,6 +290,7 @@ class Track:
     quality: int
     bin: int = 0
     slot: int = 0
+    index: int = 0
 
     @staticmethod
     def from_word(word):
@@ -308,12 +306,11 @@ class Cluster:
     phi: int
     bin: int = 0
     slot: int = 0
-    sum: int = 0
-    count: int = 0
+    rank: int = 0
+    partial: list = field(default_factory=lambda: [[0, 0], [0, 0]])
+    last_update: list = field(default_factory=lambda: [None, None])
     linked_sum: int = 0
     linked_count: int = 0
-    secondary: bool = False
-    first_update: list = field(default_factory=lambda: [None, None])
 
     @staticmethod
     def from_word(word):
@@ -324,36 +321,31 @@ class Cluster:
     def link(self):
         return self.bin << 4 | self.slot
 
+    # cluster store SRAM within the event's bank
+    @property
+    def sram(self):
+        return self.bin % 2, self.slot % 2
 
-# The sweep of interface section 6.2. An analysis may move its first load
-# and issue cycles; the design's are LS and IS.
-def sweep_schedule(track_counts, cluster_counts, first_load=LS, first_issue=IS):
-    issue_cycles = [max(1, math.ceil(t / 2)) for t in track_counts]
-    load_cycles = [max(math.ceil(cluster_counts[2 * m] / 2), math.ceil(cluster_counts[2 * m + 1] / 2))
-                   for m in range(BINS // 2)]
-    load_start = [first_load] + [None] * 7
-    load_end = [first_load + load_cycles[0] - 1] + [None] * 7
-    issue_start = [first_issue] + [None] * 15
-    issue_end = [None] * 16
 
-    def load(pair):
-        for m in range(1, pair + 1):
-            if load_end[m] is None:
-                load_start[m] = max(load_end[m - 1] + 1, issue_start[2 * m - 2])
-                load_end[m] = load_start[m] + load_cycles[m] - 1
-        return load_end[pair]
-
-    for b in range(BINS):
-        issue_end[b] = issue_start[b] + issue_cycles[b] - 1
-        if b + 1 < BINS:
-            following = issue_end[b] + 1
-            if b + 2 < BINS:
-                following = max(following, load((b + 2) // 2) + 1)
-            issue_start[b + 1] = following
-    load(7)
-
-    return {"issue_start": issue_start, "issue_end": issue_end,
-            "load_start": load_start, "load_end": load_end}
+# Cycles in which the cluster reader takes each rank, counted from the
+# event start. It reads ranks r and r + 1 together unless both lie in one
+# SRAM, which needs c_b odd and the next non-empty bin of b's parity.
+def reader_cycles(ranked):
+    taken = []
+    cycle = N0 - READ_LEAD
+    singles = 0
+    rank = 0
+    while rank < len(ranked):
+        taken.append(cycle)
+        rank += 1
+        if rank < len(ranked):
+            if ranked[rank].sram == ranked[rank - 1].sram:
+                singles += 1
+            else:
+                taken.append(cycle)
+                rank += 1
+        cycle += 1
+    return taken, singles
 
 
 class Event:
@@ -364,19 +356,16 @@ class Event:
         self.config = config
         self.tracks = [[] for _ in range(BINS)]
         self.clusters = [[] for _ in range(BINS)]
-        self.schedule = None
-        self.dropped = False
+        self.arrivals = []
+        self.ranked = []
         self.issue = {}
-        self.closed = None
-        self.loader_reads = {}
-        self.neutral_order = [[], []]
-        self.neutral_next = [0, 0]
-        self.stats = {"tracks_in": 0, "clusters_in": 0, "charged": 0, "linked": 0,
-                      "secondary": 0, "conflicts": 0, "granted": 0, "neutrals": 0,
-                      "neutrals_dropped": 0, "frame_dropped": 0, "shared": 0, "sent": 0,
-                      "queue_peak": 0, "early_empty": 0,
-                      "first_pin": None, "last_pin": None, "last_grant": None, "bank_last_grant": [None, None],
-                      "waits": {reason: [0, 0] for reason in WAIT_REASONS}}
+        self.planned = False
+        self.dropped = False
+        self.stats = {"tracks_in": 0, "clusters_in": 0, "charged": 0, "linked": 0, "merged": 0,
+                      "forwards": [0] * (W + 1), "neutral_forwards": [0] * (W + 1),
+                      "evaluated": 0, "neutrals": 0, "shared": 0, "frame_dropped": 0, "sent": 0,
+                      "reader_singles": 0, "fifo_peak": 0, "charged_peak": 0, "neutral_peak": 0,
+                      "first_pin": None, "last_pin": None}
 
     def add_track(self, word):
         self.stats["tracks_in"] += 1
@@ -386,7 +375,9 @@ class Event:
         if len(held) == TRK_SLOTS:
             return False
         track.slot = len(held)
+        track.index = len(self.arrivals)
         held.append(track)
+        self.arrivals.append(track)
         return True
 
     def add_cluster(self, word):
@@ -395,56 +386,42 @@ class Event:
         cluster.bin = self.config.bin_of(cluster.eta)
         held = self.clusters[cluster.bin]
         if len(held) == CLU_SLOTS:
-            return False
+            return None
         cluster.slot = len(held)
         held.append(cluster)
-        return True
+        return cluster
 
+    @property
+    def track_count(self):
+        return len(self.arrivals)
+
+    @property
+    def cluster_count(self):
+        return len(self.ranked)
+
+    # issue pairs, ranks and the cluster reader, once the inputs are in
     def plan(self):
-        self.schedule = sweep_schedule([len(t) for t in self.tracks],
-                                       [len(c) for c in self.clusters])
-        for b in range(BINS):
-            first = self.schedule["issue_start"][b]
-            last = self.schedule["issue_end"][b]
-            for i in range(last - first + 1):
-                lanes = [self.tracks[b][s] if s < len(self.tracks[b]) else None
-                         for s in (2 * i, 2 * i + 1)]
-                self.issue[self.start + first + i] = (b, lanes)
-        issue_end = self.schedule["issue_end"]
-        self.closed = [issue_end[b + 1] + A + 2 for b in range(BINS - 1)] + [issue_end[15] + A + 3]
+        self.planned = True
+        for p in range(math.ceil(self.track_count / 2)):
+            lanes = [self.arrivals[i] if i < self.track_count else None for i in (2 * p, 2 * p + 1)]
+            self.issue[self.start + IS + p] = lanes
 
-        # cluster store reads of the loader, one cycle ahead of each load cycle
-        counts = [len(c) for c in self.clusters]
-        for m in range(BINS // 2):
-            first = self.schedule["load_start"][m] - 1
-            for i in range(self.schedule["load_end"][m] - self.schedule["load_start"][m] + 1):
-                reads = {(e, s) for e in (0, 1) for s in (0, 1) if 2 * i + s < counts[2 * m + e]}
-                self.loader_reads.setdefault(self.start + first + i, set()).update(reads)
+        self.ranked = [cluster for b in range(BINS) for cluster in self.clusters[b]]
+        for rank, cluster in enumerate(self.ranked):
+            cluster.rank = rank
 
-        for bank in range(BANKS):
-            self.neutral_order[bank] = [c for b in range(BINS) for c in self.clusters[b]
-                                        if c.slot % 2 == bank]
+        taken, self.stats["reader_singles"] = reader_cycles(self.ranked)
+        for p in range(math.ceil(self.cluster_count / 2)):
+            ready = max(taken[2 * p:2 * p + 2]) + 1
+            if ready > N0 + p:
+                raise ScheduleError(f"event {self.number}: ranks of pair {p} leave the cluster reader in "
+                                    f"cycle {ready}, after the read of cycle {N0 + p}")
+        held = [sum(1 for cycle in taken if cycle < y) - min(self.cluster_count, 2 * max(0, y - N0))
+                for y in range(N0 - READ_LEAD, N0 + PAIRS)]
+        self.stats["fifo_peak"] = max([0] + held)
 
-    def window(self, b):
-        clusters = []
-        for neighbour in (b - 1, b, b + 1):
-            if 0 <= neighbour < BINS:
-                clusters.extend(self.clusters[neighbour])
-        return clusters
-
-
-@dataclass
-class LinkEntry:
-    event: Event
-    cluster: Cluster
-    tracks: list
-    part: int = 0        # 0 primary sum in the home bank, 1 secondary in the other
-
-
-@dataclass
-class BankPort:
-    queued: set          # (event, bin) of every entry in the queue, the applied one included
-    reads: bool = False  # the applied entry reads its sum from the macro
+    def counts(self):
+        return [len(c) for c in self.clusters]
 
 
 @dataclass
@@ -469,7 +446,8 @@ class Linker:
         self.held_peak = [0, 0]
         self.events_log = []
         self.activity = {"starts": [], "counts": set(), "traffic": set(), "output": set(),
-                         "test_edges": [], "applies": [], "grants": []}
+                         "test_edges": [], "updates": [], "neutral_reads": [], "evaluations": [],
+                         "charged": [], "neutrals": []}
 
     def reset_core(self):
         for event in getattr(self, "live", []):
@@ -482,11 +460,13 @@ class Linker:
         self.event_number = 0
         self.live = []
         self.input_event = None
-        self.link_queue = [deque() for _ in range(BANKS)]
-        self.link_arrivals = {}
+        self.window_array = {}
+        self.window_writes = {}
+        self.updates = {}
+        self.port_use = {}
+        self.pending_pairs = {}
         self.charged_arrivals = {}
         self.neutral_arrivals = {}
-        self.grants_at = {}
         self.charged_queue = deque()
         self.neutral_queue = deque()
         self.test_start = None
@@ -591,8 +571,12 @@ class Linker:
             if word.clu_valid >> half & 1:
                 if event is None:
                     self.count(cycle, STRAY_ITEMS)
-                elif not event.add_cluster(word.clu_data[half]):
-                    self.count(cycle, CLU_BIN_OVERFLOW)
+                else:
+                    cluster = event.add_cluster(word.clu_data[half])
+                    if cluster is None:
+                        self.count(cycle, CLU_BIN_OVERFLOW)
+                    else:
+                        self.window_writes.setdefault(cycle + DW, []).append((event, cluster))
 
     def start_event(self, cycle):
         event = Event(self.event_number, cycle, Config(self.committed))
@@ -608,41 +592,35 @@ class Linker:
     # Core cycle
     # -----------------------------------------------------------------------
 
+
+    # -----------------------------------------------------------------------
+    # Core cycle
+    # -----------------------------------------------------------------------
+
     def core_cycle(self, cycle):
         for index in self.delayed_counts.pop(cycle, []):
             self.count(cycle, index)
+        self.port_use = {key: owner for key, owner in self.port_use.items() if key[2] >= cycle}
 
         for event in self.live:
-            if cycle == event.start + LS:
+            if cycle == event.start + INPUT_CYCLES:
                 event.plan()
 
-        # neutrals without a grant
+        # issue pairs, then this cycle's window writes
         for event in self.live:
-            if cycle == event.start + NEUTRAL_LAST + 1:
-                for bank in range(BANKS):
-                    missed = len(event.neutral_order[bank]) - event.neutral_next[bank]
-                    event.stats["neutrals_dropped"] += missed
-                    self.count(cycle, NEUTRALS_DROPPED, missed)
+            lanes = event.issue.get(cycle)
+            if lanes is not None:
+                self.issue(cycle, event, lanes)
+        for event, cluster in self.window_writes.pop(cycle, []):
+            self.window_array[(cluster.bin, cluster.slot)] = (event, cluster)
 
-        # issue to the match lanes
+        # neutral reads ahead of the updates of the cycle
         for event in self.live:
-            issued = event.issue.get(cycle)
-            if issued is None:
-                continue
-            b, lanes = issued
-            window = event.window(b)
-            for lane, track in enumerate(lanes):
-                if track is None:
-                    continue
-                cluster = best_link(event.config, window, track)
-                self.charged_arrivals.setdefault(cycle + C, []).append((lane, event, track, cluster))
-                if cluster is not None:
-                    self.link_arrivals.setdefault(cycle + A, []).append((lane, event, track, cluster))
+            if event.planned:
+                self.neutral_pass(cycle, event)
 
-        # accumulator banks
-        arrivals = sorted(self.link_arrivals.pop(cycle, []), key=lambda a: a[0])
-        ports = self.bank_cycle(cycle, arrivals)
-        self.grant_cycle(cycle, ports)
+        for lane, event, track, cluster in self.updates.pop(cycle, []):
+            self.update(cycle, lane, event, track, cluster)
 
         # formatter
         charged = []
@@ -653,142 +631,112 @@ class Linker:
                 word = make_candidate(track.pt, track.eta, track.phi, TYPE_LINKED, cluster.link)
                 event.stats["linked"] += 1
             event.stats["charged"] += 1
+            self.activity["charged"].append((cycle, event, track))
             charged.append((event, word))
-        neutrals = self.neutral_arrivals.pop(cycle, {})
-        return self.formatter_cycle(cycle, charged, [neutrals[bank] for bank in range(BANKS) if bank in neutrals])
+        neutrals = self.neutral_arrivals.pop(cycle, [])
+        return self.formatter_cycle(cycle, charged, neutrals)
 
-    # Appends and applies of both banks in one cycle. Returns each bank's
-    # queued bins and whether its apply takes the read port.
-    def bank_cycle(self, cycle, arrivals):
-        links = [(event, track, cluster) for lane, event, track, cluster in arrivals
-                 if cluster is not None]
-        entries = []
-        if len(links) == 2 and links[0][2] is links[1][2]:
-            entries.append(LinkEntry(links[0][0], links[0][2], [links[0][1], links[1][1]]))
-        else:
-            entries.extend(LinkEntry(event, cluster, [track]) for event, track, cluster in links)
-        for entry in entries:
-            entry.cluster.linked_sum += sum(t.pt for t in entry.tracks)
-            entry.cluster.linked_count += len(entry.tracks)
+    # one accumulator port of one bank in one cycle
+    def reserve(self, bank, port, cycle, owner):
+        key = (bank, port, cycle)
+        if key in self.port_use:
+            raise ScheduleError(f"port {port} of accumulator bank {bank} is taken in cycle {cycle} by "
+                                f"{self.port_use[key]} and {owner}")
+        self.port_use[key] = owner
 
-        # two clusters of one home bank, counted whichever queue takes them
-        if len(entries) == 2 and entries[0].cluster.slot % 2 == entries[1].cluster.slot % 2:
-            entries[1].event.stats["conflicts"] += 1
-            self.delayed_counts.setdefault(cycle + CONFLICT_DELAY, []).append(BANK_CONFLICTS)
-
-        for entry in entries:
-            home = entry.cluster.slot % 2
-            bank = home
-            if len(self.link_queue[home]) >= QL:
-                bank = 1 - home
-                entry.part = 1
-                if cycle <= entry.event.start + FLAGS_LAST:
-                    entry.cluster.secondary = True
-                entry.event.stats["secondary"] += 1
-                if len(self.link_queue[bank]) >= QL:
-                    raise ScheduleError(f"event {entry.event.number}: both link queues full in cycle {cycle}")
-            self.link_queue[bank].append(entry)
-            peak = max(entry.event.stats["queue_peak"], len(self.link_queue[bank]))
-            entry.event.stats["queue_peak"] = peak
-
-        ports = []
-        for bank, queue in enumerate(self.link_queue):
-            port = BankPort({(entry.event, entry.cluster.bin) for entry in queue})
-            if queue:
-                entry = queue.popleft()
-                first = entry.cluster.first_update[entry.part]
-                owner = cycle <= entry.event.start + FLAGS_LAST
-                if first is None and owner:
-                    entry.cluster.first_update[entry.part] = cycle
-                elif first is not None:
-                    port.reads = owner and first < cycle - FORWARD_DEPTH
-                entry.cluster.sum += sum(t.pt for t in entry.tracks)
-                entry.cluster.count += len(entry.tracks)
-                self.activity["applies"].append((cycle, bank, entry, owner, port.reads))
-            ports.append(port)
-        return ports
-
-    def passing_event(self, cycle, bank):
-        for event in self.live:
-            if (event.closed is not None
-                    and event.start + event.closed[0] <= cycle <= event.start + NEUTRAL_LAST
-                    and event.neutral_next[bank] < len(event.neutral_order[bank])):
-                return event
-        return None
-
-    def loader_reading(self, event, cluster, cycle):
-        sram = (cluster.bin % 2, cluster.slot % 2)
-        return any(sram in other.loader_reads.get(cycle, ()) for other in self.live
-                   if other.parity == event.parity)
-
-    # Free entries of the neutral queue for the grants of a cycle. Every
-    # grant still in flight holds an entry, also one that forms no neutral.
-    def neutral_room(self, cycle):
-        flight = sum(self.grants_at.get(y, 0) for y in range(cycle - B, cycle))
-        self.grants_at = {y: count for y, count in self.grants_at.items() if y >= cycle - 2 * B}
-        return QN - len(self.neutral_queue) - flight
-
-    # neutral grants of both banks, after the applies of the cycle
-    def grant_cycle(self, cycle, ports):
-        free = self.neutral_room(cycle)
-        offers = [None, None]
-        waits = [None, None]
-        for bank in range(BANKS):
-            event = self.passing_event(cycle, bank)
-            if event is None:
+    # The window comes from the array, so the check below fails when an
+    # entry is read before its write or after the next event's write.
+    def lane_window(self, cycle, event, b):
+        window = []
+        for neighbour in (b - 1, b, b + 1):
+            if not 0 <= neighbour < BINS:
                 continue
-            cluster = event.neutral_order[bank][event.neutral_next[bank]]
-            secondary = cluster.secondary
-            busy = [ports[j].reads or (event, cluster.bin) in ports[j].queued for j in range(BANKS)]
-            if cycle < event.start + event.closed[cluster.bin]:
-                waits[bank] = (event, "closed")
-            elif busy[bank]:
-                waits[bank] = (event, "link")
-            elif self.loader_reading(event, cluster, cycle + 1):
-                waits[bank] = (event, "loader")
-            elif secondary and busy[1 - bank]:
-                waits[bank] = (event, "secondary")
-            else:
-                offers[bank] = (event, cluster, secondary)
+            for slot, cluster in enumerate(event.clusters[neighbour]):
+                entry = self.window_array.get((neighbour, slot))
+                if entry is None or entry[1] is not cluster:
+                    raise ScheduleError(f"event {event.number}: window entry of bin {neighbour} slot {slot} "
+                                        f"is not the event's own in cycle {cycle}")
+                window.append(cluster)
+        return window
 
-        grant = [offers[0] is not None and free >= 1, False]
-        if offers[1] is not None:
-            grant[1] = free >= 2 or (free == 1 and not grant[0])
-            if not grant[1]:
-                waits[1] = (offers[1][0], "queue")
-            elif grant[0] and (offers[0][2] or offers[1][2]):
-                grant[1] = False
-                waits[1] = (offers[1][0], "port")
-        if offers[0] is not None and not grant[0]:
-            waits[0] = (offers[0][0], "queue")
+    def issue(self, cycle, event, lanes):
+        links = []
+        for lane, track in enumerate(lanes):
+            if track is None:
+                continue
+            cluster = best_link(event.config, self.lane_window(cycle, event, track.bin), track)
+            self.charged_arrivals.setdefault(cycle + C, []).append((lane, event, track, cluster))
+            if cluster is not None:
+                cluster.linked_sum += track.pt
+                cluster.linked_count += 1
+                self.updates.setdefault(cycle + A, []).append((lane, event, track, cluster))
+                links.append(cluster)
+        if len(links) == 2 and links[0] is links[1]:
+            event.stats["merged"] += 1
 
+    # Lane k's link updates its cluster's partial in bank k. A sum written
+    # 1 to W cycles back is still in flight and is forwarded.
+    def update(self, cycle, bank, event, track, cluster):
+        owner = f"the link of event {event.number} to rank {cluster.rank}"
+        self.reserve(bank, "A", cycle, owner)
+        self.reserve(bank, "B", cycle + W, owner)
+        last = cluster.last_update[bank]
+        distance = None if last is None else cycle - last
+        if distance is not None and distance <= W:
+            event.stats["forwards"][distance] += 1
+        cluster.partial[bank][0] += track.pt
+        cluster.partial[bank][1] += 1
+        cluster.last_update[bank] = cycle
+        self.activity["updates"].append((cycle, bank, event, cluster, distance))
+
+    # both partials of one rank on one port
+    def neutral_read(self, cycle, event, cluster, port):
+        total = [0, 0]
         for bank in range(BANKS):
-            if waits[bank] is not None:
-                event, reason = waits[bank]
-                event.stats["waits"][reason][bank] += 1
-            if grant[bank]:
-                self.grant(cycle, bank, *offers[bank])
+            self.reserve(bank, port, cycle, f"the neutral read of event {event.number}, rank {cluster.rank}")
+            last = cluster.last_update[bank]
+            distance = None if last is None else cycle - last
+            if distance is not None and distance <= W:
+                event.stats["neutral_forwards"][distance] += 1
+            self.activity["neutral_reads"].append((cycle, bank, port, event, cluster, distance))
+            total[0] += cluster.partial[bank][0]
+            total[1] += cluster.partial[bank][1]
+        return total
 
-    def grant(self, cycle, bank, event, cluster, secondary):
-        self.activity["grants"].append((cycle, bank, event, cluster))
-        self.grants_at[cycle] = self.grants_at.get(cycle, 0) + 1
-        event.neutral_next[bank] += 1
-        event.stats["granted"] += 1
-        event.stats["last_grant"] = cycle - event.start
-        event.stats["bank_last_grant"][bank] = cycle - event.start
+    # Pair p reads rank 2p on port A in N0 + p and rank 2p + 1 on port B in
+    # N0 + W + p, then decides both. Ranks at or above the cluster count
+    # are skipped, and a lone last rank keeps the pair's timing.
+    def neutral_pass(self, cycle, event):
+        offset = cycle - event.start
+        p = offset - N0
+        if 0 <= p < PAIRS and 2 * p < event.cluster_count:
+            cluster = event.ranked[2 * p]
+            self.pending_pairs[(event, p)] = [(cluster, self.neutral_read(cycle, event, cluster, "A"))]
+        p = offset - N0 - W
+        if 0 <= p < PAIRS and 2 * p < event.cluster_count:
+            sums = self.pending_pairs.pop((event, p))
+            if 2 * p + 1 < event.cluster_count:
+                cluster = event.ranked[2 * p + 1]
+                sums.append((cluster, self.neutral_read(cycle, event, cluster, "B")))
+            for cluster, total in sums:
+                self.evaluate(cycle, event, cluster, *total)
 
-        # every entry of the cluster must be applied before its read
-        if (cluster.sum, cluster.count) != (cluster.linked_sum, cluster.linked_count):
-            raise ScheduleError(f"event {event.number}: grant of cluster {cluster.link:#04x} in cycle "
-                                f"{cycle} reads sum {cluster.sum} of {cluster.linked_sum}")
-        if cluster.count >= 2:
+    def evaluate(self, cycle, event, cluster, total, count):
+        if (total, count) != (cluster.linked_sum, cluster.linked_count):
+            raise ScheduleError(f"event {event.number}: rank {cluster.rank} is decided in cycle {cycle} "
+                                f"on sum {total} of {count} links, {cluster.linked_sum} of "
+                                f"{cluster.linked_count} linked")
+        event.stats["evaluated"] += 1
+        self.activity["evaluations"].append((cycle, event, cluster, total, count))
+        if count >= 2:
             event.stats["shared"] += 1
-            self.count(cycle, SHARED_CLUSTERS)
-        if cluster.et > cluster.sum + event.config.neu_et_min:
-            word = make_candidate(cluster.et - cluster.sum, cluster.eta, cluster.phi,
-                                  TYPE_NEUTRAL, cluster.link)
+            self.delayed_counts.setdefault(cycle + SHARED_DELAY, []).append(SHARED_CLUSTERS)
+        if cluster.et > total + event.config.neu_et_min:
+            word = make_candidate(cluster.et - total, cluster.eta, cluster.phi, TYPE_NEUTRAL, cluster.link)
             event.stats["neutrals"] += 1
-            self.neutral_arrivals.setdefault(cycle + B, {})[bank] = (event, word)
+            self.activity["neutrals"].append((cycle + B, event, cluster))
+            self.neutral_arrivals.setdefault(cycle + B, []).append((event, word))
+
 
     def formatter_cycle(self, cycle, charged, neutrals):
         for event, word in charged + neutrals:
@@ -809,8 +757,6 @@ class Linker:
         if event is not None:
             stats = event.stats
             stats["sent"] += len(leaving)
-            if cycle < event.start + event.closed[0] + B:
-                stats["early_empty"] += 2 - len(leaving)
             if leaving:
                 if stats["first_pin"] is None:
                     stats["first_pin"] = cycle + 1
@@ -834,6 +780,9 @@ class Linker:
             raise ScheduleError(f"formatter holds {held[0]} charged and {held[1]} neutral candidates "
                                 f"after cycle {cycle}, more than {QC} and {QN}")
         self.held_peak = [max(peak, now) for peak, now in zip(self.held_peak, held)]
+        for owner in self.live:
+            for name, queue in (("charged_peak", self.charged_queue), ("neutral_peak", self.neutral_queue)):
+                owner.stats[name] = max(owner.stats[name], sum(1 for item in queue if item[0] is owner))
 
         if event is None:
             return 0
@@ -911,9 +860,182 @@ class Linker:
         return outputs[:cycles]
 
 
+
 # ---------------------------------------------------------------------------
-# Arithmetic self-test
+# Self-test
 # ---------------------------------------------------------------------------
+
+# Pin words of events given as (start, tracks, clusters), each item at its
+# position in the order of the 64 input cycles, two a cycle.
+def stimulus(events, length):
+    words = {}
+    for start, tracks, clusters in events:
+        words.setdefault(start, InputWord()).trk_start = 1
+        words[start].clu_start = 1
+        for stream, items in (("trk", tracks), ("clu", clusters)):
+            for position, data in enumerate(items):
+                if data is None:
+                    continue
+                word = words.setdefault(start + position // 2, InputWord())
+                half = position % 2
+                if stream == "trk":
+                    word.trk_valid |= 1 << half
+                    word.trk_data = tuple(data if h == half else word.trk_data[h] for h in (0, 1))
+                else:
+                    word.clu_valid |= 1 << half
+                    word.clu_data = tuple(data if h == half else word.clu_data[h] for h in (0, 1))
+    return [words[c].pack() if c in words else 0 for c in range(length)]
+
+
+def run_events(events, length=None):
+    length = length or max(start for start, _, _ in events) + L + 8
+    linker = Linker()
+    outputs = linker.run(stimulus(events, length), [], length)
+    return linker, outputs
+
+
+# (pin cycle, cand_valid, type and link of each valid half) of every word
+# with a valid half
+def pin_candidates(outputs):
+    seen = []
+    for pin, word in enumerate(outputs):
+        valid = word >> 128 & 3
+        if valid:
+            halves = [(word >> (64 * h + 38) & 7, word >> (64 * h + 41) & 0xFF) for h in (0, 1) if valid >> h & 1]
+            seen.append((pin, valid, halves))
+    return seen
+
+
+# pt of each neutral in the frame of the event started in cycle start
+def pin_neutrals(outputs, start):
+    found = {}
+    for pin in range(start + FRAME_FIRST, min(len(outputs), start + L + 1)):
+        for half in (0, 1):
+            data = outputs[pin] >> (64 * half) & ((1 << 64) - 1)
+            if outputs[pin] >> (128 + half) & 1 and data >> 38 & 7 == TYPE_NEUTRAL:
+                found[data >> 41 & 0xFF] = data & 0xFFFF
+    return found
+
+
+def schedule_self_test(expect):
+    centre = [-960 + 128 * b for b in range(BINS)]
+
+    def cluster_at(b, slot, et=60000):
+        return make_cluster(et, centre[b], -700 + 115 * slot)
+
+    def track_at(b, slot, pt, quality=15):
+        return make_track(pt, centre[b] + 1, -700 + 115 * slot + 1, quality=quality)
+
+    # constants against the bounds they must keep
+    expect("window array written before the first issue", INPUT_CYCLES - 1 + DW < IS, True)
+    expect("last issue before the next event's array write", IS + PAIRS - 1 < P + DW, True)
+    expect("link port-A reads end before N0", IS + PAIRS - 1 + A < N0, True)
+    expect("link port-B writes end before the neutral port-B reads", IS + PAIRS - 1 + A + W < N0 + W, True)
+    expect("neutral port-A reads end before the next event's links", N0 + PAIRS - 1 < P + IS + A, True)
+    expect("neutral port-B reads end before the next event's writes", N0 + W + PAIRS - 1 < P + IS + A + W, True)
+    expect("charged queue holds what arrives before the frame", 2 * (LEAVE_FIRST - IS - C) <= QC, True)
+    expect("neutral pair p in time for frame slot PAIRS + p", N0 + W + B <= LEAVE_FIRST + PAIRS, True)
+    expect("cluster reader done before the store is written again", N0 + PAIRS < 2 * P + 1, True)
+
+    # two full events at the full rate: one link a cluster, then both lanes
+    # of every pair on two clusters of bank 0
+    aims = (0, 2, 4, 6, 2, 4, 6, 0)
+    full = []
+    for k, pattern in enumerate((range(8), aims)):
+        clusters = [cluster_at(j // 8, j % 8, 60000 + j) for j in range(MAX_ITEMS)]
+        tracks = [track_at(j // 8, pattern[j % 8], 1 + j % 50) for j in range(MAX_ITEMS)]
+        full.append((8 + P * k, tracks, clusters))
+    try:
+        linker, outputs = run_events(full)
+    except ScheduleError as error:
+        expect("two full events at the full rate", str(error), None)
+    else:
+        for number, (start, _, _) in enumerate(full):
+            event = linker.events_log[number]
+            neutrals = sorted((cycle - start, cluster.rank) for cycle, owner, cluster in linker.activity["neutrals"]
+                              if owner is event)
+            charged = sorted((cycle - start, track.index) for cycle, owner, track in linker.activity["charged"]
+                             if owner is event)
+            expect(f"event {number}: neutral arrivals", neutrals,
+                   [(N0 + W + rank // 2 + B, rank) for rank in range(MAX_ITEMS)])
+            expect(f"event {number}: charged arrivals", charged,
+                   [(IS + index // 2 + C, index) for index in range(MAX_ITEMS)])
+            seen = [(pin - start, valid, halves) for pin, valid, halves in pin_candidates(outputs)
+                    if start + FRAME_FIRST <= pin <= start + L]
+            expect(f"event {number}: charged pins", [(pin, valid) for pin, valid, halves in seen[:PAIRS]],
+                   [(FRAME_FIRST + p, 3) for p in range(PAIRS)])
+            expect(f"event {number}: neutral pins", [(pin, halves) for pin, _, halves in seen[PAIRS:]],
+                   [(FRAME_FIRST + PAIRS + p, [(TYPE_NEUTRAL, (p // 4) << 4 | 2 * p % 8),
+                                               (TYPE_NEUTRAL, (p // 4) << 4 | (2 * p + 1) % 8)])
+                    for p in range(PAIRS)])
+            expect(f"event {number}: cand_last", outputs[start + L] >> 130 & 1, 1)
+        expect("charged queue peak of full events", linker.held_peak[0], QC)
+        expect("cluster FIFO peak of a full event", linker.events_log[0].stats["fifo_peak"], 2 * READ_LEAD)
+        expect("shared clusters of the bank 0 event", linker.events_log[1].stats["shared"], 64)
+        expect("pt of the bank 0 event", pin_neutrals(outputs, full[1][0])[0x02],
+               60002 - 2 - 5)
+
+    # T odd and C odd: the last pair has one track and one rank
+    odd = [(8, [track_at(3, s, 10 + s) for s in range(5)], [cluster_at(3, s) for s in range(3)])]
+    linker, outputs = run_events(odd)
+    expect("five tracks, three clusters", [(pin - 8, valid) for pin, valid, _ in pin_candidates(outputs)],
+           [(FRAME_FIRST, 3), (FRAME_FIRST + 1, 3), (FRAME_FIRST + 2, 1),
+            (N0 + W + B + 1, 3), (N0 + W + B + 2, 1)])
+    expect("lone last rank keeps its pair's time",
+           [cycle - 8 for cycle, _, _ in linker.activity["neutrals"]], [N0 + W + B] * 2 + [N0 + W + B + 1])
+
+    # no items at all
+    linker, outputs = run_events([(8, [], [])])
+    expect("empty event", (pin_candidates(outputs), outputs[8 + L] >> 130 & 1, linker.port_use), ([], 1, {}))
+
+    # Lane 0 links to slot 0 of bin 7 at distances 1, 2, 3 and 4, and both
+    # lanes meet on slot 1 in one pair. Track k has pT 10 + k.
+    lanes = [(0, None), (0, None), (None, None), (0, None), (None, None), (None, None), (0, None),
+             (None, None), (None, None), (None, None), (0, None), (1, 1), (2, 3)]
+    tracks = [track_at(7, 0 if slot is None else slot, 10 + k, quality=0 if slot is None else 15)
+              for k, slot in enumerate(aim for pair in lanes for aim in pair)]
+    linker, outputs = run_events([(8, tracks, [cluster_at(7, s) for s in range(4)])])
+    event = linker.events_log[0]
+    expect("forwarding distances of one lane", event.stats["forwards"], [0, 1, 1, 1])
+    expect("both lanes on one cluster", (event.stats["merged"], event.ranked[1].partial),
+           (1, [[32, 1], [33, 1]]))
+    expect("neutrals of the forwarding event", pin_neutrals(outputs, 8),
+           {0x70: 60000 - 90, 0x71: 60000 - 65, 0x72: 60000 - 34, 0x73: 60000 - 35})
+
+    # Pairs 61 to 63 of a full event link to ranks 0, 2 and 4 while the
+    # pass reads them on port A, so the reads take the sums in flight.
+    clusters = [cluster_at(j // 8, j % 8) for j in range(MAX_ITEMS)]
+    tracks = [track_at(j // 8, j % 8, 5, quality=0) for j in range(MAX_ITEMS - 6)]
+    tracks += [track_at(0, slot, 100 + slot) for slot in (0, 3, 2, 0, 0, 4)]
+    linker, outputs = run_events([(8, tracks, clusters)])
+    event = linker.events_log[0]
+    expect("neutral reads of sums in flight", event.stats["neutral_forwards"], [0, 1, 1, 2])
+    late = {(cycle - 8, bank, cluster.rank): distance for cycle, bank, port, owner, cluster, distance
+            in linker.activity["neutral_reads"] if port == "A" and cycle - 8 < N0 + 3 and distance}
+    expect("in-flight reads by cycle, bank and rank", late,
+           {(N0, 0, 0): 1, (N0, 1, 0): 2, (N0 + 1, 0, 2): 3, (N0 + 2, 1, 4): 3})
+    neutral_pts = pin_neutrals(outputs, 8)
+    expect("pt of the ranks linked last", [neutral_pts[link] for link in range(5)],
+           [60000 - 300, 60000, 60000 - 102, 60000 - 103, 60000 - 104])
+
+    # Three clusters in each even bin put the last rank of each and the
+    # first of the next in one cluster store SRAM, seven times. The reader
+    # then takes one rank every other cycle up to N0, so 12 are held.
+    clusters = [cluster_at(b, s) for b in range(0, BINS, 2) for s in range(3)]
+    clusters += [cluster_at(15, s) for s in range(CLU_SLOTS)]
+    linker, outputs = run_events([(8, [], clusters)])
+    event = linker.events_log[0]
+    expect("same-SRAM reads of the cluster reader", (event.stats["reader_singles"], event.stats["fifo_peak"]),
+           (7, 3 * READ_LEAD // 2))
+
+    # SHARED_CLUSTERS counts pair 1's shared rank 3 in its arrival cycle
+    tracks = [track_at(4, 3, 7), track_at(4, 3, 9)]
+    clusters = [cluster_at(4, s) for s in range(4)]
+    counted = []
+    for length in (8 + N0 + W + 1 + SHARED_DELAY, 8 + N0 + W + 1 + SHARED_DELAY + 1):
+        linker, _ = run_events([(8, tracks, clusters)], length)
+        counted.append(linker.counters[SHARED_CLUSTERS])
+    expect("SHARED_CLUSTERS counting cycle", counted, [0, 1])
 
 def self_test(wrong=False):
     failures = []
@@ -947,140 +1069,10 @@ def self_test(wrong=False):
     registers[REG_EDGE + 4 * 3] = 1000
     expect("bin of eta 0, one edge moved up", Config(registers).bin_of(0), 7)
 
-    # bank conflicts against merges, and entries past a full home queue;
-    # returns the slots of bin 4 whose secondary flag is set
-    def conflicts(slots, queued=(0, 0), cycle=100):
-        linker = Linker()
-        event = Event(0, 0, config)
-        targets = {slot: Cluster(0, 50, 0, 0, bin=4, slot=slot) for slot in slots}
-        filler = Cluster(0, 50, 0, 0, bin=9, slot=0)
-        for bank in range(BANKS):
-            linker.link_queue[bank].extend(LinkEntry(event, filler, [track]) for _ in range(queued[bank]))
-        arrivals = [(lane, event, Track(0, 10, 0, 0, 5), targets[slot]) for lane, slot in enumerate(slots)]
-        try:
-            linker.bank_cycle(cycle, arrivals)
-        except ScheduleError:
-            return "both full"
-        counted = linker.delayed_counts.get(cycle + CONFLICT_DELAY, []).count(BANK_CONFLICTS)
-        lengths = tuple(len(queue) for queue in linker.link_queue)
-        flagged = tuple(slot for slot, cluster in sorted(targets.items()) if cluster.secondary)
-        return counted, lengths, flagged, linker.counters[LINKS_DROPPED]
-
-    expect("conflict on bank 0", conflicts((0, 2)), (1, (1, 0), (), 0))
-    expect("conflict on bank 1", conflicts((1, 3)), (1, (0, 1), (), 0))
-    expect("merged pair", conflicts((0, 0)), (0, (0, 0), (), 0))
-    expect("one link on each bank", conflicts((0, 1)), (0, (0, 0), (), 0))
-    expect("lane 1 past a full queue", conflicts((0, 2), (15, 0)), (1, (15, 0), (2,), 0))
-    expect("both lanes past a full queue", conflicts((0, 2), (16, 0)), (1, (15, 1), (0, 2), 0))
-    expect("odd cluster past a full queue", conflicts((1,), (3, 16)), (0, (3, 15), (1,), 0))
-    expect("secondary entry in cycle 219", conflicts((1,), (3, 16), 219), (0, (3, 15), (1,), 0))
-    expect("secondary entry in cycle 220", conflicts((1,), (3, 16), 220), (0, (3, 15), (), 0))
-    expect("both queues full", conflicts((1,), (16, 16)), "both full")
-    probe = Cluster(0, 50, 0, 0, bin=4, slot=2)
-    filler = Cluster(0, 50, 0, 0, bin=4, slot=0)
-    linker = Linker()
-    linker.link_queue[0].extend(LinkEntry(Event(0, 0, config), filler, [track]) for _ in range(16))
-    linker.bank_cycle(100, [(0, Event(0, 0, config), Track(0, 33, 0, 0, 5), probe)])
-    expect("secondary entry applied at once", (probe.sum, probe.count), (33, 1))
-
-    # closing cycles and loader reads of a small event
-    event = Event(0, 0, config)
-    event.tracks[0] = [Track(0, 1, 0, 0, 5) for _ in range(3)]
-    event.clusters[2] = [Cluster(0, 50, 0, 0, bin=2, slot=s) for s in range(3)]
-    event.clusters[3] = [Cluster(0, 50, 0, 0, bin=3, slot=0)]
-    event.plan()
-    expect("R_0, R_14 and R_15", (event.closed[0], event.closed[14], event.closed[15]), (96, 110, 111))
-    expect("loader reads of pair 1", (event.loader_reads.get(77), event.loader_reads.get(78)),
-           ({(0, 0), (0, 1), (1, 0)}, {(0, 0)}))
-
-    # Grant rules of both banks in cycle 120. Bank 0's next cluster is in
-    # bin 3 and bank 1's in bin 4. The neutral queue holds held entries,
-    # and the banks granted once in each cycle of flight. Each bank's link
-    # queue holds entries given as (bin, cycles back to the first update of
-    # the entry's address or None, and the start of another event that owns
-    # the entry); the first is applied. A neighbour is a second cluster of
-    # the bin and bank, with its secondary flag set.
-    def grants(held=0, flight=(), queues=((), ()), secondary=(False, False), neighbour=(False, False),
-               closed=100, loader=()):
-        linker = Linker()
-        event = Event(0, 0, config)
-        for bank in range(BANKS):
-            cluster = Cluster(0, 500, 0, 0, bin=3 + bank, slot=bank)
-            cluster.secondary = secondary[bank]
-            event.clusters[cluster.bin] = [cluster]
-            if neighbour[bank]:
-                event.clusters[cluster.bin].append(Cluster(0, 500, 0, 0, bin=3 + bank, slot=bank + 2,
-                                                           secondary=True))
-            event.neutral_order[bank] = list(event.clusters[cluster.bin])
-        event.closed = [100] * BINS
-        event.closed[3:5] = [closed, closed]
-        event.loader_reads = {121: set(loader)}
-        linker.live.append(event)
-        for bank, entries in enumerate(queues):
-            for b, back, *owner in entries:
-                target = Cluster(0, 500, 0, 0, bin=b, slot=2 + bank)
-                if back is not None:
-                    target.first_update[0] = 120 - back
-                entry_event = Event(1, owner[0], config) if owner else event
-                linker.link_queue[bank].append(LinkEntry(entry_event, target, [track]))
-        linker.neutral_queue.extend((event, 0) for _ in range(held))
-        for cycle in flight:
-            linker.grants_at[cycle] = linker.grants_at.get(cycle, 0) + 1
-        linker.grant_cycle(120, linker.bank_cycle(120, []))
-        reasons = [next((reason for reason, banks in event.stats["waits"].items() if banks[bank]), None)
-                   for bank in range(BANKS)]
-        return tuple(event.neutral_next + reasons)
-
-    # The neutral queue fills are written from QN, unlike the other
-    # expectations, so that its size is set in one place.
-    reading = [(9, 4)]
-    expect("both banks, two free entries", grants(held=QN - 2), (1, 1, None, None))
-    expect("one free entry goes to bank 0", grants(held=QN - 1), (1, 0, None, "queue"))
-    expect("one free entry, bank 0's apply reads", grants(held=QN - 1, queues=(reading, ())), (0, 1, "link", None))
-    expect("no free entry", grants(held=QN), (0, 0, "queue", "queue"))
-    expect("grant of cycle 114 arrived", grants(held=QN - 4, flight=(114, 115, 119)), (1, 1, None, None))
-    expect("grants of cycles 115 and 119 in flight", grants(held=QN - 3, flight=(114, 115, 119)),
-           (1, 0, None, "queue"))
-    expect("bank 0 reads a secondary sum", grants(secondary=(True, False)), (1, 0, None, "port"))
-    expect("bank 1 reads a secondary sum", grants(secondary=(False, True)), (1, 0, None, "port"))
-    expect("secondary flag of another cluster of the bin", grants(neighbour=(True, True)), (1, 1, None, None))
-    expect("loader on the SRAM of bank 0's cluster", grants(loader=[(1, 0)]), (0, 1, "loader", None))
-    expect("loader on another SRAM", grants(loader=[(0, 0), (1, 1)]),
-           (1, 0, None, "loader") if wrong else (1, 1, None, None))
-    expect("bin not closed", grants(closed=121), (0, 0, "closed", "closed"))
-
-    linker = Linker()
-    faint = Cluster(0, 3, 0, 0, bin=3, slot=0)
-    linker.grant(116, 0, Event(0, 0, config), faint, False)
-    expect("grant without a neutral holds an entry",
-           (len(linker.neutral_arrivals), linker.neutral_room(120), linker.neutral_room(122)), (0, QN - 1, QN))
-
-    # applies beside grants: first updates, forwarding distances 1 to 3, a
-    # read of the macro from distance 4, and entries of an event that no
-    # longer owns the flags
-    expect("apply of a first update beside a grant", grants(queues=([(9, None)], ())), (1, 1, None, None))
-    expect("apply forwarded from 3 back beside a grant", grants(queues=([(9, 3)], ())), (1, 1, None, None))
-    expect("apply that reads blocks the grant", grants(queues=(reading, ())), (0, 1, "link", None))
-    expect("apply that reads on bank 1", grants(queues=((), reading)), (1, 0, None, "link"))
-    expect("apply in cycle 219 of its event reads", grants(queues=([(9, 4, -99)], ())), (0, 1, "link", None))
-    expect("apply in cycle 220 of its event never reads", grants(queues=([(9, 4, -100)], ())),
-           (1, 1, None, None))
-    expect("applied entry of the neutral's bin", grants(queues=([(3, None)], ())), (0, 1, "link", None))
-    expect("queued entry of the neutral's bin", grants(queues=([(9, None), (3, 1)], ())), (0, 1, "link", None))
-    expect("queued entry of the bin of another event", grants(queues=([(9, None), (3, None, -128)], ())),
-           (1, 1, None, None))
-
-    # the same on the other bank under a secondary read
-    expect("secondary read beside an apply without a read",
-           grants(queues=((), [(9, 2)]), secondary=(True, False)), (1, 0, None, "port"))
-    expect("secondary read against an apply that reads",
-           grants(queues=((), reading), secondary=(True, False)), (0, 0, "secondary", "link"))
-    expect("secondary read against a queued entry of its bin",
-           grants(queues=((), [(9, None), (3, None)]), secondary=(True, False)), (0, 1, "secondary", None))
-    expect("bank 1 secondary read against bank 0's apply that reads",
-           grants(queues=(reading, ()), secondary=(False, True)), (0, 0, "link", "secondary"))
-    expect("bank 1 secondary read beside bank 0's queued bin 3",
-           grants(queues=([(9, None), (3, None)], ()), secondary=(False, True)), (0, 1, "link", None))
+    try:
+        schedule_self_test(expect)
+    except ScheduleError as error:
+        expect("schedule runs", str(error), None)
 
     # memory test start rules and status
     def test_run(markers, write, reads=(), data=1, length=5600):
@@ -1111,8 +1103,6 @@ def self_test(wrong=False):
     def formatter(steps, held=((), ())):
         linker = Linker()
         events = [Event(0, 0, config), Event(1, 128, config)]
-        for event in events:
-            event.closed = [100] * BINS
         linker.live.extend(events)
         linker.charged_queue.extend((events[k], word) for k, word in held[0])
         linker.neutral_queue.extend((events[k], word) for k, word in held[1])
@@ -1141,9 +1131,9 @@ def self_test(wrong=False):
            formatter([(219, [(1, 0xC5), (1, 0xC6)], []), (220, [], []), (223, [], []), (224, [], [])],
                      held=((), neutral_six[:3])),
            ([(0, 3, 0xA1, 0xA2), (0, 1, 0xA3, 0), (1, 0, 0, 0), (0, 3, 0xC5, 0xC6)], 0))
-    expect("charged queue full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * 9, ())),
+    expect("charged queue full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * (QC - 1), ())),
            ([(0, 0, 0, 0)], 0))
-    expect("charged queue past full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * 10, ())), "error")
+    expect("charged queue past full", formatter([(200, [(1, 0xC5)], [])], held=([(1, 0xC6)] * QC, ())), "error")
     expect("neutral queue full", formatter([(150, [], neutral_six[:2])], held=((), [(0, 0xA7)] * QN)),
            ([(0, 3, 0xA7, 0xA7)], 0))
     expect("neutral queue past full", formatter([(150, [], neutral_six[:3])], held=((), [(0, 0xA7)] * QN)),
