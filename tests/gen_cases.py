@@ -39,6 +39,10 @@ RACE_MARGIN = 3
 TIMED_LEAD = 40
 TIMED_KINDS = {1: 8, 3: 9, 2: 10}
 
+# The one counter that can count in consecutive cycles on purpose: one
+# shared cluster a neutral pair, from N0 + W + SHARED_DELAY.
+RACING_COUNTER = model.SHARED_CLUSTERS
+
 
 # ---------------------------------------------------------------------------
 # Geometry under the reset edges
@@ -76,6 +80,7 @@ class Case:
         self.next_access = 0
         self.require_clean = False
         self.promise = False
+        self.report = False
         self.release_probes = set()
         self.release_starts = set()
         self.racing = []
@@ -274,9 +279,45 @@ def case_workload():
     return case
 
 
+# Eight clusters in every bin in bin order, so rank r is slot r mod 8 of
+# bin r / 8, and 122 unlinked tracks ahead of six that arrive in input
+# cycles 61 to 63. Those six (pairs 61 to 63) link to the given slots of
+# bin 0, so their updates of ranks 0, 2 and 4 are in flight when the
+# neutral pass reads them on port A in N0 to N0 + 2.
+def in_flight_event(slots, seed):
+    rng = random.Random(seed)
+    clusters = [make_cluster(60000 + rng.randint(0, 5000), bin_eta(j // 8, 40 + rng.randint(0, 40)),
+                             -700 + 115 * (j % 8) + rng.randint(0, 5)) for j in range(128)]
+    tracks = [make_track(rng.randint(1, 100), bin_eta(j // 8, 40 + rng.randint(0, 40)), rng.randint(-720, 719),
+                         quality=0) for j in range(128 - len(slots))]
+    for slot in slots:
+        target = clusters[slot]
+        tracks.append(make_track(rng.randint(1, 2000), model.signed(target >> 16, 11) + 1,
+                                 model.signed(target >> 27, 11) - 1, quality=15))
+    return tracks, clusters
+
+
+IN_FLIGHT_SLOTS = [(0, 3, 2, 0, 0, 4), (2, 4, 0, 2, 4, 0)]
+
+
+def forwarding_check(linker, outputs):
+    totals = {"forwards": [0] * (model.W + 1), "neutral_forwards": [0] * (model.W + 1), "merged": 0}
+    for event in framed_events(linker):
+        for name in ("forwards", "neutral_forwards"):
+            totals[name] = [a + b for a, b in zip(totals[name], event.stats[name])]
+        totals["merged"] += event.stats["merged"]
+    problems = []
+    for name in ("forwards", "neutral_forwards"):
+        if not all(totals[name][1:]):
+            problems.append(f"{name} by distance {totals[name][1:]}, every distance expected")
+    if not totals["merged"]:
+        problems.append("no pair with both lanes on one cluster")
+    return problems
+
+
 def case_forwarding():
-    case = Case("forwarding", "accumulator forwarding distances 1 to 3, merged lanes, "
-                "accumulator clearing by parity")
+    case = Case("forwarding", "accumulator forwarding distances 1 to 3 in one lane, both lanes on one "
+                "cluster, neutral reads of sums in flight, accumulator clearing by parity")
     far = 500
 
     def bin8_cluster(phi):
@@ -316,31 +357,23 @@ def case_forwarding():
                    [make_cluster(60000, 192, phis9[n]) for n in order9]
         return tracks, clusters
 
-    def late_event():
-        # unlinked tracks in bins 0 to 3 hold issue back, so the neutral pass
-        # runs after the next event, of the other parity, has started
-        tracks = []
-        for b in range(4):
-            tracks += [make_track(30 + i, bin_eta(b), -700 + 50 * i, quality=2) for i in range(24)]
-        clusters = []
-        for b in (14, 15):
-            clusters += [make_cluster(50000 + 100 * s, bin_eta(b), -600 + 100 * s) for s in range(12)]
-        for b in (14, 15):
-            for i in range(16):
-                s = (i * 5) % 12
-                tracks.append(make_track(1 << (i % 12), bin_eta(b) + 3, -600 + 100 * s + 2, quality=3))
-        return tracks, clusters
-
     start = 100
     for k in range(4):
-        tracks, clusters = early_event() if k % 2 == 0 else late_event()
+        tracks, clusters = early_event() if k % 2 == 0 else in_flight_event(IN_FLIGHT_SLOTS[k // 2], 500 + k)
         case.event(start + 128 * k, tracks, clusters)
+    case.notes.append("events 0 and 2: bins 8 and 9, lane pairs in arrival order with one lane's links to one "
+                      "cluster at distances 1, 2, 3 and 4, and pairs with both lanes on one cluster; pT of the "
+                      "k-th link to a cluster is 2^k, so every sum tells which links it holds")
+    case.notes.append("events 1 and 3: 128 clusters and 128 tracks, the last six tracks (input cycles 61 to 63) "
+                      f"linked to bin 0 slots {IN_FLIGHT_SLOTS[0]} and {IN_FLIGHT_SLOTS[1]}, whose updates are "
+                      "in flight when the neutral pass reads ranks 0, 2 and 4")
+    case.checks.append(forwarding_check)
     return case
 
 
 def case_limits():
-    case = Case("limits", "bin overflow, lone and early markers, stray items, phi wrap, "
-                "links past a full queue, neutrals without a grant and left at the frame end")
+    case = Case("limits", "bin overflow, lone and early markers, stray items, phi wrap, window edges at bins 0 "
+                "and 15, items in the last input cycle, and each event's own threshold in its last neutral pair")
 
     # overflow and phi wrap
     s0 = 60
@@ -371,7 +404,7 @@ def case_limits():
     case.item(s0 + 230, "clu", 0, make_cluster(7, 0, 0))
     case.item(s0 + 231, "clu", 1, make_cluster(8, 0, 0))
 
-    # one bank saturated by links, so entries go to the other bank and grants wait
+    # every link of a full event on bank 0 clusters of four bins
     tracks = []
     clusters = []
     for b in (7, 8, 9, 10):
@@ -386,8 +419,8 @@ def case_limits():
     case.item(s1 + 64, "trk", 0, make_track(9, 0, 0, quality=3))
     case.item(s1 + 65, "clu", 1, make_cluster(9, 0, 0))
     case.marker(s1 + 127)
-    case.notes.append("event 1: 128 tracks all linked into bank 0 of bins 7 to 10, many of them "
-                      "queued in bank 1 for secondary sums")
+    case.notes.append("event 1: 128 tracks of bins 7 to 10, each linked to an even slot of its own bin, "
+                      "with 48 clusters; markers and stray items around it")
 
     # start exactly 128 cycles after event 1, one cycle after a rejected marker
     s2 = s1 + 128
@@ -396,13 +429,13 @@ def case_limits():
     case.notes.append("event 2: accepted exactly 128 cycles after event 1, 128 unlinked tracks "
                       "and 128 clusters, every neutral sent in the slots after the charged candidates")
 
-    # slow sweep, neutral pass cut short
+    # window edges, with the linked items in the last input cycles
     s3 = s2 + 128
-    tracks, clusters = slow_sweep_event()
-    case.event(s3, tracks, clusters)
-    case.notes.append("event 3: a slow sweep whose last bins load bank 0 with links, so the "
-                      "neutral pass starts late, some clusters get no grant by cycle 218 and some "
-                      "neutrals are still in the formatter after cycle 223")
+    tracks, clusters = edge_event()
+    case.event(s3, tracks, clusters, range(128 - len(tracks), 128), range(128 - len(clusters), 128))
+    case.notes.append("event 3: tracks of bins 0 and 15 linked across and inside the window edges, tracks at eta "
+                      "-1024 and 1023, clusters of bins 0, 1, 14 and 15; every item in the last input cycles, "
+                      "the last cluster in cycle 63, whose window array write is the last before the first issue")
 
     # nearest cluster in the last four window slots against the rest
     s4 = s3 + 128
@@ -410,50 +443,52 @@ def case_limits():
     case.notes.append("event 4: both lanes choose between a cluster of bin b and one in slot 8 of bin b+1, "
                       "at equal d2 (2 and 2) and at d2 9 against 10; the bin b cluster wins both")
 
-    # last grants still in flight when the next event's pass opens
+    # last neutral pair decided in the next event's link pass
     s5 = s4 + 256
     s6 = s5 + 128
     s7 = s6 + 256
     s8 = s7 + 128
-    case.event(s5, *late_pass_event(bank=0, last_et=100))
+    case.event(s5, *late_pair_event(last_et=100))
     case.event(s6, *threshold_event(200))
-    case.event(s7, *late_pass_event(bank=1, last_et=300))
+    case.event(s7, *late_pair_event(last_et=300))
     case.event(s8, *threshold_event(400))
     case.scheduled_write(s4 + GUARD, REG_NEU_ET_MIN, 200)
     commits = [case.scheduled_write(s5 + GUARD, REG_COMMIT, 1)]
     case.scheduled_write(s6 + GUARD, REG_NEU_ET_MIN, 400)
     commits.append(case.scheduled_write(s7 + GUARD, REG_COMMIT, 1))
-    case.checks.append(late_grant_check((5, 7)))
-    case.notes.append("events 5 and 7: slow sweeps whose bin 15 links fill the queue of bank 0 (event 5) or "
-                      "bank 1 (event 7), so that bank grants its last five clusters in cycles 214 to 218 while "
-                      "the formatter is idle; the last, slot 8 or 9 of bin 15, has no link and et 100 or 300")
+    case.checks.append(late_pair_check((5, 7)))
+    case.notes.append("events 5 and 7: 128 unlinked tracks and 128 clusters, every cluster below any threshold "
+                      "but the last two ranks (slots 6 and 7 of bin 15, et 100 or 300 and one more), decided "
+                      f"in cycle {model.N0 + model.W + model.PAIRS - 1}, in the link pass of the event after")
     case.notes.append(f"NEU_ET_MIN 200 committed at {commits[0]}, in event 5, and 400 at {commits[1]}, in event 7, "
                       f"so events 5 to 8 take 8, 200, 200 and 400")
-    case.notes.append("events 6 and 8: clusters at NEU_ET_MIN and one above, without links and less linked pT; "
-                      "bin 0 issues in one cycle, so each opens its pass in cycle 221 of the event before, "
-                      "with that event's grants of cycle 218 in flight")
+    case.notes.append("events 6 and 8: clusters at NEU_ET_MIN and one above, without links and less linked pT")
     return case
 
 
-# A slow sweep whose bin 15 tracks all link into four clusters of one bank,
-# two a cycle, so the bank's queue holds entries of bin 15 until cycle 213
-# and its last five clusters are granted in cycles 214 to 218. The last of
-# them, slot 8 or 9 of bin 15, has no link. Bins 0 to 13 form no neutral,
-# and bins 0 to 3 issue and load in one cycle each, so R_0 is 95.
-def late_pass_event(bank, last_et):
-    unlinked = [0, 2, 0, 16, 0, 16, 0, 16, 0, 16, 0, 16, 0, 16]
-    cluster_counts = [0, 2, 2, 2, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 4, 10]
-    clusters = []
-    for b, count in enumerate(cluster_counts):
-        for s in range(count):
-            et = 4 if b < 14 else last_et if (b, s) == (15, 8 + bank) else 5000 + 10 * s
-            clusters.append(make_cluster(et, bin_eta(b), -700 + 110 * s))
-    tracks = []
-    for b, count in enumerate(unlinked):
-        tracks += [make_track(40 + i, bin_eta(b), 600 + i, quality=0) for i in range(count)]
-    for i in range(128 - len(tracks)):
-        slot = bank + 2 * (i % 4)
-        tracks.append(make_track(40 + i, bin_eta(15) + 2, -700 + 110 * slot + 1, quality=2))
+# Clusters of bins 0, 1, 14 and 15 and tracks of bins 0 and 15 under the
+# reset edges (-896 and 896 the outer ones). Each edge track lies 20 units
+# from a cluster of the neighbouring bin and 100 from those of its own.
+def edge_event():
+    clusters = [make_cluster(5000 + 10 * s, -1000, -600 + 200 * s) for s in range(3)]
+    clusters += [make_cluster(5100 + 10 * s, -880, -600 + 200 * s) for s in range(3)]
+    clusters += [make_cluster(5200 + 10 * s, 880, -600 + 200 * s) for s in range(3)]
+    clusters += [make_cluster(5300 + 10 * s, 1000, -600 + 200 * s) for s in range(3)]
+    tracks = [make_track(30, -1024, 0, quality=3), make_track(31, 1023, 0, quality=3)]
+    for s in range(3):
+        tracks += [make_track(40 + s, -900, -600 + 200 * s + 2, quality=3),
+                   make_track(50 + s, -1000, -600 + 200 * s - 3, quality=3),
+                   make_track(60 + s, 900, -600 + 200 * s + 2, quality=3),
+                   make_track(70 + s, 1000, -600 + 200 * s - 3, quality=3)]
+    return tracks, clusters
+
+
+# A full event whose clusters are all below any threshold but the last two
+# ranks, slots 6 and 7 of bin 15.
+def late_pair_event(last_et):
+    clusters = [make_cluster(4, bin_eta(j // 8), -700 + 110 * (j % 8)) for j in range(126)]
+    clusters += [make_cluster(last_et + k, bin_eta(15), -700 + 110 * (6 + k)) for k in range(2)]
+    tracks = [make_track(40 + i, bin_eta(i // 8), 600 + i % 100, quality=0) for i in range(128)]
     return tracks, clusters
 
 
@@ -464,34 +499,30 @@ def threshold_event(threshold):
     return tracks, clusters
 
 
-# The next event's first bin closes in cycle 223 of this one, the earliest
-# possible, so its pass opens in cycle 221, while the item and sums of this
-# event's grants of cycle 218 are still on their way to the neutral stage.
-# Those grants must keep their own event's threshold and parity. Their
-# neutrals lie between the two events' thresholds and must be on the pins
-# in their own frame.
-def late_grant_check(numbers):
+# The last pair of a full event is decided in cycle N0 + W + 63, when the
+# next event, of the other parity and with another threshold, is in its
+# link pass. The pair must keep its own event's threshold, and its
+# neutrals, between the two thresholds, must be on the pins in its frame.
+def late_pair_check(numbers):
     def check(linker, outputs):
         problems = []
+        last = model.N0 + model.W + model.PAIRS - 1
         for number in numbers:
             event, following = linker.events_log[number], linker.events_log[number + 1]
             low, high = event.config.neu_et_min, following.config.neu_et_min
-            if following.start + following.closed[0] != event.start + model.LEAVE_LAST:
-                problems.append(f"event {number + 1}: first bin closes in cycle "
-                                f"{following.start + following.closed[0] - event.start} of event {number}")
-            late = [cluster for cycle, _, owner, cluster in linker.activity["grants"]
-                    if owner is event and cycle == event.start + model.NEUTRAL_LAST]
-            if not late:
-                problems.append(f"event {number}: no grant in cycle {model.NEUTRAL_LAST}")
+            decided = [(cycle, cluster) for cycle, owner, cluster, _, _ in linker.activity["evaluations"]
+                       if owner is event and cluster.rank >= 126]
+            if [cycle - event.start for cycle, _ in decided] != [last, last] or following.start > event.start + last:
+                problems.append(f"event {number}: last pair decided in {[c - event.start for c, _ in decided]}, "
+                                f"the next event from {following.start - event.start}")
             found = frame_candidates(event, outputs)
-            for cluster in late:
-                pt = cluster.et - cluster.sum
+            for _, cluster in decided:
+                pt = cluster.et - cluster.linked_sum
                 if not low < pt <= high:
-                    problems.append(f"event {number}: neutral of cycle {model.NEUTRAL_LAST} has pt {pt}, not "
-                                    f"above {low} and up to {high}")
+                    problems.append(f"event {number}: rank {cluster.rank} has pt {pt}, not above {low} and up "
+                                    f"to {high}")
                 if (model.TYPE_NEUTRAL, pt, cluster.eta, cluster.phi, cluster.link) not in found:
-                    problems.append(f"event {number}: neutral of cluster {cluster.link:#04x} granted in cycle "
-                                    f"{model.NEUTRAL_LAST} is not in its frame")
+                    problems.append(f"event {number}: neutral of cluster {cluster.link:#04x} is not in its frame")
         return problems
     return check
 
@@ -509,94 +540,9 @@ def window_edge_event():
         tracks += [make_track(40 + lane, *track, quality=2) for lane in range(2)]
     return tracks, clusters
 
-
-def slow_sweep_event():
-    track_counts = [0, 13, 0, 13, 0, 13, 0, 13, 0, 13, 0, 13, 0, 13, 6, 31]
-    cluster_counts = [0, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 12]
-    targets = [(b, s) for b in (14, 15) for s in range(0, 12, 2)]
-    tracks = []
-    clusters = []
-    for b in range(16):
-        clusters += [make_cluster(5000 + 10 * s, bin_eta(b), -700 + 110 * s) for s in range(cluster_counts[b])]
-    for b in range(16):
-        for i in range(track_counts[b]):
-            if b >= 14:
-                # both lanes into bank 0, on different clusters
-                tb, ts = targets[(i + 5 * (b - 14)) % len(targets)]
-                tracks.append(make_track(40 + i, bin_eta(tb) + 2 * (b - tb), -700 + 110 * ts + 1, quality=2))
-            else:
-                tracks.append(make_track(40 + i, bin_eta(b), 600 + (i % 100), quality=0))
-    return tracks, clusters
-
-
-def worst_sweep(seed, rounds, restarts):
-    rng = random.Random(seed)
-
-    def end(tc, cc):
-        return model.sweep_schedule(tc, cc)["issue_end"][15]
-
-    def random_counts(total, cap):
-        counts = [0] * 16
-        for _ in range(total):
-            b = rng.randrange(16)
-            while counts[b] >= cap:
-                b = rng.randrange(16)
-            counts[b] += 1
-        return counts
-
-    # tracks on odd bins and clusters loading six cycles a pair
-    structured = ([1, 21, 0, 15, 0, 15, 0, 15, 0, 15, 0, 15, 0, 15, 7, 9],
-                  [4, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4, 12, 4])
-    best = (end(*structured), list(structured[0]), list(structured[1]))
-    for _ in range(rounds):
-        tc = random_counts(rng.randint(0, 128), 32)
-        cc = random_counts(rng.randint(0, 128), 12)
-        e = end(tc, cc)
-        if e > best[0]:
-            best = (e, tc, cc)
-
-    # hill climbing by moving, adding or removing single items
-    for restart in range(restarts):
-        if restart % 2 == 0:
-            e, tc, cc = best
-        else:
-            tc, cc = random_counts(128, 32), random_counts(rng.randint(40, 128), 12)
-        tc = list(tc)
-        cc = list(cc)
-        e = end(tc, cc)
-        for _ in range(4000):
-            counts, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
-            src = rng.randrange(16)
-            dst = rng.randrange(16)
-            move = rng.random()
-            if move < 0.8:
-                if counts[src] == 0 or counts[dst] >= cap or src == dst:
-                    continue
-                change = ((src, -1), (dst, 1))
-            elif move < 0.9:
-                if counts[dst] >= cap or sum(counts) >= 128:
-                    continue
-                change = ((dst, 1),)
-            else:
-                if counts[src] == 0:
-                    continue
-                change = ((src, -1),)
-            for b, step in change:
-                counts[b] += step
-            trial = end(tc, cc)
-            if trial >= e:
-                e = trial
-            else:
-                for b, step in change:
-                    counts[b] -= step
-        if e > best[0]:
-            best = (e, list(tc), list(cc))
-    return best
-
-
 def case_banks():
-    case = Case("banks", "cluster store banking with one bin and slot parity, and neutral "
-                "reads against link updates")
+    case = Case("banks", "cluster store banking with one bin and slot parity, and cluster reader "
+                "pairs in one store SRAM")
     rng = random.Random(2002)
     parity_bins = (0, 4, 8, 12)
 
@@ -637,63 +583,58 @@ def case_banks():
                       "40 to 63, both clusters of a cycle on one slot parity; event 0 leaves "
                       "different clusters in the same store rows")
 
-    # neutral grants that meet link updates
-    tracks = []
-    clusters = []
-    for b in range(2, 14):
-        clusters += [make_cluster(600 + 40 * s, bin_eta(b), -600 + 200 * s) for s in range(6)]
-        for i in range(10):
-            target = i % 6
-            tracks.append(make_track(15 + i, bin_eta(b) + 2, -600 + 200 * target + 3, quality=1))
-    case.event(start + 384, tracks, clusters,
-               spread_positions(rng, len(tracks)), spread_positions(rng, len(clusters)))
-    tracks, clusters = uniform_event(8, 8, linked=True, seed=3)
-    late_bins = [b for b in range(16) for _ in range(8)]
-    for index, b in enumerate(late_bins):
-        if b >= 13:
-            slot = index % 8
-            target = 2 * ((slot + b) % 4)
-            tracks[index] = make_track(25 + slot, bin_eta(b, 60), -700 + 110 * target + 4, quality=1)
-    case.event(start + 512, tracks, clusters)
-    case.notes.append("event 3: links to both banks from every bin; event 4: the last three bins "
-                      "link into bank 0 only, so bank 0 applies links while the neutral pass runs "
-                      "and its grants wait while bank 1 grants")
+    # Odd counts with the next bin empty put the last rank of a bin and the
+    # first of the next non-empty one in one cluster store SRAM.
+    for k, counts in enumerate(READER_COUNTS):
+        tracks, clusters = counted_event(rng, counts)
+        case.event(start + 384 + 128 * k, tracks, clusters,
+                   spread_positions(rng, len(tracks)), spread_positions(rng, len(clusters)))
+    case.notes.append("events 3 to 5, one every 128 cycles: cluster counts by bin "
+                      + "; ".join(" ".join(str(c) for c in counts) for counts in READER_COUNTS)
+                      + ", so the cluster reader takes one rank instead of two in 7, 3 and 7 cycles; "
+                      "each with 128 tracks linked to clusters of their own bin where it has any")
 
     def check(linker, outputs):
-        reads, forwards = applies_beside_grants(linker)
-        if not reads or not forwards:
-            return [f"{len(reads)} applies that read from 4 cycles back and {len(forwards)} forwarded from "
-                    "3 cycles back beside a grant, at least one of each expected"]
+        singles = [event.stats["reader_singles"] for event in framed_events(linker)][3:]
+        if singles != [reader_singles(counts) for counts in READER_COUNTS] or max(singles) != 7:
+            return [f"cluster reader single reads {singles}"]
         return []
 
     case.checks.append(check)
     return case
 
 
-# Applies in a cycle with a grant whose address was updated once before by
-# its event: 4 cycles back, so the apply reads while a grant of another bin
-# goes ahead, or 3 cycles back, so the sum is forwarded. Returns the cycles
-# of each.
-def applies_beside_grants(linker):
-    granted = {}
-    for cycle, _, event, cluster in linker.activity["grants"]:
-        granted.setdefault(cycle, []).append((event, cluster.bin))
-    history = {}
-    reads = []
-    forwards = []
-    for cycle, _, entry, owner, read in linker.activity["applies"]:
-        if not owner:
-            continue
-        key = (id(entry.cluster), entry.part)
-        before = history.setdefault(key, [])
-        others = [pair for pair in granted.get(cycle, []) if pair != (entry.event, entry.cluster.bin)]
-        if before == [cycle - 4] and read and others:
-            reads.append(cycle)
-        if before == [cycle - 3] and not read and cycle in granted:
-            forwards.append(cycle)
-        before.append(cycle)
-    return reads, forwards
+READER_COUNTS = [
+    [3, 0, 5, 0, 7, 0, 9, 0, 11, 0, 1, 0, 3, 0, 5, 12],
+    [12, 0, 11, 0, 12, 1, 0, 9, 0, 7, 12, 0, 12, 0, 11, 0],
+    [0, 11, 0, 11, 0, 11, 0, 11, 0, 11, 0, 11, 0, 11, 0, 11],
+]
 
+
+# Same-SRAM rank pairs from the bin counts alone: c_b odd and the next
+# non-empty bin of b's parity.
+def reader_singles(counts):
+    filled = [b for b in range(16) if counts[b]]
+    return sum(1 for b, following in zip(filled, filled[1:]) if counts[b] % 2 and (following - b) % 2 == 0)
+
+
+# Clusters by bin count, 115 apart in phi, and 128 tracks each within 4 of
+# a cluster of its own bin, or unlinked in a bin without clusters.
+def counted_event(rng, counts):
+    clusters = []
+    sites = []
+    for b, count in enumerate(counts):
+        for slot in range(count):
+            site = (bin_eta(b, 40 + rng.randint(0, 40)), -700 + 115 * slot + rng.randint(0, 10))
+            sites.append((b, site))
+            clusters.append(make_cluster(2000 + rng.randint(0, 3000), *site))
+    tracks = []
+    for k in range(128):
+        b, (eta, phi) = sites[k % len(sites)]
+        tracks.append(make_track(rng.randint(1, 200), eta + rng.randint(-4, 4), phi + rng.randint(-4, 4),
+                                 quality=rng.randint(1, 15)))
+    rng.shuffle(clusters)
+    return tracks, clusters
 
 def case_full():
     case = Case("full", "full events of 128 tracks and 128 clusters, counts against the drop counters")
@@ -713,8 +654,8 @@ def case_full():
                    "event 1: all in bins 6 to 9, 80 clusters overflow, tracks linked",
                    "event 2: uniform, 8 and 8 in every bin, no track linked",
                    "event 3: all in bins 6 to 9, no track linked",
-                   "For every event, sent = tracks held + neutrals formed - neutrals left at the frame end, "
-                   "and neutrals formed + clusters without a grant + clusters below threshold = clusters held."]
+                   "For every event, sent = tracks held + neutrals formed, and every held cluster is decided "
+                   "once in the neutral pass."]
     return case
 
 
@@ -798,11 +739,9 @@ def case_config():
     case.notes.append("COUNTER_CLEAR after event 7; the final counters hold event 8 only")
     return case
 
-
 def case_resets():
     case = Case("resets", "core reset and APB reset alone in mid-traffic, accesses during "
-                "and right after each; link entries of a closed bin below the read index of a link "
-                "queue that a core reset has emptied")
+                "and right after each, and an event of the same parity from the first cycle after a release")
     rng = random.Random(4004)
     setting = {REG_WIN_ETA: 60, REG_WIN_PHI: 60, REG_NEU_ET_MIN: 30, REG_EDGE + 4 * 7: 40}
     for address, value in setting.items():
@@ -812,7 +751,7 @@ def case_resets():
     case.event(80, *jet_event(rng, 60, 50))
     case.event(208, *jet_event(rng, 70, 45))
 
-    # core reset while event 2 waits for its sweep
+    # core reset after the inputs of event 2, ahead of its first issue
     s2 = 600
     tracks, clusters = jet_event(rng, 16, 16)
     case.event(s2, tracks, clusters)
@@ -865,18 +804,15 @@ def case_resets():
                       f"in cycle {reset + length + 1}, the last before the release, is ignored, and the "
                       f"start at {s7} is event 0")
 
-    # a wrap event on an empty link queue
+    # the same parity again after a reset, from the first input cycle
     reset = s7 + model.L + GUARD + 20
     case.core_reset(reset, length)
-    s8 = reset + length + model.RESET_RELEASE + GUARD + 1
-    case.event(s8, *wrap_event(4))
-    case.notes.append(f"core reset at {reset} for {length} cycles after the frame of event 0; the start at {s8} "
-                      "is event 0 again, in the reset configuration, and carries the wrap event of the linkburst "
-                      "run with 4 merged entries of bin 2, so bin 13's entries are the 17th and 18th that bank 0 "
-                      "takes after the reset")
-    case.checks.append(release_wrap_check(case, s8))
+    s8 = case.release_start(reset, length, *in_flight_event(IN_FLIGHT_SLOTS[1], 4005))
+    case.notes.append(f"core reset at {reset} for {length} cycles after the frame of event 0; the start at {s8}, "
+                      "the first input cycle after the release, is event 0 again, in the reset configuration, "
+                      "with the in-flight links of the forwarding run, on the accumulator addresses of the "
+                      "parity that event 0 before the reset used")
     return case
-
 
 # Twelve clusters in each bin, slot s at phi -660 + 110 s, and a track for
 # each lane target beside its cluster. A target of None leaves the track
@@ -892,45 +828,187 @@ def lane_event(pairs_by_bin):
                 tracks.append(make_track(20 + len(tracks) % 50, bin_eta(b) + 2, phi, quality=1))
     return tracks, clusters
 
+LINK_ET = 0xFFFF
 
-def conflict_traffic(case, s0):
-    conflicts = REG_COUNTER + 4 * model.BANK_CONFLICTS
 
-    # conflicts on both banks among merges and lone links
-    pairs = [(0, 2), (1, 3), (4, 4), (5, 5), (6, 7), (8, None), (None, 2), (9, 11), (10, 6)]
-    case.event(s0, *lane_event({8: pairs}))
-    case.notes.append(f"event at {s0}: bin 8 lane pairs (slot of lane 0, slot of lane 1) "
-                      f"{', '.join(str(pair) for pair in pairs)}; four conflicts, two merged pairs")
+def burst_clusters():
+    return [make_cluster(LINK_ET, -64 + s, -700 + 115 * s) for s in range(12)]
 
-    # a conflict in every issue cycle, alternating banks, so no queue fills
-    s1 = s0 + 128
-    alternate = [(2 * (i % 6) + i % 2, 2 * ((i + 1) % 6) + i % 2) for i in range(16)]
-    case.event(s1, *lane_event({b: alternate for b in (7, 8, 9, 10)}))
+
+# Forwarded updates of each lane from the slots aimed at by its tracks in
+# issue order: a link to the cluster of the same lane's link 1 to W pairs
+# back takes its sum in flight.
+def aimed_forwards(aims):
+    forwards = [0] * (model.W + 1)
+    for lane in (0, 1):
+        last = {}
+        for pair, slot in enumerate(aims[lane::2]):
+            if slot is None:
+                continue
+            if slot in last and pair - last[slot] <= model.W:
+                forwards[pair - last[slot]] += 1
+            last[slot] = pair
+    return forwards
+
+
+# Sums, shared clusters and forwarded updates of an event of bin 7 from the
+# slots that its tracks aim at, against the model and the pins.
+def burst_check(event_number, tracks, aims):
+    def check(linker, outputs):
+        event = linker.events_log[event_number]
+        sums = {}
+        counts = {}
+        for word, slot in zip(tracks, aims):
+            sums[slot] = sums.get(slot, 0) + (word & 0xFFFF)
+            counts[slot] = counts.get(slot, 0) + 1
+        want = sorted((c.link, LINK_ET - sums.get(c.slot, 0)) for c in event.ranked)
+        found = sorted((c[4], c[1]) for c in frame_candidates(event, outputs) if c[0] == model.TYPE_NEUTRAL)
+        merged = sum(1 for pair in range(0, len(aims) - 1, 2) if aims[pair] == aims[pair + 1])
+        figures = (event.stats["shared"], event.stats["merged"], event.stats["forwards"])
+        expected = (sum(1 for n in counts.values() if n >= 2), merged, aimed_forwards(aims))
+        problems = []
+        if found != want:
+            problems.append(f"event {event_number}: neutral sums {found} against {want}")
+        if figures != expected:
+            problems.append(f"event {event_number}: shared, merged and forwarded {figures}, expected {expected}")
+        return problems
+    return check
+
+
+def case_linkburst():
+    case = Case("linkburst", "bursts of links to a few clusters with exact sums, both lanes on one cluster, "
+                "forwarding in each lane, SHARED_CLUSTERS read and cleared while it counts, core and APB "
+                "resets, and links in flight at the neutral pass at the full rate")
+    rng = random.Random(9009)
+    for address, value in ((REG_WIN_ETA, 2047), (REG_WIN_PHI, 2047), (REG_DR2_MAX, 0xFFFFFF),
+                           (REG_QUAL_MIN, 0), (REG_NEU_ET_MIN, 0)):
+        case.setup(address, value)
+    case.setup(REG_COMMIT, 1)
+    clusters = burst_clusters()
+    centre = [(-64 + s, -700 + 115 * s) for s in range(12)]
+    bursts = []
+
+    # 16 pairs of bin 7, lane 0 on slot 0 and lane 1 on slot 2
+    aims = [0 if i % 2 == 0 else 2 for i in range(32)]
+    bursts.append(aims)
+    case.notes.append("event 0: 12 clusters of bin 7 in cycles 0 to 5 and 32 tracks of bin 7 in cycles 0 "
+                      "to 15; lane 0 links to slot 0 and lane 1 to slot 2 in every pair, each at distance 1")
+
+    # Pairs 0 to 11 put both lanes on slots 0 to 3 in turn (distance 4),
+    # pairs 12 to 23 on slot 5 (distance 1). From pair 24, lane 0 takes
+    # slots 6 and 7 in turn (distance 2) and lane 1 slot 8 every third
+    # pair (distance 3) and slot 9 between.
+    aims = []
+    for pair in range(48):
+        if pair < 12:
+            aims += [pair % 4] * 2
+        elif pair < 24:
+            aims += [5, 5]
+        else:
+            aims += [6 + pair % 2, 8 if pair % 3 == 0 else 9]
+    bursts.append(aims)
+    case.notes.append("event 1: 96 tracks, 32 in each of bins 6, 7 and 8 in that order; pairs 0 to 11 with both "
+                      "lanes on slots 0 to 3 of bin 7 in turn, pairs 12 to 23 with both lanes on slot 5, then "
+                      "lane 0 on slots 6 and 7 in turn and lane 1 on slot 8 every third pair and slot 9 otherwise")
+
+    watched = (model.LINKS_DROPPED, model.NEUTRALS_DROPPED, model.BANK_CONFLICTS, model.SHARED_CLUSTERS)
+    reads = []
+    earliest = 64
+    for number, aims in enumerate(bursts):
+        start = earliest if number == 0 else earliest + model.ACCESS_CYCLES + 2 * GUARD
+        tracks = [make_track(rng.randint(1, 200), bin_eta(6 + index // 32) if number else centre[slot][0],
+                             centre[slot][1] + rng.randint(-3, 3), quality=15) for index, slot in enumerate(aims)]
+        case.event(start, tracks, clusters)
+        case.checks.append(burst_check(number, tracks, aims))
+        earliest = start + model.L + GUARD
+        reads.append({})
+        for j in watched:
+            earliest = case.scheduled_read(earliest, REG_COUNTER + 4 * j)
+            reads[-1][j] = case.accesses[-1]
+        if number == 0:
+            earliest = case.scheduled_write(earliest, REG_CLEAR, 1)
+
+    def counter_check(linker, outputs):
+        problems = []
+        for number, event_reads in enumerate(reads):
+            shared = linker.events_log[number].stats["shared"]
+            want = {model.LINKS_DROPPED: 0, model.NEUTRALS_DROPPED: 0, model.BANK_CONFLICTS: 0,
+                    model.SHARED_CLUSTERS: shared}
+            got = {j: access.data for j, access in event_reads.items()}
+            if got != want or not shared:
+                problems.append(f"counters after event {number}: {got}, expected {want}")
+        return problems
+
+    case.checks.append(counter_check)
+    case.notes.append("LINKS_DROPPED, NEUTRALS_DROPPED, BANK_CONFLICTS and SHARED_CLUSTERS read after "
+                      "each of events 0 and 1, with COUNTER_CLEAR between")
+
+    for address in (REG_WIN_ETA, REG_WIN_PHI, REG_DR2_MAX, REG_QUAL_MIN, REG_NEU_ET_MIN):
+        earliest = case.scheduled_write(earliest, address, CONFIG_REGISTERS[address][1])
+    earliest = case.scheduled_write(earliest, REG_COMMIT, 1)
+    case.notes.append("then the reset configuration, committed, for the traffic below")
+    last = shared_traffic(case, earliest + model.ACCESS_CYCLES + 2 * GUARD)
+
+    # in-flight links at the full rate, both parities
+    first = last + 2 * model.P
+    for k in range(4):
+        case.event(first + model.P * k, *in_flight_event(IN_FLIGHT_SLOTS[k % 2], 9100 + k))
+    case.notes.append(f"events from {first}, one every 128 cycles: the in-flight events of the forwarding run, "
+                      "slot sets in turn")
+    case.checks.append(forwarding_check)
+    return case
+
+
+# 128 clusters, eight in every bin in bin order, and both lanes of pair p
+# on rank 2p, so SHARED_CLUSTERS counts once in each of the 64 cycles
+# from N0 + W + SHARED_DELAY.
+def shared_event(seed):
+    rng = random.Random(seed)
+    sites = [(bin_eta(r // 8, 40 + rng.randint(0, 40)), -700 + 110 * (r % 8) + rng.randint(0, 20))
+             for r in range(128)]
+    clusters = [make_cluster(3000 + rng.randint(0, 2000), *site) for site in sites]
+    tracks = []
+    for i in range(128):
+        eta, phi = sites[2 * (i // 2)]
+        tracks.append(make_track(rng.randint(1, 100), eta + rng.randint(-3, 3), phi + rng.randint(-3, 3),
+                                 quality=rng.randint(1, 15)))
+    return tracks, clusters
+
+
+# Returns the start of its last event.
+def shared_traffic(case, s0):
+    shared = REG_COUNTER + 4 * RACING_COUNTER
+    counting = model.N0 + model.W + model.SHARED_DELAY
+
+    case.event(s0, *shared_event(9201))
+    case.notes.append(f"event at {s0}: both lanes of pair p on rank 2p, so SHARED_CLUSTERS counts once a cycle "
+                      f"in cycles {counting} to {counting + model.PAIRS - 1}")
+
+    s1 = s0 + model.P
+    case.event(s1, *shared_event(9202))
     case.apb_reset(s1 + 110, 6)
-    case.racing_read(s1 + 132, conflicts)
-    case.racing_read(s1 + 162, conflicts)
-    case.read(s1 + 262, conflicts)
-    case.read(s1 + 292, REG_COUNTER + 4 * model.LINKS_DROPPED)
-    case.notes.append(f"event at {s1}: 64 conflicts in consecutive issue cycles on banks 0 and 1 in turn; "
-                      "APB reset during them, and BANK_CONFLICTS read while it counts")
+    case.racing_read(s1 + counting + 5, shared)
+    case.racing_read(s1 + counting + 35, shared)
+    case.read(s1 + counting + model.PAIRS + GUARD + 2, shared)
+    case.read(s1 + counting + model.PAIRS + GUARD + 32, REG_COUNTER + 4 * model.LINKS_DROPPED)
+    case.notes.append(f"event at {s1}: the same at the full rate, an APB reset before its pass, and "
+                      "SHARED_CLUSTERS read twice while it counts")
 
-    # core reset while an event waits for its sweep, and an event with
-    # conflicts from its first issue cycle in the first cycle after release
+    # core reset ahead of an event's first issue, then an event from the
+    # first input cycle after the release
     s2 = s1 + 360
     case.event(s2, *lane_event({8: [(0, 2)] * 4}))
     reset = s2 + 50
     length = 30
-    s3 = case.release_start(reset, length, *lane_event(
-        {b: [(2 * (i % 6), 2 * ((i + 1) % 6)) for i in range(16)] for b in (7, 8, 9, 10)}))
+    s3 = case.release_start(reset, length, *shared_event(9203))
     case.core_reset(reset, length)
-    case.racing_read(s3 + 100, conflicts)
-    case.racing_clear(s3 + 140)
+    case.racing_read(s3 + counting - 2, shared)
+    case.racing_clear(s3 + counting + 33)
     case.notes.append(f"the event at {s2} is dropped by the core reset at {reset}; event 0 after it starts "
                       f"at {s3}, the first input cycle after the release")
-    case.notes.append("event 0 after the reset: 64 conflicts in consecutive issue cycles on bank 0, "
-                      "the second link of each queued in bank 1 for a secondary sum once bank 0's queue "
-                      "is full; COUNTER_CLEAR while BANK_CONFLICTS counts")
-
+    case.notes.append("event 0 after the reset: SHARED_CLUSTERS read as it starts counting, and COUNTER_CLEAR "
+                      "while it counts")
+    return s3
 
 # candidates on the pins in an event's frame, as (type, pt, eta, phi, link)
 def frame_candidates(event, outputs):
@@ -981,8 +1059,8 @@ def linked_full_event_items():
 # ---------------------------------------------------------------------------
 
 # Links of one event by the link rule alone, from its held items and its
-# configuration: the charged candidates, and the pT sum and track count of
-# every cluster.
+# configuration: the charged candidates in order of arrival, and the pT sum
+# and track count of every cluster.
 def required_links(event):
     config = event.config
 
@@ -992,25 +1070,25 @@ def required_links(event):
 
     sums = {cluster: [0, 0] for b in range(16) for cluster in event.clusters[b]}
     charged = []
-    for b in range(16):
+    for track in event.arrivals:
+        b = track.bin
         window = [cluster for k in (b - 1, b, b + 1) if 0 <= k < 16 for cluster in event.clusters[k]]
-        for track in event.tracks[b]:
-            best = None
-            for cluster in window:
-                deta = signed12(track.eta - cluster.eta)
-                dphi = signed12(track.phi - cluster.phi)
-                dphi = dphi - 1440 if dphi > 719 else dphi + 1440 if dphi < -720 else dphi
-                d2 = (deta * deta + dphi * dphi) & 0xFFFFFF
-                if (track.quality >= config.qual_min and abs(deta) <= config.win_eta
-                        and abs(dphi) <= config.win_phi and d2 <= config.dr2_max
-                        and (best is None or d2 < best[0])):
-                    best = (d2, cluster)
-            if best is None:
-                charged.append((model.TYPE_UNLINKED, track.pt, track.eta, track.phi, 0))
-            else:
-                sums[best[1]][0] += track.pt
-                sums[best[1]][1] += 1
-                charged.append((model.TYPE_LINKED, track.pt, track.eta, track.phi, best[1].link))
+        best = None
+        for cluster in window:
+            deta = signed12(track.eta - cluster.eta)
+            dphi = signed12(track.phi - cluster.phi)
+            dphi = dphi - 1440 if dphi > 719 else dphi + 1440 if dphi < -720 else dphi
+            d2 = (deta * deta + dphi * dphi) & 0xFFFFFF
+            if (track.quality >= config.qual_min and abs(deta) <= config.win_eta
+                    and abs(dphi) <= config.win_phi and d2 <= config.dr2_max
+                    and (best is None or d2 < best[0])):
+                best = (d2, cluster)
+        if best is None:
+            charged.append((model.TYPE_UNLINKED, track.pt, track.eta, track.phi, 0))
+        else:
+            sums[best[1]][0] += track.pt
+            sums[best[1]][1] += 1
+            charged.append((model.TYPE_LINKED, track.pt, track.eta, track.phi, best[1].link))
     return charged, sums
 
 
@@ -1096,378 +1174,6 @@ def case_fullevent():
     case.require_clean = True
     case.promise = True
     return case
-
-
-LINK_ET = 0xFFFF
-
-
-def burst_clusters():
-    return [make_cluster(LINK_ET, -64 + s, -700 + 115 * s) for s in range(12)]
-
-
-# sums of every cluster from the tracks aimed at it, and the neutrals that
-# the frame must carry for them
-def burst_check(event_number, tracks, aims, secondary, conflicts, shared=2, waits=()):
-    def check(linker, outputs):
-        event = linker.events_log[event_number]
-        sums = {}
-        for word, aim in zip(tracks, aims):
-            sums[aim] = sums.get(aim, 0) + (word & 0xFFFF)
-        want = sorted((c.link, LINK_ET - sums.get((c.bin, c.slot), 0)) for b in range(16) for c in event.clusters[b])
-        found = sorted((c[4], c[1]) for c in frame_candidates(event, outputs) if c[0] == model.TYPE_NEUTRAL)
-        problems = []
-        if found != want:
-            problems.append(f"event {event_number}: neutral sums {found} against {want}")
-        stats = event.stats
-        if (stats["conflicts"], stats["shared"], stats["queue_peak"]) != (conflicts, shared, model.QL):
-            problems.append(f"event {event_number}: {stats['conflicts']} conflicts, {stats['shared']} shared, "
-                            f"longest queue {stats['queue_peak']}")
-        if not secondary[0] <= stats["secondary"] <= secondary[1]:
-            problems.append(f"event {event_number}: {stats['secondary']} secondary entries")
-        for reason in waits:
-            if not sum(stats["waits"][reason]):
-                problems.append(f"event {event_number}: no grant waits for {reason}")
-        return problems
-    return check
-
-
-def case_linkburst():
-    case = Case("linkburst", "bursts of links into one accumulator bank, up to and past a full "
-                "link queue, with exact sums; bank conflicts against merges, counter reads and "
-                "clears while it counts, core and APB resets; link entries of a closed bin at every "
-                "place of the link queue")
-    rng = random.Random(9009)
-    for address, value in ((REG_WIN_ETA, 2047), (REG_WIN_PHI, 2047), (REG_DR2_MAX, 0xFFFFFF),
-                           (REG_QUAL_MIN, 0), (REG_NEU_ET_MIN, 0)):
-        case.setup(address, value)
-    case.setup(REG_COMMIT, 1)
-    clusters = burst_clusters()
-    centre = [(-64 + s, -700 + 115 * s) for s in range(12)]
-
-    # 16 issue cycles of bin 7, lane 0 on cluster 0 and lane 1 on cluster 2
-    s0 = 64
-    aims = [(7, 0) if i % 2 == 0 else (7, 2) for i in range(32)]
-    tracks = [make_track(rng.randint(1, 200), *centre[slot], quality=15) for _, slot in aims]
-    case.event(s0, tracks, clusters)
-    case.checks.append(burst_check(0, tracks, aims, secondary=(1, 1), conflicts=16))
-    case.notes.append("event 0: 12 clusters of bin 7 in cycles 0 to 5 and 32 tracks of bin 7 in cycles 0 "
-                      "to 15; lane 0 links to slot 0 and lane 1 to slot 2, both in bank 0, and in the 16th "
-                      "issue cycle lane 1's entry finds 16 in bank 0 and goes to bank 1 for a secondary sum")
-
-    # counters of event 0, then cleared
-    watched = (model.LINKS_DROPPED, model.NEUTRALS_DROPPED, model.BANK_CONFLICTS, model.SHARED_CLUSTERS)
-    reads = [{}, {}]
-    earliest = s0 + model.L + GUARD
-    for j in watched:
-        earliest = case.scheduled_read(earliest, REG_COUNTER + 4 * j)
-        reads[0][j] = case.accesses[-1]
-    clear = case.scheduled_write(earliest, REG_CLEAR, 1)
-
-    # 32 issue cycles of bins 7 and 8 into bank 0, the bin 8 tracks with
-    # the lanes swapped, so both clusters get secondary sums
-    s1 = clear + model.ACCESS_CYCLES + 2 * GUARD
-    aims = [(7, 0 if i % 2 == 0 else 2) if i < 32 else (7, 2 if i % 2 == 0 else 0) for i in range(64)]
-    tracks = []
-    for i, (_, slot) in enumerate(aims):
-        eta, phi = centre[slot]
-        tracks.append(make_track(rng.randint(1, 200), eta if i < 32 else 20 + slot, phi, quality=15))
-    case.event(s1, tracks, clusters)
-    case.checks.append(burst_check(1, tracks, aims, secondary=(16, 32), conflicts=32))
-
-    # counters of event 1, and the reset configuration back for the rest
-    earliest = s1 + model.L + GUARD
-    for j in watched:
-        earliest = case.scheduled_read(earliest, REG_COUNTER + 4 * j)
-        reads[1][j] = case.accesses[-1]
-
-    # Bins 7 and 8 fill bank 0 and bins 10 and 11 bank 1, each past a full
-    # queue. Bank 1 still applies the bin 10 links when bin 7 closes, so
-    # bank 0's grants of bin 7 wait for it, and bin 10's secondary reads
-    # meet bank 0's grants on the port.
-    s2 = earliest + model.ACCESS_CYCLES + 2 * GUARD
-    far = [(bin_eta(10) - 6 + s, -700 + 115 * s) for s in range(12)]
-    aims = []
-    tracks = []
-    for b, sites, pair in ((7, centre, (0, 2)), (8, centre, (2, 0)), (10, far, (1, 3)), (11, far, (3, 1))):
-        for i in range(32):
-            slot = pair[i % 2]
-            eta, phi = sites[slot]
-            aims.append((7 if sites is centre else 10, slot))
-            tracks.append(make_track(rng.randint(1, 200), bin_eta(b, 20) if b in (8, 11) else eta, phi,
-                                     quality=15))
-    case.event(s2, tracks, clusters + [make_cluster(LINK_ET, *site) for site in far])
-    case.checks.append(burst_check(2, tracks, aims, secondary=(2, 128), conflicts=64, shared=4,
-                                   waits=("secondary", "port")))
-
-    earliest = s2 + model.L + GUARD
-    for address in (REG_WIN_ETA, REG_WIN_PHI, REG_DR2_MAX, REG_QUAL_MIN, REG_NEU_ET_MIN):
-        earliest = case.scheduled_write(earliest, address, CONFIG_REGISTERS[address][1])
-    earliest = case.scheduled_write(earliest, REG_COMMIT, 1)
-
-    def counter_check(linker, outputs):
-        problems = []
-        for event, conflicts in ((0, 16), (1, 32)):
-            want = {model.LINKS_DROPPED: 0, model.NEUTRALS_DROPPED: 0, model.BANK_CONFLICTS: conflicts,
-                    model.SHARED_CLUSTERS: 2}
-            got = {j: access.data for j, access in reads[event].items()}
-            if got != want:
-                problems.append(f"counters after event {event}: {got}")
-        return problems
-
-    case.checks.append(counter_check)
-    case.notes.append("LINKS_DROPPED, NEUTRALS_DROPPED, BANK_CONFLICTS and SHARED_CLUSTERS read after "
-                      "each of events 0 and 1, with COUNTER_CLEAR between")
-    case.notes.append("event 1: the same clusters, 32 tracks of bin 7 as in event 0 in cycles 0 to 15 and "
-                      "32 of bin 8 in cycles 16 to 31 with slots 2 and 0 swapped between the lanes; from "
-                      "the 16th issue cycle every lane 1 entry finds 16 in bank 0 and goes to bank 1 for "
-                      "a secondary sum")
-    case.notes.append("event 2: 12 clusters in each of bins 7 and 10; 32 tracks in each of bins 7 and 8 "
-                      "link to slots 0 and 2 of bin 7, and 32 in each of bins 10 and 11 to slots 1 and 3 "
-                      "of bin 10, so both queues overflow into each other, bank 0's grants of bin 7 wait "
-                      "for bank 1's applies and bank 1's secondary reads wait for bank 0's grants")
-    case.notes.append("then the reset configuration, committed, for the conflict traffic below")
-    conflict_traffic(case, earliest + model.ACCESS_CYCLES + 2 * GUARD)
-
-    # link queue places, from two event intervals on
-    wrap_traffic(case, case.starts[-1] + 256)
-    return case
-
-
-# ---------------------------------------------------------------------------
-# Link queue places
-# ---------------------------------------------------------------------------
-
-WRAP_ET = 60000
-
-# Merged issue cycles of bin 2 in each wrap event. An event puts 14 more
-# entries into bank 0, so bin 13's first entry stands the count less two
-# places after the one of the event before. Counted on from the 79 entries
-# of the conflict event, these counts put it at every place of the queue.
-WRAP_MERGED = [4, 4, 1, 4, 4, 1, 4, 3, 4, 1, 4, 3, 4, 1, 4, 3, 0]
-
-
-# Bin 14's tracks link two a cycle into bank 0, lane 0 to bin 14 and lane 1
-# to bin 15, and its last issue cycle to slots 0 and 2 of bin 13. Those two
-# entries are still queued behind the others when bin 13 closes. Before
-# them, each of the merged issue cycles of bin 2 puts both lanes on its one
-# cluster, for one entry of bank 0.
-def wrap_event(merged):
-    clusters = [make_cluster(WRAP_ET, -704, 0)]
-    clusters += [make_cluster(WRAP_ET, 760, phi) for phi in (0, 600, -600)]
-    clusters += [make_cluster(WRAP_ET, 830, -700 + 115 * i) for i in range(12)]
-    clusters += [make_cluster(WRAP_ET, 905, -650 + 115 * i) for i in range(12)]
-    tracks = [make_track(1, -704, 0, quality=15) for _ in range(2 * merged)]
-    for i in range(6):
-        tracks.append(make_track(10, 830, -700 + 230 * i, quality=15))
-        tracks.append(make_track(20, 890, -650 + 230 * i, quality=15))
-    tracks += [make_track(1000, 775, 0, quality=15), make_track(2000, 775, -600, quality=15)]
-    return tracks, clusters
-
-
-# Queue place and apply cycle of every entry that a bank applies. A core
-# reset empties the queue, and the n-th entry that the bank takes after it
-# is stored at place n mod QL. Entries leave in the order they came, so the
-# count of applies gives the places and the read index alike.
-def queue_places(linker, bank):
-    releases = sorted(last for _, last in linker.core_resets)
-    places = {}
-    taken = 0
-    since = -1
-    for cycle, applied_bank, entry, _, _ in linker.activity["applies"]:
-        if applied_bank != bank:
-            continue
-        last_release = max([last for last in releases if last < cycle], default=-1)
-        if last_release != since:
-            since = last_release
-            taken = 0
-        places[id(entry)] = (taken % model.QL, cycle)
-        taken += 1
-    return places
-
-
-def read_index(linker, bank, cycle):
-    release = max([last for _, last in linker.core_resets if last < cycle], default=-1)
-    applied = sum(1 for c, b, _, _, _ in linker.activity["applies"] if b == bank and release < c < cycle)
-    return applied % model.QL
-
-
-def place_span(places):
-    runs = []
-    for place in places:
-        if runs and place == runs[-1][1] + 1:
-            runs[-1][1] = place
-        else:
-            runs.append([place, place])
-    return " and ".join(f"{low}" if low == high else f"{low} to {high}" for low, high in runs)
-
-
-# pin cycle and pt of a cluster's neutral in its event's frame
-def neutral_pin(event, cluster, outputs):
-    for pin in range(event.start + model.FRAME_FIRST, event.start + model.L + 1):
-        word = outputs[pin]
-        for half in (0, 1):
-            data = word >> (64 * half) & ((1 << 64) - 1)
-            neutral = word >> (128 + half) & 1 and data >> 38 & 7 == model.TYPE_NEUTRAL
-            if neutral and data >> 41 & 0xFF == cluster.link:
-                return pin, data & 0xFFFF
-    return None, None
-
-
-# bank 0 figures of one wrap event
-def wrap_figures(linker, outputs, event, places, granted):
-    entries = sorted(((places[id(entry)], entry) for _, bank, entry, _, _ in linker.activity["applies"]
-                      if bank == 0 and entry.event is event), key=lambda item: item[0][1])
-    closing = event.start + event.closed[13]
-    figures = {
-        "early": [place for (place, _), entry in entries if entry.cluster.bin == 2],
-        "links": [place for (place, _), entry in entries if entry.cluster.bin in (14, 15)],
-        "closing": closing,
-        "index": read_index(linker, 0, closing),
-        "wraps": [],
-    }
-    for (place, cycle), entry in entries:
-        if entry.cluster.bin == 13:
-            pin, pt = neutral_pin(event, entry.cluster, outputs)
-            figures["wraps"].append((place, cycle, entry, granted.get(id(entry.cluster)), pin, pt))
-    return figures
-
-
-def wrap_counts(figures):
-    return len(figures["early"]), len(figures["links"]), len(figures["wraps"])
-
-
-def wrap_problems(label, figures, merged):
-    early, links, wraps = wrap_counts(figures)
-    if (early, links, wraps) != (merged, 12, 2):
-        return [f"{label}: {early} entries of bin 2, {links} of bins 14 and 15, {wraps} of bin 13"]
-    problems = []
-    for _, cycle, entry, grant, pin, _ in figures["wraps"]:
-        if cycle < figures["closing"]:
-            problems.append(f"{label}: bin 13 entry applied in {cycle}, before bin 13 closes in {figures['closing']}")
-        if grant is None or grant <= cycle or pin is None:
-            problems.append(f"{label}: slot {entry.cluster.slot} of bin 13 granted in {grant}, its entry "
-                            f"applied in {cycle}")
-    return problems
-
-
-def wrap_line(label, event, figures, merged):
-    index = figures["index"]
-    stands = " and ".join(f"{place} ({'below' if place < index else 'not below'})"
-                          for place, _, _, _, _, _ in figures["wraps"])
-    grants = [f"Slot {entry.cluster.slot} applied in {cycle - event.start}, granted in {grant - event.start}, "
-              f"its neutral on the pins in {pin - event.start} with pt {pt}."
-              for _, cycle, entry, grant, pin, pt in figures["wraps"] if grant is not None and pin is not None]
-    noun = "entry" if merged == 1 else "entries"
-    bin2 = f"{merged} merged {noun} of bin 2 at {place_span(figures['early'])}, " if merged else "no entry of bin 2, "
-    return (f"{label}: {bin2}links of bins 14 and 15 at {place_span(figures['links'])}, bin 13 at {stands}, "
-            f"read index {index} at the start of cycle {event.closed[13]}. " + " ".join(grants))
-
-
-def bank_grants(linker, bank):
-    return {id(cluster): cycle for cycle, granting, _, cluster in linker.activity["grants"] if granting == bank}
-
-
-# Places of each wrap event's entries in bank 0, written to info.txt. The
-# case fails unless bin 13's entries are still queued when their bin
-# closes, their first entry stands at every place over the events, and
-# some events but not all hold one below the read index.
-def wrap_check(case, starts, merged_counts):
-    def check(linker, outputs):
-        problems = []
-        places = queue_places(linker, 0)
-        granted = bank_grants(linker, 0)
-        events = [event for event in framed_events(linker) if event.start in starts]
-        if len(events) != len(merged_counts):
-            return [f"{len(events)} framed wrap events, {len(merged_counts)} expected"]
-        first_places = set()
-        below = 0
-        case.notes.append("")
-        case.notes.append("Bank 0's queue places of the wrap events, counted from the last core reset, and bin "
-                          "13's two entries against the read index at the start of the cycle in which bin 13 "
-                          "closes. The cycles of each line count from its event's start.")
-        for event, merged in zip(events, merged_counts):
-            label = f"event {event.number} at {event.start}"
-            figures = wrap_figures(linker, outputs, event, places, granted)
-            problems += wrap_problems(label, figures, merged)
-            if wrap_counts(figures) != (merged, 12, 2):
-                continue
-            first_places.add(figures["wraps"][0][0])
-            below += any(place < figures["index"] for place, _, _, _, _, _ in figures["wraps"])
-            case.notes.append(wrap_line(label, event, figures, merged))
-        if first_places != set(range(model.QL)):
-            problems.append(f"bin 13's first entry never at places {sorted(set(range(model.QL)) - first_places)}")
-        if not 0 < below < len(events):
-            problems.append(f"{below} wrap events with a bin 13 entry below the read index")
-        return problems
-    return check
-
-
-# Link entries of a closed bin at every place of bank 0's link queue, after
-# the conflict traffic and without a core reset, since a reset would clear
-# the counters that tell the cycle of the racing clear.
-def wrap_traffic(case, first):
-    starts = [first + 128 * k for k in range(len(WRAP_MERGED))]
-    for start, merged in zip(starts, WRAP_MERGED):
-        case.event(start, *wrap_event(merged))
-    case.notes.append(f"events 1 to {len(starts)} after the reset: the wrap events, one every 128 cycles from "
-                      f"{first}, in the reset configuration, with bank 0's queue places counted on from the "
-                      "entries of event 0")
-    case.notes.append("every wrap event: 28 clusters of et 60,000, one in bin 2, three in bin 13 and twelve in "
-                      "each of bins 14 and 15. Up to 8 tracks of bin 2 lie on its cluster, both lanes of each "
-                      "issue cycle merged. Twelve tracks of bin 14 link two an issue cycle to bins 14 and 15 in "
-                      "bank 0, and the last two to slots 0 and 2 of bin 13 (pT 1,000 and 2,000)")
-    case.checks.append(wrap_check(case, set(starts), WRAP_MERGED))
-
-
-# Figures of the wrap event with 4 merged entries that follows a core
-# reset, cycles counted from its start. Bank 0 takes its entries from place
-# 0, so bin 13's two land at places 0 and 1 while the read index is 12.
-RELEASE_WRAP = {
-    "early": list(range(4)),
-    "links": list(range(4, 16)),
-    "places": [0, 1],
-    "closed": 123,
-    "index": 12,
-    "applied": [127, 128],
-    "granted": [129, 130],
-    "pins": [135, 136],
-    "pts": [59000, 58000],
-}
-
-
-def release_wrap_check(case, start):
-    def check(linker, outputs):
-        events = [event for event in framed_events(linker) if event.start == start]
-        if len(events) != 1:
-            return [f"no framed wrap event at {start}"]
-        event = events[0]
-        label = f"wrap event at {start}"
-        figures = wrap_figures(linker, outputs, event, queue_places(linker, 0), bank_grants(linker, 0))
-        problems = wrap_problems(label, figures, 4)
-        if problems:
-            return problems
-        wraps = figures["wraps"]
-        found = {
-            "early": figures["early"],
-            "links": figures["links"],
-            "places": [place for place, _, _, _, _, _ in wraps],
-            "closed": event.closed[13],
-            "index": figures["index"],
-            "applied": [cycle - start for _, cycle, _, _, _, _ in wraps],
-            "granted": [grant - start for _, _, _, grant, _, _ in wraps],
-            "pins": [pin - start for _, _, _, _, pin, _ in wraps],
-            "pts": [pt for _, _, _, _, _, pt in wraps],
-        }
-        problems = [f"{label}: {name} {found[name]}, expected {want}"
-                    for name, want in RELEASE_WRAP.items() if found[name] != want]
-        case.notes.append("")
-        case.notes.append("Bank 0's queue places of the wrap event, counted from the core reset before it, and bin "
-                          "13's two entries against the read index at the start of the cycle in which bin 13 "
-                          "closes. The cycles count from the event's start.")
-        case.notes.append(wrap_line(f"event {event.number} at {start}", event, figures, 4))
-        return problems
-    return check
-
 
 def case_mbist():
     case = Case("mbist", "memory test runs, fault-free and then inverted, status through each run")
@@ -1808,8 +1514,8 @@ def range_problems(case, probes):
                 begin, end = race_window(other)
                 if begin <= last and first <= end:
                     problems.append(f"{label} overlaps a {other.action} at {other.cycle}")
-        if access.address != REG_COUNTER + 4 * model.BANK_CONFLICTS:
-            problems.append(f"{label}: only BANK_CONFLICTS counts by one")
+        if access.address != REG_COUNTER + 4 * RACING_COUNTER:
+            problems.append(f"{label}: only {COUNTER_NAMES[RACING_COUNTER]} counts in consecutive cycles")
         elif access.effect != access.cycle:
             problems.append(f"{label} is held by an APB reset")
         elif not low.data < high.data:
@@ -1822,8 +1528,8 @@ def range_problems(case, probes):
 
 
 # One set of final counters for each cycle in which the racing clear may
-# act. Each must meet a count of BANK_CONFLICTS, so that the counter tells
-# the cycle and the clear loses the count.
+# act. Each must meet a count of the racing counter, so that the counter
+# tells the cycle and the clear loses the count.
 def clear_outcomes(case, pristine, stim, length, outputs, counters):
     clears = [index for index, access in enumerate(case.accesses)
               if any(access is other for other in racing_kind(case, "write"))]
@@ -1843,9 +1549,9 @@ def clear_outcomes(case, pristine, stim, length, outputs, counters):
             problems.append(f"racing clear in cycle {cycle} changes the outputs")
         outcomes.append(linker.counters)
     for cycle, (before, after) in enumerate(zip(outcomes, outcomes[1:]), start=first):
-        if not before[model.BANK_CONFLICTS] > after[model.BANK_CONFLICTS]:
+        if not before[RACING_COUNTER] > after[RACING_COUNTER]:
             problems.append(f"racing clear at {case.accesses[index].cycle}: no count of "
-                            f"BANK_CONFLICTS in cycle {cycle}")
+                            f"{COUNTER_NAMES[RACING_COUNTER]} in cycle {cycle}")
             break
     return outcomes, problems
 
@@ -1883,8 +1589,26 @@ def event_problems(linker):
             problems.append(f"event {event.number}: {stats['charged']} charged of {held_tracks} tracks")
         if stats["sent"] != stats["charged"] + stats["neutrals"] - stats["frame_dropped"]:
             problems.append(f"event {event.number}: candidates do not balance")
-        if stats["granted"] + stats["neutrals_dropped"] != held_clusters:
-            problems.append(f"event {event.number}: clusters do not balance")
+        if stats["evaluated"] != held_clusters:
+            problems.append(f"event {event.number}: {stats['evaluated']} of {held_clusters} clusters decided")
+    return problems
+
+
+# Candidates of every framed event on the pins against the link rule and
+# threshold alone: the charged ones in track order, and every promised
+# neutral with its pt.
+def requirement_problems(linker, outputs):
+    problems = []
+    for event in framed_events(linker):
+        found = frame_candidates(event, outputs)
+        charged, _ = required_links(event)
+        neutral = sorted((c[4], c[1]) for c in found if c[0] == model.TYPE_NEUTRAL)
+        if [c for c in found if c[0] != model.TYPE_NEUTRAL] != charged:
+            problems.append(f"event {event.number}: charged candidates differ from the link rule")
+        if neutral != promised_neutrals(event):
+            lost = len(set(promised_neutrals(event)) - set(neutral))
+            problems.append(f"event {event.number}: {len(neutral)} neutrals on the pins, {lost} promised ones "
+                            "missing")
     return problems
 
 
@@ -1906,7 +1630,8 @@ def build(case):
     except model.ScheduleError as error:
         raise SystemExit(f"case {case.name}: {error}")
 
-    problems = timing_problems(case, linker) + event_problems(linker) + promise_problems(linker)
+    problems = (timing_problems(case, linker) + event_problems(linker) + promise_problems(linker)
+                + requirement_problems(linker, outputs))
     for check in case.checks:
         problems += check(linker, outputs)
     problems += range_problems(case, probes) + race_problems
@@ -1939,7 +1664,29 @@ def build(case):
     }
     if case.promise:
         files["promised.hex"] = promised_lines(linker)
+    if case.report:
+        print("\n".join(event_table(linker, outputs)))
     return {name: HEADER + "\n" + "\n".join(lines) + "\n" for name, lines in files.items()}
+
+
+def event_table(linker, outputs):
+    lines = ["Per event: tracks and clusters sent and held, links, neutrals formed and neutrals promised",
+             "by the link rule and threshold alone, candidates sent, promised neutrals not on the pins,",
+             "clusters with two or more links, pairs with both lanes on one cluster, and cycles in which",
+             "the cluster reader took one rank.",
+             "",
+             "event  start  trk  held  clu  held  links  neutral  promised  sent  lost  shared  merged  single"]
+    for event in linker.events_log:
+        s = event.stats
+        framed = event in framed_events(linker)
+        promised = set(promised_neutrals(event)) if framed else set()
+        found = {(c[4], c[1]) for c in frame_candidates(event, outputs) if c[0] == model.TYPE_NEUTRAL}
+        lost = len(promised - found) if framed else "-"
+        lines.append(f"{event.number:5d}  {event.start:5d}  {s['tracks_in']:3d}  {event.track_count:4d}  "
+                     f"{s['clusters_in']:3d}  {len(event.ranked) if event.planned else '-':>4}  {s['linked']:5d}  "
+                     f"{s['neutrals']:7d}  {len(promised) if framed else '-':>8}  {s['sent']:4d}  {lost:>4}  "
+                     f"{s['shared']:6d}  {s['merged']:6d}  {s['reader_singles']:6d}")
+    return lines
 
 
 def info_lines(case, linker, outputs, outcomes):
@@ -1947,34 +1694,7 @@ def info_lines(case, linker, outputs, outcomes):
     lines += case.notes
     if case.notes:
         lines.append("")
-    lines.append("Per event: items sent and held, links, neutrals formed and neutrals promised by the")
-    lines.append("link rule and threshold alone, candidates sent, entries queued in the other bank")
-    lines.append("for a secondary sum, the longest link queue, clusters without a grant by cycle 218,")
-    lines.append("neutrals left in the formatter after cycle 223, bank conflicts, cycles of the neutral")
-    lines.append("pass in which a bank's grant waited for a queued entry of its bin or for its read")
-    lines.append("port, the last issue cycle, the first closing cycle R_0 and the last grant cycle.")
-    lines.append("")
-    lines.append("event  start  trk  held  clu  held  linked  neutral  promised  sent  second  queue  "
-                 "neu_drop  frame_drop  conflicts  waits  issue_end15  R_0  last_grant")
-    for event in linker.events_log:
-        s = event.stats
-        promised = "-" if event.dropped else len(promised_clusters(event))
-        held_t = sum(len(t) for t in event.tracks)
-        held_c = sum(len(c) for c in event.clusters)
-        end15 = event.schedule["issue_end"][15] if event.schedule else "-"
-        first_closed = event.closed[0] if event.schedule else "-"
-        last_grant = "-" if s["last_grant"] is None else s["last_grant"]
-        waits = sum(s["waits"]["link"])
-        lines.append(f"{event.number:5d}  {event.start:5d}  {s['tracks_in']:3d}  {held_t:4d}  "
-                     f"{s['clusters_in']:3d}  {held_c:4d}  {s['linked']:6d}  {s['neutrals']:7d}  {promised:>8}  "
-                     f"{s['sent']:4d}  {s['secondary']:6d}  {s['queue_peak']:5d}  {s['neutrals_dropped']:8d}  "
-                     f"{s['frame_dropped']:10d}  {s['conflicts']:9d}  {waits:5d}  {end15:>11}  {first_closed:>3}  "
-                     f"{last_grant:>10}")
-    reads, forwards = applies_beside_grants(linker)
-    first = [", ".join(str(cycle) for cycle in sorted(set(cycles))[:6]) or "-" for cycles in (reads, forwards)]
-    lines.append("")
-    lines.append(f"Applies beside a grant: {len(reads)} read a sum updated 4 cycles back (cycles {first[0]}), "
-                 f"{len(forwards)} take it forwarded from 3 cycles back (cycles {first[1]}).")
+    lines += event_table(linker, outputs)
     if case.accesses:
         lines.append("")
         lines.append("APB operations")
@@ -2001,15 +1721,14 @@ def info_lines(case, linker, outputs, outcomes):
 
 
 # ---------------------------------------------------------------------------
-# Capacity search
+# Capacity
 # ---------------------------------------------------------------------------
 
+# Clusters of one bin sit 115 apart in phi and tracks within 4 of their
+# cluster, so every aimed track links to its own cluster under the reset
+# windows. Every et stands far above any sum, so every cluster is promised
+# a neutral.
 def count_event(rng, track_bins, cluster_bins, aim=None, ordered=False):
-    # Clusters of one bin sit 115 apart in phi and tracks within 4 of their
-    # cluster, so every aimed track links to its own cluster under the reset
-    # windows. Every et stands far above any sum, so a grant always forms a
-    # neutral, and a loss is a cluster without a grant or a neutral left in
-    # the formatter at the frame end.
     def positions(bins):
         if ordered:
             return list(range(len(bins)))
@@ -2050,246 +1769,12 @@ def random_counts(rng, total, cap):
     return counts
 
 
-# One event through the model: clusters without a grant in each bank,
-# neutrals dropped at the frame end, the event and the formatter's peaks.
-def event_losses(tracks, clusters, track_positions, cluster_positions):
-    case = Case("probe", "")
-    case.event(8, tracks, clusters, track_positions, cluster_positions)
-    stim = [case.words[c].pack() if c in case.words else 0 for c in range(8 + model.L + 8)]
-    linker = Linker()
-    linker.run(stim, [], len(stim))
-    event = linker.events_log[0]
-    ungranted = [len(event.neutral_order[bank]) - event.neutral_next[bank] for bank in range(model.BANKS)]
-    dropped = event.stats["frame_dropped"]
-    if sum(ungranted) + dropped != linker.counters[model.NEUTRALS_DROPPED]:
-        raise SystemExit("capacity probe: NEUTRALS_DROPPED differs from the neutrals lost")
-    return ungranted, dropped, event, linker.held_peak
-
-
-# Cause of a loss: links, when the same items without links lose less;
-# idle lanes, when the frame leaves slots empty before R_0 + 5; bank
-# imbalance, when one bank loses while the other ends its walk early;
-# otherwise the grant rate of the banks.
-# Also returns the losses of the same items without links, for a linked event.
-def loss_cause(rng_state, counts, aim, ordered, lost, ungranted, event):
-    plain = None
-    if aim is not None:
-        rng = random.Random()
-        rng.setstate(rng_state)
-        plain_ungranted, plain_dropped, _, _ = event_losses(*count_event(rng, *counts, None, ordered))
-        plain = sum(plain_ungranted) + plain_dropped
-        if plain < lost:
-            return "links", plain
-    if event.stats["early_empty"]:
-        return "idle lanes", plain
-    if min(ungranted) == 0 and max(ungranted) > 0:
-        last = event.stats["bank_last_grant"][ungranted.index(0)]
-        if last is None or last < model.NEUTRAL_LAST:
-            return "bank imbalance", plain
-    return "grant rate", plain
-
-
-def probe(group, rng, counts, aim=None, ordered=False):
-    state = rng.getstate()
-    ungranted, dropped, event, peak = event_losses(*count_event(rng, *counts, aim, ordered))
-    lost = sum(ungranted) + dropped
-    cause, plain = loss_cause(state, counts, aim, ordered, lost, ungranted, event) if lost else (None, None)
-    return result_row(group, ungranted, dropped, event, peak, cause, plain)
-
-
-# The fewest candidates of an event that no neutral pass can place, whatever
-# its grant rate, grant order and queue sizes. A charged candidate is at the
-# formatter from its issue cycle + C (interface 6.3), a neutral of bin b from
-# R_b + B at the earliest (6.4), and the frame takes up to two a cycle in
-# event cycles 96 to 223, each in the cycle of its arrival or later (6.5).
-# Filling every free slot with any candidate that is there places the most,
-# since all of them share the frame's end as their deadline. Every cluster
-# counts as promised. The first load and issue cycles may be moved to ask
-# what an earlier sweep would need.
-def frame_bound(track_counts, cluster_counts, first_load=model.LS, first_issue=model.IS):
-    schedule = model.sweep_schedule(track_counts, cluster_counts, first_load, first_issue)
-    there = {}
-    for b in range(16):
-        start = schedule["issue_start"][b]
-        for i in range(schedule["issue_end"][b] - start + 1):
-            lanes = sum(1 for slot in (2 * i, 2 * i + 1) if slot < track_counts[b])
-            there[start + i + model.C] = there.get(start + i + model.C, 0) + lanes
-    issue_end = schedule["issue_end"]
-    closed = [issue_end[b + 1] + model.A + 2 for b in range(15)] + [issue_end[15] + model.A + 3]
-    for b in range(16):
-        there[closed[b] + model.B] = there.get(closed[b] + model.B, 0) + cluster_counts[b]
-    waiting = sum(count for cycle, count in there.items() if cycle < model.LEAVE_FIRST)
-    placed = 0
-    for cycle in range(model.LEAVE_FIRST, model.LEAVE_LAST + 1):
-        waiting += there.get(cycle, 0)
-        leave = min(2, waiting)
-        waiting -= leave
-        placed += leave
-    return sum(track_counts) + sum(cluster_counts) - placed
-
-
-# Full events whose clusters fill the first bins and whose tracks fill the
-# last, the slow sweeps that a search from random counts seldom reaches.
-def slow_sweep_counts(rng):
-    clusters = [0] * 16
-    left = 128
-    for b in range(16):
-        take = 12 if rng.random() < 0.8 else rng.randrange(13)
-        clusters[b] = min(take, left)
-        left -= clusters[b]
-    tracks = [0] * 16
-    left = 128
-    for b in reversed(range(16)):
-        tracks[b] = min(rng.randrange(33), left)
-        left -= tracks[b]
-    for counts, cap, rest in ((clusters, 12, 128 - sum(clusters)), (tracks, 32, 128 - sum(tracks))):
-        while rest:
-            b = rng.randrange(16)
-            if counts[b] < cap:
-                counts[b] += 1
-                rest -= 1
-    return tracks, clusters
-
-
-# Simulated annealing over full events (128 tracks and 128 clusters) for the
-# most candidates that no neutral pass can place, with the sweep started at
-# first_issue. Each start is random counts or a slow sweep, and each step
-# moves up to three items between two bins, up to four times.
-def worst_bound(seed, rounds, steps, first_issue=model.IS):
+# The customer's full event: item j of each stream in bin j / 8 at index
+# i = j mod 8, cluster j in slot i, and track j within 2 units of its bin's
+# cluster in slot aims[i]. With even aims both lanes of every pair link to
+# two clusters of accumulator bank 0 in release 2.3.
+def aimed_full_event_items(aims, seed):
     rng = random.Random(seed)
-    first_load = first_issue - (model.IS - model.LS)
-
-    def bound(counts):
-        return frame_bound(counts[0], counts[1], first_load, first_issue)
-
-    best = (0, None)
-    for round_number in range(rounds):
-        if round_number % 2:
-            counts = slow_sweep_counts(rng)
-        else:
-            counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
-        value = bound(counts)
-        temperature = 2.0
-        for _ in range(steps):
-            tc, cc = list(counts[0]), list(counts[1])
-            for _ in range(rng.randint(1, 4)):
-                items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
-                src, dst = rng.randrange(16), rng.randrange(16)
-                moved = min(rng.randint(1, 3), items[src], cap - items[dst])
-                if src != dst and moved > 0:
-                    items[src] -= moved
-                    items[dst] += moved
-            trial = bound((tc, cc))
-            if trial >= value or rng.random() < math.exp((trial - value) / temperature):
-                counts, value = (tc, cc), trial
-                if best[1] is None or value > best[0]:
-                    best = (value, counts)
-            temperature = max(0.05, temperature * 0.999)
-        if best[1] is None:
-            best = (value, counts)
-    return best
-
-
-def result_row(group, ungranted, dropped, event, peak, cause, plain):
-    counts = ([len(t) for t in event.tracks], [len(c) for c in event.clusters])
-    lost = sum(ungranted) + dropped
-    bound = frame_bound(*counts)
-    if lost < bound:
-        raise SystemExit(f"capacity probe: {group} loses {lost}, below the bound of {bound}")
-    return {"group": group, "lost": lost, "bound": bound, "ungranted": ungranted, "dropped": dropped, "cause": cause,
-            "counts": counts, "by_links": 0 if plain is None else lost - plain,
-            "issue_end15": event.schedule["issue_end"][15], "R_0": event.closed[0],
-            "early": event.stats["early_empty"], "secondary": event.stats["secondary"], "peak": peak,
-            "waits": {reason: sum(value) for reason, value in event.stats["waits"].items()}}
-
-
-# the linked full event of the fullevent run with its items in random order,
-# against the same order with every track of quality 0
-def one_link_probe(rng):
-    tracks, clusters = linked_full_event_items()
-    positions = (rng.sample(range(128), 128), rng.sample(range(128), 128))
-    ungranted, dropped, event, peak = event_losses(tracks, clusters, *positions)
-    cause = plain = None
-    if sum(ungranted) + dropped:
-        plain_ungranted, plain_dropped, _, _ = event_losses([word & ~(0xF << 48) for word in tracks], clusters,
-                                                            *positions)
-        plain = sum(plain_ungranted) + plain_dropped
-        cause = "links" if plain < sum(ungranted) + dropped else "other"
-    return result_row("uniform, random order, one link a cluster", ungranted, dropped, event, peak, cause, plain)
-
-
-def worst_search(rng, aim, rounds):
-    def loss(counts):
-        return probe("search", random.Random(7), counts, aim)["lost"]
-
-    best = None
-    for _ in range(rounds):
-        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
-        value = loss(counts)
-        for _ in range(60):
-            tc, cc = list(counts[0]), list(counts[1])
-            items, cap = (tc, 32) if rng.random() < 0.5 else (cc, 12)
-            src, dst = rng.randrange(16), rng.randrange(16)
-            if items[src] == 0 or items[dst] >= cap or src == dst:
-                continue
-            items[src] -= 1
-            items[dst] += 1
-            trial = loss((tc, cc))
-            if trial >= value:
-                counts, value = (tc, cc), trial
-        if best is None or value > best[0]:
-            best = (value, counts)
-    return best
-
-
-def capacity():
-    rng = random.Random(1234)
-    results = []
-    uniform = ([8] * 16, [8] * 16)
-    results.append(probe("uniform, in bin order, no links", rng, uniform, None, ordered=True))
-    results.append(probe("uniform, in bin order, links", rng, uniform, "any", ordered=True))
-    results.append(probe("uniform, in bin order, links on bank 0", rng, uniform, "even", ordered=True))
-    for _ in range(20):
-        results.append(probe("uniform, random order, no links", rng, uniform))
-    shuffled = random.Random(1235)
-    for _ in range(20):
-        results.append(probe("uniform, random order, links", shuffled, uniform, "any"))
-    for _ in range(20):
-        results.append(one_link_probe(shuffled))
-    for _ in range(100):
-        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
-        results.append(probe("random full, no links", rng, counts))
-    for _ in range(100):
-        counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
-        results.append(probe("random full, links", rng, counts, "any"))
-
-    odd = ([8] * 16, [9, 7] * 8)
-    heavy_odd = ([8] * 16, [11, 5] * 8)
-    lone = ([1] + [9] * 7 + [8] * 8, [8] * 16)
-    for label, counts in (("clusters 9 and 7 in turn", odd), ("clusters 11 and 5 in turn", heavy_odd),
-                          ("bin 0 holds one track", lone)):
-        for aim in (None, "any", "even"):
-            for _ in range(5):
-                results.append(probe(f"{label}, {aim or 'no'} links", rng, counts, aim))
-    for aim in (None, "any", "even"):
-        _, counts = worst_search(rng, aim, rounds=6)
-        results.append(probe(f"worst found by search, {aim or 'no'} links", random.Random(7), counts, aim))
-
-    # partly full events: n tracks and n clusters at random
-    for aim in (None, "any"):
-        for n in (64, 80, 96, 104, 112, 120):
-            for _ in range(20):
-                counts = (random_counts(rng, n, 32), random_counts(rng, n, 12))
-                results.append(probe(f"random {n} and {n}, {aim or 'no'} links", rng, counts, aim))
-    return results
-
-
-# Item j of each stream is in bin j / 8 at index i = j mod 8. Track j lies
-# within 2 units of its bin's cluster in slot 2 ((i + i / 4) mod 4), so the
-# tracks of a bin go to slots 0, 2, 4, 6, 2, 4, 6, 0 and the two lanes of
-# every issue cycle link to two different clusters of bank 0.
-def bank_zero_full_event_items():
-    rng = random.Random(8028)
     clusters = []
     for j in range(128):
         eta = -960 + 128 * (j // 8) + rng.randint(-40, 40)
@@ -2298,8 +1783,7 @@ def bank_zero_full_event_items():
                                      flags=rng.randint(0, 15)))
     tracks = []
     for j in range(128):
-        i = j % 8
-        target = clusters[j - i + 2 * ((i + i // 4) % 4)]
+        target = clusters[j - j % 8 + aims[j % 8]]
         eta = model.signed(target >> 16, 11)
         phi = model.signed(target >> 27, 11)
         tracks.append(make_track(rng.randint(1, 200), eta + rng.randint(-2, 2), phi + rng.randint(-2, 2),
@@ -2307,33 +1791,58 @@ def bank_zero_full_event_items():
     return tracks, clusters
 
 
-# Not a sign-off run: its promised neutrals are checked at the pins, and
-# the random full events lose some of them in the neutral pass.
+CUSTOMER_AIMS = (0, 2, 4, 6, 2, 4, 6, 0)
+VARIANT_AIMS = (2, 6, 0, 4, 6, 0, 4, 2)
+
+
+# Not a sign-off run. Every promised neutral of every event must be on the
+# pins, which build() asserts for every case.
 def case_capacity():
-    case = Case("capacity", "the linked full event and random full events at the full rate, "
-                "against the neutrals that the requirements promise")
+    case = Case("capacity", "the customer's full event, a variant of it and random full events at the full "
+                "rate, against the neutrals that the link rule and threshold promise")
     rng = random.Random(1236)
     start = 64
-    case.event(start, *linked_full_event_items())
+    case.event(start, *aimed_full_event_items(CUSTOMER_AIMS, 8028))
+    case.event(start + 128, *aimed_full_event_items(VARIANT_AIMS, 8029))
+    case.event(start + 256, *linked_full_event_items())
     aims = [None] * 6 + ["any"] * 6
     rng.shuffle(aims)
-    for k, aim in enumerate(aims, start=1):
+    for k, aim in enumerate(aims, start=3):
         counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
         while aim and any(tracks and not clusters for tracks, clusters in zip(*counts)):
             counts = (random_counts(rng, 128, 32), random_counts(rng, 128, 12))
         case.event(start + 128 * k, *count_event(rng, *counts, aim))
-    case.event(start + 128 * (len(aims) + 1), *bank_zero_full_event_items())
-    case.notes += ["event 0: the linked full event of the fullevent run (its event 5)",
-                   "events 1 to 12: 128 tracks and 128 clusters spread at random over the bins (at most 32 "
+    case.notes += ["event 0: the customer's event, 8 tracks and 8 clusters in every bin, cycle k carrying items "
+                   "2k and 2k+1 of each stream, cluster et 60,000 to 65,535, and the tracks of each bin linked "
+                   f"to its slots {', '.join(map(str, CUSTOMER_AIMS))} (pT 1 to 200, quality 15), so both "
+                   "lanes of every pair link to two different even-slot clusters",
+                   f"event 1: the same pattern with the even slots taken as {', '.join(map(str, VARIANT_AIMS))}",
+                   "event 2: the linked full event of the fullevent run (its event 5)",
+                   "events 3 to 14: 128 tracks and 128 clusters spread at random over the bins (at most 32 "
                    "and 12 a bin) and over the 64 cycles, cluster et 60,000 or more; events "
-                   + ", ".join(str(k) for k, aim in enumerate(aims, start=1) if aim is None)
-                   + " without links (quality 0), the others with every track linked to a cluster of its bin",
-                   f"event {len(aims) + 1}: 8 tracks and 8 clusters in every bin in bin order, cluster et 60,000 "
-                   "to 65,535; the tracks of each bin link to its slots 0, 2, 4, 6, 2, 4, 6 and 0 (pT 1 to 200, "
-                   "quality 15), so both lanes of every issue cycle bring links of two clusters of bank 0",
-                   "Every promised neutral that the model loses (columns neu_drop and frame_drop) also fails "
-                   "the promised check of this case on a design that follows the model."]
+                   + ", ".join(str(k) for k, aim in enumerate(aims, start=3) if aim is None)
+                   + " without links (quality 0), the others with every track linked to a cluster of its bin"]
+
+    def check(linker, outputs):
+        problems = []
+        for event in linker.events_log:
+            if len(event.arrivals) != 128 or event.cluster_count != 128:
+                problems.append(f"event {event.number}: {len(event.arrivals)} tracks and "
+                                f"{event.cluster_count} clusters held, not a full event")
+        for number in (0, 1):
+            event = linker.events_log[number]
+            pins = [pin - event.start for pin in range(event.start + model.FRAME_FIRST, event.start + model.L + 1)
+                    if outputs[pin] >> 128 & 3 == 3]
+            kinds = [(outputs[event.start + pin] >> (64 * h + 38) & 7) for pin in pins for h in (0, 1)]
+            want = [model.TYPE_LINKED] * 128 + [model.TYPE_NEUTRAL] * 128
+            if pins != list(range(model.FRAME_FIRST, model.L + 1)) or kinds != want:
+                problems.append(f"event {number}: charged candidates not in pin cycles {model.FRAME_FIRST} to "
+                                f"{model.FRAME_FIRST + 63} and neutrals in {model.FRAME_FIRST + 64} to {model.L}")
+        return problems
+
+    case.checks.append(check)
     case.promise = True
+    case.report = True
     return case
 
 
@@ -2358,65 +1867,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--self-test-wrong", action="store_true")
-    parser.add_argument("--capacity", action="store_true")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
     problems = model.self_test(wrong=args.self_test_wrong)
     if problems:
         raise SystemExit("model self-test failed:\n  " + "\n  ".join(problems))
-
-    if args.capacity:
-        groups = {}
-        for row in capacity():
-            groups.setdefault(row["group"], []).append(row)
-        print("lost: neutrals lost in the group, mean: lost per event, no_grant: clusters without a grant")
-        print("by cycle 218, frame: neutrals dropped at the frame end, early: frame slots left empty before")
-        print("R_0 + 5, links: lost beyond the same items without links, bound: candidates that no neutral")
-        print("pass can place under the sweep (frame_bound)")
-        print(f"{'group':46s} events  losing  most  lost   mean  no_grant  frame  early  links  bound  causes")
-        for group, rows in groups.items():
-            losing = [row for row in rows if row["lost"]]
-            causes = {}
-            for row in losing:
-                causes[row["cause"]] = causes.get(row["cause"], 0) + 1
-            lost = sum(row["lost"] for row in rows)
-            print(f"{group:46s} {len(rows):6d}  {len(losing):6d}  {max(row['lost'] for row in rows):4d}  "
-                  f"{lost:4d}  {lost / len(rows):5.2f}  {sum(sum(row['ungranted']) for row in rows):8d}  "
-                  f"{sum(row['dropped'] for row in rows):5d}  {sum(row['early'] for row in rows):5d}  "
-                  f"{sum(row['by_links'] for row in rows):5d}  {sum(row['bound'] for row in rows):5d}  "
-                  f"{', '.join(f'{cause} {n}' for cause, n in sorted(causes.items())) or '-'}")
-        peak = [0, 0]
-        for group, rows in groups.items():
-            worst = max(rows, key=lambda row: row["lost"])
-            print(f"{group}: worst {worst['lost']} lost, no grant {worst['ungranted']}, frame {worst['dropped']}, "
-                  f"early {worst['early']}, issue_end(15) {worst['issue_end15']}, R_0 {worst['R_0']}, "
-                  f"secondary {worst['secondary']}, waits {worst['waits']}, tracks {worst['counts'][0]}, "
-                  f"clusters {worst['counts'][1]}")
-            for row in rows:
-                peak = [max(a, b) for a, b in zip(peak, row["peak"])]
-        print("most charged and neutral candidates held in the formatter in the capacity events: "
-              f"{peak[0]} and {peak[1]}")
-        peak = [0, 0]
-        for name, make in CASES.items():
-            case = make()
-            linker = Linker()
-            stim = [case.words[c].pack() if c in case.words else 0 for c in range(max(case.words) + 300)]
-            case.accesses.sort(key=lambda access: access.cycle)
-            linker.run(stim, case.accesses, len(stim))
-            peak = [max(a, b) for a, b in zip(peak, linker.held_peak)]
-        print(f"most charged and neutral candidates held in the formatter in all cases: {peak[0]} and {peak[1]}")
-        worst = worst_sweep(seed=11, rounds=20000, restarts=200)
-        print(f"slowest sweep found: issue_end(15) = {worst[0]}, tracks {worst[1]}, clusters {worst[2]}")
-        rng = random.Random(1237)
-        bounds = [frame_bound(random_counts(rng, 128, 32), random_counts(rng, 128, 12)) for _ in range(1000)]
-        print(f"random full events that no neutral pass keeps whole: {sum(1 for b in bounds if b)} of "
-              f"{len(bounds)}, {sum(bounds) / len(bounds):.2f} candidates an event, at most {max(bounds)}")
-        for first_issue in (model.IS, model.IS - 4, model.IS - 8):
-            value, counts = worst_bound(seed=13, rounds=40, steps=4000, first_issue=first_issue)
-            print(f"most candidates that no neutral pass places, sweep from cycle {first_issue}: {value}"
-                  + (f", tracks {counts[0]}, clusters {counts[1]}" if value else ""))
-        return
 
     names = args.cases or list(CASES)
     differ = []
