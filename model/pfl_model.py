@@ -926,9 +926,11 @@ def schedule_self_test(expect):
     def track_at(b, slot, pt, quality=15):
         return make_track(pt, centre[b] + 1, -700 + 115 * slot + 1, quality=quality)
 
-    # constants against the bounds they must keep
-    expect("window array written before the first issue", INPUT_CYCLES - 1 + DW < IS, True)
-    expect("last issue before the next event's array write", IS + PAIRS - 1 < P + DW, True)
+    # Constants against the bounds they must keep. An array write lands at
+    # the end of its cycle, so a pick in the cycle of the next event's
+    # first write still sees this event's entries.
+    expect("last cluster in the array by the first pick", INPUT_CYCLES + DW <= IS, True)
+    expect("next event's array writes after the last pick", IS + PAIRS - 1 <= P + DW, True)
     expect("link port-A reads end before N0", IS + PAIRS - 1 + A < N0, True)
     expect("link port-B writes end before the neutral port-B reads", IS + PAIRS - 1 + A + W < N0 + W, True)
     expect("neutral port-A reads end before the next event's links", N0 + PAIRS - 1 < P + IS + A, True)
