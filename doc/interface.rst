@@ -12,15 +12,15 @@ pfl_linker interface specification
 ``pfl_linker`` takes one event every 128 cycles of ``clk``. An event is up to
 128 tracks and 128 calorimeter clusters, sent over 64 consecutive cycles.
 Each track is linked to its nearest compatible cluster in eta and phi. The
-block sends one charged candidate for every issued track and one neutral
+block sends one charged candidate for every held track and one neutral
 candidate for every cluster whose energy exceeds the summed pT of its linked
 tracks by more than a programmable threshold. The candidates of an event
 leave in a fixed frame of 128 cycles that ends exactly 224 cycles after the
 event's first input cycle.
 
 This document states everything that can be seen at the ports and
-registers. The cycle schedule in section 6 is exact, because it decides
-which neutrals are dropped and counted.
+registers. The cycle schedule in section 6 is exact, because it fixes the
+cycle and the order of every candidate at the pins.
 
 2 Ports
 =======
@@ -127,11 +127,22 @@ edges ``EDGE_0`` to ``EDGE_14`` that are less than or equal to its eta,
 compared as signed numbers. The bin is defined by this count for every set
 of edges, ordered or not.
 
-Within a bin, items take slots in order of arrival, the low half of a word
-before the high half. A bin holds 32 tracks and 12 clusters. An item that
-finds its bin full is dropped and counted in ``TRK_BIN_OVERFLOW`` or
+Items are counted into their bins in order of arrival, the low half of a
+word before the high half. A bin holds 32 tracks and 12 clusters. An item
+that finds its bin full is dropped and counted in ``TRK_BIN_OVERFLOW`` or
 ``CLU_BIN_OVERFLOW``. Let ``t_b`` and ``c_b`` be the numbers of tracks and
-clusters held in bin ``b``.
+clusters held in bin ``b``, and ``n_t`` and ``n_c`` the numbers held in the
+event, at most 128 each.
+
+The held tracks of an event are numbered in order of arrival, from 0 to
+``n_t - 1``, whatever their bins. This number is the track index ``i``.
+Tracks are linked, and their charged candidates sent, in index order.
+
+The held clusters of bin ``b`` take slots 0 to ``c_b - 1`` in order of
+arrival. The cluster in slot ``s`` of bin ``b`` has the rank ``base_b +
+s``, where ``base_b`` is the sum of ``c_b'`` over the bins ``b'`` below
+``b``. The ranks run from 0 to ``n_c - 1`` in order of bin, then slot.
+Clusters are decided, and their neutral candidates sent, in rank order.
 
 5 Linking
 =========
@@ -153,13 +164,12 @@ equal ``d2`` the cluster with the lower window index wins. The window index
 is ``12 * k + slot``, where ``k`` is 0, 1 and 2 for bins ``b-1``, ``b`` and
 ``b+1``. A track with no compatible cluster is unlinked.
 
-Each cluster has an accumulator that holds the sum of the pT of the tracks
-whose links were applied to it (24 bits) and their count (8 bits). Both
-start at 0 for every event.
+The sum of a cluster is the sum of the pT of the tracks linked to it, and
+its count is the number of those tracks. Both start at 0 for every event.
 
 A neutral candidate is sent for cluster C when ``C.et > sum + NEU_ET_MIN``,
 with ``pt = C.et - sum``. ``SHARED_CLUSTERS`` counts the clusters whose
-count is 2 or more when the neutral pass grants them, whether or not a
+count is 2 or more when the neutral pass decides them, whether or not a
 neutral is sent.
 
 6 Cycle schedule
@@ -172,233 +182,255 @@ All times in this section are event cycles of ``clk``, counted from the
 event's start cycle. Times name the cycle in which an action takes effect
 inside the block. An input word on the pins in cycle ``n`` is seen inside in
 cycle ``n+1``, and an output register loaded in cycle ``y`` is on the pins
-in cycle ``y+1``. The constants of the schedule are listed in the table
-below.
+in cycle ``y+1``. A register, array entry or SRAM word written in cycle
+``y`` holds the new value from cycle ``y+1``.
+
+Every time of the schedule is fixed and follows from the constants in the
+table below. No time depends on the contents of an event. The constants
+keep the bounds of section 6.7.
 
 .. table:: Schedule constants
 
-   =========  =======  ===================================================
-   Name       Value    Meaning
-   =========  =======  ===================================================
-   ``P``      128      event interval
-   ``L``      224      event cycle of ``cand_last`` on the pins
-   ``LS``     72       first cycle of the cluster loader
-   ``IS``     78       first issue cycle
-   ``A``      14       issue to arrival of a link at the arbiter
-   ``C``      13       issue to arrival of a charged candidate at the
-                       formatter
-   ``B``      5        neutral grant to arrival at the formatter
-   ``QL``     16       link queue entries in each accumulator bank
-   ``QC``     10       charged queue entries in the formatter
-   ``QN``     24       neutral queue entries in the formatter
-   =========  =======  ===================================================
+   =============  =======  ===========================================================
+   Name           Value    Meaning
+   =============  =======  ===========================================================
+   ``P``          128      event interval
+   ``L``          224      event cycle of ``cand_last`` on the pins
+   ``DW``         6        pin cycle of a cluster to its write into the window array
+   ``IS``         70       first pick cycle, ``64 + DW``
+   ``A``          15       pick cycle to the port-A read of the link's partial sum
+   ``W``          3        port-A read to port-B write of an accumulator update
+   ``C``          14       pick cycle to arrival of the charged candidate at the
+                           formatter
+   ``N0``         149      first port-A read of the neutral pass, ``IS + A + 64``
+   ``B``          5        port-B read of a neutral pair to arrival of its neutrals
+                           at the formatter
+   ``READ_LEAD``  8        start of the cluster reader ahead of ``N0``
+   ``QC``         24       charged queue entries in the formatter
+   ``QN``         24       neutral queue entries in the formatter
+   =============  =======  ===========================================================
 
-6.2 Sweep
----------
+6.2 Stores and window array
+---------------------------
 
-The sweep handles the bins in ascending order. It loads clusters two bins at
-a time and issues tracks two at a time, one to each match lane.
+Track ``i`` of an event (section 4.2) is written to half ``i[0]`` of the
+track store of its event parity, at address ``i[6:1]``, with its bin in
+bits 55:52 of the word. Two tracks held in one cycle have consecutive
+indices and go to different SRAMs, so each SRAM takes at most one write a
+cycle and the track store has no write queue. The last track of an event is
+written in cycle 65.
 
-Clusters are loaded by bin pair ``m`` (bins ``2m`` and ``2m+1``). Loading
-pair ``m`` takes ``Lp_m = max(ceil(c_2m / 2), ceil(c_2m+1 / 2))`` cycles,
-which is 0 for an empty pair. Pair 0 loads in cycles ``LS`` to ``LS + Lp_0 -
-1``. Pair ``m`` (1 to 7) starts loading at ``load_start(m) =
-max(load_end(m-1) + 1, issue_start(2m-2))``, where ``load_end(m)`` is its
-last load cycle (its start minus 1 when it is empty), and ``load_start(0) =
-LS``.
+Each held cluster is written to bank ``{bin[0], slot[0]}`` of the cluster
+store of its event parity, at address ``{bin[3:1], slot[3:1]}``. Each bank
+has a write queue, which holds at most 4 entries (section 6.7), so the last
+cluster write lands by cycle 70.
 
-Bin ``b`` issues for ``I_b = max(1, ceil(t_b / 2))`` cycles, from
-``issue_start(b)`` to ``issue_end(b) = issue_start(b) + I_b - 1``. In its
-``i``-th issue cycle, lane 0 takes the track in slot ``2i`` and lane 1 the
-track in slot ``2i+1``; a lane without a track is idle. ``issue_start(0) =
-IS``, and ``issue_start(b+1) = max(issue_end(b) + 1, load_end(pair of bin
-b+2) + 1)``, where the second term is absent for ``b+2`` beyond 15.
+Eta and phi of each held cluster are also written to the window array, at
+the entry of its bin and slot. A cluster on the pins in cycle ``n`` is
+written there in cycle ``n + DW``. The array holds 16 bins of 12 entries in
+one copy for both event parities, and an entry keeps the cluster that was
+written to it last. Entries at or above ``c_b`` of their bin are empty for
+the event.
 
-Bin ``b`` (0 to 13) departs the window at ``depart(b) = issue_start(b+2)``.
-Bin 14 departs at ``issue_end(15) + 1`` and bin 15 at ``issue_end(15) +
-2``.
+The counts ``c_b`` and the rank bases ``base_b`` of an event are kept for
+its event parity from the end of its input until the next event of the
+same parity replaces them.
 
-6.3 Lanes and accumulator banks
--------------------------------
+6.3 Link pass
+-------------
 
-A track issued in cycle ``x`` arrives at the formatter in cycle ``x + C``
-as a charged candidate, linked or not, and its link arrives at the arbiter
-in cycle ``x + A``. The home bank of a cluster is accumulator bank ``slot[0]``. Each cluster has a
-primary sum in its home bank and a secondary sum in the other bank, each
-with its count. The sum and count of a cluster are those of its primary
-and secondary together. Each bank has a link queue of ``QL`` entries. In
-each cycle ``y``, the banks do the following in order.
+Tracks are linked in pairs, in track index order. Pair ``p``, for ``p``
+from 0 to ``ceil(n_t / 2) - 1``, is picked in cycle ``IS + p``: lane 0
+takes track ``2p`` and lane 1 track ``2p+1``. When ``n_t`` is odd, lane 1
+is idle in the last pair. The two tracks of a pair are read from address
+``p`` of the two track SRAMs ahead of their pick. No pick cycle is left
+idle, so the pass ends by cycle ``IS + 63`` whatever the bins.
 
-1. Arriving links become queue entries, lane 0's first. Two links of one
-   cycle to the same cluster are merged into one entry, with both pTs and
-   a count of 2. An entry is appended to its home bank's queue, for the
-   primary sum. An entry that finds ``QL`` entries there is appended to
-   the other bank's queue instead, for the cluster's secondary sum. A
-   cycle in which both lanes' links to two different clusters reach one
-   home bank is counted once in ``BANK_CONFLICTS``.
-2. Each bank whose queue is not empty applies its oldest entry.
-3. Each bank may grant one neutral read (section 6.4), also in a cycle
-   in which it applies an entry.
+In its pick cycle, each lane selects from the window array the 36 entries
+of bins ``b-1``, ``b`` and ``b+1`` for its track's bin ``b``, as the array
+stands at the start of the cycle, and registers them with the track. Bins
+-1 and 16 are empty. The lane then links the track by the rule of
+section 5. The link is the cluster's bin and slot, and the cluster's rank
+is ``base_bin + slot``.
 
-No link is lost. The accumulator address is ``{part, bin, slot[3:1]}``,
-where ``part`` is 0 for a primary and 1 for a secondary sum. The event
-parity is not part of the address but is kept with every queue entry and
-update, so an update takes a sum in flight only from an update of its own
-event. Each bank keeps one touched flag for each address, and the arbiter
-keeps one secondary flag for each cluster, set when an entry for the
-cluster's secondary sum is appended. The flags belong to one event at a
-time. They are cleared at the end of that event's cycle 219 and then belong to
-the next event, whose first link arrives at the earliest in cycle 220 of this
-one. Entries of the older event that are still queued then set no flag and
-read no sum, since its sums are not read again. Links of two consecutive events can
-share a queue.
+A track picked in cycle ``x`` arrives at the formatter as a charged
+candidate, linked or not, in cycle ``x + C``, lane 0's before lane 1's.
+The charged candidates of an event therefore arrive in track index order.
 
-6.4 Neutrals
-------------
+6.4 Accumulators
+----------------
 
-Bin ``b`` is closed from cycle ``R_b``, after the last link that can reach
-its clusters has arrived. ``R_b = issue_end(b + 1) + A + 2`` for bins 0 to
-14. Bin 15 is counted from the sweep's extra issue cycle after it, so
-``R_15 = issue_end(15) + A + 3``. Bank ``j`` walks the clusters with
-``slot[0] = j`` in ascending order of bin, then slot, reading each cluster
-item again from the cluster store. A grant of a cluster also reads its
-secondary sum when the cluster's secondary flag is set.
+Each lane has its own accumulator bank, and the links of lane ``k`` update
+bank ``k`` alone. A bank holds a partial sum (24 bits) and count (8 bits)
+for each cluster, at address ``{event parity, rank}``. The sum and count of
+a cluster (section 5) are those of its two partials together.
 
-In each cycle ``y`` up to ``L - 1 - B = 218``, bank ``j``'s next cluster,
-in bin ``b``, is ready when all of the following hold.
+The link of a track picked in cycle ``x`` reads its partial on port A in
+cycle ``x + A`` and writes the partial plus the track's pT, and the count
+plus 1, on port B in cycle ``x + A + W``. An update of an address that an
+update 1 to ``W`` cycles earlier is still writing takes that update's
+result in place of the read (forwarding). An address is never read on the
+edge on which it is written. Each bank takes at most one link a cycle, so
+links need no queue and no arbitration, and none is lost.
 
-* ``y >= R_b``.
-* Bank ``j``'s queue holds no entry for a cluster of bin ``b`` of the
-  event in cycle ``y``, counting the entries appended in ``y`` and the
-  entry applied in ``y``.
-* Bank ``j``'s read port is free: the entry that bank ``j`` applies in
-  cycle ``y``, if any, does not read its sum from the macro.
-* The loader does not read the cluster store SRAM of the cluster's event
-  parity, bin parity and slot parity in cycle ``y + 1``. The loader reads
-  pair ``m`` in cycles ``load_start(m) - 1`` to ``load_end(m) - 1``. In the
-  ``i``-th of them (from 0), it reads the SRAM of bin ``2m + e`` and slot
-  parity ``s`` when ``2i + s < c_2m+e``.
-* If the grant reads a secondary sum, bank ``1 - j``'s queue holds no entry
-  for a cluster of bin ``b`` of the event in the same sense, and its read
-  port is free.
+Each bank keeps a touched flag for each address. An accepted event start
+clears the flags of its parity, and the first update of an address sets its
+flag. A partial whose flag is clear is 0 and is not read from the macro.
 
-An entry applied in cycle ``y`` reads its sum from the macro when ``y`` is
-at most cycle 219 of its event and an entry of its own event applied in
-cycle ``y - 4`` or earlier has updated the same address. Otherwise its sum
-is taken from an update in flight (distance 1 to 3), or it is 0, and the
-read port is left to a grant. A grant always reads the macro.
+6.5 Neutral pass
+----------------
 
-Let ``N`` be the number of free entries of the formatter's neutral queue
-in cycle ``y``: ``QN`` less the neutrals held in the queue at the start of
-cycle ``y`` and the grants of cycles ``y - B`` to ``y - 1``, which arrive
-from cycle ``y`` on. Bank 0 grants its next cluster when it is ready and
-``N`` is 1 or more. Bank 1 grants its next cluster when it is ready and
-``N`` is 2 or more, or when it is ready, ``N`` is 1 and bank 0 does not
-grant.
-In addition, bank 1 does not grant when bank 0's grant reads a secondary
-sum, nor when its own grant reads a secondary sum and bank 0 grants.
+The neutral pass decides every held cluster of an event from its final sum,
+in rank order and two ranks at a time. Neutral pair ``p``, for ``p`` from 0
+to ``ceil(n_c / 2) - 1``, covers ranks ``2p`` and ``2p+1``. Both banks read
+the partials of rank ``2p`` on port A in cycle ``N0 + p`` and those of rank
+``2p+1`` on port B in cycle ``N0 + W + p``. When ``n_c`` is odd, the last
+pair covers rank ``2p`` alone and keeps the same times. No read is made for
+a pair beyond the last.
 
-A grant reads the sums in cycle ``y``. A read takes a sum in flight from
-an update at distance 1 to 3 of its own event, as an update does, so the
-sums include every entry applied before ``y``. The neutral candidate, if
-any, arrives at the formatter in cycle ``y + B``. Clusters that have had
-no grant by cycle 218 are counted in ``NEUTRALS_DROPPED`` in cycle 219.
+A port-A read in cycles ``N0`` to ``N0 + W - 1`` can meet an update of its
+address that the last link pairs still have in flight. It takes the
+update's result by forwarding, as an update does. Every other neutral read
+finds its partials written.
 
-6.5 Formatter and output frame
+The cluster items of the pass are read from the cluster store in rank
+order. A cluster reader starts in cycle ``N0 - READ_LEAD``, finds the bin
+and slot of each rank from the counts ``c_b`` and takes two ranks a cycle
+into a FIFO. When both ranks lie in one bank of the cluster store, it
+takes one rank in that cycle.
+
+For each rank, the sum is the sum of the two partials and the count the sum
+of the two counts. A neutral candidate is formed when ``et > sum +
+NEU_ET_MIN``, with ``pt = et - sum`` and the cluster's bin and slot as its
+link. ``NEU_ET_MIN`` is taken from the configuration copy of the event's
+own parity. The neutrals of pair ``p`` arrive at the formatter in cycle
+``N0 + W + B + p``, rank ``2p`` before rank ``2p+1``. ``SHARED_CLUSTERS``
+counts the pair's clusters whose count is 2 or more in the same cycle,
+whether or not a neutral is formed.
+
+6.6 Formatter and output frame
 ------------------------------
 
 The output frame of an event is event cycles ``L - P + 1 = 97`` to
 ``L = 224`` at the pins. The formatter holds a charged queue of ``QC``
-entries and a neutral queue of ``QN`` entries, each in order of arrival,
-lane 0 before lane 1 and bank 0 before bank 1. In each cycle ``y`` from 96
-to 223 of an event, up to two candidates of that event leave the queues and
-are on the pins in cycle ``y + 1``: first those at the head of the charged
-queue, then those at the head of the neutral queue. A candidate can leave
-in the cycle in which it arrives. The first to leave is on the low half of
-``cand_data``, the second on the high half, and ``cand_valid`` marks the
-halves in use.
+entries and a neutral queue of ``QN`` entries, each in order of arrival. In
+each cycle ``y`` from 96 to 223 of an event, up to two candidates of that
+event leave the queues and are on the pins in cycle ``y + 1``: first those
+at the head of the charged queue, then those at the head of the neutral
+queue. A candidate can leave in the cycle in which it arrives. The first to
+leave is on the low half of ``cand_data``, the second on the high half, and
+``cand_valid`` marks the halves in use. Candidates of the next event wait
+in the queues until its own frame opens.
 
-Charged candidates arrive from event cycle ``IS + C = 91`` to
-``issue_end(15) + C``, at most 209, two at most in a cycle. Up to 10 are
-held when the frame opens. After that, at most two arrive in a cycle and
-they leave ahead of every neutral, so the charged queue never holds more
-than ``QC`` at the end of a cycle and holds none of the event at the end of
-its frame. Neutral candidates arrive from ``R_0 + B`` up to ``218 + B =
-223``, one from each bank at most, and the grant rule of section 6.4 keeps
-the neutral queue within ``QN``. Neutrals of an event that are still in the
-queue after its cycle 223 are dropped and counted in ``NEUTRALS_DROPPED``
-in cycle 223. The next event's first charged candidate arrives at its own
-event cycle 91, which is cycle 219 of this event, and waits in the queue
-until its frame opens.
+A frame therefore carries the event's charged candidates in track index
+order, followed by its neutrals in rank order. Neutrals of an event that
+are still in the queue after its cycle 223 are dropped and counted in
+``NEUTRALS_DROPPED`` in cycle 223. By section 6.7 this never happens.
 
 ``cand_last`` is 1 in pin cycle 224 of every accepted event, with or without
 candidates in that cycle, and 0 otherwise. ``cand_valid`` is 0 outside
 frames. ``cand_data`` is 0 in an unused half and outside frames.
 
-6.6 Capacity
+6.7 Capacity
 ------------
 
-The write queue of a track SRAM holds at most 8 entries. In any run of
-cycles, the writes to the even slots of one bin exceed the writes to its odd
-slots by at most 1, so over 16 bins one SRAM receives at most ``w + 8`` of
-the ``2w`` writes of ``w`` cycles, against ``w`` drained. The same argument
-over the 8 bins of one parity bounds each cluster bank's queue at 4. The
-last cluster write therefore lands by event cycle 70 and the last track
-write by cycle 74, before their first reads in cycles 71 and 78 (the bin 0
-clusters are written by cycle 68, since queue 0 holds no more than 4).
+An accepted event holds at most 128 tracks and 128 clusters, since its
+input lasts 64 cycles, and it starts at least ``P`` cycles after the event
+before it. Every such event keeps every candidate. This follows from the
+schedule alone, with the bounds in the table below.
 
-The sweep ends in time, so no track goes unissued. ``I_b - 1`` is at most
-``(t_b - 1) / 2`` for a bin of three or more tracks and 0 otherwise. With
-128 tracks and at most 32 in a bin, at least four bins hold three or more,
-so ``sum I_b <= 16 + 61 = 77``. In a cycle in which issue waits, the loader
-is busy with the pair that issue waits for or an earlier one, since that
-pair may start no later than the issue of the bin being left. Every cycle
-from ``IS`` is therefore an issue cycle or a load cycle of pairs 1 to 7,
-and ``issue_end(15) <= IS + 77 + 7 * 6 - 1 = 196``. The next event's loader
-starts at event cycle 200.
+.. table:: Schedule bounds
 
-The cluster store of an event is read by its loader up to
-``issue_end(15)`` and by its neutral pass up to event cycle 219. The next
-event's loader reads the other store bank, and the event after it writes
-this bank from its event cycle 1, which is cycle 257 of this event.
+   ===============================  ===========================================================
+   Bound                            Keeps
+   ===============================  ===========================================================
+   ``64 + DW <= IS``                the event's last cluster in the window array at its
+                                    first pick
+   ``IS + 63 <= P + DW``            the next event's first cluster out of the window array
+                                    until the event's last pick
+   ``N0 = IS + A + 64``             each accumulator port to one access a cycle
+   ``2 * (96 - IS - C) <= QC``      the charged candidates that arrive ahead of the frame
+                                    within the charged queue
+   ``N0 + W + B <= 160``            the last neutral pair within the frame
+   ``2 * READ_LEAD - 7 >= 2``       the cluster reader ahead of the neutral pass
+   ``N0 + W + 63 < 2 * P``          the cluster store, touched flags and configuration copy
+                                    of the event until its last neutral pair is decided
+   ===============================  ===========================================================
 
-No link is lost, so every sum is exact. An entry never finds both queues
-full: the entries held in the two queues together grow only in a cycle in
-which one bank has none after the appends, so while one queue is full the
-other holds at most one entry.
+Stores. The track store takes at most one write an SRAM a cycle, so the
+last track is written in cycle 65, ahead of the first track read of the
+link pass. For the cluster store, the writes to the even slots of one bin
+exceed the writes to its odd slots by at most 1 in any run of cycles. Over
+the 8 bins of one parity, one bank therefore receives at most ``w + 4`` of
+the writes of ``w`` cycles, against ``w`` drained, and its queue holds at
+most 4 entries. The cluster store of an event's parity is written again by
+the event after the next, from its cycle 1, which is cycle ``2 * P + 1`` of
+this event.
 
-Only the neutral pass of section 6.4 loses candidates. It loses them in
-full events although the frame holds a slot for every candidate of a full
-event, for the three reasons below.
+Window array. The last cluster of an event is on the pins in cycle 63 and
+in the array from cycle ``64 + DW``, which is ``IS``, the first pick. The
+next event's first cluster is written in its cycle ``DW`` at the earliest,
+which is cycle ``P + DW`` of this event, and is in the array from the
+cycle after. The last pick, in cycle ``IS + 63 = 127 + DW``, still sees the
+array of this event, with one cycle to spare. Both edges hold for every
+value of ``DW``.
 
-* The first charged candidate arrives in cycle ``IS + C = 91``, five cycles
-  ahead of the frame, and the first neutral in cycle ``R_0 + B``. Lanes
-  that are idle for more than ten lane cycles before then (bins with an
-  odd number of tracks, issue cycles of empty bins, issue cycles that wait
-  for the loader) leave a frame slot empty, and a candidate of the event
-  then finds no slot. This loss is set by the sweep of section 6.2 and the
-  times ``C``, ``A`` and ``B``: in such an event fewer candidates can have
-  reached the formatter than the frame has slots, so no grant order, grant
-  rate or queue size keeps the event whole. The verification plan, section
-  6.3, gives this bound for each event measured: it reaches 36 candidates
-  in a full event found by search, and the same search finds 28 with a
-  sweep that starts 4 cycles earlier and 19 with one that starts 8 cycles
-  earlier.
-* Bank ``j`` grants only clusters with ``slot[0] = j``, one a cycle, and
-  not while the loader reads the cluster's SRAM. The neutral queue holds
-  what the banks grant ahead of the slots, up to ``QN``.
-* An update that reads the macro takes its bank's read port, and a queued
-  entry of a bin holds back that bin's grants. Links that fall mostly on
-  one bank's clusters delay its grants, and when they fill its queue, the
-  entries that go to the other bank for secondary sums make its grants
-  read both banks, which holds the other bank's grants in those cycles.
+Accumulator ports. The accesses of one event to each bank are given in the
+table below for a full event. A smaller event makes a subset of them.
 
-The events that lose neutrals, and how many, are given by the reference
-model in the verification plan. A full event of 8 tracks and 8 clusters in
-every bin loses none without links or with links spread over both banks.
-With every link on clusters of bank 0 it loses 17 in bin order, and 42
-when the two lanes of every issue cycle link to two different clusters
-of bank 0.
+.. table:: Accumulator ports of one bank
+
+   ===============  =============================  =============================
+   Access           Port A                         Port B
+   ===============  =============================  =============================
+   link updates     ``IS + A`` to ``N0 - 1``       ``IS + A + W`` to
+                                                   ``N0 + W - 1``
+   neutral reads    ``N0`` to ``N0 + 63``          ``N0 + W`` to ``N0 + W + 63``
+   ===============  =============================  =============================
+
+The next event's link updates begin on port A in cycle ``P + IS + A``,
+which is ``N0 + 64``, right after this event's last neutral read, and on
+port B ``W`` cycles later. The neutral reads of the event before end
+likewise just ahead of this event's first update. Each port of each bank
+therefore serves one access a cycle at most, and in a stream of full
+events it can be busy in every cycle. The last update of an event is
+written by cycle ``N0 + W - 1``, before the first port-B neutral read, so
+only the port-A reads of the first ``W`` pairs can meet an update in
+flight. The event parity in the address keeps consecutive events apart, and
+the touched flags of an event are cleared by the start of the event after
+the next, in cycle ``2 * P``, after its last neutral read in ``N0 + W + 63``.
+
+Cluster reader. Ranks ``r`` and ``r+1`` lie in one cluster store bank only
+when rank ``r`` is the last cluster of a bin ``b`` with ``c_b`` odd, so
+that both slots are even, and rank ``r+1`` the first of the next non-empty
+bin, which has the parity of ``b`` and is therefore ``b + 2`` or later.
+Each such case spans two bins or more, so it occurs at most 7 times in an
+event. From cycle ``N0 - READ_LEAD`` to cycle ``N0 + p - 1`` the reader
+takes at least ``2 * (READ_LEAD + p) - 7`` ranks, which includes ranks
+``2p`` and ``2p+1`` by the bound in the table. The FIFO holds at most
+``2 * READ_LEAD`` items, reached when the reader has taken two ranks in
+every cycle before ``N0``.
+
+Frame. Charged pair ``q`` arrives at the formatter in cycle ``IS + C + q``,
+no later than cycle ``96 + q``. The charged candidates of an event
+therefore leave two a cycle from cycle 96 until the last, by cycle ``96 +
+ceil(n_t / 2) - 1``, at most 159. Until then the charged queue holds at
+most ``2 * (96 - IS - C)`` of them. The next event's charged candidates
+arrive from its cycle ``IS + C``, after this event's last charged candidate
+has left, and wait in the same number at most.
+
+Neutral pair ``p`` arrives in cycle ``N0 + W + B + p``. The formatter sends
+two candidates a cycle while it holds any of the event, and pair ``p``
+follows at most ``n_t`` charged candidates and ``2p`` neutrals, so it
+leaves by cycle ``max(N0 + W + B + p, 96 + ceil(n_t / 2) + p)``, at most
+``160 + p``. The last pair, ``p = 63``, leaves by cycle 223, the last
+cycle of the frame, and the neutral queue holds at most
+``2 * (160 - N0 - W - B)`` neutrals, far fewer than ``QN``.
+
+Every candidate of every accepted event therefore leaves within its frame.
+``NEUTRALS_DROPPED`` never counts. ``LINKS_DROPPED`` and ``BANK_CONFLICTS``
+would count a lost link and the two lanes' links on one bank, which cannot
+occur, and they read 0.
 
 7 Ordering where requests meet
 ==============================
@@ -411,30 +443,26 @@ resource is given in the table below.
    ==============================================  ===========================================================
    Case                                            Outcome
    ==============================================  ===========================================================
-   Two links to one cluster in one cycle           Merged into one update with both pTs and a count of 2
-   Two links to one bank for two clusters          Lane 0's link is queued first, then lane 1's. The cycle is
-                                                   counted in ``BANK_CONFLICTS``
-   A link to a full link queue                     Queued in the other bank for the cluster's secondary sum
-   A neutral read against a link on one bank       Both are done when the link's update reads no sum from the
-                                                   macro and is not for the neutral's bin. Otherwise the link
-                                                   is applied and the neutral waits
-   A neutral read against a queued link of its     The neutral waits until no entry of its bin is queued
-   bin
-   A secondary sum read against a link on the      As a neutral read against a link on that bank
-   other bank
-   A neutral read of a sum updated up to 3 cycles  The read takes the newest sum by forwarding
-   ago
-   A neutral read against a loader read on one     The loader reads; the neutral waits for a free cycle
-   cluster store SRAM
+   Links of both lanes in one cycle                Each updates the partial of its own lane's bank. Two links
+                                                   to one cluster add to its two partials
+   A link to a cluster updated 1 to ``W`` cycles   The update takes the newest partial by forwarding
+   ago in the same lane
+   A neutral read of a partial updated 1 to ``W``  The read takes the newest partial by forwarding
+   cycles ago
+   A neutral read against a link update on one     Never on one port: the link pass and the neutral pass use
+   bank                                            each port in separate cycles (section 6.7)
+   Consecutive ranks in one cluster store bank     The reader takes the lower rank in one cycle and the
+                                                   higher in the next
+   A window array write against a pick             The pick sees the array as it stands at the start of the
+                                                   cycle. The next event's writes come after the event's
+                                                   last pick
    A neutral against a charged candidate for a     The charged candidate takes the slot; the neutral waits
    frame slot                                      in the neutral queue
-   Neutrals of both banks for one free neutral     Bank 0's is granted, bank 1's waits
-   queue entry
    Candidates of two events in the formatter       Each leaves only in its own frame. The next event's
                                                    candidates wait in the queues
-   A link to a cluster updated up to 3 cycles ago  The update reads the newest sum by forwarding
    A store write against a store read              Never on one SRAM: writes go to the other event parity
-   Two items to one bin in one cycle               The low half takes the lower slot
+   Two clusters to one bin in one cycle            The low half takes the lower slot
+   Two tracks in one cycle                         The low half takes the lower track index
    An APB write against an event start             The start loads the committed set as it was before the write
    A ``COMMIT`` write against an event start       The start loads the set committed before the write
    A memory test start against an event start      The event starts. The write completes with ``apb_pslverr``
@@ -510,24 +538,18 @@ cycle and holds at 0xFFFF. The counters are listed in the table below.
    3      ``TRK_BIN_OVERFLOW``       Tracks dropped at a full bin
    4      ``CLU_BIN_OVERFLOW``       Clusters dropped at a full bin
    5      ``LINKS_DROPPED``          Never counts and reads 0, since every link is applied
-   6      ``NEUTRALS_DROPPED``       Clusters that got no neutral grant by cycle 218, and
-                                     neutrals left in the formatter after cycle 223
-   7      ``BANK_CONFLICTS``         Cycles with links of both lanes to one bank for two
-                                     clusters (release 1.3), reserved and reads 0 up to 1.2
-   8      ``SHARED_CLUSTERS``        Granted clusters with two or more applied links
+   6      ``NEUTRALS_DROPPED``       Neutrals of an event left in the formatter after its
+                                     cycle 223. Never counts (section 6.7)
+   7      ``BANK_CONFLICTS``         Never counts and reads 0, since each lane has its own
+                                     accumulator bank
+   8      ``SHARED_CLUSTERS``        Clusters with two or more links, in the cycle in which
+                                     their neutral pair reaches the formatter
    =====  =========================  ===================================================
 
 ``START_IGNORED`` counts one for each cycle with an ignored marker on
-either stream. A write to ``COUNTER_CLEAR`` in the cycle in which a counter
-would count clears it, and the count is lost.
-
-Up to release 1.2, counter 7 is reserved. It reads 0 and never counts. In
-release 1.3 it is ``BANK_CONFLICTS``, which counts the cycles defined in
-section 6.3. Only one home bank can receive both lanes' links in a cycle, so it
-counts by one at most. The links that arrive in cycle ``y`` are counted in
-``BANK_CONFLICTS`` in cycle ``y + 2`` if they conflict. A clear in cycle
-``c`` therefore loses a conflict of cycle ``c - 2``, and a conflict of
-cycle ``c - 1`` or ``c`` is counted after the clear.
+either stream. ``SHARED_CLUSTERS`` counts up to two in a cycle. A write to
+``COUNTER_CLEAR`` in the cycle in which a counter would count clears it,
+and the count is lost.
 
 9 APB interface
 ===============
@@ -559,8 +581,8 @@ access is in progress.
 ----------
 
 ``rst_n`` resets the core domain: the event state, the stores' bookkeeping,
-the counters (with the conflicts not yet counted in ``BANK_CONFLICTS``), and
-every configuration register, programmed, committed and active.
+the counters and every configuration register, programmed, committed and
+active.
 ``presetn`` resets the APB side only. Each is released through a two-stage
 synchronizer in its own domain, and each domain's reset state is passed to
 the other through a synchronizer.
@@ -609,7 +631,8 @@ Every macro runs the same March C- sequence in parallel, one operation a
 cycle on addresses 0 to 255. The sequence has six elements, given in the
 table below, and runs twice, first with a solid background and then with
 a checkerboard. A 64-word macro does nothing for addresses 64 to 255. The
-two-port accumulator SRAMs read on port A and write on port B.
+two-port accumulator SRAMs write on port B, and each of their reads is made
+on port A and on port B at the same address in the same cycle.
 
 .. table:: March C- elements
 
@@ -669,19 +692,20 @@ parity go on from before the run.
 --------------------------
 
 Each read is compared with the expected word, inverted when bit 1 of the
-start write was 1. A good macro reports 0 after a normal run and 1 after
-an inverted run. The compare covers the bits that the function reads,
-which are the bits with a read capture, given in the table below. A fault
-in any other bit cannot change a candidate and is not reported.
+start write was 1. Both read captures of an accumulator SRAM are compared.
+A good macro reports 0 after a normal run and 1 after an inverted run. The
+compare covers the bits that the function reads, which are the bits with a
+read capture, given in the table below. A fault in any other bit cannot
+change a candidate and is not reported.
 
 .. table:: Fail bits and covered data bits
 
    ==========================================  ====================  ====================
    SRAM                                        Fail bit              Covered data bits
    ==========================================  ====================  ====================
-   track store, parity ``p``, half ``h``       ``2p + h``            37:0 and 51:48 (42)
+   track store, parity ``p``, half ``h``       ``2p + h``            37:0 and 55:48 (46)
    cluster store, parity ``p``, bank ``b``     ``4 + 4p + b``        37:0 (38)
-   accumulator bank ``b``                      ``12 + b``            31:0 (32)
+   accumulator bank ``b``                      ``12 + b``            31:0 (32), each port
    ==========================================  ====================  ====================
 
 A fail bit is set when any read of its macro in the run differs in a
