@@ -18,6 +18,18 @@ candidates to the downstream sorter in a fixed frame that ends 224 cycles
 after the event's first input word. The process is IHP SG13G2 with the
 kit's standard cells and SRAM macros.
 
+From release 3.0 the tracks of an event are linked in their order of
+arrival, two a cycle, and every cluster is then decided from its final sum
+in one neutral pass of fixed timing. Each match lane owns one accumulator
+bank, so links need no queue and no arbitration, and every time of the
+schedule is independent of the event's contents. Every event that the
+block accepts keeps every candidate (interface specification, section
+6.7). The requirements describe a sweep of the bins in eta order with
+tracks stored by bin. Release 3.0 keeps the bins, their limits, the window
+of three bins, the linking rule and the forwarding, and departs from the
+requirements in the order of storage and issue alone, because the eta
+sweep leaves its lanes idle and cannot keep a full event within the frame.
+
 The block is implemented flat, as one level named ``pfl_linker``, which is
 also the top module. Its ports, item formats, registers and exact cycle
 behaviour are specified in the interface specification. The unit
@@ -26,6 +38,7 @@ flat, no timing across levels is needed.
 
 The number of match lanes, ``LANES``, is the sizing parameter. The
 implemented value is 2, which gives the intervals in the table below.
+Release 3.0 is built for two lanes only.
 
 .. table:: Lanes, interval and latency
 
@@ -107,18 +120,19 @@ SRAMs, clock gates and synchronizers are used only through wrappers
    =====================  ==========================================================================
    Unit                   Function
    =====================  ==========================================================================
-   ``pfl_trk_binner``     bins two tracks a cycle by eta and queues the writes for each SRAM
-   ``pfl_clu_binner``     bins two clusters a cycle and queues the writes for each bank
-   ``pfl_track_store``    four 256x64 SRAMs, bank by event parity, SRAM by slot parity
+   ``pfl_trk_binner``     bins two tracks a cycle by eta, counts each bin, numbers the held tracks
+   ``pfl_clu_binner``     bins two clusters a cycle, queues the store writes for each bank, writes
+                          the window array, counts each bin
+   ``pfl_track_store``    four 256x64 SRAMs, bank by event parity, half by track index bit 0
    ``pfl_cluster_store``  eight 64x64 SRAMs, bank by {bin[0], slot[0]}, ping-pong by event parity
-   ``pfl_sweep``          loads cluster bin pairs, issues two tracks a cycle, times the departures
-   ``pfl_window``         36 window registers (bins b-1, b, b+1) and two prefetch bins of 12
+   ``pfl_issue``          event timing, track reads ahead of the picks, one pick pair a cycle
+   ``pfl_window``         window array of 16 bins of 12 clusters, each lane's pick of 36 entries
    ``pfl_match_lane``     36 distance units and a pipelined minimum search, one track a cycle
    ``pfl_dist_unit``      eta and phi difference with wrap, window test, squared distance
-   ``pfl_acc_arb``        merges links to one cluster, queues links per bank, sends an entry that
-                          finds its queue full to the other bank's secondary sum, grants neutral reads
-   ``pfl_acc_bank``       one two-port 256x32 SRAM, read, forward-and-add and write of the sums
-   ``pfl_neutral``        neutral pass over each bank's clusters, bin by bin as bins close
+   ``pfl_acc_bank``       one for each lane: a two-port 256x32 SRAM of partial sums, forward-and-add
+                          of the lane's links, neutral reads on both ports
+   ``pfl_neutral``        cluster reader and FIFO, neutral reads at fixed times, threshold and
+                          ``SHARED_CLUSTERS``
    ``pfl_formatter``      charged and neutral queues, output registers, frame timing and ``cand_last``
    ``pfl_apb_if``         APB3 slave in pclk, four-phase handshake into clk, reset flag protocol
    ``pfl_regs``           programmed, committed and active configuration, status counters
@@ -133,33 +147,47 @@ The 14 macros are the kit's, listed in the table below. Their total area is
    ==============  ====================================  =====  ================  ==========================
    Memory          Macro                                 Count  Size (um)         Address
    ==============  ====================================  =====  ================  ==========================
-   track store     ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   {bin, slot[4:1]}
+   track store     ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   track index bits 6:1
    cluster store   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    8      784.48 x 64.36    {bin[3:1], slot[3:1]}
-   accumulators    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97   {part, bin, slot[3:1]}
+   accumulators    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   2      702.83 x 136.97   {event parity, rank}
    ==============  ====================================  =====  ================  ==========================
 
 The clock-to-output of the macros is 5.15 to 5.57 ns at the slow corner, of
 a 6.451 ns period. Every macro output is therefore captured by a register at
 its pins, and every macro input is driven straight from a register. The
-read data of a request can be used three cycles later. ``A_DLY`` and
-``B_DLY`` are tied to 1 and the BIST pins are tied inactive. The memory test
-of section 11 reaches the macros through the wrappers' own input registers
-and read captures.
+read data of a request can be used three cycles later. Port B of the
+accumulator SRAMs is read as well as written, and its read data is captured
+at the macro pins as port A's is. ``A_DLY`` and ``B_DLY`` are tied to 1 and
+the BIST pins are tied inactive. The memory test of section 11 reaches the
+macros through the wrappers' own input registers and read captures.
 
-The accumulator update is read at edge u, captured at u+1, added at u+2 and
-written at u+3. Each new update or neutral read is compared with the
-updates in flight at distances 1 to 3 and takes the youngest match of its
-own event. An address is never read on the edge at which it is written,
-because the two ports have no conflict handling. Each cluster has a
-primary sum in its home bank (``slot[0]``) and a secondary sum in the
-other bank, which takes only the links that find the home bank's queue
-full, so no link is lost (interface specification, section 6.3). The
-event parity travels with each update instead of being part of the
-address, because an update may still be queued when the next event's
-first links arrive. Entries are cleared by a touched flag for each
-address. The flags belong to one event at a time and are reset at the end
-of its neutral pass (event cycle 219), before the next event's first link
-at its cycle 96.
+The track store uses 64 of the 256 words of each SRAM. A track word keeps
+the item in bits 51:0 and its bin in bits 55:52, so that the track's bin
+needs no second lookup when it is read for its pick. The cluster store is
+written by bin and slot through a write queue for each bank, as in earlier
+releases, and is read only by the cluster reader of the neutral pass.
+
+The window array holds eta and phi (22 bits) of each cluster in 192
+flip-flop entries, by bin and slot, in one copy for both event parities.
+Each entry loads behind a clock gate of its own, enabled by its write, in
+place of an enable multiplexer. Each lane picks the 36 entries of its
+track's three bins in one cycle. The track's bin is decoded to one-hot in
+the cycle before the pick, and the decode is replicated for each lane and
+each of the three window bins, so that every selection is an AND-OR of
+one-hot terms.
+
+Each accumulator bank holds the partial sums of one lane, one word for
+each cluster rank of each event parity. An update is read at edge ``u``,
+captured at ``u+1``, added at ``u+2`` and written at ``u+3``. Each new
+update or neutral read is compared with the updates in flight at distances
+1 to 3 and takes the youngest match. An address is never read on the edge
+at which it is written, because the two ports have no conflict handling.
+The event parity is part of the address, so the next event's first
+updates, which begin right after this event's last neutral read, never
+meet this event's partials. Partials are cleared by a touched flag for
+each address, which the start of an event clears for its parity. The
+neutral pass reads both banks, one rank on port A and one on port B in
+each cycle of a neutral pair (interface specification, section 6.5).
 
 The configuration has two active copies, selected by event parity, because
 consecutive events overlap by up to 96 cycles. Each accepted start loads
@@ -169,32 +197,36 @@ whole, so every event is binned and linked with one complete set.
 5 Schedule and latency
 ======================
 
-The schedule is fixed by the interface specification, section 6, which
-also proves the store queue bounds and that the sweep always ends by event
-cycle 196. The phases of one event are given in the table below.
+The schedule is fixed by the interface specification, section 6, whose
+constants table gives the value of every name used below. The phases of
+one event are given in the table below.
 
 .. table:: Event phases
 
-   =========================================  ===============  ===================================
-   Phase                                      Event cycles     Bound
-   =========================================  ===============  ===================================
-   input words                                0 to 63          64 cycles
-   store writes complete                      by 70 and 74     queues at most 4 and 8
-   first cluster bin pair loaded              72 to 77         at most 6 reads on each bank
-   track issue, two a cycle                   78 to 196        sum of issue and load cycles
-   first charged candidates at the formatter  from 91          13 cycles after issue, links 14
-   output frame at the pins                   97 to 224        128 cycles, 256 slots
-   =========================================  ===============  ===================================
+   =========================================  ================================  ===================================
+   Phase                                      Event cycles                      Bound
+   =========================================  ================================  ===================================
+   input words                                0 to 63                           64 cycles
+   store writes complete                      by 65 (tracks), 70 (clusters)     no track queue, cluster queues of 4
+   window array writes                        ``DW`` to ``63 + DW``             one a held cluster
+   picks, two tracks a cycle                  ``IS`` to ``IS + 63``             one cycle a pair, none idle
+   charged candidates at the formatter        from ``IS + C``                   ``C`` cycles after the pick
+   accumulator updates, port A                ``IS + A`` to ``N0 - 1``          one a lane a cycle
+   cluster reader                             from ``N0 - READ_LEAD``           two ranks a cycle, one at most 7
+                                                                                times
+   neutral reads, ports A and B               ``N0`` to ``N0 + W + 63``         one rank a port a cycle
+   neutrals at the formatter                  ``N0 + W + B`` to                 two a cycle
+                                              ``N0 + W + B + 63``
+   output frame at the pins                   97 to 224                         128 cycles, 256 slots
+   =========================================  ================================  ===================================
 
-No link is dropped. The neutral pass takes each bin once its last link
-has arrived, also in cycles in which its bank applies a link that reads
-nothing from the macro, and grants a neutral when the formatter's neutral
-queue has an entry free for it. The formatter holds a charged queue of 10
-entries, which fills in the five cycles before the frame opens, and a
-neutral queue of 24; charged candidates leave first. Neutrals are dropped
-and counted when the pass has not reached them by event cycle 218, or
-when they are still queued at the end of the frame. The events that lose
-neutrals are given in the verification plan.
+No link and no candidate is dropped. The charged candidates of a full
+event fill the first 64 cycles of the frame and its neutrals the last 64,
+so a full event uses every slot of its frame. The formatter holds a
+charged queue of ``QC`` entries, which fills in the cycles between the
+first charged arrival and the opening of the frame, and a neutral queue of
+``QN`` entries. Charged candidates leave first. The interface
+specification, section 6.7, derives these bounds.
 
 6 Floorplan
 ===========
@@ -551,24 +583,29 @@ Cells are counted at the first synthesis, scan flip-flops and clock gates
 included. ``LANES`` takes the value in {1, 2} whose count lies nearest
 105,000, which is 2. Nothing is padded or removed to reach a size.
 
-The planned size is the measured one, as listed in the table below, for
-release 1.0 (runs syn3 and cl1) and release 1.1 (the gated RTL, run r12).
-The layout adds buffers for slew, load and hold, the clock tree, the
-scan-enable tree and the shared tie cells.
+The whole block must stay below about 150,000 synthesized cells, the
+largest netlist that one sign-off run handles on the project's build
+machine. Release 3.0 therefore removes every structure of release 2.3 that
+its schedule no longer needs: the window shift and prefetch registers, the
+loader and the sweep, the link queues, the secondary flags, the grant
+logic and the track write queues. The cell count of release 3.0 is taken
+from its first whole synthesis, before any layout, and the outline of
+section 6 is fixed from it.
 
-.. table:: Planned size
+The size is listed in the table below, against release 2.3 (run r29,
+release notes, section 1.3). The layout adds buffers for slew, load and
+hold, the clock tree, the scan-enable tree and the shared tie cells.
 
-   ==========================  ===========  ============  ===========  ============
-   Item                        1.0 cells    1.0 (um2)     1.1 cells    1.1 (um2)
-   ==========================  ===========  ============  ===========  ============
-   synthesized                 109,740      1,704,983     108,312      1,706,064
-   placed standard cells       132,862      2,167,667     130,171      2,161,045
-   macros                      14           969,168       14           969,168
-   ==========================  ===========  ============  ===========  ============
+.. table:: Size
 
-The goal of release 1.1, at most 2,100,000 um2 of placed standard cells,
-is not met; the run record *Area recovery in the layout* gives the
-attempts and what limits them.
+   ==========================  ===========  ============  ================================
+   Item                        2.3 cells    2.3 (um2)     3.0
+   ==========================  ===========  ============  ================================
+   synthesized                 123,107      --            *first synthesis of 3.0, not yet
+                                                          run*
+   placed standard cells       148,303      2,453,784     *after the layout of 3.0*
+   macros                      14           969,168       14, 969,168 um2
+   ==========================  ===========  ============  ================================
 
 10 ECO 1
 ========
