@@ -12,16 +12,19 @@ Unit boundaries
 Inside the block, times are event cycles as defined in the interface
 specification, section 6.1. The core reset seen by every unit is the
 synchronized ``rst_n``. An accepted start is seen inside in event cycle 1,
-where ``pfl_sweep`` raises ``evt_start`` for one cycle with ``evt_parity``.
+where ``pfl_issue`` raises ``evt_start`` for one cycle with ``evt_parity``.
+Schedule constants (``IS``, ``A``, ``C``, ``N0`` and the others) are those
+of the interface specification, section 6.1.
 
 2 Match lane
 ============
 
 ``pfl_match_lane`` takes one track a cycle and returns its link exactly
-``LANE_LATENCY`` (10) cycles later. It holds 36 ``pfl_dist_unit``
-instances. The window and the configuration are used in the entry cycle
-only, so the caller may change them in the next cycle. The ports are listed
-in the table below.
+``LANE_LATENCY`` cycles later (``pfl_pkg``). It holds 36 ``pfl_dist_unit``
+instances. A track enters with the window that ``pfl_window`` registered
+for it in its pick cycle. The window and the configuration are used in the
+entry cycle only, so the caller may change them in the next cycle. The
+ports are listed in the table below.
 
 .. table:: pfl_match_lane ports
 
@@ -41,7 +44,8 @@ in the table below.
    ``cfg_win_phi``   in    11           ``WIN_PHI``
    ``cfg_dr2_max``   in    24           ``DR2_MAX``
    ``cfg_qual_min``  in    4            ``QUAL_MIN``
-   ``out_valid``     out   1            result of the track that entered 10 cycles ago
+   ``out_valid``     out   1            result of the track that entered ``LANE_LATENCY``
+                                        cycles ago
    ``out_track``     out   64           its track item
    ``out_tag``       out   TAG_W        its tag
    ``out_linked``    out   1            a compatible cluster was found
@@ -54,52 +58,45 @@ Packed arrays use index 0 at the least significant end.
 3 Back end
 ==========
 
-``pfl_acc_arb``, the two ``pfl_acc_bank`` instances, ``pfl_neutral`` and
-``pfl_formatter`` form the back end. The front end (``pfl_sweep``,
-``pfl_window`` and the lanes) hands it the signals in the table below, each
-in the event cycle that the interface specification, section 6, gives for
-the action.
+The two ``pfl_acc_bank`` instances, ``pfl_neutral``,
+``pfl_cluster_store`` and ``pfl_formatter`` form the back end. The front
+end (``pfl_issue``, the binners, the track store, ``pfl_window`` and the
+lanes) hands it the signals in the table below, each in the event cycle
+that the interface specification, section 6, gives for the action.
 
 .. table:: Signals into the back end
 
-   ========================  ===========  ==============================================================
-   Signal                    Width        Meaning
-   ========================  ===========  ==============================================================
-   ``evt_start``             1            event cycle 1 of an accepted event
-   ``evt_parity``            1            its event parity
-   ``chg_valid``             2            a charged candidate arrives from lane 0 or 1 (cycle ``x + C``)
-   ``chg_parity``            1            event parity of the charged candidates
-   ``chg_cand``              2 x 64       the charged candidate, type and link filled in
-   ``pre_valid``, ``pre_*``  2 and more   the links of the next cycle: valid, parity, linked, bin, slot
-   ``arr_valid``             2            a link result arrives from lane 0 or 1 (cycle ``x + A``)
-   ``arr_parity``            1            event parity of the arrivals
-   ``arr_link``              2            the track is linked
-   ``arr_bin``               2 x 4        bin of the linked cluster
-   ``arr_slot``              2 x 4        slot of the linked cluster
-   ``arr_pt``                2 x 16       pT of the track
-   ``pass_close``            1            one pulse in cycle ``issue_end(k) + A + 1`` for ``k`` 0 to 16
-   ``pass_parity``           1            event parity of the sweep
-   ``pass_counts``           16 x 4       clusters held in each bin, ``c_b``
-   ``load_next``             4            cluster store SRAMs {bin[0], slot[0]} that the loader reads
-                                          in the next cycle
-   ``neu_item``              2 x 64       cluster item read for bank 0 or 1, three cycles after the request
-   ``cfg_neu_et_min``        2 x 16       ``NEU_ET_MIN`` of the active copy of each parity
-   ========================  ===========  ==============================================================
+   ==============================  ===========  ==============================================================
+   Signal                          Width        Meaning
+   ==============================  ===========  ==============================================================
+   ``evt_start``                   1            event cycle 1 of an accepted event
+   ``evt_parity``                  1            its event parity
+   ``evt_cycle``                   7            event cycle of the newest event, 1 at its start, held at 127
+   ``arr_valid``                   2            lane 0 or 1 has the result of the track picked in cycle
+                                                ``x``, in cycle ``x + ARRIVE``
+   ``arr_parity``                  1            event parity of the results
+   ``arr_link``                    2            the lane's track is linked, so its bank updates
+   ``arr_rank``                    2 x 7        rank of the linked cluster, ``base_bin + slot``
+   ``arr_pt``                      2 x 16       pT of the track
+   ``chg_valid``                   2            a charged candidate arrives from lane 0 or 1 (cycle ``x + C``)
+   ``chg_parity``                  1            event parity of the charged candidates
+   ``chg_cand``                    2 x 64       the charged candidate, type and link filled in
+   ``clu_final``                   2 x 16 x 4   ``c_b`` of the last event of each parity, stable from event
+                                                cycle ``CLU_FINAL`` of that event to the same cycle of the
+                                                next event of that parity
+   ``clu_wr_parity``               1            event parity of the cluster store writes
+   ``clu_wr_req``                  4            a write to cluster store bank 0 to 3 from its queue
+   ``clu_wr_addr``                 4 x 6        {bin[3:1], slot[3:1]} of each write
+   ``clu_wr_data``                 4 x 64       the cluster item of each write
+   ``cfg_neu_et_min``              2 x 16       ``NEU_ET_MIN`` of the active copy of each parity
+   ==============================  ===========  ==============================================================
 
-The back end requests cluster items for its neutral pass from the cluster
-store with the signals in the table below. The front end returns each item
-on ``neu_item`` exactly three cycles after the request.
-
-.. table:: Cluster reads of the neutral pass
-
-   ========================  ===========  ==============================================================
-   Signal                    Width        Meaning
-   ========================  ===========  ==============================================================
-   ``neu_read``              2            bank 0 or 1 reads a cluster item
-   ``neu_read_parity``       1            event parity of the pass
-   ``neu_read_bin``          2 x 4        bin of the cluster
-   ``neu_read_slot``         2 x 4        slot of the cluster; slot[0] equals the bank number
-   ========================  ===========  ==============================================================
+``ARRIVE`` and ``CLU_FINAL`` are ``pfl_pkg`` constants of the front end.
+``CLU_FINAL`` is at most ``IS``. The back end derives every time of its
+own from ``ARRIVE``: bank ``k`` reads the partial of lane ``k``'s link on
+port A in cycle ``x + A``, the neutral pass starts at ``N0``, which is the
+port-A read of pair 0's links plus 64, and the neutrals of pair ``p``
+reach the formatter in ``N0 + W + B + p``.
 
 The back end drives the candidate ports from registers, and reports counts
 to ``pfl_regs`` as the increments in the table below.
@@ -109,63 +106,73 @@ to ``pfl_regs`` as the increments in the table below.
    ===========================  =====  ===================================
    Signal                       Width  Counter
    ===========================  =====  ===================================
-   ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``, the sum of the
-                                       pass's clusters without a grant and
-                                       the formatter's dropped neutrals
+   ``inc_neutrals_dropped``     8      ``NEUTRALS_DROPPED``, the
+                                       formatter's neutrals left at the
+                                       end of a frame
    ``inc_shared_clusters``      2      ``SHARED_CLUSTERS``
-   ``inc_bank_conflicts``       1      ``BANK_CONFLICTS``, registered once
-                                       more in ``pfl_regs``
+   ``inc_links_dropped``        1      ``LINKS_DROPPED``, tied to 0
+   ``inc_bank_conflicts``       1      ``BANK_CONFLICTS``, tied to 0
    ===========================  =====  ===================================
 
-Accumulator address is {part, bin, slot[3:1]}, part 0 for the primary sum
-in bank ``slot[0]`` and 1 for the secondary sum in the other bank, and each
-operation carries its event parity beside the address. An update is read
-at edge ``u``, captured at ``u+1``, added at ``u+2`` and written at
-``u+3``. Port A reads and port B writes. A read never meets a write to the
-same address on one edge; forwarding from distances 1 to 3 of the same
-event parity supplies the newest sum instead. Each bank has two pipelines
-of the same stages: the update of its oldest entry, and a sum read for its
-own grant's primary sum or the other bank's grant's secondary sum. Port A
-serves the update when the update's address has a touched flag of its
-event, and the sum read otherwise. The bank takes that decision a cycle
-ahead, for the entry that ``pfl_acc_arb`` names on ``next_valid`` and
-``next_addr`` (the second entry of the cycle's queue and appends, or else
-the next cycle's first link from ``pre_*``), and registers it as
-``upd_reads``. ``pfl_acc_arb`` keeps the link queues, one secondary flag
-for each cluster, the owner parity of the flags and the credit of the
-formatter's neutral queue, and grants the neutral reads. The bins of the queued entries are formed from the
-queues' registers alone, since no entry of a closed bin is appended. Each
-stage of the pipelines and each write in flight loads only behind a valid
-operation, through a clock gate, and its fields are used only with its
-valid bit; the registers of the two-port wrapper (``pfl_sram_2p``) load
-only with a request, and its read data only in the cycle after a read.
-The neutral pipeline carries each grant's event parity to its candidate,
-since the next event's pass can open while the last grants of this one
-are in flight. A grant that ends without a candidate signals ``neu_dud``
-in its arrival cycle, and the formatter signals the neutrals that leave
-(``neutral_out``) and those dropped at the end of a frame
-(``neutral_drop``). The credit is ``QN`` at reset, falls by each grant
-and rises by each of these.
+Each accumulator bank takes the links of its own lane and addresses its
+partials by {event parity, rank}. An update is read on port A at edge
+``u``, captured at ``u+1``, added at ``u+2`` and written on port B at
+``u+3``. A read never meets a write to the same address on one edge.
+Forwarding from distances 1 to 3 supplies the newest partial instead, and
+the macro read of such an address is suppressed. The touched flags of a
+parity are cleared at ``evt_start`` of that parity, and an update of an
+untouched address adds to 0 without a read. The neutral pass reads one
+rank on port A and one on port B of both banks in each cycle of a neutral
+pair. A port-A read in the first ``W`` cycles of the pass forwards as an
+update does, and a port-B read always finds its address written. The
+two-port wrapper (``pfl_sram_2p``) captures the read data of each port at
+the macro pins, loads its registers only with a request and its read data
+only in the cycle after a read. Each stage of the update pipeline and each
+write in flight loads only behind a valid operation, through a clock gate,
+and its fields are used only with its valid bit.
 
-``pfl_formatter`` holds the charged queue of 10 entries and the neutral
-queue of 24. An entry keeps only the fields that vary (48 bits charged,
-47 neutral). The positions of each queue alternate between two banks of
-registers, so the two entries read in a cycle and the two written are
-always one of each bank. Arrivals that leave at once are not written.
+``pfl_neutral`` reads the cluster items of the pass from
+``pfl_cluster_store`` in rank order, from cycle ``N0 - READ_LEAD``. It
+finds the bin and slot of each rank from ``clu_final``, reads two ranks a
+cycle from two different banks of the store, or one when both lie in one
+bank, and holds the items in a FIFO of ``2 * READ_LEAD`` entries. For each
+neutral pair it adds the two partials and the two counts of each rank,
+compares the item's et with the sum and the ``NEU_ET_MIN`` of the event's
+own parity, and sends the neutral to the formatter. The event parity
+travels with each pair to its candidate, since the last pairs of an event
+are decided while the next event's link pass runs.
+
+``pfl_formatter`` holds the charged queue of ``QC`` entries and the
+neutral queue of ``QN``. An entry keeps only the fields that vary (48 bits
+charged, 47 neutral). The positions of each queue alternate between two
+banks of registers, so the two entries read in a cycle and the two written
+are always one of each bank. Arrivals that leave at once are not written.
 
 4 Front end
 ===========
 
-``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items
-and queue the store writes. Each queue's store loads through a clock gate
-only when an item is pushed into it. ``pfl_track_store`` and
-``pfl_cluster_store`` hold the SRAM wrappers (``pfl_sram_1p``), whose read
-data can be used three cycles after the request. A wrapper's input
-registers load only with a request and its read data register only in the
-cycle after a read, each through a clock gate, so the read data holds from
-one read of the macro to the next. ``pfl_sweep`` runs the loader and the issue schedule of
-the interface specification, section 6.2, and ``pfl_window`` holds the
-window of 36 clusters and the two prefetch bins. ``pfl_regs`` holds the
+``pfl_trk_binner`` and ``pfl_clu_binner`` bin the registered input items.
+The track binner counts the tracks of each bin, drops those that find
+their bin full and gives the held ones their track index. It writes each
+track straight into the track store, since each track SRAM takes at most
+one write a cycle. The cluster binner counts the clusters of each bin,
+gives each held cluster its slot, queues its store write for its bank,
+with each queue's store loading through a clock gate only when an item is
+pushed into it, and writes its eta and phi into ``pfl_window``'s array in
+cycle ``n + DW``. ``pfl_track_store`` and ``pfl_cluster_store`` hold the
+SRAM wrappers (``pfl_sram_1p``), whose read data can be used three cycles
+after the request. A wrapper's input registers load only with a request
+and its read data register only in the cycle after a read, each through a
+clock gate, so the read data holds from one read of the macro to the next.
+
+``pfl_issue`` counts the pick pairs of each event from cycle ``IS``, reads
+each pair's tracks from the two SRAMs of the track store ahead of the pick
+and hands the tracks, with their bins decoded to one-hot, to
+``pfl_window``. ``pfl_window`` holds the array of 16 bins of 12 entries
+(eta and phi), each entry behind a clock gate enabled by its write. In the
+pick cycle it selects each lane's 36 entries from the array by AND-OR of
+the one-hot bin terms, marks the entries at or above ``c_b`` of their bin
+empty, and registers them with the lane's track. ``pfl_regs`` holds the
 programmed, committed and active configuration and the counters, and
 ``pfl_apb_if`` the APB slave and the handshake into ``clk``.
 
@@ -197,4 +204,7 @@ Each wrapper registers the command once more. Its request joins the
 function's request by an OR, which the start rules allow, and its
 address, data and write bit pass a multiplexer selected by the registered
 run bit ahead of the input registers. The compare follows the read data
-register by one cycle and the sticky fail bit by two.
+register by one cycle and the sticky fail bit by two. The two-port
+wrapper reads port B beside port A in every test read and compares both
+captures into its one fail bit. The track store's compare covers the bin
+bits 55:52 that the function reads.
