@@ -40,9 +40,10 @@ the committed files are exactly reproducible. The generator needs Python
 The model is a cycle loop over pin cycles. Event cycle ``e`` of an event
 whose start markers are on the pins in cycle ``s`` is pin cycle ``s + e``,
 and an output register loaded in event cycle ``y`` is on the pins in cycle
-``s + y + 1``. Within one cycle the model takes the steps in the table
-below, in this order, which is the order of the interface specification,
-section 6.
+``s + y + 1``. Every time of the model follows from the schedule constants
+of the interface specification, section 6.1, which the model holds under
+the same names. Within one cycle the model takes the steps in the table
+below, in this order.
 
 .. table:: Steps of one model cycle
 
@@ -51,82 +52,67 @@ section 6.
    =====  ==========================================================================
    1      APB operations that take effect in this cycle
    2      Start markers, event start and ``START_IGNORED``, binning of valid items
+          with their track index or slot, and the window array write of each held
+          cluster listed for cycle ``n + DW``
    3      Memory test start write of this cycle: run start or refusal
-   4      Sweep plan, closing cycles, loader reads and neutral pass order of every
-          event at event cycle 72
-   5      ``NEUTRALS_DROPPED`` for clusters without a grant at event cycle 219
-   6      Issue of up to two tracks and their link search. The charged candidate
-          reaches the formatter 13 cycles later and the link the arbiter 14 cycles
-          later
-   7      Link arrivals merged and appended, lane 0's first, then each bank with
-          a queue entry applies its oldest one
-   8      Neutral grants of both banks
-   9      Formatter: arrivals appended to the charged and the neutral queue, up to
+   4      Counts of ``SHARED_CLUSTERS`` that fall in this cycle
+   5      At event cycle 64: the pick pairs, the ranks and the cycles in which the
+          cluster reader takes each rank
+   6      Picks of this cycle: each lane's window from the array, the link search,
+          the charged candidate listed for ``x + C`` and the update for ``x + A``
+   7      Window array writes of this cycle, after the picks
+   8      Neutral reads of this cycle on port A and port B, and the decision of
+          each pair at its port-B read
+   9      Accumulator updates of this cycle
+   10     Formatter: arrivals appended to the charged and the neutral queue, up to
           two candidates of the framed event leave, neutrals dropped at the frame end
    =====  ==========================================================================
 
-The sweep plan is computed from the held track and cluster counts of each
-bin with the formulas of section 6.2. The link search follows section 5
-with 12-bit differences, the phi correction by 1,440 and the 24-bit
-``d2``.
+The link search follows section 5 of the interface specification, with
+12-bit differences, the phi correction by 1,440 and the 24-bit ``d2``. A
+lane takes its window from the model's window array, as it stands before
+the writes of its pick cycle, and checks that every entry of its three bins
+below ``c_b`` holds a cluster of its own event.
 
-An entry is appended to the queue of its cluster's home bank (``slot[0]``)
-for the primary sum, or to the other bank's queue for the secondary sum
-when the home queue already holds 16 entries. An entry to the other bank
-sets the cluster's own secondary flag, and a grant of the cluster then
-reads its secondary sum. Accumulators belong to their event, so they start
-at 0 for every event and no event sees the sums of another. The model
-keeps the primary and secondary sums and counts of each cluster, and a
-grant reads their total.
+The model keeps two partial sums and counts for each cluster, one for each
+lane, and the cycle of each lane's last update. An update 1 to ``W`` cycles
+after the last one of its lane on the same cluster is counted as forwarded
+at its distance, and so is a neutral read that meets an update in flight.
+Every update takes port A of its lane's bank in its cycle and port B ``W``
+cycles later, and every neutral read takes its port of both banks. Sums
+belong to their event, so they start at 0 for every event, and the touched
+flags of the interface specification, section 6.4, are not modelled
+separately.
 
-Bin ``b`` closes in event cycle ``R_b = issue_end(b + 1) + 16`` (``R_15 =
-issue_end(15) + 17``). From the first closing cycle ``R_0`` up to cycle
-218, each bank looks at its next cluster, in order of bin and slot. The
-cluster is ready when all of the following hold in the cycle.
-
-* Its bin is closed.
-* The bank's queue holds no entry for a cluster of that bin of the same
-  event, counting the entries appended in the cycle and the one applied.
-* The entry that the bank applies, if any, does not read its sum from the
-  macro.
-* The loader does not read that cluster's store SRAM in the next cycle.
-* For a cluster with its secondary flag set, the other bank meets the
-  second and third conditions too.
-
-An entry applied up to cycle 219 of its event reads the macro when an
-entry of its event applied 4 or more cycles earlier updated the same
-address. The model keeps the cycle of the first update of each primary
-and secondary sum for this. A nearer update is forwarded, and the first
-update of an address adds to 0, so neither takes the read port. An entry
-applied after cycle 219 of its event never reads the macro and sets no
-flag. The loader reads of every event are listed at its planning cycle,
-one cycle ahead of each load cycle.
-
-The free entries ``N`` of the formatter's neutral queue in a grant cycle
-``y`` are ``QN`` (24, the size of the queue) less the neutrals held at the
-start of ``y`` and the grants of cycles ``y - 5`` to ``y - 1``. A grant
-counts there whether or not it forms a neutral. Bank 0 grants when ``N``
-is 1 or more and bank 1 when ``N`` is 2 or more, or 1 when bank 0 does not
-grant. Bank 1 also holds its grant when either grant of the cycle reads
-a secondary sum, since that read uses the other bank's port.
+Pair ``p`` reads rank ``2p`` on port A in cycle ``N0 + p`` and rank
+``2p+1`` on port B in cycle ``N0 + W + p``, and both ranks are decided in
+the second cycle. Their neutrals, and the count of their shared clusters,
+are listed for cycle ``N0 + W + B + p``. The cluster reader takes two ranks
+a cycle from cycle ``N0 - READ_LEAD``, or one when both lie in one cluster
+store bank, and the model records the cycles with one rank and the largest
+number of items held in its FIFO.
 
 The formatter keeps a charged queue and a neutral queue, each in order of
-arrival (lane 0 before lane 1, bank 0 before bank 1). In event cycles 96
-to 223 of the framed event, up to two of its candidates leave, first from
-the head of the charged queue and then from the head of the neutral
-queue, and they are on the pins in the next cycle. A candidate can leave
-in its arrival cycle. Candidates of the next event stay queued until its
-own frame. The neutrals of the event still queued after its cycle 223 are
-dropped and counted in ``NEUTRALS_DROPPED`` in that cycle.
+arrival (lane 0 before lane 1, rank ``2p`` before ``2p+1``). In event
+cycles 96 to 223 of the framed event, up to two of its candidates leave,
+first from the head of the charged queue and then from the head of the
+neutral queue, and they are on the pins in the next cycle. A candidate can
+leave in its arrival cycle. Candidates of the next event stay queued until
+its own frame. The neutrals of the event still queued after its cycle 223
+are dropped and counted in ``NEUTRALS_DROPPED`` in that cycle.
 
 The model stops with a schedule error, and the generator fails, in the
 cases listed below. Each is impossible by the interface specification,
-sections 6.3 to 6.6.
+section 6.7.
 
-* An entry finds both link queues full.
-* A grant would read a sum that lacks an entry of its cluster.
-* The charged queue holds more than 10 candidates, or the neutral queue
-  more than 24, at the end of a cycle.
+* A port of an accumulator bank is taken twice in one cycle.
+* A lane's window holds an entry that is not its event's own, written too
+  late or already overwritten by the next event.
+* The cluster reader takes a rank after the port-A read of its pair.
+* A pair is decided on a sum or count that differs from the links made to
+  its cluster.
+* The charged queue holds more than ``QC`` candidates, or the neutral queue
+  more than ``QN``, at the end of a cycle.
 * A charged candidate of an event is still queued after its cycle 223.
 * A candidate arrives after its event's cycle 223.
 
@@ -146,90 +132,97 @@ from before the run.
 2.2 Self-test
 -------------
 
-The generator runs an arithmetic self-test of the model before it writes
-anything. It checks the phi correction at both ends of the range
-(``715 - (-715)`` gives ``-10``, ``360 - (-360)`` gives ``-720``), the tie
-between two clusters at equal ``d2`` (the lower window index wins), the
-quality cut and the bin count with an unordered edge.
+The model runs a self-test before the generator writes anything, and
+``python3 model/pfl_model.py`` runs it alone. It checks the phi correction
+at both ends of the range (``715 - (-715)`` gives ``-10``, ``360 - (-360)``
+gives ``-720``), the tie between two clusters at equal ``d2`` (the lower
+window index wins), the quality cut and the bin count with an unordered
+edge.
 
-For the link queues it checks a conflict on each bank, a merged pair, one
-link on each bank, one and two entries that find the home queue full and
-go to the other bank with the secondary flag of their own cluster alone
-set, an odd-slot entry past a full bank 1 queue in cycles 219 and 220 of
-its event (the flag is set only in the first), the schedule error when
-both queues are full and a secondary entry applied in its own cycle.
+It checks the constants against the bounds in the list below. The bound
+of the cluster reader is checked by running, in every event of every case
+(section 2.1).
 
-For the neutral pass it checks ``R_0``, ``R_14`` and ``R_15`` and the
-loader reads of one bin pair in a small event, and the grants of both
-banks with two, one and no free neutral queue entry. A grant of cycle
-``y - 6`` is no longer counted in ``N``, those of ``y - 5`` to ``y - 1``
-are, and a grant that forms no neutral still holds an entry for five
-cycles. It checks a secondary read on either bank, a secondary flag set for another
-cluster of the same bin and bank, which must not make the grant read a
-secondary sum, the loader on the SRAM of one bank's cluster and on other
-SRAMs, and a grant before the bin closes. Beside an apply on the same
-bank, a grant goes ahead when the entry is a first update, is forwarded
-from 3 cycles back or is applied in cycle 220 of its event, and waits when
-the entry reads an address first updated 4 cycles back in cycle 219 of its
-event or earlier, or is of the neutral's bin, as it does for a queued
-entry of that bin. A queued entry of the same bin of another event does
-not hold it. The same cases on the other bank hold or pass a grant that
-reads a secondary sum. Every grant case checks the wait reason that the
-model records for each bank as well.
+* ``64 + DW <= IS`` and ``IS + 63 <= P + DW`` (window array edges).
+* The link updates end on port A before ``N0`` and on port B before
+  ``N0 + W``, and the neutral reads end on both ports before the next
+  event's link updates.
+* ``2 * (96 - IS - C) <= QC`` and ``N0 + W + B <= 160``.
+* ``N0 + 64 < 2 * P + 1`` (the cluster reader ends before the store is
+  written again).
+
+It then runs small events through the whole model and checks their times
+and results, as listed in the table below.
+
+.. table:: Schedule cases of the self-test
+
+   ========================================  =========================================================
+   Events                                    Checks
+   ========================================  =========================================================
+   Two full events at the full rate, one     Every neutral at the formatter in ``N0 + W + B + p``
+   link a cluster, then both lanes of every  and every charged candidate in ``IS + C + p``, in rank and
+   pair on two bank 0 clusters               index order; charged candidates in both halves of the
+                                             first 64 frame cycles and neutrals in the last 64, with
+                                             their links; ``cand_last``; the charged queue reaches
+                                             exactly ``QC`` and the cluster FIFO ``2 * READ_LEAD``;
+                                             64 shared clusters and one ``pt`` in the second event
+   5 tracks and 3 clusters                   Lane 1 idle in the last pick pair, and the lone last rank
+                                             at its pair's time
+   No items                                  No candidate, ``cand_last``, no accumulator access
+   One lane's links to one cluster at        Forwarding at distances 1, 2 and 3 and none at 4; both
+   distances 1 to 4, and both lanes on one   lanes' partials of the shared cluster; the four ``pt``
+   cluster in one pair
+   A full event whose last three pairs link  Neutral reads of sums in flight in ``N0`` to ``N0 + 2``,
+   to clusters of bin 0                      by bank, rank and distance; the ``pt`` of ranks 0 to 4
+   Three clusters in each even bin and 12    Seven cycles with one rank in the cluster reader, and a
+   in bin 15                                 FIFO peak of ``3 * READ_LEAD / 2``
+   Two tracks on one cluster in pair 1       ``SHARED_CLUSTERS`` counts in ``N0 + W + B + 1``, not
+                                             a cycle earlier
+   ========================================  =========================================================
+
+For the memory test it checks a start write one cycle before, in and one
+cycle after the cycle of an event start, 224 and 225 cycles after it, a
+write with bit 0 at 0, the status in the first and last busy cycle and the
+first done cycle, the fail bits of an inverted run and markers in the last
+busy cycle and the cycle after.
 
 For the formatter it checks charged candidates that arrive one cycle
 before the frame and leave in its first cycle, arrivals that leave in
 their own cycle, charged candidates leaving ahead of queued neutrals,
 neutrals left at the frame end (two leave and four are counted in
 ``NEUTRALS_DROPPED``), and the next event's charged candidates waiting
-from its cycle 91 while the framed event's neutrals leave. A charged
-queue of 10 and a neutral queue of 24 at the end of a cycle pass. One
-candidate more in either, a charged candidate left at the frame end and
-an arrival after the frame must each raise the schedule error. For
-the memory test it checks a start write one cycle before, in and one cycle
-after the cycle of an event start, 224 and 225 cycles after it, a write
-with bit 0 at 0, the status in the first and last busy cycle and the
-first done cycle, the fail bits of an inverted run and markers in the last
-busy cycle and the cycle after. The expected values are written as
-numbers, not from the model's constants, except the fill levels of the
-neutral queue, which are written from ``QN`` so that its size is set in
-one place. The option
-``--self-test-wrong`` inserts a wrong expectation and must make the
-generator fail.
+while the framed event's neutrals leave. A charged queue of ``QC`` and a
+neutral queue of ``QN`` at the end of a cycle pass. One candidate more in
+either, a charged candidate left at the frame end and an arrival after the
+frame must each raise the schedule error.
+
+The expected times are written from the constants, so that a constant is
+changed in one place. Links, sums, ``pt`` values and counts are written as
+numbers. ``python3 model/pfl_model.py --wrong`` and ``python3
+tests/gen_cases.py --self-test-wrong`` insert a wrong expectation, and
+both must fail. On the model of this release the self-test passed, and
+both wrong runs failed on the inserted expectation alone.
 
 2.3 Readings of the specification
 ---------------------------------
 
 The model takes the readings below where the specification leaves room.
 
-* ``SHARED_CLUSTERS`` counts at the neutral grant, whether or not a neutral
-  candidate is sent, on the count of the primary and secondary sums
-  together. A cluster without a grant by cycle 218 is never counted,
-  although it may hold two or more applied links.
-* ``N`` counts the neutrals of every event in the neutral queue and the
-  grants of every event, and the loader reads that block a grant are
-  those of every event with the grant's event parity. In a cycle of an
-  event's neutral pass, the neutral queue holds only that event's
-  neutrals or those of the event before, which are counted until they
-  leave or are dropped in its cycle 223.
-* The flags and the touched flags of an event are taken as cleared at the
-  end of its cycle 219, so an entry appended or applied in cycle 219 still
-  owns them. No link of an event arrives after its cycle 210, so only the
-  applies depend on this.
-* The queue limits of 10 and 24 candidates are checked at the end of each
-  cycle, after the candidates of the cycle have left. Up to two arrivals
-  and two leaves in one cycle can therefore pass through a full queue.
+* ``SHARED_CLUSTERS`` counts a pair's clusters in the cycle in which its
+  neutrals reach the formatter, whether or not a neutral candidate is
+  sent, on the counts of both partials together.
+* The cluster reader starts exactly ``READ_LEAD`` cycles ahead of ``N0``
+  and never waits, and the FIFO is taken as deep as the reader needs.
+* The queue limits of ``QC`` and ``QN`` candidates are checked at the end
+  of each cycle, after the candidates of the cycle have left. Up to two
+  arrivals and two leaves in one cycle can therefore pass through a full
+  queue.
 * ``cand_data`` is 0 in every cycle outside a frame, since both halves are
   unused there.
 * A start marker that is ignored while an event's items are still arriving
   does not end that event's input window.
 * After a core reset, event numbers start again from 0, and the first start
   is accepted whatever the time since the last start before the reset.
-* Up to release 1.2, the reserved counter 7 (address 0x11C) is a read-only
-  status counter that always reads 0. A read completes with ``OKAY`` and a
-  write with ``apb_pslverr``. In release 1.3 it is ``BANK_CONFLICTS``
-  (section 4.1), still read-only, and a write to it still ends with
-  ``apb_pslverr``.
 
 3 Case files
 ============
@@ -250,13 +243,13 @@ the table below.
                                127:0 ``cand_data``
    ``apb.hex``       20        One operation: bits 79:56 pin cycle, 55:52 kind, 43:32 address, 31:0 data;
                                the list ends with a line of all F digits
-   ``counters.hex``  4         Status counter ``j`` after the traffic, lines in counter order, 0 for ``j`` = 7
-                               up to release 1.2
+   ``counters.hex``  4         Status counter ``j`` after the traffic, lines in counter order, one set of
+                               nine for each cycle in which a racing ``COUNTER_CLEAR`` may act (section 4.1)
    ``promised.hex``  10        One promised neutral: bits 39:24 event, 23:16 ``link``, 15:0 ``pt``, in event
                                order; the list ends with a line whose bits 39:24 are 0xFFFF and 15:0 hold the
                                number of events. Written for ``fullevent`` and ``capacity`` alone (section 4.5)
-   ``info.txt``      --        Summary of events, drops, applies beside a grant (section 4.6) and expected
-                               counters, not read by the testbench
+   ``info.txt``      --        The case's notes, the event table of section 6.2, the APB operations and the
+                               expected counters, not read by the testbench
    ================  ========  ==================================================================================
 
 Line ``n`` of ``stim.hex`` is on the input pins during pin cycle ``n``, and
@@ -277,6 +270,8 @@ APB operation are listed in the table below.
    4     Read, ``apb_pslverr`` expected
    5     Core reset: ``rst_n`` low from the pin cycle for ``data`` clk cycles
    6     APB reset: ``presetn`` low from the pin cycle for ``data`` pclk cycles
+   7     Read of a counter while it counts, ``OKAY`` expected and a value from
+         ``data[15:0]`` to ``data[31:16]`` (section 4.1)
    8     Timed write, ``OKAY`` expected
    9     Timed write, ``apb_pslverr`` expected
    10    Timed read, ``data`` and ``OKAY`` expected
@@ -284,7 +279,7 @@ APB operation are listed in the table below.
 
 The pin cycle of a timed access is the model cycle in which it must be
 done, so the core takes the access together with the input word of that
-pin cycle. Section 4.2 gives how the testbench achieves this.
+pin cycle. Section 4.3 gives how the testbench achieves this.
 
 Operations at pin cycle 0 are made before the first stimulus line, in file
 order, with the traffic idle. Every other operation starts at the first
@@ -296,7 +291,9 @@ cycle.
 ===========
 
 The sign-off bench makes one run for each case but ``capacity`` (section
-4.5). The runs and what each covers are listed in the table below.
+4.5). The runs and what each covers are listed in the table below. Pin
+cycles and event contents are those that ``python3 tests/gen_cases.py``
+writes into each case's ``info.txt``.
 
 .. table:: Test runs
 
@@ -306,33 +303,39 @@ The sign-off bench makes one run for each case but ``capacity`` (section
    ``workload``    3,280        24 events exactly 128 cycles apart, 40 to 80 tracks and clusters drawn around three
                                 to five jets with pileup; no drop of any kind and every ``cand_last`` 224 cycles
                                 after its start
-   ``forwarding``  756          Links to C, C, then C, D, C, then C, D, E, C on consecutive issue cycles in one bank,
-                                both lanes on one cluster, backed-up queues; accumulators start at 0 for an event of
-                                the same parity while the other parity still forms neutrals (R1, M2)
-   ``banks``       864          48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63, two a cycle on one slot
-                                parity, over older clusters of the same parity (R2); the last three bins linked into
-                                bank 0 alone, which applies links while the neutral pass runs, so its grants wait
-                                for free cycles while bank 1 grants (R7), also beside updates that read a sum first
-                                updated 4 cycles back (section 4.6)
-   ``full``        720          Four full events back to back: uniform and in four bins, linked and unlinked;
-                                candidates on the pins and drop counters add up to the items held (R3)
+   ``forwarding``  756          Events 0 and 2: bins 8 and 9, one lane's links to one cluster at distances 1, 2, 3
+                                and 4, and pairs with both lanes on one cluster; the pT of the k-th link to a cluster
+                                is 2^k, so every sum shows which links it holds. Events 1 and 3: full events whose
+                                last six tracks (input cycles 61 to 63) link to ranks 0, 2 and 4, so the neutral pass
+                                reads those ranks on port A while their updates are in flight. Events 0 and 2 share
+                                a parity, so event 2's partials start at 0 on the addresses of event 0. The generator
+                                fails unless updates and neutral reads forward at every distance from 1 to ``W`` and
+                                a pair puts both lanes on one cluster
+   ``banks``       992          Events 0 and 2: 48 clusters of bins 0, 4, 8 and 12 in cycles 40 to 63, both
+                                clusters of a cycle on one slot parity, over older clusters in the same store rows.
+                                Events 3 to 5: bin counts whose odd counts and empty bins make the cluster reader take
+                                one rank in 7, 3 and 7 cycles, which the generator requires
+   ``full``        720          Four full events back to back: uniform and in four bins, linked and unlinked, 80
+                                clusters of each four-bin event dropped at full bins; candidates on the pins and drop
+                                counters add up to the items held
    ``config``      2,744        Every register programmed in mid-event with junk above its field, uncommitted
                                 programming with no effect, a whole edge set with unordered and equal edges, one
-                                commit between two overlapping events with the same items (R5); read-back, write-only
-                                and unmapped addresses, the reserved counter, ``COUNTER_CLEAR``
-   ``resets``      2,642        Core reset that drops an event in progress, accesses during it and in the first cycle
-                                after it, configuration back to its reset values and re-programmed; APB reset during
-                                an event with a write during it and a read right after (R6); a core reset between
-                                events with a start marker and items in the last cycle before the release. Last, a
-                                further core reset and a wrap event on the emptied link queue, whose bin 13 entries
-                                stand at places 0 and 1, below the read index (section 4.7)
-   ``limits``      1,784        Track and cluster bin overflow, lone, split and early start markers (M3), stray
-                                items, phi at the wrap (M1), one bank saturated by links, with 49 entries queued in
-                                the other bank (M4), a late neutral pass that leaves 17 clusters without a grant and
-                                3 neutrals in the formatter at the frame end; both lanes choosing between a cluster
-                                of bin ``b`` and one in slot 8 of bin ``b+1`` at equal and at nearly equal ``d2``;
-                                grants of cycle 218 on either bank still in flight when the next event's pass opens,
-                                with ``NEU_ET_MIN`` raised between the two events (section 4.6)
+                                commit between two overlapping events with the same items; read-back, write-only,
+                                read-only and unmapped addresses, ``COUNTER_CLEAR``
+   ``resets``      2,601        Core reset that drops an event ahead of its first pick, accesses during it and in
+                                the first cycle after it, configuration back to its reset values and re-programmed;
+                                APB reset during an event with a write during it and a read right after; a core reset
+                                between events with a start marker and items in the last cycle before the release.
+                                Last, a core reset and an event from the first input cycle after the release, with
+                                the in-flight links of ``forwarding``, on the accumulator addresses of the parity
+                                that the event 0 before the reset used
+   ``limits``      1,784        Track and cluster bin overflow, lone, split and early start markers, stray items,
+                                phi at the wrap; 128 tracks of bins 7 to 10 linked to even slots; a start exactly
+                                128 cycles after the one before; window edges at bins 0 and 15 with every item in
+                                the last input cycles, the last cluster in cycle 63; both lanes choosing between a
+                                cluster of bin ``b`` and one in slot 8 of bin ``b+1`` at equal and at nearly equal
+                                ``d2``; the last neutral pair of an event against the next event's threshold
+                                (section 4.6)
    ``fullevent``   1,104        Seven full events 128 cycles apart, 8 tracks and 8 clusters in every bin. Events 0 to
                                 4 carry tracks of quality 0 and clusters of et 100 to 65,535. Events 0 and 1 send
                                 cycle ``k`` with the items of bin ``k/4``, events 2 to 4 the same or new items in
@@ -341,73 +344,63 @@ The sign-off bench makes one run for each case but ``capacity`` (section
                                 15, et 60,000 to 65,535). Event 5 sends items ``2k`` and ``2k+1`` in cycle ``k``, and
                                 event 6 the same items in random order. Each frame must carry the 128 charged
                                 candidates of the link rule and 128 neutrals, each with its cluster's et less the pT
-                                linked to it, and ``NEUTRALS_DROPPED`` must stay 0. In 30 cycles the next event's
-                                charged candidates wait in the formatter while the framed event's neutrals leave. The
-                                run takes ``+promised=1`` (section 4.5)
-   ``linkburst``   4,677        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 issue cycles
-                                with lane 0 on slot 0 and lane 1 on slot 2, so one entry of the 16th cycle goes to
-                                bank 1. Event 1: 32 such cycles from bins 7 and 8, with 17 entries in bank 1 for both
-                                clusters. Event 2: bins 7 and 8 into bank 0 and bins 10 and 11 into bank 1, each past
-                                a full queue, so grants wait for the other bank's applies and for its port. Each
-                                neutral must carry 65,535 less the pT of all tracks of its cluster, and counter reads
-                                after events 0 and 1 must give ``LINKS_DROPPED`` 0, ``NEUTRALS_DROPPED`` 0,
-                                ``BANK_CONFLICTS`` 16 and 32 and ``SHARED_CLUSTERS`` 2. Then the conflict traffic of
-                                section 4.1, and last 17 wrap events, whose link entries of a closed bin stand at
-                                every place of bank 0's link queue, below and above the read index. Bin 13's
-                                neutrals must leave only after their entries are applied, with the linked pT taken
-                                off (section 4.7)
+                                linked to it, and ``NEUTRALS_DROPPED`` must stay 0. The run takes ``+promised=1``
+                                (section 4.5)
+   ``linkburst``   2,674        Widest windows and no thresholds. Event 0: 12 clusters of bin 7 and 16 pairs with
+                                lane 0 on slot 0 and lane 1 on slot 2. Event 1: 96 tracks of bins 6 to 8, pairs 0 to
+                                11 with both lanes on slots 0 to 3 in turn, pairs 12 to 23 with both on slot 5, then
+                                lane 0 on slots 6 and 7 in turn and lane 1 on slot 8 every third pair and slot 9
+                                otherwise. Each neutral
+                                must carry 65,535 less the pT of all tracks of its cluster, the shared, merged and
+                                forwarded counts must follow from the slots aimed at, and counter reads after events
+                                0 and 1 must give ``LINKS_DROPPED``, ``NEUTRALS_DROPPED`` and ``BANK_CONFLICTS`` 0
+                                and ``SHARED_CLUSTERS`` the event's shared clusters. Then the shared traffic of
+                                section 4.1, and four in-flight events of ``forwarding`` at the full rate
    ``random``      5,573        Random events, configuration, spacing of at least 128 cycles, junk in idle halves,
                                 stray items and ignored markers, from seed 1 and then seed 2 with its own
                                 configuration
    ==============  ===========  ======================================================================================
 
-On the RTL of release 2.2, with a neutral queue of 24 entries, the
-sign-off bench passed 16 of 16 items, the twelve runs among them, with no
-output mismatch (run tb22).
+Besides each case's own checks, the generator fails to write any case in
+which a framed event's charged candidates differ from the link rule, a
+promised neutral is missing from the pins (section 4.5), a held track has
+no charged candidate or a held cluster is not decided exactly once.
+``python3 tests/gen_cases.py --check`` reproduces every committed case file
+of this release. No run of the sign-off bench on the RTL of release 3.0 is
+recorded here yet.
 
-4.1 Release 1.3
----------------
+4.1 Counters read while counting
+--------------------------------
 
-From release 1.3 status counter 7 is ``BANK_CONFLICTS``, the count of
-cycles in which both lanes bring a link to one home bank for two different
-clusters. In release 1.3 the model, the generator and the testbench were
-changed by patches applied to a copy, and in release 2.0 those changes are
-part of ``model/``, ``tests/`` and ``tb/``. The model counts a conflict by
-the home banks of the two entries, whichever queue takes them, and not for
-two links merged into one entry. The count lands two cycles after the
-link. Every case checks slot 7 against the model.
+``SHARED_CLUSTERS`` is the one counter that counts in consecutive cycles on
+purpose, up to two a neutral pair. The shared traffic of the ``linkburst``
+run puts both lanes of pair ``p`` on rank ``2p`` in full events, so the
+counter counts once in each of the 64 cycles from ``N0 + W + B``. It is
+given in the table below.
 
-The conflict traffic of release 1.3 runs in the second half of the
-``linkburst`` run, after the configuration is set back to its reset
-values. It is given in the table below.
-
-.. table:: Conflict traffic in the linkburst run
+.. table:: Shared traffic in the linkburst run
 
    ==========================================  ====================================================================
    Traffic                                     Checks
    ==========================================  ====================================================================
-   Bin 8 lane pairs on both banks, merged      Four conflicts and no count for the merged pairs
-   pairs and lone links
-   64 conflicts in a row on banks 0 and 1 in   Two reads of slot 7 while it counts, an APB reset among the
-   turn                                        conflicts, ``LINKS_DROPPED`` read at 0
-   A core reset that drops an event, and 64    Lane 1's entry goes to bank 1 for a secondary sum once bank 0's
-   conflicts on bank 0 from the first cycle    queue is full, a read of slot 7 while it counts, and
-   after the release                           ``COUNTER_CLEAR`` while it counts
+   A full event with both lanes of pair        64 counts, one a cycle
+   ``p`` on rank ``2p``
+   The same at the full rate, an APB reset     Two reads of ``SHARED_CLUSTERS`` while it counts, ``LINKS_DROPPED``
+   before its neutral pass                     read at 0
+   A core reset that drops an event, and the   A read of ``SHARED_CLUSTERS`` as it starts counting, and
+   same traffic from the first input cycle     ``COUNTER_CLEAR`` while it counts
+   after the release
    ==========================================  ====================================================================
 
-A read of slot 7 while it counts is APB kind 7, whose data holds the
+A read while the counter counts is APB kind 7, whose data holds the
 counter's values at both ends of the access window, and the read must
 fall in that range. A ``COUNTER_CLEAR`` that races a count gives one set
 of nine counters for each cycle in which it may act, and one set must hold
-for all nine. The generator requires ``BANK_CONFLICTS`` to differ between
+for all nine. The generator requires ``SHARED_CLUSTERS`` to differ between
 the sets of consecutive cycles, so the set that matches tells the cycle of
-the clear. Saturation at 0xFFFF, the exact two-cycle lag, a clear in a
-counting cycle and a reset while counting are checked by the unit bench of
-``pfl_regs`` (``make regs-bench``, section 9), which drives the arbiter's
-flag directly. In release 1.3 the patched bench passed 10 of 10 runs on
-the patched RTL and failed 9 of 10 on the release 1.2 RTL, each on slot 7
-(runs tb2, tb4 and tb5, run record *ECO 1 testbench, coverage and
-mutants*).
+the clear. The unit bench of ``pfl_regs`` drives counter 7's increment
+directly and checks its saturation at 0xFFFF, a clear in a counting cycle
+and a reset while counting (section 9.5).
 
 4.2 Release 2.0
 ---------------
@@ -528,7 +521,9 @@ rule of the interface specification, section 5, and promises a neutral for
 every cluster whose et exceeds the pT sum of its linked tracks by more than
 ``NEU_ET_MIN``, with the difference as ``pt``. This link search is written
 apart from the model's, and the generator fails when the two give another
-sum or count for any cluster of any case.
+sum or count for any cluster of any case. It also fails when a promised
+neutral of any event of any case is missing from the model's pins, so the
+model keeps every promised neutral in every run.
 
 With ``+promised=1`` the testbench reads ``promised.hex`` of its case. A
 missing file, a line that is not 10 hex digits, a line out of event order
@@ -541,295 +536,71 @@ other than the list's. The compare against the model goes on in every
 cycle as in the other runs. The run prints one summary line, for example
 ``promised: test fullevent, 7 events, 896 promised, 896 found, 0 missing,
 0 wrong pt, 0 extra``. The cases that carry the list are given in the table
-below, with the neutrals found at the pins in run tb22 for ``fullevent``
-and in run tq4 (section 4.7) for ``capacity``.
+below, with the figures of ``python3 tests/gen_cases.py --check``.
 
 .. table:: Cases with promised neutrals
 
-   =============  ======================================  ======  ========  =================  =====  =======
-   Case           Run                                     Events  Promised  Lost in the model  Found  Missing
-   =============  ======================================  ======  ========  =================  =====  =======
-   ``fullevent``  Bench run with ``+promised=1``          7       896       0                  896    0
-   ``capacity``   ``make capacity-bench``, no bench run   14      1,792     44                 1,748  44
-   =============  ======================================  ======  ========  =================  =====  =======
+   =============  ======================================  ======  ========  =================  =================
+   Case           Run                                     Events  Promised  Lost in the model  Found at the pins
+   =============  ======================================  ======  ========  =================  =================
+   ``fullevent``  Bench run with ``+promised=1``          7       896       0                  not yet run
+   ``capacity``   ``make capacity-bench``, no bench run   15      1,920     0                  not yet run
+   =============  ======================================  ======  ========  =================  =================
 
-The ``capacity`` case (2,000 pin cycles) sends the linked event of
-``fullevent`` (its event 5) and then 12 random full events of 128 tracks
-and 128 clusters, one every 128 cycles. Their items are spread at random
-over the bins, with at most 32 tracks and 12 clusters in one bin, and over
-the 64 cycles. Six of them have no links (quality 0), six link every track
-to a cluster of its bin, and every cluster's et is 60,000 or more. Event 13
-holds 8 tracks and 8 clusters in every bin, sent in bin order. The tracks
-of each bin link to its slots 0, 2, 4, 6, 2, 4, 6 and 0, so both lanes of
-every issue cycle bring links of two different clusters of bank 0 (pT 1 to
-200, quality 15, et 60,000 to 65,535). The model grants every cluster of
-events 0 to 12, but two neutrals of event 8 are still in the formatter at
-the end of its frame (section 6.2). In event 13, 49 entries find bank 0's
-queue full and go to bank 1 for secondary sums, bank 1 holds its grant in
-49 cycles for the port, and 42 of its clusters get no grant by cycle 218,
-so the model sends 86 of the 128 neutrals. The promised check of this case
-therefore fails on a design that follows the model. ``make capacity-bench``
-runs the testbench in the simulator on this case (``tools/``) and fails
-when the testbench reports an error. On the RTL of run tq4 it reports
-exactly these 44 (clusters 0xF6 and 0xF8 of event 8 and 42 clusters of odd
-slots in event 13) and no output mismatch, so the target fails on them
-alone.
+The ``capacity`` case (2,128 pin cycles) sends 15 full events of 128
+tracks and 128 clusters, one every 128 cycles, with every cluster's et at
+60,000 or more, so that every cluster is promised a neutral. Events 0 and
+1 hold 8 tracks and 8 clusters in every bin, sent in bin order. The tracks
+of each bin link to its slots 0, 2, 4, 6, 2, 4, 6 and 0 in event 0 and 2,
+6, 0, 4, 6, 0, 4 and 2 in event 1, so both lanes of every pair link to two
+different clusters of even slots (pT 1 to 200, quality 15, et 60,000 to
+65,535). Event 2 is the linked event of ``fullevent`` (its event 5).
+Events 3 to 14 spread their items at random over the bins, with at most
+32 tracks and 12 clusters in one bin, and over the 64 cycles. Six of them
+have no links (quality 0), and six link every track to a cluster of its
+bin. The generator fails unless every event holds 128 tracks and 128
+clusters, and unless events 0 and 1 fill both halves of pin cycles 97 to
+160 with linked charged candidates and of pin cycles 161 to 224 with
+neutrals. ``make capacity-bench`` runs the testbench in the simulator on
+this case and fails when the testbench reports an error.
 
-On a copy of the release 2.1 RTL, the ``fullevent`` run misses 23 promised
-neutrals (10 in event 5 and 13 in event 6) and the first 13 events of the
-``capacity`` case 241, beside their output mismatches (run tb22).
+4.6 Last neutral pair and the next event
+----------------------------------------
 
-The other runs are checked against the model alone. Two of their events
-lose promised neutrals by the design of their traffic, and every loss is
-counted in ``NEUTRALS_DROPPED``. Event 3 of ``limits``, a slow sweep,
-loses 20 of 124, of which 17 clusters get no grant and 3 neutrals are left
-in the formatter at the frame end. Event 4 of ``banks``, whose last three
-bins link into bank 0 alone, leaves 2 of 128 clusters without a grant. The
-model loses nothing in the other events of the runs.
+The last pair of a full event is decided in cycle ``N0 + W + 63``, when
+the next event, of the other parity and with its own configuration, is
+already in its link pass. The pair must keep the ``NEU_ET_MIN`` and the
+parity of its own event. Events 5 to 8 of the ``limits`` run meet this
+condition twice, as listed in the table below.
 
-4.6 Release 2.2
----------------
-
-Release 2.2 of the RTL carries the event parity of each neutral grant
-down the neutral pipeline to its candidate, and the accumulator bank takes
-the read decision of an update one cycle ahead, from a register. The runs
-before this release did not reach the cycles in which either change
-matters, so traffic was added for the first and the coverage of the
-second is counted.
-
-The item and the sums of a grant meet the threshold four cycles after the
-grant. When the next event starts 128 cycles later and issues its bin 0 in
-one cycle, its ``R_0`` is 95 and its pass opens in cycle 221 of the event
-before, while that event's grants of cycle 218 are still in flight. These
-grants must keep the ``NEU_ET_MIN`` and the parity of their own event.
-Events 5 to 8 of the ``limits`` run meet this condition twice, once on
-each bank, as listed in the table below.
-
-.. table:: Late grants in the limits run
+.. table:: Last neutral pairs in the limits run
 
    =====  ============  =======================================================  ==============================
    Event  NEU_ET_MIN    Traffic                                                  Neutrals at the pins
    =====  ============  =======================================================  ==============================
-   5      8             Slow sweep. 30 tracks of bin 15 link two a cycle to      14, the last with ``pt`` 100
-                        slots 0, 2, 4 and 6 of bin 15, so bank 0's queue holds   in pin cycle 224 of the event
-                        entries of bin 15 until cycle 213 and bank 0 grants its
-                        last five clusters in cycles 214 to 218. The last is
-                        slot 8, without a link, at et 100. The clusters of bins
-                        0 to 13 have et 4 and form no neutral
+   5      8             128 unlinked tracks and 128 clusters. The clusters of    Two, with ``pt`` 100 and 101,
+                        ranks 0 to 125 have et 4 and form no neutral, and the    from the last pair
+                        last two ranks (slots 6 and 7 of bin 15) have et 100
+                        and 101
    6      200           Clusters at et 200 and 201 without a link, and at 260    Two, each with ``pt`` 201
                         and 262 with linked pT 60 and 61
-   7      200           As event 5 on bank 1, with slots 1, 3, 5 and 7           14, the last with ``pt`` 300
-                        linked and slot 9 at et 300                              in pin cycle 224 of the event
+   7      200           As event 5, with et 300 and 301 in the last pair         Two, with ``pt`` 300 and 301
    8      400           As event 6, each et 200 higher                           Two, each with ``pt`` 401
    =====  ============  =======================================================  ==============================
 
-``NEU_ET_MIN`` is programmed between events 4 and 5 and between events 6
-and 7, and committed in cycle 41 of events 5 and 7. The formatter holds no
-other candidate of events 5 and 7 when their late neutrals arrive, so these
-leave in cycles 222 and 223 instead of being dropped at the frame end. The
-generator fails to write the case unless, for events 5 and 7, the next
-event's ``R_0`` falls in cycle 223 of the event, the event has a grant in
-cycle 218, the neutral of that grant is above the event's own threshold
-and not above the next event's, and it is on the pins in its own frame.
-
-Each change in the table below was made in a copy of ``pfl_neutral.sv``
-outside the repository, and the bench was run on the copy (run tb22).
-
-.. table:: Late grant traffic on changed RTL
-
-   =================================================  ===========  ==========================================
-   Change                                             Runs failed  Failures of the limits run
-   =================================================  ===========  ==========================================
-   None                                               none         --
-   Threshold chosen by the pass parity, not by the    limits       Pin cycles 1224 and 1608 without their late
-   grant's own                                                     neutral
-   Candidate parity taken from the pass parity        limits       The same two, and ``NEUTRALS_DROPPED`` 22
-                                                                   for 20
-   Both, which undoes the change of the release       limits       The same two
-   Both, with the cases before events 5 to 8          none         --
-   =================================================  ===========  ==========================================
-
-A candidate with the next event's parity is dropped at the frame end, so
-either half of the change alone loses both late neutrals. In the simulator
-that ``make capacity-bench`` uses, the ``limits`` run passed on the release
-RTL and gave the same two mismatches with the change undone (run tb22).
-
-The accumulator bank compares its registered read decision with the rule
-in every cycle (assertion ``a_reads_rule``). The decision matters most in
-two cases beside a neutral grant. An update whose address its event first
-updated exactly 4 cycles earlier reads the macro, with the flag that the
-add stage sets in the cycle of the decision, and holds its own bank's
-grant while the other bank grants a cluster of another bin. An update
-whose address was first updated exactly 3 cycles earlier takes the
-forwarded sum, leaves the read port free and lets a grant go ahead. The
-generator counts such applies in every case, writes the counts to
-``info.txt`` and fails to write ``banks`` unless it holds at least one of
-each. The counts are given in the table below.
-
-.. table:: Applies beside a grant
-
-   ==============  ===========================  ================================
-   Run             Reads, first update 4 back   Forwarded, first update 3 back
-   ==============  ===========================  ================================
-   ``workload``    5                            17
-   ``forwarding``  0                            0
-   ``banks``       4                            12
-   ``full``        0                            0
-   ``config``      0                            0
-   ``resets``      2                            8
-   ``limits``      8                            15
-   ``fullevent``   0                            0
-   ``linkburst``   0                            0
-   ``mbist``       0                            1
-   ``modes``       1                            3
-   ``random``      12                           11
-   ==============  ===========================  ================================
-
-``forwarding`` has none, since its neutral passes start after its last
-link is applied. In ``banks``, bank 0 reads in cycles 760 to 763 (cycles
-168 to 171 of event 4) while bank 1 grants, and forwarded applies meet
-grants from cycle 573 (cycle 109 of event 3). In ``limits`` the reads come
-from events 5 and 7. On a copy of ``pfl_acc_bank.sv`` whose decision leaves
-out the add stage's flag, 10 of the 12 runs stop on ``a_reads_rule``. With
-the assertion removed as well, the same 10 runs fail on their outputs
-(``limits`` with 22 mismatches), and only ``full`` and ``fullevent`` pass
-(run tb22).
-
-The size of the neutral queue is the model's constant ``QN``, 24 in this
-release as ``NEUTRAL_QUEUE`` in the RTL. Every case is written with the
-checks of this section at that size. With the model at 24 and a copy of
-the RTL at 32, five runs failed (run tb22), so the bench sees the size of
-the queue.
+``NEU_ET_MIN`` is programmed before events 5 and 7 and committed during
+them, so that events 5 to 8 take 8, 200, 200 and 400. The generator fails
+to write the case unless, for events 5 and 7, the last pair is decided in
+cycle ``N0 + W + 63`` with the next event already started, the pair's
+``pt`` lies above the event's own threshold and not above the next
+event's, and both neutrals are on the pins in the event's own frame.
 
 4.7 Link queue places
 ---------------------
 
-A bank's next cluster, in bin ``b``, is ready only when the bank's link
-queue holds no entry for a cluster of bin ``b`` of the event, counting the
-entries appended and the entry applied in the cycle (interface
-specification, section 6.4). The queue stores its 16 entries in a ring, so
-an entry appended after the write index has wrapped stands at a lower place
-than the read index. The last 17 events of the ``linkburst`` run, the wrap
-events, check that such an entry holds the grant as any other does.
-
-Each wrap event is sent in the reset configuration. It holds 28 clusters
-of et 60,000, one in bin 2, three in bin 13 and twelve in each of bins 14
-and 15. Bin 2's tracks put both lanes of each issue cycle on its cluster,
-for one merged entry of bank 0. Bin 14's first twelve tracks link two an
-issue cycle to clusters of bins 14 and 15 in bank 0, and its last two to
-slots 0 and 2 of bin 13, with pT 1,000 and 2,000. The wrap events follow
-the conflict traffic, one every 128 cycles from pin cycle 2,357.
-
-The places count from the core reset of the conflict traffic (section 4.1).
-Event 0 after that reset leaves 79 entries in bank 0, so the first wrap
-event, event 1 after the reset, begins at place 15. Its four merged entries
-of bin 2 take places 15 and 0 to 2, the links of bins 14 and 15 places 3 to
-14 and bin 13's entries places 15 and 0. Bin 13 closes in event cycle 123
-with the read index at 11, and its two entries are applied in cycles 127
-and 128. Bank 0 must then grant slot 0 in cycle 129 and slot 2 in cycle
-130, and their neutrals are on the pins in cycles 135 and 136 with pt
-59,000 and 58,000.
-
-No core reset is made among the wrap events. A core reset clears the status
-counters, and the counters at the end of the traffic tell the cycle of the
-racing ``COUNTER_CLEAR`` in the conflict traffic. With a core reset after
-that clear, every cycle of the clear gives the same counters, and the
-generator refuses the case. Each wrap event takes 14 places of bank 0
-besides its merged entries of bin 2, so the number of these moves bin 13's
-entries from one event to the next. The first of the two entries stands at
-each of the 16 places at least once, as the table below gives.
-
-.. table:: Places of bin 13's entries in the wrap events of the linkburst run
-
-   =============  ==============  ============  ==========  ====================
-   Event after    Merged entries  Bin 13 entry  Read index  Entries below the
-   the reset      of bin 2        places        at closing  read index
-   =============  ==============  ============  ==========  ====================
-   1              4               15, 0         11          The second
-   2              4               1, 2          13          Both
-   3              1               0, 1          12          Both
-   4              4               2, 3          14          Both
-   5              4               4, 5          0           None
-   6              1               3, 4          15          Both
-   7              4               5, 6          1           None
-   8              3               6, 7          2           None
-   9              4               8, 9          4           None
-   10             1               7, 8          3           None
-   11             4               9, 10         5           None
-   12             3               10, 11        6           None
-   13             4               12, 13        8           None
-   14             1               11, 12        7           None
-   15             4               13, 14        9           None
-   16             3               14, 15        10          None
-   17             0               12, 13        8           None
-   =============  ==============  ============  ==========  ====================
-
-The generator derives each place from the count of bank 0's entries since
-the last core reset, and the read index from the count of its applies. For
-every wrap event it writes both to ``info.txt``, with the cycles in which
-bin 13's entries are applied and granted and the cycle and pt of their
-neutrals. It fails to write the case unless bin 13's entries are still
-queued when their bin closes and are granted after they are applied, the
-first entry stands at each of the 16 places over the events, and some
-events but not all hold an entry below the read index. The testbench
-compares every output cycle with the model, so the cycle and the pt of
-every neutral are checked.
-
-Since ``linkburst`` can take no core reset among its wrap events, the
-``resets`` run ends with one more wrap event, sent as event 0 after a core
-reset at pin cycle 2,307, in the reset configuration. It has four merged
-entries of bin 2, which take places 0 to 3 of the empty queue, and the
-links of bins 14 and 15 take places 4 to 15. Bin 13's entries then stand
-at places 0 and 1, both below the read index of 12 when bin 13 closes in
-event cycle 123. The generator refuses to write the case unless the model
-gives these places and the cycles and pt of wrap event 1 above.
-
-The ``linkburst`` and ``resets`` runs were made on two versions of
-``pfl_acc_arb.sv``, with the results in the table below. The earlier
-version takes an entry's place behind the read index 5 bits wide, so an
-entry stored below the read index gives 17 or more and is never counted
-against the fill. The current version takes the place 4 bits wide and then
-compares it with the fill. The ``resets`` run of tq3 and tq4 ended before
-the wrap event.
-
-.. table:: Runs of linkburst and resets on the two versions of the arbiter
-
-   =====  =============  ==============================  ===========================================================
-   Run    Case           RTL                             Result
-   =====  =============  ==============================  ===========================================================
-   tq3    ``linkburst``  Place taken 5 bits wide         ``BENCH FAIL`` with 72 output mismatches, 19 in each of wrap
-                                                         events 2, 3 and 4 and 15 in wrap event 6. These are the
-                                                         events whose two bin 13 entries both stand below the read
-                                                         index. In events 2 to 4 both neutrals of bin 13 are on the
-                                                         pins six cycles early with pt 60,000, as if no track were
-                                                         linked. In event 6 slot 0's neutral leaves six cycles early
-                                                         with pt 60,000, and slot 2's one cycle early with its right
-                                                         pt. The other eleven runs pass
-   tq4    ``linkburst``  Place taken 4 bits wide, then   ``BENCH PASS`` with no mismatch, as do the other eleven
-                         compared with the fill          runs
-   tq5    ``resets``     Place taken 5 bits wide         ``BENCH FAIL`` with 19 output mismatches, all in event
-                                                         cycles 129 to 148 of the last event (pin cycles 2,499 to
-                                                         2,518). Both neutrals of bin 13 are on the pins in event
-                                                         cycles 129 and 130 with pt 60,000, six cycles early, and
-                                                         the twelve linked neutrals of bins 14 and 15 behind them
-                                                         leave five cycles early
-   tq6    ``resets``     Place taken 4 bits wide, then   ``BENCH PASS`` with no mismatch
-                         compared with the fill
-   =====  =============  ==============================  ===========================================================
-
-Runs tq3 and tq4 were made in the simulator and in Verilator, with the
-same results, and tq4 also in the sign-off bench, whose design and bench
-checks passed with its twelve runs. In event 1 only the second entry
-stands below the read index, and the first, still queued, holds the grant,
-so tq3 passes there. The ``linkburst`` run now takes about 0.3 s in the
-simulator and 0.2 s in the sign-off bench, and the twelve runs of the
-sign-off bench take 1.8 s together.
-
-Runs tq5 and tq6 were made in the simulator and in Verilator, which gave
-the same mismatch lines for tq5. The sign-off bench on the RTL of tq6
-passed its design and bench checks with the twelve runs. The ``resets``
-run takes about 0.8 s in the simulator, 0.4 s in Verilator and 0.2 s in
-the sign-off bench, whose twelve runs take 1.4 s together.
+Release 3.0 has no link queues, and the wrap events that tested their
+places in release 2.3 are recorded with that release (release notes,
+section 1).
 
 5 Register access timing
 ========================
@@ -846,7 +617,8 @@ below and fails when a case breaks one.
   from its pin cycle to its completion. The model therefore knows which
   committed set every event loads.
 * ``COUNTER_CLEAR``, a read of a status counter and a core reset are at
-  least 40 cycles away from every counted occurrence, and a core reset is
+  least 40 cycles away from every counted occurrence, apart from the
+  racing reads and the racing clear of section 4.1, and a core reset is
   at least 40 cycles away from every input item, start marker and output
   candidate. The one exception is a release probe: a start marker with
   items in cycle ``R + D + 1`` of a core reset of ``D`` cycles from pin
@@ -875,225 +647,84 @@ and completes with ``OKAY`` after it.
 6 Capacity derived from the model
 =================================
 
-The figures of this section come from run cap7 of ``python3
-tests/gen_cases.py --capacity`` (65 s) with a neutral queue of 24
-entries. It prints the slowest sweep found, the losses of the capacity
-events with the bound that the sweep sets on them, and the fullest
-formatter queues. Its figures of sections 6.1, 6.2 and 6.4 equal those of
-the earlier run cap6 on the same RTL and model.
+The figures of this section come from ``python3 tests/gen_cases.py --check
+capacity``, which checks the committed files of the ``capacity`` case
+against the model and prints its event table, and from the model's
+self-test (``python3 model/pfl_model.py``). ``python3 tests/gen_cases.py
+--check`` over all cases took 6.5 s and found every committed file
+unchanged.
 
 6.1 Sweep length
 ----------------
 
-The interface specification, section 6.6, bounds ``issue_end(15)`` at event
-cycle 196. The model searched for the slowest sweep with 20,000 random
-distributions of up to 128 tracks and 128 clusters over the bins, followed
-by 200 hill-climbing runs that move, add or remove single items, started
-alternately from the worst distribution so far and from a random one. The
-first worst distribution is a constructed one with the tracks in odd bins.
-The largest value found is given in the table below.
+Release 3.0 has no sweep, and the sweep lengths measured on release 2.3
+are recorded with that release (release notes, section 1).
 
-.. table:: Slowest sweep found
+6.2 Full events
+---------------
 
-   =======================  ===============================================================
-   Quantity                 Value
-   =======================  ===============================================================
-   ``issue_end(15)``        188 (bound 196)
-   Tracks by bin            0, 21, 0, 17, 0, 17, 0, 21, 0, 19, 0, 17, 0, 13, 0, 3
-   Clusters by bin          0, 6, 11, 8, 12, 3, 0, 11, 11, 6, 11, 7, 10, 11, 12, 6
-   =======================  ===============================================================
+The interface specification, section 6.7, derives that every accepted
+event keeps every candidate. The ``capacity`` case gives the model's
+figures for 15 full events at the full rate, listed in the table below.
+Links counts the linked tracks, Neutral the neutrals formed, Promised
+those that the link rule and threshold promise alone (section 4.5), Sent
+the candidates in the frame and Lost the promised neutrals missing from
+it. Shared counts the clusters with two or more links, Merged the pairs
+with both lanes on one cluster and Single the cycles in which the cluster
+reader took one rank.
 
-The slowest sweeps load six cycles for every bin pair while the even bin of
-the pair before issues for one cycle, and place the tracks in odd bins,
-where no load overlaps their issue. The sum of the loads (42 cycles) and of
-the odd bins' issue cycles (68) then sets the end.
+.. table:: Full events of the capacity case
 
-6.2 Fullest events that lose nothing
-------------------------------------
+   =====  ===============================  =====  =======  ========  ====  ====  ======  ======  ======
+   Event  Contents                         Links  Neutral  Promised  Sent  Lost  Shared  Merged  Single
+   =====  ===============================  =====  =======  ========  ====  ====  ======  ======  ======
+   0      8 and 8 in every bin, slots      128    128      128       256   0     64      0       0
+          0, 2, 4, 6, 2, 4, 6, 0
+   1      8 and 8 in every bin, slots      128    128      128       256   0     64      0       0
+          2, 6, 0, 4, 6, 0, 4, 2
+   2      linked event of ``fullevent``    128    128      128       256   0     0       0       0
+   3      random, linked                   128    128      128       256   0     34      1       0
+   4      random, no links                 0      128      128       256   0     0       0       0
+   5      random, no links                 0      128      128       256   0     0       0       0
+   6      random, no links                 0      128      128       256   0     0       0       0
+   7      random, linked                   128    128      128       256   0     34      0       0
+   8      random, no links                 0      128      128       256   0     0       0       0
+   9      random, linked                   128    128      128       256   0     33      2       0
+   10     random, no links                 0      128      128       256   0     0       0       0
+   11     random, no links                 0      128      128       256   0     0       0       0
+   12     random, linked                   128    128      128       256   0     34      0       0
+   13     random, linked                   128    128      128       256   0     35      0       0
+   14     random, linked                   128    128      128       256   0     35      0       0
+   =====  ===============================  =====  =======  ========  ====  ====  ======  ======  ======
 
-No link is lost under the rules of the interface specification, section
-6.3, so only the neutral pass and the formatter can lose a candidate. A
-cluster loses its neutral when it gets no grant by cycle 218, or when its
-neutral is still in the formatter after cycle 223. The losses were
-measured with the model on single events of 128 tracks and 128 clusters
-and on partly full ones, in the groups listed below. Items are placed in
-the middle of their bin, sent two a cycle from event cycle 0, in bin order
-or at random over the 64 cycles. Clusters of one bin lie 115 units apart in
-phi, and a linked track lies within 4 units of a cluster of its bin drawn at
-random, so it links to that cluster under the reset configuration. In the
-groups linked on bank 0 only, the cluster is drawn among the even slots.
-One group takes instead the linked event of the ``fullevent`` run, whose
-track ``j`` links to cluster ``j``, in 20 random orders. Tracks have a pT
-of 1 to 200 and clusters an et of 60,000 or more, so every grant forms a
-neutral.
-
-The full events are given in the table below. Lost counts the neutrals
-lost in the group and Mean the neutrals lost per event. No grant and Frame
-end split Lost by where the neutrals were lost. Early counts the frame
-slots left empty before cycle ``R_0 + 5``, and By links the neutrals lost
-beyond the same items without links.
-
-.. table:: Neutrals lost in full events of 128 tracks and 128 clusters
-
-   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
-   Group                                             Events  Losing  Most  Lost  Mean   No grant  Frame end  Early  By links  Cause
-   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
-   8 and 8 in every bin, no links, bin order         1       0       0     0     0.00   0         0          0      0         --
-   8 and 8 in every bin, no links, random order      20      0       0     0     0.00   0         0          0      0         --
-   8 and 8 in every bin, linked, bin order           1       0       0     0     0.00   0         0          0      0         --
-   8 and 8 in every bin, linked, random order        20      0       0     0     0.00   0         0          0      0         --
-   8 and 8, one link a cluster, random order         20      0       0     0     0.00   0         0          0      0         --
-   8 and 8 in every bin, linked on bank 0 only       1       1       17    17    17.00  17        0          0      17        Links
-   Random over the bins, no links                    100     10      4     20    0.20   1         19         18     0         Idle lanes (9), grant rate (1)
-   Random over the bins, linked                      100     11      6     26    0.26   3         23         22     1         Idle lanes (9), grant rate (1), links (1)
-   Clusters 9 and 7 in turn, no links                5       5       4     20    4.00   20        0          0      0         Bank imbalance (5)
-   Clusters 9 and 7 in turn, linked                  5       5       5     20    4.00   20        0          0      0         Bank imbalance (4), links (1)
-   Clusters 9 and 7 in turn, linked on bank 0 only   5       5       10    40    8.00   40        0          0      20        Links (5)
-   Clusters 11 and 5 in turn, no links               5       5       3     15    3.00   15        0          0      0         Bank imbalance (5)
-   Clusters 11 and 5 in turn, linked                 5       5       5     18    3.60   18        0          0      3         Bank imbalance (3), links (2)
-   Clusters 11 and 5 in turn, linked on bank 0 only  5       5       9     36    7.20   36        0          0      21        Links (5)
-   One track in bin 0, no links                      5       0       0     0     0.00   0         0          0      0         --
-   One track in bin 0, linked                        5       0       0     0     0.00   0         0          0      0         --
-   One track in bin 0, linked on bank 0 only         5       5       16    71    14.20  71        0          0      71        Links (5)
-   Worst counts found by search, no links            1       1       10    10    10.00  0         10         10     0         Idle lanes
-   Worst counts found by search, linked              1       1       8     8     8.00   8         0          0      8         Links
-   Worst found, linked on bank 0 only                1       1       21    21    21.00  21        0          0      21        Links
-   ================================================  ======  ======  ====  ====  =====  ========  =========  =====  ========  ============================================
-
-The groups with clusters in turn place 8 tracks in every bin. The group
-with one track in bin 0 places 9 tracks in bins 1 to 7, 8 in bins 8 to 15
-and 8 clusters in every bin. The search moved single items between bins
-from six random starts and kept every move that lost no fewer neutrals. A
-loss is put down to links when the same items without links lose fewer,
-to idle lanes when the frame left a slot empty before ``R_0 + 5``, to bank
-imbalance when one bank loses while the other ends its walk before cycle
-218, and to the grant rate otherwise. A By links count can be lower than
-the losses put down to links, since the same items without links can
-lose more in another event of the group.
-
-A full event needs every one of the 256 slots of its frame, so each empty
-slot loses a neutral. The causes are these.
-
-* Idle lanes. Charged candidates arrive from cycle 91 and neutrals from
-  ``R_0 + 5``, so the slots of cycles 96 to ``R_0 + 4`` carry charged
-  candidates alone. The charged queue holds at most 10 when the frame
-  opens, so a lane that is idle for more than ten lane cycles before then
-  leaves a slot empty. In the random full events, 40 of the 46 lost
-  neutrals are such slots.
-* Grant rate. A slot after ``R_0 + 4`` is left empty when neither queue
-  holds a candidate of the event, because the banks grant one cluster a
-  cycle each, only clusters of their own slot parity and not while the
-  loader reads the cluster's SRAM. The neutrals that this delays are left
-  in the formatter at the frame end, or their clusters get no grant by
-  cycle 218.
-* Bank imbalance. Neither bank grants without a free neutral queue entry.
-  With 9 and 7 or 11 and 5 clusters in turn, bank 0 holds more clusters
-  than bank 1, and after those waits it still has clusters left at cycle
-  218 when bank 1 has ended its walk. With a neutral queue of 32 entries
-  these groups lost nothing (run cap3).
-* Links. A bank grants beside its own apply unless the applied entry reads
-  its sum from the macro or an entry of the neutral's bin is queued, and a
-  grant that reads a secondary sum needs the same of the other bank. Links
-  drawn among the clusters of both banks cost at most 2 neutrals in any
-  event measured but the worst one found by the search, which loses 8 to
-  them. Links into bank 0 alone overflow its queue into bank 1 for
-  secondary sums, and bank 1 does not grant beside a grant that reads one,
-  so bank 1's clusters go without a grant. In the full event of 8 and 8 in
-  every bin, bank 1 lost 17 and waited for the port in 23 cycles of the
-  pass. In event 13 of the ``capacity`` case, whose two lanes link to two
-  different clusters of bank 0 in every issue cycle, 49 entries go to
-  bank 1 and bank 1 loses 42 (section 4.5).
-
-Partly full events of ``n`` tracks and ``n`` clusters, placed at random
-over the bins and the 64 cycles, gave the results in the table below, 20
-events for each ``n``.
-
-.. table:: Partly full random events
-
-   =====  ==============================  ==============================
-   ``n``  No links: losing, most lost     Linked: losing, most lost
-   =====  ==============================  ==============================
-   64     0, 0                            0, 0
-   80     0, 0                            0, 0
-   96     0, 0                            0, 0
-   104    0, 0                            0, 0
-   112    0, 0                            0, 0
-   120    0, 0                            0, 0
-   =====  ==============================  ==============================
-
-The fullest events that lose nothing are therefore the full event with 8
-tracks and 8 clusters in every bin, without links or with links drawn
-among the clusters of its bins, in bin order and in every random order
-tried, and random events of up to 120 tracks and 120 clusters, with or
-without links. Random full events lose 0.20 neutrals per event without
-links and 0.26 with links, at most 4 and 6. These bounds hold for the events
-measured, not for every distribution. The ``fullevent`` run checks the
-unlinked and the linked full event at the pins, and the ``capacity`` case
-the losses of random full events (section 4.5).
+Every event sends all 256 candidates of its frame and loses no promised
+neutral, and ``NEUTRALS_DROPPED`` stays 0. The same holds in every event
+of every other case, since the generator fails on a missing promised
+neutral (section 4.5). The events with links to two clusters of even slots
+in every pair, 0 and 1, are kept whole like the others, because each lane
+updates its own bank.
 
 6.3 Bound set by the sweep
 --------------------------
 
-The sweep of the interface specification, section 6.2, fixes the first
-cycle in which each candidate can be at the formatter: a charged
-candidate in its track's issue cycle plus 13, a neutral of bin ``b`` in
-cycle ``R_b + 5``, and neither sooner, whatever the neutral pass does. The
-capacity run counts for every event the candidates that no neutral pass
-could place, at any grant rate, in any grant order and with queues of any
-size (``frame_bound`` in the case generator): it fills each of the two
-slots of every cycle from 96 to 223 with any candidate that has arrived.
-All candidates of an event share the frame's last slot as their
-deadline, so no other order places more. The run stops with an error if
-the model loses fewer than this bound in any event; a bound raised by one
-candidate stopped it at the first event, as it should.
+The bound that the sweep of release 2.3 set on each event has no
+counterpart in release 3.0, and its measurements are recorded with that
+release (release notes, section 1).
 
-In the full events of section 6.2 the bound is 0 in every group but the
-ones listed in the table below.
+6.4 Formatter queues and cluster FIFO
+-------------------------------------
 
-.. table:: Losses against the bound set by the sweep (run cap7)
-
-   ======================================  ======  ====  =====
-   Group                                   Events  Lost  Bound
-   ======================================  ======  ====  =====
-   Random over the bins, no links          100     20    18
-   Random over the bins, linked            100     26    22
-   Worst counts found by search, no links  1       10    10
-   ======================================  ======  ====  =====
-
-The losses to idle lanes are therefore the sweep's: no change of the
-neutral pass or of the formatter's queues removes them. The losses above
-the bound, 2 and 4 neutrals in the random full events and all those of
-the groups with bank imbalance or with links into bank 0 alone, are the
-neutral pass's own.
-
-The same run draws 1,000 further random full events and computes the bound
-alone: 81 of them cannot be kept whole by any neutral pass, with 0.18
-candidates an event and at most 6. A search by simulated annealing over
-full events (run cap13: 40 starts, half of them slow sweeps with the
-clusters in the first bins and the tracks in the last, 4,000 steps of up
-to four moves of up to three items each) found one whose bound is 36
-candidates, with tracks 0, 0, 0, 0, 0, 0, 0, 0, 23, 24, 22, 31, 0, 2, 19,
-7 and clusters 0, 0, 0, 0, 10, 12, 5, 12, 11, 12, 12, 12, 10, 9, 12, 11 by
-bin. The same search with the first load and issue moved 4 cycles earlier
-(68 and 74) found 28, and moved 8 cycles earlier (64 and 70) 19. In such
-events the sweep waits for the loader in bins without tracks, so an
-earlier start alone does not let every full event fill the frame (design
-review, section 10, N21).
-
-6.4 Formatter queues
---------------------
-
-Charged candidates arrive from event cycle 91 to ``issue_end(15) + 13``,
-at most two a cycle, and neutral candidates from ``R_0 + 5`` to 223, at
-most one from each bank. The model checks at the end of every cycle of
-every case and of the capacity runs that the charged queue holds at most
-10 candidates and the neutral queue at most 24, and that no charged
-candidate is left at the end of its frame. The fullest queues seen hold
-exactly 10 and 24, in the cases and in the capacity events alike. The
-charged queue reaches 10 in ``forwarding``, ``banks``, ``full``,
-``config``, ``limits``, ``fullevent``, ``random`` and ``capacity``, and
-the neutral queue reaches 24 in ``workload``, ``banks``, ``full``,
-``config``, ``limits``, ``fullevent``, ``random`` and ``capacity``.
+The model checks at the end of every cycle of every case that the charged
+queue holds at most ``QC`` candidates and the neutral queue at most
+``QN``, that no charged candidate is left at the end of its frame and that
+the cluster reader has taken each pair's ranks by its port-A read (section
+2.1). The self-test requires the charged queue to reach exactly ``QC`` in
+two full events at the full rate, and the cluster FIFO to reach exactly
+``2 * READ_LEAD`` items in a full event and ``3 * READ_LEAD / 2`` in the
+event whose reader takes one rank in 7 cycles. It passed on the model of
+this release. The cases with the most single-rank cycles are events 3
+and 5 of ``banks``, with 7 each, the most that an event can have
+(interface specification, section 6.7).
 
 7 Not covered
 =============
@@ -1101,11 +732,12 @@ the neutral queue reaches 24 in ``workload``, ``banks``, ``full``,
 The items below are not checked by these runs.
 
 * Saturation of a status counter at 0xFFFF, which needs about 16,000 cycles
-  of stray items. For ``BANK_CONFLICTS`` the unit bench checks it (section
-  4.1).
+  of stray items. For counter 7 the unit bench of ``pfl_regs`` checks it
+  (section 9.5).
 * A ``COUNTER_CLEAR`` in the cycle in which a counter counts, apart from
-  ``EVENTS`` in the timing sweep (section 4.3), and any other operation
-  within 40 cycles of the traffic it could race with.
+  ``EVENTS`` in the timing sweep (section 4.3) and ``SHARED_CLUSTERS`` in
+  the shared traffic (section 4.1), and any other operation within 40
+  cycles of the traffic it could race with.
 * An access that starts between 1 and 40 cycles after a core reset ends,
   whose outcome depends on the synchronizer phases.
 * Scan, ``test_mode`` and the APB protocol beyond the responses listed in
@@ -1118,12 +750,8 @@ The items below are not checked by these runs.
   pins unchanged. The fault bench covers the fail bits (section 9).
 * The refusal bound of 256 cycles with one lane, which the block does not
   build. The register unit bench checks it (section 9.5).
-* An entry applied after cycle 219 of its event, which never reads the
-  macro. A read there could only delay a grant of the next event, whose
-  pass starts in its cycle 95 (cycle 223 of this event) at the earliest.
-  With the slowest sweep found (section 6.1) the last link arrives by cycle
-  202 and the last entry is applied by cycle 217, so no case can show the
-  rule at the pins. The model's self-test checks it.
+* The bounds between the schedule constants in the RTL. The model's
+  self-test checks them on the model's own constants (section 2.2).
 
 8 Mutation analysis
 ===================
@@ -1336,8 +964,9 @@ a copy outside the repository, gave the failures in the table below.
 
 ``make regs-bench`` runs the unit bench of ``pfl_regs``
 (``tb/pfl_regs_tb.sv``), which drives the block's inputs directly, so the
-core cycle ``w`` of a start write is known. Besides the checks of counter 7
-(section 4.1), it checks the start rules of the memory test:
+core cycle ``w`` of a start write is known. Besides counter 7's
+saturation at 0xFFFF, a clear in a counting cycle and a reset while
+counting, it checks the start rules of the memory test:
 
 * A start write in the cycle of an accepted event start gives an error and
   starts no run, and the event starts.
