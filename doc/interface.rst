@@ -349,6 +349,7 @@ schedule alone, with the bounds in the table below.
    ``IS + 63 <= P + DW``            the next event's first cluster out of the window array
                                     until the event's last pick
    ``N0 = IS + A + 64``             each accumulator port to one access a cycle
+   ``IS + C <= 96``                 every charged pair at the formatter by its frame slot
    ``2 * (96 - IS - C) <= QC``      the charged candidates that arrive ahead of the frame
                                     within the charged queue
    ``N0 + W + B <= 160``            the last neutral pair within the frame
@@ -365,7 +366,7 @@ the 8 bins of one parity, one bank therefore receives at most ``w + 4`` of
 the writes of ``w`` cycles, against ``w`` drained, and its queue holds at
 most 4 entries. The cluster store of an event's parity is written again by
 the event after the next, from its cycle 1, which is cycle ``2 * P + 1`` of
-this event.
+this event at the earliest.
 
 Window array. The last cluster of an event is on the pins in cycle 63 and
 in the array from cycle ``64 + DW``, which is ``IS``, the first pick. The
@@ -398,7 +399,8 @@ written by cycle ``N0 + W - 1``, before the first port-B neutral read, so
 only the port-A reads of the first ``W`` pairs can meet an update in
 flight. The event parity in the address keeps consecutive events apart, and
 the touched flags of an event are cleared by the start of the event after
-the next, in cycle ``2 * P``, after its last neutral read in ``N0 + W + 63``.
+the next, in cycle ``2 * P`` at the earliest, after its last neutral read in
+``N0 + W + 63``.
 
 Cluster reader. Ranks ``r`` and ``r+1`` lie in one cluster store bank only
 when rank ``r`` is the last cluster of a bin ``b`` with ``c_b`` odd, so
@@ -412,7 +414,7 @@ takes at least ``2 * (READ_LEAD + p) - 7`` ranks, which includes ranks
 every cycle before ``N0``.
 
 Frame. Charged pair ``q`` arrives at the formatter in cycle ``IS + C + q``,
-no later than cycle ``96 + q``. The charged candidates of an event
+no later than cycle ``96 + q`` by the bound in the table. The charged candidates of an event
 therefore leave two a cycle from cycle 96 until the last, by cycle ``96 +
 ceil(n_t / 2) - 1``, at most 159. Until then the charged queue holds at
 most ``2 * (96 - IS - C)`` of them. The next event's charged candidates
@@ -425,7 +427,7 @@ follows at most ``n_t`` charged candidates and ``2p`` neutrals, so it
 leaves by cycle ``max(N0 + W + B + p, 96 + ceil(n_t / 2) + p)``, at most
 ``160 + p``. The last pair, ``p = 63``, leaves by cycle 223, the last
 cycle of the frame, and the neutral queue holds at most
-``2 * (160 - N0 - W - B)`` neutrals, far fewer than ``QN``.
+``2 * (160 - N0 - W - B)`` neutrals, within ``QN``.
 
 Every candidate of every accepted event therefore leaves within its frame.
 ``NEUTRALS_DROPPED`` never counts. ``LINKS_DROPPED`` and ``BANK_CONFLICTS``
