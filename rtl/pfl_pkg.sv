@@ -5,30 +5,30 @@
 package pfl_pkg;
 
   // event schedule, in event cycles
-  localparam int EVENT_INTERVAL = 128;
-  localparam int INPUT_CYCLES   = 64;
-  localparam int LOAD_START     = 72;
-  localparam int ISSUE_START    = 78;
-  localparam int LANE_ARRIVAL   = 14;
-  localparam int CHARGED_ARRIVAL = 13;
-  localparam int NEUTRAL_DELAY  = 5;
-  localparam int FRAME_FIRST    = 97;
-  localparam int FRAME_LAST     = 224;
-  localparam int NEUTRAL_LAST   = 218;
+  localparam int EVENT_INTERVAL  = 128;
+  localparam int INPUT_CYCLES    = 64;
+  localparam int WINDOW_DELAY    = 6;                          // cluster input to its window array write
+  localparam int ISSUE_START     = INPUT_CYCLES + WINDOW_DELAY; // pick of issue pair 0
+  localparam int TRACK_LEAD      = 4;                          // track read ahead of its pick
+  localparam int ARRIVE          = 13;                         // pick to link result on arr_*
+  localparam int CHARGED_ARRIVAL = 14;                         // pick to charged candidate
+  localparam int LINK_READ       = 15;                         // pick to port-A read of the link
+  localparam int NEUTRAL_DELAY   = 5;                          // port-B read to neutral arrival
+  localparam int CLU_FINAL       = 67;                         // cluster counts of the event final
+  localparam int FRAME_FIRST     = 97;
+  localparam int FRAME_LAST      = 224;
+  localparam int NEUTRAL_LAST    = 218;
 
   // sizes
-  localparam int BINS           = 16;
-  localparam int EDGES          = 15;
-  localparam int TRK_SLOTS      = 32;
-  localparam int CLU_SLOTS      = 12;
-  localparam int WINDOW         = 36;
-  localparam int LINK_QUEUE     = 16;
-  localparam int CHARGED_QUEUE  = 10;
-  localparam int NEUTRAL_QUEUE  = 24;
-  localparam int COUNTERS       = 9;
-
-  // match lane pipeline, entry to result
-  localparam int LANE_LATENCY   = 10;
+  localparam int BINS            = 16;
+  localparam int EDGES           = 15;
+  localparam int TRK_SLOTS       = 32;
+  localparam int CLU_SLOTS       = 12;
+  localparam int WINDOW          = 36;
+  localparam int LINK_QUEUE      = 16;
+  localparam int CHARGED_QUEUE   = 24;
+  localparam int NEUTRAL_QUEUE   = 24;
+  localparam int COUNTERS        = 9;
 
   // item fields
   localparam int PT_LSB         = 0;
@@ -57,16 +57,15 @@ package pfl_pkg;
   localparam int CNT_BANK_CONFLICTS     = 7;
   localparam int CNT_SHARED_CLUSTERS    = 8;
 
-  // store write queues, entries per SRAM
-  localparam int TRK_QUEUE      = 8;
+  // cluster store write queue, entries per SRAM
   localparam int CLU_QUEUE      = 4;
 
   // last store write of an event, in event cycles
   localparam int CLU_WRITE_LAST = 70;
-  localparam int TRK_WRITE_LAST = 74;
+  localparam int TRK_WRITE_LAST = 65;
 
-  // sweep control runs ahead of the schedule by this many cycles
-  localparam int SWEEP_LEAD     = 2;
+  // track bin in the spare bits of a stored track
+  localparam int TRK_BIN_LSB    = 52;
 
   // memory test
   localparam int MBIST_MACROS   = 14;
@@ -82,7 +81,7 @@ package pfl_pkg;
   } mbist_cmd_t;
 
   // read data bits that the function uses, and so the compare covers
-  localparam logic [63:0] TRK_READ_BITS = 64'h000F_003F_FFFF_FFFF;
+  localparam logic [63:0] TRK_READ_BITS = 64'h00FF_003F_FFFF_FFFF;
   localparam logic [63:0] CLU_READ_BITS = 64'h0000_003F_FFFF_FFFF;
 
   // register defaults
@@ -92,5 +91,14 @@ package pfl_pkg;
   localparam logic [23:0] DR2_MAX_RESET    = 24'd4608;
   localparam logic [3:0]  QUAL_MIN_RESET   = 4'd1;
   localparam logic [15:0] NEU_ET_MIN_RESET = 16'd8;
+
+  // ---------------------------------------------------------------------------
+  // Accumulators, neutral pass and formatter
+  // ---------------------------------------------------------------------------
+
+  localparam int ACC_WRITE     = 3;                             // port-A read to port-B write of an update
+  localparam int NEUTRAL_FIRST = ISSUE_START + LINK_READ + 64;  // port-A read of neutral pair 0
+  localparam int READ_LEAD     = 5;                             // cluster reader start ahead of NEUTRAL_FIRST
+  localparam int CLUSTER_FIFO  = 16;                            // cluster items read ahead
 
 endpackage

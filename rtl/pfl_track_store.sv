@@ -10,17 +10,17 @@ module pfl_track_store
   input  logic             test_mode,
   input  logic             wr_parity,
   input  logic [1:0]       wr_req,
-  input  logic [1:0][7:0]  wr_addr,
+  input  logic [1:0][5:0]  wr_addr,
   input  logic [1:0][63:0] wr_data,
   input  logic             rd_parity,
   input  logic [1:0]       rd_req,
-  input  logic [7:0]       rd_addr,
+  input  logic [5:0]       rd_addr,
   output logic [1:0][63:0] rd_data,
   input  mbist_cmd_t       test_cmd,
   output logic [3:0]       test_fail
 );
 
-  // SRAM {parity, slot[0]}, address {bin, slot[4:1]}
+  // SRAM {parity, index[0]}, address index[6:1]
   logic [1:0][1:0][63:0] data;
   logic [2:0]            rd_parity_delay;
 
@@ -42,14 +42,14 @@ module pfl_track_store
         .test_mode (test_mode),
         .req       (write || read),
         .write     (write),
-        .addr      (write ? wr_addr[h] : rd_addr),
+        .addr      ({2'b00, write ? wr_addr[h] : rd_addr}),
         .wdata     (wr_data[h]),
         .rdata     (data[p][h]),
         .test_cmd  (test_cmd),
         .test_fail (test_fail[2*p+h])
       );
 
-      one_access : assert property (@(posedge clk) !(write && read));
+      one_access : assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
     end
   end
 
