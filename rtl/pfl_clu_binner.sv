@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfl_clu_binner.sv : cluster eta binning and store write queues
+// pfl_clu_binner.sv : cluster binning, store queues and window writes
 // ===========================================================================
 
 module pfl_clu_binner
@@ -11,10 +11,16 @@ module pfl_clu_binner
   input  logic                   evt_start,
   input  logic                   evt_parity,
   input  logic                   evt_items,
+  input  logic [6:0]             evt_cycle,
   input  logic [1:0]             in_valid,
   input  logic [1:0][63:0]       in_item,
   input  logic [EDGES-1:0][10:0] cfg_edges,
-  output logic [BINS-1:0][3:0]   bin_count,
+  output logic [1:0][BINS-1:0][3:0] clu_final,
+  output logic [BINS-1:0][6:0]   rank_base,
+  output logic [1:0]             win_wr_valid,
+  output logic [1:0][3:0]        win_wr_bin,
+  output logic [1:0][3:0]        win_wr_slot,
+  output logic [1:0][21:0]       win_wr_position,
   output logic                   wr_parity,
   output logic [3:0]             wr_req,
   output logic [3:0][5:0]        wr_addr,
@@ -69,6 +75,7 @@ module pfl_clu_binner
   // Stage 2: slots by arrival, low half first
   // ---------------------------------------------------------------------------
 
+  logic [BINS-1:0][3:0] bin_count;
   logic [3:0]       count_low;
   logic [3:0]       count_high;
   logic             full_low;
@@ -190,5 +197,122 @@ module pfl_clu_binner
 
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n) fill_next <= 3'(CLU_QUEUE));
   end
+
+  // ---------------------------------------------------------------------------
+  // Counts and rank bases of the event
+  // ---------------------------------------------------------------------------
+
+  // base_live[b] counts the kept clusters of bins below b. A base of 128
+  // wraps to 0, which only an empty bin 15 can have.
+  logic [BINS-1:0][6:0] base_live;
+  logic                 final_load;
+
+  assign base_live[0] = '0;
+
+  for (genvar b = 1; b < BINS; b++) begin : g_base
+    logic [6:0] base_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q <= '0;
+      end else if (evt_start) begin
+        base_q <= '0;
+      end else begin
+        base_q <= base_q
+                + {6'd0, keep[0] && item_bin[0] < 4'(b)}
+                + {6'd0, keep[1] && item_bin[1] < 4'(b)};
+      end
+    end
+
+    assign base_live[b] = base_q;
+  end
+
+  // the last count update lands in event cycle INPUT_CYCLES + 1
+  assign final_load = evt_cycle == 7'(CLU_FINAL - 1);
+
+  for (genvar p = 0; p < 2; p++) begin : g_final
+    logic                 final_clk;
+    logic [BINS-1:0][3:0] counts;
+
+    pfl_clock_gate u_final_gate (
+      .clk       (clk),
+      .enable    (final_load && wr_parity == p[0]),
+      .test_mode (test_mode),
+      .gated_clk (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+      counts <= bin_count;
+    end
+
+    assign clu_final[p] = counts;
+  end
+
+  logic base_clk;
+
+  pfl_clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (final_load),
+    .test_mode (test_mode),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    rank_base <= base_live;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window array writes, WINDOW_DELAY cycles after the pins
+  // ---------------------------------------------------------------------------
+
+  localparam int WRITE_STAGES = WINDOW_DELAY - 2;
+
+  logic [WRITE_STAGES:0][1:0]       write_valid;
+  logic [WRITE_STAGES:0][1:0][3:0]  write_bin;
+  logic [WRITE_STAGES:0][1:0][3:0]  write_slot;
+  logic [WRITE_STAGES:0][1:0][21:0] write_position;
+
+  assign write_valid[0]       = keep;
+  assign write_bin[0]         = item_bin;
+  assign write_slot[0]        = slot;
+  assign write_position[0][0] = item[0][ETA_LSB +: 22];
+  assign write_position[0][1] = item[1][ETA_LSB +: 22];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid[WRITE_STAGES:1] <= '0;
+    end else begin
+      write_valid[WRITE_STAGES:1] <= write_valid[WRITE_STAGES-1:0];
+    end
+  end
+
+  for (genvar w = 1; w <= WRITE_STAGES; w++) begin : g_write_stage
+    logic             stage_clk;
+    logic [1:0][3:0]  bin_q;
+    logic [1:0][3:0]  slot_q;
+    logic [1:0][21:0] position_q;
+
+    pfl_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (|write_valid[w-1]),
+      .test_mode (test_mode),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      bin_q      <= write_bin[w-1];
+      slot_q     <= write_slot[w-1];
+      position_q <= write_position[w-1];
+    end
+
+    assign write_bin[w]      = bin_q;
+    assign write_slot[w]     = slot_q;
+    assign write_position[w] = position_q;
+  end
+
+  assign win_wr_valid    = write_valid[WRITE_STAGES];
+  assign win_wr_bin      = write_bin[WRITE_STAGES];
+  assign win_wr_slot     = write_slot[WRITE_STAGES];
+  assign win_wr_position = write_position[WRITE_STAGES];
 
 endmodule
