@@ -1,93 +1,130 @@
 // ===========================================================================
-// pfl_window.sv : cluster window of three bins and prefetch
+// pfl_window.sv : cluster window array and lane window picks
 // ===========================================================================
 
 module pfl_window
   import pfl_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             test_mode,
-  input  logic [CLU_SLOTS/2-1:0]           load,
-  input  logic [3:0][21:0]                 load_position,
-  input  logic                             shift,
-  input  logic                             first,
-  input  logic                             enter_half,
-  input  logic [CLU_SLOTS-1:0]             enter_valid,
-  input  logic [CLU_SLOTS-1:0]             first_valid,
-  output logic [WINDOW-1:0]                win_valid,
-  output logic [WINDOW-1:0][10:0]          win_eta,
-  output logic [WINDOW-1:0][10:0]          win_phi
+  input  logic                              clk,
+  input  logic                              test_mode,
+  input  logic [1:0]                        wr_valid,
+  input  logic [1:0][3:0]                   wr_bin,
+  input  logic [1:0][3:0]                   wr_slot,
+  input  logic [1:0][21:0]                  wr_position,
+  input  logic [1:0]                        next_valid,
+  input  logic [1:0][3:0]                   next_bin,
+  input  logic                              pick_parity,
+  input  logic [1:0][BINS-1:0][3:0]         clu_final,
+  output logic [1:0][WINDOW-1:0]            win_valid,
+  output logic [1:0][WINDOW-1:0][10:0]      win_eta,
+  output logic [1:0][WINDOW-1:0][10:0]      win_phi
 );
 
+  // Window part m holds the bin of b-1, b and b+1 that equals m modulo 3,
+  // so each part picks from 6 bins, not 16. The lane orders the parts by
+  // bin again when it breaks ties.
+  localparam int PARTS    = 3;
+  localparam int REPLICAS = 3;
+
   // ---------------------------------------------------------------------------
-  // Prefetch, one bin of each parity
+  // Array, one clock gate per entry
   // ---------------------------------------------------------------------------
 
-  // Only {phi, eta} is kept. load_position is indexed by store bank
-  // {bin[0], slot[0]}.
-  logic [1:0][CLU_SLOTS-1:0][21:0] prefetch;
+  logic [1:0][BINS-1:0]      write_bin;
+  logic [1:0][CLU_SLOTS-1:0] write_slot;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar i = 0; i < CLU_SLOTS / 2; i++) begin : g_pair
-      logic             pair_clk;
-      logic [1:0][21:0] pair;
+  for (genvar w = 0; w < 2; w++) begin : g_port
+    for (genvar b = 0; b < BINS; b++) begin : g_bin
+      assign write_bin[w][b] = wr_valid[w] && wr_bin[w] == 4'(b);
+    end
+    for (genvar s = 0; s < CLU_SLOTS; s++) begin : g_slot
+      assign write_slot[w][s] = wr_slot[w] == 4'(s);
+    end
+  end
+
+  logic [BINS-1:0][CLU_SLOTS-1:0][21:0] entry;
+
+  for (genvar b = 0; b < BINS; b++) begin : g_bin
+    for (genvar s = 0; s < CLU_SLOTS; s++) begin : g_slot
+      logic        hit_low;
+      logic        hit_high;
+      logic        entry_clk;
+      logic [21:0] position;
+
+      assign hit_low  = write_bin[0][b] && write_slot[0][s];
+      assign hit_high = write_bin[1][b] && write_slot[1][s];
 
       pfl_clock_gate u_gate (
         .clk       (clk),
-        .enable    (load[i]),
+        .enable    (hit_low || hit_high),
         .test_mode (test_mode),
-        .gated_clk (pair_clk)
+        .gated_clk (entry_clk)
       );
 
-      always_ff @(posedge pair_clk) begin
-        pair <= load_position[2*h+1 -: 2];
+      always_ff @(posedge entry_clk) begin
+        position <= hit_high ? wr_position[1] : wr_position[0];
       end
 
-      assign prefetch[h][2*i+1 -: 2] = pair;
+      assign entry[b][s] = position;
+    end
+  end
+
+  one_write : assert property (@(posedge clk)
+    !(wr_valid[0] && wr_valid[1] && wr_bin[0] == wr_bin[1] && wr_slot[0] == wr_slot[1]));
+
+  // ---------------------------------------------------------------------------
+  // Pick selects, decoded one cycle ahead
+  // ---------------------------------------------------------------------------
+
+  // select[l][r][j] is set when bin j lies in lane l's window. Each copy r
+  // drives the slots 4r to 4r + 3 only, to keep the fan-out of a select
+  // flop near 90 loads.
+  logic [1:0][REPLICAS-1:0][BINS-1:0] select;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < REPLICAS; r++) begin
+        for (int j = 0; j < BINS; j++) begin
+          select[l][r][j] <= next_valid[l]
+                          && 5'(j) + 5'd1 >= {1'b0, next_bin[l]}
+                          && 5'(j) <= {1'b0, next_bin[l]} + 5'd1;
+        end
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Window, bins b-1, b and b+1
+  // Picks, an AND-OR of the selects
   // ---------------------------------------------------------------------------
 
-  logic [2:0][CLU_SLOTS-1:0][21:0] cluster;
-  logic [2:0][CLU_SLOTS-1:0]       valid;
-  logic                            shift_clk;
+  // slot s of bin j is valid when s < c_j of the picked event
+  logic [BINS-1:0][3:0]           count;
+  logic [BINS-1:0][CLU_SLOTS-1:0] held;
 
-  // open in reset for the valid bits, as in the register file
-  pfl_clock_gate u_shift_gate (
-    .clk       (clk),
-    .enable    (shift || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (shift_clk)
-  );
+  assign count = clu_final[pick_parity];
 
-  // The first shift of a sweep takes both bins of pair 0, with bin -1
-  // empty.
-  always_ff @(posedge shift_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid[0] <= first ? '0 : valid[1];
-      valid[1] <= first ? first_valid : valid[2];
-      valid[2] <= enter_valid;
-    end
-  end
-
-  always_ff @(posedge shift_clk) begin
-    cluster[0] <= cluster[1];
-    cluster[1] <= first ? prefetch[0] : cluster[2];
-    cluster[2] <= prefetch[enter_half];
-  end
-
-  // window index 12 * k + slot
-  for (genvar k = 0; k < 3; k++) begin : g_bin
+  for (genvar j = 0; j < BINS; j++) begin : g_held
     for (genvar s = 0; s < CLU_SLOTS; s++) begin : g_slot
-      assign win_valid[CLU_SLOTS*k+s] = valid[k][s];
-      assign win_eta[CLU_SLOTS*k+s]   = cluster[k][s][10:0];
-      assign win_phi[CLU_SLOTS*k+s]   = cluster[k][s][21:11];
+      assign held[j][s] = count[j] > 4'(s);
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    for (genvar m = 0; m < PARTS; m++) begin : g_part
+      for (genvar s = 0; s < CLU_SLOTS; s++) begin : g_slot
+        logic [22:0] picked;
+
+        always_comb begin
+          picked = '0;
+          for (int j = m; j < BINS; j += PARTS) begin
+            picked = picked | ({23{select[l][s/4][j]}} & {held[j][s], entry[j][s]});
+          end
+        end
+
+        assign win_valid[l][CLU_SLOTS*m+s] = picked[22];
+        assign win_phi[l][CLU_SLOTS*m+s]   = picked[21:11];
+        assign win_eta[l][CLU_SLOTS*m+s]   = picked[10:0];
+      end
     end
   end
 
