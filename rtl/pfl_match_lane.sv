@@ -4,15 +4,15 @@
 
 module pfl_match_lane
   import pfl_pkg::*;
-#(
-  parameter int TAG_W = 8
-) (
+(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
   input  logic                    in_valid,
-  input  logic [63:0]             in_track,
-  input  logic [TAG_W-1:0]        in_tag,
+  input  logic                    in_parity,
+  input  logic [3:0]              in_bin,
+  input  logic [37:0]             in_track,
+  input  logic [3:0]              in_quality,
   input  logic [WINDOW-1:0]       win_valid,
   input  logic [WINDOW-1:0][10:0] win_eta,
   input  logic [WINDOW-1:0][10:0] win_phi,
@@ -20,32 +20,50 @@ module pfl_match_lane
   input  logic [10:0]             cfg_win_phi,
   input  logic [23:0]             cfg_dr2_max,
   input  logic [3:0]              cfg_qual_min,
-  output logic                    out_valid,
-  output logic [63:0]             out_track,
-  output logic [TAG_W-1:0]        out_tag,
-  output logic                    out_linked,
-  output logic [5:0]              out_index
+  input  logic [BINS-1:0][6:0]    rank_base,
+  output logic                    arr_valid,
+  output logic                    arr_parity,
+  output logic                    arr_link,
+  output logic [6:0]              arr_rank,
+  output logic [15:0]             arr_pt,
+  output logic                    chg_valid,
+  output logic                    chg_parity,
+  output logic [63:0]             chg_cand
 );
+
+  // stage 0 is the pick cycle
+  localparam int LAST       = CHARGED_ARRIVAL;
+  localparam int LINK_STAGE = 7;
+  localparam int RANK_STAGE = 8;
+
+  if (ARRIVE <= RANK_STAGE || ARRIVE >= LAST) begin : g_stage_check
+    $error("pfl_match_lane: ARRIVE must lie between the rank stage and CHARGED_ARRIVAL");
+  end
+
+  // window part m holds bin b + k - 1 with k = (m - b + 1) mod 3
+  function automatic logic [1:0] part_order(input logic [3:0] bin, input int part);
+    return 2'((part + 4 - int'(bin) % 3) % 3);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Valid chain and stage clocks
   // ---------------------------------------------------------------------------
 
-  logic [LANE_LATENCY:0] valid;
-  logic [LANE_LATENCY:1] stage_clk;
+  logic [LAST:0] valid;
+  logic [LAST:1] stage_clk;
 
   assign valid[0] = in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid[LANE_LATENCY:1] <= '0;
+      valid[LAST:1] <= '0;
     end else begin
-      valid[LANE_LATENCY:1] <= valid[LANE_LATENCY-1:0];
+      valid[LAST:1] <= valid[LAST-1:0];
     end
   end
 
   // each stage loads only behind a valid track
-  for (genvar s = 1; s <= LANE_LATENCY; s++) begin : g_gate
+  for (genvar s = 1; s <= LAST; s++) begin : g_gate
     pfl_clock_gate u_gate (
       .clk       (clk),
       .enable    (valid[s-1]),
@@ -54,33 +72,40 @@ module pfl_match_lane
     );
   end
 
-  assign out_valid = valid[LANE_LATENCY];
-
   // ---------------------------------------------------------------------------
-  // Track and tag delay
+  // Track, parity and bin delay
   // ---------------------------------------------------------------------------
 
-  logic [LANE_LATENCY:0][63:0]      track;
-  logic [LANE_LATENCY:0][TAG_W-1:0] tag;
+  logic [LAST:0][37:0] track;
+  logic [LAST:0]       parity;
+  logic [6:0][3:0]     bin;
 
-  assign track[0] = in_track;
-  assign tag[0]   = in_tag;
+  assign track[0]  = in_track;
+  assign parity[0] = in_parity;
+  assign bin[0]    = in_bin;
 
-  for (genvar s = 1; s <= LANE_LATENCY; s++) begin : g_carry
-    logic [63:0]      track_q;
-    logic [TAG_W-1:0] tag_q;
+  for (genvar s = 1; s <= LAST; s++) begin : g_carry
+    logic [37:0] track_q;
+    logic        parity_q;
 
     always_ff @(posedge stage_clk[s]) begin
-      track_q <= track[s-1];
-      tag_q   <= tag[s-1];
+      track_q  <= track[s-1];
+      parity_q <= parity[s-1];
     end
 
-    assign track[s] = track_q;
-    assign tag[s]   = tag_q;
+    assign track[s]  = track_q;
+    assign parity[s] = parity_q;
   end
 
-  assign out_track = track[LANE_LATENCY];
-  assign out_tag   = tag[LANE_LATENCY];
+  for (genvar s = 1; s <= 6; s++) begin : g_bin
+    logic [3:0] bin_q;
+
+    always_ff @(posedge stage_clk[s]) begin
+      bin_q <= bin[s-1];
+    end
+
+    assign bin[s] = bin_q;
+  end
 
   // ---------------------------------------------------------------------------
   // Configuration of the track
@@ -88,14 +113,13 @@ module pfl_match_lane
 
   logic [10:0]      win_eta_1;
   logic [10:0]      win_phi_1;
+  logic [10:0]      win_eta_2;
+  logic [10:0]      win_phi_2;
   logic [6:0]       qual_ok;
   logic [6:0][23:0] dr2_max;
 
-  assign qual_ok[0] = in_track[QUAL_LSB +: 4] >= cfg_qual_min;
+  assign qual_ok[0] = in_quality >= cfg_qual_min;
   assign dr2_max[0] = cfg_dr2_max;
-
-  logic [10:0]      win_eta_2;
-  logic [10:0]      win_phi_2;
 
   always_ff @(posedge stage_clk[1]) begin
     win_eta_1 <= cfg_win_eta;
@@ -124,10 +148,12 @@ module pfl_match_lane
   // Distance units, stages 1 to 3
   // ---------------------------------------------------------------------------
 
-  // key is {not near, d2}, and far clusters order after every near one
+  // The first stage of each unit is the lane's window register, loaded by
+  // the pick. The key is {not near, d2, k}, and far clusters order after
+  // every near one.
   logic [WINDOW-1:0]       near;
   logic [WINDOW-1:0][22:0] distance;
-  logic [WINDOW-1:0][23:0] leaf_key;
+  logic [WINDOW-1:0][25:0] leaf_key;
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_unit
     pfl_dist_unit u_unit (
@@ -145,7 +171,7 @@ module pfl_match_lane
       .distance      (distance[i])
     );
 
-    assign leaf_key[i] = {~near[i], distance[i]};
+    assign leaf_key[i] = {~near[i], distance[i], part_order(bin[3], i / CLU_SLOTS)};
   end
 
   // ---------------------------------------------------------------------------
@@ -153,22 +179,21 @@ module pfl_match_lane
   // ---------------------------------------------------------------------------
 
   // The right entry is picked only if it is near and the left one is far
-  // or has a larger d2. Between two far entries the left one is kept, so
-  // the d2 of a far entry, which may come from an empty window slot, never
-  // steers a pick.
-  function automatic logic right_smaller(input logic [23:0] right, input logic [23:0] left);
-    return !right[23] && (left[23] || right[22:0] < left[22:0]);
+  // or has a larger {d2, k}. Between two far entries the left one is kept,
+  // so the d2 of a far entry, which may come from an empty window slot,
+  // never steers a pick. Entries of one part are in slot order, and k
+  // orders the parts by bin, so ties go to the lowest window index.
+  function automatic logic right_smaller(input logic [25:0] right, input logic [25:0] left);
+    return !right[25] && (left[25] || right[24:0] < left[24:0]);
   endfunction
 
-  // On equal keys the left (lower index) entry wins, which gives the lowest
-  // window index among clusters of equal d2. The result is
-  // {key, pick of the pair, pick within the pair}.
-  function automatic logic [25:0] smallest_of_four(input logic [3:0][23:0] keys);
+  // result {key, pick of the pair, pick within the pair}
+  function automatic logic [27:0] smallest_of_four(input logic [3:0][25:0] keys);
     logic        low_pick;
     logic        high_pick;
     logic        top_pick;
-    logic [23:0] low_key;
-    logic [23:0] high_key;
+    logic [25:0] low_key;
+    logic [25:0] high_key;
 
     low_pick  = right_smaller(keys[1], keys[0]);
     low_key   = low_pick ? keys[1] : keys[0];
@@ -179,33 +204,33 @@ module pfl_match_lane
   endfunction
 
   // stage 4: nine groups of four entries
-  logic [8:0][23:0] quad_key;
+  logic [8:0][25:0] quad_key;
   logic [8:0][1:0]  quad_index;
 
   for (genvar g = 0; g < 9; g++) begin : g_quad
-    logic [25:0] quad;
+    logic [27:0] quad;
 
     assign quad = smallest_of_four(leaf_key[4*g +: 4]);
 
     always_ff @(posedge stage_clk[4]) begin
-      quad_key[g]   <= quad[25:2];
+      quad_key[g]   <= quad[27:2];
       quad_index[g] <= quad[1:0];
     end
   end
 
   // stage 5: entries 0 to 15 and 16 to 31, while entries 32 to 35 wait
-  logic [1:0][23:0] half_key;
+  logic [1:0][25:0] half_key;
   logic [1:0][3:0]  half_index;
-  logic [23:0]      rest_key;
+  logic [25:0]      rest_key;
   logic [1:0]       rest_index;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [25:0] half;
+    logic [27:0] half;
 
     assign half = smallest_of_four(quad_key[4*h +: 4]);
 
     always_ff @(posedge stage_clk[5]) begin
-      half_key[h]   <= half[25:2];
+      half_key[h]   <= half[27:2];
       half_index[h] <= {half[1:0], quad_index[4*h + int'(half[1:0])]};
     end
   end
@@ -217,10 +242,10 @@ module pfl_match_lane
 
   // stage 6: both halves, then the rest
   logic        low_pick;
-  logic [23:0] low_key;
+  logic [25:0] low_key;
   logic [4:0]  low_index;
   logic        rest_pick;
-  logic [23:0] best_key;
+  logic [25:0] best_key;
   logic [5:0]  best_index;
 
   assign low_pick  = right_smaller(half_key[1], half_key[0]);
@@ -234,32 +259,92 @@ module pfl_match_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Compatibility and result, stages 7 to 10
+  // Link, rank and results
   // ---------------------------------------------------------------------------
 
   // DR2_MAX is applied to the winner only. Every near cluster of the
   // smallest d2 shares the outcome, so the link is the same as with the
   // limit tested on each cluster.
-  logic [LANE_LATENCY:6]      linked;
-  logic [LANE_LATENCY:6][5:0] index;
+  logic       best_linked;
+  logic [3:0] best_slot;
+  logic [3:0] best_bin;
 
-  assign linked[6] = qual_ok[6] && !best_key[23] && ({1'b0, best_key[22:0]} <= dr2_max[6]);
-  assign index[6]  = linked[6] ? best_index : 6'd0;
+  assign best_linked = qual_ok[6] && !best_key[25] && ({1'b0, best_key[24:2]} <= dr2_max[6]);
 
-  for (genvar s = 7; s <= LANE_LATENCY; s++) begin : g_result
-    logic       linked_q;
-    logic [5:0] index_q;
-
-    always_ff @(posedge stage_clk[s]) begin
-      linked_q <= linked[s-1];
-      index_q  <= index[s-1];
+  always_comb begin
+    if (best_index >= 6'(2 * CLU_SLOTS)) begin
+      best_slot = 4'(best_index - 6'(2 * CLU_SLOTS));
+    end else if (best_index >= 6'(CLU_SLOTS)) begin
+      best_slot = 4'(best_index - 6'(CLU_SLOTS));
+    end else begin
+      best_slot = 4'(best_index);
     end
-
-    assign linked[s] = linked_q;
-    assign index[s]  = index_q;
   end
 
-  assign out_linked = linked[LANE_LATENCY];
-  assign out_index  = index[LANE_LATENCY];
+  assign best_bin = bin[6] + {2'd0, best_key[1:0]} - 4'd1;
+
+  logic [LAST:LINK_STAGE]        linked;
+  logic [LAST:LINK_STAGE][3:0]   link_bin;
+  logic [LAST:LINK_STAGE][3:0]   link_slot;
+  logic [ARRIVE:RANK_STAGE][6:0] rank;
+  logic [6:0]                    rank_sum;
+
+  assign rank_sum = rank_base[link_bin[LINK_STAGE]] + {3'd0, link_slot[LINK_STAGE]};
+
+  for (genvar s = LINK_STAGE; s <= LAST; s++) begin : g_link
+    logic       linked_q;
+    logic [3:0] bin_q;
+    logic [3:0] slot_q;
+
+    if (s == LINK_STAGE) begin : g_first
+      always_ff @(posedge stage_clk[s]) begin
+        linked_q <= best_linked;
+        bin_q    <= best_linked ? best_bin : 4'd0;
+        slot_q   <= best_linked ? best_slot : 4'd0;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[s]) begin
+        linked_q <= linked[s-1];
+        bin_q    <= link_bin[s-1];
+        slot_q   <= link_slot[s-1];
+      end
+    end
+
+    assign linked[s]    = linked_q;
+    assign link_bin[s]  = bin_q;
+    assign link_slot[s] = slot_q;
+  end
+
+  for (genvar s = RANK_STAGE; s <= ARRIVE; s++) begin : g_rank
+    logic [6:0] rank_q;
+
+    if (s == RANK_STAGE) begin : g_first
+      always_ff @(posedge stage_clk[s]) begin
+        rank_q <= rank_sum;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[s]) begin
+        rank_q <= rank[s-1];
+      end
+    end
+
+    assign rank[s] = rank_q;
+  end
+
+  assign arr_valid  = valid[ARRIVE];
+  assign arr_parity = parity[ARRIVE];
+  assign arr_link   = linked[ARRIVE];
+  assign arr_rank   = rank[ARRIVE];
+  assign arr_pt     = track[ARRIVE][PT_LSB +: 16];
+
+  always_comb begin
+    chg_cand                = '0;
+    chg_cand[37:0]          = track[LAST];
+    chg_cand[TYPE_LSB +: 3] = linked[LAST] ? TYPE_LINKED : TYPE_UNLINKED;
+    chg_cand[LINK_LSB +: 8] = {link_bin[LAST], link_slot[LAST]};
+  end
+
+  assign chg_valid  = valid[LAST];
+  assign chg_parity = parity[LAST];
 
 endmodule
