@@ -45,7 +45,26 @@ module pfl_linker
     $error("pfl_linker supports LANES = 2 only");
   end
 
-  localparam int TAG_W = 5;
+  // Schedule relations. Pair p is picked in ISSUE_START + p, and neutral
+  // pair p reaches the formatter in ISSUE_START + LINK_READ + 67 + p + B.
+  localparam int LAST_PICK    = ISSUE_START + INPUT_CYCLES - 1;
+  localparam int LAST_NEUTRAL = ISSUE_START + LINK_READ + INPUT_CYCLES + 3 + INPUT_CYCLES - 1 + NEUTRAL_DELAY;
+
+  if (ISSUE_START < INPUT_CYCLES + WINDOW_DELAY || ISSUE_START > INPUT_CYCLES + WINDOW_DELAY + 1) begin : g_issue_check
+    $error("pfl_linker: the first pick must follow the last window write by one or two cycles");
+  end
+  if (LAST_PICK > EVENT_INTERVAL + WINDOW_DELAY) begin : g_window_check
+    $error("pfl_linker: the last pick must come before the next event's first window write is seen");
+  end
+  if (LAST_NEUTRAL > FRAME_LAST - 1) begin : g_neutral_check
+    $error("pfl_linker: the last neutral pair must reach the formatter inside the frame");
+  end
+  if (CHARGED_QUEUE < 2 * (FRAME_FIRST - 1 - ISSUE_START - CHARGED_ARRIVAL)) begin : g_charged_check
+    $error("pfl_linker: the charged queue must hold what arrives before the frame opens");
+  end
+  if (ISSUE_START - TRACK_LEAD <= TRK_WRITE_LAST || CLU_FINAL > ISSUE_START) begin : g_store_check
+    $error("pfl_linker: the track reads and the pick counts must follow the last store writes");
+  end
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -146,9 +165,8 @@ module pfl_linker
   logic [1:0]             inc_trk_overflow;
   logic [1:0]             inc_clu_overflow;
   logic                   inc_bank_conflicts;
+  logic [1:0]             inc_links_dropped;
   logic [7:0]             inc_neutrals_dropped;
-  logic [7:0]             inc_neutrals_ungranted;
-  logic [7:0]             inc_neutrals_left;
   logic [1:0]             inc_shared_clusters;
   logic                   mbist_start;
   logic                   mbist_invert;
@@ -204,7 +222,7 @@ module pfl_linker
     .cfg_neu_et_min         (cfg_neu_et_min),
     .inc_trk_overflow       (inc_trk_overflow),
     .inc_clu_overflow       (inc_clu_overflow),
-    .inc_links_dropped      (2'b00),
+    .inc_links_dropped      (inc_links_dropped),
     .inc_bank_conflicts     (inc_bank_conflicts),
     .inc_neutrals_dropped   (inc_neutrals_dropped),
     .inc_shared_clusters    (inc_shared_clusters),
@@ -238,36 +256,28 @@ module pfl_linker
   // Binning and stores
   // ---------------------------------------------------------------------------
 
-  logic                 evt_start;
-  logic                 evt_parity;
-  logic [6:0]           evt_cycle;
-  logic [BINS-1:0][5:0] trk_count;
-  logic [BINS-1:0][3:0] clu_count;
-  logic                 trk_wr_parity;
-  logic [1:0]           trk_wr_req;
-  logic [1:0][7:0]      trk_wr_addr;
-  logic [1:0][63:0]     trk_wr_data;
-  logic                 clu_wr_parity;
-  logic [3:0]           clu_wr_req;
-  logic [3:0][5:0]      clu_wr_addr;
-  logic [3:0][63:0]     clu_wr_data;
-  logic                 trk_rd_parity;
-  logic [1:0]           trk_rd_req;
-  logic [7:0]           trk_rd_addr;
-  logic [1:0][63:0]     trk_rd_data;
-  logic                 clu_rd_parity;
-  logic [3:0]           clu_rd_req;
-  logic [5:0]           clu_rd_addr;
-  logic [3:0][21:0]     clu_rd_position;
-  logic                 pass_close;
-  logic                 pass_parity;
-  logic [BINS-1:0][3:0] pass_counts;
-  logic [3:0]           load_next;
-  logic [1:0]           neu_read;
-  logic                 neu_read_parity;
-  logic [1:0][3:0]      neu_read_bin;
-  logic [1:0][3:0]      neu_read_slot;
-  logic [1:0][63:0]     neu_item;
+  logic                         evt_start;
+  logic                         evt_parity;
+  logic [6:0]                   evt_cycle;
+  logic [7:0]                   track_total;
+  logic                         trk_wr_parity;
+  logic [1:0]                   trk_wr_req;
+  logic [1:0][5:0]              trk_wr_addr;
+  logic [1:0][63:0]             trk_wr_data;
+  logic                         trk_rd_parity;
+  logic [1:0]                   trk_rd_req;
+  logic [5:0]                   trk_rd_addr;
+  logic [1:0][63:0]             trk_rd_data;
+  logic [1:0][BINS-1:0][3:0]    clu_final;
+  logic [BINS-1:0][6:0]         rank_base;
+  logic [1:0]                   win_wr_valid;
+  logic [1:0][3:0]              win_wr_bin;
+  logic [1:0][3:0]              win_wr_slot;
+  logic [1:0][21:0]             win_wr_position;
+  logic                         clu_wr_parity;
+  logic [3:0]                   clu_wr_req;
+  logic [3:0][5:0]              clu_wr_addr;
+  logic [3:0][63:0]             clu_wr_data;
 
   pfl_trk_binner u_trk_binner (
     .clk          (clk),
@@ -279,7 +289,7 @@ module pfl_linker
     .in_valid     (trk_valid_q),
     .in_item      (trk_data_q),
     .cfg_edges    (cfg_edges),
-    .bin_count    (trk_count),
+    .track_total  (track_total),
     .wr_parity    (trk_wr_parity),
     .wr_req       (trk_wr_req),
     .wr_addr      (trk_wr_addr),
@@ -288,21 +298,27 @@ module pfl_linker
   );
 
   pfl_clu_binner u_clu_binner (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
-    .evt_start    (evt_start),
-    .evt_parity   (evt_parity),
-    .evt_items    (evt_items),
-    .in_valid     (clu_valid_q),
-    .in_item      (clu_data_q),
-    .cfg_edges    (cfg_edges),
-    .bin_count    (clu_count),
-    .wr_parity    (clu_wr_parity),
-    .wr_req       (clu_wr_req),
-    .wr_addr      (clu_wr_addr),
-    .wr_data      (clu_wr_data),
-    .inc_overflow (inc_clu_overflow)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .evt_start       (evt_start),
+    .evt_parity      (evt_parity),
+    .evt_items       (evt_items),
+    .evt_cycle       (evt_cycle),
+    .in_valid        (clu_valid_q),
+    .in_item         (clu_data_q),
+    .cfg_edges       (cfg_edges),
+    .clu_final       (clu_final),
+    .rank_base       (rank_base),
+    .win_wr_valid    (win_wr_valid),
+    .win_wr_bin      (win_wr_bin),
+    .win_wr_slot     (win_wr_slot),
+    .win_wr_position (win_wr_position),
+    .wr_parity       (clu_wr_parity),
+    .wr_req          (clu_wr_req),
+    .wr_addr         (clu_wr_addr),
+    .wr_data         (clu_wr_data),
+    .inc_overflow    (inc_clu_overflow)
   );
 
   pfl_track_store u_track_store (
@@ -320,6 +336,133 @@ module pfl_linker
     .test_cmd  (test_cmd),
     .test_fail (test_fail[3:0])
   );
+
+  // every store write lands before the first read of its event
+  clu_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
+    |clu_wr_req |-> evt_cycle <= 7'(CLU_WRITE_LAST));
+  trk_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
+    |trk_wr_req |-> evt_cycle <= 7'(TRK_WRITE_LAST));
+
+  // ---------------------------------------------------------------------------
+  // Issue and window array
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]                   next_valid;
+  logic [1:0][3:0]              next_bin;
+  logic [1:0]                   lane_valid;
+  logic [1:0][3:0]              lane_bin;
+  logic [1:0][37:0]             lane_track;
+  logic [1:0][3:0]              lane_quality;
+  logic [1:0][WINDOW-1:0]       win_valid;
+  logic [1:0][WINDOW-1:0][10:0] win_eta;
+  logic [1:0][WINDOW-1:0][10:0] win_phi;
+
+  pfl_sweep u_sweep (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .accept        (accept),
+    .accept_parity (accept_parity),
+    .evt_start     (evt_start),
+    .evt_parity    (evt_parity),
+    .evt_cycle     (evt_cycle),
+    .track_total   (track_total),
+    .trk_rd_parity (trk_rd_parity),
+    .trk_rd_req    (trk_rd_req),
+    .trk_rd_addr   (trk_rd_addr),
+    .trk_rd_data   (trk_rd_data),
+    .next_valid    (next_valid),
+    .next_bin      (next_bin),
+    .pick_parity   (link_parity),
+    .lane_valid    (lane_valid),
+    .lane_bin      (lane_bin),
+    .lane_track    (lane_track),
+    .lane_quality  (lane_quality)
+  );
+
+  pfl_window u_window (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .wr_valid    (win_wr_valid),
+    .wr_bin      (win_wr_bin),
+    .wr_slot     (win_wr_slot),
+    .wr_position (win_wr_position),
+    .next_valid  (next_valid),
+    .next_bin    (next_bin),
+    .pick_parity (link_parity),
+    .clu_final   (clu_final),
+    .win_valid   (win_valid),
+    .win_eta     (win_eta),
+    .win_phi     (win_phi)
+  );
+
+  // An array write lands at the end of its cycle and is seen by the picks
+  // of later cycles. Each event's picks must see every write of its own
+  // and none of the next event's.
+  logic array_write;
+  logic array_pick;
+
+  assign array_write = |win_wr_valid;
+  assign array_pick  = |lane_valid;
+
+  window_write_before_pick : assert property (@(posedge clk) disable iff (!core_rst_n)
+    array_write |-> evt_cycle < 7'(ISSUE_START));
+  window_next_event_unseen : assert property (@(posedge clk) disable iff (!core_rst_n)
+    array_write |=> !(array_pick && link_parity != $past(clu_wr_parity)));
+
+  // ---------------------------------------------------------------------------
+  // Match lanes
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]                   arr_valid;
+  logic [1:0]                   arr_parity_lane;
+  logic                         arr_parity;
+  logic [1:0]                   arr_link;
+  logic [1:0][6:0]              arr_rank;
+  logic [1:0][15:0]             arr_pt;
+  logic [1:0]                   chg_valid;
+  logic [1:0]                   chg_parity_lane;
+  logic                         chg_parity;
+  logic [1:0][63:0]             chg_cand;
+
+  // lane 0 takes track 2p of pair p, lane 1 track 2p + 1
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    pfl_match_lane u_lane (
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .test_mode    (test_mode),
+      .in_valid     (lane_valid[l]),
+      .in_parity    (link_parity),
+      .in_bin       (lane_bin[l]),
+      .in_track     (lane_track[l]),
+      .in_quality   (lane_quality[l]),
+      .win_valid    (win_valid[l]),
+      .win_eta      (win_eta[l]),
+      .win_phi      (win_phi[l]),
+      .cfg_win_eta  (cfg_win_eta),
+      .cfg_win_phi  (cfg_win_phi),
+      .cfg_dr2_max  (cfg_dr2_max),
+      .cfg_qual_min (cfg_qual_min),
+      .rank_base    (rank_base),
+      .arr_valid    (arr_valid[l]),
+      .arr_parity   (arr_parity_lane[l]),
+      .arr_link     (arr_link[l]),
+      .arr_rank     (arr_rank[l]),
+      .arr_pt       (arr_pt[l]),
+      .chg_valid    (chg_valid[l]),
+      .chg_parity   (chg_parity_lane[l]),
+      .chg_cand     (chg_cand[l])
+    );
+  end
+
+  // both lanes of a pair carry the same parity, and lane 0 is never idle
+  // beside lane 1
+  assign arr_parity = arr_parity_lane[0];
+  assign chg_parity = chg_parity_lane[0];
+
+  // ---------------------------------------------------------------------------
+  // Accumulators, neutrals and output frame
+  // ---------------------------------------------------------------------------
 
   pfl_cluster_store u_cluster_store (
     .clk              (clk),
@@ -341,150 +484,6 @@ module pfl_linker
     .test_cmd         (test_cmd),
     .test_fail        (test_fail[11:4])
   );
-
-  // every store write lands before the first read of its event
-  clu_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
-    |clu_wr_req |-> evt_cycle <= 7'(CLU_WRITE_LAST));
-  trk_write_in_time : assert property (@(posedge clk) disable iff (!core_rst_n)
-    |trk_wr_req |-> evt_cycle <= 7'(TRK_WRITE_LAST));
-
-  // ---------------------------------------------------------------------------
-  // Sweep and window
-  // ---------------------------------------------------------------------------
-
-  logic [CLU_SLOTS/2-1:0]       win_load;
-  logic                         win_shift;
-  logic                         win_first;
-  logic                         win_enter_half;
-  logic [CLU_SLOTS-1:0]         win_enter_valid;
-  logic [CLU_SLOTS-1:0]         win_first_valid;
-  logic [WINDOW-1:0]            win_valid;
-  logic [WINDOW-1:0][10:0]      win_eta;
-  logic [WINDOW-1:0][10:0]      win_phi;
-  logic [1:0]                   lane_valid;
-  logic [TAG_W-1:0]             lane_tag;
-  logic [1:0]                   res_valid;
-  logic [1:0][63:0]             res_track;
-  logic [1:0][TAG_W-1:0]        res_tag;
-  logic [1:0]                   res_linked;
-  logic [1:0][5:0]              res_index;
-  logic [1:0]                   chg_valid;
-  logic                         chg_parity;
-  logic [1:0][63:0]             chg_cand;
-  logic [1:0]                   pre_valid;
-  logic                         pre_parity;
-  logic [1:0]                   pre_link;
-  logic [1:0][3:0]              pre_bin;
-  logic [1:0][3:0]              pre_slot;
-  logic [1:0]                   arr_valid;
-  logic                         arr_parity;
-  logic [1:0]                   arr_link;
-  logic [1:0][3:0]              arr_bin;
-  logic [1:0][3:0]              arr_slot;
-  logic [1:0][15:0]             arr_pt;
-
-  pfl_sweep #(
-    .TAG_W (TAG_W)
-  ) u_sweep (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .accept          (accept),
-    .accept_parity   (accept_parity),
-    .evt_start       (evt_start),
-    .evt_parity      (evt_parity),
-    .evt_cycle       (evt_cycle),
-    .trk_count       (trk_count),
-    .clu_count       (clu_count),
-    .clu_rd_parity   (clu_rd_parity),
-    .clu_rd_req      (clu_rd_req),
-    .clu_rd_addr     (clu_rd_addr),
-    .win_load        (win_load),
-    .win_shift       (win_shift),
-    .win_first       (win_first),
-    .win_enter_half  (win_enter_half),
-    .win_enter_valid (win_enter_valid),
-    .win_first_valid (win_first_valid),
-    .trk_rd_parity   (trk_rd_parity),
-    .trk_rd_req      (trk_rd_req),
-    .trk_rd_addr     (trk_rd_addr),
-    .link_parity     (link_parity),
-    .lane_valid      (lane_valid),
-    .lane_tag        (lane_tag),
-    .res_valid       (res_valid),
-    .res_track       (res_track),
-    .res_tag         (res_tag),
-    .res_linked      (res_linked),
-    .res_index       (res_index),
-    .pass_close      (pass_close),
-    .pass_parity     (pass_parity),
-    .pass_counts     (pass_counts),
-    .load_next       (load_next),
-    .chg_valid       (chg_valid),
-    .chg_parity      (chg_parity),
-    .chg_cand        (chg_cand),
-    .pre_valid       (pre_valid),
-    .pre_parity      (pre_parity),
-    .pre_link        (pre_link),
-    .pre_bin         (pre_bin),
-    .pre_slot        (pre_slot),
-    .arr_valid       (arr_valid),
-    .arr_parity      (arr_parity),
-    .arr_link        (arr_link),
-    .arr_bin         (arr_bin),
-    .arr_slot        (arr_slot),
-    .arr_pt          (arr_pt)
-  );
-
-  pfl_window u_window (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .load          (win_load),
-    .load_position (clu_rd_position),
-    .shift         (win_shift),
-    .first         (win_first),
-    .enter_half    (win_enter_half),
-    .enter_valid   (win_enter_valid),
-    .first_valid   (win_first_valid),
-    .win_valid     (win_valid),
-    .win_eta       (win_eta),
-    .win_phi       (win_phi)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Match lanes
-  // ---------------------------------------------------------------------------
-
-  // lane 0 takes the even slot of an issue cycle, lane 1 the odd one
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    pfl_match_lane #(
-      .TAG_W (TAG_W)
-    ) u_lane (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .test_mode    (test_mode),
-      .in_valid     (lane_valid[l]),
-      .in_track     (trk_rd_data[l]),
-      .in_tag       (lane_tag),
-      .win_valid    (win_valid),
-      .win_eta      (win_eta),
-      .win_phi      (win_phi),
-      .cfg_win_eta  (cfg_win_eta),
-      .cfg_win_phi  (cfg_win_phi),
-      .cfg_dr2_max  (cfg_dr2_max),
-      .cfg_qual_min (cfg_qual_min),
-      .out_valid    (res_valid[l]),
-      .out_track    (res_track[l]),
-      .out_tag      (res_tag[l]),
-      .out_linked   (res_linked[l]),
-      .out_index    (res_index[l])
-    );
-  end
-
-  // ---------------------------------------------------------------------------
-  // Accumulators, neutrals and output frame
-  // ---------------------------------------------------------------------------
 
   logic [4:0]       pass_closed;
   logic [1:0]       neu_req;
