@@ -4,16 +4,18 @@
 
 // A request in cycle c is sampled by the macro at the end of cycle c+1, and
 // its read data is captured at the macro pins at the end of cycle c+2, for
-// use in cycle c+3. Port A only reads and port B only writes. The macro has
-// no conflict handling, so a read must never meet a write to its address on
-// one edge. Each port's input registers load only with its request and the
-// read capture only in cycle c+2 of a read, each behind its own clock gate,
-// so rd_data holds the last read data until the next read.
+// use in cycle c+3. Port A only reads. Port B reads or writes, one of them
+// in a cycle, and its read data has the timing of port A. The macro has no
+// conflict handling, so a read must never meet a write to its address on
+// one edge. Input registers load only with a request and each read capture
+// only in cycle c+2 of its read, each behind its own clock gate, so the
+// read data holds until the next read of its port.
 //
 // The test collar registers the memory test command once more and feeds it
-// ahead of the input registers, reads on port A and writes on port B. Its
-// compare sits behind the read capture and covers every bit, as the
-// function reads the whole word.
+// ahead of the input registers. A test read reads both ports at one
+// address, and a test write goes through port B. Its compare sits behind
+// both read captures and covers every bit, as the function reads whole
+// words on both ports.
 
 module pfl_sram_2p
   import pfl_pkg::*;
@@ -21,12 +23,15 @@ module pfl_sram_2p
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        rd_req,
-  input  logic [7:0]  rd_addr,
-  output logic [31:0] rd_data,
-  input  logic        wr_req,
-  input  logic [7:0]  wr_addr,
-  input  logic [31:0] wr_data,
+  input  logic        a_rd_req,
+  input  logic [7:0]  a_rd_addr,
+  output logic [31:0] a_rd_data,
+  input  logic        b_rd_req,
+  input  logic [7:0]  b_rd_addr,
+  output logic [31:0] b_rd_data,
+  input  logic        b_wr_req,
+  input  logic [7:0]  b_wr_addr,
+  input  logic [31:0] b_wr_data,
   input  mbist_cmd_t  test_cmd,
   output logic        test_fail
 );
@@ -53,21 +58,21 @@ module pfl_sram_2p
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      test_sel     <= 1'b0;
-      test_read    <= 1'b0;
-      test_write   <= 1'b0;
-      test_addr    <= '0;
-      test_value   <= 1'b0;
-      test_board <= 1'b0;
-      test_invert  <= 1'b0;
+      test_sel    <= 1'b0;
+      test_read   <= 1'b0;
+      test_write  <= 1'b0;
+      test_addr   <= '0;
+      test_value  <= 1'b0;
+      test_board  <= 1'b0;
+      test_invert <= 1'b0;
     end else begin
-      test_sel     <= test_cmd.run;
-      test_read    <= test_cmd.req && !test_cmd.write;
-      test_write   <= test_cmd.req && test_cmd.write;
-      test_addr    <= test_cmd.addr;
-      test_value   <= test_cmd.value;
-      test_board <= test_cmd.board;
-      test_invert  <= test_cmd.invert;
+      test_sel    <= test_cmd.run;
+      test_read   <= test_cmd.req && !test_cmd.write;
+      test_write  <= test_cmd.req && test_cmd.write;
+      test_addr   <= test_cmd.addr;
+      test_value  <= test_cmd.value;
+      test_board  <= test_cmd.board;
+      test_invert <= test_cmd.invert;
     end
   end
 
@@ -79,76 +84,129 @@ module pfl_sram_2p
   end
 
   // function and test never request in one cycle, so each request is an OR
-  logic        any_rd_req;
-  logic [7:0]  any_rd_addr;
-  logic        any_wr_req;
-  logic [7:0]  any_wr_addr;
-  logic [31:0] any_wr_data;
+  logic        any_a_rd_req;
+  logic [7:0]  any_a_rd_addr;
+  logic        any_b_rd_req;
+  logic        any_b_wr_req;
+  logic        any_b_req;
+  logic [7:0]  any_b_addr;
+  logic [31:0] any_b_wr_data;
 
-  assign any_rd_req  = rd_req || test_read;
-  assign any_rd_addr = test_sel ? test_addr : rd_addr;
-  assign any_wr_req  = wr_req || test_write;
-  assign any_wr_addr = test_sel ? test_addr : wr_addr;
-  assign any_wr_data = test_sel ? test_word : wr_data;
+  assign any_a_rd_req  = a_rd_req || test_read;
+  assign any_a_rd_addr = test_sel ? test_addr : a_rd_addr;
+  assign any_b_rd_req  = b_rd_req || test_read;
+  assign any_b_wr_req  = b_wr_req || test_write;
+  assign any_b_req     = any_b_rd_req || any_b_wr_req;
+  assign any_b_wr_data = test_sel ? test_word : b_wr_data;
 
-  // macro input registers
-  logic        read_enable;
-  logic [7:0]  read_addr;
-  logic        write_enable;
-  logic [7:0]  write_addr;
-  logic [31:0] write_data;
-  logic [31:0] read_dout;
-  logic        dout_valid;
-  logic        read_clk;
-  logic        write_clk;
-  logic        capture_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_enable  <= 1'b0;
-      write_enable <= 1'b0;
-      dout_valid   <= 1'b0;
+  always_comb begin
+    if (test_sel) begin
+      any_b_addr = test_addr;
+    end else if (b_wr_req) begin
+      any_b_addr = b_wr_addr;
     end else begin
-      a_no_read_at_write : assert (!(any_rd_req && any_wr_req && any_rd_addr == any_wr_addr));
-      read_enable  <= any_rd_req;
-      write_enable <= any_wr_req;
-      dout_valid   <= read_enable;
+      any_b_addr = b_rd_addr;
     end
   end
 
-  pfl_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (any_rd_req),
-    .test_mode (test_mode),
-    .gated_clk (read_clk)
-  );
+  // ---------------------------------------------------------------------------
+  // Macro input registers
+  // ---------------------------------------------------------------------------
 
-  always_ff @(posedge read_clk) begin
-    read_addr <= any_rd_addr;
+  logic        a_enable;
+  logic [7:0]  a_addr;
+  logic        a_dout_valid;
+  logic        b_enable;
+  logic        b_read_enable;
+  logic        b_write_enable;
+  logic [7:0]  b_addr;
+  logic [31:0] b_din;
+  logic        b_dout_valid;
+  logic [31:0] a_dout;
+  logic [31:0] b_dout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_enable       <= 1'b0;
+      a_dout_valid   <= 1'b0;
+      b_enable       <= 1'b0;
+      b_read_enable  <= 1'b0;
+      b_write_enable <= 1'b0;
+      b_dout_valid   <= 1'b0;
+    end else begin
+      a_enable       <= any_a_rd_req;
+      a_dout_valid   <= a_enable;
+      b_enable       <= any_b_req;
+      b_read_enable  <= any_b_rd_req;
+      b_write_enable <= any_b_wr_req;
+      b_dout_valid   <= b_read_enable;
+    end
   end
 
-  pfl_clock_gate u_write_gate (
+  logic a_addr_clk;
+  logic b_addr_clk;
+  logic b_din_clk;
+
+  pfl_clock_gate u_a_addr_gate (
     .clk       (clk),
-    .enable    (any_wr_req),
+    .enable    (any_a_rd_req),
     .test_mode (test_mode),
-    .gated_clk (write_clk)
+    .gated_clk (a_addr_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    write_addr <= any_wr_addr;
-    write_data <= any_wr_data;
+  always_ff @(posedge a_addr_clk) begin
+    a_addr <= any_a_rd_addr;
   end
 
-  // read capture at the macro pins, in the cycle after the macro read
-  pfl_clock_gate u_capture_gate (
+  pfl_clock_gate u_b_addr_gate (
     .clk       (clk),
-    .enable    (dout_valid),
+    .enable    (any_b_req),
     .test_mode (test_mode),
-    .gated_clk (capture_clk)
+    .gated_clk (b_addr_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    rd_data <= read_dout;
+  always_ff @(posedge b_addr_clk) begin
+    b_addr <= any_b_addr;
+  end
+
+  pfl_clock_gate u_b_din_gate (
+    .clk       (clk),
+    .enable    (any_b_wr_req),
+    .test_mode (test_mode),
+    .gated_clk (b_din_clk)
+  );
+
+  always_ff @(posedge b_din_clk) begin
+    b_din <= any_b_wr_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read captures at the macro pins, in the cycle after the macro read
+  // ---------------------------------------------------------------------------
+
+  logic a_capture_clk;
+  logic b_capture_clk;
+
+  pfl_clock_gate u_a_capture_gate (
+    .clk       (clk),
+    .enable    (a_dout_valid),
+    .test_mode (test_mode),
+    .gated_clk (a_capture_clk)
+  );
+
+  always_ff @(posedge a_capture_clk) begin
+    a_rd_data <= a_dout;
+  end
+
+  pfl_clock_gate u_b_capture_gate (
+    .clk       (clk),
+    .enable    (b_dout_valid),
+    .test_mode (test_mode),
+    .gated_clk (b_capture_clk)
+  );
+
+  always_ff @(posedge b_capture_clk) begin
+    b_rd_data <= b_dout;
   end
 
   // ---------------------------------------------------------------------------
@@ -160,20 +218,20 @@ module pfl_sram_2p
   logic [2:0]  check_value;
   logic [2:0]  check_board;
   logic [2:0]  check_addr0;
-  logic [3:0]  mismatch;
+  logic [7:0]  mismatch;
   logic [31:0] expected;
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_read    <= '0;
-      check_value   <= '0;
+      check_read  <= '0;
+      check_value <= '0;
       check_board <= '0;
-      check_addr0   <= '0;
+      check_addr0 <= '0;
     end else begin
-      check_read    <= {check_read[1:0], test_read};
-      check_value   <= {check_value[1:0], test_value ^ test_invert};
+      check_read  <= {check_read[1:0], test_read};
+      check_value <= {check_value[1:0], test_value ^ test_invert};
       check_board <= {check_board[1:0], test_board};
-      check_addr0   <= {check_addr0[1:0], test_addr[0]};
+      check_addr0 <= {check_addr0[1:0], test_addr[0]};
     end
   end
 
@@ -181,7 +239,7 @@ module pfl_sram_2p
     assign expected[i] = check_value[2] ^ (check_board[2] && (i % 2 == 1) != check_addr0[2]);
   end
 
-  // compare in groups of eight bits, then one sticky bit
+  // compare in groups of eight bits of each port, then one sticky bit
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch  <= '0;
@@ -191,22 +249,38 @@ module pfl_sram_2p
       test_fail <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
-        mismatch[g] <= check_read[2] && |(rd_data[8*g +: 8] ^ expected[8*g +: 8]);
+        mismatch[g]     <= check_read[2] && |(a_rd_data[8*g +: 8] ^ expected[8*g +: 8]);
+        mismatch[4 + g] <= check_read[2] && |(b_rd_data[8*g +: 8] ^ expected[8*g +: 8]);
       end
       test_fail <= test_fail || |mismatch;
     end
   end
 
-  // macro
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_no_read_at_write : assert (!(any_a_rd_req && any_b_wr_req && any_a_rd_addr == any_b_addr));
+      a_port_b_once      : assert (!(b_rd_req && b_wr_req));
+      a_test_alone       : assert (!(test_sel && (a_rd_req || b_rd_req || b_wr_req)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (read_enable),
+    .A_MEN       (a_enable),
     .A_WEN       (1'b0),
-    .A_REN       (read_enable),
-    .A_ADDR      (read_addr),
+    .A_REN       (a_enable),
+    .A_ADDR      (a_addr),
     .A_DIN       ({32{1'b0}}),
     .A_DLY       (1'b1),
-    .A_DOUT      (read_dout),
+    .A_DOUT      (a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -217,13 +291,13 @@ module pfl_sram_2p
     .A_BIST_DIN  ({32{1'b0}}),
     .A_BIST_BM   ({32{1'b0}}),
     .B_CLK       (clk),
-    .B_MEN       (write_enable),
-    .B_WEN       (write_enable),
-    .B_REN       (1'b0),
-    .B_ADDR      (write_addr),
-    .B_DIN       (write_data),
+    .B_MEN       (b_enable),
+    .B_WEN       (b_write_enable),
+    .B_REN       (b_read_enable),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_din),
     .B_DLY       (1'b1),
-    .B_DOUT      (),
+    .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
