@@ -10,7 +10,6 @@
     "rtl/pfl_dist_unit.sv",
     "rtl/pfl_match_lane.sv",
     "rtl/pfl_acc_bank.sv",
-    "rtl/pfl_acc_arb.sv",
     "rtl/pfl_neutral.sv",
     "rtl/pfl_formatter.sv",
     "rtl/pfl_trk_binner.sv",

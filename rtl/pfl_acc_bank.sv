@@ -1,5 +1,5 @@
 // ===========================================================================
-// pfl_acc_bank.sv : accumulator bank with forwarding
+// pfl_acc_bank.sv : accumulator bank of one lane, with forwarding
 // ===========================================================================
 
 module pfl_acc_bank
@@ -8,156 +8,168 @@ module pfl_acc_bank
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        flags_clear,
-  input  logic        flags_parity,
-  input  logic        upd_valid,
-  input  logic        upd_parity,
-  input  logic [7:0]  upd_addr,
-  input  logic [16:0] upd_pt,
-  input  logic [1:0]  upd_count,
-  input  logic        next_valid,
-  input  logic        next_parity,
-  input  logic [7:0]  next_addr,
-  output logic        upd_reads,
-  input  logic        sum_req,
-  input  logic        sum_parity,
-  input  logic [7:0]  sum_addr,
-  output logic        rd_valid,
-  output logic [23:0] rd_sum,
-  output logic [7:0]  rd_count,
+  input  logic        evt_start,
+  input  logic        evt_parity,
+  input  logic        link_valid,
+  input  logic        link_parity,
+  input  logic [6:0]  link_rank,
+  input  logic [15:0] link_pt,
+  input  logic        a_req,
+  input  logic        a_parity,
+  input  logic [6:0]  a_rank,
+  output logic [23:0] a_sum,
+  output logic [7:0]  a_count,
+  input  logic        b_req,
+  input  logic        b_parity,
+  input  logic [6:0]  b_rank,
+  output logic [23:0] b_sum,
+  output logic [7:0]  b_count,
   input  mbist_cmd_t  test_cmd,
   output logic        test_fail
 );
 
   // ---------------------------------------------------------------------------
-  // Pipeline registers
+  // Link input stages
   // ---------------------------------------------------------------------------
 
-  // Each operation carries its event parity beside the address {part, bin,
-  // slot[3:1]}, so that a sum in flight is taken only by its own event. An
-  // update and a sum read may start in one cycle, each in its own pipeline.
-  logic        read_valid;
-  logic        read_parity;
-  logic [7:0]  read_addr;
-  logic [16:0] read_pt;
-  logic [1:0]  read_count;
+  // The port-A read of a link is LINK_READ cycles after its pick, and the
+  // lanes deliver it ARRIVE cycles after the pick.
+  localparam int STAGES = LINK_READ - ARRIVE;
 
-  logic        capture_valid;
-  logic        capture_parity;
-  logic [7:0]  capture_addr;
-  logic [16:0] capture_pt;
-  logic [1:0]  capture_count;
-  logic        capture_touched;
+  logic [STAGES:0]        stage_valid;
+  logic [STAGES:0]        stage_parity;
+  logic [STAGES:0][6:0]   stage_rank;
+  logic [STAGES:0][15:0]  stage_pt;
 
-  logic        add_valid;
-  logic        add_parity;
-  logic [7:0]  add_addr;
-  logic [16:0] add_pt;
-  logic [1:0]  add_count;
-  logic        add_touched;
-  logic [2:0]  add_forward;
+  assign stage_valid[0]  = link_valid;
+  assign stage_parity[0] = link_parity;
+  assign stage_rank[0]   = link_rank;
+  assign stage_pt[0]     = link_pt;
 
-  logic        sum_read_valid;
-  logic        sum_read_parity;
-  logic [7:0]  sum_read_addr;
-  logic        sum_capture_valid;
-  logic        sum_capture_parity;
-  logic [7:0]  sum_capture_addr;
-  logic        sum_capture_touched;
-  logic        sum_add_valid;
-  logic        sum_add_touched;
-  logic [2:0]  sum_add_forward;
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic stage_clk;
 
-  // writes in flight, youngest first; the oldest is matched a cycle ahead
-  logic [1:0]       written_valid;
-  logic [1:0]       written_parity;
-  logic [1:0][7:0]  written_addr;
-  logic [2:0][31:0] written_data;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid[s+1] <= 1'b0;
+      end else begin
+        stage_valid[s+1] <= stage_valid[s];
+      end
+    end
 
-  logic [31:0] mem_data;
-  logic [31:0] base;
-  logic [31:0] sum_base;
-  logic [31:0] updated;
-  logic        upd_suppress;
-  logic        sum_suppress;
-  logic [2:0]  forward_match;
-  logic [2:0]  sum_forward_match;
+    pfl_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_valid[s]),
+      .test_mode (test_mode),
+      .gated_clk (stage_clk)
+    );
 
-  // touched flag per entry, {part, bin} by slot[3:1], for flags_parity
-  logic [31:0][5:0] touched;
-  logic [7:0]       touched_row;
-  logic [7:0]       sum_touched_row;
-  logic [7:0]       upd_touched_row;
-
-  // ---------------------------------------------------------------------------
-  // Read port
-  // ---------------------------------------------------------------------------
-
-  // An update needs the stored sum only once an update of its event has
-  // set the address's flag, four or more cycles back; nearer ones are
-  // forwarded. Otherwise the read port is left to a sum read. Entries of
-  // an event that no longer owns the flags never read. The decision is
-  // taken a cycle ahead for the entry that the arbiter applies next, with
-  // the flag that the add stage sets now, so that no flag lookup lies on
-  // the grant path.
-  logic [7:0] next_touched_row;
-  logic       next_reads;
-  logic       reads_valid_q;
-  logic [7:0] reads_addr_q;
-
-  assign next_touched_row = {2'b00, touched[next_addr[7:3]]};
-  assign next_reads       = next_valid & ~flags_clear & (next_parity == flags_parity)
-                          & (next_touched_row[next_addr[2:0]]
-                             | (add_valid & add_parity == flags_parity & add_addr == next_addr));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      upd_reads     <= 1'b0;
-      reads_valid_q <= 1'b0;
-    end else begin
-      upd_reads     <= next_reads;
-      reads_valid_q <= next_valid;
+    always_ff @(posedge stage_clk) begin
+      stage_parity[s+1] <= stage_parity[s];
+      stage_rank[s+1]   <= stage_rank[s];
+      stage_pt[s+1]     <= stage_pt[s];
     end
   end
 
-  always_ff @(posedge clk) begin
-    reads_addr_q <= next_addr;
-  end
+  // update operation, in the cycle of its port-A read
+  logic        upd_valid;
+  logic [7:0]  upd_addr;
+  logic [15:0] upd_pt;
 
-  assign upd_touched_row = {2'b00, touched[upd_addr[7:3]]};
+  assign upd_valid = stage_valid[STAGES];
+  assign upd_addr  = {stage_parity[STAGES], stage_rank[STAGES]};
+  assign upd_pt    = stage_pt[STAGES];
 
-  // The update three operations back writes on the edge of this read. The
-  // read is dropped, because the macro leaves it undefined. The sum is
-  // forwarded instead, or, where that write is of the event before, it is
-  // 0, since no update of this event has reached the address yet.
-  assign upd_suppress = add_valid & (add_addr == upd_addr);
-  assign sum_suppress = add_valid & (add_addr == sum_addr);
+  // ---------------------------------------------------------------------------
+  // Touched flags
+  // ---------------------------------------------------------------------------
+
+  // One flag for each address {parity, rank}. An event start clears the
+  // flags of its parity, and an update sets its address's flag as it
+  // writes. A read takes the macro only behind a set flag, so a flag set
+  // by an update one to three cycles back is not seen yet, and that sum is
+  // forwarded.
+  logic [255:0] touched;
+  logic         add_valid;
+  logic [7:0]   add_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid        <= 1'b0;
-      capture_valid     <= 1'b0;
-      add_valid         <= 1'b0;
-      sum_read_valid    <= 1'b0;
-      sum_capture_valid <= 1'b0;
-      sum_add_valid     <= 1'b0;
+      touched <= '0;
     end else begin
-      a_slot_in_range   : assert (!upd_valid || upd_addr[2:0] < 3'd6);
-      a_sum_in_range    : assert (!sum_req || sum_addr[2:0] < 3'd6);
-      a_one_read        : assert (!(upd_reads && sum_req));
-      a_next_update     : assert (reads_valid_q == upd_valid && (!upd_valid || reads_addr_q == upd_addr));
-      a_reads_rule      : assert (upd_reads == (upd_valid && upd_parity == flags_parity
-                                                && upd_touched_row[upd_addr[2:0]]));
-      a_clear_when_idle : assert (!(flags_clear && add_valid && add_parity != flags_parity));
-      a_read_of_owner   : assert (!(sum_req && sum_parity != flags_parity));
-      a_suppress_fresh  : assert (!(upd_valid && upd_suppress && upd_parity != add_parity
-                                    && (upd_parity != flags_parity || upd_touched_row[upd_addr[2:0]])));
-      read_valid        <= upd_valid;
-      capture_valid     <= read_valid;
-      add_valid         <= capture_valid;
-      sum_read_valid    <= sum_req;
-      sum_capture_valid <= sum_read_valid;
-      sum_add_valid     <= sum_capture_valid;
+      for (int i = 0; i < 256; i++) begin
+        if (evt_start && evt_parity == i[7]) begin
+          touched[i] <= 1'b0;
+        end else if (add_valid && add_addr == i[7:0]) begin
+          touched[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // port A serves a link or a neutral read, never both in a cycle
+  logic [7:0] a_addr;
+  logic [7:0] port_a_addr;
+  logic       port_a_touched;
+  logic [7:0] b_addr;
+  logic       upd_reads;
+  logic       a_reads;
+  logic       b_reads;
+
+  assign a_addr         = {a_parity, a_rank};
+  assign b_addr         = {b_parity, b_rank};
+  assign port_a_addr    = upd_valid ? upd_addr : a_addr;
+  assign port_a_touched = touched[port_a_addr];
+
+  // The update three cycles back writes on the edge of this read, which
+  // the macro leaves undefined. The read is dropped and that sum is
+  // forwarded instead.
+  logic port_a_written;
+
+  assign port_a_written = add_valid & (add_addr == port_a_addr);
+
+  assign upd_reads = upd_valid & port_a_touched & ~port_a_written;
+  assign a_reads   = a_req & port_a_touched & ~port_a_written;
+  assign b_reads   = b_req & touched[b_addr];
+
+  // ---------------------------------------------------------------------------
+  // Update pipeline: read, capture, add and write
+  // ---------------------------------------------------------------------------
+
+  logic        read_valid;
+  logic        read_touched;
+  logic [7:0]  read_addr;
+  logic [15:0] read_pt;
+
+  logic        capture_valid;
+  logic        capture_touched;
+  logic [7:0]  capture_addr;
+  logic [15:0] capture_pt;
+
+  logic        add_touched;
+  logic [15:0] add_pt;
+  logic [2:0]  add_forward;
+
+  // writes in flight, youngest first; the oldest is matched a cycle ahead
+  logic [1:0]       written_valid;
+  logic [1:0][7:0]  written_addr;
+  logic [2:0][31:0] written_data;
+
+  logic [31:0] a_data;
+  logic [31:0] b_data;
+  logic [31:0] base;
+  logic [31:0] updated;
+  logic [2:0]  forward_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      capture_valid <= 1'b0;
+      add_valid     <= 1'b0;
+    end else begin
+      read_valid    <= upd_valid;
+      capture_valid <= read_valid;
+      add_valid     <= capture_valid;
     end
   end
 
@@ -166,9 +178,6 @@ module pfl_acc_bank
   logic read_clk;
   logic capture_clk;
   logic add_clk;
-  logic sum_read_clk;
-  logic sum_capture_clk;
-  logic sum_add_clk;
 
   pfl_clock_gate u_read_gate (
     .clk       (clk),
@@ -178,10 +187,9 @@ module pfl_acc_bank
   );
 
   always_ff @(posedge read_clk) begin
-    read_parity <= upd_parity;
-    read_addr   <= upd_addr;
-    read_pt     <= upd_pt;
-    read_count  <= upd_count;
+    read_touched <= upd_reads;
+    read_addr    <= upd_addr;
+    read_pt      <= upd_pt;
   end
 
   pfl_clock_gate u_capture_gate (
@@ -192,11 +200,9 @@ module pfl_acc_bank
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_parity  <= read_parity;
+    capture_touched <= read_touched;
     capture_addr    <= read_addr;
     capture_pt      <= read_pt;
-    capture_count   <= read_count;
-    capture_touched <= touched_row[read_addr[2:0]];
   end
 
   pfl_clock_gate u_add_gate (
@@ -207,80 +213,17 @@ module pfl_acc_bank
   );
 
   always_ff @(posedge add_clk) begin
-    add_parity  <= capture_parity;
+    add_touched <= capture_touched;
     add_addr    <= capture_addr;
     add_pt      <= capture_pt;
-    add_count   <= capture_count;
-    add_touched <= capture_touched;
     add_forward <= forward_match;
   end
 
-  assign touched_row = {2'b00, touched[read_addr[7:3]]};
+  // forwarding compare, one cycle ahead of the add
+  assign forward_match[0] = add_valid & (add_addr == capture_addr);
+  assign forward_match[1] = written_valid[0] & (written_addr[0] == capture_addr);
+  assign forward_match[2] = written_valid[1] & (written_addr[1] == capture_addr);
 
-  // sum reads
-  pfl_clock_gate u_sum_read_gate (
-    .clk       (clk),
-    .enable    (sum_req),
-    .test_mode (test_mode),
-    .gated_clk (sum_read_clk)
-  );
-
-  always_ff @(posedge sum_read_clk) begin
-    sum_read_parity <= sum_parity;
-    sum_read_addr   <= sum_addr;
-  end
-
-  pfl_clock_gate u_sum_capture_gate (
-    .clk       (clk),
-    .enable    (sum_read_valid),
-    .test_mode (test_mode),
-    .gated_clk (sum_capture_clk)
-  );
-
-  always_ff @(posedge sum_capture_clk) begin
-    sum_capture_parity  <= sum_read_parity;
-    sum_capture_addr    <= sum_read_addr;
-    sum_capture_touched <= sum_touched_row[sum_read_addr[2:0]];
-  end
-
-  pfl_clock_gate u_sum_add_gate (
-    .clk       (clk),
-    .enable    (sum_capture_valid),
-    .test_mode (test_mode),
-    .gated_clk (sum_add_clk)
-  );
-
-  always_ff @(posedge sum_add_clk) begin
-    sum_add_touched <= sum_capture_touched;
-    sum_add_forward <= sum_forward_match;
-  end
-
-  assign sum_touched_row = {2'b00, touched[sum_read_addr[7:3]]};
-
-  // ---------------------------------------------------------------------------
-  // Forwarding compare, one cycle ahead of the add
-  // ---------------------------------------------------------------------------
-
-  assign forward_match[0] = add_valid
-                          & ({add_parity, add_addr} == {capture_parity, capture_addr});
-  assign forward_match[1] = written_valid[0]
-                          & ({written_parity[0], written_addr[0]} == {capture_parity, capture_addr});
-  assign forward_match[2] = written_valid[1]
-                          & ({written_parity[1], written_addr[1]} == {capture_parity, capture_addr});
-
-  assign sum_forward_match[0] = add_valid
-                              & ({add_parity, add_addr} == {sum_capture_parity, sum_capture_addr});
-  assign sum_forward_match[1] = written_valid[0]
-                              & ({written_parity[0], written_addr[0]} == {sum_capture_parity, sum_capture_addr});
-  assign sum_forward_match[2] = written_valid[1]
-                              & ({written_parity[1], written_addr[1]} == {sum_capture_parity, sum_capture_addr});
-
-  // ---------------------------------------------------------------------------
-  // Forward and add
-  // ---------------------------------------------------------------------------
-
-  // An update that left the read port to a sum read has its flag clear, or
-  // set only by the write three back, which it takes by forwarding.
   always_comb begin
     if (add_forward[0]) begin
       base = written_data[0];
@@ -289,32 +232,14 @@ module pfl_acc_bank
     end else if (add_forward[2]) begin
       base = written_data[2];
     end else if (add_touched) begin
-      base = mem_data;
+      base = a_data;
     end else begin
       base = '0;
     end
   end
 
-  assign updated[23:0]  = base[23:0] + {7'd0, add_pt};
-  assign updated[31:24] = base[31:24] + {6'd0, add_count};
-
-  always_comb begin
-    if (sum_add_forward[0]) begin
-      sum_base = written_data[0];
-    end else if (sum_add_forward[1]) begin
-      sum_base = written_data[1];
-    end else if (sum_add_forward[2]) begin
-      sum_base = written_data[2];
-    end else if (sum_add_touched) begin
-      sum_base = mem_data;
-    end else begin
-      sum_base = '0;
-    end
-  end
-
-  assign rd_valid = sum_add_valid;
-  assign rd_sum   = sum_base[23:0];
-  assign rd_count = sum_base[31:24];
+  assign updated[23:0]  = base[23:0] + {8'd0, add_pt};
+  assign updated[31:24] = base[31:24] + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,19 +255,16 @@ module pfl_acc_bank
   for (genvar place = 0; place < 3; place++) begin : g_written
     logic        place_clk;
     logic        place_enable;
-    logic        parity_in;
     logic [7:0]  addr_in;
     logic [31:0] data_in;
     logic [31:0] data_q;
 
     if (place == 0) begin : g_first
       assign place_enable = add_valid;
-      assign parity_in    = add_parity;
       assign addr_in      = add_addr;
       assign data_in      = updated;
     end else begin : g_next
       assign place_enable = written_valid[place-1];
-      assign parity_in    = written_parity[place-1];
       assign addr_in      = written_addr[place-1];
       assign data_in      = written_data[place-1];
     end
@@ -361,40 +283,142 @@ module pfl_acc_bank
     assign written_data[place] = data_q;
 
     if (place < 2) begin : g_addr
-      logic       parity_q;
       logic [7:0] addr_q;
 
       always_ff @(posedge place_clk) begin
-        parity_q <= parity_in;
-        addr_q   <= addr_in;
+        addr_q <= addr_in;
       end
 
-      assign written_parity[place] = parity_q;
-      assign written_addr[place]   = addr_q;
+      assign written_addr[place] = addr_q;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Touched flags
+  // Neutral read on port A
   // ---------------------------------------------------------------------------
 
-  // The flags serve the event of flags_parity alone. Updates of the event
-  // before it still drain from the queues after its cutoff, and those sums
-  // are never read, so they set no flag.
+  // Reads of the neutral pass's first three cycles meet the event's last
+  // updates in flight and take their sums as an update does.
+  logic       neu_read_valid;
+  logic       neu_read_touched;
+  logic [7:0] neu_read_addr;
+  logic       neu_capture_valid;
+  logic       neu_capture_touched;
+  logic [7:0] neu_capture_addr;
+  logic       neu_select_touched;
+  logic [2:0] neu_select_forward;
+  logic [2:0] neu_forward_match;
+  logic [31:0] neu_base;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      touched <= '0;
+      neu_read_valid    <= 1'b0;
+      neu_capture_valid <= 1'b0;
     end else begin
-      for (int row = 0; row < 32; row++) begin
-        for (int slot = 0; slot < 6; slot++) begin
-          if (flags_clear) begin
-            touched[row][slot] <= 1'b0;
-          end else if (add_valid && add_parity == flags_parity
-                       && add_addr[7:3] == row[4:0] && add_addr[2:0] == slot[2:0]) begin
-            touched[row][slot] <= 1'b1;
-          end
-        end
-      end
+      neu_read_valid    <= a_req;
+      neu_capture_valid <= neu_read_valid;
+    end
+  end
+
+  logic neu_read_clk;
+  logic neu_capture_clk;
+  logic neu_select_clk;
+
+  pfl_clock_gate u_neu_read_gate (
+    .clk       (clk),
+    .enable    (a_req),
+    .test_mode (test_mode),
+    .gated_clk (neu_read_clk)
+  );
+
+  always_ff @(posedge neu_read_clk) begin
+    neu_read_touched <= a_reads;
+    neu_read_addr    <= a_addr;
+  end
+
+  pfl_clock_gate u_neu_capture_gate (
+    .clk       (clk),
+    .enable    (neu_read_valid),
+    .test_mode (test_mode),
+    .gated_clk (neu_capture_clk)
+  );
+
+  always_ff @(posedge neu_capture_clk) begin
+    neu_capture_touched <= neu_read_touched;
+    neu_capture_addr    <= neu_read_addr;
+  end
+
+  pfl_clock_gate u_neu_select_gate (
+    .clk       (clk),
+    .enable    (neu_capture_valid),
+    .test_mode (test_mode),
+    .gated_clk (neu_select_clk)
+  );
+
+  always_ff @(posedge neu_select_clk) begin
+    neu_select_touched <= neu_capture_touched;
+    neu_select_forward <= neu_forward_match;
+  end
+
+  assign neu_forward_match[0] = add_valid & (add_addr == neu_capture_addr);
+  assign neu_forward_match[1] = written_valid[0] & (written_addr[0] == neu_capture_addr);
+  assign neu_forward_match[2] = written_valid[1] & (written_addr[1] == neu_capture_addr);
+
+  always_comb begin
+    if (neu_select_forward[0]) begin
+      neu_base = written_data[0];
+    end else if (neu_select_forward[1]) begin
+      neu_base = written_data[1];
+    end else if (neu_select_forward[2]) begin
+      neu_base = written_data[2];
+    end else if (neu_select_touched) begin
+      neu_base = a_data;
+    end else begin
+      neu_base = '0;
+    end
+  end
+
+  assign a_sum   = neu_base[23:0];
+  assign a_count = neu_base[31:24];
+
+  // ---------------------------------------------------------------------------
+  // Neutral read on port B
+  // ---------------------------------------------------------------------------
+
+  // Port B reads only after the event's last write, so nothing is in
+  // flight for it.
+  logic [2:0] b_touched;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_touched <= '0;
+    end else begin
+      b_touched <= {b_touched[1:0], b_reads};
+    end
+  end
+
+  assign b_sum   = b_touched[2] ? b_data[23:0] : 24'd0;
+  assign b_count = b_touched[2] ? b_data[31:24] : 8'd0;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] b_in_flight;
+
+  assign b_in_flight[0] = add_valid & (add_addr == b_addr);
+  assign b_in_flight[1] = written_valid[0] & (written_addr[0] == b_addr);
+  assign b_in_flight[2] = written_valid[1] & (written_addr[1] == b_addr);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_port_a_once    : assert (!(upd_valid && a_req));
+      a_port_b_once    : assert (!(add_valid && b_req));
+      a_b_after_writes : assert (!(b_req && |b_in_flight));
+      a_clear_quiet    : assert (!(evt_start && ((add_valid && add_addr[7] == evt_parity)
+                                                 || (upd_valid && upd_addr[7] == evt_parity)
+                                                 || (a_req && a_parity == evt_parity)
+                                                 || (b_req && b_parity == evt_parity))));
     end
   end
 
@@ -406,12 +430,15 @@ module pfl_acc_bank
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rd_req    ((upd_reads & ~upd_suppress) | (sum_req & ~sum_suppress)),
-    .rd_addr   (upd_reads ? upd_addr : sum_addr),
-    .rd_data   (mem_data),
-    .wr_req    (add_valid),
-    .wr_addr   (add_addr),
-    .wr_data   (updated),
+    .a_rd_req  (upd_reads | a_reads),
+    .a_rd_addr (port_a_addr),
+    .a_rd_data (a_data),
+    .b_rd_req  (b_reads),
+    .b_rd_addr (b_addr),
+    .b_rd_data (b_data),
+    .b_wr_req  (add_valid),
+    .b_wr_addr (add_addr),
+    .b_wr_data (updated),
     .test_cmd  (test_cmd),
     .test_fail (test_fail)
   );
