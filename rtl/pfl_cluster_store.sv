@@ -14,13 +14,8 @@ module pfl_cluster_store
   input  logic [3:0][63:0] wr_data,
   input  logic             rd_parity,
   input  logic [3:0]       rd_req,
-  input  logic [5:0]       rd_addr,
-  output logic [3:0][21:0] rd_position,
-  input  logic [1:0]       pass_read,
-  input  logic             pass_read_parity,
-  input  logic [1:0][3:0]  pass_read_bin,
-  input  logic [1:0][3:0]  pass_read_slot,
-  output logic [1:0][63:0] pass_item,
+  input  logic [3:0][5:0]  rd_addr,
+  output logic [3:0][37:0] rd_item,
   input  mbist_cmd_t       test_cmd,
   output logic [7:0]       test_fail
 );
@@ -28,33 +23,15 @@ module pfl_cluster_store
   // SRAM {parity, bin[0], slot[0]}, address {bin[3:1], slot[3:1]}
   logic [1:0][3:0][63:0] data;
 
-  // The pass read is a second request source of the same SRAMs. The pass
-  // of an event runs while its own loader still reads, so the pass holds
-  // back any grant whose read would meet a loader read on one SRAM.
+  // An event's neutral pass reads its own bank, while only the other bank
+  // is written.
   for (genvar p = 0; p < 2; p++) begin : g_parity
     for (genvar h = 0; h < 4; h++) begin : g_bank
-      localparam int BANK = h % 2;
-
-      logic       write;
-      logic       load;
-      logic       pass;
-      logic [5:0] addr;
+      logic write;
+      logic read;
 
       assign write = wr_req[h] && wr_parity == p[0];
-      assign load  = rd_req[h] && rd_parity == p[0];
-      assign pass  = pass_read[BANK]
-                  && pass_read_parity == p[0]
-                  && pass_read_bin[BANK][0] == h[1];
-
-      always_comb begin
-        if (write) begin
-          addr = wr_addr[h];
-        end else if (pass) begin
-          addr = {pass_read_bin[BANK][3:1], pass_read_slot[BANK][3:1]};
-        end else begin
-          addr = rd_addr;
-        end
-      end
+      assign read  = rd_req[h] && rd_parity == p[0];
 
       pfl_sram_1p #(
         .WORDS     (64),
@@ -64,22 +41,21 @@ module pfl_cluster_store
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
-        .req       (write || load || pass),
+        .req       (write || read),
         .write     (write),
-        .addr      (addr),
+        .addr      (write ? wr_addr[h] : rd_addr[h]),
         .wdata     (wr_data[h]),
         .rdata     (data[p][h]),
         .test_cmd  (test_cmd),
         .test_fail (test_fail[4*p+h])
       );
 
-      one_access : assert property (@(posedge clk) !(write && (load || pass)));
-      load_pass_apart : assert property (@(posedge clk) !(load && pass));
+      one_access : assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Loader read data
+  // Read data, three cycles after the read
   // ---------------------------------------------------------------------------
 
   logic [2:0] rd_parity_delay;
@@ -92,39 +68,9 @@ module pfl_cluster_store
     end
   end
 
-  // The window keeps {phi, eta} only. A bank not read in a load cycle
-  // shows its last read data, which the window holds as an empty slot.
-  for (genvar h = 0; h < 4; h++) begin : g_position
-    assign rd_position[h] = data[rd_parity_delay[2]][h][PHI_LSB+10:ETA_LSB];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Pass read data, three cycles after the read
-  // ---------------------------------------------------------------------------
-
-  logic [2:0]      pass_parity_delay;
-  logic [1:0][2:0] pass_half_delay;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_parity_delay <= '0;
-      pass_half_delay   <= '0;
-    end else begin
-      pass_parity_delay <= {pass_parity_delay[1:0], pass_read_parity};
-      for (int bank = 0; bank < 2; bank++) begin
-        pass_half_delay[bank] <= {pass_half_delay[bank][1:0], pass_read_bin[bank][0]};
-      end
-    end
-  end
-
-  for (genvar bank = 0; bank < 2; bank++) begin : g_pass
-    assign pass_item[bank] = data[pass_parity_delay[2]][{pass_half_delay[bank][2], bank[0]}];
-  end
-
-  // a pass read names the bank it serves
-  for (genvar bank = 0; bank < 2; bank++) begin : g_check
-    pass_slot_bank : assert property (@(posedge clk)
-      pass_read[bank] |-> pass_read_slot[bank][0] == bank[0]);
+  // the neutral pass keeps et, eta and phi
+  for (genvar h = 0; h < 4; h++) begin : g_item
+    assign rd_item[h] = data[rd_parity_delay[2]][h][37:0];
   end
 
 endmodule
