@@ -16,9 +16,6 @@ module pfl_formatter
   input  logic [1:0]       neu_valid,
   input  logic [1:0]       neu_parity,
   input  logic [1:0][63:0] neu_cand,
-  output logic [1:0]       cutoff,
-  output logic [1:0]       neutral_out,
-  output logic [5:0]       neutral_drop,
   output logic [7:0]       inc_neutrals_dropped,
   output logic [1:0]       cand_valid,
   output logic             cand_last,
@@ -27,7 +24,6 @@ module pfl_formatter
 
   localparam logic [7:0] ARRIVAL_FIRST = 8'(FRAME_FIRST - 1);
   localparam logic [7:0] ARRIVAL_LAST  = 8'(FRAME_LAST - 1);
-  localparam logic [7:0] CUTOFF        = 8'(NEUTRAL_LAST + 1);
   localparam logic [7:0] IDLE          = 8'hFF;
 
   // Queue entries keep only the fields that vary: a charged entry is
@@ -69,7 +65,6 @@ module pfl_formatter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_cycle <= {IDLE, IDLE};
-      cutoff      <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
         if (evt_start && evt_parity == parity[0]) begin
@@ -77,7 +72,6 @@ module pfl_formatter
         end else if (event_cycle[parity] != IDLE) begin
           event_cycle[parity] <= event_cycle[parity] + 8'd1;
         end
-        cutoff[parity] <= ~(evt_start && evt_parity == parity[0]) && event_cycle[parity] == CUTOFF - 8'd1;
       end
     end
   end
@@ -116,25 +110,26 @@ module pfl_formatter
   // Positions alternate between two banks, so that the two entries read
   // or written in a cycle are always one of each.
   localparam int CHARGED_ROWS = CHARGED_QUEUE / 2;
+  localparam int PLACE        = $clog2(CHARGED_QUEUE);
 
   logic [1:0][CHARGED_ROWS-1:0][CHARGED_ENTRY-1:0] charged_bank;
-  logic [3:0]                              charged_head;
-  logic [3:0]                              charged_tail;
-  logic [3:0]                              charged_held;
+  logic [PLACE-1:0]                        charged_head;
+  logic [PLACE-1:0]                        charged_tail;
+  logic [PLACE:0]                          charged_held;
   logic [1:0][CHARGED_ENTRY-1:0]                   charged_pair;
 
-  function automatic logic [3:0] charged_step(input logic [3:0] position, input logic [1:0] count);
-    logic [4:0] sum;
-    sum = {1'b0, position} + {3'd0, count};
-    return sum >= 5'(CHARGED_QUEUE) ? 4'(sum - 5'(CHARGED_QUEUE)) : sum[3:0];
+  function automatic logic [PLACE-1:0] charged_step(input logic [PLACE-1:0] position, input logic [1:0] count);
+    logic [PLACE:0] sum;
+    sum = {1'b0, position} + (PLACE+1)'(count);
+    return sum >= (PLACE+1)'(CHARGED_QUEUE) ? PLACE'(sum - (PLACE+1)'(CHARGED_QUEUE)) : sum[PLACE-1:0];
   endfunction
 
-  function automatic logic [2:0] charged_row(input logic [3:0] position);
-    return position[3:1];
+  function automatic logic [PLACE-2:0] charged_row(input logic [PLACE-1:0] position);
+    return position[PLACE-1:1];
   endfunction
 
   // the entry at the head and the one after it
-  logic [2:0] charged_next_row;
+  logic [PLACE-2:0] charged_next_row;
 
   assign charged_next_row = charged_row(charged_step(charged_head, 2'd1));
 
@@ -154,16 +149,16 @@ module pfl_formatter
   logic [1:0]            charged_ready;
 
   always_comb begin
-    charged_line[0] = charged_held != 4'd0 ? charged_pair[0] : charged_in[0];
-    if (charged_held >= 4'd2) begin
+    charged_line[0] = charged_held != '0 ? charged_pair[0] : charged_in[0];
+    if (charged_held >= (PLACE+1)'(2)) begin
       charged_line[1] = charged_pair[1];
-    end else if (charged_held == 4'd1) begin
+    end else if (charged_held == (PLACE+1)'(1)) begin
       charged_line[1] = charged_in[0];
     end else begin
       charged_line[1] = charged_in[1];
     end
-    charged_line_valid[0] = charged_held != 4'd0 || charged_count != 2'd0;
-    charged_line_valid[1] = 5'(charged_held) + 5'(charged_count) >= 5'd2;
+    charged_line_valid[0] = charged_held != '0 || charged_count != 2'd0;
+    charged_line_valid[1] = (PLACE+2)'(charged_held) + (PLACE+2)'(charged_count) >= (PLACE+2)'(2);
   end
 
   // ---------------------------------------------------------------------------
@@ -282,9 +277,10 @@ module pfl_formatter
   logic [1:0]            neutral_write;
   logic [1:0][NEUTRAL_ENTRY-1:0] neutral_write_data;
   logic [5:0]            neutral_left;
+  logic [5:0]            neutral_drop;
 
   always_comb begin
-    charged_from_queue = charged_held >= 4'(charged_take) ? charged_take : charged_held[1:0];
+    charged_from_queue = charged_held >= (PLACE+1)'(charged_take) ? charged_take : charged_held[1:0];
     charged_skip       = charged_take - charged_from_queue;
     charged_write      = charged_count - charged_skip;
     charged_write_data = charged_skip == 2'd0 ? charged_in : {charged_in[1], charged_in[1]};
@@ -296,7 +292,6 @@ module pfl_formatter
     neutral_left       = neutral_held - 6'(neutral_from_queue) + 6'(neutral_write);
   end
 
-  assign neutral_out  = neutral_take;
   assign neutral_drop = last ? neutral_left : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,13 +303,13 @@ module pfl_formatter
       neutral_tail <= '0;
       neutral_held <= '0;
     end else begin
-      a_charged_bound : assert (5'(charged_held) - 5'(charged_from_queue) + 5'(charged_write)
-                                <= 5'(CHARGED_QUEUE));
+      a_charged_bound : assert ((PLACE+2)'(charged_held) - (PLACE+2)'(charged_from_queue)
+                                + (PLACE+2)'(charged_write) <= (PLACE+2)'(CHARGED_QUEUE));
       a_neutral_bound : assert (7'(neutral_held) - 7'(neutral_from_queue) + 7'(neutral_write)
                                 <= 7'(NEUTRAL_QUEUE));
       charged_head <= charged_step(charged_head, charged_from_queue);
       charged_tail <= charged_step(charged_tail, charged_write);
-      charged_held <= charged_held - 4'(charged_from_queue) + 4'(charged_write);
+      charged_held <= charged_held - (PLACE+1)'(charged_from_queue) + (PLACE+1)'(charged_write);
       if (last) begin
         neutral_head <= neutral_step(neutral_tail, neutral_write);
         neutral_tail <= neutral_step(neutral_tail, neutral_write);
@@ -329,7 +324,7 @@ module pfl_formatter
 
   // Entries, one clock gate for each. The first write goes to the tail's
   // bank and the second to the other one.
-  logic [3:0]            charged_tail_next;
+  logic [PLACE-1:0]      charged_tail_next;
   logic [5:0]            neutral_tail_next;
   logic [1:0][CHARGED_ENTRY-1:0] charged_bank_in;
   logic [1:0][NEUTRAL_ENTRY-1:0] neutral_bank_in;
@@ -350,9 +345,9 @@ module pfl_formatter
       logic [CHARGED_ENTRY-1:0] stored;
 
       assign load = (charged_write != 2'd0 && charged_tail[0] == side[0]
-                     && charged_row(charged_tail) == 3'(row))
+                     && charged_row(charged_tail) == (PLACE-1)'(row))
                  || (charged_write == 2'd2 && charged_tail_next[0] == side[0]
-                     && charged_row(charged_tail_next) == 3'(row));
+                     && charged_row(charged_tail_next) == (PLACE-1)'(row));
 
       pfl_clock_gate u_gate (
         .clk       (clk),

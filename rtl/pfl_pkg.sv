@@ -17,7 +17,6 @@ package pfl_pkg;
   localparam int CLU_FINAL       = 67;                         // cluster counts of the event final
   localparam int FRAME_FIRST     = 97;
   localparam int FRAME_LAST      = 224;
-  localparam int NEUTRAL_LAST    = 218;
 
   // sizes
   localparam int BINS            = 16;
@@ -25,7 +24,6 @@ package pfl_pkg;
   localparam int TRK_SLOTS       = 32;
   localparam int CLU_SLOTS       = 12;
   localparam int WINDOW          = 36;
-  localparam int LINK_QUEUE      = 16;
   localparam int CHARGED_QUEUE   = 24;
   localparam int NEUTRAL_QUEUE   = 24;
   localparam int COUNTERS        = 9;
