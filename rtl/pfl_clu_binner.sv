@@ -5,27 +5,27 @@
 module pfl_clu_binner
   import pfl_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   test_mode,
-  input  logic                   evt_start,
-  input  logic                   evt_parity,
-  input  logic                   evt_items,
-  input  logic [6:0]             evt_cycle,
-  input  logic [1:0]             in_valid,
-  input  logic [1:0][63:0]       in_item,
-  input  logic [EDGES-1:0][10:0] cfg_edges,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      evt_start,
+  input  logic                      evt_parity,
+  input  logic                      evt_items,
+  input  logic [6:0]                evt_cycle,
+  input  logic [1:0]                in_valid,
+  input  logic [1:0][63:0]          in_item,
+  input  logic [EDGES-1:0][10:0]    cfg_edges,
   output logic [1:0][BINS-1:0][3:0] clu_final,
-  output logic [BINS-1:0][6:0]   rank_base,
-  output logic [1:0]             win_wr_valid,
-  output logic [1:0][3:0]        win_wr_bin,
-  output logic [1:0][3:0]        win_wr_slot,
-  output logic [1:0][21:0]       win_wr_position,
-  output logic                   wr_parity,
-  output logic [3:0]             wr_req,
-  output logic [3:0][5:0]        wr_addr,
-  output logic [3:0][63:0]       wr_data,
-  output logic [1:0]             inc_overflow
+  output logic [BINS-1:0][6:0]      rank_base,
+  output logic [1:0]                win_wr_valid,
+  output logic [1:0][3:0]           win_wr_bin,
+  output logic [1:0][3:0]           win_wr_slot,
+  output logic [1:0][21:0]          win_wr_position,
+  output logic                      wr_parity,
+  output logic [3:0]                wr_req,
+  output logic [3:0][5:0]           wr_addr,
+  output logic [3:0][63:0]          wr_data,
+  output logic [1:0]                inc_overflow
 );
 
   // queue entry: {bin[3:1], slot[3:1], item}
