@@ -464,185 +464,115 @@ module pfl_linker
   // Accumulators, neutrals and output frame
   // ---------------------------------------------------------------------------
 
+  logic                   clu_rd_parity;
+  logic [3:0]             clu_rd_req;
+  logic [3:0][5:0]        clu_rd_addr;
+  logic [3:0][37:0]       clu_rd_item;
+  logic                   acc_a_req;
+  logic                   acc_a_parity;
+  logic [6:0]             acc_a_rank;
+  logic [1:0][23:0]       acc_a_sum;
+  logic [1:0][7:0]        acc_a_count;
+  logic                   acc_b_req;
+  logic                   acc_b_parity;
+  logic [6:0]             acc_b_rank;
+  logic [1:0][23:0]       acc_b_sum;
+  logic [1:0][7:0]        acc_b_count;
+  logic [1:0]             neu_valid;
+  logic [1:0]             neu_parity;
+  logic [1:0][63:0]       neu_cand;
+
   pfl_cluster_store u_cluster_store (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
-    .wr_parity        (clu_wr_parity),
-    .wr_req           (clu_wr_req),
-    .wr_addr          (clu_wr_addr),
-    .wr_data          (clu_wr_data),
-    .rd_parity        (clu_rd_parity),
-    .rd_req           (clu_rd_req),
-    .rd_addr          (clu_rd_addr),
-    .rd_position      (clu_rd_position),
-    .pass_read        (neu_read),
-    .pass_read_parity (neu_read_parity),
-    .pass_read_bin    (neu_read_bin),
-    .pass_read_slot   (neu_read_slot),
-    .pass_item        (neu_item),
-    .test_cmd         (test_cmd),
-    .test_fail        (test_fail[11:4])
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .wr_parity (clu_wr_parity),
+    .wr_req    (clu_wr_req),
+    .wr_addr   (clu_wr_addr),
+    .wr_data   (clu_wr_data),
+    .rd_parity (clu_rd_parity),
+    .rd_req    (clu_rd_req),
+    .rd_addr   (clu_rd_addr),
+    .rd_item   (clu_rd_item),
+    .test_cmd  (test_cmd),
+    .test_fail (test_fail[11:4])
   );
 
-  logic [4:0]       pass_closed;
-  logic [1:0]       neu_req;
-  logic [1:0][6:0]  neu_addr;
-  logic [1:0]       neu_grant;
-  logic [1:0]       neu_secondary;
-  logic             flags_clear;
-  logic             flags_parity;
-  logic [1:0]       upd_valid;
-  logic [1:0]       upd_parity;
-  logic [1:0][7:0]  upd_addr;
-  logic [1:0][16:0] upd_pt;
-  logic [1:0][1:0]  upd_count;
-  logic [1:0]       upd_reads;
-  logic [1:0]       next_valid;
-  logic [1:0]       next_parity;
-  logic [1:0][7:0]  next_addr;
-  logic [1:0]       neu_dud;
-  logic [1:0]       fmt_neutral_out;
-  logic [5:0]       fmt_neutral_drop;
-  logic [1:0]       sum_req;
-  logic             sum_parity;
-  logic [1:0][7:0]  sum_addr;
-  logic [1:0]       rd_valid;
-  logic [1:0][23:0] rd_sum;
-  logic [1:0][7:0]  rd_count;
-  logic [1:0]       neu_valid;
-  logic [1:0]       neu_parity;
-  logic [1:0][63:0] neu_cand;
-  logic [1:0]       cutoff;
-
-  pfl_acc_arb u_acc_arb (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
-    .pre_valid          (pre_valid),
-    .pre_parity         (pre_parity),
-    .pre_link           (pre_link),
-    .pre_bin            (pre_bin),
-    .pre_slot           (pre_slot),
-    .arr_valid          (arr_valid),
-    .arr_parity         (arr_parity),
-    .arr_link           (arr_link),
-    .arr_bin            (arr_bin),
-    .arr_slot           (arr_slot),
-    .arr_pt             (arr_pt),
-    .cutoff             (cutoff),
-    .neu_req            (neu_req),
-    .neu_read_parity    (neu_read_parity),
-    .neu_addr           (neu_addr),
-    .neu_dud            (neu_dud),
-    .fmt_neutral_out    (fmt_neutral_out),
-    .fmt_neutral_drop   (fmt_neutral_drop),
-    .neu_grant          (neu_grant),
-    .neu_secondary      (neu_secondary),
-    .flags_clear        (flags_clear),
-    .flags_parity       (flags_parity),
-    .upd_valid          (upd_valid),
-    .upd_parity         (upd_parity),
-    .upd_addr           (upd_addr),
-    .upd_pt             (upd_pt),
-    .upd_count          (upd_count),
-    .next_valid         (next_valid),
-    .next_parity        (next_parity),
-    .next_addr          (next_addr),
-    .upd_reads          (upd_reads),
-    .sum_req            (sum_req),
-    .sum_parity         (sum_parity),
-    .sum_addr           (sum_addr),
-    .inc_bank_conflicts (inc_bank_conflicts)
-  );
-
-  for (genvar b = 0; b < 2; b++) begin : g_bank
+  // lane k's links go to bank k
+  for (genvar b = 0; b < LANES; b++) begin : g_bank
     pfl_acc_bank u_acc_bank (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .test_mode    (test_mode),
-      .flags_clear  (flags_clear),
-      .flags_parity (flags_parity),
-      .upd_valid    (upd_valid[b]),
-      .upd_parity   (upd_parity[b]),
-      .upd_addr     (upd_addr[b]),
-      .upd_pt       (upd_pt[b]),
-      .upd_count    (upd_count[b]),
-      .next_valid   (next_valid[b]),
-      .next_parity  (next_parity[b]),
-      .next_addr    (next_addr[b]),
-      .upd_reads    (upd_reads[b]),
-      .sum_req      (sum_req[b]),
-      .sum_parity   (sum_parity),
-      .sum_addr     (sum_addr[b]),
-      .rd_valid     (rd_valid[b]),
-      .rd_sum       (rd_sum[b]),
-      .rd_count     (rd_count[b]),
-      .test_cmd     (test_cmd),
-      .test_fail    (test_fail[12+b])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_mode   (test_mode),
+      .evt_start   (evt_start),
+      .evt_parity  (evt_parity),
+      .link_valid  (arr_valid[b] && arr_link[b]),
+      .link_parity (arr_parity),
+      .link_rank   (arr_rank[b]),
+      .link_pt     (arr_pt[b]),
+      .a_req       (acc_a_req),
+      .a_parity    (acc_a_parity),
+      .a_rank      (acc_a_rank),
+      .a_sum       (acc_a_sum[b]),
+      .a_count     (acc_a_count[b]),
+      .b_req       (acc_b_req),
+      .b_parity    (acc_b_parity),
+      .b_rank      (acc_b_rank),
+      .b_sum       (acc_b_sum[b]),
+      .b_count     (acc_b_count[b]),
+      .test_cmd    (test_cmd),
+      .test_fail   (test_fail[12+b])
     );
   end
 
   pfl_neutral u_neutral (
-    .clk                  (clk),
-    .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
-    .pass_close           (pass_close),
-    .pass_parity          (pass_parity),
-    .pass_counts          (pass_counts),
-    .load_next            (load_next),
-    .cfg_neu_et_min       (cfg_neu_et_min),
-    .cutoff               (cutoff),
-    .pass_closed          (pass_closed),
-    .neu_req              (neu_req),
-    .neu_addr             (neu_addr),
-    .neu_grant            (neu_grant),
-    .neu_secondary        (neu_secondary),
-    .neu_read             (neu_read),
-    .neu_read_parity      (neu_read_parity),
-    .neu_read_bin         (neu_read_bin),
-    .neu_read_slot        (neu_read_slot),
-    .neu_item             (neu_item),
-    .rd_valid             (rd_valid),
-    .rd_sum               (rd_sum),
-    .rd_count             (rd_count),
-    .neu_valid            (neu_valid),
-    .neu_dud              (neu_dud),
-    .neu_parity           (neu_parity),
-    .neu_cand             (neu_cand),
-    .inc_neutrals_dropped (inc_neutrals_ungranted),
-    .inc_shared_clusters  (inc_shared_clusters)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
+    .evt_start           (evt_start),
+    .evt_parity          (evt_parity),
+    .clu_final           (clu_final),
+    .cfg_neu_et_min      (cfg_neu_et_min),
+    .rd_parity           (clu_rd_parity),
+    .rd_req              (clu_rd_req),
+    .rd_addr             (clu_rd_addr),
+    .rd_item             (clu_rd_item),
+    .a_req               (acc_a_req),
+    .a_parity            (acc_a_parity),
+    .a_rank              (acc_a_rank),
+    .a_sum               (acc_a_sum),
+    .a_count             (acc_a_count),
+    .b_req               (acc_b_req),
+    .b_parity            (acc_b_parity),
+    .b_rank              (acc_b_rank),
+    .b_sum               (acc_b_sum),
+    .b_count             (acc_b_count),
+    .neu_valid           (neu_valid),
+    .neu_parity          (neu_parity),
+    .neu_cand            (neu_cand),
+    .inc_shared_clusters (inc_shared_clusters)
   );
 
   pfl_formatter u_formatter (
-    .clk                    (clk),
-    .rst_n                  (core_rst_n),
-    .test_mode              (test_mode),
-    .evt_start              (evt_start),
-    .evt_parity             (evt_parity),
-    .chg_valid              (chg_valid),
-    .chg_parity             (chg_parity),
-    .chg_cand               (chg_cand),
-    .neu_valid              (neu_valid),
-    .neu_parity             (neu_parity),
-    .neu_cand               (neu_cand),
-    .cutoff                 (cutoff),
-    .neutral_out            (fmt_neutral_out),
-    .neutral_drop           (fmt_neutral_drop),
-    .inc_neutrals_dropped   (inc_neutrals_left),
-    .cand_valid             (cand_valid),
-    .cand_last              (cand_last),
-    .cand_data              (cand_data)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
+    .evt_start            (evt_start),
+    .evt_parity           (evt_parity),
+    .chg_valid            (chg_valid),
+    .chg_parity           (chg_parity),
+    .chg_cand             (chg_cand),
+    .neu_valid            (neu_valid),
+    .neu_parity           (neu_parity),
+    .neu_cand             (neu_cand),
+    .inc_neutrals_dropped (inc_neutrals_dropped),
+    .cand_valid           (cand_valid),
+    .cand_last            (cand_last),
+    .cand_data            (cand_data)
   );
 
-  // the two causes never count in the same cycle
-  assign inc_neutrals_dropped = inc_neutrals_ungranted + inc_neutrals_left;
-
-  // A bin is closed only after the last link that can reach its clusters.
-  for (genvar l = 0; l < LANES; l++) begin : g_closed_check
-    closed_bin_quiet : assert property (@(posedge clk) disable iff (!core_rst_n)
-      arr_valid[l] && arr_link[l] && arr_parity == neu_read_parity
-      |-> pass_closed < {1'b0, arr_bin[l]} + 5'd2);
-  end
+  // each lane has its own bank, so no link is dropped and none conflicts
+  assign inc_links_dropped  = 2'b00;
+  assign inc_bank_conflicts = 1'b0;
 
 endmodule
