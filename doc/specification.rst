@@ -231,23 +231,29 @@ specification, section 6.7, derives these bounds.
 6 Floorplan
 ===========
 
-The die is a 3:2 rectangle, wider than tall. The outline was fixed at the
-RTL freeze, when the frozen netlist gave 58% starting utilization, counted
-as the synthesized standard-cell area (flip-flops at the size of their scan
-twins) plus the macro area over the core area. It no longer follows the
-netlist. The figures are listed in the table below.
+The die is a 3:2 rectangle, wider than tall. The outline is fixed at the
+RTL freeze, at 58% starting utilization of the frozen netlist, counted as
+the synthesized standard-cell area (flip-flops at the size of their scan
+twins) plus the macro area over the core area, and it no longer follows
+the netlist. Release 3.0 was frozen with 2,506,704 um2 of cells at scan
+size and 969,168 um2 of macros, 3,475,872 um2 in all, which the release 2.3
+outline (2,775.84 x 1,852.20 um) would have held at 68.9%. The outline was
+therefore derived again from the 3.0 netlist: the core of 58% is 5,992,883
+um2, rounded to whole sites and rows at the nearest 3:2 die. The figures
+are listed in the table below.
 
 .. table:: Outline
 
    ==========  ======================  ================
    Item        Size (um)               Area (um2)
    ==========  ======================  ================
-   die         2,775.84 x 1,852.20     5,141,411
-   core        2,755.68 x 1,829.52     5,041,572
+   die         3,023.04 x 2,018.52     6,102,067
+   core        3,002.88 x 1,995.84     5,993,268
    margins     10.08 (x), 11.34 (y)
    ==========  ======================  ================
 
-The core is 5,741 sites of 0.48 um by 484 rows of 3.78 um.
+The core is 6,256 sites of 0.48 um by 528 rows of 3.78 um, and the starting
+utilization is 58.0%.
 
 Data flows from west to east, so the macros stand in two bands along the
 north and south edges and leave the middle free on Metal1 to Metal4. Each

@@ -68,10 +68,11 @@ export SHIFT_PERIOD := 40.0
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline fixed at the RTL freeze: 58% starting utilization of the frozen
-# netlist on a 3:2 die (5,141,411 um2)
-export DIE_WIDTH  := 2775.84
-export DIE_HEIGHT := 1852.20
+# Outline fixed at the release 3.0 RTL freeze: 58% starting utilization of
+# the frozen netlist (2,506,704 um2 of cells with scan flops and 969,168 um2
+# of macros) on a 3:2 die of 6,102,067 um2
+export DIE_WIDTH  := 3023.04
+export DIE_HEIGHT := 2018.52
 
 # ---------------------------------------------------------------------------
 # Run
