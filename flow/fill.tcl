@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] layout_setup.tcl]
 
-load_stage 6_3_trunks
+load_stage 6_4_hold
 
 # Plain fillers only: the kit's decap cells break rule M1.b.
 filler_placement sg13g2_fill_*

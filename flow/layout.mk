@@ -66,7 +66,8 @@ CTS_KEY       := $(call stage_key,flow/cts.tcl flow/padding.tcl flow/corners.tcl
 ROUTE_KEY     := $(call stage_key,flow/route.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(CTS_KEY))
 ECO_KEY       := $(call stage_key,flow/eco.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(ROUTE_KEY))
 TRUNK_ECO_KEY := $(call stage_key,flow/trunks.tcl scripts/report_clock_trunks.tcl,$(ECO_KEY))
-FILL_KEY      := $(call stage_key,flow/fill.tcl,$(TRUNK_ECO_KEY))
+HOLD_ECO_KEY  := $(call stage_key,flow/hold.tcl flow/padding.tcl flow/corners.tcl flow/resistance.tcl flow/repair_ledger.tcl,$(TRUNK_ECO_KEY))
+FILL_KEY      := $(call stage_key,flow/fill.tcl,$(HOLD_ECO_KEY))
 FINAL_KEY     := $(call stage_key,flow/final.tcl flow/corners.tcl flow/resistance.tcl,$(FILL_KEY))
 GDS_KEY       := $(call stage_key,flow/gds.py,$(FINAL_KEY) $(KLAYOUT_VERSION))
 
@@ -81,6 +82,7 @@ CTS_STAMP       := $(LAYOUT_DIR)/key.5_cts.$(CTS_KEY)
 ROUTE_STAMP     := $(LAYOUT_DIR)/key.6_route.$(ROUTE_KEY)
 ECO_STAMP       := $(LAYOUT_DIR)/key.6_2_eco.$(ECO_KEY)
 TRUNK_ECO_STAMP := $(LAYOUT_DIR)/key.6_3_trunks.$(TRUNK_ECO_KEY)
+HOLD_ECO_STAMP  := $(LAYOUT_DIR)/key.6_4_hold.$(HOLD_ECO_KEY)
 FILL_STAMP      := $(LAYOUT_DIR)/key.7_fill.$(FILL_KEY)
 FINAL_STAMP     := $(LAYOUT_DIR)/key.final.$(FINAL_KEY)
 GDS_STAMP       := $(LAYOUT_DIR)/key.gds.$(GDS_KEY)
@@ -138,7 +140,12 @@ $(TRUNK_ECO_STAMP): $(ECO_STAMP)
 	$(call layout_stage,6_3_trunks,flow/trunks.tcl,$(TRUNK_ECO_KEY))
 	grep '^trunks:' $(LAYOUT_DIR)/6_3_trunks.log
 
-$(FILL_STAMP): $(TRUNK_ECO_STAMP)
+# Hold repaired once more on the extracted wires, the tree held (6_4_hold).
+$(HOLD_ECO_STAMP): $(TRUNK_ECO_STAMP)
+	$(call layout_stage,6_4_hold,flow/hold.tcl,$(HOLD_ECO_KEY))
+	grep -A3 '^== totals' $(LAYOUT_DIR)/6_4_hold.rpt
+
+$(FILL_STAMP): $(HOLD_ECO_STAMP)
 	$(call layout_stage,7_fill,flow/fill.tcl,$(FILL_KEY))
 
 # pfl_linker.def, .odb and .v for the sign-off, and the final timing in
