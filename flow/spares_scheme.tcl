@@ -53,10 +53,17 @@ set spare_recipes {
 
 # Groups on a square grid over the standard-cell area, each point at least
 # spare_clearance um from every macro, which keeps a whole group out of the
-# 40 um halos.
-set spare_grid_recipe general
-set spare_grid_pitch  205.0
-set spare_clearance   55.0
+# 40 um halos, and spare_keepout_clearance um from every placement
+# blockage. The second bound drops points in the gaps between the inner
+# macros of a band, which are kept free of cells: on the release 3.0 die
+# two such points put their groups 80 to 100 um away and one cell 43 um
+# from its group's middle (run pl62a). The pitch gives about 1% of the
+# other cells on the release 3.0 die, as 205 um did on the release 2.3
+# die.
+set spare_grid_recipe       general
+set spare_grid_pitch        215.0
+set spare_clearance         55.0
+set spare_keepout_clearance 15.0
 
 # Groups at units, label, recipe, count and the registers whose placement
 # sets the places: the unit's registers are cut into count parts of equal
@@ -150,6 +157,18 @@ proc spare_macro_boxes {block} {
   return $boxes
 }
 
+proc spare_keepout_boxes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {double($value) / $dbu}
+    }]
+  }
+  return $boxes
+}
+
 proc spare_clear {x y boxes clearance} {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -165,14 +184,15 @@ proc spare_clear {x y boxes clearance} {
 # Grid points {x y} in um, centred on the core, row by row from the south
 # west, without those near a macro or the core's edge.
 proc spare_grid_points {block} {
-  global spare_grid_pitch spare_clearance spare_reach
+  global spare_grid_pitch spare_clearance spare_keepout_clearance spare_reach
   set dbu   [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
   set x0    [expr {double([$core xMin]) / $dbu}]
   set y0    [expr {double([$core yMin]) / $dbu}]
   set x1    [expr {double([$core xMax]) / $dbu}]
   set y1    [expr {double([$core yMax]) / $dbu}]
-  set boxes [spare_macro_boxes $block]
+  set boxes    [spare_macro_boxes $block]
+  set keepouts [spare_keepout_boxes $block]
   set columns [expr {int(($x1 - $x0) / $spare_grid_pitch)}]
   set rows    [expr {int(($y1 - $y0) / $spare_grid_pitch)}]
   set left    [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $spare_grid_pitch) / 2.0}]
@@ -186,7 +206,8 @@ proc spare_grid_points {block} {
           || $y - $y0 < $spare_reach || $y1 - $y < $spare_reach} {
         continue
       }
-      if {[spare_clear $x $y $boxes $spare_clearance]} {
+      if {[spare_clear $x $y $boxes $spare_clearance]
+          && [spare_clear $x $y $keepouts $spare_keepout_clearance]} {
         lappend points [list $x $y]
       }
     }
