@@ -57,7 +57,6 @@ ci:
 	$(call project_check,report-trunks,clock_trunks)
 	$(call project_check,report-reserved,reserved_tracks)
 	$(call project_check,layout-reset-sim,layout_reset_sim)
-	$(call project_check,check-pins,pin_positions)
 	$(call project_check,capacity-bench,neutral_capacity)
 	$(MAKE) --no-print-directory layout-fault-bench
 
@@ -128,7 +127,6 @@ signoff: synth layout handoff
 	$(call project_check,report-trunks,clock_trunks)
 	$(call project_check,report-reserved,reserved_tracks)
 	$(call project_check,layout-reset-sim,layout_reset_sim)
-	$(call project_check,check-pins,pin_positions)
 	$(call project_check,capacity-bench,neutral_capacity)
 	$(MAKE) --no-print-directory mbist-power
 
@@ -147,9 +145,14 @@ mbist-power: gds
 # Pin positions
 # ---------------------------------------------------------------------------
 
-# The hand-off abstract keeps every pin of release 1.3 in place. Only the
-# abstract is written here, not the timing views.
-PINS_REFERENCE := views/release-1.3/$(DESIGN_NAME).lef
+# Releases 1.3 to 2.3 kept every pin of release 1.3 in place, and this
+# target compares an abstract with that one. Release 3.0 has the larger
+# outline that the specification's floorplan section derives, so its pins
+# stand elsewhere on the same edges, and neither CI nor make signoff runs
+# the comparison. The abstract of release 3.0 is held to its committed
+# copy by the sign-off. Only the abstract is written here, not the timing
+# views.
+PINS_REFERENCE ?= views/release-1.3/$(DESIGN_NAME).lef
 
 .PHONY: check-pins
 check-pins: $(ABSTRACT_STAMP)
