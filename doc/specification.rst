@@ -292,7 +292,7 @@ regions are listed in the table below.
    north band             cluster store banks 0 to 2, the APB and scan pins in one gap
    south band             track store (two columns) and cluster store bank 3
    west strip             input registers and both binners
-   middle                 sweep, window between the two lanes, both match lanes
+   middle                 issue unit, window array between the two lanes, both match lanes
    east of the middle     accumulator island (both two-port macros facing one channel)
    east strip             formatter and output registers
    north, beside the gap  APB interface, registers and synchronizers
@@ -518,6 +518,12 @@ are those of ``make enable-activity``, over the 3,280 traffic cycles of
 the workload case. Flip-flops are counted as synthesized, which drops the
 read data bits that no reader uses.
 
+Release 3.0 removes the track binner's write queues, since each track SRAM
+takes at most one write a cycle, and adds one gate for each of the 192
+entries of the window array, which loads once an event. The table below
+keeps the groups and fractions measured on the workload in run ve for the
+units that remain.
+
 A write queue of a binner has one gate for its whole store. Its registers
 lie in the queue's bit slices, so a gate for each entry hangs each entry's
 registers on a clock net across all the slices. With 32 such gates the
@@ -529,7 +535,6 @@ missed setup by 3.9 ns (run cg1).
    =====================  ================================  ============  ===============================================  ==========
    Unit                   Group (gates)                     Flip-flops    Enable                                           Enabled
    =====================  ================================  ============  ===============================================  ==========
-   ``pfl_trk_binner``     write queue store (2)             576 each      a push that the store keeps                      2.1-3.9%
    ``pfl_clu_binner``     write queue store (4)             280 each      a push that the store keeps                      0.3-0.8%
    ``pfl_track_store``    SRAM input registers (4)          72 each       ``req``                                          19-24%
    ``pfl_track_store``    SRAM read capture (4)             42 each       ``dout_valid``                                   9-12%
