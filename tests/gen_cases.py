@@ -372,8 +372,9 @@ def case_forwarding():
 
 
 def case_limits():
-    case = Case("limits", "bin overflow, lone and early markers, stray items, phi wrap, window edges at bins 0 "
-                "and 15, items in the last input cycle, and each event's own threshold in its last neutral pair")
+    case = Case("limits", "bin overflow of every bin through both halves, lone and early markers, stray items, "
+                "phi wrap, window edges at bins 0 and 15, items in the last input cycle, and each event's own "
+                "threshold in its last neutral pair")
 
     # overflow and phi wrap
     s0 = 60
@@ -463,7 +464,55 @@ def case_limits():
     case.notes.append(f"NEU_ET_MIN 200 committed at {commits[0]}, in event 5, and 400 at {commits[1]}, in event 7, "
                       f"so events 5 to 8 take 8, 200, 200 and 400")
     case.notes.append("events 6 and 8: clusters at NEU_ET_MIN and one above, without links and less linked pT")
+
+    # every bin past 32 tracks through both halves
+    s9 = s8 + 256
+    for k, bins in enumerate(OVERFLOW_GROUPS):
+        case.event(s9 + 128 * k, *rotated_overflow_event(bins))
+    groups = len(OVERFLOW_GROUPS)
+    case.event(s9 + 128 * groups, *paired_overflow_event(13, 2))
+    case.notes.append(f"events 9 to {8 + groups}: three bins an event, bins "
+                      f"{', '.join('/'.join(map(str, bins)) for bins in OVERFLOW_GROUPS)}, 42 tracks each in "
+                      "input cycles 0 to 62, the low half and the high half of each word in two of the bins in "
+                      "turn, so that each bin fills past 32 through both halves and its 10 dropped tracks fall "
+                      "in both; four clusters a bin, every held track linked")
+    case.notes.append(f"event {9 + groups}: bins 13 and 2, a lone track of each in cycle 0 and then words with both "
+                      "halves in one bin, bin 13 and bin 2 in turn, so that both bins take a word with the "
+                      "low half at count 23 and at 31, and fill past 32")
     return case
+
+
+# three bins an event, every bin once, then 15, 13 and 2
+OVERFLOW_GROUPS = [(0, 1, 2), (3, 4, 5), (6, 7, 8), (9, 10, 11), (12, 13, 14), (15, 13, 2)]
+
+
+def overflow_clusters(bins):
+    return [make_cluster(3000 + 10 * b + s, bin_eta(b), -540 + 360 * s) for b in bins for s in range(4)]
+
+
+def overflow_track(b, number):
+    return make_track(1 + number, bin_eta(b) + 2, -540 + 360 * (number % 4) + 3, quality=1)
+
+
+# Input cycle i carries bin i mod 3 of the group in the low half and bin
+# i+1 mod 3 in the high half.
+def rotated_overflow_event(bins):
+    tracks = []
+    for cycle in range(63):
+        for half in range(2):
+            tracks.append(overflow_track(bins[(cycle + half) % 3], len(tracks)))
+    return tracks, overflow_clusters(bins)
+
+
+# One track of each bin in cycle 0, then words with both halves in one bin,
+# the two bins in turn, so each bin's count is odd ahead of each of its
+# words.
+def paired_overflow_event(first, second):
+    tracks = [overflow_track(first, 0), overflow_track(second, 1)]
+    for cycle in range(1, 64):
+        b = first if cycle % 2 else second
+        tracks += [overflow_track(b, len(tracks)), overflow_track(b, len(tracks) + 1)]
+    return tracks, overflow_clusters((first, second))
 
 
 # Clusters of bins 0, 1, 14 and 15 and tracks of bins 0 and 15 under the
