@@ -47,8 +47,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.377 ns (mean 2.377), typ 1.505 ns (mean 1.504), fast 1.001 ns (mean 1.002)
-set core [list -clock clk -reference_pin [get_pins {g_bank[0].u_acc_bank.g_written[0].g_addr.addr_q[2]$_DFF_P_/CLK}]]
+# slow 2.240 ns (mean 2.239), typ 1.443 ns (mean 1.443), fast 0.984 ns (mean 0.984)
+set core [list -clock clk -reference_pin [get_pins {u_cluster_store.g_parity[0].g_bank[0].u_sram.mem_din[54]$_DFF_P_/CLK}]]
 
 set track_inputs   [get_ports {trk_valid[*] trk_start trk_data[*]}]
 set cluster_inputs [get_ports {clu_valid[*] clu_start clu_data[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0 $cand_outputs
 # APB interface (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.458 ns (mean 2.457), typ 1.541 ns (mean 1.541), fast 1.042 ns (mean 1.043)
-set apb [list -clock pclk -reference_pin [get_pins {paddr_q[6]$_DFF_P_/CLK}]]
+# slow 2.314 ns (mean 2.313), typ 1.437 ns (mean 1.437), fast 0.963 ns (mean 0.964)
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.flag_ack$_DFFE_PP0P_/CLK}]]
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
