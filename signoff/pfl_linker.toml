@@ -86,6 +86,12 @@ names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]"
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field lies above bit 23, and unlisted bits are ignored on write (interface specification, section 8.2)"
 
+[[allow]]
+what   = "unread_input"
+names  = ["trk_data[52]", "trk_data[53]", "trk_data[54]", "trk_data[55]",
+          "trk_data[116]", "trk_data[117]", "trk_data[118]", "trk_data[119]"]
+reason = "bits 55:52 of a track item are zero by the item format, and the track store keeps the item's bin in their place (interface specification, sections 3 and 6.2)"
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
