@@ -215,7 +215,8 @@ keep the bounds of section 6.7.
 
 Track ``i`` of an event (section 4.2) is written to half ``i[0]`` of the
 track store of its event parity, at address ``i[6:1]``, with its bin in
-bits 55:52 of the word. Two tracks held in one cycle have consecutive
+bits 55:52 of the word in place of the item's bits 55:52, which the format
+holds at 0 and the block does not read. Two tracks held in one cycle have consecutive
 indices and go to different SRAMs, so each SRAM takes at most one write a
 cycle and the track store has no write queue. The last track of an event is
 written in cycle 65.

@@ -363,9 +363,11 @@ fix of a few bits. ECO 1 used the four counter groups and no readout group
               ``a22oi_1``, ``mux2_1``
    =========  ==================================================================  ==========  ======
 
-The groups are placed as in the table below. Grid points lie 205 um apart
-over the core, and only those at least 55 um from every macro are used, so
-that no group reaches a 40 um halo. A unit's registers are cut into equal
+The groups are placed as in the table below. Grid points lie 215 um apart
+over the core (205 um up to release 2.3), and only those at least 55 um
+from every macro and 15 um from every placement blockage are used, so
+that no group reaches a 40 um halo or a gap between the inner macros of a
+band. A unit's registers are cut into equal
 parts at the median of the wider side, and a group stands at the register
 nearest the middle of each part.
 
@@ -374,7 +376,7 @@ nearest the middle of each part.
    ================================  =========  ======
    Place                             Recipe     Groups
    ================================  =========  ======
-   grid over the core                general    67
+   grid over the core                general    75
    status counters of ``pfl_regs``   counter    4
    registers of ``pfl_apb_if``       readout    2
    registers of ``pfl_regs``         general    2
@@ -383,8 +385,10 @@ nearest the middle of each part.
    registers of ``pfl_sweep``        general    4
    ================================  =========  ======
 
-The pool has 85 groups, 111 flip-flops and 1,590 gates in 22,495 um2 (run
-r13), which is 1.04% of the placed standard-cell area. The count of grid
+In release 3.0 the pool has 93 groups, 119 flip-flops and 1,734 gates in
+24,382 um2 (run pl63), 0.94% of the other standard cells. Up to release
+2.3 it had 85 groups, 111 flip-flops and 1,590 gates in 22,495 um2 (run
+r13), which was 1.04% of the placed standard-cell area. The count of grid
 groups follows the free area: 66 in run sp1, on the floorplan of release
 1.1, and 67 with the band gaps of release 1.2. The groups are inserted after the first global
 placement, each as a block of rows about as tall as it is wide, and are
@@ -604,19 +608,20 @@ from its first whole synthesis, before any layout, and the outline of
 section 6 is fixed from it.
 
 The size is listed in the table below, against release 2.3 (run r29,
-release notes, section 1.3). The layout adds buffers for slew, load and
-hold, the clock tree, the scan-enable tree and the shared tie cells.
+release notes, section 2.3). Release 3.0 was counted at its first whole
+synthesis (run sy30) and laid out in run pl63. The layout adds buffers for
+slew, load and hold, the clock tree, the scan-enable tree and the shared
+tie cells.
 
 .. table:: Size
 
-   ==========================  ===========  ============  ================================
-   Item                        2.3 cells    2.3 (um2)     3.0
-   ==========================  ===========  ============  ================================
-   synthesized                 123,107      --            *first synthesis of 3.0, not yet
-                                                          run*
-   placed standard cells       148,303      2,453,784     *after the layout of 3.0*
-   macros                      14           969,168       14, 969,168 um2
-   ==========================  ===========  ============  ================================
+   ==========================  ===========  ============  ===========  ============
+   Item                        2.3 cells    2.3 (um2)     3.0 cells    3.0 (um2)
+   ==========================  ===========  ============  ===========  ============
+   synthesized                 123,107      --            135,307      2,182,681
+   placed standard cells       148,303      2,453,784     163,123      2,769,155
+   macros                      14           969,168       14           969,168
+   ==========================  ===========  ============  ===========  ============
 
 10 ECO 1
 ========

@@ -658,7 +658,7 @@ unchanged.
 ----------------
 
 Release 3.0 has no sweep, and the sweep lengths measured on release 2.3
-are recorded with that release (release notes, section 1).
+are recorded with that release (release notes, section 2).
 
 6.2 Full events
 ---------------
@@ -709,7 +709,7 @@ updates its own bank.
 
 The bound that the sweep of release 2.3 set on each event has no
 counterpart in release 3.0, and its measurements are recorded with that
-release (release notes, section 1).
+release (release notes, section 2).
 
 6.4 Formatter queues and cluster FIFO
 -------------------------------------

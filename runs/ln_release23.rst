@@ -146,7 +146,7 @@ Coverage stands at 99.59% of lines and 97.97% of branches, and 27 of 30
 and 18 of 20 mutants are caught. Survivors 8 and 14 of the first draw and
 92 and 102 of the control draw are those of release 2.2. Survivor 5
 leaves one collar's test value register without its reset, which by a
-reading of the RTL reaches no output (release notes, section 1.3). The
+reading of the RTL reaches no output (release notes, section 2.3). The
 static drop is 0.158% on VSS and 0.070% on VDD on the workload. The
 memory test configuration (``make mbist-power``, run mp59) measured
 93.858 mW with a static drop of 0.133% on VSS and 0.118% on
