@@ -419,9 +419,13 @@ module pfl_neutral
              sum:      sum[15:0]};
   endfunction
 
-  // rank 2p waits three cycles for rank 2p + 1
-  logic         sum_clk;
-  total_t [2:0] a_delay;
+  // Rank 2p waits three cycles for rank 2p + 1. Both banks' partials are
+  // registered before they are added, since the bank's forward select and
+  // the add did not fit one cycle across the die (run r30).
+  logic             sum_clk;
+  logic [1:0][23:0] a_sum_held;
+  logic [1:0][7:0]  a_count_held;
+  total_t [1:0]     a_delay;
 
   pfl_clock_gate u_sum_gate (
     .clk       (clk),
@@ -431,7 +435,9 @@ module pfl_neutral
   );
 
   always_ff @(posedge sum_clk) begin
-    a_delay <= {a_delay[1:0], combine(a_sum, a_count)};
+    a_sum_held   <= a_sum;
+    a_count_held <= a_count;
+    a_delay      <= {a_delay[0], combine(a_sum_held, a_count_held)};
   end
 
   // ---------------------------------------------------------------------------
@@ -462,7 +468,7 @@ module pfl_neutral
   );
 
   always_ff @(posedge eval_clk) begin
-    eval_total <= {combine(b_sum, b_count), a_delay[2]};
+    eval_total <= {combine(b_sum, b_count), a_delay[1]};
     eval_item  <= head_pair;
   end
 
