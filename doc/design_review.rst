@@ -763,9 +763,9 @@ found the cases in the table below.
          fall in cycles 135 and 136 and read clusters of the next                  cycles ahead, and a cluster is written to the array at the end  cluster in input cycle 63 and the next
          event: a cluster of that event's first word in bin 5 takes                of its pin cycle + 6, so IS = 70 lies between 64 + DW and       event at the full rate; an assertion that
          track 124's link.                                                         65 + DW.                                                        no pick sees a newer write
-   H2    Odd ranks are read on port B of the accumulators, which the     minor     Every test read of an accumulator also reads port B at the      The fault bench with a port-B fault
-         memory test did not read, and the track's bin bits now steer              same address and compares both captures; the track compare
-         the pick but were not compared.                                           takes the bin bits.
+   H2    Odd ranks are read on port B of the accumulators, which the     minor     Every test read of an accumulator also reads port B at the      The fault bench's accumulator cases
+         memory test did not read, and the track's bin bits now steer              same address and compares both captures; the track compare      (fail bits 12 and 13); no case faults
+         the pick but were not compared.                                           takes the bin bits.                                             the port-B read path alone
    H3    The plan let its constants move by a cycle without bounds:      minor     The relations IS in {64 + DW, 65 + DW}, N0 = IS + A + 64,       Elaboration checks in ``pfl_pkg``; the
          DW alone one cycle later loses a cluster of input cycle 63,               IS + A + B <= 93 and QC >= 2 (96 - IS - C) are checked when     model self-test
          and the whole schedule four cycles later loses two neutrals               the design elaborates.
@@ -802,3 +802,10 @@ copies, counts and rank bases are never overwritten while they are read;
 the memory test's bound of 224 cycles after an event start still holds.
 Not checked by the reviews: routing and the clock tree of the pick, and the
 power of the array.
+
+The plan was then built with these fixes (runs sy30 to pl64, record
+*Release 3.0: link pass in arrival order, fixed neutrals*). The capacity
+bench keeps all 1,920 promised neutrals of its 15 full events, where
+release 2.3 loses 86 of them. The first whole sign-off found one setup
+miss on the neutral pass's port-A read, mended by a register stage within
+the schedule (run r30).
