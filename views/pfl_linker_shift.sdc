@@ -50,8 +50,8 @@ set_max_fanout 8 [current_design]
 
 # The block's clock tree is built.
 set_propagated_clock [all_clocks]
-# slow 2.240 ns (mean 2.239), typ 1.443 ns (mean 1.443), fast 0.984 ns (mean 0.984)
-set core [list -clock clk -reference_pin [get_pins {u_cluster_store.g_parity[0].g_bank[0].u_sram.mem_din[54]$_DFF_P_/CLK}]]
+# slow 2.089 ns (mean 2.089), typ 1.345 ns (mean 1.345), fast 0.917 ns (mean 0.918)
+set core [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.g_carry[12].track_q[14]$_DFF_P_/CLK}]]
 
 set core_inputs  [get_ports {rst_n trk_valid[*] trk_start trk_data[*] clu_valid[*] clu_start clu_data[*] scan_in[*]}]
 set core_outputs [get_ports {cand_valid[*] cand_last cand_data[*] scan_out[*]}]
@@ -65,8 +65,8 @@ set_output_delay {*}$core -min 0.0  $core_outputs
 # APB ports (pclk)
 # ---------------------------------------------------------------------------
 
-# slow 2.314 ns (mean 2.313), typ 1.437 ns (mean 1.437), fast 0.963 ns (mean 0.964)
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_if.flag_ack$_DFFE_PP0P_/CLK}]]
+# slow 2.146 ns (mean 2.146), typ 1.324 ns (mean 1.324), fast 0.880 ns (mean 0.880)
+set apb [list -clock pclk -reference_pin [get_pins {paddr_q[6]$_DFF_P_/CLK}]]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
