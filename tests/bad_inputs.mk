@@ -261,15 +261,16 @@ bad-padding: BAD_RUN     = $(call check_padding,$(BAD_DIR)/padding/$(DESIGN_NAME
 # Pin positions
 # ---------------------------------------------------------------------------
 
-# The released abstract comes from the Makefile, which make reads after
-# this file, so the inputs are recursive.
-check_pins = $(PYTHON) scripts/check_pins.py $(1) --reference $(PINS_REFERENCE)
+# The comparison is shown to fail against the committed abstract of the
+# present release, since the 3.0 outline moved every pin of release 1.3.
+BAD_PINS_REFERENCE := $(VIEWS_DIR)/$(DESIGN_NAME).lef
+check_pins = $(PYTHON) scripts/check_pins.py $(1) --reference $(BAD_PINS_REFERENCE)
 
 BAD_CASES += bad-pins
 bad-pins: BAD_CHECK  := check_pins
 bad-pins: BAD_CASE   := pin cand_data[0] moved 1 um along its edge
 bad-pins: BAD_EXPECT := check_pins: pin cand_data\[0\]: missing Metal[0-9]+ RECT
-bad-pins: BAD_INPUTS  = $(BAD_HANDOFF).lef $(PINS_REFERENCE)
+bad-pins: BAD_INPUTS  = $(BAD_HANDOFF).lef $(BAD_PINS_REFERENCE)
 bad-pins: BAD_GOOD    = $(call check_pins,$(BAD_HANDOFF).lef)
 bad-pins: BAD_MAKE    = $(PYTHON) $(BAD_TOOLS)/corrupt_lef.py $(BAD_HANDOFF).lef \
                           $(BAD_DIR)/pins/$(DESIGN_NAME).lef --pin 'cand_data[0]' --dy 1
