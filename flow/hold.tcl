@@ -50,6 +50,43 @@ global_route -end_incremental
 set_thread_count 8
 detailed_route -output_drc $layout_dir/6_4_hold.drc.rpt -verbose 1
 
+# ---------------------------------------------------------------------------
+# Nets routed again for the sign-off's extraction
+# ---------------------------------------------------------------------------
+
+# The sign-off's extraction leaves a legal route split where a Metal2 run
+# ends in a pin via above a T-junction of its own net: in layout pl64 it
+# kept pin A1 of net _080719_ apart from the other four (runs r31 and
+# ci39), and the parasitics check failed. Each listed net is routed again
+# with a Metal2 box closed over that run, which gives it a jog that the
+# extraction joins. A box outside the net's wire stops the stage, so that
+# a listing that no longer fits the layout is seen.
+set split_nets {
+  _080719_ {117.98 1401.50 118.18 1403.00}
+}
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set closed {}
+global_route -start_incremental
+dict for {name box} $split_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "hold: net $name of the split list has no route"
+  }
+  lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x0 y0 x1 y1
+  set extent [[$net getWire] getBBox]
+  if {[$extent xMin] > $x0 || [$extent xMax] < $x1 || [$extent yMin] > $y0 || [$extent yMax] < $y1} {
+    error "hold: net $name no longer covers its box"
+  }
+  lappend closed [odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1]
+  odb::dbWire_destroy [$net getWire]
+  puts "hold: net $name routed again"
+}
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/6_4_hold.drc.rpt -verbose 1
+foreach obstruction $closed {
+  odb::dbObstruction_destroy $obstruction
+}
+
 check_antennas
 check_routed $layout_dir/6_4_hold.drc.rpt
 
