@@ -6,10 +6,136 @@
 pfl_linker release notes
 =========================
 
-1 Release 2.3
+1 Release 3.0
 =============
 
 1.1 Status
+----------
+
+Release 3.0 keeps every neutral candidate of every event within the
+specification's limits. It changes the schedule of the link and neutral
+passes, and with it the RTL of most units, and it is laid out on a new
+outline that the specification's floorplan section derives from its
+frozen netlist. The frame, the latency, the event interval, the ports,
+the register map and the memories are those of release 2.3. Its layout
+is run pl65 (the committed flow), and the whole sign-off with
+``--record`` on that build (run r33) ended in SIGNOFF FAIL: 28 checks
+passed, the goal ``cell_area_um2`` is open, and the ``rtl`` check ended
+in an error, since the machine killed its synthesis of the RTL for
+memory beside the run's other groups (run r33r gives the check alone). Every
+project check passes. Release 3.0 is not signed off under the product's
+rules while the cell-area goal is open.
+
+1.2 What changed
+----------------
+
+* Function: the tracks are linked in order of arrival, two in every
+  issue cycle from cycle 70, each lane with its own window of three bins
+  picked from a register array of every cluster of the event. Lane ``k``
+  adds its links into accumulator bank ``k``. One neutral pass of fixed
+  timing then decides every neutral from final sums, two clusters a
+  cycle in order of bin and slot (interface specification, section 6).
+  ``LINKS_DROPPED`` and ``BANK_CONFLICTS`` never count, and
+  ``NEUTRALS_DROPPED`` never counts within the limits. Charged
+  candidates leave in order of arrival, neutrals in order of bin and
+  slot.
+* RTL: the track binner and track store (arrival order, no write
+  queue), the cluster binner (window array writes, counts and rank
+  bases by event parity), ``pfl_window`` (the array and the picks),
+  ``pfl_sweep`` (now the issue unit), the match lane, the accumulator
+  banks (one a lane), ``pfl_neutral`` (fixed pass with its cluster
+  reader), the formatter (a charged queue of 24) and the two-port SRAM
+  wrapper (port-B reads, and port-B compares in the memory test).
+  ``pfl_acc_arb`` is removed. Synthesis gives 135,441 cells and 22,369
+  registers (2.3: 123,107 and 18,949). The first whole sign-off (run r30,
+  on layout pl63) missed setup by 0.064 ns from a bank's forward select
+  through the add of both partials, so the neutral pass registers the
+  partials before the add, within the same schedule (commit 1d16149).
+* Design review: section 12 (H1 to H6, T1 to T4). The requirements
+  describe a sweep of the bins in eta order and tracks stored by bin;
+  release 3.0 keeps the bins, the window and the linking rule but
+  departs from that description (H5).
+* Verification: every case was generated again from the new model. The
+  capacity case holds the uniform event whose lanes link to two
+  clusters of bank 0 in each issue cycle, a variant with its even slots
+  in another order, the linked full event and 12 random full events.
+  Release 2.3 fails it with 86 of 1,920 promised neutrals missing and
+  1,627 output mismatches; release 3.0 passes it (run cap14).
+* Layout: the outline is 3,023.04 x 2,018.52 um. A hold stage follows
+  the trunk stage, since the trunk stage's routes had left 24 lane paths
+  0.060 ns short of hold (run sl60). The spare grid has a pitch of 215
+  um and keeps clear of the placement blockages. CI and ``make signoff``
+  no longer compare the pins with release 1.3. The trunk stage passed
+  in its eleventh round on pl64, after six trials of other stages had
+  not closed 42.62 um on the earlier placements (runs tr1 to tr6). The
+  hold stage routes one net again whose legal route the sign-off's
+  extraction split, which failed the parasitics check of the test command
+  (runs ci39 and pl65).
+* Configuration: the track items' bits 55:52, which the format holds at
+  0, are listed as unread inputs, since the track store keeps the bin in
+  their place.
+* Views: renewed from pl65. Every port timing of the three Liberty
+  views is within the hand-off bound (1.9, 1.1 and 0.7 ps).
+
+1.3 Before and after
+--------------------
+
+Release 3.0 (run r33) is compared with release 2.3 (run r29) in the
+table below.
+
+.. table:: Releases 2.3 and 3.0
+
+   ==================================  ==============  ==============
+   Figure                              2.3 (r29)       3.0 (r33)
+   ==================================  ==============  ==============
+   setup slack, sign-off (ns)          +0.045          +0.133
+   hold slack, sign-off (ns)           +0.050          +0.070
+   synthesized cells                   123,107         135,441
+   placed cells                        148,303         162,064
+   standard-cell area (um2)            2,453,784       2,758,412
+   die (um2)                           5,141,411       6,102,067
+   power, workload (mW)                66.423          75.734
+   static drop, workload (%)           0.158           0.100
+   promised neutrals, capacity bench   1,748 of 1,792  1,920 of 1,920
+   coverage, lines and branches (%)    99.59, 97.97    99.38, 97.60
+   mutants caught                      27 of 30,       28 of 30,
+                                       18 of 20        18 of 20
+   clock trunks off rule (um)          0               0
+   sign-off                            OPEN, 29        FAIL, 28
+   ==================================  ==============  ==============
+
+The mutant survivors are 9 and 26 of the first draw and 92 and 99 of the
+control draw, none of which a test at the ports can see. Survivor 9
+changes the charged queue's pointers only when two candidates are taken
+while the queue holds at most one, which moves head and tail alike, and
+the schedule never reaches that state, since the queue stays full until
+an event's last charged arrival. Survivor 26 inverts an ``em_et`` bit of
+the cluster input register, which the block stores but never reads.
+Survivor 92 keeps a track SRAM's read request asserted, so that the macro
+also reads in idle cycles whose data no register takes, and survivor 99
+keeps a cluster SRAM's read capture enabled, which loads the data that
+the next read capture would load. Survivors 2 and 28 of the first draw on
+the RTL of 3cda1a4, in the track binner's bin counts, are caught by new
+events of the ``limits`` case.
+
+1.4 Not run, and open
+---------------------
+
+* The cell-area goal of at most 2,100,000 um2 stays open at 2,758,412
+  um2.
+* The trunk stage closes the report only late (round 11 of 12 on
+  pl64 and pl65), and six other trials of it failed on earlier placements (record
+  *Release 3.0: link pass in arrival order, fixed neutrals*).
+* The kit's extra DRC rules and the timed gate-level fault run were not
+  run.
+
+Release 2.3 stays buildable from its commit (``git worktree add
+../pfl-2.3 35c2a69``, then ``make signoff`` there).
+
+2 Release 2.3
+=============
+
+2.1 Status
 ----------
 
 Release 2.3 mends one fault of release 2.2 in a change of RTL and of the
@@ -29,7 +155,7 @@ up to 128 tracks and 128 clusters keeps every neutral is not met, and
 release 2.3 is not signed off under the product's rules while the
 cell-area goal is open.
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 * Function: a bank grants a neutral of bin ``b`` only when no entry for
@@ -58,7 +184,7 @@ cell-area goal is open.
   slow Liberty view's timing of ``cand_valid[0]`` is 6.3 ps outside the
   bound and stands in ``signoff/pending``.
 
-1.3 Before and after
+2.3 Before and after
 --------------------
 
 Release 2.3 (run r29) is compared with release 2.2 (run r27) in the
@@ -99,7 +225,7 @@ that starts a run, and its earlier value enters only the compare
 pipeline's stages whose read flag is still 0, so its reset value reaches
 no output. No test was written for it, and it stays a listed survivor.
 
-1.4 Not run, and open
+2.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,453,784
@@ -120,10 +246,10 @@ no output. No test was written for it, and it stays a listed survivor.
 Release 2.2 stays buildable from its commit (``git worktree add
 ../pfl-2.2 3103b7b``, then ``make signoff`` there).
 
-2 Release 2.2
+3 Release 2.2
 =============
 
-2.1 Status
+3.1 Status
 ----------
 
 Release 2.2 mends most of the neutral candidates that full events lost in
@@ -144,7 +270,7 @@ every event of up to 128 tracks and 128 clusters keeps every neutral is
 not met, and release 2.2 is not signed off under the product's rules
 while the cell-area goal is open.
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 * Function: a bank grants a neutral read beside a link update that reads
@@ -172,7 +298,7 @@ while the cell-area goal is open.
   Liberty view's timing of ``cand_last`` is now within the bound, and its
   pending row is gone.
 
-2.3 Before and after
+3.3 Before and after
 --------------------
 
 Release 2.2 (run r27) is compared with release 2.1 (run r25) in the table
@@ -209,7 +335,7 @@ below.
 The model figures are random full events without and with links (runs
 cap1 and cap6).
 
-2.4 Not run, and open
+3.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,437,046 um2,
@@ -230,10 +356,10 @@ cap1 and cap6).
 Release 2.1 stays buildable from its commit (``git worktree add
 ../pfl-2.1 28b3205``, then ``make signoff`` there).
 
-3 Release 2.1
+4 Release 2.1
 =============
 
-3.1 Status
+4.1 Status
 ----------
 
 Release 2.1 mends three faults of release 2.0 in one change of RTL and
@@ -254,7 +380,7 @@ which lies 5.4 ps outside the 5 ps bound and stands in
 ``signoff/pending`` (key ``timing_arcs_slow``). Release 2.1 is not signed
 off under the product's rules while the cell-area goal is open.
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 * Function: an entry that finds its home bank's link queue full goes to
@@ -280,7 +406,7 @@ off under the product's rules while the cell-area goal is open.
   worst end is -2.0 ns (run record *Release 2.1*).
 * Views: renewed from pl40; release 2.0's are at commit 3900379.
 
-3.3 Before and after
+4.3 Before and after
 --------------------
 
 Release 2.1 (run r25) is compared with release 2.0 (run r24) in the table
@@ -318,7 +444,7 @@ The padding figure of release 2.0 is that of its final DEF under the new
 check (run pd1). Run r25 also compared the lock, which run r24 could not
 reach, so it counts 29 checks.
 
-3.4 Not run, and open
+4.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,233,104 um2.
@@ -341,10 +467,10 @@ reach, so it counts 29 checks.
 Release 2.0 stays buildable from its commit (``git worktree add
 ../pfl-2.0 3900379``, then ``make signoff`` there).
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Status
+5.1 Status
 ----------
 
 Release 2.0 adds an at-speed memory test of the 14 SRAMs through the
@@ -368,7 +494,7 @@ release 1.3 and the fault bench; runs r23 and ci22). The first release
 which the channel fence of cluster bank 3 ended. Release 2.0 is not
 signed off under the product's rules while the cell-area goal is open.
 
-4.2 What changed
+5.2 What changed
 ----------------
 
 * Function: ``MBIST_CTRL`` (0x0C0) and ``MBIST_STATUS`` (0x0C4) start a
@@ -399,7 +525,7 @@ signed off under the product's rules while the cell-area goal is open.
 * ``eco/`` and the ECO configuration left main. Release 1.3 is built from
   its commit.
 
-4.3 Before and after
+5.3 Before and after
 --------------------
 
 Release 2.0 (run r24) is compared with release 1.3 (run r14) in the table
@@ -438,7 +564,7 @@ below.
 Release 1.3's cell figures are those of release 1.2 (run r13), whose
 cells ECO 1 did not change.
 
-4.4 Not run, and open
+5.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open at 2,244,444 um2,
@@ -459,10 +585,10 @@ cells ECO 1 did not change.
 Release 1.3 stays buildable from its commit (``git worktree add
 ../pfl-1.3 784d33b``, then ``make signoff`` there).
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Status
+6.1 Status
 ----------
 
 Release 1.3 is ECO 1 on the layout of release 1.2. Status counter 7
@@ -478,7 +604,7 @@ PASS with 32 checks and the record's 19 figures within their bounds. The
 project's checks of runs ck1 and r14 passed apart from the reset
 simulation of the routed netlist.
 
-5.2 What changed
+6.2 What changed
 ----------------
 
 * Function: ``BANK_CONFLICTS`` counts the cycles in which both lanes bring
@@ -499,7 +625,7 @@ simulation of the routed netlist.
   the spares used, and the mapping table ``pfl_linker_eco1_map.csv`` gives
   the function built on each spare.
 
-5.3 Before and after
+6.3 Before and after
 --------------------
 
 Release 1.3 (run r14, masks from ck1) is compared with release 1.2 (run
@@ -527,7 +653,7 @@ r13) in the table below.
    sign-off                            OPEN (goal)     PASS, 31 checks
    ==================================  ==============  ==============
 
-5.4 Not run, and open
+6.4 Not run, and open
 ---------------------
 
 * The cell-area goal of at most 2,100,000 um2 stays open in the base
@@ -549,10 +675,10 @@ r13) in the table below.
 Release 1.2 stays buildable from its commit (``git worktree add
 ../pfl-1.2 e5b4090``, then ``make signoff`` there).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Status
+7.1 Status
 ----------
 
 Release 1.2 is a new base layout for metal-only ECOs, made from the RTL
@@ -562,7 +688,7 @@ groups, the trunk rule and every sign-off limit. Its layout, run ``r13``
 (``make signoff`` on a clean clone of commit c59feef, with the views committed at 8fcf917 with an empty home
 folder, the stages of run c4), passed every check of the whole sign-off with ``--record`` (29 checks), both rule reports and the project's own checks passed, and the run ended in SIGNOFF OPEN: the cell-area goal is open and stands in ``signoff/pending`` with its best figure and what limits it. ``signoff run --release`` was therefore not run, as it passes only with nothing open. A clean clone of commit 7babe83 with an empty home folder passed the test command in 1,460 s (run ci13).
 
-6.2 What changed
+7.2 What changed
 ----------------
 
 * Spare cells: 1,701 cells in 85 groups (22,495 um2, 1.04% of the
@@ -591,7 +717,7 @@ folder, the stages of run c4), passed every check of the whole sign-off with ``-
 * Repair ledger: a top port whose pin has no net in the timer is booked
   on the port's net, where the ledger stopped before.
 
-6.3 Before and after
+7.3 Before and after
 --------------------
 
 The figures of the three releases are compared in the table below.
@@ -614,7 +740,7 @@ The figures of the three releases are compared in the table below.
    clock tree cells                    3,355           3,180           3,246
    ==================================  ==============  ==============  ==============
 
-6.4 Not run, and open
+7.4 Not run, and open
 ---------------------
 
 The cell-area goal of at most 2,100,000 um2 is still missed, by 68,282
@@ -627,10 +753,10 @@ No ECO has yet been made on the spares. Releases 1.1 and 1.0 stay
 buildable from their commits (``git worktree add ../pfl-1.1 33f24fc``
 or ``12774b1``, then ``make signoff`` there).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Status
+8.1 Status
 ----------
 
 Release 1.1 takes power and cell area out of release 1.0 without changing
@@ -647,7 +773,7 @@ release. Release 1.0 (section 7) stays the signed-off release. A clean
 clone of commit 3559bf6 with an empty home folder passed the test command
 and rebuilt every view equal to the committed ones (run ``ci12``).
 
-7.2 What changed
+8.2 What changed
 ----------------
 
 * RTL: the register groups that hold their value in most cycles of the
@@ -674,7 +800,7 @@ and rebuilt every view equal to the committed ones (run ``ci12``).
 * Views: every hand-off view is rebuilt from r12, its SPEF and timing
   views with the LEF's resistances.
 
-7.3 Before and after
+8.3 Before and after
 --------------------
 
 .. table:: Release 1.0 against release 1.1
@@ -710,7 +836,7 @@ missed by 61,045 um2; the run record *Area recovery in the layout* gives
 the seven attempts. The 1.0 power figures are those of run pw0, the
 sign-off's power check on a clean rebuild of 12774b1.
 
-7.4 Not run, and open
+8.4 Not run, and open
 ---------------------
 
 * ``signoff run --release``: not run, since the cell-area goal is open.
@@ -728,10 +854,10 @@ sign-off's power check on a clean rebuild of 12774b1.
   are answered by reasoning in the verification plan; the mutant score is
   26 of 30, at the bar.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Status
+9.1 Status
 ----------
 
 Release 1.0 is the routed ``pfl_linker`` block of commit 12774b1, the
@@ -746,7 +872,7 @@ ended in SIGNOFF PASS with 31 checks passed and nothing pending (run
 12774b1 add a scan hold report, run records and these notes, and change no
 design file, constraint or layout stage.
 
-8.2 Content
+9.2 Content
 -----------
 
 The release holds the RTL and testbench, the constraints of both modes,
@@ -774,7 +900,7 @@ The rule scripts ``scripts/report_clock_trunks.tcl`` and
 ``scripts/report_reserved_tracks.tcl`` are delivered with the views, with
 their usage note in the scripts' own README.
 
-8.3 Targets and figures
+9.3 Targets and figures
 -----------------------
 
 Every target of the specification is listed in the table below beside
@@ -812,7 +938,7 @@ its figure.
    power                          measured on the workload                     93.4 mW                                     cl2
    =============================  ===========================================  ==========================================  ==========
 
-8.4 Not run
+9.4 Not run
 -----------
 
 The items below were not run, or were run only in part.
@@ -835,7 +961,7 @@ The items below were not run, or were run only in part.
 * Five mutants of the RTL survive the testbench. Each changes no value at
   the pins in functional mode, as the verification plan states.
 
-8.5 Rebuilding the views
+9.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files by the make targets in the
@@ -860,7 +986,7 @@ The rebuild of run ``rel1`` gave every view equal to the committed ones:
 the six small views byte for byte and the eight large ones by size and
 SHA-256.
 
-8.6 Known weaknesses
+9.6 Known weaknesses
 --------------------
 
 The weaknesses that stay open at the release are listed in the integration
