@@ -22,7 +22,9 @@ is run pl65 (the committed flow), and the whole sign-off with
 ``--record`` on that build (run r33) ended in SIGNOFF FAIL: 28 checks
 passed, the goal ``cell_area_um2`` is open, and the ``rtl`` check ended
 in an error, since the machine killed its synthesis of the RTL for
-memory beside the run's other groups (run r33r gives the check alone). Every
+memory beside the run's other groups. Run alone, the check passes (run
+r33r), and ``signoff/pending`` lists the whole run's error as a fault of
+the command's memory use (``tool:``). Every
 project check passes. Release 3.0 is not signed off under the product's
 rules while the cell-area goal is open.
 

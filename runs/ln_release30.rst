@@ -226,7 +226,16 @@ The kernel log shows each of these reads killed for memory at 15 to 16 GB
 of its own, beside the run's other groups. Run r32 overlapped the end of
 ci40, and r33 ran alone with six groups at a time. The same check passed
 within the whole run of release 2.3 (r29) and of pl63 (r30, 1,966 s).
-Run r33r is the check alone, with one group at a time.
+Run r33r is the check alone, with one group at a time, and it passes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1404 s
+           note: not a full proof: 1472 of 71240 compare points rest on 20000 random cycles
+
+The whole run's error stands in ``signoff/pending`` as a fault of the
+command's memory use (``tool:``), with the project's own equivalence
+steps beside it.
 
 .. table:: Sign-off of pl65
 
